@@ -1,0 +1,299 @@
+Interface of the dpp block
+==========================
+
+The block has one clock, ``clk``, and one reset, ``rst_n``. Every port is sampled or driven on the rising
+edge of ``clk``. The four streams use the usual valid/ready handshake: a transfer takes place on an edge at
+which both valid and ready are high, valid never waits for ready, and data is held while valid is high and
+ready is low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - south
+     - Clock, 1.152 GHz (868 ps) in functional mode, 200 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - south
+     - Reset, active low, asserted asynchronously and released synchronously inside the block
+   * - ``tile_valid``, ``tile_ready``
+     - in, out
+     - west
+     - Tile stream handshake. ``tile_ready`` comes from a register
+   * - ``tile_tag[1:0]``
+     - in
+     - west
+     - Beat kind: 0 pixel row, 1 first pixel row of a frame, 2 configuration write, 3 configuration read
+   * - ``tile_data[255:0]``
+     - in
+     - west
+     - Eight premultiplied ARGB8888 pixels (pixel 0 in bits 31:0), or a configuration packet
+   * - ``status_valid``, ``status_ready``
+     - out, in
+     - west
+     - Status stream handshake. ``status_valid`` comes from a register
+   * - ``status_data[31:0]``
+     - out
+     - west
+     - Read response, one for each configuration read, in request order
+   * - ``base_valid``, ``base_ready``
+     - in, out
+     - east
+     - Base stream handshake. ``base_ready`` comes from a register
+   * - ``base_data[29:0]``
+     - in
+     - east
+     - Base pixel, 10-bit RGB, red in bits 29:20, blue in bits 9:0
+   * - ``base_sof``, ``base_eol``
+     - in
+     - east
+     - First pixel of a frame, last pixel of a line
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - east
+     - Output stream handshake. ``out_valid`` comes from a register and ``out_ready`` goes straight into registers
+   * - ``out_data[29:0]``, ``out_sof``, ``out_eol``
+     - out
+     - east
+     - Output pixel and its flags, in the format of the base stream
+   * - ``scan_en``
+     - in
+     - south
+     - Scan shift enable. Held at 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - south
+     - Test mode. Bypasses the reset synchronizer and is held at 0 in functional operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - south
+     - Eight scan chains. The chains are stitched in layout, so the RTL ties ``scan_out`` low
+
+No ready or valid output depends combinationally on an input.
+
+Tile stream
+-----------
+
+Pixel beats
+~~~~~~~~~~~
+
+The fetch unit sends the source layer as 8x8 tiles in rotated order, so that the pipe sees the rotated image
+(``R``) band by band. A band is eight lines of ``R``, and a frame of height ``H`` has ``H/8`` bands. Each band
+holds ``W/8`` tiles from left to right, where ``W`` is the band width. A tile is eight beats, and beat ``k`` of
+a tile carries row ``k`` of the 8x8 source block, with source column ``i`` in pixel ``i`` of the beat. For
+the tile at band ``b`` and tile column ``t``, pixel ``i`` of beat ``k`` lands in ``R`` at
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rotation
+     - Column of ``R``
+     - Line of ``R``
+   * - 90 degrees
+     - ``8t + 7 - k``
+     - ``8b + i``
+   * - 270 degrees
+     - ``8t + k``
+     - ``8b + 7 - i``
+
+For example, with rotation 90 the first beat of a tile becomes the rightmost column of the rotated tile, read
+from the top down.
+
+The first beat of a frame has tag 1 and every other pixel beat has tag 0. A frame is exactly
+``W * H / 8`` beats. The rotation, ``W`` and ``H`` of a frame are those of the staged configuration when its
+tag 1 beat is accepted. Pixel beats that arrive outside a frame (before the first tag 1 after reset, or after
+the last beat of a frame and before the next tag 1) are accepted and dropped. The fetch unit must send whole
+frames: a tag 1 beat in the middle of a frame is not supported.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A beat with tag 2 writes the register at address ``tile_data[7:0]`` with the value ``tile_data[63:32]``. A beat
+with tag 3 reads the register at address ``tile_data[7:0]``, and the value is returned on the status stream.
+All other bits of a configuration beat are ignored, and a configuration beat never counts as a pixel beat of
+a frame.
+
+Every beat takes effect in stream order. A read returns the value written by the last write before it in the
+stream, or the reset value.
+
+Registers
+---------
+
+All registers but ``STATUS`` form the staged configuration. Writes go to the staged configuration at once.
+A frame uses the staged values that stand when its tag 1 beat is accepted. Unused bits read as 0 and
+unused addresses read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 20 12 44
+
+   * - Address
+     - Name
+     - Field
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``CTRL``
+     - [0] ``rotate_270``, [1] ``layer_enable``
+     - 0
+     - Rotation 270 degrees when 1, else 90. The layer is blended only when ``layer_enable`` is 1
+   * - 0x01
+     - ``SRC_SIZE``
+     - [9:0] ``width``, [27:16] ``height``
+     - 720, 8
+     - Band width ``W`` and frame height ``H`` of ``R`` in pixels. Both are multiples of 8, with ``W`` from 8 to 720 and ``H`` from 8 to 4088
+   * - 0x02
+     - ``OUT_SIZE``
+     - [11:0] ``width``, [27:16] ``height``
+     - 8, 8
+     - Size of the scaled layer, 1 to 4095 each way
+   * - 0x03
+     - ``H_SCALE``
+     - [15:0] ``step``, [29:16] ``phase``
+     - 0x4000, 0
+     - Horizontal source step for each output pixel (14 fraction bits, 0x1000 to 0x8000) and initial phase (a fraction)
+   * - 0x04
+     - ``V_SCALE``
+     - [15:0] ``step``, [29:16] ``phase``
+     - 0x4000, 0
+     - Vertical step and initial phase, as for ``H_SCALE``
+   * - 0x05
+     - ``WINDOW``
+     - [11:0] ``x``, [27:16] ``y``
+     - 0, 0
+     - Position of the scaled layer's first pixel in the base frame
+   * - 0x06
+     - ``PLANE_ALPHA``
+     - [7:0] ``alpha``
+     - 255
+     - Plane alpha applied to the whole layer
+   * - 0x07
+     - ``STATUS``
+     - [0] ``h_step_clamped``, [1] ``v_step_clamped``, [2] ``size_clamped``, [3] ``clipped``
+     - 0
+     - Sticky flags, cleared by writing 1 to them. Not staged
+   * - 0x08
+     - ``PARAMS``
+     - [3:0] ``htaps``
+     - HTAPS
+     - Number of horizontal taps, read only
+   * - 0x40 to 0x7F
+     - ``V_COEF``
+     - [9:0] ``coef``
+     - 0
+     - Vertical coefficient of phase ``p`` and tap ``k`` at address ``0x40 + 4p + k``
+   * - 0x80 to 0xFF
+     - ``H_COEF``
+     - [9:0] ``coef``
+     - 0
+     - Horizontal coefficient of phase ``p`` and tap ``k`` at address ``0x80 + 8p + k``. Taps ``k >= HTAPS`` read as 0 and ignore writes
+
+Values out of range are clamped when they are written, and the register holds the clamped value:
+
+* A step below 0x1000 becomes 0x1000 and one above 0x8000 becomes 0x8000, and ``h_step_clamped`` or
+  ``v_step_clamped`` is set.
+* A band width or height is rounded down to a multiple of 8 and then clamped to its range, and an output
+  size of 0 becomes 1. ``size_clamped`` is set when any of these changed the value.
+
+Coefficients are signed 10-bit values with 8 fraction bits, so 0x100 is 1.0 and 0x300 is -1.0.
+
+Pixel arithmetic
+----------------
+
+The scaled layer ``L`` of a frame is ``OUT_SIZE.width`` by ``OUT_SIZE.height`` pixels, and every value below
+is an integer.
+
+#. **Widening.** Each 8-bit channel ``c`` of ``R`` becomes ``(c << 2) | (c >> 6)``, so 255 becomes 1023.
+#. **Vertical filter.** Output line ``y`` has position ``P = phase + y * step`` (``V_SCALE``), integer part
+   ``n = P >> 14`` and filter phase ``f = (P >> 10) & 15``. For each column ``x`` of ``R`` and each channel,
+   ``s = sum over k = 0..3 of V_COEF[f][k] * R(x, clamp(n - 1 + k, 0, H - 1))``.
+#. **Horizontal filter.** Output pixel ``x`` of a line has ``P = phase + x * step`` (``H_SCALE``), with ``n``
+   and ``f`` as above, and ``s = sum over k = 0..HTAPS-1 of H_COEF[f][k] * V(clamp(n - h + k, 0, W - 1))``,
+   where ``V`` is the vertical filter's output line and ``h = (HTAPS - 1) >> 1``.
+#. **Rounding and clamping**, after each filter: ``v = clamp((s + 128) >> 8, 0, 1023)`` with an arithmetic
+   shift, and then each color is limited to the alpha of its pixel, ``r = min(r, a)`` and so on.
+#. **Plane alpha.** With ``p = PLANE_ALPHA``, each channel of ``L``, alpha included, becomes
+   ``(c * (p + (p >> 7)) + 128) >> 8``.
+#. **Blend.** A base pixel at column ``x`` and line ``y`` of its frame is covered when ``layer_enable`` is 1,
+   ``WINDOW.x <= x < WINDOW.x + width`` and ``WINDOW.y <= y < WINDOW.y + height``. A covered pixel takes
+   layer pixel ``(x - WINDOW.x, y - WINDOW.y)`` with color ``l`` and alpha ``a``, and each 10-bit color
+   becomes ``min(1023, l + ((b * (q + (q >> 9)) + 512) >> 10))`` with ``q = 1023 - a`` and base color ``b``.
+   A pixel that is not covered leaves unchanged.
+
+``out_sof`` and ``out_eol`` are those of the base pixel.
+
+Frames and ordering
+-------------------
+
+Base frame ``k`` (counted from reset, starting at ``base_sof``) is blended with the layer of tile frame ``k``,
+whatever ``layer_enable`` is, so every base frame must be matched by one tile frame. A base frame ends at the
+next ``base_sof``. The base width is the number of pixels up to and including ``base_eol``.
+
+Layer pixels that fall outside the base frame are dropped: those beyond the end of a base line when that line
+ends, and the remaining lines when the base frame ends. Dropping any layer pixel sets ``clipped``. A layer
+whose window starts beyond the base frame is dropped whole. Because the end of a base frame is only seen at the
+next ``base_sof``, ``clipped`` for the bottom edge is set when that ``base_sof`` is accepted.
+
+The output carries every base pixel exactly once, in order.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Configuration write and frame start
+     - Stream order decides. A write before the tag 1 beat applies to that frame, one after it to the next
+   * - Write while the staged values are pending
+     - From a tag 1 beat until the pipe takes that frame's values, the staged values are pending. A
+       configuration write, and the next tag 1 beat, wait at the tile port (``tile_ready`` low) until they are
+       taken, which can stall the tile stream until the previous frame has drained from the rotation buffer
+   * - Read after write
+     - The read returns the written value, since both are in stream order
+   * - Status stream full
+     - A read waits at the tile port until its response can be queued. Responses keep request order
+   * - Read of ``STATUS`` and a flag being set
+     - The flag is set in the cycle after its cause and a read sees it from the next cycle on, so reads of
+       ``clipped`` are only defined once the frame concerned has left the block
+   * - Write of 1 to a ``STATUS`` flag and the flag being set in the same cycle
+     - The flag stays set
+   * - Bank swap against fill
+     - A band is written into the free bank while the other bank drains. A tile beat waits while both banks
+       hold bands that are not yet fully drained
+   * - Line buffer slot reuse
+     - A line is written into the slot of a line that has left the filter window, after the last read of that
+       slot in the same pass. No read ever sees a partly overwritten line
+   * - Base frame without a matching tile frame
+     - The base stream waits (``base_ready`` low) at ``base_sof`` until the pipe has started the matching tile
+       frame
+   * - Reset against a transfer
+     - From the moment ``rst_n`` falls until the second rising edge of ``clk`` after it rises, ``tile_ready``,
+       ``base_ready``, ``status_valid`` and ``out_valid`` are low, so no transfer takes place. Data in flight is
+       lost and the registers take their reset values. A beat offered on the first edge at which ``tile_ready``
+       is high again is accepted normally
+
+Latency and throughput
+----------------------
+
+Without back-pressure a base pixel reaches the output port at most six cycles after it is accepted. The pipe
+takes one source pixel per clock into the filters, and two per clock at 2:1 vertical downscale, and gives at
+most one output pixel per clock.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, so the block leaves reset
+on the second rising edge after ``rst_n`` rises. ``scan_mode`` bypasses the synchronizer. There is one clock
+and one reset domain.
