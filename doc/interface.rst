@@ -240,7 +240,8 @@ next ``base_sof``. The base width is the number of pixels up to and including ``
 
 Layer pixels that fall outside the base frame are dropped: those beyond the end of a base line when that line
 ends, and the remaining lines when the base frame ends. Dropping any layer pixel sets ``clipped``. A layer
-whose window starts beyond the base frame is dropped whole. Because the end of a base frame is only seen at the
+whose window starts beyond the base frame is dropped whole. A layer frame with ``layer_enable`` at 0 is
+dropped whole at the next ``base_sof`` without setting ``clipped``. Because the end of a base frame is only seen at the
 next ``base_sof``, ``clipped`` for the bottom edge is set when that ``base_sof`` is accepted.
 
 The output carries every base pixel exactly once, in order.

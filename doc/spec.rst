@@ -1,0 +1,326 @@
+Specification of the dpp block
+==============================
+
+The dpp block is one display pipe of a phone and wearable display processor. It takes one source layer as
+8x8 tiles, turns it by 90 or 270 degrees, scales it with a 4-tap vertical and an ``HTAPS``-tap horizontal
+polyphase filter, and blends it over the base stream from the upstream mixer. The processor has four such
+pipes, two for each half of a 1440 x 3200 panel at 120 Hz. The block clock is four times the half-panel
+pixel clock of 288 MHz, 1.152 GHz, so each pipe has four clocks for every output pixel at the panel rate.
+
+The block is hardened flat on ASAP7 as the hard macro ``dpp`` with nine SRAM macros and about 50,000
+standard cells. What is seen at the ports is specified in :doc:`interface`; this document is the plan of the
+implementation, with its floorplan and clocking.
+
+Data flow
+---------
+
+Tiles enter on the west edge. The tile port decodes each beat and sends pixel rows to the transposer and
+configuration packets to the configuration unit. The transposer turns each 8x8 tile, and the rotation buffer
+stores one 8-line band of the rotated image in each of its two banks. One bank fills while the other drains,
+and they swap at band end.
+
+The pipe starts at the bank read. Two serializers stream up to two new lines side by side, one column a
+clock, into the vertical filter, which also reads the three older lines of its window from its line buffers.
+Its output line goes through the horizontal filter, the plane alpha and the layer FIFO to the blend. The blend
+places the layer over the base stream inside the layer window, and the result leaves on the east edge
+through a two-entry output skid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``dpp``
+     - Top, ports and unit instances
+   * - ``dpp_tile_in``
+     - Tile port register and tag decode
+   * - ``dpp_config``
+     - Staged registers, status flags, read responses on the status stream
+   * - ``dpp_transpose``
+     - 8x8 transpose array, written by rows and read by columns, alternating each tile, and the 90/270 mirror
+   * - ``dpp_rotbuf``
+     - Two banks of three ``dpp_sram_256x256``, fill and drain addressing, bank swap, read mux, two 8-to-1 pixel serializers
+   * - ``dpp_sequencer``
+     - Head of the pipe: frame, band, line and column counters, phase accumulators, edge replication, layer FIFO credits
+   * - ``dpp_vfilter``
+     - Three ``dpp_sram_256x128`` line buffers, vertical coefficient table, 4 taps for each of four channels
+   * - ``dpp_hfilter``
+     - ``HTAPS``-pixel window, horizontal coefficient table, coefficient select and broadcast, ``HTAPS`` taps for each channel
+   * - ``dpp_layer_fifo``
+     - Plane alpha, then a FIFO that decouples the layer from the base stream
+   * - ``dpp_blend``
+     - Blend queue, base input skid, window test, the over operator in three stages
+   * - ``dpp_out``
+     - Two-entry output skid and the pipe enable
+   * - ``dpp_mul``
+     - Two-stage multiplier, used by every tap, the plane alpha and the blend
+   * - ``dpp_sram_256x256``, ``dpp_sram_256x128``, ``dpp_clock_gate``, ``dpp_sync``
+     - Wrappers around ``fakeram7_256x256``, ``fakeram_256x128``, ``ICGx1_ASAP7_75t_R`` and the reset synchronizer
+
+Fill side
+~~~~~~~~~
+
+The fill side (tile port, configuration, transposer and bank writes) runs on the tile stream's own
+handshake. The transposer holds one tile. It writes the incoming tile along the direction in which it reads
+the previous one, so one array streams at one beat a clock, and the direction changes on every tile whether
+or not a frame starts there. The rotation and band geometry that a frame takes at its first beat travel with
+each of its tiles, because the last tile of one frame is still being read while the first of the next is
+written.
+
+Each bank word holds eight pixels of one rotated line, so a tile gives eight words, one for each line of the
+band. Word ``8t + j`` holds line ``j`` of tile column ``t``, so a band of 720 pixels uses 720 of the bank's
+768 words. The 256-bit write word goes to all three macros of the bank from one register.
+
+The pipe and its enable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything from the bank read to the output skid is the pipe. It has one enable, ``pipe_en``, which is low
+only when the output skid is full. The skid's full flag is a register whose next state uses ``out_ready``
+straight from the port, and ``pipe_en`` is that register's output. Four copies of the full flag, each
+computing the same next state, drive the clock gates and enables of the four regions of the pipe (sequencer
+and bank read, vertical filter, horizontal filter, layer FIFO and blend). ``pipe_en`` is never registered
+again, because a copy one cycle late would let the pipe push a third pixel into the two-entry skid.
+
+No stage stalls on its own. For every enabled cycle the sequencer decides whether a source column enters the
+vertical filter, which lines it reads, and whether the horizontal filter shifts and emits. The decisions
+travel down the pipe as valid bits beside the data. The sequencer takes one layer FIFO credit for every layer
+pixel it emits and never emits without one, so the FIFO has no ready.
+
+Vertical passes
+~~~~~~~~~~~~~~~
+
+The vertical filter makes exactly one output line per pass, and a pass streams the source width at one column
+a clock. For output line ``y`` the window is lines ``n - 1`` to ``n + 2`` of the source, clamped to the frame,
+and its newest line is ``m = min(n + 2, H - 1)``.
+
+* The newest line is always read from the bank through serializer B. The three lines below it come from the
+  line buffers, except in a pass whose window moved by two lines, where line ``m - 1`` also comes from the bank
+  through serializer A.
+* Line ``m - 1`` read through A is written into the free line buffer during the pass. Line ``m`` is written
+  during the pass only if the next pass's window moves, into the slot of line ``m - 3``, which then leaves the
+  window. In every slot the read of a word comes before its write.
+* At frame start a priming pass streams lines 0 and 1 into the line buffers without emitting.
+
+So the window repeats at upscale with no new line, moves by one line at 1:1 and by two at 2:1, and the layer
+never comes in line bursts. For example, at a vertical step of 1.5 the passes take 1, 2, 1, 2 new lines.
+
+A bank is released after the last pass that reads one of its lines. At the end of a frame both banks are
+released, and bands that the frame never reached are waited for and released unread.
+
+Horizontal window
+~~~~~~~~~~~~~~~~~
+
+Output pixel ``j`` of a line needs source columns up to ``r = n - h + HTAPS - 1`` (``h = (HTAPS - 1) >> 1``).
+The columns enter the window in order. When column 0 enters, it fills every slot of the window, which gives
+the left edge replication, and after the last column the sequencer shifts the last pixel in again for the
+right edge. Pixel ``j`` is emitted in the cycle whose shift brings column ``r`` in, or in a following cycle
+without a shift, at most one a clock. At a step of 1/4 a column therefore stays for four clocks, and at 2:1
+the filter shifts every clock and emits every second one.
+
+The phase selects one set of ``HTAPS`` coefficients from the 16 in the table. The selected set is registered
+once for each channel, so the broadcast to the taps is a register-to-register path.
+
+Layer and blend
+~~~~~~~~~~~~~~~
+
+Plane alpha is applied before the layer FIFO, so the blend itself has one multiply. Each FIFO entry carries
+end-of-line and end-of-frame marks. The blend counts the base position, tests the window and pops a layer
+pixel for every covered base pixel. At base ``eol`` it drops what is left of the layer line, and at the next
+``base_sof`` what is left of the layer frame, so a window that overhangs the base frame never shifts later
+lines or stops the pipe.
+
+The base path is the base skid, the three blend stages and the output skid, so a base pixel accepted on one
+edge is offered at the output after the fourth edge when there is no back-pressure.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+The fill side takes the rotation and band geometry at the frame's first beat, and the staged values become
+pending. The sequencer takes the rest, plane alpha and both coefficient tables included, when it starts the
+frame's priming pass, once the previous frame has left the pipe up to the layer FIFO. Then no coefficient or
+plane alpha changes under pixels in flight. Each filter keeps a staged and an active copy of its table. The
+blend's fields (window, layer enable, layer size) go from the sequencer to the blend through a two-entry
+queue, which the blend pops at the base frame start.
+
+Arithmetic
+----------
+
+The formulas are given in :doc:`interface`. Coefficients are signed 10-bit values with 8 fraction bits, and a
+tap product of a coefficient and a 10-bit channel is 20 bits. The sum of six taps fits in 23 bits. Every
+product of 10 or more bits goes through the two-stage ``dpp_mul``, and each adder-tree level, rounding and
+clamp takes its own stage, so no stage holds more than one multiply-sized piece of logic.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_rotbuf.u_bank0_ram[0:2]``, ``u_rotbuf.u_bank1_ram[0:2]``
+     - ``fakeram7_256x256``
+     - One band of up to 720 pixels a bank, 720 of 768 words used. The filling bank is written at up to one
+       word a cycle, and the draining bank is read at most twice every eight columns
+   * - ``u_vfilter.u_line_ram[0:2]``
+     - ``fakeram_256x128``
+     - One source line each, four pixels a word, up to 180 words, at most one read and one write every four
+       columns
+
+The filling and draining banks are always different, so no macro is read and written in the same cycle. The
+kit's behavioural models OR a new word into the old one and give X on every cycle without a read, so the
+project's simulation models overwrite on a write and give read data only in the cycle after a read. A read is
+issued only while ``pipe_en`` is high, and its data is captured in the next cycle whatever ``pipe_en`` does.
+The macros' timing views are typical only, so their arcs carry a 10% derate, and every figure that rests on
+them is an estimate.
+
+Throughput
+----------
+
+At 2:1 on both axes each pass takes two new lines of up to 720 pixels in 720 clocks, so the filters take two
+source pixels a clock and emit half an output pixel a clock, twice the panel rate of one pixel in four
+clocks. Filling a band takes 720 beats while draining it takes four passes, so the fill side waits for a free
+bank most of the time and the tile stream runs at a quarter of its peak. Over a band the pipe loses the
+bank swap and the pass turnarounds, a few tens of clocks against 2,880, so the sustained rate stays well above
+one source pixel a clock. The workload run of the testbench measures it as ``FIGURE source_pixels_per_clock``.
+
+Floorplan
+---------
+
+The core is sized from the cell count. The nine macros take 6 x 2,793 + 3 x 1,404 = 20,971 um2. With about
+9,000 um2 of standard cells in the final layout (taps, buffers and the clock tree included, fill and decap
+excluded), 56% utilization gives (20,971 + 9,000) / 0.56 = 53,500 um2. At a height of 1.6 times the width,
+as the flow's ``CORE_ASPECT_RATIO`` counts it, that is about 182 um wide and 290 um tall.
+
+The macros are 84 um tall with all pins on M4 along one long edge, so they stand upright (R0 or MY) and are
+never turned by 90 degrees. A column of three is 252 um tall and leaves 19 um above and below, enough for
+rows that still get well taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - x from west (um)
+     - Contents
+   * - 0 to 36
+     - Tile port, configuration, transposer, bank 0 write and read registers
+   * - 36 to 69.25
+     - Bank 0, three 256x256 in R0 with pins facing west, stacked without gaps
+   * - 69.25 to 102.5
+     - Bank 1, three 256x256 in MY with pins facing east, back to back with bank 0
+   * - 102.5 to 148
+     - Bank 1 registers, serializers, sequencer, vertical and horizontal filters with their coefficient tables
+   * - 148 to 164.75
+     - Line buffers, three 256x128 in R0 with pins facing west
+   * - 164.75 to 182
+     - Layer FIFO, blend, base and output skids
+
+Signals cross the macro columns on M5 to M7, and M6 is the only east-west layer over them. The crossing is
+kept to about 800 wires (bank 1 write data, the selected bank 0 read word, a narrow configuration bus and the
+blend queue), because each coefficient table sits beside its filter. The tile and status pins, 294 of them,
+sit on the west edge beside the transposer, the base and output pins on the east edge beside the blend, and
+``clk``, ``rst_n`` and the scan pins on the south edge with ``clk`` at its middle.
+
+The power grid has followpins on M1 and M2, straps on M5 and M6 over the macros to reach their M4 rails, and
+straps on M8 and M9, with M9 as the block's supply pins. Signals stay on M1 to M7. The static drop is held to
+2% of the supply on each rail, with the 256x256 macros at 3.5 mW and the 256x128 at 2 mW. A chip that places
+this block shares its own drop budget with it, since the two drops add.
+
+Clocking
+--------
+
+One tree from ``clk`` reaches about 12,000 flops, the nine macro clock pins and the clock gates, with skew
+within 80 ps over all of them at every corner. The macros need 50 ps of hold on every input, so their clock
+pins are placed early in that window, ahead of the flops that drive them, which their read path can afford.
+The clock gates are ``ICGx1_ASAP7_75t_R`` cells in the ``dpp_clock_gate`` wrapper, enabled by the pipe enable
+copies, with the test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Period
+     - Uncertainty (setup, hold)
+   * - ``func``
+     - ``clk``
+     - 0.868 ns
+     - 26 ps, 8 ps
+   * - ``shift``
+     - ``clk``
+     - 5.0 ns
+     - 26 ps, 8 ps
+
+Setup is timed at SS (0.63 V, 100 C) with maximum RC, hold at SS and FF with minimum RC at FF, all with 5%
+on-chip variation. After 26 ps of uncertainty, the 5% derate, clock-to-output and setup, a stage has about
+670 ps of logic with RVT flops and 700 ps with LVT. The full-flag copies reach the farthest clock gate in
+about 330 ps of a 620 ps budget, and the bank write word reaches its three macros in about 270 ps.
+
+Port budgets count from the mean clock arrival at the port registers, and each stream's budget applies to
+both of its directions. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay in ``func``
+   * - Tile input (``tile_*``)
+     - 350 ps
+   * - Status (``status_*``)
+     - 305 ps
+   * - Base input (``base_*``)
+     - 435 ps
+   * - Output (``out_*``)
+     - 390 ps
+   * - Scan ports
+     - half the period
+   * - Every port in ``shift``
+     - 2.0 ns
+
+Reset and scan
+--------------
+
+``rst_n`` is asserted asynchronously and released synchronously by ``dpp_sync``, whose two flops are the only
+flops off the scan chains because they hold the asynchronous reset. ``scan_mode`` bypasses them. The four
+handshake registers (``tile_ready``, ``base_ready``, ``status_valid``, ``out_valid``) use flops with an
+asynchronous clear, so no port offers or takes a transfer from the moment ``rst_n`` falls. The ASAP7 scan flops
+have no reset pin, so these four join scan chain 0 through a mux on their input, and every other register
+resets synchronously.
+
+Full scan has eight chains of equal length within one flop, stitched by location after global placement. In
+``shift`` mode ``scan_en`` and ``scan_mode`` are 1 by case analysis and the macros' chip enables are held off.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - Cells at ``HTAPS`` 4 after synthesis
+     - about 50,000, each horizontal tap about 2,500 more or less
+   * - Buffers added in layout
+     - about 3,000 for macro input hold and 3,000 for scan-shift hold
+   * - Flops
+     - about 12,500, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
+   * - Standard-cell area in the final layout
+     - about 9,000 um2
+   * - Macro area
+     - 20,971 um2
+   * - Core at 56%
+     - about 53,500 um2
+   * - SLVT share
+     - at most 28% of cells
+
+Verification
+------------
+
+The specification and a bit-exact Python model (``model/``) come first. The self-checking top-level
+testbench (``tb/``) is written from :doc:`interface` by a different author than the RTL, and checks every
+output pixel and status word against its own model. Its runs are listed in :doc:`design_review` against the
+faults they cover. The sign-off command runs the bench on the RTL and on both netlists, coverage, mutants,
+equivalence, timing in both modes at both corners, the layout checks and the decks.
