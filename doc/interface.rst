@@ -36,7 +36,8 @@ Ports
    * - ``tile_data[255:0]``
      - in
      - west
-     - Eight premultiplied ARGB8888 pixels (pixel 0 in bits 31:0), or a configuration packet
+     - Eight premultiplied ARGB8888 pixels (pixel 0 in bits 31:0, each with alpha in bits 31:24 and blue in
+       bits 7:0), or a configuration packet
    * - ``status_valid``, ``status_ready``
      - out, in
      - west
@@ -197,7 +198,8 @@ unused addresses read as 0 and ignore writes.
      - 0
      - Horizontal coefficient of phase ``p`` and tap ``k`` at address ``0x80 + 8p + k``. Taps ``k >= HTAPS`` read as 0 and ignore writes
 
-Values out of range are clamped when they are written, and the register holds the clamped value:
+A field takes its bits of the written value, and a field value out of range is then clamped, so the
+register holds the clamped value:
 
 * A step below 0x1000 becomes 0x1000 and one above 0x8000 becomes 0x8000, and ``h_step_clamped`` or
   ``v_step_clamped`` is set.
@@ -266,8 +268,9 @@ Where requests meet
    * - Status stream full
      - A read waits at the tile port until its response can be queued. Responses keep request order
    * - Read of ``STATUS`` and a flag being set
-     - The flag is set in the cycle after its cause and a read sees it from the next cycle on, so reads of
-       ``clipped`` are only defined once the frame concerned has left the block
+     - The clamp flags follow stream order like any write. ``clipped`` is set by the blend in the cycle after
+       it drops a layer pixel, so a read of ``clipped`` is defined only once the base frames concerned, and
+       the ``base_sof`` after them, have been accepted
    * - Write of 1 to a ``STATUS`` flag and the flag being set in the same cycle
      - The flag stays set
    * - Bank swap against fill
@@ -279,6 +282,8 @@ Where requests meet
    * - Base frame without a matching tile frame
      - The base stream waits (``base_ready`` low) at ``base_sof`` until the pipe has started the matching tile
        frame
+   * - Base pixels before the first ``base_sof`` after reset
+     - They belong to no frame and leave unchanged
    * - Reset against a transfer
      - From the moment ``rst_n`` falls until the second rising edge of ``clk`` after it rises, ``tile_ready``,
        ``base_ready``, ``status_valid`` and ``out_valid`` are low, so no transfer takes place. Data in flight is

@@ -1,0 +1,491 @@
+"""Bit-exact port-level model of the dpp display pipe."""
+
+import argparse
+import copy
+import dataclasses
+import hashlib
+import json
+import random
+import sys
+
+CTRL = 0x00
+SRC_SIZE = 0x01
+OUT_SIZE = 0x02
+H_SCALE = 0x03
+V_SCALE = 0x04
+WINDOW = 0x05
+PLANE_ALPHA = 0x06
+STATUS = 0x07
+PARAMS = 0x08
+V_COEF = 0x40
+H_COEF = 0x80
+
+REGISTER_NAMES = {
+    "CTRL": CTRL,
+    "SRC_SIZE": SRC_SIZE,
+    "OUT_SIZE": OUT_SIZE,
+    "H_SCALE": H_SCALE,
+    "V_SCALE": V_SCALE,
+    "WINDOW": WINDOW,
+    "PLANE_ALPHA": PLANE_ALPHA,
+    "STATUS": STATUS,
+    "PARAMS": PARAMS,
+}
+
+H_STEP_CLAMPED = 1 << 0
+V_STEP_CLAMPED = 1 << 1
+SIZE_CLAMPED = 1 << 2
+CLIPPED = 1 << 3
+
+TAG_PIXEL = 0
+TAG_FIRST = 1
+TAG_WRITE = 2
+TAG_READ = 3
+
+STEP_MIN = 0x1000
+STEP_MAX = 0x8000
+MAX_WIDTH = 720
+MAX_HEIGHT = 4088
+CHANNEL_MAX = 1023
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+# Configuration
+
+@dataclasses.dataclass
+class Config:
+    rotate_270: int = 0
+    layer_enable: int = 0
+    src_width: int = MAX_WIDTH
+    src_height: int = 8
+    out_width: int = 8
+    out_height: int = 8
+    h_step: int = 0x4000
+    h_phase: int = 0
+    v_step: int = 0x4000
+    v_phase: int = 0
+    window_x: int = 0
+    window_y: int = 0
+    plane_alpha: int = 255
+    v_coef: list = dataclasses.field(default_factory=lambda: [[0] * 4 for _ in range(16)])
+    h_coef: list = dataclasses.field(default_factory=lambda: [[0] * 8 for _ in range(16)])
+
+
+class Registers:
+    def __init__(self, htaps):
+        if not 3 <= htaps <= 6:
+            raise ValueError(f"HTAPS {htaps} outside 3 to 6")
+        self.htaps = htaps
+        self.staged = Config()
+        self.status = 0
+
+    def snapshot(self):
+        return copy.deepcopy(self.staged)
+
+    def write(self, address, value):
+        staged = self.staged
+        if address == CTRL:
+            staged.rotate_270 = value & 1
+            staged.layer_enable = value >> 1 & 1
+        elif address == SRC_SIZE:
+            width = value & 0x3FF
+            height = value >> 16 & 0xFFF
+            staged.src_width = clamp(width & ~7, 8, MAX_WIDTH)
+            staged.src_height = clamp(height & ~7, 8, MAX_HEIGHT)
+            if (staged.src_width, staged.src_height) != (width, height):
+                self.status |= SIZE_CLAMPED
+        elif address == OUT_SIZE:
+            width = value & 0xFFF
+            height = value >> 16 & 0xFFF
+            staged.out_width = max(width, 1)
+            staged.out_height = max(height, 1)
+            if width == 0 or height == 0:
+                self.status |= SIZE_CLAMPED
+        elif address in (H_SCALE, V_SCALE):
+            step = value & 0xFFFF
+            phase = value >> 16 & 0x3FFF
+            clamped = clamp(step, STEP_MIN, STEP_MAX)
+            if clamped != step:
+                self.status |= H_STEP_CLAMPED if address == H_SCALE else V_STEP_CLAMPED
+            if address == H_SCALE:
+                staged.h_step, staged.h_phase = clamped, phase
+            else:
+                staged.v_step, staged.v_phase = clamped, phase
+        elif address == WINDOW:
+            staged.window_x = value & 0xFFF
+            staged.window_y = value >> 16 & 0xFFF
+        elif address == PLANE_ALPHA:
+            staged.plane_alpha = value & 0xFF
+        elif address == STATUS:
+            self.status &= ~value
+        elif V_COEF <= address < H_COEF:
+            phase, tap = divmod(address - V_COEF, 4)
+            staged.v_coef[phase][tap] = value & 0x3FF
+        elif H_COEF <= address <= 0xFF:
+            phase, tap = divmod(address - H_COEF, 8)
+            if tap < self.htaps:
+                staged.h_coef[phase][tap] = value & 0x3FF
+
+    def read(self, address):
+        staged = self.staged
+        if address == CTRL:
+            return staged.rotate_270 | staged.layer_enable << 1
+        if address == SRC_SIZE:
+            return staged.src_width | staged.src_height << 16
+        if address == OUT_SIZE:
+            return staged.out_width | staged.out_height << 16
+        if address == H_SCALE:
+            return staged.h_step | staged.h_phase << 16
+        if address == V_SCALE:
+            return staged.v_step | staged.v_phase << 16
+        if address == WINDOW:
+            return staged.window_x | staged.window_y << 16
+        if address == PLANE_ALPHA:
+            return staged.plane_alpha
+        if address == STATUS:
+            return self.status
+        if address == PARAMS:
+            return self.htaps
+        if V_COEF <= address < H_COEF:
+            phase, tap = divmod(address - V_COEF, 4)
+            return staged.v_coef[phase][tap]
+        if H_COEF <= address <= 0xFF:
+            phase, tap = divmod(address - H_COEF, 8)
+            return staged.h_coef[phase][tap]
+        return 0
+
+
+# Rotation
+
+def tile_position(rotate_270, band, tile, beat, pixel):
+    if rotate_270:
+        return 8 * tile + beat, 8 * band + 7 - pixel
+    return 8 * tile + 7 - beat, 8 * band + pixel
+
+
+def rotate_tiles(beats, width, height, rotate_270):
+    rotated = [[0] * width for _ in range(height)]
+    for index, data in enumerate(beats):
+        band, offset = divmod(index, width)
+        tile, beat = divmod(offset, 8)
+        for pixel in range(8):
+            column, line = tile_position(rotate_270, band, tile, beat, pixel)
+            rotated[line][column] = data >> 32 * pixel & 0xFFFFFFFF
+    return rotated
+
+
+# Pixel arithmetic
+
+def widen(channel):
+    return channel << 2 | channel >> 6
+
+
+def widen_pixel(word):
+    return tuple(widen(word >> shift & 0xFF) for shift in (24, 16, 8, 0))
+
+
+def signed_coef(raw):
+    return raw - 0x400 if raw & 0x200 else raw
+
+
+def round_sum(total):
+    return (total + 128) >> 8
+
+
+def limit_to_alpha(pixel):
+    alpha = pixel[0]
+    return (alpha,) + tuple(min(colour, alpha) for colour in pixel[1:])
+
+
+def filter_pixel(window, coefs):
+    channels = []
+    for channel in range(4):
+        total = sum(coef * pixel[channel] for coef, pixel in zip(coefs, window))
+        channels.append(clamp(round_sum(total), 0, CHANNEL_MAX))
+    return limit_to_alpha(channels)
+
+
+def filter_line(samples, coefs, phase, step, count):
+    taps = len(coefs[0])
+    centre = (taps - 1) >> 1
+    last = len(samples) - 1
+    line = []
+    for index in range(count):
+        position = phase + index * step
+        whole = position >> 14
+        fraction = position >> 10 & 15
+        window = [samples[clamp(whole - centre + tap, 0, last)] for tap in range(taps)]
+        line.append(filter_pixel(window, coefs[fraction]))
+    return line
+
+
+def scale_alpha(value, alpha, bits):
+    return (value * (alpha + (alpha >> (bits - 1))) + (1 << (bits - 1))) >> bits
+
+
+def apply_plane_alpha(pixel, plane_alpha):
+    return tuple(scale_alpha(channel, plane_alpha, 8) for channel in pixel)
+
+
+def blend_pixel(base, layer):
+    remaining = CHANNEL_MAX - layer[0]
+    result = 0
+    for shift, colour in zip((20, 10, 0), layer[1:]):
+        below = base >> shift & 0x3FF
+        result |= min(CHANNEL_MAX, colour + scale_alpha(below, remaining, 10)) << shift
+    return result
+
+
+def scale_layer(rotated, config, htaps):
+    source = [[widen_pixel(word) for word in line] for line in rotated]
+    v_coefs = [[signed_coef(raw) for raw in phase] for phase in config.v_coef]
+    h_coefs = [[signed_coef(raw) for raw in phase[:htaps]] for phase in config.h_coef]
+
+    columns = [
+        filter_line(column, v_coefs, config.v_phase, config.v_step, config.out_height)
+        for column in zip(*source)
+    ]
+    vertical = [list(line) for line in zip(*columns)]
+    layer = [filter_line(line, h_coefs, config.h_phase, config.h_step, config.out_width) for line in vertical]
+    return [[apply_plane_alpha(pixel, config.plane_alpha) for pixel in line] for line in layer]
+
+
+# Frames
+
+@dataclasses.dataclass
+class TileFrame:
+    config: Config
+    beats: list = dataclasses.field(default_factory=list)
+
+    @property
+    def length(self):
+        return self.config.src_width * self.config.src_height // 8
+
+    @property
+    def complete(self):
+        return len(self.beats) == self.length
+
+    def layer(self, htaps):
+        rotated = rotate_tiles(self.beats, self.config.src_width, self.config.src_height, self.config.rotate_270)
+        return scale_layer(rotated, self.config, htaps)
+
+
+def covered(config, x, y):
+    return (
+        config.layer_enable == 1
+        and config.window_x <= x < config.window_x + config.out_width
+        and config.window_y <= y < config.window_y + config.out_height
+    )
+
+
+# A disabled layer is dropped whole without counting as clipped.
+def line_clipped(config, y, line_width):
+    in_window = config.window_y <= y < config.window_y + config.out_height
+    return config.layer_enable == 1 and in_window and config.window_x + config.out_width > line_width
+
+
+def bottom_clipped(config, lines):
+    return config.layer_enable == 1 and config.window_y + config.out_height > lines
+
+
+@dataclasses.dataclass
+class Result:
+    output: list
+    status_words: list
+    status: int
+    clip_frames: list
+
+
+def accept_tiles(registers, tile_beats):
+    frames = []
+    reads = []
+    cleared_at = 0
+    for tag, data in tile_beats:
+        address = data & 0xFF
+        if tag == TAG_WRITE:
+            value = data >> 32 & 0xFFFFFFFF
+            registers.write(address, value)
+            if address == STATUS and value & CLIPPED:
+                cleared_at = len(frames)
+        elif tag == TAG_READ:
+            reads.append((address, registers.read(address), len(frames), cleared_at))
+        elif tag == TAG_FIRST:
+            if frames and not frames[-1].complete:
+                raise ValueError(f"tag 1 beat inside tile frame {len(frames) - 1}")
+            frames.append(TileFrame(registers.snapshot(), [data]))
+        elif frames and not frames[-1].complete:
+            frames[-1].beats.append(data)
+    return frames, reads, cleared_at
+
+
+def blend_frames(frames, base_pixels, htaps):
+    output = []
+    clip_frames = []
+    frame = -1
+    config = None
+    layer = None
+    x = y = 0
+
+    # Pixels ahead of the first base_sof belong to no frame and pass unchanged.
+    for pixel, sof, eol in base_pixels:
+        if sof:
+            if frame >= 0 and bottom_clipped(config, y):
+                clip_frames.append(frame + 1)
+            frame += 1
+            if frame >= len(frames) or not frames[frame].complete:
+                raise ValueError(f"base frame {frame} has no complete tile frame")
+            config = frames[frame].config
+            layer = frames[frame].layer(htaps) if config.layer_enable else None
+            x = y = 0
+
+        if frame >= 0 and covered(config, x, y):
+            pixel = blend_pixel(pixel, layer[y - config.window_y][x - config.window_x])
+        output.append((pixel, sof, eol))
+
+        if eol:
+            if frame >= 0 and line_clipped(config, y, x + 1):
+                clip_frames.append(frame)
+            x = 0
+            y += 1
+        else:
+            x += 1
+    return output, clip_frames
+
+
+def clipped_between(clip_frames, first, end):
+    return any(first <= frame < end for frame in clip_frames)
+
+
+def run(htaps, tile_beats, base_pixels):
+    registers = Registers(htaps)
+    frames, reads, cleared_at = accept_tiles(registers, tile_beats)
+    output, clip_frames = blend_frames(frames, base_pixels, htaps)
+
+    # A clip event is counted against the base frame during which it is seen (a bottom clip at the
+    # next base_sof). Reads and clears of clipped are ordered against base frames before the tile
+    # frame count at that point, which holds once those frames have left the block.
+    status_words = []
+    for address, value, started, cleared in reads:
+        if address == STATUS and clipped_between(clip_frames, cleared, started):
+            value |= CLIPPED
+        status_words.append(value)
+
+    status = registers.status
+    if clipped_between(clip_frames, cleared_at, len(frames)):
+        status |= CLIPPED
+    return Result(output, status_words, status, clip_frames)
+
+
+# Case files
+
+def random_pixel(generator):
+    alpha = generator.randrange(256)
+    colours = [generator.randint(0, alpha) for _ in range(3)]
+    return alpha << 24 | colours[0] << 16 | colours[1] << 8 | colours[2]
+
+
+def random_beat(generator):
+    data = 0
+    for pixel in range(8):
+        data |= random_pixel(generator) << 32 * pixel
+    return data
+
+
+def register_address(name):
+    if isinstance(name, int):
+        return name
+    return REGISTER_NAMES[name] if name in REGISTER_NAMES else int(name, 0)
+
+
+def number(value):
+    return value if isinstance(value, int) else int(value, 0)
+
+
+def coefficient_writes(base, stride, taps):
+    table = taps if isinstance(taps[0], list) else [taps] * 16
+    for phase, row in enumerate(table):
+        for tap, coef in enumerate(row):
+            yield base + stride * phase + tap, number(coef) & 0x3FF
+
+
+# Tile items are ["write", register, value], ["v_coef", taps], ["h_coef", taps], ["read", register]
+# and ["frame", seed]. Taps are one list for all 16 phases or a list of 16 lists.
+def build_tile_stream(htaps, items):
+    registers = Registers(htaps)
+    beats = []
+
+    def write(address, value):
+        registers.write(address, value)
+        beats.append((TAG_WRITE, value << 32 | address))
+
+    for kind, *arguments in items:
+        if kind == "write":
+            write(register_address(arguments[0]), number(arguments[1]))
+        elif kind == "v_coef":
+            for address, value in coefficient_writes(V_COEF, 4, arguments[0]):
+                write(address, value)
+        elif kind == "h_coef":
+            for address, value in coefficient_writes(H_COEF, 8, arguments[0]):
+                write(address, value)
+        elif kind == "read":
+            beats.append((TAG_READ, register_address(arguments[0])))
+        elif kind == "frame":
+            generator = random.Random(arguments[0])
+            length = registers.staged.src_width * registers.staged.src_height // 8
+            for index in range(length):
+                beats.append((TAG_FIRST if index == 0 else TAG_PIXEL, random_beat(generator)))
+        else:
+            raise ValueError(f"unknown tile item {kind}")
+    return beats
+
+
+def build_base_stream(frames):
+    pixels = []
+    for width, height, seed in frames:
+        generator = random.Random(seed)
+        for y in range(height):
+            for x in range(width):
+                pixels.append((generator.getrandbits(30), int(x == 0 and y == 0), int(x == width - 1)))
+    return pixels
+
+
+def load_case(path):
+    with open(path) as handle:
+        case = json.load(handle)
+    htaps = case.get("htaps", 4)
+    return htaps, build_tile_stream(htaps, case["tile"]), build_base_stream(case["base"])
+
+
+def output_word(pixel, sof, eol):
+    return int(sof) << 31 | int(eol) << 30 | pixel
+
+
+def output_digest(output):
+    digest = hashlib.sha256()
+    for entry in output:
+        digest.update(output_word(*entry).to_bytes(4, "little"))
+    return digest.hexdigest()
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Expected output of the dpp block for one case file.")
+    parser.add_argument("case", help="JSON case file, such as tests/cases/rot90_identity.json")
+    parser.add_argument("--pixels", action="store_true", help="also print every output word (sof in bit 31, eol in 30)")
+    arguments = parser.parse_args(argv)
+
+    result = run(*load_case(arguments.case))
+    print(f"output_pixels {len(result.output)}")
+    print(f"output_sha256 {output_digest(result.output)}")
+    print(" ".join(["status_words"] + [f"0x{word:08x}" for word in result.status_words]))
+    print(f"status 0x{result.status:x}")
+    if arguments.pixels:
+        for entry in result.output:
+            print(f"{output_word(*entry):08x}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
