@@ -1,0 +1,54 @@
+// Two-stage multiplier. The first stage multiplies a by the low and high halves of b and the second adds
+// the partial products, so product is a * b of the operands two enabled edges earlier. Both stages hold
+// while enable is low, and a and b should come straight from registers.
+module dpp_mul #(
+  parameter int A_WIDTH = 10,
+  parameter int B_WIDTH = 10,
+  parameter bit A_SIGNED = 1'b0,
+  parameter bit B_SIGNED = 1'b0
+) (
+  input  logic                       clk,
+  input  logic                       enable,
+  input  logic [A_WIDTH-1:0]         a,
+  input  logic [B_WIDTH-1:0]         b,
+  output logic [A_WIDTH+B_WIDTH-1:0] product
+);
+
+  localparam int LOW_WIDTH = B_WIDTH / 2;
+  localparam int HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
+  localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
+
+  // Operands with one extra bit for the sign
+  logic signed [A_WIDTH:0] a_operand;
+  logic signed [LOW_WIDTH:0] low_operand;
+  logic signed [HIGH_WIDTH:0] high_operand;
+
+  assign a_operand = {A_SIGNED & a[A_WIDTH-1], a};
+  assign low_operand = {1'b0, b[LOW_WIDTH-1:0]};
+  assign high_operand = {B_SIGNED & b[B_WIDTH-1], b[B_WIDTH-1:LOW_WIDTH]};
+
+  // Each partial product fits its register, so the multiply is done at the register width.
+  logic signed [A_WIDTH+LOW_WIDTH-1:0] low_product;
+  logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_product;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      low_product <= a_operand * low_operand;
+      high_product <= a_operand * high_operand;
+    end
+  end
+
+  // Sum of the halves
+  logic [PRODUCT_WIDTH-1:0] low_term;
+  logic [PRODUCT_WIDTH-1:0] high_term;
+
+  assign low_term = {{HIGH_WIDTH{A_SIGNED & low_product[A_WIDTH+LOW_WIDTH-1]}}, low_product};
+  assign high_term = {high_product, {LOW_WIDTH{1'b0}}};
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      product <= low_term + high_term;
+    end
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+// Single-port 256-word by 256-bit SRAM around the fakeram7_256x256 macro
+module dpp_sram_256x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+  input  logic         scan_mode
+);
+
+  // The macro stays idle in test mode, because scan shifting would otherwise write random words.
+  fakeram7_256x256 u_macro (
+    .clk(clk),
+    .ce_in(ce & ~scan_mode),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
