@@ -1,0 +1,624 @@
+// The sequencer heads the pipe. In every enabled cycle it decides one slot: whether a source column
+// enters, which bank words and line-buffer words are read, and whether the horizontal filter shifts and
+// emits. The decisions leave through one register stage and travel down the pipe beside the data, so no
+// later stage decides anything. A frame takes the staged configuration once the pipe is empty, primes
+// the line buffers with lines 0 and 1, and then runs one pass for each output line.
+//
+// Pass and window rule. Output line y sits at P = phase + y * step, with n = P >> 14, and its newest
+// line is m = min(n + 2, H - 1). The window is lines m - 3 to m, clamped at the top. Line m always comes
+// from the bank through serializer B. When m has moved by two since the last pass, line m - 1 comes from
+// the bank as well, through serializer A, and otherwise it is in a line buffer with the older lines.
+// A line read through A is always written into the line buffer that no tap uses. Line m is written only
+// when the next pass moves on, into the slot of line m - 3, word by word after that word's read.
+// A bank is released before the first pass that reads none of its lines, and at frame end every band
+// of the frame is released, including bands the output never reached, once they have been filled.
+module dpp_sequencer #(
+  parameter int HTAPS = 4,
+  parameter int CREDITS = 32
+) (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+  input  logic        pipe_en,
+
+  // Staged configuration
+  input  logic        cfg_pending,
+  output logic        cfg_take,
+  input  logic        cfg_layer_enable,
+  input  logic [9:0]  cfg_src_width,
+  input  logic [11:0] cfg_src_height,
+  input  logic [11:0] cfg_out_width,
+  input  logic [11:0] cfg_out_height,
+  input  logic [15:0] cfg_h_step,
+  input  logic [13:0] cfg_h_phase,
+  input  logic [15:0] cfg_v_step,
+  input  logic [13:0] cfg_v_phase,
+  input  logic [11:0] cfg_win_x,
+  input  logic [11:0] cfg_win_y,
+  input  logic [7:0]  cfg_plane_alpha,
+
+  // Banks
+  input  logic [1:0]  bank_full,
+  input  logic [1:0]  bank_first,
+  input  logic [1:0]  bank_last,
+  output logic        release_valid,
+  output logic        release_bank,
+
+  // Bank reads and serializers
+  output logic        read_valid,
+  output logic        read_bank,
+  output logic [9:0]  read_address,
+  output logic        a_load,
+  output logic        a_bank,
+  output logic        b_bank,
+  output logic        inject,
+  output logic [9:0]  column,
+
+  // Line buffers and vertical taps
+  output logic        buffer_read,
+  output logic [2:0]  buffer_read_mask,
+  output logic [7:0]  buffer_read_address,
+  output logic        buffer_write_a,
+  output logic        buffer_write_b,
+  output logic [1:0]  buffer_slot_a,
+  output logic [1:0]  buffer_slot_b,
+  output logic [11:0] tap_source,
+  output logic [3:0]  v_phase,
+
+  // Horizontal filter
+  output logic        h_shift,
+  output logic        h_first,
+  output logic        h_replicate,
+  output logic        h_emit,
+  output logic [3:0]  h_phase,
+  output logic        h_eol,
+  output logic        h_eof,
+
+  // Layer FIFO and blend
+  output logic [7:0]  plane_alpha,
+  input  logic        credit_return,
+  output logic        frame_push,
+  input  logic        frame_queue_full,
+  output logic        frame_enable,
+  output logic [11:0] frame_win_x,
+  output logic [11:0] frame_win_y
+);
+
+  localparam int HALF = (HTAPS - 1) >> 1;
+  localparam logic [13:0] RIGHT = 14'(HTAPS - 1 - HALF);
+  localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
+
+  // An emitted pixel meets the plane alpha at the layer FIFO's first multiplier stage on the 15th
+  // enabled edge after its decision, so the next frame's values are taken no earlier than the 16th.
+  localparam logic [4:0] DRAIN = 5'd15;
+
+  // The blend takes a frame's base start only after its queue entry, and the entry is pushed once the
+  // frame's first layer pixel is in the FIFO, 17 enabled edges after its decision. So the base pixels
+  // of a frame never wait inside the block for a layer that is still being primed.
+  localparam logic [4:0] ANNOUNCE = 5'd17;
+
+  // Tap sources
+  localparam logic [2:0] SOURCE_A = 3'd3;
+  localparam logic [2:0] SOURCE_B = 3'd4;
+
+  typedef enum logic [2:0] {
+    TAKE,
+    SETUP,
+    BANKS,
+    PRELOAD,
+    STREAM,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  // Active frame
+  logic [9:0]  width;
+  logic [11:0] height;
+  logic [11:0] out_width;
+  logic [11:0] out_height;
+  logic [15:0] h_step;
+  logic [13:0] h_start;
+  logic [15:0] v_step;
+  logic [8:0]  bands;
+  logic [6:0]  tile_words;
+  logic [7:0]  buffer_words;
+
+  assign bands = height[11:3];
+  assign tile_words = width[9:3];
+  assign buffer_words = width[9:2];
+
+  // Frame progress
+  logic        prime;
+  logic [11:0] line;
+  logic [16:0] v_position;
+  logic [26:0] v_position_next;
+  logic [11:0] newest_before;
+  logic        head;
+  logic [8:0]  head_band;
+  logic [1:0]  slot_newest;
+  logic [1:0]  slot_second;
+  logic [1:0]  slot_third;
+  logic [CREDIT_WIDTH-1:0] credits;
+  logic [4:0]  drain;
+  logic        unannounced;
+  logic [4:0]  announce;
+
+  // Pass
+  logic [11:0] newest;
+  logic [12:0] center;
+  logic [1:0]  new_lines;
+  logic        write_newest;
+  logic [3:0]  pass_phase;
+  logic        two_lines;
+  logic [2:0]  a_row;
+  logic [2:0]  b_row;
+  logic        pass_a_bank;
+  logic        pass_b_bank;
+  logic [11:0] pass_taps;
+  logic [2:0]  pass_mask;
+  logic [1:0]  pass_slot_a;
+  logic [1:0]  pass_slot_b;
+  logic [1:0]  preload;
+
+  // Columns and emits
+  logic [13:0] position;
+  logic [11:0] emitted;
+  logic [13:0] right;
+  logic [3:0]  emit_phase;
+  logic [26:0] h_position_next;
+
+  // Frame take
+  logic take;
+
+  assign take = state == TAKE && cfg_pending && drain == '0 && !unannounced && announce == '0
+                && !frame_queue_full && !frame_push;
+
+  // Vertical position of this pass and the next
+  logic [13:0] reach;
+  logic [13:0] reach_next;
+  logic [11:0] newest_now;
+  logic [11:0] newest_next;
+
+  assign reach = 14'(v_position[16:4]) + 14'd2;
+  assign reach_next = 14'(v_position_next[26:14]) + 14'd2;
+  assign newest_now = reach < 14'(height - 12'd1) ? reach[11:0] : height - 12'd1;
+  assign newest_next = reach_next < 14'(height - 12'd1) ? reach_next[11:0] : height - 12'd1;
+
+  // Banks of the pass, with a release still in the decision register taken as done
+  logic [1:0]  full_seen;
+  logic [8:0]  lowest_band;
+  logic [11:0] second;
+  logic        b_bank_now;
+  logic        a_bank_now;
+  logic        banks_ready;
+
+  assign full_seen = bank_full & ~({release_valid & release_bank, release_valid & ~release_bank});
+  assign two_lines = new_lines == 2'd2;
+  assign second = newest - 12'd1;
+  assign lowest_band = two_lines ? second[11:3] : newest[11:3];
+  assign b_bank_now = newest[11:3] == head_band ? head : ~head;
+  assign a_bank_now = second[11:3] == head_band ? head : ~head;
+  assign banks_ready = full_seen[b_bank_now] && (!two_lines || full_seen[a_bank_now]);
+
+  // Vertical taps, clamped to the frame and named by their distance below the newest line
+  logic signed [14:0] wanted [4];
+  logic [11:0]        tap_line [4];
+  logic [1:0]         tap_distance [4];
+  logic [11:0]        taps_now;
+  logic [2:0]         mask_now;
+
+  always_comb begin
+    mask_now = '0;
+    for (int k = 0; k < 4; k++) begin
+      wanted[k] = $signed({2'b00, center}) - 15'sd1 + 15'(k);
+      if (wanted[k] < 0) begin
+        tap_line[k] = '0;
+      end else if (wanted[k] > $signed({3'b000, height - 12'd1})) begin
+        tap_line[k] = height - 12'd1;
+      end else begin
+        tap_line[k] = wanted[k][11:0];
+      end
+      tap_distance[k] = 2'(newest - tap_line[k]);
+      case (tap_distance[k])
+        2'd0: taps_now[3*k +: 3] = SOURCE_B;
+        2'd1: taps_now[3*k +: 3] = two_lines ? SOURCE_A : {1'b0, slot_newest};
+        2'd2: taps_now[3*k +: 3] = two_lines ? {1'b0, slot_newest} : {1'b0, slot_second};
+        default: taps_now[3*k +: 3] = two_lines ? {1'b0, slot_second} : {1'b0, slot_third};
+      endcase
+      if (!taps_now[3*k+2] && !prime) begin
+        mask_now[taps_now[3*k +: 2]] = 1'b1;
+      end
+    end
+  end
+
+  // Column and emit decision
+  logic       emitting;
+  logic       in_band;
+  logic       below;
+  logic       shift;
+  logic       emit;
+  logic       last_emit;
+  logic       pass_done;
+  logic [9:0] here;
+  logic       more_tiles;
+  logic       more_words;
+
+  assign emitting = !prime && emitted != out_width;
+  assign in_band = position < 14'(width);
+  assign below = position < right;
+  assign shift = emitting ? !(position > right) : in_band;
+  assign emit = emitting && !below && credits != '0;
+  assign last_emit = emitted == out_width - 12'd1;
+  assign pass_done = (prime || !emitting || emit && last_emit) && position + 14'(shift) >= 14'(width);
+  assign here = position[9:0];
+  assign more_tiles = here[9:3] != tile_words - 7'd1;
+  assign more_words = here[9:2] != buffer_words - 8'd1;
+
+  // Frame and pass control
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      state <= TAKE;
+      head <= 1'b0;
+      head_band <= '0;
+      prime <= 1'b0;
+      credits <= CREDIT_WIDTH'(CREDITS);
+      drain <= '0;
+    end else if (pipe_en) begin
+      credits <= credits - CREDIT_WIDTH'(state == STREAM && emit) + CREDIT_WIDTH'(credit_return);
+      if (state == STREAM && emit) begin
+        drain <= DRAIN;
+      end else if (drain != '0) begin
+        drain <= drain - 5'd1;
+      end
+
+      case (state)
+        TAKE: begin
+          if (take) begin
+            state <= SETUP;
+            prime <= 1'b1;
+            head_band <= '0;
+          end
+        end
+        SETUP: begin
+          state <= BANKS;
+        end
+        BANKS: begin
+          if (lowest_band != head_band) begin
+            head <= ~head;
+            head_band <= head_band + 9'd1;
+          end else if (banks_ready) begin
+            state <= PRELOAD;
+          end
+        end
+        PRELOAD: begin
+          if (preload == 2'd3) begin
+            state <= STREAM;
+          end
+        end
+        STREAM: begin
+          if (pass_done) begin
+            prime <= 1'b0;
+            state <= !prime && line == out_height - 12'd1 ? FINISH : SETUP;
+          end
+        end
+        FINISH: begin
+          if (head_band == bands) begin
+            state <= TAKE;
+          end else if (full_seen[head]) begin
+            head <= ~head;
+            head_band <= head_band + 9'd1;
+          end
+        end
+        default: begin
+          state <= TAKE;
+        end
+      endcase
+    end
+  end
+
+  // Active frame values, taken with the frame
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      width <= 10'd8;
+      height <= 12'd8;
+      out_width <= 12'd1;
+      out_height <= 12'd1;
+      h_step <= 16'h4000;
+      h_start <= '0;
+      v_step <= 16'h4000;
+      plane_alpha <= 8'hff;
+      frame_enable <= 1'b0;
+      frame_win_x <= '0;
+      frame_win_y <= '0;
+    end else if (pipe_en && take) begin
+      width <= cfg_src_width;
+      height <= cfg_src_height;
+      out_width <= cfg_out_width;
+      out_height <= cfg_out_height;
+      h_step <= cfg_h_step;
+      h_start <= cfg_h_phase;
+      v_step <= cfg_v_step;
+      plane_alpha <= cfg_plane_alpha;
+      frame_enable <= cfg_layer_enable;
+      frame_win_x <= cfg_win_x;
+      frame_win_y <= cfg_win_y;
+    end
+  end
+
+  // The take pulse is not held by pipe_en, so the tables are copied exactly once. The queue push is
+  // held like any slot, because the blend counts it on an enabled edge.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      cfg_take <= 1'b0;
+    end else begin
+      cfg_take <= pipe_en && take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      unannounced <= 1'b0;
+      announce <= '0;
+      frame_push <= 1'b0;
+    end else if (pipe_en) begin
+      if (take) begin
+        unannounced <= 1'b1;
+      end else if (state == STREAM && emit && unannounced) begin
+        unannounced <= 1'b0;
+        announce <= ANNOUNCE;
+      end else if (announce != '0) begin
+        announce <= announce - 5'd1;
+      end
+      frame_push <= announce == 5'd1;
+    end
+  end
+
+  // Vertical progress and line-buffer slots
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      line <= '0;
+      v_position <= '0;
+      v_position_next <= '0;
+      newest_before <= '0;
+      newest <= '0;
+      center <= '0;
+      new_lines <= '0;
+      write_newest <= 1'b0;
+      pass_phase <= '0;
+      slot_newest <= 2'd0;
+      slot_second <= 2'd1;
+      slot_third <= 2'd2;
+    end else if (pipe_en) begin
+      if (take) begin
+        line <= '0;
+        v_position <= {13'd0, cfg_v_phase[13:10]};
+        v_position_next <= {13'd0, cfg_v_phase} + 27'(cfg_v_step);
+        slot_newest <= 2'd0;
+        slot_second <= 2'd1;
+        slot_third <= 2'd2;
+      end
+
+      // The priming pass reads lines 0 and 1 as if m had moved from -1 to 1.
+      if (state == SETUP) begin
+        if (prime) begin
+          newest <= 12'd1;
+          new_lines <= 2'd2;
+          write_newest <= 1'b1;
+        end else begin
+          newest <= newest_now;
+          new_lines <= 2'(newest_now - newest_before);
+          write_newest <= line != out_height - 12'd1 && newest_next > newest_now;
+        end
+        center <= v_position[16:4];
+        pass_phase <= v_position[3:0];
+      end
+
+      if (state == STREAM && pass_done) begin
+        newest_before <= newest;
+        if (!prime) begin
+          line <= line + 12'd1;
+          v_position <= v_position_next[26:10];
+          v_position_next <= v_position_next + 27'(v_step);
+        end
+
+        // Slots after the writes: newest, second and third lines of the buffers
+        if (two_lines && write_newest) begin
+          slot_newest <= slot_second;
+          slot_second <= slot_third;
+          slot_third <= slot_newest;
+        end else if (two_lines || write_newest) begin
+          slot_newest <= slot_third;
+          slot_second <= slot_newest;
+          slot_third <= slot_second;
+        end
+      end
+    end
+  end
+
+  // Fixed values of the pass, settled when its banks are ready
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      a_row <= '0;
+      b_row <= '0;
+      pass_a_bank <= 1'b0;
+      pass_b_bank <= 1'b0;
+      pass_taps <= '0;
+      pass_mask <= '0;
+      pass_slot_a <= '0;
+      pass_slot_b <= '0;
+      preload <= '0;
+    end else if (pipe_en) begin
+      if (state == BANKS) begin
+        a_row <= second[2:0];
+        b_row <= newest[2:0];
+        pass_a_bank <= a_bank_now;
+        pass_b_bank <= b_bank_now;
+        pass_taps <= taps_now;
+        pass_mask <= mask_now;
+        pass_slot_a <= slot_third;
+        pass_slot_b <= two_lines ? slot_second : slot_third;
+      end
+      preload <= state == PRELOAD ? preload + 2'd1 : 2'd0;
+    end
+  end
+
+  // Columns and emits of the pass
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      position <= '0;
+      emitted <= '0;
+      right <= '0;
+      emit_phase <= '0;
+      h_position_next <= '0;
+    end else if (pipe_en) begin
+      if (state == PRELOAD) begin
+        position <= '0;
+        emitted <= '0;
+        right <= RIGHT;
+        emit_phase <= h_start[13:10];
+        h_position_next <= {13'd0, h_start} + 27'(h_step);
+      end else if (state == STREAM) begin
+        position <= position + 14'(shift);
+        if (emit) begin
+          emitted <= emitted + 12'd1;
+          right <= 14'(h_position_next[26:14]) + RIGHT;
+          emit_phase <= h_position_next[13:10];
+          h_position_next <= h_position_next + 27'(h_step);
+        end
+      end
+    end
+  end
+
+  // Slot decisions
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      release_valid <= 1'b0;
+      release_bank <= 1'b0;
+      read_valid <= 1'b0;
+      read_bank <= 1'b0;
+      read_address <= '0;
+      a_load <= 1'b0;
+      a_bank <= 1'b0;
+      b_bank <= 1'b0;
+      inject <= 1'b0;
+      column <= '0;
+      buffer_read <= 1'b0;
+      buffer_read_mask <= '0;
+      buffer_read_address <= '0;
+      buffer_write_a <= 1'b0;
+      buffer_write_b <= 1'b0;
+      buffer_slot_a <= '0;
+      buffer_slot_b <= '0;
+      tap_source <= '0;
+      v_phase <= '0;
+      h_shift <= 1'b0;
+      h_first <= 1'b0;
+      h_replicate <= 1'b0;
+      h_emit <= 1'b0;
+      h_phase <= '0;
+      h_eol <= 1'b0;
+      h_eof <= 1'b0;
+    end else if (pipe_en) begin
+      release_valid <= 1'b0;
+      read_valid <= 1'b0;
+      a_load <= 1'b0;
+      inject <= 1'b0;
+      buffer_read <= 1'b0;
+      h_shift <= 1'b0;
+      h_first <= 1'b0;
+      h_replicate <= 1'b0;
+      h_emit <= 1'b0;
+      h_eol <= 1'b0;
+      h_eof <= 1'b0;
+
+      // Fields of the pass ride with every slot
+      a_bank <= pass_a_bank;
+      b_bank <= pass_b_bank;
+      buffer_read_mask <= pass_mask;
+      buffer_write_a <= two_lines;
+      buffer_write_b <= write_newest;
+      buffer_slot_a <= pass_slot_a;
+      buffer_slot_b <= pass_slot_b;
+      tap_source <= pass_taps;
+      v_phase <= pass_phase;
+      column <= here;
+
+      // Releases
+      if (state == BANKS && lowest_band != head_band
+          || state == FINISH && head_band != bands && full_seen[head]) begin
+        release_valid <= 1'b1;
+        release_bank <= head;
+      end
+
+      // First words of the pass
+      if (state == PRELOAD) begin
+        case (preload)
+          2'd0: begin
+            read_valid <= two_lines;
+            read_bank <= pass_a_bank;
+            read_address <= {7'd0, a_row};
+          end
+          2'd1: begin
+            buffer_read <= 1'b1;
+            buffer_read_address <= '0;
+          end
+          2'd2: begin
+            a_load <= two_lines;
+            read_valid <= 1'b1;
+            read_bank <= pass_b_bank;
+            read_address <= {7'd0, b_row};
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      // Columns: A's next word is read four columns before its end and B's two columns before
+      if (state == STREAM) begin
+        inject <= shift && in_band;
+        if (shift && in_band) begin
+          if (here[2:0] == 3'd4 && more_tiles && two_lines) begin
+            read_valid <= 1'b1;
+            read_bank <= pass_a_bank;
+            read_address <= {here[9:3] + 7'd1, a_row};
+          end
+          if (here[2:0] == 3'd6 && more_tiles) begin
+            a_load <= two_lines;
+            read_valid <= 1'b1;
+            read_bank <= pass_b_bank;
+            read_address <= {here[9:3] + 7'd1, b_row};
+          end
+          if (here[1:0] == 2'd2 && more_words) begin
+            buffer_read <= 1'b1;
+            buffer_read_address <= here[9:2] + 8'd1;
+          end
+        end
+        h_shift <= !prime && shift && in_band;
+        h_first <= !prime && shift && position == '0;
+        h_replicate <= shift && !in_band;
+        h_emit <= emit;
+        h_phase <= emit_phase;
+        h_eol <= emit && last_emit;
+        h_eof <= emit && last_emit && line == out_height - 12'd1;
+      end
+    end
+  end
+
+  // Invariants
+  a_emit_needs_credit: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    pipe_en && state == STREAM && emit |-> credits != '0);
+
+  a_credits_bounded: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    credits <= CREDIT_WIDTH'(CREDITS));
+
+  a_release_full: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    pipe_en && release_valid |-> bank_full[release_bank]);
+
+  a_first_band: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    pipe_en && state == BANKS && prime && lowest_band == head_band && banks_ready |-> bank_first[b_bank_now]);
+
+  a_last_band: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    pipe_en && state == FINISH && head_band != bands && full_seen[head]
+    |-> bank_last[head] == (head_band == bands - 9'd1));
+
+endmodule
