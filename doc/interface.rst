@@ -293,9 +293,13 @@ Where requests meet
 Latency and throughput
 ----------------------
 
-Without back-pressure a base pixel reaches the output port at most six cycles after it is accepted. The pipe
-takes one source pixel per clock into the filters, and two per clock at 2:1 vertical downscale, and gives at
-most one output pixel per clock.
+Without back-pressure a base pixel is offered at the output port at most six cycles after the edge that
+accepted it (four in this design). Back-pressure here includes a covered base pixel that finds no layer pixel
+ready. The first layer pixels of a frame are ready about ``W + 50`` cycles after the pipe has emitted the last
+layer pixel of the previous frame, because the line buffers are primed first. A panel's vertical blanking
+covers this, so a base stream paced like the output (one pixel in four clocks) with some blanking between
+frames is never held. The pipe takes one source pixel per clock into the filters, and two per clock at 2:1
+vertical downscale, and gives at most one output pixel per clock.
 
 Reset
 -----

@@ -1,0 +1,40 @@
+include = "signoff/dpp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/dpp.v"
+def = "build/flow/final/dpp.def"
+gds = "build/flow/final/dpp.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpp.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpp.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Macros
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, so the scan outputs exist only in the layout"
+
+[power]
+workload = "test=workload"

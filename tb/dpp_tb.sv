@@ -1,0 +1,1277 @@
+`timescale 1ns/1ps
+
+module dpp_tb;
+  import dpp_tb_pkg::*;
+
+  // design ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         tile_valid = 1'b0;
+  logic         tile_ready;
+  logic [1:0]   tile_tag = '0;
+  logic [255:0] tile_data = '0;
+  logic         status_valid;
+  logic         status_ready = 1'b0;
+  logic [31:0]  status_data;
+  logic         base_valid = 1'b0;
+  logic         base_ready;
+  logic [29:0]  base_data = '0;
+  logic         base_sof = 1'b0;
+  logic         base_eol = 1'b0;
+  logic         out_valid;
+  logic         out_ready = 1'b0;
+  logic [29:0]  out_data;
+  logic         out_sof;
+  logic         out_eol;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  dpp dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .tile_valid   (tile_valid),
+    .tile_ready   (tile_ready),
+    .tile_tag     (tile_tag),
+    .tile_data    (tile_data),
+    .status_valid (status_valid),
+    .status_ready (status_ready),
+    .status_data  (status_data),
+    .base_valid   (base_valid),
+    .base_ready   (base_ready),
+    .base_data    (base_data),
+    .base_sof     (base_sof),
+    .base_eol     (base_eol),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .out_data     (out_data),
+    .out_sof      (out_sof),
+    .out_eol      (out_eol),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  real period_ns = 0.868;
+
+  // stream items
+  localparam int ITEM_BEAT    = 0;
+  localparam int ITEM_IDLE    = 1;
+  localparam int ITEM_BARRIER = 2;
+
+  localparam logic [31:0] NO_FRAME = 32'hFFFF_FFFF;
+
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [1:0]   tag;
+    logic [255:0] data;
+    logic [31:0]  count;
+    logic [31:0]  frame;
+    logic [31:0]  beat;
+  } tile_item_t;
+
+  typedef struct packed {
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [7:0]  address;
+    logic        capture;
+  } status_item_t;
+
+  typedef struct packed {
+    logic [29:0] data;
+    logic        sof;
+    logic        eol;
+    logic [31:0] hold;
+  } base_item_t;
+
+  typedef struct packed {
+    logic [29:0] data;
+    logic        sof;
+    logic        eol;
+    logic        last;
+    logic [15:0] frame;
+    logic [15:0] line;
+    logic [15:0] column;
+  } out_item_t;
+
+  tile_item_t   tile_script[$];
+  status_item_t status_expected[$];
+  base_item_t   base_script[$];
+  out_item_t    out_expected[$];
+  longint       base_accept_cycles[$];
+
+  // output ready patterns
+  localparam int OUT_ALWAYS = 0;
+  localparam int OUT_RANDOM = 1;
+  localparam int OUT_PANEL  = 2;
+  localparam int OUT_BURSTS = 3;
+
+  // coefficient sets
+  localparam int COEF_IDENTITY = 0;
+  localparam int COEF_LINEAR   = 1;
+  localparam int COEF_RANDOM   = 2;
+  localparam int COEF_WILD     = 3;
+
+  // source images
+  localparam int IMAGE_PREMULTIPLIED = 0;
+  localparam int IMAGE_ANY           = 1;
+  localparam int IMAGE_OPAQUE        = 2;
+
+  // run settings
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  int          htaps = 4;
+  int          tile_gap_percent = 0;
+  int          base_gap_percent = 0;
+  int          status_stall_percent = 0;
+  bit          status_hold = 1'b0;
+  int          out_mode = OUT_ALWAYS;
+  int          out_stall_numerator = 0;
+  int          out_stall_denominator = 1;
+  bit          check_latency = 1'b0;
+  bit          check_pace = 1'b0;
+  longint      cycle_limit = 400000;
+  longint      idle_limit = 20000;
+
+  random_stream tile_random;
+  random_stream base_random;
+  random_stream out_random;
+  random_stream status_random;
+  random_stream data_random;
+
+  // bench state
+  longint     cycle = 0;
+  longint     last_transfer = 0;
+  bit         streams_running = 1'b0;
+  bit         checking = 1'b0;
+  bit         reset_window = 1'b0;
+  bit         power_up = 1'b1;
+  int         edges_after_release = 0;
+  longint     reset_end_cycle = 0;
+  int         out_received = 0;
+  int         status_received = 0;
+  int         tile_beats_accepted = 0;
+  int         base_sof_count = 0;
+  int         max_latency = 0;
+  int         pace_gap_slots = 0;
+  logic [31:0] captured_status = '0;
+
+  bit          tile_offered = 1'b0;
+  tile_item_t  tile_current = '0;
+  int          tile_idle = 0;
+  bit          tile_first_after_reset = 1'b0;
+  longint      tile_first_accept = 0;
+  bit          base_offered = 1'b0;
+  bit          base_first_after_reset = 1'b0;
+  base_item_t  base_current = '0;
+  int          base_hold = 0;
+  bit          base_hold_done = 1'b0;
+  int          out_low_left = 0;
+  int          out_high_left = 0;
+  int          out_burst_count = 0;
+
+  bit          out_waiting = 1'b0;
+  logic [31:0] out_held = '0;
+  bit          out_offer_seen = 1'b0;
+  bit          pace_active = 1'b0;
+  bit          pace_started = 1'b0;
+  bit          status_waiting = 1'b0;
+  logic [31:0] status_held = '0;
+  bit          tile_held_by_status = 1'b0;
+
+  // throughput window, frame and beat where it opens and closes
+  int          measure_start_frame = -1;
+  int          measure_start_beat = 0;
+  int          measure_end_frame = -1;
+  int          measure_end_beat = 0;
+  bit          measuring = 1'b0;
+  longint      measure_start_cycle = 0;
+  longint      measure_end_cycle = 0;
+  longint      measure_pixels = 0;
+
+  // model state
+  register_model registers;
+  layer_frame    frames[$];
+  int            base_frames = 0;
+  int            output_total = 0;
+  int            frames_settled = 0;
+  bit            clipped_model = 1'b0;
+  bit            clipped_unknown = 1'b0;
+
+  function automatic void fail(string message);
+    $display("ERROR cycle %0d test %s: %s", cycle, test_name, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  // handshake outputs held low through reset
+  task automatic check_reset_outputs(string moment);
+    if (tile_ready !== 1'b0 || base_ready !== 1'b0 || status_valid !== 1'b0 || out_valid !== 1'b0)
+      fail($sformatf("%s: tile_ready %b base_ready %b status_valid %b out_valid %b, expected all low",
+                     moment, tile_ready, base_ready, status_valid, out_valid));
+  endtask
+
+  // At power-up an edge-triggered model clears on the first clock edge, so the first reset is
+  // judged only from the second edge on.
+  always @(negedge rst_n) begin
+    reset_window = 1'b1;
+    edges_after_release = 0;
+    #(period_ns / 8.0);
+    if (!power_up)
+      check_reset_outputs("just after rst_n fell");
+  end
+
+  // output stream
+  task automatic monitor_output();
+    out_item_t expected;
+    int        latency;
+
+    if (out_waiting && (out_valid !== 1'b1 || {out_data, out_sof, out_eol} !== out_held))
+      fail($sformatf("output changed while out_ready was low: valid %b data %h sof %b eol %b, held %h",
+                     out_valid, out_data, out_sof, out_eol, out_held));
+
+    if (out_valid && !out_offer_seen) begin
+      out_offer_seen = 1'b1;
+      if (check_latency) begin
+        if (base_accept_cycles.size() == 0)
+          fail("out_valid rose with no base pixel accepted for it");
+        latency = int'(cycle - 1 - base_accept_cycles.pop_front());
+        if (latency > max_latency)
+          max_latency = latency;
+        if (latency > 6) begin
+          expected = (out_expected.size() > 0) ? out_expected[0] : '0;
+          fail($sformatf("base latency %0d cycles at frame %0d line %0d column %0d, limit 6",
+                         latency, expected.frame, expected.line, expected.column));
+        end
+      end
+    end
+
+    if (check_pace && out_ready && !out_valid) begin
+      if (pace_active)
+        fail($sformatf("out_valid low in a panel slot inside a frame after %0d output pixels", out_received));
+      else if (pace_started && out_expected.size() > 0)
+        pace_gap_slots++;
+    end
+
+    if (out_valid && out_ready) begin
+      if (out_expected.size() == 0)
+        fail($sformatf("extra output pixel %h sof %b eol %b", out_data, out_sof, out_eol));
+      expected = out_expected.pop_front();
+      if (out_data !== expected.data || out_sof !== expected.sof || out_eol !== expected.eol)
+        fail($sformatf("output frame %0d line %0d column %0d: expected %h sof %b eol %b, got %h sof %b eol %b",
+                       expected.frame, expected.line, expected.column, expected.data, expected.sof,
+                       expected.eol, out_data, out_sof, out_eol));
+      out_received++;
+      last_transfer = cycle;
+      out_offer_seen = 1'b0;
+      if (expected.sof) begin
+        pace_active = 1'b1;
+        pace_started = 1'b1;
+      end
+      if (expected.last)
+        pace_active = 1'b0;
+    end
+
+    out_waiting = out_valid && !out_ready;
+    out_held = {out_data, out_sof, out_eol};
+  endtask
+
+  // status stream
+  task automatic monitor_status();
+    status_item_t expected;
+
+    if (status_waiting && (status_valid !== 1'b1 || status_data !== status_held))
+      fail($sformatf("status changed while status_ready was low: valid %b data %h, held %h",
+                     status_valid, status_data, status_held));
+
+    if (status_valid && status_ready) begin
+      if (status_expected.size() == 0)
+        fail($sformatf("extra status word %h", status_data));
+      expected = status_expected.pop_front();
+      if ((status_data & expected.mask) !== (expected.value & expected.mask))
+        fail($sformatf("status word %0d, read of address %h: expected %h (mask %h), got %h",
+                       status_received, expected.address, expected.value, expected.mask, status_data));
+      if (expected.capture)
+        captured_status = status_data;
+      status_received++;
+      last_transfer = cycle;
+    end
+
+    status_waiting = status_valid && !status_ready;
+    status_held = status_data;
+  endtask
+
+  // tile stream
+  task automatic accept_tile();
+    tile_beats_accepted++;
+    last_transfer = cycle;
+    if (tile_first_after_reset) begin
+      tile_first_after_reset = 1'b0;
+      tile_first_accept = cycle;
+    end
+    if (tile_current.frame == NO_FRAME)
+      return;
+    if (int'(tile_current.frame) == measure_start_frame && int'(tile_current.beat) == measure_start_beat) begin
+      measuring = 1'b1;
+      measure_start_cycle = cycle;
+    end
+    if (int'(tile_current.frame) == measure_end_frame && int'(tile_current.beat) == measure_end_beat) begin
+      measuring = 1'b0;
+      measure_end_cycle = cycle;
+    end
+    if (measuring)
+      measure_pixels += 8;
+  endtask
+
+  task automatic next_tile();
+    tile_item_t item;
+    if (tile_idle > 0) begin
+      tile_idle--;
+      return;
+    end
+    while (tile_script.size() > 0) begin
+      item = tile_script[0];
+      if (item.kind == ITEM_IDLE) begin
+        void'(tile_script.pop_front());
+        if (item.count > 0) begin
+          tile_idle = int'(item.count) - 1;
+          return;
+        end
+      end else if (item.kind == ITEM_BARRIER) begin
+        if (out_received < int'(item.count) || base_sof_count < int'(item.frame))
+          return;
+        void'(tile_script.pop_front());
+        tile_idle = 3;
+        return;
+      end else begin
+        if (!tile_first_after_reset && tile_random.chance(tile_gap_percent, 100))
+          return;
+        tile_current = tile_script.pop_front();
+        tile_offered = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic drive_tile();
+    if (tile_offered && tile_ready === 1'b1 && !reset_window) begin
+      accept_tile();
+      tile_offered = 1'b0;
+    end
+    if (streams_running && tile_offered && tile_ready !== 1'b1 && status_hold)
+      tile_held_by_status = 1'b1;
+    if (streams_running && !tile_offered && !reset_window)
+      next_tile();
+    tile_valid <= tile_offered;
+    tile_tag <= tile_current.tag;
+    tile_data <= tile_current.data;
+  endtask
+
+  // base stream
+  task automatic next_base();
+    base_item_t item;
+    if (base_hold > 0) begin
+      base_hold--;
+      return;
+    end
+    if (base_script.size() == 0)
+      return;
+    item = base_script[0];
+    if (item.hold != 0 && !base_hold_done) begin
+      base_hold = int'(item.hold) - 1;
+      base_hold_done = 1'b1;
+      return;
+    end
+    if (!base_first_after_reset && base_random.chance(base_gap_percent, 100))
+      return;
+    base_first_after_reset = 1'b0;
+    base_current = base_script.pop_front();
+    base_hold_done = 1'b0;
+    base_offered = 1'b1;
+  endtask
+
+  task automatic drive_base();
+    if (base_offered && base_ready === 1'b1 && !reset_window) begin
+      if (check_latency)
+        base_accept_cycles.push_back(cycle);
+      if (base_current.sof)
+        base_sof_count++;
+      last_transfer = cycle;
+      base_offered = 1'b0;
+    end
+    if (streams_running && !base_offered && !reset_window)
+      next_base();
+    base_valid <= base_offered;
+    base_data <= base_current.data;
+    base_sof <= base_current.sof;
+    base_eol <= base_current.eol;
+  endtask
+
+  // ready patterns
+  task automatic drive_out_ready();
+    bit ready;
+    case (out_mode)
+      OUT_RANDOM:
+        ready = !out_random.chance(out_stall_numerator, out_stall_denominator);
+      OUT_PANEL:
+        ready = (cycle % 4) == 3;
+      OUT_BURSTS: begin
+        if (out_low_left > 0) begin
+          out_low_left--;
+          ready = 1'b0;
+        end else if (out_high_left > 0) begin
+          out_high_left--;
+          ready = 1'b1;
+        end else begin
+          out_low_left = out_burst_count % 3;
+          out_high_left = out_random.range(1, 4);
+          out_burst_count++;
+          ready = 1'b0;
+        end
+      end
+      default:
+        ready = 1'b1;
+    endcase
+    out_ready <= ready;
+  endtask
+
+  task automatic drive_status_ready();
+    status_ready <= !status_hold && !status_random.chance(status_stall_percent, 100);
+  endtask
+
+  task automatic watchdog();
+    if (cycle > cycle_limit)
+      fail($sformatf("run exceeded %0d cycles", cycle_limit));
+    if (cycle - last_transfer > idle_limit)
+      fail($sformatf("no transfer for %0d cycles: %0d tile items, %0d base pixels, %0d output pixels and %0d status words outstanding",
+                     idle_limit, tile_script.size() + int'(tile_offered), base_script.size() + int'(base_offered),
+                     out_expected.size(), status_expected.size()));
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (reset_window) begin
+      if (!power_up)
+        check_reset_outputs("inside the reset window");
+      if (rst_n) begin
+        edges_after_release++;
+        if (edges_after_release == 2) begin
+          reset_window = 1'b0;
+          reset_end_cycle = cycle;
+        end
+      end
+    end else if (checking) begin
+      if ($isunknown({tile_ready, base_ready, status_valid, out_valid}))
+        fail($sformatf("handshake output unknown after reset: tile_ready %b base_ready %b status_valid %b out_valid %b",
+                       tile_ready, base_ready, status_valid, out_valid));
+      if (scan_out !== 8'h00)
+        fail($sformatf("scan_out %h in functional operation, expected tied low", scan_out));
+      monitor_output();
+      monitor_status();
+    end
+
+    drive_tile();
+    drive_base();
+    drive_out_ready();
+    drive_status_ready();
+
+    if (streams_running)
+      watchdog();
+  end
+
+  // script building, in tile stream order
+  function automatic void push_beat(logic [1:0] tag, logic [255:0] data, logic [31:0] frame, logic [31:0] beat);
+    tile_item_t item;
+    item.kind = ITEM_BEAT;
+    item.tag = tag;
+    item.data = data;
+    item.count = 0;
+    item.frame = frame;
+    item.beat = beat;
+    tile_script.push_back(item);
+  endfunction
+
+  function automatic void push_idle(int cycles);
+    tile_item_t item;
+    item = '0;
+    item.kind = ITEM_IDLE;
+    item.count = cycles;
+    tile_script.push_back(item);
+  endfunction
+
+  // Unused bits of a packet carry noise, because the design must ignore them.
+  function automatic logic [255:0] packet(int address, logic [31:0] value);
+    logic [255:0] data;
+    data = data_random.bits256();
+    data[7:0] = 8'(address);
+    data[63:32] = value;
+    return data;
+  endfunction
+
+  function automatic bit clip_in_flight();
+    for (int index = frames_settled; index < frames.size(); index++)
+      if (frames[index].clip_state != CLIP_NONE)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A flag is set a cycle after its cause, so STATUS accesses keep a few idle cycles clear of it.
+  function automatic void write_register(int address, logic [31:0] value);
+    if (address == ADDR_STATUS) begin
+      push_idle(4);
+      if (value[FLAG_CLIPPED]) begin
+        clipped_model = 1'b0;
+        clipped_unknown = 1'b0;
+        for (int index = frames_settled; index < frames.size(); index++)
+          if (frames[index].clip_state == CLIP_SET)
+            frames[index].clip_state = CLIP_UNKNOWN;
+      end
+    end
+    push_beat(TAG_WRITE, packet(address, value), NO_FRAME, NO_FRAME);
+    registers.write(address, value);
+  endfunction
+
+  function automatic void read_register(int address);
+    status_item_t item;
+    if (address == ADDR_STATUS)
+      push_idle(4);
+    push_beat(TAG_READ, packet(address, data_random.next()), NO_FRAME, NO_FRAME);
+    item.value = registers.read(address);
+    item.mask = '1;
+    item.address = 8'(address);
+    item.capture = 1'b0;
+    if (address == ADDR_STATUS) begin
+      item.value[FLAG_CLIPPED] = clipped_model;
+      if (clipped_unknown || clip_in_flight())
+        item.mask[FLAG_CLIPPED] = 1'b0;
+    end
+    status_expected.push_back(item);
+  endfunction
+
+  function automatic void setup_layer(bit rotate_270, bit enable, int source_width, int source_height,
+                                      int out_width, int out_height, int h_step, int h_phase,
+                                      int v_step, int v_phase, int window_x, int window_y, int alpha);
+    write_register(ADDR_CTRL, {30'd0, enable, rotate_270});
+    write_register(ADDR_SRC_SIZE, {4'd0, 12'(source_height), 6'd0, 10'(source_width)});
+    write_register(ADDR_OUT_SIZE, {4'd0, 12'(out_height), 4'd0, 12'(out_width)});
+    write_register(ADDR_H_SCALE, {2'd0, 14'(h_phase), 16'(h_step)});
+    write_register(ADDR_V_SCALE, {2'd0, 14'(v_phase), 16'(v_step)});
+    write_register(ADDR_WINDOW, {4'd0, 12'(window_y), 4'd0, 12'(window_x)});
+    write_register(ADDR_PLANE_ALPHA, 32'(alpha));
+  endfunction
+
+  function automatic void write_coefficients(bit horizontal, int style);
+    int taps;
+    int center;
+    int sum;
+    int coef[8];
+    taps = horizontal ? htaps : 4;
+    center = horizontal ? (htaps - 1) >> 1 : 1;
+    for (int phase = 0; phase < 16; phase++) begin
+      for (int tap = 0; tap < 8; tap++)
+        coef[tap] = 0;
+      case (style)
+        COEF_IDENTITY:
+          coef[center] = 256;
+        COEF_LINEAR: begin
+          coef[center] = 256 - 16 * phase;
+          coef[center + 1] = 16 * phase;
+        end
+        COEF_RANDOM: begin
+          sum = 0;
+          for (int tap = 0; tap < taps - 1; tap++) begin
+            coef[tap] = data_random.range(-80, 160);
+            sum += coef[tap];
+          end
+          coef[taps - 1] = clamp(256 - sum, -512, 511);
+        end
+        default:
+          for (int tap = 0; tap < taps; tap++)
+            coef[tap] = data_random.range(-512, 511);
+      endcase
+      for (int tap = 0; tap < taps; tap++)
+        write_register(horizontal ? ADDR_H_COEF + 8 * phase + tap : ADDR_V_COEF + 4 * phase + tap,
+                       32'(coef[tap] & 1023));
+    end
+  endfunction
+
+  function automatic logic [31:0] source_pixel(int style);
+    int alpha;
+    logic [31:0] pixel;
+    pixel = data_random.next();
+    case (style)
+      IMAGE_ANY:
+        return pixel;
+      IMAGE_OPAQUE:
+        return {8'hFF, pixel[23:0]};
+      default: begin
+        case (data_random.below(8))
+          0, 1: alpha = 255;
+          2: alpha = 0;
+          default: alpha = data_random.below(256);
+        endcase
+        return {8'(alpha), 8'(data_random.below(alpha + 1)), 8'(data_random.below(alpha + 1)),
+                8'(data_random.below(alpha + 1))};
+      end
+    endcase
+  endfunction
+
+  // The frame takes the staged values that stand at its first beat.
+  function automatic layer_frame new_frame(int style);
+    layer_frame frame;
+    frame = new(registers.staged.copy());
+    for (int index = 0; index < frame.source.size(); index++)
+      frame.source[index] = source_pixel(style);
+    frame.build(htaps);
+    frames.push_back(frame);
+    return frame;
+  endfunction
+
+  function automatic void push_frame_beats(int number, int first, int last);
+    layer_frame frame;
+    frame = frames[number];
+    for (int index = first; index < last; index++)
+      push_beat(index == 0 ? TAG_FIRST : TAG_PIXEL, frame.beat(index), number, index);
+  endfunction
+
+  function automatic void tile_frame(int style);
+    layer_frame frame;
+    frame = new_frame(style);
+    push_frame_beats(frames.size() - 1, 0, frame.beats());
+  endfunction
+
+  function automatic void base_frame(int width, int height, int hold_every = 0, int hold_cycles = 0);
+    layer_frame frame;
+    base_item_t  item;
+    out_item_t   expected;
+    int          count;
+    if (base_frames >= frames.size())
+      fail("bench error: base frame has no tile frame");
+    frame = frames[base_frames];
+    frame.judge_clip(width, height);
+    count = 0;
+    for (int line = 0; line < height; line++)
+      for (int column = 0; column < width; column++) begin
+        item.data = 30'(data_random.next());
+        item.sof = (line == 0 && column == 0);
+        item.eol = (column == width - 1);
+        item.hold = (hold_every > 0 && count % hold_every == hold_every - 1) ? 32'(hold_cycles) : 32'd0;
+        base_script.push_back(item);
+        expected.data = frame.output_pixel(item.data, column, line);
+        expected.sof = item.sof;
+        expected.eol = item.eol;
+        expected.last = (line == height - 1 && column == width - 1);
+        expected.frame = 16'(base_frames);
+        expected.line = 16'(line);
+        expected.column = 16'(column);
+        out_expected.push_back(expected);
+        count++;
+      end
+    output_total += width * height;
+    frame.output_end = output_total;
+    base_frames++;
+  endfunction
+
+  // Hold the tile stream until frames before number have left the block and the next base frame
+  // has started, which is when their clipped flag is defined.
+  function automatic void settle(int number);
+    tile_item_t item;
+    if (number >= frames.size() || number >= base_frames)
+      fail("bench error: settle needs the next frame on both streams");
+    item = '0;
+    item.kind = ITEM_BARRIER;
+    item.count = 32'(frames[number - 1].output_end);
+    item.frame = 32'(number + 1);
+    tile_script.push_back(item);
+    for (int index = frames_settled; index < number; index++) begin
+      if (frames[index].clip_state == CLIP_SET)
+        clipped_model = 1'b1;
+      if (frames[index].clip_state == CLIP_UNKNOWN)
+        clipped_unknown = 1'b1;
+    end
+    frames_settled = number;
+  endfunction
+
+  // PARAMS never changes, so its read can jump the queue of scripted beats.
+  function automatic void read_params_next();
+    tile_item_t   beat;
+    status_item_t item;
+    int           pending;
+    pending = 0;
+    for (int index = 0; index < tile_script.size(); index++)
+      if (tile_script[index].kind == ITEM_BEAT && tile_script[index].tag == TAG_READ)
+        pending++;
+    item.value = 32'(htaps);
+    item.mask = '1;
+    item.address = 8'(ADDR_PARAMS);
+    item.capture = 1'b0;
+    status_expected.insert(status_expected.size() - pending, item);
+    beat.kind = ITEM_BEAT;
+    beat.tag = TAG_READ;
+    beat.data = packet(ADDR_PARAMS, 0);
+    beat.count = 0;
+    beat.frame = NO_FRAME;
+    beat.beat = NO_FRAME;
+    tile_script.push_front(beat);
+  endfunction
+
+  function automatic void read_configuration();
+    for (int address = ADDR_CTRL; address <= ADDR_PARAMS; address++)
+      read_register(address);
+  endfunction
+
+  // run control
+  task automatic flush_streams();
+    tile_script.delete();
+    status_expected.delete();
+    base_script.delete();
+    out_expected.delete();
+    base_accept_cycles.delete();
+    tile_offered = 1'b0;
+    tile_valid = 1'b0;
+    tile_idle = 0;
+    base_offered = 1'b0;
+    base_valid = 1'b0;
+    base_hold = 0;
+    base_hold_done = 1'b0;
+    out_waiting = 1'b0;
+    out_offer_seen = 1'b0;
+    status_waiting = 1'b0;
+    pace_active = 1'b0;
+    frames.delete();
+    base_frames = 0;
+    output_total = 0;
+    frames_settled = 0;
+    clipped_model = 1'b0;
+    clipped_unknown = 1'b0;
+    base_sof_count = 0;
+    out_received = 0;
+    registers.clear();
+  endtask
+
+  task automatic release_reset();
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    while (reset_window)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_status_drained();
+    while (status_expected.size() > 0)
+      @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  // Reset, then learn HTAPS from PARAMS, since the bench follows the design's value.
+  task automatic begin_run();
+    status_item_t item;
+    registers = new(4);
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    power_up = 1'b0;
+    repeat (4)
+      @(posedge clk);
+    release_reset();
+    last_transfer = cycle;
+    checking = 1'b1;
+    streams_running = 1'b1;
+    @(negedge clk);
+    push_beat(TAG_READ, packet(ADDR_PARAMS, 0), NO_FRAME, NO_FRAME);
+    item.value = '0;
+    item.mask = 32'hFFFF_FFF0;
+    item.address = 8'(ADDR_PARAMS);
+    item.capture = 1'b1;
+    status_expected.push_back(item);
+    wait_status_drained();
+    htaps = int'(captured_status[3:0]);
+    if (htaps < 3 || htaps > 6)
+      fail($sformatf("PARAMS gives HTAPS %0d, outside 3 to 6", htaps));
+    registers.htaps = htaps;
+    $display("run %s seed %0d period %0.3f ns HTAPS %0d", test_name, seed, period_ns, htaps);
+  endtask
+
+  task automatic wait_streams_drained();
+    while (tile_script.size() > 0 || tile_offered || base_script.size() > 0 || base_offered
+           || out_expected.size() > 0 || status_expected.size() > 0)
+      @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  // Open every ready for a while, so that any extra pixel or status word shows.
+  task automatic finish_run();
+    wait_streams_drained();
+    out_mode = OUT_ALWAYS;
+    status_hold = 1'b0;
+    status_stall_percent = 0;
+    repeat (300)
+      @(posedge clk);
+    $display("run %s: %0d tile beats, %0d output pixels, %0d status words in %0d cycles",
+             test_name, tile_beats_accepted, out_received, status_received, cycle);
+  endtask
+
+  // runs
+
+  // Sustained 2:1 on both axes, measured over twelve bands and a frame change (DR-07, DR-09)
+  task automatic run_workload();
+    begin_run();
+    out_mode = OUT_RANDOM;
+    out_stall_numerator = 1;
+    out_stall_denominator = 8;
+    status_stall_percent = 25;
+    setup_layer(0, 1, 720, 64, 360, 32, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
+    write_coefficients(0, COEF_LINEAR);
+    write_coefficients(1, COEF_LINEAR);
+    read_configuration();
+    measure_start_frame = 0;
+    measure_start_beat = 2 * 720;
+    measure_end_frame = 1;
+    measure_end_beat = 6 * 720;
+    for (int number = 0; number < 2; number++) begin
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(360, 32);
+    end
+    read_register(ADDR_STATUS);
+    finish_run();
+    report_throughput();
+  endtask
+
+  task automatic report_throughput();
+    real figure;
+    if (measure_end_cycle <= measure_start_cycle)
+      fail("throughput window did not close");
+    figure = real'(measure_pixels) / real'(measure_end_cycle - measure_start_cycle);
+    $display("throughput: %0d source pixels in %0d cycles", measure_pixels, measure_end_cycle - measure_start_cycle);
+    $display("FIGURE source_pixels_per_clock %0.4f", figure);
+    if (figure < 1.0)
+      fail($sformatf("source pixels per clock %0.4f, below 1.0", figure));
+  endtask
+
+  // Panel pace with out_ready high one cycle in four, and base latency (DR-01, DR-12)
+  task automatic run_panel();
+    begin_run();
+    out_mode = OUT_PANEL;
+    setup_layer(0, 1, 720, 32, 360, 16, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    @(negedge clk);
+    check_latency = 1'b1;
+    check_pace = 1'b1;
+    for (int number = 0; number < 2; number++) begin
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(360, 16);
+    end
+    finish_run();
+    $display("panel: worst base latency %0d cycles, %0d empty slots between frames", max_latency, pace_gap_slots);
+  endtask
+
+  // Rotation alternating frame by frame with no gap, odd tile counts included (DR-05)
+  task automatic run_rotation();
+    int sizes[7][2] = '{'{64, 16}, '{24, 8}, '{40, 24}, '{64, 8}, '{8, 8}, '{32, 32}, '{56, 8}};
+    begin_run();
+    out_mode = OUT_RANDOM;
+    out_stall_numerator = 1;
+    out_stall_denominator = 4;
+    base_gap_percent = 10;
+    write_coefficients(0, COEF_IDENTITY);
+    write_coefficients(1, COEF_IDENTITY);
+    for (int number = 0; number < 7; number++) begin
+      setup_layer(number % 2, 1, sizes[number][0], sizes[number][1], sizes[number][0], sizes[number][1],
+                  'h4000, 0, 'h4000, 0, 0, 0, 255);
+      tile_frame(number == 3 ? IMAGE_OPAQUE : IMAGE_PREMULTIPLIED);
+      base_frame(sizes[number][0], sizes[number][1]);
+    end
+    finish_run();
+  endtask
+
+  // Steps at both limits and outside them (DR-06)
+  task automatic run_steps();
+    begin_run();
+    out_mode = OUT_RANDOM;
+    out_stall_numerator = 1;
+    out_stall_denominator = 4;
+    base_gap_percent = 5;
+    tile_gap_percent = 10;
+    status_stall_percent = 30;
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+
+    // 1/4 upscale, base held off for long stretches
+    setup_layer(1, 1, 32, 16, 128, 64, 'h1000, 'h0800, 'h1000, 'h0400, 0, 0, 200);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(128, 64, 700, 1500);
+
+    // 2:1 downscale
+    setup_layer(0, 1, 128, 32, 64, 16, 'h8000, 'h1400, 'h8000, 'h3C00, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(64, 16);
+
+    // clamped steps and their flags
+    write_register(ADDR_H_SCALE, {2'd0, 14'h0123, 16'h0800});
+    read_register(ADDR_H_SCALE);
+    write_register(ADDR_V_SCALE, {2'd0, 14'h3FFF, 16'hFFFF});
+    read_register(ADDR_V_SCALE);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 32'h1);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 32'h2);
+    read_register(ADDR_STATUS);
+
+    // frames at the clamped steps
+    setup_layer(0, 1, 16, 32, 64, 16, 'h0FFF, 'h0200, 'h9000, 0, 0, 0, 255);
+    tile_frame(IMAGE_ANY);
+    base_frame(64, 16);
+    read_register(ADDR_H_SCALE);
+    read_register(ADDR_V_SCALE);
+    setup_layer(1, 1, 48, 24, 32, 16, 'h1800, 0, 'h6000, 'h1000, 0, 0, 128);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(32, 16);
+    read_register(ADDR_STATUS);
+    finish_run();
+  endtask
+
+  // One-band frames, each with its own size, enable, alpha and coefficients (DR-02, DR-08)
+  task automatic run_config();
+    int h_steps[5] = '{'h4000, 'h2000, 'h8000, 'h3000, 'h5800};
+    int v_steps[3] = '{'h4000, 'h2000, 'h8000};
+    int width;
+    int out_width;
+    int out_height;
+    int h_step;
+    int v_step;
+    int margin_x;
+    int margin_y;
+    int split;
+    int rotate;
+    int h_phase;
+    int v_phase;
+    int window_x;
+    int window_y;
+    layer_frame frame;
+    begin_run();
+    out_mode = OUT_RANDOM;
+    out_stall_numerator = 1;
+    out_stall_denominator = 5;
+    base_gap_percent = 10;
+    tile_gap_percent = 10;
+    status_stall_percent = 20;
+    split = 0;
+    for (int number = 0; number < 10; number++) begin
+      width = 8 * data_random.range(2, 12);
+      h_step = h_steps[data_random.below(5)];
+      v_step = v_steps[data_random.below(3)];
+      out_width = clamp((width * 'h4000) / h_step - data_random.below(3), 1, 4095);
+      out_height = clamp((8 * 'h4000) / v_step - data_random.below(2), 1, 4095);
+      margin_x = data_random.below(6);
+      margin_y = data_random.below(3);
+
+      rotate = data_random.below(2);
+      h_phase = data_random.below(16384);
+      v_phase = data_random.below(16384);
+      window_x = data_random.below(margin_x + 1);
+      window_y = data_random.below(margin_y + 1);
+
+      // the settings of this frame land in the middle of the previous one
+      setup_layer(rotate, number != 3 && number != 7, width, 8, out_width, out_height,
+                  h_step, h_phase, v_step, v_phase, window_x, window_y, 255 - 25 * number);
+      write_coefficients(0, COEF_RANDOM);
+      write_coefficients(1, number % 3 == 2 ? COEF_WILD : COEF_RANDOM);
+      read_register(ADDR_OUT_SIZE);
+      read_register(ADDR_PLANE_ALPHA);
+      if (number > 0)
+        push_frame_beats(number - 1, split, frames[number - 1].beats());
+      frame = new_frame(IMAGE_PREMULTIPLIED);
+      split = data_random.range(1, frame.beats());
+      push_frame_beats(number, 0, split);
+      base_frame(out_width + margin_x, out_height + margin_y);
+    end
+    push_frame_beats(9, split, frames[9].beats());
+    read_register(ADDR_STATUS);
+    finish_run();
+  endtask
+
+  // Windows over the right and bottom edges and wholly outside, then normal frames (DR-03)
+  task automatic run_window();
+    int windows[12][2] = '{'{30, 14}, '{50, 2}, '{8, 4}, '{0, 30}, '{4, 6}, '{40, 0},
+                           '{2, 2}, '{4, 12}, '{10, 5}, '{0, 0}, '{16, 8}, '{6, 3}};
+    begin_run();
+    out_mode = OUT_RANDOM;
+    out_stall_numerator = 1;
+    out_stall_denominator = 4;
+    base_gap_percent = 10;
+    tile_gap_percent = 10;
+    write_coefficients(0, COEF_LINEAR);
+    write_coefficients(1, COEF_LINEAR);
+    for (int number = 0; number < 12; number++) begin
+      setup_layer(number % 2, 1, 32, 16, 32, 16, 'h4000, 'h2000, 'h4000, 'h2000,
+                  windows[number][0], windows[number][1], 230);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      if (number == 9)
+        base_frame(24, 8);
+      else
+        base_frame(48, 24);
+      if (number == 2 || number == 4 || number == 6 || number == 8 || number == 10 || number == 11) begin
+        settle(number);
+        read_register(ADDR_STATUS);
+        write_register(ADDR_STATUS, 32'h8);
+        read_register(ADDR_STATUS);
+      end
+    end
+    finish_run();
+  endtask
+
+  // Heavy back-pressure on every stream, out_ready low for one, two and three cycles (DR-13)
+  task automatic run_stalls();
+    begin_run();
+    out_mode = OUT_BURSTS;
+    tile_gap_percent = 50;
+    base_gap_percent = 50;
+    status_stall_percent = 60;
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    setup_layer(0, 1, 96, 32, 48, 16, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(48, 16);
+    read_configuration();
+    setup_layer(1, 1, 40, 16, 40, 16, 'h4000, 0, 'h4000, 0, 4, 2, 180);
+    void'(new_frame(IMAGE_ANY));
+    push_frame_beats(1, 0, 37);
+    read_register(ADDR_WINDOW);
+    read_register(ADDR_V_COEF + 5);
+    push_frame_beats(1, 37, frames[1].beats());
+    base_frame(48, 20);
+    setup_layer(0, 1, 24, 16, 60, 40, 'h2800, 'h0C00, 'h1800, 0, 0, 0, 255);
+    write_coefficients(1, COEF_RANDOM);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(60, 40);
+    read_configuration();
+    setup_layer(1, 1, 64, 24, 40, 16, 'h6000, 'h1000, 'h5000, 'h0800, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(40, 16);
+    read_register(ADDR_STATUS);
+    finish_run();
+  endtask
+
+  // Reset in mid-traffic on every stream, then an access in the first cycle after it (DR-04)
+  task automatic run_reset();
+    longint deadline;
+    int     target;
+    begin_run();
+    for (int round = 0; round < 2; round++) begin
+      out_mode = OUT_RANDOM;
+      out_stall_numerator = 1;
+      out_stall_denominator = 4;
+      tile_gap_percent = 20;
+      base_gap_percent = 20;
+      status_stall_percent = 10;
+      write_coefficients(0, COEF_RANDOM);
+      write_coefficients(1, COEF_RANDOM);
+      setup_layer(round, 1, 96, 32, 48, 16, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
+      write_register(ADDR_H_SCALE, 32'h0000_0100);
+      for (int number = 0; number < 3; number++) begin
+        tile_frame(IMAGE_PREMULTIPLIED);
+        base_frame(48, 16);
+      end
+
+      // hold status back once output flows, so that every stream is busy
+      deadline = cycle + 60000;
+      target = out_received + 200 + 300 * round;
+      while (out_received < target) begin
+        @(posedge clk);
+        if (cycle > deadline)
+          fail("reset run: output did not start");
+      end
+      @(negedge clk);
+      status_hold = 1'b1;
+      read_params_next();
+      while (!(tile_valid && base_valid && status_valid && out_valid)) begin
+        @(negedge clk);
+        if (cycle > deadline)
+          fail("reset run: streams never all busy at once");
+      end
+      $display("reset %0d asserted at cycle %0d with every stream busy", round, cycle);
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      repeat (4)
+        @(posedge clk);
+      @(negedge clk);
+      flush_streams();
+      status_hold = 1'b0;
+
+      // reset values read back first, then a normal frame
+      tile_first_after_reset = 1'b1;
+      base_first_after_reset = 1'b1;
+      read_configuration();
+      read_register(ADDR_V_COEF + 17);
+      read_register(ADDR_H_COEF + 8 * 9 + 1);
+      write_coefficients(0, COEF_LINEAR);
+      write_coefficients(1, COEF_LINEAR);
+      setup_layer(1, 1, 32, 16, 32, 16, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(32, 16);
+      read_register(ADDR_STATUS);
+      release_reset();
+      last_transfer = cycle;
+      wait_streams_drained();
+      if (tile_first_accept < reset_end_cycle)
+        fail("reset run: first access after reset was not taken");
+      $display("reset %0d: first access offered at cycle %0d, accepted at cycle %0d",
+               round, reset_end_cycle + 1, tile_first_accept);
+    end
+    finish_run();
+  endtask
+
+  // Every address written and read back, clamps, STATUS write-one-to-clear and status back-pressure
+  task automatic run_registers();
+    logic [31:0] value;
+    int          taken;
+    int size_cases[10][2] = '{'{0, 0}, '{7, 4095}, '{13, 4089}, '{720, 4088}, '{721, 8},
+                              '{1023, 9}, '{8, 100}, '{16, 15}, '{719, 16}, '{712, 4080}};
+    int step_cases[6] = '{0, 'h0FFF, 'h1000, 'h8000, 'h8001, 'hFFFF};
+    begin_run();
+    tile_gap_percent = 20;
+    status_stall_percent = 20;
+    out_mode = OUT_RANDOM;
+    out_stall_numerator = 1;
+    out_stall_denominator = 4;
+
+    // pixel beats outside a frame are dropped
+    for (int beat = 0; beat < 5; beat++)
+      push_beat(TAG_PIXEL, data_random.bits256(), NO_FRAME, NO_FRAME);
+
+    // every address, written then read back at once
+    for (int address = 0; address < 256; address++) begin
+      value = data_random.next();
+      write_register(address, value);
+      read_register(address);
+    end
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    read_register(ADDR_STATUS);
+
+    // size clamps
+    for (int index = 0; index < 10; index++) begin
+      write_register(ADDR_SRC_SIZE, {4'hF, 12'(size_cases[index][1]), 6'h3F, 10'(size_cases[index][0])});
+      read_register(ADDR_SRC_SIZE);
+      write_register(ADDR_OUT_SIZE, {4'hF, 12'(size_cases[index][1]), 4'hF, 12'(size_cases[index][0])});
+      read_register(ADDR_OUT_SIZE);
+      read_register(ADDR_STATUS);
+      write_register(ADDR_STATUS, 32'h4);
+    end
+
+    // step clamps, one flag cleared at a time
+    for (int index = 0; index < 6; index++) begin
+      write_register(ADDR_H_SCALE, {2'h3, 14'(data_random.next()), 16'(step_cases[index])});
+      write_register(ADDR_V_SCALE, {2'h3, 14'(data_random.next()), 16'(step_cases[5 - index])});
+      read_register(ADDR_H_SCALE);
+      read_register(ADDR_V_SCALE);
+      read_register(ADDR_STATUS);
+      write_register(ADDR_STATUS, 32'h1);
+      read_register(ADDR_STATUS);
+      write_register(ADDR_STATUS, 32'h0);
+      read_register(ADDR_STATUS);
+      write_register(ADDR_STATUS, 32'h2);
+      read_register(ADDR_STATUS);
+    end
+
+    // reads stall at the tile port while the status stream is held
+    wait_streams_drained();
+    status_hold = 1'b1;
+    taken = tile_beats_accepted;
+    for (int index = 0; index < 16; index++)
+      read_register(index < 9 ? index : ADDR_H_COEF + index);
+    write_register(ADDR_PLANE_ALPHA, 32'h5A);
+    read_register(ADDR_PLANE_ALPHA);
+    repeat (400)
+      @(posedge clk);
+    last_transfer = cycle;
+    if (status_valid !== 1'b1)
+      fail("status stream held but status_valid low");
+    $display("registers: %0d of 18 beats taken while status was held, tile port held %b",
+             tile_beats_accepted - taken, tile_held_by_status);
+    @(negedge clk);
+    status_hold = 1'b0;
+    wait_streams_drained();
+
+    // the registers drive a frame, with stray beats before and after it
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    setup_layer(1, 1, 24, 16, 24, 16, 'h4000, 'h1000, 'h4000, 'h3000, 2, 1, 100);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(28, 18);
+    for (int beat = 0; beat < 3; beat++)
+      push_beat(TAG_PIXEL, data_random.bits256(), NO_FRAME, NO_FRAME);
+    setup_layer(0, 1, 16, 8, 16, 8, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    tile_frame(IMAGE_ANY);
+    base_frame(16, 8);
+    read_configuration();
+    finish_run();
+  endtask
+
+  // Edge replication on every edge with the design's HTAPS, every coefficient phase in use
+  task automatic run_edges();
+    begin_run();
+    out_mode = OUT_RANDOM;
+    out_stall_numerator = 1;
+    out_stall_denominator = 4;
+    base_gap_percent = 10;
+    tile_gap_percent = 10;
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    setup_layer(0, 1, 32, 16, 30, 12, 'h1400, 0, 'h1C00, 'h3C00, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(30, 12);
+    setup_layer(1, 1, 24, 24, 8, 22, 'h4C00, 'h2400, 'h1400, 'h0800, 0, 0, 255);
+    tile_frame(IMAGE_OPAQUE);
+    base_frame(8, 22);
+    setup_layer(0, 1, 16, 8, 70, 40, 'h1000, 'h0400, 'h1000, 'h3FFF, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(70, 40);
+    write_coefficients(0, COEF_WILD);
+    write_coefficients(1, COEF_WILD);
+    setup_layer(1, 1, 40, 16, 14, 6, 'h3000, 'h3FFF, 'h2C00, 0, 0, 0, 255);
+    tile_frame(IMAGE_ANY);
+    base_frame(14, 6);
+    finish_run();
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    tile_random = new(seed, 1);
+    base_random = new(seed, 2);
+    out_random = new(seed, 3);
+    status_random = new(seed, 4);
+    data_random = new(seed, 5);
+    registers = new(4);
+
+    // clock
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    case (test_name)
+      "workload":  run_workload();
+      "panel":     run_panel();
+      "rotation":  run_rotation();
+      "steps":     run_steps();
+      "config":    run_config();
+      "window":    run_window();
+      "stalls":    run_stalls();
+      "reset":     run_reset();
+      "registers": run_registers();
+      "edges":     run_edges();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
