@@ -18,7 +18,7 @@ fixed for all of them. The last column names the run or check in this project th
      - At 2:1 vertically the filter emitted only on every second source line, so the layer came in line bursts. With the output paced at one pixel in four, the layer FIFO needed about 180 entries or the base waited up to 478 cycles
      - high
      - One output line per pass, with up to two new lines streamed side by side through two serializers
-     - Bench run ``test=panel`` (base latency at most six cycles, output pace one in four)
+     - Bench run ``test=panel`` (output and base stream paced at one pixel in four with blanking between frames, base latency at most six cycles, no missed output slot)
    * - DR-02
      - One staged configuration was taken at three different times, so with one-band frames a frame drained with the next frame's settings
      - high

@@ -125,6 +125,7 @@ module dpp_tb;
   int          htaps = 4;
   int          tile_gap_percent = 0;
   int          base_gap_percent = 0;
+  bit          base_paced = 1'b0;
   int          status_stall_percent = 0;
   bit          status_hold = 1'b0;
   int          out_mode = OUT_ALWAYS;
@@ -155,6 +156,7 @@ module dpp_tb;
   int         tile_beats_accepted = 0;
   int         base_sof_count = 0;
   int         max_latency = 0;
+  int         latency_samples = 0;
   int         pace_gap_slots = 0;
   logic [31:0] captured_status = '0;
 
@@ -163,6 +165,8 @@ module dpp_tb;
   int          tile_idle = 0;
   bit          tile_first_after_reset = 1'b0;
   longint      tile_first_accept = 0;
+  int          tile_frame_accepted = -1;
+  int          tile_beat_accepted = -1;
   bit          base_offered = 1'b0;
   bit          base_first_after_reset = 1'b0;
   base_item_t  base_current = '0;
@@ -239,6 +243,7 @@ module dpp_tb;
         if (base_accept_cycles.size() == 0)
           fail("out_valid rose with no base pixel accepted for it");
         latency = int'(cycle - 1 - base_accept_cycles.pop_front());
+        latency_samples++;
         if (latency > max_latency)
           max_latency = latency;
         if (latency > 6) begin
@@ -314,6 +319,8 @@ module dpp_tb;
     end
     if (tile_current.frame == NO_FRAME)
       return;
+    tile_frame_accepted = int'(tile_current.frame);
+    tile_beat_accepted = int'(tile_current.beat);
     if (int'(tile_current.frame) == measure_start_frame && int'(tile_current.beat) == measure_start_beat) begin
       measuring = 1'b1;
       measure_start_cycle = cycle;
@@ -386,6 +393,12 @@ module dpp_tb;
       return;
     end
     if (!base_first_after_reset && base_random.chance(base_gap_percent, 100))
+      return;
+
+    // OUT_PANEL drives out_ready high for the edges at cycle % 4 == 0. A paced pixel is offered for
+    // the edge just before one of them, so after the four-cycle base path its out_valid is high for
+    // the ready edge that follows and no pixel waits in the output skid.
+    if (base_paced && cycle % 4 != 2)
       return;
     base_first_after_reset = 1'b0;
     base_current = base_script.pop_front();
@@ -644,7 +657,8 @@ module dpp_tb;
     push_frame_beats(frames.size() - 1, 0, frame.beats());
   endfunction
 
-  function automatic void base_frame(int width, int height, int hold_every = 0, int hold_cycles = 0);
+  function automatic void base_frame(int width, int height, int hold_every = 0, int hold_cycles = 0,
+                                     int blanking = 0);
     layer_frame frame;
     base_item_t  item;
     out_item_t   expected;
@@ -660,6 +674,8 @@ module dpp_tb;
         item.sof = (line == 0 && column == 0);
         item.eol = (column == width - 1);
         item.hold = (hold_every > 0 && count % hold_every == hold_every - 1) ? 32'(hold_cycles) : 32'd0;
+        if (item.sof)
+          item.hold = 32'(blanking);
         base_script.push_back(item);
         expected.data = frame.output_pixel(item.data, column, line);
         expected.sof = item.sof;
@@ -853,22 +869,38 @@ module dpp_tb;
       fail($sformatf("source pixels per clock %0.4f, below 1.0", figure));
   endtask
 
-  // Panel pace with out_ready high one cycle in four, and base latency (DR-01, DR-12)
+  // Panel pace on the base and output streams, with vertical blanking before every frame (DR-01, DR-12)
   task automatic run_panel();
+    int blanking;
     begin_run();
     out_mode = OUT_PANEL;
+    base_paced = 1'b1;
     setup_layer(0, 1, 720, 32, 360, 16, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
     write_coefficients(0, COEF_RANDOM);
     write_coefficients(1, COEF_RANDOM);
     @(negedge clk);
     check_latency = 1'b1;
     check_pace = 1'b1;
-    for (int number = 0; number < 2; number++) begin
+    for (int number = 0; number < 2; number++)
       tile_frame(IMAGE_PREMULTIPLIED);
-      base_frame(360, 16);
-    end
+
+    // base waits for the first two bands
+    while (tile_frame_accepted < 0 || tile_frame_accepted == 0 && tile_beat_accepted < 2 * 720 - 1)
+      @(posedge clk);
+    @(negedge clk);
+    $display("panel: two bands of frame 0 accepted at cycle %0d", cycle);
+
+    // The blanking is three base lines at panel pace (4,320 cycles), a short vertical blanking for a
+    // panel and several times the W + 50 cycles that the layer needs to prime after the previous frame.
+    blanking = 3 * 360 * 4;
+    for (int number = 0; number < 2; number++)
+      base_frame(360, 16, 0, 0, blanking);
+
     finish_run();
-    $display("panel: worst base latency %0d cycles, %0d empty slots between frames", max_latency, pace_gap_slots);
+    if (latency_samples != out_received)
+      fail($sformatf("base latency measured for %0d of %0d output pixels", latency_samples, out_received));
+    $display("panel: worst base latency %0d cycles over %0d pixels, %0d empty slots between frames",
+             max_latency, latency_samples, pace_gap_slots);
   endtask
 
   // Rotation alternating frame by frame with no gap, odd tile counts included (DR-05)

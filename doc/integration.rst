@@ -1,0 +1,86 @@
+Integration notes
+=================
+
+The ``dpp`` macro is one display pipe. A display processor places four of them, two for each half of the
+panel, and clocks each at four times its half-panel pixel clock. This page is for the engineer who places the
+macro in the chip.
+
+Views
+-----
+
+``make handoff`` builds the views from a clean checkout. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``build/handoff/dpp.gds``
+   * - Abstract
+     - ``build/handoff/dpp.lef``
+   * - Timing models at SS, TT and FF
+     - ``build/handoff/dpp_SS.lib``, ``dpp_TT.lib``, ``dpp_FF.lib``
+   * - Netlist
+     - ``build/handoff/dpp.v``
+   * - Parasitics
+     - ``build/handoff/dpp_SS.spef``, ``dpp_FF.spef``
+   * - Constraints
+     - ``build/handoff/dpp.sdc``
+
+Each timing model is written in a session of its own corner, from constraints without a driving cell, so
+that the fast model carries the fast clock-to-output. The SRAM macros inside have typical timing views only,
+so every figure that passes through them is an estimate.
+
+Pins and edges
+--------------
+
+The tile and status streams are on the west edge, the base and output streams on the east edge, and the
+clock, reset and scan pins on the south edge, with ``clk`` at its middle. Signal pins are on M4 to M7. The
+supplies ``VDD`` and ``VSS`` are M9 straps over the whole macro, and the chip's grid must reach them from
+above. M8 and M9 inside the macro carry power only, so the chip may route signals over it only on layers
+above M9.
+
+Clock and reset
+---------------
+
+``clk`` drives one tree inside the macro. Port timing in the Liberty models counts from the ``clk`` pin. The
+chip must give ``rst_n`` a clean low level of at least two clock cycles; it may fall at any time and must
+rise outside the window that the models give for it. ``scan_mode`` and ``scan_en`` must be tied or driven to 0
+in functional operation.
+
+Budgets
+-------
+
+The macro was closed with these external delays, each counted from the mean clock arrival at the port
+registers and applying to both directions of a stream. The chip's own paths to and from the macro must fit
+in what is left of the 868 ps period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+   * - Tile input and its ready
+     - 350 ps
+   * - Status output and its ready
+     - 305 ps
+   * - Base input and its ready
+     - 435 ps
+   * - Output and its ready
+     - 390 ps
+
+Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load.
+
+Power
+-----
+
+The static drop inside the macro is held to 2% of the supply on each rail, with each 256x256 SRAM taken at
+3.5 mW and each 256x128 at 2 mW. The chip's drop adds to it, so the chip's own budget must leave room for it.
+
+Test
+----
+
+Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of equal length within one flop, shifted at
+200 MHz with ``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip enables
+are off in test mode.
