@@ -1,0 +1,30 @@
+# The team's tools: synthesis gatesyn, layout laypnr, simulation poppy, equivalence eqcheck
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Versions, part of every stage's content hash
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version)
+
+# Synthesis: $(SYNTH) DESIGN_JSON OUT_DIR
+SYNTH = $(GATESYN) tools/synth.tcl
+
+# Layout: the flow's make, with laypnr in place of openroad and results under build/flow
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath build/flow) \
+	OPENROAD_EXE=$(LAYPNR)
+
+# A script of our own in the flow's setting: $(FLOW_RUN) RUN_SCRIPT=FILE RUN_LOG_NAME_STEM=NAME
+FLOW_RUN = $(FLOW_MAKE) run
+
+# Messages of a constraint that names nothing, from synthesis and from layout
+UNMATCHED_NAMES = SDC-002\]|STA-[0-9]+\].* not found
+
+# Simulation: $(SIM) -f FILES.f --top TB --seed N, and Verilator builds through $(VERILATE)
+SIM = $(POPPY) sim
+VERILATE = $(POPPY) verilate
+
+# Equivalence: $(EQUIV) JOB.yaml, run in the job's own folder
+EQUIV = $(EQCHECK) --config
