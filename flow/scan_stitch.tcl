@@ -1,0 +1,203 @@
+# Scan chains: eight chains of equal length, stitched by place after global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 8
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan_q"]
+                $iterm connect $net
+            }
+            return $net
+        }
+    }
+    error "scan_stitch.tcl: [$inst getName] has no output"
+}
+
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# A buffer from one net to another, for the chain ends at the ports
+proc add_buffer {master from to name at} {
+    set block [$from getBlock]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $to
+    $buffer setLocation {*}$at
+    $buffer setPlacementStatus PLACED
+}
+
+# Where a port's chain end is placed: above its pin, at the core's edge
+proc foot {bterm} {
+    set core [[$bterm getBlock] getCoreArea]
+    lassign [centre [$bterm getBBox]] x y
+    list $x [expr {max($y, [$core yMin])}]
+}
+
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+# The one register that a net reaches at its D pin through the RTL's scan mux in front of a handshake
+# register: the first gate takes scan_en, and up to two more may follow. Buffers and inverters that
+# repair put in count for nothing. Empty if there is no such register or more than one.
+proc register_behind {net} {
+    set found {}
+    set front [list [list $net 0]]
+    while {[llength $front]} {
+        set front [lassign $front entry]
+        lassign $entry current gates
+        foreach iterm [input_loads $current] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                if {$gates > 0 && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend found $inst
+                }
+            } elseif {[is_repeater $inst]} {
+                lappend front [list [output_net $inst] $gates]
+            } elseif {$gates < 3 && ($gates > 0 || [selected_by_scan_en $inst])} {
+                lappend front [list [output_net $inst] [expr {$gates + 1}]]
+            }
+        }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] == 1} {
+        return [lindex $found 0]
+    }
+    return {}
+}
+
+proc selected_by_scan_en {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_of [$iterm getNet]] eq "scan_en"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The port or cell that drives a net, past buffers and inverters
+proc source_of {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+        if {[llength $drivers] != 1} {
+            return {}
+        }
+        set inst [lindex $drivers 0]
+        if {![is_repeater $inst]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Scan flops whose SI is still open
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+        lappend flops $inst
+    }
+}
+if {![llength $flops]} {
+    error "scan_stitch.tcl: no scan flop to stitch"
+}
+
+# Chain heads, from scan_in[i] past its port buffer. Where the RTL passes it through the scan muxes
+# of handshake registers, those registers come first, and the stitched flops follow the last one.
+set heads {}
+set chained {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
+    set loads [input_loads $net]
+    if {![llength $loads]} {
+        set buffered [odb::dbNet_create $block scan_in_${chain}_buffered]
+        add_buffer $buffer_master $net $buffered scan_in_${chain}_buffer [foot $port]
+        set net $buffered
+    } elseif {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+        set net [output_net [[lindex $loads 0] getInst]]
+    }
+    set registers 0
+    while {[set register [register_behind $net]] ne ""} {
+        if {[$register getName] in $chained} {
+            error "scan_stitch.tcl: [$register getName] is reached twice"
+        }
+        puts "scan_stitch.tcl: chain $chain passes [$register getName]"
+        lappend chained [$register getName]
+        set net [output_net $register]
+        incr registers
+    }
+    lappend heads [list $net $registers]
+}
+
+# Registers with a clear or set pin have no scan twin. Those of the reset synchronizer, cleared
+# straight from rst_n, stay off the chains; every other one must be on a chain.
+foreach inst [$block getInsts] {
+    set resetn [$inst findITerm RESETN]
+    if {$resetn eq "NULL" || [$resetn getNet] eq "NULL"} continue
+    if {[source_of [$resetn getNet]] eq "rst_n"} {
+        puts "scan_stitch.tcl: [$inst getName] stays off the chains"
+    } elseif {[$inst getName] ni $chained} {
+        error "scan_stitch.tcl: [$inst getName] has a clear pin and is on no chain"
+    }
+}
+
+# Lengths: the registers count, and no two chains differ by more than one
+set total [expr {[llength $flops] + [llength $chained]}]
+set base [expr {$total / $chain_count}]
+set extra [expr {$total % $chain_count}]
+
+# Chains take eighths of the die from west to east. Each runs north on the west half of its strip and
+# back south on the east half, so that it starts and ends near its ports on the south edge.
+set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[centre [$inst getBBox]] }]]
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [lindex $heads $chain] previous registers
+    set length [expr {$base + ($chain < $extra)}]
+    set count [expr {$length - $registers}]
+    set strip [lrange $by_x $start [expr {$start + $count - 1}]]
+    incr start $count
+
+    set half [expr {$count / 2}]
+    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    foreach entry [concat $north $south] {
+        set inst [lindex $entry 0]
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst]
+    }
+
+    # The chain's tail replaces the tie cell that holds scan_out[i] low in the RTL.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match TIELO* [[$inst getMaster] getName]]} {
+            error "scan_stitch.tcl: scan_out\[$chain\] is driven by [$inst getName], not by a tie cell"
+        }
+        odb::dbInst_destroy $inst
+    }
+    add_buffer $buffer_master $previous $net scan_out_${chain}_buffer [foot $port]
+    puts "scan_stitch.tcl: chain $chain has $length flops"
+}

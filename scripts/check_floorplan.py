@@ -1,0 +1,396 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF of dpp and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+# Targets from the floorplan of the plan
+ASPECT = 1.6                 # core height over width
+ASPECT_TOLERANCE = 0.01      # share of ASPECT
+# The final layout adds about 1.5 points to the placed one (hold buffers for the macro inputs and scan
+# shift, and the clock tree), so 52 to 57% placed lands within 2.5 points of the 56% target.
+UTILIZATION = (0.52, 0.57)
+COLUMNS = [                  # master, name pattern, x from the core's west edge (None: beside bank 0), orientation
+    ("fakeram7_256x256", "bank0", 36.0, "N"),
+    ("fakeram7_256x256", "bank1", None, "FN"),
+    ("fakeram_256x128", "line", 148.0, "N"),
+]
+COLUMN_GAP = 19.0            # free height above and below each column
+PLACE_TOLERANCE = 0.1        # snapping to sites and tracks
+HALO = 2.0                   # keep-out round the macros, on sides that face cells
+PIN_SIDES = [                # port pattern, edge, layers
+    (r"(tile|status)_", "west", {"M4", "M6"}),
+    (r"(base|out)_", "east", {"M4", "M6"}),
+    (r"(clk|rst_n|scan_)", "south", {"M5", "M7"}),
+]
+CLOCK_FROM_MIDDLE = 2.0      # clk within this of the south edge's middle
+SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+CHAINS = 8
+UPRIGHT = {"N", "FN"}        # R0 and MY
+
+
+def statements(text, section):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    components = {}
+    for s in statements(text, "COMPONENTS"):
+        fields = s.split()
+        place = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", s)
+        components[fields[1]] = {
+            "master": fields[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    pins = {}
+    for s in statements(text, "PINS"):
+        name = s.split()[1]
+        layer = re.search(r"\+\s*LAYER\s+(\w+)", s)
+        place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", s)
+        net = re.search(r"\+\s*NET\s+(\S+)", s)
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", s)
+        pins[name] = {
+            "layer": layer.group(1) if layer else None,
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "net": net.group(1) if net else name,
+            "direction": direction.group(1) if direction else None,
+            "special": "USE POWER" in s or "USE GROUND" in s,
+        }
+    nets = {}
+    wire_layers = set()
+    for s in statements(text, "NETS"):
+        name = s.split()[1]
+        head = s.split("+")[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\w+)", s):
+            wire_layers.add(layer)
+    return {"die": die, "components": components, "pins": pins, "nets": nets, "wire_layers": wire_layers}
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"width": 0.0, "height": 0.0, "pins": {}}
+            elif name and words[0] == "SIZE":
+                masters[name]["width"] = float(words[1])
+                masters[name]["height"] = float(words[3])
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return masters
+
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def footprint(component, master):
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def check_outline(report, settings):
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = height / width
+    report.check("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+                 "core %.2f x %.2f um, height over width %.3f (target %.1f within %.0f%%)"
+                 % (width, height, aspect, ASPECT, 100 * ASPECT_TOLERANCE))
+    return core
+
+
+def check_utilization(report, design, masters, core):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    missing = set()
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            missing.add(component["master"])
+            continue
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        used += master["width"] * master["height"]
+    share = used / core_area
+    report.check("utilization", not missing and UTILIZATION[0] <= share <= UTILIZATION[1],
+                 "%.2f%% of the core (cells, taps and macros; band %.0f to %.0f%%)%s"
+                 % (100 * share, 100 * UTILIZATION[0], 100 * UTILIZATION[1],
+                    ", no LEF for " + " ".join(sorted(missing)) if missing else ""))
+
+
+def check_macros(report, design, masters, core):
+    macros = {name: c for name, c in design["components"].items()
+              if c["master"] in {column[0] for column in COLUMNS}}
+    bad = ["%s %s" % (name, c["orient"]) for name, c in macros.items() if c["orient"] not in UPRIGHT]
+    report.check("macro orientation", not bad, "all upright (R0 or MY)" if not bad else "turned: " + ", ".join(bad))
+    loose = [name for name, c in macros.items() if c["status"] not in ("FIXED", "FIRM")]
+    report.check("macro status", not loose, "all fixed" if not loose else "not fixed: " + ", ".join(loose))
+
+    bank0_right = None
+    placed = set()
+    for master, pattern, offset, orient in COLUMNS:
+        column = sorted(((name, c) for name, c in macros.items()
+                         if c["master"] == master and pattern in name), key=lambda item: item[1]["y"])
+        placed.update(name for name, _ in column)
+        problems = []
+        if len(column) != 3:
+            problems.append("%d macros, not 3" % len(column))
+        else:
+            want_x = bank0_right if offset is None else core[0] + offset
+            xs = {round(c["x"], 3) for _, c in column}
+            if len(xs) != 1 or abs(column[0][1]["x"] - want_x) > PLACE_TOLERANCE:
+                problems.append("x %s, planned %.3f" % (sorted(xs), want_x))
+            if any(c["orient"] != orient for _, c in column):
+                problems.append("not all %s" % orient)
+            height = masters[master]["height"]
+            for (_, below), (_, above) in zip(column, column[1:]):
+                if abs(above["y"] - below["y"] - height) > 0.001:
+                    problems.append("gap or overlap between stacked macros")
+            gap_below = column[0][1]["y"] - core[1]
+            gap_above = core[3] - (column[-1][1]["y"] + height)
+            for gap in (gap_below, gap_above):
+                if abs(gap - COLUMN_GAP) > PLACE_TOLERANCE:
+                    problems.append("%.3f um free above or below, planned %.1f" % (gap, COLUMN_GAP))
+            if pattern == "bank0":
+                bank0_right = column[0][1]["x"] + masters[master]["width"]
+        report.check("column %s" % pattern, not problems,
+                     "3 x %s at x %.3f, %s" % (master, column[0][1]["x"], column[0][1]["orient"]) if not problems
+                     else "; ".join(problems))
+    stray = sorted(set(macros) - placed)
+    report.check("macros in columns", not stray, "every macro in a column" if not stray else "outside: " + ", ".join(stray))
+    return macros
+
+
+def check_halos(report, design, masters, macros, settings):
+    for key in ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
+        value = float(settings.get(key, "0"))
+        report.check("setting %s" % key, value >= HALO, "%.1f um (at least %.1f)" % (value, HALO))
+    boxes = [footprint(c, masters[c["master"]]) for c in macros.values()]
+    intruders = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if component["x"] is None or master is None or component["master"] in {m for m, _, _, _ in COLUMNS}:
+            continue
+        cell = footprint(component, master)
+        for box in boxes:
+            if (cell[0] < box[2] + HALO - 1e-6 and box[0] - HALO + 1e-6 < cell[2]
+                    and cell[1] < box[3] + HALO - 1e-6 and box[1] - HALO + 1e-6 < cell[3]):
+                intruders.append(name)
+                break
+    report.check("macro halos", not intruders,
+                 "no cell within %.1f um of a macro" % HALO if not intruders
+                 else "%d cells inside, such as %s" % (len(intruders), ", ".join(intruders[:5])))
+
+
+def check_pins(report, design):
+    die = design["die"]
+    edges = {"west": lambda p: abs(p["x"] - die[0]) < 0.5, "east": lambda p: abs(p["x"] - die[2]) < 0.5,
+             "south": lambda p: abs(p["y"] - die[1]) < 0.5, "north": lambda p: abs(p["y"] - die[3]) < 0.5}
+    for pattern, edge, layers in PIN_SIDES:
+        ports = {name: p for name, p in design["pins"].items() if re.match(pattern, name) and not p["special"]}
+        wrong = [name for name, p in ports.items() if p["x"] is None or not edges[edge](p)]
+        off_layer = [name for name, p in ports.items() if p["layer"] not in layers]
+        report.check("pins %s" % pattern, ports and not wrong and not off_layer,
+                     "%d on the %s edge on %s" % (len(ports), edge, "/".join(sorted(layers)))
+                     if ports and not wrong and not off_layer
+                     else "none" if not ports else "off the %s edge: %s; off its layers: %s"
+                     % (edge, ", ".join(sorted(wrong)[:6]) or "none", ", ".join(sorted(off_layer)[:6]) or "none"))
+    clock = design["pins"].get("clk")
+    middle = (die[0] + die[2]) / 2
+    report.check("clock pin", clock is not None and clock["x"] is not None and abs(clock["x"] - middle) <= CLOCK_FROM_MIDDLE,
+                 "clk at x %.2f, middle %.2f" % (clock["x"], middle) if clock and clock["x"] is not None else "clk not placed")
+    others = [name for name, p in design["pins"].items() if not p["special"]
+              and not any(re.match(pattern, name) for pattern, _, _ in PIN_SIDES)]
+    report.check("pins known", not others, "every port has a side" if not others else "no side for " + ", ".join(others[:6]))
+
+
+def check_layers(report, design, settings):
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    report.check("routing layers", low in SIGNAL_LAYERS and high in SIGNAL_LAYERS,
+                 "signals routed on %s to %s (allowed M1 to M7)" % (low, high))
+    pin_layers = {p["layer"] for p in design["pins"].values() if not p["special"] and p["layer"]}
+    used = pin_layers | design["wire_layers"]
+    report.check("signal layers", used <= SIGNAL_LAYERS,
+                 "pins and wires on %s" % " ".join(sorted(used)) if used <= SIGNAL_LAYERS
+                 else "above M7: %s" % " ".join(sorted(used - SIGNAL_LAYERS)))
+
+
+def check_chains(report, design, masters):
+    components, nets = design["components"], design["nets"]
+    pin_net = {}
+    driver = {}
+    loads = defaultdict(list)
+    for net, terms in nets.items():
+        for comp, pin in terms:
+            if comp == "PIN":
+                loads[net].append(("PIN", pin))
+                continue
+            pin_net[(comp, pin)] = net
+            direction = masters.get(components.get(comp, {}).get("master"), {"pins": {}})["pins"].get(pin)
+            if direction == "OUTPUT":
+                driver[net] = comp
+            elif direction == "INPUT":
+                loads[net].append((comp, pin))
+    port_of = {p["net"]: name for name, p in design["pins"].items() if p["direction"] == "INPUT"}
+
+    def kind(comp):
+        master = components[comp]["master"]
+        if re.match(r"(BUF|INV|HB|CKINV)", master):
+            return "repeater"
+        if master.startswith("SDFH"):
+            return "scan"
+        if "RESETN" in masters.get(master, {"pins": {}})["pins"]:
+            return "cleared"
+        return "logic"
+
+    def output(comp):
+        pins = masters[components[comp]["master"]]["pins"]
+        return next((pin_net.get((comp, pin)) for pin, direction in pins.items() if direction == "OUTPUT"), None)
+
+    def source(net):
+        while net in driver and kind(driver[net]) == "repeater":
+            net = pin_net.get((driver[net], "A"))
+        return port_of.get(net, driver.get(net))
+
+    def step(net):
+        # What a chain net reaches: scan flops at SI, cleared registers through a scan mux whose first
+        # gate takes scan_en, and output ports
+        flops, registers, ports = set(), set(), set()
+        front = [(net, 0)]
+        while front:
+            current, gates = front.pop()
+            for comp, pin in loads.get(current, []):
+                if comp == "PIN":
+                    ports.add(pin)
+                elif kind(comp) == "repeater":
+                    front.append((output(comp), gates))
+                elif kind(comp) == "scan":
+                    if gates == 0 and pin == "SI":
+                        flops.add(comp)
+                elif kind(comp) == "cleared":
+                    if gates > 0 and pin == "D":
+                        registers.add(comp)
+                elif gates < 3:
+                    pins = masters[components[comp]["master"]]["pins"]
+                    if gates > 0 or any(source(pin_net.get((comp, p))) == "scan_en"
+                                        for p, d in pins.items() if d == "INPUT"):
+                        front.append((output(comp), gates + 1))
+        return flops, registers, ports
+
+    scan_flops = {name for name in components if kind(name) == "scan"}
+    if not any(design["pins"].get("scan_in[%d]" % c) for c in range(CHAINS)):
+        report.check("scan chains", False, "no scan_in ports")
+        return
+    seen = set()
+    lengths = []
+    problems = []
+    for chain in range(CHAINS):
+        net = design["pins"]["scan_in[%d]" % chain]["net"]
+        count = 0
+        at_head = True
+        while True:
+            flops, registers, ports = step(net)
+            if at_head and registers and not flops:
+                follow = registers
+            else:
+                at_head = False
+                follow = flops
+            if not follow:
+                if "scan_out[%d]" % chain not in ports:
+                    problems.append("chain %d stops after %d flops" % (chain, count))
+                break
+            if len(follow) > 1 or follow & seen:
+                problems.append("chain %d forks or meets a flop twice after %d flops" % (chain, count))
+                break
+            comp = follow.pop()
+            seen.add(comp)
+            count += 1
+            net = output(comp)
+        lengths.append(count)
+    if not seen:
+        report.check("scan chains", True, "not stitched yet")
+        return
+    left_out = scan_flops - seen
+    if left_out:
+        problems.append("%d scan flops on no chain" % len(left_out))
+    if max(lengths) - min(lengths) > 1:
+        problems.append("lengths differ by %d" % (max(lengths) - min(lengths)))
+    report.check("scan chains", not problems,
+                 "%d chains of %s flops" % (CHAINS, " ".join(str(n) for n in lengths)) if not problems
+                 else "; ".join(problems[:6]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("config", help="the flow's config.mk")
+    parser.add_argument("--lef", action="append", help="cell and macro LEF files (default: the ASAP7 platform's)")
+    args = parser.parse_args()
+
+    lefs = args.lef
+    if not lefs:
+        platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+        lefs = [p for p in glob.glob(os.path.join(platform, "*.lef")) if "tech" not in os.path.basename(p)]
+    masters = read_lefs(lefs)
+    settings = read_config(args.config)
+    design = read_def(args.def_file)
+
+    report = Report()
+    core = check_outline(report, settings)
+    check_utilization(report, design, masters, core)
+    macros = check_macros(report, design, masters, core)
+    check_halos(report, design, masters, macros, settings)
+    check_pins(report, design)
+    check_layers(report, design, settings)
+    check_chains(report, design, masters)
+    print("%d passed, %d failed" % (report.passed, report.failed))
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
