@@ -1,6 +1,6 @@
 // Inline-rotation display pipe
 module dpp #(
-  parameter int HTAPS = 4
+  parameter int HTAPS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
