@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Slacks are at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 26 ps of setup uncertainty unless the row says otherwise.
+Records of the runs are the ``.rst`` files beside this one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 14 9 9 9 9 7 14 10
+
+   * - Commit
+     - HTAPS
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 86bafff
+     - 4
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 44,946 cells, 27,984 um2 with macros
+     - :doc:`size`
+   * - 86bafff
+     - 5
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47,264 cells, 28,385 um2
+     - :doc:`size`
+   * - 86bafff
+     - 6
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51,963 cells, 28,943 um2
+     - :doc:`size`
+   * - 86bafff
+     - 4
+     - trial global route
+     - -109.8 (placed -64.8)
+     - -803 (placed -608)
+     - not run
+     - 107 (106 on M6)
+     - not run
+     - utilization 56.6% placed
+     - :doc:`trial-route`
