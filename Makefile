@@ -75,3 +75,8 @@ ci-flow: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
 	cp $(RESULTS)/3_place.def $(FLOW_OUT)/placed.def
 	@echo "placed DEF for the early sign-off run: $(FLOW_OUT)/placed.def"
+
+# Everything that continuous integration runs
+.PHONY: ci
+ci:
+	scripts/ci.sh

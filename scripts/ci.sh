@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Continuous-integration steps; prints one line per step and the totals.
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# Tools the steps need
+for command in make python3 signoff verilator openroad klayout; do
+    command -v "$command" > /dev/null || { echo "FAIL  $command is not installed"; echo "0 passed, 1 failed"; exit 1; }
+done
+
+# Specification model
+step model python3 -m unittest discover -s model -v
+
+# Bench, coverage and mutants on the RTL
+step function signoff run signoff/dpp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# Synthesis through global placement, with the floorplan and scan check
+step flow make ci-flow
+
+# Placed netlist against the RTL
+step equivalence make equiv
+
+# Constraints and taps on the placed layout
+step early signoff run signoff/dpp.toml --early build/flow/placed.def --out build/signoff/ci-early
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+    exit 1
+fi
