@@ -238,7 +238,8 @@ Frames and ordering
 
 Base frame ``k`` (counted from reset, starting at ``base_sof``) is blended with the layer of tile frame ``k``,
 whatever ``layer_enable`` is, so every base frame must be matched by one tile frame. A base frame ends at the
-next ``base_sof``. The base width is the number of pixels up to and including ``base_eol``.
+next ``base_sof``. A base line ends with its ``base_eol`` pixel, lines of one frame may differ in length,
+and a pixel's column counts from the start of its line.
 
 Layer pixels that fall outside the base frame are dropped: those beyond the end of a base line when that line
 ends, and the remaining lines when the base frame ends. Dropping any layer pixel sets ``clipped``. A layer

@@ -659,20 +659,31 @@ module dpp_tb;
 
   function automatic void base_frame(int width, int height, int hold_every = 0, int hold_cycles = 0,
                                      int blanking = 0);
+    int line_widths[$];
+    for (int line = 0; line < height; line++)
+      line_widths.push_back(width);
+    base_lines(line_widths, hold_every, hold_cycles, blanking);
+  endfunction
+
+  // A base line ends at its eol, so lines of one frame may differ in length.
+  function automatic void base_lines(int line_widths[$], int hold_every = 0, int hold_cycles = 0,
+                                     int blanking = 0);
     layer_frame frame;
     base_item_t  item;
     out_item_t   expected;
     int          count;
+    int          height;
     if (base_frames >= frames.size())
       fail("bench error: base frame has no tile frame");
     frame = frames[base_frames];
-    frame.judge_clip(width, height);
+    frame.judge_clip(line_widths);
+    height = line_widths.size();
     count = 0;
     for (int line = 0; line < height; line++)
-      for (int column = 0; column < width; column++) begin
+      for (int column = 0; column < line_widths[line]; column++) begin
         item.data = 30'(data_random.next());
         item.sof = (line == 0 && column == 0);
-        item.eol = (column == width - 1);
+        item.eol = (column == line_widths[line] - 1);
         item.hold = (hold_every > 0 && count % hold_every == hold_every - 1) ? 32'(hold_cycles) : 32'd0;
         if (item.sof)
           item.hold = 32'(blanking);
@@ -680,14 +691,14 @@ module dpp_tb;
         expected.data = frame.output_pixel(item.data, column, line);
         expected.sof = item.sof;
         expected.eol = item.eol;
-        expected.last = (line == height - 1 && column == width - 1);
+        expected.last = (line == height - 1 && column == line_widths[line] - 1);
         expected.frame = 16'(base_frames);
         expected.line = 16'(line);
         expected.column = 16'(column);
         out_expected.push_back(expected);
         count++;
       end
-    output_total += width * height;
+    output_total += count;
     frame.output_end = output_total;
     base_frames++;
   endfunction
@@ -1028,10 +1039,11 @@ module dpp_tb;
     finish_run();
   endtask
 
-  // Windows over the right and bottom edges and wholly outside, then normal frames (DR-03)
+  // Windows over the right and bottom edges, wholly outside and far to the right, then normal frames (DR-03)
   task automatic run_window();
     int windows[12][2] = '{'{30, 14}, '{50, 2}, '{8, 4}, '{0, 30}, '{4, 6}, '{40, 0},
                            '{2, 2}, '{4, 12}, '{10, 5}, '{0, 0}, '{16, 8}, '{6, 3}};
+    int line_widths[$];
     begin_run();
     out_mode = OUT_RANDOM;
     out_stall_numerator = 1;
@@ -1055,6 +1067,30 @@ module dpp_tb;
         read_register(ADDR_STATUS);
       end
     end
+
+    // far right in base lines wider than the panel half
+    setup_layer(0, 1, 32, 16, 32, 16, 'h4000, 'h2000, 'h4000, 'h2000, 680, 4, 230);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(720, 24);
+    setup_layer(1, 1, 32, 16, 32, 16, 'h4000, 'h2000, 'h4000, 'h2000, 1520, 2, 230);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(1536, 12);
+    settle(13);
+    read_register(ADDR_STATUS);
+
+    // lines of differing length, the first a single pixel with both sof and eol
+    setup_layer(0, 1, 32, 16, 32, 16, 'h4000, 'h2000, 'h4000, 'h2000, 5, 0, 230);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    for (int line = 0; line < 18; line++)
+      line_widths.push_back(line == 0 ? 1 : line == 9 ? 12 : 40);
+    base_lines(line_widths);
+    setup_layer(1, 1, 32, 16, 32, 16, 'h4000, 'h2000, 'h4000, 'h2000, 3, 1, 230);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(40, 20);
+    settle(15);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 32'h8);
+    read_register(ADDR_STATUS);
     finish_run();
   endtask
 
@@ -1211,6 +1247,21 @@ module dpp_tb;
       write_register(ADDR_STATUS, 32'h2);
       read_register(ADDR_STATUS);
     end
+
+    // writes of all ones to PARAMS, unused addresses and unused taps change nothing, STATUS included
+    write_register(ADDR_H_SCALE, 32'h0000_0800);
+    write_register(ADDR_V_SCALE, 32'h0000_FFFF);
+    write_register(ADDR_SRC_SIZE, 32'h0008_0003);
+    for (int address = ADDR_PARAMS; address < ADDR_V_COEF; address++)
+      write_register(address, 32'hFFFF_FFFF);
+    for (int phase = 0; phase < 16; phase++)
+      for (int tap = htaps; tap < 8; tap++)
+        write_register(ADDR_H_COEF + 8 * phase + tap, 32'hFFFF_FFFF);
+    read_register(ADDR_STATUS);
+    for (int address = 0; address < 256; address++)
+      read_register(address);
+    write_register(ADDR_STATUS, 32'h7);
+    read_register(ADDR_STATUS);
 
     // reads stall at the tile port while the status stream is held
     wait_streams_drained();

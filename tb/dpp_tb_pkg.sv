@@ -436,10 +436,12 @@ package dpp_tb_pkg;
 
     // Whether a disabled layer that overhangs the base frame sets clipped is left open, so that
     // bit goes unchecked until it is cleared.
-    function void judge_clip(int base_width, int base_height);
+    function void judge_clip(int line_widths[$]);
       bit outside;
-      outside = setup.window_x + setup.out_width > base_width
-             || setup.window_y + setup.out_height > base_height;
+      outside = setup.window_y + setup.out_height > line_widths.size();
+      for (int line = setup.window_y; line < min2(setup.window_y + setup.out_height, line_widths.size()); line++)
+        if (setup.window_x + setup.out_width > line_widths[line])
+          outside = 1'b1;
       if (!outside)
         clip_state = CLIP_NONE;
       else if (setup.layer_enable)
