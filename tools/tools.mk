@@ -26,5 +26,14 @@ UNMATCHED_NAMES = SDC-002\]|STA-[0-9]+\].* not found
 SIM = $(POPPY) sim
 VERILATE = $(POPPY) verilate
 
-# Equivalence: $(EQUIV) JOB.yaml, run in the job's own folder
-EQUIV = $(EQCHECK) --config
+# Four-state run of a source list, one file a line: $(call SIM_LIST,TOP,SEED,LIST,CELL_MODELS,INCLUDE_DIRS).
+# Cell model files are libraries, whose modules are taken only where a design instantiates them.
+SIM_THREADS ?= 2
+SIM_LIST = $(SIM) -f $(3) $(addprefix -v ,$(4)) $(addprefix +incdir+,$(5)) --top $(1) --seed $(2) \
+	--timescale 1ns/1ps --threads $(SIM_THREADS)
+# The same for a netlist, with the cells' delays and timing checks off
+SIM_GATES = $(SIM_LIST) -nospecify
+
+# Equivalence with the RTL: $(EQUIV) FOLDER NETLIST STAGES RTL_FILES, where STAGES is the folder of
+# synthesis stages that guides the proof
+EQUIV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh
