@@ -27,8 +27,10 @@ grt: $(REPORTS)/trial_route_congestion.png
 INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/dpp.sdc
 INPUTS_floorplan = $(SYNTH_OUT)/dpp.v constraints/dpp.sdc flow/config.mk flow/pre_floorplan.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-INPUTS_place = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/post_place.tcl flow/place_report.tcl
-INPUTS_grt = $(STAMPS)/place.hash flow/trial_route.tcl scripts/layout_images.tcl scripts/congestion_map.py
+INPUTS_place = $(STAMPS)/floorplan.hash flow/pre_global_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
+	flow/post_place.tcl flow/place_report.tcl
+INPUTS_grt = $(STAMPS)/place.hash flow/trial_route.tcl flow/pre_global_route.tcl scripts/layout_images.tcl \
+	scripts/congestion_map.py
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -75,6 +77,115 @@ ci-flow: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
 	cp $(RESULTS)/3_place.def $(FLOW_OUT)/placed.def
 	@echo "placed DEF for the early sign-off run: $(FLOW_OUT)/placed.def"
+
+# Equivalence of the placed netlist, scan flops swapped and chains stitched, with the RTL. scan_out is
+# taken off both sides, since the RTL ties it low and the layout drives it from the chains.
+EQUIV_OUT := build/equiv
+
+.PHONY: equiv
+equiv: $(RESULTS)/3_place.def
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
+	@mkdir -p $(EQUIV_OUT)
+	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_place_netlist \
+		ODB_FILE=$(abspath $(RESULTS)/3_place.odb) VERILOG_FILE=$(abspath $(EQUIV_OUT)/3_place.v)
+	python3 scripts/remove_ports.py $(EQUIV_OUT)/3_place.v $(EQUIV_OUT)/placed.v scan_out
+	$(EQUIV) $(EQUIV_OUT)/proof $(EQUIV_OUT)/placed.v $(SYNTH_OUT)/stages $(RTL_FILES)
+
+# Checks of our own beyond the sign-off command. Each fails when it cannot run.
+.PHONY: xcheck scan-sim layout-report skew flat-timing
+
+FINAL := $(FLOW_OUT)/final
+DEF ?= $(FINAL)/dpp.def
+LAYOUT = $(or $(ODB),$(DEF))
+
+# A SPEF for the corner of a shell loop, where CORNER in the name stands for $$corner
+corner_spef = $(if $(1),$(abspath $(subst CORNER,$$corner,$(1))))
+
+# Kit cell models. The kit has RVT models only, so the LVT and SLVT cells get renamed copies.
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
+CLOCK_GATE_MODEL = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Reset from an unknown state on the RTL, then random traffic
+XCHECK_OUT := build/xcheck
+XCHECK_SEED ?= 1
+
+xcheck:
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
+	@mkdir -p $(XCHECK_OUT)
+	printf '%s\n' $(RTL_FILES) sim/*.sv tests/xcheck/reset_xcheck_tb.sv > $(XCHECK_OUT)/sources.txt
+	$(call SIM_LIST,reset_xcheck_tb,$(XCHECK_SEED),$(XCHECK_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) \
+		> $(XCHECK_OUT)/sim.log 2>&1 || { tail -20 $(XCHECK_OUT)/sim.log; exit 1; }
+	@grep -q '^PASS' $(XCHECK_OUT)/sim.log || { tail -20 $(XCHECK_OUT)/sim.log; echo "the reset check did not finish"; exit 1; }
+	@grep -E '^(both resets|PASS)' $(XCHECK_OUT)/sim.log
+
+# Scan shift through every chain of a netlist with the chains stitched. Until there is a final netlist,
+# give the placed one: make scan-sim SCAN_NETLIST=build/scan/3_place.v
+SCAN_OUT := build/scan
+SCAN_NETLIST ?= $(FINAL)/dpp.v
+SCAN_MODELS = $(CELL_MODELS) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v
+	rm -f $(SCAN_OUT)/scan_chains.svh
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_OUT)/scan_chains.svh
+	printf '%s\n' sim/*.sv $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(SCAN_OUT)/sources.txt
+	$(call SIM_GATES,scan_shift_tb,1,$(SCAN_OUT)/sources.txt,$(SCAN_MODELS),$(SCAN_OUT)) \
+		> $(SCAN_OUT)/sim.log 2>&1 || { tail -20 $(SCAN_OUT)/sim.log; exit 1; }
+	@grep -q '^PASS' $(SCAN_OUT)/sim.log || { tail -20 $(SCAN_OUT)/sim.log; echo "the scan shift run did not finish"; exit 1; }
+	@grep -E '^([0-9]+ chains|PASS)' $(SCAN_OUT)/sim.log
+
+$(SCAN_OUT)/cells_%.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	sed -E 's/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1$*/' $(CELL_MODELS) > $@
+
+$(SCAN_OUT)/3_place.v: $(RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_place_verilog \
+		ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@)
+
+# Utilization, SLVT share, outline, pin edges and routing layers of a layout
+layout-report:
+	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
+	python3 scripts/layout_report.py $(DEF) flow/config.mk
+
+# Clock skew and insertion delay at both corners, each in a session of its own. The parasitics are
+# estimated from placement unless SKEW_SPEF names a file (CORNER in its name stands for the corner).
+SKEW_OUT := build/skew
+SKEW_SPEF ?=
+
+skew:
+	@test -f "$(LAYOUT)" || { echo "no layout $(LAYOUT); give ODB=FILE or DEF=FILE"; exit 1; }
+	@mkdir -p $(SKEW_OUT)
+	@status=0; for corner in slow fast; do \
+		$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/clock_skew.tcl) RUN_LOG_NAME_STEM=$$corner \
+			LOG_DIR=$(abspath $(SKEW_OUT)) TIMING_CORNER=$$corner LAYOUT=$(abspath $(LAYOUT)) \
+			SPEF=$(call corner_spef,$(SKEW_SPEF)) > /dev/null 2>&1 || status=1; \
+		grep -E '^(clock_skew.tcl|Clock pins|flops|macros|clock gates|Error)| (setup|hold) skew$$' $(SKEW_OUT)/$$corner.log; \
+	done; exit $$status
+
+# Worst slack of the pipe enable and coefficient broadcast endpoints at both corners, on the final netlist
+# with the parasitics of the sign-off run. Without them, give the layout and no SPEF, and the parasitics
+# are estimated from placement: make flat-timing FLAT_LAYOUT=FILE FLAT_SPEF=
+FLAT_OUT := build/flat_timing
+FLAT_NETLIST ?= $(FINAL)/dpp.v
+FLAT_SPEF ?= build/signoff/dpp/parasitics/CORNER.spef
+FLAT_LAYOUT ?=
+FLAT_DESIGN = $(if $(FLAT_LAYOUT),LAYOUT=$(abspath $(FLAT_LAYOUT)),NETLIST=$(abspath $(FLAT_NETLIST)))
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/slow.tsv $(FLAT_OUT)/fast.tsv
+	@status=0; for corner in slow fast; do \
+		$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=$$corner \
+			LOG_DIR=$(abspath $(FLAT_OUT)) TIMING_CORNER=$$corner $(FLAT_DESIGN) SPEF=$(call corner_spef,$(FLAT_SPEF)) \
+			TABLE=$(abspath $(FLAT_OUT))/$$corner.tsv > /dev/null 2>&1 || status=1; \
+		grep -E '^(flat_timing.tcl|Error)' $(FLAT_OUT)/$$corner.log; \
+	done; \
+	cat $(FLAT_OUT)/slow.tsv $(FLAT_OUT)/fast.tsv 2> /dev/null | awk -F '\t' \
+		'BEGIN { printf "%-22s %-6s %9s %11s %10s  %s\n", "Endpoints", "Corner", "Count", "Setup (ps)", "Hold (ps)", \
+			"Worst setup endpoint" } \
+		{ printf "%-22s %-6s %9d %11.1f %10.1f  %s\n", $$1, $$2, $$3, $$4, $$6, $$5 }'; \
+	exit $$status
 
 # Everything that continuous integration runs
 .PHONY: ci

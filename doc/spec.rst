@@ -190,39 +190,54 @@ one source pixel a clock. The workload run of the testbench measures it as ``FIG
 Floorplan
 ---------
 
-The core is sized from the cell count. The nine macros take 6 x 2,793 + 3 x 1,404 = 20,971 um2. With about
-9,000 um2 of standard cells in the final layout (taps, buffers and the clock tree included, fill and decap
-excluded), 56% utilization gives (20,971 + 9,000) / 0.56 = 53,500 um2. At a height of 1.6 times the width,
-as the flow's ``CORE_ASPECT_RATIO`` counts it, that is about 182 um wide and 290 um tall.
+The core is sized so that the final layout's standard cells (scan flops, taps, the clock tree and hold
+buffers included, fill and decap excluded) and the macros fill 56% of it. The nine macros take
+6 x 2,793 + 3 x 1,404 = 20,971 um2. We measured the cells in a clock-tree run at ``HTAPS`` 6 on a first
+182 x 290 um core: placement gave 9,979 um2, and the tree with its setup and hold repair (1,156 clock
+buffers, 4,908 hold buffers) brought the cells other than taps to 10,440 um2. The taps take 0.61% of any
+core, so the core needs (20,971 + 10,440) / (0.56 - 0.0061) = 56,710 um2. At a height of 1.6 times the
+width, as the flow's ``CORE_ASPECT_RATIO`` counts it, that is 3486 sites by 1116 rows, 188.2 um wide and
+301.3 um tall. A tree run on this core gave 54.6% after placement and 55.9% after the tree.
 
 The macros are 84 um tall with all pins on M4 along one long edge, so they stand upright (R0 or MY) and are
-never turned by 90 degrees. A column of three is 252 um tall and leaves 19 um above and below, enough for
-rows that still get well taps.
+never turned by 90 degrees. A column of three is 252 um tall and stands in the middle of the height with
+24.7 um above and below, enough for rows that still get well taps. The logic strips have the widths of a
+182 um layout (36, 45.5 and 17.3 um), each widened by (188.2 - 83.2) / (182.0 - 83.2) = 1.063.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
-   * - x from west (um)
+   * - x from the core's west edge (um)
      - Contents
-   * - 0 to 36
+   * - 0 to 38.3
      - Tile port, configuration, transposer, bank 0 write and read registers
-   * - 36 to 69.25
+   * - 38.3 to 71.5
      - Bank 0, three 256x256 in R0 with pins facing west, stacked without gaps
-   * - 69.25 to 102.5
+   * - 71.5 to 104.8
      - Bank 1, three 256x256 in MY with pins facing east, back to back with bank 0
-   * - 102.5 to 148
+   * - 104.8 to 153.1
      - Bank 1 registers, serializers, sequencer, vertical and horizontal filters with their coefficient tables
-   * - 148 to 164.75
+   * - 153.1 to 169.9
      - Line buffers, three 256x128 in R0 with pins facing west
-   * - 164.75 to 182
+   * - 169.9 to 188.2
      - Layer FIFO, blend, base and output skids
 
-Signals cross the macro columns on M5 to M7, and M6 is the only east-west layer over them. The crossing is
-kept to about 800 wires (bank 1 write data, the selected bank 0 read word, a narrow configuration bus and the
-blend queue), because each coefficient table sits beside its filter. The tile and status pins, 294 of them,
-sit on the west edge beside the transposer, the base and output pins on the east edge beside the blend, and
-``clk``, ``rst_n`` and the scan pins on the south edge with ``clk`` at its middle.
+Signals cross the macro columns on M5 to M7, and M6 is the only east-west layer over them. About 650 wires
+cross (bank 1 write data, the selected bank 0 read word, a narrow configuration bus and the blend queue),
+because each coefficient table sits beside its filter. M6 holds them only if they are spread over the
+column's height. Left alone, the placer puts the registers at both ends of the two 256-bit words in clumps
+near the middle, and the trial route then overflows there. So for global placement we hold bank 1's write
+register and bank 0's read register as columns beside bank 0's halo, and the serializers and bank 1's read
+register as columns beside bank 1's, with each bit at the same height on both sides. The strip west of
+bank 0 is held to 27% density for global placement, so that its logic covers the full height and leaves room
+for the vertical wires of bank 0's pins. The detailed placer is then free again. Global routing counts 20%
+of M6's tracks as lost to detailed routing, against 25% on the other layers, because over the banks M6
+carries straight wires with no pins beneath.
+
+The tile and status pins, 294 of them, sit on the west edge beside the transposer, the base and output pins
+on the east edge beside the blend, and ``clk``, ``rst_n`` and the scan pins on the south edge with ``clk``
+at its middle.
 
 The power grid has followpins on M1 and M2, straps on M5 and M6 over the macros to reach their M4 rails, and
 straps on M8 and M9, with M9 as the block's supply pins. Signals stay on M1 to M7. The static drop is held to
@@ -290,8 +305,10 @@ asynchronous clear, so no port offers or takes a transfer from the moment ``rst_
 have no reset pin, so these four join scan chain 0 through a mux on their input, and every other register
 resets synchronously.
 
-Full scan has eight chains of equal length within one flop, stitched by location after global placement. In
-``shift`` mode ``scan_en`` and ``scan_mode`` are 1 by case analysis and the macros' chip enables are held off.
+Full scan has eight chains of equal length within one flop, stitched by location after global placement.
+The stitching takes the flops bay by bay between the macro columns, so that a chain crosses a column at most
+once. In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 by case analysis and the macros' chip enables are
+held off.
 
 Budgets
 -------
@@ -308,11 +325,11 @@ Budgets
    * - Flops
      - about 12,500, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
    * - Standard-cell area in the final layout
-     - about 9,000 um2
+     - 10,440 um2 and the taps, measured after the clock tree at ``HTAPS`` 6
    * - Macro area
      - 20,971 um2
    * - Core at 56%
-     - about 53,500 um2
+     - 56,720 um2, 188.2 x 301.3 um
    * - SLVT share
      - at most 28% of cells
 

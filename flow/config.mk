@@ -29,12 +29,20 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/dpp.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/dpp.sdc
 
 # Floorplan
-# A column of three 84 um macros with 19 um above and below sets the core height, 1074 rows of
-# 0.27 um (289.98 um). The width is 3370 sites of 0.054 um (181.98 um), so height over width is 1.59.
-# Macros and cells fill 56% of this core with 8,580 um2 of cells, taps and buffers in the final
-# layout. The die leaves 1.08 um round the core for the pins.
-export DIE_AREA = 0 0 184.14 292.14
-export CORE_AREA = 1.08 1.08 183.06 291.06
+# The core is sized from a clock-tree run at HTAPS 6 on the earlier 182 x 290 um core. After the tree
+# and its setup and hold repair (1,156 clock buffers, 4,908 hold buffers) the cells took 10,440 um2,
+# 784 um2 more than at placement, and the taps another 0.61% of the core. For the macros (20,971 um2)
+# and cells to fill 56% at the end, the core needs (20,971 + 10,440) / (0.56 - 0.0061) = 56,710 um2,
+# which at height over width 1.6 is 188.2 x 301.2 um. That is 3486 sites of 0.054 um (188.24 um) by
+# 1116 rows of 0.27 um (301.32 um), height over width 1.601. A tree run on this core gave 54.6% after
+# placement and 55.9% after the tree. The die leaves 1.08 um round the core for the pins.
+export DIE_AREA = 0 0 190.404 303.48
+export CORE_AREA = 1.08 1.08 189.324 302.40
+# Macro columns from the core's west edge. The logic strips of the 182 um core (36, 45.5 and 17.3 um)
+# widen by the same factor, (188.24 - 83.22) / (181.98 - 83.22) = 1.063, and the columns stand in the
+# middle of the height with 24.7 um above and below.
+export DPP_BANK0_X = 38.28
+export DPP_LINE_X = 153.17
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -47,7 +55,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # Clock tree: ports are timed against the built tree, so the constraints are read again after it.
@@ -58,3 +67,4 @@ export DPP_SDC = $(SDC_FILE)
 # Routing: signals on M2 to M7, M8 and M9 for the grid only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

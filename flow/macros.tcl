@@ -1,14 +1,18 @@
 # Macro columns of dpp
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 
-# Column bottom 19 um above the core edge, on the M4 pitch so that the macro pins sit on tracks
+# Columns in the middle of the core's height, their bottom on the M4 pitch so that the macro pins sit
+# on tracks
 set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
-set bottom [expr {round(($core_y + 19.0) / $m4_pitch) * $m4_pitch}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set column_height [expr {3 * double([[$db findMaster fakeram7_256x256] getHeight]) / $dbu}]
+set bottom [expr {round(($core_y + ($core_height - $column_height) / 2) / $m4_pitch) * $m4_pitch}]
 
 # Sites along x, so that the cut rows line up with the placement grid
 set site [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
@@ -26,13 +30,13 @@ proc column_macros {master pattern} {
 
 # Columns from the core's west edge: bank 0 with its pins facing west, bank 1 back to back with it
 # and mirrored so that its pins face east, and the line buffers facing west.
-set bank0_x [expr {round(($core_x + 36.0) / $site) * $site}]
+set bank0_x [expr {round(($core_x + $::env(DPP_BANK0_X)) / $site) * $site}]
 set bank0 [column_macros fakeram7_256x256 *bank0*]
 set bank0_width [expr {double([[[lindex $bank0 0] getMaster] getWidth]) / $dbu}]
 set columns [list \
     [list $bank0_x R0 $bank0] \
     [list [expr {$bank0_x + $bank0_width}] MY [column_macros fakeram7_256x256 *bank1*]] \
-    [list [expr {round(($core_x + 148.0) / $site) * $site}] R0 [column_macros fakeram_256x128 *line*]]]
+    [list [expr {round(($core_x + $::env(DPP_LINE_X)) / $site) * $site}] R0 [column_macros fakeram_256x128 *line*]]]
 
 set placed 0
 foreach column $columns {

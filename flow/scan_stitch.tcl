@@ -168,21 +168,71 @@ set total [expr {[llength $flops] + [llength $chained]}]
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 
-# Chains take eighths of the die from west to east. Each runs north on the west half of its strip and
-# back south on the east half, so that it starts and ends near its ports on the south edge.
+# Bays: the stretches of the core between the macro columns, numbered from the west. A flop above or
+# below a column counts with the nearer side.
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+set merged {}
+foreach column [lsort -integer -index 0 $columns] {
+    lassign $column left right
+    if {[llength $merged] && $left <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
+    } else {
+        lappend merged [list $left $right]
+    }
+}
+
+proc bay {x columns} {
+    set bay 0
+    foreach column $columns {
+        lassign $column left right
+        if {$x >= $right || ($x > $left && $x - $left > $right - $x)} {
+            incr bay
+        }
+    }
+    return $bay
+}
+
+# Chains take the flops from west to east, bay by bay, and start and end at their ports on the south
+# edge. Within one bay a chain runs north on the west half of its strip and back south on the east
+# half. A strip that spans two bays runs north through the western one and south through the eastern
+# one instead, so that it crosses the column between them once, at its north end. Zigzagging across a
+# column would add a wire over the macros for every flop and crowd M6, their only east-west layer.
 set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[centre [$inst getBBox]] }]]
+set by_bay [lsort -integer -index 3 [lmap entry $by_x { list {*}$entry [bay [lindex $entry 1] $merged] }]]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $heads $chain] previous registers
     set length [expr {$base + ($chain < $extra)}]
     set count [expr {$length - $registers}]
-    set strip [lrange $by_x $start [expr {$start + $count - 1}]]
+    set strip [lrange $by_bay $start [expr {$start + $count - 1}]]
     incr start $count
 
-    set half [expr {$count / 2}]
-    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    foreach entry [concat $north $south] {
+    set legs {}
+    foreach entry $strip {
+        dict lappend legs [lindex $entry 3] $entry
+    }
+    set legs [dict values $legs]
+    set bays [llength $legs]
+    if {$bays == 1} {
+        set half [expr {$count / 2}]
+        set legs [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]]
+    }
+    set order {}
+    set north 1
+    foreach leg $legs {
+        if {$north} {
+            lappend order {*}[lsort -integer -index 2 $leg]
+        } else {
+            lappend order {*}[lsort -integer -decreasing -index 2 $leg]
+        }
+        set north [expr {!$north}]
+    }
+    foreach entry $order {
         set inst [lindex $entry 0]
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst]
@@ -199,5 +249,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         odb::dbInst_destroy $inst
     }
     add_buffer $buffer_master $previous $net scan_out_${chain}_buffer [foot $port]
-    puts "scan_stitch.tcl: chain $chain has $length flops"
+    puts "scan_stitch.tcl: chain $chain has $length flops in $bays [expr {$bays == 1 ? "bay" : "bays"}]"
 }

@@ -11,15 +11,17 @@ from collections import defaultdict
 # Targets from the floorplan of the plan
 ASPECT = 1.6                 # core height over width
 ASPECT_TOLERANCE = 0.01      # share of ASPECT
-# The final layout adds about 1.5 points to the placed one (hold buffers for the macro inputs and scan
-# shift, and the clock tree), so 52 to 57% placed lands within 2.5 points of the 56% target.
-UTILIZATION = (0.52, 0.57)
-COLUMNS = [                  # master, name pattern, x from the core's west edge (None: beside bank 0), orientation
-    ("fakeram7_256x256", "bank0", 36.0, "N"),
+# The outline is sized for 56% in the final layout, but CI stops at placement. The clock tree and its
+# hold repair then add 1.3 points (1,191 clock buffers and 3,874 hold buffers at HTAPS 6 on this core,
+# 54.6% placed and 55.9% after the tree), so 53.7 to 55.7% placed ends within a point of 56%.
+UTILIZATION = (0.537, 0.557)
+# Master, name pattern, setting that gives x from the core's west edge (None: beside bank 0), orientation
+COLUMNS = [
+    ("fakeram7_256x256", "bank0", "DPP_BANK0_X", "N"),
     ("fakeram7_256x256", "bank1", None, "FN"),
-    ("fakeram_256x128", "line", 148.0, "N"),
+    ("fakeram_256x128", "line", "DPP_LINE_X", "N"),
 ]
-COLUMN_GAP = 19.0            # free height above and below each column
+COLUMN_GAP = 19.0            # least free height above and below each column, which stands in the middle
 PLACE_TOLERANCE = 0.1        # snapping to sites and tracks
 HALO = 2.0                   # keep-out round the macros, on sides that face cells
 PIN_SIDES = [                # port pattern, edge, layers
@@ -158,12 +160,12 @@ def check_utilization(report, design, masters, core):
         used += master["width"] * master["height"]
     share = used / core_area
     report.check("utilization", not missing and UTILIZATION[0] <= share <= UTILIZATION[1],
-                 "%.2f%% of the core (cells, taps and macros; band %.0f to %.0f%%)%s"
+                 "%.2f%% of the core (cells, taps and macros; band %.1f to %.1f%%)%s"
                  % (100 * share, 100 * UTILIZATION[0], 100 * UTILIZATION[1],
                     ", no LEF for " + " ".join(sorted(missing)) if missing else ""))
 
 
-def check_macros(report, design, masters, core):
+def check_macros(report, design, masters, core, settings):
     macros = {name: c for name, c in design["components"].items()
               if c["master"] in {column[0] for column in COLUMNS}}
     bad = ["%s %s" % (name, c["orient"]) for name, c in macros.items() if c["orient"] not in UPRIGHT]
@@ -181,7 +183,7 @@ def check_macros(report, design, masters, core):
         if len(column) != 3:
             problems.append("%d macros, not 3" % len(column))
         else:
-            want_x = bank0_right if offset is None else core[0] + offset
+            want_x = bank0_right if offset is None else core[0] + float(settings[offset])
             xs = {round(c["x"], 3) for _, c in column}
             if len(xs) != 1 or abs(column[0][1]["x"] - want_x) > PLACE_TOLERANCE:
                 problems.append("x %s, planned %.3f" % (sorted(xs), want_x))
@@ -193,9 +195,11 @@ def check_macros(report, design, masters, core):
                     problems.append("gap or overlap between stacked macros")
             gap_below = column[0][1]["y"] - core[1]
             gap_above = core[3] - (column[-1][1]["y"] + height)
+            centred = (core[3] - core[1] - 3 * height) / 2
             for gap in (gap_below, gap_above):
-                if abs(gap - COLUMN_GAP) > PLACE_TOLERANCE:
-                    problems.append("%.3f um free above or below, planned %.1f" % (gap, COLUMN_GAP))
+                if abs(gap - centred) > PLACE_TOLERANCE or gap < COLUMN_GAP:
+                    problems.append("%.3f um free above or below, planned %.2f and at least %.1f"
+                                    % (gap, centred, COLUMN_GAP))
             if pattern == "bank0":
                 bank0_right = column[0][1]["x"] + masters[master]["width"]
         report.check("column %s" % pattern, not problems,
@@ -383,7 +387,7 @@ def main():
     report = Report()
     core = check_outline(report, settings)
     check_utilization(report, design, masters, core)
-    macros = check_macros(report, design, masters, core)
+    macros = check_macros(report, design, masters, core, settings)
     check_halos(report, design, masters, macros, settings)
     check_pins(report, design)
     check_layers(report, design, settings)
