@@ -59,3 +59,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - not run
      - utilization 56.6% placed
      - :doc:`trial-route`
+   * - 8f70b7e
+     - 6
+     - trial global route
+     - -16.6 (placed -44.6)
+     - -131 (placed -324)
+     - not run
+     - 0
+     - not run
+     - utilization 54.6% placed, 55.9% after a trial tree
+     - :doc:`trial-route`

@@ -45,8 +45,7 @@ Runs
 ----
 
 All at ``HTAPS`` 6 on the 188.2 x 301.3 um core but the first. Slacks are at the slow corner. The setup misses
-are mostly the coefficient table reads of the horizontal filter (``u_hfilter.hcoef_read_data``), whose RTL
-is being reworked, and they move by tens of picoseconds with any change of placement.
+are mostly the coefficient table reads of the horizontal filter (``u_hfilter.hcoef_read_data``), and they move by tens of picoseconds with any change of placement.
 
 .. list-table::
    :header-rows: 1
