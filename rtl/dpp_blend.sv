@@ -295,6 +295,7 @@ module dpp_blend (
       .B_SIGNED(1'b0)
     ) u_mul (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(pipe_en),
       .a(head_data[10*channel +: 10]),
       .b(fifo_base_scale),

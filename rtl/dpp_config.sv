@@ -1,6 +1,6 @@
 // Configuration registers. Writes from the tile port are clamped into the staged copy at once, and
 // coefficient writes and reads go out on a registered bus to the filters' own tables. Reads pass a
-// two-stage pipeline and a response queue to the status port, so they are answered in request order,
+// three-stage pipeline and a response queue to the status port, so they are answered in request order,
 // and the tile port holds a read back while the queue has no room for its answer.
 module dpp_config #(
   parameter int HTAPS = 4
@@ -230,14 +230,19 @@ module dpp_config #(
     end
   end
 
-  // Read pipeline, address then value
+  // Read pipeline: address, value, then a wait for the filters' tables, which register the coefficient bus
+  // again on their side of the macro columns and answer two cycles after coef_read.
   logic        read_first_stage;
   logic [7:0]  read_address;
   logic        read_second_stage;
+  logic        read_third_stage;
   logic        read_from_table;
   logic        read_vertical;
   logic [31:0] register_value;
   logic [31:0] read_value;
+  logic        held_from_table;
+  logic        held_vertical;
+  logic [31:0] held_value;
   logic [31:0] response;
 
   always_comb begin
@@ -284,9 +289,11 @@ module dpp_config #(
     if (!rst_sync_n) begin
       read_first_stage <= 1'b0;
       read_second_stage <= 1'b0;
+      read_third_stage <= 1'b0;
     end else begin
       read_first_stage <= config_read;
       read_second_stage <= read_first_stage;
+      read_third_stage <= read_second_stage;
     end
   end
 
@@ -299,12 +306,17 @@ module dpp_config #(
       read_from_table <= read_address[7:6] != 2'b00;
       read_vertical <= ~read_address[7];
     end
+    if (read_second_stage) begin
+      held_value <= read_value;
+      held_from_table <= read_from_table;
+      held_vertical <= read_vertical;
+    end
   end
 
   always_comb begin
-    response = read_value;
-    if (read_from_table) begin
-      response = {22'd0, read_vertical ? vcoef_read_data : hcoef_read_data};
+    response = held_value;
+    if (held_from_table) begin
+      response = {22'd0, held_vertical ? vcoef_read_data : hcoef_read_data};
     end
   end
 
@@ -332,18 +344,18 @@ module dpp_config #(
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (read_second_stage) begin
+      if (read_third_stage) begin
         queue_tail <= queue_tail + 1'b1;
       end
       if (queue_pop) begin
         queue_head <= queue_head + 1'b1;
       end
-      queue_count <= queue_count + COUNT_WIDTH'(read_second_stage) - COUNT_WIDTH'(queue_pop);
+      queue_count <= queue_count + COUNT_WIDTH'(read_third_stage) - COUNT_WIDTH'(queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_second_stage) begin
+    if (read_third_stage) begin
       queue[queue_tail] <= response;
     end
   end
@@ -380,6 +392,6 @@ module dpp_config #(
 
   // Checks
   queue_not_overrun : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    read_second_stage |-> (queue_count < COUNT_WIDTH'(QUEUE_DEPTH)) | queue_pop);
+    read_third_stage |-> (queue_count < COUNT_WIDTH'(QUEUE_DEPTH)) | queue_pop);
 
 endmodule

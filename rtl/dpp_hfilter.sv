@@ -1,7 +1,7 @@
 // The horizontal filter keeps the last HTAPS columns in a window and emits a layer pixel when the
 // sequencer says so. Column 0 fills the whole window and a replicated shift repeats the newest pixel,
 // which gives the left and right edges. On an emit the phase's coefficients are registered once for
-// each channel, and the taps go through the two-stage multipliers, two adder levels, rounding and the
+// each channel, and the taps go through the two-stage multipliers, the adder tree, rounding and the
 // clamps to the layer FIFO, which always has room because the sequencer holds a credit for each emit.
 module dpp_hfilter #(
   parameter int HTAPS = 4
@@ -38,15 +38,39 @@ module dpp_hfilter #(
 
   localparam int PAIRS = (HTAPS + 1) / 2;
 
-  // Coefficient tables. The staged entries reset to 0 through their own clock gates, and every entry
-  // takes the same cleared input, so the reset costs one gate for each bit of coef_data.
+  // Coefficient bus, registered again on arrival because the configuration unit sits across the macro
+  // columns. Reads keep their own address register, so the read mux shares no logic with the write decode.
+  logic       bus_write;
+  logic       bus_read;
+  logic [7:0] write_address;
+  logic [7:0] read_address;
+  logic [9:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      bus_write <= 1'b0;
+      bus_read <= 1'b0;
+    end else begin
+      bus_write <= coef_write;
+      bus_read <= coef_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= coef_address;
+    read_address <= coef_address;
+    write_data <= coef_data;
+  end
+
+  // Coefficient tables. The staged entries clear to 0 through their own clock gates, and every entry
+  // takes the same cleared input, so the clear costs one gate for each bit of the data. The clear is a
+  // local register one cycle behind the reset, which keeps the gates' enables and the data off the reset
+  // tree. Nothing reads the tables that early after a reset.
+  logic       table_clear;
   logic [9:0] entry_data;
   logic [9:0] staged [16][HTAPS];
   logic [9:0] active [16][HTAPS];
-  logic       in_range;
   logic       active_clk;
-
-  assign in_range = coef_address[7] && coef_address[2:0] < 3'(HTAPS);
 
   for (genvar p = 0; p < 16; p++) begin : g_phase
     for (genvar k = 0; k < HTAPS; k++) begin : g_tap
@@ -55,7 +79,7 @@ module dpp_hfilter #(
 
       dpp_clock_gate u_entry_gate (
         .clk(clk),
-        .enable(coef_write && coef_address == 8'(128 + 8 * p + k) || !rst_sync_n),
+        .enable(bus_write && write_address == 8'(128 + 8 * p + k) || table_clear),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -68,7 +92,11 @@ module dpp_hfilter #(
     end
   end
 
-  assign entry_data = rst_sync_n ? coef_data : '0;
+  always_ff @(posedge clk) begin
+    table_clear <= !rst_sync_n;
+  end
+
+  assign entry_data = table_clear ? '0 : write_data;
 
   dpp_clock_gate u_active_gate (
     .clk(clk),
@@ -81,24 +109,30 @@ module dpp_hfilter #(
     active <= staged;
   end
 
+  // Reads return one cycle after the bus register. The read data has no reset, because synthesis folded
+  // one into the whole read mux, and the configuration unit takes the data only in the last stage of a
+  // read, long after a reset has cleared the bus register.
+  logic       in_range;
   logic [9:0] read_value;
+
+  assign in_range = read_address[7] && read_address[2:0] < 3'(HTAPS);
 
   always_comb begin
     read_value = '0;
     for (int k = 0; k < HTAPS; k++) begin
-      if (coef_address[2:0] == 3'(k)) begin
-        read_value = staged[coef_address[6:3]][k];
+      if (read_address[2:0] == 3'(k)) begin
+        read_value = staged[read_address[6:3]][k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      hcoef_read_data <= '0;
-    end else begin
-      hcoef_read_data <= coef_read && in_range ? read_value : '0;
-    end
+    hcoef_read_data <= bus_read && in_range ? read_value : '0;
   end
+
+  // A write still on the bus at the copy would miss the active table.
+  a_write_before_take: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    coef_take |-> !bus_write && !coef_write);
 
   // Window, newest pixel last
   logic [39:0] window [HTAPS];
@@ -165,6 +199,7 @@ module dpp_hfilter #(
         .B_SIGNED(1'b1)
       ) u_mul (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(pipe_en),
         .a(window[k][10*channel +: 10]),
         .b(coef[channel][k]),
@@ -185,30 +220,22 @@ module dpp_hfilter #(
     end
   end
 
-  // Adder levels, pairs first and then the pairs with the rounding constant
+  // Adder tree, one level a stage and one level for each doubling of the taps: pairs of products, then
+  // with more than four taps sums of pairs, and last the two remaining terms with the rounding constant.
+  // The sequencer's drain and announce delays count the same levels.
+  localparam int LEVELS = $clog2(HTAPS);
+
   logic signed [20:0] pair [4][PAIRS];
-  logic signed [22:0] total [4];
   logic               pair_emit;
   logic               pair_eol;
   logic               pair_eof;
-  logic               total_emit;
-  logic               total_eol;
-  logic               total_eof;
   logic               pair_clk;
-  logic               total_clk;
 
   dpp_clock_gate u_pair_gate (
     .clk(clk),
     .enable(pipe_en && product_emit[1]),
     .test_enable(scan_en),
     .gated_clk(pair_clk)
-  );
-
-  dpp_clock_gate u_total_gate (
-    .clk(clk),
-    .enable(pipe_en && pair_emit),
-    .test_enable(scan_en),
-    .gated_clk(total_clk)
   );
 
   always_ff @(posedge pair_clk) begin
@@ -223,36 +250,112 @@ module dpp_hfilter #(
     end
   end
 
-  logic signed [22:0] sum [4];
-
-  always_comb begin
-    for (int channel = 0; channel < 4; channel++) begin
-      sum[channel] = 23'sd128;
-      for (int i = 0; i < PAIRS; i++) begin
-        sum[channel] = sum[channel] + 23'(pair[channel][i]);
-      end
-    end
-  end
-
-  always_ff @(posedge total_clk) begin
-    total <= sum;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       pair_emit <= 1'b0;
       pair_eol <= 1'b0;
       pair_eof <= 1'b0;
-      total_emit <= 1'b0;
-      total_eol <= 1'b0;
-      total_eof <= 1'b0;
     end else if (pipe_en) begin
       pair_emit <= product_emit[1];
       pair_eol <= product_eol[1];
       pair_eof <= product_eof[1];
-      total_emit <= pair_emit;
-      total_eol <= pair_eol;
-      total_eof <= pair_eof;
+    end
+  end
+
+  // The two terms of the last level
+  logic signed [21:0] left [4];
+  logic signed [21:0] right [4];
+  logic               last_emit;
+  logic               last_eol;
+  logic               last_eof;
+
+  if (LEVELS > 2) begin : g_quad
+    localparam int QUADS = (PAIRS + 1) / 2;
+
+    logic signed [21:0] quad [4][QUADS];
+    logic               quad_emit;
+    logic               quad_eol;
+    logic               quad_eof;
+    logic               quad_clk;
+
+    dpp_clock_gate u_quad_gate (
+      .clk(clk),
+      .enable(pipe_en && pair_emit),
+      .test_enable(scan_en),
+      .gated_clk(quad_clk)
+    );
+
+    always_ff @(posedge quad_clk) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int i = 0; i < QUADS; i++) begin
+          if (2 * i + 1 < PAIRS) begin
+            quad[channel][i] <= 22'(pair[channel][2*i]) + 22'(pair[channel][2*i+1]);
+          end else begin
+            quad[channel][i] <= 22'(pair[channel][2*i]);
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        quad_emit <= 1'b0;
+        quad_eol <= 1'b0;
+        quad_eof <= 1'b0;
+      end else if (pipe_en) begin
+        quad_emit <= pair_emit;
+        quad_eol <= pair_eol;
+        quad_eof <= pair_eof;
+      end
+    end
+
+    for (genvar channel = 0; channel < 4; channel++) begin : g_channel
+      assign left[channel] = quad[channel][0];
+      assign right[channel] = quad[channel][1];
+    end
+
+    assign last_emit = quad_emit;
+    assign last_eol = quad_eol;
+    assign last_eof = quad_eof;
+  end else begin : g_pairs
+    for (genvar channel = 0; channel < 4; channel++) begin : g_channel
+      assign left[channel] = 22'(pair[channel][0]);
+      assign right[channel] = 22'(pair[channel][1]);
+    end
+
+    assign last_emit = pair_emit;
+    assign last_eol = pair_eol;
+    assign last_eof = pair_eof;
+  end
+
+  logic signed [22:0] total [4];
+  logic               total_emit;
+  logic               total_eol;
+  logic               total_eof;
+  logic               total_clk;
+
+  dpp_clock_gate u_total_gate (
+    .clk(clk),
+    .enable(pipe_en && last_emit),
+    .test_enable(scan_en),
+    .gated_clk(total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      total[channel] <= 23'(left[channel]) + 23'(right[channel]) + 23'sd128;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      total_emit <= 1'b0;
+      total_eol <= 1'b0;
+      total_eof <= 1'b0;
+    end else if (pipe_en) begin
+      total_emit <= last_emit;
+      total_eol <= last_eol;
+      total_eof <= last_eof;
     end
   end
 

@@ -79,6 +79,7 @@ module dpp_layer_fifo #(
       .B_SIGNED(1'b0)
     ) u_mul (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(pipe_en),
       .a(input_pixel[10*channel +: 10]),
       .b(alpha_scale),

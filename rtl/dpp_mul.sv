@@ -8,6 +8,7 @@ module dpp_mul #(
   parameter bit B_SIGNED = 1'b0
 ) (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       enable,
   input  logic [A_WIDTH-1:0]         a,
   input  logic [B_WIDTH-1:0]         b,
@@ -27,15 +28,23 @@ module dpp_mul #(
   assign low_operand = {1'b0, b[LOW_WIDTH-1:0]};
   assign high_operand = {B_SIGNED & b[B_WIDTH-1], b[B_WIDTH-1:LOW_WIDTH]};
 
+  // Both stages hold behind one clock gate, so the enable reaches one pin and not a mux at every bit.
+  logic stage_clk;
+
+  dpp_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(enable),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
   // Each partial product fits its register, so the multiply is done at the register width.
   logic signed [A_WIDTH+LOW_WIDTH-1:0] low_product;
   logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_product;
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      low_product <= a_operand * low_operand;
-      high_product <= a_operand * high_operand;
-    end
+  always_ff @(posedge stage_clk) begin
+    low_product <= a_operand * low_operand;
+    high_product <= a_operand * high_operand;
   end
 
   // Sum of the halves
@@ -45,10 +54,8 @@ module dpp_mul #(
   assign low_term = {{HIGH_WIDTH{A_SIGNED & low_product[A_WIDTH+LOW_WIDTH-1]}}, low_product};
   assign high_term = {high_product, {LOW_WIDTH{1'b0}}};
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      product <= low_term + high_term;
-    end
+  always_ff @(posedge stage_clk) begin
+    product <= low_term + high_term;
   end
 
 endmodule

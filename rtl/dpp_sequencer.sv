@@ -25,7 +25,10 @@ module dpp_sequencer #(
   output logic        cfg_take,
   input  logic        cfg_layer_enable,
   input  logic [9:0]  cfg_src_width,
+  // The height is a multiple of 8, so only its band count is used.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] cfg_src_height,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0] cfg_out_width,
   input  logic [11:0] cfg_out_height,
   input  logic [15:0] cfg_h_step,
@@ -87,14 +90,16 @@ module dpp_sequencer #(
   localparam logic [13:0] RIGHT = 14'(HTAPS - 1 - HALF);
   localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
 
-  // An emitted pixel meets the plane alpha at the layer FIFO's first multiplier stage on the 15th
-  // enabled edge after its decision, so the next frame's values are taken no earlier than the 16th.
-  localparam logic [4:0] DRAIN = 5'd15;
+  // The horizontal filter's adder tree has one level for each doubling of the taps. With two levels an
+  // emitted pixel meets the plane alpha at the layer FIFO's first multiplier stage on the 15th enabled
+  // edge after its decision, so the next frame's values are taken no earlier than the 16th.
+  localparam int TREE_LEVELS = $clog2(HTAPS);
+  localparam logic [4:0] DRAIN = 5'(13 + TREE_LEVELS);
 
   // The blend takes a frame's base start only after its queue entry, and the entry is pushed once the
-  // frame's first layer pixel is in the FIFO, 17 enabled edges after its decision. So the base pixels
-  // of a frame never wait inside the block for a layer that is still being primed.
-  localparam logic [4:0] ANNOUNCE = 5'd17;
+  // frame's first layer pixel is in the FIFO, 17 enabled edges after its decision with two tree levels.
+  // So the base pixels of a frame never wait inside the block for a layer that is still being primed.
+  localparam logic [4:0] ANNOUNCE = 5'(15 + TREE_LEVELS);
 
   // Tap sources
   localparam logic [2:0] SOURCE_A = 3'd3;
@@ -113,17 +118,18 @@ module dpp_sequencer #(
 
   // Active frame
   logic [9:0]  width;
-  logic [11:0] height;
   logic [11:0] out_width;
-  logic [11:0] out_height;
   logic [15:0] h_step;
   logic [13:0] h_start;
   logic [15:0] v_step;
+  logic [8:0]  last_band;
+  logic [9:0]  last_column;
+  logic [11:0] last_pixel;
+  logic [11:0] last_line;
   logic [8:0]  bands;
   logic [6:0]  tile_words;
   logic [7:0]  buffer_words;
 
-  assign bands = height[11:3];
   assign tile_words = width[9:3];
   assign buffer_words = width[9:2];
 
@@ -145,7 +151,9 @@ module dpp_sequencer #(
 
   // Pass
   logic [11:0] newest;
-  logic [12:0] center;
+  logic [11:0] second;
+  logic        top;
+  logic [2:0]  room;
   logic [1:0]  new_lines;
   logic        write_newest;
   logic [3:0]  pass_phase;
@@ -173,52 +181,61 @@ module dpp_sequencer #(
   assign take = state == TAKE && cfg_pending && drain == '0 && !unannounced && announce == '0
                 && !frame_queue_full && !frame_push;
 
-  // Vertical position of this pass and the next
-  logic [13:0] reach;
-  logic [13:0] reach_next;
+  // Window of this pass. Line n = P >> 14 decides the newest line and every tap by how far the frame
+  // reaches past it: room[j] is set when line n + j is in the frame, and fits_window when line n + 3 is,
+  // so that the newest line n + 2 is not the last. H is a multiple of 8, so each test compares the band
+  // of n with the last band and the low bits of n with a constant.
+  logic [12:0] source_line;
+  logic        early_band;
+  logic        final_band;
+  logic        fits_window;
+  logic [2:0]  room_now;
   logic [11:0] newest_now;
-  logic [11:0] newest_next;
+  logic [11:0] second_now;
+  logic        moves_next;
 
-  assign reach = 14'(v_position[16:4]) + 14'd2;
-  assign reach_next = 14'(v_position_next[26:14]) + 14'd2;
-  assign newest_now = reach < 14'(height - 12'd1) ? reach[11:0] : height - 12'd1;
-  assign newest_next = reach_next < 14'(height - 12'd1) ? reach_next[11:0] : height - 12'd1;
+  assign source_line = v_position[16:4];
+  assign early_band = source_line[12:3] < {1'b0, last_band};
+  assign final_band = source_line[12:3] == {1'b0, last_band};
+  assign fits_window = early_band || final_band && source_line[2:0] <= 3'd4;
+  assign room_now[2] = early_band || final_band && source_line[2:0] <= 3'd5;
+  assign room_now[1] = early_band || final_band && source_line[2:0] <= 3'd6;
+  assign room_now[0] = early_band || final_band;
+  assign newest_now = fits_window ? source_line[11:0] + 12'd2 : {last_band, 3'b111};
+  assign second_now = fits_window ? source_line[11:0] + 12'd1 : {last_band, 3'b110};
+
+  // The step is positive, so the next pass moves the newest line exactly when its n differs from this
+  // one and this newest line is not the last.
+  assign moves_next = v_position_next[26:14] != source_line;
 
   // Banks of the pass, with a release still in the decision register taken as done
   logic [1:0]  full_seen;
   logic [8:0]  lowest_band;
-  logic [11:0] second;
   logic        b_bank_now;
   logic        a_bank_now;
   logic        banks_ready;
 
   assign full_seen = bank_full & ~({release_valid & release_bank, release_valid & ~release_bank});
   assign two_lines = new_lines == 2'd2;
-  assign second = newest - 12'd1;
   assign lowest_band = two_lines ? second[11:3] : newest[11:3];
   assign b_bank_now = newest[11:3] == head_band ? head : ~head;
   assign a_bank_now = second[11:3] == head_band ? head : ~head;
   assign banks_ready = full_seen[b_bank_now] && (!two_lines || full_seen[a_bank_now]);
 
-  // Vertical taps, clamped to the frame and named by their distance below the newest line
-  logic signed [14:0] wanted [4];
-  logic [11:0]        tap_line [4];
-  logic [1:0]         tap_distance [4];
-  logic [11:0]        taps_now;
-  logic [2:0]         mask_now;
+  // Vertical taps by their distance below the newest line. Tap k reads line n - 1 + k clamped to the
+  // frame, so tap 3 is always the newest line, and at the top of the frame tap 0 repeats line 0.
+  logic [1:0]  tap_distance [4];
+  logic [11:0] taps_now;
+  logic [2:0]  mask_now;
+
+  assign tap_distance[0] = top ? 2'd2 : room[2] ? 2'd3 : room[1] ? 2'd2 : room[0] ? 2'd1 : 2'd0;
+  assign tap_distance[1] = room[2] ? 2'd2 : room[1] ? 2'd1 : 2'd0;
+  assign tap_distance[2] = room[2] ? 2'd1 : 2'd0;
+  assign tap_distance[3] = 2'd0;
 
   always_comb begin
     mask_now = '0;
     for (int k = 0; k < 4; k++) begin
-      wanted[k] = $signed({2'b00, center}) - 15'sd1 + 15'(k);
-      if (wanted[k] < 0) begin
-        tap_line[k] = '0;
-      end else if (wanted[k] > $signed({3'b000, height - 12'd1})) begin
-        tap_line[k] = height - 12'd1;
-      end else begin
-        tap_line[k] = wanted[k][11:0];
-      end
-      tap_distance[k] = 2'(newest - tap_line[k]);
       case (tap_distance[k])
         2'd0: taps_now[3*k +: 3] = SOURCE_B;
         2'd1: taps_now[3*k +: 3] = two_lines ? SOURCE_A : {1'b0, slot_newest};
@@ -234,6 +251,7 @@ module dpp_sequencer #(
   // Column and emit decision
   logic       emitting;
   logic       in_band;
+  logic       before_last;
   logic       below;
   logic       shift;
   logic       emit;
@@ -245,11 +263,12 @@ module dpp_sequencer #(
 
   assign emitting = !prime && emitted != out_width;
   assign in_band = position < 14'(width);
+  assign before_last = position < 14'(last_column);
   assign below = position < right;
   assign shift = emitting ? !(position > right) : in_band;
   assign emit = emitting && !below && credits != '0;
-  assign last_emit = emitted == out_width - 12'd1;
-  assign pass_done = (prime || !emitting || emit && last_emit) && position + 14'(shift) >= 14'(width);
+  assign last_emit = emitted == last_pixel;
+  assign pass_done = (prime || !emitting || emit && last_emit) && (shift ? !before_last : !in_band);
   assign here = position[9:0];
   assign more_tiles = here[9:3] != tile_words - 7'd1;
   assign more_words = here[9:2] != buffer_words - 8'd1;
@@ -298,7 +317,7 @@ module dpp_sequencer #(
         STREAM: begin
           if (pass_done) begin
             prime <= 1'b0;
-            state <= !prime && line == out_height - 12'd1 ? FINISH : SETUP;
+            state <= !prime && line == last_line ? FINISH : SETUP;
           end
         end
         FINISH: begin
@@ -320,9 +339,12 @@ module dpp_sequencer #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       width <= 10'd8;
-      height <= 12'd8;
+      bands <= 9'd1;
       out_width <= 12'd1;
-      out_height <= 12'd1;
+      last_band <= '0;
+      last_column <= 10'd7;
+      last_pixel <= '0;
+      last_line <= '0;
       h_step <= 16'h4000;
       h_start <= '0;
       v_step <= 16'h4000;
@@ -332,9 +354,12 @@ module dpp_sequencer #(
       frame_win_y <= '0;
     end else if (pipe_en && take) begin
       width <= cfg_src_width;
-      height <= cfg_src_height;
+      bands <= cfg_src_height[11:3];
       out_width <= cfg_out_width;
-      out_height <= cfg_out_height;
+      last_band <= cfg_src_height[11:3] - 9'd1;
+      last_column <= cfg_src_width - 10'd1;
+      last_pixel <= cfg_out_width - 12'd1;
+      last_line <= cfg_out_height - 12'd1;
       h_step <= cfg_h_step;
       h_start <= cfg_h_phase;
       v_step <= cfg_v_step;
@@ -381,7 +406,9 @@ module dpp_sequencer #(
       v_position_next <= '0;
       newest_before <= '0;
       newest <= '0;
-      center <= '0;
+      second <= '0;
+      top <= 1'b0;
+      room <= '0;
       new_lines <= '0;
       write_newest <= 1'b0;
       pass_phase <= '0;
@@ -402,14 +429,17 @@ module dpp_sequencer #(
       if (state == SETUP) begin
         if (prime) begin
           newest <= 12'd1;
+          second <= 12'd0;
           new_lines <= 2'd2;
           write_newest <= 1'b1;
         end else begin
           newest <= newest_now;
+          second <= second_now;
           new_lines <= 2'(newest_now - newest_before);
-          write_newest <= line != out_height - 12'd1 && newest_next > newest_now;
+          write_newest <= line != last_line && fits_window && moves_next;
         end
-        center <= v_position[16:4];
+        top <= source_line == '0;
+        room <= room_now;
         pass_phase <= v_position[3:0];
       end
 
@@ -599,7 +629,7 @@ module dpp_sequencer #(
         h_emit <= emit;
         h_phase <= emit_phase;
         h_eol <= emit && last_emit;
-        h_eof <= emit && last_emit && line == out_height - 12'd1;
+        h_eof <= emit && last_emit && line == last_line;
       end
     end
   end
@@ -619,6 +649,6 @@ module dpp_sequencer #(
 
   a_last_band: assert property (@(posedge clk) disable iff (!rst_sync_n)
     pipe_en && state == FINISH && head_band != bands && full_seen[head]
-    |-> bank_last[head] == (head_band == bands - 9'd1));
+    |-> bank_last[head] == (head_band == last_band));
 
 endmodule

@@ -44,15 +44,39 @@ module dpp_vfilter #(
   output logic [SIDE_WIDTH-1:0] side_out
 );
 
-  // Coefficient tables. The staged entries reset to 0 through their own clock gates, and every entry
-  // takes the same cleared input, so the reset costs one gate for each bit of coef_data.
+  // Coefficient bus, registered again on arrival because the configuration unit sits across the macro
+  // columns. Reads keep their own address register, so the read mux shares no logic with the write decode.
+  logic       bus_write;
+  logic       bus_read;
+  logic [7:0] write_address;
+  logic [7:0] read_address;
+  logic [9:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      bus_write <= 1'b0;
+      bus_read <= 1'b0;
+    end else begin
+      bus_write <= coef_write;
+      bus_read <= coef_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= coef_address;
+    read_address <= coef_address;
+    write_data <= coef_data;
+  end
+
+  // Coefficient tables. The staged entries clear to 0 through their own clock gates, and every entry
+  // takes the same cleared input, so the clear costs one gate for each bit of the data. The clear is a
+  // local register one cycle behind the reset, which keeps the gates' enables and the data off the reset
+  // tree. Nothing reads the tables that early after a reset.
+  logic       table_clear;
   logic [9:0] entry_data;
   logic [9:0] staged [16][4];
   logic [9:0] active [16][4];
-  logic       in_range;
   logic       active_clk;
-
-  assign in_range = coef_address[7:6] == 2'b01;
 
   for (genvar p = 0; p < 16; p++) begin : g_phase
     for (genvar k = 0; k < 4; k++) begin : g_tap
@@ -61,7 +85,7 @@ module dpp_vfilter #(
 
       dpp_clock_gate u_entry_gate (
         .clk(clk),
-        .enable(coef_write && in_range && coef_address[5:0] == 6'(4 * p + k) || !rst_sync_n),
+        .enable(bus_write && write_address == 8'(64 + 4 * p + k) || table_clear),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -74,7 +98,11 @@ module dpp_vfilter #(
     end
   end
 
-  assign entry_data = rst_sync_n ? coef_data : '0;
+  always_ff @(posedge clk) begin
+    table_clear <= !rst_sync_n;
+  end
+
+  assign entry_data = table_clear ? '0 : write_data;
 
   dpp_clock_gate u_active_gate (
     .clk(clk),
@@ -87,13 +115,16 @@ module dpp_vfilter #(
     active <= staged;
   end
 
+  // Reads return one cycle after the bus register. The read data has no reset, because synthesis folded
+  // one into the whole read mux, and the configuration unit takes the data only in the last stage of a
+  // read, long after a reset has cleared the bus register.
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      vcoef_read_data <= '0;
-    end else begin
-      vcoef_read_data <= coef_read && in_range ? staged[coef_address[5:2]][coef_address[1:0]] : '0;
-    end
+    vcoef_read_data <= bus_read && read_address[7:6] == 2'b01 ? staged[read_address[5:2]][read_address[1:0]] : '0;
   end
+
+  // A write still on the bus at the copy would miss the active table.
+  a_write_before_take: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    coef_take |-> !bus_write && !coef_write);
 
   // Slot, first stage
   logic                  slot_inject;
@@ -336,6 +367,7 @@ module dpp_vfilter #(
         .B_SIGNED(1'b1)
       ) u_mul (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(pipe_en),
         .a(tap[k][10*channel +: 10]),
         .b(coef[channel][k]),
