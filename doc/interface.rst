@@ -306,5 +306,6 @@ Reset
 -----
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, so the block leaves reset
-on the second rising edge after ``rst_n`` rises. ``scan_mode`` bypasses the synchronizer. There is one clock
+on the second rising edge after ``rst_n`` rises. It must be held low for at least two clock cycles, because the
+registers that reset synchronously are timed to see it within two periods. ``scan_mode`` bypasses the synchronizer. There is one clock
 and one reset domain.

@@ -57,7 +57,9 @@ proc is_repeater {inst} {
 # The one register that a net reaches at its D pin through the RTL's scan mux in front of a handshake
 # register: the first gate takes scan_en, and up to two more may follow. Buffers and inverters that
 # repair put in count for nothing. Empty if there is no such register or more than one.
-proc register_behind {net} {
+# A register's own hold path also runs through its scan mux, so the register that drives the net is
+# never its own successor.
+proc register_behind {net {driver ""}} {
     set found {}
     set front [list [list $net 0]]
     while {[llength $front]} {
@@ -66,7 +68,7 @@ proc register_behind {net} {
         foreach iterm [input_loads $current] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] isSequential]} {
-                if {$gates > 0 && [[$iterm getMTerm] getName] eq "D"} {
+                if {$gates > 0 && [[$iterm getMTerm] getName] eq "D" && $inst ne $driver} {
                     lappend found $inst
                 }
             } elseif {[is_repeater $inst]} {
@@ -139,7 +141,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [output_net [[lindex $loads 0] getInst]]
     }
     set registers 0
-    while {[set register [register_behind $net]] ne ""} {
+    set register ""
+    while {[set register [register_behind $net $register]] ne ""} {
         if {[$register getName] in $chained} {
             error "scan_stitch.tcl: [$register getName] is reached twice"
         }
