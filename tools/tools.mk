@@ -11,10 +11,13 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version)
 # Synthesis: $(SYNTH) DESIGN_JSON OUT_DIR
 SYNTH = $(GATESYN) tools/synth.tcl
 
-# Layout: the flow's make, with laypnr in place of openroad and results under build/flow
+# Layout: the flow's make, with laypnr in place of openroad and results under build/flow.
+# laypnr's tree builder spends skew on setup slack unless -max_skew bounds it. CTS_ARGS replaces the
+# flow's own tree options, so the buffer list is given again; both values come from flow/config.mk.
+LAYPNR_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -max_skew $$(DPP_CLOCK_SKEW)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath build/flow) \
-	OPENROAD_EXE=$(LAYPNR)
+	OPENROAD_EXE=$(LAYPNR) CTS_ARGS='$(LAYPNR_CTS_ARGS)'
 
 # A script of our own in the flow's setting: $(FLOW_RUN) RUN_SCRIPT=FILE RUN_LOG_NAME_STEM=NAME
 FLOW_RUN = $(FLOW_MAKE) run
