@@ -10,17 +10,26 @@ RESULTS := $(FLOW_OUT)/results/asap7/dpp/base
 REPORTS := $(FLOW_OUT)/reports/asap7/dpp/base
 LOGS := $(FLOW_OUT)/logs/asap7/dpp/base
 STAMPS := build/stamps
+ECO_RESULTS := $(FLOW_OUT)/results/asap7/dpp/eco
+FINAL := $(FLOW_OUT)/final
+HANDOFF := build/handoff
 
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan place grt ci-flow FORCE
+.PHONY: synth floorplan place grt cts global-route route final eco handoff ci-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_OUT)/dpp.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
 grt: $(REPORTS)/trial_route_congestion.png
+cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+eco: $(FINAL)/dpp.gds
+handoff: $(HANDOFF)/dpp.lef
 
 # Stage inputs. A stamp holds the hash of their content and changes only with it, so a fresh
 # checkout, which dates every file anew, redoes nothing. Each stage's stamp covers the stage before.
@@ -29,8 +38,15 @@ INPUTS_floorplan = $(SYNTH_OUT)/dpp.v constraints/dpp.sdc flow/config.mk flow/pr
 	flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 INPUTS_place = $(STAMPS)/floorplan.hash flow/pre_global_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
 	flow/post_place.tcl flow/place_report.tcl
-INPUTS_grt = $(STAMPS)/place.hash flow/trial_route.tcl flow/pre_global_route.tcl scripts/layout_images.tcl \
-	scripts/congestion_map.py
+INPUTS_grt = $(STAMPS)/place.hash flow/trial_route.tcl flow/pre_global_route.tcl flow/gcell_usage.tcl \
+	scripts/layout_images.tcl scripts/congestion_map.py
+INPUTS_cts = $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl tools/tools.mk
+INPUTS_global_route = $(STAMPS)/cts.hash flow/pre_global_route.tcl flow/post_global_route.tcl \
+	flow/gcell_usage.tcl scripts/congestion_map.py
+INPUTS_route = $(STAMPS)/global_route.hash
+INPUTS_final = $(STAMPS)/route.hash flow/pre_final_report.tcl flow/post_final_report.tcl
+INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl
+INPUTS_handoff = $(STAMPS)/eco.hash flow/views.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -40,6 +56,12 @@ $(STAMPS)/%.hash: FORCE
 $(STAMPS)/floorplan.hash: $(SYNTH_OUT)/dpp.v
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb
 $(STAMPS)/grt.hash: $(RESULTS)/3_place.def
+$(STAMPS)/cts.hash: $(RESULTS)/3_place.def
+$(STAMPS)/global_route.hash: $(RESULTS)/4_cts.odb
+$(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb
+$(STAMPS)/final.hash: $(RESULTS)/5_route.odb
+$(STAMPS)/eco.hash: $(RESULTS)/6_final.gds
+$(STAMPS)/handoff.hash: $(FINAL)/dpp.gds
 
 # Synthesis
 $(SYNTH_OUT)/dpp.v: $(STAMPS)/synth.hash
@@ -68,6 +90,53 @@ $(REPORTS)/trial_route_congestion.png: $(STAMPS)/grt.hash
 	klayout -zz -r scripts/congestion_map.py -rd gcells=$(REPORTS)/trial_route_gcells.tsv \
 		-rd def_file=$(RESULTS)/3_place.def -rd image=$@
 
+# Clock tree from the placement, with the macro clocks and setup and hold repair against the tree
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(FLOW_MAKE) do-cts
+
+# Global route with repair on its parasitics, and a map of its congestion
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.hash
+	$(FLOW_MAKE) do-grt
+	klayout -zz -r scripts/congestion_map.py -rd gcells=$(REPORTS)/global_route_gcells.tsv \
+		-rd def_file=$(RESULTS)/3_place.def -rd image=$(REPORTS)/global_route_congestion.png
+	cp $(REPORTS)/global_route_congestion.png build/global_route_congestion.png
+
+# Detailed route and filler cells
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@echo "router violations: $$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt)"
+
+# Final database, DEF, netlist, parasitics, reports at both corners, and the GDS
+$(RESULTS)/6_final.gds: $(STAMPS)/final.hash
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# ECO round on the routed design, then its final report, DEF and GDS as the flow variant eco. These are
+# the final files that the sign-off run reads.
+$(FINAL)/dpp.gds: $(STAMPS)/eco.hash
+	$(FLOW_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+		ROUTED_DIR=$(abspath $(RESULTS))
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	mkdir -p $(FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(FINAL)/dpp.def
+	cp $(ECO_RESULTS)/6_final.v $(FINAL)/dpp.v
+	cp $(ECO_RESULTS)/6_final.spef $(FINAL)/dpp.spef
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Hand-off views: GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and constraints.
+# ASAP7 has one set of extraction rules, so the SS and FF parasitics are the same extraction.
+$(HANDOFF)/dpp.lef: $(STAMPS)/handoff.hash
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for corner in SS TT FF; do \
+		$(FLOW_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(HANDOFF)) LAYOUT=$(abspath $(ECO_RESULTS)/6_final.odb) \
+			SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) > /dev/null || exit 1; \
+	done
+	cp $(FINAL)/dpp.gds $(FINAL)/dpp.v $(HANDOFF)/
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dpp_SS.spef
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dpp_FF.spef
+	ls -l $(HANDOFF)
+
 # CI: synthesis through placement. place_report.tcl has failed the stage on an unconstrained endpoint,
 # an illegal macro or an open supply; here a constraint that matches nothing and the floorplan's
 # targets fail it too.
@@ -94,7 +163,6 @@ equiv: $(RESULTS)/3_place.def
 # Checks of our own beyond the sign-off command. Each fails when it cannot run.
 .PHONY: xcheck scan-sim layout-report skew flat-timing
 
-FINAL := $(FLOW_OUT)/final
 DEF ?= $(FINAL)/dpp.def
 LAYOUT = $(or $(ODB),$(DEF))
 
@@ -148,10 +216,11 @@ layout-report:
 	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
 	python3 scripts/layout_report.py $(DEF) flow/config.mk
 
-# Clock skew and insertion delay at both corners, each in a session of its own. The parasitics are
-# estimated from placement unless SKEW_SPEF names a file (CORNER in its name stands for the corner).
+# Clock skew and insertion delay at both corners, each in a session of its own, on the final layout and
+# its extraction. With SKEW_SPEF= the parasitics are estimated from placement (CORNER in a file name
+# stands for the corner).
 SKEW_OUT := build/skew
-SKEW_SPEF ?=
+SKEW_SPEF ?= $(FINAL)/dpp.spef
 
 skew:
 	@test -f "$(LAYOUT)" || { echo "no layout $(LAYOUT); give ODB=FILE or DEF=FILE"; exit 1; }

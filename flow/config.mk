@@ -59,12 +59,24 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
-# Clock tree: ports are timed against the built tree, so the constraints are read again after it.
+# Clock tree
+# One tree of LVT BUFx12 with its skew held to 40 ps, so that the macros, clocked about 35 ps ahead of
+# the flops, stay inside the 80 ps window. Ports are timed against the built tree, so the constraints
+# are read again after it, before setup and hold repair at both corners.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export DPP_CLOCK_SKEW = 40
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export DPP_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
 
 # Routing: signals on M2 to M7, M8 and M9 for the grid only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl

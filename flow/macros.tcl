@@ -8,10 +8,13 @@ set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 
 # Columns in the middle of the core's height, their bottom on the M4 pitch so that the macro pins sit
-# on tracks
+# on tracks. Stacked macros stand ten M4 pitches apart: abutted, the lowest pin of the upper macro
+# (rd_out[0], 48 nm above its edge) could not be reached without breaking spacing to the lower one's
+# obstruction, and the router left ten markers there.
 set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
+set stack_gap [expr {10 * $m4_pitch}]
 set core_height [expr {double([$core dy]) / $dbu}]
-set column_height [expr {3 * double([[$db findMaster fakeram7_256x256] getHeight]) / $dbu}]
+set column_height [expr {3 * double([[$db findMaster fakeram7_256x256] getHeight]) / $dbu + 2 * $stack_gap}]
 set bottom [expr {round(($core_y + ($core_height - $column_height) / 2) / $m4_pitch) * $m4_pitch}]
 
 # Sites along x, so that the cut rows line up with the placement grid
@@ -49,7 +52,7 @@ foreach column $columns {
         set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y + $height}]
+        set y [expr {$y + $height + $stack_gap}]
         incr placed
     }
 }

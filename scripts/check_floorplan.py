@@ -22,6 +22,7 @@ COLUMNS = [
     ("fakeram_256x128", "line", "DPP_LINE_X", "N"),
 ]
 COLUMN_GAP = 19.0            # least free height above and below each column, which stands in the middle
+STACK_GAP = 0.48             # between stacked macros, ten M4 pitches, so that their end pins can be reached
 PLACE_TOLERANCE = 0.1        # snapping to sites and tracks
 HALO = 2.0                   # keep-out round the macros, on sides that face cells
 PIN_SIDES = [                # port pattern, edge, layers
@@ -191,11 +192,11 @@ def check_macros(report, design, masters, core, settings):
                 problems.append("not all %s" % orient)
             height = masters[master]["height"]
             for (_, below), (_, above) in zip(column, column[1:]):
-                if abs(above["y"] - below["y"] - height) > 0.001:
-                    problems.append("gap or overlap between stacked macros")
+                if abs(above["y"] - below["y"] - height - STACK_GAP) > 0.001:
+                    problems.append("stacked macros not %.2f um apart" % STACK_GAP)
             gap_below = column[0][1]["y"] - core[1]
             gap_above = core[3] - (column[-1][1]["y"] + height)
-            centred = (core[3] - core[1] - 3 * height) / 2
+            centred = (core[3] - core[1] - 3 * height - 2 * STACK_GAP) / 2
             for gap in (gap_below, gap_above):
                 if abs(gap - centred) > PLACE_TOLERANCE or gap < COLUMN_GAP:
                     problems.append("%.3f um free above or below, planned %.2f and at least %.1f"

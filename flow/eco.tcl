@@ -1,0 +1,122 @@
+# ECO round on the routed design: repair on extracted parasitics, then route what changed
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set routed $::env(ROUTED_DIR)
+read_db $routed/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(DPP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {slow fast} {
+    read_spef -corner $corner $routed/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/7_eco.rpt
+
+# Worst slacks in ps (the timer's own unit is the second), and counts of slew and load violations
+proc violations {} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    list $setup $hold $slews $caps
+}
+
+proc pins_of {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+proc describe {figures} {
+    lassign $figures setup hold slews caps
+    format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $setup $hold $slews $caps
+}
+
+# What is left to fix
+set before [violations]
+lassign $before setup hold slews caps
+puts "eco.tcl: routed design: [describe $before]"
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $report
+report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+    puts "eco.tcl: nothing to fix, the routed design goes on unchanged"
+} else {
+    # Each cell's master and place, and each net's pins, before the repair
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] [pins_of $net]
+        }
+    }
+
+    # Repair on the extracted parasitics
+    source $::env(FASTROUTE_TCL)
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    remove_fillers
+    global_route -start_incremental
+    repair_design_helper
+    repair_timing_helper
+
+    # Only new and resized cells move: the rest is locked for legalizing.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+                && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Wires of every net whose pins changed or moved
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne [pins_of $net]}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set was [dict get $cells [$inst getName]]
+                if {[lindex $was 0] ne [[$inst getMaster] getName] || [lindex $was 1] ne [$inst getLocation]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched $changed
+    }
+    puts "eco.tcl: $touched nets to route again"
+
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    # After the round, on the wires as globally routed; the final report extracts them again.
+    estimate_parasitics -global_routing
+    puts "eco.tcl: after the round, on estimated wires: [describe [violations]]"
+    report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $report
+    report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
