@@ -45,7 +45,7 @@ set_timing_derate -late -cell_check 1.10 $typical_only
 if {$mode eq "shift"} {
     # Shift mode: every scan flop takes its SI pin and the clock gates are forced open.
     set_case_analysis 1 [get_ports scan_en]
-    # Shift mode: the reset synchronizer is bypassed and the macro chip enables are held off.
+    # Shift mode: the synchronized reset is held inactive and the macro chip enables are held off.
     set_case_analysis 1 [get_ports scan_mode]
 } else {
     # Functional mode: scan_mode is tied low, so the reset passes the synchronizer and the macros

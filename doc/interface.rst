@@ -73,7 +73,8 @@ Ports
    * - ``scan_mode``
      - in
      - south
-     - Test mode. Bypasses the reset synchronizer and is held at 0 in functional operation
+     - Test mode. Holds the block out of reset and the SRAM macros disabled, and is held at 0 in functional
+       operation
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - south
@@ -307,5 +308,5 @@ Reset
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, so the block leaves reset
 on the second rising edge after ``rst_n`` rises. It must be held low for at least two clock cycles, because the
-registers that reset synchronously are timed to see it within two periods. ``scan_mode`` bypasses the synchronizer. There is one clock
+registers that reset synchronously are timed to see it within two periods. ``scan_mode`` holds the synchronized reset inactive. There is one clock
 and one reset domain.

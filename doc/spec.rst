@@ -299,7 +299,7 @@ Reset and scan
 --------------
 
 ``rst_n`` is asserted asynchronously and released synchronously by ``dpp_sync``, whose two flops are the only
-flops off the scan chains because they hold the asynchronous reset. ``scan_mode`` bypasses them. The four
+flops off the scan chains because they hold the asynchronous reset. ``scan_mode`` holds the synchronized reset inactive, so they never reset the block during test. The four
 handshake registers (``tile_ready``, ``base_ready``, ``status_valid``, ``out_valid``) use flops with an
 asynchronous clear, so no port offers or takes a transfer from the moment ``rst_n`` falls. The ASAP7 scan flops
 have no reset pin, so these four join scan chain 0 through a mux on their input, and every other register

@@ -19,7 +19,8 @@ module dpp_sync (
     end
   end
 
-  // Scan mode hands the port reset straight to the block, because these two flops are off the chains.
-  assign rst_sync_n = scan_mode ? rst_n : second_stage;
+  // Scan mode holds the block out of reset, because these two flops are off the chains. A bypass mux
+  // was mapped with a consensus term that left rst_n on a path into every reset register.
+  assign rst_sync_n = second_stage | scan_mode;
 
 endmodule

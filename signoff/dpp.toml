@@ -37,4 +37,12 @@ stage = "layout"
 reason = "the chains are stitched by location after global placement, so the scan outputs exist only in the layout"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+
+# Reset
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer u_sync"

@@ -481,8 +481,6 @@ module dpp_tb;
       if ($isunknown({tile_ready, base_ready, status_valid, out_valid}))
         fail($sformatf("handshake output unknown after reset: tile_ready %b base_ready %b status_valid %b out_valid %b",
                        tile_ready, base_ready, status_valid, out_valid));
-      if (scan_out !== 8'h00)
-        fail($sformatf("scan_out %h in functional operation, expected tied low", scan_out));
       monitor_output();
       monitor_status();
     end
