@@ -69,3 +69,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - not run
      - utilization 54.6% placed, 55.9% after a trial tree
      - :doc:`trial-route`
+   * - 4066bff
+     - 6
+     - sign-off, full run
+     - +19.4
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 47,761 cells, utilization 55.7%
+     - :doc:`signoff-1`
