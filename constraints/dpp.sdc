@@ -47,15 +47,15 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: the synchronized reset is held inactive and the macro chip enables are held off.
     set_case_analysis 1 [get_ports scan_mode]
-} else {
-    # Functional mode: scan_mode is tied low, so the reset passes the synchronizer and the macros
-    # are enabled.
-    set_case_analysis 0 [get_ports scan_mode]
 }
 if {$mode eq "func"} {
     # Functional mode: scan_en is tied low. The layout flow leaves it free, so that the shift paths
     # between scan flops get their hold repair at the functional clock too.
     set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: scan_mode is tied low, so the reset passes the synchronizer and the macros
+    # are enabled. The layout flow leaves it free as well, because repair skips a net held constant
+    # and its inverter's slew was then left over the limit.
+    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # Drivers and loads
