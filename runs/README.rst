@@ -79,3 +79,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - 47,761 cells, utilization 55.7%
      - :doc:`signoff-1`
+   * - 1982fc9
+     - 6
+     - sign-off, full run
+     - +18.4
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 47,854 cells, utilization 55.6%
+     - :doc:`signoff-2`
