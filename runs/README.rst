@@ -89,3 +89,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - 47,854 cells, utilization 55.6%
      - :doc:`signoff-2`
+   * - 859e6e9
+     - 6
+     - sign-off, full run
+     - +6.8
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 47,837 cells, utilization 55.8%
+     - :doc:`signoff-2`

@@ -41,3 +41,22 @@ and the ``func`` and ``shift`` modes keep their case analysis.
      - 39.6 ps, 345 ps
    * - Utilization
      - 55.6%
+
+Third run
+---------
+
+On the layout with ``scan_mode`` free in the flow (commit 859e6e9), the slew misses are gone and 27 checks
+pass again. ``electrical`` now fails on another item:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 812 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: status_ready
+   SIGNOFF FAIL dpp (not signed off): 27 passed; failed: electrical
+   figures: setup_slack_ns=0.006758 hold_slack_ns=0.003777 power_mw=79.738
+
+The flow's port buffering put 298 input buffers in during placement and left ``status_ready`` out, so it
+drives an OR2 and an AND2 straight from the pin. The cause was not found in this run, and the miss stands in
+``signoff/pending``. Setup slack at SS fell from +18.4 to +6.8 ps, since ``scan_mode`` is now timed at half
+the period in the flow; hold is +3.8 ps at FF, static IR drop 1.33% (estimate), utilization 55.8%, and the
+project's skew check reads 62.6 ps at SS and 42.0 ps at FF over flops and macro clock pins.
