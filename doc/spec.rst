@@ -200,8 +200,10 @@ width, as the flow's ``CORE_ASPECT_RATIO`` counts it, that is 3486 sites by 1116
 301.3 um tall. A tree run on this core gave 54.6% after placement and 55.9% after the tree.
 
 The macros are 84 um tall with all pins on M4 along one long edge, so they stand upright (R0 or MY) and are
-never turned by 90 degrees. A column of three is 252 um tall and stands in the middle of the height with
-24.7 um above and below, enough for rows that still get well taps. The logic strips have the widths of a
+never turned by 90 degrees. The macros of a column stand 0.48 um (ten M4 pitches) apart, because abutted
+macros left ten M4 spacing markers at the lowest pin of the upper macro that the router could not clear. A
+column of three is then 253 um tall and stands in the middle of the height with about 24 um above and below,
+enough for rows that still get well taps. The logic strips have the widths of a
 182 um layout (36, 45.5 and 17.3 um), each widened by (188.2 - 83.2) / (182.0 - 83.2) = 1.063.
 
 .. list-table::
@@ -213,7 +215,7 @@ never turned by 90 degrees. A column of three is 252 um tall and stands in the m
    * - 0 to 38.3
      - Tile port, configuration, transposer, bank 0 write and read registers
    * - 38.3 to 71.5
-     - Bank 0, three 256x256 in R0 with pins facing west, stacked without gaps
+     - Bank 0, three 256x256 in R0 with pins facing west, stacked 0.48 um apart
    * - 71.5 to 104.8
      - Bank 1, three 256x256 in MY with pins facing east, back to back with bank 0
    * - 104.8 to 153.1
