@@ -95,11 +95,11 @@ if {$mode eq "shift"} {
     # Output
     port_budget $outside 390 {out_*}
 
-    # Scan ports at half the period. scan_en switches only in shift, where it has 3 ns, so the flow
-    # times it from the clock edge, as half a functional cycle for its tree would only cost buffers.
+    # Scan ports at half the period. scan_en and scan_mode switch only in test, so the flow times them
+    # from the clock edge: half a functional cycle would only cost buffers on their trees.
     if {$mode eq "flow"} {
-        port_budget $outside [expr {$period / 2.0}] {scan_in* scan_out* scan_mode}
-        port_budget $outside 0 {scan_en}
+        port_budget $outside [expr {$period / 2.0}] {scan_in* scan_out*}
+        port_budget $outside 0 {scan_en scan_mode}
     } else {
         port_budget $outside [expr {$period / 2.0}] {scan_*}
     }
