@@ -99,3 +99,23 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - 47,837 cells, utilization 55.8%
      - :doc:`signoff-2`
+   * - 7e51d39
+     - 6
+     - placement
+     - -20.1
+     - -171.3
+     - not run
+     - 
+     - 
+     - 47,770 cells, utilization 54%
+     - 
+   * - 161e219
+     - 6
+     - placement
+     - -34.3
+     - -318.4
+     - not run
+     - 
+     - 
+     - utilization 54%
+     - 

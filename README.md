@@ -48,6 +48,10 @@ test, given in its commit message.
 
 Open:
 
+- The layout behind these figures was built at `859e6e9`. Commit `161e219` then changed how the layout flow
+  alone times `scan_mode` (placed WNS -34.3 ps, TNS -318.4 ps at SS, measured at placement only); the
+  layout has not been rebuilt and signed off at that commit.
+
 - `electrical`: the input port `status_ready` has no buffer in the final layout (`signoff/pending`).
 - The hand-off views (`make handoff`: LEF, Liberty at three corners, SPEF, SDC) are written but have not been
   built and checked, and there is no `make signoff` target yet that rebuilds everything and runs all checks.
