@@ -123,7 +123,7 @@ $(FINAL)/dpp.gds: $(STAMPS)/eco.hash
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 # Hand-off views: GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and constraints.
-# ASAP7 has one set of extraction rules, so the SS and FF parasitics are the same extraction.
+# ASAP7 has one set of extraction rules, so the parasitics of every corner are the same extraction.
 $(HANDOFF)/dpp.lef: $(STAMPS)/handoff.hash
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -133,9 +133,19 @@ $(HANDOFF)/dpp.lef: $(STAMPS)/handoff.hash
 			SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) > /dev/null || exit 1; \
 	done
 	cp $(FINAL)/dpp.gds $(FINAL)/dpp.v $(HANDOFF)/
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dpp_SS.spef
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dpp_FF.spef
+	for corner in SS TT FF; do cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dpp_$$corner.spef; done
 	ls -l $(HANDOFF)
+
+# Picture of the final layout for the README, drawn from the GDS
+LAYOUT_PICTURE := doc/images/dpp_final.png
+
+.PHONY: picture
+picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(FINAL)/dpp.gds scripts/layout_picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL)/dpp.gds -rd image=$@ -rd width=800
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is 300 KB or more"; rm $@; exit 1; }
 
 # CI: synthesis through placement. place_report.tcl has failed the stage on an unconstrained endpoint,
 # an illegal macro or an open supply; here a constraint that matches nothing and the floorplan's
@@ -166,8 +176,9 @@ equiv: $(RESULTS)/3_place.def
 DEF ?= $(FINAL)/dpp.def
 LAYOUT = $(or $(ODB),$(DEF))
 
-# A SPEF for the corner of a shell loop, where CORNER in the name stands for $$corner
-corner_spef = $(if $(1),$(abspath $(subst CORNER,$$corner,$(1))))
+# A SPEF for the corner of a shell loop, where CORNER in the name stands for $$corner (slow or fast) and
+# SIGNOFF_CORNER for the sign-off run's name of that corner (SS or FF)
+corner_spef = $(if $(1),$(abspath $(subst CORNER,$$corner,$(subst SIGNOFF_CORNER,$$signoff_corner,$(1)))))
 
 # Kit cell models. The kit has RVT models only, so the LVT and SLVT cells get renamed copies.
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -237,7 +248,7 @@ skew:
 # are estimated from placement: make flat-timing FLAT_LAYOUT=FILE FLAT_SPEF=
 FLAT_OUT := build/flat_timing
 FLAT_NETLIST ?= $(FINAL)/dpp.v
-FLAT_SPEF ?= build/signoff/dpp/parasitics/CORNER.spef
+FLAT_SPEF ?= build/signoff/dpp/parasitics/SIGNOFF_CORNER.spef
 FLAT_LAYOUT ?=
 FLAT_DESIGN = $(if $(FLAT_LAYOUT),LAYOUT=$(abspath $(FLAT_LAYOUT)),NETLIST=$(abspath $(FLAT_NETLIST)))
 
@@ -245,6 +256,7 @@ flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@rm -f $(FLAT_OUT)/slow.tsv $(FLAT_OUT)/fast.tsv
 	@status=0; for corner in slow fast; do \
+		signoff_corner=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
 		$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=$$corner \
 			LOG_DIR=$(abspath $(FLAT_OUT)) TIMING_CORNER=$$corner $(FLAT_DESIGN) SPEF=$(call corner_spef,$(FLAT_SPEF)) \
 			TABLE=$(abspath $(FLAT_OUT))/$$corner.tsv > /dev/null 2>&1 || status=1; \
@@ -255,6 +267,25 @@ flat-timing:
 			"Worst setup endpoint" } \
 		{ printf "%-22s %-6s %9d %11.1f %10.1f  %s\n", $$1, $$2, $$3, $$4, $$6, $$5 }'; \
 	exit $$status
+
+# Sign-off: every stage to the final GDS, the ECO round and the hand-off views, then the sign-off command
+# and our own checks on the final files. Every check runs, and the target fails if any of them fails.
+# flat-timing reads the parasitics of the sign-off run, so it comes after it. Not run in CI. The sign-off
+# command has a line of its own, so that make -n only prints it.
+SIGNOFF_CHECKS = xcheck scan-sim layout-report skew flat-timing
+SIGNOFF_FAILED := build/signoff/failed.txt
+
+.PHONY: signoff
+signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/dpp.toml --out build/signoff/dpp || echo sign-off >> $(SIGNOFF_FAILED)
+	@for check in $(SIGNOFF_CHECKS); do \
+		echo "== make $$check"; \
+		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
+	@echo "make signoff: no check failed; the sign-off verdict above says whether the block is signed off"
 
 # Everything that continuous integration runs
 .PHONY: ci

@@ -221,7 +221,7 @@ enough for rows that still get well taps. The logic strips have the widths of a
    * - 104.8 to 153.1
      - Bank 1 registers, serializers, sequencer, vertical and horizontal filters with their coefficient tables
    * - 153.1 to 169.9
-     - Line buffers, three 256x128 in R0 with pins facing west
+     - Line buffers, three 256x128 in R0 with pins facing west, stacked 0.48 um apart
    * - 169.9 to 188.2
      - Layer FIFO, blend, base and output skids
 
@@ -254,6 +254,16 @@ within 80 ps over all of them at every corner. The macros need 50 ps of hold on 
 pins are placed early in that window, ahead of the flops that drive them, which their read path can afford.
 The clock gates are ``ICGx1_ASAP7_75t_R`` cells in the ``dpp_clock_gate`` wrapper, enabled by the pipe enable
 copies, with the test enable on ``scan_en``.
+
+The tree builder balances the flops and clock gates only. The macro clock pins sit at the top corner of each
+pin face, 84.5 um apart in a column, and the few ungated tree buffers near them arrive either far too early
+or as late as the flops. So the nine pins are taken off ``clk`` before the tree is built, and afterwards
+each column gets a branch of its own: a column buffer level with the middle macro's pin drives one buffer
+beside each pin. The branch hangs on the ungated tree net, within 100 um, that brings its three pins nearest
+an aim of 25 ps ahead of the mean flop at SS, and each buffer of the branch is then sized to trim its pins
+to that aim. Both choices go by the arrivals that the timer measures on the placement. For example, the
+middle macro of a column, whose wire from the column buffer is the shortest, needs a smaller and slower
+buffer than the two outer ones to arrive with them.
 
 .. list-table::
    :header-rows: 1

@@ -40,7 +40,7 @@ export DIE_AREA = 0 0 190.404 303.48
 export CORE_AREA = 1.08 1.08 189.324 302.40
 # Macro columns from the core's west edge. The logic strips of the 182 um core (36, 45.5 and 17.3 um)
 # widen by the same factor, (188.24 - 83.22) / (181.98 - 83.22) = 1.063, and the columns stand in the
-# middle of the height with 24.7 um above and below.
+# middle of the height with 24.2 um above and below.
 export DPP_BANK0_X = 38.28
 export DPP_LINE_X = 153.17
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
@@ -60,7 +60,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # Clock tree
-# One tree of LVT BUFx12 with its skew held to 40 ps, so that the macros, clocked about 35 ps ahead of
+# One tree of LVT BUFx12 with its skew held to 40 ps, so that the macros, clocked about 25 ps ahead of
 # the flops, stay inside the 80 ps window. Ports are timed against the built tree, so the constraints
 # are read again after it, before setup and hold repair at both corners.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

@@ -4,9 +4,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set routed $::env(ROUTED_DIR)
 read_db $routed/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The port budgets count from the register nearest the mean clock arrival, so the constraints are read
+# on the extracted wires, as sign-off reads them, and the parasitics again for the port loads.
+foreach corner {slow fast} {
+    read_spef -corner $corner $routed/6_final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(DPP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner $routed/6_final.spef
 }
@@ -41,7 +47,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format end > $r
 report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+# Hold is held to the flow's margin here too, since the extraction of sign-off can differ by a few ps.
+if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps == 0} {
     puts "eco.tcl: nothing to fix, the routed design goes on unchanged"
 } else {
     # Each cell's master and place, and each net's pins, before the repair
@@ -62,7 +69,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
     remove_fillers
     global_route -start_incremental
     repair_design_helper
-    repair_timing_helper
+    repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
     # Only new and resized cells move: the rest is locked for legalizing.
     set locked {}

@@ -41,77 +41,141 @@ if {![llength $tree]} {
     error "post_cts.tcl: clk has no tree"
 }
 
-# Macro clock buffers
-# The macros need 50 ps of hold on every input, so each is clocked 25 ps ahead of the mean flop, inside
-# the 80 ps skew window. Each clock pin gets a buffer of its own, fed from the ungated tree net whose
-# arrival plus that buffer's delay comes nearest to the aim. Distance costs 0.5 ps a micron, so a net
-# farther away is taken only when it is much closer in time. Tapping a tree net with the 25 fF pin
-# itself would slow every flop on that net.
+# Macro clock branches
+# The macros need 50 ps of hold on every input, so they are clocked 25 ps ahead of the mean flop, early in
+# the 80 ps window. Their clock pins sit at the top corner of each pin face, 84.5 um apart in a column,
+# and the few ungated tree buffers near them arrive either far too early or as late as the flops. So
+# each column gets a branch of its own: a column buffer level with the middle pin drives one buffer
+# beside each pin. The branch hangs on the tree net that brings its pins nearest the aim, and its
+# buffers are then sized to trim the pins, both by the arrivals that the timer measures.
 set early 25.0
 set aim [expr {$flop_mean - $early}]
 set master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set width [$master getWidth]
+set gap [expr {3 * $dbu}]
+set trim_masters [lmap size {6f 8 10 12 12f 16f 24} { $db findMaster BUFx${size}_ASAP7_75t_L }]
 
-proc nearest_in_time {tree x y delay aim dbu} {
+proc pin_arrival {pin} {
+    arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]
+}
+
+# Largest distance of a set of clock pins from the aim, or of their mean with -mean
+proc error_from {aim pins {how -worst}} {
+    set arrivals [lmap pin $pins { pin_arrival $pin }]
+    if {$how eq "-mean"} {
+        return [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $aim)}]
+    }
+    tcl::mathfunc::max {*}[lmap value $arrivals { expr {abs($value - $aim)} }]
+}
+
+# The master of a buffer from a list that brings the pins nearest the aim
+proc trim {buffer masters aim pins how} {
     set best {}
-    set best_cost 1e9
-    foreach entry $tree {
-        lassign $entry inst time
-        lassign [$inst getLocation] bx by
-        set distance [expr {double(abs($bx - $x) + abs($by - $y)) / $dbu}]
-        set cost [expr {abs($time + $delay - $aim) + 0.5 * $distance}]
-        if {$cost < $best_cost} {
-            set best $inst
-            set best_cost $cost
+    set best_error 1e9
+    foreach master $masters {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set error [error_from $aim $pins $how]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
         }
     }
-    return $best
+    $buffer swapMaster $best
 }
 
-set buffers {}
-set index 0
+# Columns by the macros' west edge, pins from bottom to top
+set columns [dict create]
 foreach pin $::macro_clock_pins {
-    set macro [$pin getInst]
-    lassign [centre [$pin getBBox]] x y
-    set tap [nearest_in_time $tree $x $y 30.0 $aim $dbu]
+    dict lappend columns [[[$pin getInst] getBBox] xMin] $pin
+}
 
-    # Outside the macro's halo, on the side of its pins
-    set box [$macro getBBox]
-    if {$x < ([$box xMin] + [$box xMax]) / 2} {
-        set x [expr {[$box xMin] - 3 * $dbu - [$master getWidth]}]
+set index 0
+set column_index 0
+dict for {edge pins} $columns {
+    set pins [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $pins]
+
+    # Pin buffers outside the halo on the pin side, the column buffer one buffer width further out
+    set box [[[lindex $pins 0] getInst] getBBox]
+    if {[lindex [centre [[lindex $pins 0] getBBox]] 0] < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - $gap - $width}]
+        set column_x [expr {$x - 2 * $width}]
     } else {
-        set x [expr {[$box xMax] + 3 * $dbu}]
+        set x [expr {[$box xMax] + $gap}]
+        set column_x [expr {$x + 2 * $width}]
     }
-    set net [odb::dbNet_create $block macro_clock_$index]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
-    [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend buffers [list $pin $buffer $tap]
-    incr index
-}
-global_connect
-estimate_parasitics -placement
+    set column_y [lindex [centre [[lindex $pins [expr {[llength $pins] / 2}]] getBBox]] 1]
+    set column_net [odb::dbNet_create $block macro_clock_column_$column_index]
+    $column_net setSigType CLOCK
+    set column_buffer [odb::dbInst_create $block $master macro_clock_column_buffer_$column_index]
+    $column_buffer setLocation $column_x $column_y
+    $column_buffer setPlacementStatus PLACED
+    [$column_buffer findITerm Y] connect $column_net
+    set pin_buffers {}
+    foreach pin $pins {
+        set net [odb::dbNet_create $block macro_clock_$index]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+        $buffer setLocation $x [lindex [centre [$pin getBBox]] 1]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $column_net
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        lappend pin_buffers $buffer
+        incr index
+    }
+    global_connect
 
-# Second pick, with each buffer's delay as measured from its first tap to the macro pin
-set moved 0
-foreach entry $buffers {
-    lassign $entry pin buffer tap
-    set delay [expr {[arrival [[$pin getInst] getName]/clk] - [arrival [$tap getName]/Y]}]
-    lassign [$buffer getLocation] x y
-    set better [nearest_in_time $tree $x $y $delay $aim $dbu]
-    if {$better ne $tap} {
-        [$buffer findITerm A] connect [[$better findITerm Y] getNet]
-        incr moved
+    # Delay of the branch, measured on the nearest tree buffer
+    set input [$column_buffer findITerm A]
+    set nearby {}
+    foreach entry $tree {
+        lassign [[lindex $entry 0] getLocation] tap_x tap_y
+        set distance [expr {double(abs($tap_x - $column_x) + abs($tap_y - $column_y)) / $dbu}]
+        lappend nearby [list {*}$entry $distance]
     }
+    set nearby [lsort -real -index 2 $nearby]
+    set nearest [lindex $nearby 0 0]
+    $input connect [[$nearest findITerm Y] getNet]
+    estimate_parasitics -placement
+    set delays [lmap pin $pins { expr {[pin_arrival $pin] - [arrival [$nearest getName]/Y]} }]
+
+    # Tap: of the tree nets within 100 um, the sixteen that this delay puts nearest the aim are tried, and
+    # the one that measures best is kept. A farther net adds more wire delay than the branch can lose.
+    set ranked {}
+    foreach entry $nearby {
+        lassign $entry tap time distance
+        if {$distance <= 100.0} {
+            lappend ranked [list $tap [tcl::mathfunc::max {*}[lmap delay $delays { expr {abs($time + $delay - $aim)} }]]]
+        }
+    }
+    set best {}
+    set best_error 1e9
+    foreach entry [lrange [lsort -real -index 1 $ranked] 0 15] {
+        set tap [lindex $entry 0]
+        $input connect [[$tap findITerm Y] getNet]
+        estimate_parasitics -placement
+        set error [error_from $aim $pins]
+        if {$error < $best_error} {
+            set best $tap
+            set best_error $error
+        }
+    }
+    $input connect [[$best findITerm Y] getNet]
+
+    # Trim the column as a whole, then each pin
+    trim $column_buffer $trim_masters $aim $pins -mean
+    foreach buffer $pin_buffers pin $pins {
+        trim $buffer $trim_masters $aim [list $pin] -worst
+    }
+    foreach buffer [concat $column_buffer $pin_buffers] {
+        set_dont_touch [get_cells [$buffer getName]]
+    }
+    estimate_parasitics -placement
+    puts [format "post_cts.tcl: column %d on %s, pins %.1f ps from the aim at most" \
+        $column_index [$best getName] [error_from $aim $pins]]
+    incr column_index
 }
-foreach entry $buffers {
-    set_dont_touch [get_cells [[lindex $entry 1] getName]]
-}
-estimate_parasitics -placement
-puts "post_cts.tcl: $moved macro clock buffers moved to another tap"
 
 foreach pin $::macro_clock_pins {
     set name [[$pin getInst] getName]/clk
@@ -123,7 +187,7 @@ foreach pin $::macro_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(DPP_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 
 # Timing after the tree

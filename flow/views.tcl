@@ -24,11 +24,28 @@ set copy [open $undriven w]
 puts $copy $constraints
 close $copy
 read_sdc $undriven
+
+# The output loads of the constraints are timed right only once the parasitics are read again.
+read_spef $::env(SPEF)
 write_timing_model -library_name dpp_$corner -cell_name dpp $views/dpp_$corner.lib
 
 # Abstract and the constraints of the block as closed, written once
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/dpp.lef
+
+    # M9 holds nothing but the supply straps, which are the block's pins, so the blockage that the
+    # abstract puts over the whole block on M9 goes. The chip's own M9 straps land on these pins.
+    set file [open $views/dpp.lef]
+    set abstract [read $file]
+    close $file
+    set found [regsub {(\n\s*OBS\M.*?)\n\s*LAYER M9 ;\n\s*RECT[^;]*;} $abstract {\1} abstract]
+    if {!$found} {
+        error "views.tcl: the abstract has no M9 blockage to take out"
+    }
+    set file [open $views/dpp.lef w]
+    puts -nonewline $file $abstract
+    close $file
+
     read_sdc $::env(DPP_SDC)
     write_sdc -no_timestamp $views/dpp.sdc
 }

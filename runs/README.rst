@@ -119,3 +119,33 @@ Records of the runs are the ``.rst`` files beside this one.
      - 
      - utilization 54%
      - 
+   * - 4066bff
+     - 6
+     - final and ECO
+     - +15.7 (sign-off +19.4)
+     - 0
+     - +1.1 (sign-off +4.8 at FF)
+     - 7
+     - 0
+     - utilization 55.7%, skew at SS 95.9 ps
+     - :doc:`first-route`
+   * - 4066bff with the macro clock branches
+     - 6
+     - final and ECO
+     - +19.9 (sign-off +23.7)
+     - 0
+     - +5.2 (sign-off +4.4 at FF)
+     - 5
+     - 0
+     - utilization 55.5%, skew at SS 52.3 ps
+     - :doc:`clock-skew`
+   * - 66b9510 with the macro clock branches
+     - 6
+     - sign-off, full run
+     - +17.6 (sign-off +21.9)
+     - 0
+     - +5.5 (sign-off +2.8 at FF)
+     - 4
+     - 0
+     - 47,818 cells, utilization 55.5%, skew at SS 50.0 ps
+     - :doc:`clock-skew`
