@@ -47,8 +47,13 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format end > $r
 report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
+# Inputs that reach logic with no buffer of their own
+source [file join [file dirname [info script]] port_buffers.tcl]
+set unbuffered [lmap bterm [dpp_unbuffered_inputs] { $bterm getName }]
+puts "eco.tcl: [llength $unbuffered] unbuffered inputs $unbuffered"
+
 # Hold is held to the flow's margin here too, since the extraction of sign-off can differ by a few ps.
-if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps == 0} {
+if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps == 0 && ![llength $unbuffered]} {
     puts "eco.tcl: nothing to fix, the routed design goes on unchanged"
 } else {
     # Each cell's master and place, and each net's pins, before the repair
@@ -70,6 +75,7 @@ if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps ==
     global_route -start_incremental
     repair_design_helper
     repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+    dpp_buffer_inputs
 
     # Only new and resized cells move: the rest is locked for legalizing.
     set locked {}
@@ -122,6 +128,11 @@ if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps ==
     puts "eco.tcl: after the round, on estimated wires: [describe [violations]]"
     report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $report
     report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
+}
+
+set unbuffered [lmap bterm [dpp_unbuffered_inputs] { $bterm getName }]
+if {[llength $unbuffered]} {
+    error "eco.tcl: inputs still unbuffered after the round: $unbuffered"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

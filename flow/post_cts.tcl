@@ -188,6 +188,8 @@ set ::clock_tree_built 1
 read_sdc $::env(DPP_SDC)
 estimate_parasitics -placement
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+source [file join [file dirname [info script]] port_buffers.tcl]
+dpp_buffer_inputs
 detailed_placement
 
 # Timing after the tree

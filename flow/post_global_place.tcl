@@ -1,4 +1,4 @@
-# Placement guides off, then the scan chains
+# Placement guides off, any input the port buffering missed, then the scan chains
 
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
@@ -10,5 +10,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+
+source [file join [file dirname [info script]] port_buffers.tcl]
+dpp_buffer_inputs
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
