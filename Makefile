@@ -274,12 +274,15 @@ flat-timing:
 # command has a line of its own, so that make -n only prints it.
 SIGNOFF_CHECKS = xcheck scan-sim layout-report skew flat-timing
 SIGNOFF_FAILED := build/signoff/failed.txt
+# Cores of the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes runs/signoff.csv
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/dpp.toml --out build/signoff/dpp || echo sign-off >> $(SIGNOFF_FAILED)
+	signoff run signoff/dpp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/dpp || echo sign-off >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
 		echo "== make $$check"; \
 		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
