@@ -149,3 +149,23 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - 47,818 cells, utilization 55.5%, skew at SS 50.0 ps
      - :doc:`clock-skew`
+   * - 2f8b90d
+     - 6
+     - sign-off, full run
+     - +16.2 (sign-off +20.5)
+     - 0
+     - sign-off +1.1 at FF
+     - 5, 3 after repair
+     - 0
+     - 60,343 cells placed, utilization 55.5%; failed only on the emptied pending row
+     - :doc:`signoff-3`
+   * - b08f64c (layout of 2f8b90d)
+     - 6
+     - sign-off, full run, recorded
+     - sign-off +20.5
+     - 0
+     - sign-off +1.1 at FF, +11.7 at SS
+     - 
+     - 0
+     - SIGNOFF PASS; skew 43.4 ps (sign-off), 50.2 ps SS and 30.7 ps FF (make skew)
+     - :doc:`signoff-3`

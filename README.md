@@ -13,27 +13,30 @@ buffers on the right, and the standard-cell rows filled around them.
 
 ## Targets and results
 
-Figures come from the third full sign-off run, on the layout built from commit `859e6e9` (RTL frozen at
-`1982fc9`), unless a row says otherwise. **The design is not signed off**: that run failed one check
-(`electrical`, one input port without a buffer), which stands in `signoff/pending`.
+**The block is signed off.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `b08f64c` rebuilt
+the layout (no flow input changed after `2f8b90d`), and the sign-off command ended with `SIGNOFF PASS`: 28
+checks passed, none failed, none pending (`runs/signoff-3.rst`, figures in `runs/signoff.csv`). The RTL is
+frozen at `1982fc9`. Figures below come from that run and from the project's checks on the same final files.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, func | 1.152 GHz (868 ps), 26 ps uncertainty, 5% OCV | +6.8 ps | sign-off `slack` |
-| Hold at FF and SS, func | 8 ps uncertainty | +3.8 ps at FF, +20.5 ps at SS | sign-off `slack` |
-| Scan shift | 200 MHz, 8 chains | setup +2,511 ps at SS; 8 chains of 1,869 to 1,870 flops | sign-off `slack`, `make scan-sim` |
-| Clock skew | within 80 ps | 56.3 ps at the registers (sign-off); 62.6 ps at SS and 42.0 ps at FF over flops and macro clock pins | sign-off `clocks`, `make skew` |
-| Port budgets | tile 350, base 435, output 390, status 305 ps | in the constraints, checked | sign-off `sdc` |
-| Outline | near 1.6:1 at 56% utilization | core 188.2 x 301.3 um (1.60), utilization 55.8% | sign-off `placement`, `make layout-report` |
+| Setup at SS, 0.63 V, 100 C, func | 1.152 GHz (868 ps), 26 ps uncertainty, 5% OCV | +20.5 ps, TNS 0 (+243.6 ps at FF) | sign-off `slack` |
+| Hold, func | 8 ps uncertainty | +1.1 ps at FF, +11.7 ps at SS, TNS 0 | sign-off `slack` |
+| Scan shift | 200 MHz, 8 chains | setup +2,565.8 ps at SS, hold +1.1 ps at FF; 8 chains of 1,869 to 1,870 flops | sign-off `slack`, `make scan-sim` |
+| Clock skew | within 80 ps | 43.4 ps at the registers (sign-off); 50.2 ps at SS and 30.7 ps at FF over flops and macro clock pins, macros 17.7 ps ahead of the mean flop | sign-off `clocks`, `make skew` |
+| Port budgets | tile 350, base 435, output 390, status 305 ps | in the constraints, checked; every input buffered | sign-off `sdc`, `electrical` |
+| Outline | near 1.6:1 at 56% utilization | die 190.4 x 303.5 um, core 188.2 x 301.3 um (1.60), utilization 55.5% | sign-off `placement`, `make layout-report` |
 | Edges | tile and status west, base and output east | 294 pins west, 68 east, 20 south | `make layout-report` |
 | Layers | signals M1 to M7, M8 and M9 power only | as specified | sign-off `routing`, `make layout-report` |
-| Static IR drop (estimate) | 2% per rail | 1.33% (9.3 mV) | sign-off `ir` |
-| SLVT share | at most 28% of cells | 6.9% | `make layout-report` |
+| Static IR drop (estimate) | 2% per rail | 1.37% (9.6 mV) | sign-off `ir` |
+| SLVT share | at most 28% of cells | 6.7% | `make layout-report` |
+| Pipe-enable and coefficient-broadcast endpoints | met at SS and FF | setup +142.4 and +19.5 ps at SS, hold +28.3 and +25.5 ps at FF | `make flat-timing` on the sign-off parasitics |
 | Sustained source rate at 2:1 | at least 1.0 pixel per clock | 1.88 | bench `test=workload` |
 | Base latency without back-pressure | at most 6 cycles | 4 | bench `test=panel` |
-| Cells | about 50,000 (estimate) | 47,837 after synthesis, 62,118 placed with buffers and tree | sign-off `size`, `placement` |
+| Cells | about 50,000 (estimate) | 47,818 after synthesis, 60,343 placed with buffers and tree | sign-off `size`, `placement` |
 | Equivalence, DRC, LVS | clean | placed netlist proved equal to the RTL; 0 DRC and router violations; LVS clean | `make equiv`, sign-off |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 98.6%; 30 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| Power on the workload (estimate) | | 79.9 mW, 56.4 mW of it in the SRAM macros | sign-off `power` |
 
 Figures that pass through the SRAM macros (their timing, power and the IR drop) rest on typical-only views
 and are estimates. `runs/` holds the table of runs and a record of each run that decided something.
@@ -42,28 +45,30 @@ and are estimates. `runs/` holds the table of runs and a record of each run that
 
 Closed: the specification and review table (`doc/`), the reference model, the RTL at full size with
 `HTAPS` 6, the testbench (ten runs), constraints for both modes, the flow from synthesis to GDS with a scripted
-ECO stage, and the project's own checks (`make xcheck`, `scan-sim`, `layout-report`, `skew`, `flat-timing`).
-The RTL is frozen at commit `1982fc9`: a later RTL change needs a reason from a report, a review or a failing
-test, given in its commit message.
+ECO stage, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF each written in a session of
+its own, netlist, SPEF, SDC), `make signoff`, and the project's own checks (`make xcheck`, `scan-sim`,
+`layout-report`, `skew`, `flat-timing`). The RTL is frozen at commit `1982fc9`: a later RTL change needs a
+reason from a report, a review or a failing test, given in its commit message.
 
-Open:
+Open and weak points:
 
-- The layout behind these figures was built at `859e6e9`. Commit `161e219` then changed how the layout flow
-  alone times `scan_mode` (placed WNS -34.3 ps, TNS -318.4 ps at SS, measured at placement only); the
-  layout has not been rebuilt and signed off at that commit.
-
-- `electrical`: the input port `status_ready` has no buffer in the final layout (`signoff/pending`).
-- The hand-off views (`make handoff`: LEF, Liberty at three corners, SPEF, SDC) are written but have not been
-  built and checked, and there is no `make signoff` target yet that rebuilds everything and runs all checks.
+- Hold at FF is met by 1.1 ps only, on the tile inputs (`tile_data` into the skid register), measured against
+  the constraints' minimum input delay; the hand-off Liberty carries the pins' real hold.
+- Hold buffers: 6,387, above the plan's budget of about 6,000. The repair at global route still pads ends
+  that meet the margin narrowly (`tools/README.rst`).
 - A mutant in the sequencer (`state == BANKS` stuck at 1 for `pass_taps`) survives; a k-induction proof
   outside the project showed that it changes no port.
+- The hand-off views are built and were read back for their corners (distinct clock-to-output at SS, TT and
+  FF), but no chip-level run has used them.
 
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the model's tests, the bench with
 coverage and mutants through the sign-off command, synthesis through global placement with the floorplan and
 scan checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the placed
-layout. `make eco` builds the layout to GDS, and `signoff run signoff/dpp.toml` runs the full sign-off. The
+layout. `make eco` builds the layout to GDS, `make handoff` the hand-off views, and `make signoff` rebuilds everything from
+the checkout, runs the sign-off command (`signoff run signoff/dpp.toml`) and then the project's checks on the
+final files (about 50 minutes). The
 sign-off command `signoff` must be installed; the synthesis, layout, simulation and equivalence tools are
 listed in `tools/README.rst`.
 
