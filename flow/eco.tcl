@@ -1,4 +1,4 @@
-# ECO round on the routed design: repair on extracted parasitics, then route what changed
+# ECO rounds on the routed design: repair on extracted parasitics, route what changed, extract again
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -20,6 +20,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/7_eco.rpt
+close [open $report w]
 
 # Worst slacks in ps (the timer's own unit is the second), and counts of slew and load violations
 proc violations {} {
@@ -39,23 +40,53 @@ proc describe {figures} {
     format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $setup $hold $slews $caps
 }
 
-# What is left to fix
-set before [violations]
-lassign $before setup hold slews caps
-puts "eco.tcl: routed design: [describe $before]"
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $report
-report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
-report_check_types -max_slew -max_capacitance -violators >> $report
-
 # Inputs that reach logic with no buffer of their own
 source [file join [file dirname [info script]] port_buffers.tcl]
-set unbuffered [lmap bterm [dpp_unbuffered_inputs] { $bterm getName }]
-puts "eco.tcl: [llength $unbuffered] unbuffered inputs $unbuffered"
 
-# Hold is held to the flow's margin here too, since the extraction of sign-off can differ by a few ps.
-if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps == 0 && ![llength $unbuffered]} {
-    puts "eco.tcl: nothing to fix, the routed design goes on unchanged"
-} else {
+# Extraction after each round, as the final report extracts, read for both corners
+define_process_corner -ext_model_index 0 X
+proc extract_wires {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/7_eco_round.spef
+    write_spef $spef
+    file delete $::env(DESIGN_NAME).totCap
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Hold margin of the rounds. On the layout of 2f8b90d the sign-off command read the worst hold 1.6 to 3.1 ps
+# under this stage's extraction (5.1 against 3.5 ps, 8.1 against 5.0 ps at FF), and a chip timed flat reads
+# a block's hold a few ps under the block's own figure, so the rounds aim at 8 ps, above the flow's 5 ps
+# after the tree and at global route.
+set ::env(HOLD_SLACK_MARGIN) 8
+
+# Rounds until setup, hold to that margin, slew, load and the input buffers are met on the extracted wires.
+# A round's new cells and wires move the slacks a little, so each round is judged on a new extraction.
+set rounds_most 3
+set round 0
+while {1} {
+    set before [violations]
+    lassign $before setup hold slews caps
+    set unbuffered [lmap bterm [dpp_unbuffered_inputs] { $bterm getName }]
+    set state [expr {$round ? "after round $round, extracted" : "routed design"}]
+    puts "eco.tcl: $state: [describe $before], [llength $unbuffered] unbuffered inputs $unbuffered"
+    report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $report
+    report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
+    report_check_types -max_slew -max_capacitance -violators >> $report
+
+    if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps == 0 && ![llength $unbuffered]} {
+        if {!$round} {
+            puts "eco.tcl: nothing to fix, the routed design goes on unchanged"
+        }
+        break
+    }
+    if {$round == $rounds_most} {
+        puts "eco.tcl: $rounds_most rounds left this to the final report and sign-off"
+        break
+    }
+    incr round
+
     # Each cell's master and place, and each net's pins, before the repair
     set cells [dict create]
     foreach inst [$block getInsts] {
@@ -69,8 +100,10 @@ if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps ==
     }
 
     # Repair on the extracted parasitics
-    source $::env(FASTROUTE_TCL)
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    if {$round == 1} {
+        source $::env(FASTROUTE_TCL)
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
     remove_fillers
     global_route -start_incremental
     repair_design_helper
@@ -115,19 +148,14 @@ if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps ==
         }
         incr touched $changed
     }
-    puts "eco.tcl: $touched nets to route again"
+    puts "eco.tcl: round $round: $touched nets to route again"
 
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
     detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
-
-    # After the round, on the wires as globally routed; the final report extracts them again.
-    estimate_parasitics -global_routing
-    puts "eco.tcl: after the round, on estimated wires: [describe [violations]]"
-    report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $report
-    report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
+    extract_wires
 }
 
 set unbuffered [lmap bterm [dpp_unbuffered_inputs] { $bterm getName }]
