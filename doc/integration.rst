@@ -24,7 +24,8 @@ Views
    * - Netlist
      - ``build/handoff/dpp.v``
    * - Parasitics
-     - ``build/handoff/dpp_SS.spef``, ``dpp_FF.spef``
+     - ``build/handoff/dpp_SS.spef``, ``dpp_TT.spef``, ``dpp_FF.spef`` (one extraction: the kit has one set of
+       extraction rules)
    * - Constraints
      - ``build/handoff/dpp.sdc``
 
@@ -70,7 +71,12 @@ in what is left of the 868 ps period.
    * - Output and its ready
      - 390 ps
 
-Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load.
+Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load. Every input
+but ``clk`` meets one buffer or inverter of its own inside the macro, so each input pin is one small load.
+
+The macro's own paths meet hold with 5 ps or more at FF in its sign-off, and the layout flow aims at 8 ps on
+its own extraction. A chip that times the macro flat, with its netlist and parasitics, may read a few ps less
+than that; one that times it from the Liberty models sees only the port arcs.
 
 Power
 -----

@@ -1,5 +1,5 @@
-Sign-off runs at 2f8b90d and b08f64c: input buffers, SIGNOFF PASS
-===================================================================
+Sign-off runs at 2f8b90d, b08f64c and 4c8c5b8: input buffers, hold margin, SIGNOFF PASS
+========================================================================================
 
 Up to the fourth full run (:doc:`clock-skew`) one check failed: ``electrical`` found the input
 ``status_ready`` meeting an AND2 and an OR2 with no buffer between. The flow's port buffering, at global
@@ -127,8 +127,69 @@ The flat timing reads the final netlist with the sign-off run's own parasitics
    * - Workload rate
      - 1.8805 source pixels per clock
 
-The tightest margin is hold at FF, 1.1 ps, on input ports of the tile interface (``tile_data`` into the skid
-register). It is measured against the constraints' minimum input delay for that port; the chip's own
-hold on these pins comes from the hand-off Liberty. The hold buffers, 6,387, are above the plan's budget of
-about 6,000: the repair at global route still pads ends that meet the margin narrowly (see
-``tools/README.rst``).
+The tightest margin was hold at FF, 1.1 ps, on input ports of the tile interface (``tile_data`` into the
+skid register), with transposer-to-bank paths next at 3.5 ps. The ECO round had repaired hold to 5.1 ps on
+the routed extraction, and its own 68 buffers and their wires then moved the figure.
+
+Seventh run: the ECO stage in rounds, make signoff at 4c8c5b8
+-------------------------------------------------------------
+
+The ECO stage now extracts the layout again after each round and runs another round until setup, slew,
+load, the input buffers and hold are met on that extraction, three rounds at most. Its hold margin is 8 ps,
+above the flow's 5 ps: on the routed layout of 2f8b90d the sign-off command read the worst hold 1.6 ps under
+the stage's extraction with a margin of 5 ps (5.1 against 3.5 ps, in a trial sign-off run of the slack check
+alone), and 3.1 ps under it with 8 ps (8.1 against 5.0 ps). A chip timed flat also reads a block's hold a
+few ps under the block's own figure.
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 4c8c5b8 rebuilt every stage; the layout up to
+the routed block is that of 2f8b90d, since nothing before the ECO stage changed.
+
+.. code-block:: text
+
+   eco.tcl: routed design: setup 16.2 ps, hold -12.7 ps, 4 slew and 0 capacitance violations, 0 unbuffered inputs
+   [INFO RSZ-0046] Found 222 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 181 hold buffers.
+   eco.tcl: round 1: 420 nets to route again
+   eco.tcl: after round 1, extracted: setup 16.2 ps, hold 7.8 ps, 1 slew and 0 capacitance violations, 0 unbuffered inputs
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco.tcl: round 2: 6 nets to route again
+   eco.tcl: after round 2, extracted: setup 16.2 ps, hold 8.1 ps, 0 slew and 0 capacitance violations, 0 unbuffered inputs
+
+   PASS  slack        45 of 45 items passed, 904 s
+   PASS  drc          3 of 3 items passed, 2624 s
+   SIGNOFF PASS dpp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   hold/func/SS   0.018432 ns, u_vfilter.side_out[9]$_SDFFE_PP0P_/QN to u_hfilter.g_channel[0].g_product[5].u_mul.product[17]$_DFF_P_/SI
+   hold/func/FF   0.005028 ns, u_transpose.g_row[1].g_column[7].content[8]$_DFF_P_/QN to u_rotbuf.g_bank[1].data[41]$_DFF_P_/SI
+   hold/shift/FF  0.005028 ns, the same path
+
+The project's checks gave the same skew and flat-timing figures as the sixth run (the clock tree and the
+paths they measure did not change), utilization 55.54% and an SLVT share of 6.7% (4,033 of 60,457 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b08f64c (layout of 2f8b90d)
+     - 4c8c5b8
+   * - Setup slack, func: SS, TT, FF
+     - +20.5, +188.7, +243.6 ps
+     - +20.5, +188.0, +243.1 ps; TNS 0
+   * - Hold slack, func: SS, TT, FF
+     - +11.7, +9.9, +1.1 ps
+     - +18.4, +13.3, +5.0 ps; TNS 0
+   * - Setup and hold slack, shift
+     - +2,565.8 ps at SS; hold +1.1 ps at FF
+     - +2,566.8 ps at SS, +2,749.4 ps at FF; hold +18.4 ps at SS, +5.0 ps at FF; TNS 0
+   * - Hold buffers
+     - 6,387
+     - 6,501 (182 in the ECO rounds)
+   * - Cells placed, utilization
+     - 60,343, 55.53%
+     - 60,457, 55.54%
+   * - Static IR drop, power (estimates)
+     - 1.37%, 79.9 mW
+     - 1.37%, 79.9 mW
+
+The hold buffers, 6,501, are above the plan's budget of about 6,000: the repair at global route still pads
+ends that meet the margin narrowly (see ``tools/README.rst``).

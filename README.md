@@ -13,19 +13,19 @@ buffers on the right, and the standard-cell rows filled around them.
 
 ## Targets and results
 
-**The block is signed off.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `b08f64c` rebuilt
-the layout (no flow input changed after `2f8b90d`), and the sign-off command ended with `SIGNOFF PASS`: 28
-checks passed, none failed, none pending (`runs/signoff-3.rst`, figures in `runs/signoff.csv`). The RTL is
-frozen at `1982fc9`. Figures below come from that run and from the project's checks on the same final files.
+**The block is signed off.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `4c8c5b8` rebuilt
+every stage to GDS and the hand-off views, and the sign-off command ended with `SIGNOFF PASS`: 28 checks
+passed, none failed, none pending (`runs/signoff-3.rst`, figures in `runs/signoff.csv`). The RTL is frozen at
+`1982fc9`. Figures below come from that run and from the project's checks on the same final files.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, func | 1.152 GHz (868 ps), 26 ps uncertainty, 5% OCV | +20.5 ps, TNS 0 (+243.6 ps at FF) | sign-off `slack` |
-| Hold, func | 8 ps uncertainty | +1.1 ps at FF, +11.7 ps at SS, TNS 0 | sign-off `slack` |
-| Scan shift | 200 MHz, 8 chains | setup +2,565.8 ps at SS, hold +1.1 ps at FF; 8 chains of 1,869 to 1,870 flops | sign-off `slack`, `make scan-sim` |
+| Setup at SS, 0.63 V, 100 C, func | 1.152 GHz (868 ps), 26 ps uncertainty, 5% OCV | +20.5 ps, TNS 0 (+243.1 ps at FF) | sign-off `slack` |
+| Hold, func | 8 ps uncertainty | +5.0 ps at FF, +18.4 ps at SS, TNS 0 | sign-off `slack` |
+| Scan shift | 200 MHz, 8 chains | setup +2,566.8 ps at SS, hold +5.0 ps at FF; 8 chains of 1,869 to 1,870 flops | sign-off `slack`, `make scan-sim` |
 | Clock skew | within 80 ps | 43.4 ps at the registers (sign-off); 50.2 ps at SS and 30.7 ps at FF over flops and macro clock pins, macros 17.7 ps ahead of the mean flop | sign-off `clocks`, `make skew` |
 | Port budgets | tile 350, base 435, output 390, status 305 ps | in the constraints, checked; every input buffered | sign-off `sdc`, `electrical` |
-| Outline | near 1.6:1 at 56% utilization | die 190.4 x 303.5 um, core 188.2 x 301.3 um (1.60), utilization 55.5% | sign-off `placement`, `make layout-report` |
+| Outline | near 1.6:1 at 56% utilization | die 190.4 x 303.5 um, core 188.2 x 301.3 um (1.60), utilization 55.54% | sign-off `placement`, `make layout-report` |
 | Edges | tile and status west, base and output east | 294 pins west, 68 east, 20 south | `make layout-report` |
 | Layers | signals M1 to M7, M8 and M9 power only | as specified | sign-off `routing`, `make layout-report` |
 | Static IR drop (estimate) | 2% per rail | 1.37% (9.6 mV) | sign-off `ir` |
@@ -33,7 +33,7 @@ frozen at `1982fc9`. Figures below come from that run and from the project's che
 | Pipe-enable and coefficient-broadcast endpoints | met at SS and FF | setup +142.4 and +19.5 ps at SS, hold +28.3 and +25.5 ps at FF | `make flat-timing` on the sign-off parasitics |
 | Sustained source rate at 2:1 | at least 1.0 pixel per clock | 1.88 | bench `test=workload` |
 | Base latency without back-pressure | at most 6 cycles | 4 | bench `test=panel` |
-| Cells | about 50,000 (estimate) | 47,818 after synthesis, 60,343 placed with buffers and tree | sign-off `size`, `placement` |
+| Cells | about 50,000 (estimate) | 47,818 after synthesis, 60,457 placed with buffers and tree | sign-off `size`, `placement` |
 | Equivalence, DRC, LVS | clean | placed netlist proved equal to the RTL; 0 DRC and router violations; LVS clean | `make equiv`, sign-off |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 98.6%; 30 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | Power on the workload (estimate) | | 79.9 mW, 56.4 mW of it in the SRAM macros | sign-off `power` |
@@ -52,9 +52,9 @@ reason from a report, a review or a failing test, given in its commit message.
 
 Open and weak points:
 
-- Hold at FF is met by 1.1 ps only, on the tile inputs (`tile_data` into the skid register), measured against
-  the constraints' minimum input delay; the hand-off Liberty carries the pins' real hold.
-- Hold buffers: 6,387, above the plan's budget of about 6,000. The repair at global route still pads ends
+- Hold at FF is met by 5.0 ps, on transposer-to-bank scan paths, with tile inputs next; the ECO stage aims
+  at 8 ps on its own extraction, which reads about 3 ps above the sign-off command's.
+- Hold buffers: 6,501, above the plan's budget of about 6,000. The repair at global route still pads ends
   that meet the margin narrowly (`tools/README.rst`).
 - A mutant in the sequencer (`state == BANKS` stuck at 1 for `pass_taps`) survives; a k-induction proof
   outside the project showed that it changes no port.
