@@ -171,7 +171,7 @@ equiv: $(RESULTS)/3_place.def
 	$(EQUIV) $(EQUIV_OUT)/proof $(EQUIV_OUT)/placed.v $(SYNTH_OUT)/stages $(RTL_FILES)
 
 # Checks of our own beyond the sign-off command. Each fails when it cannot run.
-.PHONY: xcheck scan-sim layout-report skew flat-timing
+.PHONY: bench-run xcheck scan-sim layout-report skew flat-timing
 
 DEF ?= $(FINAL)/dpp.def
 LAYOUT = $(or $(ODB),$(DEF))
@@ -184,6 +184,22 @@ corner_spef = $(if $(1),$(abspath $(subst CORNER,$$corner,$(subst SIGNOFF_CORNER
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
 CLOCK_GATE_MODEL = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# One run of the bench on the RTL: make bench-run TEST=NAME SEED=N. The sign-off command runs the runs that
+# design.json lists. test=hidden stands outside that list because it fails (DR-19), and coverage and
+# mutants are measured only when every listed run passes.
+BENCH_OUT := build/bench
+TEST ?= hidden
+SEED ?= 12
+
+bench-run:
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
+	@mkdir -p $(BENCH_OUT)
+	printf '%s\n' $(RTL_FILES) sim/*.sv tb/dpp_tb_pkg.sv tb/dpp_tb.sv > $(BENCH_OUT)/sources.txt
+	$(call SIM_LIST,dpp_tb,$(SEED),$(BENCH_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) +test=$(TEST) +seed=$(SEED) \
+		> $(BENCH_OUT)/$(TEST).log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(BENCH_OUT)/$(TEST).log; exit 1; }
+	@grep -q '^BENCH PASS' $(BENCH_OUT)/$(TEST).log || { tail -5 $(BENCH_OUT)/$(TEST).log; exit 1; }
+	@grep -E '^(run |BENCH)' $(BENCH_OUT)/$(TEST).log
 
 # Reset from an unknown state on the RTL, then random traffic
 XCHECK_OUT := build/xcheck

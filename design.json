@@ -38,7 +38,8 @@
       "+test=stalls +seed=7",
       "+test=reset +seed=8",
       "+test=registers +seed=9",
-      "+test=edges +seed=10"
+      "+test=edges +seed=10",
+      "+test=frames +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

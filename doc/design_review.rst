@@ -84,3 +84,51 @@ fixed for all of them. The last column names the run or check in this project th
      - low
      - Columns at 33.25 um, buffers in the budget, macro clock pins early within the skew window
      - Hold at FF in the first full pass; the skew and utilization reports
+
+Second review
+-------------
+
+A second reading of the plan found six more cases. For each we wrote a directed bench part or run and ran it
+on the frozen RTL (commit ``1982fc9``). Five held already, and each of those parts was seen to fail on a copy
+of the RTL with the guarding line broken. The sixth fails and is open (``signoff/pending``). The parts of ``test=frames`` run one
+after another with a reset between them, since the bench may have twelve runs at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-15
+     - A configuration write right behind a frame's first row waits while the staged copy is pending. If the sequencer took the copy only once that frame's first band was full, the band could never fill behind the waiting write, and the tile port would hang
+     - high
+     - Already handled: the sequencer takes the copy as soon as the previous frame has left the filters, before any bank of the new frame is full
+     - ``test=frames``, part ``pending_write`` (720-pixel first band, the writes right behind its first row)
+   * - DR-16
+     - Bands that no output line reads (a clamped vertical step, or an output height that crops the source) are never written into a line buffer, so a release tied to that would keep both banks and hang the tile port
+     - high
+     - Already handled: after its last pass the sequencer waits for every band of the frame and releases the rest unread
+     - ``test=frames``, part ``unread`` (step 0xAAAB clamped to 2.0, two crops, a last band that arrives after the frame's output)
+   * - DR-17
+     - A base frame can start before its layer frame, or while the layer's first band fills, so the blend queue is empty at ``base_sof``. Going on without an entry would misalign every later frame
+     - medium
+     - Already handled: the ``base_sof`` pixel is held before the blend until the frame's entry is queued and the previous layer frame has ended. The interface now says that the sof and one more pixel enter the base skid before ``base_ready`` falls
+     - ``test=frames``, part ``pairing`` (late tile frames after reset, a disabled first layer, windows and sizes that change every frame)
+   * - DR-18
+     - Back to back, the next frame's first band is in its bank when the last column of a frame is issued, so taking the new plane alpha and tables at once would change them under that frame's last pixels
+     - high
+     - Already handled: the sequencer takes the new values a fixed drain count after its last emit, when the last pixel is past the plane-alpha multiply
+     - ``test=frames``, part ``handover`` (1:1, no gap on any stream, a new alpha and new tables on every frame)
+   * - DR-19
+     - A layer frame wholly below its base frame is dropped only at the next ``base_sof``, one pixel a clock, so the next base frame is held for about as many clocks as the hidden frame has pixels and the panel underruns
+     - high
+     - Open: the planned fix and the rule it must meet are in :doc:`spec` (Layer and blend). Disabled layer frames are already dropped as they arrive
+     - Run ``test=hidden`` (base and output paced like the panel with 4.8% blanking, every ``base_sof`` at the output within six cycles), which fails. It runs with ``make bench-run TEST=hidden SEED=12``, outside the sign-off command's list, since coverage and mutants are measured only when every listed run passes
+   * - DR-20
+     - With one-band frames a frame can sit whole in its bank with the copy pending when the next frame's first row arrives. Accepting that row would let the writes behind it change the staged values that the frame still needs
+     - high
+     - Already handled: the tile port holds a frame's first row, as well as writes, while the copy is pending, and the transposer empties its last tile without a further beat
+     - ``test=frames``, part ``short_frames`` (the next settings right behind a first row that follows a whole one-band frame)

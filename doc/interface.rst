@@ -245,7 +245,10 @@ and a pixel's column counts from the start of its line.
 Layer pixels that fall outside the base frame are dropped: those beyond the end of a base line when that line
 ends, and the remaining lines when the base frame ends. Dropping any layer pixel sets ``clipped``. A layer
 whose window starts beyond the base frame is dropped whole. A layer frame with ``layer_enable`` at 0 is
-dropped whole at the next ``base_sof`` without setting ``clipped``. Because the end of a base frame is only seen at the
+dropped as it arrives, once its base frame has started, without setting ``clipped``. The rest of a layer
+frame that its base frame cuts off is dropped at one pixel a clock once the next ``base_sof`` has reached
+the blend, and that base frame starts when the drop is done. A layer frame that lies mostly below its base
+frame therefore holds the next base frame for about as many clocks as it has pixels left. Because the end of a base frame is only seen at the
 next ``base_sof``, ``clipped`` for the bottom edge is set when that ``base_sof`` is accepted.
 
 The output carries every base pixel exactly once, in order.
@@ -282,8 +285,11 @@ Where requests meet
      - A line is written into the slot of a line that has left the filter window, after the last read of that
        slot in the same pass. No read ever sees a partly overwritten line
    * - Base frame without a matching tile frame
-     - The base stream waits (``base_ready`` low) at ``base_sof`` until the pipe has started the matching tile
-       frame
+     - The ``base_sof`` pixel and at most one pixel after it enter the block's base skid. The base stream then
+       waits (``base_ready`` low), and the ``base_sof`` pixel is held before the blend, until the pipe has
+       started the matching tile frame and the previous layer frame has ended. Base frame ``k`` is always
+       blended with tile frame ``k``, so a late tile frame delays its base frame and never shifts later
+       frames
    * - Base pixels before the first ``base_sof`` after reset
      - They belong to no frame and leave unchanged
    * - Reset against a transfer

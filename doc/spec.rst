@@ -128,7 +128,15 @@ Plane alpha is applied before the layer FIFO, so the blend itself has one multip
 end-of-line and end-of-frame marks. The blend counts the base position, tests the window and pops a layer
 pixel for every covered base pixel. At base ``eol`` it drops what is left of the layer line, and at the next
 ``base_sof`` what is left of the layer frame, so a window that overhangs the base frame never shifts later
-lines or stops the pipe.
+lines. A disabled layer frame is dropped as it arrives. The drop at ``base_sof`` runs at the pipe's rate,
+one layer pixel a clock, and the new base frame waits for it. So a layer frame that lies mostly below its
+base frame holds the next one for about as many clocks as it has pixels left, and at panel size that is
+longer than the blanking (a 720 x 3200 layer at 1:1 holds it for up to 2.3 million clocks against 384,000).
+The rule the block must meet is that the next base frame waits no longer than the tile stream takes to
+deliver the rest of the hidden frame, at one beat a clock. The planned fix is for the blend to tell the
+sequencer at ``base_sof`` that the rest of the layer frame is hidden. The sequencer then abandons the frame's
+passes, releases its remaining bands as they fill without reading them, and marks the frame's end, and the
+blend empties the layer FIFO. This is not built yet, and bench run ``test=hidden`` fails on it.
 
 The base path is the base skid, the three blend stages and the output skid, so a base pixel accepted on one
 edge is offered at the output after the fourth edge when there is no back-pressure.

@@ -1322,6 +1322,350 @@ module dpp_tb;
     finish_run();
   endtask
 
+  // Configuration write right behind the first row of a frame whose 720-pixel first band is still to come
+  task automatic run_pending_write();
+    longint started_at;
+    longint drained_at;
+    begin_run();
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    setup_layer(0, 1, 720, 16, 360, 8, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(360, 8);
+
+    // frame 2's settings go in between frame 1's first and second rows
+    setup_layer(1, 1, 720, 16, 360, 8, 'h8000, 'h1000, 'h8000, 'h3000, 0, 0, 180);
+    void'(new_frame(IMAGE_PREMULTIPLIED));
+    push_frame_beats(1, 0, 1);
+    setup_layer(0, 1, 64, 16, 48, 12, 'h5400, 'h0C00, 'h5400, 'h2400, 0, 0, 90);
+    write_coefficients(0, COEF_WILD);
+    write_coefficients(1, COEF_WILD);
+    read_register(ADDR_PLANE_ALPHA);
+    push_frame_beats(1, 1, frames[1].beats());
+    base_frame(360, 8);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(48, 12);
+
+    // frame 0 must still be in the block when frame 1 starts
+    while (tile_frame_accepted < 1)
+      @(negedge clk);
+    started_at = cycle;
+    if (out_received >= frames[0].output_end)
+      fail("frame 0 had left the block before frame 1 started, so the write was never held behind it");
+
+    // Once frame 0 is out, frame 1's first band must follow at about a beat a clock.
+    while (out_received < frames[0].output_end)
+      @(negedge clk);
+    drained_at = cycle;
+    while (tile_frame_accepted == 1 && tile_beat_accepted < 719) begin
+      @(negedge clk);
+      if (cycle - drained_at > 2 * 720)
+        fail($sformatf("frame 1 stuck at beat %0d of its first band %0d cycles after frame 0 left the block",
+                       tile_beat_accepted, cycle - drained_at));
+    end
+    $display("pending write: frame 1 started at cycle %0d, frame 0 out at cycle %0d, its first band in at cycle %0d",
+             started_at, drained_at, cycle);
+    finish_run();
+  endtask
+
+  // Frames back to back at 1:1 with no gap on any stream, each with its own plane alpha and coefficients
+  task automatic run_handover();
+    int     alphas[5] = '{255, 16, 224, 96, 160};
+    longint band_in;
+    begin_run();
+    for (int number = 0; number < 5; number++) begin
+      write_coefficients(0, number % 2 == 0 ? COEF_RANDOM : COEF_WILD);
+      write_coefficients(1, number % 2 == 0 ? COEF_WILD : COEF_RANDOM);
+      setup_layer(number % 2, 1, 64, 16, 64, 16, 'h4000, 'h0C00 * number, 'h4000, 'h1400 * number,
+                  0, 0, alphas[number]);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(64, 16);
+    end
+
+    // The next frame's first band has to be in well before a frame's last pixel leaves, so that the
+    // frame change meets that pixel in the filters.
+    for (int number = 0; number < 4; number++) begin
+      while (tile_frame_accepted < number + 1 || tile_frame_accepted == number + 1 && tile_beat_accepted < 63)
+        @(negedge clk);
+      band_in = cycle;
+      while (out_received < frames[number].output_end)
+        @(negedge clk);
+      if (cycle - band_in < 100)
+        fail($sformatf("frame %0d's first band came in %0d cycles before frame %0d's last pixel, expected 100 or more",
+                       number + 1, cycle - band_in, number));
+    end
+    finish_run();
+  endtask
+
+  // One-band frames with a frame start right behind a whole frame and the next settings right behind that start
+  task automatic run_short_frames();
+    int first;
+    begin_run();
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    for (int round = 0; round < 2; round++) begin
+      first = frames.size();
+      setup_layer(round, 1, 64, 8, 64, 8, 'h4000, 'h0800, 'h4000, 'h0400, 0, 0, 255);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(64, 8);
+      setup_layer(1 - round, 1, 48, 8, 40, 8, 'h4C00, 'h1000, 'h4000, 'h3000, 0, 0, 200);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(40, 8);
+
+      // the third frame runs on the second frame's values
+      void'(new_frame(IMAGE_PREMULTIPLIED));
+      push_frame_beats(first + 2, 0, 1);
+      setup_layer(round, round == 0, 32, 8, 56, 12, 'h2400, 'h2000, 'h2A00, 'h1C00, 3, 2, 60);
+      write_coefficients(0, COEF_WILD);
+      write_coefficients(1, COEF_WILD);
+      push_frame_beats(first + 2, 1, frames[first + 2].beats());
+      base_frame(40, 8);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(60, 14);
+
+      // The first frame must still be in the block when the second one is whole.
+      while (tile_frame_accepted < first + 1 || tile_frame_accepted == first + 1 && tile_beat_accepted < 47)
+        @(negedge clk);
+      if (out_received >= frames[first].output_end)
+        fail($sformatf("frame %0d had left the block before frame %0d was whole", first, first + 1));
+    end
+    finish_run();
+  endtask
+
+  // output count when band 7 of the first frame arrives
+  int unread_first_late = -1;
+  int unread_output_seen = -1;
+
+  task automatic watch_unread();
+    forever begin
+      @(negedge clk);
+      if (unread_output_seen < 0 && tile_frame_accepted == 0 && tile_beat_accepted >= unread_first_late)
+        unread_output_seen = out_received;
+    end
+  endtask
+
+  // Source bands that no output line reads, by a clamped step or a short output, must still be released
+  task automatic run_unread();
+    layer_frame frame;
+    begin_run();
+    out_mode = OUT_RANDOM;
+    out_stall_numerator = 1;
+    out_stall_denominator = 8;
+    tile_gap_percent = 10;
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    unread_first_late = 7 * 64;
+    fork
+      watch_unread();
+    join_none
+
+    // A step of 0xAAAB is clamped to 2.0, so the 24 output lines read source lines 0 to 48 of 64. Band 7
+    // comes 4,000 idle cycles late, after the output of the frame, so it is released after the last pass.
+    setup_layer(0, 1, 64, 64, 64, 24, 'h4000, 0, 'hAAAB, 0, 0, 0, 255);
+    read_register(ADDR_V_SCALE);
+    read_register(ADDR_STATUS);
+    frame = new_frame(IMAGE_PREMULTIPLIED);
+    push_frame_beats(0, 0, unread_first_late);
+    push_idle(4000);
+    push_frame_beats(0, unread_first_late, frame.beats());
+    base_frame(64, 24);
+
+    // next frame after the clamped step
+    setup_layer(1, 1, 32, 16, 32, 16, 'h4000, 'h2000, 'h4000, 'h2000, 0, 0, 200);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(32, 16);
+
+    // crops by output height: lines 0 to 11 of 64 at 1:1, and about 11 of 128 at 1.5
+    setup_layer(0, 1, 48, 64, 48, 10, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(48, 10);
+    setup_layer(1, 1, 32, 128, 20, 6, 'h6000, 0, 'h6000, 'h1000, 2, 1, 255);
+    tile_frame(IMAGE_ANY);
+    base_frame(24, 8);
+
+    // normal frame after the crops
+    setup_layer(0, 1, 40, 24, 40, 24, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(40, 24);
+    read_register(ADDR_STATUS);
+    finish_run();
+
+    if (unread_output_seen < frames[0].output_end)
+      fail($sformatf("band 7 of frame 0 arrived after %0d of its %0d output pixels, not after all of them",
+                     unread_output_seen, frames[0].output_end));
+  endtask
+
+  // frame starts ahead of the tiles
+  int pairing_before_start = 0;
+  int pairing_band_filling = 0;
+
+  // Base frame k is paired with tile frame k, so its sof leaves the block only after that frame's tag 1
+  // beat. The sof itself is taken into the base skid at once, so the pairing is judged at the output.
+  task automatic watch_pairing();
+    int  offered;
+    offered = 0;
+    forever begin
+      @(negedge clk);
+      if (out_valid && out_sof && out_expected.size() > 0 && tile_frame_accepted < int'(out_expected[0].frame))
+        fail($sformatf("output sof of base frame %0d offered before the first beat of tile frame %0d",
+                       out_expected[0].frame, out_expected[0].frame));
+      if (base_valid && base_sof && base_sof_count == offered && offered < frames.size()) begin
+        if (tile_frame_accepted < offered)
+          pairing_before_start++;
+        else if (tile_frame_accepted == offered && tile_beat_accepted < frames[offered].setup.src_width - 1)
+          pairing_band_filling++;
+        offered++;
+      end
+    end
+  endtask
+
+  // Base frames that open before their tile frame has started, or while its first band fills
+  task automatic run_pairing();
+    // source width and height, output width and height, step, window x and y, enable, base width and height
+    int settings[6][10] = '{'{32, 16, 32, 16, 'h4000, 0, 0, 0, 40, 16},
+                            '{24, 16, 24, 16, 'h4000, 3, 2, 1, 32, 20},
+                            '{48, 16, 24, 8, 'h8000, 5, 1, 1, 36, 12},
+                            '{32, 8, 32, 8, 'h4000, 0, 4, 0, 40, 14},
+                            '{16, 16, 32, 32, 'h2000, 2, 3, 1, 40, 36},
+                            '{40, 16, 40, 16, 'h4000, 0, 0, 1, 40, 16}};
+    layer_frame frame;
+    begin_run();
+    out_mode = OUT_RANDOM;
+    out_stall_numerator = 1;
+    out_stall_denominator = 8;
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    fork
+      watch_pairing();
+    join_none
+
+    // The base stream runs ahead. Even frames start their tiles late, odd frames stop inside band 0.
+    for (int number = 0; number < 6; number++) begin
+      setup_layer(number % 2, settings[number][7], settings[number][0], settings[number][1],
+                  settings[number][2], settings[number][3], settings[number][4], 0, settings[number][4], 0,
+                  settings[number][5], settings[number][6], 255 - 30 * number);
+      frame = new_frame(IMAGE_PREMULTIPLIED);
+      if (number % 2 == 0) begin
+        push_idle(1500);
+        push_frame_beats(number, 0, frame.beats());
+      end else begin
+        push_idle(100);
+        push_frame_beats(number, 0, 3);
+        push_idle(1500);
+        push_frame_beats(number, 3, frame.beats());
+      end
+      base_frame(settings[number][8], settings[number][9]);
+    end
+    finish_run();
+
+    $display("pairing: %0d base frames offered before their tile frame, %0d while its first band filled",
+             pairing_before_start, pairing_band_filling);
+    if (pairing_before_start < 2 || pairing_band_filling < 2)
+      fail("base frames did not open early enough to test the blend queue");
+  endtask
+
+  // frame start delay
+  localparam int FRAME_START_LIMIT = 6;
+  int hidden_worst_start = 0;
+
+  // Each base sof must reach the output within the base latency limit of its first offer, so a paced
+  // frame start is never held, whether at the port or in the base skid.
+  task automatic watch_frame_start();
+    int     offered;
+    bit     waiting;
+    longint offered_edge;
+    offered = 0;
+    waiting = 1'b0;
+    offered_edge = 0;
+    forever begin
+      @(negedge clk);
+      if (waiting && out_valid && out_sof) begin
+        waiting = 1'b0;
+        $display("hidden: sof of base frame %0d at the output %0d cycles after its offer", offered - 1,
+                 cycle - offered_edge);
+        if (int'(cycle - offered_edge) > hidden_worst_start)
+          hidden_worst_start = int'(cycle - offered_edge);
+      end else if (waiting && cycle - offered_edge > FRAME_START_LIMIT) begin
+        fail($sformatf("sof of base frame %0d offered at cycle %0d is not at the output %0d cycles later, limit %0d",
+                       offered - 1, offered_edge, cycle - offered_edge, FRAME_START_LIMIT));
+      end
+      if (!waiting && base_valid && base_sof && base_sof_count == offered) begin
+        waiting = 1'b1;
+        offered_edge = cycle + 1;
+        offered++;
+      end
+    end
+  endtask
+
+  // A hidden layer frame must be gone before the next base frame starts, or the panel loses its pace
+  task automatic run_hidden();
+    int blanking;
+    begin_run();
+    out_mode = OUT_PANEL;
+    base_paced = 1'b1;
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    @(negedge clk);
+    check_latency = 1'b1;
+    check_pace = 1'b1;
+    fork
+      watch_frame_start();
+    join_none
+
+    // frame 1 disabled and frame 3 wholly below the base frame, each followed by a layer at the top left
+    for (int number = 0; number < 5; number++) begin
+      setup_layer(number % 2, number != 1, 64, 40, 64, 40, 'h4000, 0, 'h4000, 0, 0, number == 3 ? 40 : 0, 255);
+      tile_frame(IMAGE_PREMULTIPLIED);
+    end
+
+    // base waits for the first two bands
+    while (tile_frame_accepted < 0 || tile_frame_accepted == 0 && tile_beat_accepted < 2 * 64 - 1)
+      @(posedge clk);
+    @(negedge clk);
+
+    // A frame of 2,560 panel slots is 10,240 cycles. Two base lines (512 cycles) of blanking make 4.8% of
+    // the frame, near the panel's 4%, and cover the W + 50 cycles of priming several times over.
+    blanking = 2 * 64 * 4;
+    for (int number = 0; number < 5; number++)
+      base_frame(64, 40, 0, 0, blanking);
+
+    finish_run();
+    if (latency_samples != out_received)
+      fail($sformatf("base latency measured for %0d of %0d output pixels", latency_samples, out_received));
+    $display("hidden: worst base latency %0d cycles over %0d pixels, worst frame start %0d cycles",
+             max_latency, latency_samples, hidden_worst_start);
+  endtask
+
+  // Clears the bench between the parts of one run; the next part's begin_run resets the block again.
+  task automatic next_part();
+    flush_streams();
+    tile_frame_accepted = -1;
+    tile_beat_accepted = -1;
+    out_mode = OUT_ALWAYS;
+    out_stall_numerator = 0;
+    out_stall_denominator = 1;
+    tile_gap_percent = 0;
+    base_gap_percent = 0;
+    base_paced = 1'b0;
+    status_stall_percent = 0;
+    status_hold = 1'b0;
+    check_latency = 1'b0;
+    check_pace = 1'b0;
+  endtask
+
+  // Frame starts, frame ends and unread bands, one part after another, since the bench has twelve runs at most
+  task automatic run_frames();
+    run_pending_write();
+    next_part();
+    run_handover();
+    next_part();
+    run_short_frames();
+    next_part();
+    run_unread();
+    next_part();
+    run_pairing();
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -1349,6 +1693,8 @@ module dpp_tb;
       "reset":     run_reset();
       "registers": run_registers();
       "edges":     run_edges();
+      "frames":    run_frames();
+      "hidden":    run_hidden();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("BENCH PASS");

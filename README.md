@@ -18,6 +18,12 @@ every stage to GDS and the hand-off views, and the sign-off command ended with `
 passed, none failed, none pending (`runs/signoff-3.rst`, figures in `runs/signoff.csv`). The RTL is frozen at
 `1982fc9`. Figures below come from that run and from the project's checks on the same final files.
 
+After that run a second review of the plan added two bench runs (`doc/design_review.rst`, DR-15 to DR-20).
+`test=frames` passes and is in the sign-off command's list. `test=hidden` fails: a layer frame that lies
+below its base frame holds the next base frame at its start while the layer's rest is dropped (DR-19). It
+runs with `make bench-run TEST=hidden SEED=12`, outside that list, because coverage and mutants are measured
+only when every listed run passes, and it stands in `signoff/pending` as the design's one known miss.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, func | 1.152 GHz (868 ps), 26 ps uncertainty, 5% OCV | +20.5 ps, TNS 0 (+243.1 ps at FF) | sign-off `slack` |
@@ -44,13 +50,18 @@ and are estimates. `runs/` holds the table of runs and a record of each run that
 ## Closed and open
 
 Closed: the specification and review table (`doc/`), the reference model, the RTL at full size with
-`HTAPS` 6, the testbench (ten runs), constraints for both modes, the flow from synthesis to GDS with a scripted
+`HTAPS` 6, the testbench (eleven runs in the sign-off list and `test=hidden`), constraints for both modes, the flow from synthesis to GDS with a scripted
 ECO stage, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF each written in a session of
 its own, netlist, SPEF, SDC), `make signoff`, and the project's own checks (`make xcheck`, `scan-sim`,
 `layout-report`, `skew`, `flat-timing`). The RTL is frozen at commit `1982fc9`: a later RTL change needs a
 reason from a report, a review or a failing test, given in its commit message.
 
 Open and weak points:
+
+- DR-19: a layer frame wholly or mostly below its base frame is dropped at one pixel a clock after the next
+  `base_sof`, which holds that base frame's start (3,005 cycles in `test=hidden`; at panel size longer than
+  the blanking). The rule and the planned fix are in `doc/spec.rst` (Layer and blend); the RTL is not changed
+  yet, and `test=hidden` fails (`make bench-run TEST=hidden SEED=12`, `signoff/pending`).
 
 - Hold at FF is met by 5.0 ps, on transposer-to-bank scan paths, with tile inputs next; the ECO stage aims
   at 8 ps on its own extraction, which reads about 3 ps above the sign-off command's.
