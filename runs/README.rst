@@ -179,3 +179,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS; 60,457 cells, utilization 55.5%, 6,501 hold buffers
      - :doc:`signoff-3`
+   * - 41da94c
+     - 6
+     - sign-off, full run, recorded
+     - +16.2 (sign-off +20.5)
+     - 0
+     - +8.1 (sign-off +5.0 at FF, +18.4 at SS)
+     - 5, 3 after repair
+     - 0
+     - SIGNOFF PASS with test=frames; test=hidden outside the list fails (DR-19)
+     - :doc:`signoff-3`
