@@ -81,3 +81,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_source_pixels_per_clock"
 min = 1.0
+
+# Outline at 56% utilization, fixed at RTL freeze: 31,500 um2 of standard cells (taps, buffers and tree
+# included) and macros in the frozen design, over 0.56, at 1.6:1, with a 1.08 um ring for the pins
+
+[[goal]]
+figure = "die_area_um2"
+max = 57300
