@@ -63,8 +63,9 @@ Fill side
 
 The fill side (tile port, configuration, transposer and bank writes) runs on the tile stream's own
 handshake. The transposer holds one tile. It writes the incoming tile along the direction in which it reads
-the previous one, so one array streams at one beat a clock, and the direction changes on every tile whether
-or not a frame starts there. The rotation and band geometry that a frame takes at its first beat travel with
+the previous one, so one array streams a tile of eight beats in nine clocks (a row is written only once
+the same line of the previous tile has been read), and the direction changes on every tile whether or not
+a frame starts there. The rotation and band geometry that a frame takes at its first beat travel with
 each of its tiles, because the last tile of one frame is still being read while the first of the next is
 written.
 
@@ -128,15 +129,34 @@ Plane alpha is applied before the layer FIFO, so the blend itself has one multip
 end-of-line and end-of-frame marks. The blend counts the base position, tests the window and pops a layer
 pixel for every covered base pixel. At base ``eol`` it drops what is left of the layer line, and at the next
 ``base_sof`` what is left of the layer frame, so a window that overhangs the base frame never shifts later
-lines. A disabled layer frame is dropped as it arrives. The drop at ``base_sof`` runs at the pipe's rate,
-one layer pixel a clock, and the new base frame waits for it. So a layer frame that lies mostly below its
-base frame holds the next one for about as many clocks as it has pixels left, and at panel size that is
-longer than the blanking (a 720 x 3200 layer at 1:1 holds it for up to 2.3 million clocks against 384,000).
-The rule the block must meet is that the next base frame waits no longer than the tile stream takes to
-deliver the rest of the hidden frame, at one beat a clock. The planned fix is for the blend to tell the
-sequencer at ``base_sof`` that the rest of the layer frame is hidden. The sequencer then abandons the frame's
-passes, releases its remaining bands as they fill without reading them, and marks the frame's end, and the
-blend empties the layer FIFO. This is not built yet, and bench run ``test=hidden`` fails on it.
+lines. A disabled layer frame is dropped as it arrives.
+
+The block sees the end of a base frame only at the next ``base_sof``. A layer frame that has not ended by
+then is hidden for the rest of its lines, and may still have most of its bands to come (a window wholly below
+the base frame, for example). Dropping that rest at the pipe's rate of one pixel a clock would hold the next
+base frame for as many clocks as the rest has pixels, which at panel size is far longer than the blanking
+(a 720 x 3200 layer at 1:1 would hold it for up to 2.3 million clocks against 384,000). So the blend tells the
+sequencer, as long as a ``base_sof`` waits for a layer frame that has not ended, which frame that is. Both
+count frames from reset, the blend at each queue pop and the sequencer at each take, so the sequencer
+abandons only its own current frame and only before that frame's end marks have been emitted. It then stops
+the frame's passes, emits one pixel that carries the end-of-line and end-of-frame marks, and goes on as at a
+frame end, releasing every remaining band unread as soon as it is full. The blend drops the FIFO up to that
+pixel, at most 32 entries and those in flight, and the next frame starts as usual once its configuration has
+been taken and its line buffers primed.
+
+The next base frame therefore waits for the tile stream and not for the pipe. The fill side takes the rest
+of the hidden frame at its usual rate of eight beats in nine clocks, then the first band of the next frame,
+and the next frame's first layer pixel is in the FIFO and announced to the blend within ``W + 64`` clocks of
+that band's last beat (the priming pass of ``W`` columns, the first pass's setup and first emit, and the
+18-clock announce). That is the rule the block meets: the ``base_sof`` of a base frame after a hidden layer
+frame is offered at the output within ``W + 64`` clocks of the last beat of its own tile frame's first
+band, and until then the tile port takes beats at the fill side's full rate. A bound by the hidden frame's rest alone cannot hold, because the next
+frame's first band follows it on the same stream and must be primed before base frame ``k + 1`` can be
+blended with tile frame ``k + 1``. In bench run ``test=hidden`` (64 x 40 frames at 1:1, layer 3 wholly below
+its base frame, tiles offered at every clock) the base frame after the hidden one starts 400 clocks after its
+``base_sof`` is offered, 3 bands of the hidden frame and one of the next still to come, where the pipe's drop
+took 3,005. Software that knows a layer frame will be hidden can clear ``layer_enable`` for it instead, so
+that its pixels are dropped as they arrive, during its own base frame.
 
 The base path is the base skid, the three blend stages and the output skid, so a base pixel accepted on one
 edge is offered at the output after the fourth edge when there is no back-pressure.

@@ -264,6 +264,8 @@ module dpp #(
   logic                  frame_enable;
   logic [11:0]           frame_win_x;
   logic [11:0]           frame_win_y;
+  logic                  hide;
+  logic [1:0]            hide_number;
 
   dpp_sequencer #(
     .HTAPS(HTAPS),
@@ -321,7 +323,9 @@ module dpp #(
     .frame_queue_full(frame_queue_full),
     .frame_enable(frame_enable),
     .frame_win_x(frame_win_x),
-    .frame_win_y(frame_win_y)
+    .frame_win_y(frame_win_y),
+    .hide(hide),
+    .hide_number(hide_number)
   );
 
   // Filters
@@ -448,6 +452,8 @@ module dpp #(
     .fifo_eof(fifo_eof),
     .fifo_base_scale(fifo_base_scale),
     .clip_set(clip_set),
+    .hide(hide),
+    .hide_number(hide_number),
     .blend_valid(blend_valid),
     .blend_data(blend_data),
     .blend_sof(blend_sof),

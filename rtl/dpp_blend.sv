@@ -2,7 +2,8 @@
 // test passes: a covered pixel pops its layer pixel from the layer FIFO, and any other pixel goes on with a
 // transparent layer, so every pixel takes the same three stages (the multiply in two, add and clamp in the
 // third). The layer's own end-of-line and end-of-frame marks end the window, and what the base frame cuts
-// off is dropped up to those marks, so an overhanging window never shifts later lines.
+// off is dropped up to those marks, so an overhanging window never shifts later lines. A layer frame that
+// has not ended at the next base sof is hidden, and the sequencer is told so that it abandons the frame.
 module dpp_blend (
   input  logic        clk,
   // The handshake register clears asynchronously and every other register resets synchronously.
@@ -34,6 +35,8 @@ module dpp_blend (
   input  logic        fifo_eof,
 
   output logic        clip_set,
+  output logic        hide,
+  output logic [1:0]  hide_number,
 
   output logic        blend_valid,
   output logic [29:0] blend_data,
@@ -266,6 +269,24 @@ module dpp_blend (
       end else if (drop && line_end) begin
         dropping <= 1'b0;
       end
+    end
+  end
+
+  // Hidden layer frame. The rest of the current layer frame can no longer be seen once the next base sof
+  // waits, so its number goes to the sequencer until the frame's end mark is dropped.
+  logic [1:0] layer_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      layer_number <= 2'd3;
+      hide <= 1'b0;
+      hide_number <= 2'd3;
+    end else begin
+      if (pipe_en && queue_pop) begin
+        layer_number <= layer_number + 2'd1;
+      end
+      hide <= head_valid && head_sof && !layer_done;
+      hide_number <= layer_number;
     end
   end
 

@@ -12,6 +12,8 @@
 // when the next pass moves on, into the slot of line m - 3, word by word after that word's read.
 // A bank is released before the first pass that reads none of its lines, and at frame end every band
 // of the frame is released, including bands the output never reached, once they have been filled.
+// When the blend reports the frame hidden, its passes are abandoned: one last emit carries the end
+// marks for the blend to drop up to, and the remaining bands are released as at frame end.
 module dpp_sequencer #(
   parameter int HTAPS = 4,
   parameter int CREDITS = 32
@@ -83,7 +85,9 @@ module dpp_sequencer #(
   input  logic        frame_queue_full,
   output logic        frame_enable,
   output logic [11:0] frame_win_x,
-  output logic [11:0] frame_win_y
+  output logic [11:0] frame_win_y,
+  input  logic        hide,
+  input  logic [1:0]  hide_number
 );
 
   localparam int HALF = (HTAPS - 1) >> 1;
@@ -111,6 +115,7 @@ module dpp_sequencer #(
     BANKS,
     PRELOAD,
     STREAM,
+    ABANDON,
     FINISH
   } state_t;
 
@@ -177,6 +182,12 @@ module dpp_sequencer #(
 
   // Frame take
   logic take;
+  logic [1:0] frame_number;
+  logic       ended;
+  logic       frame_end;
+  logic       abandon;
+  logic       end_mark;
+  logic       emit_slot;
 
   assign take = state == TAKE && cfg_pending && drain == '0 && !unannounced && announce == '0
                 && !frame_queue_full && !frame_push;
@@ -273,6 +284,16 @@ module dpp_sequencer #(
   assign more_tiles = here[9:3] != tile_words - 7'd1;
   assign more_words = here[9:2] != buffer_words - 8'd1;
 
+  // Abandon. The blend numbers its layer frames as the sequencer numbers its takes, so a hidden frame
+  // is abandoned only while it is this frame and its end mark has not been emitted. A bank swap in
+  // progress finishes first, so the release and the head move together.
+  assign frame_end = state == STREAM && emit && last_emit && line == last_line;
+  assign abandon = hide && hide_number == frame_number && !ended && !frame_end
+                   && (state == SETUP || state == BANKS && lowest_band == head_band || state == PRELOAD
+                       || state == STREAM);
+  assign end_mark = state == ABANDON && credits != '0;
+  assign emit_slot = state == STREAM && emit || end_mark;
+
   // Frame and pass control
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -282,15 +303,26 @@ module dpp_sequencer #(
       prime <= 1'b0;
       credits <= CREDIT_WIDTH'(CREDITS);
       drain <= '0;
+      frame_number <= 2'd3;
+      ended <= 1'b0;
     end else if (pipe_en) begin
-      credits <= credits - CREDIT_WIDTH'(state == STREAM && emit) + CREDIT_WIDTH'(credit_return);
-      if (state == STREAM && emit) begin
+      if (take) begin
+        frame_number <= frame_number + 2'd1;
+        ended <= 1'b0;
+      end else if (frame_end || end_mark) begin
+        ended <= 1'b1;
+      end
+
+      credits <= credits - CREDIT_WIDTH'(emit_slot) + CREDIT_WIDTH'(credit_return);
+      if (emit_slot) begin
         drain <= DRAIN;
       end else if (drain != '0) begin
         drain <= drain - 5'd1;
       end
 
-      case (state)
+      if (abandon) begin
+        state <= ABANDON;
+      end else case (state)
         TAKE: begin
           if (take) begin
             state <= SETUP;
@@ -318,6 +350,11 @@ module dpp_sequencer #(
           if (pass_done) begin
             prime <= 1'b0;
             state <= !prime && line == last_line ? FINISH : SETUP;
+          end
+        end
+        ABANDON: begin
+          if (end_mark) begin
+            state <= FINISH;
           end
         end
         FINISH: begin
@@ -631,12 +668,25 @@ module dpp_sequencer #(
         h_eol <= emit && last_emit;
         h_eof <= emit && last_emit && line == last_line;
       end
+
+      // End marks of an abandoned frame, on a pixel that the blend drops
+      if (end_mark) begin
+        h_emit <= 1'b1;
+        h_eol <= 1'b1;
+        h_eof <= 1'b1;
+      end
     end
   end
 
   // Invariants
   a_emit_needs_credit: assert property (@(posedge clk) disable iff (!rst_sync_n)
     pipe_en && state == STREAM && emit |-> credits != '0);
+
+  a_end_mark_needs_credit: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    pipe_en && end_mark |-> credits != '0);
+
+  a_one_end_mark: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    pipe_en && emit_slot |-> !ended);
 
   a_credits_bounded: assert property (@(posedge clk) disable iff (!rst_sync_n)
     credits <= CREDIT_WIDTH'(CREDITS));
