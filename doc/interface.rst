@@ -245,11 +245,26 @@ and a pixel's column counts from the start of its line.
 Layer pixels that fall outside the base frame are dropped: those beyond the end of a base line when that line
 ends, and the remaining lines when the base frame ends. Dropping any layer pixel sets ``clipped``. A layer
 whose window starts beyond the base frame is dropped whole. A layer frame with ``layer_enable`` at 0 is
-dropped as it arrives, once its base frame has started, without setting ``clipped``. The rest of a layer
-frame that its base frame cuts off is dropped at one pixel a clock once the next ``base_sof`` has reached
-the blend, and that base frame starts when the drop is done. A layer frame that lies mostly below its base
-frame therefore holds the next base frame for about as many clocks as it has pixels left. Because the end of a base frame is only seen at the
-next ``base_sof``, ``clipped`` for the bottom edge is set when that ``base_sof`` is accepted.
+dropped as it arrives, once its base frame has started, without setting ``clipped``. Because the end of a
+base frame is only seen at the next ``base_sof``, ``clipped`` for the bottom edge is set when that
+``base_sof`` is accepted.
+
+A layer frame that has not ended when the next ``base_sof`` reaches the blend is hidden for the rest of its
+lines, and the block abandons it. At the ports this looks as follows.
+
+- Output: nothing of the hidden rest is seen. Every base pixel leaves exactly once, and the base frame that
+  follows is blended with its own tile frame as usual.
+- Tile port: the rest of the hidden frame's beats are still accepted, at the fill side's full rate of eight
+  beats in nine clocks, though the pipe reads none of them. The next tile frame's tag 1 beat and the
+  configuration writes behind it wait as at any frame end, until the pipe takes that frame's values.
+- Base port: the next ``base_sof`` and at most one pixel after it enter the base skid, ``base_ready`` then
+  stays low, and that ``base_sof`` is offered at the output within ``W + 64`` clocks of the acceptance of the
+  last beat of its own tile frame's first band (``W`` is that frame's band width, and a band is ``W`` beats).
+  The other pixels of that frame keep the latency below.
+- Status: ``clipped`` is set as for any bottom clip, unless the hidden frame had ``layer_enable`` at 0.
+
+A disabled layer frame that is still running at the next ``base_sof`` is abandoned in the same way, without
+setting ``clipped``.
 
 The output carries every base pixel exactly once, in order.
 
@@ -290,6 +305,22 @@ Where requests meet
        started the matching tile frame and the previous layer frame has ended. Base frame ``k`` is always
        blended with tile frame ``k``, so a late tile frame delays its base frame and never shifts later
        frames
+   * - Hidden layer frame and the next frame's configuration
+     - The next frame takes its values once every band of the hidden frame has been filled and released, as
+       after a frame that ended normally. Writes behind the next tag 1 beat wait at the tile port until then and
+       apply to the next frame exactly. The hidden frame's coefficients and plane alpha are never used again
+   * - Hidden layer frame and a bank swap
+     - A swap that the pipe has begun completes first. Then each bank is released as soon as its band is full,
+       read or not, and the fill side goes on without waiting for the pipe
+   * - Hidden layer frame whose tiles are still arriving
+     - The base frame after it waits for them, as the rule above states. The tile port never refuses a beat
+       for longer than the fill side's one clock in nine
+   * - Hidden layer frame whose pipe has finished
+     - When the pipe has already emitted the frame's last layer pixel, only the rest in the layer FIFO (at most
+       32 pixels and those in flight) is dropped, at one pixel a clock, and nothing is abandoned
+   * - Reset during an abandonment
+     - The reset ends it like any other work in flight. The tile stream starts again with a tag 1 beat and the
+       base stream with a ``base_sof``, and frames are counted from the reset
    * - Base pixels before the first ``base_sof`` after reset
      - They belong to no frame and leave unchanged
    * - Reset against a transfer
@@ -303,7 +334,7 @@ Latency and throughput
 
 Without back-pressure a base pixel is offered at the output port at most six cycles after the edge that
 accepted it (four in this design). Back-pressure here includes a covered base pixel that finds no layer pixel
-ready. The first layer pixels of a frame are ready about ``W + 50`` cycles after the pipe has emitted the last
+ready, and a ``base_sof`` held for its tile frame, as after a hidden layer frame. The first layer pixels of a frame are ready about ``W + 50`` cycles after the pipe has emitted the last
 layer pixel of the previous frame, because the line buffers are primed first. A panel's vertical blanking
 covers this, so a base stream paced like the output (one pixel in four clocks) with some blanking between
 frames is never held. The pipe takes one source pixel per clock into the filters, and two per clock at 2:1

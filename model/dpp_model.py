@@ -291,12 +291,31 @@ def bottom_clipped(config, lines):
     return config.layer_enable == 1 and config.window_y + config.out_height > lines
 
 
+# Hidden layer frames. A layer frame whose rows reach below its base frame, or a disabled one, can still
+# be running when the next base_sof arrives. The block then abandons it: none of its pixels reach the
+# output, the rest of its tile beats are still accepted, and the next base_sof leaves the block within
+# W + 64 clocks of the last beat of its own tile frame's first band, W being that frame's band width.
+HIDDEN_START_CLOCKS = 64
+
+
+def rest_hidden(config, lines):
+    return config.layer_enable == 0 or config.window_y + config.out_height > lines
+
+
+@dataclasses.dataclass
+class HeldStart:
+    frame: int
+    band_beats: int
+    limit: int
+
+
 @dataclasses.dataclass
 class Result:
     output: list
     status_words: list
     status: int
     clip_frames: list
+    held_starts: list = dataclasses.field(default_factory=list)
 
 
 def accept_tiles(registers, tile_beats):
@@ -324,6 +343,7 @@ def accept_tiles(registers, tile_beats):
 def blend_frames(frames, base_pixels, htaps):
     output = []
     clip_frames = []
+    held_starts = []
     frame = -1
     config = None
     layer = None
@@ -334,10 +354,14 @@ def blend_frames(frames, base_pixels, htaps):
         if sof:
             if frame >= 0 and bottom_clipped(config, y):
                 clip_frames.append(frame + 1)
+            hidden = frame >= 0 and rest_hidden(config, y)
             frame += 1
             if frame >= len(frames) or not frames[frame].complete:
                 raise ValueError(f"base frame {frame} has no complete tile frame")
             config = frames[frame].config
+            if hidden:
+                width = config.src_width
+                held_starts.append(HeldStart(frame, width, width + HIDDEN_START_CLOCKS))
             layer = frames[frame].layer(htaps) if config.layer_enable else None
             x = y = 0
 
@@ -352,7 +376,7 @@ def blend_frames(frames, base_pixels, htaps):
             y += 1
         else:
             x += 1
-    return output, clip_frames
+    return output, clip_frames, held_starts
 
 
 def clipped_between(clip_frames, first, end):
@@ -362,7 +386,7 @@ def clipped_between(clip_frames, first, end):
 def run(htaps, tile_beats, base_pixels):
     registers = Registers(htaps)
     frames, reads, cleared_at = accept_tiles(registers, tile_beats)
-    output, clip_frames = blend_frames(frames, base_pixels, htaps)
+    output, clip_frames, held_starts = blend_frames(frames, base_pixels, htaps)
 
     # A clip event is counted against the base frame during which it is seen (a bottom clip at the
     # next base_sof). Reads and clears of clipped are ordered against base frames before the tile
@@ -376,7 +400,7 @@ def run(htaps, tile_beats, base_pixels):
     status = registers.status
     if clipped_between(clip_frames, cleared_at, len(frames)):
         status |= CLIPPED
-    return Result(output, status_words, status, clip_frames)
+    return Result(output, status_words, status, clip_frames, held_starts)
 
 
 # Case files

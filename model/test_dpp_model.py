@@ -439,6 +439,32 @@ class FrameTest(unittest.TestCase):
         with self.assertRaises(ValueError):
             model.run(4, beats[:-1] + flat_frame(8, 8, OPAQUE), [])
 
+    def test_hidden_frame_abandoned(self):
+        beats = layer_setup(0, 12, 8, 16) + flat_frame(8, 16, OPAQUE)
+        beats += layer_setup(0, 0, 16, 8) + [write(model.PLANE_ALPHA, 0)] + flat_frame(16, 8, OPAQUE)
+        first = base_frame(16, 10, 23)
+        second = base_frame(16, 16, 24)
+        result = model.run(4, beats, first + second)
+        self.assertEqual(result.output[:160], first)
+        self.assertEqual(result.output[160:], second)
+        self.assertEqual(result.clip_frames, [1])
+        self.assertEqual(result.status, model.CLIPPED)
+        self.assertEqual(result.held_starts, [model.HeldStart(1, 16, 16 + model.HIDDEN_START_CLOCKS)])
+
+    def test_disabled_frame_may_be_abandoned(self):
+        beats = layer_setup(0, 0) + [write(model.CTRL, 0)] + flat_frame(8, 8, OPAQUE)
+        beats += layer_setup(0, 0) + flat_frame(8, 8, OPAQUE)
+        result = model.run(4, beats, base_frame(16, 16, 25) + base_frame(16, 16, 26))
+        self.assertEqual(result.clip_frames, [])
+        self.assertEqual(result.held_starts, [model.HeldStart(1, 8, 8 + model.HIDDEN_START_CLOCKS)])
+        self.assertEqual(result.output[256][0], OPAQUE_OUT)
+
+    def test_visible_frame_starts_are_not_held(self):
+        beats = layer_setup(0, 8) + flat_frame(8, 8, OPAQUE) + layer_setup(0, 0) + flat_frame(8, 8, OPAQUE)
+        result = model.run(4, beats, base_frame(16, 16, 27) + base_frame(16, 16, 28))
+        self.assertEqual(result.clip_frames, [])
+        self.assertEqual(result.held_starts, [])
+
     def test_clipped_read_and_clear(self):
         beats = [read(model.STATUS)] + layer_setup(12, 0) + flat_frame(8, 8, OPAQUE)
         beats += [read(model.STATUS), write(model.STATUS, model.CLIPPED), read(model.STATUS)]
