@@ -58,7 +58,7 @@ fixed for all of them. The last column names the run or check in this project th
      - A throughput goal of 0.99 relaxed one source pixel per clock without a derivation
      - low
      - With two-line passes the filters take two source pixels a clock at 2:1, and the goal is at least 1.0
-     - Bench run ``test=workload``, figure ``source_pixels_per_clock``
+     - Bench run ``test=workload``, figure ``source_pixels_per_clock`` and the lowest rate over a 360-clock window across each bank swap
    * - DR-10
      - 1.6:1 read as width to height gave a core that cannot stack the 84 um macros
      - high

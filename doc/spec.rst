@@ -213,7 +213,15 @@ source pixels a clock and emit half an output pixel a clock, twice the panel rat
 clocks. Filling a band takes 720 beats while draining it takes four passes, so the fill side waits for a free
 bank most of the time and the tile stream runs at a quarter of its peak. Over a band the pipe loses the
 bank swap and the pass turnarounds, a few tens of clocks against 2,880, so the sustained rate stays well above
-one source pixel a clock. The workload run of the testbench measures it as ``FIGURE source_pixels_per_clock``.
+one source pixel a clock. The workload run of the testbench measures it at the tile port over twelve bands and
+a frame change, and prints it as ``FIGURE source_pixels_per_clock``.
+
+The same run also checks the rate at each bank swap. The tile port takes the band two ahead only after the
+pipe has released the bank it drained, so a pixel beat accepted after a long wait marks a swap. Every output
+pixel of the run stands for four source pixels, and the run prints the lowest rate over any 360-clock window
+that holds a swap, with the number of swaps. Half a pass takes 360 clocks, so a stall of about 170 clocks at a
+swap brings the rate below 1.0. The run fails below 1.0 or with fewer than three swaps. The swap into a new
+frame is left out, because its priming pass takes two lines with no output, and the whole-run figure covers it.
 
 Floorplan
 ---------

@@ -843,7 +843,92 @@ module dpp_tb;
 
   // runs
 
-  // Sustained 2:1 on both axes, measured over twelve bands and a frame change (DR-07, DR-09)
+  // Rate across band swaps, from the ports. A window of half a pass at 2:1 (360 clocks, 180 output
+  // pixels) takes 720 source pixels at the required rate, so a stall of about 170 clocks at a swap
+  // pulls it below 1.0.
+  localparam int SWAP_WINDOW = 360;
+  localparam int SWAP_WAIT = 64;
+  longint swap_cycles[$];
+  longint swap_frame_change = -1;
+  longint source_by_cycle[$];
+  longint source_first_cycle = -1;
+
+  // The tile port takes the band two ahead only once the pipe has released the bank it drained, so
+  // a pixel beat taken after a long wait marks a swap. The layer covers its base frame at 2:1 on both
+  // axes, so every output pixel stands for four source pixels through the filters.
+  task automatic watch_swaps(int band_beats);
+    int waited;
+    int beats_seen;
+    waited = 0;
+    beats_seen = tile_beats_accepted;
+    forever begin
+      @(negedge clk);
+      if (source_first_cycle < 0)
+        source_first_cycle = cycle;
+      source_by_cycle.push_back(4 * longint'(out_received));
+
+      if (tile_beats_accepted != beats_seen) begin
+        if (waited >= SWAP_WAIT) begin
+          if (tile_frame_accepted > 0 && tile_beat_accepted / band_beats == 1)
+            swap_frame_change = cycle;
+          else
+            swap_cycles.push_back(cycle);
+        end
+        waited = 0;
+        beats_seen = tile_beats_accepted;
+      end else if (tile_offered && tile_current.frame != NO_FRAME) begin
+        waited++;
+      end
+    end
+  endtask
+
+  // The swap into a new frame is left out, because its priming pass takes two lines with no output.
+  // The whole-run figure covers it.
+  task automatic report_swaps();
+    longint lowest;
+    longint lowest_start;
+    longint lowest_swap;
+    longint count;
+    longint first;
+    longint last;
+    string  cycles;
+
+    lowest = -1;
+    lowest_start = 0;
+    lowest_swap = 0;
+    foreach (swap_cycles[index]) begin
+      for (longint start = swap_cycles[index] - SWAP_WINDOW + 1; start <= swap_cycles[index]; start++) begin
+        first = start - source_first_cycle;
+        last = first + SWAP_WINDOW - 1;
+        if (first < 1 || last >= source_by_cycle.size())
+          fail($sformatf("window from cycle %0d around the swap at cycle %0d lies outside the recorded run",
+                         start, swap_cycles[index]));
+        count = source_by_cycle[last] - source_by_cycle[first - 1];
+        if (lowest < 0 || count < lowest) begin
+          lowest = count;
+          lowest_start = start;
+          lowest_swap = swap_cycles[index];
+        end
+      end
+    end
+
+    foreach (swap_cycles[index])
+      cycles = {cycles, $sformatf(" %0d", swap_cycles[index])};
+    $display("workload: %0d bank swaps inside frames, at cycles%s", swap_cycles.size(), cycles);
+    if (swap_frame_change >= 0)
+      $display("workload: swap into the second frame at cycle %0d left out", swap_frame_change);
+    if (swap_cycles.size() < 3)
+      fail($sformatf("%0d bank swaps seen inside frames, expected at least 3", swap_cycles.size()));
+    $display("workload: lowest rate %0.2f source pixels per clock over any %0d-clock window spanning a bank swap, %0d swaps",
+             real'(lowest) / SWAP_WINDOW, SWAP_WINDOW, swap_cycles.size());
+    $display("workload: lowest window from cycle %0d spans the swap at cycle %0d, %0d source pixels",
+             lowest_start, lowest_swap, lowest);
+    if (lowest < SWAP_WINDOW)
+      fail($sformatf("%0d source pixels in the %0d-clock window from cycle %0d across the swap at cycle %0d, below 1.0 a clock",
+                     lowest, SWAP_WINDOW, lowest_start, lowest_swap));
+  endtask
+
+  // Sustained 2:1 on both axes, measured over twelve bands and a frame change and at each swap (DR-07, DR-09)
   task automatic run_workload();
     begin_run();
     out_mode = OUT_RANDOM;
@@ -854,6 +939,9 @@ module dpp_tb;
     write_coefficients(0, COEF_LINEAR);
     write_coefficients(1, COEF_LINEAR);
     read_configuration();
+    fork
+      watch_swaps(720);
+    join_none
     measure_start_frame = 0;
     measure_start_beat = 2 * 720;
     measure_end_frame = 1;
@@ -865,6 +953,7 @@ module dpp_tb;
     read_register(ADDR_STATUS);
     finish_run();
     report_throughput();
+    report_swaps();
   endtask
 
   task automatic report_throughput();
