@@ -136,16 +136,19 @@ $(HANDOFF)/dpp.lef: $(STAMPS)/handoff.hash
 	for corner in SS TT FF; do cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dpp_$$corner.spef; done
 	ls -l $(HANDOFF)
 
-# Picture of the final layout for the README, drawn from the GDS
-LAYOUT_PICTURE := doc/images/dpp_final.png
+# Pictures of the final layout: the floorplan as built from the DEF for the README, and the routing from
+# the GDS for doc/. They read FINAL as it stands and build nothing, so FINAL can name another layout.
+FLOORPLAN_PICTURE := doc/images/dpp_floorplan.png
+ROUTED_PICTURE := doc/images/dpp_routed.png
 
 .PHONY: picture
-picture: $(LAYOUT_PICTURE)
-
-$(LAYOUT_PICTURE): $(FINAL)/dpp.gds scripts/layout_picture.py
-	@mkdir -p $(@D)
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL)/dpp.gds -rd image=$@ -rd width=800
-	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is 300 KB or more"; rm $@; exit 1; }
+picture:
+	@mkdir -p $(dir $(FLOORPLAN_PICTURE))
+	python3 scripts/floorplan_picture.py --def $(FINAL)/dpp.def --image $(FLOORPLAN_PICTURE) --width 480
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL)/dpp.gds -rd image=$(ROUTED_PICTURE) -rd width=800
+	@for image in $(FLOORPLAN_PICTURE) $(ROUTED_PICTURE); do \
+		test $$(stat -c %s $$image) -lt 300000 || { echo "$$image is 300 KB or more"; rm $$image; exit 1; }; \
+	done
 
 # CI: synthesis through placement. place_report.tcl has failed the stage on an unconstrained endpoint,
 # an illegal macro or an open supply; here a constraint that matches nothing and the floorplan's

@@ -6,10 +6,15 @@ and a 6-tap horizontal polyphase filter, and blends it with a plane alpha over t
 upstream mixer. It runs at 1.152 GHz, four clocks for each pixel of its half of a 1440 x 3200, 120 Hz panel,
 with nine SRAM macros and about 48,000 standard cells after synthesis.
 
-<img src="doc/images/dpp_final.png" width="240" alt="Final layout: the two bank columns of 256x256 SRAMs, the column of 256x128 line buffers and the filled rows">
+<img src="doc/images/dpp_floorplan.png" width="240" alt="Floorplan as built: bank 0 and bank 1 columns of 256x256 SRAMs, the line buffer column, and the standard cells coloured by unit">
 
-The picture is the final layout, 190.4 x 303.5 um: bank 0 and bank 1 back to back left of centre, the line
-buffers on the right, and the standard-cell rows filled around them.
+Floorplan, 190.4 x 303.5 um: tile input orange, configuration purple, transposer red, rotation buffer yellow, sequencer brown, vertical filter blue, horizontal filter green, layer FIFO teal, blend and output pink, macros grey.
+
+Each area takes the colour of the unit with the most cell area within about 4 um of it, and areas with
+little logic stay white. Buffers added in layout (clock tree, hold and repair) count with the unit that
+they connect to, and taps, fill and decap are not drawn. The ticks on the die
+edges are the pins. The routed layout is in `doc/images/dpp_routed.png`, and `make picture` draws both
+pictures from the final layout.
 
 ## Targets and results
 
