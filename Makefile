@@ -136,6 +136,52 @@ $(HANDOFF)/dpp.lef: $(STAMPS)/handoff.hash
 	for corner in SS TT FF; do cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dpp_$$corner.spef; done
 	ls -l $(HANDOFF)
 
+# The abstract and the timing models are committed in views/, and the sign-off run compares them with
+# the ones just built. After a layout change, make views and commit what it copies.
+COMMITTED_VIEWS := $(addprefix views/,dpp.lef dpp_SS.lib dpp_TT.lib dpp_FF.lib)
+
+.PHONY: views
+views: $(HANDOFF)/dpp.lef
+	mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(notdir $(COMMITTED_VIEWS))) views/
+
+# Read-back of the committed views as a chip would use them, each part in a session of its own: the
+# abstract placed in a small top, and at each corner the timing model in that top against the final
+# netlist with the sign-off run's parasitics (CORNER in the name stands for SS, TT or FF).
+# HANDOFF_VIEWS=build/handoff checks the views just built.
+HANDOFF_CHECK_OUT := build/handoff_check
+HANDOFF_VIEWS ?= views
+HANDOFF_NETLIST ?= $(FINAL)/dpp.v
+HANDOFF_SPEF ?= build/signoff/dpp/parasitics/CORNER.spef
+HANDOFF_TOP = $(abspath tests/cases/handoff/dpp_top.v)
+# Largest difference at any stream port, in ps. The models are written from the flow's extraction and
+# match the netlist on it within 1 ps, and against the sign-off extraction the tile inputs differ by up
+# to 11 ps. Left without derates, the macro's clock-to-output times differed by up to 33 ps.
+HANDOFF_TOLERANCE ?= 15
+
+.PHONY: handoff-check
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK_OUT)
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@status=0; \
+	$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/abstract_check.tcl) RUN_LOG_NAME_STEM=abstract \
+		LOG_DIR=$(abspath $(HANDOFF_CHECK_OUT)) ABSTRACT=$(abspath $(HANDOFF_VIEWS)/dpp.lef) \
+		TOP_NETLIST=$(HANDOFF_TOP) > /dev/null 2>&1 || status=1; \
+	grep -E '^(abstract_check.tcl|Error)' $(HANDOFF_CHECK_OUT)/abstract.log; \
+	for corner in SS TT FF; do \
+		$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/port_timing.tcl) RUN_LOG_NAME_STEM=model_$$corner \
+			LOG_DIR=$(abspath $(HANDOFF_CHECK_OUT)) TIMING_CORNER=$$corner PORT_SDC=$(abspath tests/cases/handoff/ports.sdc) \
+			MODEL=$(abspath $(HANDOFF_VIEWS))/dpp_$$corner.lib ABSTRACT=$(abspath $(HANDOFF_VIEWS)/dpp.lef) \
+			TOP_NETLIST=$(HANDOFF_TOP) TABLE=$(abspath $(HANDOFF_CHECK_OUT))/model_$$corner.tsv > /dev/null 2>&1 || status=1; \
+		$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/port_timing.tcl) RUN_LOG_NAME_STEM=block_$$corner \
+			LOG_DIR=$(abspath $(HANDOFF_CHECK_OUT)) TIMING_CORNER=$$corner PORT_SDC=$(abspath tests/cases/handoff/ports.sdc) \
+			NETLIST=$(abspath $(HANDOFF_NETLIST)) SPEF=$(call corner_spef,$(HANDOFF_SPEF)) \
+			TABLE=$(abspath $(HANDOFF_CHECK_OUT))/block_$$corner.tsv > /dev/null 2>&1 || status=1; \
+		grep -h -E '^(port_timing.tcl|Error)' $(HANDOFF_CHECK_OUT)/model_$$corner.log $(HANDOFF_CHECK_OUT)/block_$$corner.log; \
+	done; \
+	python3 scripts/handoff_compare.py $(HANDOFF_CHECK_OUT) --tolerance $(HANDOFF_TOLERANCE) || status=1; \
+	if [ $$status -ne 0 ]; then echo "handoff-check: FAIL"; fi; exit $$status
+
 # Pictures of the final layout: the floorplan as built from the DEF for the README, and the routing from
 # the GDS for doc/. They read FINAL as it stands and build nothing, so FINAL can name another layout.
 FLOORPLAN_PICTURE := doc/images/dpp_floorplan.png
@@ -270,6 +316,9 @@ FLAT_NETLIST ?= $(FINAL)/dpp.v
 FLAT_SPEF ?= build/signoff/dpp/parasitics/SIGNOFF_CORNER.spef
 FLAT_LAYOUT ?=
 FLAT_DESIGN = $(if $(FLAT_LAYOUT),LAYOUT=$(abspath $(FLAT_LAYOUT)),NETLIST=$(abspath $(FLAT_NETLIST)))
+# Register patterns (Tcl regular expressions) of the two sets, empty for the script's own
+FLAT_ENABLE ?=
+FLAT_COEFFICIENT ?=
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
@@ -278,20 +327,23 @@ flat-timing:
 		signoff_corner=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
 		$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=$$corner \
 			LOG_DIR=$(abspath $(FLAT_OUT)) TIMING_CORNER=$$corner $(FLAT_DESIGN) SPEF=$(call corner_spef,$(FLAT_SPEF)) \
+			ENABLE_REGISTERS='$(FLAT_ENABLE)' COEFFICIENT_REGISTERS='$(FLAT_COEFFICIENT)' \
 			TABLE=$(abspath $(FLAT_OUT))/$$corner.tsv > /dev/null 2>&1 || status=1; \
 		grep -E '^(flat_timing.tcl|Error)' $(FLAT_OUT)/$$corner.log; \
 	done; \
+	[ $$(cat $(FLAT_OUT)/slow.tsv $(FLAT_OUT)/fast.tsv 2> /dev/null | wc -l) -eq 4 ] || status=1; \
 	cat $(FLAT_OUT)/slow.tsv $(FLAT_OUT)/fast.tsv 2> /dev/null | awk -F '\t' \
-		'BEGIN { printf "%-22s %-6s %9s %11s %10s  %s\n", "Endpoints", "Corner", "Count", "Setup (ps)", "Hold (ps)", \
-			"Worst setup endpoint" } \
-		{ printf "%-22s %-6s %9d %11.1f %10.1f  %s\n", $$1, $$2, $$3, $$4, $$6, $$5 }'; \
-	exit $$status
+		'BEGIN { printf "%-22s %-6s %6s %11s %10s\n", "Endpoints", "Corner", "Count", "Setup (ps)", "Hold (ps)" } \
+		{ printf "%-22s %-6s %6d %11.1f %10.1f\n", $$1, $$2, $$3, $$4, $$6; \
+			ends = ends sprintf("%s at %s: worst setup %s, worst hold %s\n", $$1, $$2, $$5, $$7) } \
+		END { printf "\n%s", ends }'; \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; fi; exit $$status
 
 # Sign-off: every stage to the final GDS, the ECO round and the hand-off views, then the sign-off command
 # and our own checks on the final files. Every check runs, and the target fails if any of them fails.
-# flat-timing reads the parasitics of the sign-off run, so it comes after it. Not run in CI. The sign-off
-# command has a line of its own, so that make -n only prints it.
-SIGNOFF_CHECKS = xcheck scan-sim layout-report skew flat-timing
+# flat-timing and handoff-check read the parasitics of the sign-off run, so they come after it. Not run
+# in CI. The sign-off command has a line of its own, so that make -n only prints it.
+SIGNOFF_CHECKS = xcheck scan-sim layout-report skew flat-timing handoff-check
 SIGNOFF_FAILED := build/signoff/failed.txt
 # Cores of the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_CORES ?= 8

@@ -8,7 +8,9 @@ macro in the chip.
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout. None of them is committed.
+``make handoff`` builds the views from a clean checkout. The abstract and the timing models are also
+committed in ``views/``: ``make views`` copies them there from ``build/handoff``, and the sign-off run fails
+when the committed copies differ from the ones just built. The other views are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -18,9 +20,9 @@ Views
    * - Layout
      - ``build/handoff/dpp.gds``
    * - Abstract
-     - ``build/handoff/dpp.lef``
+     - ``views/dpp.lef``
    * - Timing models at SS, TT and FF
-     - ``build/handoff/dpp_SS.lib``, ``dpp_TT.lib``, ``dpp_FF.lib``
+     - ``views/dpp_SS.lib``, ``dpp_TT.lib``, ``dpp_FF.lib``
    * - Netlist
      - ``build/handoff/dpp.v``
    * - Parasitics
@@ -32,6 +34,19 @@ Views
 Each timing model is written in a session of its own corner, from constraints without a driving cell, so
 that the fast model carries the fast clock-to-output. The SRAM macros inside have typical timing views only,
 so every figure that passes through them is an estimate.
+
+The models hold the block's 5% derates in their setup and hold times but not in their clock-to-output
+arcs, so the chip must derate the macro's arcs like those of its own cells. Without that the outputs read
+about 5% early at the longest and 5% late at the shortest. The macro's clock insertion delay (about 290 to
+350 ps at SS) is in the models as clock tree path arcs. Time the macro with a propagated clock: with an
+ideal clock the timer moves the macro's clock edge back by the insertion delay.
+
+``make handoff-check`` reads the committed views back in a small top (``tests/cases/handoff``), places the
+abstract and checks its pin edges, layers, supplies and obstructions, and compares each model with the
+final netlist on the sign-off parasitics, port by port (``runs/handoff-views.rst``). The models were
+written from the layout flow's extraction and differ from the sign-off extraction by up to 11 ps at a port.
+At the tile inputs they read hold up to 8.5 ps better at SS and 6 ps better at FF, so a chip that closes on
+the models should keep that margin at these ports.
 
 Pins and edges
 --------------

@@ -90,26 +90,36 @@ proc fanout_endpoints {registers} {
     return $endpoints
 }
 
+# Worst path over every path group
 proc worst {sources endpoints delay} {
-    set paths [find_timing_paths -from $sources -to $endpoints -path_delay $delay -group_path_count 1]
-    if {![llength $paths]} {
-        return [list "" ""]
+    set worst [list "" ""]
+    foreach path [find_timing_paths -from $sources -to $endpoints -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {[lindex $worst 0] eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path endpoint]]]
+        }
     }
-    set path [lindex $paths 0]
-    list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+    return $worst
 }
 
-# Sections: the full-flag register and its copies, and the per-channel coefficient registers
+# Sections: the full-flag register and its copies, and the per-channel coefficient registers. The
+# patterns can be given as ENABLE_REGISTERS and COEFFICIENT_REGISTERS.
 set sections [dict create \
     "pipe enable" {u_out\.pipe_en(_copy\[[0-9]+\])?\$.*} \
     "coefficient broadcast" {u_[vh]filter\.coef\[.*}]
+foreach {section name} {"pipe enable" ENABLE_REGISTERS "coefficient broadcast" COEFFICIENT_REGISTERS} {
+    if {[setting $name] ne ""} {
+        dict set sections $section [setting $name]
+    }
+}
+set corner_name [dict get {slow SS fast FF} $corner]
 
 set table [open $::env(TABLE) w]
 set missing {}
 dict for {section pattern} $sections {
     set sources [get_cells -quiet -regexp $pattern]
     set endpoints [fanout_endpoints $sources]
-    puts "flat_timing.tcl: $section: [llength $sources] registers reach [llength $endpoints] endpoints"
+    puts "flat_timing.tcl: $section: [llength $sources] registers matching $pattern reach [llength $endpoints] endpoints"
     if {![llength $sources] || ![llength $endpoints]} {
         lappend missing $section
         continue
@@ -120,7 +130,7 @@ dict for {section pattern} $sections {
         lappend missing $section
         continue
     }
-    set row [list $section $corner [llength $endpoints] [format %.1f $setup] $setup_end [format %.1f $hold] $hold_end]
+    set row [list $section $corner_name [llength $endpoints] [format %.1f $setup] $setup_end [format %.1f $hold] $hold_end]
     puts $table [join $row \t]
     report_checks -from $sources -to $endpoints -path_delay max -fields {fanout capacitance slew} -digits 1
     report_checks -from $sources -to $endpoints -path_delay min -digits 1

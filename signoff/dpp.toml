@@ -46,3 +46,21 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer u_sync"
+
+# Hand-off views, committed by make views
+
+[[rebuilt]]
+committed = "views/dpp.lef"
+built = "build/handoff/dpp.lef"
+
+[[rebuilt]]
+committed = "views/dpp_SS.lib"
+built = "build/handoff/dpp_SS.lib"
+
+[[rebuilt]]
+committed = "views/dpp_TT.lib"
+built = "build/handoff/dpp_TT.lib"
+
+[[rebuilt]]
+committed = "views/dpp_FF.lib"
+built = "build/handoff/dpp_FF.lib"

@@ -42,7 +42,8 @@ every listed run passes, so the verdict above does not cover it. It stands in `s
 | Layers | signals M1 to M7, M8 and M9 power only | as specified | sign-off `routing`, `make layout-report` |
 | Static IR drop (estimate) | 2% per rail | 1.37% (9.6 mV) | sign-off `ir` |
 | SLVT share | at most 28% of cells | 6.7% | `make layout-report` |
-| Pipe-enable and coefficient-broadcast endpoints | met at SS and FF | setup +142.4 and +19.5 ps at SS, hold +28.3 and +25.5 ps at FF | `make flat-timing` on the sign-off parasitics |
+| Pipe-enable endpoints (1,064) | met at SS and FF | setup +142.4 ps at SS, +474.2 at FF; hold +70.0 ps at SS, +28.3 at FF | `make flat-timing` on the sign-off parasitics |
+| Coefficient-broadcast endpoints (1,200) | met at SS and FF | setup +19.5 ps at SS, +382.2 at FF; hold +58.3 ps at SS, +25.5 at FF | `make flat-timing` on the sign-off parasitics |
 | Sustained source rate at 2:1 | at least 1.0 pixel per clock | 1.88 | bench `test=workload` |
 | Base latency without back-pressure | at most 6 cycles | 4 | bench `test=panel` |
 | Cells | about 50,000 (estimate) | 47,818 after synthesis, 60,457 placed with buffers and tree | sign-off `size`, `placement` |
@@ -58,8 +59,8 @@ and are estimates. `runs/` holds the table of runs and a record of each run that
 Closed: the specification and review table (`doc/`), the reference model, the RTL at full size with
 `HTAPS` 6, the testbench (eleven runs in the sign-off list and `test=hidden`), constraints for both modes, the flow from synthesis to GDS with a scripted
 ECO stage, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF each written in a session of
-its own, netlist, SPEF, SDC), `make signoff`, and the project's own checks (`make xcheck`, `scan-sim`,
-`layout-report`, `skew`, `flat-timing`). The RTL is frozen at commit `1982fc9`: a later RTL change needs a
+its own, netlist, SPEF, SDC, with the LEF and Liberty committed in `views/`), `make signoff`, and the project's
+own checks (`make xcheck`, `scan-sim`, `layout-report`, `skew`, `flat-timing`, `handoff-check`). The RTL is frozen at commit `1982fc9`: a later RTL change needs a
 reason from a report, a review or a failing test, given in its commit message.
 
 Open and weak points:
@@ -75,15 +76,17 @@ Open and weak points:
   that meet the margin narrowly (`tools/README.rst`).
 - A mutant in the sequencer (`state == BANKS` stuck at 1 for `pass_taps`) survives; a k-induction proof
   outside the project showed that it changes no port.
-- The hand-off views are built and were read back for their corners (distinct clock-to-output at SS, TT and
-  FF), but no chip-level run has used them.
+- The hand-off views are read back in a small top by `make handoff-check`: the abstract's pins and
+  obstructions, and each model within 10.9 ps of the final netlist on the sign-off parasitics at every stream
+  port (`runs/handoff-views.rst`). No chip-level run has used them yet.
 
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the model's tests, the bench with
 coverage and mutants through the sign-off command, synthesis through global placement with the floorplan and
 scan checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the placed
-layout. `make eco` builds the layout to GDS, `make handoff` the hand-off views, and `make signoff` rebuilds everything from
+layout. `make eco` builds the layout to GDS, `make handoff` the hand-off views (`make views` then copies the abstract
+and the models into `views/` for the commit), and `make signoff` rebuilds everything from
 the checkout, runs the sign-off command (`signoff run signoff/dpp.toml`) and then the project's checks on the
 final files (about 50 minutes). The
 sign-off command `signoff` must be installed; the synthesis, layout, simulation and equivalence tools are
@@ -102,4 +105,5 @@ listed in `tools/README.rst`.
 | `scripts/` | The project's own checks and pictures |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
+| `views/` | Committed abstract and timing models, copied from the hand-off build by `make views` |
 | `runs/` | Table and records of the runs |
