@@ -228,19 +228,18 @@ Floorplan
 
 The core is sized so that the final layout's standard cells (scan flops, taps, the clock tree and hold
 buffers included, fill and decap excluded) and the macros fill 56% of it. The nine macros take
-6 x 2,793 + 3 x 1,404 = 20,971 um2. We measured the cells in a clock-tree run at ``HTAPS`` 6 on a first
-182 x 290 um core: placement gave 9,979 um2, and the tree with its setup and hold repair (1,156 clock
-buffers, 4,908 hold buffers) brought the cells other than taps to 10,440 um2. The taps take 0.61% of any
-core, so the core needs (20,971 + 10,440) / (0.56 - 0.0061) = 56,710 um2. At a height of 1.6 times the
-width, as the flow's ``CORE_ASPECT_RATIO`` counts it, that is 3486 sites by 1116 rows, 188.2 um wide and
-301.3 um tall. A tree run on this core gave 54.6% after placement and 55.9% after the tree.
+6 x 2,793 + 3 x 1,404 = 20,971 um2. A trial layout of the final RTL, taken through routing and the ECO round
+on the earlier 188.2 x 301.3 um core, had 10,185 um2 of standard cells besides the taps, and the taps took
+0.39% of the core. So the core needs (20,971 + 10,185) / (0.56 - 0.0039) = 56,026 um2. At a height of 1.6
+times the width, as the flow's ``CORE_ASPECT_RATIO`` counts it, that is 3465 sites by 1109 rows, 187.1 um
+wide and 299.4 um tall. The die adds a 1.08 um ring for the pins, so it is 189.3 x 301.6 um, 57,082 um2.
 
 The macros are 84 um tall with all pins on M4 along one long edge, so they stand upright (R0 or MY) and are
 never turned by 90 degrees. The macros of a column stand 0.48 um (ten M4 pitches) apart, because abutted
 macros left ten M4 spacing markers at the lowest pin of the upper macro that the router could not clear. A
-column of three is then 253 um tall and stands in the middle of the height with about 24 um above and below,
-enough for rows that still get well taps. The logic strips have the widths of a
-182 um layout (36, 45.5 and 17.3 um), each widened by (188.2 - 83.2) / (182.0 - 83.2) = 1.063.
+column of three is then 253 um tall and stands in the middle of the height with about 23 um above and below,
+enough for rows that still get well taps. The logic strips have the widths of a first 182 um layout (36,
+45.5 and 17.3 um), each scaled by (187.1 - 83.2) / (182.0 - 83.2) = 1.052.
 
 .. list-table::
    :header-rows: 1
@@ -248,17 +247,17 @@ enough for rows that still get well taps. The logic strips have the widths of a
 
    * - x from the core's west edge (um)
      - Contents
-   * - 0 to 38.3
+   * - 0 to 37.9
      - Tile port, configuration, transposer, bank 0 write and read registers
-   * - 38.3 to 71.5
+   * - 37.9 to 71.1
      - Bank 0, three 256x256 in R0 with pins facing west, stacked 0.48 um apart
-   * - 71.5 to 104.8
+   * - 71.1 to 104.4
      - Bank 1, three 256x256 in MY with pins facing east, back to back with bank 0
-   * - 104.8 to 153.1
+   * - 104.4 to 152.2
      - Bank 1 registers, serializers, sequencer, vertical and horizontal filters with their coefficient tables
-   * - 153.1 to 169.9
+   * - 152.2 to 168.9
      - Line buffers, three 256x128 in R0 with pins facing west, stacked 0.48 um apart
-   * - 169.9 to 188.2
+   * - 168.9 to 187.1
      - Layer FIFO, blend, base and output skids
 
 Signals cross the macro columns on M5 to M7, and M6 is the only east-west layer over them. About 650 wires
@@ -373,11 +372,11 @@ Budgets
    * - Flops
      - about 12,500, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
    * - Standard-cell area in the final layout
-     - 10,440 um2 and the taps, measured after the clock tree at ``HTAPS`` 6
+     - 10,185 um2 and the taps, measured on a trial layout of the final RTL after the ECO round
    * - Macro area
      - 20,971 um2
    * - Core at 56%
-     - 56,720 um2, 188.2 x 301.3 um
+     - 56,026 um2, 187.1 x 299.4 um, in a die of 57,082 um2 (goal at most 57,300 um2)
    * - SLVT share
      - at most 28% of cells
 
