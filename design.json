@@ -39,7 +39,8 @@
       "+test=reset +seed=8",
       "+test=registers +seed=9",
       "+test=edges +seed=10",
-      "+test=frames +seed=11"
+      "+test=frames +seed=11",
+      "+test=hidden +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

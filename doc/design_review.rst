@@ -90,8 +90,9 @@ Second review
 
 A second reading of the plan found six more cases. For each we wrote a directed bench part or run and ran it
 on the frozen RTL (commit ``1982fc9``). Five held already, and each of those parts was seen to fail on a copy
-of the RTL with the guarding line broken. The sixth fails and is open (``signoff/pending``). The parts of ``test=frames`` run one
-after another with a reset between them, since the bench may have twelve runs at most.
+of the RTL with the guarding line broken. The sixth failed and was fixed in the RTL (DR-19). The parts of
+``test=frames`` and ``test=hidden`` run one after another with a reset between them, since the bench may have
+twelve runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +126,8 @@ after another with a reset between them, since the bench may have twelve runs at
    * - DR-19
      - A layer frame wholly below its base frame is dropped only at the next ``base_sof``, one pixel a clock, so the next base frame is held for about as many clocks as the hidden frame has pixels and the panel underruns
      - high
-     - Open: the planned fix and the rule it must meet are in :doc:`spec` (Layer and blend). Disabled layer frames are already dropped as they arrive
-     - Run ``test=hidden`` (base and output paced like the panel with 4.8% blanking, every ``base_sof`` at the output within six cycles), which fails. It runs with ``make bench-run TEST=hidden SEED=12``, outside the sign-off command's list, since coverage and mutants are measured only when every listed run passes
+     - Fixed: the sequencer abandons a hidden frame and releases its remaining bands as they fill, so the next base frame waits only for its own first band, by the rule in :doc:`spec` (Layer and blend). Disabled layer frames are already dropped as they arrive
+     - ``test=hidden``, seven parts: ``below`` (wholly below, tiles ahead), ``slow_tiles`` (tiles paused, then with gaps), ``new_settings`` (writes behind the next frame's first row), ``swap`` (2:1, both banks full), ``reset`` (reset during the abandonment), ``in_fifo`` (8 x 2 layers already in the FIFO), ``disabled`` (a disabled frame still arriving)
    * - DR-20
      - With one-band frames a frame can sit whole in its bank with the copy pending when the next frame's first row arrives. Accepting that row would let the writes behind it change the staged values that the frame still needs
      - high

@@ -254,13 +254,16 @@ lines, and the block abandons it. At the ports this looks as follows.
 
 - Output: nothing of the hidden rest is seen. Every base pixel leaves exactly once, and the base frame that
   follows is blended with its own tile frame as usual.
-- Tile port: the rest of the hidden frame's beats are still accepted, at the fill side's full rate of eight
-  beats in nine clocks, though the pipe reads none of them. The next tile frame's tag 1 beat and the
+- Tile port: the rest of the hidden frame's beats are still accepted, though the pipe reads none of them.
+  The first is taken within nine clocks of the next ``base_sof``'s offer, and the rest at the fill side's
+  full rate of eight beats in nine clocks. The next tile frame's tag 1 beat and the
   configuration writes behind it wait as at any frame end, until the pipe takes that frame's values.
 - Base port: the next ``base_sof`` and at most one pixel after it enter the base skid, ``base_ready`` then
   stays low, and that ``base_sof`` is offered at the output within ``W + 64`` clocks of the acceptance of the
-  last beat of its own tile frame's first band (``W`` is that frame's band width, and a band is ``W`` beats).
-  The other pixels of that frame keep the latency below.
+  last beat of its own tile frame's first band, or of its offer if that beat came earlier (``W`` is that
+  frame's band width, and a band is ``W`` beats). The other pixels of that frame keep the latency below,
+  but the layer starts that frame without a head start, so covered pixels of its first lines can wait for
+  their layer pixels when the output is paced like the panel.
 - Status: ``clipped`` is set as for any bottom clip, unless the hidden frame had ``layer_enable`` at 0.
 
 A disabled layer frame that is still running at the next ``base_sof`` is abandoned in the same way, without

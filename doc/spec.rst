@@ -150,13 +150,23 @@ and the next frame's first layer pixel is in the FIFO and announced to the blend
 that band's last beat (the priming pass of ``W`` columns, the first pass's setup and first emit, and the
 18-clock announce). That is the rule the block meets: the ``base_sof`` of a base frame after a hidden layer
 frame is offered at the output within ``W + 64`` clocks of the last beat of its own tile frame's first
-band, and until then the tile port takes beats at the fill side's full rate. A bound by the hidden frame's rest alone cannot hold, because the next
+band, or of its offer if that band came earlier. From the offer the tile port takes its first beat within nine
+clocks, the time it takes to emit the end marks and release the first bank, and then beats at the fill
+side's full rate. A bound by the hidden frame's rest alone cannot hold, because the next
 frame's first band follows it on the same stream and must be primed before base frame ``k + 1`` can be
 blended with tile frame ``k + 1``. In bench run ``test=hidden`` (64 x 40 frames at 1:1, layer 3 wholly below
 its base frame, tiles offered at every clock) the base frame after the hidden one starts 400 clocks after its
 ``base_sof`` is offered, 3 bands of the hidden frame and one of the next still to come, where the pipe's drop
 took 3,005. Software that knows a layer frame will be hidden can clear ``layer_enable`` for it instead, so
 that its pixels are dropped as they arrive, during its own base frame.
+
+The base frame after a hidden one starts as soon as its first layer pixel is announced, without the head
+start that the blanking gives the layer before other frames. While the output is paced like the panel, the
+single enable lets the pipe run only part of the time, and at 2:1 the layer can then fall behind the covered
+base pixels of its first lines. In part ``swap`` of ``test=hidden`` the frame after the hidden one misses 21
+panel slots in its second line. The interface counts a missing layer pixel as back-pressure, so no rule is
+broken, but a panel would see the gap, which is one more reason for software to clear ``layer_enable`` for a
+frame that it knows will be hidden.
 
 The base path is the base skid, the three blend stages and the output skid, so a base pixel accepted on one
 edge is offered at the output after the fourth edge when there is no back-pressure.

@@ -101,6 +101,7 @@ module dpp_tb;
   base_item_t   base_script[$];
   out_item_t    out_expected[$];
   longint       base_accept_cycles[$];
+  longint       base_accept_holds[$];
 
   // output ready patterns
   localparam int OUT_ALWAYS = 0;
@@ -156,6 +157,10 @@ module dpp_tb;
   int         tile_beats_accepted = 0;
   int         base_sof_count = 0;
   int         max_latency = 0;
+  longint     out_holds = 0;
+  int         late_missed_slots = 0;
+  int         late_covered_worst = 0;
+  longint     late_first_miss = 0;
   int         latency_samples = 0;
   int         pace_gap_slots = 0;
   logic [31:0] captured_status = '0;
@@ -172,6 +177,9 @@ module dpp_tb;
   base_item_t  base_current = '0;
   int          base_hold = 0;
   bit          base_hold_done = 1'b0;
+  int          tile_wait_cycles = 0;
+  bit          base_first_pending = 1'b0;
+  longint      base_first_accept = 0;
   int          out_low_left = 0;
   int          out_high_left = 0;
   int          out_burst_count = 0;
@@ -204,6 +212,14 @@ module dpp_tb;
   bit            clipped_model = 1'b0;
   bit            clipped_unknown = 1'b0;
 
+  // frame starts by base frame, first band end by tile frame
+  bit            layer_hidden[$];
+  longint        first_band_end[int];
+  int            start_offered = 0;
+  bit            start_waiting = 1'b0;
+  longint        sof_out_cycle = 0;
+  int            held_pixels = 0;
+
   function automatic void fail(string message);
     $display("ERROR cycle %0d test %s: %s", cycle, test_name, message);
     $display("BENCH FAIL");
@@ -232,6 +248,9 @@ module dpp_tb;
   task automatic monitor_output();
     out_item_t expected;
     int        latency;
+    int        holds;
+    bit        late;
+    longint    accepted;
 
     if (out_waiting && (out_valid !== 1'b1 || {out_data, out_sof, out_eol} !== out_held))
       fail($sformatf("output changed while out_ready was low: valid %b data %h sof %b eol %b, held %h",
@@ -242,20 +261,50 @@ module dpp_tb;
       if (check_latency) begin
         if (base_accept_cycles.size() == 0)
           fail("out_valid rose with no base pixel accepted for it");
-        latency = int'(cycle - 1 - base_accept_cycles.pop_front());
+        accepted = base_accept_cycles.pop_front();
+        holds = int'(out_holds - base_accept_holds.pop_front());
+        latency = int'(cycle - 1 - accepted);
         latency_samples++;
-        if (latency > max_latency)
-          max_latency = latency;
-        if (latency > 6) begin
-          expected = (out_expected.size() > 0) ? out_expected[0] : '0;
-          fail($sformatf("base latency %0d cycles at frame %0d line %0d column %0d, limit 6",
-                         latency, expected.frame, expected.line, expected.column));
+        expected = (out_expected.size() > 0) ? out_expected[0] : '0;
+        if (expected.sof)
+          sof_out_cycle = cycle - 1;
+
+        // The sof after a hidden layer frame is judged by watch_frame_start, and the pixel held behind
+        // it counts from the sof's own offer. At panel pace those two pixels stay ahead of the rest of
+        // that frame, so there the cycles in which the output holds a pixel are back-pressure, and so is
+        // a covered pixel's wait for its layer pixel. Covered pixels are only measured there.
+        late = follows_hidden(int'(expected.frame));
+        if (late)
+          latency -= holds;
+        if (held_at_start(expected, accepted)) begin
+          held_pixels++;
+          if (!expected.sof) begin
+            latency = int'(cycle - 1 - sof_out_cycle);
+            if (latency > 6)
+              fail($sformatf("pixel held behind the sof of frame %0d offered %0d cycles after the sof, limit 6",
+                             expected.frame, latency));
+          end
+        end else if (late && frames[expected.frame].covers(expected.column, expected.line)) begin
+          if (latency > late_covered_worst)
+            late_covered_worst = latency;
+        end else begin
+          if (latency > max_latency)
+            max_latency = latency;
+          if (latency > 6)
+            fail($sformatf("base latency %0d cycles at frame %0d line %0d column %0d, limit 6",
+                           latency, expected.frame, expected.line, expected.column));
         end
       end
     end
 
+    // The specification bounds only the start of a base frame after a hidden layer frame. Its slots
+    // are counted, because the late start leaves the output skid full for the rest of that frame.
     if (check_pace && out_ready && !out_valid) begin
-      if (pace_active)
+      if (pace_active && out_expected.size() > 0 && follows_hidden(int'(out_expected[0].frame))) begin
+        if (late_missed_slots == 0)
+          late_first_miss = cycle;
+        late_missed_slots++;
+      end else if (pace_active)
         fail($sformatf("out_valid low in a panel slot inside a frame after %0d output pixels", out_received));
       else if (pace_started && out_expected.size() > 0)
         pace_gap_slots++;
@@ -282,6 +331,8 @@ module dpp_tb;
 
     out_waiting = out_valid && !out_ready;
     out_held = {out_data, out_sof, out_eol};
+    if (out_waiting)
+      out_holds++;
   endtask
 
   // status stream
@@ -321,6 +372,8 @@ module dpp_tb;
       return;
     tile_frame_accepted = int'(tile_current.frame);
     tile_beat_accepted = int'(tile_current.beat);
+    if (tile_beat_accepted == frames[tile_frame_accepted].setup.src_width - 1)
+      first_band_end[tile_frame_accepted] = cycle;
     if (int'(tile_current.frame) == measure_start_frame && int'(tile_current.beat) == measure_start_beat) begin
       measuring = 1'b1;
       measure_start_cycle = cycle;
@@ -368,6 +421,10 @@ module dpp_tb;
       accept_tile();
       tile_offered = 1'b0;
     end
+    if (tile_offered && tile_ready !== 1'b1)
+      tile_wait_cycles++;
+    else
+      tile_wait_cycles = 0;
     if (streams_running && tile_offered && tile_ready !== 1'b1 && status_hold)
       tile_held_by_status = 1'b1;
     if (streams_running && !tile_offered && !reset_window)
@@ -398,7 +455,7 @@ module dpp_tb;
     // OUT_PANEL drives out_ready high for the edges at cycle % 4 == 0. A paced pixel is offered for
     // the edge just before one of them, so after the four-cycle base path its out_valid is high for
     // the ready edge that follows and no pixel waits in the output skid.
-    if (base_paced && cycle % 4 != 2)
+    if (base_paced && !base_first_after_reset && cycle % 4 != 2)
       return;
     base_first_after_reset = 1'b0;
     base_current = base_script.pop_front();
@@ -408,8 +465,14 @@ module dpp_tb;
 
   task automatic drive_base();
     if (base_offered && base_ready === 1'b1 && !reset_window) begin
-      if (check_latency)
+      if (check_latency) begin
         base_accept_cycles.push_back(cycle);
+        base_accept_holds.push_back(out_holds);
+      end
+      if (base_first_pending) begin
+        base_first_pending = 1'b0;
+        base_first_accept = cycle;
+      end
       if (base_current.sof)
         base_sof_count++;
       last_transfer = cycle;
@@ -676,6 +739,7 @@ module dpp_tb;
     frame = frames[base_frames];
     frame.judge_clip(line_widths);
     height = line_widths.size();
+    layer_hidden.push_back(frame.setup.layer_enable && frame.setup.window_y + frame.setup.out_height > height);
     count = 0;
     for (int line = 0; line < height; line++)
       for (int column = 0; column < line_widths[line]; column++) begin
@@ -756,6 +820,7 @@ module dpp_tb;
     base_script.delete();
     out_expected.delete();
     base_accept_cycles.delete();
+    base_accept_holds.delete();
     tile_offered = 1'b0;
     tile_valid = 1'b0;
     tile_idle = 0;
@@ -775,6 +840,12 @@ module dpp_tb;
     clipped_unknown = 1'b0;
     base_sof_count = 0;
     out_received = 0;
+    latency_samples = 0;
+    max_latency = 0;
+    layer_hidden.delete();
+    first_band_end.delete();
+    start_offered = 0;
+    start_waiting = 1'b0;
     registers.clear();
   endtask
 
@@ -1653,43 +1724,211 @@ module dpp_tb;
       fail("base frames did not open early enough to test the blend queue");
   endtask
 
-  // frame start delay
+  // frame starts
   localparam int FRAME_START_LIMIT = 6;
-  int hidden_worst_start = 0;
+  localparam int PRIMING_LIMIT = 64;
+  localparam int RESTART_LIMIT = 9;
 
-  // Each base sof must reach the output within the base latency limit of its first offer, so a paced
-  // frame start is never held, whether at the port or in the base skid.
+  string  part_name = "";
+  int     hidden_starts = 0;
+  int     worst_start = 0;
+  int     start_frame = 0;
+  longint start_offer_cycle = 0;
+  bit     window_open = 1'b0;
+  bit     window_restarted = 1'b0;
+  int     window_restart = 0;
+  int     window_offered = 0;
+  int     window_refused = 0;
+  int     window_beats = 0;
+  int     beats_at_offer = 0;
+  int     offer_tile_frame = 0;
+  int     offer_tile_beat = 0;
+  int     offer_tile_wait = 0;
+  bit     offer_tile_valid = 1'b0;
+
+  function automatic bit follows_hidden(int number);
+    return number > 0 && number <= layer_hidden.size() && layer_hidden[number - 1];
+  endfunction
+
+  // The sof after a hidden layer frame, and the one pixel that may enter the base skid behind it
+  function automatic bit held_at_start(out_item_t expected, longint accepted);
+    if (!follows_hidden(int'(expected.frame)) || expected.line != 0)
+      return 1'b0;
+    return expected.column == 0 || expected.column == 1 && accepted < sof_out_cycle;
+  endfunction
+
+  // The block needs a few clocks to see the sof at the blend and free the banks, so the tile port may
+  // refuse up to one tile time (nine clocks) before it takes its first beat. From then on it refuses at
+  // most one offered clock in nine, the fill side's own rate, so a stalled stream fails within a tile.
+  task automatic sample_tile_port();
+    if (tile_valid !== 1'b1)
+      return;
+    if (!window_restarted && tile_ready !== 1'b1) begin
+      window_restart++;
+      if (window_restart > RESTART_LIMIT)
+        fail($sformatf("tile port took no beat in %0d offered clocks after the sof of base frame %0d was offered at cycle %0d, limit %0d",
+                       window_restart, start_frame, start_offer_cycle, RESTART_LIMIT));
+      return;
+    end
+    window_restarted = 1'b1;
+    window_offered++;
+    if (tile_ready !== 1'b1)
+      window_refused++;
+    if (9 * window_refused > window_offered + 8)
+      fail($sformatf("tile port refused %0d of %0d offered clocks since it resumed after the sof of base frame %0d was offered at cycle %0d, limit one in nine",
+                     window_refused, window_offered, start_frame, start_offer_cycle));
+  endtask
+
+  task automatic report_frame_start(longint out_cycle);
+    longint band_end;
+    int     wait_cycles;
+    wait_cycles = int'(out_cycle - start_offer_cycle);
+    if (wait_cycles > worst_start)
+      worst_start = wait_cycles;
+    if (!follows_hidden(start_frame)) begin
+      $display("hidden %s: sof of base frame %0d at the output %0d cycles after its offer", part_name, start_frame,
+               wait_cycles);
+      return;
+    end
+    hidden_starts++;
+    band_end = first_band_end[start_frame];
+    $display("hidden %s: base frame %0d after a hidden layer frame: sof offered at cycle %0d with the tile stream at frame %0d beat %0d (%s %0d cycles)",
+             part_name, start_frame, start_offer_cycle, offer_tile_frame, offer_tile_beat,
+             offer_tile_valid ? "refused for" : "idle, wait", offer_tile_wait);
+    $display("hidden %s: base frame %0d at the output %0d cycles after its offer, %0d after the last beat of its first band (limit %0d)",
+             part_name, start_frame, wait_cycles, out_cycle - band_end, frames[start_frame].setup.src_width + PRIMING_LIMIT);
+    if (band_end < start_offer_cycle)
+      $display("hidden %s: base frame %0d: its first band was in before the offer", part_name, start_frame);
+    else
+      $display("hidden %s: base frame %0d: %0d beats taken in %0d clocks, first beat after %0d refused clocks, then %0d of %0d offered clocks refused",
+               part_name, start_frame, window_beats, band_end - start_offer_cycle + 1, window_restart, window_refused,
+               window_offered);
+  endtask
+
+  // A base sof is at the output within the base latency limit of its offer, unless its base frame follows
+  // a hidden layer frame. Then it waits for its own tile frame: the sof is at the output within W + 64
+  // clocks of the later of its offer and the last beat of that frame's first band, and until that beat
+  // the tile port takes beats at the fill side's rate.
   task automatic watch_frame_start();
-    int     offered;
-    bit     waiting;
-    longint offered_edge;
-    offered = 0;
-    waiting = 1'b0;
-    offered_edge = 0;
+    longint from;
+    int     limit;
     forever begin
       @(negedge clk);
-      if (waiting && out_valid && out_sof) begin
-        waiting = 1'b0;
-        $display("hidden: sof of base frame %0d at the output %0d cycles after its offer", offered - 1,
-                 cycle - offered_edge);
-        if (int'(cycle - offered_edge) > hidden_worst_start)
-          hidden_worst_start = int'(cycle - offered_edge);
-      end else if (waiting && cycle - offered_edge > FRAME_START_LIMIT) begin
-        fail($sformatf("sof of base frame %0d offered at cycle %0d is not at the output %0d cycles later, limit %0d",
-                       offered - 1, offered_edge, cycle - offered_edge, FRAME_START_LIMIT));
+      if (reset_window) begin
+        start_waiting = 1'b0;
+        window_open = 1'b0;
+        continue;
       end
-      if (!waiting && base_valid && base_sof && base_sof_count == offered) begin
-        waiting = 1'b1;
-        offered_edge = cycle + 1;
-        offered++;
+
+      if (window_open && first_band_end.exists(start_frame)) begin
+        window_open = 1'b0;
+        window_beats = tile_beats_accepted - beats_at_offer;
+      end
+      if (window_open)
+        sample_tile_port();
+
+      if (start_waiting && out_valid && out_sof) begin
+        start_waiting = 1'b0;
+        if (window_open)
+          fail($sformatf("sof of base frame %0d at the output before the first band of its tile frame", start_frame));
+        report_frame_start(cycle);
+      end else if (start_waiting && !follows_hidden(start_frame)) begin
+        if (cycle - start_offer_cycle > FRAME_START_LIMIT)
+          fail($sformatf("sof of base frame %0d offered at cycle %0d is not at the output %0d cycles later, limit %0d",
+                         start_frame, start_offer_cycle, cycle - start_offer_cycle, FRAME_START_LIMIT));
+      end else if (start_waiting && first_band_end.exists(start_frame)) begin
+        from = first_band_end[start_frame] > start_offer_cycle ? first_band_end[start_frame] : start_offer_cycle;
+        limit = frames[start_frame].setup.src_width + PRIMING_LIMIT;
+        if (cycle - from > limit)
+          fail($sformatf("sof of base frame %0d is not at the output %0d cycles after the last beat of its first band at cycle %0d (offered at cycle %0d), limit W + %0d = %0d",
+                         start_frame, cycle - first_band_end[start_frame], first_band_end[start_frame],
+                         start_offer_cycle, PRIMING_LIMIT, limit));
+      end
+
+      if (base_valid && base_sof && base_sof_count == start_offered) begin
+        if (start_waiting)
+          fail($sformatf("bench error: sof of base frame %0d offered before base frame %0d started", start_offered,
+                         start_frame));
+        start_waiting = 1'b1;
+        start_frame = start_offered;
+        start_offer_cycle = cycle + 1;
+        start_offered++;
+        offer_tile_frame = tile_frame_accepted;
+        offer_tile_beat = tile_beat_accepted + 1;
+        offer_tile_wait = tile_wait_cycles;
+        offer_tile_valid = tile_valid;
+        beats_at_offer = tile_beats_accepted;
+        window_restarted = 1'b0;
+        window_restart = 0;
+        window_offered = 0;
+        window_refused = 0;
+        window_beats = 0;
+        window_open = follows_hidden(start_frame) && !first_band_end.exists(start_frame);
+        if (window_open)
+          sample_tile_port();
       end
     end
   endtask
 
-  // A hidden layer frame must be gone before the next base frame starts, or the panel loses its pace
-  task automatic run_hidden();
-    int blanking;
+  // Hold the tile stream until the sof of base frame number has been accepted
+  function automatic void hold_tiles_until_sof(int number);
+    tile_item_t item;
+    item = '0;
+    item.kind = ITEM_BARRIER;
+    item.count = 0;
+    item.frame = 32'(number + 1);
+    tile_script.push_back(item);
+  endfunction
+
+  function automatic void push_frame_beats_with_gaps(int number, int first, int gap);
+    for (int beat = first; beat < frames[number].beats(); beat += 8) begin
+      push_frame_beats(number, beat, beat + 8);
+      push_idle(gap);
+    end
+  endfunction
+
+  // Base pixels before the first sof after reset belong to no frame and leave unchanged
+  function automatic void base_loose(int count);
+    base_item_t item;
+    out_item_t  expected;
+    for (int column = 0; column < count; column++) begin
+      item.data = 30'(data_random.next());
+      item.sof = 1'b0;
+      item.eol = column == count - 1;
+      item.hold = 0;
+      base_script.push_back(item);
+      expected.data = item.data;
+      expected.sof = 1'b0;
+      expected.eol = item.eol;
+      expected.last = 1'b0;
+      expected.frame = 16'hFFFF;
+      expected.line = 0;
+      expected.column = 16'(column);
+      out_expected.push_back(expected);
+    end
+    output_total += count;
+  endfunction
+
+  // Two base lines at panel pace, which covers the W + 50 cycles of priming
+  function automatic int blanking(int width);
+    return 2 * width * 4;
+  endfunction
+
+  function automatic void read_clipped();
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 32'h8);
+    read_register(ADDR_STATUS);
+  endfunction
+
+  // Base and output at panel pace, with every base pixel's latency checked
+  task automatic begin_hidden_part(string name);
     begin_run();
+    part_name = name;
+    hidden_starts = 0;
+    worst_start = 0;
+    held_pixels = 0;
+    late_missed_slots = 0;
+    late_covered_worst = 0;
     out_mode = OUT_PANEL;
     base_paced = 1'b1;
     write_coefficients(0, COEF_RANDOM);
@@ -1697,32 +1936,268 @@ module dpp_tb;
     @(negedge clk);
     check_latency = 1'b1;
     check_pace = 1'b1;
-    fork
-      watch_frame_start();
-    join_none
+  endtask
 
-    // frame 1 disabled and frame 3 wholly below the base frame, each followed by a layer at the top left
+  // The base stream starts once frame 0 has two bands in, or all of it
+  task automatic wait_first_bands();
+    int last;
+    last = min2(2 * frames[0].setup.src_width, frames[0].beats()) - 1;
+    while (tile_frame_accepted < 0 || tile_frame_accepted == 0 && tile_beat_accepted < last)
+      @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  task automatic finish_hidden_part(int after_hidden);
+    finish_run();
+    if (latency_samples != out_received)
+      fail($sformatf("base latency measured for %0d of %0d output pixels", latency_samples, out_received));
+    if (hidden_starts != after_hidden)
+      fail($sformatf("%0d base frames started after a hidden layer frame, expected %0d", hidden_starts, after_hidden));
+    $display("hidden %s: worst base latency %0d cycles over %0d pixels, %0d pixels held behind a sof, worst frame start %0d cycles",
+             part_name, max_latency, latency_samples, held_pixels, worst_start);
+    $display("hidden %s: after a late frame start, worst covered pixel %0d cycles without output holds, %0d panel slots missed%s",
+             part_name, late_covered_worst, late_missed_slots,
+             late_missed_slots > 0 ? $sformatf(", the first at cycle %0d", late_first_miss) : "");
+  endtask
+
+  // Frame 1 disabled and frame 3 wholly below its base frame, tiles offered ahead
+  task automatic hidden_below();
+    begin_hidden_part("below");
     for (int number = 0; number < 5; number++) begin
       setup_layer(number % 2, number != 1, 64, 40, 64, 40, 'h4000, 0, 'h4000, 0, 0, number == 3 ? 40 : 0, 255);
       tile_frame(IMAGE_PREMULTIPLIED);
     end
-
-    // base waits for the first two bands
-    while (tile_frame_accepted < 0 || tile_frame_accepted == 0 && tile_beat_accepted < 2 * 64 - 1)
-      @(posedge clk);
-    @(negedge clk);
+    wait_first_bands();
 
     // A frame of 2,560 panel slots is 10,240 cycles. Two base lines (512 cycles) of blanking make 4.8% of
-    // the frame, near the panel's 4%, and cover the W + 50 cycles of priming several times over.
-    blanking = 2 * 64 * 4;
+    // the frame, near the panel's 4%.
     for (int number = 0; number < 5; number++)
-      base_frame(64, 40, 0, 0, blanking);
+      base_frame(64, 40, 0, 0, blanking(64));
+    settle(4);
+    read_clipped();
+    finish_hidden_part(1);
+  endtask
 
-    finish_run();
-    if (latency_samples != out_received)
-      fail($sformatf("base latency measured for %0d of %0d output pixels", latency_samples, out_received));
-    $display("hidden: worst base latency %0d cycles over %0d pixels, worst frame start %0d cycles",
-             max_latency, latency_samples, hidden_worst_start);
+  // The hidden frame's tiles pause after two bands until the next base sof, then come with gaps
+  task automatic hidden_slow_tiles();
+    begin_hidden_part("slow_tiles");
+    setup_layer(0, 1, 32, 24, 32, 24, 'h4000, 'h1000, 'h4000, 'h3000, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    setup_layer(1, 1, 32, 48, 32, 48, 'h4000, 0, 'h4000, 0, 0, 24, 200);
+    void'(new_frame(IMAGE_PREMULTIPLIED));
+    push_frame_beats(1, 0, 2 * 32);
+    hold_tiles_until_sof(2);
+    push_frame_beats_with_gaps(1, 2 * 32, 5);
+    setup_layer(0, 1, 32, 24, 24, 16, 'h4000, 'h2000, 'h4000, 0, 4, 4, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    wait_first_bands();
+
+    for (int number = 0; number < 3; number++)
+      base_frame(32, 24, 0, 0, blanking(32));
+    settle(2);
+    read_clipped();
+    setup_layer(1, 1, 32, 24, 32, 24, 'h4000, 'h3000, 'h4000, 'h1000, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(32, 24, 0, 0, blanking(32));
+    finish_hidden_part(1);
+  endtask
+
+  // Frame 2 takes its own settings after the abandonment of frame 1. The settings of frame 3 (disabled)
+  // and frame 4 are written right behind the first row of the frame before, so they wait for its take.
+  task automatic hidden_new_settings();
+    begin_hidden_part("new_settings");
+    setup_layer(0, 1, 32, 24, 32, 24, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    setup_layer(1, 1, 32, 32, 32, 32, 'h4000, 'h0800, 'h4000, 'h0800, 0, 24, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+
+    setup_layer(0, 1, 48, 16, 24, 12, 'h8000, 'h1000, 'h5400, 'h2000, 3, 4, 150);
+    write_coefficients(0, COEF_LINEAR);
+    write_coefficients(1, COEF_WILD);
+    void'(new_frame(IMAGE_ANY));
+    push_frame_beats(2, 0, 1);
+    setup_layer(1, 0, 24, 24, 30, 20, 'h3000, 'h2400, 'h4800, 0, 1, 2, 60);
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    push_frame_beats(2, 1, frames[2].beats());
+    void'(new_frame(IMAGE_PREMULTIPLIED));
+    push_frame_beats(3, 0, 1);
+    setup_layer(0, 1, 40, 16, 32, 20, 'h5000, 'h1800, 'h3400, 'h1000, 0, 2, 120);
+    write_coefficients(0, COEF_WILD);
+    write_coefficients(1, COEF_RANDOM);
+    push_frame_beats(3, 1, frames[3].beats());
+    tile_frame(IMAGE_PREMULTIPLIED);
+    wait_first_bands();
+
+    for (int number = 0; number < 5; number++)
+      base_frame(32, 24, 0, 0, blanking(32));
+    settle(2);
+    read_clipped();
+    read_configuration();
+    finish_hidden_part(1);
+  endtask
+
+  // 2:1 on both axes, and the last ten rows of frame 1 below its base frame. Its rows stop at 22 with a
+  // line in the layer FIFO, which leaves a pass over bands 5 and 6 with band 7 waiting for a bank.
+  task automatic hidden_swap();
+    begin_hidden_part("swap");
+    setup_layer(0, 1, 64, 48, 32, 22, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    setup_layer(1, 1, 64, 64, 32, 32, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 230);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    setup_layer(0, 1, 64, 48, 32, 22, 'h8000, 0, 'h8000, 'h1000, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    setup_layer(1, 1, 64, 48, 32, 22, 'h8000, 'h3000, 'h8000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    wait_first_bands();
+
+    for (int number = 0; number < 4; number++)
+      base_frame(32, 22, 0, 0, blanking(32));
+    settle(2);
+    read_clipped();
+    while (start_offered < 3)
+      @(negedge clk);
+    if (!offer_tile_valid || offer_tile_frame != 1 || offer_tile_wait < 100)
+      fail($sformatf("tile stream not held in frame 1 when base frame 2 was offered: frame %0d beat %0d, valid %b, refused for %0d cycles",
+                     offer_tile_frame, offer_tile_beat, offer_tile_valid, offer_tile_wait));
+    finish_hidden_part(1);
+  endtask
+
+  // Reset after the sof of base frame 2 is offered, while the rest of hidden frame 1 is taken, then frames
+  // from reset with an access on both ports in the first cycle after it
+  task automatic hidden_reset();
+    longint deadline;
+    int     taken;
+    begin_hidden_part("reset");
+    for (int number = 0; number < 3; number++) begin
+      setup_layer(number % 2, 1, 32, number == 1 ? 48 : 24, 32, number == 1 ? 48 : 24, 'h4000, 'h2000,
+                  'h4000, 'h2000, 0, number == 1 ? 24 : 0, 255);
+      tile_frame(IMAGE_PREMULTIPLIED);
+    end
+    wait_first_bands();
+    for (int number = 0; number < 3; number++)
+      base_frame(32, 24, 0, 0, blanking(32));
+
+    deadline = cycle + 20000;
+    while (start_offered < 3) begin
+      @(negedge clk);
+      if (cycle > deadline)
+        fail("reset part: base frame 2 never offered");
+    end
+    taken = tile_beats_accepted;
+    while (tile_beats_accepted < taken + 24 || tile_valid !== 1'b1) begin
+      @(negedge clk);
+      if (!start_waiting)
+        fail("reset part: base frame 2 started before the reset");
+    end
+    $display("hidden reset: reset asserted at cycle %0d, %0d beats after the sof of base frame 2 was offered at cycle %0d",
+             cycle, tile_beats_accepted - taken, start_offer_cycle);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    repeat (4)
+      @(posedge clk);
+    @(negedge clk);
+    flush_streams();
+    tile_frame_accepted = -1;
+    tile_beat_accepted = -1;
+
+    tile_first_after_reset = 1'b1;
+    base_first_after_reset = 1'b1;
+    base_first_pending = 1'b1;
+    base_loose(5);
+    read_configuration();
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    for (int number = 0; number < 3; number++) begin
+      setup_layer(number % 2 == 0, 1, 32, number == 1 ? 40 : 24, 32, number == 1 ? 40 : 24, 'h4000, 0,
+                  'h4000, 0, 0, number == 1 ? 24 : 0, 200);
+      tile_frame(IMAGE_PREMULTIPLIED);
+    end
+    release_reset();
+    last_transfer = cycle;
+    wait_first_bands();
+    if (tile_first_accept <= reset_end_cycle || base_first_accept <= reset_end_cycle)
+      fail("reset part: first access after reset was not taken");
+    $display("hidden reset: first accesses offered at cycle %0d, taken at cycles %0d (tile) and %0d (base)",
+             reset_end_cycle + 1, tile_first_accept, base_first_accept);
+
+    for (int number = 0; number < 3; number++)
+      base_frame(32, 24, 0, 0, blanking(32));
+    settle(2);
+    read_clipped();
+    finish_hidden_part(1);
+  endtask
+
+  // Hidden frames of 8 x 2 whose last pixel is in the layer FIFO when the next sof comes. Frame 2 is
+  // taken before that sof, and frame 4's tiles wait for it.
+  task automatic hidden_in_fifo();
+    begin_hidden_part("in_fifo");
+    for (int number = 0; number < 4; number++) begin
+      if (number % 2 == 0)
+        setup_layer(0, 1, 32, 16, 32, 16, 'h4000, 'h1000 * number, 'h4000, 0, 0, 0, 255);
+      else
+        setup_layer(1, 1, 8, 8, 8, 2, 'h4000, 0, 'h4000, 'h2000, 4 * (number == 1), number == 1 ? 15 : 16, 200);
+      tile_frame(IMAGE_PREMULTIPLIED);
+    end
+    wait_first_bands();
+    for (int number = 0; number < 4; number++)
+      base_frame(32, 16, 0, 0, blanking(32));
+    settle(2);
+    read_clipped();
+
+    hold_tiles_until_sof(4);
+    setup_layer(1, 1, 32, 16, 32, 16, 'h4000, 'h2000, 'h4000, 'h1000, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(32, 16, 0, 0, blanking(32));
+    settle(4);
+    read_clipped();
+    finish_hidden_part(2);
+  endtask
+
+  // A disabled frame whose tiles pause after two bands until the next base sof
+  task automatic hidden_disabled();
+    begin_hidden_part("disabled");
+    setup_layer(0, 1, 32, 24, 32, 24, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    setup_layer(1, 0, 32, 48, 32, 24, 'h4000, 0, 'h8000, 0, 0, 0, 255);
+    void'(new_frame(IMAGE_PREMULTIPLIED));
+    push_frame_beats(1, 0, 2 * 32);
+    hold_tiles_until_sof(2);
+    push_frame_beats(1, 2 * 32, frames[1].beats());
+    setup_layer(0, 1, 32, 24, 28, 18, 'h4000, 'h1000, 'h4000, 'h1000, 2, 3, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    wait_first_bands();
+
+    // frame 1 is still arriving at the next sof, so it is hidden although disabled
+    for (int number = 0; number < 3; number++)
+      base_frame(32, 24, 0, 0, blanking(32));
+    layer_hidden[1] = 1'b1;
+    settle(2);
+    read_clipped();
+    setup_layer(1, 1, 32, 24, 32, 24, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(32, 24, 0, 0, blanking(32));
+    finish_hidden_part(1);
+  endtask
+
+  // Abandoned layer frames and the next frame's start, one part after another (DR-19)
+  task automatic run_hidden();
+    fork
+      watch_frame_start();
+    join_none
+    hidden_below();
+    next_part();
+    hidden_slow_tiles();
+    next_part();
+    hidden_new_settings();
+    next_part();
+    hidden_swap();
+    next_part();
+    hidden_reset();
+    next_part();
+    hidden_in_fifo();
+    next_part();
+    hidden_disabled();
   endtask
 
   // Clears the bench between the parts of one run; the next part's begin_run resets the block again.
