@@ -189,3 +189,23 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS with test=frames; test=hidden outside the list fails (DR-19)
      - :doc:`signoff-3`
+   * - 5cfc453
+     - 6
+     - ECO round, old core (trial for the outline)
+     - +16.8
+     - 
+     - +8.2
+     - 
+     - 0
+     - 47,671 cells after synthesis, 59,334 placed, utilization 55.32%
+     - :doc:`outline`
+   * - e811592
+     - 6
+     - ECO round, core 187.11 x 299.43 um
+     - +15.8 (sign-off +19.9)
+     - 0
+     - +8.0 (sign-off +5.9 at FF, +20.2 at SS)
+     - 4
+     - 0
+     - die 57,082 um2, utilization 56.33%, 61,257 cells placed, 7,124 hold buffers before the ECO round
+     - :doc:`outline`
