@@ -40,7 +40,7 @@ INPUTS_place = $(STAMPS)/floorplan.hash flow/pre_global_place.tcl flow/post_glob
 	flow/post_place.tcl flow/place_report.tcl
 INPUTS_grt = $(STAMPS)/place.hash flow/trial_route.tcl flow/pre_global_route.tcl flow/gcell_usage.tcl \
 	scripts/layout_images.tcl scripts/congestion_map.py
-INPUTS_cts = $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl tools/tools.mk
+INPUTS_cts = $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl tools/tools.mk
 INPUTS_global_route = $(STAMPS)/cts.hash flow/pre_global_route.tcl flow/post_global_route.tcl \
 	flow/gcell_usage.tcl scripts/congestion_map.py
 INPUTS_route = $(STAMPS)/global_route.hash
@@ -337,6 +337,36 @@ flat-timing:
 			ends = ends sprintf("%s at %s: worst setup %s, worst hold %s\n", $$1, $$2, $$5, $$7) } \
 		END { printf "\n%s", ends }'; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; fi; exit $$status
+
+# Hold buffers of a netlist by the endpoints they serve and the stage that put them in, and the hold slack
+# behind them at both corners in both modes with the sign-off run's parasitics. The stages are told apart by
+# the netlists after the tree and after global route.
+HOLD_OUT := build/hold
+HOLD_NETLIST ?= $(FINAL)/dpp.v
+HOLD_SPEF ?= build/signoff/dpp/parasitics/SIGNOFF_CORNER.spef
+HOLD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef)
+
+.PHONY: hold-buffers hold-slack
+hold-buffers: $(HOLD_OUT)/4_cts.v $(HOLD_OUT)/5_1_grt.v
+	@test -f "$(HOLD_NETLIST)" || { echo "no netlist $(HOLD_NETLIST)"; exit 1; }
+	python3 scripts/hold_buffers.py $(HOLD_NETLIST) --lef $(HOLD_LEFS) --stage "after the tree=$(HOLD_OUT)/4_cts.v" \
+		--stage "global route=$(HOLD_OUT)/5_1_grt.v" --last ECO --table $(HOLD_OUT)/hold_buffers.tsv
+
+hold-slack: hold-buffers
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		signoff_corner=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
+		$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/hold_slack.tcl) RUN_LOG_NAME_STEM=$${mode}_$$corner \
+			LOG_DIR=$(abspath $(HOLD_OUT)) TIMING_MODE=$$mode TIMING_CORNER=$$corner NETLIST=$(abspath $(HOLD_NETLIST)) \
+			SPEF=$(call corner_spef,$(HOLD_SPEF)) BUFFERS=$(abspath $(HOLD_OUT)/hold_buffers.tsv) \
+			TABLE=$(abspath $(HOLD_OUT))/slack_$${mode}_$$corner.tsv > /dev/null 2>&1 || status=1; \
+		grep -A6 -E '^(hold_slack.tcl|Error)' $(HOLD_OUT)/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+$(HOLD_OUT)/%.v: $(RESULTS)/%.odb
+	@mkdir -p $(@D)
+	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=$*_verilog \
+		ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@)
 
 # Sign-off: every stage to the final GDS, the ECO round and the hand-off views, then the sign-off command
 # and our own checks on the final files. Every check runs, and the target fails if any of them fails.

@@ -364,8 +364,12 @@ resets synchronously.
 
 Full scan has eight chains of equal length within one flop, stitched by location after global placement.
 The stitching takes the flops bay by bay between the macro columns, so that a chain crosses a column at most
-once. In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 by case analysis and the macros' chip enables are
-held off.
+once. Once the clock tree is built, each chain keeps its flops, head and tail but is put in clock-leaf
+order: the flops of one leaf buffer follow one another, and the leaves come in the order in which the
+chain first reaches them. A link within one leaf needs no hold buffer, while a link between two leaves
+can see the tree's full skew. In the first layout with this order, 1,605 of the 14,948 links joined two
+leaves, against 9,954 in placement order. In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 by case
+analysis and the macros' chip enables are held off.
 
 Budgets
 -------

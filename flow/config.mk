@@ -76,7 +76,13 @@ export HOLD_SLACK_MARGIN = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# Repair at global route runs in the hook, so that its hold repair takes HOLD_REPAIR_ARGS.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+# Hold at global route is repaired to the uncertainty alone, with no margin on top. The estimate there reads
+# hold a few ps under the extraction (macro inputs about 10 ps), and the ECO round adds the margin on the
+# extracted wires.
+export DPP_GLOBAL_ROUTE_HOLD_MARGIN = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

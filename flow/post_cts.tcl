@@ -183,6 +183,9 @@ foreach pin $::macro_clock_pins {
         $name [arrival $name] [expr {[arrival $name] - $flop_mean}]]
 }
 
+# Scan chains along the tree's leaves
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Port budgets now count from the clock arrival at the port registers.
 set ::clock_tree_built 1
 read_sdc $::env(DPP_SDC)

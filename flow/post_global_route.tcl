@@ -1,4 +1,22 @@
-# Congestion and timing on the global routes
+# Repair on the global routes, then congestion and timing
+
+# The stage's own repair is skipped (SKIP_INCREMENTAL_REPAIR), because it also pads ends that already
+# meet the hold margin: on the tree of 4c8c5b8 it put in 3,892 hold buffers where 1,601 mend every end
+# under the margin. Here hold repair takes HOLD_REPAIR_ARGS, as after the tree and in the ECO round.
+# The stage's own metrics are taken before this repair, so the timing report below is the one to read.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+set ::env(HOLD_SLACK_MARGIN) $::env(DPP_GLOBAL_ROUTE_HOLD_MARGIN)
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
 
 set gcell_file $::env(REPORTS_DIR)/global_route_gcells.tsv
 source [file join [file dirname [info script]] gcell_usage.tcl]

@@ -189,6 +189,16 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS with test=frames; test=hidden outside the list fails (DR-19)
      - :doc:`signoff-3`
+   * - 8ba00d7 (RTL of 1982fc9, old core), repair at global route on missed ends and chains in leaf order
+     - 6
+     - final and ECO; sign-off slack and electrical only
+     - +9.3 (sign-off +13.3)
+     - 0
+     - +8.0 (sign-off +6.1 at FF)
+     - 4, 1 after repair
+     - 0
+     - 55,924 cells, utilization 54.97% (under 55%), 1,859 hold buffers
+     - :doc:`hold-buffers`
    * - 5cfc453
      - 6
      - ECO round, old core (trial for the outline)

@@ -72,8 +72,11 @@ Open and weak points:
 
 - Hold at FF is met by 5.0 ps, on transposer-to-bank scan paths, with tile inputs next; the ECO stage aims
   at 8 ps on its own extraction, which reads about 3 ps above the sign-off command's.
-- Hold buffers: 6,501, above the plan's budget of about 6,000. The repair at global route still pads ends
-  that meet the margin narrowly (`tools/README.rst`).
+- Hold buffers: 6,501 in the signed-off layout, above the plan's budget of about 6,000. With the repair at
+  global route limited to failing ends and the scan chains in clock-leaf order after the tree, the flow puts
+  in 1,859, and the sign-off timing checks pass with hold at +6.1 ps at FF and setup at +13.3 ps at SS,
+  but utilization falls to 54.97%, under the 55% floor of `make layout-report` (`runs/hold-buffers.rst`).
+  The full sign-off run of that layout is still to come.
 - A mutant in the sequencer (`state == BANKS` stuck at 1 for `pass_taps`) survives; a k-induction proof
   outside the project showed that it changes no port.
 - The hand-off views are read back in a small top by `make handoff-check`: the abstract's pins and
