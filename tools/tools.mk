@@ -16,9 +16,9 @@ SYNTH = $(GATESYN) tools/synth.tcl
 # flow's own tree options, so the buffer list is given again; both values come from flow/config.mk.
 LAYPNR_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -max_skew $$(DPP_CLOCK_SKEW)
 # laypnr's hold repair also pads ends that meet the margin narrowly. -hold_missed_only stops that in the
-# repair after the tree and in the ECO round, which the flow's scripts call with HOLD_REPAIR_ARGS. After
-# the tree it took the hold buffers from 5,076 to 2,846, and the global-route repair, which keeps its
-# padding, then routed with hold met.
+# repair after the tree, at global route and in the ECO round, which the flow's scripts call with
+# HOLD_REPAIR_ARGS. After the tree it took the hold buffers from 5,076 to 2,846, and at global route from
+# 3,892 to 1,601 on the same tree.
 LAYPNR_HOLD_ARGS = -hold_missed_only
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath build/flow) \
