@@ -238,18 +238,18 @@ Floorplan
 
 The core is sized so that the final layout's standard cells (scan flops, taps, the clock tree and hold
 buffers included, fill and decap excluded) and the macros fill 56% of it. The nine macros take
-6 x 2,793 + 3 x 1,404 = 20,971 um2. A trial layout of the final RTL, taken through routing and the ECO round
-on the earlier 188.2 x 301.3 um core, had 10,185 um2 of standard cells besides the taps, and the taps took
-0.39% of the core. So the core needs (20,971 + 10,185) / (0.56 - 0.0039) = 56,026 um2. At a height of 1.6
-times the width, as the flow's ``CORE_ASPECT_RATIO`` counts it, that is 3465 sites by 1109 rows, 187.1 um
-wide and 299.4 um tall. The die adds a 1.08 um ring for the pins, so it is 189.3 x 301.6 um, 57,082 um2.
+6 x 2,793 + 3 x 1,404 = 20,971 um2. A trial layout of the final RTL and flow, taken through routing and the
+ECO round on a 187.1 x 299.4 um core, had 9,930 um2 of standard cells besides the taps, and the taps took
+0.39% of the core. So the core needs (20,971 + 9,930) / (0.56 - 0.0039) = 55,570 um2. At a height of 1.6
+times the width, as the flow's ``CORE_ASPECT_RATIO`` counts it, that is 3451 sites by 1104 rows, 186.4 um
+wide and 298.1 um tall. The die adds a 1.08 um ring for the pins, so it is 188.5 x 300.2 um, 56,599 um2.
 
 The macros are 84 um tall with all pins on M4 along one long edge, so they stand upright (R0 or MY) and are
 never turned by 90 degrees. The macros of a column stand 0.48 um (ten M4 pitches) apart, because abutted
 macros left ten M4 spacing markers at the lowest pin of the upper macro that the router could not clear. A
-column of three is then 253 um tall and stands in the middle of the height with about 23 um above and below,
+column of three is then 253 um tall and stands in the middle of the height with about 22.5 um above and below,
 enough for rows that still get well taps. The logic strips have the widths of a first 182 um layout (36,
-45.5 and 17.3 um), each scaled by (187.1 - 83.2) / (182.0 - 83.2) = 1.052.
+45.5 and 17.3 um), each scaled by (186.4 - 83.2) / (182.0 - 83.2) = 1.044.
 
 .. list-table::
    :header-rows: 1
@@ -257,17 +257,17 @@ enough for rows that still get well taps. The logic strips have the widths of a 
 
    * - x from the core's west edge (um)
      - Contents
-   * - 0 to 37.9
+   * - 0 to 37.6
      - Tile port, configuration, transposer, bank 0 write and read registers
-   * - 37.9 to 71.1
+   * - 37.6 to 70.8
      - Bank 0, three 256x256 in R0 with pins facing west, stacked 0.48 um apart
-   * - 71.1 to 104.4
+   * - 70.8 to 104.1
      - Bank 1, three 256x256 in MY with pins facing east, back to back with bank 0
-   * - 104.4 to 152.2
+   * - 104.1 to 151.6
      - Bank 1 registers, serializers, sequencer, vertical and horizontal filters with their coefficient tables
-   * - 152.2 to 168.9
+   * - 151.6 to 168.3
      - Line buffers, three 256x128 in R0 with pins facing west, stacked 0.48 um apart
-   * - 168.9 to 187.1
+   * - 168.3 to 186.4
      - Layer FIFO, blend, base and output skids
 
 Signals cross the macro columns on M5 to M7, and M6 is the only east-west layer over them. About 650 wires
@@ -386,11 +386,11 @@ Budgets
    * - Flops
      - about 12,500, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
    * - Standard-cell area in the final layout
-     - 10,185 um2 and the taps, measured on a trial layout of the final RTL after the ECO round
+     - 9,930 um2 and the taps, measured on a trial layout of the final RTL and flow after the ECO round
    * - Macro area
      - 20,971 um2
    * - Core at 56%
-     - 56,026 um2, 187.1 x 299.4 um, in a die of 57,082 um2 (goal at most 57,300 um2)
+     - 55,570 um2, 186.4 x 298.1 um, in a die of 56,599 um2 (goal at most 57,300 um2)
    * - SLVT share
      - at most 28% of cells
 

@@ -29,21 +29,21 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/dpp.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/dpp.sdc
 
 # Floorplan
-# The core is sized from a trial layout of the RTL at 5cfc453, taken through the ECO round on the earlier
-# 188.24 x 301.32 um core. Its standard cells (clock tree, hold and repair buffers included, taps, fill and
-# decap left out) took 10,184.6 um2 and the macros 20,971.4 um2, 31,156.0 um2 together, and the taps 0.39% of
-# the core. For all of them to fill 56%, the core needs 31,156.0 / (0.56 - 0.0039) = 56,026 um2, which at
-# height over width 1.6 is 187.1 x 299.4 um. That is 3465 sites of 0.054 um (187.11 um) by 1109 rows of
-# 0.27 um (299.43 um), height over width 1.600. The die adds 1.08 um round the core for the pins, so it is
-# 189.27 x 301.59 um, 57,082 um2, inside the 57,300 um2 goal of the limits.
-export DIE_AREA = 0 0 189.27 301.59
-export CORE_AREA = 1.08 1.08 188.19 300.51
+# The core is sized from a trial layout of the final RTL (5cfc453) with this flow (70eb62c), taken through the
+# ECO round on a 187.11 x 299.43 um core. Its standard cells (clock tree, hold and repair buffers included,
+# taps, fill and decap left out) took 9,929.6 um2 and the macros 20,971.4 um2, 30,901.0 um2 together, and the
+# taps 0.39% of the core. For all of them to fill 56%, the core needs 30,901.0 / (0.56 - 0.0039) = 55,570 um2,
+# which at height over width 1.6 is 186.4 x 298.2 um. That is 3451 sites of 0.054 um (186.35 um) by 1104 rows
+# of 0.27 um (298.08 um), height over width 1.600. The die adds 1.08 um round the core for the pins, so it is
+# 188.51 x 300.24 um, 56,599 um2, inside the 57,300 um2 goal of the limits.
+export DIE_AREA = 0 0 188.514 300.24
+export CORE_AREA = 1.08 1.08 187.434 299.16
 # Macro columns from the core's west edge. The logic strips of the first 182 um core (36, 45.5 and 17.3 um)
-# scale with the logic's share of the width, (187.11 - 83.22) / (181.98 - 83.22) = 1.052, and the columns
+# scale with the logic's share of the width, (186.35 - 83.22) / (181.98 - 83.22) = 1.044, and the columns
 # (two of 33.25 um for the banks, 16.68 um for the line buffers) stand in the middle of the height with
-# 23.2 um above and below.
-export DPP_BANK0_X = 37.87
-export DPP_LINE_X = 152.23
+# 22.5 um above and below.
+export DPP_BANK0_X = 37.59
+export DPP_LINE_X = 151.61
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -82,3 +82,59 @@ timing, layout and the goals (``--only timing,layout,goals,electrical``) passed 
 but the bench's throughput goal, which only a run with the bench measures: die 57,082 um2 within the
 57,300 um2 goal, setup +19.9 ps at SS, hold +5.9 ps at FF and +20.2 ps at SS, skew 38.1 ps, static drop
 1.30% and 79.8 mW (both estimates). The hold buffers are taken up in :doc:`hold-buffers`.
+
+Sized again with the hold repair changes
+----------------------------------------
+
+The repair changes of :doc:`hold-buffers` took out most of the hold buffers, so the cells shrank. On the
+187.11 x 299.43 um core the same RTL with the flow at 70eb62c gave:
+
+::
+
+    PASS utilization: 55.55% of the 56026 um2 core (cells, taps, buffers, tree and macros; target 56%, 55 to 57%)
+    eco.tcl: after round 2, extracted: setup 29.5 ps, hold 8.1 ps, 0 slew and 0 capacitance violations
+
+Its standard cells took 9,929.6 um2 and the taps 0.39% of the core, so the core needs
+(9,929.6 + 20,971.4) / (0.56 - 0.0039) = 55,570 um2: 3451 sites by 1104 rows, 186.35 x 298.08 um, height over
+width 1.600, in a die of 188.51 x 300.24 um, 56,599 um2. The strips scale by 1.044 (``DPP_BANK0_X`` 37.59 um,
+``DPP_LINE_X`` 151.61 um) and the columns keep 22.5 um above and below. The layout on that core:
+
+::
+
+    PASS utilization: 56.03% of the 55548 um2 core (cells, taps, buffers, tree and macros; target 56%, 55 to 57%)
+    PASS outline: 188.51 x 300.24 um, height over width 1.593 (target 1.6 within 1%)
+    [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
+    eco.tcl: after round 2, extracted: setup 6.7 ps, hold 8.1 ps, 0 slew and 0 capacitance violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 187.11 x 299.43 um core
+     - 186.35 x 298.08 um core
+   * - Die (um2)
+     - 57,082
+     - 56,599
+   * - Utilization
+     - 55.55%
+     - 56.03%
+   * - Standard-cell area besides taps (um2)
+     - 9,929.6
+     - 9,930.5
+   * - Logic cells placed
+     - 55,880
+     - 55,291
+   * - Setup, flow extraction (ps)
+     - +29.5
+     - +6.7
+   * - Hold after the ECO round (ps)
+     - +8.1
+     - +8.1
+   * - Router violations
+     - 0
+     - 0
+
+The cells now keep their area as the core shrinks, so the core lands on 56%. Setup lost 23 ps on the same
+netlist: the worst path is the same blend multiplier stage (``u_blend.head`` to ``low_product``, about 670 ps
+of adders) and its clock edges moved with the new tree and routes, not its logic. It is met, and this layout
+is the one signed off (:doc:`signoff-4`).
