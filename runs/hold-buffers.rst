@@ -233,12 +233,12 @@ under the sign-off command (4.3 against 6.1 ps here).
      - pass
      - pass, 8 chains of 1,869 to 1,870 flops
 
-Open points
------------
+Open points on that layout
+--------------------------
 
-Utilization fell to 54.97%, under the 55 to 57% band of ``make layout-report``, which now fails. The core
-was sized for about 4,900 hold buffers (:doc:`../doc/spec`, Floorplan). The smaller core planned next,
-about 0.8% less area, would bring it to about 55.4%.
+Utilization fell to 54.97%, under the 55 to 57% band of ``make layout-report``, because the core had been
+sized for about 4,900 hold buffers. The core was then sized again with these changes in the flow
+(:doc:`outline`).
 
 Setup at SS fell from 20.5 to 13.3 ps. The worst path is a multiplier path in the horizontal filter whose
 capture flop is clocked 57 ps before its launch flop. At global route the two flows stood at 10.6 and
@@ -253,3 +253,45 @@ the extraction is untried.
 
 The chains in leaf order take 25 mm (3.4%) more wire, and the SLVT share rose from 6.7% to 10.0%. The full
 sign-off run, with clocks, DRC, LVS, IR drop and gate simulation, was not run on this layout.
+
+The final layout
+----------------
+
+With the final RTL (5cfc453), the flow of 70eb62c and the core sized again (5818399), ``make hold-buffers``
+on the final netlist gives:
+
+.. code-block:: text
+
+   Class                   after the tree    global route             ECO   Total   Mixed
+   port input                         499              58              55     612       0
+   macro input                        232              70              46     348       0
+   scan shift                          99              19              51     169       0
+   register to register               464               0              75     539       0
+   other                                0               0               0       0       0
+   total                             1294             147             227    1668       0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Signed-off layout of 4c8c5b8
+     - Final layout
+   * - Port input
+     - 659
+     - 612
+   * - Macro input
+     - 1,220
+     - 348
+   * - Scan shift
+     - 4,058
+     - 169
+   * - Register to register
+     - 564
+     - 539
+   * - Total
+     - 6,501
+     - 1,668
+
+The plan's budget of about 6,000 (3,000 for the macro inputs and 3,000 for scan shift) is met by a wide
+margin. The port inputs are now the largest class: their external hold window is fixed by the budgets and
+the tree's insertion delay, so they keep their buffers.
