@@ -90,7 +90,7 @@ Second review
 
 A second reading of the plan found six more cases. For each we wrote a directed bench part or run and ran it
 on the frozen RTL (commit ``1982fc9``). Five held already, and each of those parts was seen to fail on a copy
-of the RTL with the guarding line broken. The sixth failed and was fixed in the RTL (DR-19). The parts of
+of the RTL with the guarding line broken. The sixth failed and was fixed in the RTL (DR-19, commit ``5cfc453``, where the RTL is now frozen). The parts of
 ``test=frames`` and ``test=hidden`` run one after another with a reset between them, since the bench may have
 twelve runs at most.
 

@@ -3,7 +3,8 @@ Integration notes
 
 The ``dpp`` macro is one display pipe. A display processor places four of them, two for each half of the
 panel, and clocks each at four times its half-panel pixel clock. This page is for the engineer who places the
-macro in the chip.
+macro in the chip and for those who write its control software and the units beside it. Figures marked as
+estimates rest on the SRAM macros' typical-only views.
 
 Views
 -----
@@ -37,40 +38,84 @@ so every figure that passes through them is an estimate.
 
 The models hold the block's 5% derates in their setup and hold times but not in their clock-to-output
 arcs, so the chip must derate the macro's arcs like those of its own cells. Without that the outputs read
-about 5% early at the longest and 5% late at the shortest. The macro's clock insertion delay (about 290 to
-350 ps at SS) is in the models as clock tree path arcs. Time the macro with a propagated clock: with an
-ideal clock the timer moves the macro's clock edge back by the insertion delay.
+about 5% early at the longest and 5% late at the shortest. The macro's clock insertion delay is in the
+models as clock tree path arcs. Time the macro with a propagated clock: with an ideal clock the timer moves
+the macro's clock edge back by the insertion delay.
 
 ``make handoff-check`` reads the committed views back in a small top (``tests/cases/handoff``), places the
 abstract and checks its pin edges, layers, supplies and obstructions, and compares each model with the
-final netlist on the sign-off parasitics, port by port (``runs/handoff-views.rst``). The models were
-written from the layout flow's extraction and differ from the sign-off extraction by up to 11 ps at a port.
-At the tile inputs they read hold up to 8.5 ps better at SS and 6 ps better at FF, so a chip that closes on
-the models should keep that margin at these ports.
+final netlist on the sign-off parasitics, port by port (``runs/handoff-views.rst``). The models are
+written from the layout flow's extraction, which differs a little from the sign-off extraction, so a chip
+that closes on the models should keep the margin that the record gives at the tile inputs.
 
-Pins and edges
---------------
+Placement and keep-out
+----------------------
 
-The tile and status streams are on the west edge, the base and output streams on the east edge, and the
-clock, reset and scan pins on the south edge, with ``clk`` at its middle. Signal pins are on M4 to M7. The
-supplies ``VDD`` and ``VSS`` are M9 straps over the whole macro, and the chip's grid must reach them from
-above. M8 and M9 inside the macro carry power only, so the chip may route signals over it only on layers
-above M9.
+The macro is 188.51 x 300.24 um, with a core of 186.35 x 298.08 um. It is meant to be placed unrotated (R0), with the tile stream facing the
+fetch unit on the west and the output facing the panel side on the east. Its abstract obstructs M1 to M8 over the
+whole outline, and M9 carries the supply straps, so no chip wiring can cross the macro. Leave a routing
+channel along the west and east edges for the two streams' 362 pins, and along the south edge for the
+clock, reset and scan pins. Chip cells may abut the outline, because a 1.08 um ring round the core inside
+the macro holds only the pins.
 
-Clock and reset
----------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` drives one tree inside the macro. Port timing in the Liberty models counts from the ``clk`` pin. The
-chip must give ``rst_n`` a clean low level of at least two clock cycles; it may fall at any time and must
-rise outside the window that the models give for it. ``scan_mode`` and ``scan_en`` must be tied or driven to 0
-in functional operation.
+   * - Edge
+     - Pins
+     - Layers
+   * - West
+     - ``tile_*`` and ``status_*``, 294 pins
+     - M4 and M6
+   * - East
+     - ``base_*`` and ``out_*``, 68 pins
+     - M4 and M6
+   * - South
+     - ``clk`` at the middle of the edge, ``rst_n``, ``scan_en``, ``scan_mode`` beside it, and each chain's
+       ``scan_in`` and ``scan_out`` at the foot of its eighth of the edge, 20 pins
+     - M5 and M7
+   * - Over the macro
+     - ``VDD`` and ``VSS`` straps
+     - M9
 
-Budgets
--------
+Clock
+-----
+
+``clk`` drives one tree inside the macro that reaches about 15,000 flops, the clock gates and the nine SRAM
+clock pins. The insertion delay to the flops averages 325 ps at SS and 194 ps at FF, and the skew over the
+flops and the SRAM clock pins is 41.4 ps at SS and 29.9 ps at FF (``make skew`` on the final layout). The
+SRAMs hang on branches of their own, one for each column, which reach them 17 ps ahead of the mean flop at
+SS, because their inputs need 50 ps of hold and their read path can afford the earlier edge. The chip's
+tree should aim its ``clk`` edge at the macro pin and count on the models' insertion delay. The chip's clock
+must arrive at ``clk`` with the same edge for all four pipes only where the pipes exchange data, which they do
+not inside the display processor's pipe array.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, so the macro leaves reset
+on the second rising edge of ``clk`` after ``rst_n`` rises. Hold it low for at least two clock cycles. From
+the moment it falls until that edge, ``tile_ready``, ``base_ready``, ``status_valid`` and ``out_valid`` are
+low, so no stream transfers anything, and data in flight is lost. After the reset the tile stream starts with
+a tag 1 beat and the base stream with a ``base_sof``. ``rst_n`` is timed as an asynchronous input, with no
+path from it to a port.
+
+Scan
+----
+
+Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,870 or 1,871 flops each. Within a
+chain the flops follow the clock tree's leaves, so that few links need a hold buffer. Shift runs at 200 MHz with
+``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip enables are held off
+in test mode, and the two flops of the reset synchronizer are the only flops off the chains. In functional
+operation ``scan_en`` and ``scan_mode`` must be tied to 0 and ``scan_in`` to a fixed level, and
+``scan_out`` may be left open or taken to the chip's test multiplexer.
+
+Port budgets
+------------
 
 The macro was closed with these external delays, each counted from the mean clock arrival at the port
-registers and applying to both directions of a stream. The chip's own paths to and from the macro must fit
-in what is left of the 868 ps period.
+registers and applying to both directions of a stream. The chip's own paths to and from the macro must fit in
+what is left of the 868 ps period.
 
 .. list-table::
    :header-rows: 1
@@ -85,23 +130,54 @@ in what is left of the 868 ps period.
      - 435 ps
    * - Output and its ready
      - 390 ps
+   * - Scan ports in ``func``
+     - half the period
+   * - Every port in ``shift``
+     - 2.0 ns
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load. Every input
 but ``clk`` meets one buffer or inverter of its own inside the macro, so each input pin is one small load.
-
-The macro's own paths meet hold with 5 ps or more at FF in its sign-off, and the layout flow aims at 8 ps on
-its own extraction. A chip that times the macro flat, with its netlist and parasitics, may read a few ps less
-than that; one that times it from the Liberty models sees only the port arcs.
+Every ready and valid output comes from a register. Inside the macro, hold is met with 3.4 ps or more at FF
+in the sign-off run (a bank 0 write-data input of an SRAM), and the layout flow aims at 8 ps on its own
+extraction. A chip that times the macro flat, with its netlist and parasitics, may read a few ps less than
+that, and one that times it from the models sees only the port arcs.
 
 Power
 -----
 
-The static drop inside the macro is held to 2% of the supply on each rail, with each 256x256 SRAM taken at
-3.5 mW and each 256x128 at 2 mW. The chip's drop adds to it, so the chip's own budget must leave room for it.
+The supplies are the ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at a 21.6 um pitch, and the chip's grid
+must connect to them from its own M9 or from above. Inside the macro they come down through M8 and M7 to M5
+and M6 straps and to the M1 and M2 rails, and to the SRAMs' M4 rails over each SRAM.
 
-Test
-----
+The static drop inside the macro, fed at its M9 pins, is 1.27% on ``VSS`` and 1.24% on ``VDD`` (8.9 mV of
+0.7 V) on the workload, with each 256x256 SRAM taken at 3.5 mW and each 256x128 at 2 mW, so it is an
+estimate. The chip's drop up to the M9 pins adds to it, which leaves the chip's grid 0.73% of the 2% budget,
+about 5.1 mV. The macro draws 79.9 mW on the workload at TT, 56.4 mW of it in the SRAMs (also an estimate).
 
-Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of equal length within one flop, shifted at
-200 MHz with ``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip enables
-are off in test mode.
+Behaviour at the ports
+----------------------
+
+The rules below are given in full in :doc:`interface`. These are the ones that the control software and the
+neighbouring units must respect.
+
+- Configuration is written on the tile stream and takes effect at a frame start. A frame uses the values that
+  stand when its tag 1 beat is accepted, so software writes the next frame's settings after the current
+  frame's tag 1 beat and before the next one. A write that arrives while the values of a started frame are
+  pending waits at the tile port, which can stall the tile stream until the previous frame has drained.
+- Status is read with a tag 3 beat and returns on the status stream in request order. The sticky flags
+  record clamped steps and sizes and clipped layer pixels. ``clipped`` is defined once the base frames
+  concerned, and the ``base_sof`` after them, have been accepted.
+- Base frame ``k`` is always blended with tile frame ``k``, so every base frame needs a tile frame. A late tile
+  frame holds its base frame at the start and never shifts later frames.
+- A layer window may overhang the base frame on the right or at the bottom, or lie wholly outside it. What
+  falls outside is dropped and sets ``clipped``. A layer frame that lies below its base frame is abandoned at
+  the next ``base_sof``, and that base frame then waits for the rest of the hidden frame's tiles and its own
+  tile frame's first band, plus ``W + 64`` clocks. Software that knows a layer frame will be hidden should
+  clear ``layer_enable`` for it, so that the layer is dropped as it arrives during its own base frame.
+- ``out_ready`` goes straight into registers and the output has a two-entry skid, so the output stream can
+  stop and start on any cycle. A base pixel leaves four cycles after it is accepted when nothing waits. The
+  first layer pixels of a frame are ready about ``W + 50`` cycles after the previous frame's last layer pixel,
+  which the panel's vertical blanking covers.
+- The tile stream runs at about a quarter of its peak rate on average and fills a band in bursts of eight
+  beats in nine clocks. The fetch unit must deliver the layer's tiles in rotated order, one frame after
+  another, with no gap in the frame sequence.

@@ -219,3 +219,23 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - die 57,082 um2, utilization 56.33%, 61,257 cells placed, 7,124 hold buffers before the ECO round
      - :doc:`outline`
+   * - 70eb62c
+     - 6
+     - ECO round, core 187.11 x 299.43 um, hold repair changes
+     - +29.5
+     - 
+     - +8.1
+     - 7
+     - 0
+     - 9,929.6 um2 of cells, utilization 55.55%, 55,880 cells placed
+     - :doc:`outline`
+   * - a9eef5f
+     - 6
+     - sign-off, full run, recorded
+     - +6.7 (sign-off +12.3)
+     - 0
+     - +8.1 (sign-off +3.4 at FF, +19.5 at SS)
+     - 3
+     - 0
+     - SIGNOFF PASS, 29 checks; die 56,599 um2, utilization 56.03%, 55,291 cells, 1,668 hold buffers
+     - :doc:`signoff-4`

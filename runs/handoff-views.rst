@@ -235,3 +235,31 @@ Not compared
   does not carry.
 - The hand-off netlist, SPEF and SDC, which no chip-level run has read yet.
 - Routing at the chip level to the pins and supply straps. Only the placement of the macro was tried.
+
+Final layout
+------------
+
+In the recorded sign-off run at a9eef5f (:doc:`signoff-4`) the rebuilt views equalled the committed ones
+(``PASS  rebuilt      4 of 4 items passed``), and ``make handoff-check`` read them back against that run's
+parasitics:
+
+.. code-block:: text
+
+   abstract_check.tcl: dpp is 188.514 x 300.240 um
+   abstract_check.tcl: signal pins west 294, east 68, south 20, north 0, inside 0
+   abstract_check.tcl: supplies VDD, VSS on M9, whole-block obstructions on M1, M2, M3, M4, M5, M6, M7, M8
+   Corner Stream  Figure                     Ports    Model  Netlist Difference Largest at a port
+   SS     tile    input setup                  259     37.3     33.1        4.1              11.3
+   SS     tile    input hold                   259    291.4    288.6        2.9               9.5
+   SS     status  input setup                    1     74.7     61.7       13.0              13.0
+   SS     status  input hold                     1    217.9    230.7      -12.7              12.7
+   SS     base    input setup                   33    -19.6    -25.5        5.9               8.0
+   SS     out     clock to output, longest      33    590.8    593.2       -2.4               4.1
+   TT     status  input setup                    1     26.7     15.8       10.9              10.9
+   FF     tile    input hold                   259    172.5    172.1        0.4               6.0
+   FF     status  input hold                     1    150.1    158.3       -8.1               8.1
+   handoff_compare.py: PASS, every stream port within 15 ps at SS, TT, FF
+
+The largest difference at any port is now 13.0 ps at SS (``status_ready`` setup), 10.9 ps at TT and 8.1 ps
+at FF, inside the 15 ps of the check. At the tile inputs' hold a single port differs by up to 9.5 ps at SS
+and 6.0 ps at FF, so a chip that closes on the models should keep that margin there.

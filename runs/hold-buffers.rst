@@ -295,3 +295,21 @@ on the final netlist gives:
 The plan's budget of about 6,000 (3,000 for the macro inputs and 3,000 for scan shift) is met by a wide
 margin. The port inputs are now the largest class: their external hold window is fixed by the budgets and
 the tree's insertion delay, so they keep their buffers.
+
+With the parasitics of the recorded sign-off run (:doc:`signoff-4`), ``make hold-slack`` gives the worst
+slack behind the buffers of each class at FF, the binding corner (func and shift read the same):
+
+.. code-block:: text
+
+   hold_slack.tcl: func, fast corner, FF.spef; target 5.0 ps above the uncertainty; 0 buffers untimed
+   Class                   Buffers  Chains      Worst     Median   Over 20  Surplus
+   port input                  612     306        6.8       14.2        34       44
+   macro input                 348     174        7.9       30.4       146      136
+   scan shift                  169     154        6.6       18.5        47       32
+   register to register        539     468        6.4       17.6        68       97
+
+By the sign-off figures 309 of the 1,668 buffers could go and every end behind them would keep 5 ps. The
+macro inputs still carry the most (136 of 348), for the reason above: the flow's parasitics put the SRAM
+clock later against the writing register than the sign-off extraction does. The same class also holds the
+worst hold end of the run, 3.4 ps at an SRAM input that has no buffer, so the difference cuts both ways and
+a fix would start from the SRAM clock branch's estimate, not from the repair.

@@ -4,52 +4,45 @@
 as 8x8 tiles, turns it by 90 or 270 degrees in a two-bank rotation buffer, scales it with a 4-tap vertical
 and a 6-tap horizontal polyphase filter, and blends it with a plane alpha over the base stream from the
 upstream mixer. It runs at 1.152 GHz, four clocks for each pixel of its half of a 1440 x 3200, 120 Hz panel,
-with nine SRAM macros and about 48,000 standard cells after synthesis.
+with nine SRAM macros and about 47,700 standard cells after synthesis.
 
 <img src="doc/images/dpp_floorplan.png" width="240" alt="Floorplan as built: bank 0 and bank 1 columns of 256x256 SRAMs, the line buffer column, and the standard cells coloured by unit">
 
-Floorplan, 190.4 x 303.5 um: tile input orange, configuration purple, transposer red, rotation buffer yellow, sequencer brown, vertical filter blue, horizontal filter green, layer FIFO teal, blend and output pink, macros grey.
-
-Each area takes the colour of the unit with the most cell area within about 4 um of it, and areas with
-little logic stay white. Buffers added in layout (clock tree, hold and repair) count with the unit that
-they connect to, and taps, fill and decap are not drawn. The ticks on the die
-edges are the pins. The routed layout is in `doc/images/dpp_routed.png`, and `make picture` draws both
-pictures from the final layout.
+Floorplan as built, 188.5 x 300.2 um: tile input orange, configuration purple, transposer red, rotation
+buffer yellow, sequencer brown, vertical filter blue, horizontal filter green, layer FIFO teal, blend and
+output pink, SRAMs grey, pins as ticks on the edges. Buffers added in layout count with the unit they serve.
+The routed layout is `doc/images/dpp_routed.png`; `make picture` draws both from the final layout.
 
 ## Targets and results
 
-**The block is signed off, with one known functional miss outside the sign-off list.** `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit `41da94c` rebuilt every stage to GDS and the hand-off views,
-and the sign-off command ended with `SIGNOFF PASS`: 28 checks passed, none failed (`runs/signoff-3.rst`,
-figures in `runs/signoff.csv`). The RTL is frozen at `1982fc9`. Figures below come from that run and from the
-project's checks on the same final files.
-
-A second review of the plan added two bench runs (`doc/design_review.rst`, DR-15 to DR-20). `test=frames`
-passes and is in the sign-off command's list. `test=hidden` fails: a layer frame that lies below its base
-frame holds the next base frame at its start while the layer's rest is dropped (DR-19). It runs with
-`make bench-run TEST=hidden SEED=12`, outside that list, because coverage and mutants are measured only when
-every listed run passes, so the verdict above does not cover it. It stands in `signoff/pending`.
+**The block is signed off.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `a9eef5f`
+rebuilt every stage to GDS and the hand-off views, and the sign-off command ended with `SIGNOFF PASS`: 29
+checks passed, none failed, nothing pending (`runs/signoff-4.rst`, figures in `runs/signoff.csv`). The
+project's checks passed on the same final files. Every figure below comes from that run unless the row
+says otherwise. The RTL is frozen at `5cfc453`, which abandons hidden layer frames (DR-19).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, func | 1.152 GHz (868 ps), 26 ps uncertainty, 5% OCV | +20.5 ps, TNS 0 (+243.1 ps at FF) | sign-off `slack` |
-| Hold, func | 8 ps uncertainty | +5.0 ps at FF, +18.4 ps at SS, TNS 0 | sign-off `slack` |
-| Scan shift | 200 MHz, 8 chains | setup +2,566.8 ps at SS, hold +5.0 ps at FF; 8 chains of 1,869 to 1,870 flops | sign-off `slack`, `make scan-sim` |
-| Clock skew | within 80 ps | 43.4 ps at the registers (sign-off); 50.2 ps at SS and 30.7 ps at FF over flops and macro clock pins, macros 17.7 ps ahead of the mean flop | sign-off `clocks`, `make skew` |
-| Port budgets | tile 350, base 435, output 390, status 305 ps | in the constraints, checked; every input buffered | sign-off `sdc`, `electrical` |
-| Outline | near 1.6:1 at 56% utilization | die 190.4 x 303.5 um, core 188.2 x 301.3 um (1.60), utilization 55.54% | sign-off `placement`, `make layout-report` |
+| Setup at SS, 0.63 V, 100 C, func | 1.152 GHz (868 ps), 26 ps uncertainty, 5% OCV | +12.3 ps, TNS 0 (+175.8 ps at TT, +233.2 ps at FF) | sign-off `slack` |
+| Hold, func | 8 ps uncertainty | +3.4 ps at FF, +19.5 ps at SS, TNS 0 | sign-off `slack` |
+| Scan shift | 200 MHz, 8 chains | setup +2,553.7 ps at SS, hold +3.4 ps at FF, TNS 0; 8 chains of 1,870 to 1,871 flops | sign-off `slack`, `make scan-sim` |
+| Clock skew | within 80 ps | 36.8 ps at the registers (sign-off); 41.4 ps at SS and 29.9 ps at FF over flops and SRAM clock pins, SRAMs 16.8 ps ahead of the mean flop, insertion 325 ps at SS | sign-off `clocks`, `make skew` |
+| Port budgets | tile 350, base 435, output 390, status 305 ps | in the constraints; port registers within 17.2 ps of their mean clock arrival; every input buffered | sign-off `sdc`, `clocks`, `electrical` |
+| Outline | near 1.6:1 at 56% utilization; die at most 57,300 um2 | die 188.51 x 300.24 um (56,599 um2), core 186.35 x 298.08 um (1.600), utilization 56.03% | sign-off `goals`, `make layout-report` |
 | Edges | tile and status west, base and output east | 294 pins west, 68 east, 20 south | `make layout-report` |
 | Layers | signals M1 to M7, M8 and M9 power only | as specified | sign-off `routing`, `make layout-report` |
-| Static IR drop (estimate) | 2% per rail | 1.37% (9.6 mV) | sign-off `ir` |
-| SLVT share | at most 28% of cells | 6.7% | `make layout-report` |
-| Pipe-enable endpoints (1,064) | met at SS and FF | setup +142.4 ps at SS, +474.2 at FF; hold +70.0 ps at SS, +28.3 at FF | `make flat-timing` on the sign-off parasitics |
-| Coefficient-broadcast endpoints (1,200) | met at SS and FF | setup +19.5 ps at SS, +382.2 at FF; hold +58.3 ps at SS, +25.5 at FF | `make flat-timing` on the sign-off parasitics |
-| Sustained source rate at 2:1 | at least 1.0 pixel per clock | 1.88 | bench `test=workload` |
-| Base latency without back-pressure | at most 6 cycles | 4 | bench `test=panel` |
-| Cells | about 50,000 (estimate) | 47,818 after synthesis, 60,457 placed with buffers and tree | sign-off `size`, `placement` |
-| Equivalence, DRC, LVS | clean | placed netlist proved equal to the RTL; 0 DRC and router violations; LVS clean | `make equiv`, sign-off |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 98.8%; 30 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| Static IR drop (estimate) | 2% per rail | 1.27% on VSS, 1.24% on VDD (8.9 mV) | sign-off `ir` |
+| SLVT share | at most 28% of cells | 5.7% (3,171 of 55,291) | `make layout-report` |
+| Pipe-enable endpoints (1,069) | worst slack at both corners | setup +140.8 ps at SS, +462.6 ps at FF; hold +113.5 ps at SS, +52.3 ps at FF | `make flat-timing` on the sign-off parasitics |
+| Coefficient-broadcast endpoints (1,203) | worst slack at both corners | setup +17.4 ps at SS, +288.4 ps at FF; hold +63.8 ps at SS, +27.5 ps at FF | `make flat-timing` on the sign-off parasitics |
+| Sustained source rate at 2:1 | at least 1.0 pixel per clock, across band swaps | 1.8805 over the run; lowest 1.90 over any 360-clock window across a bank swap, 13 swaps | bench `test=workload` |
+| Base latency without back-pressure | at most 6 cycles | 4 (`test=panel`); 4 to 5 in `test=hidden` except the frame start held after a hidden layer frame, which meets its own rule (at most 111 of W + 64 clocks) | bench |
+| Cells | about 50,000 (estimate) | 47,662 after synthesis, 55,291 placed with buffers and tree | sign-off `size`, `placement` |
+| Hold buffers | about 6,000 (plan) | 1,668: 612 port inputs, 348 SRAM inputs, 169 scan shift, 539 register to register | `make hold-buffers` |
+| Equivalence, DRC, LVS | clean | final netlist proved equal to the RTL; 0 DRC and router violations; LVS clean | sign-off `rtl`, `equiv`, `drc`, `lvs` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 30 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | Power on the workload (estimate) | | 79.9 mW, 56.4 mW of it in the SRAM macros | sign-off `power` |
+| Hand-off views | GDS, LEF, netlist, Liberty | rebuilt views equal the committed ones; read back within 13.0 ps of the netlist at every stream port | sign-off `rebuilt`, `make handoff-check` |
 
 Figures that pass through the SRAM macros (their timing, power and the IR drop) rest on typical-only views
 and are estimates. `runs/` holds the table of runs and a record of each run that decided something.
@@ -57,31 +50,27 @@ and are estimates. `runs/` holds the table of runs and a record of each run that
 ## Closed and open
 
 Closed: the specification and review table (`doc/`), the reference model, the RTL at full size with
-`HTAPS` 6, the testbench (eleven runs in the sign-off list and `test=hidden`), constraints for both modes, the flow from synthesis to GDS with a scripted
-ECO stage, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and FF each written in a session of
-its own, netlist, SPEF, SDC, with the LEF and Liberty committed in `views/`), `make signoff`, and the project's
-own checks (`make xcheck`, `scan-sim`, `layout-report`, `skew`, `flat-timing`, `handoff-check`). The RTL is frozen at commit `1982fc9`: a later RTL change needs a
-reason from a report, a review or a failing test, given in its commit message.
+`HTAPS` 6, the testbench (twelve runs, all in the sign-off list), constraints for both modes, the flow from
+synthesis to GDS with a scripted ECO stage, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT
+and FF each written in a session of its own, netlist, SPEF, SDC, with the LEF and Liberty committed in
+`views/`), the integration notes (`doc/integration.rst`), `make signoff`, and the project's own checks
+(`make xcheck`, `scan-sim`, `layout-report`, `skew`, `flat-timing`, `handoff-check`). The RTL freeze moved
+from `1982fc9` to `5cfc453` for the hidden-frame fix; a later RTL change needs a reason from a report, a
+review or a failing test, given in its commit message.
 
 Open and weak points:
 
-- DR-19: a layer frame wholly or mostly below its base frame is dropped at one pixel a clock after the next
-  `base_sof`, which holds that base frame's start (3,005 cycles in `test=hidden`; at panel size longer than
-  the blanking). The rule and the planned fix are in `doc/spec.rst` (Layer and blend); the RTL is not changed
-  yet, and `test=hidden` fails (`make bench-run TEST=hidden SEED=12`, `signoff/pending`).
-
-- Hold at FF is met by 5.0 ps, on transposer-to-bank scan paths, with tile inputs next; the ECO stage aims
-  at 8 ps on its own extraction, which reads about 3 ps above the sign-off command's.
-- Hold buffers: 6,501 in the signed-off layout, above the plan's budget of about 6,000. With the repair at
-  global route limited to failing ends and the scan chains in clock-leaf order after the tree, the flow puts
-  in 1,859, and the sign-off timing checks pass with hold at +6.1 ps at FF and setup at +13.3 ps at SS,
-  but utilization falls to 54.97%, under the 55% floor of `make layout-report` (`runs/hold-buffers.rst`).
-  The full sign-off run of that layout is still to come.
-- A mutant in the sequencer (`state == BANKS` stuck at 1 for `pass_taps`) survives; a k-induction proof
-  outside the project showed that it changes no port.
-- The hand-off views are read back in a small top by `make handoff-check`: the abstract's pins and
-  obstructions, and each model within 10.9 ps of the final netlist on the sign-off parasitics at every stream
-  port (`runs/handoff-views.rst`). No chip-level run has used them yet.
+- After a hidden layer frame the next base frame waits for the rest of the hidden frame's tiles and its own
+  first band (the rule in `doc/spec.rst`, Layer and blend), and at 2:1 it can then miss panel slots in its
+  first lines (21 in `test=hidden`, part `swap`), because it starts without the blanking's head start.
+  Software that knows a frame will be hidden should clear `layer_enable` (`runs/hidden-frames.rst`).
+- Hold at FF is met by 3.4 ps, at an SRAM write-data input. The flow's parasitics clock the SRAMs later
+  against their writing registers than the sign-off extraction does, so the ECO round's 8 ps read 3.4 ps at
+  sign-off there, and 136 of the 348 SRAM-input hold buffers are surplus (`runs/hold-buffers.rst`).
+- A control mutant in the sequencer (`state == BANKS` stuck at 1 for `pass_taps`) survives. It changes the
+  register only between passes, where no column is injected, so no port can tell; the sign-off command does
+  not prove that.
+- No chip-level run has used the hand-off views; they are read back in a small top only.
 
 ## Use
 
