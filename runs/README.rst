@@ -239,3 +239,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS, 29 checks; die 56,599 um2, utilization 56.03%, 55,291 cells, 1,668 hold buffers
      - :doc:`signoff-4`
+   * - 4e8f2d5
+     - 6
+     - sign-off, full run with the release bars
+     - +6.7 (sign-off +12.3)
+     - 0
+     - +8.1 (sign-off +3.4 at FF, +19.5 at SS)
+     - 3
+     - 0
+     - SIGNOFF PASS, 30 checks, record compared; release 1.0
+     - :doc:`release-1.0`

@@ -13,6 +13,18 @@ buffer yellow, sequencer brown, vertical filter blue, horizontal filter green, l
 output pink, SRAMs grey, pins as ticks on the edges. Buffers added in layout count with the unit they serve.
 The routed layout is `doc/images/dpp_routed.png`; `make picture` draws both from the final layout.
 
+## Release 1.0
+
+Release 1.0 is commit `4e8f2d5`. `make signoff SIGNOFF_ARGS=--release` on a clean clone of it rebuilt every
+stage and ended with `SIGNOFF PASS`: 30 checks passed with the release bars, nothing pending, and its
+figures equal the recorded ones of the run at `a9eef5f` (`record`, 16 of 16). The project's checks passed on
+the same files (`runs/release-1.0.rst`). The release holds the RTL frozen at `5cfc453`, the layout and its
+hand-off views (GDS, LEF and Liberty at SS, TT and FF, netlist, SPEF, SDC; the LEF and Liberty committed in
+`views/`), and `doc/integration.rst`. In the release run the workload held 1.8805 source pixels per clock,
+and at least 1.90 over any 360-clock window across a bank swap, and the flat timing of the pipe-enable and
+coefficient-broadcast endpoints was met at SS and FF with at least 17.4 ps of setup and 27.5 ps of hold. What
+stays open is listed under Closed and open below.
+
 ## Targets and results
 
 **The block is signed off.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `a9eef5f`
