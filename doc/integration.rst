@@ -51,9 +51,9 @@ that closes on the models should keep the margin that the record gives at the ti
 Placement and keep-out
 ----------------------
 
-The macro is 188.51 x 300.24 um, with a core of 186.35 x 298.08 um. It is meant to be placed unrotated (R0), with the tile stream facing the
-fetch unit on the west and the output facing the panel side on the east. Its abstract obstructs M1 to M8 over the
-whole outline, and M9 carries the supply straps, so no chip wiring can cross the macro. Leave a routing
+The macro is 188.51 x 300.24 um, with a core of 186.35 x 298.08 um. It is meant to be placed unrotated
+(R0), with the tile stream facing the fetch unit on the west and the output facing the panel side on the
+east. Its abstract obstructs M1 to M8 over the whole outline, and M9 carries the supply straps, so no chip wiring can cross the macro. Leave a routing
 channel along the west and east edges for the two streams' 362 pins, and along the south edge for the
 clock, reset and scan pins. Chip cells may abut the outline, because a 1.08 um ring round the core inside
 the macro holds only the pins.
@@ -86,9 +86,7 @@ clock pins. The insertion delay to the flops averages 325 ps at SS and 194 ps at
 flops and the SRAM clock pins is 41.4 ps at SS and 29.9 ps at FF (``make skew`` on the final layout). The
 SRAMs hang on branches of their own, one for each column, which reach them 17 ps ahead of the mean flop at
 SS, because their inputs need 50 ps of hold and their read path can afford the earlier edge. The chip's
-tree should aim its ``clk`` edge at the macro pin and count on the models' insertion delay. The chip's clock
-must arrive at ``clk`` with the same edge for all four pipes only where the pipes exchange data, which they do
-not inside the display processor's pipe array.
+tree should aim its ``clk`` edge at the macro pin and count on the models' insertion delay.
 
 Reset
 -----
@@ -104,8 +102,8 @@ Scan
 ----
 
 Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,870 or 1,871 flops each. Within a
-chain the flops follow the clock tree's leaves, so that few links need a hold buffer. Shift runs at 200 MHz with
-``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip enables are held off
+chain the flops follow the clock tree's leaves, so that few links need a hold buffer. Shift runs at
+200 MHz with ``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip enables are held off
 in test mode, and the two flops of the reset synchronizer are the only flops off the chains. In functional
 operation ``scan_en`` and ``scan_mode`` must be tied to 0 and ``scan_in`` to a fixed level, and
 ``scan_out`` may be left open or taken to the chip's test multiplexer.
