@@ -133,3 +133,32 @@ twelve runs at most.
      - high
      - Already handled: the tile port holds a frame's first row, as well as writes, while the copy is pending, and the transposer empties its last tile without a further beat
      - ``test=frames``, part ``short_frames`` (the next settings right behind a first row that follows a whole one-band frame)
+
+Release 1.1
+-----------
+
+Release 1.0 left one case open, and its fix changes how the blend feeds the output, so it was read against the
+specification by reviewers who had no part in it before the RTL changed. A first proposal let the layer side
+of the pipe run free of ``pipe_en``. It fixed the case, but the review showed that it breaks the requirement
+that the one enable holds every pipeline register, and it was dropped. The review of the pacing rule that
+replaced it found four faults in its first form, all fixed before the RTL changed: counting a take on the last
+edge instead of the takes of the last four clocks gave seven cycles of latency with no back-pressure, lost a
+third of the output slots at one pixel in two, and kept the skid full when pacing began with three or more
+pixels in flight; and the count read ``pipe_en`` inside the blend's issue logic, which a register now avoids.
+It also found claims in the first text (no frame starts later, only base-port throughput is lost) that did not
+hold, and they were taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-21
+     - After a hidden layer frame, the next base frame starts late, and with the output paced like the panel the two base pixels taken during the wait stay in the output skid for the rest of the frame. The full skid holds the whole pipe about half the time, and at 2:1 the layer falls behind: 21 panel slots missed in the frame's second line
+     - high
+     - Fixed: a held frame start is paced, so a base pixel goes towards the output only while no more pixels are on their way than the output took in the last four clocks (:doc:`spec`, Layer and blend). Announcing the frame only once the layer FIFO was full still missed 20 slots and was not taken
+     - ``test=hidden``, which now fails on any missed panel slot: ``swap`` (2:1, 21 slots missed before the fix), ``twice`` (two hidden frames in a row), ``short`` (frames of fewer pixels than the FIFO holds and of one line), ``next_disabled``, ``back_pressure`` (``out_ready`` low 100 cycles inside the wait), ``new_settings``, ``reset``; the count of pixels on their way is checked against the stages by an assertion

@@ -261,13 +261,19 @@ lines, and the block abandons it. At the ports this looks as follows.
 - Base port: the next ``base_sof`` and at most one pixel after it enter the base skid, ``base_ready`` then
   stays low, and that ``base_sof`` is offered at the output within ``W + 64`` clocks of the acceptance of the
   last beat of its own tile frame's first band, or of its offer if that beat came earlier (``W`` is that
-  frame's band width, and a band is ``W`` beats). The other pixels of that frame keep the latency below,
-  but the layer starts that frame without a head start, so covered pixels of its first lines can wait for
-  their layer pixels when the output is paced like the panel.
+  frame's band width, and a band is ``W`` beats). The other pixels of that frame keep the latency below.
+  That frame is paced (below), which keeps its held pixels from filling the output skid at the panel's pace.
 - Status: ``clipped`` is set as for any bottom clip, unless the hidden frame had ``layer_enable`` at 0.
 
 A disabled layer frame that is still running at the next ``base_sof`` is abandoned in the same way, without
 setting ``clipped``.
+
+A base frame whose ``base_sof`` is held by the block (not offered at the output four cycles after its
+acceptance with no back-pressure, as after a hidden or late layer frame) is paced. From that ``base_sof`` on,
+a base pixel goes on towards the output only while no more pixels are between it and the output port than
+the output took in the last four clocks, and one at least. Pacing ends when the output takes pixels on two
+consecutive edges, or at the next ``base_sof`` that is not held. A pixel held by pacing waits only while the
+output holds pixels, which counts as back-pressure.
 
 The output carries every base pixel exactly once, in order.
 

@@ -161,12 +161,26 @@ took 3,005. Software that knows a layer frame will be hidden can clear ``layer_e
 that its pixels are dropped as they arrive, during its own base frame.
 
 The base frame after a hidden one starts as soon as its first layer pixel is announced, without the head
-start that the blanking gives the layer before other frames. While the output is paced like the panel, the
-single enable lets the pipe run only part of the time, and at 2:1 the layer can then fall behind the covered
-base pixels of its first lines. In part ``swap`` of ``test=hidden`` the frame after the hidden one misses 21
-panel slots in its second line. The interface counts a missing layer pixel as back-pressure, so no rule is
-broken, but a panel would see the gap, which is one more reason for software to clear ``layer_enable`` for a
-frame that it knows will be hidden.
+start that the blanking gives the layer before other frames. Its base pixels have waited, so when the output
+is paced like the panel they would stay ahead of the output by the two pixels that came into the base skid
+during the wait. Those two pixels would sit in the output skid for the rest of the frame, and the full skid
+would hold the whole pipe, layer side included, about half the time. At 2:1 the layer then fell behind the
+covered base pixels, and part ``swap`` of ``test=hidden`` missed 21 panel slots in its second line.
+
+So a frame start that was held is paced. From the ``base_sof`` of such a frame, the blend lets a base pixel
+into its stages only while no more pixels are on their way out (in the stages and the output skid) than the
+output took in the last four clocks, and one at least. The count is a register of its own, one up for each
+pixel that enters and one down for each that leaves, so ``pipe_en`` is not in its logic. At the panel's pace
+the output takes one pixel in four clocks, at most two pixels are then on their way, the backlog stays in the
+base skid, where it holds nothing but the base port, and the output skid never fills. An output that takes
+pixels on two edges in a row is not paced like a panel, and pacing ends there, as it does at the next frame
+start that is not held. Pacing holds a pixel only while the output has taken fewer pixels than are on their
+way, so with no back-pressure it holds nothing and the six-cycle latency stands. The frame start rule above
+is unchanged.
+
+Announcing a frame to the blend only once the layer FIFO was full, or held the frame's end mark, gives the
+layer the head start that the blanking gives it, but not the pipe's clocks after the start. Part ``swap``
+still missed 20 slots with it, and the frame after the hidden one started up to 45 clocks later.
 
 The base path is the base skid, the three blend stages and the output skid, so a base pixel accepted on one
 edge is offered at the output after the fourth edge when there is no back-pressure.
