@@ -309,6 +309,60 @@ class HeldStart:
     limit: int
 
 
+# Pacing after a held frame start. The blend's base side, clock by clock: the base skid, three stages and
+# the two-entry output skid, whose full flag holds the whole pipe. After a base_sof that waited, a pixel
+# leaves the base skid only while at most one pixel is in the stages and the output skid, or when the
+# output took one on the previous edge, until the output takes on two edges in a row.
+BLEND_STAGES = 3
+SKID_ENTRIES = 2
+
+
+@dataclasses.dataclass
+class BaseSide:
+    held_clocks: int
+    missed_slots: int
+    output_clocks: list
+    paced_at_end: bool
+
+
+def base_side(held_pixels, offers, ready, paced):
+    """Runs the base side for len(ready) clocks from the release of a held base_sof, with held_pixels
+    in the base skid. offers[t] is True where the base source offers its next pixel, which it then holds
+    until taken; ready[t] is out_ready. held_clocks counts clocks with a full output skid, and
+    missed_slots the ready clocks with no pixel to give once the first has left."""
+    base_skid = held_pixels
+    offered = False
+    stages = [False] * BLEND_STAGES
+    skid = 0
+    taken = False
+    pacing = paced
+    held_clocks = missed_slots = 0
+    output_clocks = []
+    for clock, out_ready in enumerate(ready):
+        offered = offered or offers[clock]
+        pipe_en = skid < SKID_ENTRIES
+        held_clocks += not pipe_en
+        on_the_way = sum(stages) + skid
+        issue = base_skid > 0 and pipe_en and (not pacing or on_the_way <= 1 or taken)
+        pop = out_ready and skid > 0
+        if out_ready and skid == 0 and output_clocks:
+            missed_slots += 1
+        if pop:
+            output_clocks.append(clock)
+        if pop and taken:
+            pacing = False
+        taken = pop
+        skid -= pop
+        if pipe_en:
+            skid += stages[-1]
+            stages = [issue] + stages[:-1]
+            base_skid -= issue
+        if offered and base_skid < SKID_ENTRIES:
+            base_skid += 1
+            offered = False
+    return BaseSide(held_clocks, missed_slots, output_clocks, pacing)
+
+
 @dataclasses.dataclass
 class Result:
     output: list

@@ -475,6 +475,38 @@ class FrameTest(unittest.TestCase):
         self.assertEqual(result.status, 0)
 
 
+class PacingTest(unittest.TestCase):
+    CLOCKS = 400
+
+    def panel(self):
+        # out_ready one clock in four, and a base source that offers one pixel in four, just ahead of it
+        ready = [clock % 4 == 3 for clock in range(self.CLOCKS)]
+        offers = [clock % 4 == 2 for clock in range(self.CLOCKS)]
+        return offers, ready
+
+    def test_late_start_without_pacing_holds_the_pipe_half_the_time(self):
+        offers, ready = self.panel()
+        result = model.base_side(2, offers, ready, paced=False)
+        self.assertGreater(result.held_clocks, 0.45 * self.CLOCKS)
+        self.assertEqual(result.missed_slots, 0)
+
+    def test_paced_late_start_leaves_the_pipe_running(self):
+        offers, ready = self.panel()
+        result = model.base_side(2, offers, ready, paced=True)
+        self.assertLessEqual(result.held_clocks, 4)
+        self.assertEqual(result.missed_slots, 0)
+        self.assertTrue(result.paced_at_end)
+        self.assertEqual(len(result.output_clocks), len(model.base_side(2, offers, ready, False).output_clocks))
+
+    def test_pacing_ends_when_the_output_takes_twice_in_a_row(self):
+        ready = [True] * self.CLOCKS
+        offers = [True] * self.CLOCKS
+        paced = model.base_side(2, offers, ready, paced=True)
+        free = model.base_side(2, offers, ready, paced=False)
+        self.assertFalse(paced.paced_at_end)
+        self.assertLessEqual(len(free.output_clocks) - len(paced.output_clocks), 3)
+
+
 class CaseFileTest(unittest.TestCase):
     def test_rot90_identity(self):
         htaps, beats, base = model.load_case(CASES / "rot90_identity.json")
