@@ -45,7 +45,7 @@ INPUTS_global_route = $(STAMPS)/cts.hash flow/pre_global_route.tcl flow/post_glo
 	flow/gcell_usage.tcl scripts/congestion_map.py
 INPUTS_route = $(STAMPS)/global_route.hash
 INPUTS_final = $(STAMPS)/route.hash flow/pre_final_report.tcl flow/post_final_report.tcl
-INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl
+INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl flow/extract_rcx.tcl flow/port_buffers.tcl
 INPUTS_handoff = $(STAMPS)/eco.hash flow/views.tcl
 
 $(STAMPS)/%.hash: FORCE
@@ -121,6 +121,22 @@ $(FINAL)/dpp.gds: $(STAMPS)/eco.hash
 	cp $(ECO_RESULTS)/6_final.v $(FINAL)/dpp.v
 	cp $(ECO_RESULTS)/6_final.spef $(FINAL)/dpp.spef
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Release 1.0, the signed-off layout that later releases are compared with. Its committed files are built
+# in a folder of their own, where its own Makefile runs every stage to its final files (tag v1.0).
+RELEASE_1_0 := 4e8f2d50262b60062892ec0b6debbe4f0f2d87a7
+RELEASE_1_0_DIR := build/release-1.0
+RELEASE_1_0_DEF := $(RELEASE_1_0_DIR)/build/flow/final/dpp.def
+
+.PHONY: release-1.0
+release-1.0: $(RELEASE_1_0_DEF)
+
+$(RELEASE_1_0_DEF):
+	rm -rf $(RELEASE_1_0_DIR)
+	mkdir -p $(RELEASE_1_0_DIR)
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR) eco > $(RELEASE_1_0_DIR).log 2>&1 || { tail -20 $(RELEASE_1_0_DIR).log; exit 1; }
+	@echo "release 1.0 rebuilt in $(RELEASE_1_0_DIR)"
 
 # Hand-off views: GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and constraints.
 # ASAP7 has one set of extraction rules, so the parasitics of every corner are the same extraction.
@@ -368,7 +384,8 @@ $(HOLD_OUT)/%.v: $(RESULTS)/%.odb
 	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=$*_verilog \
 		ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@)
 
-# Sign-off: every stage to the final GDS, the ECO round and the hand-off views, then the sign-off command
+# Sign-off: every stage to the final GDS, the ECO round, the hand-off views and release 1.0's layout for the
+# frozen check, then the sign-off command
 # and our own checks on the final files. Every check runs, and the target fails if any of them fails.
 # flat-timing and handoff-check read the parasitics of the sign-off run, so they come after it. Not run
 # in CI. The sign-off command has a line of its own, so that make -n only prints it.
@@ -379,7 +396,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef
+signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(RELEASE_1_0_DEF)
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/dpp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/dpp || echo sign-off >> $(SIGNOFF_FAILED)
