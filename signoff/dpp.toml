@@ -6,12 +6,6 @@ synth = "build/synth/dpp.v"
 def = "build/flow/final/dpp.def"
 gds = "build/flow/final/dpp.gds"
 
-# Release 1.1 is a new run from synthesis on the floorplan of release 1.0 (runs/release-1.1.rst), so the
-# outline and every pin stay as they were signed off.
-[frozen]
-start = "build/release-1.0/build/flow/final/dpp.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-
 # Modes
 
 [[mode]]
