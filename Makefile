@@ -154,7 +154,8 @@ $(HANDOFF)/dpp.lef: $(STAMPS)/handoff.hash
 # eco/timing.tcl then repairs timing on the parasitics as sign-off extracts them.
 R11_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: release-1.1 r11-handoff r11-views
+.PHONY: r11-src release-1.1 r11-handoff r11-views
+r11-src: $(R11)/src/patched
 release-1.1: $(R11)/final/dpp.gds
 r11-handoff: $(R11)/handoff/dpp.lef
 

@@ -1,29 +1,29 @@
 {
   "top": "dpp",
   "files": [
-    "build/eco/src/rtl/dpp_sync.sv",
-    "build/eco/src/rtl/dpp_clock_gate.sv",
-    "build/eco/src/rtl/dpp_mul.sv",
-    "build/eco/src/rtl/dpp_sram_256x256.sv",
-    "build/eco/src/rtl/dpp_sram_256x128.sv",
-    "build/eco/src/rtl/dpp_tile_in.sv",
-    "build/eco/src/rtl/dpp_config.sv",
-    "build/eco/src/rtl/dpp_transpose.sv",
-    "build/eco/src/rtl/dpp_rotbuf.sv",
-    "build/eco/src/rtl/dpp_sequencer.sv",
-    "build/eco/src/rtl/dpp_vfilter.sv",
-    "build/eco/src/rtl/dpp_hfilter.sv",
-    "build/eco/src/rtl/dpp_layer_fifo.sv",
-    "build/eco/src/rtl/dpp_blend.sv",
-    "build/eco/src/rtl/dpp_out.sv",
-    "build/eco/src/rtl/dpp.sv"
+    "build/release-1.1/src/rtl/dpp_sync.sv",
+    "build/release-1.1/src/rtl/dpp_clock_gate.sv",
+    "build/release-1.1/src/rtl/dpp_mul.sv",
+    "build/release-1.1/src/rtl/dpp_sram_256x256.sv",
+    "build/release-1.1/src/rtl/dpp_sram_256x128.sv",
+    "build/release-1.1/src/rtl/dpp_tile_in.sv",
+    "build/release-1.1/src/rtl/dpp_config.sv",
+    "build/release-1.1/src/rtl/dpp_transpose.sv",
+    "build/release-1.1/src/rtl/dpp_rotbuf.sv",
+    "build/release-1.1/src/rtl/dpp_sequencer.sv",
+    "build/release-1.1/src/rtl/dpp_vfilter.sv",
+    "build/release-1.1/src/rtl/dpp_hfilter.sv",
+    "build/release-1.1/src/rtl/dpp_layer_fifo.sv",
+    "build/release-1.1/src/rtl/dpp_blend.sv",
+    "build/release-1.1/src/rtl/dpp_out.sv",
+    "build/release-1.1/src/rtl/dpp.sv"
   ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.868, "target_ns": 0.868}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "dpp_tb",
-    "files": ["build/eco/src/tb/dpp_tb_pkg.sv", "build/eco/src/tb/dpp_tb.sv"],
+    "files": ["build/release-1.1/src/tb/dpp_tb_pkg.sv", "build/release-1.1/src/tb/dpp_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
