@@ -61,8 +61,8 @@ if {$spef ne ""} {
 }
 puts "flat_timing.tcl: $design at the $corner corner, parasitics $parasitics"
 
-# Timing endpoints that the outputs of some registers reach through logic. The scan inputs are left out,
-# because the chain links are timed in shift.
+# Timing endpoints that the outputs of some registers reach through logic. The scan inputs and the scan
+# outputs are left out, because the chain links are timed in shift.
 proc fanout_endpoints {registers} {
     set endpoints {}
     set seen [dict create]
@@ -72,7 +72,11 @@ proc fanout_endpoints {registers} {
         foreach net [get_nets -quiet -of_objects $front] {
             if {[dict exists $seen [get_full_name $net]]} continue
             dict set seen [get_full_name $net] 1
-            lappend endpoints {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+            foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+                if {![string match scan_out* [get_full_name $port]]} {
+                    lappend endpoints $port
+                }
+            }
             foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 set cell [get_cells -of_objects $load]
                 set timed [expr {[get_property $cell is_sequential] || [get_property $cell is_clock_gate]}]
