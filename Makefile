@@ -198,6 +198,17 @@ $(R11)/handoff/dpp.lef: $(STAMPS)/r11_handoff.hash
 	for corner in SS TT FF; do cp $(R11_RESULTS)/6_final.spef $(R11)/handoff/dpp_$$corner.spef; done
 	ls -l $(R11)/handoff
 
+# Where the ECO's cells stand in release 1.1, against the layout of release 1.0
+ECO_PICTURE := doc/images/dpp_eco.png
+R11_REGISTERS = u_blend.sof_waited u_blend.pacing u_blend.out_taken $(foreach bit,0 1 2 3,u_blend.ready_history[$(bit)]) \
+	$(foreach bit,0 1 2,u_blend.on_the_way[$(bit)])
+
+.PHONY: r11-picture
+r11-picture:
+	python3 scripts/eco_picture.py --start $(FINAL)/dpp.def --final $(R11)/final/dpp.def --image $(ECO_PICTURE) \
+		--registers $(R11_REGISTERS)
+	@test $$(stat -c %s $(ECO_PICTURE)) -lt 300000 || { echo "$(ECO_PICTURE) is 300 KB or more"; rm $(ECO_PICTURE); exit 1; }
+
 # Release 1.1's abstract and timing models are committed in eco/views/, as those of release 1.0 in views/.
 r11-views: $(R11)/handoff/dpp.lef
 	mkdir -p eco/views

@@ -9,10 +9,14 @@ synth = "build/release-1.1/synth/dpp.v"
 def = "build/release-1.1/final/dpp.def"
 gds = "build/release-1.1/final/dpp.gds"
 
-# The ECO adds cells to the signed-off layout of release 1.0 and moves none of its own.
+# The ECO adds cells to the signed-off layout of release 1.0. Two of release 1.0's hold buffers at port
+# inputs shift, and the clock tree gains the change's ten registers as sinks.
 [frozen]
 start = "build/flow/final/dpp.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["hold8128", "hold8225", "u_blend.sof_waited*", "u_blend.pacing*", "u_blend.out_taken*",
+          "u_blend.ready_history*", "u_blend.on_the_way*"]
+reason = "the timing round widens the port-input hold buffers hold8128 and hold8225 from BUFx2 to BUFx4, which keeps their centres and so shifts each one site left; the ten registers that the change adds hang on the clock leaf of u_blend.head_valid"
 
 # Modes
 

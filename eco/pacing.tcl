@@ -122,7 +122,7 @@ proc net_of {name} {
     if {[dict exists $::nets $name]} {
         return [dict get $::nets $name]
     }
-    set net [odb::dbNet_create $::block eco11_$name]
+    set net [odb::dbNet_create $::block eco11_net_$name]
     dict set ::nets $name $net
     return $net
 }

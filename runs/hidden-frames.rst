@@ -71,12 +71,40 @@ Every other frame start in every part reached the output in 4 cycles. The run wa
 blend's report tied to 0, with the sequencer comparing frame numbers wrongly, and with the bound cut to
 ``W + 40``.
 
-Left open
----------
+Left open in release 1.0, fixed in release 1.1
+----------------------------------------------
 
-Part ``swap`` shows that the frame after a hidden one, started without the head start that the blanking gives
-the layer, misses 21 panel slots in its second line at 2:1: the two pixels held in the output skid keep the
-single enable low half the time, and the second line's pass starts late. The interface counts a missing
-layer pixel as back-pressure, so no rule is broken, and the run prints the count rather than failing on it.
-Announcing a frame to the blend only once the layer FIFO is full would give that head start back, at the
-cost of a later start after every late tile frame; it is not built.
+Part ``swap`` showed that the frame after a hidden one, started without the head start that the blanking gives
+the layer, misses 21 panel slots in its second line at 2:1. The two base pixels taken during the wait stay
+in the output skid for the rest of the frame at the panel's pace, and the full skid holds the whole pipe,
+layer side included, about half the time. The interface counts a missing layer pixel as back-pressure, so no
+rule was broken, and the release 1.0 bench printed the count rather than failing on it.
+
+Release 1.1 fails the bench on any missed slot and fixes the case by pacing the base side after a held frame
+start (DR-21, ``eco/rtl.patch``). Two other fixes were tried on the bench first and not taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Part ``swap``, slots missed
+     - Frame starts
+     - Why not taken
+   * - Announce a frame only once the layer FIFO is full or holds its end mark
+     - 20
+     - up to 45 clocks later; part ``new_settings`` 124 clocks after its first band, limit 112
+     - the layer side still ran at half rate
+   * - Hold a second base pixel out of the base skid behind a waiting ``base_sof``, with the FIFO rule
+     - 15
+     - as with the FIFO rule
+     - one pixel of backlog still filled the skid
+   * - Let the layer side run free of ``pipe_en``
+     - 0
+     - unchanged
+     - breaks the requirement that the one enable holds every pipeline register
+   * - Pace the base side after a held frame start (taken)
+     - 0
+     - unchanged
+     - 
+
+The runs and the ECO that carries the change are in ``runs/release-1.1.rst``.
