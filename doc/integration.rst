@@ -9,9 +9,13 @@ estimates rest on the SRAM macros' typical-only views.
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout. The abstract and the timing models are also
-committed in ``views/``: ``make views`` copies them there from ``build/handoff``, and the sign-off run fails
-when the committed copies differ from the ones just built. The other views are not committed.
+The current release is 1.1, the layout of release 1.0 with one functional ECO (pacing after a held frame
+start). ``make r11-handoff`` builds its views from a clean checkout, in ``build/release-1.1/handoff``. The
+abstract and the timing models are also committed in ``eco/views/``: ``make r11-views`` copies them there,
+and the sign-off run fails when the committed copies differ from the ones just built. The other views are
+not committed. The abstract is the same as release 1.0's, since the ECO kept the pins and the outline, so a
+chip that placed release 1.0 only takes the new timing models, netlist, parasitics and GDS. Release 1.0's
+views stay in ``views/`` (``make handoff``, ``make views``).
 
 .. list-table::
    :header-rows: 1
@@ -19,18 +23,18 @@ when the committed copies differ from the ones just built. The other views are n
    * - View
      - File
    * - Layout
-     - ``build/handoff/dpp.gds``
+     - ``build/release-1.1/handoff/dpp.gds``
    * - Abstract
-     - ``views/dpp.lef``
+     - ``eco/views/dpp.lef``
    * - Timing models at SS, TT and FF
-     - ``views/dpp_SS.lib``, ``dpp_TT.lib``, ``dpp_FF.lib``
+     - ``eco/views/dpp_SS.lib``, ``dpp_TT.lib``, ``dpp_FF.lib``
    * - Netlist
-     - ``build/handoff/dpp.v``
+     - ``build/release-1.1/handoff/dpp.v``
    * - Parasitics
-     - ``build/handoff/dpp_SS.spef``, ``dpp_TT.spef``, ``dpp_FF.spef`` (one extraction: the kit has one set of
-       extraction rules)
+     - ``build/release-1.1/handoff/dpp_SS.spef``, ``dpp_TT.spef``, ``dpp_FF.spef`` (one extraction: the kit
+       has one set of extraction rules)
    * - Constraints
-     - ``build/handoff/dpp.sdc``
+     - ``build/release-1.1/handoff/dpp.sdc``
 
 Each timing model is written in a session of its own corner, from constraints without a driving cell, so
 that the fast model carries the fast clock-to-output. The SRAM macros inside have typical timing views only,
@@ -135,10 +139,12 @@ what is left of the 868 ps period.
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load. Every input
 but ``clk`` meets one buffer or inverter of its own inside the macro, so each input pin is one small load.
-Every ready and valid output comes from a register. Inside the macro, hold is met with 3.4 ps or more at FF
-in the sign-off run (a bank 0 write-data input of an SRAM), and the layout flow aims at 8 ps on its own
-extraction. A chip that times the macro flat, with its netlist and parasitics, may read a few ps less than
-that, and one that times it from the models sees only the port arcs.
+Every ready and valid output comes from a register. Inside the macro, hold is met with 7.6 ps or more at FF
+in both modes in the sign-off run of release 1.1 (tile-port input registers), against 3.4 ps at an SRAM
+write-data input in release 1.0. The ECO rounds of release 1.1 aim at 8 ps on the same extraction that
+sign-off runs, so that the margin is there for a chip that times the macro flat, with its netlist and
+parasitics, and may read a few ps less than the macro alone. A chip that times it from the models sees only
+the port arcs.
 
 Power
 -----
@@ -176,6 +182,11 @@ neighbouring units must respect.
   stop and start on any cycle. A base pixel leaves four cycles after it is accepted when nothing waits. The
   first layer pixels of a frame are ready about ``W + 50`` cycles after the previous frame's last layer pixel,
   which the panel's vertical blanking covers.
+- A base frame whose ``base_sof`` the macro held (after a hidden or late layer frame) is paced: its base
+  pixels go towards the output only as fast as the output took pixels in the last four clocks, until the
+  output takes on two edges in a row or a frame starts on time. The base port then sees the back-pressure
+  that the panel's pace gives, instead of the output skid, and at 2:1 the frame misses no panel slot (21
+  missed in release 1.0). The frame start itself keeps the ``W + 64`` rule.
 - The tile stream runs at about a quarter of its peak rate on average and fills a band in bursts of eight
   beats in nine clocks. The fetch unit must deliver the layer's tiles in rotated order, one frame after
   another, with no gap in the frame sequence.

@@ -167,7 +167,8 @@ during the wait. Those two pixels would sit in the output skid for the rest of t
 would hold the whole pipe, layer side included, about half the time. At 2:1 the layer then fell behind the
 covered base pixels, and part ``swap`` of ``test=hidden`` missed 21 panel slots in its second line.
 
-So a frame start that was held is paced. From the ``base_sof`` of such a frame, the blend lets a base pixel
+So, from release 1.1 on, a frame start that was held is paced. (Release 1.1 is release 1.0's layout with this
+change made by a functional ECO, ``eco/``.) From the ``base_sof`` of such a frame, the blend lets a base pixel
 into its stages only while no more pixels are on their way out (in the stages and the output skid) than the
 output took in the last four clocks, and one at least. The count is a register of its own, one up for each
 pixel that enters and one down for each that leaves, so ``pipe_en`` is not in its logic. At the panel's pace
