@@ -152,19 +152,17 @@ set AO22 AO22x1_ASAP7_75t_R
 set XOR2 XOR2x1_ASAP7_75t_R
 set FLOP SDFHx1_ASAP7_75t_R
 
-# Registers, with the names synthesis gives them. SDFH has only QN, so each state is read through an
-# inverter, and the synchronous reset gates each D input.
-set registers {
-    sof_waited u_blend.sof_waited$_SDFFE_PP0P_
-    pacing u_blend.pacing$_SDFFE_PP0P_
-    out_taken u_blend.out_taken$_SDFF_PP0_
-    history0 u_blend.ready_history\[0\]$_SDFF_PP0_
-    history1 u_blend.ready_history\[1\]$_SDFF_PP0_
-    history2 u_blend.ready_history\[2\]$_SDFF_PP0_
-    history3 u_blend.ready_history\[3\]$_SDFF_PP0_
-    count0 u_blend.on_the_way\[0\]$_SDFF_PP0_
-    count1 u_blend.on_the_way\[1\]$_SDFF_PP0_
-    count2 u_blend.on_the_way\[2\]$_SDFF_PP0_
+# Registers, with the names synthesis gives them, brackets escaped as the database holds them. SDFH has only
+# QN, so each state is read through an inverter, and the synchronous reset gates each D input.
+set registers {}
+lappend registers sof_waited {u_blend.sof_waited$_SDFFE_PP0P_}
+lappend registers pacing {u_blend.pacing$_SDFFE_PP0P_}
+lappend registers out_taken {u_blend.out_taken$_SDFF_PP0_}
+foreach bit {0 1 2 3} {
+    lappend registers history$bit [format {u_blend.ready_history\[%d\]$_SDFF_PP0_} $bit]
+}
+foreach bit {0 1 2} {
+    lappend registers count$bit [format {u_blend.on_the_way\[%d\]$_SDFF_PP0_} $bit]
 }
 foreach {state name} $registers {
     add_cell $name $FLOP [list D ${state}_d CLK clock SE scan_enable QN ${state}_n]
