@@ -51,7 +51,7 @@ INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl
 INPUTS_handoff = $(STAMPS)/eco.hash flow/views.tcl
 INPUTS_r11_src = eco/rtl.patch eco/tb.patch $(RTL_FILES) tb/dpp_tb_pkg.sv tb/dpp_tb.sv
 INPUTS_r11_synth = $(STAMPS)/r11_src.hash eco/design.json tools/synth.tcl constraints/dpp.sdc
-INPUTS_r11_pacing = $(STAMPS)/eco.hash eco/pacing.tcl
+INPUTS_r11_pacing = $(STAMPS)/eco.hash eco/pacing.tcl scripts/scan_chains.py
 INPUTS_r11_timing = $(STAMPS)/r11_pacing.hash eco/timing.tcl eco/extract_rcx.tcl flow/port_buffers.tcl \
 	flow/pre_final_report.tcl flow/post_final_report.tcl
 INPUTS_r11_handoff = $(STAMPS)/r11_timing.hash flow/views.tcl
@@ -173,8 +173,10 @@ $(R11)/synth/dpp.v: $(STAMPS)/r11_synth.hash
 	cat $(R11)/synth/counts.txt
 
 $(R11_RESULTS)/7_pacing.odb: $(STAMPS)/r11_pacing.hash
+	mkdir -p $(R11)
+	python3 scripts/scan_chains.py $(FINAL)/dpp.v $(R11)/chains-1.0.svh --members $(R11)/chains-1.0.tsv
 	$(FLOW_RUN) FLOW_VARIANT=r11 RUN_SCRIPT=$(abspath eco/pacing.tcl) RUN_LOG_NAME_STEM=7_pacing \
-		START_DB=$(abspath $(ECO_RESULTS)/6_final.odb)
+		START_DB=$(abspath $(ECO_RESULTS)/6_final.odb) CHAINS=$(abspath $(R11)/chains-1.0.tsv)
 
 $(R11)/final/dpp.gds: $(STAMPS)/r11_timing.hash $(R11)/synth/dpp.v
 	$(FLOW_RUN) FLOW_VARIANT=r11 RUN_SCRIPT=$(abspath eco/timing.tcl) RUN_LOG_NAME_STEM=7_timing \

@@ -245,15 +245,73 @@ foreach iterm $readers {
 }
 puts "pacing.tcl: [llength $readers] readers of go moved to go_paced"
 
-# Scan: the new registers join the chain right before head_valid, in the order above.
-set chain_in [pin_net $head_valid SI]
-[$head_valid findITerm SI] disconnect
-set previous $chain_in
-foreach {state name} $registers {
-    [[find_inst $name] findITerm SI] connect $previous
-    set previous [net_of ${state}_n]
+# Scan: each new register joins the chain that is shortest at that point, right before that chain's scan
+# flop nearest to go's gate, so that the chains stay within one flop of each other. The chains of release 1.0
+# come from its netlist (CHAINS, written by scripts/scan_chains.py), with the database's escaped names.
+set chain_file [open $::env(CHAINS)]
+set lengths [dict create]
+set members [dict create]
+foreach line [split [string trim [read $chain_file]] \n] {
+    lassign [split $line \t] chain position name
+    dict incr lengths $chain
+    dict lappend members $chain [string map {[ \\[ ] \\]} $name]
 }
-[$head_valid findITerm SI] connect $previous
+close $chain_file
+if {[dict size $lengths] != 8} {
+    error "pacing.tcl: [dict size $lengths] chains in $::env(CHAINS), 8 expected"
+}
+
+lassign [$go_gate getLocation] site_x site_y
+proc nearest_scan_flop {names} {
+    set best ""
+    foreach name $names {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} {
+            error "pacing.tcl: chain member $name is not in the database"
+        }
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $::site_x) + abs($y - $::site_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    return [lindex $best 1]
+}
+
+# Where a chain's nearest flop is far from the change, the link runs through a buffer at each end, so that
+# neither the flop ahead nor the new register drives the long wire itself.
+set FAR 20000
+set BUF BUFx2_ASAP7_75t_R
+set place_at [dict create]
+set chain_links {}
+foreach {state name} $registers {
+    set shortest ""
+    dict for {chain length} $lengths {
+        if {$shortest eq "" || $length < [dict get $lengths $shortest]} {
+            set shortest $chain
+        }
+    }
+    set next [nearest_scan_flop [dict get $members $shortest]]
+    set link [[$next findITerm SI] getNet]
+    lappend chain_links $link
+    [$next findITerm SI] disconnect
+    lassign [$next getLocation] next_x next_y
+    if {abs($next_x - $site_x) + abs($next_y - $site_y) > $FAR} {
+        dict set nets ${state}_link_in $link
+        set buffer [add_cell eco11_${state}_scan_in $BUF [list A ${state}_link_in Y ${state}_scan_in]]
+        dict set place_at $buffer [list $next_x $next_y]
+        [[find_inst $name] findITerm SI] connect [net_of ${state}_scan_in]
+        set buffer [add_cell eco11_${state}_scan_out $BUF [list A ${state}_n Y ${state}_scan_out]]
+        [$next findITerm SI] connect [net_of ${state}_scan_out]
+    } else {
+        [[find_inst $name] findITerm SI] connect $link
+        [$next findITerm SI] connect [net_of ${state}_n]
+    }
+    dict incr lengths $shortest
+    puts "pacing.tcl: $name joins chain $shortest before [$next getName]"
+}
+puts "pacing.tcl: chain lengths [dict values $lengths]"
 
 # Supplies of the new cells
 global_connect
@@ -262,7 +320,11 @@ global_connect
 # legalised, into sites that the fill gives up.
 set origin [$go_gate getLocation]
 foreach inst $created {
-    $inst setLocation {*}$origin
+    if {[dict exists $place_at $inst]} {
+        $inst setLocation {*}[dict get $place_at $inst]
+    } else {
+        $inst setLocation {*}$origin
+    }
     $inst setPlacementStatus PLACED
 }
 set locked {}
@@ -278,10 +340,11 @@ foreach inst $locked {
 }
 set moved 0
 foreach inst $created {
+    set target [expr {[dict exists $place_at $inst] ? [dict get $place_at $inst] : $origin}]
     lassign [$inst getLocation] x y
-    set moved [expr {max($moved, abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]))}]
+    set moved [expr {max($moved, abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]))}]
 }
-puts "pacing.tcl: [llength $created] cells placed within [expr {$moved / 1000.0}] um of [$go_gate getName]"
+puts "pacing.tcl: [llength $created] cells placed, each within [expr {$moved / 1000.0}] um of its spot"
 
 # Routing of every net that gained or lost a pin
 set touched {}
@@ -292,10 +355,12 @@ foreach name [dict keys $nets] {
     }
     lappend touched [$net getName]
 }
-if {[$chain_in getWire] ne "NULL"} {
-    odb::dbWire_destroy [$chain_in getWire]
+foreach link [lsort -unique $chain_links] {
+    if {[$link getWire] ne "NULL"} {
+        odb::dbWire_destroy [$link getWire]
+    }
+    lappend touched [$link getName]
 }
-lappend touched [$chain_in getName]
 puts "pacing.tcl: [llength $touched] nets to route"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_pacing_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/7_pacing_drc.rpt -droute_end_iter 64 -verbose 1

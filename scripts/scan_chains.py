@@ -393,6 +393,7 @@ def main():
     parser.add_argument("include", help="SystemVerilog include to write for the testbench")
     parser.add_argument("--liberty", action="append",
                         help="cell libraries (default: the ASAP7 platform's slow corner)")
+    parser.add_argument("--members", help="also write each chain's flops, in order, to this table")
     args = parser.parse_args()
 
     libraries = args.liberty
@@ -441,6 +442,11 @@ def main():
             print("FAIL: %s" % problem)
         return 1
     write_include(args.include, chains)
+    if args.members:
+        with open(args.members, "w") as handle:
+            for chain, (elements, _) in enumerate(chains):
+                for position, (instance, _, _) in enumerate(elements):
+                    handle.write("%d\t%d\t%s\n" % (chain, position, instance.lstrip("\\")))
     print("PASS: %d chains of %s flops, written to %s" % (CHAINS, " ".join(map(str, lengths)), args.include))
     return 0
 
