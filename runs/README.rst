@@ -249,3 +249,14 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS, 30 checks, record compared; release 1.0
      - :doc:`release-1.0`
+   * - 37851d6
+     - 6
+     - release 1.1: functional ECO on release 1.0's layout, timing rounds, sign-off, recorded
+     - +9.9 (sign-off +10.0)
+     - 0
+     - +8.1 (sign-off +8.0 at FF, +22.2 at SS)
+     - 
+     - 0
+     - SIGNOFF PASS dpp-1.1, 30 checks; frozen: 187 cells added, 0 removed, 22 resized, 2 moved; 1,767 hold buffers
+     - :doc:`release-1.1`
+

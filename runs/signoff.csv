@@ -13,3 +13,17 @@ dpp,setup_slack_ns,0.012303
 dpp,synth_cells,47662
 dpp,timed_endpoints,64713
 dpp,wire_length_um,745526
+dpp-1.1,bench_source_pixels_per_clock,1.8805
+dpp-1.1,cell_area_um2,9948.17
+dpp-1.1,core_area_um2,55548.4
+dpp-1.1,die_area_um2,56599.4
+dpp-1.1,excepted_endpoints,12
+dpp-1.1,exceptions,7
+dpp-1.1,hold_slack_ns,0.008031
+dpp-1.1,max_delays_ns,17.604
+dpp-1.1,period_ns,0.868
+dpp-1.1,power_mw,79.9452
+dpp-1.1,setup_slack_ns,0.009972
+dpp-1.1,synth_cells,47692
+dpp-1.1,timed_endpoints,64753
+dpp-1.1,wire_length_um,747072

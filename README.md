@@ -13,48 +13,60 @@ buffer yellow, sequencer brown, vertical filter blue, horizontal filter green, l
 output pink, SRAMs grey, pins as ticks on the edges. Buffers added in layout count with the unit they serve.
 The routed layout is `doc/images/dpp_routed.png`; `make picture` draws both from the final layout.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `4e8f2d5`. `make signoff SIGNOFF_ARGS=--release` on a clean clone of it rebuilt every
-stage and ended with `SIGNOFF PASS`: 30 checks passed with the release bars, nothing pending, and its
-figures equal the recorded ones of the run at `a9eef5f` (`record`, 16 of 16). The project's checks passed on
-the same files (`runs/release-1.0.rst`). The release holds the RTL frozen at `5cfc453`, the layout and its
-hand-off views (GDS, LEF and Liberty at SS, TT and FF, netlist, SPEF, SDC; the LEF and Liberty committed in
-`views/`), and `doc/integration.rst`. In the release run the workload held 1.8805 source pixels per clock,
-and at least 1.90 over any 360-clock window across a bank swap, and the flat timing of the pipe-enable and
-coefficient-broadcast endpoints was met at SS and FF with at least 17.4 ps of setup and 27.5 ps of hold. What
-stays open is listed under Closed and open below.
+Release 1.1 is release 1.0's signed-off layout with one functional ECO: a base frame whose start was held
+(after a hidden or late layer frame) is paced, so that at the panel's pace its held base pixels no longer
+fill the output skid and stall the whole pipe. In release 1.0 the frame after a hidden one missed 21 panel
+slots at 2:1 (`test=hidden`, part `swap`); in release 1.1 no part misses any (DR-21, `runs/release-1.1.rst`).
+The RTL, bench and scripts of release 1.0 stay as they are, and the change lives in `eco/`: `rtl.patch` and
+`tb.patch`, which `make` applies to a copy, `pacing.tcl`, which adds the change's 87 cells to release 1.0's
+final database by name and routes the 111 nets they touch, and `timing.tcl`, whose repair rounds now read
+the parasitics as the sign-off command extracts them. That gave hold at FF a margin of 8.0 ps, where release
+1.0 had 3.4 ps. Release 1.1's sign-off configuration is `eco/dpp.toml`, with the same limits and a frozen
+table that keeps release 1.0's ports, pins, pin order, outline, placement and clock tree; its views are in
+`eco/views/`, and its LEF is release 1.0's.
+
+**Release 1.1 is signed off.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `37851d6`
+built release 1.0, the ECO and the views, and the sign-off command ended with `SIGNOFF PASS dpp-1.1`: 30
+checks passed, nothing pending, `frozen` among them (cells added 187, removed 0, resized 22, moved 2, both
+listed with their reason, nets rerouted 350). The project's checks passed on the same files
+(`runs/release-1.1.rst`). RELEASE_RUN
+
+Release 1.0 is commit `4e8f2d5` (tag `v1.0`), signed off with `make signoff SIGNOFF_ARGS=--release` on a
+clean clone (`runs/release-1.0.rst`, SIGNOFF PASS, 30 checks). Its RTL, bench, scripts and sign-off
+configuration are unchanged in later commits, so `make eco` (or `make handoff`) rebuilds its layout and views
+from any later checkout, and `make release-1.1` builds that layout and then the ECO on it. `make signoff
+RELEASE=1.0` runs release 1.0's sign-off configuration again; it has not been run since release 1.0.
 
 ## Targets and results
 
-**The block is signed off.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `a9eef5f`
-rebuilt every stage to GDS and the hand-off views, and the sign-off command ended with `SIGNOFF PASS`: 29
-checks passed, none failed, nothing pending (`runs/signoff-4.rst`, figures in `runs/signoff.csv`). The
-project's checks passed on the same final files. Every figure below comes from that run unless the row
-says otherwise. The RTL is frozen at `5cfc453`, which abandons hidden layer frames (DR-19).
+Every figure below comes from that run of release 1.1 unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, func | 1.152 GHz (868 ps), 26 ps uncertainty, 5% OCV | +12.3 ps, TNS 0 (+175.8 ps at TT, +233.2 ps at FF) | sign-off `slack` |
-| Hold, func | 8 ps uncertainty | +3.4 ps at FF, +19.5 ps at SS, TNS 0 | sign-off `slack` |
-| Scan shift | 200 MHz, 8 chains | setup +2,553.7 ps at SS, hold +3.4 ps at FF, TNS 0; 8 chains of 1,870 to 1,871 flops | sign-off `slack`, `make scan-sim` |
-| Clock skew | within 80 ps | 36.8 ps at the registers (sign-off); 41.4 ps at SS and 29.9 ps at FF over flops and SRAM clock pins, SRAMs 16.8 ps ahead of the mean flop, insertion 325 ps at SS | sign-off `clocks`, `make skew` |
+| Setup at SS, 0.63 V, 100 C, func | 1.152 GHz (868 ps), 26 ps uncertainty, 5% OCV | +10.0 ps, TNS 0 (+174.9 ps at TT, +233.3 ps at FF); release 1.0 +12.3 ps | sign-off `slack` |
+| Hold, func and shift | 8 ps uncertainty | +8.0 ps at FF, +13.4 ps at TT, +22.2 ps at SS, TNS 0; release 1.0 +3.4 ps at FF | sign-off `slack` |
+| Scan shift | 200 MHz, 8 chains | setup +2,551.0 ps at SS; 8 chains of 1,872 to 1,873 flops, 0 mismatches | sign-off `slack`, `make scan-sim` |
+| Clock skew | within 80 ps | 36.8 ps at the registers (sign-off); 41.4 ps at SS and 29.9 ps at FF over flops and SRAM clock pins, insertion 328 ps at SS | sign-off `clocks`, `make skew` |
 | Port budgets | tile 350, base 435, output 390, status 305 ps | in the constraints; port registers within 17.2 ps of their mean clock arrival; every input buffered | sign-off `sdc`, `clocks`, `electrical` |
-| Outline | near 1.6:1 at 56% utilization; die at most 57,300 um2 | die 188.51 x 300.24 um (56,599 um2), core 186.35 x 298.08 um (1.600), utilization 56.03% | sign-off `goals`, `make layout-report` |
+| Outline | near 1.6:1 at 56% utilization; die at most 57,300 um2 | die 188.51 x 300.24 um (56,599 um2), core 186.35 x 298.08 um (1.600), utilization 56.06%; outline, pins and pin order those of release 1.0 | sign-off `goals`, `frozen`, `make layout-report` |
 | Edges | tile and status west, base and output east | 294 pins west, 68 east, 20 south | `make layout-report` |
 | Layers | signals M1 to M7, M8 and M9 power only | as specified | sign-off `routing`, `make layout-report` |
-| Static IR drop (estimate) | 2% per rail | 1.27% on VSS, 1.24% on VDD (8.9 mV) | sign-off `ir` |
-| SLVT share | at most 28% of cells | 5.7% (3,171 of 55,291) | `make layout-report` |
-| Pipe-enable endpoints (1,069) | worst slack at both corners | setup +140.8 ps at SS, +462.6 ps at FF; hold +113.5 ps at SS, +52.3 ps at FF | `make flat-timing` on the sign-off parasitics |
-| Coefficient-broadcast endpoints (1,203) | worst slack at both corners | setup +17.4 ps at SS, +288.4 ps at FF; hold +63.8 ps at SS, +27.5 ps at FF | `make flat-timing` on the sign-off parasitics |
+| Static IR drop (estimate) | 2% per rail | 1.27% (8.9 mV) | sign-off `ir` |
+| SLVT share | at most 28% of cells | 5.7% (3,172 of 55,478) | `make layout-report` |
+| Pipe-enable endpoints (1,074) | worst slack at both corners | setup +140.2 ps at SS, +462.3 ps at FF; hold +110.3 ps at SS, +44.4 ps at FF | `make flat-timing` on the sign-off parasitics |
+| Coefficient-broadcast endpoints (1,200, scan outputs left out) | worst slack at both corners | setup +17.4 ps at SS, +394.0 ps at FF; hold +63.8 ps at SS, +27.5 ps at FF | `make flat-timing` on the sign-off parasitics |
 | Sustained source rate at 2:1 | at least 1.0 pixel per clock, across band swaps | 1.8805 over the run; lowest 1.90 over any 360-clock window across a bank swap, 13 swaps | bench `test=workload` |
-| Base latency without back-pressure | at most 6 cycles | 4 (`test=panel`); 4 to 5 in `test=hidden` except the frame start held after a hidden layer frame, which meets its own rule (at most 111 of W + 64 clocks) | bench |
-| Cells | about 50,000 (estimate) | 47,662 after synthesis, 55,291 placed with buffers and tree | sign-off `size`, `placement` |
-| Hold buffers | about 6,000 (plan) | 1,668: 612 port inputs, 348 SRAM inputs, 169 scan shift, 539 register to register | `make hold-buffers` |
-| Equivalence, DRC, LVS | clean | final netlist proved equal to the RTL; 0 DRC and router violations; LVS clean | sign-off `rtl`, `equiv`, `drc`, `lvs` |
+| Panel slots after a hidden layer frame | none missed | 0 in every part of `test=hidden` (21 in part `swap` in release 1.0) | bench `test=hidden` |
+| Base latency without back-pressure | at most 6 cycles | 4 (`test=panel`); frame starts held after a hidden layer frame meet their own rule (at most 111 of W + 64 clocks) | bench |
+| Cells | about 50,000 (estimate) | 47,692 after synthesis, 55,478 placed with buffers and tree | sign-off `size`, `placement` |
+| Hold buffers | about 6,000 (plan) | 1,767: 620 port inputs, 384 SRAM inputs, 190 scan shift, 573 register to register (99 added by the ECO) | `make hold-buffers` |
+| Equivalence | proved | `equiv`: final netlist equal to the synthesized patched RTL (proof); `rtl`: final netlist against the RTL, 1,011 of 47,936 compare points (the multipliers' products) on 20,000 random cycles, the rest proved; `make equiv` (CI): release 1.0's placed netlist equal to its RTL (proof) | sign-off `equiv`, `rtl`; `make equiv` |
+| DRC, LVS | clean | 0 DRC and router violations; LVS clean | sign-off `drc`, `routing`, `lvs` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 30 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | Power on the workload (estimate) | | 79.9 mW, 56.4 mW of it in the SRAM macros | sign-off `power` |
-| Hand-off views | GDS, LEF, netlist, Liberty | rebuilt views equal the committed ones; read back within 13.0 ps of the netlist at every stream port | sign-off `rebuilt`, `make handoff-check` |
+| Hand-off views | GDS, LEF, netlist, Liberty | rebuilt views equal the committed ones in `eco/views/`; LEF equal to release 1.0's; read back within 13.0 ps of the netlist at every stream port | sign-off `rebuilt`, `make handoff-check` |
 
 Figures that pass through the SRAM macros (their timing, power and the IR drop) rest on typical-only views
 and are estimates. `runs/` holds the table of runs and a record of each run that decided something.
@@ -63,51 +75,53 @@ and are estimates. `runs/` holds the table of runs and a record of each run that
 
 Closed: the specification and review table (`doc/`), the reference model, the RTL at full size with
 `HTAPS` 6, the testbench (twelve runs, all in the sign-off list), constraints for both modes, the flow from
-synthesis to GDS with a scripted ECO stage, the hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT
-and FF each written in a session of its own, netlist, SPEF, SDC, with the LEF and Liberty committed in
-`views/`), the integration notes (`doc/integration.rst`), `make signoff`, and the project's own checks
-(`make xcheck`, `scan-sim`, `layout-report`, `skew`, `flat-timing`, `handoff-check`). The RTL freeze moved
-from `1982fc9` to `5cfc453` for the hidden-frame fix; a later RTL change needs a reason from a report, a
-review or a failing test, given in its commit message.
+synthesis to GDS with a scripted ECO stage, the hand-off views, the integration notes
+(`doc/integration.rst`), `make signoff`, and the project's own checks (`make xcheck`, `scan-sim`,
+`layout-report`, `skew`, `flat-timing`, `handoff-check`). Release 1.0 is frozen: its RTL at `5cfc453`, its
+bench and its scripts. Release 1.1 changes it only through `eco/`.
 
 Open and weak points:
 
-- After a hidden layer frame the next base frame waits for the rest of the hidden frame's tiles and its own
-  first band (the rule in `doc/spec.rst`, Layer and blend), and at 2:1 it can then miss panel slots in its
-  first lines (21 in `test=hidden`, part `swap`), because it starts without the blanking's head start.
-  Software that knows a frame will be hidden should clear `layer_enable` (`runs/hidden-frames.rst`).
-- Hold at FF is met by 3.4 ps, at an SRAM write-data input. The flow's parasitics clock the SRAMs later
-  against their writing registers than the sign-off extraction does, so the ECO round's 8 ps read 3.4 ps at
-  sign-off there, and 136 of the 348 SRAM-input hold buffers are surplus (`runs/hold-buffers.rst`).
 - A control mutant in the sequencer (`state == BANKS` stuck at 1 for `pass_taps`) survives. It changes the
   register only between passes, where no column is injected, so no port can tell; the sign-off command does
   not prove that.
+- The equivalence proofs differ in reach. `equiv` proves release 1.1's final netlist equal to the
+  synthesized patched RTL. `rtl` compares it with the RTL itself, and there the multipliers' products (about
+  1,000 of 48,000 compare points) rest on 20,000 random cycles rather than a proof. `make equiv` in CI
+  proves the placed netlist of release 1.0's flow equal to release 1.0's RTL.
+- The ECO's timing round widened two of release 1.0's port-input hold buffers (`hold8128`, `hold8225`) and
+  so shifted each by one site; the frozen table lists them with that reason.
+- The final reports and the hand-off timing models still come from the layout tool's own extraction; only
+  the ECO's repair rounds use the sign-off extraction (`tools/README.rst`).
 - No chip-level run has used the hand-off views; they are read back in a small top only.
 
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the model's tests, the bench with
-coverage and mutants through the sign-off command, synthesis through global placement with the floorplan and
-scan checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the placed
-layout. `make eco` builds the layout to GDS, `make handoff` the hand-off views (`make views` then copies the abstract
-and the models into `views/` for the commit), and `make signoff` rebuilds everything from
-the checkout, runs the sign-off command (`signoff run signoff/dpp.toml`) and then the project's checks on the
-final files (about 50 minutes). The
-sign-off command `signoff` must be installed; the synthesis, layout, simulation and equivalence tools are
-listed in `tools/README.rst`.
+coverage and mutants through the sign-off command for release 1.0 and for release 1.1 (on the patched copy
+of the RTL and bench), synthesis through global placement with the floorplan and scan checks, the
+equivalence of the placed netlist with the RTL, and the early sign-off run on the placed layout.
+`make eco` builds release 1.0's layout to GDS and `make release-1.1` the ECO on it; `make r11-handoff`
+builds release 1.1's hand-off views (`make r11-views` copies the abstract and the models into `eco/views/`
+for the commit), and `make handoff` and `make views` do the same for release 1.0. `make signoff` rebuilds
+everything from the checkout, runs the sign-off command on release 1.1 (`signoff run eco/dpp.toml`) and then
+the project's checks on its final files, in about an hour; `make signoff RELEASE=1.0` does the same for
+release 1.0. The sign-off command `signoff` must be installed; the synthesis, layout, simulation and
+equivalence tools are listed in `tools/README.rst`.
 
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification (`spec.rst`), interface (`interface.rst`), integration notes, design review |
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the block, one module per file (release 1.0) |
 | `sim/` | Simulation models of the SRAM macros |
 | `model/` | Bit-exact reference model in Python and its tests |
-| `tb/` | Self-checking top-level testbench |
+| `tb/` | Self-checking top-level testbench (release 1.0) |
 | `tests/` | Test inputs and the project's own reset and scan benches |
 | `constraints/` | Timing constraints of both modes |
-| `flow/` | Floorplan, pins, macros, power grid, scan, placement, clock tree, routing and ECO scripts |
+| `flow/` | Floorplan, pins, macros, power grid, scan, placement, clock tree, routing and ECO scripts of release 1.0 |
+| `eco/` | Release 1.1: RTL and bench patches, the functional and timing ECO scripts, sign-off configuration, views |
 | `scripts/` | The project's own checks and pictures |
-| `signoff/` | Sign-off configuration, locked limits and the list of open items |
+| `signoff/` | Sign-off configuration of release 1.0, locked limits and the list of open items |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `views/` | Committed abstract and timing models, copied from the hand-off build by `make views` |
+| `views/` | Release 1.0's abstract and timing models, copied from the hand-off build by `make views` |
 | `runs/` | Table and records of the runs |
