@@ -105,8 +105,9 @@ path from it to a port.
 Scan
 ----
 
-Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,870 or 1,871 flops each. Within a
-chain the flops follow the clock tree's leaves, so that few links need a hold buffer. Shift runs at
+Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,872 or 1,873 flops each in release
+1.1 (1,870 or 1,871 in release 1.0; the ECO put one or two new registers on each). Within a chain the flops
+follow the clock tree's leaves, so that few links need a hold buffer. Shift runs at
 200 MHz with ``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip enables are held off
 in test mode, and the two flops of the reset synchronizer are the only flops off the chains. In functional
 operation ``scan_en`` and ``scan_mode`` must be tied to 0 and ``scan_in`` to a fixed level, and
@@ -139,7 +140,7 @@ what is left of the 868 ps period.
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load. Every input
 but ``clk`` meets one buffer or inverter of its own inside the macro, so each input pin is one small load.
-Every ready and valid output comes from a register. Inside the macro, hold is met with 7.6 ps or more at FF
+Every ready and valid output comes from a register. Inside the macro, hold is met with 8.0 ps or more at FF
 in both modes in the sign-off run of release 1.1 (tile-port input registers), against 3.4 ps at an SRAM
 write-data input in release 1.0. The ECO rounds of release 1.1 aim at 8 ps on the same extraction that
 sign-off runs, so that the margin is there for a chip that times the macro flat, with its netlist and
