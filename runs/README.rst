@@ -260,3 +260,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - SIGNOFF PASS dpp-1.1, 30 checks; frozen: 187 cells added, 0 removed, 22 resized, 2 moved; 1,767 hold buffers
      - :doc:`release-1.1`
 
+   * - 3f9c458
+     - 6
+     - release 1.1: sign-off, full run with the release bars
+     - sign-off +10.0
+     - 0
+     - sign-off +8.0 at FF, +22.2 at SS
+     - 
+     - 0
+     - SIGNOFF PASS dpp-1.1, 31 checks, record compared, nothing pending; release 1.1 (tag v1.1)
+     - :doc:`release-1.1`

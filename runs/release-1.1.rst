@@ -215,6 +215,31 @@ um with the pins of release 1.0. ``make flat-timing``, with the scan outputs now
    pipe enable            FF       1074       462.3       44.4
    coefficient broadcast  FF       1200       394.0       27.5
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 3f9c458 (tag ``v1.1``) built release 1.0, the
+ECO and the views again from the checkout and ran the sign-off command with the release bars, then the
+project's checks, in 42 min 6 s. Every figure that the recorded run wrote came out equal to it, and so did
+the project's checks (the same chains, skew, flat-timing and hand-off figures as above).
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 402 s
+   PASS  equiv        6 of 6 items passed, 433 s
+   PASS  slack        45 of 45 items passed, 445 s
+   PASS  rtl          7 of 7 items passed, 1264 s
+           note: not a full proof: 1011 of 47936 compare points rest on 20000 random cycles (u_blend.g_channel[0].u_mul.high_product[10], ...)
+   PASS  mutants      2 of 2 items passed, 1993 s
+           note: survivor 108 (control): build/release-1.1/src/rtl/dpp_sequencer.sv:518: 'state == BANKS' stuck at 1 ...
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_source_pixels_per_clock=1.8805 synth_cells=47692 die_area_um2=56599 core_area_um2=55548
+     cell_area_um2=9948.2 wire_length_um=7.4707e+05 power_mw=79.945 period_ns=0.868 setup_slack_ns=0.009972
+     hold_slack_ns=0.008031 timed_endpoints=64753 exceptions=7 excepted_endpoints=12 max_delays_ns=17.604
+   SIGNOFF PASS dpp-1.1: 31 passed; not applicable: antenna, levels, faults
+   handoff_compare.py: PASS, every stream port within 15 ps at SS, TT, FF
+   make signoff: no check failed; the sign-off verdict above says whether release 1.1 is signed off
+
 Not checked: the ECO against a chip that uses the views, and the release 1.0 configuration
 (``make signoff RELEASE=1.0``), which was not run again.
 

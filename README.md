@@ -31,7 +31,10 @@ table that keeps release 1.0's ports, pins, pin order, outline, placement and cl
 built release 1.0, the ECO and the views, and the sign-off command ended with `SIGNOFF PASS dpp-1.1`: 30
 checks passed, nothing pending, `frozen` among them (cells added 187, removed 0, resized 22, moved 2, both
 listed with their reason, nets rerouted 350). The project's checks passed on the same files
-(`runs/release-1.1.rst`). RELEASE_RUN
+(`runs/release-1.1.rst`). Then `make signoff SIGNOFF_ARGS=--release` on a clean clone of commit `3f9c458`
+(tag `v1.1`, release 1.1) ended with `SIGNOFF PASS dpp-1.1`: 31 checks passed with the release bars, nothing
+pending, the recorded figures compared and equal, and every project check passed on the same files, in 42
+min 6 s.
 
 Release 1.0 is commit `4e8f2d5` (tag `v1.0`), signed off with `make signoff SIGNOFF_ARGS=--release` on a
 clean clone (`runs/release-1.0.rst`, SIGNOFF PASS, 30 checks). Its RTL, bench, scripts and sign-off
@@ -78,7 +81,8 @@ Closed: the specification and review table (`doc/`), the reference model, the RT
 synthesis to GDS with a scripted ECO stage, the hand-off views, the integration notes
 (`doc/integration.rst`), `make signoff`, and the project's own checks (`make xcheck`, `scan-sim`,
 `layout-report`, `skew`, `flat-timing`, `handoff-check`). Release 1.0 is frozen: its RTL at `5cfc453`, its
-bench and its scripts. Release 1.1 changes it only through `eco/`.
+bench and its scripts. Release 1.1 changes it only through `eco/`. Release 1.1 is signed off
+with the release bars at `3f9c458` (tag `v1.1`).
 
 Open and weak points:
 
