@@ -13,8 +13,6 @@ STAMPS := build/stamps
 ECO_RESULTS := $(FLOW_OUT)/results/asap7/dpp/eco
 FINAL := $(FLOW_OUT)/final
 HANDOFF := build/handoff
-R11 := build/release-1.1
-R11_RESULTS := $(FLOW_OUT)/results/asap7/dpp/r11
 
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -49,12 +47,6 @@ INPUTS_route = $(STAMPS)/global_route.hash
 INPUTS_final = $(STAMPS)/route.hash flow/pre_final_report.tcl flow/post_final_report.tcl
 INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl
 INPUTS_handoff = $(STAMPS)/eco.hash flow/views.tcl
-INPUTS_r11_src = eco/rtl.patch eco/tb.patch $(RTL_FILES) tb/dpp_tb_pkg.sv tb/dpp_tb.sv
-INPUTS_r11_synth = $(STAMPS)/r11_src.hash eco/design.json tools/synth.tcl constraints/dpp.sdc
-INPUTS_r11_pacing = $(STAMPS)/eco.hash eco/pacing.tcl scripts/scan_chains.py
-INPUTS_r11_timing = $(STAMPS)/r11_pacing.hash eco/timing.tcl eco/extract_rcx.tcl flow/port_buffers.tcl \
-	flow/pre_final_report.tcl flow/post_final_report.tcl
-INPUTS_r11_handoff = $(STAMPS)/r11_timing.hash flow/views.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -70,10 +62,6 @@ $(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb
 $(STAMPS)/eco.hash: $(RESULTS)/6_final.gds
 $(STAMPS)/handoff.hash: $(FINAL)/dpp.gds
-$(STAMPS)/r11_synth.hash: $(R11)/src/patched
-$(STAMPS)/r11_pacing.hash: $(FINAL)/dpp.gds
-$(STAMPS)/r11_timing.hash: $(R11_RESULTS)/7_pacing.odb
-$(STAMPS)/r11_handoff.hash: $(R11)/final/dpp.gds
 
 # Synthesis
 $(SYNTH_OUT)/dpp.v: $(STAMPS)/synth.hash
@@ -147,74 +135,6 @@ $(HANDOFF)/dpp.lef: $(STAMPS)/handoff.hash
 	cp $(FINAL)/dpp.gds $(FINAL)/dpp.v $(HANDOFF)/
 	for corner in SS TT FF; do cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dpp_$$corner.spef; done
 	ls -l $(HANDOFF)
-
-# Release 1.1: an ECO on the routed layout of release 1.0 (eco/). The RTL and bench changes are patches
-# that make applies to a copy of rtl/ and tb/, which synthesis reads for the sign-off's reference netlist
-# and the bench runs. eco/pacing.tcl adds the change's cells to the final database of release 1.0, and
-# eco/timing.tcl then repairs timing on the parasitics as sign-off extracts them.
-R11_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-
-.PHONY: r11-src release-1.1 r11-handoff r11-views
-r11-src: $(R11)/src/patched
-release-1.1: $(R11)/final/dpp.gds
-r11-handoff: $(R11)/handoff/dpp.lef
-
-$(R11)/src/patched: $(STAMPS)/r11_src.hash
-	rm -rf $(R11)/src
-	mkdir -p $(R11)/src
-	cp -r rtl tb $(R11)/src/
-	patch -d $(R11)/src -p1 --no-backup-if-mismatch --quiet < eco/rtl.patch
-	patch -d $(R11)/src -p1 --no-backup-if-mismatch --quiet < eco/tb.patch
-	touch $@
-
-$(R11)/synth/dpp.v: $(STAMPS)/r11_synth.hash
-	mkdir -p $(R11)/synth
-	$(SYNTH) eco/design.json $(R11)/synth > $(R11)/synth/synth.log 2>&1 || { tail -20 $(R11)/synth/synth.log; exit 1; }
-	cat $(R11)/synth/counts.txt
-
-$(R11_RESULTS)/7_pacing.odb: $(STAMPS)/r11_pacing.hash
-	mkdir -p $(R11)
-	python3 scripts/scan_chains.py $(FINAL)/dpp.v $(R11)/chains-1.0.svh --members $(R11)/chains-1.0.tsv
-	$(FLOW_RUN) FLOW_VARIANT=r11 RUN_SCRIPT=$(abspath eco/pacing.tcl) RUN_LOG_NAME_STEM=7_pacing \
-		START_DB=$(abspath $(ECO_RESULTS)/6_final.odb) CHAINS=$(abspath $(R11)/chains-1.0.tsv)
-
-$(R11)/final/dpp.gds: $(STAMPS)/r11_timing.hash $(R11)/synth/dpp.v
-	$(FLOW_RUN) FLOW_VARIANT=r11 RUN_SCRIPT=$(abspath eco/timing.tcl) RUN_LOG_NAME_STEM=7_timing \
-		PATCHED_DB=$(abspath $(R11_RESULTS)/7_pacing.odb)
-	$(FLOW_MAKE) FLOW_VARIANT=r11 do-6_report do-gds
-	mkdir -p $(R11)/final
-	cp $(R11_RESULTS)/6_final.def $(R11)/final/dpp.def
-	cp $(R11_RESULTS)/6_final.v $(R11)/final/dpp.v
-	cp $(R11_RESULTS)/6_final.spef $(R11)/final/dpp.spef
-	cp $(R11_RESULTS)/6_final.gds $@
-
-$(R11)/handoff/dpp.lef: $(STAMPS)/r11_handoff.hash
-	rm -rf $(R11)/handoff
-	mkdir -p $(R11)/handoff
-	for corner in SS TT FF; do \
-		$(FLOW_RUN) FLOW_VARIANT=r11 RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(R11)/handoff) LAYOUT=$(abspath $(R11_RESULTS)/6_final.odb) \
-			SPEF=$(abspath $(R11_RESULTS)/6_final.spef) > /dev/null || exit 1; \
-	done
-	cp $(R11)/final/dpp.gds $(R11)/final/dpp.v $(R11)/handoff/
-	for corner in SS TT FF; do cp $(R11_RESULTS)/6_final.spef $(R11)/handoff/dpp_$$corner.spef; done
-	ls -l $(R11)/handoff
-
-# Where the ECO's cells stand in release 1.1, against the layout of release 1.0
-ECO_PICTURE := doc/images/dpp_eco.png
-R11_REGISTERS = u_blend.sof_waited u_blend.pacing u_blend.out_taken $(foreach bit,0 1 2 3,u_blend.ready_history[$(bit)]) \
-	$(foreach bit,0 1 2,u_blend.on_the_way[$(bit)])
-
-.PHONY: r11-picture
-r11-picture:
-	python3 scripts/eco_picture.py --start $(FINAL)/dpp.def --final $(R11)/final/dpp.def --image $(ECO_PICTURE) \
-		--registers $(R11_REGISTERS)
-	@test $$(stat -c %s $(ECO_PICTURE)) -lt 300000 || { echo "$(ECO_PICTURE) is 300 KB or more"; rm $(ECO_PICTURE); exit 1; }
-
-# Release 1.1's abstract and timing models are committed in eco/views/, as those of release 1.0 in views/.
-r11-views: $(R11)/handoff/dpp.lef
-	mkdir -p eco/views
-	cp $(addprefix $(R11)/handoff/,dpp.lef dpp_SS.lib dpp_TT.lib dpp_FF.lib) eco/views/
 
 # The abstract and the timing models are committed in views/, and the sign-off run compares them with
 # the ones just built. After a layout change, make views and commit what it copies.
@@ -449,42 +369,29 @@ $(HOLD_OUT)/%.v: $(RESULTS)/%.odb
 	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=$*_verilog \
 		ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@)
 
-# Sign-off of a release: every stage to its final GDS and hand-off views, then the sign-off command and
-# our own checks on its final files. RELEASE=1.1 (the default) builds release 1.0 and its ECO, RELEASE=1.0
-# release 1.0 alone. Every check runs, and the target fails if any of them fails. flat-timing and
+# Sign-off: every stage to the final GDS and hand-off views, then the sign-off command and our own checks
+# on the final files. Every check runs, and the target fails if any of them fails. flat-timing and
 # handoff-check read the parasitics of the sign-off run, so they come after it. Not run in CI. The
 # sign-off command has a line of its own, so that make -n only prints it.
-RELEASE ?= 1.1
 SIGNOFF_CHECKS = xcheck scan-sim layout-report skew flat-timing handoff-check
 SIGNOFF_FAILED := build/signoff/failed.txt
 # Cores of the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-
-SIGNOFF_CONFIG_1.0 := signoff/dpp.toml
-SIGNOFF_OUT_1.0 := build/signoff/dpp
-SIGNOFF_BUILT_1.0 := $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef
-SIGNOFF_CONFIG_1.1 := eco/dpp.toml
-SIGNOFF_OUT_1.1 := build/signoff/dpp-1.1
-SIGNOFF_BUILT_1.1 := $(R11)/final/dpp.gds $(R11)/handoff/dpp.lef
-# Our checks on release 1.1's files
-CHECK_VARS_1.1 = XCHECK_FILES='$(R11_RTL_FILES)' SCAN_NETLIST=$(R11)/final/dpp.v DEF=$(R11)/final/dpp.def \
-	SKEW_SPEF=$(R11)/final/dpp.spef FLAT_NETLIST=$(R11)/final/dpp.v \
-	FLAT_SPEF=$(SIGNOFF_OUT_1.1)/parasitics/SIGNOFF_CORNER.spef HANDOFF_VIEWS=eco/views \
-	HANDOFF_NETLIST=$(R11)/final/dpp.v HANDOFF_SPEF=$(SIGNOFF_OUT_1.1)/parasitics/CORNER.spef
+SIGNOFF_CONFIG := signoff/dpp.toml
+SIGNOFF_OUT := build/signoff/dpp
 
 .PHONY: signoff
-signoff: $(SIGNOFF_BUILT_$(RELEASE))
-	@test -n "$(SIGNOFF_CONFIG_$(RELEASE))" || { echo "no release $(RELEASE)"; exit 1; }
+signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CONFIG_$(RELEASE)) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT_$(RELEASE)) || echo sign-off >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
 		echo "== make $$check"; \
-		$(MAKE) --no-print-directory $$check $(CHECK_VARS_$(RELEASE)) || echo $$check >> $(SIGNOFF_FAILED); \
+		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
-	@echo "make signoff: no check failed; the sign-off verdict above says whether release $(RELEASE) is signed off"
+	@echo "make signoff: no check failed; the sign-off verdict above says whether the block is signed off"
 
 # Everything that continuous integration runs
 .PHONY: ci

@@ -433,6 +433,8 @@ module dpp #(
     .rst_sync_n(rst_sync_n),
     .pipe_en(pipe_en_copy[3]),
     .scan_en(scan_en),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
     .scan_link_status(scan_link_status),
     .scan_link_base(scan_link_base),
     .base_valid(base_valid),

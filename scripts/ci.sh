@@ -35,9 +35,6 @@ step model python3 -m unittest discover -s model -v
 # Bench, coverage and mutants on the RTL
 step function signoff run signoff/dpp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# Release 1.1: the same on the patched copy of the RTL and bench
-step function-1.1 bash -c 'make r11-src && signoff run eco/dpp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1.1'
-
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow
 

@@ -13,34 +13,27 @@ buffer yellow, sequencer brown, vertical filter blue, horizontal filter green, l
 output pink, SRAMs grey, pins as ticks on the edges. Buffers added in layout count with the unit they serve.
 The routed layout is `doc/images/dpp_routed.png`; `make picture` draws both from the final layout.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is release 1.0's signed-off layout with one functional ECO: a base frame whose start was held
-(after a hidden or late layer frame) is paced, so that at the panel's pace its held base pixels no longer
-fill the output skid and stall the whole pipe. In release 1.0 the frame after a hidden one missed 21 panel
-slots at 2:1 (`test=hidden`, part `swap`); in release 1.1 no part misses any (DR-21, `runs/release-1.1.rst`).
-The RTL, bench and scripts of release 1.0 stay as they are, and the change lives in `eco/`: `rtl.patch` and
-`tb.patch`, which `make` applies to a copy, `pacing.tcl`, which adds the change's 87 cells to release 1.0's
-final database by name and routes the 111 nets they touch, and `timing.tcl`, whose repair rounds now read
-the parasitics as the sign-off command extracts them. That gave hold at FF a margin of 8.0 ps, where release
-1.0 had 3.4 ps. Release 1.1's sign-off configuration is `eco/dpp.toml`, with the same limits and a frozen
-table that keeps release 1.0's ports, pins, pin order, outline, placement and clock tree; its views are in
-`eco/views/`, and its LEF is release 1.0's.
+The main line holds release 1.2, the power-recovery release, which is in progress: it keeps release 1.1's
+function cycle for cycle, its ports, pins, pin order, outline and macro places, and gates the SRAM clocks
+and more registers. `rtl/` and `tb/` hold release 1.1's RTL and bench, to which release 1.2's changes are
+made. `make signoff` signs off the main line.
 
-**Release 1.1 is signed off.** `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `37851d6`
-built release 1.0, the ECO and the views, and the sign-off command ended with `SIGNOFF PASS dpp-1.1`: 30
-checks passed, nothing pending, `frozen` among them (cells added 187, removed 0, resized 22, moved 2, both
-listed with their reason, nets rerouted 350). The project's checks passed on the same files
-(`runs/release-1.1.rst`). Then `make signoff SIGNOFF_ARGS=--release` on a clean clone of commit `3f9c458`
-(tag `v1.1`, release 1.1) ended with `SIGNOFF PASS dpp-1.1`: 31 checks passed with the release bars, nothing
-pending, the recorded figures compared and equal, and every project check passed on the same files, in 42
-min 6 s.
+Release 1.1 is commit `3f9c458`: release 1.0's signed-off layout with one functional ECO, frame-start
+pacing after a hidden or late layer frame (DR-21, `runs/release-1.1.rst`). It was signed off with the
+release bars, SIGNOFF PASS `dpp-1.1`, 31 checks. Release 1.0 is commit `4e8f2d5` (`runs/release-1.0.rst`,
+SIGNOFF PASS, 30 checks). Each is rebuilt from its own commit in a clone of its own:
 
-Release 1.0 is commit `4e8f2d5` (tag `v1.0`), signed off with `make signoff SIGNOFF_ARGS=--release` on a
-clean clone (`runs/release-1.0.rst`, SIGNOFF PASS, 30 checks). Its RTL, bench, scripts and sign-off
-configuration are unchanged in later commits, so `make eco` (or `make handoff`) rebuilds its layout and views
-from any later checkout, and `make release-1.1` builds that layout and then the ECO on it. `make signoff
-RELEASE=1.0` runs release 1.0's sign-off configuration again; it has not been run since release 1.0.
+```
+git clone REPOSITORY dpp-1.1 && cd dpp-1.1 && git checkout 3f9c458
+make release-1.1 r11-handoff       # release 1.0's layout, then the ECO and release 1.1's views
+make signoff                       # release 1.1's sign-off run and checks
+
+git clone REPOSITORY dpp-1.0 && cd dpp-1.0 && git checkout 4e8f2d5
+make eco handoff                   # release 1.0's layout and views
+make signoff                       # release 1.0's sign-off run and checks
+```
 
 ## Targets and results
 
@@ -69,7 +62,7 @@ Every figure below comes from that run of release 1.1 unless the row says otherw
 | DRC, LVS | clean | 0 DRC and router violations; LVS clean | sign-off `drc`, `routing`, `lvs` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 30 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | Power on the workload (estimate) | | 79.9 mW, 56.4 mW of it in the SRAM macros | sign-off `power` |
-| Hand-off views | GDS, LEF, netlist, Liberty | rebuilt views equal the committed ones in `eco/views/`; LEF equal to release 1.0's; read back within 13.0 ps of the netlist at every stream port | sign-off `rebuilt`, `make handoff-check` |
+| Hand-off views | GDS, LEF, netlist, Liberty | rebuilt views equal the committed ones of release 1.1; LEF equal to release 1.0's; read back within 13.0 ps of the netlist at every stream port | sign-off `rebuilt`, `make handoff-check` |
 
 Figures that pass through the SRAM macros (their timing, power and the IR drop) rest on typical-only views
 and are estimates. `runs/` holds the table of runs and a record of each run that decided something.
@@ -80,9 +73,8 @@ Closed: the specification and review table (`doc/`), the reference model, the RT
 `HTAPS` 6, the testbench (twelve runs, all in the sign-off list), constraints for both modes, the flow from
 synthesis to GDS with a scripted ECO stage, the hand-off views, the integration notes
 (`doc/integration.rst`), `make signoff`, and the project's own checks (`make xcheck`, `scan-sim`,
-`layout-report`, `skew`, `flat-timing`, `handoff-check`). Release 1.0 is frozen: its RTL at `5cfc453`, its
-bench and its scripts. Release 1.1 changes it only through `eco/`. Release 1.1 is signed off
-with the release bars at `3f9c458` (tag `v1.1`).
+`layout-report`, `skew`, `flat-timing`, `handoff-check`). Releases 1.0 (`4e8f2d5`) and 1.1 (`3f9c458`) are
+signed off with the release bars. Release 1.2 is open.
 
 Open and weak points:
 
@@ -102,30 +94,26 @@ Open and weak points:
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the model's tests, the bench with
-coverage and mutants through the sign-off command for release 1.0 and for release 1.1 (on the patched copy
-of the RTL and bench), synthesis through global placement with the floorplan and scan checks, the
-equivalence of the placed netlist with the RTL, and the early sign-off run on the placed layout.
-`make eco` builds release 1.0's layout to GDS and `make release-1.1` the ECO on it; `make r11-handoff`
-builds release 1.1's hand-off views (`make r11-views` copies the abstract and the models into `eco/views/`
-for the commit), and `make handoff` and `make views` do the same for release 1.0. `make signoff` rebuilds
-everything from the checkout, runs the sign-off command on release 1.1 (`signoff run eco/dpp.toml`) and then
-the project's checks on its final files, in about an hour; `make signoff RELEASE=1.0` does the same for
-release 1.0. The sign-off command `signoff` must be installed; the synthesis, layout, simulation and
-equivalence tools are listed in `tools/README.rst`.
+coverage and mutants through the sign-off command, synthesis through global placement with the floorplan
+and scan checks, the equivalence of the placed netlist with the RTL, and the early sign-off run on the
+placed layout. `make eco` builds the layout to its final GDS, `make handoff` the hand-off views, and `make
+views` copies the abstract and the timing models into `views/` for the commit. `make signoff` rebuilds
+everything from the checkout, runs the sign-off command (`signoff run signoff/dpp.toml`) and then the
+project's checks on the final files. The sign-off command `signoff` must be installed; the synthesis,
+layout, simulation and equivalence tools are listed in `tools/README.rst`.
 
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification (`spec.rst`), interface (`interface.rst`), integration notes, design review |
-| `rtl/` | SystemVerilog of the block, one module per file (release 1.0) |
+| `rtl/` | SystemVerilog of the block, one module per file |
 | `sim/` | Simulation models of the SRAM macros |
 | `model/` | Bit-exact reference model in Python and its tests |
-| `tb/` | Self-checking top-level testbench (release 1.0) |
+| `tb/` | Self-checking top-level testbench |
 | `tests/` | Test inputs and the project's own reset and scan benches |
 | `constraints/` | Timing constraints of both modes |
-| `flow/` | Floorplan, pins, macros, power grid, scan, placement, clock tree, routing and ECO scripts of release 1.0 |
-| `eco/` | Release 1.1: RTL and bench patches, the functional and timing ECO scripts, sign-off configuration, views |
+| `flow/` | Floorplan, pins, macros, power grid, scan, placement, clock tree, routing and ECO scripts |
 | `scripts/` | The project's own checks and pictures |
-| `signoff/` | Sign-off configuration of release 1.0, locked limits and the list of open items |
+| `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `views/` | Release 1.0's abstract and timing models, copied from the hand-off build by `make views` |
+| `views/` | Abstract and timing models, copied from the hand-off build by `make views` |
 | `runs/` | Table and records of the runs |
