@@ -13,8 +13,9 @@ SYNTH = $(GATESYN) tools/synth.tcl
 
 # Layout: the flow's make, with laypnr in place of openroad and results under build/flow.
 # laypnr's tree builder spends skew on setup slack unless -max_skew bounds it. CTS_ARGS replaces the
-# flow's own tree options, so the buffer list is given again; both values come from flow/config.mk.
-LAYPNR_CTS_ARGS = -buf_list $$(CTS_BUF_LIST) -max_skew $$(DPP_CLOCK_SKEW)
+# flow's own tree options, so the buffer list is given again, as one list; both values come from
+# flow/config.mk.
+LAYPNR_CTS_ARGS = -buf_list {$$(CTS_BUF_LIST)} -max_skew $$(DPP_CLOCK_SKEW)
 # laypnr's hold repair also pads ends that meet the margin narrowly. -hold_missed_only stops that in the
 # repair after the tree, at global route and in the ECO round, which the flow's scripts call with
 # HOLD_REPAIR_ARGS. After the tree it took the hold buffers from 5,076 to 2,846, and at global route from
@@ -34,10 +35,10 @@ UNMATCHED_NAMES = SDC-002\]|STA-[0-9]+\].* not found
 SIM = $(POPPY) sim
 VERILATE = $(POPPY) verilate
 
-# Four-state run of a source list, one file a line: $(call SIM_LIST,TOP,SEED,LIST,CELL_MODELS,INCLUDE_DIRS).
+# Four-state run of a source list, one file a line: $(call SIM_LIST,TOPS,SEED,LIST,CELL_MODELS,INCLUDE_DIRS).
 # Cell model files are libraries, whose modules are taken only where a design instantiates them.
 SIM_THREADS ?= 2
-SIM_LIST = $(SIM) -f $(3) $(addprefix -v ,$(4)) $(addprefix +incdir+,$(5)) --top $(1) --seed $(2) \
+SIM_LIST = $(SIM) -f $(3) $(addprefix -v ,$(4)) $(addprefix +incdir+,$(5)) $(addprefix --top ,$(1)) --seed $(2) \
 	--timescale 1ns/1ps --threads $(SIM_THREADS)
 # The same for a netlist, with the cells' delays and timing checks off
 SIM_GATES = $(SIM_LIST) -nospecify
