@@ -220,7 +220,7 @@ equiv: $(RESULTS)/3_place.def
 	$(EQUIV) $(EQUIV_OUT)/proof $(EQUIV_OUT)/placed.v $(SYNTH_OUT)/stages $(RTL_FILES)
 
 # Checks of our own beyond the sign-off command. Each fails when it cannot run.
-.PHONY: bench-run xcheck scan-sim layout-report skew flat-timing
+.PHONY: bench-run power-duty xcheck scan-sim layout-report skew flat-timing
 
 DEF ?= $(FINAL)/dpp.def
 LAYOUT = $(or $(ODB),$(DEF))
@@ -248,6 +248,19 @@ bench-run:
 		> $(BENCH_OUT)/$(TEST).log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(BENCH_OUT)/$(TEST).log; exit 1; }
 	@grep -q '^BENCH PASS' $(BENCH_OUT)/$(TEST).log || { tail -5 $(BENCH_OUT)/$(TEST).log; exit 1; }
 	@grep -E '^(run |BENCH)' $(BENCH_OUT)/$(TEST).log
+
+# Duty of the load enables and the SRAM chip enables on the workload run, counted beside the bench
+# (tests/power); the DUTY lines of the log are the table of runs/power.rst
+DUTY_OUT := build/duty
+
+power-duty:
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
+	@mkdir -p $(DUTY_OUT)
+	printf '%s\n' $(RTL_FILES) sim/*.sv tb/dpp_tb_pkg.sv tb/dpp_tb.sv tests/power/enable_duty.sv > $(DUTY_OUT)/sources.txt
+	$(call SIM_LIST,dpp_tb enable_duty,1,$(DUTY_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) +test=workload +seed=1 \
+		> $(DUTY_OUT)/sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(DUTY_OUT)/sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(DUTY_OUT)/sim.log || { tail -5 $(DUTY_OUT)/sim.log; exit 1; }
+	@grep -E '^DUTY' $(DUTY_OUT)/sim.log
 
 # Reset from an unknown state on the RTL, then random traffic
 XCHECK_OUT := build/xcheck
