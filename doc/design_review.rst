@@ -162,3 +162,68 @@ hold, and they were taken out.
      - high
      - Fixed: a held frame start is paced, so a base pixel goes towards the output only while no more pixels are on their way than the output took in the last four clocks (:doc:`spec`, Layer and blend). Announcing the frame only once the layer FIFO was full still missed 20 slots and was not taken
      - ``test=hidden``, which now fails on any missed panel slot: ``swap`` (2:1, 21 slots missed before the fix), ``twice`` (two hidden frames in a row), ``short`` (frames of fewer pixels than the FIFO holds and of one line), ``next_disabled``, ``back_pressure`` (``out_ready`` low 100 cycles inside the wait), ``new_settings``, ``reset``; the count of pixels on their way is checked against the stages by an assertion
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (power recovery by gating the SRAM clocks and more registers) was reviewed before
+any design work, and three of its findings changed it: DR-22 to DR-24. The specification change that
+followed was then read against the requirements, before the RTL changed, by a reviewer who had no part in
+it, who worked the cases through the release 1.1 RTL and the kit's Liberty tables. That review found one
+serious fault, the power budget, and five smaller ones, DR-25 to DR-30. All six were fixed in the
+specification before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-22
+     - A target of 48 mW was out of reach. The sign-off figure adds the IR estimate (27.0 mW) to every macro whatever its activity, the clock pins cost 27.9 mW, and gating them at the workload's duties leaves about 56.4 mW. Input isolation can save at most 0.35 mW
+     - serious
+     - Fixed: target set at 55 mW from release 1.1's measured breakdown, input isolation dropped
+     - Release 1.1's breakdown and each macro's duty in ``runs/power.rst``; sign-off ``power`` on release 1.2
+   * - DR-23
+     - An ``ICGx1`` as the last stage before a macro clock pin gives 179 ps and a 357 ps transition at SS, beyond the model's 227 ps table. Tapped where the trim buffer was, the macro pins move about 128 ps later (skew over 80 ps, macro input hold about -45 ps at FF). Tapped earlier, a same-cycle enable from ``pipe_en`` misses setup by about 84 ps
+     - serious
+     - Fixed: the gate is an ``ICGx4`` or larger, sized to trim its pin, and its enable is a register loaded one cycle ahead with a superset of the access, checked by an assertion in each wrapper
+     - Sign-off ``slack`` (gating checks) and ``electrical`` at the macro clock pins; ``make skew`` with the macro pins; hold at the macro inputs at FF; ``a_access_enabled`` in every bench run
+   * - DR-24
+     - A register with a synchronous reset behind a gate enabled only by its write keeps its value through a reset: plane alpha written to 0x80, then ``rst_n`` low for two cycles in mid-frame, reads back 0x80 instead of 0xFF
+     - serious
+     - Fixed: such a register's gate is enabled by its load condition OR the reset, or it stays ungated
+     - Bench ``test=reset``, which reads the configuration back after a reset in mid-traffic; ``make gated-reset``, which checks every newly gated register with a reset after each reset of that run
+   * - DR-25
+     - The register gates cannot give the last 1.4 mW. The 766 flops moved behind gates draw at most about 1.2 mW even if each took an average share of all power outside the macros, so the block would land at about 55.5 to 56 mW
+     - serious
+     - Fixed: release 1.1's power was measured per group from its sign-off run (the 766 flops draw 1.07 mW), and the clock tree is now built of buffers sized by load, which takes about a fifth of the tree's 7.0 mW
+     - ``runs/power.rst``; sign-off ``power`` on release 1.2
+   * - DR-26
+     - The specification had no power target and no budget, so the miss of DR-25 could not be seen from it
+     - moderate
+     - Fixed: a power budget from release 1.1's figures, each item's saving and the 55 mW target (:doc:`spec`, Budgets)
+     - Sign-off ``power`` on release 1.2
+   * - DR-27
+     - The enable rule did not say that a rotation-buffer macro's enable is decoded for that macro. One enable for a bank raises each macro's duty from 7.8% to 15.7% and costs 1.5 mW
+     - minor
+     - Fixed: the decode on the bank and on address bits 9:8 is stated (:doc:`spec`, Memories)
+     - Each macro's clock duty in the sign-off activity of release 1.2 (``runs/power.rst``)
+   * - DR-28
+     - The enable of ``u_status_gate`` was ``queue_pop``, which takes ``status_ready`` straight from the port, so a port input would end on a clock gate that sits well ahead of the flops
+     - minor
+     - Fixed: that gate opens on ``queue_count != 0``, and ``status_data`` keeps ``queue_pop`` as its load condition
+     - Sign-off ``slack`` (gating checks); bench ``test=registers`` and ``test=config``
+   * - DR-29
+     - The text said that a macro's chip enable is low during a reset. On the first edge after ``rst_n`` falls, the slot and write registers still hold their values and a macro can be accessed
+     - minor
+     - Fixed: the text now says that the enable registers cover that edge too, and the wrapper's assertion is turned off only in test mode, not by the reset
+     - ``a_access_enabled`` in every bench run, ``test=reset`` among them
+   * - DR-30
+     - Text of release 1.1 contradicted the change: every gate an ``ICGx1`` enabled by the pipe enable copies, and the coefficient tables' registered clear given as the model for a reset on a gate enable
+     - minor
+     - Fixed: the clocking text names both kinds of gate and their enables, and says that the reset reaches the new enables from the synchronizer's flop as a timed path
+     - Sign-off ``slack`` (gating checks from the reset)

@@ -6,6 +6,10 @@ edge of ``clk``. The four streams use the usual valid/ready handshake: a transfe
 which both valid and ready are high, valid never waits for ready, and data is held while valid is high and
 ready is low.
 
+Release 1.2 gates the SRAM clocks and more registers inside the block and changes nothing at the ports.
+The ports, their pins and order, every transfer and every latency are those of release 1.1, cycle for
+cycle, and the abstract is the same.
+
 Ports
 -----
 

@@ -55,8 +55,10 @@ through a two-entry output skid.
      - Two-entry output skid and the pipe enable
    * - ``dpp_mul``
      - Two-stage multiplier, used by every tap, the plane alpha and the blend
-   * - ``dpp_sram_256x256``, ``dpp_sram_256x128``, ``dpp_clock_gate``, ``dpp_sync``
-     - Wrappers around ``fakeram7_256x256``, ``fakeram_256x128``, ``ICGx1_ASAP7_75t_R`` and the reset synchronizer
+   * - ``dpp_sram_256x256``, ``dpp_sram_256x128``
+     - Wrappers around ``fakeram7_256x256`` and ``fakeram_256x128``, each with the clock gate of its macro
+   * - ``dpp_clock_gate``, ``dpp_sram_clock_gate``, ``dpp_sync``
+     - Wrappers around ``ICGx1_ASAP7_75t_R``, ``ICGx4_ASAP7_75t_R`` and the reset synchronizer
 
 Fill side
 ~~~~~~~~~
@@ -230,6 +232,27 @@ issued only while ``pipe_en`` is high, and its data is captured in the next cycl
 The macros' timing views are typical only, so their arcs carry a 10% derate, and every figure that rests on
 them is an estimate.
 
+Each wrapper gates its macro's clock, because the macro models charge their clock pin on every edge, enabled
+or not, and a rotation-buffer macro is accessed in only about one cycle in twelve. The macro sees an edge
+only where the wrapper's input ``clock_enable`` is high. That input comes straight from a register, which
+the unit around the wrapper loads one cycle ahead with a superset of the next cycle's access:
+
+- Macro ``m`` of bank ``b`` in the rotation buffer is enabled for the write of the word that the fill side
+  accepts now, when the fill bank is ``b`` and bits 6:5 of the tile (the coming ``write_address[9:8]``) are
+  ``m``. It is enabled too for the read of the slot that will stand in the next cycle, when that slot's
+  bank is ``b`` and its ``address[9:8]`` is ``m``. That slot is the sequencer's new one if ``pipe_en`` is
+  high now and the present one otherwise, and the edge is given whether or not ``pipe_en`` then lets the
+  read leave. Each enable is decoded for its own macro, because one enable for a bank would double the
+  writes' edges.
+- A line buffer is enabled for the read and the write that its slot and gather registers will hold in the
+  next cycle, taken the same way.
+
+Taken one cycle ahead, the enable cannot know the next cycle's ``pipe_en``, so the superset adds an edge
+for every stalled cycle with an access waiting. The assertion ``a_access_enabled`` in each wrapper checks in
+every bench run that every cycle with the chip enable high has ``clock_enable`` high. A macro without an
+edge keeps its read data, and the data of a read is captured in the next cycle as before, so the function
+is unchanged cycle for cycle.
+
 Throughput
 ----------
 
@@ -312,18 +335,105 @@ Clocking
 One tree from ``clk`` reaches about 12,000 flops, the nine macro clock pins and the clock gates, with skew
 within 80 ps over all of them at every corner. The macros need 50 ps of hold on every input, so their clock
 pins are placed early in that window, ahead of the flops that drive them, which their read path can afford.
-The clock gates are ``ICGx1_ASAP7_75t_R`` cells in the ``dpp_clock_gate`` wrapper, enabled by the pipe enable
-copies, with the test enable on ``scan_en``.
+The register clock gates are ``ICGx1_ASAP7_75t_R`` cells in the ``dpp_clock_gate`` wrapper, with the test
+enable on ``scan_en``. The pipe's gates are enabled by the pipe enable copies together with the valid bits
+of their stage, and the others by the load condition of the registers behind them (below). The tree is
+built of LVT buffers from ``BUFx4`` to ``BUFx12``, each sized by its load, which drew a fifth less power
+on the placed design than a tree of ``BUFx12`` alone, at the same skew and latency.
 
 The tree builder balances the flops and clock gates only. The macro clock pins sit at the top corner of each
 pin face, 84.5 um apart in a column, and the few ungated tree buffers near them arrive either far too early
-or as late as the flops. So the nine pins are taken off ``clk`` before the tree is built, and afterwards
-each column gets a branch of its own: a column buffer level with the middle macro's pin drives one buffer
-beside each pin. The branch hangs on the ungated tree net, within 100 um, that brings its three pins nearest
-an aim of 25 ps ahead of the mean flop at SS, and each buffer of the branch is then sized to trim its pins
-to that aim. Both choices go by the arrivals that the timer measures on the placement. For example, the
-middle macro of a column, whose wire from the column buffer is the shortest, needs a smaller and slower
-buffer than the two outer ones to arrive with them.
+or as late as the flops. So the nine macro clock gates are taken off ``clk`` before the tree is built, and
+afterwards each column gets a branch of its own: a column buffer level with the middle macro's pin drives
+the clock gate of each macro, placed beside its clock pin, and each gate drives its pin directly. The
+branch hangs on the ungated tree net, within 100 um, that brings its three pins nearest an aim of 25 ps
+ahead of the mean flop at SS, and the column buffer and the gates are then sized to trim the pins to that
+aim. Both choices go by the arrivals that the timer measures on the placement. For example, the middle
+macro of a column, whose wire from the column buffer is the shortest, needs a smaller and slower gate than
+the two outer ones to arrive with them.
+
+A macro clock gate is an ``ICGx4`` or larger (``ICGx4``, ``ICGx5`` and the ``DC`` sizes up to ``ICGx8DC``,
+LVT after trimming). An ``ICGx1`` driving the 25 fF clock pin would give 179 ps of delay and a 357 ps
+transition at SS, beyond the macro model's table, which ends at 227 ps. The gate's own delay puts its
+clock pin that much further ahead of the flops than the macro pin. A same-cycle enable built from
+``pipe_en``, which reaches about 1,000 loads, would lose that much of its setup window, so the gate's
+enable is the register described under Memories: its path is a clock-to-output and a wire, with most of
+the period to spare. The gate's test enable is tied low. In ``shift`` the enable registers are in the scan
+chains and pass edges to the macros as the chains shift, but the macros' chip enables are held off, so no
+macro reads or writes.
+
+Registers that load in few cycles are gated too. After synthesis of release 1.1, 13,517 of the 14,979
+flops sat behind 341 gates and 1,462 took ``clk`` directly. Those of the free-running registers whose load
+condition is low in most workload cycles now sit behind the gates below. A register with a synchronous
+reset is gated by its load condition OR the reset (``!rst_sync_n``), so its gate opens on every edge of a
+reset and the reset still reaches it. ``rst_sync_n`` comes from the synchronizer's second flop, so its
+release reaches these enables as a timed path of one cycle. Registers that load on ``pipe_en`` alone (high
+in 99% of the workload's cycles), and groups so small that a gate's own clock pin costs more than their
+flops save, stay on ``clk``. A new ``ICGx1`` costs about as much in each cycle as the clock pins of one
+and a half scan flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 26 8
+
+   * - Gate
+     - Registers
+     - Enable
+     - Flops
+   * - ``u_sequencer.u_frame_gate``
+     - Frame values taken with a frame (``width`` to ``frame_win_y``)
+     - ``pipe_en && take``, or reset
+     - 153
+   * - ``u_sequencer.u_line_gate``
+     - ``line``, ``v_position``, ``v_position_next``
+     - ``pipe_en && (take || state == STREAM && pass_done && !prime)``, or reset
+     - 56
+   * - ``u_sequencer.u_setup_gate``
+     - ``newest``, ``second``, ``top``, ``room``, ``new_lines``, ``write_newest``, ``pass_phase``
+     - ``pipe_en && state == SETUP``, or reset
+     - 35
+   * - ``u_config.u_staged_gate``
+     - Staged configuration (``cfg_rotate_270`` to ``cfg_plane_alpha``)
+     - ``config_write``, or reset
+     - 140
+   * - ``u_config.u_bus_gate``
+     - ``coef_address``, ``coef_data``
+     - ``(config_write || config_read) && coefficient_range``
+     - 18
+   * - ``u_config.u_value_gate``, ``u_held_gate``
+     - First and second read stages (``read_value``, ``held_value`` and their flags)
+     - ``read_first_stage``, ``read_second_stage``
+     - 68
+   * - ``u_config.u_queue_gate``, ``u_status_gate``
+     - Response queue entries, ``status_data``
+     - ``read_third_stage``, ``queue_count != 0``
+     - 96
+   * - ``u_tile_in.u_position_gate``
+     - Frame geometry and fill position (``frame_width``, ``frame_height``, ``frame_rotate_270``,
+       ``column``, ``band``)
+     - ``row_taken`` (a frame starts on a row)
+     - 39
+   * - ``u_rotbuf.g_bank[0:1].u_write_gate`` (present)
+     - ``write_address`` beside the bank write word
+     - ``accept && fill_bank == b``
+     - 20
+   * - ``u_rotbuf.u_last_gate``
+     - ``a_last``
+     - ``pipe_en && slot_inject && slot_column == 6``
+     - 32
+   * - ``u_vfilter.u_last_gate``
+     - ``g_slot[0:2].last``
+     - ``pipe_en && slot_inject && slot_column[1:0] == 2``
+     - 96
+   * - ``u_blend.u_window_gate``
+     - ``window_x``, ``window_x_zero``
+     - ``pipe_en && go && head_sof``
+     - 13
+
+The new gates are ``ICGx1`` cells in ``dpp_clock_gate``, like the others. Every enable comes from
+registers of the block, and none from a port: ``status_data`` loads on ``queue_pop``, which takes
+``status_ready`` from the port, so its gate opens on the wider ``queue_count != 0`` and the register keeps
+its own load condition. The flop counts are those of the synthesized netlist of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +496,16 @@ can see the tree's full skew. In the first layout with this order, 1,605 of the 
 leaves, against 9,954 in placement order. In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 by case
 analysis and the macros' chip enables are held off.
 
+A reset reaches every gated register that has one. Each such register sits behind a gate whose enable
+includes ``!rst_sync_n``, so the gate passes every edge while the synchronized reset is low, and the
+register takes its reset value as an ungated one does. The registers that load the macro clock enables
+have no reset. They are loaded on every edge from the next state of registers that do, so they cover
+every access in a reset too, including the one that can still take place on the first edge after
+``rst_n`` falls, while the slot and write registers still hold their old values. The wrapper's assertion
+is turned off only in test mode, so it checks that edge as well. In ``shift``, the pipe-enable and register gates pass every edge
+through their test enable, and the macro clock gates, whose test enable is tied low, pass the edges that
+their enable registers hold as the chains shift.
+
 Budgets
 -------
 
@@ -408,6 +528,36 @@ Budgets
      - 55,570 um2, 186.4 x 298.1 um, in a die of 56,599 um2 (goal at most 57,300 um2)
    * - SLVT share
      - at most 28% of cells
+
+The power target is at most 55 mW on the workload run (``test=workload``), as the sign-off command
+computes it at TT from the final netlist's activity and the extracted wires. That figure adds the IR
+estimate of each macro (3.5 mW for a 256x256, 2 mW for a 256x128, 27.0 mW in all) whatever its activity.
+Release 1.1 drew 79.9 mW, and the three changes are budgeted from its own figures (``runs/power.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Power (mW)
+     - Basis
+   * - Release 1.1 on the workload
+     - 79.9
+     - Macros 56.4 (IR estimate 27.0, clock pins 27.9, leakage 1.2, other pins 0.3), flops 10.6, clock
+       tree 7.0, logic 5.5, clock gates 0.3
+   * - Macro clock gates
+     - about -23.6
+     - Each clock pin draws 3.10 mW at every edge. The rotation-buffer macros are accessed in 6.7 to 8.2%
+       of the workload's cycles and the line buffers in 30 to 31%
+   * - Register gates
+     - about -1.0
+     - The 766 flops in the table above draw 1.07 mW, and most of them load in under 1% of cycles
+   * - Tree sized by load
+     - about -1.4
+     - A fifth of the tree's 7.0 mW, as estimated on the placed design
+   * - Release 1.2, expected
+     - about 54
+     -
 
 Verification
 ------------
