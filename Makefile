@@ -220,7 +220,7 @@ equiv: $(RESULTS)/3_place.def
 	$(EQUIV) $(EQUIV_OUT)/proof $(EQUIV_OUT)/placed.v $(SYNTH_OUT)/stages $(RTL_FILES)
 
 # Checks of our own beyond the sign-off command. Each fails when it cannot run.
-.PHONY: bench-run power-duty xcheck scan-sim layout-report skew flat-timing
+.PHONY: bench-run gated-reset power-duty xcheck scan-sim layout-report skew flat-timing
 
 DEF ?= $(FINAL)/dpp.def
 LAYOUT = $(or $(ODB),$(DEF))
@@ -248,6 +248,21 @@ bench-run:
 		> $(BENCH_OUT)/$(TEST).log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(BENCH_OUT)/$(TEST).log; exit 1; }
 	@grep -q '^BENCH PASS' $(BENCH_OUT)/$(TEST).log || { tail -5 $(BENCH_OUT)/$(TEST).log; exit 1; }
 	@grep -E '^(run |BENCH)' $(BENCH_OUT)/$(TEST).log
+
+# The bench's reset run with a check beside it that every gated register with a synchronous reset takes
+# its reset value (tests/reset)
+GATED_RESET_OUT := build/gated_reset
+
+gated-reset:
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
+	@mkdir -p $(GATED_RESET_OUT)
+	printf '%s\n' $(RTL_FILES) sim/*.sv tb/dpp_tb_pkg.sv tb/dpp_tb.sv tests/reset/gated_reset_check.sv \
+		> $(GATED_RESET_OUT)/sources.txt
+	$(call SIM_LIST,dpp_tb gated_reset_check,8,$(GATED_RESET_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) +test=reset +seed=8 \
+		> $(GATED_RESET_OUT)/sim.log 2>&1 || { grep -m 5 -E 'ERROR|Error|gated reset' $(GATED_RESET_OUT)/sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(GATED_RESET_OUT)/sim.log || { tail -5 $(GATED_RESET_OUT)/sim.log; exit 1; }
+	@grep -q '^gated reset check: PASS' $(GATED_RESET_OUT)/sim.log || { tail -5 $(GATED_RESET_OUT)/sim.log; exit 1; }
+	@grep -E '^(run |gated reset check)' $(GATED_RESET_OUT)/sim.log
 
 # Duty of the load enables and the SRAM chip enables on the workload run, counted beside the bench
 # (tests/power); the DUTY lines of the log are the table of runs/power.rst
@@ -386,7 +401,7 @@ $(HOLD_OUT)/%.v: $(RESULTS)/%.odb
 # on the final files. Every check runs, and the target fails if any of them fails. flat-timing and
 # handoff-check read the parasitics of the sign-off run, so they come after it. Not run in CI. The
 # sign-off command has a line of its own, so that make -n only prints it.
-SIGNOFF_CHECKS = xcheck scan-sim layout-report skew flat-timing handoff-check
+SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report skew flat-timing handoff-check
 SIGNOFF_FAILED := build/signoff/failed.txt
 # Cores of the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_CORES ?= 8

@@ -4,6 +4,7 @@
     "rtl/dpp_sync.sv",
     "rtl/dpp_clock_gate.sv",
     "rtl/dpp_mul.sv",
+    "rtl/dpp_sram_clock_gate.sv",
     "rtl/dpp_sram_256x256.sv",
     "rtl/dpp_sram_256x128.sv",
     "rtl/dpp_tile_in.sv",

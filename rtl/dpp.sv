@@ -273,6 +273,7 @@ module dpp #(
   ) u_sequencer (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en(scan_en),
     .pipe_en(pipe_en_copy[0]),
     .cfg_pending(cfg_pending),
     .cfg_take(cfg_take),

@@ -296,11 +296,18 @@ module dpp_blend (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pipe_en && go && head_sof) begin
-      window_x <= queue_head[11:0];
-      window_x_zero <= queue_head[24];
-    end
+  logic window_clk;
+
+  dpp_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(pipe_en && go && head_sof),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_x <= queue_head[11:0];
+    window_x_zero <= queue_head[24];
   end
 
   always_ff @(posedge clk) begin

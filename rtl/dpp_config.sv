@@ -126,7 +126,17 @@ module dpp_config #(
   assign write_h_scale = config_write & (config_address == ADDRESS_H_SCALE);
   assign write_v_scale = config_write & (config_address == ADDRESS_V_SCALE);
 
-  always_ff @(posedge clk) begin
+  // The staged registers change only on a write. Their gate also opens during a reset, which clears them.
+  logic staged_clk;
+
+  dpp_clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(config_write || !rst_sync_n),
+    .test_enable(scan_en),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
     if (!rst_sync_n) begin
       cfg_rotate_270 <= 1'b0;
       cfg_layer_enable <= 1'b0;
@@ -221,7 +231,16 @@ module dpp_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic bus_clk;
+
+  dpp_clock_gate u_bus_gate (
+    .clk(clk),
+    .enable((config_write | config_read) & coefficient_range),
+    .test_enable(scan_en),
+    .gated_clk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     if ((config_write | config_read) & coefficient_range) begin
       coef_address <= config_address;
     end
@@ -301,11 +320,34 @@ module dpp_config #(
     if (config_read) begin
       read_address <= config_address;
     end
+  end
+
+  logic value_clk;
+  logic held_clk;
+
+  dpp_clock_gate u_value_gate (
+    .clk(clk),
+    .enable(read_first_stage),
+    .test_enable(scan_en),
+    .gated_clk(value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
     if (read_first_stage) begin
       read_value <= register_value;
       read_from_table <= read_address[7:6] != 2'b00;
       read_vertical <= ~read_address[7];
     end
+  end
+
+  dpp_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(read_second_stage),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (read_second_stage) begin
       held_value <= read_value;
       held_from_table <= read_from_table;
@@ -354,7 +396,16 @@ module dpp_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic queue_clk;
+
+  dpp_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(read_third_stage),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (read_third_stage) begin
       queue[queue_tail] <= response;
     end
@@ -382,7 +433,17 @@ module dpp_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens while an answer waits, which covers every pop without status_ready from the port.
+  logic status_clk;
+
+  dpp_clock_gate u_status_gate (
+    .clk(clk),
+    .enable(queue_count != '0),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (queue_pop) begin
       status_data <= queue[queue_head];
     end

@@ -135,6 +135,7 @@ module dpp_rotbuf (
   logic [1:0]   read_ce;
   logic [2:0]   macro_ce [2];
   logic [2:0]   macro_we [2];
+  logic [2:0]   macro_clock_enable [2];
   logic [23:0]  macro_address [2];
   logic [255:0] write_data [2];
   logic [767:0] macro_word [2];
@@ -161,12 +162,6 @@ module dpp_rotbuf (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (accept && fill_bank == 1'(b)) begin
-        write_address <= {tile, fill_line};
-      end
-    end
-
     dpp_clock_gate u_write_gate (
       .clk(clk),
       .enable(accept && fill_bank == 1'(b)),
@@ -175,6 +170,7 @@ module dpp_rotbuf (
     );
 
     always_ff @(posedge write_clk) begin
+      write_address <= {tile, fill_line};
       data <= fill_data;
     end
 
@@ -206,6 +202,21 @@ module dpp_rotbuf (
     assign macro_ce[b] = macro_read | macro_write;
     assign macro_we[b] = macro_write;
 
+    // Macro clock enables, one cycle ahead of the access: the write of the word accepted now, or the
+    // read of the slot that stands in the next cycle, whether or not pipe_en then lets it leave
+    for (genvar m = 0; m < 3; m++) begin : g_enable
+      logic write_next;
+      logic read_next;
+
+      assign write_next = accept && fill_bank == 1'(b) && tile[6:5] == 2'(m);
+      assign read_next = pipe_en ? read_valid && read_bank == 1'(b) && read_address[9:8] == 2'(m)
+                                 : slot_read && slot_read_bank == 1'(b) && slot_address[9:8] == 2'(m);
+
+      always_ff @(posedge clk) begin
+        macro_clock_enable[b][m] <= write_next || read_next;
+      end
+    end
+
     dpp_clock_gate u_word_gate (
       .clk(clk),
       .enable(read_strobe),
@@ -231,6 +242,7 @@ module dpp_rotbuf (
 
   dpp_sram_256x256 u_bank0_ram [2:0] (
     .clk(clk),
+    .clock_enable(macro_clock_enable[0]),
     .ce(macro_ce[0]),
     .we(macro_we[0]),
     .addr(macro_address[0]),
@@ -243,6 +255,7 @@ module dpp_rotbuf (
 
   dpp_sram_256x256 u_bank1_ram [2:0] (
     .clk(clk),
+    .clock_enable(macro_clock_enable[1]),
     .ce(macro_ce[1]),
     .we(macro_we[1]),
     .addr(macro_address[1]),
@@ -269,10 +282,17 @@ module dpp_rotbuf (
     a_word <= bank_word[slot_a_bank];
   end
 
-  always_ff @(posedge clk) begin
-    if (pipe_en && slot_inject && slot_column == 3'd6) begin
-      a_last <= a_word[255:224];
-    end
+  logic         last_clk;
+
+  dpp_clock_gate u_last_gate (
+    .clk(clk),
+    .enable(pipe_en && slot_inject && slot_column == 3'd6),
+    .test_enable(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    a_last <= a_word[255:224];
   end
 
   // Serializer B: pixels 1 to 7, since pixel 0 comes from the bank register

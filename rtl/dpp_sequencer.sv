@@ -20,6 +20,7 @@ module dpp_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
   input  logic        pipe_en,
 
   // Staged configuration
@@ -372,8 +373,17 @@ module dpp_sequencer #(
     end
   end
 
-  // Active frame values, taken with the frame
-  always_ff @(posedge clk) begin
+  // Active frame values, taken with the frame. Their gate also opens during a reset, which sets them.
+  logic frame_clk;
+
+  dpp_clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(pipe_en && take || !rst_sync_n),
+    .test_enable(scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (!rst_sync_n) begin
       width <= 10'd8;
       bands <= 9'd1;
@@ -435,13 +445,46 @@ module dpp_sequencer #(
     end
   end
 
-  // Vertical progress and line-buffer slots
-  always_ff @(posedge clk) begin
+  // Vertical progress, which moves at a frame take and at the end of each pass after the priming one
+  logic line_clk;
+  logic setup_clk;
+
+  dpp_clock_gate u_line_gate (
+    .clk(clk),
+    .enable(pipe_en && (take || state == STREAM && pass_done && !prime) || !rst_sync_n),
+    .test_enable(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (!rst_sync_n) begin
       line <= '0;
       v_position <= '0;
       v_position_next <= '0;
-      newest_before <= '0;
+    end else if (pipe_en) begin
+      if (take) begin
+        line <= '0;
+        v_position <= {13'd0, cfg_v_phase[13:10]};
+        v_position_next <= {13'd0, cfg_v_phase} + 27'(cfg_v_step);
+      end
+      if (state == STREAM && pass_done && !prime) begin
+        line <= line + 12'd1;
+        v_position <= v_position_next[26:10];
+        v_position_next <= v_position_next + 27'(v_step);
+      end
+    end
+  end
+
+  // Window of the pass, settled in its setup cycle
+  dpp_clock_gate u_setup_gate (
+    .clk(clk),
+    .enable(pipe_en && state == SETUP || !rst_sync_n),
+    .test_enable(scan_en),
+    .gated_clk(setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    if (!rst_sync_n) begin
       newest <= '0;
       second <= '0;
       top <= 1'b0;
@@ -449,44 +492,41 @@ module dpp_sequencer #(
       new_lines <= '0;
       write_newest <= 1'b0;
       pass_phase <= '0;
+    end else if (pipe_en && state == SETUP) begin
+      // The priming pass reads lines 0 and 1 as if m had moved from -1 to 1.
+      if (prime) begin
+        newest <= 12'd1;
+        second <= 12'd0;
+        new_lines <= 2'd2;
+        write_newest <= 1'b1;
+      end else begin
+        newest <= newest_now;
+        second <= second_now;
+        new_lines <= 2'(newest_now - newest_before);
+        write_newest <= line != last_line && fits_window && moves_next;
+      end
+      top <= source_line == '0;
+      room <= room_now;
+      pass_phase <= v_position[3:0];
+    end
+  end
+
+  // Line-buffer slots
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      newest_before <= '0;
       slot_newest <= 2'd0;
       slot_second <= 2'd1;
       slot_third <= 2'd2;
     end else if (pipe_en) begin
       if (take) begin
-        line <= '0;
-        v_position <= {13'd0, cfg_v_phase[13:10]};
-        v_position_next <= {13'd0, cfg_v_phase} + 27'(cfg_v_step);
         slot_newest <= 2'd0;
         slot_second <= 2'd1;
         slot_third <= 2'd2;
       end
 
-      // The priming pass reads lines 0 and 1 as if m had moved from -1 to 1.
-      if (state == SETUP) begin
-        if (prime) begin
-          newest <= 12'd1;
-          second <= 12'd0;
-          new_lines <= 2'd2;
-          write_newest <= 1'b1;
-        end else begin
-          newest <= newest_now;
-          second <= second_now;
-          new_lines <= 2'(newest_now - newest_before);
-          write_newest <= line != last_line && fits_window && moves_next;
-        end
-        top <= source_line == '0;
-        room <= room_now;
-        pass_phase <= v_position[3:0];
-      end
-
       if (state == STREAM && pass_done) begin
         newest_before <= newest;
-        if (!prime) begin
-          line <= line + 12'd1;
-          v_position <= v_position_next[26:10];
-          v_position_next <= v_position_next + 27'(v_step);
-        end
 
         // Slots after the writes: newest, second and third lines of the buffers
         if (two_lines && write_newest) begin

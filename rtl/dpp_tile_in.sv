@@ -147,7 +147,17 @@ module dpp_tile_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Frame geometry and fill position move only with a pixel row, and a frame starts on one.
+  logic position_clk;
+
+  dpp_clock_gate u_position_gate (
+    .clk(clk),
+    .enable(row_taken),
+    .test_enable(scan_en),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (frame_start) begin
       frame_rotate_270 <= cfg_rotate_270;
       frame_width <= cfg_src_width;

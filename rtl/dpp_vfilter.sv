@@ -222,12 +222,22 @@ module dpp_vfilter #(
   // Line buffers
   logic [2:0]   buffer_ce;
   logic [2:0]   buffer_we;
+  logic [2:0]   buffer_clock_enable;
   logic [23:0]  buffer_address;
   logic [383:0] buffer_wdata;
   wire  [383:0] buffer_rdata;
   logic [2:0]   buffer_reading;
   logic [2:0]   buffer_writing;
   logic [31:0]  line_pixel [3];
+
+  logic         last_clk;
+
+  dpp_clock_gate u_last_gate (
+    .clk(clk),
+    .enable(pipe_en && slot_inject && slot_column[1:0] == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk(last_clk)
+  );
 
   for (genvar s = 0; s < 3; s++) begin : g_slot
     logic         take_a;
@@ -245,6 +255,20 @@ module dpp_vfilter #(
     assign buffer_writing[s] = pipe_en && word_end && (take_a || take_b);
     assign buffer_ce[s] = buffer_reading[s] || buffer_writing[s];
     assign buffer_we[s] = buffer_writing[s];
+
+    // Clock enable of the line buffer, one cycle ahead of the access: the read or the write that the
+    // slot and gather registers will hold in the next cycle, whether or not pipe_en then lets it go
+    logic read_next;
+    logic write_next;
+
+    assign read_next = pipe_en ? buffer_read && buffer_read_mask[s] : slot_read && slot_mask[s];
+    assign write_next = pipe_en ? slot_inject && slot_column[1:0] == 2'd3
+                                  && (slot_write_a && slot_a == 2'(s) || slot_write_b && slot_b == 2'(s))
+                                : word_end && (take_a || take_b);
+
+    always_ff @(posedge clk) begin
+      buffer_clock_enable[s] <= read_next || write_next;
+    end
     assign buffer_address[8*s +: 8] = buffer_writing[s] ? gather_column[9:2] : slot_address;
     assign buffer_wdata[128*s +: 128] = take_a ? {pixel_a, gathered_a} : {pixel_b, gathered_b};
 
@@ -269,10 +293,8 @@ module dpp_vfilter #(
     end
 
     // The next word lands on the edge after the third pixel, so the fourth is kept here.
-    always_ff @(posedge clk) begin
-      if (pipe_en && slot_inject && slot_column[1:0] == 2'd2) begin
-        last <= word[127:96];
-      end
+    always_ff @(posedge last_clk) begin
+      last <= word[127:96];
     end
 
     dpp_clock_gate u_pixel_gate (
@@ -291,6 +313,7 @@ module dpp_vfilter #(
 
   dpp_sram_256x128 u_line_ram [2:0] (
     .clk(clk),
+    .clock_enable(buffer_clock_enable),
     .ce(buffer_ce),
     .we(buffer_we),
     .addr(buffer_address),

@@ -35,6 +35,9 @@ step model python3 -m unittest discover -s model -v
 # Bench, coverage and mutants on the RTL
 step function signoff run signoff/dpp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+# Reset of every gated register with a synchronous reset
+step gated-reset make gated-reset
+
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow
 

@@ -1,4 +1,5 @@
-// Load enables and macro chip enables of dpp, counted on every clock edge of a bench run
+// Load enables, macro chip enables and macro clock enables of dpp, counted on every clock edge of a
+// bench run
 module enable_duty;
 
   localparam int ENABLES = 43;
@@ -169,6 +170,19 @@ module enable_duty;
   assign chip_enable[7] = dpp_tb.dut.u_vfilter.u_line_ram[1].u_macro.ce_in;
   assign chip_enable[8] = dpp_tb.dut.u_vfilter.u_line_ram[2].u_macro.ce_in;
 
+  // Clock enables of the macro clock gates
+  logic [MACROS-1:0] clock_enable;
+
+  assign clock_enable[0] = dpp_tb.dut.u_rotbuf.u_bank0_ram[0].clock_enable;
+  assign clock_enable[1] = dpp_tb.dut.u_rotbuf.u_bank0_ram[1].clock_enable;
+  assign clock_enable[2] = dpp_tb.dut.u_rotbuf.u_bank0_ram[2].clock_enable;
+  assign clock_enable[3] = dpp_tb.dut.u_rotbuf.u_bank1_ram[0].clock_enable;
+  assign clock_enable[4] = dpp_tb.dut.u_rotbuf.u_bank1_ram[1].clock_enable;
+  assign clock_enable[5] = dpp_tb.dut.u_rotbuf.u_bank1_ram[2].clock_enable;
+  assign clock_enable[6] = dpp_tb.dut.u_vfilter.u_line_ram[0].clock_enable;
+  assign clock_enable[7] = dpp_tb.dut.u_vfilter.u_line_ram[1].clock_enable;
+  assign clock_enable[8] = dpp_tb.dut.u_vfilter.u_line_ram[2].clock_enable;
+
   assign write_enable[0] = dpp_tb.dut.u_rotbuf.u_bank0_ram[0].u_macro.we_in;
   assign write_enable[1] = dpp_tb.dut.u_rotbuf.u_bank0_ram[1].u_macro.we_in;
   assign write_enable[2] = dpp_tb.dut.u_rotbuf.u_bank0_ram[2].u_macro.we_in;
@@ -199,6 +213,7 @@ module enable_duty;
   longint enable_or_reset_cycles [ENABLES];
   longint chip_enable_cycles [MACROS];
   longint write_cycles [MACROS];
+  longint clock_cycles [MACROS];
 
   initial begin
     foreach (enable_cycles[row]) begin
@@ -208,6 +223,7 @@ module enable_duty;
     foreach (chip_enable_cycles[row]) begin
       chip_enable_cycles[row] = 0;
       write_cycles[row] = 0;
+      clock_cycles[row] = 0;
     end
   end
 
@@ -225,6 +241,9 @@ module enable_duty;
       end
     end
     for (int row = 0; row < MACROS; row++) begin
+      if (clock_enable[row] === 1'b1) begin
+        clock_cycles[row]++;
+      end
       if (chip_enable[row] === 1'b1) begin
         chip_enable_cycles[row]++;
         if (write_enable[row] === 1'b1) begin
@@ -242,8 +261,9 @@ module enable_duty;
                real'(enable_cycles[row]) / real'(cycles), enable_name[row]);
     end
     for (int row = 0; row < MACROS; row++) begin
-      $display("DUTY macro %s\t%0d\t%0d\t%.5f", macro_name[row], chip_enable_cycles[row], write_cycles[row],
-               real'(chip_enable_cycles[row]) / real'(cycles));
+      $display("DUTY macro %s\t%0d\t%0d\t%.5f\t%0d\t%.5f", macro_name[row], chip_enable_cycles[row],
+               write_cycles[row], real'(chip_enable_cycles[row]) / real'(cycles), clock_cycles[row],
+               real'(clock_cycles[row]) / real'(cycles));
     end
   end
 
