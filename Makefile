@@ -44,8 +44,8 @@ INPUTS_cts = $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/scan_r
 INPUTS_global_route = $(STAMPS)/cts.hash flow/pre_global_route.tcl flow/post_global_route.tcl \
 	flow/gcell_usage.tcl scripts/congestion_map.py
 INPUTS_route = $(STAMPS)/global_route.hash
-INPUTS_final = $(STAMPS)/route.hash flow/pre_final_report.tcl flow/post_final_report.tcl
-INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl
+INPUTS_final = $(STAMPS)/route.hash flow/pre_final_report.tcl flow/post_final_report.tcl flow/extract_rcx.tcl
+INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl flow/extract_rcx.tcl
 INPUTS_handoff = $(STAMPS)/eco.hash flow/views.tcl
 
 $(STAMPS)/%.hash: FORCE
@@ -397,6 +397,21 @@ $(HOLD_OUT)/%.v: $(RESULTS)/%.odb
 	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=$*_verilog \
 		ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@)
 
+# Release 1.1's final layout, rebuilt from its own commit in a folder of its own. It is the start of the
+# sign-off's frozen check, which holds release 1.2 to its ports, pins, pin order and outline.
+R11_COMMIT := 3f9c458
+R11_TREE := build/r11
+R11_DEF := $(R11_TREE)/build/release-1.1/final/dpp.def
+
+.PHONY: release-1.1
+release-1.1: $(R11_DEF)
+
+$(R11_DEF):
+	rm -rf $(R11_TREE)
+	mkdir -p $(R11_TREE)
+	git archive $(R11_COMMIT) | tar -x -C $(R11_TREE)
+	$(MAKE) --no-print-directory -C $(R11_TREE) release-1.1 > $(R11_TREE).log 2>&1 || { tail -20 $(R11_TREE).log; exit 1; }
+
 # Sign-off: every stage to the final GDS and hand-off views, then the sign-off command and our own checks
 # on the final files. Every check runs, and the target fails if any of them fails. flat-timing and
 # handoff-check read the parasitics of the sign-off run, so they come after it. Not run in CI. The
@@ -410,7 +425,7 @@ SIGNOFF_CONFIG := signoff/dpp.toml
 SIGNOFF_OUT := build/signoff/dpp
 
 .PHONY: signoff
-signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef
+signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R11_DEF)
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)

@@ -6,16 +6,6 @@ set routed $::env(ROUTED_DIR)
 read_db $routed/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The port budgets count from the register nearest the mean clock arrival, so the constraints are read
-# on the extracted wires, as sign-off reads them, and the parasitics again for the port loads.
-foreach corner {slow fast} {
-    read_spef -corner $corner $routed/6_final.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(DPP_SDC)
-foreach corner {slow fast} {
-    read_spef -corner $corner $routed/6_final.spef
-}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -43,22 +33,34 @@ proc describe {figures} {
 # Inputs that reach logic with no buffer of their own
 source [file join [file dirname [info script]] port_buffers.tcl]
 
-# Extraction after each round, as the final report extracts, read for both corners
-define_process_corner -ext_model_index 0 X
+# The rounds judge the wires as the sign-off run extracts them: OpenRCX on the DEF, in a session of its
+# own (extract_rcx.tcl). The layout tool's own extraction spreads the capacitance of long clock wires
+# differently, and read the SRAM clocks 7 ps earlier against their writers. Each extraction is read for
+# both corners.
+set ::extract_script [file join [file dirname [info script]] extract_rcx.tcl]
 proc extract_wires {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/7_eco_round.spef
-    write_spef $spef
-    file delete $::env(DESIGN_NAME).totCap
+    set def $::env(RESULTS_DIR)/7_eco_round.def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/7_eco_round.spef
+    write_def $def
+    exec openroad -no_splash -exit $::extract_script > $::env(LOG_DIR)/7_eco_extract.log 2>@1
     foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+        read_spef -corner $corner $::env(EXTRACT_SPEF)
     }
 }
 
-# Hold margin of the rounds. On the layout of 2f8b90d the sign-off command read the worst hold 1.6 to 3.1 ps
-# under this stage's extraction (5.1 against 3.5 ps, 8.1 against 5.0 ps at FF), and a chip timed flat reads
-# a block's hold a few ps under the block's own figure, so the rounds aim at 8 ps, above the flow's 5 ps
-# after the tree and at global route.
+# The port budgets count from the register nearest the mean clock arrival, so the constraints are read
+# on the extracted wires, as sign-off reads them, and the parasitics again for the port loads.
+extract_wires
+set ::clock_tree_built 1
+read_sdc $::env(DPP_SDC)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(EXTRACT_SPEF)
+}
+
+# Hold margin of the rounds. A chip timed flat reads a block's hold a few ps under the block's own figure,
+# so the rounds aim at 8 ps on the sign-off extraction, above the flow's 5 ps after the tree and at global
+# route.
 set ::env(HOLD_SLACK_MARGIN) 8
 
 # Rounds until setup, hold to that margin, slew, load and the input buffers are met on the extracted wires.

@@ -1,6 +1,6 @@
 # Extraction of a routed DEF as the sign-off run extracts it: OpenRCX with each cut layer's resistance from
-# the platform. The layout flow's own extraction spreads the capacitance of long clock wires differently, and
-# on release 1.0 it read the SRAM clocks 7 ps earlier against their writers than sign-off did.
+# the platform. The layout tool's own extraction spreads the capacitance of long clock wires differently, and
+# read the SRAM clocks 7 ps earlier against their writers than sign-off did.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {

@@ -45,15 +45,29 @@ if {![llength $tree]} {
 # The macros need 50 ps of hold on every input, so they are clocked 25 ps ahead of the mean flop, early in
 # the 80 ps window. Their clock pins sit at the top corner of each pin face, 84.5 um apart in a column,
 # and the few ungated tree buffers near them arrive either far too early or as late as the flops. So
-# each column gets a branch of its own: a column buffer level with the middle pin drives one buffer
-# beside each pin. The branch hangs on the tree net that brings its pins nearest the aim, and its
-# buffers are then sized to trim the pins, both by the arrivals that the timer measures.
+# each column gets a branch of its own: a column buffer level with the middle pin drives the clock gate
+# of each macro, placed beside its pin. The branch hangs on the tree net that brings its pins nearest the
+# aim, and the column buffer and the gates are then sized to trim the pins, both by the arrivals that the
+# timer measures. The gates' enables come from registers, so the gates can sit this far up the tree.
 set early 25.0
 set aim [expr {$flop_mean - $early}]
-set master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set master [$db findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set width [$master getWidth]
 set gap [expr {3 * $dbu}]
-set trim_masters [lmap size {6f 8 10 12 12f 16f 24} { $db findMaster BUFx${size}_ASAP7_75t_L }]
+# RVT sizes join the LVT ones. The tree nets near a column arrive a level apart, and the slower sizes let
+# the branch fill more of that gap.
+set trim_masters {}
+set gate_masters {}
+foreach vt {L R} {
+    foreach size {6f 8 10 12 12f 16f 24} {
+        lappend trim_masters [$db findMaster BUFx${size}_ASAP7_75t_$vt]
+    }
+    # Gates of x4 and up keep the macro pin's transition inside its table at SS.
+    foreach size {4 5 4DC 5p33DC 6p67DC 8DC} {
+        lappend gate_masters [$db findMaster ICGx${size}_ASAP7_75t_$vt]
+    }
+}
+set gate_width [tcl::mathfunc::max {*}[lmap gate_master $gate_masters { $gate_master getWidth }]]
 
 proc pin_arrival {pin} {
     arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]
@@ -68,7 +82,7 @@ proc error_from {aim pins {how -worst}} {
     tcl::mathfunc::max {*}[lmap value $arrivals { expr {abs($value - $aim)} }]
 }
 
-# The master of a buffer from a list that brings the pins nearest the aim
+# The master of a buffer or gate from a list that brings the pins nearest the aim
 proc trim {buffer masters aim pins how} {
     set best {}
     set best_error 1e9
@@ -84,25 +98,26 @@ proc trim {buffer masters aim pins how} {
     $buffer swapMaster $best
 }
 
-# Columns by the macros' west edge, pins from bottom to top
+# Columns by the macros' west edge, pins from bottom to top, each pin with its gate
 set columns [dict create]
-foreach pin $::macro_clock_pins {
+set gate_of [dict create]
+foreach pin $::macro_clock_pins gate $::macro_clock_gates {
     dict lappend columns [[[$pin getInst] getBBox] xMin] $pin
+    dict set gate_of $pin $gate
 }
 
-set index 0
 set column_index 0
 dict for {edge pins} $columns {
     set pins [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $pins]
 
-    # Pin buffers outside the halo on the pin side, the column buffer one buffer width further out
+    # Gates outside the halo on the pin side, the column buffer one buffer width further out
     set box [[[lindex $pins 0] getInst] getBBox]
     if {[lindex [centre [[lindex $pins 0] getBBox]] 0] < ([$box xMin] + [$box xMax]) / 2} {
-        set x [expr {[$box xMin] - $gap - $width}]
+        set x [expr {[$box xMin] - $gap - $gate_width}]
         set column_x [expr {$x - 2 * $width}]
     } else {
         set x [expr {[$box xMax] + $gap}]
-        set column_x [expr {$x + 2 * $width}]
+        set column_x [expr {$x + $gate_width + $width}]
     }
     set column_y [lindex [centre [[lindex $pins [expr {[llength $pins] / 2}]] getBBox]] 1]
     set column_net [odb::dbNet_create $block macro_clock_column_$column_index]
@@ -111,18 +126,14 @@ dict for {edge pins} $columns {
     $column_buffer setLocation $column_x $column_y
     $column_buffer setPlacementStatus PLACED
     [$column_buffer findITerm Y] connect $column_net
-    set pin_buffers {}
+    set gates {}
     foreach pin $pins {
-        set net [odb::dbNet_create $block macro_clock_$index]
-        $net setSigType CLOCK
-        set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
-        $buffer setLocation $x [lindex [centre [$pin getBBox]] 1]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $column_net
-        [$buffer findITerm Y] connect $net
-        $pin connect $net
-        lappend pin_buffers $buffer
-        incr index
+        set gate [dict get $gate_of $pin]
+        $gate setLocation $x [lindex [centre [$pin getBBox]] 1]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $column_net
+        [[$gate findITerm GCLK] getNet] setSigType CLOCK
+        lappend gates $gate
     }
     global_connect
 
@@ -163,13 +174,13 @@ dict for {edge pins} $columns {
     }
     $input connect [[$best findITerm Y] getNet]
 
-    # Trim the column as a whole, then each pin
+    # Trim the column as a whole, then each pin by its gate
     trim $column_buffer $trim_masters $aim $pins -mean
-    foreach buffer $pin_buffers pin $pins {
-        trim $buffer $trim_masters $aim [list $pin] -worst
+    foreach gate $gates pin $pins {
+        trim $gate $gate_masters $aim [list $pin] -worst
     }
-    foreach buffer [concat $column_buffer $pin_buffers] {
-        set_dont_touch [get_cells [$buffer getName]]
+    foreach cell [concat $column_buffer $gates] {
+        set_dont_touch [get_cells [$cell getName]]
     }
     estimate_parasitics -placement
     puts [format "post_cts.tcl: column %d on %s, pins %.1f ps from the aim at most" \

@@ -1,4 +1,10 @@
-# Final slacks on extracted parasitics, read for each corner
+# Final slacks on the parasitics as the sign-off run extracts them, read for each corner. OpenRCX runs on
+# the final DEF in a session of its own, and its SPEF replaces the layout tool's own, so the hand-off views
+# and the copies under build/flow/final are made from it too.
+set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/6_final.def
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/6_final.spef
+exec openroad -no_splash -exit [file join [file dirname [info script]] extract_rcx.tcl] \
+    > $::env(LOG_DIR)/6_extract_rcx.log 2>@1
 
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef

@@ -1,10 +1,19 @@
+# Release 1.2: release 1.1's function with gated SRAM clocks and more gated registers, at the same pins
+
 include = "signoff/dpp.limits.toml"
 design = "design.json"
+name = "dpp-1.2"
 
 [files]
 synth = "build/synth/dpp.v"
 def = "build/flow/final/dpp.def"
 gds = "build/flow/final/dpp.gds"
+
+# The block must drop into the chip in place of release 1.1, with the same abstract. Release 1.1's final
+# layout is rebuilt from its commit by make (target release-1.1).
+[frozen]
+start = "build/r11/build/release-1.1/final/dpp.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Modes
 
