@@ -46,3 +46,6 @@ SIM_GATES = $(SIM_LIST) -nospecify
 # Equivalence with the RTL: $(EQUIV) FOLDER NETLIST STAGES RTL_FILES, where STAGES is the folder of
 # synthesis stages that guides the proof
 EQUIV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh
+
+# Equivalence of two releases' RTL: $(EQUIV_RELEASE) FOLDER OLD_DESIGN_JSON NEW_DESIGN_JSON
+EQUIV_RELEASE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv_release.sh
