@@ -409,6 +409,20 @@ $(HOLD_OUT)/%.v: $(RESULTS)/%.odb
 	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=$*_verilog \
 		ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@)
 
+# Each macro's clock enable covers its accesses, for every input sequence from the second cycle on, proved
+# by induction on the rotation buffer and on the vertical filter (tests/formal)
+FORMAL_OUT := build/formal
+
+.PHONY: prove-enables
+prove-enables:
+	@mkdir -p $(FORMAL_OUT)
+	@status=0; for unit in rotbuf vfilter; do \
+		(cd tests/formal && sby -f -d $(abspath $(FORMAL_OUT))/$$unit $${unit}_enables.sby) > $(FORMAL_OUT)/$$unit.log 2>&1 || status=1; \
+		grep -q 'DONE (PASS' $(FORMAL_OUT)/$$unit.log || status=1; \
+		grep -E 'summary: +(successful|failed)|DONE' $(FORMAL_OUT)/$$unit.log | sed -E "s/^SBY [0-9:]+ \[[^]]*\]/$$unit:/"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "prove-enables: FAIL"; fi; exit $$status
+
 # Release 1.1's final layout, rebuilt from its own commit in a folder of its own. It is the start of the
 # sign-off's frozen check, which holds release 1.2 to its ports, pins, pin order and outline.
 R11_COMMIT := 3f9c458
