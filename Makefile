@@ -196,6 +196,14 @@ picture:
 		test $$(stat -c %s $$image) -lt 300000 || { echo "$$image is 300 KB or more"; rm $$image; exit 1; }; \
 	done
 
+# Where the SRAM clock gates, their column buffers and their enable registers stand in the final layout
+GATE_PICTURE := doc/images/dpp_gates.png
+
+.PHONY: gate-picture
+gate-picture:
+	python3 scripts/gate_picture.py --def $(FINAL)/dpp.def --image $(GATE_PICTURE)
+	@test $$(stat -c %s $(GATE_PICTURE)) -lt 300000 || { echo "$(GATE_PICTURE) is 300 KB or more"; rm $(GATE_PICTURE); exit 1; }
+
 # CI: synthesis through placement. place_report.tcl has failed the stage on an unconstrained endpoint,
 # an illegal macro or an open supply; here a constraint that matches nothing and the floorplan's
 # targets fail it too.

@@ -25,7 +25,7 @@ step() {
 }
 
 # Tools the steps need
-for command in make python3 signoff verilator openroad klayout; do
+for command in make python3 signoff verilator openroad klayout sby; do
     command -v "$command" > /dev/null || { echo "FAIL  $command is not installed"; echo "0 passed, 1 failed"; exit 1; }
 done
 
@@ -37,6 +37,9 @@ step function signoff run signoff/dpp.toml --only lock,design,bench,coverage,mut
 
 # Reset of every gated register with a synchronous reset
 step gated-reset make gated-reset
+
+# Each SRAM access inside its clock enable, proved on the rotation buffer and the vertical filter
+step prove-enables make prove-enables
 
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow

@@ -1,4 +1,4 @@
-"""Where an ECO's cells stand: the final layout against its start, the whole die and a close-up."""
+"""Where the SRAM clock gates stand: the whole die and a close-up of one macro column."""
 
 import argparse
 import os
@@ -17,12 +17,12 @@ LEF_FILES = (
     "fakeram7_256x256.lef",
     "fakeram_256x128.lef",
 )
-CLOSE_UP = 12.0
+CLOSE_UP = 15.0
 GAP = 8.0
 
 
 def fail(message):
-    print("eco_picture: " + message, file=sys.stderr)
+    print("gate_picture: " + message, file=sys.stderr)
     sys.exit(1)
 
 
@@ -76,18 +76,17 @@ def read_def(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True)
-    parser.add_argument("--final", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--image", required=True)
-    parser.add_argument("--functional", default="eco11_", help="name prefix of the functional ECO's gates")
-    parser.add_argument("--registers", nargs="*", default=[], help="names of the registers the ECO adds")
+    parser.add_argument("--gates", default=r"u_clock_gate\.u_cell$", help="pattern of the macro clock gates")
+    parser.add_argument("--buffers", default=r"^macro_clock_column_buffer", help="pattern of the column buffers")
+    parser.add_argument("--enables", default=r"(macro|buffer)_clock_enable", help="pattern of the enable registers")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef_dir)
-    die, start = read_def(args.start)
-    _, final = read_def(args.final)
+    die, final = read_def(args.def_file)
 
     def box_of(master, x, y):
         if master not in sizes:
@@ -95,56 +94,56 @@ def main():
         width, height = sizes[master]
         return db.DBox(x, y, x + width, y + height)
 
-    added = {name: value for name, value in final.items()
-             if name not in start and not PHYSICAL_MASTER.match(value[0])}
-    functional = {name for name in added
-                  if name.startswith(args.functional) or any(name.startswith(r + "$") for r in args.registers)}
-    repair = set(added) - functional
-    moved = [name for name, value in final.items() if name in start and start[name][1:] != value[1:]]
-    print("eco_picture: %d cells added (%d of the change, %d of the timing rounds), %d start cells moved"
-          % (len(added), len(functional), len(repair), len(moved)))
-    if not functional:
-        fail("no cells of the change found in " + args.final)
+    def key_of(name, master):
+        if master.startswith("fakeram"):
+            return "macro"
+        if re.search(args.gates, name):
+            return "gate"
+        if re.search(args.buffers, name):
+            return "buffer"
+        if re.search(args.enables, name):
+            return "enable"
+        return "cell"
+
+    keys = {name: key_of(name, master) for name, (master, _, _) in final.items() if not PHYSICAL_MASTER.match(master)}
+    counts = {key: sum(1 for value in keys.values() if value == key) for key in ("macro", "gate", "buffer", "enable")}
+    print("gate_picture: %d macros, %d clock gates, %d column buffers, %d enable registers" %
+          (counts["macro"], counts["gate"], counts["buffer"], counts["enable"]))
+    if counts["gate"] != counts["macro"] or not counts["buffer"] or counts["enable"] != counts["macro"]:
+        fail("expected one gate and one enable register for each macro, and column buffers")
 
     drawing = db.Layout()
     drawing.dbu = 0.001
-    sheet = drawing.create_cell("eco")
+    sheet = drawing.create_cell("gates")
     layers = {key: drawing.layer(index + 1, 0) for index, key in
-              enumerate(("die", "macro", "cell", "change", "repair", "frame"))}
+              enumerate(("die", "macro", "cell", "gate", "buffer", "enable", "frame"))}
 
-    # Whole die: macros, every cell as a small box, added cells enlarged
+    # Whole die: macros, and the gates, column buffers and enable registers enlarged
     sheet.shapes(layers["die"]).insert(die)
-    mark = 1.2
-    for name, (master, x, y) in final.items():
-        if PHYSICAL_MASTER.match(master):
-            continue
+    mark = 1.5
+    for name, key in keys.items():
+        master, x, y = final[name]
         box = box_of(master, x, y)
-        if master.startswith("fakeram"):
+        if key == "macro":
             sheet.shapes(layers["macro"]).insert(box)
-        elif name in functional or name in repair:
+        elif key != "cell":
             centre = box.center()
-            big = db.DBox(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark)
-            sheet.shapes(layers["change" if name in functional else "repair"]).insert(big)
+            sheet.shapes(layers[key]).insert(db.DBox(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
 
-    # Close-up beside the die, around the change, drawn larger
-    centre_x = sum(final[name][1] for name in functional) / len(functional)
-    centre_y = sum(final[name][2] for name in functional) / len(functional)
+    # Close-up beside the die, around the first column's middle gate, every cell drawn
+    gates = sorted((final[name][1], final[name][2]) for name, key in keys.items() if key == "gate")
+    column = sorted((point for point in gates if abs(point[0] - gates[0][0]) < 10.0), key=lambda point: point[1])
+    centre_x, centre_y = column[len(column) // 2]
     window = db.DBox(centre_x - CLOSE_UP, centre_y - CLOSE_UP, centre_x + CLOSE_UP, centre_y + CLOSE_UP)
     sheet.shapes(layers["frame"]).insert(window)
     zoom = die.height() / window.height()
     place = db.DCplxTrans(zoom, 0, False, die.right + GAP - window.left * zoom, die.bottom - window.bottom * zoom)
     sheet.shapes(layers["die"]).insert(window.transformed(place))
-    for name, (master, x, y) in final.items():
-        if PHYSICAL_MASTER.match(master):
-            continue
+    for name, key in keys.items():
+        master, x, y = final[name]
         box = box_of(master, x, y)
-        if not box.overlaps(window):
-            continue
-        box = (box & window).transformed(place)
-        key = "change" if name in functional else "repair" if name in repair else "cell"
-        if master.startswith("fakeram"):
-            key = "macro"
-        sheet.shapes(layers[key]).insert(box)
+        if box.overlaps(window):
+            sheet.shapes(layers[key]).insert((box & window).transformed(place))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -156,12 +155,13 @@ def main():
     styles = {
         "die": (0xFFFFFF, 0x202020, 2, 1),
         "macro": (0xDCDCDC, 0x606060, 1, 0),
-        "cell": (0xC8C8C8, 0x909090, 1, 0),
-        "change": (0xD62728, 0x801010, 1, 0),
-        "repair": (0x1F77B4, 0x10406A, 1, 0),
+        "cell": (0xE4E4E4, 0xB0B0B0, 1, 0),
+        "gate": (0xD62728, 0x801010, 1, 0),
+        "buffer": (0x1F77B4, 0x10406A, 1, 0),
+        "enable": (0x2CA02C, 0x145214, 1, 0),
         "frame": (0xFFFFFF, 0xD62728, 2, 1),
     }
-    for key in ("die", "frame", "macro", "cell", "repair", "change"):
+    for key in ("die", "frame", "macro", "cell", "enable", "buffer", "gate"):
         fill, frame, width, dither = styles[key]
         info = drawing.get_info(layers[key])
         node = lay.LayerPropertiesNode()
@@ -175,7 +175,7 @@ def main():
     extent = db.DBox(die.left, die.bottom, die.right + GAP + window.width() * zoom, die.top).enlarged(2.0, 2.0)
     height = int(round(args.width * extent.height() / extent.width()))
     view.save_image_with_options(args.image, args.width, height, 0, 3, 0, extent, False)
-    print("eco_picture: wrote %s (%d x %d)" % (args.image, args.width, height))
+    print("gate_picture: wrote %s (%d x %d)" % (args.image, args.width, height))
 
 
 main()
