@@ -42,6 +42,9 @@ SIM_LIST = $(SIM) -f $(3) $(addprefix -v ,$(4)) $(addprefix +incdir+,$(5)) $(add
 	--timescale 1ns/1ps --threads $(SIM_THREADS)
 # The same for a netlist, with the cells' delays and timing checks off
 SIM_GATES = $(SIM_LIST) -nospecify
+# Activity of a run as SAIF, under one scope given with dots: $(call SIM_ACTIVITY,FILE,SCOPE). The file
+# lists the scope's nets and the ports of its macros, never the pins of a kit cell.
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2)
 
 # Equivalence with the RTL: $(EQUIV) FOLDER NETLIST STAGES RTL_FILES, where STAGES is the folder of
 # synthesis stages that guides the proof
