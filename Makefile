@@ -335,6 +335,54 @@ $(SCAN_OUT)/3_place.v: $(RESULTS)/3_place.odb
 	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_place_verilog \
 		ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@)
 
+# Power of the final layout at TT, from the layout tool's own report, on the activity of bench runs
+# simulated on the final netlist without delays. The sign-off figure comes from the workload run alone.
+# The other runs access the macros at other rates. POWER_RUNS lists TEST:SEED, any run of design.json.
+POWER_OUT := build/power_runs
+POWER_RUNS ?= workload:1 panel:2 rotation:3 steps:4
+POWER_NETLIST ?= $(FINAL)/dpp.v
+POWER_LAYOUT ?= $(ECO_RESULTS)/6_final.odb
+POWER_SDC ?= $(ECO_RESULTS)/6_final.sdc
+POWER_SPEF ?= $(FINAL)/dpp.spef
+POWER_SCOPE := dpp_tb.dut
+POWER_NAMES = $(subst :,_,$(POWER_RUNS))
+# Two simulations side by side on two threads each, then each report on four
+POWER_JOBS := 2
+POWER_SIM_THREADS := 2
+POWER_CORES := 4
+
+.PHONY: power-runs
+power-runs:
+	@for file in $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SDC) $(POWER_SPEF); do \
+		test -f $$file || { echo "no $$file"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -j $(POWER_JOBS) $(addprefix $(POWER_OUT)/,$(addsuffix .saif,$(POWER_NAMES)))
+	@status=0; for run in $(POWER_NAMES); do \
+		$(FLOW_RUN) NUM_CORES=$(POWER_CORES) RUN_SCRIPT=$(abspath scripts/power_report.tcl) \
+			RUN_LOG_NAME_STEM=$${run}_power LOG_DIR=$(abspath $(POWER_OUT)) POWER_RUN=$$run \
+			ACTIVITY=$(abspath $(POWER_OUT))/$$run.saif ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+			LAYOUT=$(abspath $(POWER_LAYOUT)) SPEF=$(abspath $(POWER_SPEF)) CONSTRAINTS=$(abspath $(POWER_SDC)) \
+			TABLE=$(abspath $(POWER_OUT))/$$run.power.tsv MACRO_TABLE=$(abspath $(POWER_OUT))/$$run.macros.tsv \
+			> /dev/null 2>&1 || status=1; \
+		grep -E '^(power_report.tcl: [0-9]|Error)' $(POWER_OUT)/$${run}_power.log; \
+	done; \
+	python3 scripts/power_table.py $(POWER_OUT) $(POWER_NAMES) --limits signoff/dpp.limits.toml \
+		--table $(POWER_OUT)/power_runs.tsv || status=1; \
+	if [ $$status -ne 0 ]; then echo "power-runs: FAIL"; fi; exit $$status
+
+# One bench run on the netlist, named TEST_SEED. The bench holds the scan inputs at 0 throughout, as
+# the sign-off's gate simulation does.
+$(POWER_OUT)/%.saif: SIM_THREADS := $(POWER_SIM_THREADS)
+$(POWER_OUT)/%.saif: $(POWER_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v tb/dpp_tb_pkg.sv tb/dpp_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' sim/*.sv $(POWER_NETLIST) tb/dpp_tb_pkg.sv tb/dpp_tb.sv > $(POWER_OUT)/$*.sources.txt
+	$(call SIM_GATES,dpp_tb,$(lastword $(subst _, ,$*)),$(POWER_OUT)/$*.sources.txt,$(SCAN_MODELS)) \
+		$(call SIM_ACTIVITY,$@.new,$(POWER_SCOPE)) +test=$(firstword $(subst _, ,$*)) +seed=$(lastword $(subst _, ,$*)) \
+		> $(POWER_OUT)/$*_sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(POWER_OUT)/$*_sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(POWER_OUT)/$*_sim.log || { tail -5 $(POWER_OUT)/$*_sim.log; exit 1; }
+	@grep -E '^run ' $(POWER_OUT)/$*_sim.log
+	mv $@.new $@
+
 # Utilization, SLVT share, outline, pin edges and routing layers of a layout
 layout-report:
 	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
