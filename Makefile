@@ -372,7 +372,7 @@ power-runs:
 
 # One bench run on the netlist, named TEST_SEED. The bench holds the scan inputs at 0 throughout, as
 # the sign-off's gate simulation does.
-$(POWER_OUT)/%.saif: SIM_THREADS := $(POWER_SIM_THREADS)
+$(POWER_OUT)/%.saif: override SIM_THREADS := $(POWER_SIM_THREADS)
 $(POWER_OUT)/%.saif: $(POWER_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v tb/dpp_tb_pkg.sv tb/dpp_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' sim/*.sv $(POWER_NETLIST) tb/dpp_tb_pkg.sv tb/dpp_tb.sv > $(POWER_OUT)/$*.sources.txt
