@@ -404,7 +404,8 @@ skew:
 		grep -E '^(clock_skew.tcl|Clock pins|flops|macros|clock gates|Error)| (setup|hold) skew$$' $(SKEW_OUT)/$$corner.log; \
 	done; exit $$status
 
-# Worst slack of the pipe enable and coefficient broadcast endpoints at both corners, on the final netlist
+# Worst slack of the pipe enable and coefficient broadcast endpoints, of the clock gates' enables and of the
+# SRAM inputs at both corners, on the final netlist
 # with the parasitics of the sign-off run. Without them, give the layout and no SPEF, and the parasitics
 # are estimated from placement: make flat-timing FLAT_LAYOUT=FILE FLAT_SPEF=
 FLAT_OUT := build/flat_timing
@@ -427,10 +428,10 @@ flat-timing:
 			TABLE=$(abspath $(FLAT_OUT))/$$corner.tsv > /dev/null 2>&1 || status=1; \
 		grep -E '^(flat_timing.tcl|Error)' $(FLAT_OUT)/$$corner.log; \
 	done; \
-	[ $$(cat $(FLAT_OUT)/slow.tsv $(FLAT_OUT)/fast.tsv 2> /dev/null | wc -l) -eq 4 ] || status=1; \
+	[ $$(cat $(FLAT_OUT)/slow.tsv $(FLAT_OUT)/fast.tsv 2> /dev/null | wc -l) -eq 10 ] || status=1; \
 	cat $(FLAT_OUT)/slow.tsv $(FLAT_OUT)/fast.tsv 2> /dev/null | awk -F '\t' \
-		'BEGIN { printf "%-22s %-6s %6s %11s %10s\n", "Endpoints", "Corner", "Count", "Setup (ps)", "Hold (ps)" } \
-		{ printf "%-22s %-6s %6d %11.1f %10.1f\n", $$1, $$2, $$3, $$4, $$6; \
+		'BEGIN { printf "%-24s %-6s %6s %11s %10s\n", "Endpoints", "Corner", "Count", "Setup (ps)", "Hold (ps)" } \
+		{ printf "%-24s %-6s %6d %11.1f %10.1f\n", $$1, $$2, $$3, $$4, $$6; \
 			ends = ends sprintf("%s at %s: worst setup %s, worst hold %s\n", $$1, $$2, $$5, $$7) } \
 		END { printf "\n%s", ends }'; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; fi; exit $$status

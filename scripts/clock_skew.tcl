@@ -86,6 +86,28 @@ dict for {group pins} $groups {
     }
 }
 
+# Transition and place of each SRAM clock pin, which its clock gate drives. The macro models' tables end at
+# 227 ps of clock transition.
+set flop_latencies {}
+foreach pin [dict get $groups flops] {
+    lappend flop_latencies [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_latencies] / [llength $flop_latencies]}]
+set macro_table_end 227.0
+set worst_transition 0.0
+foreach pin [dict get $groups macros] {
+    set transition [get_property $pin slew_max]
+    set worst_transition [tcl::mathfunc::max $worst_transition $transition]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    puts [format "clock_skew.tcl: %s from %s (%s), transition %.1f ps, %.1f ps from the mean flop" \
+        [get_full_name $pin] [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name] \
+        $transition [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 - $flop_mean}]]
+}
+puts [format "clock_skew.tcl: SRAM clock transition at most %.1f ps, table end %.0f ps" $worst_transition $macro_table_end]
+if {$worst_transition > $macro_table_end} {
+    error "clock_skew.tcl: FAIL, an SRAM clock transition beyond the macro model's table"
+}
+
 set skew [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}]
 puts [format "clock_skew.tcl: skew over flops and macros %.1f ps at the %s corner, limit %.0f ps" \
     $skew $corner $skew_limit]

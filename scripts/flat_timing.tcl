@@ -1,4 +1,5 @@
-# Worst slack of the pipe enable and coefficient broadcast endpoints at one corner
+# Worst slack of the pipe enable and coefficient broadcast endpoints, the clock gates' enables and the SRAM
+# inputs at one corner
 
 set corner $::env(TIMING_CORNER)
 if {$corner ni {slow fast}} {
@@ -94,10 +95,11 @@ proc fanout_endpoints {registers} {
     return $endpoints
 }
 
-# Worst path over every path group
+# Worst path over every path group, from the sources or from anywhere
 proc worst {sources endpoints delay} {
     set worst [list "" ""]
-    foreach path [find_timing_paths -from $sources -to $endpoints -path_delay $delay -group_path_count 1] {
+    set from [expr {[llength $sources] ? [list -from $sources] : {}}]
+    foreach path [find_timing_paths {*}$from -to $endpoints -path_delay $delay -group_path_count 1] {
         set slack [get_property $path slack]
         if {[lindex $worst 0] eq "" || $slack < [lindex $worst 0]} {
             set worst [list $slack [get_full_name [get_property $path endpoint]]]
@@ -138,6 +140,29 @@ dict for {section pattern} $sections {
     puts $table [join $row \t]
     report_checks -from $sources -to $endpoints -path_delay max -fields {fanout capacitance slew} -digits 1
     report_checks -from $sources -to $endpoints -path_delay min -digits 1
+}
+# Sections by their endpoints: the enables of every clock gate, those of the SRAM clock gates alone, which
+# sit furthest up the tree, and the SRAM inputs, whose hold is the thinnest class
+set gate_enables [get_pins -of_objects [get_cells -filter "is_clock_gate == 1"] -filter "direction == input && name == ENA"]
+set sram_gate_enables [get_pins -of_objects [get_cells -regexp {.*u_clock_gate\.u_cell}] -filter "name == ENA"]
+set sram_inputs [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "direction == input && is_clock == 0"]
+foreach {section endpoints} [list "clock gate enables" $gate_enables "SRAM clock gate enables" $sram_gate_enables \
+        "SRAM inputs" $sram_inputs] {
+    puts "flat_timing.tcl: $section: [llength $endpoints] endpoints"
+    if {![llength $endpoints]} {
+        lappend missing $section
+        continue
+    }
+    lassign [worst {} $endpoints max] setup setup_end
+    lassign [worst {} $endpoints min] hold hold_end
+    if {$setup eq "" || $hold eq ""} {
+        lappend missing $section
+        continue
+    }
+    set row [list $section $corner_name [llength $endpoints] [format %.1f $setup] $setup_end [format %.1f $hold] $hold_end]
+    puts $table [join $row \t]
+    report_checks -to $endpoints -path_delay max -fields {fanout capacitance slew} -digits 1
+    report_checks -to $endpoints -path_delay min -digits 1
 }
 close $table
 if {[llength $missing]} {
