@@ -151,7 +151,7 @@ module dpp_config #(
       cfg_win_x <= 12'd0;
       cfg_win_y <= 12'd0;
       cfg_plane_alpha <= 8'd255;
-    end else if (config_write) begin
+    end else begin
       case (config_address)
         ADDRESS_CTRL: begin
           cfg_rotate_270 <= config_value[0];
@@ -241,9 +241,7 @@ module dpp_config #(
   );
 
   always_ff @(posedge bus_clk) begin
-    if ((config_write | config_read) & coefficient_range) begin
-      coef_address <= config_address;
-    end
+    coef_address <= config_address;
     if (config_write & coefficient_range) begin
       coef_data <= config_value[9:0];
     end
@@ -333,11 +331,9 @@ module dpp_config #(
   );
 
   always_ff @(posedge value_clk) begin
-    if (read_first_stage) begin
-      read_value <= register_value;
-      read_from_table <= read_address[7:6] != 2'b00;
-      read_vertical <= ~read_address[7];
-    end
+    read_value <= register_value;
+    read_from_table <= read_address[7:6] != 2'b00;
+    read_vertical <= ~read_address[7];
   end
 
   dpp_clock_gate u_held_gate (
@@ -348,11 +344,9 @@ module dpp_config #(
   );
 
   always_ff @(posedge held_clk) begin
-    if (read_second_stage) begin
-      held_value <= read_value;
-      held_from_table <= read_from_table;
-      held_vertical <= read_vertical;
-    end
+    held_value <= read_value;
+    held_from_table <= read_from_table;
+    held_vertical <= read_vertical;
   end
 
   always_comb begin
@@ -406,9 +400,7 @@ module dpp_config #(
   );
 
   always_ff @(posedge queue_clk) begin
-    if (read_third_stage) begin
-      queue[queue_tail] <= response;
-    end
+    queue[queue_tail] <= response;
   end
 
   // Room counts every read from its request until its answer leaves the port.

@@ -399,7 +399,7 @@ module dpp_sequencer #(
       frame_enable <= 1'b0;
       frame_win_x <= '0;
       frame_win_y <= '0;
-    end else if (pipe_en && take) begin
+    end else begin
       width <= cfg_src_width;
       bands <= cfg_src_height[11:3];
       out_width <= cfg_out_width;
@@ -461,7 +461,7 @@ module dpp_sequencer #(
       line <= '0;
       v_position <= '0;
       v_position_next <= '0;
-    end else if (pipe_en) begin
+    end else begin
       if (take) begin
         line <= '0;
         v_position <= {13'd0, cfg_v_phase[13:10]};
@@ -492,7 +492,7 @@ module dpp_sequencer #(
       new_lines <= '0;
       write_newest <= 1'b0;
       pass_phase <= '0;
-    end else if (pipe_en && state == SETUP) begin
+    end else begin
       // The priming pass reads lines 0 and 1 as if m had moved from -1 to 1.
       if (prime) begin
         newest <= 12'd1;

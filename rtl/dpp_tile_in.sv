@@ -164,7 +164,7 @@ module dpp_tile_in (
       frame_height <= cfg_src_height;
       column <= 10'd1;
       band <= 9'd0;
-    end else if (row_taken) begin
+    end else begin
       if (band_end) begin
         column <= 10'd0;
         band <= band + 9'd1;
