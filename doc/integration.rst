@@ -9,13 +9,13 @@ estimates rest on the SRAM macros' typical-only views.
 Views
 -----
 
-The current release is 1.1, the layout of release 1.0 with one functional ECO (pacing after a held frame
-start). ``make r11-handoff`` builds its views from a clean checkout, in ``build/release-1.1/handoff``. The
-abstract and the timing models are also committed in ``eco/views/``: ``make r11-views`` copies them there,
-and the sign-off run fails when the committed copies differ from the ones just built. The other views are
-not committed. The abstract is the same as release 1.0's, since the ECO kept the pins and the outline, so a
-chip that placed release 1.0 only takes the new timing models, netlist, parasitics and GDS. Release 1.0's
-views stay in ``views/`` (``make handoff``, ``make views``).
+The current release is 1.2, which gates the SRAM clocks and more registers and keeps release 1.1's function
+cycle for cycle. Its abstract is release 1.1's, byte for byte, with the same pins, pin order and outline, so
+a chip that placed release 1.1 places release 1.2 in the same spot and takes only the new timing models,
+netlist, parasitics and GDS. ``make handoff`` builds the views from a clean checkout in ``build/handoff``,
+and the abstract and the timing models are also committed in ``views/``: ``make views`` copies them there,
+and the sign-off run fails when the committed copies differ from the ones just built. Releases 1.0 and 1.1
+are rebuilt from their own commits (README).
 
 .. list-table::
    :header-rows: 1
@@ -23,18 +23,18 @@ views stay in ``views/`` (``make handoff``, ``make views``).
    * - View
      - File
    * - Layout
-     - ``build/release-1.1/handoff/dpp.gds``
+     - ``build/handoff/dpp.gds``
    * - Abstract
-     - ``eco/views/dpp.lef``
+     - ``views/dpp.lef``
    * - Timing models at SS, TT and FF
-     - ``eco/views/dpp_SS.lib``, ``dpp_TT.lib``, ``dpp_FF.lib``
+     - ``views/dpp_SS.lib``, ``dpp_TT.lib``, ``dpp_FF.lib``
    * - Netlist
-     - ``build/release-1.1/handoff/dpp.v``
+     - ``build/handoff/dpp.v``
    * - Parasitics
-     - ``build/release-1.1/handoff/dpp_SS.spef``, ``dpp_TT.spef``, ``dpp_FF.spef`` (one extraction: the kit
-       has one set of extraction rules)
+     - ``build/handoff/dpp_SS.spef``, ``dpp_TT.spef``, ``dpp_FF.spef`` (one extraction: the kit has one set of
+       extraction rules)
    * - Constraints
-     - ``build/release-1.1/handoff/dpp.sdc``
+     - ``build/handoff/dpp.sdc``
 
 Each timing model is written in a session of its own corner, from constraints without a driving cell, so
 that the fast model carries the fast clock-to-output. The SRAM macros inside have typical timing views only,
@@ -48,19 +48,19 @@ the macro's clock edge back by the insertion delay.
 
 ``make handoff-check`` reads the committed views back in a small top (``tests/cases/handoff``), places the
 abstract and checks its pin edges, layers, supplies and obstructions, and compares each model with the
-final netlist on the sign-off parasitics, port by port (``runs/handoff-views.rst``). The models are
-written from the layout flow's extraction, which differs a little from the sign-off extraction, so a chip
-that closes on the models should keep the margin that the record gives at the tile inputs.
+final netlist on the sign-off parasitics, port by port (``runs/handoff-views.rst``). From release 1.2 on,
+the models and the parasitics are written from the same extraction that the sign-off run makes (OpenRCX
+with the kit's rules), so the models and the netlist agree on the wires.
 
 Placement and keep-out
 ----------------------
 
-The macro is 188.51 x 300.24 um, with a core of 186.35 x 298.08 um. It is meant to be placed unrotated
-(R0), with the tile stream facing the fetch unit on the west and the output facing the panel side on the
-east. Its abstract obstructs M1 to M8 over the whole outline, and M9 carries the supply straps, so no chip wiring can cross the macro. Leave a routing
-channel along the west and east edges for the two streams' 362 pins, and along the south edge for the
-clock, reset and scan pins. Chip cells may abut the outline, because a 1.08 um ring round the core inside
-the macro holds only the pins.
+The macro is 188.51 x 300.24 um, with a core of 186.35 x 298.08 um. It is meant to be placed unrotated (R0),
+with the tile stream facing the fetch unit on the west and the output facing the panel side on the east. Its
+abstract obstructs M1 to M8 over the whole outline, and M9 carries the supply straps, so no chip wiring can
+cross the macro. Leave a routing channel along the west and east edges for the two streams' 362 pins, and
+along the south edge for the clock, reset and scan pins. Chip cells may abut the outline, because a 1.08 um
+ring round the core inside the macro holds only the pins.
 
 .. list-table::
    :header-rows: 1
@@ -85,12 +85,15 @@ the macro holds only the pins.
 Clock
 -----
 
-``clk`` drives one tree inside the macro that reaches about 15,000 flops, the clock gates and the nine SRAM
-clock pins. The insertion delay to the flops averages 325 ps at SS and 194 ps at FF, and the skew over the
-flops and the SRAM clock pins is 41.4 ps at SS and 29.9 ps at FF (``make skew`` on the final layout). The
-SRAMs hang on branches of their own, one for each column, which reach them 17 ps ahead of the mean flop at
-SS, because their inputs need 50 ps of hold and their read path can afford the earlier edge. The chip's
-tree should aim its ``clk`` edge at the macro pin and count on the models' insertion delay.
+``clk`` drives one tree inside the macro that reaches about 15,000 flops, 363 clock gates and the nine SRAM
+clock pins. The insertion delay to the flops averages 329 ps at SS and 195 ps at FF, and the skew over the
+flops and the SRAM clock pins is 54.4 ps at SS and 44.9 ps at FF (``make skew`` on the final layout). Each
+SRAM is clocked through its own clock gate, which passes an edge only in cycles that may access it. The
+gates hang on branches of their own, one for each column of macros, and reach the SRAM pins 6 to 23 ps
+ahead of the mean flop at SS, because the SRAM inputs need 50 ps of hold and their read path can afford the
+earlier edge. The gates' enables come from registers inside the macro, so nothing at the ports changes
+when a macro's clock stops. The chip's tree should aim its ``clk`` edge at the macro pin and count on the
+models' insertion delay.
 
 Reset
 -----
@@ -105,11 +108,12 @@ path from it to a port.
 Scan
 ----
 
-Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,872 or 1,873 flops each in release
-1.1 (1,870 or 1,871 in release 1.0; the ECO put one or two new registers on each). Within a chain the flops
-follow the clock tree's leaves, so that few links need a hold buffer. Shift runs at
-200 MHz with ``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip enables are held off
-in test mode, and the two flops of the reset synchronizer are the only flops off the chains. In functional
+Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,873 or 1,874 flops each in release 1.2.
+Within a chain the flops follow the clock tree's leaves, so that few links need a hold buffer. Shift runs
+at 200 MHz with ``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip
+enables are held off in test mode. Their clock gates' enable registers are on the chains, so the SRAMs see
+edges during shift, but with the chip enables off they neither read nor write. The two flops of the reset
+synchronizer are the only flops off the chains. In functional
 operation ``scan_en`` and ``scan_mode`` must be tied to 0 and ``scan_in`` to a fixed level, and
 ``scan_out`` may be left open or taken to the chip's test multiplexer.
 
@@ -140,12 +144,12 @@ what is left of the 868 ps period.
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load. Every input
 but ``clk`` meets one buffer or inverter of its own inside the macro, so each input pin is one small load.
-Every ready and valid output comes from a register. Inside the macro, hold is met with 8.0 ps or more at FF
-in both modes in the sign-off run of release 1.1 (tile-port input registers), against 3.4 ps at an SRAM
-write-data input in release 1.0. The ECO rounds of release 1.1 aim at 8 ps on the same extraction that
-sign-off runs, so that the margin is there for a chip that times the macro flat, with its netlist and
-parasitics, and may read a few ps less than the macro alone. A chip that times it from the models sees only
-the port arcs.
+Every ready and valid output comes from a register. Inside the macro, hold is met with 7.2 ps or more at FF
+in both modes in the sign-off run of release 1.2 (tile-port input registers), and 8.2 ps at the SRAM inputs.
+The flow's ECO rounds aim at 8 ps on the same extraction that sign-off runs, so that the margin is there for
+a chip that times the macro flat, with its netlist and parasitics, and may read a few ps less than the macro
+alone. They ended at 8.1 ps, and the sign-off run read 7.2 ps at a tile input. A chip that times it from the
+models sees only the port arcs.
 
 Power
 -----
@@ -154,10 +158,47 @@ The supplies are the ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at a 21.6 um 
 must connect to them from its own M9 or from above. Inside the macro they come down through M8 and M7 to M5
 and M6 straps and to the M1 and M2 rails, and to the SRAMs' M4 rails over each SRAM.
 
-The static drop inside the macro, fed at its M9 pins, is 1.27% on ``VSS`` and 1.24% on ``VDD`` (8.9 mV of
-0.7 V) on the workload, with each 256x256 SRAM taken at 3.5 mW and each 256x128 at 2 mW, so it is an
-estimate. The chip's drop up to the M9 pins adds to it, which leaves the chip's grid 0.73% of the 2% budget,
-about 5.1 mV. The macro draws 79.9 mW on the workload at TT, 56.4 mW of it in the SRAMs (also an estimate).
+The static drop inside the macro, fed at its M9 pins, is 1.12% (7.8 mV of 0.7 V) on the workload, with
+each 256x256 SRAM taken at 3.5 mW and each 256x128 at 2 mW, so it is an estimate. The chip's drop up to the
+M9 pins adds to it, which leaves the chip's grid 0.88% of the 2% budget.
+
+On the workload run (2:1 downscale, the SRAMs accessed in 7 to 31% of the cycles) one pipe draws 53.1 mW
+at TT, as the sign-off command computes it, and four pipes draw 212.4 mW. Of one pipe's 53.1 mW,
+27.0 mW is the fixed estimate of the nine SRAMs (3.5 mW for each 256x256, 2 mW for each 256x128) that the
+limits add whatever the SRAMs do, and 5.6 mW is what their Liberty charges, mostly 3.10 mW for each
+clock edge share. The rest is 9.6 mW in the flops, 5.4 mW in the clock tree and gates and 5.5 mW
+in the logic. Release 1.1 drew 79.9 mW, because every SRAM saw every edge.
+
+Power follows the SRAM access rate and the pixel work. The layout tool's own power report on the final
+layout, with the activity of other bench runs simulated on the final netlist (``make power-runs``), gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Rotation-buffer SRAMs accessed
+     - Line buffers accessed
+     - Layout tool's power, IR estimate added
+   * - ``test=workload`` (2:1, random output back-pressure)
+     - 7.7% of cycles
+     - 30.6%
+     - 53.0 mW
+   * - ``test=panel`` (paced like the panel, blanking between frames)
+     - 3.4%
+     - 13.3%
+     - 45.5 mW
+   * - ``test=rotation``
+     - 2.5%
+     - 17.2%
+     - 45.6 mW
+   * - ``test=steps``
+     - 0.9%
+     - 4.5%
+     - 41.3 mW
+
+On the workload the layout tool's figure is within 0.1 mW of the sign-off figure. Each SRAM's share moves
+by 3.10 mW from no access to an access in every cycle, and the flops, tree and logic follow the pixel rate.
+These figures rest on the SRAMs' typical-only models and on the fixed estimate, so they are estimates.
 
 Behaviour at the ports
 ----------------------

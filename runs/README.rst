@@ -259,7 +259,6 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp-1.1, 30 checks; frozen: 187 cells added, 0 removed, 22 resized, 2 moved; 1,767 hold buffers
      - :doc:`release-1.1`
-
    * - 3f9c458
      - 6
      - release 1.1: sign-off, full run with the release bars
@@ -268,5 +267,55 @@ Records of the runs are the ``.rst`` files beside this one.
      - sign-off +8.0 at FF, +22.2 at SS
      - 
      - 0
-     - SIGNOFF PASS dpp-1.1, 31 checks, record compared, nothing pending; release 1.1 (tag v1.1)
+     - SIGNOFF PASS dpp-1.1, 31 checks, record compared, nothing pending; release 1.1
      - :doc:`release-1.1`
+   * - 3f9c458
+     - 6
+     - release 1.1 rebuilt from its commit, sign-off power check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 79.945 mW on the workload, 56.39 of it in the SRAMs; final DEF equal to a second rebuild
+     - :doc:`power`
+   * - 9be771d with ``u_status_gate`` on ``queue_pop`` and a tree of ``BUFx12``
+     - 6
+     - release 1.2, first full run, sign-off without the frozen start
+     - +13.7 (ECO rounds)
+     - 0
+     - +8.1 (ECO rounds)
+     - 
+     - 0
+     - 52.63 mW on the workload; tree 4.80 mW in 1,173 buffers
+     - :doc:`release-1.2`
+   * - the same, from that run's placement
+     - 6
+     - clock tree only, three buffer lists
+     - +14.0, +14.5, +14.4
+     - 0
+     - +5.1, +5.1, +5.0
+     - 
+     - 
+     - clock group at default activity 8.02 mW (``BUFx12``), 6.41 mW (``BUFx4`` to ``BUFx12``), 6.90 mW (clusters of 24)
+     - :doc:`power`
+   * - 25501db
+     - 6
+     - sign-off, full run on a clean clone, views not yet committed
+     - sign-off +17.1
+     - 0
+     - sign-off +8.1 at FF, +22.8 at SS
+     - 
+     - 0
+     - 53.21 mW; every check passed but ``rebuilt``; frozen: ports, pins, pin order and outline unchanged
+     - :doc:`release-1.2`
+   * - d7b9797
+     - 6
+     - release 1.2: sign-off, full run, recorded
+     - +27.7 (sign-off +27.8)
+     - 0
+     - +8.1 (sign-off +7.2 at FF, +13.1 at SS)
+     - 
+     - 0
+     - SIGNOFF PASS dpp-1.2, 30 checks; 53.09 mW on the workload; frozen: ports, pins, pin order and outline unchanged; 55,358 cells placed, 895 hold buffers
+     - :doc:`release-1.2`

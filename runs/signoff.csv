@@ -27,3 +27,17 @@ dpp-1.1,setup_slack_ns,0.009972
 dpp-1.1,synth_cells,47692
 dpp-1.1,timed_endpoints,64753
 dpp-1.1,wire_length_um,747072
+dpp-1.2,bench_source_pixels_per_clock,1.8805
+dpp-1.2,cell_area_um2,9820.39
+dpp-1.2,core_area_um2,55548.4
+dpp-1.2,die_area_um2,56599.4
+dpp-1.2,excepted_endpoints,12
+dpp-1.2,exceptions,7
+dpp-1.2,hold_slack_ns,0.007238
+dpp-1.2,max_delays_ns,17.604
+dpp-1.2,period_ns,0.868
+dpp-1.2,power_mw,53.0938
+dpp-1.2,setup_slack_ns,0.027793
+dpp-1.2,synth_cells,47978
+dpp-1.2,timed_endpoints,64829
+dpp-1.2,wire_length_um,744942
