@@ -319,3 +319,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp-1.2, 30 checks; 53.09 mW on the workload; frozen: ports, pins, pin order and outline unchanged; 55,358 cells placed, 895 hold buffers
      - :doc:`release-1.2`
+   * - 2f00342
+     - 6
+     - release 1.2: sign-off, full run with the release bars
+     - sign-off +27.8
+     - 0
+     - sign-off +7.2 at FF, +13.1 at SS
+     - 
+     - 0
+     - SIGNOFF PASS dpp-1.2, 31 checks, record compared, nothing pending; release 1.2
+     - :doc:`release-1.2`

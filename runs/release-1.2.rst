@@ -84,6 +84,17 @@ The worst setup at SS is in the horizontal filter's pair adder (``u_hfilter.pair
 ``g_quad.quad[1][0][20]``), and the worst hold at FF at a tile data input (``tile_data[182]`` to
 ``u_tile_in.head_data[182]``). The flow's last ECO round read +27.7 ps and +8.1 ps on the same extraction.
 
+Then ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of ``2f00342``, which holds this record and
+the recorded figures, rebuilt everything again and ran with the release bars, in 43 min 39 s::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpp-1.2: 31 passed; not applicable: antenna, levels, faults
+    make signoff: no check failed; the sign-off verdict above says whether the block is signed off
+
+All 14 recorded figures came out equal, and the project's checks gave the same lines as below. In that run
+the sign-off command set mutant 107 aside (it changes no output that a port shows) and counted 20 of 20
+control mutants; in the recorded run its analysis left it a survivor, 19 of 20.
+
 Checks of the project on the same files
 ---------------------------------------
 
@@ -204,8 +215,9 @@ both proofs.
 What was not done
 -----------------
 
-- Mutant 107 (``state == BANKS`` stuck at 1 for ``pass_taps``) survives as in release 1.1. It changes the
-  register only between passes, where no column is injected, so no port can tell.
+- Mutant 107 (``state == BANKS`` stuck at 1 for ``pass_taps``) survived the recorded run as in release 1.1,
+  and was set aside in the release run. It changes the register only between passes, where no column is
+  injected, so no port can tell, and no test is written for it.
 - The power figures rest on the SRAM macros' typical-only Liberty and on the IR estimate that the limits add,
   so they are estimates. Glitch power is not counted.
 - No chip-level run has used the new views.
