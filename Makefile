@@ -480,20 +480,20 @@ prove-enables:
 	done; \
 	if [ $$status -ne 0 ]; then echo "prove-enables: FAIL"; fi; exit $$status
 
-# Release 1.1's final layout, rebuilt from its own commit in a folder of its own. It is the start of the
-# sign-off's frozen check, which holds release 1.2 to its ports, pins, pin order and outline.
-R11_COMMIT := 3f9c458
-R11_TREE := build/r11
-R11_DEF := $(R11_TREE)/build/release-1.1/final/dpp.def
+# Release 1.2's final layout, rebuilt from its own commit in a folder of its own. It is the start of the
+# sign-off's frozen check, which holds release 2.0 to its ports and pin order.
+R12_COMMIT := 2f00342
+R12_TREE := build/r12
+R12_DEF := $(R12_TREE)/build/flow/final/dpp.def
 
-.PHONY: release-1.1
-release-1.1: $(R11_DEF)
+.PHONY: release-1.2
+release-1.2: $(R12_DEF)
 
-$(R11_DEF):
-	rm -rf $(R11_TREE)
-	mkdir -p $(R11_TREE)
-	git archive $(R11_COMMIT) | tar -x -C $(R11_TREE)
-	$(MAKE) --no-print-directory -C $(R11_TREE) release-1.1 > $(R11_TREE).log 2>&1 || { tail -20 $(R11_TREE).log; exit 1; }
+$(R12_DEF):
+	rm -rf $(R12_TREE)
+	mkdir -p $(R12_TREE)
+	git archive $(R12_COMMIT) | tar -x -C $(R12_TREE)
+	$(MAKE) --no-print-directory -C $(R12_TREE) eco > $(R12_TREE).log 2>&1 || { tail -20 $(R12_TREE).log; exit 1; }
 
 # Sign-off: every stage to the final GDS and hand-off views, then the sign-off command and our own checks
 # on the final files. Every check runs, and the target fails if any of them fails. flat-timing and
@@ -508,7 +508,7 @@ SIGNOFF_CONFIG := signoff/dpp.toml
 SIGNOFF_OUT := build/signoff/dpp
 
 .PHONY: signoff
-signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R11_DEF)
+signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R12_DEF)
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)

@@ -20,7 +20,7 @@
     "rtl/dpp.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.868, "target_ns": 0.868}],
+  "clocks": [{"port": "clk", "period_ns": 0.723, "target_ns": 0.723}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "dpp_tb",

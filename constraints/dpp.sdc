@@ -15,7 +15,7 @@ if {$mode ni {flow func shift}} {
 if {$mode eq "shift"} {
     set period 5000
 } else {
-    set period 868
+    set period 723
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk]
@@ -84,16 +84,16 @@ if {$mode eq "shift"} {
     port_budget $outside 2000 {tile_* status_* base_* out_* scan_*}
 } else {
     # Tile input
-    port_budget $outside 350 {tile_*}
+    port_budget $outside [expr {0.4033 * $period}] {tile_*}
 
     # Status
-    port_budget $outside 305 {status_*}
+    port_budget $outside [expr {0.3514 * $period}] {status_*}
 
     # Base input
-    port_budget $outside 435 {base_*}
+    port_budget $outside [expr {0.5012 * $period}] {base_*}
 
     # Output
-    port_budget $outside 390 {out_*}
+    port_budget $outside [expr {0.4494 * $period}] {out_*}
 
     # Scan ports at half the period. scan_en and scan_mode switch only in test, so the flow times them
     # from the clock edge: half a functional cycle would only cost buffers on their trees.

@@ -1,4 +1,4 @@
-# Limits of the dpp display pipe, from its specification
+# Limits of the dpp display pipe, from its specification: release 2.0, the 1.3824 GHz speed grade
 
 kind = "block"
 kit = "asap7"
@@ -11,16 +11,18 @@ ir_drop_pct = 2.0                       # static drop on each rail
 top_layer = "M7"                        # signals on M1 to M7
 top_supply_layer = "M9"                 # M8 and M9 carry power only
 
-[power]
-macro_mw.fakeram7_256x256 = 3.5         # estimate for each rotation-buffer macro
-macro_mw.fakeram_256x128 = 2.0          # estimate for each line-buffer macro
+# Estimates of 3.5 and 2 mW at 1.152 GHz, at the same energy per cycle at 1.3824 GHz
 
-# Clock, 1.152 GHz in func and 200 MHz in scan shift
+[power]
+macro_mw.fakeram7_256x256 = 4.2         # each rotation-buffer macro
+macro_mw.fakeram_256x128 = 2.4          # each line-buffer macro
+
+# Clock, 1.3824 GHz in func and 200 MHz in scan shift
 
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.868
+period_ns = 0.723
 uncertainty_ns = [0.008, 0.026]
 
 [[timing.clock]]
@@ -29,31 +31,32 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.026]
 
-# Port budgets in func; each stream's budget holds for both of its directions
+# Port budgets in func, as the shares of the period that 350, 305, 435 and 390 ps are of 0.868 ns; each
+# stream's budget holds for both of its directions
 
 [[timing.port]]
 name = ["tile_*"]
 modes = ["func"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_pct = [0.0, 40.33]
+output_pct = [0.0, 40.33]
 
 [[timing.port]]
 name = ["status_*"]
 modes = ["func"]
-input_ns = [0.0, 0.305]
-output_ns = [0.0, 0.305]
+input_pct = [0.0, 35.14]
+output_pct = [0.0, 35.14]
 
 [[timing.port]]
 name = ["base_*"]
 modes = ["func"]
-input_ns = [0.0, 0.435]
-output_ns = [0.0, 0.435]
+input_pct = [0.0, 50.12]
+output_pct = [0.0, 50.12]
 
 [[timing.port]]
 name = ["out_*"]
 modes = ["func"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.390]
+input_pct = [0.0, 44.94]
+output_pct = [0.0, 44.94]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -81,10 +84,3 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_source_pixels_per_clock"
 min = 1.0
-
-# Outline at 56% utilization, fixed at RTL freeze: 31,500 um2 of standard cells (taps, buffers and tree
-# included) and macros in the frozen design, over 0.56, at 1.6:1, with a 1.08 um ring for the pins
-
-[[goal]]
-figure = "die_area_um2"
-max = 57300

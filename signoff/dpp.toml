@@ -1,19 +1,20 @@
-# Release 1.2: release 1.1's function with gated SRAM clocks and more gated registers, at the same pins
+# Release 2.0: release 1.2's function as the 1.3824 GHz speed grade, in a new outline with the same pin order
 
 include = "signoff/dpp.limits.toml"
 design = "design.json"
-name = "dpp-1.2"
+name = "dpp-2.0"
 
 [files]
 synth = "build/synth/dpp.v"
 def = "build/flow/final/dpp.def"
 gds = "build/flow/final/dpp.gds"
 
-# The block must drop into the chip in place of release 1.1, with the same abstract. Release 1.1's final
-# layout is rebuilt from its commit by make (target release-1.1).
+# The speed grade keeps release 1.2's ports and the order of the pins along each edge, while the outline
+# and the pin places follow the new area. Release 1.2's final layout is rebuilt from its commit by make
+# (target release-1.2).
 [frozen]
-start = "build/r11/build/release-1.1/final/dpp.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/r12/build/flow/final/dpp.def"
+keep = ["ports", "pin_order"]
 
 # Modes
 
