@@ -239,6 +239,21 @@ equiv-release:
 	git archive $(R11_RTL_COMMIT) design.json rtl | tar -x -C $(EQUIV_RELEASE_OUT)/release-1.1
 	$(EQUIV_RELEASE) $(EQUIV_RELEASE_OUT)/proof $(EQUIV_RELEASE_OUT)/release-1.1/design.json design.json
 
+# Failing setup paths of the placed design at the slow corner in the functional mode, grouped by start and
+# end register, on the placement's parasitics and on a global route of it
+CLASSES_OUT := build/classes
+
+.PHONY: path-classes
+path-classes: $(RESULTS)/3_place.def
+	@mkdir -p $(CLASSES_OUT)
+	@status=0; for parasitics in placement global_route; do \
+		$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/path_classes.tcl) RUN_LOG_NAME_STEM=$$parasitics \
+			LOG_DIR=$(abspath $(CLASSES_OUT)) PATH_LAYOUT=3_place.odb PATH_PARASITICS=$$parasitics \
+			PATH_TABLE=$(abspath $(CLASSES_OUT))/$$parasitics.tsv > /dev/null 2>&1 || status=1; \
+		grep -E '^(path_classes.tcl|Error)' $(CLASSES_OUT)/$$parasitics.log; \
+		python3 scripts/path_classes.py $(CLASSES_OUT)/$$parasitics.tsv || status=1; \
+	done; exit $$status
+
 # Checks of our own beyond the sign-off command. Each fails when it cannot run.
 .PHONY: bench-run gated-reset power-duty xcheck scan-sim layout-report skew flat-timing
 
