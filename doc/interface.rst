@@ -6,9 +6,10 @@ edge of ``clk``. The four streams use the usual valid/ready handshake: a transfe
 which both valid and ready are high, valid never waits for ready, and data is held while valid is high and
 ready is low.
 
-Release 1.2 gates the SRAM clocks and more registers inside the block and changes nothing at the ports.
-The ports, their pins and order, every transfer and every latency are those of release 1.1, cycle for
-cycle, and the abstract is the same.
+Release 2.0 is the 1.3824 GHz speed grade of the block. Its ports, their pins and order, the configuration
+registers and the status word are those of release 1.2, unchanged, and so is every rule below on what a
+transfer carries and in what order. The clock, the port budgets and the base latency change, and the
+pipe may take more cycles between events, within the limits given here.
 
 Ports
 -----
@@ -24,7 +25,7 @@ Ports
    * - ``clk``
      - in
      - south
-     - Clock, 1.152 GHz (868 ps) in functional mode, 200 MHz in scan shift
+     - Clock, up to 1.3824 GHz in functional mode, 200 MHz in scan shift
    * - ``rst_n``
      - in
      - south
@@ -85,6 +86,46 @@ Ports
      - Eight scan chains. The chains are stitched in layout, so the RTL ties ``scan_out`` low
 
 No ready or valid output depends combinationally on an input.
+
+Port timing
+~~~~~~~~~~~
+
+In functional mode the block is timed at a period of 0.723 ns (1.3831 GHz), and in scan shift at 5.0 ns.
+Each stream has one budget, the delay allowed outside the block, and it applies to both directions of the
+stream, so a ready has the same budget as its data. Budgets count from the mean clock arrival at the port
+registers. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+A functional budget is a share of the period. Each share is what release 1.2's budget was of its 0.868 ns
+period, rounded up to 0.01%, so the budgets scale with the clock. In scan shift every port has 2.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Interface
+     - Share of the period
+     - Budget at 0.723 ns
+     - Release 1.2 at 0.868 ns
+   * - Tile input (``tile_*``)
+     - 40.33%
+     - 291.6 ps
+     - 350 ps
+   * - Status (``status_*``)
+     - 35.14%
+     - 254.1 ps
+     - 305 ps
+   * - Base input (``base_*``)
+     - 50.12%
+     - 362.4 ps
+     - 435 ps
+   * - Output (``out_*``)
+     - 44.94%
+     - 324.9 ps
+     - 390 ps
+   * - Scan (``scan_*``)
+     - 50%
+     - 361.5 ps
+     - 434 ps
 
 Tile stream
 -----------
@@ -272,8 +313,8 @@ lines, and the block abandons it. At the ports this looks as follows.
 A disabled layer frame that is still running at the next ``base_sof`` is abandoned in the same way, without
 setting ``clipped``.
 
-A base frame whose ``base_sof`` is held by the block (not offered at the output four cycles after its
-acceptance with no back-pressure, as after a hidden or late layer frame) is paced. From that ``base_sof`` on,
+A base frame whose ``base_sof`` is held by the block (not offered at the output at the block's base latency
+after its acceptance with no back-pressure, as after a hidden or late layer frame) is paced. From that ``base_sof`` on,
 a base pixel goes on towards the output only while no more pixels are between it and the output port than
 the output took in the last four clocks, and one at least. Pacing ends when the output takes pixels on two
 consecutive edges, or at the next ``base_sof`` that is not held. A pixel held by pacing waits only while the
@@ -346,9 +387,12 @@ Latency and throughput
 ----------------------
 
 Without back-pressure a base pixel is offered at the output port at most six cycles after the edge that
-accepted it (four in this design). Back-pressure here includes a covered base pixel that finds no layer pixel
-ready, and a ``base_sof`` held for its tile frame, as after a hidden layer frame. The first layer pixels of a frame are ready about ``W + 50`` cycles after the pipe has emitted the last
-layer pixel of the previous frame, because the line buffers are primed first. A panel's vertical blanking
+accepted it. This is the block's base latency, which is at most five cycles in release 2.0 and was four in
+release 1.2. Back-pressure here includes a covered base pixel that finds no layer
+pixel ready, and a ``base_sof`` held for its tile frame, as after a hidden layer frame. The first layer
+pixels of a frame are ready about ``W + 50`` cycles after the pipe has emitted the last layer pixel of the
+previous frame (a few more where release 2.0 adds stages to the layer path), because the line buffers are
+primed first. A panel's vertical blanking
 covers this, so a base stream paced like the output (one pixel in four clocks) with some blanking between
 frames is never held. The pipe takes one source pixel per clock into the filters, and two per clock at 2:1
 vertical downscale, and gives at most one output pixel per clock.
