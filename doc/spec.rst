@@ -4,8 +4,14 @@ Specification of the dpp block
 The dpp block is one display pipe of a phone and wearable display processor. It takes one source layer as
 8x8 tiles, turns it by 90 or 270 degrees, scales it with a 4-tap vertical and an ``HTAPS``-tap horizontal
 polyphase filter, and blends it over the base stream from the upstream mixer. The processor has four such
-pipes, two for each half of a 1440 x 3200 panel at 120 Hz. The block clock is four times the half-panel
-pixel clock of 288 MHz, 1.152 GHz, so each pipe has four clocks for every output pixel at the panel rate.
+pipes, two for each half of a 1440 x 3200 panel, which it drives at 144 Hz as well as 120 Hz. The block
+clock is four times the half-panel pixel clock. At 144 Hz that pixel clock is 345.6 MHz and the block clock
+1.3824 GHz, so each pipe has four clocks for every output pixel at the panel rate.
+
+This is release 2.0, the 1.3824 GHz speed grade of the pipe. It has the same function, ports, configuration
+registers, status word and nine macros as release 1.2, and it is pipelined again to close at the shorter
+period. The 1.3824 GHz part also runs at 1.152 GHz, the block clock of a 120 Hz panel. Release 1.2 (commit
+``2f00342``) is the 1.152 GHz part and is rebuilt from its commit.
 
 The block is hardened flat on ASAP7 as the hard macro ``dpp`` with nine SRAM macros and about 50,000
 standard cells. What is seen at the ports is specified in :doc:`interface`; this document is the plan of the
@@ -50,11 +56,11 @@ through a two-entry output skid.
    * - ``dpp_layer_fifo``
      - Plane alpha, then a FIFO that decouples the layer from the base stream
    * - ``dpp_blend``
-     - Blend queue, base input skid, window test, the over operator in three stages
+     - Blend queue, base input skid, window test, the over operator
    * - ``dpp_out``
      - Two-entry output skid and the pipe enable
    * - ``dpp_mul``
-     - Two-stage multiplier, used by every tap, the plane alpha and the blend
+     - Pipelined multiplier, used by every tap, the plane alpha and the blend
    * - ``dpp_sram_256x256``, ``dpp_sram_256x128``
      - Wrappers around ``fakeram7_256x256`` and ``fakeram_256x128``, each with the clock gate of its macro
    * - ``dpp_clock_gate``, ``dpp_sram_clock_gate``, ``dpp_sync``
@@ -80,10 +86,11 @@ The pipe and its enable
 
 Everything from the bank read to the output skid is the pipe. It has one enable, ``pipe_en``, which is low
 only when the output skid is full. The skid's full flag is a register whose next state uses ``out_ready``
-straight from the port, and ``pipe_en`` is that register's output. Four copies of the full flag, each
-computing the same next state, drive the clock gates and enables of the four regions of the pipe (sequencer
-and bank read, vertical filter, horizontal filter, layer FIFO and blend). ``pipe_en`` is never registered
-again, because a copy one cycle late would let the pipe push a third pixel into the two-entry skid.
+straight from the port, and ``pipe_en`` is that register's output. Copies of the full flag, each computing
+the same next state, drive the clock gates and enables of the regions of the pipe. Release 1.2 has four
+(sequencer and bank read, vertical filter, horizontal filter, layer FIFO and blend). ``pipe_en`` is never
+registered again, because a copy one cycle late would let the pipe push a third pixel into the two-entry
+skid.
 
 No stage stalls on its own. For every enabled cycle the sequencer decides whether a source column enters the
 vertical filter, which lines it reads, and whether the horizontal filter shifts and emits. The decisions
@@ -149,18 +156,20 @@ been taken and its line buffers primed.
 The next base frame therefore waits for the tile stream and not for the pipe. The fill side takes the rest
 of the hidden frame at its usual rate of eight beats in nine clocks, then the first band of the next frame,
 and the next frame's first layer pixel is in the FIFO and announced to the blend within ``W + 64`` clocks of
-that band's last beat (the priming pass of ``W`` columns, the first pass's setup and first emit, and the
-18-clock announce). That is the rule the block meets: the ``base_sof`` of a base frame after a hidden layer
-frame is offered at the output within ``W + 64`` clocks of the last beat of its own tile frame's first
-band, or of its offer if that band came earlier. From the offer the tile port takes its first beat within nine
+that band's last beat. That time is the priming pass of ``W`` columns, the first pass's setup and first
+emit, and the announce, which comes ``ANNOUNCE`` enabled edges after the first emit (18 at ``HTAPS`` 6 in
+release 1.2). That is the rule the block meets: the ``base_sof`` of a base frame after a hidden layer
+frame is offered at the output within ``W + 64`` clocks of the last beat of its own tile frame's first band,
+or of its offer if that band came earlier. From the offer the tile port takes its first beat within nine
 clocks, the time it takes to emit the end marks and release the first bank, and then beats at the fill
-side's full rate. A bound by the hidden frame's rest alone cannot hold, because the next
-frame's first band follows it on the same stream and must be primed before base frame ``k + 1`` can be
-blended with tile frame ``k + 1``. In bench run ``test=hidden`` (64 x 40 frames at 1:1, layer 3 wholly below
-its base frame, tiles offered at every clock) the base frame after the hidden one starts 400 clocks after its
-``base_sof`` is offered, 3 bands of the hidden frame and one of the next still to come, where the pipe's drop
-took 3,005. Software that knows a layer frame will be hidden can clear ``layer_enable`` for it instead, so
-that its pixels are dropped as they arrive, during its own base frame.
+side's full rate. A bound by the hidden frame's rest alone cannot hold, because the next frame's first band
+follows it on the same stream and must be primed before base frame ``k + 1`` can be blended with tile frame
+``k + 1``. In release 1.2, in bench run ``test=hidden``
+(64 x 40 frames at 1:1, layer 3 wholly below its base frame, tiles offered at every clock) the base frame
+after the hidden one starts 400 clocks after its ``base_sof`` is offered, 3 bands of the hidden frame and
+one of the next still to come, where the pipe's drop took 3,005. Software that knows a layer frame will be
+hidden can clear ``layer_enable`` for it instead, so that its pixels are dropped as they arrive, during its
+own base frame.
 
 The base frame after a hidden one starts as soon as its first layer pixel is announced, without the head
 start that the blanking gives the layer before other frames. Its base pixels have waited, so when the output
@@ -178,15 +187,17 @@ the output takes one pixel in four clocks, at most two pixels are then on their 
 base skid, where it holds nothing but the base port, and the output skid never fills. An output that takes
 pixels on two edges in a row is not paced like a panel, and pacing ends there, as it does at the next frame
 start that is not held. Pacing holds a pixel only while the output has taken fewer pixels than are on their
-way, so with no back-pressure it holds nothing and the six-cycle latency stands. The frame start rule above
+way, so with no back-pressure it holds nothing and the base latency stands. The frame start rule above
 is unchanged.
 
 Announcing a frame to the blend only once the layer FIFO was full, or held the frame's end mark, gives the
 layer the head start that the blanking gives it, but not the pipe's clocks after the start. Part ``swap``
 still missed 20 slots with it, and the frame after the hidden one started up to 45 clocks later.
 
-The base path is the base skid, the three blend stages and the output skid, so a base pixel accepted on one
-edge is offered at the output after the fourth edge when there is no back-pressure.
+In release 1.2 the base path is the base skid, the three blend stages and the output skid, so a base pixel
+accepted on one edge is offered at the output after the fourth edge when there is no back-pressure. Release
+2.0 may add one stage to the blend, after the window test, so a base pixel leaves after the fifth edge at
+most, inside the interface's limit of six.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -203,8 +214,10 @@ Arithmetic
 
 The formulas are given in :doc:`interface`. Coefficients are signed 10-bit values with 8 fraction bits, and a
 tap product of a coefficient and a 10-bit channel is 20 bits. The sum of six taps fits in 23 bits. Every
-product of 10 or more bits goes through the two-stage ``dpp_mul``, and each adder-tree level, rounding and
-clamp takes its own stage, so no stage holds more than one multiply-sized piece of logic.
+product of 10 or more bits goes through ``dpp_mul``, and each adder-tree level, rounding and clamp takes at
+least a stage of its own. For 0.868 ns release 1.2 cut ``dpp_mul`` into two stages, so no stage held more
+than one multiply-sized piece of logic. At 0.723 ns a stage holds less, and the multiplier and the adder
+trees are cut again where they exceed it (Pipeline stages at 0.723 ns).
 
 Memories
 --------
