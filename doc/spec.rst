@@ -164,12 +164,11 @@ or of its offer if that band came earlier. From the offer the tile port takes it
 clocks, the time it takes to emit the end marks and release the first bank, and then beats at the fill
 side's full rate. A bound by the hidden frame's rest alone cannot hold, because the next frame's first band
 follows it on the same stream and must be primed before base frame ``k + 1`` can be blended with tile frame
-``k + 1``. In release 1.2, in bench run ``test=hidden``
-(64 x 40 frames at 1:1, layer 3 wholly below its base frame, tiles offered at every clock) the base frame
-after the hidden one starts 400 clocks after its ``base_sof`` is offered, 3 bands of the hidden frame and
-one of the next still to come, where the pipe's drop took 3,005. Software that knows a layer frame will be
-hidden can clear ``layer_enable`` for it instead, so that its pixels are dropped as they arrive, during its
-own base frame.
+``k + 1``. In release 1.2, in bench run ``test=hidden`` (64 x 40 frames at 1:1, layer 3 wholly below its
+base frame, tiles offered at every clock) the base frame after the hidden one starts 400 clocks after its
+``base_sof`` is offered, 3 bands of the hidden frame and one of the next still to come, where the pipe's
+drop took 3,005. Software that knows a layer frame will be hidden can clear ``layer_enable`` for it
+instead, so that its pixels are dropped as they arrive, during its own base frame.
 
 The base frame after a hidden one starts as soon as its first layer pixel is announced, without the head
 start that the blanking gives the layer before other frames. Its base pixels have waited, so when the output
@@ -346,8 +345,9 @@ Clocking
 --------
 
 One tree from ``clk`` reaches about 12,000 flops, the nine macro clock pins and the clock gates, with skew
-within 80 ps over all of them at every corner. The macros need 50 ps of hold on every input, so their clock
-pins are placed early in that window, ahead of the flops that drive them, which their read path can afford.
+within 80 ps over all of them at every corner. That is 11% of the 0.723 ns period, where it was 9% of
+0.868 ns. The macros need 50 ps of hold on every input, so their clock pins are placed early in that
+window, ahead of the flops that drive them, which their read path can afford.
 The register clock gates are ``ICGx1_ASAP7_75t_R`` cells in the ``dpp_clock_gate`` wrapper, with the test
 enable on ``scan_en``. The pipe's gates are enabled by the pipe enable copies together with the valid bits
 of their stage, and the others by the load condition of the registers behind them (below). The tree is
@@ -446,7 +446,9 @@ and a half scan flops.
 The new gates are ``ICGx1`` cells in ``dpp_clock_gate``, like the others. Every enable comes from
 registers of the block, and none from a port: ``status_data`` loads on ``queue_pop``, which takes
 ``status_ready`` from the port, so its gate opens on the wider ``queue_count != 0`` and the register keeps
-its own load condition. The flop counts are those of the synthesized netlist of release 1.1.
+its own load condition. The flop counts are those of the synthesized netlist of release 1.1. The enables
+are those of release 1.2, and release 2.0 brings each of them to the form given under Pipeline stages at
+0.723 ns.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +459,7 @@ its own load condition. The flop counts are those of the synthesized netlist of 
      - Uncertainty (setup, hold)
    * - ``func``
      - ``clk``
-     - 0.868 ns
+     - 0.723 ns
      - 26 ps, 8 ps
    * - ``shift``
      - ``clk``
@@ -465,30 +467,106 @@ its own load condition. The flop counts are those of the synthesized netlist of 
      - 26 ps, 8 ps
 
 Setup is timed at SS (0.63 V, 100 C) with maximum RC, hold at SS and FF with minimum RC at FF, all with 5%
-on-chip variation. After 26 ps of uncertainty, the 5% derate, clock-to-output and setup, a stage has about
-670 ps of logic with RVT flops and 700 ps with LVT. The full-flag copies reach the farthest clock gate in
-about 330 ps of a 620 ps budget, and the bank write word reaches its three macros in about 270 ps.
+on-chip variation. The functional period of 0.723 ns is 1.3831 GHz, just above the 1.3824 GHz that the
+144 Hz panel needs. Taking 26 ps of uncertainty off the period leaves 697 ps, and since every late delay
+is derated by 5%, that is about 664 ps of delay before derating. Clock-to-output and setup take about
+130 ps of it with RVT flops and 100 ps with LVT, so a stage has about 530 ps of logic with RVT flops and
+560 ps with LVT, before skew. The same sum at 0.868 ns gives about 670 and 700 ps, so every stage of
+release 1.2 loses about a fifth of its logic. The bank write word reaches its three macros in about 270 ps.
 
-Port budgets count from the mean clock arrival at the port registers, and each stream's budget applies to
-both of its directions. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+The port budgets are shares of the period, given in :doc:`interface` (Port timing). The constraints compute
+them from the period.
+
+Pipeline stages at 0.723 ns
+---------------------------
+
+Release 1.2's RTL is pipelined for 0.868 ns. Taking the 145 ps difference off the slacks of its sign-off run
+at SS gives an estimate of where each class of path stands at 0.723 ns:
 
 .. list-table::
    :header-rows: 1
+   :widths: 60 40
 
-   * - Interface
-     - External delay in ``func``
-   * - Tile input (``tile_*``)
-     - 350 ps
-   * - Status (``status_*``)
-     - 305 ps
-   * - Base input (``base_*``)
-     - 435 ps
-   * - Output (``out_*``)
-     - 390 ps
-   * - Scan ports
-     - half the period
-   * - Every port in ``shift``
-     - 2.0 ns
+   * - Path class
+     - Slack at 0.723 ns (estimate)
+   * - Horizontal filter, pair adder (the worst path)
+     - about -117 ps
+   * - Coefficient broadcast into the filter multipliers
+     - about -112 ps
+   * - Register clock-gate enables
+     - about -71 ps
+   * - SRAM inputs
+     - about -39 ps
+   * - Pipe enable, full-flag copies to their endpoints
+     - about +37 ps
+   * - SRAM clock-gate enables
+     - about +98 ps
+
+The stages of release 2.0 are set by the path classes of a trial placement of release 1.2's RTL at
+0.723 ns, recorded under ``runs/``, and each class is fixed in the RTL at its cause. This document gives
+the stage counts once the RTL has changed. The cuts follow these rules:
+
+#. Stages are added only inside the pipe, and every added register holds when ``pipe_en`` is low, like
+   every other register of the pipe.
+#. The pipe keeps one enable, the two-entry output skid and the full-flag copies, each computing the same
+   next state from ``out_ready``, and ``pipe_en`` is never registered again. If the enable's wire is too
+   slow, more copies are added, each placed in its region and driving fewer endpoints. A register stage
+   on the enable is never the remedy.
+#. The coefficient-broadcast class ends at the first-stage product registers of the filter multipliers
+   (40 at ``HTAPS`` 6), and each coefficient register already drives only its own multiplier, so a second
+   coefficient register would remove none of the failing logic. Instead the first stage of ``dpp_mul`` is cut, and the product
+   of the partial products moves into a later stage (a three-stage multiplier, or an equivalent cut). The
+   blend's multiplier takes the same cut, which is the one stage that the base path may gain.
+#. The enable of a register clock gate in the pipe is one AND of its region's full-flag copy and a
+   registered load condition, with the synchronized reset ORed in where the gated registers reset. The
+   gate's clock pin is early in the tree, so its enable has less than a period. Gates outside the pipe
+   have no full-flag term.
+#. Every SRAM input comes from a register placed beside the macro's pin face, with at most one level of
+   mux between them. The line buffers' write-to-read distance of 8 columns has about seven cycles of
+   margin, and these registers must not use it up.
+#. The adder trees and ``dpp_mul`` are split where a stage exceeds the budget. Every tap's arithmetic and
+   rounding stay bit for bit.
+#. The sequencer's fixed distances are derived from one stage-count parameter that the filters and the
+   layer FIFO share. ``DRAIN`` takes the next frame's plane alpha and coefficient tables one enabled edge
+   after the last layer pixel has sampled the plane alpha (16 edges after the last emit at ``HTAPS`` 6 in
+   release 1.2), and ``ANNOUNCE`` pushes the blend queue entry once the frame's first layer pixel is in the
+   FIFO. An assertion checks that no layer pixel is scaled by another frame's plane alpha or coefficients.
+
+Latency budgets
+~~~~~~~~~~~~~~~
+
+Stages added to the pipe lengthen three paths that release 1.2 leaves some room in, and each has its own
+budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Path
+     - Release 1.2 (clocks)
+     - Limit (clocks)
+     - Clocks that release 2.0 may add
+   * - Layer FIFO credit, from an emit to its return, at 32 credits and ``HTAPS`` 6
+     - about 21
+     - 32
+     - 11, or more with a deeper layer FIFO and its area
+   * - Frame start after a hidden layer frame, from the last beat of the first band
+     - ``W + 47``
+     - ``W + 64``
+     - 17
+   * - Tile port refused after a ``base_sof`` ends a hidden frame
+     - 8
+     - 9
+     - none
+
+The sequencer issues an emit only with a credit in hand, so 32 credits carry one layer pixel a clock only
+while every credit comes back within 32 cycles of its emit. The other two limits are the interface's. The
+abandon chain gets no added cycle, so the added base stage goes after the window test, and ``hide``,
+``credit_return`` and ``release_valid`` stay single registers.
+
+The risks of this release are the pipe enable and the clock-gate enables at 0.723 ns, the three paths
+above, hold at FF with the same margins, the SLVT share as cells are upsized, the power of more flops at a
+higher clock, and skew within 80 ps.
 
 Reset and scan
 --------------
