@@ -288,11 +288,17 @@ Floorplan
 
 The core is sized so that the final layout's standard cells (scan flops, taps, the clock tree and hold
 buffers included, fill and decap excluded) and the macros fill 56% of it. The nine macros take
-6 x 2,793 + 3 x 1,404 = 20,971 um2. A trial layout of the final RTL and flow, taken through routing and the
-ECO round on a 187.1 x 299.4 um core, had 9,930 um2 of standard cells besides the taps, and the taps took
-0.39% of the core. So the core needs (20,971 + 9,930) / (0.56 - 0.0039) = 55,570 um2. At a height of 1.6
-times the width, as the flow's ``CORE_ASPECT_RATIO`` counts it, that is 3451 sites by 1104 rows, 186.4 um
-wide and 298.1 um tall. The die adds a 1.08 um ring for the pins, so it is 188.5 x 300.2 um, 56,599 um2.
+6 x 2,793 + 3 x 1,404 = 20,971 um2. Release 2.0 sets its outline again at RTL freeze in the same way, from
+the placed standard-cell area of the frozen design, at 56% and a height 1.6 times the width. The macro
+columns keep their order, and every pin keeps its edge and its place in the order along that edge, so the
+abstract changes in size only.
+
+The outline figures below are release 1.2's, and they show the derivation. A trial layout of its final RTL
+and flow, taken through routing and the ECO round on a 187.1 x 299.4 um core, had 9,930 um2 of standard
+cells besides the taps, and the taps took 0.39% of the core. So the core needs
+(20,971 + 9,930) / (0.56 - 0.0039) = 55,570 um2. At a height of 1.6 times the width, as the flow's
+``CORE_ASPECT_RATIO`` counts it, that is 3451 sites by 1104 rows, 186.4 um wide and 298.1 um tall. The die
+adds a 1.08 um ring for the pins, so it is 188.5 x 300.2 um, 56,599 um2.
 
 The macros are 84 um tall with all pins on M4 along one long edge, so they stand upright (R0 or MY) and are
 never turned by 90 degrees. The macros of a column stand 0.48 um (ten M4 pitches) apart, because abutted
@@ -305,7 +311,7 @@ enough for rows that still get well taps. The logic strips have the widths of a 
    :header-rows: 1
    :widths: 24 76
 
-   * - x from the core's west edge (um)
+   * - x from the core's west edge in release 1.2 (um)
      - Contents
    * - 0 to 37.6
      - Tile port, configuration, transposer, bank 0 write and read registers
@@ -338,8 +344,9 @@ at its middle.
 
 The power grid has followpins on M1 and M2, straps on M5 and M6 over the macros to reach their M4 rails, and
 straps on M8 and M9, with M9 as the block's supply pins. Signals stay on M1 to M7. The static drop is held to
-2% of the supply on each rail, with the 256x256 macros at 3.5 mW and the 256x128 at 2 mW. A chip that places
-this block shares its own drop budget with it, since the two drops add.
+2% of the supply on each rail, with each 256x256 macro at 4.2 mW and each 256x128 at 2.4 mW. These are
+release 1.2's estimates of 3.5 and 2 mW at 1.152 GHz, taken at the same energy per cycle at 1.3824 GHz. A
+chip that places this block shares its own drop budget with it, since the two drops add.
 
 Clocking
 --------
@@ -609,21 +616,25 @@ Budgets
      - about 50,000, each horizontal tap about 2,500 more or less
    * - Buffers added in layout
      - about 3,000 for macro input hold and 3,000 for scan-shift hold
-   * - Flops
+   * - Flops before the stages of release 2.0
      - about 12,500, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
    * - Standard-cell area in the final layout
-     - 9,930 um2 and the taps, measured on a trial layout of the final RTL and flow after the ECO round
+     - 9,930 um2 and the taps in release 1.2, measured on a trial layout after the ECO round. Release 2.0's
+       is measured on the frozen design
    * - Macro area
      - 20,971 um2
    * - Core at 56%
-     - 55,570 um2, 186.4 x 298.1 um, in a die of 56,599 um2 (goal at most 57,300 um2)
+     - 55,570 um2, 186.4 x 298.1 um, in a die of 56,599 um2 in release 1.2. Release 2.0's is set at RTL
+       freeze
    * - SLVT share
      - at most 28% of cells
 
-The power target is at most 55 mW on the workload run (``test=workload``), as the sign-off command
+The power target is at most 70 mW on the workload run (``test=workload``), as the sign-off command
 computes it at TT from the final netlist's activity and the extracted wires. That figure adds the IR
-estimate of each macro (3.5 mW for a 256x256, 2 mW for a 256x128, 27.0 mW in all) whatever its activity.
-Release 1.1 drew 79.9 mW, and the three changes are budgeted from its own figures (``runs/power.rst``):
+estimate of each macro (4.2 mW for a 256x256, 2.4 mW for a 256x128, 32.4 mW in all) whatever its activity.
+Release 1.2 gated the SRAM clocks and more registers, which brought release 1.1's 79.9 mW down to 53.1 mW
+at 1.152 GHz (``runs/release-1.2.rst``). Of that, 27.0 mW was the macro estimate at 3.5 and 2 mW and
+1.2 mW was leakage, and the remaining 24.9 mW of dynamic power grows with the clock:
 
 .. list-table::
    :header-rows: 1
@@ -632,23 +643,21 @@ Release 1.1 drew 79.9 mW, and the three changes are budgeted from its own figure
    * - Item
      - Power (mW)
      - Basis
-   * - Release 1.1 on the workload
-     - 79.9
-     - Macros 56.4 (IR estimate 27.0, clock pins 27.9, leakage 1.2, other pins 0.3), flops 10.6, clock
-       tree 7.0, logic 5.5, clock gates 0.3
-   * - Macro clock gates
-     - about -23.6
-     - Each clock pin draws 3.10 mW at every edge. The rotation-buffer macros are accessed in 6.7 to 8.2%
-       of the workload's cycles and the line buffers in 30 to 31%
-   * - Register gates
-     - about -1.0
-     - The 766 flops in the table above draw 1.07 mW, and most of them load in under 1% of cycles
-   * - Tree sized by load
-     - about -1.4
-     - A fifth of the tree's 7.0 mW, as estimated on the placed design
-   * - Release 1.2, expected
-     - about 54
+   * - Macro estimate
+     - 32.4
+     - 6 x 4.2 + 3 x 2.4
+   * - Dynamic power
+     - 29.9
+     - 1.2 times release 1.2's 24.9 mW, for 1.3824 over 1.152 GHz
+   * - Leakage
+     - 1.2
+     - Release 1.2's
+   * - Release 1.2 at 1.3824 GHz
+     - about 63.5
      -
+   * - Left for added flops and upsizing
+     - about 6.5
+     - Up to the 70 mW target
 
 Verification
 ------------
