@@ -667,3 +667,13 @@ testbench (``tb/``) is written from :doc:`interface` by a different author than 
 output pixel and status word against its own model. Its runs are listed in :doc:`design_review` against the
 faults they cover. The sign-off command runs the bench on the RTL and on both netlists, coverage, mutants,
 equivalence, timing in both modes at both corners, the layout checks and the decks.
+
+The testbench is locked, and release 2.0 must pass every run of it unchanged. Because the function is
+release 1.2's, ``make compare-release`` also runs release 2.0's RTL and release 1.2's RTL (commit
+``2f00342``) on every run of the bench and compares what they deliver. Every output pixel with its flags and
+every status word must be equal and come in the same order, in whatever cycle. In ``test=reset`` a reset
+falls on a cycle that depends on the depth of the pipe, so the two releases lose different amounts in each
+reset. There the outputs are compared up to the last transfer before each reset and from the end of the
+reset on, and the counts lost in each reset are reported for both releases. The bench's figures
+(throughput, lowest rate across a bank swap, base latency, the frame start and the tile port's refused
+clocks after a hidden frame, missed panel slots) are reported for both releases as well.
