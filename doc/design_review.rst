@@ -227,3 +227,45 @@ specification before the RTL changed.
      - minor
      - Fixed: the clocking text names both kinds of gate and their enables, and says that the reset reaches the new enables from the synchronizer's flop as a timed path
      - Sign-off ``slack`` (gating checks from the reset)
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (the 1.3824 GHz speed grade) was reviewed before any design work by a reviewer who
+had no part in it and worked from the requirements, the plan, this specification, the RTL and the run
+record of release 1.2. The review found three serious faults and a minor one, DR-31 to DR-34, and the plan
+was fixed for all of them before the specification changed. Nothing in the requirements was eased. The
+reviewer also recomputed and found sound the clock arithmetic, the scaled port budgets and the slack
+estimates, the power scaling to about 63.5 mW with the macros at 4.2 and 2.4 mW, the two-entry skid with a
+five-cycle base path, the line buffers' write-to-read margin, and the 1.6:1 outline around the 253 um macro
+columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-31
+     - The coefficient-broadcast class, about -112 ps at 0.723 ns, ends at the first-stage product registers of the 40 filter multipliers, and each coefficient register drives only its own multiplier already. A second coefficient register with the phase selected a stage earlier leaves all of the failing logic, the first stage of ``dpp_mul``, in place, so the class stays near -100 ps and a few hundred flops are added for nothing
+     - serious
+     - Fixed: the first stage of ``dpp_mul`` is cut, and the blend's multiplier takes the one extra base-path cycle for the same cut. The second coefficient register was dropped (:doc:`spec`, Pipeline stages at 0.723 ns)
+     - Path classes of the trial placement at 0.723 ns, with their endpoints, in ``runs/``; the coefficient-broadcast class of ``make flat-timing`` at SS and FF
+   * - DR-32
+     - ``DRAIN`` is a fixed count (16 enabled edges after the last emit at ``HTAPS`` 6) that takes the next frame's plane alpha and tables one edge after the last layer pixel samples the alpha. With two stages added between the emit and the layer FIFO and ``DRAIN`` unchanged, each frame's last layer pixel is scaled by the next frame's alpha, and the one-band run with a new alpha on every frame reports a mismatch. ``ANNOUNCE`` is a fixed distance of the same kind
+     - serious
+     - Fixed: ``DRAIN`` and ``ANNOUNCE`` are derived from one stage-count parameter shared with the filters and the layer FIFO
+     - Assertion that no layer pixel is scaled by another frame's plane alpha or coefficients; bench runs ``test=config`` and ``test=frames`` with a new alpha and new tables on every frame
+   * - DR-33
+     - Added latency had no budget. After a ``base_sof`` ends a hidden frame, release 1.2 refuses the tile port for 8 clocks against a limit of 9, so two more registers on that chain fail ``test=hidden``. A credit comes back about 21 cycles after its emit, so beyond 11 added cycles the 32 credits hold the layer below one pixel a clock. A frame start after a hidden frame takes ``W + 47`` of the ``W + 64`` clocks allowed
+     - serious
+     - Fixed: at most 11 added cycles on the emit-to-credit loop (or a deeper layer FIFO), at most 17 on the frame-start path, and none on the abandon chain, where the base stage goes after the window test and ``hide``, ``credit_return`` and ``release_valid`` stay single registers (:doc:`spec`, Latency budgets)
+     - Locked bench runs ``test=hidden`` and ``test=workload``; their three figures (throughput, frame start and refused clocks after a hidden frame) reported for both releases by ``make compare-release``
+   * - DR-34
+     - Comparing every output with release 1.2's RTL fails on a correct design in ``test=reset``. The reset falls on the first busy cycle after 200 and 500 output pixels, which moves with the depth of the pipe, so the two releases lose different amounts
+     - minor
+     - Fixed: outputs are compared up to the last transfer before each reset and from its end on, and the counts lost in each reset are reported for both releases
+     - ``make compare-release`` on all twelve bench runs
