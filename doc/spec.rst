@@ -377,8 +377,8 @@ LVT after trimming). An ``ICGx1`` driving the 25 fF clock pin would give 179 ps 
 transition at SS, beyond the macro model's table, which ends at 227 ps. The gate's own delay puts its
 clock pin that much further ahead of the flops than the macro pin. A same-cycle enable built from
 ``pipe_en``, which reaches about 1,000 loads, would lose that much of its setup window, so the gate's
-enable is the register described under Memories: its path is a clock-to-output and a wire, with most of
-the period to spare. The gate's test enable is tied low. In ``shift`` the enable registers are in the scan
+enable is the register described under Memories. Its path is a clock-to-output and a wire, which still
+has slack at 0.723 ns (Pipeline stages at 0.723 ns). The gate's test enable is tied low. In ``shift`` the enable registers are in the scan
 chains and pass edges to the macros as the chains shift, but the macros' chip enables are held off, so no
 macro reads or writes.
 
