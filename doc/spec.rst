@@ -4,8 +4,14 @@ Specification of the dpp block
 The dpp block is one display pipe of a phone and wearable display processor. It takes one source layer as
 8x8 tiles, turns it by 90 or 270 degrees, scales it with a 4-tap vertical and an ``HTAPS``-tap horizontal
 polyphase filter, and blends it over the base stream from the upstream mixer. The processor has four such
-pipes, two for each half of a 1440 x 3200 panel at 120 Hz. The block clock is four times the half-panel
-pixel clock of 288 MHz, 1.152 GHz, so each pipe has four clocks for every output pixel at the panel rate.
+pipes, two for each half of a 1440 x 3200 panel, which it drives at 144 Hz as well as 120 Hz. The block
+clock is four times the half-panel pixel clock. At 144 Hz that pixel clock is 345.6 MHz and the block clock
+1.3824 GHz, so each pipe has four clocks for every output pixel at the panel rate.
+
+This is release 2.0, the 1.3824 GHz speed grade of the pipe. It has the same function, ports, configuration
+registers, status word and nine macros as release 1.2, and it is pipelined again to close at the shorter
+period. The 1.3824 GHz part also runs at 1.152 GHz, the block clock of a 120 Hz panel. Release 1.2 (commit
+``2f00342``) is the 1.152 GHz part and is rebuilt from its commit.
 
 The block is hardened flat on ASAP7 as the hard macro ``dpp`` with nine SRAM macros and about 50,000
 standard cells. What is seen at the ports is specified in :doc:`interface`; this document is the plan of the
@@ -50,11 +56,11 @@ through a two-entry output skid.
    * - ``dpp_layer_fifo``
      - Plane alpha, then a FIFO that decouples the layer from the base stream
    * - ``dpp_blend``
-     - Blend queue, base input skid, window test, the over operator in three stages
+     - Blend queue, base input skid, window test, the over operator
    * - ``dpp_out``
      - Two-entry output skid and the pipe enable
    * - ``dpp_mul``
-     - Two-stage multiplier, used by every tap, the plane alpha and the blend
+     - Pipelined multiplier, used by every tap, the plane alpha and the blend
    * - ``dpp_sram_256x256``, ``dpp_sram_256x128``
      - Wrappers around ``fakeram7_256x256`` and ``fakeram_256x128``, each with the clock gate of its macro
    * - ``dpp_clock_gate``, ``dpp_sram_clock_gate``, ``dpp_sync``
@@ -80,10 +86,11 @@ The pipe and its enable
 
 Everything from the bank read to the output skid is the pipe. It has one enable, ``pipe_en``, which is low
 only when the output skid is full. The skid's full flag is a register whose next state uses ``out_ready``
-straight from the port, and ``pipe_en`` is that register's output. Four copies of the full flag, each
-computing the same next state, drive the clock gates and enables of the four regions of the pipe (sequencer
-and bank read, vertical filter, horizontal filter, layer FIFO and blend). ``pipe_en`` is never registered
-again, because a copy one cycle late would let the pipe push a third pixel into the two-entry skid.
+straight from the port, and ``pipe_en`` is that register's output. Copies of the full flag, each computing
+the same next state, drive the clock gates and enables of the regions of the pipe. Release 1.2 has four
+(sequencer and bank read, vertical filter, horizontal filter, layer FIFO and blend). ``pipe_en`` is never
+registered again, because a copy one cycle late would let the pipe push a third pixel into the two-entry
+skid.
 
 No stage stalls on its own. For every enabled cycle the sequencer decides whether a source column enters the
 vertical filter, which lines it reads, and whether the horizontal filter shifts and emits. The decisions
@@ -149,18 +156,19 @@ been taken and its line buffers primed.
 The next base frame therefore waits for the tile stream and not for the pipe. The fill side takes the rest
 of the hidden frame at its usual rate of eight beats in nine clocks, then the first band of the next frame,
 and the next frame's first layer pixel is in the FIFO and announced to the blend within ``W + 64`` clocks of
-that band's last beat (the priming pass of ``W`` columns, the first pass's setup and first emit, and the
-18-clock announce). That is the rule the block meets: the ``base_sof`` of a base frame after a hidden layer
-frame is offered at the output within ``W + 64`` clocks of the last beat of its own tile frame's first
-band, or of its offer if that band came earlier. From the offer the tile port takes its first beat within nine
+that band's last beat. That time is the priming pass of ``W`` columns, the first pass's setup and first
+emit, and the announce, which comes ``ANNOUNCE`` enabled edges after the first emit (18 at ``HTAPS`` 6 in
+release 1.2). That is the rule the block meets: the ``base_sof`` of a base frame after a hidden layer
+frame is offered at the output within ``W + 64`` clocks of the last beat of its own tile frame's first band,
+or of its offer if that band came earlier. From the offer the tile port takes its first beat within nine
 clocks, the time it takes to emit the end marks and release the first bank, and then beats at the fill
-side's full rate. A bound by the hidden frame's rest alone cannot hold, because the next
-frame's first band follows it on the same stream and must be primed before base frame ``k + 1`` can be
-blended with tile frame ``k + 1``. In bench run ``test=hidden`` (64 x 40 frames at 1:1, layer 3 wholly below
-its base frame, tiles offered at every clock) the base frame after the hidden one starts 400 clocks after its
-``base_sof`` is offered, 3 bands of the hidden frame and one of the next still to come, where the pipe's drop
-took 3,005. Software that knows a layer frame will be hidden can clear ``layer_enable`` for it instead, so
-that its pixels are dropped as they arrive, during its own base frame.
+side's full rate. A bound by the hidden frame's rest alone cannot hold, because the next frame's first band
+follows it on the same stream and must be primed before base frame ``k + 1`` can be blended with tile frame
+``k + 1``. In release 1.2, in bench run ``test=hidden`` (64 x 40 frames at 1:1, layer 3 wholly below its
+base frame, tiles offered at every clock) the base frame after the hidden one starts 400 clocks after its
+``base_sof`` is offered, 3 bands of the hidden frame and one of the next still to come, where the pipe's
+drop took 3,005. Software that knows a layer frame will be hidden can clear ``layer_enable`` for it
+instead, so that its pixels are dropped as they arrive, during its own base frame.
 
 The base frame after a hidden one starts as soon as its first layer pixel is announced, without the head
 start that the blanking gives the layer before other frames. Its base pixels have waited, so when the output
@@ -178,15 +186,17 @@ the output takes one pixel in four clocks, at most two pixels are then on their 
 base skid, where it holds nothing but the base port, and the output skid never fills. An output that takes
 pixels on two edges in a row is not paced like a panel, and pacing ends there, as it does at the next frame
 start that is not held. Pacing holds a pixel only while the output has taken fewer pixels than are on their
-way, so with no back-pressure it holds nothing and the six-cycle latency stands. The frame start rule above
+way, so with no back-pressure it holds nothing and the base latency stands. The frame start rule above
 is unchanged.
 
 Announcing a frame to the blend only once the layer FIFO was full, or held the frame's end mark, gives the
 layer the head start that the blanking gives it, but not the pipe's clocks after the start. Part ``swap``
 still missed 20 slots with it, and the frame after the hidden one started up to 45 clocks later.
 
-The base path is the base skid, the three blend stages and the output skid, so a base pixel accepted on one
-edge is offered at the output after the fourth edge when there is no back-pressure.
+In release 1.2 the base path is the base skid, the three blend stages and the output skid, so a base pixel
+accepted on one edge is offered at the output after the fourth edge when there is no back-pressure. Release
+2.0 may add one stage to the blend, after the window test, so a base pixel leaves after the fifth edge at
+most, inside the interface's limit of six.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -203,8 +213,10 @@ Arithmetic
 
 The formulas are given in :doc:`interface`. Coefficients are signed 10-bit values with 8 fraction bits, and a
 tap product of a coefficient and a 10-bit channel is 20 bits. The sum of six taps fits in 23 bits. Every
-product of 10 or more bits goes through the two-stage ``dpp_mul``, and each adder-tree level, rounding and
-clamp takes its own stage, so no stage holds more than one multiply-sized piece of logic.
+product of 10 or more bits goes through ``dpp_mul``, and each adder-tree level, rounding and clamp takes at
+least a stage of its own. For 0.868 ns release 1.2 cut ``dpp_mul`` into two stages, so no stage held more
+than one multiply-sized piece of logic. At 0.723 ns a stage holds less, and the multiplier and the adder
+trees are cut again where they exceed it (Pipeline stages at 0.723 ns).
 
 Memories
 --------
@@ -276,11 +288,17 @@ Floorplan
 
 The core is sized so that the final layout's standard cells (scan flops, taps, the clock tree and hold
 buffers included, fill and decap excluded) and the macros fill 56% of it. The nine macros take
-6 x 2,793 + 3 x 1,404 = 20,971 um2. A trial layout of the final RTL and flow, taken through routing and the
-ECO round on a 187.1 x 299.4 um core, had 9,930 um2 of standard cells besides the taps, and the taps took
-0.39% of the core. So the core needs (20,971 + 9,930) / (0.56 - 0.0039) = 55,570 um2. At a height of 1.6
-times the width, as the flow's ``CORE_ASPECT_RATIO`` counts it, that is 3451 sites by 1104 rows, 186.4 um
-wide and 298.1 um tall. The die adds a 1.08 um ring for the pins, so it is 188.5 x 300.2 um, 56,599 um2.
+6 x 2,793 + 3 x 1,404 = 20,971 um2. Release 2.0 sets its outline again at RTL freeze in the same way, from
+the placed standard-cell area of the frozen design, at 56% and a height 1.6 times the width. The macro
+columns keep their order, and every pin keeps its edge and its place in the order along that edge, so the
+abstract changes in size only.
+
+The outline figures below are release 1.2's, and they show the derivation. A trial layout of its final RTL
+and flow, taken through routing and the ECO round on a 187.1 x 299.4 um core, had 9,930 um2 of standard
+cells besides the taps, and the taps took 0.39% of the core. So the core needs
+(20,971 + 9,930) / (0.56 - 0.0039) = 55,570 um2. At a height of 1.6 times the width, as the flow's
+``CORE_ASPECT_RATIO`` counts it, that is 3451 sites by 1104 rows, 186.4 um wide and 298.1 um tall. The die
+adds a 1.08 um ring for the pins, so it is 188.5 x 300.2 um, 56,599 um2.
 
 The macros are 84 um tall with all pins on M4 along one long edge, so they stand upright (R0 or MY) and are
 never turned by 90 degrees. The macros of a column stand 0.48 um (ten M4 pitches) apart, because abutted
@@ -293,7 +311,7 @@ enough for rows that still get well taps. The logic strips have the widths of a 
    :header-rows: 1
    :widths: 24 76
 
-   * - x from the core's west edge (um)
+   * - x from the core's west edge in release 1.2 (um)
      - Contents
    * - 0 to 37.6
      - Tile port, configuration, transposer, bank 0 write and read registers
@@ -326,15 +344,17 @@ at its middle.
 
 The power grid has followpins on M1 and M2, straps on M5 and M6 over the macros to reach their M4 rails, and
 straps on M8 and M9, with M9 as the block's supply pins. Signals stay on M1 to M7. The static drop is held to
-2% of the supply on each rail, with the 256x256 macros at 3.5 mW and the 256x128 at 2 mW. A chip that places
-this block shares its own drop budget with it, since the two drops add.
+2% of the supply on each rail, with each 256x256 macro at 4.2 mW and each 256x128 at 2.4 mW. These are
+release 1.2's estimates of 3.5 and 2 mW at 1.152 GHz, taken at the same energy per cycle at 1.3824 GHz. A
+chip that places this block shares its own drop budget with it, since the two drops add.
 
 Clocking
 --------
 
 One tree from ``clk`` reaches about 12,000 flops, the nine macro clock pins and the clock gates, with skew
-within 80 ps over all of them at every corner. The macros need 50 ps of hold on every input, so their clock
-pins are placed early in that window, ahead of the flops that drive them, which their read path can afford.
+within 80 ps over all of them at every corner. That is 11% of the 0.723 ns period, where it was 9% of
+0.868 ns. The macros need 50 ps of hold on every input, so their clock pins are placed early in that
+window, ahead of the flops that drive them, which their read path can afford.
 The register clock gates are ``ICGx1_ASAP7_75t_R`` cells in the ``dpp_clock_gate`` wrapper, with the test
 enable on ``scan_en``. The pipe's gates are enabled by the pipe enable copies together with the valid bits
 of their stage, and the others by the load condition of the registers behind them (below). The tree is
@@ -357,8 +377,8 @@ LVT after trimming). An ``ICGx1`` driving the 25 fF clock pin would give 179 ps 
 transition at SS, beyond the macro model's table, which ends at 227 ps. The gate's own delay puts its
 clock pin that much further ahead of the flops than the macro pin. A same-cycle enable built from
 ``pipe_en``, which reaches about 1,000 loads, would lose that much of its setup window, so the gate's
-enable is the register described under Memories: its path is a clock-to-output and a wire, with most of
-the period to spare. The gate's test enable is tied low. In ``shift`` the enable registers are in the scan
+enable is the register described under Memories. Its path is a clock-to-output and a wire, which still
+has slack at 0.723 ns (Pipeline stages at 0.723 ns). The gate's test enable is tied low. In ``shift`` the enable registers are in the scan
 chains and pass edges to the macros as the chains shift, but the macros' chip enables are held off, so no
 macro reads or writes.
 
@@ -433,7 +453,9 @@ and a half scan flops.
 The new gates are ``ICGx1`` cells in ``dpp_clock_gate``, like the others. Every enable comes from
 registers of the block, and none from a port: ``status_data`` loads on ``queue_pop``, which takes
 ``status_ready`` from the port, so its gate opens on the wider ``queue_count != 0`` and the register keeps
-its own load condition. The flop counts are those of the synthesized netlist of release 1.1.
+its own load condition. The flop counts are those of the synthesized netlist of release 1.1. The enables
+are those of release 1.2, and release 2.0 brings each of them to the form given under Pipeline stages at
+0.723 ns.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +466,7 @@ its own load condition. The flop counts are those of the synthesized netlist of 
      - Uncertainty (setup, hold)
    * - ``func``
      - ``clk``
-     - 0.868 ns
+     - 0.723 ns
      - 26 ps, 8 ps
    * - ``shift``
      - ``clk``
@@ -452,30 +474,106 @@ its own load condition. The flop counts are those of the synthesized netlist of 
      - 26 ps, 8 ps
 
 Setup is timed at SS (0.63 V, 100 C) with maximum RC, hold at SS and FF with minimum RC at FF, all with 5%
-on-chip variation. After 26 ps of uncertainty, the 5% derate, clock-to-output and setup, a stage has about
-670 ps of logic with RVT flops and 700 ps with LVT. The full-flag copies reach the farthest clock gate in
-about 330 ps of a 620 ps budget, and the bank write word reaches its three macros in about 270 ps.
+on-chip variation. The functional period of 0.723 ns is 1.3831 GHz, just above the 1.3824 GHz that the
+144 Hz panel needs. Taking 26 ps of uncertainty off the period leaves 697 ps, and since every late delay
+is derated by 5%, that is about 664 ps of delay before derating. Clock-to-output and setup take about
+130 ps of it with RVT flops and 100 ps with LVT, so a stage has about 530 ps of logic with RVT flops and
+560 ps with LVT, before skew. The same sum at 0.868 ns gives about 670 and 700 ps, so every stage of
+release 1.2 loses about a fifth of its logic. The bank write word reaches its three macros in about 270 ps.
 
-Port budgets count from the mean clock arrival at the port registers, and each stream's budget applies to
-both of its directions. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+The port budgets are shares of the period, given in :doc:`interface` (Port timing). The constraints compute
+them from the period.
+
+Pipeline stages at 0.723 ns
+---------------------------
+
+Release 1.2's RTL is pipelined for 0.868 ns. Taking the 145 ps difference off the slacks of its sign-off run
+at SS gives an estimate of where each class of path stands at 0.723 ns:
 
 .. list-table::
    :header-rows: 1
+   :widths: 60 40
 
-   * - Interface
-     - External delay in ``func``
-   * - Tile input (``tile_*``)
-     - 350 ps
-   * - Status (``status_*``)
-     - 305 ps
-   * - Base input (``base_*``)
-     - 435 ps
-   * - Output (``out_*``)
-     - 390 ps
-   * - Scan ports
-     - half the period
-   * - Every port in ``shift``
-     - 2.0 ns
+   * - Path class
+     - Slack at 0.723 ns (estimate)
+   * - Horizontal filter, pair adder (the worst path)
+     - about -117 ps
+   * - Coefficient broadcast into the filter multipliers
+     - about -112 ps
+   * - Register clock-gate enables
+     - about -71 ps
+   * - SRAM inputs
+     - about -39 ps
+   * - Pipe enable, full-flag copies to their endpoints
+     - about +37 ps
+   * - SRAM clock-gate enables
+     - about +98 ps
+
+The stages of release 2.0 are set by the path classes of a trial placement of release 1.2's RTL at
+0.723 ns, recorded under ``runs/``, and each class is fixed in the RTL at its cause. This document gives
+the stage counts once the RTL has changed. The cuts follow these rules:
+
+#. Stages are added only inside the pipe, and every added register holds when ``pipe_en`` is low, like
+   every other register of the pipe.
+#. The pipe keeps one enable, the two-entry output skid and the full-flag copies, each computing the same
+   next state from ``out_ready``, and ``pipe_en`` is never registered again. If the enable's wire is too
+   slow, more copies are added, each placed in its region and driving fewer endpoints. A register stage
+   on the enable is never the remedy.
+#. The coefficient-broadcast class ends at the first-stage product registers of the filter multipliers
+   (40 at ``HTAPS`` 6), and each coefficient register already drives only its own multiplier, so a second
+   coefficient register would remove none of the failing logic. Instead the first stage of ``dpp_mul`` is cut, and the product
+   of the partial products moves into a later stage (a three-stage multiplier, or an equivalent cut). The
+   blend's multiplier takes the same cut, which is the one stage that the base path may gain.
+#. The enable of a register clock gate in the pipe is one AND of its region's full-flag copy and a
+   registered load condition, with the synchronized reset ORed in where the gated registers reset. The
+   gate's clock pin is early in the tree, so its enable has less than a period. Gates outside the pipe
+   have no full-flag term.
+#. Every SRAM input comes from a register placed beside the macro's pin face, with at most one level of
+   mux between them. The line buffers' write-to-read distance of 8 columns has about seven cycles of
+   margin, and these registers must not use it up.
+#. The adder trees and ``dpp_mul`` are split where a stage exceeds the budget. Every tap's arithmetic and
+   rounding stay bit for bit.
+#. The sequencer's fixed distances are derived from one stage-count parameter that the filters and the
+   layer FIFO share. ``DRAIN`` takes the next frame's plane alpha and coefficient tables one enabled edge
+   after the last layer pixel has sampled the plane alpha (16 edges after the last emit at ``HTAPS`` 6 in
+   release 1.2), and ``ANNOUNCE`` pushes the blend queue entry once the frame's first layer pixel is in the
+   FIFO. An assertion checks that no layer pixel is scaled by another frame's plane alpha or coefficients.
+
+Latency budgets
+~~~~~~~~~~~~~~~
+
+Stages added to the pipe lengthen three paths that release 1.2 leaves some room in, and each has its own
+budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Path
+     - Release 1.2 (clocks)
+     - Limit (clocks)
+     - Clocks that release 2.0 may add
+   * - Layer FIFO credit, from an emit to its return, at 32 credits and ``HTAPS`` 6
+     - about 21
+     - 32
+     - 11, or more with a deeper layer FIFO and its area
+   * - Frame start after a hidden layer frame, from the last beat of the first band
+     - ``W + 47``
+     - ``W + 64``
+     - 17
+   * - Tile port refused after a ``base_sof`` ends a hidden frame
+     - 8
+     - 9
+     - none
+
+The sequencer issues an emit only with a credit in hand, so 32 credits carry one layer pixel a clock only
+while every credit comes back within 32 cycles of its emit. The other two limits are the interface's. The
+abandon chain gets no added cycle, so the added base stage goes after the window test, and ``hide``,
+``credit_return`` and ``release_valid`` stay single registers.
+
+The risks of this release are the pipe enable and the clock-gate enables at 0.723 ns, the three paths
+above, hold at FF with the same margins, the SLVT share as cells are upsized, the power of more flops at a
+higher clock, and skew within 80 ps.
 
 Reset and scan
 --------------
@@ -518,21 +616,25 @@ Budgets
      - about 50,000, each horizontal tap about 2,500 more or less
    * - Buffers added in layout
      - about 3,000 for macro input hold and 3,000 for scan-shift hold
-   * - Flops
+   * - Flops before the stages of release 2.0
      - about 12,500, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
    * - Standard-cell area in the final layout
-     - 9,930 um2 and the taps, measured on a trial layout of the final RTL and flow after the ECO round
+     - 9,930 um2 and the taps in release 1.2, measured on a trial layout after the ECO round. Release 2.0's
+       is measured on the frozen design
    * - Macro area
      - 20,971 um2
    * - Core at 56%
-     - 55,570 um2, 186.4 x 298.1 um, in a die of 56,599 um2 (goal at most 57,300 um2)
+     - 55,570 um2, 186.4 x 298.1 um, in a die of 56,599 um2 in release 1.2. Release 2.0's is set at RTL
+       freeze
    * - SLVT share
      - at most 28% of cells
 
-The power target is at most 55 mW on the workload run (``test=workload``), as the sign-off command
+The power target is at most 70 mW on the workload run (``test=workload``), as the sign-off command
 computes it at TT from the final netlist's activity and the extracted wires. That figure adds the IR
-estimate of each macro (3.5 mW for a 256x256, 2 mW for a 256x128, 27.0 mW in all) whatever its activity.
-Release 1.1 drew 79.9 mW, and the three changes are budgeted from its own figures (``runs/power.rst``):
+estimate of each macro (4.2 mW for a 256x256, 2.4 mW for a 256x128, 32.4 mW in all) whatever its activity.
+Release 1.2 gated the SRAM clocks and more registers, which brought release 1.1's 79.9 mW down to 53.1 mW
+at 1.152 GHz (``runs/release-1.2.rst``). Of that, 27.0 mW was the macro estimate at 3.5 and 2 mW and
+1.2 mW was leakage, and the remaining 24.9 mW of dynamic power grows with the clock:
 
 .. list-table::
    :header-rows: 1
@@ -541,23 +643,21 @@ Release 1.1 drew 79.9 mW, and the three changes are budgeted from its own figure
    * - Item
      - Power (mW)
      - Basis
-   * - Release 1.1 on the workload
-     - 79.9
-     - Macros 56.4 (IR estimate 27.0, clock pins 27.9, leakage 1.2, other pins 0.3), flops 10.6, clock
-       tree 7.0, logic 5.5, clock gates 0.3
-   * - Macro clock gates
-     - about -23.6
-     - Each clock pin draws 3.10 mW at every edge. The rotation-buffer macros are accessed in 6.7 to 8.2%
-       of the workload's cycles and the line buffers in 30 to 31%
-   * - Register gates
-     - about -1.0
-     - The 766 flops in the table above draw 1.07 mW, and most of them load in under 1% of cycles
-   * - Tree sized by load
-     - about -1.4
-     - A fifth of the tree's 7.0 mW, as estimated on the placed design
-   * - Release 1.2, expected
-     - about 54
+   * - Macro estimate
+     - 32.4
+     - 6 x 4.2 + 3 x 2.4
+   * - Dynamic power
+     - 29.9
+     - 1.2 times release 1.2's 24.9 mW, for 1.3824 over 1.152 GHz
+   * - Leakage
+     - 1.2
+     - Release 1.2's
+   * - Release 1.2 at 1.3824 GHz
+     - about 63.5
      -
+   * - Left for added flops and upsizing
+     - about 6.5
+     - Up to the 70 mW target
 
 Verification
 ------------
@@ -567,3 +667,13 @@ testbench (``tb/``) is written from :doc:`interface` by a different author than 
 output pixel and status word against its own model. Its runs are listed in :doc:`design_review` against the
 faults they cover. The sign-off command runs the bench on the RTL and on both netlists, coverage, mutants,
 equivalence, timing in both modes at both corners, the layout checks and the decks.
+
+The testbench is locked, and release 2.0 must pass every run of it unchanged. Because the function is
+release 1.2's, ``make compare-release`` also runs release 2.0's RTL and release 1.2's RTL (commit
+``2f00342``) on every run of the bench and compares what they deliver. Every output pixel with its flags and
+every status word must be equal and come in the same order, in whatever cycle. In ``test=reset`` a reset
+falls on a cycle that depends on the depth of the pipe, so the two releases lose different amounts in each
+reset. There the outputs are compared up to the last transfer before each reset and from the end of the
+reset on, and the counts lost in each reset are reported for both releases. The bench's figures
+(throughput, lowest rate across a bank swap, base latency, the frame start and the tile port's refused
+clocks after a hidden frame, missed panel slots) are reported for both releases as well.
