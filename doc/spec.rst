@@ -487,57 +487,102 @@ them from the period.
 Pipeline stages at 0.723 ns
 ---------------------------
 
-Release 1.2's RTL is pipelined for 0.868 ns. Taking the 145 ps difference off the slacks of its sign-off run
-at SS gives an estimate of where each class of path stands at 0.723 ns:
+Release 1.2's RTL is pipelined for 0.868 ns. Taking the 145 ps difference off the slacks of its sign-off
+run gave a first guess of about -117 ps for the horizontal filter's pair adder and -112 ps for the
+coefficient broadcast. That guess leaves out what the layout's repair can recover at the shorter period,
+so the stages were set from a trial instead: release 1.2's RTL synthesized and placed at 0.723 ns with
+its scan flops, clock gates, 5% OCV and 26 ps of uncertainty (``runs/trial-0.723.rst``). ``make
+path-classes`` groups the failing endpoints of the placed design in ``func`` by start and end register:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 12 12 12 18
 
-   * - Path class
-     - Slack at 0.723 ns (estimate)
-   * - Horizontal filter, pair adder (the worst path)
-     - about -117 ps
-   * - Coefficient broadcast into the filter multipliers
-     - about -112 ps
-   * - Register clock-gate enables
-     - about -71 ps
-   * - SRAM inputs
-     - about -39 ps
-   * - Pipe enable, full-flag copies to their endpoints
-     - about +37 ps
-   * - SRAM clock-gate enables
-     - about +98 ps
+   * - Class (start to end)
+     - Placed (ps)
+     - Global route (ps)
+     - Endpoints (placed, routed)
+     - Cause
+   * - Pipe enable: ``u_out.pipe_en_copy`` to ``u_blend.skip_x``, ``skip_y``
+     - -44.1
+     - -27.0
+     - 9, 2
+     - four buffer levels on the copy shared by the layer FIFO and the blend
+   * - Reset: ``u_sync.second_stage`` to ``u_tile_in.in_frame``
+     - -43.8
+     - -106.8
+     - 3, 1
+     - reset tree, then weak gates on long wires
+   * - Read select: ``u_rotbuf.g_bank.read_macro`` to ``word``
+     - met
+     - -54.7
+     - 0, 14
+     - two flops select 512 mux inputs
+   * - Status queue: ``u_config.held_from_table`` to ``queue``
+     - -36.0
+     - -6.8
+     - 2, 2
+     - coefficient read data from across the columns
+   * - Horizontal pair adder: ``u_mul.product`` to ``u_hfilter.pair``
+     - -24.0
+     - -24.6
+     - 6, 6
+     - 21-bit add
+   * - Transposer: ``pixel_ready`` to the row and column selects
+     - met
+     - -22.8
+     - 0, 9
+     - one flop drives 64 cell gates and the control
+   * - Coefficient broadcast: ``u_hfilter.coef`` to ``u_mul.low_product``
+     - -8.4
+     - -13.3
+     - 5, 9
+     - 10 by 5 bit product
+   * - Vertical pair adder, blend and alpha multipliers, SRAM write strobe
+     - -9.9 to -2.6
+     - -11.4 to -2.2
+     - 9, 9
+     - within the stage budget
 
-The stages of release 2.0 are set by the path classes of a trial placement of release 1.2's RTL at
-0.723 ns, recorded under ``runs/``, and each class is fixed in the RTL at its cause. This document gives
-the stage counts once the RTL has changed. The cuts follow these rules:
+The same placement, taken on through the clock tree and the flow's repair, met timing at global route
+(+7.3 ps, TNS 0) with 10.0% SLVT cells. Every class but the first three is therefore within 5% of the
+period before repair, and the repair closes them. The RTL changes only where a class misses by more, or
+where one register drives far more loads than its neighbours:
 
-#. Stages are added only inside the pipe, and every added register holds when ``pipe_en`` is low, like
-   every other register of the pipe.
-#. The pipe keeps one enable, the two-entry output skid and the full-flag copies, each computing the same
-   next state from ``out_ready``, and ``pipe_en`` is never registered again. If the enable's wire is too
-   slow, more copies are added, each placed in its region and driving fewer endpoints. A register stage
-   on the enable is never the remedy.
-#. The coefficient-broadcast class ends at the first-stage product registers of the filter multipliers
-   (40 at ``HTAPS`` 6), and each coefficient register already drives only its own multiplier, so a second
-   coefficient register would remove none of the failing logic. Instead the first stage of ``dpp_mul`` is cut, and the product
-   of the partial products moves into a later stage (a three-stage multiplier, or an equivalent cut). The
-   blend's multiplier takes the same cut, which is the one stage that the base path may gain.
-#. The enable of a register clock gate in the pipe is one AND of its region's full-flag copy and a
-   registered load condition, with the synchronized reset ORed in where the gated registers reset. The
-   gate's clock pin is early in the tree, so its enable has less than a period. Gates outside the pipe
-   have no full-flag term.
-#. Every SRAM input comes from a register placed beside the macro's pin face, with at most one level of
-   mux between them. The line buffers' write-to-read distance of 8 columns has about seven cycles of
-   margin, and these registers must not use it up.
-#. The adder trees and ``dpp_mul`` are split where a stage exceeds the budget. Every tap's arithmetic and
-   rounding stay bit for bit.
-#. The sequencer's fixed distances are derived from one stage-count parameter that the filters and the
-   layer FIFO share. ``DRAIN`` takes the next frame's plane alpha and coefficient tables one enabled edge
-   after the last layer pixel has sampled the plane alpha (16 edges after the last emit at ``HTAPS`` 6 in
-   release 1.2), and ``ANNOUNCE`` pushes the blend queue entry once the frame's first layer pixel is in the
-   FIFO. An assertion checks that no layer pixel is scaled by another frame's plane alpha or coefficients.
+#. The pipe enable gets one full-flag copy for each unit of the pipe (sequencer, rotation buffer read,
+   vertical filter, horizontal filter, layer FIFO, blend) in place of four. Each copy computes the same
+   next state from ``out_ready``, and ``pipe_en`` is never registered again. A register stage on the
+   enable is never the remedy.
+#. ``read_macro`` is kept once for each 32-bit slice of the bank word, eight copies loaded together, so
+   each drives 64 mux inputs.
+#. The transposer keeps a second copy of ``pixel_ready`` for the 64 array-cell gates, computing the same
+   next state.
+#. The reset class is three endpoints whose logic the placer split across long wires, and the repair after
+   the tree closes it. The reset tree itself cannot be cut: a register stage on it would release the port
+   registers a cycle before the logic behind them.
+
+No stage is added. The first stage of ``dpp_mul`` and the adder trees stay as they are, because their
+classes miss by 8 to 25 ps before repair. Cutting the multipliers would add about 50 flops to each of the 47
+of them, about 2,400 in all, for a class that the repair already closes. The base path keeps its four
+cycles, and the three latency budgets below are untouched. Should the first full pass show a class that the
+repair cannot close, these rules apply to it:
+
+* Stages go only inside the pipe, and every added register holds when ``pipe_en`` is low.
+* The coefficient broadcast ends at the first-stage product registers of the filter multipliers, and each
+  coefficient register already drives only its own multiplier, so a second coefficient register would
+  remove none of the failing logic. The first stage of ``dpp_mul`` is cut instead, and the blend's
+  multiplier takes the same cut, which is the one stage the base path may gain.
+* The enable of a register clock gate in the pipe is one AND of its region's full-flag copy and a
+  registered load condition.
+* Every SRAM input comes from a register beside the macro's pin face, with at most one mux level between.
+* Adder trees are split where a stage exceeds the budget, with every tap's arithmetic bit for bit.
+
+The sequencer's fixed distances are derived from one stage-count parameter, ``PRODUCT_STAGES``, that the
+filters, the layer FIFO and the blend share with ``dpp_mul``. ``DRAIN`` takes the next frame's plane alpha
+and coefficient tables one enabled edge after the last layer pixel has sampled the plane alpha (16 edges
+after the last emit at ``HTAPS`` 6), and ``ANNOUNCE`` pushes the blend queue entry once the frame's first
+layer pixel is in the FIFO. Assertions check that no layer pixel is scaled by another frame's plane alpha or
+coefficients.
 
 Latency budgets
 ~~~~~~~~~~~~~~~

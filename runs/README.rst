@@ -329,3 +329,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp-1.2, 31 checks, record compared, nothing pending; release 1.2
      - :doc:`release-1.2`
+   * - 517bb0d
+     - 6
+     - release 2.0 trial: release 1.2's RTL at 0.723 ns, placement and global route (``func`` classes)
+     - -44.1 placed, -106.8 routed before repair; +7.3 after the tree's and global route's repair
+     - -414 placed; 0 after repair
+     - +0.5 (flow)
+     - 13
+     - not run
+     - 50,209 cells synthesized, 58,103 at global route, 10.0% SLVT, 56.4% of release 1.2's core
+     - :doc:`trial-0.723`
