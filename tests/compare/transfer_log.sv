@@ -1,0 +1,56 @@
+`timescale 1ns/1ps
+
+// Beside the bench: one line for every output pixel and status word taken, and for every reset edge
+module transfer_log;
+
+  logic clk;
+  logic rst_n;
+
+  assign clk = dpp_tb.dut.clk;
+  assign rst_n = dpp_tb.dut.rst_n;
+
+  longint cycle = 0;
+  bit     in_reset = 1'b0;
+  int     edges_after_release = 0;
+
+  // The bench's queues of traffic still expected are what a reset throws away. Nothing moves on
+  // the ports while rst_n is low, so their size as it falls is the count lost.
+  always @(negedge rst_n) begin
+    in_reset = 1'b1;
+    edges_after_release = 0;
+    $display("TRANSFER reset asserted cycle %0d outstanding %0d pixels %0d status", cycle,
+             dpp_tb.out_expected.size(), dpp_tb.status_expected.size());
+  end
+
+  // The reset ends on the second rising edge after rst_n rises, as the bench counts it, and the
+  // bench takes no transfer on that edge.
+  function automatic void sample();
+    cycle++;
+    if (in_reset) begin
+      if (rst_n === 1'b1) begin
+        edges_after_release++;
+        if (edges_after_release == 2) begin
+          in_reset = 1'b0;
+          $display("TRANSFER reset ended cycle %0d", cycle);
+        end
+      end
+    end else begin
+      if (dpp_tb.dut.out_valid === 1'b1 && dpp_tb.dut.out_ready === 1'b1)
+        $display("TRANSFER out %h %b %b cycle %0d", dpp_tb.dut.out_data, dpp_tb.dut.out_sof, dpp_tb.dut.out_eol,
+                 cycle);
+      if (dpp_tb.dut.status_valid === 1'b1 && dpp_tb.dut.status_ready === 1'b1)
+        $display("TRANSFER status %h cycle %0d", dpp_tb.dut.status_data, cycle);
+    end
+  endfunction
+
+  always @(posedge clk)
+    sample();
+
+  // When the bench fails on an edge and finishes before this monitor has seen that edge, the
+  // transfer that it failed on is logged here.
+  final begin
+    if (cycle < dpp_tb.cycle)
+      sample();
+  end
+
+endmodule
