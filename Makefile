@@ -240,7 +240,7 @@ equiv-release:
 	$(EQUIV_RELEASE) $(EQUIV_RELEASE_OUT)/proof $(EQUIV_RELEASE_OUT)/release-1.1/design.json design.json
 
 # Checks of our own beyond the sign-off command. Each fails when it cannot run.
-.PHONY: bench-run gated-reset power-duty xcheck scan-sim layout-report skew flat-timing
+.PHONY: bench-run gated-reset power-duty compare-release xcheck scan-sim layout-report skew flat-timing
 
 DEF ?= $(FINAL)/dpp.def
 LAYOUT = $(or $(ODB),$(DEF))
@@ -296,6 +296,49 @@ power-duty:
 		> $(DUTY_OUT)/sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(DUTY_OUT)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(DUTY_OUT)/sim.log || { tail -5 $(DUTY_OUT)/sim.log; exit 1; }
 	@grep -E '^DUTY' $(DUTY_OUT)/sim.log
+
+# The working tree's RTL (release 2.0) against release 1.2's on every run of the bench: each output pixel
+# and status word taken, in order and whatever its cycle, read from the lines of a monitor beside the
+# bench (tests/compare). Both trees are copied under COMPARE_OUT and run at the working tree's clock
+# period. Where the bench resets the block in mid-traffic the two releases stand at different points, so
+# there only the transfers that both made before the reset are compared. A planted difference shows that
+# the target fails: COMPARE_PATCH=FILE applies a patch to the copy of the working tree only (patch -p1, as
+# git diff writes it), for example one that inverts out_eol in rtl/dpp_out.sv.
+COMPARE_OUT := build/compare
+COMPARE_TREES := $(COMPARE_OUT)/release-2.0 $(COMPARE_OUT)/release-1.2
+COMPARE_PATCH ?=
+COMPARE_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace("+test=", "").replace(" +seed=", "_") \
+	for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+COMPARE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+COMPARE_LOGS = $(foreach tree,$(COMPARE_TREES),$(addprefix $(tree)/logs/,$(addsuffix .log,$(COMPARE_RUNS))))
+# Four simulations side by side on two threads each
+COMPARE_JOBS := 4
+COMPARE_SIM_THREADS := 2
+
+compare-release:
+	@test -n "$(COMPARE_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
+	@test -n "$(COMPARE_PERIOD)" || { echo "$(DESIGN_JSON) gives no clock period"; exit 1; }
+	rm -rf $(COMPARE_OUT)
+	mkdir -p $(addsuffix /logs,$(COMPARE_TREES))
+	cp -r rtl sim $(COMPARE_OUT)/release-2.0/
+	cp $(DESIGN_JSON) $(COMPARE_OUT)/release-2.0/design.json
+	git archive $(R12_COMMIT) design.json rtl sim | tar -x -C $(COMPARE_OUT)/release-1.2
+	$(if $(COMPARE_PATCH),patch -d $(COMPARE_OUT)/release-2.0 -p1 < $(abspath $(COMPARE_PATCH)))
+	@for tree in $(COMPARE_TREES); do \
+		python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
+			$$tree > $$tree/sources.txt || exit 1; \
+		printf '%s\n' $$tree/sim/*.sv tb/dpp_tb_pkg.sv tb/dpp_tb.sv tests/compare/transfer_log.sv >> $$tree/sources.txt; \
+	done
+	$(MAKE) --no-print-directory -j $(COMPARE_JOBS) $(COMPARE_LOGS)
+	python3 scripts/compare_release.py $(DESIGN_JSON) 2.0=$(COMPARE_OUT)/release-2.0/logs 1.2=$(COMPARE_OUT)/release-1.2/logs
+
+# One run for the comparison, TREE/logs/TEST_SEED.log. A run that fails keeps its log, and the comparison
+# judges it.
+$(COMPARE_OUT)/%.log: override SIM_THREADS := $(COMPARE_SIM_THREADS)
+$(COMPARE_OUT)/%.log:
+	$(call SIM_LIST,dpp_tb transfer_log,$(lastword $(subst _, ,$*)),$(COMPARE_OUT)/$(firstword $(subst /, ,$*))/sources.txt,$(CLOCK_GATE_MODEL)) \
+		+test=$(firstword $(subst _, ,$(notdir $*))) +seed=$(lastword $(subst _, ,$*)) +period_ns=$(COMPARE_PERIOD) \
+		> $@ 2>&1 || echo "simulator exit status $$?" >> $@
 
 # Reset from an unknown state on the RTL, then random traffic
 XCHECK_OUT := build/xcheck
