@@ -567,3 +567,17 @@ testbench (``tb/``) is written from :doc:`interface` by a different author than 
 output pixel and status word against its own model. Its runs are listed in :doc:`design_review` against the
 faults they cover. The sign-off command runs the bench on the RTL and on both netlists, coverage, mutants,
 equivalence, timing in both modes at both corners, the layout checks and the decks.
+
+Release 2.0 has the function of release 1.2 at a faster clock, and its pipe may gain register stages, so
+its outputs can leave some cycles later. ``make compare-release`` runs the bench's twelve runs on the RTL of
+both releases at the same clock period, with a monitor beside the bench (``tests/compare``) that logs every
+output pixel and status word taken at the ports and every edge of ``rst_n``. It passes when every run ends
+with the bench's pass and both releases deliver the same pixels (``out_data``, ``out_sof`` and ``out_eol``)
+and the same status words in the same order, whatever their cycles. Each run is cut into segments at every
+fall of ``rst_n``, and a segment runs from the end of one reset to the next assertion. Before most resets
+the bench has drained every stream, and there the segments must match whole. The reset run asserts reset
+twice in mid-traffic, and the hidden run once in its reset part, at a cycle that depends on the depth of the
+pipe. A segment that ends in one of these resets is compared as far as both releases got, and the target
+prints how many pixels and status words each release delivered in it and how many the reset threw away.
+The bench's own figures of both releases (throughput, the rate at bank swaps, base latency and the frame
+starts after hidden frames) are printed side by side.
