@@ -34,8 +34,8 @@ handoff: $(HANDOFF)/dpp.lef
 # Stage inputs. A stamp holds the hash of their content and changes only with it, so a fresh
 # checkout, which dates every file anew, redoes nothing. Each stage's stamp covers the stage before.
 INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/dpp.sdc
-INPUTS_floorplan = $(SYNTH_OUT)/dpp.v constraints/dpp.sdc flow/config.mk flow/pre_floorplan.tcl flow/pins.tcl \
-	flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+INPUTS_floorplan = $(SYNTH_OUT)/dpp.v constraints/dpp.sdc flow/config.mk flow/outline.py flow/pre_floorplan.tcl \
+	flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 INPUTS_place = $(STAMPS)/floorplan.hash flow/pre_global_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
 	flow/post_place.tcl flow/place_report.tcl
 INPUTS_grt = $(STAMPS)/place.hash flow/trial_route.tcl flow/pre_global_route.tcl flow/gcell_usage.tcl \

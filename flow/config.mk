@@ -29,21 +29,27 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/dpp.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/dpp.sdc
 
 # Floorplan
-# The core is sized from a trial layout of the final RTL (5cfc453) with this flow (70eb62c), taken through the
-# ECO round on a 187.11 x 299.43 um core. Its standard cells (clock tree, hold and repair buffers included,
-# taps, fill and decap left out) took 9,929.6 um2 and the macros 20,971.4 um2, 30,901.0 um2 together, and the
-# taps 0.39% of the core. For all of them to fill 56%, the core needs 30,901.0 / (0.56 - 0.0039) = 55,570 um2,
-# which at height over width 1.6 is 186.4 x 298.2 um. That is 3451 sites of 0.054 um (186.35 um) by 1104 rows
-# of 0.27 um (298.08 um), height over width 1.600. The die adds 1.08 um round the core for the pins, so it is
-# 188.51 x 300.24 um, 56,599 um2, inside the 57,300 um2 goal of the limits.
-export DIE_AREA = 0 0 188.514 300.24
-export CORE_AREA = 1.08 1.08 187.434 299.16
-# Macro columns from the core's west edge. The logic strips of the first 182 um core (36, 45.5 and 17.3 um)
-# scale with the logic's share of the width, (186.35 - 83.22) / (181.98 - 83.22) = 1.044, and the columns
-# (two of 33.25 um for the banks, 16.68 um for the line buffers) stand in the middle of the height with
-# 22.5 um above and below.
-export DPP_BANK0_X = 37.59
-export DPP_LINE_X = 151.61
+# outline.py derives the die, the core and the x places of the macro columns from the standard-cell area.
+# The cells and the nine macros, sized from their LEFs, fill DPP_UTILIZATION of a core DPP_ASPECT times as
+# tall as wide in whole sites and rows, and the logic strips beside the columns scale with the core's width.
+# Cell area of a trial layout of the final RTL (5cfc453) with this flow (70eb62c), with the clock tree and
+# the hold and repair buffers, without taps, fill and decap
+DPP_CELL_AREA = 9929.6
+# Taps are counted as a share of the core, because their number follows the rows and not the logic.
+DPP_TAP_SHARE = 0.0039
+DPP_UTILIZATION = 0.56
+DPP_ASPECT = 1.6
+DPP_PIN_RING = 1.08
+DPP_OUTLINE := $(shell python3 $(FLOW_DIR)/outline.py --lef-dir $(ASAP7)/lef --site asap7sc7p5t \
+	--bank fakeram7_256x256 --line fakeram_256x128 --cell-area $(DPP_CELL_AREA) --tap-share $(DPP_TAP_SHARE) \
+	--utilization $(DPP_UTILIZATION) --aspect $(DPP_ASPECT) --ring $(DPP_PIN_RING))
+ifneq ($(.SHELLSTATUS),0)
+$(error outline.py could not derive the outline)
+endif
+export DIE_AREA = $(wordlist 1,4,$(DPP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(DPP_OUTLINE))
+export DPP_BANK0_X = $(word 9,$(DPP_OUTLINE))
+export DPP_LINE_X = $(word 10,$(DPP_OUTLINE))
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
