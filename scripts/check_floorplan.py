@@ -5,6 +5,7 @@ import argparse
 import glob
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -33,6 +34,8 @@ PIN_SIDES = [                # port pattern, edge, layers
 CLOCK_FROM_MIDDLE = 2.0      # clk within this of the south edge's middle
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 CHAINS = 8
+SETTINGS = ["DIE_AREA", "CORE_AREA", "DPP_BANK0_X", "DPP_LINE_X", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
+            "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
 UPRIGHT = {"N", "FN"}        # R0 and MY
 
 
@@ -108,12 +111,26 @@ def read_lefs(paths):
     return masters
 
 
-def read_config(path):
+def read_config(path, names):
+    # The outline is derived when make reads the settings, so make is asked for the values.
+    query = "".join("$(info %s=$(%s))\n" % (name, name) for name in names) + "settings: ;\n"
+    environment = dict(os.environ)
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    try:
+        result = subprocess.run(["make", "--no-print-directory", "-s", "-f", path, "-f", "-", "settings"],
+                                input=query, capture_output=True, text=True, env=environment)
+    except OSError as error:
+        sys.exit("FAIL settings: make cannot run (%s)" % error)
+    if result.returncode != 0:
+        sys.exit("FAIL settings: make cannot read %s\n%s" % (path, result.stderr.rstrip()))
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("=")
+        if name in names:
+            settings[name] = value.strip()
+    missing = [name for name in names if not settings.get(name)]
+    if missing:
+        sys.exit("FAIL settings: %s sets no %s" % (path, " ".join(missing)))
     return settings
 
 
@@ -137,13 +154,18 @@ def footprint(component, master):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_outline(report, settings):
+def check_outline(report, design, settings):
     core = [float(v) for v in settings["CORE_AREA"].split()]
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = height / width
     report.check("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                  "core %.2f x %.2f um, height over width %.3f (target %.1f within %.0f%%)"
                  % (width, height, aspect, ASPECT, 100 * ASPECT_TOLERANCE))
+    planned = [float(v) for v in settings["DIE_AREA"].split()]
+    same = len(planned) == 4 and all(abs(a - b) < 0.001 for a, b in zip(design["die"], planned))
+    report.check("die", same, "DIEAREA is the DIE_AREA %s of the settings" % settings["DIE_AREA"] if same
+                 else "DIEAREA %s differs from the DIE_AREA %s of the settings"
+                 % (" ".join("%g" % v for v in design["die"]), settings["DIE_AREA"]))
     return core
 
 
@@ -382,11 +404,11 @@ def main():
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         lefs = [p for p in glob.glob(os.path.join(platform, "*.lef")) if "tech" not in os.path.basename(p)]
     masters = read_lefs(lefs)
-    settings = read_config(args.config)
+    settings = read_config(args.config, SETTINGS)
     design = read_def(args.def_file)
 
     report = Report()
-    core = check_outline(report, settings)
+    core = check_outline(report, design, settings)
     check_utilization(report, design, masters, core)
     macros = check_macros(report, design, masters, core, settings)
     check_halos(report, design, masters, macros, settings)

@@ -168,7 +168,7 @@ def main():
         return 1
     masters = read_lefs(lefs)
     routing_layers, tech_vias = read_tech(tech)
-    settings = read_config(args.config)
+    settings = read_config(args.config, ["DIE_AREA", "CORE_AREA"])
     design = read_def(args.def_file)
     nets, unread = read_routes(args.def_file, routing_layers, tech_vias)
 
