@@ -275,19 +275,29 @@ Floorplan
 ---------
 
 The core is sized so that the final layout's standard cells (scan flops, taps, the clock tree and hold
-buffers included, fill and decap excluded) and the macros fill 56% of it. The nine macros take
-6 x 2,793 + 3 x 1,404 = 20,971 um2. A trial layout of the final RTL and flow, taken through routing and the
-ECO round on a 187.1 x 299.4 um core, had 9,930 um2 of standard cells besides the taps, and the taps took
-0.39% of the core. So the core needs (20,971 + 9,930) / (0.56 - 0.0039) = 55,570 um2. At a height of 1.6
-times the width, as the flow's ``CORE_ASPECT_RATIO`` counts it, that is 3451 sites by 1104 rows, 186.4 um
-wide and 298.1 um tall. The die adds a 1.08 um ring for the pins, so it is 188.5 x 300.2 um, 56,599 um2.
+buffers included, fill and decap excluded) and the macros fill 56% of it. The flow derives the outline from
+one measured figure, the area of the standard cells besides the taps (``DPP_CELL_AREA``), whenever it reads
+its settings. A new figure at RTL freeze therefore moves the die, the core and the macro columns together,
+and the floorplan checks compare the layout with the same derived values.
+
+The nine macros take 6 x 2,793 + 3 x 1,404 = 20,971 um2, with their sizes taken from their LEFs. A trial
+layout of the final RTL and flow, taken through routing and the ECO round on a 187.1 x 299.4 um core, had
+9,930 um2 of standard cells besides the taps, and the taps took 0.39% of the core. The taps are counted as a
+share of the core and not added to the cells, because they stand at a fixed pitch along every row. So the
+core needs (20,971 + 9,930) / (0.56 - 0.0039) = 55,570 um2. At a height of 1.6 times the width, as the
+flow's ``CORE_ASPECT_RATIO`` counts it, that is 3451 sites by 1104 rows, 186.4 um wide and 298.1 um tall.
+The width is the whole number of 0.054 um sites nearest to that of the exact rectangle, and the height is
+the whole number of 0.27 um rows nearest to 1.6 times that width. The die adds a 1.08 um ring for the pins,
+so it is 188.5 x 300.2 um, 56,599 um2.
 
 The macros are 84 um tall with all pins on M4 along one long edge, so they stand upright (R0 or MY) and are
 never turned by 90 degrees. The macros of a column stand 0.48 um (ten M4 pitches) apart, because abutted
 macros left ten M4 spacing markers at the lowest pin of the upper macro that the router could not clear. A
 column of three is then 253 um tall and stands in the middle of the height with about 22.5 um above and below,
 enough for rows that still get well taps. The logic strips have the widths of a first 182 um layout (36,
-45.5 and 17.3 um), each scaled by (186.4 - 83.2) / (182.0 - 83.2) = 1.044.
+45.5 and 17.3 um), each scaled by (186.4 - 83.2) / (182.0 - 83.2) = 1.044, where 83.2 um is the width of
+the three columns. The flow derives the west edges of bank 0 and of the line buffers in the same way, and
+bank 1 abuts bank 0.
 
 .. list-table::
    :header-rows: 1
