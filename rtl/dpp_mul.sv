@@ -1,11 +1,13 @@
-// Two-stage multiplier. The first stage multiplies a by the low and high halves of b and the second adds
-// the partial products, so product is a * b of the operands two enabled edges earlier. Both stages hold
-// while enable is low, and a and b should come straight from registers.
+// Pipelined multiplier. The first stage multiplies a by the low and high halves of b, the second adds the
+// partial products, and STAGES - 2 output registers follow, so product is a * b of the operands STAGES
+// enabled edges earlier. Every stage holds while enable is low, and a and b should come straight from
+// registers.
 module dpp_mul #(
   parameter int A_WIDTH = 10,
   parameter int B_WIDTH = 10,
   parameter bit A_SIGNED = 1'b0,
-  parameter bit B_SIGNED = 1'b0
+  parameter bit B_SIGNED = 1'b0,
+  parameter int STAGES = 2
 ) (
   input  logic                       clk,
   input  logic                       scan_en,
@@ -28,7 +30,7 @@ module dpp_mul #(
   assign low_operand = {1'b0, b[LOW_WIDTH-1:0]};
   assign high_operand = {B_SIGNED & b[B_WIDTH-1], b[B_WIDTH-1:LOW_WIDTH]};
 
-  // Both stages hold behind one clock gate, so the enable reaches one pin and not a mux at every bit.
+  // Every stage holds behind one clock gate, so the enable reaches one pin and not a mux at every bit.
   logic stage_clk;
 
   dpp_clock_gate u_stage_gate (
@@ -54,8 +56,20 @@ module dpp_mul #(
   assign low_term = {{HIGH_WIDTH{A_SIGNED & low_product[A_WIDTH+LOW_WIDTH-1]}}, low_product};
   assign high_term = {high_product, {LOW_WIDTH{1'b0}}};
 
-  always_ff @(posedge stage_clk) begin
-    product <= low_term + high_term;
+  if (STAGES > 2) begin : g_output
+    logic [PRODUCT_WIDTH-1:0] held [STAGES-2];
+
+    always_ff @(posedge stage_clk) begin
+      held[0] <= low_term + high_term;
+      for (int i = 1; i < STAGES - 2; i++) begin
+        held[i] <= held[i-1];
+      end
+      product <= held[STAGES-3];
+    end
+  end else begin : g_sum
+    always_ff @(posedge stage_clk) begin
+      product <= low_term + high_term;
+    end
   end
 
 endmodule
