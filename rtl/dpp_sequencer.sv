@@ -16,7 +16,8 @@
 // marks for the blend to drop up to, and the remaining bands are released as at frame end.
 module dpp_sequencer #(
   parameter int HTAPS = 4,
-  parameter int CREDITS = 32
+  parameter int CREDITS = 32,
+  parameter int PRODUCT_STAGES = 2
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -95,16 +96,25 @@ module dpp_sequencer #(
   localparam logic [13:0] RIGHT = 14'(HTAPS - 1 - HALF);
   localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
 
-  // The horizontal filter's adder tree has one level for each doubling of the taps. With two levels an
-  // emitted pixel meets the plane alpha at the layer FIFO's first multiplier stage on the 15th enabled
-  // edge after its decision, so the next frame's values are taken no earlier than the 16th.
+  // Enabled edges from the slot decision register to the layer FIFO. A column's fields wait in the
+  // vertical filter's slot and gather stages while the serializers fetch its bank pixels. The horizontal
+  // adder tree has one level for each doubling of the taps.
   localparam int TREE_LEVELS = $clog2(HTAPS);
-  localparam logic [4:0] DRAIN = 5'(13 + TREE_LEVELS);
+  localparam int SERIALIZER_STAGES = 2;                                 // slot, pixel
+  localparam int VERTICAL_STAGES = 4 + PRODUCT_STAGES;                  // taps, products, pair, total, clamp
+  localparam int HORIZONTAL_STAGES = 2 + PRODUCT_STAGES + TREE_LEVELS;  // coefficients, products, tree, clamp
+  localparam int ALPHA_SAMPLE = SERIALIZER_STAGES + VERTICAL_STAGES + HORIZONTAL_STAGES + 1;
+  localparam int FIFO_WRITE = ALPHA_SAMPLE + PRODUCT_STAGES + 1;
 
-  // The blend takes a frame's base start only after its queue entry, and the entry is pushed once the
-  // frame's first layer pixel is in the FIFO, 17 enabled edges after its decision with two tree levels.
-  // So the base pixels of a frame never wait inside the block for a layer that is still being primed.
-  localparam logic [4:0] ANNOUNCE = 5'(15 + TREE_LEVELS);
+  // An emitted pixel samples the plane alpha on the edge that loads the layer FIFO's input register.
+  // The take waits for drain to count down from the last emit, so it comes one edge after that.
+  localparam int DRAIN = ALPHA_SAMPLE;
+
+  // The blend takes a frame's base start only after its queue entry. frame_push is registered one edge
+  // before the push, so the entry lands on the edge that writes the frame's first layer pixel into the
+  // FIFO, and the base pixels never wait inside the block for a layer that is still being primed.
+  localparam int ANNOUNCE = FIFO_WRITE - 1;
+  localparam int DISTANCE_WIDTH = $clog2(ANNOUNCE + 1);
 
   // Tap sources
   localparam logic [2:0] SOURCE_A = 3'd3;
@@ -151,9 +161,9 @@ module dpp_sequencer #(
   logic [1:0]  slot_second;
   logic [1:0]  slot_third;
   logic [CREDIT_WIDTH-1:0] credits;
-  logic [4:0]  drain;
+  logic [DISTANCE_WIDTH-1:0] drain;
   logic        unannounced;
-  logic [4:0]  announce;
+  logic [DISTANCE_WIDTH-1:0] announce;
 
   // Pass
   logic [11:0] newest;
@@ -316,9 +326,9 @@ module dpp_sequencer #(
 
       credits <= credits - CREDIT_WIDTH'(emit_slot) + CREDIT_WIDTH'(credit_return);
       if (emit_slot) begin
-        drain <= DRAIN;
+        drain <= DISTANCE_WIDTH'(DRAIN);
       end else if (drain != '0) begin
-        drain <= drain - 5'd1;
+        drain <= drain - DISTANCE_WIDTH'(1);
       end
 
       if (abandon) begin
@@ -437,11 +447,11 @@ module dpp_sequencer #(
         unannounced <= 1'b1;
       end else if (state == STREAM && emit && unannounced) begin
         unannounced <= 1'b0;
-        announce <= ANNOUNCE;
+        announce <= DISTANCE_WIDTH'(ANNOUNCE);
       end else if (announce != '0) begin
-        announce <= announce - 5'd1;
+        announce <= announce - DISTANCE_WIDTH'(1);
       end
-      frame_push <= announce == 5'd1;
+      frame_push <= announce == DISTANCE_WIDTH'(1);
     end
   end
 
