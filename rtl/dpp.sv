@@ -43,6 +43,9 @@ module dpp #(
   localparam int LAYER_FIFO_DEPTH = 32;
   localparam int SIDE_WIDTH = 10;
 
+  // Depth of dpp_mul, which the sequencer's drain and announce distances follow
+  localparam int PRODUCT_STAGES = 2;
+
   // The chains are stitched in the layout, which also drives scan_out.
   assign scan_out = '0;
 
@@ -269,7 +272,8 @@ module dpp #(
 
   dpp_sequencer #(
     .HTAPS(HTAPS),
-    .CREDITS(LAYER_FIFO_DEPTH)
+    .CREDITS(LAYER_FIFO_DEPTH),
+    .PRODUCT_STAGES(PRODUCT_STAGES)
   ) u_sequencer (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
@@ -338,7 +342,8 @@ module dpp #(
   logic                  layer_eof;
 
   dpp_vfilter #(
-    .SIDE_WIDTH(SIDE_WIDTH)
+    .SIDE_WIDTH(SIDE_WIDTH),
+    .PRODUCT_STAGES(PRODUCT_STAGES)
   ) u_vfilter (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
@@ -370,7 +375,8 @@ module dpp #(
   );
 
   dpp_hfilter #(
-    .HTAPS(HTAPS)
+    .HTAPS(HTAPS),
+    .PRODUCT_STAGES(PRODUCT_STAGES)
   ) u_hfilter (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
@@ -409,7 +415,8 @@ module dpp #(
   logic        blend_eol;
 
   dpp_layer_fifo #(
-    .LAYER_FIFO_DEPTH(LAYER_FIFO_DEPTH)
+    .LAYER_FIFO_DEPTH(LAYER_FIFO_DEPTH),
+    .PRODUCT_STAGES(PRODUCT_STAGES)
   ) u_layer_fifo (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
@@ -429,7 +436,9 @@ module dpp #(
     .fifo_base_scale(fifo_base_scale)
   );
 
-  dpp_blend u_blend (
+  dpp_blend #(
+    .PRODUCT_STAGES(PRODUCT_STAGES)
+  ) u_blend (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .pipe_en(pipe_en_copy[3]),

@@ -1,11 +1,13 @@
 // The blend lays the layer over the base stream. A base pixel waits in a two-entry skid until its window
 // test passes: a covered pixel pops its layer pixel from the layer FIFO, and any other pixel goes on with a
-// transparent layer, so every pixel takes the same three stages (the multiply in two, add and clamp in the
-// third). The layer's own end-of-line and end-of-frame marks end the window, and what the base frame cuts
+// transparent layer, so every pixel takes the same stages (the multiply, then add and clamp in one more).
+// The layer's own end-of-line and end-of-frame marks end the window, and what the base frame cuts
 // off is dropped up to those marks, so an overhanging window never shifts later lines. A layer frame that
 // has not ended at the next base sof is hidden, and the sequencer is told so that it abandons the frame.
 // After a frame start that waited, the blend paces its base pixels to the output.
-module dpp_blend (
+module dpp_blend #(
+  parameter int PRODUCT_STAGES = 2
+) (
   input  logic        clk,
   // The handshake register clears asynchronously and every other register resets synchronously.
   /* verilator lint_off SYNCASYNCNET */
@@ -326,7 +328,8 @@ module dpp_blend (
       .A_WIDTH(10),
       .B_WIDTH(11),
       .A_SIGNED(1'b0),
-      .B_SIGNED(1'b0)
+      .B_SIGNED(1'b0),
+      .STAGES(PRODUCT_STAGES)
     ) u_mul (
       .clk(clk),
       .scan_en(scan_en),
@@ -353,6 +356,59 @@ module dpp_blend (
     stage1 <= {head_sof, head_eol, covered, covered ? fifo_color : head_data};
   end
 
+  // With more than two multiplier stages the fields of stage 1 wait here, one register for each added
+  // stage, so that they reach stage 2 with the product.
+  localparam int HELD = PRODUCT_STAGES - 2;
+  localparam int HELD_BITS = HELD > 0 ? HELD : 1;
+
+  logic [HELD_BITS-1:0] held_valid;
+  logic                 product_valid;
+  logic [32:0]          product_fields;
+
+  if (HELD > 0) begin : g_held
+    logic [HELD-1:0] entering;
+
+    assign entering = HELD'({held_valid, stage1_valid});
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        held_valid <= '0;
+      end else if (pipe_en) begin
+        held_valid <= entering;
+      end
+    end
+
+    for (genvar i = 0; i < HELD; i++) begin : g_stage
+      logic [32:0] previous;
+      logic [32:0] fields;
+      logic        fields_clk;
+
+      if (i == 0) begin : g_first
+        assign previous = stage1;
+      end else begin : g_next
+        assign previous = g_stage[i-1].fields;
+      end
+
+      dpp_clock_gate u_fields_gate (
+        .clk(clk),
+        .enable(pipe_en && entering[i]),
+        .test_enable(scan_en),
+        .gated_clk(fields_clk)
+      );
+
+      always_ff @(posedge fields_clk) begin
+        fields <= previous;
+      end
+    end
+
+    assign product_valid = held_valid[HELD-1];
+    assign product_fields = g_stage[HELD-1].fields;
+  end else begin : g_direct
+    assign held_valid = '0;
+    assign product_valid = stage1_valid;
+    assign product_fields = stage1;
+  end
+
   // Stage 2: product
   logic        stage2_valid;
   logic        stage2_clk;
@@ -360,13 +416,13 @@ module dpp_blend (
 
   dpp_clock_gate u_stage2_gate (
     .clk(clk),
-    .enable(pipe_en && stage1_valid),
+    .enable(pipe_en && product_valid),
     .test_enable(scan_en),
     .gated_clk(stage2_clk)
   );
 
   always_ff @(posedge stage2_clk) begin
-    stage2 <= stage1;
+    stage2 <= product_fields;
   end
 
   // Stage 3: round, add and clamp
@@ -405,7 +461,7 @@ module dpp_blend (
       blend_valid <= 1'b0;
     end else if (pipe_en) begin
       stage1_valid <= go;
-      stage2_valid <= stage1_valid;
+      stage2_valid <= product_valid;
       blend_valid <= stage2_valid;
     end
   end
@@ -416,15 +472,17 @@ module dpp_blend (
   // while no more pixels are on their way out than the output took in the last four clocks (one at least).
   // An output that takes on two edges in a row is not paced, and the next frame start that is not held
   // ends pacing as well.
-  logic       sof_waited;
-  logic       pacing;
-  logic       out_taken;
-  logic [3:0] ready_history;
-  logic [2:0] ready_count;
-  logic [2:0] on_the_way;
+  localparam int WAY_WIDTH = $clog2(PRODUCT_STAGES + 4);
+
+  logic                 sof_waited;
+  logic                 pacing;
+  logic                 out_taken;
+  logic [3:0]           ready_history;
+  logic [2:0]           ready_count;
+  logic [WAY_WIDTH-1:0] on_the_way;
 
   assign ready_count = 3'(ready_history[0]) + 3'(ready_history[1]) + 3'(ready_history[2]) + 3'(ready_history[3]);
-  assign pace_ok = !pacing || on_the_way <= 3'd1 || on_the_way <= ready_count;
+  assign pace_ok = !pacing || on_the_way <= WAY_WIDTH'(1) || on_the_way <= WAY_WIDTH'(ready_count);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -446,12 +504,13 @@ module dpp_blend (
       end
       out_taken <= out_valid && out_ready;
       ready_history <= {ready_history[2:0], out_ready};
-      on_the_way <= on_the_way + 3'(base_pop) - 3'(out_valid && out_ready);
+      on_the_way <= on_the_way + WAY_WIDTH'(base_pop) - WAY_WIDTH'(out_valid && out_ready);
     end
   end
 
   a_on_the_way: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
-    on_the_way == 3'(stage1_valid) + 3'(stage2_valid) + 3'(blend_valid) + 3'(out_valid) + 3'(!pipe_en));
+    on_the_way == WAY_WIDTH'(stage1_valid) + WAY_WIDTH'($countones(held_valid)) + WAY_WIDTH'(stage2_valid)
+                  + WAY_WIDTH'(blend_valid) + WAY_WIDTH'(out_valid) + WAY_WIDTH'(!pipe_en));
 
   a_queue_push_with_room: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
     queue_push |-> !frame_queue_full);

@@ -1,10 +1,11 @@
 // The horizontal filter keeps the last HTAPS columns in a window and emits a layer pixel when the
 // sequencer says so. Column 0 fills the whole window and a replicated shift repeats the newest pixel,
 // which gives the left and right edges. On an emit the phase's coefficients are registered once for
-// each channel, and the taps go through the two-stage multipliers, the adder tree, rounding and the
-// clamps to the layer FIFO, which always has room because the sequencer holds a credit for each emit.
+// each channel, and the taps go through the multipliers, the adder tree, rounding and the clamps to
+// the layer FIFO, which always has room because the sequencer holds a credit for each emit.
 module dpp_hfilter #(
-  parameter int HTAPS = 4
+  parameter int HTAPS = 4,
+  parameter int PRODUCT_STAGES = 2
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -184,11 +185,11 @@ module dpp_hfilter #(
     end
   end
 
-  // Products, two stages
-  logic [19:0] product [4][HTAPS];
-  logic [1:0]  product_emit;
-  logic [1:0]  product_eol;
-  logic [1:0]  product_eof;
+  // Products
+  logic [19:0]               product [4][HTAPS];
+  logic [PRODUCT_STAGES-1:0] product_emit;
+  logic [PRODUCT_STAGES-1:0] product_eol;
+  logic [PRODUCT_STAGES-1:0] product_eof;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     for (genvar k = 0; k < HTAPS; k++) begin : g_product
@@ -196,7 +197,8 @@ module dpp_hfilter #(
         .A_WIDTH(10),
         .B_WIDTH(10),
         .A_SIGNED(1'b0),
-        .B_SIGNED(1'b1)
+        .B_SIGNED(1'b1),
+        .STAGES(PRODUCT_STAGES)
       ) u_mul (
         .clk(clk),
         .scan_en(scan_en),
@@ -214,9 +216,9 @@ module dpp_hfilter #(
       product_eol <= '0;
       product_eof <= '0;
     end else if (pipe_en) begin
-      product_emit <= {product_emit[0], tap_emit};
-      product_eol <= {product_eol[0], tap_eol};
-      product_eof <= {product_eof[0], tap_eof};
+      product_emit <= {product_emit[PRODUCT_STAGES-2:0], tap_emit};
+      product_eol <= {product_eol[PRODUCT_STAGES-2:0], tap_eol};
+      product_eof <= {product_eof[PRODUCT_STAGES-2:0], tap_eof};
     end
   end
 
@@ -233,7 +235,7 @@ module dpp_hfilter #(
 
   dpp_clock_gate u_pair_gate (
     .clk(clk),
-    .enable(pipe_en && product_emit[1]),
+    .enable(pipe_en && product_emit[PRODUCT_STAGES-1]),
     .test_enable(scan_en),
     .gated_clk(pair_clk)
   );
@@ -256,9 +258,9 @@ module dpp_hfilter #(
       pair_eol <= 1'b0;
       pair_eof <= 1'b0;
     end else if (pipe_en) begin
-      pair_emit <= product_emit[1];
-      pair_eol <= product_eol[1];
-      pair_eof <= product_eof[1];
+      pair_emit <= product_emit[PRODUCT_STAGES-1];
+      pair_eol <= product_eol[PRODUCT_STAGES-1];
+      pair_eof <= product_eof[PRODUCT_STAGES-1];
     end
   end
 

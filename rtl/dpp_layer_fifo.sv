@@ -1,10 +1,11 @@
-// The layer FIFO takes the layer into a local register, scales every channel by the plane alpha in two
-// multiplier stages and queues the result for the blend. The oldest entry waits in a head register beside
+// The layer FIFO takes the layer into a local register, scales every channel by the plane alpha in the
+// multiplier's stages and queues the result for the blend. The oldest entry waits in a head register beside
 // its base scale, (1023 - a) + ((1023 - a) >> 9), so the blend's multiplier starts from flops. The other
 // entries sit in a ring of LAYER_FIFO_DEPTH - 1 words with one clock gate each, and every pop returns one
 // of the sequencer's credits.
 module dpp_layer_fifo #(
-  parameter int LAYER_FIFO_DEPTH = 32
+  parameter int LAYER_FIFO_DEPTH = 32,
+  parameter int PRODUCT_STAGES = 2
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -76,7 +77,8 @@ module dpp_layer_fifo #(
       .A_WIDTH(10),
       .B_WIDTH(9),
       .A_SIGNED(1'b0),
-      .B_SIGNED(1'b0)
+      .B_SIGNED(1'b0),
+      .STAGES(PRODUCT_STAGES)
     ) u_mul (
       .clk(clk),
       .scan_en(scan_en),
@@ -91,22 +93,22 @@ module dpp_layer_fifo #(
   end
 
   // Marks beside the multiplier
-  logic [1:0] stage_valid;
-  logic [1:0] stage_eol;
-  logic [1:0] stage_eof;
+  logic [PRODUCT_STAGES-1:0] stage_valid;
+  logic [PRODUCT_STAGES-1:0] stage_eol;
+  logic [PRODUCT_STAGES-1:0] stage_eof;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       stage_valid <= '0;
     end else if (pipe_en) begin
-      stage_valid <= {stage_valid[0], input_valid};
+      stage_valid <= {stage_valid[PRODUCT_STAGES-2:0], input_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     if (pipe_en) begin
-      stage_eol <= {stage_eol[0], input_eol};
-      stage_eof <= {stage_eof[0], input_eof};
+      stage_eol <= {stage_eol[PRODUCT_STAGES-2:0], input_eol};
+      stage_eof <= {stage_eof[PRODUCT_STAGES-2:0], input_eof};
     end
   end
 
@@ -122,7 +124,7 @@ module dpp_layer_fifo #(
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   ring_count;
 
-  assign write = pipe_en && stage_valid[1];
+  assign write = pipe_en && stage_valid[PRODUCT_STAGES-1];
   assign pop = pipe_en && fifo_pop;
   assign head_free = !fifo_valid || pop;
   assign ring_empty = ring_count == '0;
@@ -156,7 +158,7 @@ module dpp_layer_fifo #(
   logic [ENTRY_WIDTH-1:0] incoming;
   logic [ENTRY_WIDTH-1:0] ring [2**POINTER_WIDTH];
 
-  assign incoming = {scaled, stage_eol[1], stage_eof[1]};
+  assign incoming = {scaled, stage_eol[PRODUCT_STAGES-1], stage_eof[PRODUCT_STAGES-1]};
 
   for (genvar entry = 0; entry < RING; entry++) begin : g_ring
     logic                   word_clk;

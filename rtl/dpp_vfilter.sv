@@ -2,10 +2,11 @@
 // The older lines come from three line buffers, each read a word of four pixels ahead with the word's
 // last pixel kept aside, and new lines from the bank are gathered into words for the slots that the
 // sequencer names, so a macro sees at most one read and one write every four columns. The taps then go
-// through the two-stage multipliers, two adder levels, rounding and the clamps, beside the fields for
-// the horizontal filter.
+// through the multipliers, two adder levels, rounding and the clamps, beside the fields for the
+// horizontal filter.
 module dpp_vfilter #(
-  parameter int SIDE_WIDTH = 10
+  parameter int SIDE_WIDTH = 10,
+  parameter int PRODUCT_STAGES = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
@@ -376,10 +377,10 @@ module dpp_vfilter #(
     end
   end
 
-  // Products, two stages
-  logic [19:0]           product [4][4];
-  logic [1:0]            product_inject;
-  logic [SIDE_WIDTH-1:0] product_side [2];
+  // Products
+  logic [19:0]               product [4][4];
+  logic [PRODUCT_STAGES-1:0] product_inject;
+  logic [SIDE_WIDTH-1:0]     product_side [PRODUCT_STAGES];
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     for (genvar k = 0; k < 4; k++) begin : g_product
@@ -387,7 +388,8 @@ module dpp_vfilter #(
         .A_WIDTH(10),
         .B_WIDTH(10),
         .A_SIGNED(1'b0),
-        .B_SIGNED(1'b1)
+        .B_SIGNED(1'b1),
+        .STAGES(PRODUCT_STAGES)
       ) u_mul (
         .clk(clk),
         .scan_en(scan_en),
@@ -402,12 +404,15 @@ module dpp_vfilter #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       product_inject <= '0;
-      product_side[0] <= '0;
-      product_side[1] <= '0;
+      for (int i = 0; i < PRODUCT_STAGES; i++) begin
+        product_side[i] <= '0;
+      end
     end else if (pipe_en) begin
-      product_inject <= {product_inject[0], tap_inject};
+      product_inject <= {product_inject[PRODUCT_STAGES-2:0], tap_inject};
       product_side[0] <= tap_side;
-      product_side[1] <= product_side[0];
+      for (int i = 1; i < PRODUCT_STAGES; i++) begin
+        product_side[i] <= product_side[i-1];
+      end
     end
   end
 
@@ -423,7 +428,7 @@ module dpp_vfilter #(
 
   dpp_clock_gate u_pair_gate (
     .clk(clk),
-    .enable(pipe_en && product_inject[1]),
+    .enable(pipe_en && product_inject[PRODUCT_STAGES-1]),
     .test_enable(scan_en),
     .gated_clk(pair_clk)
   );
@@ -455,9 +460,9 @@ module dpp_vfilter #(
       pair_side <= '0;
       total_side <= '0;
     end else if (pipe_en) begin
-      pair_inject <= product_inject[1];
+      pair_inject <= product_inject[PRODUCT_STAGES-1];
       total_inject <= pair_inject;
-      pair_side <= product_side[1];
+      pair_side <= product_side[PRODUCT_STAGES-1];
       total_side <= pair_side;
     end
   end
