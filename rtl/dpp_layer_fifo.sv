@@ -49,7 +49,7 @@ module dpp_layer_fifo #(
 
   dpp_clock_gate u_input_gate (
     .clk(clk),
-    .enable(pipe_en && layer_valid),
+    .enable(pipe_en && layer_valid || !rst_sync_n),
     .test_enable(scan_en),
     .gated_clk(input_clk)
   );
@@ -57,7 +57,15 @@ module dpp_layer_fifo #(
   always_ff @(posedge input_clk) begin
     input_pixel <= layer_pixel;
     input_eol <= layer_eol;
-    input_eof <= layer_eof;
+  end
+
+  // input_eof resets to 1, as after a frame end, so that the plane alpha check below holds from reset.
+  always_ff @(posedge input_clk) begin
+    if (!rst_sync_n) begin
+      input_eof <= 1'b1;
+    end else begin
+      input_eof <= layer_eof;
+    end
   end
 
   // Plane alpha. Its scale is registered on the same enabled edge as the pixel, so plane_alpha is sampled
@@ -224,5 +232,10 @@ module dpp_layer_fifo #(
 
   a_pop_only_when_valid: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
     pop |-> fifo_valid);
+
+  // No pixel is scaled by another frame's plane alpha: when the alpha changes, the last pixel that
+  // sampled the old value carried its frame's end mark.
+  a_alpha_between_frames: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+    $changed(plane_alpha) |-> input_eof);
 
 endmodule

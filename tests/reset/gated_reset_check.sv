@@ -10,7 +10,7 @@ module gated_reset_check;
     logic [31:0] reset_value;
   } entry_t;
 
-  localparam int COUNT = 37;
+  localparam int COUNT = 38;
 
   entry_t entries [COUNT];
   logic   was_reset = 1'b0;
@@ -18,7 +18,7 @@ module gated_reset_check;
   int     moved = 0;
   int     errors = 0;
 
-  // Present values and reset values, in the order of the specification's table
+  // Present values and reset values, in the order of the specification's table, then the layer FIFO's end mark
   function automatic void sample();
     entries[0]  = '{"u_config.cfg_rotate_270", 32'(dpp_tb.dut.u_config.cfg_rotate_270), 32'd0};
     entries[1]  = '{"u_config.cfg_layer_enable", 32'(dpp_tb.dut.u_config.cfg_layer_enable), 32'd0};
@@ -57,6 +57,7 @@ module gated_reset_check;
     entries[34] = '{"u_sequencer.new_lines", 32'(dpp_tb.dut.u_sequencer.new_lines), 32'd0};
     entries[35] = '{"u_sequencer.write_newest", 32'(dpp_tb.dut.u_sequencer.write_newest), 32'd0};
     entries[36] = '{"u_sequencer.pass_phase", 32'(dpp_tb.dut.u_sequencer.pass_phase), 32'd0};
+    entries[37] = '{"u_layer_fifo.input_eof", 32'(dpp_tb.dut.u_layer_fifo.input_eof), 32'd1};
   endfunction
 
   // Values just before a reset, to show which registers the reset had to move
