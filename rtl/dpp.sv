@@ -343,6 +343,7 @@ module dpp #(
 
   dpp_vfilter #(
     .SIDE_WIDTH(SIDE_WIDTH),
+    .SIDE_EMIT(6),
     .PRODUCT_STAGES(PRODUCT_STAGES)
   ) u_vfilter (
     .clk(clk),

@@ -173,6 +173,11 @@ module dpp_hfilter #(
     end
   end
 
+  // No pixel is filtered with another frame's table: when the table is taken, no emit is on its way to
+  // the coefficient register. Here that is the last side field, and the vertical filter checks the rest.
+  a_take_after_emits: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    coef_take |-> !emit);
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       tap_emit <= 1'b0;

@@ -6,6 +6,7 @@
 // horizontal filter.
 module dpp_vfilter #(
   parameter int SIDE_WIDTH = 10,
+  parameter int SIDE_EMIT = 6,
   parameter int PRODUCT_STAGES = 2
 ) (
   input  logic                  clk,
@@ -531,6 +532,22 @@ module dpp_vfilter #(
   for (genvar s = 0; s < 3; s++) begin : g_check
     a_read_before_write: assert property (@(posedge clk) disable iff (!rst_sync_n)
       buffer_writing[s] && pass_reads[s] |-> read_upto[s] >= gather_column[9:2]);
+  end
+
+  // No column is filtered with another frame's table: when the table is taken, no column at all is
+  // still on its way to the coefficient register.
+  a_take_after_columns: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    coef_take |-> !inject && !slot_inject && !gather_inject);
+
+  // The horizontal filter takes its table on the same coef_take, so no emit for it may still be in the
+  // side fields here. It checks the last field, side_out, itself.
+  a_take_after_emits: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    coef_take |-> !side_in[SIDE_EMIT] && !slot_side[SIDE_EMIT] && !gather_side[SIDE_EMIT]
+                  && !tap_side[SIDE_EMIT] && !pair_side[SIDE_EMIT] && !total_side[SIDE_EMIT]);
+
+  for (genvar i = 0; i < PRODUCT_STAGES; i++) begin : g_take_check
+    a_take_after_product_emits: assert property (@(posedge clk) disable iff (!rst_sync_n)
+      coef_take |-> !product_side[i][SIDE_EMIT]);
   end
 
 endmodule
