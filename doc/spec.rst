@@ -577,12 +577,45 @@ repair cannot close, these rules apply to it:
 * Every SRAM input comes from a register beside the macro's pin face, with at most one mux level between.
 * Adder trees are split where a stage exceeds the budget, with every tap's arithmetic bit for bit.
 
-The sequencer's fixed distances are derived from one stage-count parameter, ``PRODUCT_STAGES``, that the
-filters, the layer FIFO and the blend share with ``dpp_mul``. ``DRAIN`` takes the next frame's plane alpha
-and coefficient tables one enabled edge after the last layer pixel has sampled the plane alpha (16 edges
-after the last emit at ``HTAPS`` 6), and ``ANNOUNCE`` pushes the blend queue entry once the frame's first
-layer pixel is in the FIFO. Assertions check that no layer pixel is scaled by another frame's plane alpha or
-coefficients.
+The sequencer's two fixed distances are derived from the stage counts of the units. ``PRODUCT_STAGES``
+(``P``), the depth of ``dpp_mul``, is set once in ``dpp`` and passed to the filters, the layer FIFO, the
+blend and the sequencer, and ``L`` is the number of horizontal adder levels, the base-2 logarithm of
+``HTAPS`` rounded up. An emit travels these enabled edges from the register that holds its decision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stages
+     - Edges
+     - At ``P`` 2, ``HTAPS`` 6
+   * - Serializers, beside the vertical filter's slot and gather stages
+     - 2
+     - 2
+   * - Vertical taps, products, pair, total and clamp
+     - ``4 + P``
+     - 6
+   * - Horizontal coefficients, products, adder tree and clamp
+     - ``2 + P + L``
+     - 7
+   * - Layer FIFO input register, where the pixel samples the plane alpha
+     - 1
+     - 1
+   * - Alpha products and the FIFO write
+     - ``P + 1``
+     - 3
+
+``DRAIN`` is the distance to the alpha sample, ``9 + 2P + L`` (16), and the sequencer takes the next
+frame's plane alpha and coefficient tables one edge after the frame's last layer pixel has sampled the
+alpha. ``ANNOUNCE`` is ``9 + 3P + L`` (18). Because ``frame_push`` is registered one edge before the push,
+the blend queue entry and the frame's first layer pixel then reach the FIFO on the same edge. Both equal
+release 1.2's hand-counted values at ``P`` 2.
+
+Assertions check that no layer pixel is scaled by another frame's plane alpha or coefficients, and none
+of them depends on ``DRAIN``. When the plane alpha changes, the last pixel that sampled the old value must
+have carried the end-of-frame mark (``input_eof`` of the layer FIFO, which therefore resets to 1). When the
+filters take their tables, the vertical filter's slot and gather stages hold no column, and no emit is
+between the sequencer's decision and the horizontal coefficient register.
 
 Latency budgets
 ~~~~~~~~~~~~~~~
