@@ -1,10 +1,11 @@
-// The layer FIFO takes the layer into a local register, scales every channel by the plane alpha in two
-// multiplier stages and queues the result for the blend. The oldest entry waits in a head register beside
+// The layer FIFO takes the layer into a local register, scales every channel by the plane alpha in the
+// multiplier's stages and queues the result for the blend. The oldest entry waits in a head register beside
 // its base scale, (1023 - a) + ((1023 - a) >> 9), so the blend's multiplier starts from flops. The other
 // entries sit in a ring of LAYER_FIFO_DEPTH - 1 words with one clock gate each, and every pop returns one
 // of the sequencer's credits.
 module dpp_layer_fifo #(
-  parameter int LAYER_FIFO_DEPTH = 32
+  parameter int LAYER_FIFO_DEPTH = 32,
+  parameter int PRODUCT_STAGES = 2
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -48,7 +49,7 @@ module dpp_layer_fifo #(
 
   dpp_clock_gate u_input_gate (
     .clk(clk),
-    .enable(pipe_en && layer_valid),
+    .enable(pipe_en && layer_valid || !rst_sync_n),
     .test_enable(scan_en),
     .gated_clk(input_clk)
   );
@@ -56,7 +57,15 @@ module dpp_layer_fifo #(
   always_ff @(posedge input_clk) begin
     input_pixel <= layer_pixel;
     input_eol <= layer_eol;
-    input_eof <= layer_eof;
+  end
+
+  // input_eof resets to 1, as after a frame end, so that the plane alpha check below holds from reset.
+  always_ff @(posedge input_clk) begin
+    if (!rst_sync_n) begin
+      input_eof <= 1'b1;
+    end else begin
+      input_eof <= layer_eof;
+    end
   end
 
   // Plane alpha. Its scale is registered on the same enabled edge as the pixel, so plane_alpha is sampled
@@ -76,7 +85,8 @@ module dpp_layer_fifo #(
       .A_WIDTH(10),
       .B_WIDTH(9),
       .A_SIGNED(1'b0),
-      .B_SIGNED(1'b0)
+      .B_SIGNED(1'b0),
+      .STAGES(PRODUCT_STAGES)
     ) u_mul (
       .clk(clk),
       .scan_en(scan_en),
@@ -91,22 +101,22 @@ module dpp_layer_fifo #(
   end
 
   // Marks beside the multiplier
-  logic [1:0] stage_valid;
-  logic [1:0] stage_eol;
-  logic [1:0] stage_eof;
+  logic [PRODUCT_STAGES-1:0] stage_valid;
+  logic [PRODUCT_STAGES-1:0] stage_eol;
+  logic [PRODUCT_STAGES-1:0] stage_eof;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       stage_valid <= '0;
     end else if (pipe_en) begin
-      stage_valid <= {stage_valid[0], input_valid};
+      stage_valid <= {stage_valid[PRODUCT_STAGES-2:0], input_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     if (pipe_en) begin
-      stage_eol <= {stage_eol[0], input_eol};
-      stage_eof <= {stage_eof[0], input_eof};
+      stage_eol <= {stage_eol[PRODUCT_STAGES-2:0], input_eol};
+      stage_eof <= {stage_eof[PRODUCT_STAGES-2:0], input_eof};
     end
   end
 
@@ -122,7 +132,7 @@ module dpp_layer_fifo #(
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   ring_count;
 
-  assign write = pipe_en && stage_valid[1];
+  assign write = pipe_en && stage_valid[PRODUCT_STAGES-1];
   assign pop = pipe_en && fifo_pop;
   assign head_free = !fifo_valid || pop;
   assign ring_empty = ring_count == '0;
@@ -156,7 +166,7 @@ module dpp_layer_fifo #(
   logic [ENTRY_WIDTH-1:0] incoming;
   logic [ENTRY_WIDTH-1:0] ring [2**POINTER_WIDTH];
 
-  assign incoming = {scaled, stage_eol[1], stage_eof[1]};
+  assign incoming = {scaled, stage_eol[PRODUCT_STAGES-1], stage_eof[PRODUCT_STAGES-1]};
 
   for (genvar entry = 0; entry < RING; entry++) begin : g_ring
     logic                   word_clk;
@@ -222,5 +232,10 @@ module dpp_layer_fifo #(
 
   a_pop_only_when_valid: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
     pop |-> fifo_valid);
+
+  // No pixel is scaled by another frame's plane alpha: when the alpha changes, the last pixel that
+  // sampled the old value carried its frame's end mark.
+  a_alpha_between_frames: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+    $changed(plane_alpha) |-> input_eof);
 
 endmodule

@@ -2,10 +2,12 @@
 // The older lines come from three line buffers, each read a word of four pixels ahead with the word's
 // last pixel kept aside, and new lines from the bank are gathered into words for the slots that the
 // sequencer names, so a macro sees at most one read and one write every four columns. The taps then go
-// through the two-stage multipliers, two adder levels, rounding and the clamps, beside the fields for
-// the horizontal filter.
+// through the multipliers, two adder levels, rounding and the clamps, beside the fields for the
+// horizontal filter.
 module dpp_vfilter #(
-  parameter int SIDE_WIDTH = 10
+  parameter int SIDE_WIDTH = 10,
+  parameter int SIDE_EMIT = 6,
+  parameter int PRODUCT_STAGES = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
@@ -376,10 +378,10 @@ module dpp_vfilter #(
     end
   end
 
-  // Products, two stages
-  logic [19:0]           product [4][4];
-  logic [1:0]            product_inject;
-  logic [SIDE_WIDTH-1:0] product_side [2];
+  // Products
+  logic [19:0]               product [4][4];
+  logic [PRODUCT_STAGES-1:0] product_inject;
+  logic [SIDE_WIDTH-1:0]     product_side [PRODUCT_STAGES];
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     for (genvar k = 0; k < 4; k++) begin : g_product
@@ -387,7 +389,8 @@ module dpp_vfilter #(
         .A_WIDTH(10),
         .B_WIDTH(10),
         .A_SIGNED(1'b0),
-        .B_SIGNED(1'b1)
+        .B_SIGNED(1'b1),
+        .STAGES(PRODUCT_STAGES)
       ) u_mul (
         .clk(clk),
         .scan_en(scan_en),
@@ -402,12 +405,15 @@ module dpp_vfilter #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       product_inject <= '0;
-      product_side[0] <= '0;
-      product_side[1] <= '0;
+      for (int i = 0; i < PRODUCT_STAGES; i++) begin
+        product_side[i] <= '0;
+      end
     end else if (pipe_en) begin
-      product_inject <= {product_inject[0], tap_inject};
+      product_inject <= {product_inject[PRODUCT_STAGES-2:0], tap_inject};
       product_side[0] <= tap_side;
-      product_side[1] <= product_side[0];
+      for (int i = 1; i < PRODUCT_STAGES; i++) begin
+        product_side[i] <= product_side[i-1];
+      end
     end
   end
 
@@ -423,7 +429,7 @@ module dpp_vfilter #(
 
   dpp_clock_gate u_pair_gate (
     .clk(clk),
-    .enable(pipe_en && product_inject[1]),
+    .enable(pipe_en && product_inject[PRODUCT_STAGES-1]),
     .test_enable(scan_en),
     .gated_clk(pair_clk)
   );
@@ -455,9 +461,9 @@ module dpp_vfilter #(
       pair_side <= '0;
       total_side <= '0;
     end else if (pipe_en) begin
-      pair_inject <= product_inject[1];
+      pair_inject <= product_inject[PRODUCT_STAGES-1];
       total_inject <= pair_inject;
-      pair_side <= product_side[1];
+      pair_side <= product_side[PRODUCT_STAGES-1];
       total_side <= pair_side;
     end
   end
@@ -526,6 +532,22 @@ module dpp_vfilter #(
   for (genvar s = 0; s < 3; s++) begin : g_check
     a_read_before_write: assert property (@(posedge clk) disable iff (!rst_sync_n)
       buffer_writing[s] && pass_reads[s] |-> read_upto[s] >= gather_column[9:2]);
+  end
+
+  // No column is filtered with another frame's table: when the table is taken, no column at all is
+  // still on its way to the coefficient register.
+  a_take_after_columns: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    coef_take |-> !inject && !slot_inject && !gather_inject);
+
+  // The horizontal filter takes its table on the same coef_take, so no emit for it may still be in the
+  // side fields here. It checks the last field, side_out, itself.
+  a_take_after_emits: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    coef_take |-> !side_in[SIDE_EMIT] && !slot_side[SIDE_EMIT] && !gather_side[SIDE_EMIT]
+                  && !tap_side[SIDE_EMIT] && !pair_side[SIDE_EMIT] && !total_side[SIDE_EMIT]);
+
+  for (genvar i = 0; i < PRODUCT_STAGES; i++) begin : g_take_check
+    a_take_after_product_emits: assert property (@(posedge clk) disable iff (!rst_sync_n)
+      coef_take |-> !product_side[i][SIDE_EMIT]);
   end
 
 endmodule
