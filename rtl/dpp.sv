@@ -196,7 +196,7 @@ module dpp #(
     .fill_height(fill_height)
   );
 
-  logic [3:0]            pipe_en_copy;
+  logic [5:0]            pipe_en_copy;
   logic [1:0]            bank_full;
   logic [1:0]            bank_first;
   logic [1:0]            bank_last;
@@ -278,7 +278,7 @@ module dpp #(
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
-    .pipe_en(pipe_en_copy[0]),
+    .pipe_en(pipe_en_copy[1]),
     .cfg_pending(cfg_pending),
     .cfg_take(cfg_take),
     .cfg_layer_enable(cfg_layer_enable),
@@ -350,7 +350,7 @@ module dpp #(
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .pipe_en(pipe_en_copy[1]),
+    .pipe_en(pipe_en_copy[2]),
     .coef_write(coef_write),
     .coef_read(coef_read),
     .coef_address(coef_address),
@@ -382,7 +382,7 @@ module dpp #(
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
-    .pipe_en(pipe_en_copy[2]),
+    .pipe_en(pipe_en_copy[3]),
     .coef_write(coef_write),
     .coef_read(coef_read),
     .coef_address(coef_address),
@@ -421,7 +421,7 @@ module dpp #(
   ) u_layer_fifo (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
-    .pipe_en(pipe_en_copy[3]),
+    .pipe_en(pipe_en_copy[4]),
     .scan_en(scan_en),
     .plane_alpha(plane_alpha),
     .layer_valid(layer_valid),
@@ -442,7 +442,7 @@ module dpp #(
   ) u_blend (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
-    .pipe_en(pipe_en_copy[3]),
+    .pipe_en(pipe_en_copy[5]),
     .scan_en(scan_en),
     .out_valid(out_valid),
     .out_ready(out_ready),
@@ -476,7 +476,7 @@ module dpp #(
   // The layout continues scan chain 0 from the out_valid register, so its link ends here.
   /* verilator lint_off PINCONNECTEMPTY */
   dpp_out #(
-    .PIPE_EN_COPIES(4)
+    .PIPE_EN_COPIES(6)
   ) u_out (
     .clk(clk),
     .rst_sync_n(rst_sync_n),

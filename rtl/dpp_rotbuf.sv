@@ -147,7 +147,7 @@ module dpp_rotbuf (
     logic [9:0]   write_address;
     logic         write_clk;
     logic         read_strobe;
-    logic [1:0]   read_macro;
+    logic [1:0]   read_macro [8];
     logic         word_clk;
     logic [2:0]   macro_read;
     logic [2:0]   macro_write;
@@ -187,9 +187,13 @@ module dpp_rotbuf (
       end
     end
 
+    // The macro select is kept once for each 32-bit slice of the word, because one pair of flops driving
+    // all 512 mux inputs missed the period on its buffer tree.
     always_ff @(posedge clk) begin
       if (read_ce[b]) begin
-        read_macro <= slot_address[9:8];
+        for (int slice = 0; slice < 8; slice++) begin
+          read_macro[slice] <= slot_address[9:8];
+        end
       end
     end
 
@@ -225,7 +229,15 @@ module dpp_rotbuf (
     );
 
     always_ff @(posedge word_clk) begin
-      word <= read_macro[1] ? macro_word[b][767:512] : read_macro[0] ? macro_word[b][511:256] : macro_word[b][255:0];
+      for (int slice = 0; slice < 8; slice++) begin
+        if (read_macro[slice][1]) begin
+          word[32*slice +: 32] <= macro_word[b][512 + 32*slice +: 32];
+        end else if (read_macro[slice][0]) begin
+          word[32*slice +: 32] <= macro_word[b][256 + 32*slice +: 32];
+        end else begin
+          word[32*slice +: 32] <= macro_word[b][32*slice +: 32];
+        end
+      end
     end
 
     assign bank_word[b] = word;

@@ -100,12 +100,17 @@ module dpp_transpose (
     end
   end
 
-  // Flow control, from the next state so that pixel_ready is a register
+  // Flow control, from the next state so that pixel_ready is a register. The array's 64 cell gates take
+  // a copy of it with the same next state, which keeps that load off the control logic's flop.
+  logic cell_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       pixel_ready <= 1'b1;
+      cell_ready <= 1'b1;
     end else begin
       pixel_ready <= ~reading_next | (write_row_next < read_line_next);
+      cell_ready <= ~reading_next | (write_row_next < read_line_next);
     end
   end
 
@@ -145,6 +150,9 @@ module dpp_transpose (
     end
   end
 
+  a_ready_copy: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+    cell_ready == pixel_ready);
+
   // Array, one clock gate a cell
   logic [31:0] cells [8][8];
 
@@ -155,7 +163,7 @@ module dpp_transpose (
 
       dpp_clock_gate u_gate (
         .clk(clk),
-        .enable(write_taken & (write_row_select[row] | write_column_select[column])),
+        .enable(pixel_valid & cell_ready & (write_row_select[row] | write_column_select[column])),
         .test_enable(scan_en),
         .gated_clk(cell_clk)
       );
