@@ -90,6 +90,7 @@ def read_routes(path, routing_layers, tech_vias):
 def check_utilization(report, design, masters, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
+    cells = 0.0
     missing = set()
     for component in design["components"].values():
         if component["master"].startswith(("FILLER", "DECAP")):
@@ -99,11 +100,14 @@ def check_utilization(report, design, masters, core):
             missing.add(component["master"])
             continue
         used += master["width"] * master["height"]
+        if not component["master"].startswith(("TAPCELL", "fakeram")):
+            cells += master["width"] * master["height"]
     share = used / core_area
     low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
     report.check("utilization", not missing and low <= share <= high,
-                 "%.2f%% of the %.0f um2 core (cells, taps, buffers, tree and macros; target %.0f%%, %.0f to %.0f%%)%s"
-                 % (100 * share, core_area, 100 * UTILIZATION, 100 * low, 100 * high,
+                 "%.2f%% of the %.0f um2 core (cells, taps, buffers, tree and macros; target %.0f%%, %.0f to %.0f%%), "
+                 "standard cells besides the taps %.1f um2%s"
+                 % (100 * share, core_area, 100 * UTILIZATION, 100 * low, 100 * high, cells,
                     ", no LEF for " + " ".join(sorted(missing)) if missing else ""))
 
 

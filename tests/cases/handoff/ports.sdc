@@ -3,7 +3,7 @@
 # Clock clk
 # No uncertainty and every port delay at 0 from the clock edge at clk, so that a slack reads as the
 # port's own setup, hold or clock-to-output time.
-create_clock -name clk -period 868 [get_ports clk]
+create_clock -name clk -period 723 [get_ports clk]
 # Propagated, so that the macro's clock pin is timed at its own edge. With an ideal clock the model
 # moves that edge back by its insertion delay (its clock tree path arcs).
 set_propagated_clock [get_clocks clk]

@@ -3,8 +3,13 @@
 `dpp` is one inline-rotation display pipe, hardened flat on ASAP7 as a hard macro. It takes a source layer
 as 8x8 tiles, turns it by 90 or 270 degrees in a two-bank rotation buffer, scales it with a 4-tap vertical
 and a 6-tap horizontal polyphase filter, and blends it with a plane alpha over the base stream from the
-upstream mixer. It runs at 1.152 GHz, four clocks for each pixel of its half of a 1440 x 3200, 120 Hz panel,
-with nine SRAM macros and about 48,000 standard cells after synthesis.
+upstream mixer, with nine SRAM macros and about 50,000 standard cells.
+
+**Release 1.2 (commit `2f00342`) is the signed-off 1.152 GHz part.** It runs at four clocks for each pixel
+of its half of a 1440 x 3200, 120 Hz panel, and `make release-1.2` rebuilds its final layout from that
+commit. **Release 2.0, the 1.3824 GHz speed grade for 144 Hz panels (0.723 ns), is in progress on the main
+line and is not signed off.** The sections below say which commit each figure comes from: the release 1.2
+figures are from its recorded run at `d7b9797` and its release run at `2f00342`.
 
 <img src="doc/images/dpp_floorplan.png" width="240" alt="Floorplan as built: bank 0 and bank 1 columns of 256x256 SRAMs, the line buffer column, and the standard cells coloured by unit">
 
