@@ -227,17 +227,16 @@ equiv: $(RESULTS)/3_place.def
 	python3 scripts/remove_ports.py $(EQUIV_OUT)/3_place.v $(EQUIV_OUT)/placed.v scan_out
 	$(EQUIV) $(EQUIV_OUT)/proof $(EQUIV_OUT)/placed.v $(SYNTH_OUT)/stages $(RTL_FILES)
 
-# Release 1.2's RTL against release 1.1's, whose RTL is that of commit 389c7fb (release 1.1's patches
-# applied to the main line). It fails while the SRAM clock pins stay unproved: see README.
-R11_RTL_COMMIT := 389c7fb
+# Release 2.0's RTL against release 1.2's (commit 2f00342), whose function it keeps cycle for cycle
+R12_RTL_COMMIT := 2f00342
 EQUIV_RELEASE_OUT := build/equiv_release
 
 .PHONY: equiv-release
 equiv-release:
 	rm -rf $(EQUIV_RELEASE_OUT)
-	mkdir -p $(EQUIV_RELEASE_OUT)/release-1.1
-	git archive $(R11_RTL_COMMIT) design.json rtl | tar -x -C $(EQUIV_RELEASE_OUT)/release-1.1
-	$(EQUIV_RELEASE) $(EQUIV_RELEASE_OUT)/proof $(EQUIV_RELEASE_OUT)/release-1.1/design.json design.json
+	mkdir -p $(EQUIV_RELEASE_OUT)/release-1.2
+	git archive $(R12_RTL_COMMIT) design.json rtl | tar -x -C $(EQUIV_RELEASE_OUT)/release-1.2
+	$(EQUIV_RELEASE) $(EQUIV_RELEASE_OUT)/proof $(EQUIV_RELEASE_OUT)/release-1.2/design.json design.json
 
 # Failing setup paths of the placed design at the slow corner in the functional mode, grouped by start and
 # end register, on the placement's parasitics and on a global route of it

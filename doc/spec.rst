@@ -86,11 +86,12 @@ The pipe and its enable
 
 Everything from the bank read to the output skid is the pipe. It has one enable, ``pipe_en``, which is low
 only when the output skid is full. The skid's full flag is a register whose next state uses ``out_ready``
-straight from the port, and ``pipe_en`` is that register's output. Copies of the full flag, each computing
-the same next state, drive the clock gates and enables of the regions of the pipe. Release 1.2 has four
-(sequencer and bank read, vertical filter, horizontal filter, layer FIFO and blend). ``pipe_en`` is never
-registered again, because a copy one cycle late would let the pipe push a third pixel into the two-entry
-skid.
+straight from the port, and ``pipe_en`` is that register's output. Six copies of the full flag, each
+computing the same next state, drive the clock gates and enables of the units of the pipe (bank read,
+sequencer, vertical filter, horizontal filter, layer FIFO, blend). Release 1.2 had four, with the layer
+FIFO and the blend on one. ``pipe_en`` is never registered again, because a copy one cycle late would let
+the pipe push a third pixel into the two-entry skid. The assertion ``a_copies_agree`` in ``dpp_out`` checks
+in every bench run that every copy equals ``pipe_en``.
 
 No stage stalls on its own. For every enabled cycle the sequencer decides whether a source column enters the
 vertical filter, which lines it reads, and whether the horizontal filter shifts and emits. The decisions
