@@ -70,7 +70,15 @@ proc fanout_endpoints {registers} {
     set front [get_pins -of_objects $registers -filter "direction == output"]
     while {[llength $front]} {
         set next {}
-        foreach net [get_nets -quiet -of_objects $front] {
+        # A cell output that drives nothing, such as an adder's unused carry, has no net to follow.
+        set nets {}
+        foreach pin $front {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && $net ne "NULL"} {
+                lappend nets $net
+            }
+        }
+        foreach net $nets {
             if {[dict exists $seen [get_full_name $net]]} continue
             dict set seen [get_full_name $net] 1
             foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
