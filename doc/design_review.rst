@@ -252,8 +252,8 @@ columns.
    * - DR-31
      - The coefficient-broadcast class, about -112 ps at 0.723 ns, ends at the first-stage product registers of the 40 filter multipliers, and each coefficient register drives only its own multiplier already. A second coefficient register with the phase selected a stage earlier leaves all of the failing logic, the first stage of ``dpp_mul``, in place, so the class stays near -100 ps and a few hundred flops are added for nothing
      - serious
-     - Fixed: the first stage of ``dpp_mul`` is cut, and the blend's multiplier takes the one extra base-path cycle for the same cut. The second coefficient register was dropped (:doc:`spec`, Pipeline stages at 0.723 ns)
-     - Path classes of the trial placement at 0.723 ns, with their endpoints, in ``runs/``; the coefficient-broadcast class of ``make flat-timing`` at SS and FF
+     - The second coefficient register was dropped. The cut of ``dpp_mul`` stands as the fix should the class miss, but the trial placement put the class at -8.4 ps before repair, not -112 ps, and the layout's repair closes it, so no stage is added (:doc:`spec`, Pipeline stages at 0.723 ns)
+     - Path classes of the trial placement at 0.723 ns, with their endpoints (``runs/trial-0.723.rst``); the coefficient-broadcast class of ``make flat-timing`` at SS and FF, +18.2 ps and +315.4 ps of setup in the first full pass (``runs/release-2.0-first-pass.rst``)
    * - DR-32
      - ``DRAIN`` is a fixed count (16 enabled edges after the last emit at ``HTAPS`` 6) that takes the next frame's plane alpha and tables one edge after the last layer pixel samples the alpha. With two stages added between the emit and the layer FIFO and ``DRAIN`` unchanged, each frame's last layer pixel is scaled by the next frame's alpha, and the one-band run with a new alpha on every frame reports a mismatch. ``ANNOUNCE`` is a fixed distance of the same kind
      - serious
@@ -269,3 +269,56 @@ columns.
      - minor
      - Fixed: outputs are compared up to the last transfer before each reset and from its end on, and the counts lost in each reset are reported for both releases
      - ``make compare-release`` on all twelve bench runs
+
+The specification change that followed the trial (no stage added, copies of the full flag, the read select
+and the transposer's ready, and the derivation of ``DRAIN`` and ``ANNOUNCE``) was read by a second reviewer
+with no part in it before the RTL changed. The reviewer rebuilt the trial, took it through routing and the
+sign-off timing, power and clock checks (+16.3 ps of setup at SS, +8.1 ps of hold at FF, 63.7 mW), and
+reported two serious faults and five minor ones. The reviewer found sound the clock and stage arithmetic,
+the port shares, the power scaling, the full-flag copies against every invariant of the skid, and the three
+latency budgets as measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-35
+     - ``DRAIN`` and ``ANNOUNCE`` follow ``PRODUCT_STAGES``, but the fallback rules also allow an adder tree to be split. Two more stages in the layer path with the counts unchanged scale each frame's last pixels by the next frame's alpha, and ``test=config``, ``test=frames`` and ``test=hidden`` fail
+     - serious
+     - Fixed: the sequencer names the stage count of each unit of the layer path (serializers, vertical filter, horizontal filter) and adds them, so a split is added to its unit's count. The assertions that no layer pixel meets another frame's alpha or tables do not use the counts, and fail in ``test=config`` and ``test=frames`` when a count is short. ``DRAIN`` keeps one spare edge, because a take on the sampling edge itself is still correct
+     - ``a_alpha_between_frames``, ``a_take_after_columns`` and ``a_take_after_emits``, seen to fail with ``DRAIN`` two edges short and with ``PRODUCT_STAGES`` 3 against the old constants; all twelve bench runs pass
+   * - DR-36
+     - ``make flat-timing`` stopped on the 0.723 ns netlists at an adder cell whose unused carry output has no net, so the coefficient-broadcast result could not be produced and ``make signoff`` failed
+     - serious
+     - Fixed: the walk follows only outputs that drive a net
+     - ``make flat-timing`` in the first full pass, all five classes at SS and FF
+   * - DR-37
+     - The class table stops at placement with ideal clocks. After repair the limiting class is the multipliers' first and second stages, which the plan leaves to the repair, and the table shows no clock-gate enable class although the gates' clock pins come about 90 ps ahead of the flops
+     - minor
+     - Fixed: the specification gives each class's sign-off slack from the first full pass, and the cut of ``dpp_mul`` is triggered by the coefficient-broadcast class missing at sign-off after the ECO round
+     - ``make flat-timing`` on the sign-off parasitics in every full pass
+   * - DR-38
+     - DR-31 said the multiplier is cut and the review approved a five-cycle base path, while the specification after the trial adds no stage and keeps four cycles
+     - minor
+     - Fixed: DR-31 now records the outcome of the trial, and this table records the change of plan
+     - This table
+   * - DR-39
+     - The 70 mW power budget and the five-cycle base latency had no check that fails
+     - minor
+     - Fixed: a ``power_mw`` goal of at most 70 in the sign-off configuration, and ``make compare-release`` fails when release 2.0's worst base latency in ``test=panel`` is over 5 cycles (seen to fail with a limit of 3)
+     - Sign-off ``goals``; ``make compare-release``
+   * - DR-40
+     - The reset class misses by 106.8 ps on a global route before repair, beyond the 5% rule, and no fallback rule applies to it
+     - minor
+     - No RTL change: a register stage on ``rst_sync_n`` would release the port registers a cycle before the logic behind them, and a second synchronizer flop would be a third flop off the scan chains. The repair's buffering closes it, and the first full pass meets setup at every endpoint
+     - Sign-off ``slack`` in every full pass
+   * - DR-41
+     - The integration notes still gave the 0.868 ns port budgets and the IR share of release 1.2, the specification about 12,000 flops against 15,019, and the class table's endpoint counts did not add up to the run record's
+     - minor
+     - Fixed: the integration notes give release 2.0's budgets, drop and power from the first full pass, the flop count is the synthesized one, and the table counts every class
+     - This review

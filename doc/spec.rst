@@ -360,7 +360,7 @@ chip that places this block shares its own drop budget with it, since the two dr
 Clocking
 --------
 
-One tree from ``clk`` reaches about 12,000 flops, the nine macro clock pins and the clock gates, with skew
+One tree from ``clk`` reaches 15,019 flops, the nine macro clock pins and the clock gates, with skew
 within 80 ps over all of them at every corner. That is 11% of the 0.723 ns period, where it was 9% of
 0.868 ns. The macros need 50 ps of hold on every input, so their clock pins are placed early in that
 window, ahead of the flops that drive them, which their read path can afford.
@@ -550,7 +550,7 @@ path-classes`` groups the failing endpoints of the placed design in ``func`` by 
    * - Vertical pair adder, blend and alpha multipliers, SRAM write strobe
      - -9.9 to -2.6
      - -11.4 to -2.2
-     - 9, 9
+     - 10, 10
      - within the stage budget
 
 The same placement, taken on through the clock tree and the flow's repair, met timing at global route
@@ -569,6 +569,48 @@ where one register drives far more loads than its neighbours:
 #. The reset class is three endpoints whose logic the placer split across long wires, and the repair after
    the tree closes it. The reset tree itself cannot be cut: a register stage on it would release the port
    registers a cycle before the logic behind them.
+
+The first full pass (``runs/release-2.0-first-pass.rst``) confirmed this on the sign-off parasitics. Setup
+is met at every endpoint, +16.6 ps at SS in ``func``, and ``make flat-timing`` gives these classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 16 16 22
+
+   * - Class
+     - Endpoints
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Release 1.2 at 0.868 ns, setup at SS
+   * - Pipe enable (the full-flag copies)
+     - 734
+     - +109.2
+     - +46.9
+     - +182.0
+   * - Coefficient broadcast (into the first multiplier stage)
+     - 1,200
+     - +18.2
+     - +30.1
+     - +32.6
+   * - Clock gate enables
+     - 363
+     - +24.1
+     - +76.5
+     - +73.8
+   * - SRAM clock gate enables
+     - 9
+     - +233.5
+     - +92.3
+     - +243.5
+   * - SRAM inputs
+     - 2,010
+     - +87.1
+     - +8.3
+     - not given
+
+The worst setup path is in the multipliers' second stage (``low_product`` to ``product``, +16.6 ps), and the
+worst hold is +8.1 ps at FF. The cut of ``dpp_mul`` below is the remedy should the coefficient-broadcast or
+product class miss at sign-off after the ECO round.
 
 No stage is added. The first stage of ``dpp_mul`` and the adder trees stay as they are, because their
 classes miss by 8 to 25 ps before repair. Cutting the multipliers would add about 50 flops to each of the 47
@@ -704,7 +746,7 @@ Budgets
    * - Buffers added in layout
      - about 3,000 for macro input hold and 3,000 for scan-shift hold
    * - Flops before the stages of release 2.0
-     - about 12,500, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
+     - 15,019 after synthesis of release 2.0, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
    * - Standard-cell area in the final layout
      - 9,930 um2 and the taps in release 1.2, measured on a trial layout after the ECO round. Release 2.0's
        is measured on the frozen design

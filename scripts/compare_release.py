@@ -279,6 +279,8 @@ def main():
     parser.add_argument("design", help="design.json that lists the bench's runs")
     parser.add_argument("releases", nargs=2, metavar="LABEL=FOLDER",
                         help="a release and the folder of its logs, TEST_SEED.log, new release first")
+    parser.add_argument("--base-latency", type=int, default=5,
+                        help="most cycles from a base pixel's acceptance to its output in the panel run")
     args = parser.parse_args()
 
     labels = []
@@ -342,10 +344,19 @@ def main():
         print_table(("Figure", f"Release {labels[0]}", f"Release {labels[1]}"),
                     [(name, values.get(labels[0], "-"), values.get(labels[1], "-")) for name, values in figures.items()])
 
+    # The bench's own limit on base latency is six cycles. The specification gives the new release five.
+    latency = figures.get("panel: worst base latency, cycles", {}).get(labels[0])
+    late = latency is None or int(latency) > args.base_latency
+    if latency is None:
+        print(f"\nrelease {labels[0]} prints no worst base latency in its panel run")
+    else:
+        print(f"\nrelease {labels[0]}: worst base latency {latency} cycles, limit {args.base_latency}")
+
     print()
-    verdict = "FAIL" if failed else "PASS"
-    print(f"compare-release: {verdict}, {len(runs) - failed} of {len(runs)} runs equal, {failed} failed")
-    return 1 if failed else 0
+    verdict = "FAIL" if failed or late else "PASS"
+    print(f"compare-release: {verdict}, {len(runs) - failed} of {len(runs)} runs equal, {failed} failed"
+          + (", base latency over its limit" if late else ""))
+    return 1 if failed or late else 0
 
 
 if __name__ == "__main__":

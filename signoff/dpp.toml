@@ -49,6 +49,11 @@ reason = "the chains are stitched by location after global placement, so the sca
 [power]
 workload = "test=workload,seed=1"
 
+# Power budget of the speed grade on the workload run, with the macros' IR estimates of the limits
+[[goal]]
+figure = "power_mw"
+max = 70
+
 # Reset
 
 [[crossing]]
