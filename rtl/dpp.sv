@@ -44,7 +44,7 @@ module dpp #(
   localparam int SIDE_WIDTH = 10;
 
   // Depth of dpp_mul, which the sequencer's drain and announce distances follow
-  localparam int PRODUCT_STAGES = 2;
+  localparam int PRODUCT_STAGES = 3;
 
   // The chains are stitched in the layout, which also drives scan_out.
   assign scan_out = '0;

@@ -6,7 +6,7 @@
 // has not ended at the next base sof is hidden, and the sequencer is told so that it abandons the frame.
 // After a frame start that waited, the blend paces its base pixels to the output.
 module dpp_blend #(
-  parameter int PRODUCT_STAGES = 2
+  parameter int PRODUCT_STAGES = 3
 ) (
   input  logic        clk,
   // The handshake register clears asynchronously and every other register resets synchronously.
@@ -469,19 +469,27 @@ module dpp_blend #(
   // Pacing after a held frame start. The base pixels that came in while a base_sof waited would otherwise
   // stay in the output skid for the rest of a frame paced like the panel, and the full skid would hold the
   // whole pipe, layer included, about half the time. So after a held start a pixel enters the stages only
-  // while no more pixels are on their way out than the output took in the last four clocks (one at least).
-  // An output that takes on two edges in a row is not paced, and the next frame start that is not held
-  // ends pacing as well.
+  // while no more pixels are on their way out than the output took in the last clocks (one at least), as
+  // many clocks as a base pixel takes from the base skid to the output. An output that takes on two edges
+  // in a row is not paced, and the next frame start that is not held ends pacing as well.
+  localparam int PACE_WINDOW = PRODUCT_STAGES + 2;
+  localparam int COUNT_WIDTH = $clog2(PACE_WINDOW + 1);
   localparam int WAY_WIDTH = $clog2(PRODUCT_STAGES + 4);
 
-  logic                 sof_waited;
-  logic                 pacing;
-  logic                 out_taken;
-  logic [3:0]           ready_history;
-  logic [2:0]           ready_count;
-  logic [WAY_WIDTH-1:0] on_the_way;
+  logic                   sof_waited;
+  logic                   pacing;
+  logic                   out_taken;
+  logic [PACE_WINDOW-1:0] ready_history;
+  logic [COUNT_WIDTH-1:0] ready_count;
+  logic [WAY_WIDTH-1:0]   on_the_way;
 
-  assign ready_count = 3'(ready_history[0]) + 3'(ready_history[1]) + 3'(ready_history[2]) + 3'(ready_history[3]);
+  always_comb begin
+    ready_count = '0;
+    for (int i = 0; i < PACE_WINDOW; i++) begin
+      ready_count = ready_count + COUNT_WIDTH'(ready_history[i]);
+    end
+  end
+
   assign pace_ok = !pacing || on_the_way <= WAY_WIDTH'(1) || on_the_way <= WAY_WIDTH'(ready_count);
 
   always_ff @(posedge clk) begin
@@ -503,7 +511,7 @@ module dpp_blend #(
         pacing <= 1'b0;
       end
       out_taken <= out_valid && out_ready;
-      ready_history <= {ready_history[2:0], out_ready};
+      ready_history <= {ready_history[PACE_WINDOW-2:0], out_ready};
       on_the_way <= on_the_way + WAY_WIDTH'(base_pop) - WAY_WIDTH'(out_valid && out_ready);
     end
   end

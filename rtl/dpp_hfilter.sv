@@ -5,7 +5,7 @@
 // the layer FIFO, which always has room because the sequencer holds a credit for each emit.
 module dpp_hfilter #(
   parameter int HTAPS = 4,
-  parameter int PRODUCT_STAGES = 2
+  parameter int PRODUCT_STAGES = 3
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -229,8 +229,53 @@ module dpp_hfilter #(
 
   // Adder tree, one level a stage and one level for each doubling of the taps: pairs of products, then
   // with more than four taps sums of pairs, and last the two remaining terms with the rounding constant.
-  // The sequencer's drain and announce delays count the same levels.
+  // The pairs take two stages, the low 11 bits with their carry and then the rest, because the whole
+  // 21-bit sum missed the period. The sequencer's drain and announce delays count the same stages.
   localparam int LEVELS = $clog2(HTAPS);
+  localparam int LOW_BITS = 11;
+
+  logic [LOW_BITS:0]           low_sum [4][PAIRS];
+  logic signed [19-LOW_BITS:0] high_left [4][PAIRS];
+  logic signed [19-LOW_BITS:0] high_right [4][PAIRS];
+  logic                        low_emit;
+  logic                        low_eol;
+  logic                        low_eof;
+  logic                        low_clk;
+
+  dpp_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(pipe_en && product_emit[PRODUCT_STAGES-1]),
+    .test_enable(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int i = 0; i < PAIRS; i++) begin
+        high_left[channel][i] <= product[channel][2*i][19:LOW_BITS];
+        if (2 * i + 1 < HTAPS) begin
+          low_sum[channel][i] <= {1'b0, product[channel][2*i][LOW_BITS-1:0]}
+                               + {1'b0, product[channel][2*i+1][LOW_BITS-1:0]};
+          high_right[channel][i] <= product[channel][2*i+1][19:LOW_BITS];
+        end else begin
+          low_sum[channel][i] <= {1'b0, product[channel][2*i][LOW_BITS-1:0]};
+          high_right[channel][i] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      low_emit <= 1'b0;
+      low_eol <= 1'b0;
+      low_eof <= 1'b0;
+    end else if (pipe_en) begin
+      low_emit <= product_emit[PRODUCT_STAGES-1];
+      low_eol <= product_eol[PRODUCT_STAGES-1];
+      low_eof <= product_eof[PRODUCT_STAGES-1];
+    end
+  end
 
   logic signed [20:0] pair [4][PAIRS];
   logic               pair_emit;
@@ -240,7 +285,7 @@ module dpp_hfilter #(
 
   dpp_clock_gate u_pair_gate (
     .clk(clk),
-    .enable(pipe_en && product_emit[PRODUCT_STAGES-1]),
+    .enable(pipe_en && low_emit),
     .test_enable(scan_en),
     .gated_clk(pair_clk)
   );
@@ -248,11 +293,9 @@ module dpp_hfilter #(
   always_ff @(posedge pair_clk) begin
     for (int channel = 0; channel < 4; channel++) begin
       for (int i = 0; i < PAIRS; i++) begin
-        if (2 * i + 1 < HTAPS) begin
-          pair[channel][i] <= 21'($signed(product[channel][2*i])) + 21'($signed(product[channel][2*i+1]));
-        end else begin
-          pair[channel][i] <= 21'($signed(product[channel][2*i]));
-        end
+        pair[channel][i][LOW_BITS-1:0] <= low_sum[channel][i][LOW_BITS-1:0];
+        pair[channel][i][20:LOW_BITS] <= (20-LOW_BITS+1)'(high_left[channel][i]) + (20-LOW_BITS+1)'(high_right[channel][i])
+                                        + (20-LOW_BITS+1)'(low_sum[channel][i][LOW_BITS]);
       end
     end
   end
@@ -263,9 +306,9 @@ module dpp_hfilter #(
       pair_eol <= 1'b0;
       pair_eof <= 1'b0;
     end else if (pipe_en) begin
-      pair_emit <= product_emit[PRODUCT_STAGES-1];
-      pair_eol <= product_eol[PRODUCT_STAGES-1];
-      pair_eof <= product_eof[PRODUCT_STAGES-1];
+      pair_emit <= low_emit;
+      pair_eol <= low_eol;
+      pair_eof <= low_eof;
     end
   end
 

@@ -5,7 +5,7 @@
 // of the sequencer's credits.
 module dpp_layer_fifo #(
   parameter int LAYER_FIFO_DEPTH = 32,
-  parameter int PRODUCT_STAGES = 2
+  parameter int PRODUCT_STAGES = 3
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,

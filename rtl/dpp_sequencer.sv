@@ -17,7 +17,7 @@
 module dpp_sequencer #(
   parameter int HTAPS = 4,
   parameter int CREDITS = 32,
-  parameter int PRODUCT_STAGES = 2
+  parameter int PRODUCT_STAGES = 3
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -102,7 +102,7 @@ module dpp_sequencer #(
   localparam int TREE_LEVELS = $clog2(HTAPS);
   localparam int SERIALIZER_STAGES = 2;                                 // slot, pixel
   localparam int VERTICAL_STAGES = 4 + PRODUCT_STAGES;                  // taps, products, pair, total, clamp
-  localparam int HORIZONTAL_STAGES = 2 + PRODUCT_STAGES + TREE_LEVELS;  // coefficients, products, tree, clamp
+  localparam int HORIZONTAL_STAGES = 3 + PRODUCT_STAGES + TREE_LEVELS;  // coefficients, products, low half of the pairs, tree, clamp
   localparam int ALPHA_SAMPLE = SERIALIZER_STAGES + VERTICAL_STAGES + HORIZONTAL_STAGES + 1;
   localparam int FIFO_WRITE = ALPHA_SAMPLE + PRODUCT_STAGES + 1;
 

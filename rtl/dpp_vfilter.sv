@@ -7,7 +7,7 @@
 module dpp_vfilter #(
   parameter int SIDE_WIDTH = 10,
   parameter int SIDE_EMIT = 6,
-  parameter int PRODUCT_STAGES = 2
+  parameter int PRODUCT_STAGES = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
