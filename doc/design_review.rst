@@ -252,8 +252,8 @@ columns.
    * - DR-31
      - The coefficient-broadcast class, about -112 ps at 0.723 ns, ends at the first-stage product registers of the 40 filter multipliers, and each coefficient register drives only its own multiplier already. A second coefficient register with the phase selected a stage earlier leaves all of the failing logic, the first stage of ``dpp_mul``, in place, so the class stays near -100 ps and a few hundred flops are added for nothing
      - serious
-     - The second coefficient register was dropped. The cut of ``dpp_mul`` stands as the fix should the class miss, but the trial placement put the class at -8.4 ps before repair, not -112 ps, and the layout's repair closes it, so no stage is added (:doc:`spec`, Pipeline stages at 0.723 ns)
-     - Path classes of the trial placement at 0.723 ns, with their endpoints (``runs/trial-0.723.rst``); the coefficient-broadcast class of ``make flat-timing`` at SS and FF, +18.2 ps and +315.4 ps of setup in the first full pass (``runs/release-2.0-first-pass.rst``)
+     - Fixed: the second coefficient register was dropped, and the first stage of ``dpp_mul`` is cut (three stages), the blend's multiplier taking the extra base-path cycle. The trial placement had put the class at only -8.4 ps before repair, but the placement of the first full pass put it at -100 ps, so the cut was taken after that pass (:doc:`spec`, Pipeline stages at 0.723 ns)
+     - Path classes of the trial placement and of each later placement (``runs/trial-0.723.rst``, ``runs/release-2.0-first-pass.rst``); the coefficient-broadcast class of ``make flat-timing`` at SS and FF in every full pass
    * - DR-32
      - ``DRAIN`` is a fixed count (16 enabled edges after the last emit at ``HTAPS`` 6) that takes the next frame's plane alpha and tables one edge after the last layer pixel samples the alpha. With two stages added between the emit and the layer FIFO and ``DRAIN`` unchanged, each frame's last layer pixel is scaled by the next frame's alpha, and the one-band run with a new alpha on every frame reports a mismatch. ``ANNOUNCE`` is a fixed distance of the same kind
      - serious
@@ -305,8 +305,8 @@ latency budgets as measured.
    * - DR-38
      - DR-31 said the multiplier is cut and the review approved a five-cycle base path, while the specification after the trial adds no stage and keeps four cycles
      - minor
-     - Fixed: DR-31 now records the outcome of the trial, and this table records the change of plan
-     - This table
+     - Fixed: DR-31 records what the trial and the first full pass showed, and the cut was taken after the first full pass, with the five-cycle base path
+     - This table; ``make compare-release`` (worst base latency 5 cycles in ``test=panel``)
    * - DR-39
      - The 70 mW power budget and the five-cycle base latency had no check that fails
      - minor

@@ -316,7 +316,8 @@ setting ``clipped``.
 A base frame whose ``base_sof`` is held by the block (not offered at the output at the block's base latency
 after its acceptance with no back-pressure, as after a hidden or late layer frame) is paced. From that ``base_sof`` on,
 a base pixel goes on towards the output only while no more pixels are between it and the output port than
-the output took in the last four clocks, and one at least. Pacing ends when the output takes pixels on two
+the output took in the last five clocks (four in release 1.2, one for each cycle of the base latency), and
+one at least. Pacing ends when the output takes pixels on two
 consecutive edges, or at the next ``base_sof`` that is not held. A pixel held by pacing waits only while the
 output holds pixels, which counts as back-pressure.
 
@@ -387,11 +388,11 @@ Latency and throughput
 ----------------------
 
 Without back-pressure a base pixel is offered at the output port at most six cycles after the edge that
-accepted it. This is the block's base latency, which is at most five cycles in release 2.0 and was four in
+accepted it. This is the block's base latency, which is five cycles in release 2.0 and was four in
 release 1.2. Back-pressure here includes a covered base pixel that finds no layer
 pixel ready, and a ``base_sof`` held for its tile frame, as after a hidden layer frame. The first layer
 pixels of a frame are ready about ``W + 50`` cycles after the pipe has emitted the last layer pixel of the
-previous frame (a few more where release 2.0 adds stages to the layer path), because the line buffers are
+previous frame (about ``W + 54`` in release 2.0, whose layer path is four stages longer), because the line buffers are
 primed first. A panel's vertical blanking
 covers this, so a base stream paced like the output (one pixel in four clocks) with some blanking between
 frames is never held. The pipe takes one source pixel per clock into the filters, and two per clock at 2:1

@@ -181,7 +181,8 @@ covered base pixels, and part ``swap`` of ``test=hidden`` missed 21 panel slots 
 So, from release 1.1 on, a frame start that was held is paced. (Release 1.1 is release 1.0's layout with this
 change made by a functional ECO, ``eco/``.) From the ``base_sof`` of such a frame, the blend lets a base pixel
 into its stages only while no more pixels are on their way out (in the stages and the output skid) than the
-output took in the last four clocks, and one at least. The count is a register of its own, one up for each
+output took in as many of the last clocks as the base path is deep (four in release 1.2, five in release
+2.0), and one at least. The count is a register of its own, one up for each
 pixel that enters and one down for each that leaves, so ``pipe_en`` is not in its logic. At the panel's pace
 the output takes one pixel in four clocks, at most two pixels are then on their way, the backlog stays in the
 base skid, where it holds nothing but the base port, and the output skid never fills. An output that takes
@@ -195,9 +196,9 @@ layer the head start that the blanking gives it, but not the pipe's clocks after
 still missed 20 slots with it, and the frame after the hidden one started up to 45 clocks later.
 
 In release 1.2 the base path is the base skid, the three blend stages and the output skid, so a base pixel
-accepted on one edge is offered at the output after the fourth edge when there is no back-pressure. Release
-2.0 may add one stage to the blend, after the window test, so a base pixel leaves after the fifth edge at
-most, inside the interface's limit of six.
+accepted on one edge is offered at the output after the fourth edge when there is no back-pressure. In
+release 2.0 the blend's multiplier takes three stages like the others, after the window test, so the blend
+has four stages and a base pixel leaves after the fifth edge, inside the interface's limit of six.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -215,9 +216,11 @@ Arithmetic
 The formulas are given in :doc:`interface`. Coefficients are signed 10-bit values with 8 fraction bits, and a
 tap product of a coefficient and a 10-bit channel is 20 bits. The sum of six taps fits in 23 bits. Every
 product of 10 or more bits goes through ``dpp_mul``, and each adder-tree level, rounding and clamp takes at
-least a stage of its own. For 0.868 ns release 1.2 cut ``dpp_mul`` into two stages, so no stage held more
-than one multiply-sized piece of logic. At 0.723 ns a stage holds less, and the multiplier and the adder
-trees are cut again where they exceed it (Pipeline stages at 0.723 ns).
+least a stage of its own. For 0.868 ns release 1.2 cut ``dpp_mul`` into two stages, the halves of ``b``
+and their sum. At 0.723 ns it has three: ``a`` times three slices of ``b`` (4, 3 and 3 bits of a 10-bit
+``b``, the upper one signed), the sum of the two lower products, and the sum with the upper one. Each
+21-bit pair of the horizontal filter adds its low 11 bits and their carry in one stage and the rest in the
+next (Pipeline stages at 0.723 ns).
 
 Memories
 --------
@@ -570,8 +573,10 @@ where one register drives far more loads than its neighbours:
    the tree closes it. The reset tree itself cannot be cut: a register stage on it would release the port
    registers a cycle before the logic behind them.
 
-The first full pass (``runs/release-2.0-first-pass.rst``) confirmed this on the sign-off parasitics. Setup
-is met at every endpoint, +16.6 ps at SS in ``func``, and ``make flat-timing`` gives these classes:
+The first full pass with these changes (``runs/release-2.0-first-pass.rst``, commit ``4a187a5``, two
+product stages) met every sign-off check but the record of figures. Setup was met at every endpoint,
++16.6 ps at SS in ``func``, with the worst path in the multipliers' second stage, and ``make flat-timing``
+gave these classes:
 
 .. list-table::
    :header-rows: 1
@@ -608,21 +613,25 @@ is met at every endpoint, +16.6 ps at SS in ``func``, and ``make flat-timing`` g
      - +8.3
      - not given
 
-The worst setup path is in the multipliers' second stage (``low_product`` to ``product``, +16.6 ps), and the
-worst hold is +8.1 ps at FF. The cut of ``dpp_mul`` below is the remedy should the coefficient-broadcast or
-product class miss at sign-off after the ECO round.
+Its own placement, though, missed by 100 ps in the multipliers' first stage and by 43 ps in the horizontal
+pair adder, 214 endpoints beyond the 5% line, where the trial's had missed by 8 and 24 ps. The netlist had
+changed little, but synthesis maps a multiplier or a 21-bit sum differently with every draw, as a ripple
+carry where it guesses slack, and these two classes come back in every draw. So they are cut in the RTL,
+which is the remedy that the plan gives them:
 
-No stage is added. The first stage of ``dpp_mul`` and the adder trees stay as they are, because their
-classes miss by 8 to 25 ps before repair. Cutting the multipliers would add about 50 flops to each of the 47
-of them, about 2,400 in all, for a class that the repair already closes. The base path keeps its four
-cycles, and the three latency budgets below are untouched. Should the first full pass show a class that the
-repair cannot close, these rules apply to it:
+#. ``dpp_mul`` takes three stages (``PRODUCT_STAGES`` 3): ``a`` times three slices of ``b``, the sum of the
+   two lower products, and the sum with the upper one. The coefficient broadcast ends at the first stage,
+   and each coefficient register already drives only its own multiplier, so a second coefficient register
+   would remove none of the failing logic. The blend's multiplier takes the same cut, which is the one stage
+   that the base path may gain, so a base pixel now leaves after five edges.
+#. Each 21-bit pair of the horizontal filter adds its low 11 bits and their carry in one stage and the rest
+   in the next, with every tap's arithmetic bit for bit.
+
+The cuts add 2,249 flops (17,268 after synthesis against 15,019), four cycles to the layer path and one to the base path, all
+inside the latency budgets below, and the placement of the new RTL misses by 32.5 ps at worst (the vertical
+pair adder), inside the 5% line. The rules for any further cut are these:
 
 * Stages go only inside the pipe, and every added register holds when ``pipe_en`` is low.
-* The coefficient broadcast ends at the first-stage product registers of the filter multipliers, and each
-  coefficient register already drives only its own multiplier, so a second coefficient register would
-  remove none of the failing logic. The first stage of ``dpp_mul`` is cut instead, and the blend's
-  multiplier takes the same cut, which is the one stage the base path may gain.
 * The enable of a register clock gate in the pipe is one AND of its region's full-flag copy and a
   registered load condition.
 * Every SRAM input comes from a register beside the macro's pin face, with at most one mux level between.
@@ -639,28 +648,30 @@ blend and the sequencer, and ``L`` is the number of horizontal adder levels, the
 
    * - Stages
      - Edges
-     - At ``P`` 2, ``HTAPS`` 6
+     - At ``P`` 3, ``HTAPS`` 6
    * - Serializers, beside the vertical filter's slot and gather stages
      - 2
      - 2
    * - Vertical taps, products, pair, total and clamp
      - ``4 + P``
-     - 6
-   * - Horizontal coefficients, products, adder tree and clamp
-     - ``2 + P + L``
      - 7
+   * - Horizontal coefficients, products, low half of the pairs, adder tree and clamp
+     - ``3 + P + L``
+     - 9
    * - Layer FIFO input register, where the pixel samples the plane alpha
      - 1
      - 1
    * - Alpha products and the FIFO write
      - ``P + 1``
-     - 3
+     - 4
 
-``DRAIN`` is the distance to the alpha sample, ``9 + 2P + L`` (16), and the sequencer takes the next
+``DRAIN`` is the distance to the alpha sample, ``10 + 2P + L`` (19), and the sequencer takes the next
 frame's plane alpha and coefficient tables one edge after the frame's last layer pixel has sampled the
-alpha. ``ANNOUNCE`` is ``9 + 3P + L`` (18). Because ``frame_push`` is registered one edge before the push,
-the blend queue entry and the frame's first layer pixel then reach the FIFO on the same edge. Both equal
-release 1.2's hand-counted values at ``P`` 2.
+alpha. ``ANNOUNCE`` is ``10 + 3P + L`` (22). Because ``frame_push`` is registered one edge before the push,
+the blend queue entry and the frame's first layer pixel then reach the FIFO on the same edge. Release 1.2
+had two product stages and unsplit pairs, 16 and 18, which the same sums give. A stage added anywhere else
+in the layer path is added to its unit's count in ``dpp_sequencer``. ``DRAIN`` keeps one spare edge,
+because a take on the sampling edge itself still leaves the last pixel with its own frame's alpha.
 
 Assertions check that no layer pixel is scaled by another frame's plane alpha or coefficients, and none
 of them depends on ``DRAIN``. When the plane alpha changes, the last pixel that sampled the old value must
@@ -676,24 +687,28 @@ budget:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 18 30
+   :widths: 30 14 14 20 22
 
    * - Path
      - Release 1.2 (clocks)
      - Limit (clocks)
      - Clocks that release 2.0 may add
+     - Release 2.0 (clocks)
    * - Layer FIFO credit, from an emit to its return, at 32 credits and ``HTAPS`` 6
      - about 21
      - 32
      - 11, or more with a deeper layer FIFO and its area
+     - about 25 (four stages added before the FIFO write)
    * - Frame start after a hidden layer frame, from the last beat of the first band
      - ``W + 47``
      - ``W + 64``
      - 17
+     - ``W + 52`` (``test=hidden``)
    * - Tile port refused after a ``base_sof`` ends a hidden frame
      - 8
      - 9
      - none
+     - 8 (``test=hidden``)
 
 The sequencer issues an emit only with a credit in hand, so 32 credits carry one layer pixel a clock only
 while every credit comes back within 32 cycles of its emit. The other two limits are the interface's. The
