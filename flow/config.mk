@@ -32,9 +32,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/dpp.sdc
 # outline.py derives the die, the core and the x places of the macro columns from the standard-cell area.
 # The cells and the nine macros, sized from their LEFs, fill DPP_UTILIZATION of a core DPP_ASPECT times as
 # tall as wide in whole sites and rows, and the logic strips beside the columns scale with the core's width.
-# Cell area of a sizing layout of release 2.0's RTL (431e3e8), taken through the ECO round on release 1.2's
-# core, with the clock tree and the hold and repair buffers, without taps, fill and decap
-DPP_CELL_AREA = 10052.5
+# Cell area of a sizing layout of release 2.0's RTL (dac2360), taken through the ECO round on the core of the
+# first full pass, with the clock tree and the hold and repair buffers, without taps, fill and decap
+DPP_CELL_AREA = 10929.6
 # Taps are counted as a share of the core, because their number follows the rows and not the logic.
 DPP_TAP_SHARE = 0.0039
 DPP_UTILIZATION = 0.56
