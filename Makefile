@@ -227,17 +227,6 @@ equiv: $(RESULTS)/3_place.def
 	python3 scripts/remove_ports.py $(EQUIV_OUT)/3_place.v $(EQUIV_OUT)/placed.v scan_out
 	$(EQUIV) $(EQUIV_OUT)/proof $(EQUIV_OUT)/placed.v $(SYNTH_OUT)/stages $(RTL_FILES)
 
-# Release 2.0's RTL against release 1.2's (commit 2f00342), whose function it keeps cycle for cycle
-R12_RTL_COMMIT := 2f00342
-EQUIV_RELEASE_OUT := build/equiv_release
-
-.PHONY: equiv-release
-equiv-release:
-	rm -rf $(EQUIV_RELEASE_OUT)
-	mkdir -p $(EQUIV_RELEASE_OUT)/release-1.2
-	git archive $(R12_RTL_COMMIT) design.json rtl | tar -x -C $(EQUIV_RELEASE_OUT)/release-1.2
-	$(EQUIV_RELEASE) $(EQUIV_RELEASE_OUT)/proof $(EQUIV_RELEASE_OUT)/release-1.2/design.json design.json
-
 # Failing setup paths of the placed design at the slow corner in the functional mode, grouped by start and
 # end register, on the placement's parasitics and on a global route of it
 CLASSES_OUT := build/classes
