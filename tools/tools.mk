@@ -49,6 +49,3 @@ SIM_ACTIVITY = --activity $(1) --activity-scope $(2)
 # Equivalence with the RTL: $(EQUIV) FOLDER NETLIST STAGES RTL_FILES, where STAGES is the folder of
 # synthesis stages that guides the proof
 EQUIV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh
-
-# Equivalence of two releases' RTL: $(EQUIV_RELEASE) FOLDER OLD_DESIGN_JSON NEW_DESIGN_JSON
-EQUIV_RELEASE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv_release.sh
