@@ -339,3 +339,33 @@ Records of the runs are the ``.rst`` files beside this one.
      - not run
      - 50,209 cells synthesized, 58,103 at global route, 10.0% SLVT, 56.4% of release 1.2's core
      - :doc:`trial-0.723`
+   * - 699cfad, 4a187a5, dac2360
+     - 6
+     - release 2.0 placements in ``func``: copies only (699cfad); first pass netlist (4a187a5); cut RTL (dac2360)
+     - -27.1; -100.0; -32.5
+     - 
+     - 
+     - 6 (trial route); 3; 2 (trial route)
+     - 
+     - 50,137 cells (431e3e8), 52,915 cells and 17,268 flops (dac2360)
+     - :doc:`release-2.0-first-pass`
+   * - 4a187a5
+     - 6
+     - release 2.0 first full pass, sign-off, two product stages
+     - +16.6 (sign-off)
+     - 0
+     - +8.1 (FF)
+     - 3
+     - 0
+     - SIGNOFF FAIL dpp-2.0 on record alone (30 passed); 63.87 mW; 58,136 cells placed, 55.99%, die 56,866 um2
+     - :doc:`release-2.0-first-pass`
+   * - d2569a4
+     - 6
+     - release 2.0 second full pass, sign-off, recorded; RTL of dac2360 frozen
+     - +26.4 (sign-off)
+     - 0
+     - +8.1 (FF), +11.6 (SS)
+     - 12
+     - 0
+     - SIGNOFF PASS dpp-2.0, 30 checks; 69.08 mW; 61,030 cells placed, 55.99%, die 58,422 um2
+     - :doc:`release-2.0-first-pass`
