@@ -9,13 +9,14 @@ estimates rest on the SRAM macros' typical-only views.
 Views
 -----
 
-The current release is 1.2, which gates the SRAM clocks and more registers and keeps release 1.1's function
-cycle for cycle. Its abstract is release 1.1's, byte for byte, with the same pins, pin order and outline, so
-a chip that placed release 1.1 places release 1.2 in the same spot and takes only the new timing models,
-netlist, parasitics and GDS. ``make handoff`` builds the views from a clean checkout in ``build/handoff``,
-and the abstract and the timing models are also committed in ``views/``: ``make views`` copies them there,
-and the sign-off run fails when the committed copies differ from the ones just built. Releases 1.0 and 1.1
-are rebuilt from their own commits (README).
+The main line holds release 2.0, the 1.3824 GHz speed grade for 144 Hz panels. Its RTL is frozen, and its
+second full pass (commit ``d2569a4``) ended with SIGNOFF PASS, but it is not released yet, so its views
+may still change before the release. It keeps release 1.2's function, ports and the order of the pins along
+each edge, in a larger outline, so a chip that planned for release 1.2 moves the pins with the edges and
+takes the new abstract. Release 1.2 (commit ``2f00342``) is the signed-off 1.152 GHz part, and its views
+are rebuilt from its commit (README). ``make handoff`` builds the views from a clean checkout in
+``build/handoff``, and the abstract and the timing models are also committed in ``views/``: ``make views``
+copies them there, and the sign-off run fails when the committed copies differ from the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,7 @@ with the kit's rules), so the models and the netlist agree on the wires.
 Placement and keep-out
 ----------------------
 
-The macro is 188.51 x 300.24 um, with a core of 186.35 x 298.08 um. It is meant to be placed unrotated (R0),
+The macro is 191.48 x 305.10 um, with a core of 189.32 x 302.94 um (release 1.2: 188.51 x 300.24 um). It is meant to be placed unrotated (R0),
 with the tile stream facing the fetch unit on the west and the output facing the panel side on the east. Its
 abstract obstructs M1 to M8 over the whole outline, and M9 carries the supply straps, so no chip wiring can
 cross the macro. Leave a routing channel along the west and east edges for the two streams' 362 pins, and
@@ -85,12 +86,13 @@ ring round the core inside the macro holds only the pins.
 Clock
 -----
 
-``clk`` drives one tree inside the macro that reaches about 15,000 flops, 363 clock gates and the nine SRAM
-clock pins. The insertion delay to the flops averages 329 ps at SS and 195 ps at FF, and the skew over the
-flops and the SRAM clock pins is 54.4 ps at SS and 44.9 ps at FF (``make skew`` on the final layout). Each
+``clk`` drives one tree inside the macro that reaches 17,268 flops, 365 clock gates and the nine SRAM
+clock pins. The insertion delay to the flops averages 348 ps at SS and 200 ps at FF, and the skew over the
+flops and the SRAM clock pins is 68.2 ps at SS and 44.8 ps at FF (``make skew`` on the layout of the second
+full pass). Each
 SRAM is clocked through its own clock gate, which passes an edge only in cycles that may access it. The
-gates hang on branches of their own, one for each column of macros, and reach the SRAM pins 6 to 23 ps
-ahead of the mean flop at SS, because the SRAM inputs need 50 ps of hold and their read path can afford the
+gates hang on branches of their own, one for each column of macros, and reach the SRAM pins ahead of the
+mean flop at SS (331 ps on average against 348 ps), because the SRAM inputs need 50 ps of hold and their read path can afford the
 earlier edge. The gates' enables come from registers inside the macro, so nothing at the ports changes
 when a macro's clock stops. The chip's tree should aim its ``clk`` edge at the macro pin and count on the
 models' insertion delay.
@@ -108,7 +110,7 @@ path from it to a port.
 Scan
 ----
 
-Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,873 or 1,874 flops each in release 1.2.
+Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 2,158 or 2,159 flops each in release 2.0.
 Within a chain the flops follow the clock tree's leaves, so that few links need a hold buffer. Shift runs
 at 200 MHz with ``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip
 enables are held off in test mode. Their clock gates' enable registers are on the chains, so the SRAMs see
@@ -120,9 +122,9 @@ operation ``scan_en`` and ``scan_mode`` must be tied to 0 and ``scan_in`` to a f
 Port budgets
 ------------
 
-The macro was closed with these external delays, each counted from the mean clock arrival at the port
+The macro is closed with these external delays, each counted from the mean clock arrival at the port
 registers and applying to both directions of a stream. The chip's own paths to and from the macro must fit in
-what is left of the 868 ps period.
+what is left of the 723 ps period. Each is the share of the period that release 1.2's budget was of 868 ps.
 
 .. list-table::
    :header-rows: 1
@@ -130,13 +132,13 @@ what is left of the 868 ps period.
    * - Interface
      - External delay
    * - Tile input and its ready
-     - 350 ps
+     - 40.33% of the period, 291.6 ps (release 1.2: 350 ps)
    * - Status output and its ready
-     - 305 ps
+     - 35.14%, 254.1 ps (305 ps)
    * - Base input and its ready
-     - 435 ps
+     - 50.12%, 362.4 ps (435 ps)
    * - Output and its ready
-     - 390 ps
+     - 44.94%, 324.9 ps (390 ps)
    * - Scan ports in ``func``
      - half the period
    * - Every port in ``shift``
@@ -144,12 +146,11 @@ what is left of the 868 ps period.
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load. Every input
 but ``clk`` meets one buffer or inverter of its own inside the macro, so each input pin is one small load.
-Every ready and valid output comes from a register. Inside the macro, hold is met with 7.2 ps or more at FF
-in both modes in the sign-off run of release 1.2 (tile-port input registers), and 8.2 ps at the SRAM inputs.
-The flow's ECO rounds aim at 8 ps on the same extraction that sign-off runs, so that the margin is there for
-a chip that times the macro flat, with its netlist and parasitics, and may read a few ps less than the macro
-alone. They ended at 8.1 ps, and the sign-off run read 7.2 ps at a tile input. A chip that times it from the
-models sees only the port arcs.
+Every ready and valid output comes from a register. Inside the macro, hold is met with 8.1 ps or more at FF
+in both modes in the second full pass of release 2.0, and 8.3 ps at the SRAM inputs (release 1.2: 7.2 and
+8.2 ps). The flow's ECO rounds aim at 8 ps on the same extraction that sign-off runs, so that the margin is
+there for a chip that times the macro flat, with its netlist and parasitics, and may read a few ps less than
+the macro alone. A chip that times it from the models sees only the port arcs.
 
 Power
 -----
@@ -158,19 +159,20 @@ The supplies are the ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at a 21.6 um 
 must connect to them from its own M9 or from above. Inside the macro they come down through M8 and M7 to M5
 and M6 straps and to the M1 and M2 rails, and to the SRAMs' M4 rails over each SRAM.
 
-The static drop inside the macro, fed at its M9 pins, is 1.12% (7.8 mV of 0.7 V) on the workload, with
-each 256x256 SRAM taken at 3.5 mW and each 256x128 at 2 mW, so it is an estimate. The chip's drop up to the
-M9 pins adds to it, which leaves the chip's grid 0.88% of the 2% budget.
+The static drop inside the macro, fed at its M9 pins, is 1.09% (7.66 mV of 0.7 V) on the workload at
+1.3824 GHz, with each 256x256 SRAM taken at 4.2 mW and each 256x128 at 2.4 mW, so it is an estimate. The
+chip's drop up to the M9 pins adds to it, which leaves the chip's grid 0.91% of the 2% budget.
 
-On the workload run (2:1 downscale, the SRAMs accessed in 7 to 31% of the cycles) one pipe draws 53.1 mW
-at TT, as the sign-off command computes it, and four pipes draw 212.4 mW. Of one pipe's 53.1 mW,
-27.0 mW is the fixed estimate of the nine SRAMs (3.5 mW for each 256x256, 2 mW for each 256x128) that the
-limits add whatever the SRAMs do, and 5.6 mW is what their Liberty charges, mostly 3.10 mW for each
-clock edge share. The rest is 9.6 mW in the flops, 5.4 mW in the clock tree and gates and 5.5 mW
-in the logic. Release 1.1 drew 79.9 mW, because every SRAM saw every edge.
+On the workload run (2:1 downscale, the SRAMs accessed in 7 to 31% of the cycles) one pipe of release 2.0
+draws 69.08 mW at TT and 1.3824 GHz, as the sign-off command computes it, and four pipes draw 276.3 mW.
+Of one pipe's 69.08 mW, 32.4 mW is the fixed estimate of the nine SRAMs (4.2 mW for each 256x256, 2.4 mW
+for each 256x128) that the limits add whatever the SRAMs do, and 6.6 mW is what their Liberty charges. The
+rest is 15.3 mW in the flops, 8.2 mW in the clock tree and gates and 6.7 mW in the logic. Release 1.2 drew
+53.1 mW at 1.152 GHz with the SRAMs at 3.5 and 2 mW.
 
-Power follows the SRAM access rate and the pixel work. The layout tool's own power report on the final
-layout, with the activity of other bench runs simulated on the final netlist (``make power-runs``), gives:
+Power follows the SRAM access rate and the pixel work. The layout tool's own power report on release 1.2's
+final layout at 1.152 GHz, with the activity of other bench runs simulated on its netlist (``make
+power-runs``), gave the figures below. They have not been taken again for release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -221,11 +223,11 @@ neighbouring units must respect.
   tile frame's first band, plus ``W + 64`` clocks. Software that knows a layer frame will be hidden should
   clear ``layer_enable`` for it, so that the layer is dropped as it arrives during its own base frame.
 - ``out_ready`` goes straight into registers and the output has a two-entry skid, so the output stream can
-  stop and start on any cycle. A base pixel leaves four cycles after it is accepted when nothing waits. The
-  first layer pixels of a frame are ready about ``W + 50`` cycles after the previous frame's last layer pixel,
+  stop and start on any cycle. A base pixel leaves five cycles after it is accepted when nothing waits (four
+  in release 1.2). The first layer pixels of a frame are ready about ``W + 54`` cycles after the previous frame's last layer pixel,
   which the panel's vertical blanking covers.
 - A base frame whose ``base_sof`` the macro held (after a hidden or late layer frame) is paced: its base
-  pixels go towards the output only as fast as the output took pixels in the last four clocks, until the
+  pixels go towards the output only as fast as the output took pixels in the last five clocks, until the
   output takes on two edges in a row or a frame starts on time. The base port then sees the back-pressure
   that the panel's pace gives, instead of the output skid, and at 2:1 the frame misses no panel slot (21
   missed in release 1.0). The frame start itself keeps the ``W + 64`` rule.

@@ -580,38 +580,47 @@ gave these classes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 16 16 22
+   :widths: 30 14 14 14 14 14
 
    * - Class
-     - Endpoints
-     - Setup at SS (ps)
-     - Hold at FF (ps)
-     - Release 1.2 at 0.868 ns, setup at SS
-   * - Pipe enable (the full-flag copies)
-     - 734
+     - First pass, setup at SS (ps)
+     - First pass, hold at FF (ps)
+     - Second pass, setup at SS (ps)
+     - Second pass, hold at FF (ps)
+     - Release 1.2 at 0.868 ns, setup at SS (ps)
+   * - Pipe enable (the full-flag copies, 734 and 757 endpoints)
      - +109.2
      - +46.9
+     - +106.8
+     - +45.6
      - +182.0
-   * - Coefficient broadcast (into the first multiplier stage)
-     - 1,200
+   * - Coefficient broadcast (into the first multiplier stage, 1,200 and 1,600)
      - +18.2
      - +30.1
+     - +38.7
+     - +18.6
      - +32.6
-   * - Clock gate enables
-     - 363
+   * - Clock gate enables (363 and 365)
      - +24.1
      - +76.5
+     - +33.4
+     - +74.3
      - +73.8
-   * - SRAM clock gate enables
-     - 9
+   * - SRAM clock gate enables (9)
      - +233.5
      - +92.3
+     - +217.5
+     - +87.5
      - +243.5
-   * - SRAM inputs
-     - 2,010
+   * - SRAM inputs (2,010)
      - +87.1
      - +8.3
+     - +97.8
+     - +8.3
      - not given
+
+The second pass is that of the cut RTL described next, whose worst setup path is the vertical pair adder
+(+26.4 ps at SS).
 
 Its own placement, though, missed by 100 ps in the multipliers' first stage and by 43 ps in the horizontal
 pair adder, 214 endpoints beyond the 5% line, where the trial's had missed by 8 and 24 ps. The netlist had
@@ -753,25 +762,41 @@ Budgets
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 33 33
 
    * - Item
-     - Estimate
-   * - Cells at ``HTAPS`` 4 after synthesis
-     - about 50,000, each horizontal tap about 2,500 more or less
+     - Plan
+     - Release 2.0, frozen RTL (second full pass)
+   * - Cells after synthesis
+     - about 50,000 at ``HTAPS`` 4, each horizontal tap about 2,500 more or less
+     - 52,906 at ``HTAPS`` 6, 61,030 placed with buffers and the tree
+   * - Flops
+     - about 12,500
+     - 17,268, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
    * - Buffers added in layout
      - about 3,000 for macro input hold and 3,000 for scan-shift hold
-   * - Flops before the stages of release 2.0
-     - 15,019 after synthesis of release 2.0, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
+     - included in the cells above
    * - Standard-cell area in the final layout
-     - 9,930 um2 and the taps in release 1.2, measured on a trial layout after the ECO round. Release 2.0's
-       is measured on the frozen design
+     - about 9,000 um2
+     - 10,920.5 um2 besides the taps, 11,142.9 um2 with them
    * - Macro area
      - 20,971 um2
+     - 20,971.4 um2
    * - Core at 56%
-     - 55,570 um2, 186.4 x 298.1 um, in a die of 56,599 um2 in release 1.2. Release 2.0's is set at RTL
-       freeze
+     - about 53,500 um2
+     - 57,354 um2, 189.32 x 302.94 um, in a die of 191.48 x 305.10 um (58,422 um2)
    * - SLVT share
      - at most 28% of cells
+     - 12.8%
+   * - Power on the workload
+     - at most 70 mW
+     - 69.08 mW
+
+Release 1.2 had 55,358 cells placed, 9,930 um2 of standard cells and a die of 56,599 um2. The RTL of
+release 2.0 is frozen at commit ``dac2360``. Its outline is the one derived from the frozen design's own
+area: the placed standard cells with taps, buffers and tree (11,142.9 um2) and the macros make 32,114.3
+um2, which at 56% and 1.6:1 in whole sites and rows gives the core and die above. The die area, 58,422 um2,
+is the outline goal of the release.
 
 The power target is at most 70 mW on the workload run (``test=workload``), as the sign-off command
 computes it at TT from the final netlist's activity and the extracted wires. That figure adds the IR
