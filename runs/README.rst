@@ -369,3 +369,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp-2.0, 30 checks; 69.08 mW; 61,030 cells placed, 55.99%, die 58,422 um2
      - :doc:`release-2.0-first-pass`
+   * - 227cd2c
+     - 6
+     - release 2.0: sign-off on a clean clone, recorded
+     - +26.4 (sign-off)
+     - 0
+     - +8.1 (FF)
+     - 12
+     - 0
+     - SIGNOFF PASS dpp-2.0, 30 checks; recorded figures and views equal to those of d2569a4; 29 min 24 s
+     - :doc:`release-2.0-first-pass`

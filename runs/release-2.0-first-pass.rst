@@ -188,6 +188,12 @@ broadcast rose from +18.2 to +38.7 ps with the cut. Every other project check pa
 ``make gated-reset`` (38 registers, 0 errors), ``xcheck``, ``scan-sim``, ``layout-report``, ``skew``,
 ``flat-timing`` and ``handoff-check`` (every stream port of the models within 0.6 ps of the netlist).
 
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of ``227cd2c``, which holds these records and the
+views of the second pass, rebuilt release 1.2's layout, release 2.0 from synthesis to GDS and its views,
+and ended with the same verdict in 29 min 24 s: SIGNOFF PASS dpp-2.0, 30 checks, ``rebuilt`` passing on the
+committed views, ``runs/signoff.csv`` written again byte for byte, and every project check passing with the
+same figures.
+
 RTL freeze
 ----------
 

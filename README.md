@@ -23,10 +23,12 @@ layer FIFO teal, blend and output pink, SRAMs grey, pins as ticks on the edges. 
 Release 2.0 runs the same pipe at 0.723 ns in `func` (1.3824 GHz, four clocks for each pixel of a half
 panel at 144 Hz), with the same ports, registers, status word and nine macros. Its RTL is frozen at commit
 `dac2360`, and its second full pass, at commit `d2569a4`, ended with **SIGNOFF PASS dpp-2.0** (30 checks,
-figures recorded in `runs/signoff.csv`) and every project check passing. It is not released: the outline
-goal that RTL freeze sets (die at most 58,422 um2) is not yet in the locked limits, and the release run
-with the release bars is still to come. The figures below are from that run at `d2569a4` unless the row
-says otherwise.
+figures recorded in `runs/signoff.csv`) and every project check passing. `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of `227cd2c` then rebuilt release 1.2's layout, release 2.0 from
+synthesis to GDS and its views, and gave SIGNOFF PASS dpp-2.0 again with the same recorded figures and
+views, and every project check passing, in 29 min 24 s. It is not released: the outline goal that RTL
+freeze sets (die at most 58,422 um2) is not yet in the locked limits, and the run with the release bars is
+still to come. The figures below are from the run at `d2569a4` unless the row says otherwise.
 
 What changed from release 1.2, each change from the path classes of a placement
 (`runs/trial-0.723.rst`, `runs/release-2.0-first-pass.rst`):
@@ -100,8 +102,7 @@ recorded with SIGNOFF PASS; the hand-off views of the second pass in `views/`.
 Open:
 
 - Release 2.0 is not released. The outline goal of RTL freeze (die at most 58,422 um2) joins the locked
-  limits first, and then a run with the release bars on a clean clone. The second pass ran in the working
-  build, not on a clean clone.
+  limits first, and then a run with the release bars on a clean clone.
 - Power is 69.08 mW against 70. The 2,249 flops of the multiplier cut toggle in every enabled cycle, valid
   or not, and gating them by their valid bits is the first remedy to try.
 - Skew over flops and SRAM clock pins is 68.2 ps at SS (limit 80), up from 55.0 ps in the first pass.
