@@ -160,8 +160,8 @@ Static IR drop                           1.09% (7.66 mV)                        
 Skew, sign-off (registers)               48.8 ps                                     48.0 ps
 Skew over flops and SRAM clock pins      68.2 ps at SS, 44.8 ps at FF                55.0, 40.4 ps
 SRAM clock pin transition                at most 79.1 ps at SS (table ends at 227)   80.4 ps
-Global route                             12 gcell edges over capacity, at the pin    3
-                                         face of bank 1
+Global route                             12 gcell edges over capacity, one track     3
+                                         each, beside bank 0's pin face
 Detailed route, DRC, LVS                 0 violations, 0 DRC, LVS clean             the same
 Coverage                                 99.8% lines, 99.0% branches                 the same
 Mutants                                  30 of 30, control 20 of 20                  the same
@@ -212,7 +212,8 @@ What is left for closure
   the valid bits beside them is the first place to look.
 - Skew over flops and SRAM clock pins is 68.2 ps at SS, against 55.0 ps in the first pass and a limit of
   80 ps.
-- Global route left 12 gcell edges over capacity at bank 1's pin face, which detailed routing cleared, as
-  it cleared release 1.2's 7 in the same place.
+- Global route left 12 gcell edges over capacity, one track each, on M3 and M5 just west of bank 0 between
+  y = 114 and 195 um, where the vertical wires of bank 0's pins run, and detailed routing cleared them.
+  Release 1.2's layout, rebuilt from its commit, has 7 by the bank columns (M3 and M6).
 - Hold at FF is +8.1 ps, 2.1 ps above the 6 ps that the integration notes promise, at the SRAM inputs and a
   horizontal coefficient register.

@@ -106,8 +106,9 @@ Open:
 - Power is 69.08 mW against 70. The 2,249 flops of the multiplier cut toggle in every enabled cycle, valid
   or not, and gating them by their valid bits is the first remedy to try.
 - Skew over flops and SRAM clock pins is 68.2 ps at SS (limit 80), up from 55.0 ps in the first pass.
-- Global route leaves 12 gcell edges over capacity at bank 1's pin face, which detailed routing clears,
-  as it cleared release 1.2's 7 there. The placement of the frozen RTL misses by 32.5 ps before repair
+- Global route leaves 12 gcell edges over capacity, one track each, on M3 and M5 beside bank 0's pin face
+  at mid-height, which detailed routing clears with no violation. Release 1.2's layout, rebuilt from its
+  commit, has 7 by the bank columns. The placement of the frozen RTL misses by 32.5 ps before repair
   (the vertical pair adder), inside the 5% line, but the worst placed classes move with each synthesis.
 - Three mutants were set aside by the sign-off command's own rule, without proof, and redrawn: the blend's
   stage 2 gate enable stuck at 1 (`product_valid`, new with the cut), a line buffer's chip enable stuck at
