@@ -158,8 +158,8 @@ The next base frame therefore waits for the tile stream and not for the pipe. Th
 of the hidden frame at its usual rate of eight beats in nine clocks, then the first band of the next frame,
 and the next frame's first layer pixel is in the FIFO and announced to the blend within ``W + 64`` clocks of
 that band's last beat. That time is the priming pass of ``W`` columns, the first pass's setup and first
-emit, and the announce, which comes ``ANNOUNCE`` enabled edges after the first emit (18 at ``HTAPS`` 6 in
-release 1.2). That is the rule the block meets: the ``base_sof`` of a base frame after a hidden layer
+emit, and the announce, which comes ``ANNOUNCE`` enabled edges after the first emit (22 at ``HTAPS`` 6,
+18 in release 1.2). That is the rule the block meets: the ``base_sof`` of a base frame after a hidden layer
 frame is offered at the output within ``W + 64`` clocks of the last beat of its own tile frame's first band,
 or of its offer if that band came earlier. From the offer the tile port takes its first beat within nine
 clocks, the time it takes to emit the end marks and release the first bank, and then beats at the fill
