@@ -320,7 +320,9 @@ module dpp_blend #(
     end
   end
 
-  // Stage 1: base color times the base scale of the layer pixel
+  // Stage 1: base color times the base scale of the layer pixel. The multiplier runs on every enabled
+  // edge, not only with a valid pixel, because it starts on the waiting head pixel before the edge that
+  // pops it.
   logic [20:0] product [3];
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_channel
@@ -334,6 +336,7 @@ module dpp_blend #(
       .clk(clk),
       .scan_en(scan_en),
       .enable(pipe_en),
+      .valid('1),
       .a(head_data[10*channel +: 10]),
       .b(fifo_base_scale),
       .product(product[channel])

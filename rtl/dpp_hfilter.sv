@@ -190,11 +190,15 @@ module dpp_hfilter #(
     end
   end
 
-  // Products
+  // Products. The window shifts in every cycle at 2:1 but emits in every second one, so each multiplier
+  // stage loads only with an emit, the first one edge after the coefficients.
   logic [19:0]               product [4][HTAPS];
   logic [PRODUCT_STAGES-1:0] product_emit;
   logic [PRODUCT_STAGES-1:0] product_eol;
   logic [PRODUCT_STAGES-1:0] product_eof;
+  logic [PRODUCT_STAGES-1:0] product_load;
+
+  assign product_load = {product_emit[PRODUCT_STAGES-2:0], tap_emit};
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     for (genvar k = 0; k < HTAPS; k++) begin : g_product
@@ -203,11 +207,13 @@ module dpp_hfilter #(
         .B_WIDTH(10),
         .A_SIGNED(1'b0),
         .B_SIGNED(1'b1),
-        .STAGES(PRODUCT_STAGES)
+        .STAGES(PRODUCT_STAGES),
+        .GATE_STAGES(1'b1)
       ) u_mul (
         .clk(clk),
         .scan_en(scan_en),
         .enable(pipe_en),
+        .valid(product_load),
         .a(window[k][10*channel +: 10]),
         .b(coef[channel][k]),
         .product(product[channel][k])

@@ -80,17 +80,25 @@ module dpp_layer_fifo #(
     end
   end
 
+  // Each multiplier stage loads only with a layer pixel, the first one edge after the input register.
+  logic [PRODUCT_STAGES-1:0] stage_valid;
+  logic [PRODUCT_STAGES-1:0] product_load;
+
+  assign product_load = {stage_valid[PRODUCT_STAGES-2:0], input_valid};
+
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     dpp_mul #(
       .A_WIDTH(10),
       .B_WIDTH(9),
       .A_SIGNED(1'b0),
       .B_SIGNED(1'b0),
-      .STAGES(PRODUCT_STAGES)
+      .STAGES(PRODUCT_STAGES),
+      .GATE_STAGES(1'b1)
     ) u_mul (
       .clk(clk),
       .scan_en(scan_en),
       .enable(pipe_en),
+      .valid(product_load),
       .a(input_pixel[10*channel +: 10]),
       .b(alpha_scale),
       .product(product[channel])
@@ -101,7 +109,6 @@ module dpp_layer_fifo #(
   end
 
   // Marks beside the multiplier
-  logic [PRODUCT_STAGES-1:0] stage_valid;
   logic [PRODUCT_STAGES-1:0] stage_eol;
   logic [PRODUCT_STAGES-1:0] stage_eof;
 

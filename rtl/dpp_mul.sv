@@ -2,17 +2,20 @@
 // first multiplies a by the low and high halves of b and the second adds them. With three the first
 // multiplies a by three slices of b, the second adds the two lower products, and the third adds the
 // upper one, so that no stage holds a full-width multiply. Any further stages are output registers. Every
-// stage holds while enable is low, and a and b should come straight from registers.
+// stage holds while enable is low, and a and b should come straight from registers. With GATE_STAGES,
+// stage k loads only where valid[k] is high as well, so a product that nothing will use costs no edges.
 module dpp_mul #(
   parameter int A_WIDTH = 10,
   parameter int B_WIDTH = 10,
   parameter bit A_SIGNED = 1'b0,
   parameter bit B_SIGNED = 1'b0,
-  parameter int STAGES = 3
+  parameter int STAGES = 3,
+  parameter bit GATE_STAGES = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       scan_en,
   input  logic                       enable,
+  input  logic [STAGES-1:0]          valid,
   input  logic [A_WIDTH-1:0]         a,
   input  logic [B_WIDTH-1:0]         b,
   output logic [A_WIDTH+B_WIDTH-1:0] product
@@ -20,15 +23,31 @@ module dpp_mul #(
 
   localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
 
-  // Every stage holds behind one clock gate, so the enable reaches one pin and not a mux at every bit.
-  logic stage_clk;
+  // Stage clocks, one gate for all stages or one for each, so that the enable reaches a gate's pin and
+  // not a mux at every bit
+  logic [STAGES-1:0] stage_clk;
 
-  dpp_clock_gate u_stage_gate (
-    .clk(clk),
-    .enable(enable),
-    .test_enable(scan_en),
-    .gated_clk(stage_clk)
-  );
+  if (GATE_STAGES) begin : g_stage_gates
+    for (genvar k = 0; k < STAGES; k++) begin : g_stage
+      dpp_clock_gate u_stage_gate (
+        .clk(clk),
+        .enable(enable && valid[k]),
+        .test_enable(scan_en),
+        .gated_clk(stage_clk[k])
+      );
+    end
+  end else begin : g_one_gate
+    logic shared_clk;
+
+    dpp_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(enable),
+      .test_enable(scan_en),
+      .gated_clk(shared_clk)
+    );
+
+    assign stage_clk = {STAGES{shared_clk}};
+  end
 
   // Operand a with one extra bit for the sign
   logic signed [A_WIDTH:0] a_operand;
@@ -51,7 +70,7 @@ module dpp_mul #(
     logic signed [A_WIDTH+LOW_WIDTH-1:0] low_product;
     logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_product;
 
-    always_ff @(posedge stage_clk) begin
+    always_ff @(posedge stage_clk[0]) begin
       low_product <= a_operand * low_operand;
       high_product <= a_operand * high_operand;
     end
@@ -78,7 +97,7 @@ module dpp_mul #(
     logic signed [A_WIDTH+MIDDLE_WIDTH-1:0] middle_product;
     logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_product;
 
-    always_ff @(posedge stage_clk) begin
+    always_ff @(posedge stage_clk[0]) begin
       low_product <= a_operand * low_operand;
       middle_product <= a_operand * middle_operand;
       high_product <= a_operand * high_operand;
@@ -88,7 +107,7 @@ module dpp_mul #(
     logic [A_WIDTH+LOWER_WIDTH-1:0] lower_product;
     logic [A_WIDTH+HIGH_WIDTH-1:0] upper_product;
 
-    always_ff @(posedge stage_clk) begin
+    always_ff @(posedge stage_clk[1]) begin
       lower_product <= {{MIDDLE_WIDTH{A_SIGNED & low_product[A_WIDTH+LOW_WIDTH-1]}}, low_product}
                      + {middle_product, {LOW_WIDTH{1'b0}}};
       upper_product <= high_product;
@@ -105,15 +124,21 @@ module dpp_mul #(
   if (OUTPUT_STAGES > 0) begin : g_output
     logic [PRODUCT_WIDTH-1:0] held [OUTPUT_STAGES];
 
-    always_ff @(posedge stage_clk) begin
+    always_ff @(posedge stage_clk[SUM_STAGES-1]) begin
       held[0] <= sum;
-      for (int i = 1; i < OUTPUT_STAGES; i++) begin
+    end
+
+    for (genvar i = 1; i < OUTPUT_STAGES; i++) begin : g_held
+      always_ff @(posedge stage_clk[SUM_STAGES-1+i]) begin
         held[i] <= held[i-1];
       end
+    end
+
+    always_ff @(posedge stage_clk[STAGES-1]) begin
       product <= held[OUTPUT_STAGES-1];
     end
   end else begin : g_sum
-    always_ff @(posedge stage_clk) begin
+    always_ff @(posedge stage_clk[STAGES-1]) begin
       product <= sum;
     end
   end

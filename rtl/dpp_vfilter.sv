@@ -378,10 +378,14 @@ module dpp_vfilter #(
     end
   end
 
-  // Products
+  // Products. Each multiplier stage loads only with an injected column, the first one edge after the
+  // taps.
   logic [19:0]               product [4][4];
   logic [PRODUCT_STAGES-1:0] product_inject;
   logic [SIDE_WIDTH-1:0]     product_side [PRODUCT_STAGES];
+  logic [PRODUCT_STAGES-1:0] product_load;
+
+  assign product_load = {product_inject[PRODUCT_STAGES-2:0], tap_inject};
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     for (genvar k = 0; k < 4; k++) begin : g_product
@@ -390,11 +394,13 @@ module dpp_vfilter #(
         .B_WIDTH(10),
         .A_SIGNED(1'b0),
         .B_SIGNED(1'b1),
-        .STAGES(PRODUCT_STAGES)
+        .STAGES(PRODUCT_STAGES),
+        .GATE_STAGES(1'b1)
       ) u_mul (
         .clk(clk),
         .scan_en(scan_en),
         .enable(pipe_en),
+        .valid(product_load),
         .a(tap[k][10*channel +: 10]),
         .b(coef[channel][k]),
         .product(product[channel][k])
