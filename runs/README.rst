@@ -379,3 +379,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp-2.0, 30 checks; recorded figures and views equal to those of d2569a4; 29 min 24 s
      - :doc:`release-2.0-first-pass`
+   * - b2fa7ef
+     - 6
+     - release 2.0 third full pass, sign-off, recorded; multiplier stages gated; RTL frozen
+     - +5.8 (sign-off); placed -74.1 (fill side)
+     - 0
+     - +7.9 (FF), +17.6 (SS)
+     - 2
+     - 0
+     - SIGNOFF PASS dpp-2.0, 30 checks; 66.27 mW; 61,715 cells placed, 56.00%, die 58,422 um2
+     - :doc:`release-2.0-first-pass`

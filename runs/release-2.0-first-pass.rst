@@ -194,26 +194,106 @@ and ended with the same verdict in 29 min 24 s: SIGNOFF PASS dpp-2.0, 30 checks,
 committed views, ``runs/signoff.csv`` written again byte for byte, and every project check passing with the
 same figures.
 
+Third full pass, multiplier stages gated
+----------------------------------------
+
+The second pass drew 69.08 mW against the 70 mW budget, with the flops at 15.29 mW and the clock at 8.15 mW,
+up 4.0 and 1.7 mW on the first pass. The multiplier stages loaded on every enabled edge, though the
+horizontal window shifts in every cycle at 2:1 and emits in every second one, and the vertical filter and
+the layer FIFO see a pixel in fewer than every cycle. So at ``b2fa7ef`` each stage of the filters' and the
+layer FIFO's multipliers sits behind a gate of its own, enabled by ``pipe_en`` and the valid bit beside the
+stage (88 more gates). The blend's multiplier keeps one gate, because it starts on the waiting head pixel
+before the edge that pops it. ``make compare-release`` gave 12 of 12 runs equal again.
+
+``make eco handoff views`` and ``make signoff SIGNOFF_ARGS=--record`` at ``b2fa7ef`` took 25 min 34 s::
+
+    PASS  slack        45 of 45 items passed, 191 s
+    PASS  power        3 of 3 items passed, 806 s
+    SIGNOFF PASS dpp-2.0: 30 passed; not applicable: antenna, levels, faults, record
+    make signoff: no check failed; the sign-off verdict above says whether the block is signed off
+
+=======================================  ===========================  ===========================
+Figure                                   Third pass (``b2fa7ef``)     Second pass (``d2569a4``)
+=======================================  ===========================  ===========================
+Power on the workload, TT                66.27 mW                     69.08 mW
+  flops                                  12.85                        15.29
+  clock tree and gates                   7.84                         8.15
+  logic                                  6.60                         6.67
+  macros (IR estimate 32.4)              38.98                        38.98
+Setup at SS, ``func``                    +5.8 ps (TT +132.4,          +26.4 ps
+                                         FF +181.1)
+Hold at FF, both modes                   +7.9 ps (+17.6 at SS)        +8.1 ps
+Setup at SS, ``shift``                   +2,616.3 ps                  +2,603.2 ps
+Cells                                    53,252 synthesized,          52,906, 61,030
+                                         61,715 placed
+Standard cells besides the taps          10,924.5 um2                 10,920.5 um2
+Utilization, die                         56.00%, 58,422 um2           55.99%, 58,422 um2
+SLVT share                               7.6% (4,670 of 61,715)       12.8%
+Static IR drop                           1.02% (7.11 mV)              1.09%
+Skew, sign-off (registers)               51.1 ps                      48.8 ps
+Skew over flops and SRAM clock pins      63.1 ps at SS, 38.5 at FF    68.2, 44.8 ps
+Global route                             2 gcell edges over           12
+                                         capacity (M3 and M5)
+Coverage, mutants                        99.8% and 99.0%; 30 of 30,   the same
+                                         control 20 of 20
+=======================================  ===========================  ===========================
+
+``make flat-timing`` on the sign-off parasitics::
+
+    Endpoints                Corner  Count  Setup (ps)  Hold (ps)
+    pipe enable              SS        845        82.9       92.4
+    coefficient broadcast    SS       1600        14.6       38.1
+    clock gate enables       SS        453        41.1      122.8
+    SRAM clock gate enables  SS          9       257.9      197.5
+    SRAM inputs              SS       2010        72.5       70.0
+    pipe enable              FF        845       371.9       27.1
+    coefficient broadcast    FF       1600       307.0       16.2
+    clock gate enables       FF        453       181.5       58.1
+    SRAM clock gate enables  FF          9       476.6       92.4
+    SRAM inputs              FF       2010       326.8        8.2
+
+The gates saved 2.8 mW and cost setup margin: the worst path at SS is now between two stages of a vertical
+multiplier (``middle_product[0]`` to ``lower_product[15]``, +5.8 ps), whose registers now hang on two
+gates with their own insertion delays. The worst hold at FF is a tile input (``tile_data[130]`` to
+``u_tile_in.head_data[130]``, +7.9 ps). Every project check passed on the same files, ``make
+handoff-check`` within 7.2 ps at every stream port.
+
+The placement of this netlist read worse than that of ``dac2360`` in one class:
+
+.. code-block:: text
+
+   Worst (ps)  Ends Depth  Start -> end
+        -74.1     1    11  u_tile_in.in_frame -> u_transpose.cell_ready
+        -74.1     1    11  u_tile_in.in_frame -> u_transpose.pixel_ready
+        -40.7     4    16  u_vfilter.pair -> u_vfilter.total
+        -35.4     1    10  u_tile_in.head_data -> u_config.status_flags
+   60 failing endpoints in 20 classes, TNS -692 ps
+
+The first two are the fill side's handshake, from the tile port's frame flag through the transposer's
+write count to its two ready flops, in units that did not change. That class was met in the placements of
+``699cfad`` and ``dac2360`` and at -22.8 ps in the trial, so it moves with the synthesis draw like the
+others above, and the tree's repair closed it. It is listed as open rather than cut, because a register
+on that path would change when the tile port is ready, which the interface states cycle by cycle.
+
 RTL freeze
 ----------
 
-The second pass leaves no RTL cause: every endpoint meets setup and hold on the sign-off parasitics, and
-every class of ``make flat-timing`` has at least +26 ps of setup at SS. The RTL of ``dac2360`` is frozen.
-Its placed standard cells, taps, buffers and tree included, take 11,142.9 um2 (10,920.5 um2 besides the
-222.4 um2 of taps), and with the 20,971.4 um2 of macros 32,114.3 um2. At 56% that needs a core of
-57,347 um2, which at 1.6:1 in whole sites and rows is 189.32 x 302.94 um (57,354 um2), and with the 1.08 um
-ring the die is 191.48 x 305.10 um, 58,422 um2. That die area is the outline goal for the limits.
+The third pass leaves no RTL cause: every endpoint meets setup and hold on the sign-off parasitics, the
+power is 3.7 mW inside its budget, and every class of ``make flat-timing`` has setup to spare at SS. The RTL
+of ``b2fa7ef`` is frozen. Its placed standard cells, taps, buffers and tree included, take 11,146.5 um2
+(10,924.5 um2 besides the 222.1 um2 of taps), and with the 20,971.4 um2 of macros 32,118.0 um2. At 56% that
+needs a core of 57,354 um2, which at 1.6:1 in whole sites and rows is 189.32 x 302.94 um, and with the
+1.08 um ring the die is 191.48 x 305.10 um, 58,422 um2. That die area is the outline goal for the limits.
 
 What is left for closure
 ------------------------
 
-- Power is 69.08 mW against 70. The cut's 2,249 flops cost about 5.7 mW in flops and tree, and the
-  multiplier stages hold only on ``pipe_en``, so they toggle in cycles without a valid tap. Gating them by
-  the valid bits beside them is the first place to look.
-- Skew over flops and SRAM clock pins is 68.2 ps at SS, against 55.0 ps in the first pass and a limit of
-  80 ps.
-- Global route left 12 gcell edges over capacity, one track each, on M3 and M5 just west of bank 0 between
-  y = 114 and 195 um, where the vertical wires of bank 0's pins run, and detailed routing cleared them.
-  Release 1.2's layout, rebuilt from its commit, has 7 by the bank columns (M3 and M6).
-- Hold at FF is +8.1 ps, 2.1 ps above the 6 ps that the integration notes promise, at the SRAM inputs and a
-  horizontal coefficient register.
+- Setup at SS is +5.8 ps, in the vertical multipliers between stages on two gates. The ECO round can
+  take the margin back with sizing, or the tree can balance each multiplier's gates.
+- Power is 66.27 mW against 70.
+- Skew over flops and SRAM clock pins is 63.1 ps at SS, against a limit of 80 ps.
+- Global route left 2 gcell edges over capacity on M3 and M5 (12 in the second pass, beside bank 0's pin
+  face), which detailed routing cleared. Release 1.2's layout, rebuilt from its commit, has 7.
+- The placements of this RTL miss by 32.5 to 74.1 ps before repair, in whichever class the synthesis draw
+  leaves slow (the fill side's ready in the third pass).
+- Hold at FF is +7.9 ps, above the 6 ps of the limits, at a tile input.
