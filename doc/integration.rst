@@ -10,7 +10,7 @@ Views
 -----
 
 The main line holds release 2.0, the 1.3824 GHz speed grade for 144 Hz panels. Its RTL is frozen, and its
-second full pass (commit ``d2569a4``) ended with SIGNOFF PASS, but it is not released yet, so its views
+third full pass (commit ``b2fa7ef``) ended with SIGNOFF PASS, but it is not released yet, so its views
 may still change before the release. It keeps release 1.2's function, ports and the order of the pins along
 each edge, in a larger outline, so a chip that planned for release 1.2 moves the pins with the edges and
 takes the new abstract. Release 1.2 (commit ``2f00342``) is the signed-off 1.152 GHz part, and its views
@@ -86,13 +86,13 @@ ring round the core inside the macro holds only the pins.
 Clock
 -----
 
-``clk`` drives one tree inside the macro that reaches 17,268 flops, 365 clock gates and the nine SRAM
-clock pins. The insertion delay to the flops averages 348 ps at SS and 200 ps at FF, and the skew over the
-flops and the SRAM clock pins is 68.2 ps at SS and 44.8 ps at FF (``make skew`` on the layout of the second
+``clk`` drives one tree inside the macro that reaches 17,268 flops, 453 clock gates and the nine SRAM
+clock pins. The insertion delay to the flops averages 347 ps at SS and 201 ps at FF, and the skew over the
+flops and the SRAM clock pins is 63.1 ps at SS and 38.5 ps at FF (``make skew`` on the layout of the third
 full pass). Each
 SRAM is clocked through its own clock gate, which passes an edge only in cycles that may access it. The
 gates hang on branches of their own, one for each column of macros, and reach the SRAM pins ahead of the
-mean flop at SS (331 ps on average against 348 ps), because the SRAM inputs need 50 ps of hold and their read path can afford the
+mean flop at SS (328 ps on average against 347 ps), because the SRAM inputs need 50 ps of hold and their read path can afford the
 earlier edge. The gates' enables come from registers inside the macro, so nothing at the ports changes
 when a macro's clock stops. The chip's tree should aim its ``clk`` edge at the macro pin and count on the
 models' insertion delay.
@@ -146,8 +146,8 @@ what is left of the 723 ps period. Each is the share of the period that release 
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load. Every input
 but ``clk`` meets one buffer or inverter of its own inside the macro, so each input pin is one small load.
-Every ready and valid output comes from a register. Inside the macro, hold is met with 8.1 ps or more at FF
-in both modes in the second full pass of release 2.0, and 8.3 ps at the SRAM inputs (release 1.2: 7.2 and
+Every ready and valid output comes from a register. Inside the macro, hold is met with 7.9 ps or more at FF
+in both modes in the third full pass of release 2.0, and 8.2 ps at the SRAM inputs (release 1.2: 7.2 and
 8.2 ps). The flow's ECO rounds aim at 8 ps on the same extraction that sign-off runs, so that the margin is
 there for a chip that times the macro flat, with its netlist and parasitics, and may read a few ps less than
 the macro alone. A chip that times it from the models sees only the port arcs.
@@ -159,15 +159,15 @@ The supplies are the ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at a 21.6 um 
 must connect to them from its own M9 or from above. Inside the macro they come down through M8 and M7 to M5
 and M6 straps and to the M1 and M2 rails, and to the SRAMs' M4 rails over each SRAM.
 
-The static drop inside the macro, fed at its M9 pins, is 1.09% (7.66 mV of 0.7 V) on the workload at
+The static drop inside the macro, fed at its M9 pins, is 1.02% (7.11 mV of 0.7 V) on the workload at
 1.3824 GHz, with each 256x256 SRAM taken at 4.2 mW and each 256x128 at 2.4 mW, so it is an estimate. The
-chip's drop up to the M9 pins adds to it, which leaves the chip's grid 0.91% of the 2% budget.
+chip's drop up to the M9 pins adds to it, which leaves the chip's grid 0.98% of the 2% budget.
 
 On the workload run (2:1 downscale, the SRAMs accessed in 7 to 31% of the cycles) one pipe of release 2.0
-draws 69.08 mW at TT and 1.3824 GHz, as the sign-off command computes it, and four pipes draw 276.3 mW.
-Of one pipe's 69.08 mW, 32.4 mW is the fixed estimate of the nine SRAMs (4.2 mW for each 256x256, 2.4 mW
+draws 66.27 mW at TT and 1.3824 GHz, as the sign-off command computes it, and four pipes draw 265.1 mW.
+Of one pipe's 66.27 mW, 32.4 mW is the fixed estimate of the nine SRAMs (4.2 mW for each 256x256, 2.4 mW
 for each 256x128) that the limits add whatever the SRAMs do, and 6.6 mW is what their Liberty charges. The
-rest is 15.3 mW in the flops, 8.2 mW in the clock tree and gates and 6.7 mW in the logic. Release 1.2 drew
+rest is 12.8 mW in the flops, 7.8 mW in the clock tree and gates and 6.6 mW in the logic. Release 1.2 drew
 53.1 mW at 1.152 GHz with the SRAMs at 3.5 and 2 mW.
 
 Power follows the SRAM access rate and the pixel work. The layout tool's own power report on release 1.2's

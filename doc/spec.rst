@@ -638,7 +638,13 @@ which is the remedy that the plan gives them:
 
 The cuts add 2,249 flops (17,268 after synthesis against 15,019), four cycles to the layer path and one to the base path, all
 inside the latency budgets below, and the placement of the new RTL misses by 32.5 ps at worst (the vertical
-pair adder), inside the 5% line. The rules for any further cut are these:
+pair adder), inside the 5% line. Its full pass signed off at +26.4 ps and 69.08 mW, so one more change was
+made for power: each stage of the filters' and the layer FIFO's multipliers has a gate of its own, enabled
+by ``pipe_en`` and the valid bit beside the stage (``GATE_STAGES``), so that the stages load only with a
+tap that will be used. At 2:1 the horizontal window shifts in every cycle and emits in every second one.
+That took the workload to 66.27 mW and setup to +5.8 ps, now between two stages of a vertical multiplier
+on two gates (``runs/release-2.0-first-pass.rst``). The blend's multiplier keeps one gate, because it
+starts on the waiting head pixel before the edge that pops it. The rules for any further cut are these:
 
 * Stages go only inside the pipe, and every added register holds when ``pipe_en`` is low.
 * The enable of a register clock gate in the pipe is one AND of its region's full-flag copy and a
@@ -766,10 +772,10 @@ Budgets
 
    * - Item
      - Plan
-     - Release 2.0, frozen RTL (second full pass)
+     - Release 2.0, frozen RTL (third full pass)
    * - Cells after synthesis
      - about 50,000 at ``HTAPS`` 4, each horizontal tap about 2,500 more or less
-     - 52,906 at ``HTAPS`` 6, 61,030 placed with buffers and the tree
+     - 53,252 at ``HTAPS`` 6, 61,715 placed with buffers and the tree
    * - Flops
      - about 12,500
      - 17,268, of which 2,048 in the transposer, 2,600 in the coefficient tables and 512 in the serializers
@@ -778,7 +784,7 @@ Budgets
      - included in the cells above
    * - Standard-cell area in the final layout
      - about 9,000 um2
-     - 10,920.5 um2 besides the taps, 11,142.9 um2 with them
+     - 10,924.5 um2 besides the taps, 11,146.5 um2 with them
    * - Macro area
      - 20,971 um2
      - 20,971.4 um2
@@ -787,14 +793,14 @@ Budgets
      - 57,354 um2, 189.32 x 302.94 um, in a die of 191.48 x 305.10 um (58,422 um2)
    * - SLVT share
      - at most 28% of cells
-     - 12.8%
+     - 7.6%
    * - Power on the workload
      - at most 70 mW
-     - 69.08 mW
+     - 66.27 mW
 
 Release 1.2 had 55,358 cells placed, 9,930 um2 of standard cells and a die of 56,599 um2. The RTL of
-release 2.0 is frozen at commit ``dac2360``. Its outline is the one derived from the frozen design's own
-area: the placed standard cells with taps, buffers and tree (11,142.9 um2) and the macros make 32,114.3
+release 2.0 is frozen at commit ``b2fa7ef``. Its outline is the one derived from the frozen design's own
+area: the placed standard cells with taps, buffers and tree (11,146.5 um2) and the macros make 32,118.0
 um2, which at 56% and 1.6:1 in whole sites and rows gives the core and die above. The die area, 58,422 um2,
 is the outline goal of the release.
 

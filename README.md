@@ -22,15 +22,13 @@ layer FIFO teal, blend and output pink, SRAMs grey, pins as ticks on the edges. 
 
 Release 2.0 runs the same pipe at 0.723 ns in `func` (1.3824 GHz, four clocks for each pixel of a half
 panel at 144 Hz), with the same ports, registers, status word and nine macros. Its RTL is frozen at commit
-`dac2360`, and its second full pass, at commit `d2569a4`, ended with **SIGNOFF PASS dpp-2.0** (30 checks,
-figures recorded in `runs/signoff.csv`) and every project check passing. `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of `227cd2c` then rebuilt release 1.2's layout, release 2.0 from
-synthesis to GDS and its views, and gave SIGNOFF PASS dpp-2.0 again with the same recorded figures and
-views, and every project check passing, in 29 min 24 s. It is not released: the outline goal that RTL
-freeze sets (die at most 58,422 um2) is not yet in the locked limits, and the run with the release bars is
-still to come. The figures below are from the run at `d2569a4` unless the row says otherwise.
+`b2fa7ef`, and its third full pass, at that commit, ended with **SIGNOFF PASS dpp-2.0** (30 checks,
+figures recorded in `runs/signoff.csv`) and every project check passing. It is not released: the outline
+goal that RTL freeze sets (die at most 58,422 um2) is not yet in the locked limits, and the run with the
+release bars is still to come. The figures below are from that run at `b2fa7ef` unless the row says
+otherwise.
 
-What changed from release 1.2, each change from the path classes of a placement
+What changed from release 1.2, each change from the path classes of a placement or from a full pass
 (`runs/trial-0.723.rst`, `runs/release-2.0-first-pass.rst`):
 
 - Six copies of the full flag, one for each unit of the pipe, in place of four; the bank read select kept
@@ -39,6 +37,8 @@ What changed from release 1.2, each change from the path classes of a placement
   plane alpha and the blend, and the horizontal filter's 21-bit pairs in two stages. The base path takes
   five cycles and the layer path four more, and the pacing window after a held frame start follows the base
   path.
+- Each multiplier stage of the filters and the layer FIFO behind a gate of its own, opened by the valid bit
+  beside it, which took 2.8 mW off the workload.
 - The sequencer's `DRAIN` and `ANNOUNCE` derived from the units' stage counts, with assertions that no layer
   pixel meets another frame's plane alpha or coefficients.
 - An outline derived by the flow from the measured standard-cell area, at 56% and 1.6:1, with the same
@@ -49,30 +49,31 @@ The specification change was reviewed before the RTL changed (DR-31 to DR-34), a
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, `func` | 0.723 ns, 26 ps uncertainty, 5% OCV | +26.4 ps, TNS 0 (TT +121.0, FF +171.8) | sign-off `slack` |
-| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps of slack at FF | +8.1 ps at FF, +11.6 ps at SS, both modes | sign-off `slack` |
-| Scan shift | 200 MHz, 8 chains within one flop | setup +2,603.2 ps at SS; 8 chains of 2,158 to 2,159 flops, 0 mismatches | sign-off `slack`, `make scan-sim` |
-| Clock skew | within 80 ps | 48.8 ps at the registers (sign-off); 68.2 ps at SS and 44.8 ps at FF over flops and SRAM clock pins | sign-off `clocks`, `make skew` |
-| Port budgets | tile 40.33%, status 35.14%, base 50.12%, output 44.94% of the period | in the constraints as shares of the period; port registers within 24.4 ps of their mean clock arrival | sign-off `sdc`, `clocks` |
-| Outline | 56% at 1.6:1; same edges and pin order as release 1.2 | die 191.48 x 305.10 um (58,422 um2), core 189.32 x 302.94 um, utilization 55.99%; ports and pin order unchanged against release 1.2 | sign-off `frozen`, `make layout-report` |
+| Setup at SS, 0.63 V, 100 C, `func` | 0.723 ns, 26 ps uncertainty, 5% OCV | +5.8 ps, TNS 0 (TT +132.4, FF +181.1) | sign-off `slack` |
+| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps of slack at FF | +7.9 ps at FF, +17.6 ps at SS, both modes | sign-off `slack` |
+| Scan shift | 200 MHz, 8 chains within one flop | setup +2,616.3 ps at SS; 8 chains of 2,158 to 2,159 flops, 0 mismatches | sign-off `slack`, `make scan-sim` |
+| Clock skew | within 80 ps | 51.1 ps at the registers (sign-off); 63.1 ps at SS and 38.5 ps at FF over flops and SRAM clock pins | sign-off `clocks`, `make skew` |
+| Port budgets | tile 40.33%, status 35.14%, base 50.12%, output 44.94% of the period | in the constraints as shares of the period; port registers within 18.5 ps of their mean clock arrival | sign-off `sdc`, `clocks` |
+| Outline | 56% at 1.6:1; same edges and pin order as release 1.2 | die 191.48 x 305.10 um (58,422 um2), core 189.32 x 302.94 um, utilization 56.00%; ports and pin order unchanged against release 1.2 | sign-off `frozen`, `make layout-report` |
 | Edges, layers | tile and status west, base and output east; signals M1 to M7 | 294 pins west, 68 east, 20 south; as specified | `make layout-report`, sign-off `routing` |
-| Static IR drop (estimate) | 2% per rail, macros at 4.2 and 2.4 mW | 1.09% (7.66 mV) | sign-off `ir` |
-| SLVT share | at most 28% of cells | 12.8% (7,810 of 61,030) | `make layout-report` |
-| Power on the workload (estimate) | at most 70 mW | 69.08 mW: macros 38.98 (32.4 of it the IR estimate), flops 15.29, clock 8.15, logic 6.67, leakage 1.29 of these | sign-off `power`, `goals` |
-| Pipe-enable endpoints (757) | worst slack at both corners | setup +106.8 ps at SS, +384.3 ps at FF; hold +93.7 ps at SS, +45.6 ps at FF | `make flat-timing` on the sign-off parasitics |
-| Coefficient-broadcast endpoints (1,600) | worst slack at both corners | setup +38.7 ps at SS, +325.3 ps at FF; hold +30.6 ps at SS, +18.6 ps at FF | `make flat-timing` |
-| Clock gate enables (365), SRAM inputs (2,010) | worst slack at both corners | gates: setup +33.4 ps at SS, hold +74.3 ps at FF; SRAM inputs: setup +97.8 ps at SS, hold +8.3 ps at FF | `make flat-timing` |
+| Static IR drop (estimate) | 2% per rail, macros at 4.2 and 2.4 mW | 1.02% (7.11 mV) | sign-off `ir` |
+| SLVT share | at most 28% of cells | 7.6% (4,670 of 61,715) | `make layout-report` |
+| Power on the workload (estimate) | at most 70 mW | 66.27 mW: macros 38.98 (32.4 of it the IR estimate), flops 12.85, clock 7.84, logic 6.60, leakage 1.23 of these | sign-off `power`, `goals` |
+| Pipe-enable endpoints (845) | worst slack at both corners | setup +82.9 ps at SS, +371.9 ps at FF; hold +92.4 ps at SS, +27.1 ps at FF | `make flat-timing` on the sign-off parasitics |
+| Coefficient-broadcast endpoints (1,600) | worst slack at both corners | setup +14.6 ps at SS, +307.0 ps at FF; hold +38.1 ps at SS, +16.2 ps at FF | `make flat-timing` |
+| Clock gate enables (453), SRAM inputs (2,010) | worst slack at both corners | gates: setup +41.1 ps at SS, hold +58.1 ps at FF; SRAM inputs: setup +72.5 ps at SS, hold +8.2 ps at FF | `make flat-timing` |
 | Sustained source rate at 2:1 | at least 1.0 pixel per clock, across band swaps | 1.8803 (release 1.2: 1.8805); lowest 1.90 over a bank swap, 13 swaps | bench `test=workload`, `make compare-release` |
 | Base latency | at most 5 cycles (limit 6) | 5 (release 1.2: 4) | `make compare-release` |
 | Frame start after a hidden layer frame | within `W + 64`; tile port refused at most 9 clocks after a `base_sof` ends one | `W + 52` at worst (release 1.2: `W + 47`); 8 clocks (8); 0 panel slots missed | `make compare-release` |
 | Function of release 1.2 | every output pixel and status word, in order | 12 of 12 bench runs equal | `make compare-release` |
-| Cells | about 50,000 (estimate) | 52,906 after synthesis, 61,030 placed, 17,268 flops | sign-off `size`, `placement` |
-| Equivalence | proved | final netlist equal to the synthesized RTL; all 17,581 registers' next states proved against the RTL; placed netlist equal to the RTL in CI | sign-off `equiv`, `rtl`; `make equiv` |
+| Cells | about 50,000 (estimate) | 53,252 after synthesis, 61,715 placed, 17,268 flops | sign-off `size`, `placement` |
+| Equivalence | proved | final netlist equal to the synthesized RTL; every register's next state proved against the RTL; placed netlist equal to the RTL in CI | sign-off `equiv`, `rtl`; `make equiv` |
 | DRC, LVS | clean | 0 DRC and router violations; LVS clean | sign-off `drc`, `routing`, `lvs` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
 
 Figures that pass through the SRAM macros (their timing, power and the IR drop) rest on typical-only views
-and are estimates.
+and are estimates. The second full pass (`d2569a4`, before the multiplier stages were gated) also signed
+off, at 69.08 mW and +26.4 ps, and a clean clone of `227cd2c` repeated it with the same recorded figures.
 
 ## Release 1.2, the signed-off 1.152 GHz part
 
@@ -95,21 +96,22 @@ On the main line, `make release-1.2` rebuilds release 1.2's final layout from it
 ## Closed and open
 
 Closed: the release 2.0 specification, interface and review rows (`doc/`); the trial at 0.723 ns and its
-path classes; the RTL changes, frozen at `dac2360`; `make compare-release` against release 1.2 on all
-twelve runs; the outline derived from the frozen area; two full passes through sign-off, the second
-recorded with SIGNOFF PASS; the hand-off views of the second pass in `views/`.
+path classes; the RTL changes, frozen at `b2fa7ef`; `make compare-release` against release 1.2 on all
+twelve runs; the outline derived from the frozen area; three full passes through sign-off, the third
+recorded with SIGNOFF PASS; the hand-off views of the third pass in `views/`.
 
 Open:
 
 - Release 2.0 is not released. The outline goal of RTL freeze (die at most 58,422 um2) joins the locked
   limits first, and then a run with the release bars on a clean clone.
-- Power is 69.08 mW against 70. The 2,249 flops of the multiplier cut toggle in every enabled cycle, valid
-  or not, and gating them by their valid bits is the first remedy to try.
-- Skew over flops and SRAM clock pins is 68.2 ps at SS (limit 80), up from 55.0 ps in the first pass.
-- Global route leaves 12 gcell edges over capacity, one track each, on M3 and M5 beside bank 0's pin face
-  at mid-height, which detailed routing clears with no violation. Release 1.2's layout, rebuilt from its
-  commit, has 7 by the bank columns. The placement of the frozen RTL misses by 32.5 ps before repair
-  (the vertical pair adder), inside the 5% line, but the worst placed classes move with each synthesis.
+- Setup at SS is +5.8 ps, between two stages of a vertical multiplier whose registers hang on two gates.
+  Hold at FF is +7.9 ps, at a tile input.
+- Skew over flops and SRAM clock pins is 63.1 ps at SS (limit 80).
+- Global route leaves 2 gcell edges over capacity on M3 and M5 (12 in the second pass, beside bank 0's pin
+  face), which detailed routing clears. Release 1.2's layout, rebuilt from its commit, has 7.
+- The placements of the frozen RTL's netlists miss by 32.5 to 74.1 ps before the tree's repair, in
+  whichever class the synthesis draw leaves slow: the fill side's ready in the third pass, 2 endpoints at
+  -74.1 ps, beyond the 5% line of the plan.
 - Three mutants were set aside by the sign-off command's own rule, without proof, and redrawn: the blend's
   stage 2 gate enable stuck at 1 (`product_valid`, new with the cut), a line buffer's chip enable stuck at
   1, and `state == BANKS` stuck at 1 for `pass_taps` in the sequencer, as in release 1.2.
