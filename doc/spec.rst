@@ -585,42 +585,42 @@ gave these classes:
    * - Class
      - First pass, setup at SS (ps)
      - First pass, hold at FF (ps)
-     - Second pass, setup at SS (ps)
-     - Second pass, hold at FF (ps)
+     - Frozen RTL, setup at SS (ps)
+     - Frozen RTL, hold at FF (ps)
      - Release 1.2 at 0.868 ns, setup at SS (ps)
-   * - Pipe enable (the full-flag copies, 734 and 757 endpoints)
+   * - Pipe enable (the full-flag copies, 734 and 845 endpoints)
      - +109.2
      - +46.9
-     - +106.8
-     - +45.6
+     - +82.9
+     - +27.1
      - +182.0
    * - Coefficient broadcast (into the first multiplier stage, 1,200 and 1,600)
      - +18.2
      - +30.1
-     - +38.7
-     - +18.6
+     - +14.6
+     - +16.2
      - +32.6
-   * - Clock gate enables (363 and 365)
+   * - Clock gate enables (363 and 453)
      - +24.1
      - +76.5
-     - +33.4
-     - +74.3
+     - +41.1
+     - +58.1
      - +73.8
    * - SRAM clock gate enables (9)
      - +233.5
      - +92.3
-     - +217.5
-     - +87.5
+     - +257.9
+     - +92.4
      - +243.5
    * - SRAM inputs (2,010)
      - +87.1
      - +8.3
-     - +97.8
-     - +8.3
+     - +72.5
+     - +8.2
      - not given
 
-The second pass is that of the cut RTL described next, whose worst setup path is the vertical pair adder
-(+26.4 ps at SS).
+The frozen RTL is the cut and gated one described next (third full pass, ``b2fa7ef``), whose worst setup
+path lies between two stages of a vertical multiplier (+5.8 ps at SS).
 
 Its own placement, though, missed by 100 ps in the multipliers' first stage and by 43 ps in the horizontal
 pair adder, 214 endpoints beyond the 5% line, where the trial's had missed by 8 and 24 ps. The netlist had
