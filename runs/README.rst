@@ -389,3 +389,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp-2.0, 30 checks; 66.27 mW; 61,715 cells placed, 56.00%, die 58,422 um2
      - :doc:`release-2.0-first-pass`
+   * - 0bacf26
+     - 6
+     - release 2.0: sign-off on a clean clone, recorded
+     - +5.8 (sign-off)
+     - 0
+     - +7.9 (FF)
+     - 2
+     - 0
+     - SIGNOFF PASS dpp-2.0, 30 checks; recorded figures and views equal to those of b2fa7ef; 31 min 43 s
+     - :doc:`release-2.0-first-pass`

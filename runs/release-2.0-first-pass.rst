@@ -275,6 +275,11 @@ write count to its two ready flops, in units that did not change. That class was
 others above, and the tree's repair closed it. It is listed as open rather than cut, because a register
 on that path would change when the tile port is ready, which the interface states cycle by cycle.
 
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of ``0bacf26``, which holds this record and the
+views of the third pass, rebuilt everything and ended with the same verdict in 31 min 43 s: SIGNOFF PASS
+dpp-2.0, 30 checks, ``rebuilt`` passing on the committed views, ``runs/signoff.csv`` written again byte for
+byte, and every project check passing.
+
 RTL freeze
 ----------
 

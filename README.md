@@ -23,7 +23,10 @@ layer FIFO teal, blend and output pink, SRAMs grey, pins as ticks on the edges. 
 Release 2.0 runs the same pipe at 0.723 ns in `func` (1.3824 GHz, four clocks for each pixel of a half
 panel at 144 Hz), with the same ports, registers, status word and nine macros. Its RTL is frozen at commit
 `b2fa7ef`, and its third full pass, at that commit, ended with **SIGNOFF PASS dpp-2.0** (30 checks,
-figures recorded in `runs/signoff.csv`) and every project check passing. It is not released: the outline
+figures recorded in `runs/signoff.csv`) and every project check passing. `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of `0bacf26` rebuilt release 1.2's layout, release 2.0 from
+synthesis to GDS and its views, and gave the same verdict with the same recorded figures and views, and
+every project check passing, in 31 min 43 s. It is not released: the outline
 goal that RTL freeze sets (die at most 58,422 um2) is not yet in the locked limits, and the run with the
 release bars is still to come. The figures below are from that run at `b2fa7ef` unless the row says
 otherwise.
