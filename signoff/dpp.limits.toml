@@ -84,3 +84,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_source_pixels_per_clock"
 min = 1.0
+
+# Outline at 56% utilization, fixed at release 2.0's RTL freeze: 32,118.0 um2 of placed standard cells
+# (taps, buffers and tree included) and macros in the frozen design, over 0.56, at 1.6:1 in whole sites and
+# rows (core 189.32 x 302.94 um), with a 1.08 um ring for the pins
+
+[[goal]]
+figure = "die_area_um2"
+max = 58422
