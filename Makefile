@@ -242,6 +242,26 @@ path-classes: $(RESULTS)/3_place.def
 		python3 scripts/path_classes.py $(CLASSES_OUT)/$$parasitics.tsv || status=1; \
 	done; exit $$status
 
+# The worst setup endpoints of the final netlist in the functional mode at one corner, on the parasitics of
+# the sign-off run, grouped by start and end register with the clock arrivals and gates of each class's
+# worst path: make worst-paths WORST_CORNER=slow WORST_COUNT=50
+WORST_OUT := build/worst_paths
+WORST_CORNER ?= slow
+WORST_COUNT ?= 50
+WORST_NETLIST ?= $(FINAL)/dpp.v
+WORST_SPEF ?= build/signoff/dpp/parasitics/SIGNOFF_CORNER.spef
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_OUT)
+	@corner=$(WORST_CORNER); signoff_corner=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
+	$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=$$corner \
+		LOG_DIR=$(abspath $(WORST_OUT)) TIMING_CORNER=$$corner NETLIST=$(abspath $(WORST_NETLIST)) \
+		SPEF=$(call corner_spef,$(WORST_SPEF)) PATH_COUNT=$(WORST_COUNT) \
+		TABLE=$(abspath $(WORST_OUT))/$$corner.tsv > /dev/null 2>&1 || { grep -E '^Error' $(WORST_OUT)/$$corner.log; exit 1; }; \
+	grep -E '^worst_paths.tcl' $(WORST_OUT)/$$corner.log; \
+	python3 scripts/path_classes.py $(WORST_OUT)/$$corner.tsv
+
 # Checks of our own beyond the sign-off command. Each fails when it cannot run.
 .PHONY: bench-run gated-reset power-duty compare-release xcheck scan-sim layout-report skew flat-timing
 
