@@ -15,6 +15,7 @@ FINAL := $(FLOW_OUT)/final
 HANDOFF := build/handoff
 
 DESIGN_JSON ?= design.json
+DESIGN_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 .PHONY: synth floorplan place grt cts global-route route final eco handoff ci-flow FORCE
@@ -145,6 +146,16 @@ views: $(HANDOFF)/dpp.lef
 	mkdir -p views
 	cp $(addprefix $(HANDOFF)/,$(notdir $(COMMITTED_VIEWS))) views/
 
+# The abstract against release 1.2's, which make release-1.2 rebuilds: size, and along each edge the pins'
+# names, order and places
+LEF_EARLIER ?= $(R12_TREE)/views/dpp.lef
+LEF_CURRENT ?= views/dpp.lef
+
+.PHONY: lef-compare
+lef-compare:
+	@test -f $(LEF_EARLIER) || { echo "no $(LEF_EARLIER): make release-1.2 first"; exit 1; }
+	python3 scripts/lef_compare.py $(LEF_EARLIER) $(LEF_CURRENT)
+
 # Read-back of the committed views as a chip would use them, each part in a session of its own: the
 # abstract placed in a small top, and at each corner the timing model in that top against the final
 # netlist with the sign-off run's parasitics (CORNER in the name stands for SS, TT or FF).
@@ -244,8 +255,11 @@ path-classes: $(RESULTS)/3_place.def
 
 # The worst setup endpoints of the final netlist in the functional mode at one corner, on the parasitics of
 # the sign-off run, grouped by start and end register with the clock arrivals and gates of each class's
-# worst path: make worst-paths WORST_CORNER=slow WORST_COUNT=50
+# worst path: make worst-paths WORST_CORNER=slow WORST_COUNT=50. WORST_FROM and WORST_TO (Tcl regular
+# expressions of register names) keep only the paths between those registers.
 WORST_OUT := build/worst_paths
+WORST_FROM ?=
+WORST_TO ?=
 WORST_CORNER ?= slow
 WORST_COUNT ?= 50
 WORST_NETLIST ?= $(FINAL)/dpp.v
@@ -257,7 +271,7 @@ worst-paths:
 	@corner=$(WORST_CORNER); signoff_corner=$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi); \
 	$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=$$corner \
 		LOG_DIR=$(abspath $(WORST_OUT)) TIMING_CORNER=$$corner NETLIST=$(abspath $(WORST_NETLIST)) \
-		SPEF=$(call corner_spef,$(WORST_SPEF)) PATH_COUNT=$(WORST_COUNT) \
+		SPEF=$(call corner_spef,$(WORST_SPEF)) PATH_COUNT=$(WORST_COUNT) PATH_FROM='$(WORST_FROM)' PATH_TO='$(WORST_TO)' \
 		TABLE=$(abspath $(WORST_OUT))/$$corner.tsv > /dev/null 2>&1 || { grep -E '^Error' $(WORST_OUT)/$$corner.log; exit 1; }; \
 	grep -E '^worst_paths.tcl' $(WORST_OUT)/$$corner.log; \
 	python3 scripts/path_classes.py $(WORST_OUT)/$$corner.tsv
@@ -307,8 +321,8 @@ gated-reset:
 	@grep -q '^gated reset check: PASS' $(GATED_RESET_OUT)/sim.log || { tail -5 $(GATED_RESET_OUT)/sim.log; exit 1; }
 	@grep -E '^(run |gated reset check)' $(GATED_RESET_OUT)/sim.log
 
-# Duty of the load enables and the SRAM chip enables on the workload run, counted beside the bench
-# (tests/power); the DUTY lines of the log are the table of runs/power.rst
+# Duty of the load enables and the SRAM chip enables on the workload run at design.json's clock, counted
+# beside the bench (tests/power); the DUTY lines of the log are the table of runs/power.rst
 DUTY_OUT := build/duty
 
 power-duty:
@@ -316,7 +330,7 @@ power-duty:
 	@mkdir -p $(DUTY_OUT)
 	printf '%s\n' $(RTL_FILES) sim/*.sv tb/dpp_tb_pkg.sv tb/dpp_tb.sv tests/power/enable_duty.sv > $(DUTY_OUT)/sources.txt
 	$(call SIM_LIST,dpp_tb enable_duty,1,$(DUTY_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) +test=workload +seed=1 \
-		> $(DUTY_OUT)/sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(DUTY_OUT)/sim.log; exit 1; }
+		+period_ns=$(DESIGN_PERIOD) > $(DUTY_OUT)/sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(DUTY_OUT)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(DUTY_OUT)/sim.log || { tail -5 $(DUTY_OUT)/sim.log; exit 1; }
 	@grep -E '^DUTY' $(DUTY_OUT)/sim.log
 
@@ -332,7 +346,7 @@ COMPARE_TREES := $(COMPARE_OUT)/release-2.0 $(COMPARE_OUT)/release-1.2
 COMPARE_PATCH ?=
 COMPARE_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace("+test=", "").replace(" +seed=", "_") \
 	for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
-COMPARE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+COMPARE_PERIOD = $(DESIGN_PERIOD)
 COMPARE_LOGS = $(foreach tree,$(COMPARE_TREES),$(addprefix $(tree)/logs/,$(addsuffix .log,$(COMPARE_RUNS))))
 # Four simulations side by side on two threads each
 COMPARE_JOBS := 4
@@ -404,7 +418,13 @@ $(SCAN_OUT)/3_place.v: $(RESULTS)/3_place.odb
 # Power of the final layout at TT, from the layout tool's own report, on the activity of bench runs
 # simulated on the final netlist without delays. The sign-off figure comes from the workload run alone.
 # The other runs access the macros at other rates. POWER_RUNS lists TEST:SEED, any run of design.json.
-POWER_OUT := build/power_runs
+# The runs are simulated and the clock is timed at POWER_PERIOD in ns, design.json's period unless given:
+# The SRAMs' fixed estimate comes from POWER_LIMITS. make power-runs POWER_PERIOD=0.868
+# POWER_OUT=build/power_runs_0.868 POWER_LIMITS=build/r12/signoff/dpp.limits.toml gives the power at release
+# 1.2's clock with release 1.2's estimate of the SRAMs at that clock.
+POWER_OUT ?= build/power_runs
+POWER_PERIOD ?= $(DESIGN_PERIOD)
+POWER_LIMITS ?= signoff/dpp.limits.toml
 POWER_RUNS ?= workload:1 panel:2 rotation:3 steps:4
 POWER_NETLIST ?= $(FINAL)/dpp.v
 POWER_LAYOUT ?= $(ECO_RESULTS)/6_final.odb
@@ -419,6 +439,7 @@ POWER_CORES := 4
 
 .PHONY: power-runs
 power-runs:
+	@test -n "$(POWER_PERIOD)" || { echo "no clock period for the power runs"; exit 1; }
 	@for file in $(POWER_NETLIST) $(POWER_LAYOUT) $(POWER_SDC) $(POWER_SPEF); do \
 		test -f $$file || { echo "no $$file"; exit 1; }; \
 	done
@@ -429,10 +450,11 @@ power-runs:
 			ACTIVITY=$(abspath $(POWER_OUT))/$$run.saif ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
 			LAYOUT=$(abspath $(POWER_LAYOUT)) SPEF=$(abspath $(POWER_SPEF)) CONSTRAINTS=$(abspath $(POWER_SDC)) \
 			TABLE=$(abspath $(POWER_OUT))/$$run.power.tsv MACRO_TABLE=$(abspath $(POWER_OUT))/$$run.macros.tsv \
+			PERIOD_NS=$(POWER_PERIOD) \
 			> /dev/null 2>&1 || status=1; \
 		grep -E '^(power_report.tcl: [0-9]|Error)' $(POWER_OUT)/$${run}_power.log; \
 	done; \
-	python3 scripts/power_table.py $(POWER_OUT) $(POWER_NAMES) --limits signoff/dpp.limits.toml \
+	python3 scripts/power_table.py $(POWER_OUT) $(POWER_NAMES) --limits $(POWER_LIMITS) \
 		--table $(POWER_OUT)/power_runs.tsv || status=1; \
 	if [ $$status -ne 0 ]; then echo "power-runs: FAIL"; fi; exit $$status
 
@@ -444,8 +466,10 @@ $(POWER_OUT)/%.saif: $(POWER_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL
 	printf '%s\n' sim/*.sv $(POWER_NETLIST) tb/dpp_tb_pkg.sv tb/dpp_tb.sv > $(POWER_OUT)/$*.sources.txt
 	$(call SIM_GATES,dpp_tb,$(lastword $(subst _, ,$*)),$(POWER_OUT)/$*.sources.txt,$(SCAN_MODELS)) \
 		$(call SIM_ACTIVITY,$@.new,$(POWER_SCOPE)) +test=$(firstword $(subst _, ,$*)) +seed=$(lastword $(subst _, ,$*)) \
-		> $(POWER_OUT)/$*_sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(POWER_OUT)/$*_sim.log; exit 1; }
+		+period_ns=$(POWER_PERIOD) > $(POWER_OUT)/$*_sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(POWER_OUT)/$*_sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(POWER_OUT)/$*_sim.log || { tail -5 $(POWER_OUT)/$*_sim.log; exit 1; }
+	@grep -q '^run .* period $(shell printf %.3f $(POWER_PERIOD)) ns' $(POWER_OUT)/$*_sim.log || \
+		{ echo "$*: the run's clock is not $(POWER_PERIOD) ns"; exit 1; }
 	@grep -E '^run ' $(POWER_OUT)/$*_sim.log
 	mv $@.new $@
 
@@ -565,7 +589,7 @@ $(R12_DEF):
 # on the final files. Every check runs, and the target fails if any of them fails. flat-timing and
 # handoff-check read the parasitics of the sign-off run, so they come after it. Not run in CI. The
 # sign-off command has a line of its own, so that make -n only prints it.
-SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report skew flat-timing handoff-check
+SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report skew flat-timing handoff-check lef-compare
 SIGNOFF_FAILED := build/signoff/failed.txt
 # Cores of the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_CORES ?= 8

@@ -40,6 +40,18 @@ close $constraints
 close $output
 read_sdc $kept
 
+# The clock at the period of the run, which the layout's constraints may not share
+set period [expr {$::env(PERIOD_NS) * 1000.0}]
+set clock [get_clocks clk]
+if {![llength $clock]} {
+    error "power_report.tcl: the constraints define no clock clk"
+}
+if {abs([get_property $clock period] - $period) > 0.01} {
+    create_clock -name clk -period $period [get_ports clk]
+    set_propagated_clock [get_clocks clk]
+}
+puts [format "power_report.tcl: clock clk at %.1f ps" [get_property [get_clocks clk] period]]
+
 read_spef $::env(SPEF)
 
 # Activity, with densities in transitions per ns. The simulator writes no scope for a kit cell, so read_saif finds only the ports and the

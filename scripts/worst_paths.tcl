@@ -1,5 +1,6 @@
 # The worst setup endpoints of a dpp layout at one corner in the functional mode, one line for each
-# endpoint's worst path: slack, depth, the clock arrivals at the launching and capturing registers, and the
+# endpoint's worst path: slack, depth, the late clock arrival at the launching register and the early one at
+# the capturing register, and the
 # clock gate that each of the two hangs on
 
 set corner $::env(TIMING_CORNER)
@@ -58,19 +59,32 @@ proc clock_pin {cell_pin} {
     lindex [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"] 0
 }
 
-proc arrival_ps {pin} {
+# Clock arrival at a register's clock pin, late for the launch and early for the capture, as a setup
+# check takes them (before the common path's pessimism is given back)
+proc arrival_ps {pin edge} {
     if {$pin eq ""} {
         return -
     }
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $late]} {
+    set value [get_property $pin arrival_${edge}_rise]
+    if {![string is double -strict $value]} {
         return -
     }
-    format %.1f $late
+    format %.1f $value
 }
 
+# Optionally only the paths from and to registers whose names match Tcl regular expressions
 set count $::env(PATH_COUNT)
-set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+set through {}
+foreach {variable option} {PATH_FROM -from PATH_TO -to} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        set cells [get_cells -quiet -regexp $::env($variable)]
+        if {![llength $cells]} {
+            error "worst_paths.tcl: no register matches $::env($variable)"
+        }
+        lappend through $option $cells
+    }
+}
+set ends [find_timing_paths {*}$through -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
 set rows {}
 foreach end $ends {
     set start_pin [get_property $end startpoint]
@@ -87,7 +101,7 @@ foreach end $ends {
     set depth [expr {max([llength $cells] - 2, 0)}]
     set start_clock [expr {[get_property $start_pin is_port] ? "" : [clock_pin $start_pin]}]
     set end_clock [expr {[get_property $end_pin is_port] ? "" : [clock_pin $end_pin]}]
-    lappend rows [list [get_property $end slack] $depth [arrival_ps $start_clock] [arrival_ps $end_clock] \
+    lappend rows [list [get_property $end slack] $depth [arrival_ps $start_clock max] [arrival_ps $end_clock min] \
         [expr {$start_clock eq "" ? "-" : [gate_of $start_clock]}] [expr {$end_clock eq "" ? "-" : [gate_of $end_clock]}] \
         [get_full_name $start_pin] [get_full_name $end_pin]]
 }
