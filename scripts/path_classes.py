@@ -2,8 +2,9 @@
 """Group endpoints by start and end register.
 
 Reads the path tables of scripts/path_classes.tcl (slack_ps, depth, start, end) and of
-scripts/worst_paths.tcl, which adds the clock arrivals at both registers and the clock gates they hang on.
-For those, each class also gives the capture minus launch arrival of its worst path and the gates.
+scripts/worst_paths.tcl, which adds the late clock arrival at the launching register, the early one at the
+capturing register and the clock gates they hang on. For those, each class also gives the capture minus
+launch arrival of its worst path (before the common path's pessimism is given back) and the gates.
 """
 
 import argparse
@@ -52,15 +53,15 @@ def main():
         return
     rows = sorted(classes.items(), key=lambda item: min(p[0] for p in item[1]))
     long = header == LONG
-    print(f"{'Worst (ps)':>10} {'Ends':>5} {'Depth':>5}" + (f" {'Skew (ps)':>9}" if long else "") + "  Start -> end")
+    print(f"{'Worst (ps)':>10} {'Ends':>5} {'Depth':>5}" + (f" {'Clock (ps)':>10}" if long else "") + "  Start -> end")
     for (start, end), paths in rows[: args.top]:
         worst = min(paths, key=lambda p: p[0])
         text = f"{worst[0]:10.1f} {len(paths):5d} {worst[1]:5d}"
         if long:
-            text += f" {worst[2]:9.1f}" if worst[2] is not None else f" {'-':>9}"
+            text += f" {worst[2]:10.1f}" if worst[2] is not None else f" {'-':>10}"
         print(f"{text}  {start} -> {end}")
         if long:
-            print(f"{'':29}  gates {worst[3][0]} -> {worst[3][1]}")
+            print(f"{'':30}  gates {worst[3][0]} -> {worst[3][1]}")
     total = sum(len(paths) for paths in classes.values())
     print(f"{total} endpoints in {len(classes)} classes")
 
