@@ -62,8 +62,55 @@ foreach corner {slow fast} {
 # so the rounds aim at 8 ps on the sign-off extraction, above the flow's 5 ps after the tree and at global
 # route.
 set ::env(HOLD_SLACK_MARGIN) 8
+# Setup margin of the rounds, 15 ps or about 2% of the period. The routed design of b2fa7ef met setup at SS
+# by 5.6 ps, and the sign-off run read 5.8; the margin keeps the few endpoints below it out of the reach
+# of a chip's flat timing and of a draw's noise. Only the paths under it are repaired.
+set ::env(SETUP_SLACK_MARGIN) 15
 
-# Rounds until setup, hold to that margin, slew, load and the input buffers are met on the extracted wires.
+# Ends that the repair leaves under the hold margin
+# The repair delays an end at its own pin, which the end's long paths share. Where those are near the setup
+# margin too, as at the top bits of the vertical filter's pair adder, a short cone from a multiplier's
+# output register through one full adder, the repair leaves the end as it is. Such an end gets a buffer
+# at the first cell input of its shortest path, on the launch side, where only the paths from that
+# register pass, if the late paths through that pin keep the setup margin with the buffer's delay on top.
+set ::hold_pad_cell BUFx2_ASAP7_75t_R
+proc dpp_pad_hold_ends {} {
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set padded 0
+    foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 \
+            -slack_max $margin] {
+        set start_cell [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
+        set end_pin [get_full_name [get_property $end endpoint]]
+        set pin ""
+        foreach point [get_property $end points] {
+            set candidate [get_property $point pin]
+            if {[get_property $candidate is_port] || [get_property $candidate direction] ne "input"} continue
+            if {[get_full_name [get_cells -of_objects $candidate]] ne $start_cell} {
+                set pin $candidate
+                break
+            }
+        }
+        set text [format "end %s, hold %.1f ps" $end_pin [get_property $end slack]]
+        if {$pin eq "" || [get_full_name $pin] eq $end_pin} {
+            puts "eco.tcl: $text, no cell between the registers, left to the repair"
+            continue
+        }
+        set late [find_timing_paths -through $pin -path_delay max -corner slow -group_path_count 1]
+        set setup [expr {[llength $late] ? [get_property [lindex $late 0] slack] : 1e9}]
+        # A buffer of this kind takes at most 25 ps at SS with the loads of a cell input.
+        if {$setup - 25.0 < $::env(SETUP_SLACK_MARGIN)} {
+            puts [format "eco.tcl: %s, setup through %s %.1f ps, too little for a buffer" $text [get_full_name $pin] $setup]
+            continue
+        }
+        insert_buffer -buffer_cell $::hold_pad_cell -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
+        puts [format "eco.tcl: %s, buffer before %s, setup through it %.1f ps" $text [get_full_name $pin] $setup]
+        incr padded
+    }
+    return $padded
+}
+
+# Rounds until setup and hold to their margins, slew, load and the input buffers are met on the extracted
+# wires.
 # A round's new cells and wires move the slacks a little, so each round is judged on a new extraction.
 set rounds_most 3
 set round 0
@@ -77,7 +124,7 @@ while {1} {
     report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
     report_check_types -max_slew -max_capacitance -violators >> $report
 
-    if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps == 0 && ![llength $unbuffered]} {
+    if {$setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN) && $slews == 0 && $caps == 0 && ![llength $unbuffered]} {
         if {!$round} {
             puts "eco.tcl: nothing to fix, the routed design goes on unchanged"
         }
@@ -110,6 +157,7 @@ while {1} {
     global_route -start_incremental
     repair_design_helper
     repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+    puts "eco.tcl: round $round: [dpp_pad_hold_ends] ends padded on the launch side"
     dpp_buffer_inputs
 
     # Only new and resized cells move: the rest is locked for legalizing.

@@ -194,6 +194,83 @@ foreach pin $::macro_clock_pins {
         $name [arrival $name] [expr {[arrival $name] - $flop_mean}]]
 }
 
+# Stage gates of each multiplier on one leaf
+# A multiplier's stages hang on gates of their own (one each in the filters and the layer FIFO), whose
+# registers sit together, but the tree builder puts the gates on leaves of different branches, so that a
+# path from one stage to the next runs between clocks that part near the root: at b2fa7ef the worst setup
+# path at SS, a vertical multiplier's middle to lower product, lost 50 ps between its two clocks. The
+# gates of each multiplier, found by their names, are moved onto the leaf net of the one nearest their
+# centre, so that the two clocks share all but the gate and the buffers below it. A gate's clock pin is a
+# light load, and the leaves keep their buffers.
+set groups [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(.*\.u_mul)\.g_stage_gates\.g_stage\[[0-9]+\]\.u_stage_gate\.u_cell$} $name -> multiplier]} {
+        dict lappend groups $multiplier $inst
+    }
+}
+if {![dict size $groups]} {
+    error "post_cts.tcl: no multiplier stage gates found"
+}
+set moved 0
+set spread_before {}
+set spread_after {}
+proc gate_spread {gates} {
+    set arrivals [lmap gate $gates { arrival [$gate getName]/CLK }]
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+dict for {multiplier gates} $groups {
+    lappend spread_before [gate_spread $gates]
+    set nets [lsort -unique [lmap gate $gates { [[$gate findITerm CLK] getNet] getName }]]
+    if {[llength $nets] == 1} {
+        lappend spread_after [gate_spread $gates]
+        continue
+    }
+    set x 0
+    set y 0
+    foreach gate $gates {
+        lassign [$gate getLocation] gate_x gate_y
+        incr x $gate_x
+        incr y $gate_y
+    }
+    set x [expr {$x / [llength $gates]}]
+    set y [expr {$y / [llength $gates]}]
+    set best {}
+    set best_distance {}
+    foreach gate $gates {
+        set net [[$gate findITerm CLK] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$best eq {} || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "post_cts.tcl: the gates of $multiplier have no driven clock net"
+    }
+    foreach gate $gates {
+        set pin [$gate findITerm CLK]
+        if {[$pin getNet] ne $best} {
+            $pin connect $best
+            incr moved
+        }
+    }
+}
+estimate_parasitics -placement
+dict for {multiplier gates} $groups {
+    if {[llength [lsort -unique [lmap gate $gates { [[$gate findITerm CLK] getNet] getName }]]] != 1} {
+        error "post_cts.tcl: the gates of $multiplier are still on several nets"
+    }
+    lappend spread_after [gate_spread $gates]
+}
+puts [format "post_cts.tcl: %d multipliers, %d stage gates moved onto their group's leaf, gate clock spread %.1f ps at most before, %.1f after" \
+    [dict size $groups] $moved [tcl::mathfunc::max {*}$spread_before] [tcl::mathfunc::max {*}$spread_after]]
+
 # Scan chains along the tree's leaves
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
