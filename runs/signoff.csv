@@ -42,16 +42,16 @@ dpp-1.2,synth_cells,47978
 dpp-1.2,timed_endpoints,64829
 dpp-1.2,wire_length_um,744942
 dpp-2.0,bench_source_pixels_per_clock,1.8803
-dpp-2.0,cell_area_um2,10924.5
+dpp-2.0,cell_area_um2,10955.6
 dpp-2.0,core_area_um2,57353.8
 dpp-2.0,die_area_um2,58421.8
 dpp-2.0,excepted_endpoints,12
 dpp-2.0,exceptions,7
-dpp-2.0,hold_slack_ns,0.007877
+dpp-2.0,hold_slack_ns,0.008061
 dpp-2.0,max_delays_ns,17.169
 dpp-2.0,period_ns,0.723
-dpp-2.0,power_mw,66.2677
-dpp-2.0,setup_slack_ns,0.005759
+dpp-2.0,power_mw,66.3969
+dpp-2.0,setup_slack_ns,0.020054
 dpp-2.0,synth_cells,53252
 dpp-2.0,timed_endpoints,74129
-dpp-2.0,wire_length_um,762212
+dpp-2.0,wire_length_um,762108
