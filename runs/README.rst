@@ -399,3 +399,43 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp-2.0, 30 checks; recorded figures and views equal to those of b2fa7ef; 31 min 43 s
      - :doc:`release-2.0-first-pass`
+   * - 4e631f2
+     - 6
+     - release 2.0: layout of ``b2fa7ef`` rebuilt, worst 50 setup endpoints at SS by class (``make worst-paths``)
+     - +5.5 (flow's extraction); -97.1 at global route before repair
+     - -10,760 at global route before repair; 0 after
+     - +8.1 (ECO round)
+     - 4
+     - 0
+     - 22 classes in the worst 50; 1,468 hold buffers
+     - :doc:`release-2.0`
+   * - 6d91410
+     - 6
+     - release 2.0: each multiplier's stage gates on one leaf, 15 ps ECO margin, launch-side hold buffers; sign-off
+     - +20.1 (sign-off); -57.3 at global route before repair
+     - -536 at global route before repair; 0 after
+     - +8.1 (FF), +14.2 (SS)
+     - 3
+     - 0
+     - SIGNOFF FAIL dpp-2.0 on ``rebuilt`` alone (timing models of ``b2fa7ef`` committed); 66.40 mW; 61,707 cells placed, 56.05%, die 58,422 um2; 1,295 hold buffers
+     - :doc:`release-2.0`
+   * - a102701
+     - 6
+     - release 2.0: sign-off on a clean clone, recorded
+     - +20.1 (sign-off)
+     - 0
+     - +8.1 (FF), +14.2 (SS)
+     - 3
+     - 0
+     - SIGNOFF PASS dpp-2.0, 30 checks; every figure equal to the build of 6d91410; 64 min 16 s beside other runs
+     - :doc:`release-2.0`
+   * - 0b5c54f
+     - 6
+     - release 2.0: sign-off with the release bars on a clean clone
+     - +20.1 (sign-off)
+     - 0
+     - +8.1 (FF), +14.2 (SS)
+     - 3
+     - 0
+     - SIGNOFF PASS dpp-2.0, 31 checks, record compared, nothing pending; release 2.0; 66.40 mW; die 58,422 um2
+     - :doc:`release-2.0`
