@@ -6,15 +6,43 @@ panel, and clocks each at four times its half-panel pixel clock. This page is fo
 macro in the chip and for those who write its control software and the units beside it. Figures marked as
 estimates rest on the SRAM macros' typical-only views.
 
+Which part and clock
+--------------------
+
+A pipe runs at four clocks for each pixel of its half panel. A 144 Hz panel of 1440 x 3200 needs
+1.3824 GHz (0.723 ns), which only release 2.0 meets. A 120 Hz panel needs 1.152 GHz (0.868 ns), and
+either part serves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Panel
+     - Part and clock
+     - Power on the workload, one pipe (estimate)
+   * - 144 Hz
+     - Release 2.0 at 0.723 ns
+     - 66.40 mW (sign-off run), 66.32 mW (layout tool)
+   * - 120 Hz
+     - Release 1.2 at 0.868 ns
+     - 53.1 mW (sign-off run of release 1.2)
+   * - 120 Hz
+     - Release 2.0 at 0.868 ns
+     - 55.50 mW (layout tool, with release 1.2's SRAM estimate)
+
+Release 2.0 at 0.868 ns gives the paths inside the macro 145 ps more than at its sign-off clock, with the
+same hold margin, but it was signed off at 0.723 ns only. For the same work it takes 2.5 mW more than
+release 1.2, about half in the flops and half in the clock tree, because its added stages hold 17,268
+flops against 14,988. It also has one cycle more of base latency. A chip that drives only 120 Hz panels
+should take release 1.2.
+
 Views
 -----
 
-The main line holds release 2.0, the 1.3824 GHz speed grade for 144 Hz panels. Its RTL is frozen, and its
-third full pass (commit ``b2fa7ef``) ended with SIGNOFF PASS, but it is not released yet, so its views
-may still change before the release. It keeps release 1.2's function, ports and the order of the pins along
-each edge, in a larger outline, so a chip that planned for release 1.2 moves the pins with the edges and
-takes the new abstract. Release 1.2 (commit ``2f00342``) is the signed-off 1.152 GHz part, and its views
-are rebuilt from its commit (README). ``make handoff`` builds the views from a clean checkout in
+The main line holds release 2.0 (commit ``0b5c54f``), the 1.3824 GHz speed grade for 144 Hz panels,
+signed off at 0.723 ns. It keeps release 1.2's function, ports and the order of the pins along each edge,
+in a larger outline, so a chip that planned for release 1.2 moves the pins with the edges and takes the new
+abstract. Release 1.2 (commit ``2f00342``) is the signed-off 1.152 GHz part, and its views are rebuilt
+from its commit (README). ``make handoff`` builds the views from a clean checkout in
 ``build/handoff``, and the abstract and the timing models are also committed in ``views/``: ``make views``
 copies them there, and the sign-off run fails when the committed copies differ from the ones just built.
 
@@ -56,7 +84,8 @@ with the kit's rules), so the models and the netlist agree on the wires.
 Placement and keep-out
 ----------------------
 
-The macro is 191.48 x 305.10 um, with a core of 189.32 x 302.94 um (release 1.2: 188.51 x 300.24 um). It is meant to be placed unrotated (R0),
+The macro is 191.48 x 305.10 um (58,421.8 um2), with a core of 189.32 x 302.94 um (release 1.2: 188.51 x
+300.24 um, 56,599.4 um2). It is meant to be placed unrotated (R0),
 with the tile stream facing the fetch unit on the west and the output facing the panel side on the east. Its
 abstract obstructs M1 to M8 over the whole outline, and M9 carries the supply straps, so no chip wiring can
 cross the macro. Leave a routing channel along the west and east edges for the two streams' 362 pins, and
@@ -83,16 +112,21 @@ ring round the core inside the macro holds only the pins.
      - ``VDD`` and ``VSS`` straps
      - M9
 
+Against release 1.2 every pin keeps its name, edge and layer, and its place in the order along its edge.
+Measured from the macro's lower left corner, the west pins move up by 0 to 4.90 um as they spread over the
+longer edge, the east pins move up by 2.40 to 2.45 um and the south pins right by 0.19 to 2.78 um. The
+pin places are those of ``views/dpp.lef``.
+
 Clock
 -----
 
 ``clk`` drives one tree inside the macro that reaches 17,268 flops, 453 clock gates and the nine SRAM
-clock pins. The insertion delay to the flops averages 347 ps at SS and 201 ps at FF, and the skew over the
-flops and the SRAM clock pins is 63.1 ps at SS and 38.5 ps at FF (``make skew`` on the layout of the third
-full pass). Each
+clock pins. The insertion delay to the flops averages 345.5 ps at SS and 199.4 ps at FF, and the skew over
+the flops and the SRAM clock pins is 62.1 ps at SS and 43.2 ps at FF (``make skew`` on release 2.0's final
+layout). Each
 SRAM is clocked through its own clock gate, which passes an edge only in cycles that may access it. The
 gates hang on branches of their own, one for each column of macros, and reach the SRAM pins ahead of the
-mean flop at SS (328 ps on average against 347 ps), because the SRAM inputs need 50 ps of hold and their read path can afford the
+mean flop at SS (327 ps on average against 346 ps), because the SRAM inputs need 50 ps of hold and their read path can afford the
 earlier edge. The gates' enables come from registers inside the macro, so nothing at the ports changes
 when a macro's clock stops. The chip's tree should aim its ``clk`` edge at the macro pin and count on the
 models' insertion delay.
@@ -146,11 +180,11 @@ what is left of the 723 ps period. Each is the share of the period that release 
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load. Every input
 but ``clk`` meets one buffer or inverter of its own inside the macro, so each input pin is one small load.
-Every ready and valid output comes from a register. Inside the macro, hold is met with 7.9 ps or more at FF
-in both modes in the third full pass of release 2.0, and 8.2 ps at the SRAM inputs (release 1.2: 7.2 and
-8.2 ps). The flow's ECO rounds aim at 8 ps on the same extraction that sign-off runs, so that the margin is
-there for a chip that times the macro flat, with its netlist and parasitics, and may read a few ps less than
-the macro alone. A chip that times it from the models sees only the port arcs.
+Every ready and valid output comes from a register. Inside the macro, hold is met with 8.1 ps or more at FF
+in both modes in release 2.0, and 8.1 ps at the SRAM inputs (release 1.2: 7.2 and 8.2 ps). The flow's ECO
+rounds aim at 8 ps on the same extraction that sign-off runs, and pad an end that the repair leaves short on
+its launch side, so that the margin is there for a chip that times the macro flat, with its netlist and
+parasitics, and may read a few ps less than the macro alone. A chip that times it from the models sees only the port arcs.
 
 Power
 -----
@@ -159,20 +193,21 @@ The supplies are the ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at a 21.6 um 
 must connect to them from its own M9 or from above. Inside the macro they come down through M8 and M7 to M5
 and M6 straps and to the M1 and M2 rails, and to the SRAMs' M4 rails over each SRAM.
 
-The static drop inside the macro, fed at its M9 pins, is 1.02% (7.11 mV of 0.7 V) on the workload at
+The static drop inside the macro, fed at its M9 pins, is 1.03% (7.21 mV of 0.7 V) on the workload at
 1.3824 GHz, with each 256x256 SRAM taken at 4.2 mW and each 256x128 at 2.4 mW, so it is an estimate. The
-chip's drop up to the M9 pins adds to it, which leaves the chip's grid 0.98% of the 2% budget.
+chip's drop up to the M9 pins adds to it, which leaves the chip's grid 0.97% of the 2% budget.
 
 On the workload run (2:1 downscale, the SRAMs accessed in 7 to 31% of the cycles) one pipe of release 2.0
-draws 66.27 mW at TT and 1.3824 GHz, as the sign-off command computes it, and four pipes draw 265.1 mW.
-Of one pipe's 66.27 mW, 32.4 mW is the fixed estimate of the nine SRAMs (4.2 mW for each 256x256, 2.4 mW
+draws 66.40 mW at TT and 1.3824 GHz, as the sign-off command computes it, and four pipes draw 265.6 mW.
+Of one pipe's 66.40 mW, 32.4 mW is the fixed estimate of the nine SRAMs (4.2 mW for each 256x256, 2.4 mW
 for each 256x128) that the limits add whatever the SRAMs do, and 6.6 mW is what their Liberty charges. The
-rest is 12.8 mW in the flops, 7.8 mW in the clock tree and gates and 6.6 mW in the logic. Release 1.2 drew
-53.1 mW at 1.152 GHz with the SRAMs at 3.5 and 2 mW.
+rest is 12.9 mW in the flops, 7.8 mW in the clock tree and gates and 6.7 mW in the logic, with 1.3 mW of
+leakage among them. Release 1.2 drew 53.1 mW at 1.152 GHz with the SRAMs at 3.5 and 2 mW.
 
-Power follows the SRAM access rate and the pixel work. The layout tool's own power report on release 1.2's
-final layout at 1.152 GHz, with the activity of other bench runs simulated on its netlist (``make
-power-runs``), gave the figures below. They have not been taken again for release 2.0:
+Power follows the SRAM access rate and the pixel work. The layout tool's own power report on the final
+layout, with the activity of other bench runs simulated on its netlist (``make power-runs``), gave the
+figures below. The 0.868 ns column is release 2.0 clocked for a 120 Hz panel, with release 1.2's SRAM
+estimate:
 
 .. list-table::
    :header-rows: 1
@@ -180,27 +215,38 @@ power-runs``), gave the figures below. They have not been taken again for releas
    * - Bench run
      - Rotation-buffer SRAMs accessed
      - Line buffers accessed
-     - Layout tool's power, IR estimate added
+     - Release 2.0, 0.723 ns
+     - Release 2.0, 0.868 ns
+     - Release 1.2, 0.868 ns
    * - ``test=workload`` (2:1, random output back-pressure)
      - 7.7% of cycles
-     - 30.6%
+     - 30.5%
+     - 66.3 mW
+     - 55.5 mW
      - 53.0 mW
    * - ``test=panel`` (paced like the panel, blanking between frames)
      - 3.4%
      - 13.3%
+     - 53.7 mW
+     - 45.0 mW
      - 45.5 mW
    * - ``test=rotation``
      - 2.5%
      - 17.2%
+     - 57.4 mW
+     - 48.1 mW
      - 45.6 mW
    * - ``test=steps``
      - 0.9%
      - 4.5%
+     - 49.2 mW
+     - 41.2 mW
      - 41.3 mW
 
-On the workload the layout tool's figure is within 0.1 mW of the sign-off figure. Each SRAM's share moves
-by 3.10 mW from no access to an access in every cycle, and the flops, tree and logic follow the pixel rate.
-These figures rest on the SRAMs' typical-only models and on the fixed estimate, so they are estimates.
+The figures include the IR estimate. On the workload the layout tool's figure is within 0.1 mW of the
+sign-off figure. Each SRAM's share moves by 3.10 mW from no access to an access in every cycle, and the
+flops, tree and logic follow the pixel rate. These figures rest on the SRAMs' typical-only models and on
+the fixed estimate, so they are estimates.
 
 Behaviour at the ports
 ----------------------
@@ -224,13 +270,16 @@ neighbouring units must respect.
   clear ``layer_enable`` for it, so that the layer is dropped as it arrives during its own base frame.
 - ``out_ready`` goes straight into registers and the output has a two-entry skid, so the output stream can
   stop and start on any cycle. A base pixel leaves five cycles after it is accepted when nothing waits (four
-  in release 1.2). The first layer pixels of a frame are ready about ``W + 54`` cycles after the previous frame's last layer pixel,
-  which the panel's vertical blanking covers.
+  in release 1.2). The layer path is four stages longer than in release 1.2, so the first layer pixels of a
+  frame are ready about ``W + 54`` cycles after the previous frame's last layer pixel, which the panel's
+  vertical blanking covers.
 - A base frame whose ``base_sof`` the macro held (after a hidden or late layer frame) is paced: its base
   pixels go towards the output only as fast as the output took pixels in the last five clocks, until the
   output takes on two edges in a row or a frame starts on time. The base port then sees the back-pressure
   that the panel's pace gives, instead of the output skid, and at 2:1 the frame misses no panel slot (21
-  missed in release 1.0). The frame start itself keeps the ``W + 64`` rule.
+  missed in release 1.0). The frame start itself keeps the ``W + 64`` rule. In the bench's hidden-frame runs
+  it came at ``W + 52`` at worst (release 1.2: ``W + 47``), and the tile port was refused at most 8 clocks
+  after the ``base_sof`` that ends the hidden frame (release 1.2: 8).
 - The tile stream runs at about a quarter of its peak rate on average and fills a band in bursts of eight
   beats in nine clocks. The fetch unit must deliver the layer's tiles in rotated order, one frame after
   another, with no gap in the frame sequence.

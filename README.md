@@ -5,34 +5,32 @@ as 8x8 tiles, turns it by 90 or 270 degrees in a two-bank rotation buffer, scale
 and a 6-tap horizontal polyphase filter, and blends it with a plane alpha over the base stream from the
 upstream mixer, with nine SRAM macros and about 50,000 standard cells.
 
-**Release 1.2 (commit `2f00342`) is the signed-off 1.152 GHz part.** It runs at four clocks for each pixel
-of its half of a 1440 x 3200, 120 Hz panel, and `make release-1.2` rebuilds its final layout from that
-commit. **Release 2.0, the 1.3824 GHz speed grade for 144 Hz panels (0.723 ns), is in progress on the main
-line and is not signed off.** The sections below say which commit each figure comes from: the release 1.2
-figures are from its recorded run at `d7b9797` and its release run at `2f00342`.
+**Release 2.0 (commit `0b5c54f`) is the signed-off 1.3824 GHz part** for 144 Hz panels (0.723 ns),
+and **release 1.2 (commit `2f00342`) the signed-off 1.152 GHz part** for 120 Hz panels. Each runs at four
+clocks for each pixel of its half of a 1440 x 3200 panel, and `make release-1.2` rebuilds release 1.2's
+final layout from its commit. The figures of release 2.0 below are from its release run on a clean clone
+of `0b5c54f`, and those of targets outside `make signoff` (`make compare-release`, `power-runs`,
+`hold-buffers`) from the same layout built at `a102701`, whose sign-off figures equal the release run's.
 
-<img src="doc/images/dpp_floorplan.png" width="240" alt="Floorplan of release 2.0's second full pass: bank 0 and bank 1 columns of 256x256 SRAMs, the line buffer column, and the standard cells coloured by unit">
+<img src="doc/images/dpp_floorplan.png" width="240" alt="Floorplan of release 2.0: bank 0 and bank 1 columns of 256x256 SRAMs, the line buffer column, and the standard cells coloured by unit">
 
-Floorplan of release 2.0's second full pass, 191.5 x 305.1 um: tile input orange, configuration purple,
+Floorplan of release 2.0's final layout, 191.5 x 305.1 um: tile input orange, configuration purple,
 transposer red, rotation buffer yellow, sequencer brown, vertical filter blue, horizontal filter green,
 layer FIFO teal, blend and output pink, SRAMs grey, pins as ticks on the edges. The routed layout is
 `doc/images/dpp_routed.png`; `make picture` draws both from the final layout.
 
-## Release 2.0, in progress
+## Release 2.0, the signed-off 1.3824 GHz part
 
-Release 2.0 runs the same pipe at 0.723 ns in `func` (1.3824 GHz, four clocks for each pixel of a half
-panel at 144 Hz), with the same ports, registers, status word and nine macros. Its RTL is frozen at commit
-`b2fa7ef`, and its third full pass, at that commit, ended with **SIGNOFF PASS dpp-2.0** (30 checks,
-figures recorded in `runs/signoff.csv`) and every project check passing. `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of `0bacf26` rebuilt release 1.2's layout, release 2.0 from
-synthesis to GDS and its views, and gave the same verdict with the same recorded figures and views, and
-every project check passing, in 31 min 43 s. It is not released: the outline
-goal that RTL freeze sets (die at most 58,422 um2) is not yet in the locked limits, and the run with the
-release bars is still to come. The figures below are from that run at `b2fa7ef` unless the row says
-otherwise.
+Release 2.0 runs the same pipe at 0.723 ns in `func` (1.3824 GHz), with the same ports, registers, status
+word and nine macros. Its RTL was frozen at `b2fa7ef`. The layout then took back setup margin in the tree,
+which now balances each multiplier's stage gates as a group, without an RTL change (`runs/release-2.0.rst`).
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of `0b5c54f` rebuilt release 1.2's layout and
+release 2.0 from synthesis to GDS and its views, and gave **SIGNOFF PASS dpp-2.0** with the release bars
+(31 checks, nothing pending, the record compared equal), and every project check passed, in 68 min 32 s
+(beside another run for its first 16 min).
 
 What changed from release 1.2, each change from the path classes of a placement or from a full pass
-(`runs/trial-0.723.rst`, `runs/release-2.0-first-pass.rst`):
+(`runs/trial-0.723.rst`, `runs/release-2.0-first-pass.rst`, `runs/release-2.0.rst`):
 
 - Six copies of the full flag, one for each unit of the pipe, in place of four; the bank read select kept
   once for each 32-bit slice; a copy of the transposer's ready for its 64 cell gates.
@@ -46,37 +44,39 @@ What changed from release 1.2, each change from the path classes of a placement 
   pixel meets another frame's plane alpha or coefficients.
 - An outline derived by the flow from the measured standard-cell area, at 56% and 1.6:1, with the same
   columns and the same pin order on each edge.
+- In the layout, each multiplier's stage gates on one leaf of the tree, a 15 ps setup margin in the ECO
+  rounds, and a buffer on the launch side of an end that the hold repair leaves short.
 
 The specification change was reviewed before the RTL changed (DR-31 to DR-34), and again after the trial
 (DR-35 to DR-41), in `doc/design_review.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, `func` | 0.723 ns, 26 ps uncertainty, 5% OCV | +5.8 ps, TNS 0 (TT +132.4, FF +181.1) | sign-off `slack` |
-| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps of slack at FF | +7.9 ps at FF, +17.6 ps at SS, both modes | sign-off `slack` |
-| Scan shift | 200 MHz, 8 chains within one flop | setup +2,616.3 ps at SS; 8 chains of 2,158 to 2,159 flops, 0 mismatches | sign-off `slack`, `make scan-sim` |
-| Clock skew | within 80 ps | 51.1 ps at the registers (sign-off); 63.1 ps at SS and 38.5 ps at FF over flops and SRAM clock pins | sign-off `clocks`, `make skew` |
-| Port budgets | tile 40.33%, status 35.14%, base 50.12%, output 44.94% of the period | in the constraints as shares of the period; port registers within 18.5 ps of their mean clock arrival | sign-off `sdc`, `clocks` |
-| Outline | 56% at 1.6:1; same edges and pin order as release 1.2 | die 191.48 x 305.10 um (58,422 um2), core 189.32 x 302.94 um, utilization 56.00%; ports and pin order unchanged against release 1.2 | sign-off `frozen`, `make layout-report` |
+| Setup at SS, 0.63 V, 100 C, `func` | 0.723 ns, 26 ps uncertainty, 5% OCV | +20.1 ps, TNS 0 (TT +124.8, FF +176.1); `b2fa7ef`: +5.8 | sign-off `slack` |
+| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps of slack at FF | +8.1 ps at FF, +14.2 ps at SS, both modes; 1,295 hold buffers | sign-off `slack`, `make hold-buffers` |
+| Scan shift | 200 MHz, 8 chains within one flop | setup +2,615.7 ps at SS; 8 chains of 2,158 to 2,159 flops, 0 mismatches | sign-off `slack`, `make scan-sim` |
+| Clock skew | within 80 ps | 62.1 ps at the registers (sign-off); 62.1 ps at SS and 43.2 ps at FF over flops and SRAM clock pins; SRAM clock transition 79.6 ps at SS | sign-off `clocks`, `make skew` |
+| Port budgets | tile 40.33%, status 35.14%, base 50.12%, output 44.94% of the period | in the constraints as shares of the period; port registers within 29.5 ps of their mean clock arrival (limit 36.15) | sign-off `sdc`, `clocks` |
+| Outline | die at most 58,422 um2; 56% at 1.6:1; same edges and pin order as release 1.2 | die 191.48 x 305.10 um (58,421.8 um2), core 189.32 x 302.94 um, utilization 56.05%; pin names and order equal on every edge, pins moved by up to 4.9 um | sign-off `goals`, `frozen`; `make layout-report`, `make lef-compare` |
 | Edges, layers | tile and status west, base and output east; signals M1 to M7 | 294 pins west, 68 east, 20 south; as specified | `make layout-report`, sign-off `routing` |
-| Static IR drop (estimate) | 2% per rail, macros at 4.2 and 2.4 mW | 1.02% (7.11 mV) | sign-off `ir` |
-| SLVT share | at most 28% of cells | 7.6% (4,670 of 61,715) | `make layout-report` |
-| Power on the workload (estimate) | at most 70 mW | 66.27 mW: macros 38.98 (32.4 of it the IR estimate), flops 12.85, clock 7.84, logic 6.60, leakage 1.23 of these | sign-off `power`, `goals` |
-| Pipe-enable endpoints (845) | worst slack at both corners | setup +82.9 ps at SS, +371.9 ps at FF; hold +92.4 ps at SS, +27.1 ps at FF | `make flat-timing` on the sign-off parasitics |
-| Coefficient-broadcast endpoints (1,600) | worst slack at both corners | setup +14.6 ps at SS, +307.0 ps at FF; hold +38.1 ps at SS, +16.2 ps at FF | `make flat-timing` |
-| Clock gate enables (453), SRAM inputs (2,010) | worst slack at both corners | gates: setup +41.1 ps at SS, hold +58.1 ps at FF; SRAM inputs: setup +72.5 ps at SS, hold +8.2 ps at FF | `make flat-timing` |
+| Static IR drop (estimate) | 2% per rail, macros at 4.2 and 2.4 mW | 1.03% (7.21 mV) | sign-off `ir` |
+| SLVT share | at most 28% of cells | 13.8% (8,494 of 61,707) | `make layout-report` |
+| Power on the workload (estimate) | at most 70 mW | 66.40 mW: macros 38.98 (32.4 of it the IR estimate), flops 12.86, clock 7.83, logic 6.72, leakage 1.29 of these; 55.50 mW at 0.868 ns (release 1.2: 53.1) | sign-off `power`, `goals`; `make power-runs` |
+| Pipe-enable endpoints (845) | worst slack at both corners | setup +95.7 ps at SS, +377.7 ps at FF; hold +90.2 ps at SS, +25.8 ps at FF | `make flat-timing` on the sign-off parasitics |
+| Coefficient-broadcast endpoints (1,600) | worst slack at both corners | setup +28.9 ps at SS, +316.0 ps at FF; hold +28.5 ps at SS, +12.1 ps at FF | `make flat-timing` |
+| Clock gate enables (453), SRAM clock gate enables (9), SRAM inputs (2,010) | worst slack at both corners | gates: setup +42.7 ps at SS, hold +50.0 ps at FF; SRAM gates: setup +250.1 ps at SS, hold +89.4 ps at FF; SRAM inputs: setup +103.2 ps at SS, hold +8.1 ps at FF | `make flat-timing` |
 | Sustained source rate at 2:1 | at least 1.0 pixel per clock, across band swaps | 1.8803 (release 1.2: 1.8805); lowest 1.90 over a bank swap, 13 swaps | bench `test=workload`, `make compare-release` |
 | Base latency | at most 5 cycles (limit 6) | 5 (release 1.2: 4) | `make compare-release` |
 | Frame start after a hidden layer frame | within `W + 64`; tile port refused at most 9 clocks after a `base_sof` ends one | `W + 52` at worst (release 1.2: `W + 47`); 8 clocks (8); 0 panel slots missed | `make compare-release` |
 | Function of release 1.2 | every output pixel and status word, in order | 12 of 12 bench runs equal | `make compare-release` |
-| Cells | about 50,000 (estimate) | 53,252 after synthesis, 61,715 placed, 17,268 flops | sign-off `size`, `placement` |
+| Cells | about 50,000 (estimate) | 53,252 after synthesis, 61,707 placed, 17,268 flops | sign-off `size`, `placement` |
 | Equivalence | proved | final netlist equal to the synthesized RTL; every register's next state proved against the RTL; placed netlist equal to the RTL in CI | sign-off `equiv`, `rtl`; `make equiv` |
-| DRC, LVS | clean | 0 DRC and router violations; LVS clean | sign-off `drc`, `routing`, `lvs` |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
+| DRC, LVS | clean | 0 DRC and router violations; LVS clean; global route left 3 gcell edges over capacity on M3 | sign-off `drc`, `routing`, `lvs` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 30 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 
 Figures that pass through the SRAM macros (their timing, power and the IR drop) rest on typical-only views
-and are estimates. The second full pass (`d2569a4`, before the multiplier stages were gated) also signed
-off, at 69.08 mW and +26.4 ps, and a clean clone of `227cd2c` repeated it with the same recorded figures.
+and are estimates. `doc/integration.rst` says which part and clock serve which panel, with the power of
+each. The earlier full passes are in `runs/release-2.0-first-pass.rst`.
 
 ## Release 1.2, the signed-off 1.152 GHz part
 
@@ -100,26 +100,22 @@ On the main line, `make release-1.2` rebuilds release 1.2's final layout from it
 
 Closed: the release 2.0 specification, interface and review rows (`doc/`); the trial at 0.723 ns and its
 path classes; the RTL changes, frozen at `b2fa7ef`; `make compare-release` against release 1.2 on all
-twelve runs; the outline derived from the frozen area; three full passes through sign-off, the third
-recorded with SIGNOFF PASS; the hand-off views of the third pass in `views/`.
+twelve runs; the outline goal in the limits; the setup margin at SS taken back in the tree and the ECO
+round; the release run of release 2.0 with SIGNOFF PASS; its hand-off views in `views/`, and its power
+under four bench runs at 0.723 and 0.868 ns.
 
 Open:
 
-- Release 2.0 is not released. The outline goal of RTL freeze (die at most 58,422 um2) joins the locked
-  limits first, and then a run with the release bars on a clean clone.
-- Setup at SS is +5.8 ps, between two stages of a vertical multiplier whose registers hang on two gates.
-  Hold at FF is +7.9 ps, at a tile input.
-- Skew over flops and SRAM clock pins is 63.1 ps at SS (limit 80).
-- Global route leaves 2 gcell edges over capacity on M3 and M5 (12 in the second pass, beside bank 0's pin
-  face), which detailed routing clears. Release 1.2's layout, rebuilt from its commit, has 7.
-- The placements of the frozen RTL's netlists miss by 32.5 to 74.1 ps before the tree's repair, in
-  whichever class the synthesis draw leaves slow: the fill side's ready in the third pass, 2 endpoints at
-  -74.1 ps, beyond the 5% line of the plan.
-- Three mutants were set aside by the sign-off command's own rule, without proof, and redrawn: the blend's
-  stage 2 gate enable stuck at 1 (`product_valid`, new with the cut), a line buffer's chip enable stuck at
-  1, and `state == BANKS` stuck at 1 for `pass_taps` in the sequencer, as in release 1.2.
-- No chip-level run has used the views; they are read back in a small top only (`make handoff-check`).
-- `make power-runs` and `make power-duty` have not been run on release 2.0.
+- Global route leaves 3 gcell edges over capacity on M3, each by one track, in the channel along bank 0's
+  west pin face, where the three stacked macros' read and write data run vertically. Detailed routing
+  clears them with 0 violations.
+- Three mutants fell outside the count by the sign-off command's own rule or survived it, with no test
+  written for them. Mutants 7 and 15 were set aside without proof and redrawn: each changes only a RAM's
+  idle pins, unused reads, the order of words or scan mode. Mutant 108 (`state == BANKS` stuck at 1 for
+  `pass_taps` in the sequencer) survived in the control set (19 of 20), as in release 1.2. It changes the
+  register only between passes, where no column is injected, so no port can tell.
+- No chip-level run has used the views. They are read back in a small top only (`make handoff-check`).
+- Release 2.0 at 0.868 ns has the project's own power figure (55.50 mW) but no sign-off run at that clock.
 
 ## Use
 
@@ -132,7 +128,9 @@ the commit. `make signoff` rebuilds everything from the checkout, release 1.2's 
 (`make release-1.2`, the start of the frozen check), runs the sign-off command (`signoff run
 signoff/dpp.toml`) and then the project's checks on the final files. `make compare-release` runs the
 bench's twelve runs on this RTL and on release 1.2's and compares every output pixel and status word,
-`make path-classes` groups the failing setup paths of a placement, `make power-duty` counts the SRAM and
+`make path-classes` groups the failing setup paths of a placement, `make worst-paths` the worst setup
+endpoints of the final layout by class with their clock arrivals, `make lef-compare` sets the abstract
+against release 1.2's, `make hold-buffers` counts the hold buffers of each repair, `make power-duty` counts the SRAM and
 enable duties on the workload, and `make power-runs` gives the final layout's power under several bench
 runs. The sign-off command `signoff` and SymbiYosys (`sby`) must be installed; the synthesis, layout,
 simulation and equivalence tools are listed in `tools/README.rst`.
