@@ -38,15 +38,17 @@ INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/dpp.sdc
 INPUTS_floorplan = $(SYNTH_OUT)/dpp.v constraints/dpp.sdc flow/config.mk flow/outline.py flow/pre_floorplan.tcl \
 	flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 INPUTS_place = $(STAMPS)/floorplan.hash flow/pre_global_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
-	flow/post_place.tcl flow/place_report.tcl
+	flow/post_place.tcl flow/place_report.tcl flow/spares.tcl flow/spare_check.tcl \
+	flow/pre_resize.tcl flow/post_resize.tcl flow/resize_count.tcl
 INPUTS_grt = $(STAMPS)/place.hash flow/trial_route.tcl flow/pre_global_route.tcl flow/gcell_usage.tcl \
 	scripts/layout_images.tcl scripts/congestion_map.py
-INPUTS_cts = $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl tools/tools.mk
+INPUTS_cts = $(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/spare_check.tcl flow/resize_count.tcl tools/tools.mk
 INPUTS_global_route = $(STAMPS)/cts.hash flow/pre_global_route.tcl flow/post_global_route.tcl \
-	flow/gcell_usage.tcl scripts/congestion_map.py
-INPUTS_route = $(STAMPS)/global_route.hash
-INPUTS_final = $(STAMPS)/route.hash flow/pre_final_report.tcl flow/post_final_report.tcl flow/extract_rcx.tcl
-INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl flow/extract_rcx.tcl
+	flow/gcell_usage.tcl scripts/congestion_map.py flow/spare_check.tcl flow/resize_count.tcl
+INPUTS_route = $(STAMPS)/global_route.hash flow/post_fillcell.tcl flow/spare_check.tcl
+INPUTS_final = $(STAMPS)/route.hash flow/pre_final_report.tcl flow/post_final_report.tcl flow/extract_rcx.tcl \
+	flow/spare_check.tcl
+INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl flow/extract_rcx.tcl flow/spare_check.tcl flow/resize_count.tcl
 INPUTS_handoff = $(STAMPS)/eco.hash flow/views.tcl
 
 $(STAMPS)/%.hash: FORCE
@@ -146,14 +148,14 @@ views: $(HANDOFF)/dpp.lef
 	mkdir -p views
 	cp $(addprefix $(HANDOFF)/,$(notdir $(COMMITTED_VIEWS))) views/
 
-# The abstract against release 1.2's, which make release-1.2 rebuilds: size, and along each edge the pins'
-# names, order and places
-LEF_EARLIER ?= $(R12_TREE)/views/dpp.lef
+# The abstract against release 2.0's, which make release-2.0 rebuilds: size, and along each edge the pins'
+# names, order and places. LEF_EARLIER=build/r12/views/dpp.lef compares with release 1.2's.
+LEF_EARLIER ?= $(R20_TREE)/views/dpp.lef
 LEF_CURRENT ?= views/dpp.lef
 
 .PHONY: lef-compare
 lef-compare:
-	@test -f $(LEF_EARLIER) || { echo "no $(LEF_EARLIER): make release-1.2 first"; exit 1; }
+	@test -f $(LEF_EARLIER) || { echo "no $(LEF_EARLIER): make release-2.0 first"; exit 1; }
 	python3 scripts/lef_compare.py $(LEF_EARLIER) $(LEF_CURRENT)
 
 # Read-back of the committed views as a chip would use them, each part in a session of its own: the
@@ -224,6 +226,20 @@ ci-flow: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
 	cp $(RESULTS)/3_place.def $(FLOW_OUT)/placed.def
 	@echo "placed DEF for the early sign-off run: $(FLOW_OUT)/placed.def"
+
+# The spare check, seen to pass on a layout and to fail on it with one spare removed. The flow runs the check
+# after every stage.
+SPARE_LAYOUT ?= $(RESULTS)/3_place.odb
+SPARE_REMOVED ?= spare_config_0_nand2_1
+
+.PHONY: spare-check-test
+spare-check-test:
+	@test -f $(SPARE_LAYOUT) || { echo "no layout $(SPARE_LAYOUT)"; exit 1; }
+	@mkdir -p build/spare_check
+	@$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/spare_check_test.tcl) RUN_LOG_NAME_STEM=spare_check_test \
+		LOG_DIR=$(abspath build/spare_check) LAYOUT=$(abspath $(SPARE_LAYOUT)) SPARE_REMOVED=$(SPARE_REMOVED) \
+		SPARE_CHECK=$(abspath flow/spare_check.tcl) > /dev/null 2>&1; status=$$?; \
+	grep -E '^(spare_check|Error)' build/spare_check/spare_check_test.log; exit $$status
 
 # Equivalence of the placed netlist, scan flops swapped and chains stitched, with the RTL. scan_out is
 # taken off both sides, since the RTL ties it low and the layout drives it from the chains.
@@ -570,8 +586,8 @@ prove-enables:
 	done; \
 	if [ $$status -ne 0 ]; then echo "prove-enables: FAIL"; fi; exit $$status
 
-# Release 1.2's final layout, rebuilt from its own commit in a folder of its own. It is the start of the
-# sign-off's frozen check, which holds release 2.0 to its ports and pin order.
+# Release 1.2's final layout, rebuilt from its own commit in a folder of its own. It was the start of the
+# sign-off's frozen check for release 2.0, which held it to release 1.2's ports and pin order.
 R12_COMMIT := 2f00342
 R12_TREE := build/r12
 R12_DEF := $(R12_TREE)/build/flow/final/dpp.def
@@ -584,6 +600,21 @@ $(R12_DEF):
 	mkdir -p $(R12_TREE)
 	git archive $(R12_COMMIT) | tar -x -C $(R12_TREE)
 	$(MAKE) --no-print-directory -C $(R12_TREE) eco > $(R12_TREE).log 2>&1 || { tail -20 $(R12_TREE).log; exit 1; }
+
+# Release 2.0's final layout, rebuilt the same way. It is the start of the sign-off's frozen check, which
+# holds release 2.1 to its ports, pins, pin order and outline.
+R20_COMMIT := 0b5c54f
+R20_TREE := build/r20
+R20_DEF := $(R20_TREE)/build/flow/final/dpp.def
+
+.PHONY: release-2.0
+release-2.0: $(R20_DEF)
+
+$(R20_DEF):
+	rm -rf $(R20_TREE)
+	mkdir -p $(R20_TREE)
+	git archive $(R20_COMMIT) | tar -x -C $(R20_TREE)
+	$(MAKE) --no-print-directory -C $(R20_TREE) eco > $(R20_TREE).log 2>&1 || { tail -20 $(R20_TREE).log; exit 1; }
 
 # Sign-off: every stage to the final GDS and hand-off views, then the sign-off command and our own checks
 # on the final files. Every check runs, and the target fails if any of them fails. flat-timing and
@@ -598,7 +629,7 @@ SIGNOFF_CONFIG := signoff/dpp.toml
 SIGNOFF_OUT := build/signoff/dpp
 
 .PHONY: signoff
-signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R12_DEF)
+signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)

@@ -62,8 +62,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Spare islands made after global placement (spares.tcl): about 1.5% of the placed cells
+export DPP_SPARE_ISLANDS = 64
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # Clock tree
@@ -87,6 +91,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # Repair at global route runs in the hook, so that its hold repair takes HOLD_REPAIR_ARGS.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fillcell.tcl
 # Hold at global route is repaired to the uncertainty alone, with no margin on top. The estimate there reads
 # hold a few ps under the extraction (macro inputs about 10 ps), and the ECO round adds the margin on the
 # extracted wires.

@@ -30,6 +30,8 @@ proc describe {figures} {
     format "setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $setup $hold $slews $caps
 }
 
+source [file join [file dirname [info script]] resize_count.tcl]
+
 # Inputs that reach logic with no buffer of their own
 source [file join [file dirname [info script]] port_buffers.tcl]
 
@@ -155,8 +157,10 @@ while {1} {
     }
     remove_fillers
     global_route -start_incremental
+    set before [dpp_masters]
     repair_design_helper
     repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+    dpp_resized eco_$round $before $::env(SETUP_SLACK_MARGIN)
     puts "eco.tcl: round $round: [dpp_pad_hold_ends] ends padded on the launch side"
     dpp_buffer_inputs
 
@@ -212,6 +216,11 @@ set unbuffered [lmap bterm [dpp_unbuffered_inputs] { $bterm getName }]
 if {[llength $unbuffered]} {
     error "eco.tcl: inputs still unbuffered after the round: $unbuffered"
 }
+
+# Spares after the ECO rounds
+source [file join [file dirname [info script]] spare_check.tcl]
+file copy -force $::env(ROUTED_DIR)/spares.tsv $::env(RESULTS_DIR)/spares.tsv
+dpp_check_spares "ECO round"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -278,7 +278,10 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(DPP_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] resize_count.tcl]
+set before [dpp_masters]
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+dpp_resized post_tree $before [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 source [file join [file dirname [info script]] port_buffers.tcl]
 dpp_buffer_inputs
 detailed_placement
@@ -297,3 +300,7 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 >> $report
+
+# Spares after the tree and its repair
+source [file join [file dirname [info script]] spare_check.tcl]
+dpp_check_spares "clock tree"

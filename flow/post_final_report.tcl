@@ -23,3 +23,7 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout c
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "post_final_report.tcl: slacks in $report"
+
+# Spares in the final database
+source [file join [file dirname [info script]] spare_check.tcl]
+dpp_check_spares "final"

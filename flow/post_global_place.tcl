@@ -1,4 +1,4 @@
-# Placement guides off, any input the port buffering missed, then the scan chains
+# Placement guides off, any input the port buffering missed, the spare islands, then the scan chains
 
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
@@ -14,4 +14,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 source [file join [file dirname [info script]] port_buffers.tcl]
 dpp_buffer_inputs
 
+# Spare islands, before the chains so that their flops join them
+source [file join [file dirname [info script]] spares.tcl]
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
+dpp_check_spares "global placement" -enable_open 1

@@ -1,20 +1,19 @@
-# Release 2.0: release 1.2's function as the 1.3824 GHz speed grade, in a new outline with the same pin order
+# Release 2.1: release 2.0 laid out again with spare islands for metal-only changes
 
 include = "signoff/dpp.limits.toml"
 design = "design.json"
-name = "dpp-2.0"
+name = "dpp-2.1"
 
 [files]
 synth = "build/synth/dpp.v"
 def = "build/flow/final/dpp.def"
 gds = "build/flow/final/dpp.gds"
 
-# The speed grade keeps release 1.2's ports and the order of the pins along each edge, while the outline
-# and the pin places follow the new area. Release 1.2's final layout is rebuilt from its commit by make
-# (target release-1.2).
+# Release 2.1 takes release 2.0's place in the chip, so its ports, pins, pin order and outline are release
+# 2.0's. Release 2.0's final layout is rebuilt from its commit by make (target release-2.0).
 [frozen]
-start = "build/r12/build/flow/final/dpp.def"
-keep = ["ports", "pin_order"]
+start = "build/r20/build/flow/final/dpp.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Modes
 
