@@ -21,9 +21,15 @@ LAYPNR_CTS_ARGS = -buf_list {$$(CTS_BUF_LIST)} -max_skew $$(DPP_CLOCK_SKEW)
 # HOLD_REPAIR_ARGS. After the tree it took the hold buffers from 5,076 to 2,846, and at global route from
 # 3,892 to 1,601 on the same tree.
 LAYPNR_HOLD_ARGS = -hold_missed_only
+# After the tree, -skip_last_gasp as well. In release 2.0 the repair's last gasp (RSZ-9940) answered a
+# 1.2 ps miss on placement parasitics, left by hold repair, by resizing 9,802 cells (7,607 of them to a
+# lower Vt, SLVT 7.6% to 13.8%), while routing gains 20 ps or more on those estimates and the ECO round
+# keeps its own 15 ps margin on the extracted wires.
+LAYPNR_POST_CTS_ARGS = $(LAYPNR_HOLD_ARGS) -skip_last_gasp
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath build/flow) \
-	OPENROAD_EXE=$(LAYPNR) CTS_ARGS='$(LAYPNR_CTS_ARGS)' HOLD_REPAIR_ARGS='$(LAYPNR_HOLD_ARGS)'
+	OPENROAD_EXE=$(LAYPNR) CTS_ARGS='$(LAYPNR_CTS_ARGS)' HOLD_REPAIR_ARGS='$(LAYPNR_HOLD_ARGS)' \
+	POST_CTS_REPAIR_ARGS='$(LAYPNR_POST_CTS_ARGS)'
 
 # A script of our own in the flow's setting: $(FLOW_RUN) RUN_SCRIPT=FILE RUN_LOG_NAME_STEM=NAME
 FLOW_RUN = $(FLOW_MAKE) run
