@@ -280,7 +280,7 @@ read_sdc $::env(DPP_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] resize_count.tcl]
 set before [dpp_masters]
-repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing_helper {*}$::env(POST_CTS_REPAIR_ARGS)
 dpp_resized post_tree $before [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 source [file join [file dirname [info script]] port_buffers.tcl]
 dpp_buffer_inputs
