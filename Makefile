@@ -616,6 +616,43 @@ $(R20_DEF):
 	git archive $(R20_COMMIT) | tar -x -C $(R20_TREE)
 	$(MAKE) --no-print-directory -C $(R20_TREE) eco > $(R20_TREE).log 2>&1 || { tail -20 $(R20_TREE).log; exit 1; }
 
+# Digest of the final layout's base: the DEF's components and the GDS layers below V1. A metal-only
+# change is drawn on a layout rebuilt from the release's commit, so it checks that rebuild against the
+# digest committed at the release before it edits anything. Both targets read the files as they stand.
+BASE_DIGEST ?= views/dpp_base.digest
+DIGEST_DEF ?= $(FINAL)/dpp.def
+DIGEST_GDS ?= $(FINAL)/dpp.gds
+DIGEST_TEST_OUT := build/base_digest_test
+
+.PHONY: base-digest base-digest-check base-digest-test
+base-digest:
+	python3 scripts/base_digest.py write $(FINAL)/dpp.def $(FINAL)/dpp.gds $(BASE_DIGEST)
+
+base-digest-check:
+	python3 scripts/base_digest.py check $(DIGEST_DEF) $(DIGEST_GDS) $(BASE_DIGEST)
+
+# The check against a digest of the same layout, then with one standard cell moved by one site in a copy
+# of the DEF, then in a copy of the GDS, then with the GDS missing. A moved cell must fail as a
+# difference (exit 1) and a missing file as an error (exit 2).
+base-digest-test:
+	@rm -rf $(DIGEST_TEST_OUT)
+	@mkdir -p $(DIGEST_TEST_OUT)
+	python3 scripts/base_digest.py write $(DIGEST_DEF) $(DIGEST_GDS) $(DIGEST_TEST_OUT)/dpp_base.digest
+	python3 scripts/move_cell.py $(DIGEST_DEF) $(DIGEST_GDS) $(DIGEST_TEST_OUT)/moved.def $(DIGEST_TEST_OUT)/moved.gds
+	@status=0; \
+	for case in "0 unchanged $(DIGEST_DEF) $(DIGEST_GDS)" \
+		"1 moved-in-DEF $(DIGEST_TEST_OUT)/moved.def $(DIGEST_GDS)" \
+		"1 moved-in-GDS $(DIGEST_DEF) $(DIGEST_TEST_OUT)/moved.gds" \
+		"2 missing-GDS $(DIGEST_DEF) $(DIGEST_TEST_OUT)/missing.gds"; do \
+		set -- $$case; \
+		echo "== $$2: $$3 $$4"; \
+		python3 scripts/base_digest.py check $$3 $$4 $(DIGEST_TEST_OUT)/dpp_base.digest; result=$$?; \
+		if [ $$result -eq $$1 ]; then echo "$$2: exit $$result as expected"; \
+		else echo "$$2: exit $$result, expected $$1"; status=1; fi; \
+	done; \
+	rm -f $(DIGEST_TEST_OUT)/moved.def $(DIGEST_TEST_OUT)/moved.gds; \
+	if [ $$status -ne 0 ]; then echo "base-digest-test: FAIL"; else echo "base-digest-test: PASS"; fi; exit $$status
+
 # Sign-off: every stage to the final GDS and hand-off views, then the sign-off command and our own checks
 # on the final files. Every check runs, and the target fails if any of them fails. flat-timing and
 # handoff-check read the parasitics of the sign-off run, so they come after it. Not run in CI. The
