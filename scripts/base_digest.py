@@ -271,8 +271,7 @@ def describe(key, expected, found):
     if len(old) == 2 and len(new) == 2:
         if old[0] != new[0]:
             return f"{key}: {old[0]} in the digest, {new[0]} now ({int(new[0]) - int(old[0]):+d})"
-        cause = next(text for prefix, text in CAUSES.items() if key.startswith(prefix))
-        return f"{key}: {old[0]} in both, listing differs ({cause})"
+        return f"{key}: {old[0]} in both, listing differs"
     return f"{key}: {expected} in the digest, {found} now"
 
 
@@ -283,6 +282,9 @@ def check(items, def_path, gds_path, digest_path):
     inputs = f"{os.path.basename(def_path)} and {os.path.basename(gds_path)}"
     for line in differ:
         print(f"  {line}")
+    for prefix, cause in CAUSES.items():
+        if any(line.startswith(prefix) and line.endswith("listing differs") for line in differ):
+            print(f"  {prefix}: an equal count with another listing means that {cause}")
     if differ:
         parts = sorted({line.split(".")[0] for line in differ})
         print(f"base_digest.py: FAIL, {inputs} differ from {digest_path} in {len(differ)} of {len(keys)} items"
