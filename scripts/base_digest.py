@@ -51,7 +51,7 @@ def read_components(path):
     entries = []
     entry = []
     inside = False
-    with open(path, errors="strict") as stream:
+    with open(path) as stream:
         for line in stream:
             words = line.split()
             if not words:
@@ -77,8 +77,9 @@ def read_components(path):
                     entry.append(word)
         else:
             raise InputError(f"{path} has no complete COMPONENTS section")
+    with open(path, "rb") as stream:
         stream.seek(max(0, os.path.getsize(path) - 4096))
-        if "END DESIGN" not in stream.read():
+        if b"END DESIGN" not in stream.read():
             raise InputError(f"{path} does not end with END DESIGN")
     if units is None:
         raise InputError(f"{path} has no UNITS")
