@@ -322,3 +322,38 @@ latency budgets as measured.
      - minor
      - Fixed: the integration notes give release 2.0's budgets, drop and power from the first full pass, the flop count is the synthesized one, and the table counts every class
      - This review
+   * - DR-42
+     - The release 2.2 flag was to be set from the blend's ``hide``. In the bench's window run, a 32 x 16 layer at (30,14) over 48 x 24 base frames is cut at the bottom, so ``hide`` rises and the flag is set for an ordinary clip, while a layer at (50,2), wholly right of the 48-pixel lines, ends before the next ``base_sof``, so ``hide`` stays 0 for a frame of which nothing was shown. ``hide`` is also a level that lasts until the end mark is dropped
+     - high
+     - The flag is ``unseen``, set when a layer frame with ``layer_enable`` 1 ends with none of its pixels blended. A bit in the blend, set on a covered pop and cleared at the frame start, signals the set for one cycle at the next frame start when it is 0. This belongs to release 2.2
+     - Release 2.2, not built yet: bench runs with windows wholly right of, below and inside the base frame, a bottom clip and a disabled layer
+   * - DR-43
+     - A metal change is drawn on release 2.1 rebuilt from its commit. If one legalization move differs in the rebuild, the new wires go to cell places that are not on the wafer, and ``frozen`` with ``base_layers`` still passes, because it compares against the same rebuild
+     - high
+     - At release a digest of the final DEF's components (names, masters, places, orientations, fill) and of the GDS base layers is committed with its generator, and the metal-only ECO stage checks the rebuilt base against it before it edits anything
+     - ``make base-digest-test`` (one cell moved in the DEF, one in the GDS, both fail), and the check at the start of ``make metal-eco``
+   * - DR-44
+     - The locked bench reads ``STATUS`` in its window run with bit 4 unmasked and expects 0, and the comparison with release 1.2 compares every status word, so release 2.2's RTL would fail both
+     - minor
+     - The bench is unlocked for release 2.2 and locked again once it passes on the new RTL, and the comparison with release 1.2 masks ``STATUS[4]`` only. This belongs to release 2.2
+     - Release 2.2's bench and ``make compare-release``, not built yet
+   * - DR-45
+     - A trial with two gates in one island proves little. The router also moves neighbouring wires and clock trunks, ``base_layers`` sees no wires, and a metal-only change cannot add hold buffers
+     - minor
+     - The trial links a spare flop beside the blend's window-test registers with spare gates beside the configuration registers across the macro columns. It must pass ``frozen`` with ``base_layers``, ``slack`` and ``clocks`` (hold at least 6 ps at FF), and the changed layers and any moved clock wiring are listed
+     - The metal-only ECO trial in the release 2.1 run record
+   * - DR-46
+     - Read literally, "inputs tied" leaves the spare flops off the chains, because the stitcher takes only scan flops whose ``SI`` is open and ``SE`` is connected only on the flops that the swap makes. The scan flop has only ``QN``, which is the chain link
+     - minor
+     - A spare flop has ``CLK`` on ``clk`` before the tree, ``SE`` on ``scan_en`` and only ``D`` tied, and ``SI`` is left for the stitcher, which runs after the spare stage. A change that uses the flop rewires ``D`` and adds loads on ``QN``
+     - ``make scan-sim`` and the chain lengths with the spares in, and the spare check after every stage of the flow
+   * - DR-47
+     - The plan asked for release 2.0's margins or better and also for +15 ps and 6 ps, while release 2.0 had +20.1 and +8.1 ps
+     - minor
+     - The bars are stated once. Setup must be at least +15 ps at SS and hold at least 6 ps at FF in both modes
+     - Sign-off ``slack``
+   * - DR-48
+     - Spare cells serve no function in release 2.1, against the requirement that every cell serves the function
+     - minor
+     - The specification gives the reason. The spares are kept for metal-only changes of the taped-out block, and they are counted and reported apart from the function's cells
+     - ``make spare-report`` in the release 2.1 run record

@@ -360,6 +360,57 @@ straps on M8 and M9, with M9 as the block's supply pins. Signals stay on M1 to M
 release 1.2's estimates of 3.5 and 2 mW at 1.152 GHz, taken at the same energy per cycle at 1.3824 GHz. A
 chip that places this block shares its own drop budget with it, since the two drops add.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the base layers carry spare cells, so that a functional change after tape-out can be made
+in the metal and via layers alone. The spares serve no function of the block. We keep every one of them for
+metal-only changes of the taped-out block, and they are counted and reported apart from the function's
+cells. They are grouped in islands of fifteen cells, about 1.6 um2 each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cell
+     - Count
+     - Connection
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - ``CLK`` on ``clk`` as an ungated sink of the tree, ``SE`` on ``scan_en``, ``SI`` and ``QN`` on a scan chain, ``D`` tied low
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Inputs tied, output open
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - Inputs tied, output open
+   * - ``INVx1``
+     - 2
+     - Input tied, output open
+   * - ``BUFx3``
+     - 1
+     - Input tied, output open. It is the drive most used on release 2.0's buffered nets of 40 to 60 um
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - The island's own ties, high for the NAND, AND, AOI, inverter and buffer inputs and low for the rest
+
+All spares are RVT. The gates and ties are ``dont_touch``, so repair and sizing leave them. The flop is not,
+because the tree builder rejects a ``dont_touch`` sink, so the flow checks after every stage that each spare
+is still in place and connected only to its ties, the clock and the scan chain. A metal-only change that uses
+a flop rewires its ``D`` and adds loads on its ``QN``, and leaves the tree and the chains as they are.
+
+The flow makes the islands after global placement. It finds each unit's region from where its registers
+stand and lays a regular grid of points over the standard-cell area. A point belongs to the unit with the
+most registers around it. Every point of the control units (configuration, sequencer, tile input,
+transposer, blend, output and layer FIFO) and of the rotation buffer's registers takes an island, and every
+second point of the two filters, whose multiplier arrays are regular. A unit left without a point gets one
+near the centre of its registers. No island stands over or beside a macro column, in the channels above and
+below the columns, or within 12 um of a macro's pin face, where release 2.0's global route is at capacity.
+The pitch is chosen so that there are about 64 islands, about 1.5% of the placed cells and under 1% of the
+standard-cell area, and every standard cell should lie within 30 um of an island. The detailed placer then
+legalizes the islands with the rest. The spare flops join the eight scan chains like every other flop, so the
+chains still differ by one flop at most.
+
 Clocking
 --------
 
