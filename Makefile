@@ -294,6 +294,7 @@ worst-paths:
 
 # Checks of our own beyond the sign-off command. Each fails when it cannot run.
 .PHONY: bench-run gated-reset power-duty compare-release xcheck scan-sim layout-report skew flat-timing
+.PHONY: spare-report spare-report-broken
 
 DEF ?= $(FINAL)/dpp.def
 LAYOUT = $(or $(ODB),$(DEF))
@@ -493,6 +494,37 @@ $(POWER_OUT)/%.saif: $(POWER_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL
 layout-report:
 	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
 	python3 scripts/layout_report.py $(DEF) flow/config.mk
+
+# Spare islands of a layout by unit and kind, their share of the cells and the core, and the largest
+# distance from a cell to the nearest island. It reads a placed DEF as well as the final one.
+SPARE_OUT := build/spare_report
+
+spare-report:
+	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
+	python3 scripts/spare_report.py $(DEF) flow/config.mk --out $(SPARE_OUT)
+
+# The spare report on three broken copies of DEF, each of which it must refuse: no spares at all, an
+# island without its second NAND2, and an island whose XOR2 has another master
+SPARE_BROKEN := $(SPARE_OUT)/broken
+
+spare-report-broken:
+	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
+	@mkdir -p $(SPARE_BROKEN)
+	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} !(inside && /^ *- spare_/)' $(DEF) > $(SPARE_BROKEN)/no_spares.def
+	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} \
+		inside && !done && /^ *- spare_[a-z_]+_[0-9]+_nand2_1 /{done=1; print "removed " $$2 > "/dev/stderr"; next} 1' \
+		$(DEF) > $(SPARE_BROKEN)/missing_cell.def
+	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} \
+		inside && !done && /^ *- spare_[a-z_]+_[0-9]+_xor2 XOR2x1_ASAP7_75t_R /{done=1; sub(/XOR2x1_/, "XOR2x2_"); \
+		print "changed " $$2 " to " $$3 > "/dev/stderr"} 1' $(DEF) > $(SPARE_BROKEN)/wrong_master.def
+	@status=0; for case in no_spares missing_cell wrong_master; do \
+		echo "== $$case"; \
+		if python3 scripts/spare_report.py $(SPARE_BROKEN)/$$case.def flow/config.mk --out $(SPARE_BROKEN)/$$case; then \
+			echo "spare-report-broken: $$case passed, but it must fail"; status=1; \
+		else \
+			echo "spare-report-broken: $$case failed, as it must"; \
+		fi; \
+	done; rm -f $(SPARE_BROKEN)/*.def; exit $$status
 
 # Clock skew and insertion delay at both corners, each in a session of its own, on the final layout and
 # its extraction. With SKEW_SPEF= the parasitics are estimated from placement (CORNER in a file name

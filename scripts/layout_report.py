@@ -87,7 +87,9 @@ def read_routes(path, routing_layers, tech_vias):
     return nets, unread
 
 
-def check_utilization(report, design, masters, core):
+def utilization(design, masters, core):
+    """Share of the core under cells, taps, buffers, tree and macros, the area of the standard cells besides
+    the taps, and masters without a LEF."""
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     cells = 0.0
@@ -102,7 +104,11 @@ def check_utilization(report, design, masters, core):
         used += master["width"] * master["height"]
         if not component["master"].startswith(("TAPCELL", "fakeram")):
             cells += master["width"] * master["height"]
-    share = used / core_area
+    return used / core_area, core_area, cells, missing
+
+
+def check_utilization(report, design, masters, core):
+    share, core_area, cells, missing = utilization(design, masters, core)
     low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
     report.check("utilization", not missing and low <= share <= high,
                  "%.2f%% of the %.0f um2 core (cells, taps, buffers, tree and macros; target %.0f%%, %.0f to %.0f%%), "
