@@ -209,6 +209,16 @@ picture:
 		test $$(stat -c %s $$image) -lt 300000 || { echo "$$image is 300 KB or more"; rm $$image; exit 1; }; \
 	done
 
+# The floorplan with the spare islands coloured by unit, from DEF as it stands
+SPARE_PICTURE := doc/images/dpp_spares.png
+
+.PHONY: spare-picture
+spare-picture:
+	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
+	@mkdir -p $(dir $(SPARE_PICTURE))
+	python3 scripts/spare_picture.py --def $(DEF) --image $(SPARE_PICTURE) --width 480
+	@test $$(stat -c %s $(SPARE_PICTURE)) -lt 300000 || { echo "$(SPARE_PICTURE) is 300 KB or more"; rm $(SPARE_PICTURE); exit 1; }
+
 # Where the SRAM clock gates, their column buffers and their enable registers stand in the final layout
 GATE_PICTURE := doc/images/dpp_gates.png
 
