@@ -513,21 +513,26 @@ spare-report:
 	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
 	python3 scripts/spare_report.py $(DEF) flow/config.mk --out $(SPARE_OUT)
 
-# The spare report on three broken copies of DEF, each of which it must refuse: no spares at all, an
-# island without its second NAND2, and an island whose XOR2 has another master
+# The spare report on four broken copies of DEF, each of which it must refuse: no spares at all, an
+# island without its second NAND2, an island whose XOR2 has another master, and no island in the output
+# stage's region. DEF must have spares, or there is nothing to break.
 SPARE_BROKEN := $(SPARE_OUT)/broken
 
 spare-report-broken:
 	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
 	@mkdir -p $(SPARE_BROKEN)
-	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} !(inside && /^ *- spare_/)' $(DEF) > $(SPARE_BROKEN)/no_spares.def
+	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} inside && /^ *- spare_/{removed++; next} 1; \
+		END{print "removed " removed + 0 " spare cells" > "/dev/stderr"; exit !removed}' $(DEF) > $(SPARE_BROKEN)/no_spares.def
 	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} \
-		inside && !done && /^ *- spare_[a-z_]+_[0-9]+_nand2_1 /{done=1; print "removed " $$2 > "/dev/stderr"; next} 1' \
-		$(DEF) > $(SPARE_BROKEN)/missing_cell.def
+		inside && !done && /^ *- spare_[a-z_]+_[0-9]+_nand2_1 /{done=1; print "removed " $$2 > "/dev/stderr"; next} 1; \
+		END{exit !done}' $(DEF) > $(SPARE_BROKEN)/missing_cell.def
 	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} \
 		inside && !done && /^ *- spare_[a-z_]+_[0-9]+_xor2 XOR2x1_ASAP7_75t_R /{done=1; sub(/XOR2x1_/, "XOR2x2_"); \
-		print "changed " $$2 " to " $$3 > "/dev/stderr"} 1' $(DEF) > $(SPARE_BROKEN)/wrong_master.def
-	@status=0; for case in no_spares missing_cell wrong_master; do \
+		print "changed " $$2 " to " $$3 > "/dev/stderr"} 1; \
+		END{exit !done}' $(DEF) > $(SPARE_BROKEN)/wrong_master.def
+	awk '/^COMPONENTS /{inside=1} /^END COMPONENTS/{inside=0} inside && /^ *- spare_out_/{removed++; next} 1; \
+		END{print "removed " removed + 0 " spare cells of out" > "/dev/stderr"; exit !removed}' $(DEF) > $(SPARE_BROKEN)/bare_unit.def
+	@status=0; for case in no_spares missing_cell wrong_master bare_unit; do \
 		echo "== $$case"; \
 		if python3 scripts/spare_report.py $(SPARE_BROKEN)/$$case.def flow/config.mk --out $(SPARE_BROKEN)/$$case; then \
 			echo "spare-report-broken: $$case passed, but it must fail"; status=1; \

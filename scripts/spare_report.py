@@ -73,6 +73,10 @@ def read_spares(design):
         missing = [role for role in ROLES if role not in cells]
         if missing:
             problems.append("spare_%s_%d lacks %s" % (unit, number, " ".join(missing)))
+    if islands:
+        bare = [unit for unit in UNITS if not any(key[0] == unit for key in islands)]
+        if bare:
+            problems.append("no island in the region of %s" % " ".join(bare))
     return islands, problems
 
 
@@ -130,7 +134,8 @@ def main():
     if problems:
         for problem in problems[:20]:
             print("FAIL: " + problem)
-        print("FAIL: %s: %d %s with the spares" % (args.def_file, len(problems), "problem" if len(problems) == 1 else "problems"))
+        noun = "problem" if len(problems) == 1 else "problems"
+        print("FAIL: %s: %d %s with the spares" % (args.def_file, len(problems), noun))
         return 1
 
     spare_cells = {cell: key for key, cells in islands.items() for cell in cells.values()}
@@ -160,14 +165,14 @@ def main():
                 + [totals["cells"], "%.2f" % totals["area"], totals["registers"]])
     header = ["unit", "islands"] + KINDS + ["spare_cells", "spare_area_um2", "registers"]
 
-    # Share of the standard cells: every placed cell of the kit's libraries, spares included, taps, fill and decap not
+    # Shares of the cells and the core
     spare_count = len(spare_cells)
     spare_area = sum(area(name) for name in spare_cells)
     standard_area = sum(area(name) for name in standard)
     share, core_area, _, _ = utilization(design, masters, core)
     share_without = share - spare_area / core_area
 
-    # Reach: each other standard cell's centre to the nearest island's centre, in a straight line
+    # Distance to the nearest island
     centres = island_centres(islands, design, masters)
     logic = [name for name in standard if name not in spare_cells]
     points = numpy.array([[(box[0] + box[2]) / 2, (box[1] + box[3]) / 2]
@@ -184,8 +189,9 @@ def main():
     keys = sorted(islands)
     far_island = "spare_%s_%d" % keys[nearest[farthest]]
     percentile = float(numpy.percentile(distances, 95))
+    beyond = int(numpy.count_nonzero(distances >= REACH_AIM))
 
-    # Report
+    # Tables
     print("spare_report: %s" % args.def_file)
     print()
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
@@ -217,6 +223,7 @@ def main():
         ("reach_max_island", far_island, ""),
         ("reach_p95_um", "%.2f" % percentile, ""),
         ("reach_aim_um", "%.0f" % REACH_AIM, "the largest reach should be under it"),
+        ("reach_beyond_aim_cells", beyond, ""),
     ]
     print("%d islands, %d spare cells: %.2f%% of %d standard cells (taps, fill and decap not counted)"
           % (len(islands), spare_count, 100 * spare_count / len(standard), len(standard)))
@@ -230,6 +237,7 @@ def main():
           % (distances[farthest], far_cell, components[logic[farthest]]["master"], points[farthest][0],
              points[farthest][1], far_island, percentile, REACH_AIM,
              "met" if distances[farthest] < REACH_AIM else "not met"))
+    print("  %d cells (%.2f%%) at %.0f um or more" % (beyond, 100 * beyond / len(logic), REACH_AIM))
 
     os.makedirs(args.out, exist_ok=True)
     write_table(os.path.join(args.out, "units.tsv"), header, rows)
