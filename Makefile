@@ -704,7 +704,7 @@ base-digest-test:
 # on the final files. Every check runs, and the target fails if any of them fails. flat-timing and
 # handoff-check read the parasitics of the sign-off run, so they come after it. Not run in CI. The
 # sign-off command has a line of its own, so that make -n only prints it.
-SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report skew flat-timing handoff-check lef-compare
+SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report spare-report skew flat-timing handoff-check lef-compare
 SIGNOFF_FAILED := build/signoff/failed.txt
 # Cores of the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_CORES ?= 8

@@ -44,6 +44,10 @@ step prove-enables make prove-enables
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow
 
+# Spare islands of the placed layout, their check seen to fail with one spare removed, and their report
+# seen to refuse broken copies
+step spares bash -c 'make spare-check-test && make spare-report DEF=build/flow/placed.def && make spare-report-broken DEF=build/flow/placed.def'
+
 # Placed netlist against the RTL
 step equivalence make equiv
 
