@@ -633,6 +633,26 @@ prove-enables:
 	done; \
 	if [ $$status -ne 0 ]; then echo "prove-enables: FAIL"; fi; exit $$status
 
+# Mutant 108 of the control set, pass_taps of the sequencer loaded on every enabled cycle, against the design
+# by induction on the sequencer and vertical filter together (tests/formal/mutant108.sby). MUTANT108_TASK=control
+# runs the same miter on a mutant whose change reaches the ports and expects FAIL, and reach covers a filtered
+# column and the two tap fields apart.
+MUTANT108_TASK := prove
+
+.PHONY: prove-mutant108
+prove-mutant108:
+	@mkdir -p $(FORMAL_OUT)
+	@run=$(abspath $(FORMAL_OUT))/mutant108_$(MUTANT108_TASK); start=$$(date +%s); \
+	(cd tests/formal && timeout 1800 sby -f -d $$run mutant108.sby $(MUTANT108_TASK)) > $$run.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
+	result=$$(sed -nE 's/.*DONE \(([A-Z]+), rc=[0-9]+\).*/\1/p' $$run.log | tail -n 1); \
+	expected=$$(if [ $(MUTANT108_TASK) = control ]; then echo FAIL; else echo PASS; fi); \
+	engine=$$(sed -nE 's/.*summary: engine_0 \(([^)]*)\).*/\1/p' $$run.log | head -n 1); \
+	method=$$(sed -nE 's/.*summary: +(successful proof by [a-z-]+|failed assertion [^ ]+ at +step [0-9]+).*/\1/p' $$run.log | head -n 1); \
+	depth=$$(sed -nE 's/^depth ([0-9]+)/\1/p' $$run/config.sby 2>/dev/null); \
+	echo "prove-mutant108 $(MUTANT108_TASK): $${result:-ERROR} (expected $$expected), $$engine, depth $$depth, $${method:+$$method, }$$seconds s"; \
+	test "$$result" = "$$expected"
+
 # Release 1.2's final layout, rebuilt from its own commit in a folder of its own. It was the start of the
 # sign-off's frozen check for release 2.0, which held it to release 1.2's ports and pin order.
 R12_COMMIT := 2f00342
