@@ -41,6 +41,10 @@ step gated-reset make gated-reset
 # Each SRAM access inside its clock enable, proved on the rotation buffer and the vertical filter
 step prove-enables make prove-enables
 
+# Mutant 108 of the sequencer equal to the design at every port, and the same miter failing on a mutant
+# that reaches the ports
+step prove-mutant108 bash -c 'make prove-mutant108 && make prove-mutant108 MUTANT108_TASK=control'
+
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow
 
