@@ -55,3 +55,17 @@ dpp-2.0,setup_slack_ns,0.020054
 dpp-2.0,synth_cells,53252
 dpp-2.0,timed_endpoints,74129
 dpp-2.0,wire_length_um,762108
+dpp-2.1,bench_source_pixels_per_clock,1.8803
+dpp-2.1,cell_area_um2,11027
+dpp-2.1,core_area_um2,57353.8
+dpp-2.1,die_area_um2,58421.8
+dpp-2.1,excepted_endpoints,12
+dpp-2.1,exceptions,7
+dpp-2.1,hold_slack_ns,0.007786
+dpp-2.1,max_delays_ns,17.169
+dpp-2.1,period_ns,0.723
+dpp-2.1,power_mw,66.313
+dpp-2.1,setup_slack_ns,0.019621
+dpp-2.1,synth_cells,53252
+dpp-2.1,timed_endpoints,74263
+dpp-2.1,wire_length_um,762597
