@@ -148,6 +148,49 @@ views: $(HANDOFF)/dpp.lef
 	mkdir -p views
 	cp $(addprefix $(HANDOFF)/,$(notdir $(COMMITTED_VIEWS))) views/
 
+# Metal-only change with the spare cells: make metal-eco METAL_ECO_EDITS=FILE. The edit file calls
+# create_net, connect_pin, disconnect_pin and pin_net (flow/metal_eco.tcl). The final layout is first
+# checked against the committed digest of the base layers, and the stage stops on any other answer than
+# equal.
+# The change is routed and written as the flow variant metal_eco, its views are copied to build/metal_eco
+# with a comparison of the wiring, and its sign-off configuration is written there:
+# signoff run build/metal_eco/dpp.toml. make metal-eco-estimate stops before routing, with the timing of
+# the rewired pins on wires estimated from the placement.
+METAL_ECO_EDITS ?=
+METAL_ECO_BASE_CHECK ?= python3 scripts/base_digest.py check $(FINAL)/dpp.def $(FINAL)/dpp.gds $(BASE_DIGEST)
+METAL_ECO_RESULTS := $(FLOW_OUT)/results/asap7/dpp/metal_eco
+METAL_ECO_REPORTS := $(FLOW_OUT)/reports/asap7/dpp/metal_eco
+METAL_ECO_OUT := build/metal_eco
+METAL_ECO_KEEP := base_layers,ports,pins,pin_order,outline
+METAL_ECO_RUN = $(FLOW_RUN) FLOW_VARIANT=metal_eco RUN_SCRIPT=$(abspath flow/metal_eco.tcl) \
+	RUN_LOG_NAME_STEM=8_metal_eco BASE_DIR=$(abspath $(ECO_RESULTS)) EDITS=$(abspath $(METAL_ECO_EDITS))
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: metal-eco metal-eco-base metal-eco-estimate
+metal-eco-base:
+	@test -n "$(METAL_ECO_EDITS)" || { echo "give the edits: make metal-eco METAL_ECO_EDITS=FILE"; exit 1; }
+	@test -f "$(METAL_ECO_EDITS)" || { echo "no edit file $(METAL_ECO_EDITS)"; exit 1; }
+	$(METAL_ECO_BASE_CHECK)
+	cmp $(FINAL)/dpp.def $(ECO_RESULTS)/6_final.def
+
+metal-eco-estimate: metal-eco-base
+	$(METAL_ECO_RUN) DRY_RUN=1
+
+metal-eco: metal-eco-base
+	rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS) $(METAL_ECO_OUT)
+	$(METAL_ECO_RUN)
+	$(FLOW_MAKE) FLOW_VARIANT=metal_eco do-6_report do-gds
+	mkdir -p $(METAL_ECO_OUT)
+	cp $(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO_OUT)/dpp.def
+	cp $(METAL_ECO_RESULTS)/6_final.v $(METAL_ECO_OUT)/dpp.v
+	cp $(METAL_ECO_RESULTS)/6_final.spef $(METAL_ECO_OUT)/dpp.spef
+	cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_OUT)/dpp.gds
+	python3 scripts/wiring_compare.py $(FINAL)/dpp.def $(METAL_ECO_OUT)/dpp.def --lef $(TECH_LEF) \
+		--edited $(METAL_ECO_RESULTS)/metal_eco_nets.txt --report $(METAL_ECO_OUT)/wiring.txt
+	python3 scripts/eco_signoff_config.py $(SIGNOFF_CONFIG) $(METAL_ECO_OUT)/dpp.toml \
+		--def $(METAL_ECO_OUT)/dpp.def --gds $(METAL_ECO_OUT)/dpp.gds --start $(FINAL)/dpp.def --keep $(METAL_ECO_KEEP)
+	signoff validate $(METAL_ECO_OUT)/dpp.toml
+
 # The abstract against release 2.0's, which make release-2.0 rebuilds: size, and along each edge the pins'
 # names, order and places. LEF_EARLIER=build/r12/views/dpp.lef compares with release 1.2's.
 LEF_EARLIER ?= $(R20_TREE)/views/dpp.lef
