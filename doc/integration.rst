@@ -10,7 +10,8 @@ Which part and clock
 --------------------
 
 A pipe runs at four clocks for each pixel of its half panel. A 144 Hz panel of 1440 x 3200 needs
-1.3824 GHz (0.723 ns), which only release 2.0 meets. A 120 Hz panel needs 1.152 GHz (0.868 ns), and
+1.3824 GHz (0.723 ns), which only the 2.x parts meet. Release 2.1 replaces release 2.0 there, with the same
+function and abstract and spare cells in its base layers. A 120 Hz panel needs 1.152 GHz (0.868 ns), and
 either part serves it.
 
 .. list-table::
@@ -20,8 +21,8 @@ either part serves it.
      - Part and clock
      - Power on the workload, one pipe (estimate)
    * - 144 Hz
-     - Release 2.0 at 0.723 ns
-     - 66.40 mW (sign-off run), 66.32 mW (layout tool)
+     - Release 2.1 at 0.723 ns
+     - 66.31 mW (sign-off run), 66.24 mW (layout tool)
    * - 120 Hz
      - Release 1.2 at 0.868 ns
      - 53.1 mW (sign-off run of release 1.2)
@@ -30,7 +31,8 @@ either part serves it.
      - 55.50 mW (layout tool, with release 1.2's SRAM estimate)
 
 Release 2.0 at 0.868 ns gives the paths inside the macro 145 ps more than at its sign-off clock, with the
-same hold margin, but it was signed off at 0.723 ns only. For the same work it takes 2.5 mW more than
+same hold margin, but it was signed off at 0.723 ns only, and release 2.1 has no figure of its own at that
+clock. For the same work it takes 2.5 mW more than
 release 1.2, about half in the flops and half in the clock tree, because its added stages hold 17,268
 flops against 14,988. It also has one cycle more of base latency. A chip that drives only 120 Hz panels
 should take release 1.2.
@@ -38,10 +40,12 @@ should take release 1.2.
 Views
 -----
 
-The main line holds release 2.0 (commit ``0b5c54f``), the 1.3824 GHz speed grade for 144 Hz panels,
-signed off at 0.723 ns. It keeps release 1.2's function, ports and the order of the pins along each edge,
-in a larger outline, so a chip that planned for release 1.2 moves the pins with the edges and takes the new
-abstract. Release 1.2 (commit ``2f00342``) is the signed-off 1.152 GHz part, and its views are rebuilt
+The main line holds release 2.1 (commit ``a6c60cc``), the 1.3824 GHz speed grade for 144 Hz panels,
+signed off at 0.723 ns. Its abstract is byte for byte that of release 2.0 (commit ``0b5c54f``), so a chip
+that placed release 2.0 takes release 2.1 in its place with no floorplan change and new timing models. The
+models differ a little from release 2.0's, because the layout was built again around the spare cells.
+Release 2.0 kept release 1.2's function, ports and the order of the pins along each edge, in a larger
+outline, so a chip that planned for release 1.2 moves the pins with the edges and takes the new abstract. Release 1.2 (commit ``2f00342``) is the signed-off 1.152 GHz part, and its views are rebuilt
 from its commit (README). ``make handoff`` builds the views from a clean checkout in
 ``build/handoff``, and the abstract and the timing models are also committed in ``views/``: ``make views``
 copies them there, and the sign-off run fails when the committed copies differ from the ones just built.
@@ -120,13 +124,13 @@ pin places are those of ``views/dpp.lef``.
 Clock
 -----
 
-``clk`` drives one tree inside the macro that reaches 17,268 flops, 453 clock gates and the nine SRAM
-clock pins. The insertion delay to the flops averages 345.5 ps at SS and 199.4 ps at FF, and the skew over
-the flops and the SRAM clock pins is 62.1 ps at SS and 43.2 ps at FF (``make skew`` on release 2.0's final
-layout). Each
+``clk`` drives one tree inside the macro that reaches 17,335 flops (67 of them spares), 453 clock gates
+and the nine SRAM clock pins. The insertion delay to the flops averages 362.0 ps at SS and 208.1 ps at FF,
+and the skew over the flops and the SRAM clock pins is 68.5 ps at SS and 46.1 ps at FF (``make skew`` on
+release 2.1's final layout). Each
 SRAM is clocked through its own clock gate, which passes an edge only in cycles that may access it. The
 gates hang on branches of their own, one for each column of macros, and reach the SRAM pins ahead of the
-mean flop at SS (327 ps on average against 346 ps), because the SRAM inputs need 50 ps of hold and their read path can afford the
+mean flop at SS (341 ps on average against 362 ps), because the SRAM inputs need 50 ps of hold and their read path can afford the
 earlier edge. The gates' enables come from registers inside the macro, so nothing at the ports changes
 when a macro's clock stops. The chip's tree should aim its ``clk`` edge at the macro pin and count on the
 models' insertion delay.
@@ -144,7 +148,8 @@ path from it to a port.
 Scan
 ----
 
-Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 2,158 or 2,159 flops each in release 2.0.
+Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 2,166 or 2,167 flops each in release 2.1,
+the spare flops included.
 Within a chain the flops follow the clock tree's leaves, so that few links need a hold buffer. Shift runs
 at 200 MHz with ``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip
 enables are held off in test mode. Their clock gates' enable registers are on the chains, so the SRAMs see
@@ -180,8 +185,8 @@ what is left of the 723 ps period. Each is the share of the period that release 
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF of load. Every input
 but ``clk`` meets one buffer or inverter of its own inside the macro, so each input pin is one small load.
-Every ready and valid output comes from a register. Inside the macro, hold is met with 8.1 ps or more at FF
-in both modes in release 2.0, and 8.1 ps at the SRAM inputs (release 1.2: 7.2 and 8.2 ps). The flow's ECO
+Every ready and valid output comes from a register. Inside the macro, hold is met with 7.8 ps or more at FF
+in both modes in release 2.1, and 8.2 ps at the SRAM inputs (release 2.0: 8.1 and 8.1 ps). The flow's ECO
 rounds aim at 8 ps on the same extraction that sign-off runs, and pad an end that the repair leaves short on
 its launch side, so that the margin is there for a chip that times the macro flat, with its netlist and
 parasitics, and may read a few ps less than the macro alone. A chip that times it from the models sees only the port arcs.
@@ -193,21 +198,21 @@ The supplies are the ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at a 21.6 um 
 must connect to them from its own M9 or from above. Inside the macro they come down through M8 and M7 to M5
 and M6 straps and to the M1 and M2 rails, and to the SRAMs' M4 rails over each SRAM.
 
-The static drop inside the macro, fed at its M9 pins, is 1.03% (7.21 mV of 0.7 V) on the workload at
+The static drop inside the macro, fed at its M9 pins, is 0.98% (6.87 mV of 0.7 V) on the workload at
 1.3824 GHz, with each 256x256 SRAM taken at 4.2 mW and each 256x128 at 2.4 mW, so it is an estimate. The
-chip's drop up to the M9 pins adds to it, which leaves the chip's grid 0.97% of the 2% budget.
+chip's drop up to the M9 pins adds to it, which leaves the chip's grid 1.02% of the 2% budget.
 
-On the workload run (2:1 downscale, the SRAMs accessed in 7 to 31% of the cycles) one pipe of release 2.0
-draws 66.40 mW at TT and 1.3824 GHz, as the sign-off command computes it, and four pipes draw 265.6 mW.
-Of one pipe's 66.40 mW, 32.4 mW is the fixed estimate of the nine SRAMs (4.2 mW for each 256x256, 2.4 mW
+On the workload run (2:1 downscale, the SRAMs accessed in 7 to 31% of the cycles) one pipe of release 2.1
+draws 66.31 mW at TT and 1.3824 GHz, as the sign-off command computes it, and four pipes draw 265.3 mW.
+Of one pipe's 66.31 mW, 32.4 mW is the fixed estimate of the nine SRAMs (4.2 mW for each 256x256, 2.4 mW
 for each 256x128) that the limits add whatever the SRAMs do, and 6.6 mW is what their Liberty charges. The
-rest is 12.9 mW in the flops, 7.8 mW in the clock tree and gates and 6.7 mW in the logic, with 1.3 mW of
-leakage among them. Release 1.2 drew 53.1 mW at 1.152 GHz with the SRAMs at 3.5 and 2 mW.
+rest is 13.0 mW in the flops, 7.8 mW in the clock tree and gates and 6.5 mW in the logic, with 1.2 mW of
+leakage among them. Release 2.0 drew 66.40 mW. Release 1.2 drew 53.1 mW at 1.152 GHz with the SRAMs at 3.5 and 2 mW.
 
 Power follows the SRAM access rate and the pixel work. The layout tool's own power report on the final
 layout, with the activity of other bench runs simulated on its netlist (``make power-runs``), gave the
 figures below. The 0.868 ns column is release 2.0 clocked for a 120 Hz panel, with release 1.2's SRAM
-estimate:
+estimate (release 2.0 at 0.723 ns gave 66.3, 53.7, 57.4 and 49.2 mW):
 
 .. list-table::
    :header-rows: 1
@@ -215,19 +220,19 @@ estimate:
    * - Bench run
      - Rotation-buffer SRAMs accessed
      - Line buffers accessed
-     - Release 2.0, 0.723 ns
+     - Release 2.1, 0.723 ns
      - Release 2.0, 0.868 ns
      - Release 1.2, 0.868 ns
    * - ``test=workload`` (2:1, random output back-pressure)
      - 7.7% of cycles
      - 30.5%
-     - 66.3 mW
+     - 66.2 mW
      - 55.5 mW
      - 53.0 mW
    * - ``test=panel`` (paced like the panel, blanking between frames)
      - 3.4%
      - 13.3%
-     - 53.7 mW
+     - 53.6 mW
      - 45.0 mW
      - 45.5 mW
    * - ``test=rotation``
@@ -239,7 +244,7 @@ estimate:
    * - ``test=steps``
      - 0.9%
      - 4.5%
-     - 49.2 mW
+     - 49.1 mW
      - 41.2 mW
      - 41.3 mW
 
@@ -247,6 +252,30 @@ The figures include the IR estimate. On the workload the layout tool's figure is
 sign-off figure. Each SRAM's share moves by 3.10 mW from no access to an access in every cycle, and the
 flops, tree and logic follow the pixel rate. These figures rest on the SRAMs' typical-only models and on
 the fixed estimate, so they are estimates.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 2.1 carries 67 spare islands in its base layers, 1,005 cells in all, so that a change of function
+after tape-out needs new masks for the metal and via layers only. Each island has a scan flop, two NAND2,
+two NOR2, an AOI22, an OAI22, an XOR2, two inverters, a BUFx3, an AND2 and an OR2, all RVT, with the
+gate inputs on the island's own tie cells and the outputs open. The spare flop is an ungated sink of the
+clock tree with ``D`` tied low, and it sits on a scan chain like every other flop. The islands are spread over
+the standard-cell area outside the macro columns, more densely in the control logic than in the filters'
+multiplier arrays, and 95% of the cells lie within 17.4 um of one. The spares change nothing at the ports,
+and their power (about 0.1 mW in the spare flops) is in the figures above.
+
+A metal-only change is made with ``make metal-eco METAL_ECO_EDITS=FILE`` on release 2.1 rebuilt from its
+commit. The stage first checks the rebuilt DEF and GDS against the digest committed at the release
+(``views/dpp_base.digest``, the components with their places and the GDS layers below V1), and stops if
+they differ. The edit file makes nets and connects or disconnects pins, of the spares or of any other cell.
+A used spare flop keeps its clock, scan enable and chain links, so its ``D`` is rewired and its ``QN`` takes
+more loads. No cell is added, moved or resized, fill cells included, and only the changed nets are routed
+again. The stage then extracts and times the layout and writes a sign-off configuration that holds the
+change to release 2.1's base layers, ports, pins, pin order and outline. A trial with eight spares in three
+islands and a net across both bank columns changed the wiring on M1 to M7 and V1 to V6 and left the clock
+wiring as it was (``runs/metal-eco-trial.rst``). The chip then needs new metal masks and new timing models,
+and keeps the abstract.
 
 Behaviour at the ports
 ----------------------

@@ -439,3 +439,73 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp-2.0, 31 checks, record compared, nothing pending; release 2.0; 66.40 mW; die 58,422 um2
      - :doc:`release-2.0`
+   * - cf0040c
+     - 6
+     - release 2.1: 67 spare islands after global placement, spare check after every stage; ECO round
+     - +19.5 (flow's extraction); -126.2 after the tree before repair
+     - -14.0 ns after the tree before repair; 0 after
+     - +8.1 (ECO round)
+     - 4
+     - 0
+     - 1,005 spare cells; 56.18%, 8.1% SLVT; post-tree repair resized 6,003 cells. A first try with the spares' SE on the one scan_en net read -349.9 ps at a spare SE after the tree and was stopped
+     - :doc:`release-2.1`
+   * - cf0040c
+     - 6
+     - release 2.1 trial: ``-few_cells`` on every repair; ECO round
+     - +15.0 (flow's extraction, after two ECO rounds); -126.2 after the tree, repaired not at all there
+     - 0
+     - +8.1 (ECO round)
+     - 
+     - 0
+     - 6.3% SLVT; 459 cells resized at global route, 476 in the ECO round, 2,181 nets routed again; dropped
+     - :doc:`release-2.1`
+   * - 2ddafcf
+     - 6
+     - release 2.1 trial: false path from ``scan_mode`` in the flow's mode; ECO round 1
+     - +18.1 (flow's extraction); -151.3 after the tree before repair
+     - 0
+     - +8.2 (ECO round 1)
+     - 
+     - 
+     - 61 islands; post-tree repair resized 7,661 cells; dropped, constraints unchanged
+     - :doc:`release-2.1`
+   * - 2ddafcf
+     - 6
+     - release 2.1: ``-skip_last_gasp`` after the tree; sign-off ``--only slack,clocks``
+     - +19.6 (sign-off)
+     - 0
+     - +7.8 (FF), +13.2 (SS)
+     - 4
+     - 0
+     - final DEF byte for byte that of cf0040c; clock skew 68.6 ps; trial of the metal-only stage on this layout
+     - :doc:`release-2.1`, :doc:`metal-eco-trial`
+   * - b44cb9f
+     - 6
+     - release 2.1: sign-off on a clean clone, recorded
+     - +19.6 (sign-off)
+     - 0
+     - +7.8 (FF), +13.2 (SS)
+     - 4
+     - 0
+     - SIGNOFF PASS dpp-2.1, 30 checks; 66.31 mW; 62,734 cells placed, 56.18%, die 58,422 um2; 1,421 hold buffers; final DEF byte for byte that of 2ddafcf
+     - :doc:`release-2.1`
+   * - a6c60cc
+     - 6
+     - release 2.1: sign-off with the release bars on a clean clone
+     - +19.6 (sign-off)
+     - 0
+     - +7.8 (FF), +13.2 (SS)
+     - 4
+     - 0
+     - SIGNOFF PASS dpp-2.1, 31 checks, record compared, nothing pending; release 2.1; 66.31 mW; die 58,422 um2; 52 min 22 s; base digest equal to the record run's
+     - :doc:`release-2.1`
+   * - a6c60cc
+     - 6
+     - release 2.1: metal-only trial (8 spares, 17 nets) on the release layout, digest checked; sign-off ``--only frozen``
+     - +19.6 (trial on ``2ddafcf``'s identical layout)
+     - 0
+     - +7.7 (FF)
+     - 
+     - 0
+     - frozen with base layers, ports, pins, pin order, outline; M1 to M7 and V1 to V6 changed, no clock wiring moved
+     - :doc:`metal-eco-trial`

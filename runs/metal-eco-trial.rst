@@ -3,8 +3,10 @@ Metal-only ECO stage: trial on a copy of release 2.1's final layout
 
 Release 2.2 will change the function in metal and vias only, on release 2.1's final database and its spare
 islands. ``make metal-eco`` is that stage (``flow/metal_eco.tcl``), and we tried it once on a copy of a
-finished release 2.1 layout (commit ``2ddafcf``, 67 islands, 196,326 cells with fill). This may not be
-the release layout, so the trial is kept as an edit file and is run again unchanged on the release.
+finished release 2.1 layout (commit ``2ddafcf``, 67 islands, 196,326 cells with fill). Its final DEF is
+byte for byte the one that the record run (``b44cb9f``) and the release run (``a6c60cc``) built. The trial
+is kept as an edit file, and it was run again unchanged in the release clone against the committed digest
+(below).
 
 The edit file ``tests/cases/metal_eco/trial.tcl`` uses 8 spare cells in three islands and makes 17 net
 changes, 6 of them new nets:
@@ -40,8 +42,11 @@ We ran these, one after the other, on the copy in ``build/``:
 ``[frozen]`` start ``build/flow/final/dpp.def``, keep ``base_layers``, ``ports``, ``pins``,
 ``pin_order``, ``outline``.
 
-No digest was committed yet, so the base check ran against a digest written from the copy itself. It
-proves the call and the exit handling, not that the copy is the release layout. With the default command
+No digest was committed yet at the first run, so the base check ran against a digest written from the
+copy itself. In the clone of the release run, with the committed ``views/dpp_base.digest``, the stage's
+own check gave ``base_digest.py: PASS, dpp.def and dpp.gds equal views/dpp_base.digest in all 34 items``, and
+the change routed to the same wiring table as below, and ``signoff run build/metal_eco/dpp.toml --only frozen``
+passed there again (5 of 5, 180 s). With the default command
 the stage stopped, as it must, on the missing ``views/dpp_base.digest`` (exit 2). Pointed at a copy with
 one inverter moved by one site (``scripts/move_cell.py``), it stopped before any edit:
 
@@ -139,8 +144,8 @@ moved, so holding the other nets as special nets in a scratch DEF session was no
 tried. The stage would list such moves if a later router made them.
 
 The ``clocks`` check says the same as the wiring: the tree and its sinks are the base's, since the used
-flops were sinks of it already. The base copy was not run through ``clocks``, so its skew figure is not at
-hand to compare with the 68.7 ps, but no clock net's wiring changed.
+flops were sinks of it already. The base's own skew figure, from the record and release runs, is 68.6 ps
+against the trial's 68.7 ps.
 
 The stage was run three times on the same copy, with the same DEF and netlist each time, the last two
 with the check that a used spare flop keeps its clock, scan enable, scan input and QN loads. An edit that moved
@@ -150,7 +155,7 @@ What was not checked
 --------------------
 
 Only ``frozen``, ``slack`` and ``clocks`` were run on the trial. DRC, LVS, antenna, electrical, equivalence
-and the scan shift simulation were not run, and the base copy's own sign-off figures were not taken, so
-the before-and-after comparison of timing is the stage's extraction (setup +19.5 ps and hold +8.1 ps before
-and after). A partly used spare gate, with an input left on its island's tie net, would be reported by the
+and the scan shift simulation were not run. The base's own sign-off figures come from the record and
+release runs of the same layout. Setup at SS went from +19.621 to +19.628 ps and the worst hold at FF from
++7.786 to +7.702 ps (``tile_data[17]`` in both), and the skew figure from 68.6 to 68.7 ps. A partly used spare gate, with an input left on its island's tie net, would be reported by the
 spare check, so the trial connects every input of each gate it uses.

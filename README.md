@@ -5,78 +5,80 @@ as 8x8 tiles, turns it by 90 or 270 degrees in a two-bank rotation buffer, scale
 and a 6-tap horizontal polyphase filter, and blends it with a plane alpha over the base stream from the
 upstream mixer, with nine SRAM macros and about 50,000 standard cells.
 
-**Release 2.0 (commit `0b5c54f`) is the signed-off 1.3824 GHz part** for 144 Hz panels (0.723 ns),
+**Release 2.1 (commit `a6c60cc`) is the signed-off 1.3824 GHz part** for 144 Hz panels (0.723 ns),
 and **release 1.2 (commit `2f00342`) the signed-off 1.152 GHz part** for 120 Hz panels. Each runs at four
-clocks for each pixel of its half of a 1440 x 3200 panel, and `make release-1.2` rebuilds release 1.2's
-final layout from its commit. The figures of release 2.0 below are from its release run on a clean clone
-of `0b5c54f`, and those of targets outside `make signoff` (`make compare-release`, `power-runs`,
-`hold-buffers`) from the same layout built at `a102701`, whose sign-off figures equal the release run's.
+clocks for each pixel of its half of a 1440 x 3200 panel. Release 2.1 is release 2.0 (commit `0b5c54f`)
+laid out again with spare cells in its base layers, so that a later change of function can be made in the
+metal and via layers alone. Its abstract is byte for byte release 2.0's, and a chip takes it in place of
+release 2.0 with new timing models. The figures of release 2.1 below are from its record run on a clean
+clone of `b44cb9f` and its release run on a clean clone of `a6c60cc`, which built the same layout, and those
+of targets outside `make signoff` from the same layout built at `2ddafcf`.
 
-<img src="doc/images/dpp_floorplan.png" width="240" alt="Floorplan of release 2.0: bank 0 and bank 1 columns of 256x256 SRAMs, the line buffer column, and the standard cells coloured by unit">
+<img src="doc/images/dpp_floorplan.png" width="240" alt="Floorplan of release 2.1: bank 0 and bank 1 columns of 256x256 SRAMs, the line buffer column, and the standard cells coloured by unit"> <img src="doc/images/dpp_spares.png" width="240" alt="The 67 spare islands of release 2.1 over the floorplan, coloured by the unit whose region holds them">
 
-Floorplan of release 2.0's final layout, 191.5 x 305.1 um: tile input orange, configuration purple,
+Floorplan of release 2.1's final layout, 191.5 x 305.1 um (left): tile input orange, configuration purple,
 transposer red, rotation buffer yellow, sequencer brown, vertical filter blue, horizontal filter green,
-layer FIFO teal, blend and output pink, SRAMs grey, pins as ticks on the edges. The routed layout is
-`doc/images/dpp_routed.png`; `make picture` draws both from the final layout.
+layer FIFO teal, blend and output pink, SRAMs grey, pins as ticks on the edges. Right, its 67 spare islands
+by unit. The routed layout is `doc/images/dpp_routed.png`; `make picture` and `make spare-picture` draw
+them from the final layout.
 
-## Release 2.0, the signed-off 1.3824 GHz part
+## Release 2.1, the signed-off 1.3824 GHz part
 
-Release 2.0 runs the same pipe at 0.723 ns in `func` (1.3824 GHz), with the same ports, registers, status
-word and nine macros. Its RTL was frozen at `b2fa7ef`. The layout then took back setup margin in the tree,
-which now balances each multiplier's stage gates as a group, without an RTL change (`runs/release-2.0.rst`).
-`make signoff SIGNOFF_ARGS=--release` on a clean clone of `0b5c54f` rebuilt release 1.2's layout and
-release 2.0 from synthesis to GDS and its views, and gave **SIGNOFF PASS dpp-2.0** with the release bars
-(31 checks, nothing pending, the record compared equal), and every project check passed, in 68 min 32 s
-(beside another run for its first 16 min).
+Release 2.1 keeps release 2.0's RTL (frozen at `b2fa7ef`), function, testbench, ports, pins, pin order and
+outline. The flow adds a spare stage after global placement: 67 islands of 15 RVT cells (a scan flop and 14
+tied gates with their own ties), 1,005 cells and 108.4 um2, placed from each unit's register region, denser
+in the control units than in the filters' multiplier arrays, and kept away from the macro columns and their
+pin faces. The spare flops are ungated sinks of the tree and sit on the eight scan chains. A check after
+every stage of the flow keeps the spares in place and connected to their ties, the clock and the chains
+only. `make metal-eco` is the metal-only ECO stage for release 2.2. It was tried once on a copy of this
+layout and passed the sign-off checks `frozen` (base layers, ports, pins, pin order, outline), `slack` and
+`clocks`. `make base-digest` writes the digest of the final DEF's components and the GDS base layers,
+which is committed as `views/dpp_base.digest`, and the metal-only stage checks the rebuilt base against it
+before any edit (`runs/release-2.1.rst`, `runs/metal-eco-trial.rst`).
 
-What changed from release 1.2, each change from the path classes of a placement or from a full pass
-(`runs/trial-0.723.rst`, `runs/release-2.0-first-pass.rst`, `runs/release-2.0.rst`):
-
-- Six copies of the full flag, one for each unit of the pipe, in place of four; the bank read select kept
-  once for each 32-bit slice; a copy of the transposer's ready for its 64 cell gates.
-- `dpp_mul` in three stages (`PRODUCT_STAGES` 3, `a` times three slices of `b`), in every filter tap, the
-  plane alpha and the blend, and the horizontal filter's 21-bit pairs in two stages. The base path takes
-  five cycles and the layer path four more, and the pacing window after a held frame start follows the base
-  path.
-- Each multiplier stage of the filters and the layer FIFO behind a gate of its own, opened by the valid bit
-  beside it, which took 2.8 mW off the workload.
-- The sequencer's `DRAIN` and `ANNOUNCE` derived from the units' stage counts, with assertions that no layer
-  pixel meets another frame's plane alpha or coefficients.
-- An outline derived by the flow from the measured standard-cell area, at 56% and 1.6:1, with the same
-  columns and the same pin order on each edge.
-- In the layout, each multiplier's stage gates on one leaf of the tree, a 15 ps setup margin in the ECO
-  rounds, and a buffer on the launch side of an end that the hold repair leaves short.
-
-The specification change was reviewed before the RTL changed (DR-31 to DR-34), and again after the trial
-(DR-35 to DR-41), in `doc/design_review.rst`.
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of `a6c60cc` built the layout from synthesis to GDS
+and its views and gave **SIGNOFF PASS dpp-2.1** with the release bars (31 checks, nothing pending, the
+record compared equal, `frozen` against release 2.0's rebuilt layout), and every project check passed
+(52 min 22 s).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, `func` | 0.723 ns, 26 ps uncertainty, 5% OCV | +20.1 ps, TNS 0 (TT +124.8, FF +176.1); `b2fa7ef`: +5.8 | sign-off `slack` |
-| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps of slack at FF | +8.1 ps at FF, +14.2 ps at SS, both modes; 1,295 hold buffers | sign-off `slack`, `make hold-buffers` |
-| Scan shift | 200 MHz, 8 chains within one flop | setup +2,615.7 ps at SS; 8 chains of 2,158 to 2,159 flops, 0 mismatches | sign-off `slack`, `make scan-sim` |
-| Clock skew | within 80 ps | 62.1 ps at the registers (sign-off); 62.1 ps at SS and 43.2 ps at FF over flops and SRAM clock pins; SRAM clock transition 79.6 ps at SS | sign-off `clocks`, `make skew` |
-| Port budgets | tile 40.33%, status 35.14%, base 50.12%, output 44.94% of the period | in the constraints as shares of the period; port registers within 29.5 ps of their mean clock arrival (limit 36.15) | sign-off `sdc`, `clocks` |
-| Outline | die at most 58,422 um2; 56% at 1.6:1; same edges and pin order as release 1.2 | die 191.48 x 305.10 um (58,421.8 um2), core 189.32 x 302.94 um, utilization 56.05%; pin names and order equal on every edge, pins moved by up to 4.9 um | sign-off `goals`, `frozen`; `make layout-report`, `make lef-compare` |
+| Setup at SS, 0.63 V, 100 C, `func` | 0.723 ns, 26 ps uncertainty, 5% OCV; at least +15 ps | +19.6 ps, TNS 0 (TT +131.9, FF +180.7); release 2.0: +20.1 | sign-off `slack` |
+| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps of slack at FF | +7.8 ps at FF, +13.2 ps at SS, both modes (2.0: +8.1, +14.2); 1,421 hold buffers | sign-off `slack`, `make hold-buffers` |
+| Scan shift | 200 MHz, 8 chains within one flop | setup +2,611.2 ps at SS; 8 chains of 2,166 to 2,167 flops with the spare flops, 0 mismatches | sign-off `slack`, `make scan-sim` |
+| Clock skew | within 80 ps | 68.6 ps (sign-off; 2.0: 62.1); 68.5 ps at SS and 46.1 ps at FF over flops and SRAM clock pins; SRAM clock transition 78.7 ps at SS | sign-off `clocks`, `make skew` |
+| Port budgets | tile 40.33%, status 35.14%, base 50.12%, output 44.94% of the period | in the constraints as shares of the period; port registers within 25.2 ps of their mean clock arrival (limit 36.15) | sign-off `sdc`, `clocks` |
+| Outline and pins | die at most 58,422 um2; release 2.0's ports, pins, pin order and outline | die 191.48 x 305.10 um (58,421.8 um2), utilization 56.18% (55.99% without the spares); 0 changes to ports, pins, pin order and outline against release 2.0; abstract byte for byte release 2.0's | sign-off `goals`, `frozen`; `make layout-report`, `make lef-compare` |
+| Spare cells | about 64 islands, about 1.5% of the placed cells, at most 2% of the cell area, every cell within 30 um of an island (aim) | 67 islands, 1,005 cells, 1.60% of 62,734 cells, 0.98% of the cell area; 95% of cells within 17.4 um, 31 cells (in the channels above and below the bank columns) over 30 um, at most 49.0 um | `make spare-report` |
 | Edges, layers | tile and status west, base and output east; signals M1 to M7 | 294 pins west, 68 east, 20 south; as specified | `make layout-report`, sign-off `routing` |
-| Static IR drop (estimate) | 2% per rail, macros at 4.2 and 2.4 mW | 1.03% (7.21 mV) | sign-off `ir` |
-| SLVT share | at most 28% of cells | 13.8% (8,494 of 61,707) | `make layout-report` |
-| Power on the workload (estimate) | at most 70 mW | 66.40 mW: macros 38.98 (32.4 of it the IR estimate), flops 12.86, clock 7.83, logic 6.72, leakage 1.29 of these; 55.50 mW at 0.868 ns (release 1.2: 53.1) | sign-off `power`, `goals`; `make power-runs` |
-| Pipe-enable endpoints (845) | worst slack at both corners | setup +95.7 ps at SS, +377.7 ps at FF; hold +90.2 ps at SS, +25.8 ps at FF | `make flat-timing` on the sign-off parasitics |
-| Coefficient-broadcast endpoints (1,600) | worst slack at both corners | setup +28.9 ps at SS, +316.0 ps at FF; hold +28.5 ps at SS, +12.1 ps at FF | `make flat-timing` |
-| Clock gate enables (453), SRAM clock gate enables (9), SRAM inputs (2,010) | worst slack at both corners | gates: setup +42.7 ps at SS, hold +50.0 ps at FF; SRAM gates: setup +250.1 ps at SS, hold +89.4 ps at FF; SRAM inputs: setup +103.2 ps at SS, hold +8.1 ps at FF | `make flat-timing` |
-| Sustained source rate at 2:1 | at least 1.0 pixel per clock, across band swaps | 1.8803 (release 1.2: 1.8805); lowest 1.90 over a bank swap, 13 swaps | bench `test=workload`, `make compare-release` |
-| Base latency | at most 5 cycles (limit 6) | 5 (release 1.2: 4) | `make compare-release` |
-| Frame start after a hidden layer frame | within `W + 64`; tile port refused at most 9 clocks after a `base_sof` ends one | `W + 52` at worst (release 1.2: `W + 47`); 8 clocks (8); 0 panel slots missed | `make compare-release` |
-| Function of release 1.2 | every output pixel and status word, in order | 12 of 12 bench runs equal | `make compare-release` |
-| Cells | about 50,000 (estimate) | 53,252 after synthesis, 61,707 placed, 17,268 flops | sign-off `size`, `placement` |
-| Equivalence | proved | final netlist equal to the synthesized RTL; every register's next state proved against the RTL; placed netlist equal to the RTL in CI | sign-off `equiv`, `rtl`; `make equiv` |
-| DRC, LVS | clean | 0 DRC and router violations; LVS clean; global route left 3 gcell edges over capacity on M3 | sign-off `drc`, `routing`, `lvs` |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 30 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| Static IR drop (estimate) | 2% per rail, macros at 4.2 and 2.4 mW | 0.98% (6.87 mV) | sign-off `ir` |
+| SLVT share | at most 28% of cells | 8.1% (5,070 of 62,734; 2.0: 13.8%) | `make layout-report` |
+| Power on the workload (estimate) | at most 70 mW | 66.31 mW: macros 38.98 (32.4 of it the IR estimate), flops 12.97, clock 7.82, logic 6.54, leakage 1.24 of these; release 2.0: 66.40 | sign-off `power`, `goals`; `make power-runs` |
+| Pipe-enable endpoints (845) | worst slack at both corners | setup +109.0 ps at SS, +391.1 ps at FF; hold +76.7 ps at SS, +19.7 ps at FF | `make flat-timing` on the sign-off parasitics |
+| Coefficient-broadcast endpoints (1,600) | worst slack at both corners | setup +20.5 ps at SS, +317.7 ps at FF; hold +36.5 ps at SS, +13.0 ps at FF | `make flat-timing` |
+| Clock gate enables (453), SRAM clock gate enables (9), SRAM inputs (2,010) | worst slack at both corners | gates: setup +33.2 ps at SS, hold +59.4 ps at FF; SRAM gates: setup +231.1 ps at SS, hold +91.2 ps at FF; SRAM inputs: setup +75.6 ps at SS, hold +8.2 ps at FF | `make flat-timing` |
+| Sustained source rate at 2:1 | at least 1.0 pixel per clock, across band swaps | 1.8803 | bench `test=workload`, sign-off `goals` |
+| Function of release 1.2 | every output pixel and status word, in order | 12 of 12 bench runs equal; RTL unchanged since release 2.0 | `make compare-release` (run for release 2.0) |
+| Cells | about 50,000 (estimate) | 53,252 after synthesis, 62,734 placed (1,005 of them spares), 17,268 flops and 67 spare flops | sign-off `size`, `placement` |
+| Equivalence | proved | final netlist equal to the synthesized RTL; every register's next state proved against the RTL; placed netlist with the spares equal to the RTL in CI | sign-off `equiv`, `rtl`; `make equiv` |
+| DRC, LVS | clean | 0 DRC and router violations; LVS clean; global route left 4 gcell edges over by one track at the two bank pin faces (2.0: 3) | sign-off `drc`, `routing`, `lvs` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.0%; 30 of 30 and 20 of 20, with mutant 108 set aside by the command's rule and proved equal to the design at every port (`make prove-mutant108`) | sign-off `coverage`, `mutants` |
+| Metal-only change | frozen with base layers, slack and clocks, hold at least 6 ps at FF | trial of 8 spares and 17 nets: `frozen` 5 of 5, `slack` 45 of 45 (hold +7.7 ps at FF), `clocks` 10 of 10; M1 to M7 and V1 to V6 changed, no clock wiring moved | `make metal-eco` and sign-off `--only` runs (`runs/metal-eco-trial.rst`) |
 
 Figures that pass through the SRAM macros (their timing, power and the IR drop) rest on typical-only views
 and are estimates. `doc/integration.rst` says which part and clock serve which panel, with the power of
-each. The earlier full passes are in `runs/release-2.0-first-pass.rst`.
+each, and how a metal-only change is made on the spares.
+
+## Release 2.0
+
+Release 2.0 (commit `0b5c54f`) is the first 1.3824 GHz part, with release 1.2's function and pin order in a
+larger outline. Its RTL was frozen at `b2fa7ef`, the layout balanced each multiplier's stage gates as a
+group, and it was signed off with the release bars (SIGNOFF PASS `dpp-2.0`, 31 checks, record compared
+equal) on a clean clone of `0b5c54f`: setup +20.1 ps and hold +8.1 ps at 0.723 ns, 66.40 mW on the
+workload, 61,707 cells placed. Its README at that commit has its full table, and `runs/release-2.0.rst` its
+record. It has no spare cells. On the main line, `make release-2.0` rebuilds its final layout from its
+commit in `build/r20` (byte for byte the DEF of its release run), as the start of release 2.1's frozen check
+and of `make lef-compare`.
 
 ## Release 1.2, the signed-off 1.152 GHz part
 
@@ -94,46 +96,63 @@ make signoff                       # its sign-off run and checks (it rebuilds re
 ```
 
 On the main line, `make release-1.2` rebuilds release 1.2's final layout from its commit in `build/r12`
-(6 min 28 s), as the start of release 2.0's frozen check.
+(6 min 28 s), as the start of release 2.0's frozen check, and `make compare-release` takes release 1.2's
+RTL from its commit.
 
 ## Closed and open
 
-Closed: the release 2.0 specification, interface and review rows (`doc/`); the trial at 0.723 ns and its
-path classes; the RTL changes, frozen at `b2fa7ef`; `make compare-release` against release 1.2 on all
-twelve runs; the outline goal in the limits; the setup margin at SS taken back in the tree and the ECO
-round; the release run of release 2.0 with SIGNOFF PASS; its hand-off views in `views/`, and its power
-under four bench runs at 0.723 and 0.868 ns.
+Closed: the spare stage and its check after every stage, the spare report and picture, the specification's
+spare plan and the review rows DR-42 to DR-48 (`doc/`), the layout of release 2.1 closed at 0.723 ns with
+the bars of DR-47, the cells resized by each repair, the metal-only ECO stage and its trial, the base
+digest generator and its check, mutant 108 proved equal to the design, and the record and release runs of
+release 2.1 with SIGNOFF PASS. Figures are from the runs named in the table above, and the record is
+`runs/release-2.1.rst`.
 
 Open:
 
-- Global route leaves 3 gcell edges over capacity on M3, each by one track, in the channel along bank 0's
-  west pin face, where the three stacked macros' read and write data run vertically. Detailed routing
-  clears them with 0 violations.
-- Three mutants fell outside the count by the sign-off command's own rule or survived it, with no test
-  written for them. Mutants 7 and 15 were set aside without proof and redrawn: each changes only a RAM's
-  idle pins, unused reads, the order of words or scan mode. Mutant 108 (`state == BANKS` stuck at 1 for
-  `pass_taps` in the sequencer) survived in the control set (19 of 20), as in release 1.2. It changes the
-  register only between passes, where no column is injected, so no port can tell.
+- The 30 um aim for the distance from a cell to the nearest island is missed by 31 of 61,729 cells (at most
+  49.0 um). They stand in the channels above and below the bank columns, where the plan allows no island.
+- The repair after the tree still speeds up about 2,700 cells on paths that end over 50 ps above its
+  margin. Its first step sizes every cell together whenever ends fail, and with `-few_cells` it closed
+  nothing after the tree and the routed design ended at the +15 ps bar. Its last gasp, which gave release
+  2.0 its 9,802 resized cells and 13.8% SLVT, is now left out.
+- Global route leaves 4 gcell edges over capacity by one track each, in the channels along the two bank
+  pin faces, where the stacked macros' data run vertically. Detailed routing clears them with 0
+  violations.
+- Mutant 108 is proved equal to the design at every port with `scan_en` held low, by induction on the
+  sequencer and vertical filter from a common start state (`runs/mutant-108.rst`). The sign-off command set
+  it aside by its own rule this time. Mutants 7 and 15 were set aside by that rule without proof.
+- The metal-only trial ran `frozen`, `slack` and `clocks` only, on a copy of the release layout. DRC, LVS
+  and the scan simulation of a changed layout are left to release 2.2.
 - No chip-level run has used the views. They are read back in a small top only (`make handoff-check`).
-- Release 2.0 at 0.868 ns has the project's own power figure (55.50 mW) but no sign-off run at that clock.
+- Release 2.1 at 0.868 ns has no power figure or sign-off run of its own. Release 2.0's project figure
+  there was 55.50 mW.
 
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the model's tests, the bench with
-coverage and mutants through the sign-off command, `make gated-reset`, `make prove-enables`, synthesis
-through global placement with the floorplan and scan checks, the equivalence of the placed netlist with the
-RTL, and the early sign-off run on the placed layout. `make eco` builds the layout to its final GDS, `make
-handoff` the hand-off views, and `make views` copies the abstract and the timing models into `views/` for
-the commit. `make signoff` rebuilds everything from the checkout, release 1.2's final layout among it
-(`make release-1.2`, the start of the frozen check), runs the sign-off command (`signoff run
-signoff/dpp.toml`) and then the project's checks on the final files. `make compare-release` runs the
-bench's twelve runs on this RTL and on release 1.2's and compares every output pixel and status word,
-`make path-classes` groups the failing setup paths of a placement, `make worst-paths` the worst setup
-endpoints of the final layout by class with their clock arrivals, `make lef-compare` sets the abstract
-against release 1.2's, `make hold-buffers` counts the hold buffers of each repair, `make power-duty` counts the SRAM and
-enable duties on the workload, and `make power-runs` gives the final layout's power under several bench
-runs. The sign-off command `signoff` and SymbiYosys (`sby`) must be installed; the synthesis, layout,
-simulation and equivalence tools are listed in `tools/README.rst`.
+coverage and mutants through the sign-off command, `make gated-reset`, `make prove-enables`, `make
+prove-mutant108` with its failing control, synthesis through global placement with the floorplan and scan
+checks, the spare check and spare report with their failing cases, the equivalence of the placed netlist
+with the RTL, and the early sign-off run on the placed layout. `make eco` builds the layout to its final
+GDS, `make handoff` the hand-off views, and `make views` copies the abstract and the timing models into
+`views/` for the commit. `make signoff` rebuilds everything from the checkout, release 2.0's final layout
+among it (`make release-2.0`, the start of the frozen check), runs the sign-off command (`signoff run
+signoff/dpp.toml`) and then the project's checks on the final files.
+
+Other targets: `make spare-report` and `make spare-picture` report and draw the spare islands of a layout,
+and `make spare-check-test` shows the spare check failing with one spare removed. `make base-digest` writes
+the digest of the final layout's base, `make base-digest-check` checks a layout against the committed one,
+and `make base-digest-test` shows the check failing on a cell moved in the DEF or in the GDS. `make
+metal-eco METAL_ECO_EDITS=FILE` makes a metal-only change with the spares on the final database and writes
+its sign-off configuration to `build/metal_eco/dpp.toml`. `make compare-release` runs the bench's twelve
+runs on this RTL and on release 1.2's and compares every output pixel and status word, `make path-classes`
+groups the failing setup paths of a placement, `make worst-paths` the worst setup endpoints of the final
+layout by class with their clock arrivals, `make lef-compare` sets the abstract against release 2.0's,
+`make hold-buffers` counts the hold buffers of each repair, `make power-duty` counts the SRAM and enable
+duties on the workload, and `make power-runs` gives the final layout's power under several bench runs. The
+sign-off command `signoff` and SymbiYosys (`sby`) must be installed; the synthesis, layout, simulation and
+equivalence tools are listed in `tools/README.rst`.
 
 | Folder | Contents |
 |---|---|
@@ -144,9 +163,9 @@ simulation and equivalence tools are listed in `tools/README.rst`.
 | `tb/` | Self-checking top-level testbench |
 | `tests/` | Test inputs, the project's own reset, scan and formal checks, and the duty counter |
 | `constraints/` | Timing constraints of both modes |
-| `flow/` | Floorplan, pins, macros, power grid, scan, placement, clock tree, routing and ECO scripts |
+| `flow/` | Floorplan, pins, macros, power grid, scan, spare islands, placement, clock tree, routing, ECO and metal-only ECO scripts |
 | `scripts/` | The project's own checks and pictures |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `views/` | Abstract and timing models, copied from the hand-off build by `make views` |
+| `views/` | Abstract and timing models, copied from the hand-off build by `make views`, and the digest of the released base layers |
 | `runs/` | Table and records of the runs |
