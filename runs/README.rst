@@ -451,7 +451,7 @@ Records of the runs are the ``.rst`` files beside this one.
      - :doc:`release-2.1`
    * - cf0040c
      - 6
-     - release 2.1 trial: ``-few_cells`` on every repair; ECO round
+     - release 2.1 trial: every repair confined to the cells of failing paths (``tools/README.rst``); ECO round
      - +15.0 (flow's extraction, after two ECO rounds); -126.2 after the tree, repaired not at all there
      - 0
      - +8.1 (ECO round)

@@ -233,7 +233,7 @@ layout tool's own counts are of resize moves, which can touch one cell several t
      - 
 
 Release 2.0's repair after the tree made 11,976 resize moves (8,545 of them Vt swaps) and then, when hold
-repair left one end 1.2 ps short on placement parasitics, its last gasp (RSZ-9940) made 9,802 more (7,607
+repair left one end 1.2 ps short on placement parasitics, its last gasp made 9,802 more (7,607
 Vt swaps, SLVT from 7.6% to 13.8%). Routing then gained 20 ps on those estimates, and the ECO round kept its
 own 15 ps margin, so that step bought nothing the routed design needed. The repair after the tree now runs
 with ``-skip_last_gasp`` (``tools/tools.mk``, ``POST_CTS_REPAIR_ARGS``). In this layout the last gasp would
@@ -243,15 +243,15 @@ Why the repair after the tree needs its 6,003 cells: after the tree and its hold
 setup at SS on placement parasitics in the flow's mode (WNS -126 ps, TNS -14.0 ns). Of these, 276 fail on
 paths from ``scan_mode`` through the reset bypass, which no sign-off mode times, because both hold it
 constant (in ``func`` 279 ends fail, worst -89 ps). The repair's first step sizes every cell together, for
-slack and for area, whichever ends fail (RSZ-9969). That single step took the WNS from -126 to -36 ps on
+slack and for area, whichever ends fail (``tools/README.rst``). That single step took the WNS from -126 to -36 ps on
 7,405 cells, and of the 3,944 cells it left faster, 2,735 lie on paths that end more than 50 ps above the
 margin. The same step also slowed 2,059 cells (787 down, 1,272 to a higher Vt), so the SLVT share ends at
 8.1%.
 
 We tried two ways to keep the repair off paths that meet, each a full layout:
 
-- ``-few_cells`` on every repair, which the tool names for failing paths alone. The repair after the tree
-  then made no setup move at all (RSZ-0062, WNS still -126 ps), so the whole miss fell on global route
+- Every repair confined to the cells of failing paths, an option of the layout tool (``tools/README.rst``).
+  The repair after the tree then made no setup move at all (RSZ-0062, WNS still -126 ps), so the whole miss fell on global route
   (459 cells) and on the ECO round (476 cells, 2,181 nets routed again). The routed design ended at +15.0 ps
   on the flow's extraction with 6.3% SLVT. That is the bar with no margin left, so we dropped it.
 - A false path from ``scan_mode`` in the flow's own mode, which both sign-off modes hold constant. With 213

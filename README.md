@@ -113,8 +113,8 @@ Open:
 - The 30 um aim for the distance from a cell to the nearest island is missed by 31 of 61,729 cells (at most
   49.0 um). They stand in the channels above and below the bank columns, where the plan allows no island.
 - The repair after the tree still speeds up about 2,700 cells on paths that end over 50 ps above its
-  margin. Its first step sizes every cell together whenever ends fail, and with `-few_cells` it closed
-  nothing after the tree and the routed design ended at the +15 ps bar. Its last gasp, which gave release
+  margin. Its first step sizes every cell together whenever ends fail, and confined to the cells of failing
+  paths (`tools/README.rst`) it closed nothing after the tree and the routed design ended at the +15 ps bar. Its last gasp, which gave release
   2.0 its 9,802 resized cells and 13.8% SLVT, is now left out.
 - Global route leaves 4 gcell edges over capacity by one track each, in the channels along the two bank
   pin faces, where the stacked macros' data run vertically. Detailed routing clears them with 0
