@@ -182,9 +182,9 @@ worst 50 now hold 20 classes instead of 13:
 We read the classes that lost most at their cause. The blend's head to its multiplier's high product was
 +66.4 ps on the same start and end in release 2.0 and is +19.5 ps now. The 14 cells of the path are the same,
 but the data takes 37.8 ps longer: ``rebuffer5815`` is an INVx2 where it was an INVx5, and three of the
-full adders are LVT where they were SLVT. Release 2.0's post-tree repair had made them fast in its last
-gasp (below), and release 2.1's repair sized them for area. The filters' coefficient and window classes lost
-5 to 15 ps in the same way. The multiplier's stage 0 to stage 1 class (-76.0 ps of clock) has both stage
+full adders are LVT where they were SLVT. Release 2.1's repairs leave fewer cells fast (5,070 SLVT
+cells against 8,494, see below), and these are among them. The filters' coefficient and window classes lost
+5 to 15 ps, and we did not trace each of them. The multiplier's stage 0 to stage 1 class (-76.0 ps of clock) has both stage
 gates on one leaf as intended, but the tree builder gave the stage 0 gate's 10 flops two levels of BUFx4
 below the gate (68 ps) and the stage 1 gate's 30 flops one BUFx12 (30 ps). These classes all stay above the
 +15 ps bar, so no fix went into the layout for them. The worst class of release 2.0, the vertical
