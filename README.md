@@ -49,7 +49,7 @@ record compared equal, `frozen` against release 2.0's rebuilt layout), and every
 | Clock skew | within 80 ps | 68.6 ps (sign-off; 2.0: 62.1); 68.5 ps at SS and 46.1 ps at FF over flops and SRAM clock pins; SRAM clock transition 78.7 ps at SS | sign-off `clocks`, `make skew` |
 | Port budgets | tile 40.33%, status 35.14%, base 50.12%, output 44.94% of the period | in the constraints as shares of the period; port registers within 25.2 ps of their mean clock arrival (limit 36.15) | sign-off `sdc`, `clocks` |
 | Outline and pins | die at most 58,422 um2; release 2.0's ports, pins, pin order and outline | die 191.48 x 305.10 um (58,421.8 um2), utilization 56.18% (55.99% without the spares); 0 changes to ports, pins, pin order and outline against release 2.0; abstract byte for byte release 2.0's | sign-off `goals`, `frozen`; `make layout-report`, `make lef-compare` |
-| Spare cells | about 64 islands, about 1.5% of the placed cells, at most 2% of the cell area, every cell within 30 um of an island (aim) | 67 islands, 1,005 cells, 1.60% of 62,734 cells, 0.98% of the cell area; 95% of cells within 17.4 um, 31 cells (in the channels above and below the bank columns) over 30 um, at most 49.0 um | `make spare-report` |
+| Spare cells | about 64 islands, about 1.5% of the placed cells, at most 2% of the cell area, every cell within 30 um of an island (aim) | 67 islands, 1,005 cells, 1.60% of 62,734 cells, 0.98% of the cell area; 95% of cells within 17.4 um, 31 cells (in the channels above and below the bank columns, and two scan port buffers) over 30 um, at most 49.0 um | `make spare-report` |
 | Edges, layers | tile and status west, base and output east; signals M1 to M7 | 294 pins west, 68 east, 20 south; as specified | `make layout-report`, sign-off `routing` |
 | Static IR drop (estimate) | 2% per rail, macros at 4.2 and 2.4 mW | 0.98% (6.87 mV) | sign-off `ir` |
 | SLVT share | at most 28% of cells | 8.1% (5,070 of 62,734; 2.0: 13.8%) | `make layout-report` |
@@ -111,7 +111,8 @@ release 2.1 with SIGNOFF PASS. Figures are from the runs named in the table abov
 Open:
 
 - The 30 um aim for the distance from a cell to the nearest island is missed by 31 of 61,729 cells (at most
-  49.0 um). They stand in the channels above and below the bank columns, where the plan allows no island.
+  49.0 um). They stand in the channels above and below the bank columns, where the plan allows no island,
+  and two of them are scan port buffers on the south edge.
 - The repair after the tree still speeds up about 2,700 cells on paths that end over 50 ps above its
   margin. Its first step sizes every cell together whenever ends fail, and confined to the cells of failing
   paths (`tools/README.rst`) it closed nothing after the tree and the routed design ended at the +15 ps bar. Its last gasp, which gave release
