@@ -726,6 +726,27 @@ $(R20_DEF):
 	git archive $(R20_COMMIT) | tar -x -C $(R20_TREE)
 	$(MAKE) --no-print-directory -C $(R20_TREE) eco > $(R20_TREE).log 2>&1 || { tail -20 $(R20_TREE).log; exit 1; }
 
+# Release 2.2: STATUS[4] (unseen) as a metal-only change on release 2.1's spare cells. The main line keeps
+# release 2.1's RTL, bench, model and flow, so that make rebuilds release 2.1's layout. The change to
+# them is eco/rtl.patch, eco/tb.patch and eco/model.patch, applied to a copy in build/r22/src, which
+# eco/design.json names.
+R22 := build/r22
+R22_PATCHES := rtl tb model
+INPUTS_r22_src = $(addprefix eco/,$(addsuffix .patch,$(R22_PATCHES))) $(RTL_FILES) tb/dpp_tb_pkg.sv tb/dpp_tb.sv \
+	model/dpp_model.py model/test_dpp_model.py
+
+.PHONY: r22-src
+r22-src: $(R22)/src/patched
+
+$(R22)/src/patched: $(STAMPS)/r22_src.hash
+	rm -rf $(R22)/src
+	mkdir -p $(R22)/src
+	cp -r rtl tb model $(R22)/src/
+	for part in $(R22_PATCHES); do \
+		patch -d $(R22)/src -p1 --no-backup-if-mismatch --quiet < eco/$$part.patch || exit 1; \
+	done
+	touch $@
+
 # Digest of the final layout's base: the DEF's components and the GDS layers below V1. A metal-only
 # change is drawn on a layout rebuilt from the release's commit, so it checks that rebuild against the
 # digest committed at the release before it edits anything. Both targets read the files as they stand.
