@@ -17,6 +17,7 @@ HANDOFF := build/handoff
 DESIGN_JSON ?= design.json
 DESIGN_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 
 .PHONY: synth floorplan place grt cts global-route route final eco handoff ci-flow FORCE
 .DELETE_ON_ERROR:
@@ -370,7 +371,7 @@ SEED ?= 12
 bench-run:
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
 	@mkdir -p $(BENCH_OUT)
-	printf '%s\n' $(RTL_FILES) sim/*.sv tb/dpp_tb_pkg.sv tb/dpp_tb.sv > $(BENCH_OUT)/sources.txt
+	printf '%s\n' $(RTL_FILES) sim/*.sv $(BENCH_FILES) > $(BENCH_OUT)/sources.txt
 	$(call SIM_LIST,dpp_tb,$(SEED),$(BENCH_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) +test=$(TEST) +seed=$(SEED) \
 		> $(BENCH_OUT)/$(TEST).log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(BENCH_OUT)/$(TEST).log; exit 1; }
 	@grep -q '^BENCH PASS' $(BENCH_OUT)/$(TEST).log || { tail -5 $(BENCH_OUT)/$(TEST).log; exit 1; }
@@ -383,7 +384,7 @@ GATED_RESET_OUT := build/gated_reset
 gated-reset:
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
 	@mkdir -p $(GATED_RESET_OUT)
-	printf '%s\n' $(RTL_FILES) sim/*.sv tb/dpp_tb_pkg.sv tb/dpp_tb.sv tests/reset/gated_reset_check.sv \
+	printf '%s\n' $(RTL_FILES) sim/*.sv $(BENCH_FILES) tests/reset/gated_reset_check.sv \
 		> $(GATED_RESET_OUT)/sources.txt
 	$(call SIM_LIST,dpp_tb gated_reset_check,8,$(GATED_RESET_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) +test=reset +seed=8 \
 		> $(GATED_RESET_OUT)/sim.log 2>&1 || { grep -m 5 -E 'ERROR|Error|gated reset' $(GATED_RESET_OUT)/sim.log; exit 1; }
@@ -398,7 +399,7 @@ DUTY_OUT := build/duty
 power-duty:
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
 	@mkdir -p $(DUTY_OUT)
-	printf '%s\n' $(RTL_FILES) sim/*.sv tb/dpp_tb_pkg.sv tb/dpp_tb.sv tests/power/enable_duty.sv > $(DUTY_OUT)/sources.txt
+	printf '%s\n' $(RTL_FILES) sim/*.sv $(BENCH_FILES) tests/power/enable_duty.sv > $(DUTY_OUT)/sources.txt
 	$(call SIM_LIST,dpp_tb enable_duty,1,$(DUTY_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) +test=workload +seed=1 \
 		+period_ns=$(DESIGN_PERIOD) > $(DUTY_OUT)/sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(DUTY_OUT)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(DUTY_OUT)/sim.log || { tail -5 $(DUTY_OUT)/sim.log; exit 1; }
@@ -531,9 +532,9 @@ power-runs:
 # One bench run on the netlist, named TEST_SEED. The bench holds the scan inputs at 0 throughout, as
 # the sign-off's gate simulation does.
 $(POWER_OUT)/%.saif: override SIM_THREADS := $(POWER_SIM_THREADS)
-$(POWER_OUT)/%.saif: $(POWER_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v tb/dpp_tb_pkg.sv tb/dpp_tb.sv
+$(POWER_OUT)/%.saif: $(POWER_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v $(BENCH_FILES)
 	@mkdir -p $(@D)
-	printf '%s\n' sim/*.sv $(POWER_NETLIST) tb/dpp_tb_pkg.sv tb/dpp_tb.sv > $(POWER_OUT)/$*.sources.txt
+	printf '%s\n' sim/*.sv $(POWER_NETLIST) $(BENCH_FILES) > $(POWER_OUT)/$*.sources.txt
 	$(call SIM_GATES,dpp_tb,$(lastword $(subst _, ,$*)),$(POWER_OUT)/$*.sources.txt,$(SCAN_MODELS)) \
 		$(call SIM_ACTIVITY,$@.new,$(POWER_SCOPE)) +test=$(firstword $(subst _, ,$*)) +seed=$(lastword $(subst _, ,$*)) \
 		+period_ns=$(POWER_PERIOD) > $(POWER_OUT)/$*_sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(POWER_OUT)/$*_sim.log; exit 1; }
@@ -554,7 +555,7 @@ SPARE_OUT := build/spare_report
 
 spare-report:
 	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
-	python3 scripts/spare_report.py $(DEF) flow/config.mk --out $(SPARE_OUT)
+	python3 scripts/spare_report.py $(DEF) flow/config.mk --out $(SPARE_OUT) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # The spare report on four broken copies of DEF, each of which it must refuse: no spares at all, an
 # island without its second NAND2, an island whose XOR2 has another master, and no island in the output
@@ -747,6 +748,80 @@ $(R22)/src/patched: $(STAMPS)/r22_src.hash
 	done
 	touch $@
 
+# Synthesis of the patched RTL: the reference of the equivalence check, and the netlist that the metal
+# change must equal register by register
+INPUTS_r22_synth = $(STAMPS)/r22_src.hash eco/design.json tools/synth.tcl constraints/dpp.sdc
+$(STAMPS)/r22_synth.hash: $(R22)/src/patched
+
+.PHONY: r22-synth
+r22-synth: $(R22)/synth/dpp.v
+
+$(R22)/synth/dpp.v: $(STAMPS)/r22_synth.hash
+	mkdir -p $(R22)/synth
+	$(SYNTH) eco/design.json $(R22)/synth > $(R22)/synth/synth.log 2>&1 || { tail -20 $(R22)/synth/synth.log; exit 1; }
+	cat $(R22)/synth/counts.txt
+
+# The metal change on release 2.1's final layout (flow/metal_eco.tcl with eco/unseen.tcl), as the flow
+# variant r22. The base is checked against the committed digest before the edit, and the changed layout's
+# base layers against the same digest after it. make r22-estimate stops before routing.
+R22_EDITS := eco/unseen.tcl
+R22_RESULTS := $(FLOW_OUT)/results/asap7/dpp/r22
+R22_REPORTS := $(FLOW_OUT)/reports/asap7/dpp/r22
+R22_RUN = $(FLOW_RUN) FLOW_VARIANT=r22 RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=8_metal_eco \
+	BASE_DIR=$(abspath $(ECO_RESULTS)) EDITS=$(abspath $(R22_EDITS))
+INPUTS_r22_metal = $(STAMPS)/eco.hash $(R22_EDITS) $(BASE_DIGEST) flow/metal_eco.tcl flow/extract_rcx.tcl \
+	flow/spare_check.tcl scripts/base_digest.py scripts/wiring_compare.py
+$(STAMPS)/r22_metal.hash: $(FINAL)/dpp.gds
+
+.PHONY: r22-metal r22-estimate
+r22-metal: $(R22)/final/dpp.gds
+
+r22-estimate: $(FINAL)/dpp.gds
+	python3 scripts/base_digest.py check $(FINAL)/dpp.def $(FINAL)/dpp.gds $(BASE_DIGEST)
+	$(R22_RUN) DRY_RUN=1
+
+$(R22)/final/dpp.gds: $(STAMPS)/r22_metal.hash
+	python3 scripts/base_digest.py check $(FINAL)/dpp.def $(FINAL)/dpp.gds $(BASE_DIGEST)
+	cmp $(FINAL)/dpp.def $(ECO_RESULTS)/6_final.def
+	rm -rf $(R22_RESULTS) $(R22_REPORTS) $(R22)/final
+	$(R22_RUN)
+	$(FLOW_MAKE) FLOW_VARIANT=r22 do-6_report do-gds
+	mkdir -p $(R22)/final
+	cp $(R22_RESULTS)/6_final.def $(R22)/final/dpp.def
+	cp $(R22_RESULTS)/6_final.v $(R22)/final/dpp.v
+	cp $(R22_RESULTS)/6_final.spef $(R22)/final/dpp.spef
+	cp $(R22_RESULTS)/spares_used.txt $(R22_REPORTS)/8_metal_eco_rerouted.tsv $(R22)/final/
+	python3 scripts/wiring_compare.py $(FINAL)/dpp.def $(R22)/final/dpp.def --lef $(TECH_LEF) \
+		--edited $(R22_RESULTS)/metal_eco_nets.txt --report $(R22)/final/wiring.txt
+	python3 scripts/base_digest.py check $(R22)/final/dpp.def $(R22_RESULTS)/6_final.gds $(BASE_DIGEST)
+	cp $(R22_RESULTS)/6_final.gds $@
+
+# Hand-off views of release 2.2, written from the metal change's layout and extraction as release 2.1's
+# are. The abstract must come out byte for byte release 2.1's (views/dpp.lef), and the timing models are
+# committed in eco/views by make r22-views.
+INPUTS_r22_handoff = $(STAMPS)/r22_metal.hash flow/views.tcl
+$(STAMPS)/r22_handoff.hash: $(R22)/final/dpp.gds
+
+.PHONY: r22-handoff r22-views
+r22-handoff: $(R22)/handoff/dpp.lef
+
+$(R22)/handoff/dpp.lef: $(STAMPS)/r22_handoff.hash
+	rm -rf $(R22)/handoff
+	mkdir -p $(R22)/handoff
+	for corner in SS TT FF; do \
+		$(FLOW_RUN) FLOW_VARIANT=r22 RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(R22)/handoff) LAYOUT=$(abspath $(R22_RESULTS)/6_final.odb) \
+			SPEF=$(abspath $(R22_RESULTS)/6_final.spef) > /dev/null || exit 1; \
+	done
+	cp $(R22)/final/dpp.gds $(R22)/final/dpp.v $(R22)/handoff/
+	for corner in SS TT FF; do cp $(R22_RESULTS)/6_final.spef $(R22)/handoff/dpp_$$corner.spef; done
+	cmp views/dpp.lef $(R22)/handoff/dpp.lef
+	ls -l $(R22)/handoff
+
+r22-views: $(R22)/handoff/dpp.lef
+	mkdir -p eco/views
+	cp $(addprefix $(R22)/handoff/,dpp_SS.lib dpp_TT.lib dpp_FF.lib) eco/views/
+
 # Digest of the final layout's base: the DEF's components and the GDS layers below V1. A metal-only
 # change is drawn on a layout rebuilt from the release's commit, so it checks that rebuild against the
 # digest committed at the release before it edits anything. Both targets read the files as they stand.
@@ -784,20 +859,43 @@ base-digest-test:
 	rm -f $(DIGEST_TEST_OUT)/moved.def $(DIGEST_TEST_OUT)/moved.gds; \
 	if [ $$status -ne 0 ]; then echo "base-digest-test: FAIL"; else echo "base-digest-test: PASS"; fi; exit $$status
 
-# Sign-off: every stage to the final GDS and hand-off views, then the sign-off command and our own checks
-# on the final files. Every check runs, and the target fails if any of them fails. flat-timing and
-# handoff-check read the parasitics of the sign-off run, so they come after it. Not run in CI. The
-# sign-off command has a line of its own, so that make -n only prints it.
+# Sign-off of release 2.2: release 2.1's layout built on the main line and checked against its digest,
+# the patched RTL synthesized, the metal change, its views, then the sign-off command on eco/dpp.toml and
+# our own checks on the changed layout. Every check runs, and the target fails if any of them fails.
+# flat-timing and handoff-check read the parasitics of the sign-off run, so they come after it. Not run in
+# CI. The sign-off command has a line of its own, so that make -n only prints it.
 SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report spare-report skew flat-timing handoff-check lef-compare
 SIGNOFF_FAILED := build/signoff/failed.txt
 # Cores of the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
+R22_SIGNOFF_CONFIG := eco/dpp.toml
+R22_SIGNOFF_OUT := build/signoff/dpp-2.2
+# Our checks read the release 2.2 files: its RTL and bench, its final layout, netlist and extraction, its
+# views, and the parasitics of its sign-off run. The abstract is held to release 2.1's.
+R22_CHECK_VARS = DESIGN_JSON=eco/design.json FINAL=$(R22)/final DEF=$(R22)/final/dpp.def \
+	HANDOFF_VIEWS=$(R22)/handoff HANDOFF_SPEF=$(R22_SIGNOFF_OUT)/parasitics/CORNER.spef \
+	FLAT_SPEF=$(R22_SIGNOFF_OUT)/parasitics/SIGNOFF_CORNER.spef LEF_EARLIER=views/dpp.lef \
+	LEF_CURRENT=$(R22)/handoff/dpp.lef SPARE_OUT=$(R22)/spare_report SPARES_USED=$(R22)/final/spares_used.txt
+
+.PHONY: signoff
+signoff: $(R22)/final/dpp.gds $(R22)/handoff/dpp.lef $(R22)/synth/dpp.v
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(R22_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(R22_SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
+	@for check in $(SIGNOFF_CHECKS); do \
+		echo "== make $$check"; \
+		$(MAKE) --no-print-directory $$check $(R22_CHECK_VARS) || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
+	@echo "make signoff: no check failed; the sign-off verdict above says whether the block is signed off"
+
+# Sign-off of release 2.1 itself, the base of release 2.2, as it was released
 SIGNOFF_CONFIG := signoff/dpp.toml
 SIGNOFF_OUT := build/signoff/dpp
 
-.PHONY: signoff
-signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
+.PHONY: signoff-2.1
+signoff-2.1: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
@@ -805,8 +903,8 @@ signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
 		echo "== make $$check"; \
 		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
 	done
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
-	@echo "make signoff: no check failed; the sign-off verdict above says whether the block is signed off"
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-2.1: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
+	@echo "make signoff-2.1: no check failed; the sign-off verdict above says whether the block is signed off"
 
 # Everything that continuous integration runs
 .PHONY: ci

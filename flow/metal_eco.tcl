@@ -99,6 +99,10 @@ proc create_net {name} {
     if {[$block findNet $name] ne "NULL"} {
         error "metal_eco.tcl: net $name exists already"
     }
+    if {$::planning} {
+        dict set ::planned_new $name 1
+        return
+    }
     odb::dbNet_create $block $name
     dict set ::edited_nets $name 1
     puts "metal_eco.tcl: edit: new net $name"
@@ -106,17 +110,29 @@ proc create_net {name} {
 
 proc connect_pin {inst_name pin_name net_name} {
     set net [[ord::get_db_block] findNet $net_name]
-    if {$net eq "NULL"} {
+    if {$::planning && [dict exists $::planned_new $net_name]} {
+        set net NULL
+    } elseif {$net eq "NULL"} {
         error "metal_eco.tcl: no net $net_name"
     }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {$net ne "NULL" && ([$net isSpecial] || [$net getSigType] in {POWER GROUND})} {
         error "metal_eco.tcl: $net_name is a supply or special net"
     }
     set iterm [metal_eco_iterm $inst_name $pin_name]
     set old [$iterm getNet]
+    if {$::planning} {
+        metal_eco_plan $old
+        metal_eco_plan $net
+        return
+    }
     metal_eco_rewire $iterm $net
     lappend ::edited_pins $inst_name/$pin_name
     puts "metal_eco.tcl: edit: $inst_name/$pin_name from [expr {$old eq "NULL" ? "open" : [$old getName]}] to $net_name"
+}
+
+set ::route_layers ""
+proc route_layers {range} {
+    set ::route_layers $range
 }
 
 proc disconnect_pin {inst_name pin_name} {
@@ -125,9 +141,61 @@ proc disconnect_pin {inst_name pin_name} {
     if {$old eq "NULL"} {
         error "metal_eco.tcl: $inst_name/$pin_name is open already"
     }
+    if {$::planning} {
+        metal_eco_plan $old
+        return
+    }
     metal_eco_rewire $iterm NULL
     puts "metal_eco.tcl: edit: $inst_name/$pin_name off [$old getName]"
 }
+
+# Existing nets that gain or lose a pin, from a first reading of the edit file that changes nothing. The
+# router draws each of them again, whole, so every endpoint behind them can move.
+proc metal_eco_plan {net} {
+    if {$net ne "NULL"} {
+        dict set ::planned_nets [$net getName] 1
+    }
+}
+
+set ::planning 1
+set ::planned_nets [dict create]
+set ::planned_new [dict create]
+source $::env(EDITS)
+set ::planning 0
+set rerouted [lsort [dict keys $::planned_nets]]
+puts "metal_eco.tcl: [llength $rerouted] existing nets will be rerouted: $rerouted"
+
+# Worst slack of every endpoint behind a net, setup at the slow corner and hold at the fast one
+proc endpoint_slacks {names} {
+    set slacks [dict create]
+    foreach name $names {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+            continue
+        }
+        foreach {delay corner} {max slow min fast} {
+            foreach path [find_timing_paths -through $net -path_delay $delay -corner $corner \
+                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                set endpoint [get_full_name [get_property $path endpoint]]
+                dict set slacks $name $endpoint $delay [get_property $path slack]
+            }
+        }
+    }
+    return $slacks
+}
+
+# Before the edit: the base's extracted slack, and the slack on wires estimated from the placement. Both
+# are read in the functional mode of sign-off, where scan_en and scan_mode are held low, since the flow's
+# own mode leaves them free and would report paths from scan_mode that no sign-off mode times.
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+read_sdc $::env(DPP_SDC)
+foreach corner {slow fast} {
+    read_spef -corner $corner $base/6_final.spef
+}
+set extracted [endpoint_slacks $rerouted]
+estimate_parasitics -placement
+set estimated_before [endpoint_slacks $rerouted]
 
 # The router keeps its state from here, so that only the nets without wires are routed.
 source $::env(FASTROUTE_TCL)
@@ -224,8 +292,6 @@ close $handle
 puts "metal_eco.tcl: [dict size $::edited_nets] nets changed, [llength $used] spare cells used: $used"
 
 # Timing of the new paths on wires estimated from the placement, before anything is routed
-set ::clock_tree_built 1
-read_sdc $::env(DPP_SDC)
 estimate_parasitics -placement
 set edited_pins [get_pins [lsort -unique $::edited_pins]]
 report_heading "Paths through the rewired pins, wires estimated from the placement"
@@ -240,6 +306,50 @@ foreach {delay corner check} {max slow setup min fast hold} {
             [get_property [lindex $worst 0] slack]]
     }
 }
+# Endpoints behind the rerouted nets: the base's extracted slack moved by the change of the estimate. A
+# tap that takes one below the bar must move to another net.
+set estimated_after [endpoint_slacks $rerouted]
+set setup_bar [expr {[info exists ::env(SETUP_BAR_PS)] ? $::env(SETUP_BAR_PS) : 15.0}]
+set hold_bar [expr {[info exists ::env(HOLD_BAR_PS)] ? $::env(HOLD_BAR_PS) : 6.0}]
+set table [open $::env(REPORTS_DIR)/8_metal_eco_rerouted.tsv w]
+puts $table "net\tendpoint\tcheck\textracted_ps\testimate_before_ps\testimate_after_ps\tpredicted_ps"
+set below {}
+set worst [dict create max 1e9 min 1e9]
+set count 0
+foreach name $rerouted {
+    if {![dict exists $estimated_after $name]} {
+        continue
+    }
+    dict for {endpoint checks} [dict get $estimated_after $name] {
+        dict for {delay after} $checks {
+            if {![dict exists $extracted $name $endpoint $delay] || ![dict exists $estimated_before $name $endpoint $delay]} {
+                continue
+            }
+            set base_slack [dict get $extracted $name $endpoint $delay]
+            set before [dict get $estimated_before $name $endpoint $delay]
+            set predicted [expr {$base_slack + $after - $before}]
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $endpoint $check $base_slack $before $after $predicted]
+            incr count
+            if {$predicted < [dict get $worst $delay]} {
+                dict set worst $delay $predicted
+            }
+            if {($delay eq "max" && $predicted < $setup_bar) || ($delay eq "min" && $predicted < $hold_bar)} {
+                lappend below "$name $endpoint $check [format %.1f $predicted]"
+            }
+        }
+    }
+}
+close $table
+puts [format "metal_eco.tcl: %d endpoint checks behind the rerouted nets, predicted worst setup %.1f ps, hold %.1f ps" \
+    $count [dict get $worst max] [dict get $worst min]]
+if {[llength $below]} {
+    puts "metal_eco.tcl: below the bar ($setup_bar ps setup, $hold_bar ps hold): [join $below {; }]"
+    if {![info exists ::env(DRY_RUN)] || !$::env(DRY_RUN)} {
+        error "metal_eco.tcl: [llength $below] endpoints behind rerouted nets are predicted below the bar"
+    }
+}
+
 if {[info exists ::env(DRY_RUN)] && $::env(DRY_RUN)} {
     puts "metal_eco.tcl: dry run, nothing routed"
     exit
@@ -253,6 +363,11 @@ foreach name [dict keys $::edited_nets] {
     }
 }
 
+# The edited nets keep to the layers that the edit file gives (route_layers), so that fewer masks change
+if {$::route_layers ne ""} {
+    set_routing_layers -signal $::route_layers
+    puts "metal_eco.tcl: edited nets routed on $::route_layers"
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/8_metal_eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/8_metal_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
@@ -323,6 +438,11 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 
 # Spares that the change left alone, without those in spares_used.txt
 dpp_check_spares "metal ECO"
+
+# The constraints written with the layout are the flow's own mode again
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports {scan_en scan_mode}]
+read_sdc $::env(DPP_SDC)
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

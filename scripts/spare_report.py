@@ -108,6 +108,7 @@ def main():
     parser.add_argument("config", help="the flow's config.mk, for the core")
     parser.add_argument("--out", default="build/spare_report", help="folder of the TSV tables")
     parser.add_argument("--lef", action="append", help="cell and macro LEF files (default: the ASAP7 platform's)")
+    parser.add_argument("--used", help="spare cells that a metal change has taken, one name a line")
     args = parser.parse_args()
 
     lefs = args.lef or default_lefs()
@@ -139,6 +140,16 @@ def main():
         return 1
 
     spare_cells = {cell: key for key, cells in islands.items() for cell in cells.values()}
+    used = []
+    if args.used:
+        with open(args.used) as listing:
+            used = [line.strip() for line in listing if line.strip()]
+        strangers = [name for name in used if name not in spare_cells]
+        if strangers or len(set(used)) != len(used):
+            for name in strangers:
+                print("FAIL: %s is listed as used but is no spare cell of the layout" % name)
+            print("FAIL: %s: %d names of the used list are no spares or repeat" % (args.used, len(strangers) or 1))
+            return 1
     standard = [name for name, c in components.items() if c["x"] is not None and is_standard_cell(c["master"])]
 
     def area(name):
@@ -239,7 +250,29 @@ def main():
              "met" if distances[farthest] < REACH_AIM else "not met"))
     print("  %d cells (%.2f%%) at %.0f um or more" % (beyond, 100 * beyond / len(logic), REACH_AIM))
 
+    # Used and remaining cells of each island that a metal change has taken from
+    used_rows = []
+    if args.used:
+        taken = collections.defaultdict(list)
+        for name in used:
+            taken[spare_cells[name]].append(name)
+        print()
+        print("used by the metal change: %d cells in %d islands, %d spare cells left"
+              % (len(used), len(taken), spare_count - len(used)))
+        for key in sorted(taken):
+            roles = {role for role, cell in islands[key].items() if cell in taken[key]}
+            left = collections.Counter(kind_of(role) for role in islands[key] if role not in roles)
+            used_kinds = collections.Counter(kind_of(role) for role in roles)
+            used_text = " ".join("%s %d" % (kind, used_kinds[kind]) for kind in KINDS if used_kinds[kind])
+            left_text = " ".join("%s %d" % (kind, left[kind]) for kind in KINDS if left[kind])
+            print("  spare_%s_%d: used %s; left %s" % (key[0], key[1], used_text, left_text))
+            used_rows.append(["spare_%s_%d" % key, used_text, left_text])
+        summary.append(("spare_cells_used", len(used), "taken by the metal change"))
+        summary.append(("spare_cells_left", spare_count - len(used), ""))
+
     os.makedirs(args.out, exist_ok=True)
+    if args.used:
+        write_table(os.path.join(args.out, "used.tsv"), ["island", "used", "left"], used_rows)
     write_table(os.path.join(args.out, "units.tsv"), header, rows)
     write_table(os.path.join(args.out, "summary.tsv"), ["figure", "value", "note"], summary)
     write_table(os.path.join(args.out, "islands.tsv"), ["island", "unit", "x_um", "y_um"],
