@@ -6,10 +6,13 @@ edge of ``clk``. The four streams use the usual valid/ready handshake: a transfe
 which both valid and ready are high, valid never waits for ready, and data is held while valid is high and
 ready is low.
 
-Release 2.0 is the 1.3824 GHz speed grade of the block. Its ports, their pins and order, the configuration
-registers and the status word are those of release 1.2, unchanged, and so is every rule below on what a
-transfer carries and in what order. The clock, the port budgets and the base latency change, and the
-pipe may take more cycles between events, within the limits given here.
+This is release 2.2. Its ports, their pins and order, and the configuration registers are those of
+release 1.2 and release 2.0, unchanged, and so is every rule below on what a transfer carries and in what
+order. Release 2.2 adds one status flag, ``STATUS[4]`` (``unseen``), which first appears in release 2.2 and
+reads as 0 in every earlier release. Release 2.0 was the 1.3824 GHz speed grade of release 1.2, and it
+changed the clock, the port budgets and the base latency, so the pipe may take more cycles between events
+than release 1.2 did, within the limits given here. Release 2.1 is release 2.0 laid out again, with the same
+function.
 
 Ports
 -----
@@ -225,7 +228,8 @@ unused addresses read as 0 and ignore writes.
      - Plane alpha applied to the whole layer
    * - 0x07
      - ``STATUS``
-     - [0] ``h_step_clamped``, [1] ``v_step_clamped``, [2] ``size_clamped``, [3] ``clipped``
+     - [0] ``h_step_clamped``, [1] ``v_step_clamped``, [2] ``size_clamped``, [3] ``clipped``, [4] ``unseen``
+       (from release 2.2)
      - 0
      - Sticky flags, cleared by writing 1 to them. Not staged
    * - 0x08
@@ -313,6 +317,46 @@ lines, and the block abandons it. At the ports this looks as follows.
 A disabled layer frame that is still running at the next ``base_sof`` is abandoned in the same way, without
 setting ``clipped``.
 
+``unseen`` is set when a layer frame with ``layer_enable`` at 1 ends and none of its pixels covered a base
+pixel. A layer frame ends when its last pixel, the one that carries the end-of-frame mark, is popped by a
+covered base pixel or dropped, and a hidden frame ends in the same way when that pixel is dropped.
+``clipped`` alone cannot tell a layer that was cut from one that was never shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Layer frame
+     - ``clipped``
+     - ``unseen``
+   * - Window inside the base frame
+     - 0
+     - 0
+   * - Cut at the right or bottom edge, some pixels shown
+     - 1
+     - 0
+   * - Window wholly right of the lines or below the last line
+     - 1
+     - 1
+   * - Hidden at the next ``base_sof`` after some pixels were shown
+     - 1
+     - 0
+   * - Hidden before any pixel was shown
+     - 1
+     - 1
+   * - ``layer_enable`` at 0, anywhere
+     - 0
+     - 0
+   * - 1 x 1 layer covered by the frame's first base pixel
+     - 0
+     - 0
+
+A driver clears ``unseen``, lets the frames run, and reads it back. When it is set, a layer frame was
+fetched for nothing, and the driver can stop fetching that layer, or clear ``layer_enable`` for it, until
+its window comes back into the base frame. For example, a 32 x 16 layer at (50,2) over base frames of
+48-pixel lines sets both flags, while the same layer at (30,14) over 48 x 24 base frames is cut at its
+right and bottom edges and sets ``clipped`` only.
+
 A base frame whose ``base_sof`` is held by the block (not offered at the output at the block's base latency
 after its acceptance with no back-pressure, as after a hidden or late layer frame) is paced. From that ``base_sof`` on,
 a base pixel goes on towards the output only while no more pixels are between it and the output port than
@@ -345,9 +389,15 @@ Where requests meet
    * - Read of ``STATUS`` and a flag being set
      - The clamp flags follow stream order like any write. ``clipped`` is set by the blend in the cycle after
        it drops a layer pixel, so a read of ``clipped`` is defined only once the base frames concerned, and
-       the ``base_sof`` after them, have been accepted
+       the ``base_sof`` after them, have been accepted. ``unseen`` is set in the same way after the drop of
+       a frame's end mark, but a hidden frame's end mark is dropped only after the next ``base_sof`` has
+       reached the blend, which can be long after that ``base_sof`` was accepted. The blend lets that
+       ``base_sof`` go on only once the end mark has left the layer FIFO, and it is offered at the output
+       four edges later, by which time the flag is set. So a read accepted once the next base frame's
+       ``out_sof`` pixel has been offered at the output returns ``unseen`` for every layer frame before that
+       base frame, hidden or not. A read accepted earlier may or may not see it
    * - Write of 1 to a ``STATUS`` flag and the flag being set in the same cycle
-     - The flag stays set
+     - The flag stays set. This holds for every bit, ``unseen`` included
    * - Bank swap against fill
      - A band is written into the free bank while the other bank drains. A tile beat waits while both banks
        hold bands that are not yet fully drained
