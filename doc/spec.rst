@@ -8,10 +8,15 @@ pipes, two for each half of a 1440 x 3200 panel, which it drives at 144 Hz as we
 clock is four times the half-panel pixel clock. At 144 Hz that pixel clock is 345.6 MHz and the block clock
 1.3824 GHz, so each pipe has four clocks for every output pixel at the panel rate.
 
-This is release 2.0, the 1.3824 GHz speed grade of the pipe. It has the same function, ports, configuration
-registers, status word and nine macros as release 1.2, and it is pipelined again to close at the shorter
-period. The 1.3824 GHz part also runs at 1.152 GHz, the block clock of a 120 Hz panel. Release 1.2 (commit
-``2f00342``) is the 1.152 GHz part and is rebuilt from its commit.
+This is release 2.2. Release 2.0 is the 1.3824 GHz speed grade of the pipe. It has the same function,
+ports, configuration registers, status word and nine macros as release 1.2, and it is pipelined again to
+close at the shorter period. The 1.3824 GHz part also runs at 1.152 GHz, the block clock of a 120 Hz panel.
+Release 1.2 (commit ``2f00342``) is the 1.152 GHz part and is rebuilt from its commit. Release 2.1 is
+release 2.0 laid out again with islands of spare cells (Spare cells, below). Release 2.2 keeps release
+2.1's base layers and draws the status flag ``unseen`` (``STATUS[4]``) on its spares, in the metal and via
+layers alone. Its RTL change is a patch in ``eco/`` that the build applies to a copy, so the main line's
+RTL, model, testbench and flow stay those of release 2.1 and ``make`` still rebuilds release 2.1's
+database.
 
 The block is hardened flat on ASAP7 as the hard macro ``dpp`` with nine SRAM macros and about 50,000
 standard cells. What is seen at the ports is specified in :doc:`interface`; this document is the plan of the
@@ -199,6 +204,16 @@ In release 1.2 the base path is the base skid, the three blend stages and the ou
 accepted on one edge is offered at the output after the fourth edge when there is no back-pressure. In
 release 2.0 the blend's multiplier takes three stages like the others, after the window test, so the blend
 has four stages and a base pixel leaves after the fifth edge, inside the interface's limit of six.
+
+Release 2.2 adds two registers to the blend for ``unseen``. ``frame_seen`` is set when a covered base pixel
+pops a layer pixel, and cleared when a frame's end mark leaves the layer FIFO, popped or dropped. The clear
+wins, so the end mark popped by a covered pixel still leaves the bit at 0 for the next frame. A frame
+inside the window followed by one wholly below it then sets ``unseen`` for the second. ``unseen_set`` is a
+one-cycle pulse, registered like ``clip_set``, on the edge after the end mark of a frame with
+``layer_enable`` at 1 is dropped while ``frame_seen`` is 0. The configuration unit sets ``status_flags[4]``
+from it on the next edge. Both blend registers reset synchronously in their D logic, because they sit on
+spare flops, which have no reset pin, and a ``frame_seen`` left at 1 by a reset in mid-frame would hide the
+next unseen frame.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -412,6 +427,13 @@ islands at a pitch of 17 um, 1,005 cells (1.6% of the placed cells and 1.0% of t
 cells in the channels above and below the bank columns lie further than 30 um from an island. The detailed placer then
 legalizes the islands with the rest. The spare flops join the eight scan chains like every other flop, so the
 chains still differ by one flop at most.
+
+Release 2.2 uses three spare flops and some gates. ``frame_seen`` takes the flop of ``spare_blend_0``,
+the one island beside the blend's window-test registers, ``status_flags[4]`` that of ``spare_config_0``
+beside the other status flags, and ``unseen_set`` the unused flop nearest to both. The gates come from
+those islands and their neighbours, and existing nets are tapped where they already carry a needed term.
+Every cell, tap, decap and fill stays in place, and the abstract is release 2.1's, byte for byte. The run
+record of release 2.2 lists every spare cell used.
 
 Clocking
 --------
