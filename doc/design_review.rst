@@ -325,8 +325,8 @@ latency budgets as measured.
    * - DR-42
      - The release 2.2 flag was to be set from the blend's ``hide``. In the bench's window run, a 32 x 16 layer at (30,14) over 48 x 24 base frames is cut at the bottom, so ``hide`` rises and the flag is set for an ordinary clip, while a layer at (50,2), wholly right of the 48-pixel lines, ends before the next ``base_sof``, so ``hide`` stays 0 for a frame of which nothing was shown. ``hide`` is also a level that lasts until the end mark is dropped
      - high
-     - The flag is ``unseen``, set when a layer frame with ``layer_enable`` 1 ends with none of its pixels blended. A bit in the blend, set on a covered pop and cleared at the frame start, signals the set for one cycle at the next frame start when it is 0. This belongs to release 2.2
-     - Release 2.2, not built yet: bench runs with windows wholly right of, below and inside the base frame, a bottom clip and a disabled layer
+     - The flag is ``unseen``, set when a layer frame with ``layer_enable`` 1 ends with none of its pixels blended. A bit in the blend, ``frame_seen``, is set on a covered pop and cleared when the frame's end mark leaves the layer FIFO, and the drop of an end mark while it is 0 sets the flag (DR-52). This belongs to release 2.2
+     - Release 2.2's bench run ``test=window`` (windows wholly right of, below and inside the base frame, a bottom clip, a disabled layer); ``make compare-release``
    * - DR-43
      - A metal change is drawn on release 2.1 rebuilt from its commit. If one legalization move differs in the rebuild, the new wires go to cell places that are not on the wafer, and ``frozen`` with ``base_layers`` still passes, because it compares against the same rebuild
      - high
@@ -335,8 +335,8 @@ latency budgets as measured.
    * - DR-44
      - The locked bench reads ``STATUS`` in its window run with bit 4 unmasked and expects 0, and the comparison with release 1.2 compares every status word, so release 2.2's RTL would fail both
      - minor
-     - The bench is unlocked for release 2.2 and locked again once it passes on the new RTL, and the comparison with release 1.2 masks ``STATUS[4]`` only. This belongs to release 2.2
-     - Release 2.2's bench and ``make compare-release``, not built yet
+     - The bench is unlocked for release 2.2 and locked again once it passes on the new RTL, and the comparison with release 1.2 masks ``STATUS[4]`` only, by a bench plusarg given to the release 1.2 tree (DR-50). This belongs to release 2.2
+     - Release 2.2's bench run ``test=window``; ``make compare-release``
    * - DR-45
      - A trial with two gates in one island proves little. The router also moves neighbouring wires and clock trunks, ``base_layers`` sees no wires, and a metal-only change cannot add hold buffers
      - minor
@@ -357,3 +357,60 @@ latency budgets as measured.
      - minor
      - The specification gives the reason. The spares are kept for metal-only changes of the taped-out block, and they are counted and reported apart from the function's cells
      - ``make spare-report`` in the release 2.1 run record
+
+Release 2.2
+-----------
+
+The plan of release 2.2, which adds ``STATUS[4]`` (``unseen``) as a metal-only change on release 2.1's
+spares, was reviewed in the same way. The review found three serious faults and five minor ones, and the
+plan was fixed for all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-49
+     - The plan added a bench run for the new cases, but the design description already lists twelve runs (``workload`` to ``hidden``) and sign-off allows twelve at most, so its design check would fail
+     - serious
+     - The new cases join existing runs: the table's cases, a disabled frame, a 1 x 1 layer and a clear in ``test=window``, the resets in mid-traffic and the read in the first cycle after a reset in ``test=reset``, and the write of 1 in the cycle of a set in ``test=registers``
+     - Sign-off ``design`` and ``bench`` on release 2.2
+   * - DR-50
+     - ``make compare-release`` runs the working bench on release 1.2's RTL and fails any run whose log does not end in the bench's pass. In ``test=window`` a 32 x 16 layer at (50,2) over 48-pixel lines sets ``unseen`` in release 2.2, release 1.2 reads bit 4 as 0, and its run fails. Masking bit 4 in the comparison cannot help
+     - serious
+     - A bench plusarg masks ``STATUS[4]`` in the bench's own checks. The comparison passes it to the release 1.2 tree only, and masks that bit and nothing else
+     - ``make compare-release``, all twelve runs equal
+   * - DR-51
+     - Rewriting ``rtl/`` and ``tb/`` on the main line would leave no rebuild of the frozen database. For an ECO the frozen design's RTL and scripts stay as they are, and an RTL or test change is a patch in ``eco/`` with its own sign-off configuration
+     - serious
+     - The main line stays at release 2.1. The patches in ``eco/`` are applied to a copy, and ``eco/`` has its own design description and the configuration ``dpp-2.2``, whose ``[frozen]`` table is checked against the main line's rebuilt release 2.1
+     - ``make signoff`` on a clean clone: the base digest check, the metal change and sign-off of ``dpp-2.2``
+   * - DR-52
+     - On the edge where a covered pixel pops a frame's end mark, ``frame_seen`` is both set and cleared. If the set wins, the bit stays 1 into the next frame, so after a frame inside the window a frame wholly below it does not set ``unseen``. A spare flop has no reset pin either, so a ``frame_seen`` left at 1 by a reset in mid-frame would hide the first unseen frame after it
+     - minor
+     - The clear wins, and the synchronous reset is part of the flop's D logic
+     - ``test=reset`` (a reset with ``frame_seen`` at 1, then a frame wholly outside); ``test=window`` (a frame inside, then one below)
+   * - DR-53
+     - Only ``pipe_en`` (+109.0 ps at SS) was guarded, and not the clock-gate enables (+33.2 ps, 18 ps above the bar). The metal-only stage reroutes every net that gains a pin, whole, and in release 1.1 one gate added on ``go`` took a layer FIFO ring gate from +12.3 to -99.2 ps
+     - minor
+     - Before the edit, the stage's estimate lists the slack of every endpoint of each net to be rerouted, and a tap that would take one below the bar moves to another net. Register outputs are preferred
+     - The metal-only stage's estimate; sign-off ``slack`` on release 2.2
+   * - DR-54
+     - The clear needs the ``STATUS`` write decode and ``config_value[4]``, which come from the tile input at the west edge, while the flag's island lies east of bank 1, so a rule that no edited net crosses the banks cannot hold
+     - minor
+     - A new net that crosses the banks goes through a spare buffer, and every existing net that is rerouted is listed with its layers
+     - The metal-only stage's table of wiring
+   * - DR-55
+     - Only ``spare_blend_0`` lies beside the window-test registers. The other blend islands are east of the line-buffer column
+     - minor
+     - ``frame_seen`` goes in ``spare_blend_0``, ``status_flags[4]`` in ``spare_config_0`` and ``unseen_set`` in the unused spare flop nearest to both
+     - The edit file in ``eco/``; ``make spare-report`` after the change
+   * - DR-56
+     - Asking that the mutants gain the new logic would need a mutant checker of the project's own, which sign-off's mutant check already is
+     - minor
+     - The four faults of the new logic (the set never fires, the set ignores ``layer_enable``, the clear ignores bit 4, ``frame_seen`` never clears) are ``[[fault]]`` entries with ``fails = "bench"`` in the sign-off configuration
+     - Sign-off ``faults`` on release 2.2
