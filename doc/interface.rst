@@ -6,10 +6,10 @@ edge of ``clk``. The four streams use the usual valid/ready handshake: a transfe
 which both valid and ready are high, valid never waits for ready, and data is held while valid is high and
 ready is low.
 
-This is release 2.2. Its ports, their pins and order, and the configuration registers are those of
-release 1.2 and release 2.0, unchanged, and so is every rule below on what a transfer carries and in what
+This describes releases 2.1 and 2.2. Their ports, their pins and order, and the configuration registers
+are those of release 1.2 and release 2.0, unchanged, and so is every rule below on what a transfer carries and in what
 order. Release 2.2 adds one status flag, ``STATUS[4]`` (``unseen``), which first appears in release 2.2 and
-reads as 0 in every earlier release. Release 2.0 was the 1.3824 GHz speed grade of release 1.2, and it
+reads as 0 in every earlier release, release 2.1 included. Release 2.0 was the 1.3824 GHz speed grade of release 1.2, and it
 changed the clock, the port budgets and the base latency, so the pipe may take more cycles between events
 than release 1.2 did, within the limits given here. Release 2.1 is release 2.0 laid out again, with the same
 function.

@@ -8,7 +8,7 @@ pipes, two for each half of a 1440 x 3200 panel, which it drives at 144 Hz as we
 clock is four times the half-panel pixel clock. At 144 Hz that pixel clock is 345.6 MHz and the block clock
 1.3824 GHz, so each pipe has four clocks for every output pixel at the panel rate.
 
-This is release 2.2. Release 2.0 is the 1.3824 GHz speed grade of the pipe. It has the same function,
+This describes release 2.1 and the change of release 2.2. Release 2.0 is the 1.3824 GHz speed grade of the pipe. It has the same function,
 ports, configuration registers, status word and nine macros as release 1.2, and it is pipelined again to
 close at the shorter period. The 1.3824 GHz part also runs at 1.152 GHz, the block clock of a 120 Hz panel.
 Release 1.2 (commit ``2f00342``) is the 1.152 GHz part and is rebuilt from its commit. Release 2.1 is
@@ -430,10 +430,10 @@ chains still differ by one flop at most.
 
 Release 2.2 uses three spare flops and some gates. ``frame_seen`` takes the flop of ``spare_blend_0``,
 the one island beside the blend's window-test registers, ``status_flags[4]`` that of ``spare_config_0``
-beside the other status flags, and ``unseen_set`` the unused flop nearest to both. The gates come from
+beside the other status flags, and ``unseen_set`` the unused flop nearest to both, that of ``spare_sequencer_0``. The gates come from
 those islands and their neighbours, and existing nets are tapped where they already carry a needed term.
-Every cell, tap, decap and fill stays in place, and the abstract is release 2.1's, byte for byte. The run
-record of release 2.2 lists every spare cell used.
+Every cell, tap, decap and fill stays in place, and the abstract is release 2.1's, byte for byte. The edit
+file ``eco/unseen.tcl`` names every spare cell used, each gate group under the RTL expression it makes.
 
 Clocking
 --------
