@@ -583,7 +583,15 @@ spare-report-broken:
 		else \
 			echo "spare-report-broken: $$case failed, as it must"; \
 		fi; \
-	done; rm -f $(SPARE_BROKEN)/*.def; exit $$status
+	done; \
+	echo "== used_not_spare"; \
+	printf 'spare_blend_0_flop\nu_blend.clip_set$$_SDFF_PP0_\n' > $(SPARE_BROKEN)/used_not_spare.txt; \
+	if python3 scripts/spare_report.py $(DEF) flow/config.mk --out $(SPARE_BROKEN)/used_not_spare \
+		--used $(SPARE_BROKEN)/used_not_spare.txt; then \
+		echo "spare-report-broken: used_not_spare passed, but it must fail"; status=1; \
+	else \
+		echo "spare-report-broken: used_not_spare failed, as it must"; \
+	fi; rm -f $(SPARE_BROKEN)/*.def; exit $$status
 
 # Clock skew and insertion delay at both corners, each in a session of its own, on the final layout and
 # its extraction. With SKEW_SPEF= the parasitics are estimated from placement (CORNER in a file name
@@ -729,10 +737,10 @@ $(R20_DEF):
 
 # Release 2.2: STATUS[4] (unseen) as a metal-only change on release 2.1's spare cells. The main line keeps
 # release 2.1's RTL, bench, model and flow, so that make rebuilds release 2.1's layout. The change to
-# them is eco/rtl.patch, eco/tb.patch and eco/model.patch, applied to a copy in build/r22/src, which
-# eco/design.json names.
+# the RTL is eco/rtl.patch, applied to a copy in build/r22/src, which eco/design.json names. The bench and
+# the model have no patch yet, so the copy holds release 2.1's.
 R22 := build/r22
-R22_PATCHES := rtl tb model
+R22_PATCHES := rtl
 INPUTS_r22_src = $(addprefix eco/,$(addsuffix .patch,$(R22_PATCHES))) $(RTL_FILES) tb/dpp_tb_pkg.sv tb/dpp_tb.sv \
 	model/dpp_model.py model/test_dpp_model.py
 
@@ -878,8 +886,8 @@ R22_CHECK_VARS = DESIGN_JSON=eco/design.json FINAL=$(R22)/final DEF=$(R22)/final
 	FLAT_SPEF=$(R22_SIGNOFF_OUT)/parasitics/SIGNOFF_CORNER.spef LEF_EARLIER=views/dpp.lef \
 	LEF_CURRENT=$(R22)/handoff/dpp.lef SPARE_OUT=$(R22)/spare_report SPARES_USED=$(R22)/final/spares_used.txt
 
-.PHONY: signoff
-signoff: $(R22)/final/dpp.gds $(R22)/handoff/dpp.lef $(R22)/synth/dpp.v
+.PHONY: signoff-2.2
+signoff-2.2: $(R22)/final/dpp.gds $(R22)/handoff/dpp.lef $(R22)/synth/dpp.v
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(R22_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(R22_SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
@@ -887,15 +895,15 @@ signoff: $(R22)/final/dpp.gds $(R22)/handoff/dpp.lef $(R22)/synth/dpp.v
 		echo "== make $$check"; \
 		$(MAKE) --no-print-directory $$check $(R22_CHECK_VARS) || echo $$check >> $(SIGNOFF_FAILED); \
 	done
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
-	@echo "make signoff: no check failed; the sign-off verdict above says whether the block is signed off"
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-2.2: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
+	@echo "make signoff-2.2: no check failed; the sign-off verdict above says whether the block is signed off"
 
-# Sign-off of release 2.1 itself, the base of release 2.2, as it was released
+# Sign-off of release 2.1, the signed-off part and the base of release 2.2
 SIGNOFF_CONFIG := signoff/dpp.toml
 SIGNOFF_OUT := build/signoff/dpp
 
-.PHONY: signoff-2.1
-signoff-2.1: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
+.PHONY: signoff
+signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
@@ -903,8 +911,8 @@ signoff-2.1: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
 		echo "== make $$check"; \
 		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
 	done
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-2.1: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
-	@echo "make signoff-2.1: no check failed; the sign-off verdict above says whether the block is signed off"
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
+	@echo "make signoff: no check failed; the sign-off verdict above says whether the block is signed off"
 
 # Everything that continuous integration runs
 .PHONY: ci

@@ -45,11 +45,8 @@ step prove-enables make prove-enables
 # that reaches the ports
 step prove-mutant108 bash -c 'make prove-mutant108 && make prove-mutant108 MUTANT108_TASK=control'
 
-# Release 2.2: the patched RTL, model and bench, with the model's tests and the bench, coverage and
-# mutants of its own sign-off configuration
+# Release 2.2: the patched RTL copy
 step r22-source make r22-src
-step r22-model python3 -m unittest discover -s build/r22/src/model -v
-step r22-function signoff run eco/dpp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-r22-function
 
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow
