@@ -22,6 +22,44 @@ layer FIFO teal, blend and output pink, SRAMs grey, pins as ticks on the edges. 
 by unit. The routed layout is `doc/images/dpp_routed.png`; `make picture` and `make spare-picture` draw
 them from the final layout.
 
+## Release 2.2, not yet signed off
+
+Release 2.2 adds `STATUS[4]` (`unseen`, `doc/interface.rst`) as a change of release 2.1's metal and via
+layers alone, on its spare cells. The main line keeps release 2.1's RTL, bench, model and flow. The RTL
+change is `eco/rtl.patch`, which `make r22-src` applies to a copy in `build/r22/src`, and `eco/dpp.toml` is
+its sign-off configuration (`dpp-2.2`). `make r22-synth` synthesizes the patched copy, `make r22-metal`
+checks the rebuilt release 2.1 against `views/dpp_base.digest` and draws the edit file `eco/unseen.tcl`
+with `flow/metal_eco.tcl`, `make r22-handoff` writes the views, and `make signoff-2.2` runs the sign-off
+command and the project's checks on the changed layout. Figures below are from the main checkout at
+`c7d5653`'s flow and edit file, with release 2.1 rebuilt from the main line.
+
+| Item | Measured |
+|---|---|
+| Release 2.1 rebuilt on the main line | final DEF equal to the release run's (md5 `5e4421e3`), `make base-digest-check` PASS in 34 items |
+| Patched RTL synthesized | 53,406 cells, 17,271 flops (release 2.1: 17,268) |
+| Spare cells used | 18: `spare_blend_0` flop, NAND2, NOR2; `spare_blend_1` 2 NAND2, NOR2, AOI22, INV, BUF, AND2; `spare_config_0` flop, 2 NOR2, OAI22, INV, AND2, OR2; `spare_sequencer_0` flop. 987 left, and the spare check passes on them |
+| Nets edited | 36 (15 new), routed on M2 to M5; masks changed M1 to M5 and V1 to V4; no other net and no clock net moved; 0 router violations |
+| Estimate before the edit | 422 endpoint checks behind the rerouted nets, worst setup 51.1 ps and hold 29.5 ps |
+| Flow's extraction after the edit | setup +19.5 ps at SS, hold +8.1 ps at FF, 0 slew and capacitance violations |
+| Digest after the edit | `base_digest.py` PASS on the changed DEF and GDS, 34 items |
+| Abstract | byte for byte `views/dpp.lef` (`make r22-handoff`) |
+
+Open for release 2.2:
+
+- `equiv` of the metal change against the patched RTL's synthesis stops with 13 of 17,779 registers
+  undecided (`u_config.held_value`, `queue[0..1]`, `read_value` and `status_data` bits 30 and 31, and
+  `u_tile_in.frame_width[0..2]`), and `rtl` fails on `status_data[30]` and `[31]` in cycle 0 of its random
+  runs, with the same 13 points unproved. These registers load constants and are not touched by the
+  change. Renaming the synthesized netlist's made-up nets did not move the result. The cause is not found.
+- The bench and model patches (every `STATUS` read checked with bit 4, the new cases of the window, reset and
+  register runs), the bench plusarg that masks bit 4 for `make compare-release`, and the four faults of the
+  new logic are not written. The release 2.1 bench fails on the patched RTL, as it must: `test=window,seed=6`
+  reads `STATUS` as `0x18` where release 2.1 gives `0x08`. CI therefore patches the copy but runs no
+  release 2.2 bench.
+- The full `dpp-2.2` sign-off run, the project checks on the changed layout (scan simulation, skew, flat
+  timing, hand-off check, spare report with the used list), the power runs and the run record have not
+  been run or written. `make signoff` still signs off release 2.1.
+
 ## Release 2.1, the signed-off 1.3824 GHz part
 
 Release 2.1 keeps release 2.0's RTL (frozen at `b2fa7ef`), function, testbench, ports, pins, pin order and
