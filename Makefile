@@ -737,10 +737,10 @@ $(R20_DEF):
 
 # Release 2.2: STATUS[4] (unseen) as a metal-only change on release 2.1's spare cells. The main line keeps
 # release 2.1's RTL, bench, model and flow, so that make rebuilds release 2.1's layout. The change to
-# the RTL is eco/rtl.patch, applied to a copy in build/r22/src, which eco/design.json names. The bench and
-# the model have no patch yet, so the copy holds release 2.1's.
+# them is eco/rtl.patch, eco/tb.patch and eco/model.patch, applied to a copy in build/r22/src, which
+# eco/design.json names.
 R22 := build/r22
-R22_PATCHES := rtl
+R22_PATCHES := rtl tb model
 INPUTS_r22_src = $(addprefix eco/,$(addsuffix .patch,$(R22_PATCHES))) $(RTL_FILES) tb/dpp_tb_pkg.sv tb/dpp_tb.sv \
 	model/dpp_model.py model/test_dpp_model.py
 

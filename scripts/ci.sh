@@ -45,8 +45,9 @@ step prove-enables make prove-enables
 # that reaches the ports
 step prove-mutant108 bash -c 'make prove-mutant108 && make prove-mutant108 MUTANT108_TASK=control'
 
-# Release 2.2: the patched RTL copy
+# Release 2.2: the patched RTL, bench and model, with the model's tests
 step r22-source make r22-src
+step r22-model python3 -m unittest discover -s build/r22/src/model -v
 
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow

@@ -26,7 +26,7 @@ them from the final layout.
 
 Release 2.2 adds `STATUS[4]` (`unseen`, `doc/interface.rst`) as a change of release 2.1's metal and via
 layers alone, on its spare cells. The main line keeps release 2.1's RTL, bench, model and flow. The RTL
-change is `eco/rtl.patch`, which `make r22-src` applies to a copy in `build/r22/src`, and `eco/dpp.toml` is
+change is `eco/rtl.patch`, which `make r22-src` applies to a copy in `build/r22/src` with the bench and model patches, and `eco/dpp.toml` is
 its sign-off configuration (`dpp-2.2`). `make r22-synth` synthesizes the patched copy, `make r22-metal`
 checks the rebuilt release 2.1 against `views/dpp_base.digest` and draws the edit file `eco/unseen.tcl`
 with `flow/metal_eco.tcl`, `make r22-handoff` writes the views, and `make signoff-2.2` runs the sign-off
@@ -51,11 +51,13 @@ Open for release 2.2:
   `u_tile_in.frame_width[0..2]`), and `rtl` fails on `status_data[30]` and `[31]` in cycle 0 of its random
   runs, with the same 13 points unproved. These registers load constants and are not touched by the
   change. Renaming the synthesized netlist's made-up nets did not move the result. The cause is not found.
-- The bench and model patches (every `STATUS` read checked with bit 4, the new cases of the window, reset and
-  register runs), the bench plusarg that masks bit 4 for `make compare-release`, and the four faults of the
-  new logic are not written. The release 2.1 bench fails on the patched RTL, as it must: `test=window,seed=6`
-  reads `STATUS` as `0x18` where release 2.1 gives `0x08`. CI therefore patches the copy but runs no
-  release 2.2 bench.
+- The bench and model patches are written (`eco/tb.patch`, `eco/model.patch`): the model's 54 tests pass
+  on the patched copy, and CI runs them. `signoff run eco/dpp.toml --only lock,design,bench` passed the
+  bench's 15 items on the patched RTL (run in the main checkout at this README's commit). Coverage and
+  mutants on the patched RTL, the bench
+  plusarg's use in `make compare-release`, and the four faults of the new logic as `[[fault]]` entries
+  are not yet run or committed, so CI runs no release 2.2 bench. The release 2.1 bench fails on the patched
+  RTL, as it must: `test=window,seed=6` reads `STATUS` as `0x18` where release 2.1 gives `0x08`.
 - The full `dpp-2.2` sign-off run, the project checks on the changed layout (scan simulation, skew, flat
   timing, hand-off check, spare report with the used list), the power runs and the run record have not
   been run or written. `make signoff` still signs off release 2.1.
