@@ -19,12 +19,13 @@ set seen_n [pin_net spare_blend_0_flop QN]
 set unseen_set_n [pin_net spare_sequencer_0_flop QN]
 set unseen_n [pin_net spare_config_0_flop QN]
 
-# pop = pipe_en && fifo_pop, from the layer FIFO's pipe_en copy and the blend's fifo_pop. One gate loads
-# fifo_pop, which also drives the enables of the layer FIFO's ring gates.
+# pop = pipe_en && fifo_pop, from the blend's own pipe_en copy and its fifo_pop. The copies are equal
+# only from reset on, and the equivalence check compares next states from any state, so the layer FIFO's
+# copy will not do. One gate loads fifo_pop, which also drives the enables of the layer FIFO's ring gates.
 create_net layer_pop
 create_net layer_pop_n
 connect_pin spare_blend_1_nor2_0 A [pin_net _060196_ Y]
-connect_pin spare_blend_1_nor2_0 B [pin_net {u_out.pipe_en_copy\[4\]$_SDFF_PP1_} QN]
+connect_pin spare_blend_1_nor2_0 B [pin_net {u_out.pipe_en_copy\[5\]$_SDFF_PP1_} QN]
 connect_pin spare_blend_1_nor2_0 Y layer_pop
 connect_pin spare_blend_1_inv_0 A layer_pop
 connect_pin spare_blend_1_inv_0 Y layer_pop_n
