@@ -188,7 +188,7 @@ metal-eco: metal-eco-base
 	cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_OUT)/dpp.gds
 	python3 scripts/wiring_compare.py $(FINAL)/dpp.def $(METAL_ECO_OUT)/dpp.def --lef $(TECH_LEF) \
 		--edited $(METAL_ECO_RESULTS)/metal_eco_nets.txt --report $(METAL_ECO_OUT)/wiring.txt
-	python3 scripts/eco_signoff_config.py $(SIGNOFF_CONFIG) $(METAL_ECO_OUT)/dpp.toml \
+	python3 scripts/eco_signoff_config.py $(SIGNOFF_2.1_CONFIG) $(METAL_ECO_OUT)/dpp.toml \
 		--def $(METAL_ECO_OUT)/dpp.def --gds $(METAL_ECO_OUT)/dpp.gds --start $(FINAL)/dpp.def --keep $(METAL_ECO_KEEP)
 	signoff validate $(METAL_ECO_OUT)/dpp.toml
 
@@ -867,52 +867,52 @@ base-digest-test:
 	rm -f $(DIGEST_TEST_OUT)/moved.def $(DIGEST_TEST_OUT)/moved.gds; \
 	if [ $$status -ne 0 ]; then echo "base-digest-test: FAIL"; else echo "base-digest-test: PASS"; fi; exit $$status
 
-# Sign-off of release 2.2: release 2.1's layout built on the main line and checked against its digest,
-# the patched RTL synthesized, the metal change, its views, then the sign-off command on eco/dpp.toml and
-# our own checks on the changed layout. Every check runs, and the target fails if any of them fails.
-# flat-timing and handoff-check read the parasitics of the sign-off run, so they come after it. Not run in
-# CI. The sign-off command has a line of its own, so that make -n only prints it.
+# Sign-off of release 2.2, the signed-off part: release 2.1's layout built on the main line and checked
+# against its digest, the patched RTL synthesized, the metal change, its views, then the sign-off command on
+# eco/dpp.toml and our own checks on the changed layout. Every check runs, and the target fails if any of
+# them fails. flat-timing and handoff-check read the parasitics of the sign-off run, so they come after it.
+# Not run in CI. The sign-off command has a line of its own, so that make -n only prints it.
 SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report spare-report skew flat-timing handoff-check lef-compare
 SIGNOFF_FAILED := build/signoff/failed.txt
 # Cores of the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-R22_SIGNOFF_CONFIG := eco/dpp.toml
-R22_SIGNOFF_OUT := build/signoff/dpp-2.2
+SIGNOFF_CONFIG := eco/dpp.toml
+SIGNOFF_OUT := build/signoff/dpp-2.2
 # Our checks read the release 2.2 files: its RTL and bench, its final layout, netlist and extraction, its
 # views, and the parasitics of its sign-off run. The abstract is held to release 2.1's.
 R22_CHECK_VARS = DESIGN_JSON=eco/design.json FINAL=$(R22)/final DEF=$(R22)/final/dpp.def \
-	HANDOFF_VIEWS=$(R22)/handoff HANDOFF_SPEF=$(R22_SIGNOFF_OUT)/parasitics/CORNER.spef \
-	FLAT_SPEF=$(R22_SIGNOFF_OUT)/parasitics/SIGNOFF_CORNER.spef LEF_EARLIER=views/dpp.lef \
+	HANDOFF_VIEWS=$(R22)/handoff HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/CORNER.spef \
+	FLAT_SPEF=$(SIGNOFF_OUT)/parasitics/SIGNOFF_CORNER.spef LEF_EARLIER=views/dpp.lef \
 	LEF_CURRENT=$(R22)/handoff/dpp.lef SPARE_OUT=$(R22)/spare_report SPARES_USED=$(R22)/final/spares_used.txt
 
-.PHONY: signoff-2.2
-signoff-2.2: $(R22)/final/dpp.gds $(R22)/handoff/dpp.lef $(R22)/synth/dpp.v
-	@mkdir -p $(dir $(SIGNOFF_FAILED))
-	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(R22_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(R22_SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
-	@for check in $(SIGNOFF_CHECKS); do \
-		echo "== make $$check"; \
-		$(MAKE) --no-print-directory $$check $(R22_CHECK_VARS) || echo $$check >> $(SIGNOFF_FAILED); \
-	done
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-2.2: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
-	@echo "make signoff-2.2: no check failed; the sign-off verdict above says whether the block is signed off"
-
-# Sign-off of release 2.1, the signed-off part and the base of release 2.2
-SIGNOFF_CONFIG := signoff/dpp.toml
-SIGNOFF_OUT := build/signoff/dpp
-
-.PHONY: signoff
-signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
+.PHONY: signoff signoff-2.2
+signoff signoff-2.2: $(R22)/final/dpp.gds $(R22)/handoff/dpp.lef $(R22)/synth/dpp.v
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
 		echo "== make $$check"; \
-		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
+		$(MAKE) --no-print-directory $$check $(R22_CHECK_VARS) || echo $$check >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
 	@echo "make signoff: no check failed; the sign-off verdict above says whether the block is signed off"
+
+# Sign-off of release 2.1, the base of release 2.2, on the main line's own layout
+SIGNOFF_2.1_CONFIG := signoff/dpp.toml
+SIGNOFF_2.1_OUT := build/signoff/dpp
+
+.PHONY: signoff-2.1
+signoff-2.1: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_2.1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_2.1_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
+	@for check in $(SIGNOFF_CHECKS); do \
+		echo "== make $$check"; \
+		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-2.1: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
+	@echo "make signoff-2.1: no check failed; the sign-off verdict above says whether the block is signed off"
 
 # Everything that continuous integration runs
 .PHONY: ci
