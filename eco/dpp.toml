@@ -79,3 +79,25 @@ built = "build/r22/handoff/dpp_TT.lib"
 [[rebuilt]]
 committed = "eco/views/dpp_FF.lib"
 built = "build/r22/handoff/dpp_FF.lib"
+
+# Faults of the new logic, planted in the patched copy
+
+# The unseen flag is never set, so a frame wholly outside the base frame reads back as shown
+[[fault]]
+patch = "eco/faults/unseen_never_set.patch"
+fails = "bench"
+
+# A disabled frame outside the base frame sets unseen
+[[fault]]
+patch = "eco/faults/unseen_without_enable.patch"
+fails = "bench"
+
+# A STATUS write that clears only clipped clears unseen as well
+[[fault]]
+patch = "eco/faults/unseen_clear_any_bit.patch"
+fails = "bench"
+
+# After a frame with pixels shown, the next frame outside the base frame does not set unseen
+[[fault]]
+patch = "eco/faults/frame_seen_never_cleared.patch"
+fails = "bench"
