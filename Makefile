@@ -405,20 +405,26 @@ power-duty:
 	@grep -q '^BENCH PASS' $(DUTY_OUT)/sim.log || { tail -5 $(DUTY_OUT)/sim.log; exit 1; }
 	@grep -E '^DUTY' $(DUTY_OUT)/sim.log
 
-# The working tree's RTL (release 2.0) against release 1.2's on every run of the bench: each output pixel
-# and status word taken, in order and whatever its cycle, read from the lines of a monitor beside the
-# bench (tests/compare). Both trees are copied under COMPARE_OUT and run at the working tree's clock
-# period. Where the bench resets the block in mid-traffic the two releases stand at different points, so
-# there only the transfers that both made before the reset are compared. A planted difference shows that
-# the target fails: COMPARE_PATCH=FILE applies a patch to the copy of the working tree only (patch -p1, as
-# git diff writes it), for example one that inverts out_eol in rtl/dpp_out.sv.
+# The RTL of DESIGN_JSON against release 1.2's on every run of DESIGN_JSON's bench: each output pixel and
+# status word taken, in order and whatever its cycle, read from the lines of a monitor beside the bench
+# (tests/compare). With the default design.json this is the main line (release 2.1), and with
+# eco/design.json release 2.2's patched copy. Both trees are copied under COMPARE_OUT and run the same bench
+# at DESIGN_JSON's clock period. Where the bench resets the block in mid-traffic the two releases stand at
+# different points, so there only the transfers that both made before the reset are compared. A planted
+# difference shows that the target fails: COMPARE_PATCH=FILE applies a patch to the copy of the new tree
+# only (patch -p1, as git diff writes it), for example one that inverts out_eol in rtl/dpp_out.sv.
 COMPARE_OUT := build/compare
-COMPARE_TREES := $(COMPARE_OUT)/release-2.0 $(COMPARE_OUT)/release-1.2
+COMPARE_RELEASE := 2.1
+COMPARE_TREES = $(COMPARE_OUT)/release-$(COMPARE_RELEASE) $(COMPARE_OUT)/release-1.2
 COMPARE_PATCH ?=
 COMPARE_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace("+test=", "").replace(" +seed=", "_") \
 	for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 COMPARE_PERIOD = $(DESIGN_PERIOD)
 COMPARE_LOGS = $(foreach tree,$(COMPARE_TREES),$(addprefix $(tree)/logs/,$(addsuffix .log,$(COMPARE_RUNS))))
+# Bench plusargs of release 1.2's runs, and --mask-read options of the comparison, for a register field
+# that release 1.2 lacks
+COMPARE_R12_PLUSARGS :=
+COMPARE_MASKS :=
 # Four simulations side by side on two threads each
 COMPARE_JOBS := 4
 COMPARE_SIM_THREADS := 2
@@ -426,27 +432,31 @@ COMPARE_SIM_THREADS := 2
 compare-release:
 	@test -n "$(COMPARE_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
 	@test -n "$(COMPARE_PERIOD)" || { echo "$(DESIGN_JSON) gives no clock period"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
 	rm -rf $(COMPARE_OUT)
 	mkdir -p $(addsuffix /logs,$(COMPARE_TREES))
-	cp -r rtl sim $(COMPARE_OUT)/release-2.0/
-	cp $(DESIGN_JSON) $(COMPARE_OUT)/release-2.0/design.json
+	cp --parents $(RTL_FILES) $(COMPARE_OUT)/release-$(COMPARE_RELEASE)/
+	cp -r sim $(COMPARE_OUT)/release-$(COMPARE_RELEASE)/
+	cp $(DESIGN_JSON) $(COMPARE_OUT)/release-$(COMPARE_RELEASE)/design.json
 	git archive $(R12_COMMIT) design.json rtl sim | tar -x -C $(COMPARE_OUT)/release-1.2
-	$(if $(COMPARE_PATCH),patch -d $(COMPARE_OUT)/release-2.0 -p1 < $(abspath $(COMPARE_PATCH)))
+	$(if $(COMPARE_PATCH),patch -d $(COMPARE_OUT)/release-$(COMPARE_RELEASE) -p1 < $(abspath $(COMPARE_PATCH)))
 	@for tree in $(COMPARE_TREES); do \
 		python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
 			$$tree > $$tree/sources.txt || exit 1; \
-		printf '%s\n' $$tree/sim/*.sv tb/dpp_tb_pkg.sv tb/dpp_tb.sv tests/compare/transfer_log.sv >> $$tree/sources.txt; \
+		printf '%s\n' $$tree/sim/*.sv $(BENCH_FILES) tests/compare/transfer_log.sv >> $$tree/sources.txt; \
 	done
 	$(MAKE) --no-print-directory -j $(COMPARE_JOBS) $(COMPARE_LOGS)
-	python3 scripts/compare_release.py $(DESIGN_JSON) 2.0=$(COMPARE_OUT)/release-2.0/logs 1.2=$(COMPARE_OUT)/release-1.2/logs
+	python3 scripts/compare_release.py $(COMPARE_MASKS) $(DESIGN_JSON) $(COMPARE_RELEASE)=$(COMPARE_OUT)/release-$(COMPARE_RELEASE)/logs \
+		1.2=$(COMPARE_OUT)/release-1.2/logs
 
 # One run for the comparison, TREE/logs/TEST_SEED.log. A run that fails keeps its log, and the comparison
 # judges it.
 $(COMPARE_OUT)/%.log: override SIM_THREADS := $(COMPARE_SIM_THREADS)
+$(COMPARE_OUT)/release-1.2/logs/%.log: COMPARE_PLUSARGS = $(COMPARE_R12_PLUSARGS)
 $(COMPARE_OUT)/%.log:
 	$(call SIM_LIST,dpp_tb transfer_log,$(lastword $(subst _, ,$*)),$(COMPARE_OUT)/$(firstword $(subst /, ,$*))/sources.txt,$(CLOCK_GATE_MODEL)) \
-		+test=$(firstword $(subst _, ,$(notdir $*))) +seed=$(lastword $(subst _, ,$*)) +period_ns=$(COMPARE_PERIOD) \
-		> $@ 2>&1 || echo "simulator exit status $$?" >> $@
+		+test=$(firstword $(subst _, ,$(notdir $*))) +seed=$(lastword $(subst _, ,$*)) $(COMPARE_PLUSARGS) \
+		+period_ns=$(COMPARE_PERIOD) > $@ 2>&1 || echo "simulator exit status $$?" >> $@
 
 # Reset from an unknown state on the RTL, then random traffic
 XCHECK_OUT := build/xcheck
@@ -741,11 +751,21 @@ $(R20_DEF):
 # eco/design.json names.
 R22 := build/r22
 R22_PATCHES := rtl tb model
-INPUTS_r22_src = $(addprefix eco/,$(addsuffix .patch,$(R22_PATCHES))) $(RTL_FILES) tb/dpp_tb_pkg.sv tb/dpp_tb.sv \
+INPUTS_r22_src = $(addprefix eco/,$(addsuffix .patch,$(R22_PATCHES))) $(wildcard rtl/*.sv) tb/dpp_tb_pkg.sv tb/dpp_tb.sv \
 	model/dpp_model.py model/test_dpp_model.py
 
 .PHONY: r22-src
 r22-src: $(R22)/src/patched
+
+# make compare-release DESIGN_JSON=eco/design.json compares release 2.2 with release 1.2. Release 1.2 reads
+# STATUS[4] (unseen) as 0, so its runs leave that bit unchecked in the bench, and the comparison clears it
+# in both releases' reads of STATUS (address 0x07) and compares every other bit.
+ifeq ($(DESIGN_JSON),eco/design.json)
+COMPARE_RELEASE := 2.2
+COMPARE_R12_PLUSARGS := +mask_unseen
+COMPARE_MASKS := --mask-read 07:00000010
+compare-release: $(R22)/src/patched
+endif
 
 $(R22)/src/patched: $(STAMPS)/r22_src.hash
 	rm -rf $(R22)/src

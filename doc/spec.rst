@@ -933,3 +933,13 @@ pipe. A segment that ends in one of these resets is compared as far as both rele
 prints how many pixels and status words each release delivered in it and how many the reset threw away.
 The bench's own figures of both releases (throughput, the rate at bank swaps, base latency and the frame
 starts after hidden frames) are printed side by side.
+
+Release 1.2 reads ``unseen`` as 0, so release 2.2 is compared with a mask on that bit alone
+(``make compare-release DESIGN_JSON=eco/design.json``). Both releases run release 2.2's bench, and release
+1.2's runs get the plusarg ``+mask_unseen``, which leaves ``STATUS[4]`` unchecked in the bench. The monitor
+also logs the address of the read behind each status word, and the comparison clears bit 4 of every word
+read from ``STATUS`` (0x07) in both releases and compares all other bits. In the registers run the bench
+sweeps a ``STATUS`` write across the edge on which ``clipped`` and ``unseen`` are set. The write and the sof
+that sets the flags both wait for the last output pixel of the frame before, so the write's offset from
+the sof does not depend on the depth of the output pipe and both releases read the same flags at every
+step.

@@ -1,6 +1,6 @@
 diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
---- a/tb/dpp_tb.sv	2026-12-22 16:16:14.985470205 +0000
-+++ b/tb/dpp_tb.sv	2026-12-22 17:05:14.832179723 +0000
+--- a/tb/dpp_tb.sv	2026-12-22 20:44:17.996246495 +0000
++++ b/tb/dpp_tb.sv	2026-12-22 20:44:39.676039584 +0000
 @@ -77,6 +77,7 @@
      logic [31:0] mask;
      logic [7:0]  address;
@@ -9,7 +9,15 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    } status_item_t;
  
    typedef struct packed {
-@@ -212,6 +213,17 @@
+@@ -84,6 +85,7 @@
+     logic        sof;
+     logic        eol;
+     logic [31:0] hold;
++    logic [31:0] after_output;
+   } base_item_t;
+ 
+   typedef struct packed {
+@@ -212,6 +214,17 @@
    int            frames_settled = 0;
    bit            clipped_model = 1'b0;
    bit            clipped_unknown = 1'b0;
@@ -27,7 +35,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
  
    // frame starts by base frame, first band end by tile frame
    bit            layer_hidden[$];
-@@ -376,6 +388,12 @@
+@@ -376,6 +389,12 @@
                         status_received, expected.address, expected.value, expected.mask, status_data));
        if (expected.capture)
          captured_status = status_data;
@@ -40,7 +48,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
        status_received++;
        last_transfer = cycle;
      end
-@@ -397,6 +415,8 @@
+@@ -397,6 +416,8 @@
        write_behind_first[tile_frame_accepted] = cycle;
        write_behind_first_refused[tile_frame_accepted] = tile_wait_cycles;
      end
@@ -49,7 +57,16 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      if (tile_current.frame == NO_FRAME)
        return;
      tile_frame_accepted = int'(tile_current.frame);
-@@ -504,8 +524,10 @@
+@@ -475,6 +496,8 @@
+     if (base_script.size() == 0)
+       return;
+     item = base_script[0];
++    if (out_received < int'(item.after_output))
++      return;
+     if (item.hold != 0 && !base_hold_done) begin
+       base_hold = int'(item.hold) - 1;
+       base_hold_done = 1'b1;
+@@ -504,8 +527,10 @@
          base_first_pending = 1'b0;
          base_first_accept = cycle;
        end
@@ -61,7 +78,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
        last_transfer = cycle;
        base_offered = 1'b0;
      end
-@@ -630,6 +652,13 @@
+@@ -630,6 +655,13 @@
      return 1'b0;
    endfunction
  
@@ -75,7 +92,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    // A flag is set a cycle after its cause, so STATUS accesses keep a few idle cycles clear of it.
    function automatic void write_register(int address, logic [31:0] value);
      if (address == ADDR_STATUS) begin
-@@ -641,6 +670,13 @@
+@@ -641,6 +673,13 @@
            if (frames[index].clip_state == CLIP_SET)
              frames[index].clip_state = CLIP_UNKNOWN;
        end
@@ -89,7 +106,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      end
      push_beat(TAG_WRITE, packet(address, value), NO_FRAME, NO_FRAME);
      registers.write(address, value);
-@@ -655,14 +691,34 @@
+@@ -655,14 +694,34 @@
      item.mask = '1;
      item.address = 8'(address);
      item.capture = 1'b0;
@@ -124,7 +141,28 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    function automatic void setup_layer(bit rotate_270, bit enable, int source_width, int source_height,
                                        int out_width, int out_height, int h_step, int h_phase,
                                        int v_step, int v_phase, int window_x, int window_y, int alpha);
-@@ -775,6 +831,7 @@
+@@ -756,16 +815,17 @@
+   endfunction
+ 
+   function automatic void base_frame(int width, int height, int hold_every = 0, int hold_cycles = 0,
+-                                     int blanking = 0);
++                                     int blanking = 0, int after_output = 0);
+     int line_widths[$];
+     for (int line = 0; line < height; line++)
+       line_widths.push_back(width);
+-    base_lines(line_widths, hold_every, hold_cycles, blanking);
++    base_lines(line_widths, hold_every, hold_cycles, blanking, after_output);
+   endfunction
+ 
+   // A base line ends at its eol, so lines of one frame may differ in length.
++  // A sof with after_output waits until that many output pixels are in, and then for its blanking.
+   function automatic void base_lines(int line_widths[$], int hold_every = 0, int hold_cycles = 0,
+-                                     int blanking = 0);
++                                     int blanking = 0, int after_output = 0);
+     layer_frame frame;
+     base_item_t  item;
+     out_item_t   expected;
+@@ -775,6 +835,7 @@
        fail("bench error: base frame has no tile frame");
      frame = frames[base_frames];
      frame.judge_clip(line_widths);
@@ -132,7 +170,20 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      height = line_widths.size();
      layer_hidden.push_back(frame.setup.layer_enable && frame.setup.window_y + frame.setup.out_height > height);
      count = 0;
-@@ -802,15 +859,17 @@
+@@ -784,8 +845,11 @@
+         item.sof = (line == 0 && column == 0);
+         item.eol = (column == line_widths[line] - 1);
+         item.hold = (hold_every > 0 && count % hold_every == hold_every - 1) ? 32'(hold_cycles) : 32'd0;
+-        if (item.sof)
++        item.after_output = 32'd0;
++        if (item.sof) begin
+           item.hold = 32'(blanking);
++          item.after_output = 32'(after_output);
++        end
+         base_script.push_back(item);
+         expected.data = frame.output_pixel(item.data, column, line);
+         expected.sof = item.sof;
+@@ -802,15 +866,17 @@
      base_frames++;
    endfunction
  
@@ -153,7 +204,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      item.frame = 32'(number + 1);
      tile_script.push_back(item);
      for (int index = frames_settled; index < number; index++) begin
-@@ -818,6 +877,10 @@
+@@ -818,6 +884,10 @@
          clipped_model = 1'b1;
        if (frames[index].clip_state == CLIP_UNKNOWN)
          clipped_unknown = 1'b1;
@@ -164,7 +215,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      end
      frames_settled = number;
    endfunction
-@@ -835,6 +898,7 @@
+@@ -835,6 +905,7 @@
      item.mask = '1;
      item.address = 8'(ADDR_PARAMS);
      item.capture = 1'b0;
@@ -172,7 +223,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      status_expected.insert(status_expected.size() - pending, item);
      beat.kind = ITEM_BEAT;
      beat.tag = TAG_READ;
-@@ -875,6 +939,9 @@
+@@ -875,6 +946,9 @@
      frames_settled = 0;
      clipped_model = 1'b0;
      clipped_unknown = 1'b0;
@@ -182,7 +233,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      base_sof_count = 0;
      out_received = 0;
      latency_samples = 0;
-@@ -929,6 +996,7 @@
+@@ -929,6 +1003,7 @@
      item.mask = 32'hFFFF_FFF0;
      item.address = 8'(ADDR_PARAMS);
      item.capture = 1'b1;
@@ -190,7 +241,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      status_expected.push_back(item);
      wait_status_drained();
      htaps = int'(captured_status[3:0]);
-@@ -1242,7 +1310,8 @@
+@@ -1242,7 +1317,8 @@
      finish_run();
    endtask
  
@@ -200,7 +251,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    task automatic run_window();
      int windows[12][2] = '{'{30, 14}, '{50, 2}, '{8, 4}, '{0, 30}, '{4, 6}, '{40, 0},
                             '{2, 2}, '{4, 12}, '{10, 5}, '{0, 0}, '{16, 8}, '{6, 3}};
-@@ -1266,7 +1335,13 @@
+@@ -1266,7 +1342,13 @@
        if (number == 2 || number == 4 || number == 6 || number == 8 || number == 10 || number == 11) begin
          settle(number);
          read_register(ADDR_STATUS);
@@ -215,13 +266,13 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
          read_register(ADDR_STATUS);
        end
      end
-@@ -1292,8 +1367,42 @@
+@@ -1292,8 +1374,42 @@
      base_frame(40, 20);
      settle(15);
      read_register(ADDR_STATUS);
 -    write_register(ADDR_STATUS, 32'h8);
 +    write_register(ADDR_STATUS, 32'h18);
-+    read_register(ADDR_STATUS);
+     read_register(ADDR_STATUS);
 +
 +    // A disabled frame right of the lines, then a 1 x 1 layer on the first base pixel, whose end mark
 +    // leaves with that pixel
@@ -250,7 +301,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
 +    tile_frame(IMAGE_PREMULTIPLIED);
 +    base_frame(48, 24);
 +    settle(20);
-     read_register(ADDR_STATUS);
++    read_register(ADDR_STATUS);
 +    write_register(ADDR_STATUS, 32'h18);
 +    read_register(ADDR_STATUS);
 +    if (!frames[1].unseen || !frames[3].unseen || frames[5].unseen || frames[7].unseen || frames[16].unseen
@@ -259,7 +310,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      finish_run();
    endtask
  
-@@ -1329,10 +1438,13 @@
+@@ -1329,10 +1445,13 @@
      finish_run();
    endtask
  
@@ -274,7 +325,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      begin_run();
      for (int round = 0; round < 2; round++) begin
        out_mode = OUT_RANDOM;
-@@ -1343,16 +1455,24 @@
+@@ -1343,16 +1462,24 @@
        status_stall_percent = 10;
        write_coefficients(0, COEF_RANDOM);
        write_coefficients(1, COEF_RANDOM);
@@ -300,7 +351,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
        while (out_received < target) begin
          @(posedge clk);
          if (cycle > deadline)
-@@ -1375,23 +1495,34 @@
+@@ -1375,23 +1502,34 @@
        flush_streams();
        status_hold = 1'b0;
  
@@ -338,7 +389,7 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
        $display("reset %0d: first access offered at cycle %0d, accepted at cycle %0d",
                 round, reset_end_cycle + 1, tile_first_accept);
      end
-@@ -1497,9 +1628,97 @@
+@@ -1497,9 +1635,103 @@
      tile_frame(IMAGE_ANY);
      base_frame(16, 8);
      read_configuration();
@@ -351,8 +402,11 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
 +  // later with each frame. The ports do not show which write meets the set, so clipped, whose set
 +  // already wins over its clear, is the reference: unseen must read back as clipped does, and the sweep
 +  // must see both kept at one offset from the sof and both cleared at the next.
++  // The write and the next sof both wait for the last output pixel of the frame before, so that the
++  // write's offset from the sof does not depend on the depth of the output pipe, and a release with
++  // another depth reads the same flags at every step.
 +  localparam int SWEEP_STEPS = 16;
-+  localparam int SWEEP_BLANKING = 16;
++  localparam int SWEEP_SOF_DELAY = 12;
 +
 +  task automatic sweep_set_cycle();
 +    tile_item_t   barrier;
@@ -376,7 +430,10 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
 +      else
 +        setup_layer(0, 1, 16, 8, 16, 8, 'h4000, 0, 'h4000, 0, 0, 0, 255);
 +      tile_frame(IMAGE_PREMULTIPLIED);
-+      base_frame(16, 8, 0, 0, step == 0 ? 0 : SWEEP_BLANKING);
++      if (step == 0)
++        base_frame(16, 8);
++      else
++        base_frame(16, 8, 0, 0, SWEEP_SOF_DELAY, frames[first + step - 1].output_end);
 +
 +      // the sweep's own check judges both flags of these frames
 +      frames[first + step].clip_state = CLIP_NONE;
@@ -436,7 +493,15 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
    // Edge replication on every edge with the design's HTAPS, every coefficient phase in use
    task automatic run_edges();
      begin_run();
-@@ -2467,6 +2686,7 @@
+@@ -1955,6 +2187,7 @@
+       item.sof = 1'b0;
+       item.eol = column == count - 1;
+       item.hold = 0;
++      item.after_output = 0;
+       base_script.push_back(item);
+       expected.data = item.data;
+       expected.sof = 1'b0;
+@@ -2467,6 +2700,7 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -445,8 +510,8 @@ diff -ruN a/tb/dpp_tb.sv b/tb/dpp_tb.sv
      base_random = new(seed, 2);
      out_random = new(seed, 3);
 diff -ruN a/tb/dpp_tb_pkg.sv b/tb/dpp_tb_pkg.sv
---- a/tb/dpp_tb_pkg.sv	2026-12-22 16:16:14.985611049 +0000
-+++ b/tb/dpp_tb_pkg.sv	2026-12-22 16:38:22.341470833 +0000
+--- a/tb/dpp_tb_pkg.sv	2026-12-22 20:44:18.000627730 +0000
++++ b/tb/dpp_tb_pkg.sv	2026-12-22 20:44:18.003677248 +0000
 @@ -21,6 +21,7 @@
    localparam int FLAG_V_STEP  = 1;
    localparam int FLAG_SIZE    = 2;

@@ -9,7 +9,7 @@ from pathlib import Path
 
 TRANSFER_LINES = (
     ("pixel", re.compile(r"TRANSFER out ([0-9a-fA-FxXzZ]{8}) ([01xXzZ]) ([01xXzZ]) cycle (\d+)$")),
-    ("status", re.compile(r"TRANSFER status ([0-9a-fA-FxXzZ]{8}) cycle (\d+)$")),
+    ("status", re.compile(r"TRANSFER status ([0-9a-fA-FxXzZ]{8}) read ([0-9a-fA-FxXzZ]{2}) cycle (\d+)$")),
     ("asserted", re.compile(r"TRANSFER reset asserted cycle (\d+) outstanding (\d+) pixels (\d+) status$")),
     ("ended", re.compile(r"TRANSFER reset ended cycle (\d+)$")),
 )
@@ -65,15 +65,25 @@ class Segment:
 
 
 class RunLog:
-    def __init__(self, path):
+    def __init__(self, path, masks):
         if not path.is_file():
             raise LogError(f"no log {path}")
         self.path = path
+        self.masks = masks
+        self.masked = 0
         self.segments = [Segment("the start")]
         self.announced = {}
         self.figures = []
         self.failures = []
         self.parse(path.read_text(errors="replace").splitlines())
+
+    def masked_word(self, word, address):
+        """The status word with the bits masked for reads of its address cleared; a word with unknown bits stays"""
+        mask = self.masks.get(address.lower())
+        if mask is None or not re.fullmatch(r"[0-9a-fA-F]{8}", word):
+            return word
+        self.masked += 1
+        return f"{int(word, 16) & ~mask & 0xFFFFFFFF:08x}"
 
     def unparsable(self, number, line):
         raise LogError(f"{self.path}:{number}: cannot parse '{line}'")
@@ -98,7 +108,8 @@ class RunLog:
                 if kind == "pixel":
                     segment.pixels.append((found.group(1), found.group(2), found.group(3), int(found.group(4))))
                 elif kind == "status":
-                    segment.status.append((found.group(1), int(found.group(2))))
+                    segment.status.append((self.masked_word(found.group(1), found.group(2)), found.group(2),
+                                           int(found.group(3))))
                 elif kind == "asserted":
                     if in_reset:
                         self.unparsable(number, line)
@@ -166,7 +177,7 @@ def describe_pixel(pixel):
 
 
 def describe_status(word):
-    return f"{word[0]} at cycle {word[1]}"
+    return f"{word[0]} read of {word[1]} at cycle {word[2]}"
 
 
 def first_difference(streams, labels, what, describe):
@@ -281,7 +292,18 @@ def main():
                         help="a release and the folder of its logs, TEST_SEED.log, new release first")
     parser.add_argument("--base-latency", type=int, default=5,
                         help="most cycles from a base pixel's acceptance to its output in the panel run")
+    parser.add_argument("--mask-read", action="append", default=[], metavar="ADDRESS:BITS",
+                        help="bits (hex) cleared in both releases' status words read from a register address (hex) "
+                             "before they are compared, for a field that only the new release has")
     args = parser.parse_args()
+
+    masks = {}
+    for option in args.mask_read:
+        address, _, bits = option.partition(":")
+        try:
+            masks[f"{int(address, 16):02x}"] = int(bits, 16)
+        except ValueError:
+            parser.error(f"give --mask-read as ADDRESS:BITS in hex, not '{option}'")
 
     labels = []
     folders = []
@@ -293,6 +315,7 @@ def main():
         folders.append(Path(folder))
 
     failed = 0
+    masked = [0, 0]
     cut_rows = []
     figures = {}
     try:
@@ -304,12 +327,13 @@ def main():
     for test, seed in runs:
         run = f"{test} seed {seed}"
         try:
-            logs = [RunLog(folder / f"{test}_{seed}.log") for folder in folders]
+            logs = [RunLog(folder / f"{test}_{seed}.log", masks) for folder in folders]
         except LogError as error:
             print(f"{run}: FAIL, {error}")
             failed += 1
             continue
 
+        masked = [total + log.masked for total, log in zip(masked, logs)]
         problems = [f"release {label} {failure}" for label, log in zip(labels, logs) for failure in log.failures]
         differences, rows, counts = compare_run(logs, labels)
         problems += differences
@@ -331,6 +355,11 @@ def main():
             cuts = sum(1 for row in rows if row[-1] != "-") // 2
             print(f"{run}: PASS, {plural(counts[0], 'output pixel')} and {plural(counts[1], 'status word')} equal"
                   + (f", compared up to {plural(cuts, 'reset')} in mid-traffic" if cuts else ""))
+
+    if masks:
+        fields = ", ".join(f"{bits:08x} of address {address}" for address, bits in masks.items())
+        print(f"\nMasked bits {fields}: {masked[0]} status words of release {labels[0]} and {masked[1]} of "
+              f"release {labels[1]}")
 
     if cut_rows:
         print()

@@ -13,11 +13,15 @@ module transfer_log;
   bit     in_reset = 1'b0;
   int     edges_after_release = 0;
 
+  // Addresses of the reads taken on the tile stream, one for each status word still to come
+  logic [7:0] read_addresses[$];
+
   // The bench's queues of traffic still expected are what a reset throws away. Nothing moves on
   // the ports while rst_n is low, so their size as it falls is the count lost.
   always @(negedge rst_n) begin
     in_reset = 1'b1;
     edges_after_release = 0;
+    read_addresses.delete();
     $display("TRANSFER reset asserted cycle %0d outstanding %0d pixels %0d status", cycle,
              dpp_tb.out_expected.size(), dpp_tb.status_expected.size());
   end
@@ -38,8 +42,15 @@ module transfer_log;
       if (dpp_tb.dut.out_valid === 1'b1 && dpp_tb.dut.out_ready === 1'b1)
         $display("TRANSFER out %h %b %b cycle %0d", dpp_tb.dut.out_data, dpp_tb.dut.out_sof, dpp_tb.dut.out_eol,
                  cycle);
-      if (dpp_tb.dut.status_valid === 1'b1 && dpp_tb.dut.status_ready === 1'b1)
-        $display("TRANSFER status %h cycle %0d", dpp_tb.dut.status_data, cycle);
+      if (dpp_tb.dut.status_valid === 1'b1 && dpp_tb.dut.status_ready === 1'b1) begin
+        if (read_addresses.size() == 0)
+          $display("TRANSFER status %h read xx cycle %0d", dpp_tb.dut.status_data, cycle);
+        else
+          $display("TRANSFER status %h read %h cycle %0d", dpp_tb.dut.status_data, read_addresses.pop_front(),
+                   cycle);
+      end
+      if (dpp_tb.dut.tile_valid === 1'b1 && dpp_tb.dut.tile_ready === 1'b1 && dpp_tb.dut.tile_tag === 2'd3)
+        read_addresses.push_back(dpp_tb.dut.tile_data[7:0]);
     end
   endfunction
 
