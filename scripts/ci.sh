@@ -49,6 +49,9 @@ step prove-mutant108 bash -c 'make prove-mutant108 && make prove-mutant108 MUTAN
 step r22-source make r22-src
 step r22-model python3 -m unittest discover -s build/r22/src/model -v
 
+# Release 2.2: bench, coverage, mutants and the four faults of the new logic on the patched RTL
+step r22-function signoff run eco/dpp.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-r22-function
+
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow
 
