@@ -850,6 +850,15 @@ r22-views: $(R22)/handoff/dpp.lef
 	mkdir -p eco/views
 	cp $(addprefix $(R22)/handoff/,dpp_SS.lib dpp_TT.lib dpp_FF.lib) eco/views/
 
+# Picture of the metal change: the used spares and the wiring of the edited nets
+R22_PICTURE := doc/images/dpp_unseen.png
+
+.PHONY: r22-picture
+r22-picture: $(R22)/final/dpp.gds
+	python3 scripts/metal_eco_picture.py --def $(R22)/final/dpp.def --nets $(R22_RESULTS)/metal_eco_nets.txt \
+		--used $(R22)/final/spares_used.txt --image $(R22_PICTURE)
+	@test $$(stat -c %s $(R22_PICTURE)) -lt 300000 || { echo "$(R22_PICTURE) is 300 KB or more"; rm $(R22_PICTURE); exit 1; }
+
 # Digest of the final layout's base: the DEF's components and the GDS layers below V1. A metal-only
 # change is drawn on a layout rebuilt from the release's commit, so it checks that rebuild against the
 # digest committed at the release before it edits anything. Both targets read the files as they stand.
