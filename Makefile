@@ -818,7 +818,7 @@ $(R22)/final/dpp.gds: $(STAMPS)/r22_metal.hash
 	cp $(R22_RESULTS)/6_final.def $(R22)/final/dpp.def
 	cp $(R22_RESULTS)/6_final.v $(R22)/final/dpp.v
 	cp $(R22_RESULTS)/6_final.spef $(R22)/final/dpp.spef
-	cp $(R22_RESULTS)/spares_used.txt $(R22_REPORTS)/8_metal_eco_rerouted.tsv $(R22)/final/
+	cp $(R22_RESULTS)/spares_used.txt $(R22_REPORTS)/8_metal_eco_rerouted.tsv $(R22_REPORTS)/8_metal_eco_extracted.tsv $(R22)/final/
 	python3 scripts/wiring_compare.py $(FINAL)/dpp.def $(R22)/final/dpp.def --lef $(TECH_LEF) \
 		--edited $(R22_RESULTS)/metal_eco_nets.txt --report $(R22)/final/wiring.txt
 	python3 scripts/base_digest.py check $(R22)/final/dpp.def $(R22_RESULTS)/6_final.gds $(BASE_DIGEST)

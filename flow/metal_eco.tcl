@@ -316,6 +316,7 @@ puts $table "net\tendpoint\tcheck\textracted_ps\testimate_before_ps\testimate_af
 set below {}
 set worst [dict create max 1e9 min 1e9]
 set count 0
+set predictions [dict create]
 foreach name $rerouted {
     if {![dict exists $estimated_after $name]} {
         continue
@@ -330,6 +331,7 @@ foreach name $rerouted {
             set predicted [expr {$base_slack + $after - $before}]
             set check [expr {$delay eq "max" ? "setup" : "hold"}]
             puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $endpoint $check $base_slack $before $after $predicted]
+            dict set predictions $name $endpoint $delay $predicted
             incr count
             if {$predicted < [dict get $worst $delay]} {
                 dict set worst $delay $predicted
@@ -427,6 +429,30 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "metal_eco.tcl: extracted: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# The same endpoints on the extracted wires, against their prediction
+set extracted_after [endpoint_slacks $rerouted]
+set table [open $::env(REPORTS_DIR)/8_metal_eco_extracted.tsv w]
+puts $table "net\tendpoint\tcheck\tpredicted_ps\textracted_ps"
+set worst [dict create max 1e9 min 1e9]
+dict for {name endpoints} $predictions {
+    dict for {endpoint checks} $endpoints {
+        dict for {delay predicted} $checks {
+            if {![dict exists $extracted_after $name $endpoint $delay]} {
+                error "metal_eco.tcl: no extracted path from $name to $endpoint"
+            }
+            set slack [dict get $extracted_after $name $endpoint $delay]
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            puts $table [format "%s\t%s\t%s\t%.1f\t%.1f" $name $endpoint $check $predicted $slack]
+            if {$slack < [dict get $worst $delay]} {
+                dict set worst $delay $slack
+            }
+        }
+    }
+}
+close $table
+puts [format "metal_eco.tcl: extracted behind the rerouted nets: worst setup %.1f ps, hold %.1f ps" \
+    [dict get $worst max] [dict get $worst min]]
 report_heading "Paths through the rewired pins, extracted"
 foreach {delay corner} {max slow min fast} {
     report_checks -path_delay $delay -corner $corner -through $edited_pins -digits 1 >> $report
