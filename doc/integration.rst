@@ -10,8 +10,9 @@ Which part and clock
 --------------------
 
 A pipe runs at four clocks for each pixel of its half panel. A 144 Hz panel of 1440 x 3200 needs
-1.3824 GHz (0.723 ns), which only the 2.x parts meet. Release 2.1 replaces release 2.0 there, with the same
-function and abstract and spare cells in its base layers. A 120 Hz panel needs 1.152 GHz (0.868 ns), and
+1.3824 GHz (0.723 ns), which only the 2.x parts meet. Release 2.2 is the part for it. It is release 2.1 with
+one more status flag, ``STATUS[4]`` (``unseen``), made in release 2.1's metal and via layers, and release 2.1
+replaced release 2.0 with the same function and abstract and spare cells in its base layers. A 120 Hz panel needs 1.152 GHz (0.868 ns), and
 either part serves it.
 
 .. list-table::
@@ -21,8 +22,8 @@ either part serves it.
      - Part and clock
      - Power on the workload, one pipe (estimate)
    * - 144 Hz
-     - Release 2.1 at 0.723 ns
-     - 66.31 mW (sign-off run), 66.24 mW (layout tool)
+     - Release 2.2 at 0.723 ns
+     - 66.32 mW (sign-off run), 66.24 mW (layout tool)
    * - 120 Hz
      - Release 1.2 at 0.868 ns
      - 53.1 mW (sign-off run of release 1.2)
@@ -40,11 +41,13 @@ should take release 1.2.
 Views
 -----
 
-The main line holds release 2.1 (commit ``a6c60cc``), the 1.3824 GHz speed grade for 144 Hz panels,
-signed off at 0.723 ns. Its abstract is byte for byte that of release 2.0 (commit ``0b5c54f``), so a chip
-that placed release 2.0 takes release 2.1 in its place with no floorplan change and new timing models. The
-models differ a little from release 2.0's, because the layout was built again around the spare cells.
-Release 2.0 kept release 1.2's function, ports and the order of the pins along each edge, in a larger
+Release 2.2 is the 1.3824 GHz speed grade for 144 Hz panels, signed off at 0.723 ns. Its abstract is byte
+for byte that of release 2.1 (commit ``a6c60cc``) and release 2.0 (commit ``0b5c54f``), so a chip that placed
+either takes release 2.2 in its place with no floorplan change. Its timing models, netlist, parasitics and
+GDS are new, and its models are committed in ``eco/views/``. The main line's own build (``make handoff``) is
+release 2.1, on which release 2.2 is drawn, and release 2.2's views are built in ``build/r22/handoff`` by
+``make r22-handoff``. Release 2.1's models differ a little from release 2.0's, because its layout was built
+again around the spare cells. Release 2.0 kept release 1.2's function, ports and the order of the pins along each edge, in a larger
 outline, so a chip that planned for release 1.2 moves the pins with the edges and takes the new abstract. Release 1.2 (commit ``2f00342``) is the signed-off 1.152 GHz part, and its views are rebuilt
 from its commit (README). ``make handoff`` builds the views from a clean checkout in
 ``build/handoff``, and the abstract and the timing models are also committed in ``views/``: ``make views``
@@ -276,6 +279,25 @@ change to release 2.1's base layers, ports, pins, pin order and outline. A trial
 islands and a net across both bank columns changed the wiring on M1 to M7 and V1 to V6 and left the clock
 wiring as it was (``runs/metal-eco-trial.rst``). The chip then needs new metal masks and new timing models,
 and keeps the abstract.
+
+Release 2.2
+-----------
+
+Release 2.2 replaces release 2.1 in the chip with the same abstract, pins and outline, and with new timing
+models, netlist, parasitics and GDS. Its base layers are release 2.1's, so only the masks of M1 to M5 and V1
+to V4 are new. The change uses 18 of the 1,005 spares: the flops of ``spare_blend_0``, ``spare_config_0`` and
+``spare_sequencer_0`` hold ``frame_seen``, ``status_flags[4]`` and ``unseen_set``, and 15 gates of
+``spare_blend_0``, ``spare_blend_1`` and ``spare_config_0`` make their logic. 987 spares are left for a later
+change. The three used flops keep their places on the scan chains, so the chains are release 2.1's. The
+timing at the ports is release 2.1's to within 0.5 ps, and the power on the workload is the same to within
+0.01 mW.
+
+A driver uses ``unseen`` to stop fetching a layer whose window falls wholly outside the base frame. It
+writes 1 to ``STATUS[4]`` to clear the flag, lets the frames run, and reads ``STATUS`` once the output has
+offered the ``out_sof`` of the frame after them (:doc:`interface` gives the bound). A 1 in bit 4 then means
+that at least one enabled layer frame ended with none of its pixels shown, for example a window right of
+the lines or below the last one, or a frame hidden before any of its pixels was shown. A window cut at the
+right or bottom edge sets ``clipped`` but not ``unseen``. Release 2.1 and earlier read bit 4 as 0.
 
 Behaviour at the ports
 ----------------------

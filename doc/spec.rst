@@ -432,6 +432,9 @@ Release 2.2 uses three spare flops and some gates. ``frame_seen`` takes the flop
 the one island beside the blend's window-test registers, ``status_flags[4]`` that of ``spare_config_0``
 beside the other status flags, and ``unseen_set`` the unused flop nearest to both, that of ``spare_sequencer_0``. The gates come from
 those islands and their neighbours, and existing nets are tapped where they already carry a needed term.
+Where the design holds copies of a register, the tap is the copy that the RTL's own logic reads (the
+blend's ``pipe_en_copy[5]``, not the layer FIFO's ``pipe_en_copy[4]``). The copies are equal only from reset
+on, and the equivalence check compares each register's next state from any state.
 Every cell, tap, decap and fill stays in place, and the abstract is release 2.1's, byte for byte. The edit
 file ``eco/unseen.tcl`` names every spare cell used, each gate group under the RTL expression it makes.
 

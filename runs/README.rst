@@ -509,3 +509,23 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - frozen with base layers, ports, pins, pin order, outline; M1 to M7 and V1 to V6 changed, no clock wiring moved
      - :doc:`metal-eco-trial`
+   * - b23a5bd
+     - 6
+     - release 2.2: metal change on 18 spares (``eco/unseen.tcl``) on the rebuilt release 2.1; ``make signoff-2.2`` on the main checkout
+     - +19.7 (sign-off)
+     - 0
+     - +7.7 (FF), +14.8 (SS)
+     - 
+     - 0
+     - 30 checks pass, record not yet written; M1 to M5 and V1 to V4 changed, 36 nets, no clock wiring moved; 0 cells added, removed, resized or moved; the first edit file's tap on the layer FIFO's ``pipe_en`` copy left 13 registers undecided in ``equiv``
+     - :doc:`release-2.2`
+   * - e8cda30
+     - 6
+     - release 2.2: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+     - +19.7 (sign-off)
+     - 0
+     - +7.7 (FF), +14.8 (SS)
+     - 
+     - 0
+     - SIGNOFF PASS dpp-2.2, 31 checks, record written; faults 4 of 4; 66.32 mW; every project check passed (scan 0 mismatches, skew 68.5 ps); changed DEF byte for byte the main checkout's
+     - :doc:`release-2.2`

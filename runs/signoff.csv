@@ -69,3 +69,17 @@ dpp-2.1,setup_slack_ns,0.019621
 dpp-2.1,synth_cells,53252
 dpp-2.1,timed_endpoints,74263
 dpp-2.1,wire_length_um,762597
+dpp-2.2,bench_source_pixels_per_clock,1.8803
+dpp-2.2,cell_area_um2,11027
+dpp-2.2,core_area_um2,57353.8
+dpp-2.2,die_area_um2,58421.8
+dpp-2.2,excepted_endpoints,12
+dpp-2.2,exceptions,7
+dpp-2.2,hold_slack_ns,0.007713
+dpp-2.2,max_delays_ns,17.169
+dpp-2.2,period_ns,0.723
+dpp-2.2,power_mw,66.3156
+dpp-2.2,setup_slack_ns,0.019654
+dpp-2.2,synth_cells,53397
+dpp-2.2,timed_endpoints,74269
+dpp-2.2,wire_length_um,762809

@@ -5,64 +5,67 @@ as 8x8 tiles, turns it by 90 or 270 degrees in a two-bank rotation buffer, scale
 and a 6-tap horizontal polyphase filter, and blends it with a plane alpha over the base stream from the
 upstream mixer, with nine SRAM macros and about 50,000 standard cells.
 
-**Release 2.1 (commit `a6c60cc`) is the signed-off 1.3824 GHz part** for 144 Hz panels (0.723 ns),
-and **release 1.2 (commit `2f00342`) the signed-off 1.152 GHz part** for 120 Hz panels. Each runs at four
-clocks for each pixel of its half of a 1440 x 3200 panel. Release 2.1 is release 2.0 (commit `0b5c54f`)
-laid out again with spare cells in its base layers, so that a later change of function can be made in the
-metal and via layers alone. Its abstract is byte for byte release 2.0's, and a chip takes it in place of
-release 2.0 with new timing models. The figures of release 2.1 below are from its record run on a clean
-clone of `b44cb9f` and its release run on a clean clone of `a6c60cc`, which built the same layout, and those
-of targets outside `make signoff` from the same layout built at `2ddafcf`.
+**Release 2.2 is the 1.3824 GHz part** for 144 Hz panels (0.723 ns), and **release 1.2 (commit
+`2f00342`) the signed-off 1.152 GHz part** for 120 Hz panels. Each runs at four clocks for each pixel of
+its half of a 1440 x 3200 panel. Release 2.2 is release 2.1 (commit `a6c60cc`) with one more status flag,
+`STATUS[4]` (`unseen`), drawn in release 2.1's metal and via layers alone on its spare cells. Its abstract
+is byte for byte release 2.1's and release 2.0's, so a chip takes it in their place with new timing models,
+netlist and GDS. Release 2.2's figures below are from its record run on a clean clone of `e8cda30`
+(SIGNOFF PASS `dpp-2.2`, 31 checks) and the runs named in the table. The release run is the next step
+(`runs/README.rst`).
 
-<img src="doc/images/dpp_floorplan.png" width="240" alt="Floorplan of release 2.1: bank 0 and bank 1 columns of 256x256 SRAMs, the line buffer column, and the standard cells coloured by unit"> <img src="doc/images/dpp_spares.png" width="240" alt="The 67 spare islands of release 2.1 over the floorplan, coloured by the unit whose region holds them">
+<img src="doc/images/dpp_floorplan.png" width="240" alt="Floorplan of release 2.1: bank 0 and bank 1 columns of 256x256 SRAMs, the line buffer column, and the standard cells coloured by unit"> <img src="doc/images/dpp_spares.png" width="240" alt="The 67 spare islands of release 2.1 over the floorplan, coloured by the unit whose region holds them"> <img src="doc/images/dpp_unseen.png" width="240" alt="Release 2.2's metal change: the 18 used spares and the wiring of the 36 edited nets on M2 to M5">
 
 Floorplan of release 2.1's final layout, 191.5 x 305.1 um (left): tile input orange, configuration purple,
 transposer red, rotation buffer yellow, sequencer brown, vertical filter blue, horizontal filter green,
-layer FIFO teal, blend and output pink, SRAMs grey, pins as ticks on the edges. Right, its 67 spare islands
-by unit. The routed layout is `doc/images/dpp_routed.png`; `make picture` and `make spare-picture` draw
-them from the final layout.
+layer FIFO teal, blend and output pink, SRAMs grey, pins as ticks on the edges. Middle, its 67 spare
+islands by unit. Right, release 2.2's metal change: the 18 spares it uses (red) and its wires by layer. The
+routed layout is `doc/images/dpp_routed.png`; `make picture`, `make spare-picture` and `make r22-picture`
+draw them from the final layouts.
 
-## Release 2.2, not yet signed off
+## Release 2.2
 
-Release 2.2 adds `STATUS[4]` (`unseen`, `doc/interface.rst`) as a change of release 2.1's metal and via
-layers alone, on its spare cells. The main line keeps release 2.1's RTL, bench, model and flow. The RTL
-change is `eco/rtl.patch`, which `make r22-src` applies to a copy in `build/r22/src` with the bench and model patches, and `eco/dpp.toml` is
-its sign-off configuration (`dpp-2.2`). `make r22-synth` synthesizes the patched copy, `make r22-metal`
-checks the rebuilt release 2.1 against `views/dpp_base.digest` and draws the edit file `eco/unseen.tcl`
-with `flow/metal_eco.tcl`, `make r22-handoff` writes the views, and `make signoff-2.2` runs the sign-off
-command and the project's checks on the changed layout. Figures below are from the main checkout at
-`c7d5653`'s flow and edit file, with release 2.1 rebuilt from the main line.
+Release 2.2 is an ECO of release 2.1. The main line keeps release 2.1's RTL, bench, model and flow, so that
+`make` rebuilds release 2.1's database. The RTL, bench and model changes are `eco/rtl.patch`,
+`eco/tb.patch` and `eco/model.patch`, which `make r22-src` applies to a copy in `build/r22/src`, and
+`eco/dpp.toml` is the sign-off configuration `dpp-2.2`, with its own design description
+(`eco/design.json`), `[frozen]` table against the rebuilt release 2.1 and four `[[fault]]` entries for the
+new logic. `make signoff` builds release 2.1's layout, checks it against `views/dpp_base.digest`,
+synthesizes the patched copy (the reference of `equiv`), draws the edit file `eco/unseen.tcl` with the
+metal-only stage (`make r22-metal`), extracts, writes the views (`make r22-handoff`), runs the sign-off
+command on `eco/dpp.toml` and then every project check on the changed layout. `make signoff-2.1` signs off
+release 2.1 on its own layout. The record is `runs/release-2.2.rst`.
 
-| Item | Measured |
-|---|---|
-| Release 2.1 rebuilt on the main line | final DEF equal to the release run's (md5 `5e4421e3`), `make base-digest-check` PASS in 34 items |
-| Patched RTL synthesized | 53,406 cells, 17,271 flops (release 2.1: 17,268) |
-| Spare cells used | 18: `spare_blend_0` flop, NAND2, NOR2; `spare_blend_1` 2 NAND2, NOR2, AOI22, INV, BUF, AND2; `spare_config_0` flop, 2 NOR2, OAI22, INV, AND2, OR2; `spare_sequencer_0` flop. 987 left, and the spare check passes on them |
-| Nets edited | 36 (15 new), routed on M2 to M5; masks changed M1 to M5 and V1 to V4; no other net and no clock net moved; 0 router violations |
-| Estimate before the edit | 422 endpoint checks behind the rerouted nets, worst setup 51.1 ps and hold 29.5 ps |
-| Flow's extraction after the edit | setup +19.5 ps at SS, hold +8.1 ps at FF, 0 slew and capacitance violations |
-| Digest after the edit | `base_digest.py` PASS on the changed DEF and GDS, 34 items |
-| Abstract | byte for byte `views/dpp.lef` (`make r22-handoff`) |
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of `e8cda30` built release 2.1 and release 2.2 from the
+checkout and gave **SIGNOFF PASS dpp-2.2** (31 checks, nothing failed, the record written to
+`runs/signoff.csv`), and every project check passed. Its release 2.1 base is byte for byte that of release
+2.1's release run (final DEF md5 `5e4421e3`), and its changed DEF that of the main checkout's build (md5
+`6e0988e0`). The power runs, the comparison with release 1.2 and the rerouted endpoints' slack are from the
+main checkout's build of the same layout.
 
-Open for release 2.2:
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Function | `unseen` set when a layer frame with `layer_enable` 1 ends with no pixel shown, write 1 to clear, a set wins | bench 12 of 12 runs with every `STATUS` read checked against the model with bit 4; the model's 54 tests | sign-off `bench`; CI |
+| Faults of the new logic | each caught by the bench | 4 of 4 (set never fires, set without `layer_enable`, clear by any bit, `frame_seen` never cleared) | sign-off `faults` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.83% and 99.03%; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
+| Function of release 1.2 | every output pixel and status word equal, `STATUS[4]` alone masked | 12 of 12 runs equal (4 of 12 differ without the mask) | `make compare-release DESIGN_JSON=eco/design.json` |
+| Metal-only change | base layers, ports, pins, pin order and outline of release 2.1 | `frozen` 5 of 5: 0 cells added, removed, resized or moved, 36 nets rerouted; digest check PASS before and after the edit (34 items) | sign-off `frozen`; `make r22-metal` |
+| Equivalence | proved, nothing undecided | the changed netlist equal to the patched RTL's synthesis and to the patched RTL, 17,328 registers | sign-off `equiv`, `rtl` |
+| Spare cells | the used ones listed, the rest intact | 18 used in 4 islands (`spare_blend_0`, `spare_blend_1`, `spare_config_0`, `spare_sequencer_0`), 987 left; spare check PASS | `make spare-report`, spare check |
+| Masks | fewest metal and via layers | M1 to M5 and V1 to V4; no other net and no clock net moved; 0 router violations | `make r22-metal` wiring table |
+| Setup at SS, `func` | 0.723 ns; at least +15 ps | +19.7 ps, TNS 0 (TT +131.9, FF +180.6); release 2.1: +19.6 | sign-off `slack` |
+| Hold, `func` and `shift` | at least 6 ps at FF | +7.7 ps at FF, +14.8 ps at SS, both modes (2.1: +7.8, +13.2) | sign-off `slack` |
+| Rerouted nets' endpoints | none below the bars | 378 checks: setup at least +52.0 ps (predicted +51.1), hold at least +30.2 ps (predicted +29.5); new flops' D: setup +57.5 ps at SS, hold +41.6 ps at FF | `make r22-metal` |
+| Scan shift | 8 chains within one flop | setup +2,612.8 ps at SS; release 2.1's chains with the three used flops in their places, 0 mismatches | sign-off `slack`, `make scan-sim` |
+| Clock skew | within 80 ps | 68.5 ps at SS, 46.1 ps at FF over flops and SRAM clock pins | sign-off `clocks`, `make skew` |
+| Outline, pins, abstract | release 2.1's | die 191.48 x 305.10 um (58,421.8 um2); abstract byte for byte `views/dpp.lef` | sign-off `goals`, `rebuilt`; `make lef-compare` |
+| Power on the workload (estimate) | at most 70 mW | 66.32 mW (2.1: 66.31); power runs 66.24, 53.64, 57.41 and 49.10 mW, as release 2.1's | sign-off `power`; `make power-runs` |
+| Static IR drop (estimate) | 2% per rail | 0.98% (6.88 mV) | sign-off `ir` |
+| DRC, LVS | clean | 0 DRC and router violations; LVS clean | sign-off `drc`, `lvs`, `routing` |
+| Sustained source rate at 2:1 | at least 1.0 pixel per clock | 1.8803 | sign-off `goals` |
+| Hand-off views | abstract unchanged; new timing models, netlist, SPEF, SDC, GDS | every stream port within 15 ps of the netlist at SS, TT and FF; models committed in `eco/views/` | `make handoff-check`, sign-off `rebuilt` |
 
-- `equiv` of the metal change against the patched RTL's synthesis stops with 13 of 17,779 registers
-  undecided (`u_config.held_value`, `queue[0..1]`, `read_value` and `status_data` bits 30 and 31, and
-  `u_tile_in.frame_width[0..2]`), and `rtl` fails on `status_data[30]` and `[31]` in cycle 0 of its random
-  runs, with the same 13 points unproved. These registers load constants and are not touched by the
-  change. Renaming the synthesized netlist's made-up nets did not move the result. The cause is not found.
-- The bench and model patches are written (`eco/tb.patch`, `eco/model.patch`): the model's 54 tests pass
-  on the patched copy, and CI runs them. `signoff run eco/dpp.toml --only lock,design,bench` passed the
-  bench's 15 items on the patched RTL (run in the main checkout at this README's commit). Coverage and
-  mutants on the patched RTL, the bench
-  plusarg's use in `make compare-release`, and the four faults of the new logic as `[[fault]]` entries
-  are not yet run or committed, so CI runs no release 2.2 bench. The release 2.1 bench fails on the patched
-  RTL, as it must: `test=window,seed=6` reads `STATUS` as `0x18` where release 2.1 gives `0x08`.
-- The full `dpp-2.2` sign-off run, the project checks on the changed layout (scan simulation, skew, flat
-  timing, hand-off check, spare report with the used list), the power runs and the run record have not
-  been run or written. `make signoff` still signs off release 2.1.
-
-## Release 2.1, the signed-off 1.3824 GHz part
+## Release 2.1, the base of release 2.2
 
 Release 2.1 keeps release 2.0's RTL (frozen at `b2fa7ef`), function, testbench, ports, pins, pin order and
 outline. The flow adds a spare stage after global placement: 67 islands of 15 RVT cells (a scan flop and 14
@@ -76,7 +79,7 @@ layout and passed the sign-off checks `frozen` (base layers, ports, pins, pin or
 which is committed as `views/dpp_base.digest`, and the metal-only stage checks the rebuilt base against it
 before any edit (`runs/release-2.1.rst`, `runs/metal-eco-trial.rst`).
 
-`make signoff SIGNOFF_ARGS=--release` on a clean clone of `a6c60cc` built the layout from synthesis to GDS
+`make signoff SIGNOFF_ARGS=--release` (now `make signoff-2.1`) on a clean clone of `a6c60cc` built the layout from synthesis to GDS
 and its views and gave **SIGNOFF PASS dpp-2.1** with the release bars (31 checks, nothing pending, the
 record compared equal, `frozen` against release 2.0's rebuilt layout), and every project check passed
 (52 min 22 s).
@@ -141,45 +144,46 @@ RTL from its commit.
 
 ## Closed and open
 
-Closed: the spare stage and its check after every stage, the spare report and picture, the specification's
-spare plan and the review rows DR-42 to DR-48 (`doc/`), the layout of release 2.1 closed at 0.723 ns with
-the bars of DR-47, the cells resized by each repair, the metal-only ECO stage and its trial, the base
-digest generator and its check, mutant 108 proved equal to the design, and the record and release runs of
-release 2.1 with SIGNOFF PASS. Figures are from the runs named in the table above, and the record is
-`runs/release-2.1.rst`.
+Closed: release 2.2's patches of the RTL, bench and model, its four faults, the comparison with release 1.2
+with `STATUS[4]` masked, the metal change on 18 spares with its base digest check before and after, its
+estimate and extracted slack of every rerouted endpoint, its views, picture and power runs, `equiv` and
+`rtl` with nothing undecided, and the sign-off of `dpp-2.2` with every project check on the changed layout.
+The specification, `doc/interface.rst` and `doc/integration.rst` describe release 2.2, and
+`doc/design_review.rst` holds its review rows DR-49 to DR-56. Release 2.1 keeps its sign-off
+(`a6c60cc`).
 
 Open:
 
+- No mutant of the sign-off command's draw falls in the new logic. The four faults stand in for them.
+- The set-wins case of `unseen` is swept through `clipped`'s set edge, on which `unseen` is set by the same
+  frames. The bench checks that the two read alike at every step.
 - The 30 um aim for the distance from a cell to the nearest island is missed by 31 of 61,729 cells (at most
   49.0 um). They stand in the channels above and below the bank columns, where the plan allows no island,
   and two of them are scan port buffers on the south edge.
 - The repair after the tree still speeds up about 2,700 cells on paths that end over 50 ps above its
-  margin. Its first step sizes every cell together whenever ends fail, and confined to the cells of failing
-  paths (`tools/README.rst`) it closed nothing after the tree and the routed design ended at the +15 ps bar. Its last gasp, which gave release
-  2.0 its 9,802 resized cells and 13.8% SLVT, is now left out.
-- Global route leaves 4 gcell edges over capacity by one track each, in the channels along the two bank
-  pin faces, where the stacked macros' data run vertically. Detailed routing clears them with 0
-  violations.
+  margin (`runs/release-2.1.rst`).
+- Global route of release 2.1 leaves 4 gcell edges over capacity by one track each, in the channels along the
+  two bank pin faces. Detailed routing clears them with 0 violations.
 - Mutant 108 is proved equal to the design at every port with `scan_en` held low, by induction on the
   sequencer and vertical filter from a common start state (`runs/mutant-108.rst`). The sign-off command set
-  it aside by its own rule this time. Mutants 7 and 15 were set aside by that rule without proof.
-- The metal-only trial ran `frozen`, `slack` and `clocks` only, on a copy of the release layout. DRC, LVS
-  and the scan simulation of a changed layout are left to release 2.2.
+  it aside by its own rule. Mutants 7 and 15 were set aside by that rule without proof.
 - No chip-level run has used the views. They are read back in a small top only (`make handoff-check`).
-- Release 2.1 at 0.868 ns has no power figure or sign-off run of its own. Release 2.0's project figure
-  there was 55.50 mW.
+- Releases 2.1 and 2.2 at 0.868 ns have no power figure or sign-off run of their own. Release 2.0's project
+  figure there was 55.50 mW.
 
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the model's tests, the bench with
 coverage and mutants through the sign-off command, `make gated-reset`, `make prove-enables`, `make
-prove-mutant108` with its failing control, synthesis through global placement with the floorplan and scan
-checks, the spare check and spare report with their failing cases, the equivalence of the placed netlist
-with the RTL, and the early sign-off run on the placed layout. `make eco` builds the layout to its final
-GDS, `make handoff` the hand-off views, and `make views` copies the abstract and the timing models into
-`views/` for the commit. `make signoff` rebuilds everything from the checkout, release 2.0's final layout
-among it (`make release-2.0`, the start of the frozen check), runs the sign-off command (`signoff run
-signoff/dpp.toml`) and then the project's checks on the final files.
+prove-mutant108` with its failing control, release 2.2's patched copy with its model's tests and its bench,
+coverage, mutants and faults, synthesis through global placement with the floorplan and scan checks, the
+spare check and spare report with their failing cases, the equivalence of the placed netlist with the RTL,
+and the early sign-off run on the placed layout. `make eco` builds release 2.1's layout to its final GDS,
+`make handoff` its hand-off views, and `make views` copies the abstract and the timing models into `views/`.
+`make signoff` rebuilds release 2.1 and then release 2.2 from the checkout and signs off release 2.2
+(`signoff run eco/dpp.toml` and the project's checks on the changed files). `make signoff-2.1` signs off
+release 2.1 (`signoff run signoff/dpp.toml`), with release 2.0's final layout as the start of its frozen
+check (`make release-2.0`).
 
 Other targets: `make spare-report` and `make spare-picture` report and draw the spare islands of a layout,
 and `make spare-check-test` shows the spare check failing with one spare removed. `make base-digest` writes
@@ -187,7 +191,8 @@ the digest of the final layout's base, `make base-digest-check` checks a layout 
 and `make base-digest-test` shows the check failing on a cell moved in the DEF or in the GDS. `make
 metal-eco METAL_ECO_EDITS=FILE` makes a metal-only change with the spares on the final database and writes
 its sign-off configuration to `build/metal_eco/dpp.toml`. `make compare-release` runs the bench's twelve
-runs on this RTL and on release 1.2's and compares every output pixel and status word, `make path-classes`
+runs on this RTL and on release 1.2's and compares every output pixel and status word (with
+`DESIGN_JSON=eco/design.json`, release 2.2's), `make path-classes`
 groups the failing setup paths of a placement, `make worst-paths` the worst setup endpoints of the final
 layout by class with their clock arrivals, `make lef-compare` sets the abstract against release 2.0's,
 `make hold-buffers` counts the hold buffers of each repair, `make power-duty` counts the SRAM and enable
@@ -209,4 +214,5 @@ equivalence tools are listed in `tools/README.rst`.
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `views/` | Abstract and timing models, copied from the hand-off build by `make views`, and the digest of the released base layers |
+| `eco/` | Release 2.2: the RTL, bench and model patches, its faults, design description, sign-off configuration, edit file and timing models |
 | `runs/` | Table and records of the runs |
