@@ -41,7 +41,7 @@ should take release 1.2.
 Views
 -----
 
-Release 2.2 is the 1.3824 GHz speed grade for 144 Hz panels, signed off at 0.723 ns. Its abstract is byte
+Release 2.2 (commit ``16e0568``) is the 1.3824 GHz speed grade for 144 Hz panels, signed off at 0.723 ns. Its abstract is byte
 for byte that of release 2.1 (commit ``a6c60cc``) and release 2.0 (commit ``0b5c54f``), so a chip that placed
 either takes release 2.2 in its place with no floorplan change. Its timing models, netlist, parasitics and
 GDS are new, and its models are committed in ``eco/views/``. The main line's own build (``make handoff``) is

@@ -529,3 +529,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp-2.2, 31 checks, record written; faults 4 of 4; 66.32 mW; every project check passed (scan 0 mismatches, skew 68.5 ps); changed DEF byte for byte the main checkout's
      - :doc:`release-2.2`
+   * - 16e0568
+     - 6
+     - release 2.2: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
+     - +19.7 (sign-off)
+     - 0
+     - +7.7 (FF), +14.8 (SS)
+     - 
+     - 0
+     - SIGNOFF PASS dpp-2.2, 32 checks, record compared (16 items), nothing pending; release 2.2; 66.32 mW; every project check passed; changed DEF byte for byte the record run's
+     - :doc:`release-2.2`

@@ -257,7 +257,19 @@ byte the main checkout's (md5 ``6e0988e0``):
    SIGNOFF PASS dpp-2.2: 31 passed; not applicable: antenna, levels, record
    make signoff: no check failed; the sign-off verdict above says whether the block is signed off
 
-The release run is listed in ``runs/README.rst``.
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of ``16e0568``, with the locked limits beside it,
+is release 2.2. It built the same DEF and ended:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 203 s
+   PASS  equiv        6 of 6 items passed, 325 s
+   PASS  rtl          6 of 6 items passed, 566 s
+   PASS  drc          3 of 3 items passed, 1305 s
+   PASS  faults       4 of 4 items passed, 175 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dpp-2.2: 32 passed; not applicable: antenna, levels
+   make signoff: no check failed; the sign-off verdict above says whether the block is signed off
 
 .. list-table::
    :header-rows: 1

@@ -5,14 +5,14 @@ as 8x8 tiles, turns it by 90 or 270 degrees in a two-bank rotation buffer, scale
 and a 6-tap horizontal polyphase filter, and blends it with a plane alpha over the base stream from the
 upstream mixer, with nine SRAM macros and about 50,000 standard cells.
 
-**Release 2.2 is the 1.3824 GHz part** for 144 Hz panels (0.723 ns), and **release 1.2 (commit
+**Release 2.2 (commit `16e0568`) is the signed-off 1.3824 GHz part** for 144 Hz panels (0.723 ns), and **release 1.2 (commit
 `2f00342`) the signed-off 1.152 GHz part** for 120 Hz panels. Each runs at four clocks for each pixel of
 its half of a 1440 x 3200 panel. Release 2.2 is release 2.1 (commit `a6c60cc`) with one more status flag,
 `STATUS[4]` (`unseen`), drawn in release 2.1's metal and via layers alone on its spare cells. Its abstract
 is byte for byte release 2.1's and release 2.0's, so a chip takes it in their place with new timing models,
-netlist and GDS. Release 2.2's figures below are from its record run on a clean clone of `e8cda30`
-(SIGNOFF PASS `dpp-2.2`, 31 checks) and the runs named in the table. The release run is the next step
-(`runs/README.rst`).
+netlist and GDS. Release 2.2's figures below are from its release run on a clean clone of `16e0568`
+(SIGNOFF PASS `dpp-2.2` with the release bars, 32 checks), its record run on a clean clone of `e8cda30`,
+and the runs named in the table.
 
 <img src="doc/images/dpp_floorplan.png" width="240" alt="Floorplan of release 2.1: bank 0 and bank 1 columns of 256x256 SRAMs, the line buffer column, and the standard cells coloured by unit"> <img src="doc/images/dpp_spares.png" width="240" alt="The 67 spare islands of release 2.1 over the floorplan, coloured by the unit whose region holds them"> <img src="doc/images/dpp_unseen.png" width="240" alt="Release 2.2's metal change: the 18 used spares and the wiring of the 36 edited nets on M2 to M5">
 
@@ -36,10 +36,14 @@ metal-only stage (`make r22-metal`), extracts, writes the views (`make r22-hando
 command on `eco/dpp.toml` and then every project check on the changed layout. `make signoff-2.1` signs off
 release 2.1 on its own layout. The record is `runs/release-2.2.rst`.
 
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of `16e0568`, with the locked limits beside it, built
+release 2.1 and release 2.2 from the checkout and gave **SIGNOFF PASS dpp-2.2** with the release bars (32
+checks, nothing pending, the record compared equal in 16 items, the goals met, about 40 minutes), and
+every project check passed. Before it,
 `make signoff SIGNOFF_ARGS=--record` on a clean clone of `e8cda30` built release 2.1 and release 2.2 from the
 checkout and gave **SIGNOFF PASS dpp-2.2** (31 checks, nothing failed, the record written to
 `runs/signoff.csv`), and every project check passed. Its release 2.1 base is byte for byte that of release
-2.1's release run (final DEF md5 `5e4421e3`), and its changed DEF that of the main checkout's build (md5
+2.1's release run (final DEF md5 `5e4421e3`), and its changed DEF, like the release run's, that of the main checkout's build (md5
 `6e0988e0`). The power runs, the comparison with release 1.2 and the rerouted endpoints' slack are from the
 main checkout's build of the same layout.
 
