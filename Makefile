@@ -188,7 +188,7 @@ metal-eco: metal-eco-base
 	cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_OUT)/dpp.gds
 	python3 scripts/wiring_compare.py $(FINAL)/dpp.def $(METAL_ECO_OUT)/dpp.def --lef $(TECH_LEF) \
 		--edited $(METAL_ECO_RESULTS)/metal_eco_nets.txt --report $(METAL_ECO_OUT)/wiring.txt
-	python3 scripts/eco_signoff_config.py $(SIGNOFF_2.1_CONFIG) $(METAL_ECO_OUT)/dpp.toml \
+	python3 scripts/eco_signoff_config.py $(SIGNOFF_CONFIG) $(METAL_ECO_OUT)/dpp.toml \
 		--def $(METAL_ECO_OUT)/dpp.def --gds $(METAL_ECO_OUT)/dpp.gds --start $(FINAL)/dpp.def --keep $(METAL_ECO_KEEP)
 	signoff validate $(METAL_ECO_OUT)/dpp.toml
 
@@ -405,26 +405,38 @@ power-duty:
 	@grep -q '^BENCH PASS' $(DUTY_OUT)/sim.log || { tail -5 $(DUTY_OUT)/sim.log; exit 1; }
 	@grep -E '^DUTY' $(DUTY_OUT)/sim.log
 
-# The RTL of DESIGN_JSON against release 1.2's on every run of DESIGN_JSON's bench: each output pixel and
-# status word taken, in order and whatever its cycle, read from the lines of a monitor beside the bench
-# (tests/compare). With the default design.json this is the main line (release 2.1), and with
-# eco/design.json release 2.2's patched copy. Both trees are copied under COMPARE_OUT and run the same bench
-# at DESIGN_JSON's clock period. Where the bench resets the block in mid-traffic the two releases stand at
-# different points, so there only the transfers that both made before the reset are compared. A planted
-# difference shows that the target fails: COMPARE_PATCH=FILE applies a patch to the copy of the new tree
-# only (patch -p1, as git diff writes it), for example one that inverts out_eol in rtl/dpp_out.sv.
+# The main line's RTL of DESIGN_JSON against an earlier release's on every run of DESIGN_JSON's bench: each
+# output pixel and status word taken, in order and whatever its cycle, read from the lines of a monitor
+# beside the bench (tests/compare). COMPARE_WITH=2.2 (the default) takes release 2.2's RTL, which is release
+# 2.1's RTL at its commit with that commit's eco/rtl.patch applied, and compares every bit. COMPARE_WITH=1.2
+# takes release 1.2, which reads STATUS[4] (unseen) as 0, so its runs leave that bit unchecked in the bench
+# and the comparison clears it in both releases' reads of STATUS (address 0x07). Both trees are copied under
+# COMPARE_OUT and run the same bench at DESIGN_JSON's clock period. Where the bench resets the block in
+# mid-traffic the two releases stand at different points, so there only the transfers that both made before
+# the reset are compared. A planted difference shows that the target fails: COMPARE_PATCH=FILE applies a
+# patch to the copy of the main line only (patch -p1, as git diff writes it), for example one that inverts
+# out_eol in rtl/dpp_out.sv.
 COMPARE_OUT := build/compare
-COMPARE_RELEASE := 2.1
-COMPARE_TREES = $(COMPARE_OUT)/release-$(COMPARE_RELEASE) $(COMPARE_OUT)/release-1.2
+COMPARE_WITH ?= 2.2
+COMPARE_TREES = $(COMPARE_OUT)/main $(COMPARE_OUT)/release-$(COMPARE_WITH)
 COMPARE_PATCH ?=
 COMPARE_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace("+test=", "").replace(" +seed=", "_") \
 	for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 COMPARE_PERIOD = $(DESIGN_PERIOD)
 COMPARE_LOGS = $(foreach tree,$(COMPARE_TREES),$(addprefix $(tree)/logs/,$(addsuffix .log,$(COMPARE_RUNS))))
-# Bench plusargs of release 1.2's runs, and --mask-read options of the comparison, for a register field
-# that release 1.2 lacks
-COMPARE_R12_PLUSARGS :=
+ifeq ($(COMPARE_WITH),2.2)
+COMPARE_COMMIT = $(R22_COMMIT)
+COMPARE_EARLIER_PATCH := eco/rtl.patch
+COMPARE_EARLIER_PLUSARGS :=
 COMPARE_MASKS :=
+else ifeq ($(COMPARE_WITH),1.2)
+COMPARE_COMMIT = $(R12_COMMIT)
+COMPARE_EARLIER_PATCH :=
+COMPARE_EARLIER_PLUSARGS := +mask_unseen
+COMPARE_MASKS := --mask-read 07:00000010
+else
+$(if $(filter compare-release,$(MAKECMDGOALS)),$(error COMPARE_WITH is 2.2 or 1.2))
+endif
 # Four simulations side by side on two threads each
 COMPARE_JOBS := 4
 COMPARE_SIM_THREADS := 2
@@ -435,24 +447,25 @@ compare-release:
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
 	rm -rf $(COMPARE_OUT)
 	mkdir -p $(addsuffix /logs,$(COMPARE_TREES))
-	cp --parents $(RTL_FILES) $(COMPARE_OUT)/release-$(COMPARE_RELEASE)/
-	cp -r sim $(COMPARE_OUT)/release-$(COMPARE_RELEASE)/
-	cp $(DESIGN_JSON) $(COMPARE_OUT)/release-$(COMPARE_RELEASE)/design.json
-	git archive $(R12_COMMIT) design.json rtl sim | tar -x -C $(COMPARE_OUT)/release-1.2
-	$(if $(COMPARE_PATCH),patch -d $(COMPARE_OUT)/release-$(COMPARE_RELEASE) -p1 < $(abspath $(COMPARE_PATCH)))
+	cp --parents $(RTL_FILES) $(COMPARE_OUT)/main/
+	cp -r sim $(COMPARE_OUT)/main/
+	cp $(DESIGN_JSON) $(COMPARE_OUT)/main/design.json
+	git archive $(COMPARE_COMMIT) design.json rtl sim $(COMPARE_EARLIER_PATCH) | tar -x -C $(COMPARE_OUT)/release-$(COMPARE_WITH)
+	$(if $(COMPARE_EARLIER_PATCH),patch -d $(COMPARE_OUT)/release-$(COMPARE_WITH) -p1 --no-backup-if-mismatch < $(COMPARE_OUT)/release-$(COMPARE_WITH)/$(COMPARE_EARLIER_PATCH))
+	$(if $(COMPARE_PATCH),patch -d $(COMPARE_OUT)/main -p1 < $(abspath $(COMPARE_PATCH)))
 	@for tree in $(COMPARE_TREES); do \
 		python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
 			$$tree > $$tree/sources.txt || exit 1; \
 		printf '%s\n' $$tree/sim/*.sv $(BENCH_FILES) tests/compare/transfer_log.sv >> $$tree/sources.txt; \
 	done
 	$(MAKE) --no-print-directory -j $(COMPARE_JOBS) $(COMPARE_LOGS)
-	python3 scripts/compare_release.py $(COMPARE_MASKS) $(DESIGN_JSON) $(COMPARE_RELEASE)=$(COMPARE_OUT)/release-$(COMPARE_RELEASE)/logs \
-		1.2=$(COMPARE_OUT)/release-1.2/logs
+	python3 scripts/compare_release.py $(COMPARE_MASKS) $(DESIGN_JSON) main=$(COMPARE_OUT)/main/logs \
+		$(COMPARE_WITH)=$(COMPARE_OUT)/release-$(COMPARE_WITH)/logs
 
 # One run for the comparison, TREE/logs/TEST_SEED.log. A run that fails keeps its log, and the comparison
 # judges it.
 $(COMPARE_OUT)/%.log: override SIM_THREADS := $(COMPARE_SIM_THREADS)
-$(COMPARE_OUT)/release-1.2/logs/%.log: COMPARE_PLUSARGS = $(COMPARE_R12_PLUSARGS)
+$(COMPARE_OUT)/release-$(COMPARE_WITH)/logs/%.log: COMPARE_PLUSARGS = $(COMPARE_EARLIER_PLUSARGS)
 $(COMPARE_OUT)/%.log:
 	$(call SIM_LIST,dpp_tb transfer_log,$(lastword $(subst _, ,$*)),$(COMPARE_OUT)/$(firstword $(subst /, ,$*))/sources.txt,$(CLOCK_GATE_MODEL)) \
 		+test=$(firstword $(subst _, ,$(notdir $*))) +seed=$(lastword $(subst _, ,$*)) $(COMPARE_PLUSARGS) \
@@ -745,119 +758,26 @@ $(R20_DEF):
 	git archive $(R20_COMMIT) | tar -x -C $(R20_TREE)
 	$(MAKE) --no-print-directory -C $(R20_TREE) eco > $(R20_TREE).log 2>&1 || { tail -20 $(R20_TREE).log; exit 1; }
 
-# Release 2.2: STATUS[4] (unseen) as a metal-only change on release 2.1's spare cells. The main line keeps
-# release 2.1's RTL, bench, model and flow, so that make rebuilds release 2.1's layout. The change to
-# them is eco/rtl.patch, eco/tb.patch and eco/model.patch, applied to a copy in build/r22/src, which
-# eco/design.json names.
-R22 := build/r22
-R22_PATCHES := rtl tb model
-INPUTS_r22_src = $(addprefix eco/,$(addsuffix .patch,$(R22_PATCHES))) $(wildcard rtl/*.sv) tb/dpp_tb_pkg.sv tb/dpp_tb.sv \
-	model/dpp_model.py model/test_dpp_model.py
+# Release 2.2's final layout, rebuilt from its own commit: release 2.1's layout with the metal-only change
+# of STATUS[4] (unseen) on its spare cells. The edit file, the RTL, bench and model patches, the sign-off
+# configuration dpp-2.2 and its timing models stay in that commit's eco/. Its sign-off configuration's lock
+# check fails there, since the lock now also holds dpp1088's limits, so the rebuild is judged by its final
+# DEF and GDS against the record.
+R22_COMMIT := 16e0568
+R22_TREE := build/r22
+R22_DEF := $(R22_TREE)/build/r22/final/dpp.def
+R22_DEF_MD5 := 6e0988e0
 
-.PHONY: r22-src
-r22-src: $(R22)/src/patched
+.PHONY: release-2.2
+release-2.2: $(R22_DEF)
+	@md5=$$(md5sum $(R22_DEF) | cut -c1-8); echo "release 2.2 final DEF md5 $$md5, record $(R22_DEF_MD5)"; \
+	test "$$md5" = "$(R22_DEF_MD5)"
 
-# make compare-release DESIGN_JSON=eco/design.json compares release 2.2 with release 1.2. Release 1.2 reads
-# STATUS[4] (unseen) as 0, so its runs leave that bit unchecked in the bench, and the comparison clears it
-# in both releases' reads of STATUS (address 0x07) and compares every other bit.
-ifeq ($(DESIGN_JSON),eco/design.json)
-COMPARE_RELEASE := 2.2
-COMPARE_R12_PLUSARGS := +mask_unseen
-COMPARE_MASKS := --mask-read 07:00000010
-compare-release: $(R22)/src/patched
-endif
-
-$(R22)/src/patched: $(STAMPS)/r22_src.hash
-	rm -rf $(R22)/src
-	mkdir -p $(R22)/src
-	cp -r rtl tb model $(R22)/src/
-	for part in $(R22_PATCHES); do \
-		patch -d $(R22)/src -p1 --no-backup-if-mismatch --quiet < eco/$$part.patch || exit 1; \
-	done
-	touch $@
-
-# Synthesis of the patched RTL: the reference of the equivalence check, and the netlist that the metal
-# change must equal register by register
-INPUTS_r22_synth = $(STAMPS)/r22_src.hash eco/design.json tools/synth.tcl constraints/dpp.sdc
-$(STAMPS)/r22_synth.hash: $(R22)/src/patched
-
-.PHONY: r22-synth
-r22-synth: $(R22)/synth/dpp.v
-
-$(R22)/synth/dpp.v: $(STAMPS)/r22_synth.hash
-	mkdir -p $(R22)/synth
-	$(SYNTH) eco/design.json $(R22)/synth > $(R22)/synth/synth.log 2>&1 || { tail -20 $(R22)/synth/synth.log; exit 1; }
-	cat $(R22)/synth/counts.txt
-
-# The metal change on release 2.1's final layout (flow/metal_eco.tcl with eco/unseen.tcl), as the flow
-# variant r22. The base is checked against the committed digest before the edit, and the changed layout's
-# base layers against the same digest after it. make r22-estimate stops before routing.
-R22_EDITS := eco/unseen.tcl
-R22_RESULTS := $(FLOW_OUT)/results/asap7/dpp/r22
-R22_REPORTS := $(FLOW_OUT)/reports/asap7/dpp/r22
-R22_RUN = $(FLOW_RUN) FLOW_VARIANT=r22 RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=8_metal_eco \
-	BASE_DIR=$(abspath $(ECO_RESULTS)) EDITS=$(abspath $(R22_EDITS))
-INPUTS_r22_metal = $(STAMPS)/eco.hash $(R22_EDITS) $(BASE_DIGEST) flow/metal_eco.tcl flow/extract_rcx.tcl \
-	flow/spare_check.tcl scripts/base_digest.py scripts/wiring_compare.py
-$(STAMPS)/r22_metal.hash: $(FINAL)/dpp.gds
-
-.PHONY: r22-metal r22-estimate
-r22-metal: $(R22)/final/dpp.gds
-
-r22-estimate: $(FINAL)/dpp.gds
-	python3 scripts/base_digest.py check $(FINAL)/dpp.def $(FINAL)/dpp.gds $(BASE_DIGEST)
-	$(R22_RUN) DRY_RUN=1
-
-$(R22)/final/dpp.gds: $(STAMPS)/r22_metal.hash
-	python3 scripts/base_digest.py check $(FINAL)/dpp.def $(FINAL)/dpp.gds $(BASE_DIGEST)
-	cmp $(FINAL)/dpp.def $(ECO_RESULTS)/6_final.def
-	rm -rf $(R22_RESULTS) $(R22_REPORTS) $(R22)/final
-	$(R22_RUN)
-	$(FLOW_MAKE) FLOW_VARIANT=r22 do-6_report do-gds
-	mkdir -p $(R22)/final
-	cp $(R22_RESULTS)/6_final.def $(R22)/final/dpp.def
-	cp $(R22_RESULTS)/6_final.v $(R22)/final/dpp.v
-	cp $(R22_RESULTS)/6_final.spef $(R22)/final/dpp.spef
-	cp $(R22_RESULTS)/spares_used.txt $(R22_REPORTS)/8_metal_eco_rerouted.tsv $(R22_REPORTS)/8_metal_eco_extracted.tsv $(R22)/final/
-	python3 scripts/wiring_compare.py $(FINAL)/dpp.def $(R22)/final/dpp.def --lef $(TECH_LEF) \
-		--edited $(R22_RESULTS)/metal_eco_nets.txt --report $(R22)/final/wiring.txt
-	python3 scripts/base_digest.py check $(R22)/final/dpp.def $(R22_RESULTS)/6_final.gds $(BASE_DIGEST)
-	cp $(R22_RESULTS)/6_final.gds $@
-
-# Hand-off views of release 2.2, written from the metal change's layout and extraction as release 2.1's
-# are. The abstract must come out byte for byte release 2.1's (views/dpp.lef), and the timing models are
-# committed in eco/views by make r22-views.
-INPUTS_r22_handoff = $(STAMPS)/r22_metal.hash flow/views.tcl
-$(STAMPS)/r22_handoff.hash: $(R22)/final/dpp.gds
-
-.PHONY: r22-handoff r22-views
-r22-handoff: $(R22)/handoff/dpp.lef
-
-$(R22)/handoff/dpp.lef: $(STAMPS)/r22_handoff.hash
-	rm -rf $(R22)/handoff
-	mkdir -p $(R22)/handoff
-	for corner in SS TT FF; do \
-		$(FLOW_RUN) FLOW_VARIANT=r22 RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(R22)/handoff) LAYOUT=$(abspath $(R22_RESULTS)/6_final.odb) \
-			SPEF=$(abspath $(R22_RESULTS)/6_final.spef) > /dev/null || exit 1; \
-	done
-	cp $(R22)/final/dpp.gds $(R22)/final/dpp.v $(R22)/handoff/
-	for corner in SS TT FF; do cp $(R22_RESULTS)/6_final.spef $(R22)/handoff/dpp_$$corner.spef; done
-	cmp views/dpp.lef $(R22)/handoff/dpp.lef
-	ls -l $(R22)/handoff
-
-r22-views: $(R22)/handoff/dpp.lef
-	mkdir -p eco/views
-	cp $(addprefix $(R22)/handoff/,dpp_SS.lib dpp_TT.lib dpp_FF.lib) eco/views/
-
-# Picture of the metal change: the used spares and the wiring of the edited nets
-R22_PICTURE := doc/images/dpp_unseen.png
-
-.PHONY: r22-picture
-r22-picture: $(R22)/final/dpp.gds
-	python3 scripts/metal_eco_picture.py --def $(R22)/final/dpp.def --nets $(R22_RESULTS)/metal_eco_nets.txt \
-		--used $(R22)/final/spares_used.txt --image $(R22_PICTURE)
-	@test $$(stat -c %s $(R22_PICTURE)) -lt 300000 || { echo "$(R22_PICTURE) is 300 KB or more"; rm $(R22_PICTURE); exit 1; }
+$(R22_DEF):
+	rm -rf $(R22_TREE)
+	mkdir -p $(R22_TREE)
+	git archive $(R22_COMMIT) | tar -x -C $(R22_TREE)
+	$(MAKE) --no-print-directory -C $(R22_TREE) r22-metal > $(R22_TREE).log 2>&1 || { tail -20 $(R22_TREE).log; exit 1; }
 
 # Digest of the final layout's base: the DEF's components and the GDS layers below V1. A metal-only
 # change is drawn on a layout rebuilt from the release's commit, so it checks that rebuild against the
@@ -896,52 +816,29 @@ base-digest-test:
 	rm -f $(DIGEST_TEST_OUT)/moved.def $(DIGEST_TEST_OUT)/moved.gds; \
 	if [ $$status -ne 0 ]; then echo "base-digest-test: FAIL"; else echo "base-digest-test: PASS"; fi; exit $$status
 
-# Sign-off of release 2.2, the signed-off part: release 2.1's layout built on the main line and checked
-# against its digest, the patched RTL synthesized, the metal change, its views, then the sign-off command on
-# eco/dpp.toml and our own checks on the changed layout. Every check runs, and the target fails if any of
-# them fails. flat-timing and handoff-check read the parasitics of the sign-off run, so they come after it.
-# Not run in CI. The sign-off command has a line of its own, so that make -n only prints it.
+# Sign-off of the main line's dpp on its own layout: the sign-off command on signoff/dpp.toml, then our own
+# checks. Every check runs, and the target fails if any of them fails. flat-timing and handoff-check read the
+# parasitics of the sign-off run, so they come after it. Not run in CI. The sign-off command has a line of
+# its own, so that make -n only prints it.
 SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report spare-report skew flat-timing handoff-check lef-compare
 SIGNOFF_FAILED := build/signoff/failed.txt
 # Cores of the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIG := eco/dpp.toml
-SIGNOFF_OUT := build/signoff/dpp-2.2
-# Our checks read the release 2.2 files: its RTL and bench, its final layout, netlist and extraction, its
-# views, and the parasitics of its sign-off run. The abstract is held to release 2.1's.
-R22_CHECK_VARS = DESIGN_JSON=eco/design.json FINAL=$(R22)/final DEF=$(R22)/final/dpp.def \
-	HANDOFF_VIEWS=$(R22)/handoff HANDOFF_SPEF=$(SIGNOFF_OUT)/parasitics/CORNER.spef \
-	FLAT_SPEF=$(SIGNOFF_OUT)/parasitics/SIGNOFF_CORNER.spef LEF_EARLIER=views/dpp.lef \
-	LEF_CURRENT=$(R22)/handoff/dpp.lef SPARE_OUT=$(R22)/spare_report SPARES_USED=$(R22)/final/spares_used.txt
+SIGNOFF_CONFIG := signoff/dpp.toml
+SIGNOFF_OUT := build/signoff/dpp
 
-.PHONY: signoff signoff-2.2
-signoff signoff-2.2: $(R22)/final/dpp.gds $(R22)/handoff/dpp.lef $(R22)/synth/dpp.v
+.PHONY: signoff
+signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
 		echo "== make $$check"; \
-		$(MAKE) --no-print-directory $$check $(R22_CHECK_VARS) || echo $$check >> $(SIGNOFF_FAILED); \
+		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
 	@echo "make signoff: no check failed; the sign-off verdict above says whether the block is signed off"
-
-# Sign-off of release 2.1, the base of release 2.2, on the main line's own layout
-SIGNOFF_2.1_CONFIG := signoff/dpp.toml
-SIGNOFF_2.1_OUT := build/signoff/dpp
-
-.PHONY: signoff-2.1
-signoff-2.1: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
-	@mkdir -p $(dir $(SIGNOFF_FAILED))
-	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_2.1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_2.1_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
-	@for check in $(SIGNOFF_CHECKS); do \
-		echo "== make $$check"; \
-		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
-	done
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-2.1: FAIL ($$(tr '\n' ' ' < $(SIGNOFF_FAILED)))"; exit 1; fi
-	@echo "make signoff-2.1: no check failed; the sign-off verdict above says whether the block is signed off"
 
 # Everything that continuous integration runs
 .PHONY: ci

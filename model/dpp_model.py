@@ -36,6 +36,7 @@ H_STEP_CLAMPED = 1 << 0
 V_STEP_CLAMPED = 1 << 1
 SIZE_CLAMPED = 1 << 2
 CLIPPED = 1 << 3
+UNSEEN = 1 << 4
 
 TAG_PIXEL = 0
 TAG_FIRST = 1
@@ -302,6 +303,12 @@ def rest_hidden(config, lines):
     return config.layer_enable == 0 or config.window_y + config.out_height > lines
 
 
+# An enabled layer frame that ends with none of its pixels blended is unseen. It ends inside its own base
+# frame, or at the next base_sof when its rows reach below the base frame.
+def frame_unseen(config, shown):
+    return config.layer_enable == 1 and not shown
+
+
 @dataclasses.dataclass
 class HeldStart:
     frame: int
@@ -370,37 +377,42 @@ class Result:
     status: int
     clip_frames: list
     held_starts: list = dataclasses.field(default_factory=list)
+    unseen_frames: list = dataclasses.field(default_factory=list)
 
 
+# cleared holds, for CLIPPED and UNSEEN, the tile frame count at the last write that cleared the flag.
 def accept_tiles(registers, tile_beats):
     frames = []
     reads = []
-    cleared_at = 0
+    cleared = {CLIPPED: 0, UNSEEN: 0}
     for tag, data in tile_beats:
         address = data & 0xFF
         if tag == TAG_WRITE:
             value = data >> 32 & 0xFFFFFFFF
             registers.write(address, value)
-            if address == STATUS and value & CLIPPED:
-                cleared_at = len(frames)
+            for flag in cleared:
+                if address == STATUS and value & flag:
+                    cleared[flag] = len(frames)
         elif tag == TAG_READ:
-            reads.append((address, registers.read(address), len(frames), cleared_at))
+            reads.append((address, registers.read(address), len(frames), dict(cleared)))
         elif tag == TAG_FIRST:
             if frames and not frames[-1].complete:
                 raise ValueError(f"tag 1 beat inside tile frame {len(frames) - 1}")
             frames.append(TileFrame(registers.snapshot(), [data]))
         elif frames and not frames[-1].complete:
             frames[-1].beats.append(data)
-    return frames, reads, cleared_at
+    return frames, reads, cleared
 
 
 def blend_frames(frames, base_pixels, htaps):
     output = []
     clip_frames = []
+    unseen_frames = []
     held_starts = []
     frame = -1
     config = None
     layer = None
+    shown = False
     x = y = 0
 
     # Pixels ahead of the first base_sof belong to no frame and pass unchanged.
@@ -408,6 +420,8 @@ def blend_frames(frames, base_pixels, htaps):
         if sof:
             if frame >= 0 and bottom_clipped(config, y):
                 clip_frames.append(frame + 1)
+            if frame >= 0 and frame_unseen(config, shown):
+                unseen_frames.append(frame + 1 if bottom_clipped(config, y) else frame)
             hidden = frame >= 0 and rest_hidden(config, y)
             frame += 1
             if frame >= len(frames) or not frames[frame].complete:
@@ -417,10 +431,12 @@ def blend_frames(frames, base_pixels, htaps):
                 width = config.src_width
                 held_starts.append(HeldStart(frame, width, width + HIDDEN_START_CLOCKS))
             layer = frames[frame].layer(htaps) if config.layer_enable else None
+            shown = False
             x = y = 0
 
         if frame >= 0 and covered(config, x, y):
             pixel = blend_pixel(pixel, layer[y - config.window_y][x - config.window_x])
+            shown = True
         output.append((pixel, sof, eol))
 
         if eol:
@@ -430,31 +446,39 @@ def blend_frames(frames, base_pixels, htaps):
             y += 1
         else:
             x += 1
-    return output, clip_frames, held_starts
+
+    # The last frame ends within its base frame unless its rows reach below it.
+    if frame >= 0 and frame_unseen(config, shown) and not bottom_clipped(config, y):
+        unseen_frames.append(frame)
+    return output, clip_frames, unseen_frames, held_starts
 
 
 def clipped_between(clip_frames, first, end):
     return any(first <= frame < end for frame in clip_frames)
 
 
+def flags_between(events, cleared, end):
+    return sum(flag for flag, frames in events.items() if clipped_between(frames, cleared[flag], end))
+
+
 def run(htaps, tile_beats, base_pixels):
     registers = Registers(htaps)
-    frames, reads, cleared_at = accept_tiles(registers, tile_beats)
-    output, clip_frames, held_starts = blend_frames(frames, base_pixels, htaps)
+    frames, reads, cleared = accept_tiles(registers, tile_beats)
+    output, clip_frames, unseen_frames, held_starts = blend_frames(frames, base_pixels, htaps)
 
-    # A clip event is counted against the base frame during which it is seen (a bottom clip at the
-    # next base_sof). Reads and clears of clipped are ordered against base frames before the tile
-    # frame count at that point, which holds once those frames have left the block.
+    # A clip or unseen event is counted against the base frame during which it is seen (at the next
+    # base_sof for a frame whose rows reach below its base frame). Reads and clears of the two flags are
+    # ordered against base frames before the tile frame count at that point, which holds once those
+    # frames have left the block.
+    events = {CLIPPED: clip_frames, UNSEEN: unseen_frames}
     status_words = []
-    for address, value, started, cleared in reads:
-        if address == STATUS and clipped_between(clip_frames, cleared, started):
-            value |= CLIPPED
+    for address, value, started, cleared_then in reads:
+        if address == STATUS:
+            value |= flags_between(events, cleared_then, started)
         status_words.append(value)
 
-    status = registers.status
-    if clipped_between(clip_frames, cleared_at, len(frames)):
-        status |= CLIPPED
-    return Result(output, status_words, status, clip_frames, held_starts)
+    status = registers.status | flags_between(events, cleared, len(frames))
+    return Result(output, status_words, status, clip_frames, held_starts, unseen_frames)
 
 
 # Case files

@@ -374,7 +374,7 @@ class FrameTest(unittest.TestCase):
                 self.assertEqual(result.status, model.CLIPPED if clip_frames else 0)
 
     def test_window_wholly_outside(self):
-        for window_x, window_y, clip_frames in ((20, 0, [0] * 8), (0, 20, [1])):
+        for window_x, window_y, clip_frames, unseen_frames in ((20, 0, [0] * 8, [0]), (0, 20, [1], [1])):
             with self.subTest(x=window_x, y=window_y):
                 beats = layer_setup(window_x, window_y) + flat_frame(8, 8, OPAQUE)
                 beats += layer_setup(8, 8) + flat_frame(8, 8, OPAQUE)
@@ -383,7 +383,8 @@ class FrameTest(unittest.TestCase):
                 result = model.run(4, beats, first + second)
                 self.assertEqual(result.output[:256], first)
                 self.assertEqual(result.clip_frames, clip_frames)
-                self.assertEqual(result.status, model.CLIPPED)
+                self.assertEqual(result.unseen_frames, unseen_frames)
+                self.assertEqual(result.status, model.CLIPPED | model.UNSEEN)
                 self.assertEqual(result.output[256 + 16 * 8 + 8][0], OPAQUE_OUT)
                 self.assertEqual(result.output[256 + 16 * 8 + 7], second[16 * 8 + 7])
 
@@ -448,7 +449,8 @@ class FrameTest(unittest.TestCase):
         self.assertEqual(result.output[:160], first)
         self.assertEqual(result.output[160:], second)
         self.assertEqual(result.clip_frames, [1])
-        self.assertEqual(result.status, model.CLIPPED)
+        self.assertEqual(result.unseen_frames, [1])
+        self.assertEqual(result.status, model.CLIPPED | model.UNSEEN)
         self.assertEqual(result.held_starts, [model.HeldStart(1, 16, 16 + model.HIDDEN_START_CLOCKS)])
 
     def test_disabled_frame_may_be_abandoned(self):
@@ -473,6 +475,78 @@ class FrameTest(unittest.TestCase):
         result = model.run(4, beats, base)
         self.assertEqual(result.status_words, [0, model.CLIPPED, 0])
         self.assertEqual(result.status, 0)
+
+
+class UnseenTest(unittest.TestCase):
+    # Layer frame at (window_x, window_y), then an 8 x 8 frame at the origin whose sof ends a frame whose
+    # rows reach below the 16 x 16 base frame
+    def two_frames(self, window_x, window_y, enable=1, out_size=None):
+        beats = layer_setup(window_x, window_y) + [write(model.CTRL, enable << 1)]
+        if out_size:
+            beats.append(write(model.OUT_SIZE, out_size[1] << 16 | out_size[0]))
+        beats += flat_frame(8, 8, OPAQUE)
+        beats += layer_setup(0, 0) + flat_frame(8, 8, OPAQUE)
+        return model.run(4, beats, base_frame(16, 16, 30) + base_frame(16, 16, 31))
+
+    def check_rows(self):
+        rows = (
+            ("inside", (4, 2), {}, False, False),
+            ("cut at the right", (12, 2), {}, True, False),
+            ("cut at the bottom, hidden after some pixels shown", (2, 12), {}, True, False),
+            ("wholly right of the lines", (16, 0), {}, True, True),
+            ("wholly below the last line", (0, 16), {}, True, True),
+            ("rows below, shown rows right of the lines, hidden before any pixel shown", (20, 12), {}, True, True),
+            ("disabled inside", (4, 2), {"enable": 0}, False, False),
+            ("disabled right", (20, 0), {"enable": 0}, False, False),
+            ("disabled below", (0, 20), {"enable": 0}, False, False),
+            ("1 x 1 covered by the first base pixel", (0, 0), {"out_size": (1, 1)}, False, False),
+        )
+        for name, window, options, clipped, unseen in rows:
+            with self.subTest(name):
+                result = self.two_frames(*window, **options)
+                self.assertEqual(bool(result.clip_frames), clipped)
+                self.assertEqual(bool(result.unseen_frames), unseen)
+                self.assertEqual(result.status & model.UNSEEN, model.UNSEEN if unseen else 0)
+
+    def test_table(self):
+        self.check_rows()
+
+    def test_counted_where_the_frame_ends(self):
+        self.assertEqual(self.two_frames(16, 0).unseen_frames, [0])
+        self.assertEqual(self.two_frames(0, 16).unseen_frames, [1])
+
+    def test_frame_below_after_frame_inside(self):
+        beats = layer_setup(4, 4) + flat_frame(8, 8, OPAQUE)
+        beats += layer_setup(0, 16) + flat_frame(8, 8, OPAQUE)
+        beats += layer_setup(0, 0) + flat_frame(8, 8, OPAQUE)
+        base = base_frame(16, 16, 32) + base_frame(16, 16, 33) + base_frame(16, 16, 34)
+        self.assertEqual(model.run(4, beats, base).unseen_frames, [2])
+
+    def test_frame_right_after_a_one_pixel_frame(self):
+        beats = layer_setup(0, 0) + [write(model.OUT_SIZE, 1 << 16 | 1)] + flat_frame(8, 8, OPAQUE)
+        beats += layer_setup(16, 4) + flat_frame(8, 8, OPAQUE)
+        result = model.run(4, beats, base_frame(16, 16, 35) + base_frame(16, 16, 36))
+        self.assertEqual(result.output[0][0], OPAQUE_OUT)
+        self.assertEqual(result.unseen_frames, [1])
+        self.assertEqual(result.status, model.CLIPPED | model.UNSEEN)
+
+    def test_last_frame_below_is_not_ended(self):
+        result = model.run(4, layer_setup(0, 16) + flat_frame(8, 8, OPAQUE), base_frame(16, 16, 37))
+        self.assertEqual(result.unseen_frames, [])
+        self.assertEqual(result.status, 0)
+
+    def test_read_and_clear(self):
+        beats = layer_setup(16, 0) + flat_frame(8, 8, OPAQUE)
+        beats += [read(model.STATUS), write(model.STATUS, model.CLIPPED), read(model.STATUS)]
+        beats += [write(model.STATUS, 0x7), read(model.STATUS), write(model.STATUS, model.UNSEEN), read(model.STATUS)]
+        beats += layer_setup(20, 0) + flat_frame(8, 8, OPAQUE)
+        beats += [read(model.STATUS)]
+        beats += layer_setup(0, 0) + flat_frame(8, 8, OPAQUE)
+        base = base_frame(16, 16, 38) + base_frame(16, 16, 39) + base_frame(16, 16, 40)
+        result = model.run(4, beats, base)
+        self.assertEqual(result.status_words, [model.CLIPPED | model.UNSEEN, model.UNSEEN, model.UNSEEN, 0,
+                                               model.CLIPPED | model.UNSEEN])
+        self.assertEqual(result.status, model.CLIPPED | model.UNSEEN)
 
 
 class PacingTest(unittest.TestCase):
@@ -579,6 +653,16 @@ class MutationTest(unittest.TestCase):
         with mock.patch.object(model, "tile_position", swapped):
             with self.assertRaises(AssertionError):
                 RotationTest("test_one_tile").check_one_tile()
+
+    def test_unseen_without_enable_is_caught(self):
+        with mock.patch.object(model, "frame_unseen", lambda config, shown: not shown):
+            with self.assertRaises(AssertionError):
+                UnseenTest("test_table").check_rows()
+
+    def test_unseen_of_shown_frames_is_caught(self):
+        with mock.patch.object(model, "frame_unseen", lambda config, shown: config.layer_enable == 1):
+            with self.assertRaises(AssertionError):
+                UnseenTest("test_table").check_rows()
 
 
 if __name__ == "__main__":

@@ -97,6 +97,7 @@ module dpp #(
   logic [9:0]   vcoef_read_data;
   logic [9:0]   hcoef_read_data;
   logic         clip_set;
+  logic         unseen_set;
 
   dpp_tile_in u_tile_in (
     .clk(clk),
@@ -162,6 +163,7 @@ module dpp #(
     .vcoef_read_data(vcoef_read_data),
     .hcoef_read_data(hcoef_read_data),
     .clip_set(clip_set),
+    .unseen_set(unseen_set),
     .status_valid(status_valid),
     .status_ready(status_ready),
     .status_data(status_data)
@@ -465,6 +467,7 @@ module dpp #(
     .fifo_eof(fifo_eof),
     .fifo_base_scale(fifo_base_scale),
     .clip_set(clip_set),
+    .unseen_set(unseen_set),
     .hide(hide),
     .hide_number(hide_number),
     .blend_valid(blend_valid),

@@ -40,6 +40,7 @@ module dpp_blend #(
   input  logic        fifo_eof,
 
   output logic        clip_set,
+  output logic        unseen_set,
   output logic        hide,
   output logic [1:0]  hide_number,
 
@@ -312,11 +313,29 @@ module dpp_blend #(
     window_x_zero <= queue_head[24];
   end
 
+  // A layer frame is seen once a covered base pixel pops one of its pixels. The end mark leaving the FIFO
+  // clears the bit for the next frame, and the clear wins, so a 1 x 1 layer popped by a covered sof leaves
+  // it clear as well.
+  logic frame_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      frame_seen <= 1'b0;
+    end else if (pipe_en && fifo_pop && fifo_eof) begin
+      frame_seen <= 1'b0;
+    end else if (pipe_en && go && covered) begin
+      frame_seen <= 1'b1;
+    end
+  end
+
+  // Status flag pulses: any drop of an enabled frame, and the drop of its end mark while nothing was seen
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       clip_set <= 1'b0;
+      unseen_set <= 1'b0;
     end else begin
       clip_set <= pipe_en && drop && layer_enable;
+      unseen_set <= pipe_en && drop && layer_enable && fifo_eof && !frame_seen;
     end
   end
 

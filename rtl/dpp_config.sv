@@ -48,6 +48,7 @@ module dpp_config #(
   input  logic [9:0]  hcoef_read_data,
 
   input  logic        clip_set,
+  input  logic        unseen_set,
 
   // Status stream
   output logic        status_valid,
@@ -198,19 +199,20 @@ module dpp_config #(
   end
 
   // Sticky status, where a flag being set wins over its clear
-  logic [3:0] status_flags;
-  logic [3:0] status_set;
-  logic [3:0] status_clear;
+  logic [4:0] status_flags;
+  logic [4:0] status_set;
+  logic [4:0] status_clear;
 
   assign status_set[0] = write_h_scale & step_changed;
   assign status_set[1] = write_v_scale & step_changed;
   assign status_set[2] = (write_src_size & src_changed) | (write_out_size & out_changed);
   assign status_set[3] = clip_set;
-  assign status_clear = (config_write && config_address == ADDRESS_STATUS) ? config_value[3:0] : 4'd0;
+  assign status_set[4] = unseen_set;
+  assign status_clear = (config_write && config_address == ADDRESS_STATUS) ? config_value[4:0] : 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      status_flags <= 4'd0;
+      status_flags <= 5'd0;
     end else begin
       status_flags <= (status_flags & ~status_clear) | status_set;
     end
@@ -292,7 +294,7 @@ module dpp_config #(
         register_value[7:0] = cfg_plane_alpha;
       end
       ADDRESS_STATUS: begin
-        register_value[3:0] = status_flags;
+        register_value[4:0] = status_flags;
       end
       ADDRESS_PARAMS: begin
         register_value[3:0] = 4'(HTAPS);

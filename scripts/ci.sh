@@ -32,8 +32,8 @@ done
 # Specification model
 step model python3 -m unittest discover -s model -v
 
-# Bench, coverage and mutants on the RTL
-step function signoff run signoff/dpp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+# Bench, coverage, mutants and the faults of the unseen flag on the RTL
+step function signoff run signoff/dpp.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-function
 
 # Reset of every gated register with a synchronous reset
 step gated-reset make gated-reset
@@ -44,13 +44,6 @@ step prove-enables make prove-enables
 # Mutant 108 of the sequencer equal to the design at every port, and the same miter failing on a mutant
 # that reaches the ports
 step prove-mutant108 bash -c 'make prove-mutant108 && make prove-mutant108 MUTANT108_TASK=control'
-
-# Release 2.2: the patched RTL, bench and model, with the model's tests
-step r22-source make r22-src
-step r22-model python3 -m unittest discover -s build/r22/src/model -v
-
-# Release 2.2: bench, coverage, mutants and the four faults of the new logic on the patched RTL
-step r22-function signoff run eco/dpp.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-r22-function
 
 # Synthesis through global placement, with the floorplan and scan check
 step flow make ci-flow

@@ -78,3 +78,25 @@ built = "build/handoff/dpp_TT.lib"
 [[rebuilt]]
 committed = "views/dpp_FF.lib"
 built = "build/handoff/dpp_FF.lib"
+
+# Faults of the unseen flag, each caught by the bench
+
+# The unseen flag is never set, so a frame wholly outside the base frame reads back as shown
+[[fault]]
+patch = "tests/cases/faults/dpp/unseen_never_set.patch"
+fails = "bench"
+
+# A disabled frame outside the base frame sets unseen
+[[fault]]
+patch = "tests/cases/faults/dpp/unseen_without_enable.patch"
+fails = "bench"
+
+# A STATUS write that clears only clipped clears unseen as well
+[[fault]]
+patch = "tests/cases/faults/dpp/unseen_clear_any_bit.patch"
+fails = "bench"
+
+# After a frame with pixels shown, the next frame outside the base frame does not set unseen
+[[fault]]
+patch = "tests/cases/faults/dpp/frame_seen_never_cleared.patch"
+fails = "bench"

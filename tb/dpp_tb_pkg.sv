@@ -21,6 +21,7 @@ package dpp_tb_pkg;
   localparam int FLAG_V_STEP  = 1;
   localparam int FLAG_SIZE    = 2;
   localparam int FLAG_CLIPPED = 3;
+  localparam int FLAG_UNSEEN  = 4;
 
   // tile tags
   localparam logic [1:0] TAG_PIXEL = 2'd0;
@@ -326,12 +327,16 @@ package dpp_tb_pkg;
     logic [31:0] source[];
     logic [39:0] layer[];
     int clip_state;
+    bit unseen;
+    bit unseen_open;
     int output_end;
 
     function new(pipe_config taken);
       setup = taken;
       source = new[taken.src_width * taken.src_height];
       clip_state = CLIP_NONE;
+      unseen = 1'b0;
+      unseen_open = 1'b0;
       output_end = 0;
     endfunction
 
@@ -448,6 +453,16 @@ package dpp_tb_pkg;
         clip_state = CLIP_SET;
       else
         clip_state = CLIP_UNKNOWN;
+    endfunction
+
+    // An enabled frame of which no base pixel is covered sets unseen when it ends.
+    function void judge_unseen(int line_widths[$]);
+      bit shown;
+      shown = 1'b0;
+      for (int line = setup.window_y; line < min2(setup.window_y + setup.out_height, line_widths.size()); line++)
+        if (setup.window_x < line_widths[line])
+          shown = 1'b1;
+      unseen = setup.layer_enable && !shown;
     endfunction
   endclass
 
