@@ -8,6 +8,10 @@ it, and the abstract is byte for byte release 2.1's. The RTL, model and bench ch
 main line still rebuilds release 2.1's database. The metal change is the edit file ``eco/unseen.tcl``, run by
 the metal-only stage (``flow/metal_eco.tcl``) as ``make r22-metal``.
 
+The files and targets named here are those of commit ``16e0568``. The main line now carries release 2.2's
+function in its own RTL, and ``make release-2.2`` rebuilds release 2.2 from that commit in ``build/r22``. Its
+rebuild on 2026-12-22 gave the final DEF of this record, md5 ``6e0988e0``.
+
 Base
 ----
 
@@ -185,8 +189,8 @@ enables behind ``_004367_`` keep 98.9 ps or more. The three new flops' D pins: s
 (``spare_config_0_flop``, from ``u_tile_in.head_data[7]``), hold 41.6 ps at FF (from
 ``spare_config_0_flop`` into ``read_value[4]``).
 
-The new wires are drawn on M2 to M5. M5 is the lowest layer that crosses the line-buffer column, and the taps
-are on nets whose own wiring lies on M5 or below, so no mask above M5 changes. M1 and V1 change as well,
+The new wires are drawn on M2 to M5, and the taps are on nets whose own wiring lies on M5 or below, so no
+mask above M5 changes. M1 and V1 change as well,
 because the spares' inputs leave their tie nets on M1 and every new pin is reached through V1. The wiring
 table (``build/r22/final/wiring.txt``) against release 2.1's final DEF:
 
@@ -209,6 +213,31 @@ table (``build/r22/final/wiring.txt``) against release 2.1's final DEF:
 
 Masks changed: M1 to M5 and V1 to V4. No other net and no clock net moved. ``doc/images/dpp_unseen.png``
 (``make r22-picture``) shows the used spares and the edited wiring.
+
+The edit file and an earlier version of this record said that M5 is the lowest layer that crosses the
+line-buffer column. The final DEF shows otherwise. The columns are crossed on M2 and M4, through the 0.48 um
+gap between the second and third macro of each column (y = 194.5 to 195.0 um), which the router found free
+of the macros' blockages. ``scripts/column_crossings.py`` lists every horizontal segment of the 36 edited
+nets that enters a macro column, read from release 2.2's final DEF as ``make release-2.2`` rebuilds it
+(md5 ``6e0988e0``):
+
+.. code-block:: text
+
+   M4 net4931 y=194.892 x=44.181..65.529 into column x=39.744..72.994 (fakeram7_256x256), in the 0.480 um gap between u_rotbuf.u_bank0_ram\[1\].u_macro and u_rotbuf.u_bank0_ram\[2\].u_macro
+   M2 net4931 y=194.895 x=36.369..44.181 into column x=39.744..72.994 (fakeram7_256x256), in the 0.480 um gap between u_rotbuf.u_bank0_ram\[1\].u_macro and u_rotbuf.u_bank0_ram\[2\].u_macro
+   M2 net4931 y=194.670 x=65.529..106.281 into column x=39.744..72.994 (fakeram7_256x256), in the 0.480 um gap between u_rotbuf.u_bank0_ram\[1\].u_macro and u_rotbuf.u_bank0_ram\[2\].u_macro
+   M2 net4931 y=194.670 x=65.529..106.281 across column x=72.994..106.244 (fakeram7_256x256), in the 0.480 um gap between u_rotbuf.u_bank1_ram\[1\].u_macro and u_rotbuf.u_bank1_ram\[2\].u_macro
+   M4 eof_n_west y=194.748 x=159.705..173.628 into column x=155.142..171.862 (fakeram_256x128), in the 0.480 um gap between u_vfilter.u_line_ram\[1\].u_macro and u_vfilter.u_line_ram\[2\].u_macro
+   M2 eof_n_west y=194.859 x=152.109..159.705 into column x=155.142..171.862 (fakeram_256x128), in the 0.480 um gap between u_vfilter.u_line_ram\[1\].u_macro and u_vfilter.u_line_ram\[2\].u_macro
+   M2 seen_next y=194.589 x=152.721..171.981 across column x=155.142..171.862 (fakeram_256x128), in the 0.480 um gap between u_vfilter.u_line_ram\[1\].u_macro and u_vfilter.u_line_ram\[2\].u_macro
+   M2 spare_blend_0_flop_scan_q y=194.625 x=154.989..180.405 across column x=155.142..171.862 (fakeram_256x128), in the 0.480 um gap between u_vfilter.u_line_ram\[1\].u_macro and u_vfilter.u_line_ram\[2\].u_macro
+   8 horizontal segments of 36 nets cross or enter a macro column
+
+So one net (``net4931``) crosses both bank columns, on M4 into bank 0 and on M2 through the rest of bank 0
+and all of bank 1, and three nets cross the line-buffer column, on M2 and M4. No edited wire crosses a column
+on M6, and none passes over a macro. The list of masks above is unchanged by this, since M2 and M4 were
+already among them. It changes how a later metal-only change is planned: the 0.48 um gaps between stacked
+macros are routing channels on M2 and M4, so a change can cross a column below M5.
 
 .. code-block:: text
 
