@@ -414,3 +414,69 @@ plan was fixed for all of them.
      - minor
      - The four faults of the new logic (the set never fires, the set ignores ``layer_enable``, the clear ignores bit 4, ``frame_seen`` never clears) are ``[[fault]]`` entries with ``fails = "bench"`` in the sign-off configuration
      - Sign-off ``faults`` on release 2.2
+
+Release 3.0
+-----------
+
+The plan of release 3.0, ``dpp1088`` for halves of 1,088 pixels, was reviewed in the same way before any
+design work. The review worked from the requirements, the plan, the specification and interface, the RTL,
+the flow's macro, grid, pin and placement scripts and the kit's views of the four macros, and ran nothing.
+It found two serious faults and six minor ones, and the plan was fixed for all of them. Nothing of
+``dpp1088`` has run yet, so the last column names the run or check that is to cover each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-57
+     - The plan had a line buffer either read or written in a pass, so that a tail needed two accesses a slot. The sequencer in fact writes line ``m`` into the slot of line ``m - 3`` word by word after that word's read, in the same pass (``a_read_before_write``). At 2:1, and at 1:1 in every pass after priming, columns 1,024 to 1,087 then need two half-word reads and two half-word writes of one single-port tail in each slot of four columns, and a design built on the plan loses half-words or fires ``a_read_write_apart``
+     - serious
+     - The line store schedules the tail by column phase (1 reads the low half of word ``w + 1``, 2 writes the low half of ``w``, 3 reads the high half of ``w + 1``, 0 writes the high half of ``w - 1``), with two half registers loaded whatever ``pipe_en`` does, tail reads issued one cycle ahead of head reads, the tail's gate open through tail slots, and an assertion for each rule (:doc:`spec`, Tail schedule)
+     - ``dpp1088`` bench runs at band widths 1,088 and 1,032 with stalls inside tail words on the write and the read side, and with vertical upscale at 1,088; the line store's assertions in every run; sign-off ``gatesim`` on both netlists
+   * - DR-58
+     - ``dpp1088`` holds ``dpp`` as ``u_dpp``, so every flat name gains a prefix. The pre-placement script stops unless exactly 256 registers match a name from its start, the spare stage finds no unit regions, and flat timing and the power groups match top-level names, so ``make`` on ``dpp1088`` stops before global placement. The bank extent was also taken from every macro named like a bank, so tails named that way would pull the crossing registers to the die's edge
+     - serious
+     - A column description of each design gives the hierarchy prefix and the macros of the bank columns. Every script reads its prefix and groups from there, and the bank extent comes from the bank columns only
+     - CI's floorplan and placement checks on ``dpp1088`` from its first landing (the flow through global placement and ``scripts/check_floorplan.py``); the picture of the first placement
+   * - DR-59
+     - At the same core area 1.6:1 gives about 216 x 346 um, which leaves about 4 um above and below the 337.4 um bank column, so the columns do not force 1.7:1 as the plan said
+     - minor
+     - The aspect is chosen between 1.6:1 and 1.7:1 at the first placement and its detailed-route trial, and the specification gives the choice and its reason before the die goal is set
+     - The first placement's run record; the die goal at RTL freeze
+   * - DR-60
+     - The plan judged the tails' dense pin faces by global route, which has tracks to spare across their 12.2 um data bands. Pin access and via staggering fail only in detailed routing
+     - minor
+     - The first placement is judged by a detailed-route trial of the tail faces, and the fallback to a fifth 256x256 in each bank is decided from its violations
+     - The detailed-route trial of the tail faces in the first placement's run record
+   * - DR-61
+     - The plan counted on the drawn mutants to reach the tail logic, but the sign-off command makes the draw, and release 2.2's new logic got no mutant
+     - minor
+     - Four ``[[fault]]`` entries for the tail logic: a tail address off by one, the second half-word write dropped, a half register loaded only while ``pipe_en`` is high, and bit 10 of the band width ignored
+     - Sign-off ``faults`` on ``dpp1088``
+   * - DR-62
+     - The plan said a bank word is one source column. The RTL writes word ``8t + l``, line ``l`` of tile ``t``, eight pixels of one line, which is what makes two reads every eight columns and the tail split at column 1,024 right
+     - minor
+     - The plan and the specification give the RTL's mapping (:doc:`spec`, Memories of dpp1088)
+     - ``dpp1088`` bench runs at band widths 1,016, 1,024, 1,032 and 1,088
+   * - DR-63
+     - The plan put the new macros' simulation models in the wrappers. The models belong in ``sim/``, named under each macro of the sign-off configuration, and a model in the wrapper RTL would be synthesized as flops in place of the macro
+     - minor
+     - The models are in ``sim/`` beside the other two, and the wrappers hold the macros only
+     - Sign-off ``design`` and ``gatesim`` on ``dpp1088``; the cell and macro counts after synthesis (sign-off ``size`` and ``macros``)
+   * - DR-64
+     - The plan stood each bank tail at the height of its driving registers, while those registers are spread over the column's height for the M6 crossing, so the two rules disagreed
+     - minor
+     - The crossing registers keep their spread, and each tail stands at the middle of its bank column's height with its buses fanning in
+     - The detailed-route trial of the tail faces
+
+The review found sound the four macro sizes and the macro area, the heights of the bank and line-store
+columns and the column of five that does not fit, the word counts of banks and tails, the pixel rate and its
+blanking, the throughput at 2:1 at any band width, a power estimate of about 73 mW against 80 mW, the
+port budgets and macro estimates of the limits, the band-width clamps, and each tail's own clock branch.
+It did not check the bench's run time against the sign-off limit, skew in the taller die, the static drop,
+the standard-cell area at 0.868 ns, or detailed routing at the tail faces.

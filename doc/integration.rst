@@ -9,34 +9,49 @@ estimates rest on the SRAM macros' typical-only views.
 Which part and clock
 --------------------
 
-A pipe runs at four clocks for each pixel of its half panel. A 144 Hz panel of 1440 x 3200 needs
-1.3824 GHz (0.723 ns), which only the 2.x parts meet. Release 2.2 is the part for it. It is release 2.1 with
-one more status flag, ``STATUS[4]`` (``unseen``), made in release 2.1's metal and via layers, and release 2.1
-replaced release 2.0 with the same function and abstract and spare cells in its base layers. A 120 Hz panel needs 1.152 GHz (0.868 ns), and
-either part serves it.
+A pipe runs at four clocks for each pixel of its half panel, and its widest band must cover the half. The
+1440 x 3200 panel has halves of 720 pixels, which ``dpp`` serves. At 144 Hz it needs 1.3824 GHz
+(0.723 ns), which only the 2.x parts meet, and release 2.2 is the part for it. It is release 2.1 with one
+more status flag, ``STATUS[4]`` (``unseen``), made in release 2.1's metal and via layers, and release 2.1
+replaced release 2.0 with the same function and abstract and spare cells in its base layers. At 120 Hz the
+panel needs 1.152 GHz (0.868 ns), and either part serves it.
+
+The inner panel of a foldable phone, 2176 x 1812 at 120 Hz, has halves of 1,088 pixels, wider than the 720
+that ``dpp`` takes, so it needs ``dpp1088`` at 1.152 GHz. That part is release 3.0, which is in progress. It
+has no layout, views or measured figures yet (dpp1088, below).
 
 .. list-table::
    :header-rows: 1
 
    * - Panel
+     - Half
      - Part and clock
      - Power on the workload, one pipe (estimate)
-   * - 144 Hz
-     - Release 2.2 at 0.723 ns
+   * - 1440 x 3200 at 144 Hz
+     - 720 pixels
+     - ``dpp`` release 2.2 at 0.723 ns (1.3824 GHz)
      - 66.32 mW (sign-off run), 66.24 mW (layout tool)
-   * - 120 Hz
-     - Release 1.2 at 0.868 ns
+   * - 1440 x 3200 at 120 Hz
+     - 720 pixels
+     - ``dpp`` release 1.2 at 0.868 ns (1.152 GHz)
      - 53.1 mW (sign-off run of release 1.2)
-   * - 120 Hz
-     - Release 2.0 at 0.868 ns
+   * - 1440 x 3200 at 120 Hz
+     - 720 pixels
+     - ``dpp`` release 2.0 at 0.868 ns
      - 55.50 mW (layout tool, with release 1.2's SRAM estimate)
+   * - 2176 x 1812 at 120 Hz
+     - 1,088 pixels
+     - ``dpp1088`` release 3.0 at 0.868 ns (1.152 GHz), in progress
+     - Target at most 80 mW, not yet measured
 
 Release 2.0 at 0.868 ns gives the paths inside the macro 145 ps more than at its sign-off clock, with the
 same hold margin, but it was signed off at 0.723 ns only, and release 2.1 has no figure of its own at that
 clock. For the same work it takes 2.5 mW more than
 release 1.2, about half in the flops and half in the clock tree, because its added stages hold 17,268
-flops against 14,988. It also has one cycle more of base latency. A chip that drives only 120 Hz panels
-should take release 1.2.
+flops against 14,988. It also has one cycle more of base latency. A chip that drives only 1440 x 3200
+panels at 120 Hz should take release 1.2.
+
+Apart from ``dpp1088`` below, this page describes ``dpp``.
 
 Views
 -----
@@ -44,9 +59,10 @@ Views
 Release 2.2 (commit ``16e0568``) is the 1.3824 GHz speed grade for 144 Hz panels, signed off at 0.723 ns. Its abstract is byte
 for byte that of release 2.1 (commit ``a6c60cc``) and release 2.0 (commit ``0b5c54f``), so a chip that placed
 either takes release 2.2 in its place with no floorplan change. Its timing models, netlist, parasitics and
-GDS are new, and its models are committed in ``eco/views/``. The main line's own build (``make handoff``) is
-release 2.1, on which release 2.2 is drawn, and release 2.2's views are built in ``build/r22/handoff`` by
-``make r22-handoff``. Release 2.1's models differ a little from release 2.0's, because its layout was built
+GDS are new, and its models are committed in ``eco/views/``. At release 2.2's commit the main line's own
+build (``make handoff``) is release 2.1, on which release 2.2 is drawn, and release 2.2's views are built
+in ``build/r22/handoff`` by ``make r22-handoff``. From release 3.0 the main line builds ``dpp1088``, and
+releases 2.1 and 2.2 are rebuilt from their commits. Release 2.1's models differ a little from release 2.0's, because its layout was built
 again around the spare cells. Release 2.0 kept release 1.2's function, ports and the order of the pins along each edge, in a larger
 outline, so a chip that planned for release 1.2 moves the pins with the edges and takes the new abstract. Release 1.2 (commit ``2f00342``) is the signed-off 1.152 GHz part, and its views are rebuilt
 from its commit (README). ``make handoff`` builds the views from a clean checkout in
@@ -298,6 +314,27 @@ offered the ``out_sof`` of the frame after them (:doc:`interface` gives the boun
 that at least one enabled layer frame ended with none of its pixels shown, for example a window right of
 the lines or below the last one, or a frame hidden before any of its pixels was shown. A window cut at the
 right or bottom edge sets ``clipped`` but not ``unseen``. Release 2.1 and earlier read bit 4 as 0.
+
+dpp1088
+-------
+
+``dpp1088`` is the same pipe for halves of up to 1,088 pixels, hardened as a macro of its own with sixteen
+SRAM macros. Release 3.0, which builds it, is in progress, and none of its views exist yet. What follows is
+its specification (:doc:`spec`, dpp1088, release 3.0), not a measured result.
+
+- Ports, their edges and their order along each edge are those of ``dpp``. The outline is not set yet. It
+  is sized for 56% utilization with a height between 1.6 and 1.7 times the width, so the first estimate is
+  a die of about 219 x 349 um or 212 x 360 um (about 76,400 um2). The die goal is set at RTL freeze.
+- The macro is closed at 0.868 ns with release 1.2's port budgets: tile 350 ps, status 305 ps, base 435 ps
+  and output 390 ps, each for both directions of its stream.
+- Software sees the registers of release 2.2 but for the band width, which is ``SRC_SIZE[10:0]``, from 8 to
+  1,088, with a reset value of 1,088 (:doc:`interface`, Registers). ``dpp`` keeps ``SRC_SIZE[9:0]`` and
+  ignores bit 10, so a driver that serves both parts must know which one it drives.
+- The power target is at most 80 mW on the workload at 1.152 GHz. It includes a fixed estimate of 43.0 mW
+  for the SRAMs (3.5 mW for each 256x256, 3.0 mW for each 64x256, 2.0 mW for each 256x128 and 1.0 mW for
+  each 128x64), which is also the basis of the static drop, held to 2% of the supply on each rail.
+- The base latency is five cycles, as in release 2.2, and the sustained source rate at 2:1 is at least one
+  pixel a clock with 1,088-pixel band lines.
 
 Behaviour at the ports
 ----------------------

@@ -14,6 +14,10 @@ changed the clock, the port budgets and the base latency, so the pipe may take m
 than release 1.2 did, within the limits given here. Release 2.1 is release 2.0 laid out again, with the same
 function.
 
+The same interface serves ``dpp1088`` (release 3.0), the part for panels with halves of 1,088 pixels. It has
+the ports, registers and rules of release 2.2, and differs only in its clock, its port budgets and the
+band-width field of ``SRC_SIZE``, where both parts are given below.
+
 Ports
 -----
 
@@ -28,7 +32,7 @@ Ports
    * - ``clk``
      - in
      - south
-     - Clock, up to 1.3824 GHz in functional mode, 200 MHz in scan shift
+     - Clock, up to 1.3824 GHz in functional mode (1.152 GHz in ``dpp1088``), 200 MHz in scan shift
    * - ``rst_n``
      - in
      - south
@@ -99,35 +103,42 @@ stream, so a ready has the same budget as its data. Budgets count from the mean 
 registers. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
 
 A functional budget is a share of the period. Each share is what release 1.2's budget was of its 0.868 ns
-period, rounded up to 0.01%, so the budgets scale with the clock. In scan shift every port has 2.0 ns.
+period, rounded up to 0.01%, so the budgets scale with the clock. ``dpp1088`` is timed at 0.868 ns with
+release 1.2's budgets. In scan shift every port has 2.0 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - Interface
      - Share of the period
      - Budget at 0.723 ns
      - Release 1.2 at 0.868 ns
+     - ``dpp1088`` at 0.868 ns
    * - Tile input (``tile_*``)
      - 40.33%
      - 291.6 ps
+     - 350 ps
      - 350 ps
    * - Status (``status_*``)
      - 35.14%
      - 254.1 ps
      - 305 ps
+     - 305 ps
    * - Base input (``base_*``)
      - 50.12%
      - 362.4 ps
+     - 435 ps
      - 435 ps
    * - Output (``out_*``)
      - 44.94%
      - 324.9 ps
      - 390 ps
+     - 390 ps
    * - Scan (``scan_*``)
      - 50%
      - 361.5 ps
+     - 434 ps
      - 434 ps
 
 Tile stream
@@ -198,9 +209,9 @@ unused addresses read as 0 and ignore writes.
      - Rotation 270 degrees when 1, else 90. The layer is blended only when ``layer_enable`` is 1
    * - 0x01
      - ``SRC_SIZE``
-     - [9:0] ``width``, [27:16] ``height``
-     - 720, 8
-     - Band width ``W`` and frame height ``H`` of ``R`` in pixels. Both are multiples of 8, with ``W`` from 8 to 720 and ``H`` from 8 to 4088
+     - [9:0] ``width`` in ``dpp``, [10:0] ``width`` in ``dpp1088``, [27:16] ``height``
+     - 720 (``dpp``) or 1,088 (``dpp1088``), and 8
+     - Band width ``W`` and frame height ``H`` of ``R`` in pixels. Both are multiples of 8, with ``H`` from 8 to 4088 and ``W`` from 8 to 720 in ``dpp`` (bit 10 is not part of the field, ignored on a write and read as 0) and from 8 to 1,088 in ``dpp1088``
    * - 0x02
      - ``OUT_SIZE``
      - [11:0] ``width``, [27:16] ``height``
@@ -255,6 +266,11 @@ register holds the clamped value:
   ``v_step_clamped`` is set.
 * A band width or height is rounded down to a multiple of 8 and then clamped to its range, and an output
   size of 0 becomes 1. ``size_clamped`` is set when any of these changed the value.
+
+For example, a band width written as 1,096 or as 2,047 reads back as 1,088 in ``dpp1088``, with
+``size_clamped`` set (2,047 is first rounded down to 2,040). In ``dpp`` the same writes keep bits 9 to 0
+alone, 72 and 1,023. The first is taken as 72 without a flag, and the second becomes 1,016 and then 720,
+with ``size_clamped`` set.
 
 Coefficients are signed 10-bit values with 8 fraction bits, so 0x100 is 1.0 and 0x300 is -1.0.
 
@@ -438,8 +454,8 @@ Latency and throughput
 ----------------------
 
 Without back-pressure a base pixel is offered at the output port at most six cycles after the edge that
-accepted it. This is the block's base latency, which is five cycles in release 2.0 and was four in
-release 1.2. Back-pressure here includes a covered base pixel that finds no layer
+accepted it. This is the block's base latency, which is five cycles in release 2.0 and in ``dpp1088`` and
+was four in release 1.2. Back-pressure here includes a covered base pixel that finds no layer
 pixel ready, and a ``base_sof`` held for its tile frame, as after a hidden layer frame. The first layer
 pixels of a frame are ready about ``W + 50`` cycles after the pipe has emitted the last layer pixel of the
 previous frame (about ``W + 54`` in release 2.0, whose layer path is four stages longer), because the line buffers are

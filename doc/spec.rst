@@ -14,13 +14,15 @@ close at the shorter period. The 1.3824 GHz part also runs at 1.152 GHz, the blo
 Release 1.2 (commit ``2f00342``) is the 1.152 GHz part and is rebuilt from its commit. Release 2.1 is
 release 2.0 laid out again with islands of spare cells (Spare cells, below). Release 2.2 keeps release
 2.1's base layers and draws the status flag ``unseen`` (``STATUS[4]``) on its spares, in the metal and via
-layers alone. Its RTL change is a patch in ``eco/`` that the build applies to a copy, so the main line's
-RTL, model, testbench and flow stay those of release 2.1 and ``make`` still rebuilds release 2.1's
-database.
+layers alone. At its commit (``16e0568``) the RTL change was a patch in ``eco/`` that the build applied to a
+copy. From release 3.0 the main line's RTL carries release 2.2's function and a parameter ``BAND_MAX``, the
+widest band. ``dpp`` at ``BAND_MAX`` 720 is release 2.2's design, and releases 2.1 and 2.2 are rebuilt from
+their commits. Release 3.0 is ``dpp1088``, the same RTL at ``BAND_MAX`` 1088 for a panel with halves of
+1,088 pixels (dpp1088, release 3.0, at the end).
 
 The block is hardened flat on ASAP7 as the hard macro ``dpp`` with nine SRAM macros and about 50,000
-standard cells. What is seen at the ports is specified in :doc:`interface`; this document is the plan of the
-implementation, with its floorplan and clocking.
+standard cells, and as ``dpp1088`` with sixteen. What is seen at the ports is specified in
+:doc:`interface`; this document is the plan of the implementation, with its floorplan and clocking.
 
 Data flow
 ---------
@@ -946,3 +948,434 @@ sweeps a ``STATUS`` write across the edge on which ``clipped`` and ``unseen`` ar
 that sets the flags both wait for the last output pixel of the frame before, so the write's offset from
 the sof does not depend on the depth of the output pipe and both releases read the same flags at every
 step.
+
+dpp1088, release 3.0
+--------------------
+
+The processor's next product drives the inner panel of a foldable phone, 2176 x 1812 at 120 Hz, split into
+two halves of 1,088 pixels as the 1440 x 3200 panel is split into halves of 720. A half carries
+1,088 x 1,812 x 120 = 236.6 million pixels a second. A 120 Hz part gives each half a pixel slot of
+288 MHz, so the active pixels take 82% of the slots and 18% are left for blanking. The pipe therefore runs
+at four clocks a pixel, 1.152 GHz (0.868 ns), as releases 1.0 to 1.2 did.
+
+A band of 1,088 source pixels needs 1,088 words in each bank and line buffers of 1,088 pixels. Release 2.2's
+macros hold 768 words a bank and 1,024 pixels a line buffer, so this part has other memories and another
+outline. Its logic is the RTL of ``dpp`` with ``BAND_MAX`` at 1088, hardened as a macro of its own,
+``dpp1088``. ``dpp`` with ``BAND_MAX`` at 720, the default, is release 2.2's design and stays the phone part.
+Whatever this section does not change is as described above for ``dpp``.
+
+Names
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``dpp1088``. It has the ports of ``dpp`` in the same order and holds one instance of ``dpp``,
+       ``u_dpp``, with ``BAND_MAX`` 1088, so every flat name inside it starts with ``u_dpp``
+   * - Sign-off
+     - Name ``dpp1088``, configuration ``signoff/dpp1088.toml`` including ``signoff/dpp1088.limits.toml``
+   * - Testbench
+     - The define ``DPP1088`` chooses ``dpp1088`` as the top. The bench overrides no parameter
+   * - Clock, modes, reset, port prefixes, ``HTAPS``, throughput figure
+     - Those of ``dpp``, with ``HTAPS`` 6 and ``func`` at 0.868 ns
+
+Changes against release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Item
+     - Release 2.2 (``dpp``)
+     - Release 3.0 (``dpp1088``)
+   * - Band width ``W``
+     - 8 to 720, ``SRC_SIZE[9:0]``
+     - 8 to 1,088, ``SRC_SIZE[10:0]`` (:doc:`interface`, Registers)
+   * - Columns and words
+     - 10-bit columns, up to 720 bank words a band and 180 line-buffer words a line
+     - 11-bit columns, up to 1,088 bank words a band and 272 line-buffer words a line
+   * - Each bank
+     - Three ``fakeram7_256x256``, 720 of 768 words used
+     - Four ``fakeram7_256x256`` for words 0 to 1,023 and one ``fakeram7_64x256``, the bank's tail, for
+       words 1,024 to 1,087
+   * - Each line buffer
+     - One ``fakeram_256x128``, four pixels a word
+     - A line store of a ``fakeram_256x128`` head for pixels 0 to 1,023 and a ``fakeram7_128x64`` tail for
+       pixels 1,024 to 1,087, two pixels a word, 32 of 128 words used
+   * - Macros
+     - 9, 20,971 um2
+     - 16, 30,753 um2
+   * - ``func`` period
+     - 0.723 ns
+     - 0.868 ns
+   * - Port budgets in ``func``
+     - Shares of 0.723 ns (:doc:`interface`, Port timing)
+     - Tile 350, status 305, base 435 and output 390 ps
+   * - Macro estimates for IR drop and power
+     - 4.2 mW a 256x256, 2.4 mW a 256x128
+     - 3.5 mW a 256x256, 3.0 mW a 64x256, 2.0 mW a 256x128, 1.0 mW a 128x64
+   * - Power on the workload
+     - At most 70 mW
+     - At most 80 mW
+   * - Outline
+     - Die 191.48 x 305.10 um
+     - 56% utilization, aspect between 1.6:1 and 1.7:1, set at RTL freeze (Floorplan of dpp1088)
+
+The 3.5 and 2 mW estimates are the requirements' figures for 1.152 GHz. The two new macros have no figure
+there, so we take 3.0 mW for the 64x256 and 1.0 mW for the 128x64, because the word width sets most of a
+macro's access energy.
+
+Unchanged are the function of release 2.2 with ``STATUS[4]``, the registers but for the band width, the
+ports with their edges and their order along each edge, ``HTAPS`` 6, and the pipeline as cut for 0.723 ns,
+so the base latency is 5 cycles. So are the uncertainty (26 ps setup, 8 ps hold), skew within 80 ps,
+``shift`` at 200 MHz with eight chains, signals on M1 to M7, 2% static IR drop on each rail, SLVT at most
+28% of cells, the spare islands of release 2.1, and the bars of release 2.2 (setup at least +15 ps at SS
+and hold at least 6 ps at FF in both modes).
+
+Memories of dpp1088
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 44
+
+   * - Instances
+     - Macro
+     - Holds
+   * - ``u_dpp.u_rotbuf.u_bank0_ram[0:3]``, ``u_dpp.u_rotbuf.u_bank1_ram[0:3]``
+     - ``fakeram7_256x256``
+     - Bank words 0 to 1,023, 256 a macro
+   * - ``u_dpp.u_rotbuf.u_bank0_tail``, ``u_dpp.u_rotbuf.u_bank1_tail``
+     - ``fakeram7_64x256``
+     - Bank words 1,024 to 1,087, all 64 words
+   * - ``u_dpp.u_vfilter.u_line_store[0:2].u_head``
+     - ``fakeram_256x128``
+     - Pixels 0 to 1,023 of one line, four a word
+   * - ``u_dpp.u_vfilter.u_line_store[0:2].u_tail``
+     - ``fakeram7_128x64``
+     - Pixels 1,024 to 1,087 of one line, two a word in words 0 to 31
+
+The wrappers ``dpp_sram_64x256`` and ``dpp_sram_128x64`` hold the new macros as ``dpp_sram_256x256`` holds its
+own, and every macro has a clock gate from ``dpp_sram_clock_gate``. A tail therefore sees edges only around
+the last 64 columns of a line. The kit's behavioural models of the new macros OR a write into the old word
+like the other two, so the project's simulation models of both are in ``sim/`` beside the others and are named
+under each macro of the sign-off configuration. The wrappers hold the macros only, because a model in the
+wrapper would be synthesized as flops in place of the macro.
+
+A bank word holds eight pixels of one line of the band, as in ``dpp``. Word ``8t + l`` is line ``l`` of tile
+``t``, and tile ``t`` covers columns ``8t`` to ``8t + 7``, so a band of width ``W`` uses words 0 to
+``W - 1`` and a word from 1,024 holds columns from 1,024. Below word 1,024, address bits [9:8] select one of
+the four 256x256 and bits [7:0] the word in it. Words 1,024 to 1,087 go to the tail, addressed by bits
+[5:0]. For example, line 3 of column 700 is in tile 87, word 699, which is word 187 of macro 2, and line 5
+of column 1,050 is in tile 131, word 1,053, which is word 29 of the tail. The fill side writes at most one
+word a cycle and the drain side reads at most twice every eight columns, and the filling and draining banks
+are always different, so no macro is read and written in the same cycle. The bank read mux selects among
+five macros instead of three. Every SRAM input, the tails' included, still comes from a register beside the
+macro's pin face with at most one mux level between them.
+
+Each of the three line buffers is a line store (``dpp_line_store``). It gives the vertical filter release
+2.2's interface of four-pixel words and holds a head and a tail. Word ``w`` below 256 is word ``w`` of the
+head. Word ``w`` from 256 is two half-words of the tail, ``2(w - 256)`` with pixels 0 and 1 and
+``2(w - 256) + 1`` with pixels 2 and 3. A line of 1,088 pixels is 272 words, so the tail uses half-words 0
+to 31. A band of 1,024 pixels or fewer lives in the heads, so the write-to-read distance at ``W`` = 8 is
+that of ``dpp``.
+
+Tail schedule
+~~~~~~~~~~~~~
+
+In a pass the line store of line ``m - 3`` is read for the window and written with line ``m``, each word
+after its read (Vertical passes). A head sees one read and one write in a slot of four columns, as release
+2.2's line buffer does. A tail slot needs two reads and two writes of the single-port tail, so the line
+store gives each column of the slot one access, chosen by the phase of the column in its first stage (the
+column's two low bits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Phase
+     - Tail access in the slot of word ``w``
+   * - 0
+     - Write the high half of word ``w - 1``
+   * - 1
+     - Read the low half of word ``w + 1``
+   * - 2
+     - Write the low half of word ``w``, whose pixels 0 and 1 have been gathered by then
+   * - 3
+     - Read the high half of word ``w + 1``
+
+The schedule keeps these rules, and assertions in the line store check each of them beside release 2.2's
+``a_read_write_apart`` and ``a_read_before_write``:
+
+* An access is made only in an enabled cycle with a column in the first stage. A stall or a cycle without
+  a column makes none, and the access waits with its column.
+* Two 64-bit half registers take the read data, each in the cycle after its read whatever ``pipe_en``
+  does then, as the read word of a head is taken.
+* The sequencer issues the read of a tail word one cycle ahead of a head word's, at phase 1 instead of 2.
+  The low half then lands one edge before a head word would and the high half one edge after, still ahead
+  of pixels 2 and 3, so the vertical filter sees every pixel at the same point of its pipe as from a head.
+* A half-word is read before it is written. The halves of word ``w + 1`` are read in slot ``w`` and written
+  in slots ``w + 1`` and ``w + 2``.
+* The high half of a line's last word has no later slot in its pass. It is written in the first slot of
+  the next pass, before any tail read of that pass, which comes no earlier than column 1,021 (phase 1 of
+  slot 255).
+* The tail's clock gate stays open through every tail slot, and through the first slot of the next pass
+  while a last high half waits, instead of following each access.
+
+For example, take a 2:1 pass at ``W`` = 1,088 in which line store 1 holds line ``m - 3`` and takes line
+``m``. Word 260 covers columns 1,040 to 1,043 and is tail half-words 8 and 9. With one column entering each
+clock, the tail sees this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 26 30 22
+
+   * - Column in the first stage
+     - Phase
+     - Tail access
+     - Half-word and pixels
+     - Half register loaded at the end of the cycle
+   * - 1,039
+     - 3
+     - Read, high half of word 260
+     - 9, pixels 1,042 and 1,043 of line ``m - 3``
+     -
+   * - 1,040
+     - 0
+     - Write, high half of word 259
+     - 7, pixels 1,038 and 1,039 of line ``m``
+     - High, with half-word 9
+   * - 1,041
+     - 1
+     - Read, low half of word 261
+     - 10, pixels 1,044 and 1,045 of line ``m - 3``
+     -
+   * - 1,042
+     - 2
+     - Write, low half of word 260
+     - 8, pixels 1,040 and 1,041 of line ``m``
+     - Low, with half-word 10
+   * - 1,043
+     - 3
+     - Read, high half of word 261
+     - 11, pixels 1,046 and 1,047 of line ``m - 3``
+     -
+   * - 1,044
+     - 0
+     - Write, high half of word 260
+     - 9, pixels 1,042 and 1,043 of line ``m``
+     - High, with half-word 11
+
+The filter takes pixels 1,040 and 1,041 of line ``m - 3`` from the low half register, loaded with half-word
+8 at the end of column 1,038, and pixels 1,042 and 1,043 from the high half register, loaded with half-word
+9 at the end of column 1,040. Half-word 8 is read at column 1,037 and overwritten at 1,042, and half-word 9
+is read at 1,039 and overwritten at 1,044. If ``pipe_en`` is low while column 1,041 stands in the first
+stage, the read of half-word 10 waits with it and is made in the first enabled cycle, and the low half
+register takes the data in the cycle after, whether or not ``pipe_en`` has fallen again. In the last slot
+of the line (word 271, columns 1,084 to 1,087) there is no word 272 to read, and half-word 31 waits for the
+next pass.
+
+Floorplan of dpp1088
+~~~~~~~~~~~~~~~~~~~~
+
+The columns keep the order of ``dpp`` from west to east, and the bank columns set the height. Four 256x256
+stacked 0.48 um apart are 4 x 84 + 3 x 0.48 = 337.4 um. A column of five would be 421.9 um, which is why each
+bank has a tail instead of a fifth 256x256. The line stores stand in one column, each tail stacked next to
+its head, 3 x 84 + 3 x 21.6 + 5 x 0.48 = 319.2 um.
+
+The outline is derived as for ``dpp``. The sixteen macros take 8 x 2,793.0 + 2 x 1,556.1 + 3 x 1,404.5 +
+3 x 361.2 = 30,753 um2. Until the first synthesis we take release 2.1's standard cells besides the taps,
+about 11,030 um2 with its spares, so the core needs (30,753 + 11,030) / (0.56 - 0.0039) = 75,140 um2 (an
+estimate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Aspect (height over width)
+     - Core (um)
+     - Die (um)
+     - Above and below a bank column
+     - Above and below the line stores
+   * - 1.6:1
+     - 216.7 x 346.7
+     - 218.9 x 348.8
+     - 4.6 um (17 rows)
+     - 13.7 um
+   * - 1.7:1
+     - 210.2 x 357.5
+     - 212.4 x 359.6
+     - 10.0 um (37 rows)
+     - 19.1 um
+
+In release 2.2 a bank column has about 25 um above and below it. The aspect is chosen between these two at
+the first placement and its detailed-route trial of the tail faces, and the choice and its reason are
+recorded with those runs in ``runs/`` and stated here. The die goal is then set at RTL freeze from the
+frozen design's own standard-cell area, as for ``dpp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - x from the core's west edge, first estimate (um)
+     - Contents
+   * - 0 to 55
+     - Tile port, configuration, transposer. Bank 0's tail in MY with its pins facing east, and bank 0's
+       write and read registers between it and bank 0
+   * - 55 to 121.5
+     - Bank 0, four 256x256 in R0 with pins facing west, and bank 1, four 256x256 in MY with pins facing
+       east, back to back
+   * - 121.5 to 180
+     - Bank 1's tail in R0 with its pins facing west, and bank 1's registers between it and bank 1.
+       Serializers, sequencer, vertical and horizontal filters with their coefficient tables
+   * - 180 to 197
+     - Line stores in R0 with pins facing west, three heads in one column, each with its tail next to it
+   * - 197 to 209
+     - Layer FIFO, blend, base and output skids
+
+The estimate adds up to 209 um, the width at 1.7:1. The first placement sets the strip widths for the
+chosen aspect.
+
+Bank 0's read word and bank 1's write data keep their registers spread over the height of the bank columns
+for the M6 crossing, as in ``dpp``. Each tail stands at the middle of that height, and its two 256-bit buses
+fan in from the spread registers. A tail's pin face is the densest of the kit's macros, with 523 pins on
+46.8 um and 256 data pins in each 12.2 um band of consecutive M4 tracks, against 525 pins on 84 um for a
+256x256. Global route has tracks to spare across those bands and cannot show what fails there, which is pin
+access and via staggering. So the first placement is judged by a detailed-route trial of the tail faces.
+If they do not route clean, each bank takes a fifth 256x256 in place of its tail, the column no longer fits
+the height, and the floorplan is redone with each bank in two columns.
+
+Pins, the power grid, the clock tree, the spare islands and the repair stages use release 2.1's scripts,
+which find units and macros by query. A column description for each design, one for ``dpp`` and one for
+``dpp1088``, gives the macro positions, the hierarchy prefix of the units (empty in ``dpp``, ``u_dpp`` in
+``dpp1088``) and the macros that make the bank columns. Every script that finds a unit, a register group or
+a macro by name reads its prefix and groups from there. The bank extent comes from the bank columns of that
+description and not from every macro named like a bank, so the tails do not pull the crossing registers
+towards the die's edges. The grid's M5 and M6 straps reach the new macros' M4 rails as they reach the
+others. Each tail gets a clock branch of its own, because it stands apart from its bank column.
+
+Targets of dpp1088
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Target
+     - Value
+     - Basis
+   * - ``func`` clock
+     - 0.868 ns, 26 ps setup and 8 ps hold uncertainty
+     - Four clocks for each pixel of the 288 MHz slot
+   * - Port budgets in ``func``
+     - Tile 350, status 305, base 435, output 390 ps, scan ports half the period, every port 2.0 ns in
+       ``shift``
+     - The requirements' figures, the same shares of the period as those of ``dpp``
+   * - Setup at SS, ``func``
+     - At least +15 ps
+     - Bar of release 2.2
+   * - Hold at FF, ``func`` and ``shift``
+     - At least 6 ps
+     - Bar of release 2.2
+   * - Clock skew
+     - Within 80 ps over the flops and the sixteen macro clock pins, at every corner
+     - 9.2% of the period
+   * - Base latency
+     - 5 cycles without back-pressure (limit 6)
+     - The pipeline of release 2.2
+   * - Sustained source rate on the workload
+     - At least 1.0 source pixel a clock, with 1,088-pixel band lines
+     - Throughput of dpp1088, below
+   * - Utilization and outline
+     - 56%, aspect between 1.6:1 and 1.7:1
+     - Floorplan of dpp1088
+   * - Static IR drop
+     - 2% of the supply on each rail, macros at 3.5, 3.0, 2.0 and 1.0 mW
+     - Limits of ``dpp1088``
+   * - SLVT share
+     - At most 28% of cells
+     - Requirements
+   * - Power on the workload
+     - At most 80 mW
+     - The estimate below
+
+At 0.868 ns a stage has about 670 ps of logic with RVT flops and 700 ps with LVT (Clocking), while the RTL
+is cut for about 530 and 560 ps at 0.723 ns. Each stage therefore has about 140 ps for what is new here,
+mainly the longer wires of a die 14 to 17% taller, the five-way bank read mux and the tails' half
+registers.
+
+The power estimate starts from release 2.0 clocked at 0.868 ns, which drew 55.50 mW on the workload with
+release 1.2's macro estimate of 27.0 mW (Power in :doc:`integration`). The macros are gated, so their clock
+pins see edges in access cycles only, and the number of accesses for each pixel barely changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Power (mW)
+     - Basis
+   * - Macro estimate
+     - 43.0
+     - 8 x 3.5 + 2 x 3.0 + 3 x 2.0 + 3 x 1.0
+   * - Release 2.0 at 0.868 ns without its macro estimate
+     - 28.5
+     - 55.50 - 27.0
+   * - Leakage of the seven added macros
+     - 0.9
+     - 0.129 mW a macro (``runs/power.rst``)
+   * - Estimate before the new logic
+     - about 72.4
+     -
+   * - Left for the line stores, the wider counters and read mux, and the tails' second access
+     - about 7.6
+     - Up to the 80 mW target
+
+The static drop has not been estimated for ``dpp1088``. The grid keeps release 2.1's pattern and pitches,
+which gave 0.98% at 66.3 mW, and the first full pass measures the drop with the macro estimates above.
+
+Throughput of dpp1088
+~~~~~~~~~~~~~~~~~~~~~
+
+At 2:1 on both axes a pass of 1,088 columns takes 1,088 clocks and two new lines, so the filters take two
+source pixels a clock whatever the band width. A band is four passes, 4,352 clocks, against which the swap
+and the pass turnarounds cost a few tens of clocks, as in ``dpp``. The workload run measures the rate with
+1,088-pixel band lines over at least three band swaps, and checks the lowest rate across each swap over a
+window of half a pass, 544 clocks.
+
+Main line and releases
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 changes the RTL, so the main line now carries release 2.2's function. The RTL, model and bench
+patches of release 2.2 are part of ``rtl/``, ``model/`` and ``tb/``, with ``BAND_MAX`` added. ``dpp`` at
+``BAND_MAX`` 720 is then release 2.2's RTL. The equivalence checker must prove it equal to release 2.2's
+patched RTL, and ``make compare-release`` must show equal outputs of the twelve bench runs on both. Releases
+2.1 and 2.2 are rebuilt from their commits (``make release-2.2``), as releases 1.2 and 2.0 are. ``make`` and
+``make signoff`` build and sign off ``dpp1088``. ``dpp`` is not laid out again in this release, but its
+floorplan is still placed once from the main line's scripts and recorded, so that the next phone release
+starts from the main line.
+
+Verification of dpp1088
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model and the bench take ``BAND_MAX``, and the bench runs its twelve runs on each design. On
+``dpp1088`` they cover:
+
+* the workload at 2:1 on both axes with 1,088-pixel band lines, over at least three band swaps
+* band widths of 1,016 and 1,024, which end in the heads, the second at their last word, and of 1,032 and
+  1,088, which take the first tail words and the full tail
+* a band width written as 1,096 and as 2,047, both read back as 1,088 with ``size_clamped``
+* both rotations and vertical upscale at 1,088, so that tail lines are read again
+* heavy back-pressure with stalls inside tail words, on both the write and the read side of the line store
+* a reset of ``rst_n`` while the pipe is in a tail region, and an access in the first cycle after it ends
+
+Coverage and mutants meet their bars on the RTL of ``dpp1088``. The tail logic also has four ``[[fault]]``
+entries of its own in the sign-off configuration, each of which the bench must catch: a tail address off by
+one, the second half-word write dropped, a half register loaded only while ``pipe_en`` is high, and bit 10
+of the band width ignored. The twelve runs on ``dpp`` stay those of release 2.2, and CI runs both designs
+and the floorplan and placement checks of ``dpp1088``.
