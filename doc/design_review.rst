@@ -480,3 +480,61 @@ blanking, the throughput at 2:1 at any band width, a power estimate of about 73 
 port budgets and macro estimates of the limits, the band-width clamps, and each tail's own clock branch.
 It did not check the bench's run time against the sign-off limit, skew in the taller die, the static drop,
 the standard-cell area at 0.868 ns, or detailed routing at the tail faces.
+
+The specification change that followed (the section on ``dpp1088`` in :doc:`spec`, the band-width field in
+:doc:`interface` and rows DR-57 to DR-64) was then read by a reviewer who had no part in it and saw only the
+requirements and the change. That review found one serious fault and six minor ones, DR-65 to DR-71. The
+serious one needed no change, for the reason given in its row, and the specification was fixed for the
+other six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-65
+     - The requirements set each bank at three 256x256, bands of up to 720 pixels, three 256x128, nine macros and a 1440 x 3200 panel, and ask for one design without a comparison study. The change has ``make`` and ``make signoff`` build and sign off ``dpp1088`` (sixteen macros, 1,088-pixel bands), while ``dpp`` is only placed and CI runs both. The block of the requirements would then not be signed off again, and the hand-off views would be of a block that they do not ask for
+     - serious
+     - None. The 1,088-pixel part is the product requirement of release 3.0, for the inner panel named in the specification. ``dpp`` stays the nine-macro block of the requirements, signed off as release 2.2 (commit ``16e0568``) and rebuilt from that commit by ``make release-2.2``. The main line keeps ``dpp`` as the default configuration of the same RTL, runs its twelve bench runs and its ``unseen`` faults in CI, proves it equivalent to release 2.2 and records one placement of it from the main line's scripts. The repository holds one RTL in two configurations, which is not a comparison
+     - The equivalence proof of ``dpp`` against release 2.2; ``make compare-release``; CI's bench on both configurations
+   * - DR-66
+     - The tail's clock gate was to stay open through every tail slot. At ``W`` = 1,032 or 1,088 the first tail reads, the low and high halves of word 256, are made at columns 1,021 and 1,023 in slot 255, a head word's slot. Read as slots 256 on, the gate's enable rises one cycle before column 1,024, after both reads, which then get no clock edge. Pixels 1,024 to 1,027 of line ``m - 3`` come out wrong and ``a_access_enabled`` fires
+     - minor
+     - The window is given in columns. For ``W`` over 1,024 the gate is open from column 1,020 (slot 255) through the last slot of the line, and it is open in the first slot of the next pass while a last high half waits (:doc:`spec`, Tail schedule)
+     - ``a_access_enabled`` in each SRAM wrapper and the line store's assertions; ``dpp1088`` bench runs at band widths 1,032 and 1,088 with stalls inside tail words
+   * - DR-67
+     - No rule enabled the bank tails' clocks. The rule of ``dpp`` enables macro ``m`` when tile bits 6:5 (address bits 9:8) equal ``m``. Line 5 of column 1,050 is in tile 131, word 1,053 (``0b100_0001_1101``), whose bits 9:8 are 0, so macro 0 gets the edge and the tail that holds the word gets none
+     - minor
+     - The clock enables decode address bit 10 (tile bit 7). Macros 0 to 3 are selected by bits 9:8 while it is 0, and the tail while it is 1, for writes and reads (:doc:`spec`, Memories of dpp1088)
+     - ``a_access_enabled`` in each SRAM wrapper; ``dpp1088`` bench runs at band widths 1,032 and 1,088 with stalls inside tail words
+   * - DR-68
+     - The macro clock-branch rule assumed columns of three, with the column buffer level with the middle macro's pin. A bank column now has four macros with clock pins at 0, 84.48, 168.96 and 253.44 um, so no macro is in the middle, and the line-store column has six, with pin gaps alternating between 22.08 and 84.48 um over 235.2 um. Nor did the change say whether the line-store tails share their column's branch
+     - minor
+     - The column buffer is placed at the middle of the column's span of clock pins, between the second and third macro of a bank column, and the branch is chosen and trimmed over all four or six pins. The line-store tails share their column's branch, and only the two bank tails get branches of their own. The layout's clock record gives the measured arrival spread, and no figure is given before it (:doc:`spec`, Floorplan of dpp1088)
+     - ``make skew`` and sign-off ``clocks`` in the first full pass
+   * - DR-69
+     - The line store was to present release 2.2's interface of four-pixel words, which a tail word cannot meet at one edge. For word 260 (columns 1,040 to 1,043) a head word would land at the end of column 1,039. At that edge the low register holds half-word 8, but the high register still holds half-word 7 (pixels 1,038 and 1,039), and half-word 9 lands only at the end of column 1,040. A vertical filter that took the whole word there would take pixels 1,038 and 1,039 in place of 1,042 and 1,043
+     - minor
+     - The vertical filter takes each pixel of a tail word from the half register that holds it and never captures the word at one edge. The specification gives the edges between which each pixel is valid at the line store's output (:doc:`spec`, Tail schedule)
+     - The line store's assertions; ``dpp1088`` bench runs at band widths 1,032 and 1,088 with stalls inside tail words
+   * - DR-70
+     - ``BAND_MAX`` 720 must give release 2.2's design, but the change did not say what the parameter removes. ``dpp`` names its line-buffer macros ``u_vfilter.u_line_ram[0:2]`` and ``dpp1088`` names them ``u_line_store[0:2].u_head``. With the line store always built, or the columns always 11 bits wide, ``dpp`` would gain renamed macros, wider counters, half registers and a tail, and both the equivalence proof against release 2.2 and the scripts of ``dpp`` that find macros by name would fail
+     - minor
+     - Widths come from ``BAND_MAX``. The line-store level, the tails, the half registers and the tail schedule exist only when it is over 1,024, so ``dpp`` keeps release 2.2's registers and macro names (:doc:`spec`, Names)
+     - The equivalence proof of ``dpp`` against release 2.2
+   * - DR-71
+     - The die was said to be 14 to 17% taller than release 2.2's, but 348.8 / 305.10 = 1.143 and 359.6 / 305.10 = 1.179
+     - minor
+     - 14 to 18% (:doc:`spec`, Targets of dpp1088)
+     - This review
+
+The review recomputed and found right the macro areas of both designs, the two cores and the column
+heights with the room above and below them, the bank mapping with its examples, the line store's word and
+half-word counts, and the tail schedule in enabled cycles. That included both half registers under stalls
+and horizontal upscale, the last high half waiting across priming, a frame change and a reset, and no bank
+macro read and written in one cycle. It also found right the clamps of both parts, the port budgets, the
+skew share, the stage margin, the power estimate of about 72.4 mW, the rates and the base latency.

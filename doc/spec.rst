@@ -983,6 +983,12 @@ Names
    * - Clock, modes, reset, port prefixes, ``HTAPS``, throughput figure
      - Those of ``dpp``, with ``HTAPS`` 6 and ``func`` at 0.868 ns
 
+The widths of columns, word addresses and their counters come from ``BAND_MAX``, and so does the number of
+256x256 in a bank, three at 720 and four at 1088. The line-store level, the tails, the half registers and
+the tail schedule are generated only when ``BAND_MAX`` is over 1,024. At 720, ``dpp`` therefore keeps
+release 2.2's registers and its line-buffer macros ``u_vfilter.u_line_ram[0:2]``, which the equivalence
+proof against release 2.2 and the scripts of ``dpp`` need.
+
 Changes against release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1078,12 +1084,18 @@ are always different, so no macro is read and written in the same cycle. The ban
 five macros instead of three. Every SRAM input, the tails' included, still comes from a register beside the
 macro's pin face with at most one mux level between them.
 
-Each of the three line buffers is a line store (``dpp_line_store``). It gives the vertical filter release
-2.2's interface of four-pixel words and holds a head and a tail. Word ``w`` below 256 is word ``w`` of the
-head. Word ``w`` from 256 is two half-words of the tail, ``2(w - 256)`` with pixels 0 and 1 and
-``2(w - 256) + 1`` with pixels 2 and 3. A line of 1,088 pixels is 272 words, so the tail uses half-words 0
-to 31. A band of 1,024 pixels or fewer lives in the heads, so the write-to-read distance at ``W`` = 8 is
-that of ``dpp``.
+The clock enables of a bank also decode address bit 10 (tile bit 7). While it is 0, macro ``m`` is enabled
+as in ``dpp`` (Memories), when bits 9:8 (tile bits 6:5) equal ``m``. While it is 1, the tail is enabled and
+none of the four. This holds for the write enables and the read enables alike. Word 1,053 above is
+``0b100_0001_1101``, so its write and its read enable the tail and not macro 0, although its bits 9:8 are 0.
+
+Each of the three line buffers is a line store (``dpp_line_store``), which holds a head and a tail. Word
+``w`` below 256 is word ``w`` of the head and reaches the vertical filter as a four-pixel word, as in
+release 2.2. Word ``w`` from 256 is two half-words of the tail, ``2(w - 256)`` with pixels 0 and 1 and
+``2(w - 256) + 1`` with pixels 2 and 3, and it reaches the filter as those two half-words, each in a
+register of its own loaded at its own edge (Tail schedule). A line of 1,088 pixels is 272 words, so the
+tail uses half-words 0 to 31. A band of 1,024 pixels or fewer lives in the heads, so the write-to-read
+distance at ``W`` = 8 is that of ``dpp``.
 
 Tail schedule
 ~~~~~~~~~~~~~
@@ -1124,8 +1136,37 @@ The schedule keeps these rules, and assertions in the line store check each of t
 * The high half of a line's last word has no later slot in its pass. It is written in the first slot of
   the next pass, before any tail read of that pass, which comes no earlier than column 1,021 (phase 1 of
   slot 255).
-* The tail's clock gate stays open through every tail slot, and through the first slot of the next pass
-  while a last high half waits, instead of following each access.
+* The tail's clock gate does not follow each access. For ``W`` over 1,024 it is open from the cycle in
+  which column 1,020 (phase 0 of slot 255) stands in the first stage through the last slot of the line,
+  because the first tail reads, the halves of word 256, are made in slot 255 at columns 1,021 and 1,023.
+  It is also open in the first slot of a pass while a last high half waits.
+
+The vertical filter takes pixel ``c`` of a line at the enabled edge that moves column ``c`` on from the
+first stage. It takes a head word's pixels as in ``dpp`` and each pixel of a tail word from the half
+register that holds it. The two halves of a tail word land two edges apart, so the filter never captures a
+tail word whole at one edge. Call edge ``c`` the end of the first cycle in which column ``c`` stands in the
+first stage. Each pixel of word ``w`` from 256 is then valid at the line store's output between these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Pixels
+     - Register
+     - Loaded at edge
+     - Replaced at edge
+   * - ``4w`` and ``4w + 1``
+     - Low half
+     - ``4w - 2``
+     - ``4w + 2``
+   * - ``4w + 2`` and ``4w + 3``
+     - High half
+     - ``4w``
+     - ``4w + 4``
+
+Every pixel is taken strictly between its two edges, with or without stalls, because a read waits with its
+column and its data lands in the cycle after it. In the last slot of a line nothing is read, so the last
+word's halves stay until the next pass reads the tail.
 
 For example, take a 2:1 pass at ``W`` = 1,088 in which line store 1 holds line ``m - 3`` and takes line
 ``m``. Word 260 covers columns 1,040 to 1,043 and is tail half-words 8 and 9. With one column entering each
@@ -1171,14 +1212,15 @@ clock, the tail sees this:
      - 9, pixels 1,042 and 1,043 of line ``m``
      - High, with half-word 11
 
-The filter takes pixels 1,040 and 1,041 of line ``m - 3`` from the low half register, loaded with half-word
-8 at the end of column 1,038, and pixels 1,042 and 1,043 from the high half register, loaded with half-word
-9 at the end of column 1,040. Half-word 8 is read at column 1,037 and overwritten at 1,042, and half-word 9
-is read at 1,039 and overwritten at 1,044. If ``pipe_en`` is low while column 1,041 stands in the first
-stage, the read of half-word 10 waits with it and is made in the first enabled cycle, and the low half
-register takes the data in the cycle after, whether or not ``pipe_en`` has fallen again. In the last slot
-of the line (word 271, columns 1,084 to 1,087) there is no word 272 to read, and half-word 31 waits for the
-next pass.
+The filter takes pixels 1,040 and 1,041 of line ``m - 3`` from the low half register, which holds half-word 8
+from edge 1,038 to edge 1,042, and pixels 1,042 and 1,043 from the high half register, which holds half-word 9
+from edge 1,040 to edge 1,044. At edge 1,039, where a head word would land, the high register still holds
+half-word 7, so a capture of the whole word there would take pixels 1,038 and 1,039 in place of 1,042 and
+1,043. Half-word 8 is read at column 1,037 and overwritten at 1,042, and half-word 9 is read at 1,039 and
+overwritten at 1,044. If ``pipe_en`` is low while column 1,041 stands in the first stage, the read of
+half-word 10 waits with it and is made in the first enabled cycle, and the low half register takes the data in
+the cycle after, whether or not ``pipe_en`` has fallen again. In the last slot of the line (word 271, columns
+1,084 to 1,087) there is no word 272 to read, and half-word 31 waits for the next pass.
 
 Floorplan of dpp1088
 ~~~~~~~~~~~~~~~~~~~~
@@ -1257,7 +1299,17 @@ which find units and macros by query. A column description for each design, one 
 a macro by name reads its prefix and groups from there. The bank extent comes from the bank columns of that
 description and not from every macro named like a bank, so the tails do not pull the crossing registers
 towards the die's edges. The grid's M5 and M6 straps reach the new macros' M4 rails as they reach the
-others. Each tail gets a clock branch of its own, because it stands apart from its bank column.
+others.
+
+The macro clock branches follow the rule of ``dpp`` (Clocking), one branch for each column of macros, but
+a bank column now holds four macros, with clock pins 84.48 um apart, and the line-store column six, with
+pin gaps alternating between 22.08 and 84.48 um over 235.2 um. No macro stands in the middle of either, so
+the column buffer is placed at the middle of the column's span of clock pins, which in a bank column lies
+between the second and third macro. The branch hangs on the ungated tree net that brings all four or six
+pins nearest the aim of ``dpp``, and the buffer and the gates are sized to trim every pin to it. The
+line-store tails stand in the line-store column and share its branch. Only the two bank tails stand apart
+from their columns, so each gets a branch of its own. The clock record of the layout gives the arrival
+spread measured on each branch.
 
 Targets of dpp1088
 ~~~~~~~~~~~~~~~~~~
@@ -1306,7 +1358,7 @@ Targets of dpp1088
 
 At 0.868 ns a stage has about 670 ps of logic with RVT flops and 700 ps with LVT (Clocking), while the RTL
 is cut for about 530 and 560 ps at 0.723 ns. Each stage therefore has about 140 ps for what is new here,
-mainly the longer wires of a die 14 to 17% taller, the five-way bank read mux and the tails' half
+mainly the longer wires of a die 14 to 18% taller, the five-way bank read mux and the tails' half
 registers.
 
 The power estimate starts from release 2.0 clocked at 0.868 ns, which drew 55.50 mW on the workload with
