@@ -1,6 +1,7 @@
 // Inline-rotation display pipe
 module dpp #(
-  parameter int HTAPS = 6
+  parameter int HTAPS = 6,
+  parameter int BAND_MAX = 720
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -43,6 +44,9 @@ module dpp #(
   localparam int LAYER_FIFO_DEPTH = 32;
   localparam int SIDE_WIDTH = 10;
 
+  // Band widths up to BAND_MAX, so columns and bank words take 10 bits at 720 and 11 at 1088
+  localparam int WIDTH_BITS = $clog2(BAND_MAX + 1);
+
   // Depth of dpp_mul, which the sequencer's drain and announce distances follow
   localparam int PRODUCT_STAGES = 3;
 
@@ -64,7 +68,7 @@ module dpp #(
   logic         cfg_take;
   logic         cfg_rotate_270;
   logic         cfg_layer_enable;
-  logic [9:0]   cfg_src_width;
+  logic [WIDTH_BITS-1:0] cfg_src_width;
   logic [11:0]  cfg_src_height;
   logic [11:0]  cfg_out_width;
   logic [11:0]  cfg_out_height;
@@ -86,7 +90,7 @@ module dpp #(
   logic [255:0] pixel_data;
   logic         pixel_first;
   logic         pixel_rotate_270;
-  logic [9:0]   pixel_width;
+  logic [WIDTH_BITS-1:0] pixel_width;
   logic [11:0]  pixel_height;
   logic         scan_link_status;
   logic         scan_link_base;
@@ -99,7 +103,9 @@ module dpp #(
   logic         clip_set;
   logic         unseen_set;
 
-  dpp_tile_in u_tile_in (
+  dpp_tile_in #(
+    .BAND_MAX(BAND_MAX)
+  ) u_tile_in (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
@@ -128,7 +134,8 @@ module dpp #(
   );
 
   dpp_config #(
-    .HTAPS(HTAPS)
+    .HTAPS(HTAPS),
+    .BAND_MAX(BAND_MAX)
   ) u_config (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
@@ -175,10 +182,12 @@ module dpp #(
   logic [255:0] fill_data;
   logic [2:0]   fill_line;
   logic         fill_frame_start;
-  logic [9:0]   fill_width;
+  logic [WIDTH_BITS-1:0] fill_width;
   logic [11:0]  fill_height;
 
-  dpp_transpose u_transpose (
+  dpp_transpose #(
+    .BAND_MAX(BAND_MAX)
+  ) u_transpose (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
@@ -206,16 +215,18 @@ module dpp #(
   logic                  release_bank;
   logic                  read_valid;
   logic                  read_bank;
-  logic [9:0]            read_address;
+  logic [WIDTH_BITS-1:0] read_address;
   logic                  a_load;
   logic                  a_bank;
   logic                  b_bank;
   logic                  inject;
-  logic [9:0]            column;
+  logic [WIDTH_BITS-1:0] column;
   logic [31:0]           pixel_a;
   logic [31:0]           pixel_b;
 
-  dpp_rotbuf u_rotbuf (
+  dpp_rotbuf #(
+    .BAND_MAX(BAND_MAX)
+  ) u_rotbuf (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .scan_en(scan_en),
@@ -248,7 +259,7 @@ module dpp #(
   // Sequencer
   logic                  buffer_read;
   logic [2:0]            buffer_read_mask;
-  logic [7:0]            buffer_read_address;
+  logic [WIDTH_BITS-3:0] buffer_read_address;
   logic                  buffer_write_a;
   logic                  buffer_write_b;
   logic [1:0]            buffer_slot_a;
@@ -275,7 +286,8 @@ module dpp #(
   dpp_sequencer #(
     .HTAPS(HTAPS),
     .CREDITS(LAYER_FIFO_DEPTH),
-    .PRODUCT_STAGES(PRODUCT_STAGES)
+    .PRODUCT_STAGES(PRODUCT_STAGES),
+    .BAND_MAX(BAND_MAX)
   ) u_sequencer (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
@@ -346,7 +358,8 @@ module dpp #(
   dpp_vfilter #(
     .SIDE_WIDTH(SIDE_WIDTH),
     .SIDE_EMIT(6),
-    .PRODUCT_STAGES(PRODUCT_STAGES)
+    .PRODUCT_STAGES(PRODUCT_STAGES),
+    .BAND_MAX(BAND_MAX)
   ) u_vfilter (
     .clk(clk),
     .rst_sync_n(rst_sync_n),

@@ -3,7 +3,9 @@
 // three-stage pipeline and a response queue to the status port, so they are answered in request order,
 // and the tile port holds a read back while the queue has no room for its answer.
 module dpp_config #(
-  parameter int HTAPS = 4
+  parameter int HTAPS = 4,
+  parameter int BAND_MAX = 720,
+  localparam int WIDTH_BITS = $clog2(BAND_MAX + 1)
 ) (
   input  logic        clk,
   // rst_sync_n clears the handshake register asynchronously and every other register synchronously.
@@ -27,7 +29,7 @@ module dpp_config #(
   input  logic        cfg_take,
   output logic        cfg_rotate_270,
   output logic        cfg_layer_enable,
-  output logic [9:0]  cfg_src_width,
+  output logic [WIDTH_BITS-1:0] cfg_src_width,
   output logic [11:0] cfg_src_height,
   output logic [11:0] cfg_out_width,
   output logic [11:0] cfg_out_height,
@@ -69,17 +71,18 @@ module dpp_config #(
   localparam int QUEUE_DEPTH = 2;
   localparam int CAPACITY = QUEUE_DEPTH + 1;
 
-  // Band size, rounded down to eight and held in range
-  logic [9:0]  src_width;
-  logic [11:0] src_height;
-  logic        src_changed;
+  // Band size, rounded down to eight and held in range. The width field is as wide as BAND_MAX needs, so
+  // the 720-pixel part ignores bit 10.
+  logic [WIDTH_BITS-1:0] src_width;
+  logic [11:0]           src_height;
+  logic                  src_changed;
 
   always_comb begin
-    src_width = {config_value[9:3], 3'd0};
-    if (src_width < 10'd8) begin
-      src_width = 10'd8;
-    end else if (src_width > 10'd720) begin
-      src_width = 10'd720;
+    src_width = {config_value[WIDTH_BITS-1:3], 3'd0};
+    if (src_width < WIDTH_BITS'(8)) begin
+      src_width = WIDTH_BITS'(8);
+    end else if (src_width > WIDTH_BITS'(BAND_MAX)) begin
+      src_width = WIDTH_BITS'(BAND_MAX);
     end
   end
 
@@ -90,7 +93,7 @@ module dpp_config #(
     end
   end
 
-  assign src_changed = (src_width != config_value[9:0]) | (src_height != config_value[27:16]);
+  assign src_changed = (src_width != config_value[WIDTH_BITS-1:0]) | (src_height != config_value[27:16]);
 
   // Output size, at least one
   logic [11:0] out_width;
@@ -141,7 +144,7 @@ module dpp_config #(
     if (!rst_sync_n) begin
       cfg_rotate_270 <= 1'b0;
       cfg_layer_enable <= 1'b0;
-      cfg_src_width <= 10'd720;
+      cfg_src_width <= WIDTH_BITS'(BAND_MAX);
       cfg_src_height <= 12'd8;
       cfg_out_width <= 12'd8;
       cfg_out_height <= 12'd8;
@@ -271,7 +274,7 @@ module dpp_config #(
         register_value[1:0] = {cfg_layer_enable, cfg_rotate_270};
       end
       ADDRESS_SRC_SIZE: begin
-        register_value[9:0] = cfg_src_width;
+        register_value[WIDTH_BITS-1:0] = cfg_src_width;
         register_value[27:16] = cfg_src_height;
       end
       ADDRESS_OUT_SIZE: begin

@@ -3,7 +3,11 @@
 // the bank full, with its frame's first and last band, when the band is complete. Each bank read lands
 // in one register behind the macro select, and serializer A takes its next word two columns ahead with
 // the old word's last pixel kept aside, while B takes the first pixel of its word straight from there.
-module dpp_rotbuf (
+// Above 1,024 words a bank has four macros for words 0 to 1,023 and a 64-word tail for the rest.
+module dpp_rotbuf #(
+  parameter int BAND_MAX = 720,
+  localparam int WIDTH_BITS = $clog2(BAND_MAX + 1)
+) (
   input  logic         clk,
   input  logic         rst_sync_n,
   input  logic         scan_en,
@@ -18,7 +22,7 @@ module dpp_rotbuf (
   input  logic         fill_frame_start,
   // Width and height are multiples of 8, so only their tile and band counts are used.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [9:0]   fill_width,
+  input  logic [WIDTH_BITS-1:0] fill_width,
   input  logic [11:0]  fill_height,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -32,7 +36,7 @@ module dpp_rotbuf (
   // Slot from the sequencer
   input  logic         read_valid,
   input  logic         read_bank,
-  input  logic [9:0]   read_address,
+  input  logic [WIDTH_BITS-1:0] read_address,
   input  logic         a_load,
   input  logic         a_bank,
   input  logic         b_bank,
@@ -44,21 +48,27 @@ module dpp_rotbuf (
   output logic [31:0]  pixel_b
 );
 
+  localparam int TILE_BITS = WIDTH_BITS - 3;
+  localparam int SELECT_BITS = WIDTH_BITS - 8;
+  localparam bit HAS_TAIL = BAND_MAX > 1024;
+  localparam int HEAD_MACROS = HAS_TAIL ? 4 : (BAND_MAX + 255) / 256;
+  localparam int MACROS = HEAD_MACROS + (HAS_TAIL ? 1 : 0);
+
   // Fill position
-  logic       fill_bank;
-  logic [6:0] fill_tile;
-  logic [8:0] fill_band;
-  logic       accept;
-  logic [6:0] tile;
-  logic [8:0] band;
-  logic       last_tile;
-  logic       band_done;
+  logic                 fill_bank;
+  logic [TILE_BITS-1:0] fill_tile;
+  logic [8:0]           fill_band;
+  logic                 accept;
+  logic [TILE_BITS-1:0] tile;
+  logic [8:0]           band;
+  logic                 last_tile;
+  logic                 band_done;
 
   assign fill_ready = !bank_full[fill_bank];
   assign accept = fill_valid && fill_ready;
   assign tile = fill_frame_start ? '0 : fill_tile;
   assign band = fill_frame_start ? '0 : fill_band;
-  assign last_tile = tile == fill_width[9:3] - 7'd1;
+  assign last_tile = tile == fill_width[WIDTH_BITS-1:3] - TILE_BITS'(1);
   assign band_done = fill_line == 3'd7 && last_tile;
 
   always_ff @(posedge clk) begin
@@ -68,7 +78,7 @@ module dpp_rotbuf (
       fill_band <= '0;
     end else if (accept) begin
       if (fill_line == 3'd7) begin
-        fill_tile <= last_tile ? '0 : tile + 7'd1;
+        fill_tile <= last_tile ? '0 : tile + TILE_BITS'(1);
       end else begin
         fill_tile <= tile;
       end
@@ -99,14 +109,14 @@ module dpp_rotbuf (
   end
 
   // Read slot
-  logic       slot_read;
-  logic       slot_read_bank;
-  logic [9:0] slot_address;
-  logic       slot_a_load;
-  logic       slot_a_bank;
-  logic       slot_b_bank;
-  logic       slot_inject;
-  logic [2:0] slot_column;
+  logic                  slot_read;
+  logic                  slot_read_bank;
+  logic [WIDTH_BITS-1:0] slot_address;
+  logic                  slot_a_load;
+  logic                  slot_a_bank;
+  logic                  slot_b_bank;
+  logic                  slot_inject;
+  logic [2:0]            slot_column;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -131,28 +141,29 @@ module dpp_rotbuf (
   end
 
   // Banks, each with its write register and its read register behind the macro select
-  logic [255:0] bank_word [2];
-  logic [1:0]   read_ce;
-  logic [2:0]   macro_ce [2];
-  logic [2:0]   macro_we [2];
-  logic [2:0]   macro_clock_enable [2];
-  logic [23:0]  macro_address [2];
-  logic [255:0] write_data [2];
-  logic [767:0] macro_word [2];
-  wire  [767:0] bank0_rdata;
-  wire  [767:0] bank1_rdata;
+  logic [255:0]             bank_word [2];
+  logic [1:0]               read_ce;
+  logic [HEAD_MACROS-1:0]   macro_ce [2];
+  logic [HEAD_MACROS-1:0]   macro_we [2];
+  logic [HEAD_MACROS-1:0]   macro_clock_enable [2];
+  logic [8*HEAD_MACROS-1:0] macro_address [2];
+  logic [255:0]             write_data [2];
+  logic [256*MACROS-1:0]    macro_word [2];
+  wire  [256*HEAD_MACROS-1:0] bank0_rdata;
+  wire  [256*HEAD_MACROS-1:0] bank1_rdata;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic         write_strobe;
-    logic [9:0]   write_address;
-    logic         write_clk;
-    logic         read_strobe;
-    logic [1:0]   read_macro [8];
-    logic         word_clk;
-    logic [2:0]   macro_read;
-    logic [2:0]   macro_write;
-    logic [255:0] data;
-    logic [255:0] word;
+    logic                   write_strobe;
+    logic [WIDTH_BITS-1:0]  write_address;
+    logic                   write_clk;
+    logic                   read_strobe;
+    logic [SELECT_BITS-1:0] read_macro [8];
+    logic                   word_clk;
+    logic [HEAD_MACROS-1:0] macro_read;
+    logic [HEAD_MACROS-1:0] macro_write;
+    logic [255:0]           data;
+    logic [255:0]           word;
+    logic [255:0]           selected;
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
@@ -192,14 +203,14 @@ module dpp_rotbuf (
     always_ff @(posedge clk) begin
       if (read_ce[b]) begin
         for (int slice = 0; slice < 8; slice++) begin
-          read_macro[slice] <= slot_address[9:8];
+          read_macro[slice] <= slot_address[WIDTH_BITS-1:8];
         end
       end
     end
 
-    for (genvar m = 0; m < 3; m++) begin : g_macro
-      assign macro_read[m] = read_ce[b] && slot_address[9:8] == 2'(m);
-      assign macro_write[m] = write_strobe && write_address[9:8] == 2'(m);
+    for (genvar m = 0; m < HEAD_MACROS; m++) begin : g_macro
+      assign macro_read[m] = read_ce[b] && slot_address[WIDTH_BITS-1:8] == SELECT_BITS'(m);
+      assign macro_write[m] = write_strobe && write_address[WIDTH_BITS-1:8] == SELECT_BITS'(m);
       assign macro_address[b][8*m +: 8] = macro_write[m] ? write_address[7:0] : slot_address[7:0];
     end
 
@@ -208,13 +219,15 @@ module dpp_rotbuf (
 
     // Macro clock enables, one cycle ahead of the access: the write of the word accepted now, or the
     // read of the slot that stands in the next cycle, whether or not pipe_en then lets it leave
-    for (genvar m = 0; m < 3; m++) begin : g_enable
+    for (genvar m = 0; m < HEAD_MACROS; m++) begin : g_enable
       logic write_next;
       logic read_next;
 
-      assign write_next = accept && fill_bank == 1'(b) && tile[6:5] == 2'(m);
-      assign read_next = pipe_en ? read_valid && read_bank == 1'(b) && read_address[9:8] == 2'(m)
-                                 : slot_read && slot_read_bank == 1'(b) && slot_address[9:8] == 2'(m);
+      assign write_next = accept && fill_bank == 1'(b) && tile[TILE_BITS-1:5] == SELECT_BITS'(m);
+      assign read_next = pipe_en ? read_valid && read_bank == 1'(b)
+                                   && read_address[WIDTH_BITS-1:8] == SELECT_BITS'(m)
+                                 : slot_read && slot_read_bank == 1'(b)
+                                   && slot_address[WIDTH_BITS-1:8] == SELECT_BITS'(m);
 
       always_ff @(posedge clk) begin
         macro_clock_enable[b][m] <= write_next || read_next;
@@ -228,16 +241,75 @@ module dpp_rotbuf (
       .gated_clk(word_clk)
     );
 
-    always_ff @(posedge word_clk) begin
-      for (int slice = 0; slice < 8; slice++) begin
-        if (read_macro[slice][1]) begin
-          word[32*slice +: 32] <= macro_word[b][512 + 32*slice +: 32];
-        end else if (read_macro[slice][0]) begin
-          word[32*slice +: 32] <= macro_word[b][256 + 32*slice +: 32];
-        end else begin
-          word[32*slice +: 32] <= macro_word[b][32*slice +: 32];
+    // Macro select. The tail, where there is one, comes in at the front of the mux.
+    if (HAS_TAIL) begin : g_select
+      always_comb begin
+        for (int slice = 0; slice < 8; slice++) begin
+          if (read_macro[slice][2]) begin
+            selected[32*slice +: 32] = macro_word[b][1024 + 32*slice +: 32];
+          end else if (read_macro[slice][1:0] == 2'd3) begin
+            selected[32*slice +: 32] = macro_word[b][768 + 32*slice +: 32];
+          end else if (read_macro[slice][1]) begin
+            selected[32*slice +: 32] = macro_word[b][512 + 32*slice +: 32];
+          end else if (read_macro[slice][0]) begin
+            selected[32*slice +: 32] = macro_word[b][256 + 32*slice +: 32];
+          end else begin
+            selected[32*slice +: 32] = macro_word[b][32*slice +: 32];
+          end
         end
       end
+    end else begin : g_select
+      always_comb begin
+        for (int slice = 0; slice < 8; slice++) begin
+          if (read_macro[slice][1]) begin
+            selected[32*slice +: 32] = macro_word[b][512 + 32*slice +: 32];
+          end else if (read_macro[slice][0]) begin
+            selected[32*slice +: 32] = macro_word[b][256 + 32*slice +: 32];
+          end else begin
+            selected[32*slice +: 32] = macro_word[b][32*slice +: 32];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge word_clk) begin
+      word <= selected;
+    end
+
+    // Bank tail, words from 1,024 on, with its own clock enable register like the macros above
+    if (HAS_TAIL) begin : g_tail
+      logic         tail_read;
+      logic         tail_write;
+      logic         clock_enable;
+      logic         write_next;
+      logic         read_next;
+      logic [255:0] rdata;
+
+      assign tail_read = read_ce[b] && slot_address[10];
+      assign tail_write = write_strobe && write_address[10];
+      assign write_next = accept && fill_bank == 1'(b) && tile[7];
+      assign read_next = pipe_en ? read_valid && read_bank == 1'(b) && read_address[10]
+                                 : slot_read && slot_read_bank == 1'(b) && slot_address[10];
+
+      always_ff @(posedge clk) begin
+        clock_enable <= write_next || read_next;
+      end
+
+      dpp_sram_64x256 u_tail (
+        .clk(clk),
+        .clock_enable(clock_enable),
+        .ce(tail_read || tail_write),
+        .we(tail_write),
+        .addr(tail_write ? write_address[5:0] : slot_address[5:0]),
+        .wdata(data),
+        .rdata(rdata),
+        .scan_mode(scan_mode)
+      );
+
+      assign macro_word[b][1024 +: 256] = rdata;
+
+      a_tail_read_write_apart: assert property (@(posedge clk) disable iff (!rst_sync_n)
+        !(tail_read && tail_write));
     end
 
     assign bank_word[b] = word;
@@ -252,7 +324,7 @@ module dpp_rotbuf (
       accept && fill_bank == 1'(b) |-> !bank_full[b]);
   end
 
-  dpp_sram_256x256 u_bank0_ram [2:0] (
+  dpp_sram_256x256 u_bank0_ram [HEAD_MACROS-1:0] (
     .clk(clk),
     .clock_enable(macro_clock_enable[0]),
     .ce(macro_ce[0]),
@@ -263,9 +335,9 @@ module dpp_rotbuf (
     .scan_mode(scan_mode)
   );
 
-  assign macro_word[0] = bank0_rdata;
+  assign macro_word[0][256*HEAD_MACROS-1:0] = bank0_rdata;
 
-  dpp_sram_256x256 u_bank1_ram [2:0] (
+  dpp_sram_256x256 u_bank1_ram [HEAD_MACROS-1:0] (
     .clk(clk),
     .clock_enable(macro_clock_enable[1]),
     .ce(macro_ce[1]),
@@ -276,7 +348,7 @@ module dpp_rotbuf (
     .scan_mode(scan_mode)
   );
 
-  assign macro_word[1] = bank1_rdata;
+  assign macro_word[1][256*HEAD_MACROS-1:0] = bank1_rdata;
 
   // Serializer A: eight pixels and the last pixel of the word before, kept when the next word loads
   logic [255:0] a_word;

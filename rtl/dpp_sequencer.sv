@@ -17,7 +17,9 @@
 module dpp_sequencer #(
   parameter int HTAPS = 4,
   parameter int CREDITS = 32,
-  parameter int PRODUCT_STAGES = 3
+  parameter int PRODUCT_STAGES = 3,
+  parameter int BAND_MAX = 720,
+  localparam int WIDTH_BITS = $clog2(BAND_MAX + 1)
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -28,7 +30,7 @@ module dpp_sequencer #(
   input  logic        cfg_pending,
   output logic        cfg_take,
   input  logic        cfg_layer_enable,
-  input  logic [9:0]  cfg_src_width,
+  input  logic [WIDTH_BITS-1:0] cfg_src_width,
   // The height is a multiple of 8, so only its band count is used.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] cfg_src_height,
@@ -53,17 +55,17 @@ module dpp_sequencer #(
   // Bank reads and serializers
   output logic        read_valid,
   output logic        read_bank,
-  output logic [9:0]  read_address,
+  output logic [WIDTH_BITS-1:0] read_address,
   output logic        a_load,
   output logic        a_bank,
   output logic        b_bank,
   output logic        inject,
-  output logic [9:0]  column,
+  output logic [WIDTH_BITS-1:0] column,
 
   // Line buffers and vertical taps
   output logic        buffer_read,
   output logic [2:0]  buffer_read_mask,
-  output logic [7:0]  buffer_read_address,
+  output logic [WIDTH_BITS-3:0] buffer_read_address,
   output logic        buffer_write_a,
   output logic        buffer_write_b,
   output logic [1:0]  buffer_slot_a,
@@ -93,6 +95,8 @@ module dpp_sequencer #(
 );
 
   localparam int HALF = (HTAPS - 1) >> 1;
+  localparam int TILE_BITS = WIDTH_BITS - 3;
+  localparam int WORD_BITS = WIDTH_BITS - 2;
   localparam logic [13:0] RIGHT = 14'(HTAPS - 1 - HALF);
   localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
 
@@ -133,21 +137,21 @@ module dpp_sequencer #(
   state_t state;
 
   // Active frame
-  logic [9:0]  width;
-  logic [11:0] out_width;
-  logic [15:0] h_step;
-  logic [13:0] h_start;
-  logic [15:0] v_step;
-  logic [8:0]  last_band;
-  logic [9:0]  last_column;
-  logic [11:0] last_pixel;
-  logic [11:0] last_line;
-  logic [8:0]  bands;
-  logic [6:0]  tile_words;
-  logic [7:0]  buffer_words;
+  logic [WIDTH_BITS-1:0] width;
+  logic [11:0]           out_width;
+  logic [15:0]           h_step;
+  logic [13:0]           h_start;
+  logic [15:0]           v_step;
+  logic [8:0]            last_band;
+  logic [WIDTH_BITS-1:0] last_column;
+  logic [11:0]           last_pixel;
+  logic [11:0]           last_line;
+  logic [8:0]            bands;
+  logic [TILE_BITS-1:0]  tile_words;
+  logic [WORD_BITS-1:0]  buffer_words;
 
-  assign tile_words = width[9:3];
-  assign buffer_words = width[9:2];
+  assign tile_words = width[WIDTH_BITS-1:3];
+  assign buffer_words = width[WIDTH_BITS-1:2];
 
   // Frame progress
   logic        prime;
@@ -271,17 +275,18 @@ module dpp_sequencer #(
   end
 
   // Column and emit decision
-  logic       emitting;
-  logic       in_band;
-  logic       before_last;
-  logic       below;
-  logic       shift;
-  logic       emit;
-  logic       last_emit;
-  logic       pass_done;
-  logic [9:0] here;
-  logic       more_tiles;
-  logic       more_words;
+  logic                  emitting;
+  logic                  in_band;
+  logic                  before_last;
+  logic                  below;
+  logic                  shift;
+  logic                  emit;
+  logic                  last_emit;
+  logic                  pass_done;
+  logic [WIDTH_BITS-1:0] here;
+  logic                  more_tiles;
+  logic                  more_words;
+  logic [1:0]            read_phase;
 
   assign emitting = !prime && emitted != out_width;
   assign in_band = position < 14'(width);
@@ -291,9 +296,20 @@ module dpp_sequencer #(
   assign emit = emitting && !below && credits != '0;
   assign last_emit = emitted == last_pixel;
   assign pass_done = (prime || !emitting || emit && last_emit) && (shift ? !before_last : !in_band);
-  assign here = position[9:0];
-  assign more_tiles = here[9:3] != tile_words - 7'd1;
-  assign more_words = here[9:2] != buffer_words - 8'd1;
+  assign here = position[WIDTH_BITS-1:0];
+  assign more_tiles = here[WIDTH_BITS-1:3] != tile_words - TILE_BITS'(1);
+  assign more_words = here[WIDTH_BITS-1:2] != buffer_words - WORD_BITS'(1);
+
+  // A line-buffer word is read two columns before it is needed. A tail word, from 256 on, takes two
+  // half-word reads, so its read goes out one column earlier.
+  if (BAND_MAX > 1024) begin : g_read_phase
+    logic tail_next;
+
+    assign tail_next = here[WIDTH_BITS-1] || here[WIDTH_BITS-2:2] == '1;
+    assign read_phase = tail_next ? 2'd1 : 2'd2;
+  end else begin : g_read_phase
+    assign read_phase = 2'd2;
+  end
 
   // Abandon. The blend numbers its layer frames as the sequencer numbers its takes, so a hidden frame
   // is abandoned only while it is this frame and its end mark has not been emitted. A bank swap in
@@ -395,11 +411,11 @@ module dpp_sequencer #(
 
   always_ff @(posedge frame_clk) begin
     if (!rst_sync_n) begin
-      width <= 10'd8;
+      width <= WIDTH_BITS'(8);
       bands <= 9'd1;
       out_width <= 12'd1;
       last_band <= '0;
-      last_column <= 10'd7;
+      last_column <= WIDTH_BITS'(7);
       last_pixel <= '0;
       last_line <= '0;
       h_step <= 16'h4000;
@@ -414,7 +430,7 @@ module dpp_sequencer #(
       bands <= cfg_src_height[11:3];
       out_width <= cfg_out_width;
       last_band <= cfg_src_height[11:3] - 9'd1;
-      last_column <= cfg_src_width - 10'd1;
+      last_column <= cfg_src_width - WIDTH_BITS'(1);
       last_pixel <= cfg_out_width - 12'd1;
       last_line <= cfg_out_height - 12'd1;
       h_step <= cfg_h_step;
@@ -673,7 +689,7 @@ module dpp_sequencer #(
           2'd0: begin
             read_valid <= two_lines;
             read_bank <= pass_a_bank;
-            read_address <= {7'd0, a_row};
+            read_address <= {TILE_BITS'(0), a_row};
           end
           2'd1: begin
             buffer_read <= 1'b1;
@@ -683,7 +699,7 @@ module dpp_sequencer #(
             a_load <= two_lines;
             read_valid <= 1'b1;
             read_bank <= pass_b_bank;
-            read_address <= {7'd0, b_row};
+            read_address <= {TILE_BITS'(0), b_row};
           end
           default: begin
           end
@@ -697,17 +713,17 @@ module dpp_sequencer #(
           if (here[2:0] == 3'd4 && more_tiles && two_lines) begin
             read_valid <= 1'b1;
             read_bank <= pass_a_bank;
-            read_address <= {here[9:3] + 7'd1, a_row};
+            read_address <= {here[WIDTH_BITS-1:3] + TILE_BITS'(1), a_row};
           end
           if (here[2:0] == 3'd6 && more_tiles) begin
             a_load <= two_lines;
             read_valid <= 1'b1;
             read_bank <= pass_b_bank;
-            read_address <= {here[9:3] + 7'd1, b_row};
+            read_address <= {here[WIDTH_BITS-1:3] + TILE_BITS'(1), b_row};
           end
-          if (here[1:0] == 2'd2 && more_words) begin
+          if (here[1:0] == read_phase && more_words) begin
             buffer_read <= 1'b1;
-            buffer_read_address <= here[9:2] + 8'd1;
+            buffer_read_address <= here[WIDTH_BITS-1:2] + WORD_BITS'(1);
           end
         end
         h_shift <= !prime && shift && in_band;

@@ -2,7 +2,10 @@
 // tag: pixel rows go to the transposer, configuration writes and reads to the register block. A frame
 // start or a write waits while the staged configuration is pending, a read waits for room in the status
 // queue, and rows outside a frame are dropped. The frame's size and rotation are taken at its first row.
-module dpp_tile_in (
+module dpp_tile_in #(
+  parameter int BAND_MAX = 720,
+  localparam int WIDTH_BITS = $clog2(BAND_MAX + 1)
+) (
   input  logic         clk,
   // rst_sync_n clears the handshake register asynchronously and every other register synchronously.
   /* verilator lint_off SYNCASYNCNET */
@@ -20,7 +23,7 @@ module dpp_tile_in (
   // Register block
   input  logic         cfg_pending,
   input  logic         cfg_rotate_270,
-  input  logic [9:0]   cfg_src_width,
+  input  logic [WIDTH_BITS-1:0] cfg_src_width,
   input  logic [11:0]  cfg_src_height,
   input  logic         read_space,
   output logic         frame_start,
@@ -35,7 +38,7 @@ module dpp_tile_in (
   output logic [255:0] pixel_data,
   output logic         pixel_first,
   output logic         pixel_rotate_270,
-  output logic [9:0]   pixel_width,
+  output logic [WIDTH_BITS-1:0] pixel_width,
   output logic [11:0]  pixel_height
 );
 
@@ -128,15 +131,15 @@ module dpp_tile_in (
   assign config_value = head_data[61:32];
 
   // Frame geometry
-  logic        frame_rotate_270;
-  logic [9:0]  frame_width;
-  logic [11:0] frame_height;
-  logic [9:0]  column;
-  logic [8:0]  band;
-  logic        band_end;
-  logic        frame_end;
+  logic                  frame_rotate_270;
+  logic [WIDTH_BITS-1:0] frame_width;
+  logic [11:0]           frame_height;
+  logic [WIDTH_BITS-1:0] column;
+  logic [8:0]            band;
+  logic                  band_end;
+  logic                  frame_end;
 
-  assign band_end = column == frame_width - 10'd1;
+  assign band_end = column == frame_width - WIDTH_BITS'(1);
   assign frame_end = band_end & (band == frame_height[11:3] - 9'd1);
 
   always_ff @(posedge clk) begin
@@ -162,14 +165,14 @@ module dpp_tile_in (
       frame_rotate_270 <= cfg_rotate_270;
       frame_width <= cfg_src_width;
       frame_height <= cfg_src_height;
-      column <= 10'd1;
+      column <= WIDTH_BITS'(1);
       band <= 9'd0;
     end else begin
       if (band_end) begin
-        column <= 10'd0;
+        column <= '0;
         band <= band + 9'd1;
       end else begin
-        column <= column + 10'd1;
+        column <= column + WIDTH_BITS'(1);
       end
     end
   end

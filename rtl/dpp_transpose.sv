@@ -2,7 +2,10 @@
 // next tile's rows go into the lines that those reads free, so the write direction alternates on every tile
 // and one array streams. Lines are freed in the read order of the tile before, which depends on its
 // rotation, so a read is mirrored when the two tiles share a rotation.
-module dpp_transpose (
+module dpp_transpose #(
+  parameter int BAND_MAX = 720,
+  localparam int WIDTH_BITS = $clog2(BAND_MAX + 1)
+) (
   input  logic         clk,
   input  logic         rst_sync_n,
   input  logic         scan_en,
@@ -13,7 +16,7 @@ module dpp_transpose (
   input  logic [255:0] pixel_data,
   input  logic         pixel_first,
   input  logic         pixel_rotate_270,
-  input  logic [9:0]   pixel_width,
+  input  logic [WIDTH_BITS-1:0] pixel_width,
   input  logic [11:0]  pixel_height,
 
   // Rotated lines to the rotation buffer
@@ -22,7 +25,7 @@ module dpp_transpose (
   output logic [255:0] fill_data,
   output logic [2:0]   fill_line,
   output logic         fill_frame_start,
-  output logic [9:0]   fill_width,
+  output logic [WIDTH_BITS-1:0] fill_width,
   output logic [11:0]  fill_height
 );
 
@@ -43,7 +46,7 @@ module dpp_transpose (
   logic        read_rotate_270;
   logic        read_mirror;
   logic        read_first;
-  logic [9:0]  read_width;
+  logic [WIDTH_BITS-1:0] read_width;
   logic [11:0] read_height;
   logic        read_taken;
 

@@ -3,11 +3,14 @@
 // last pixel kept aside, and new lines from the bank are gathered into words for the slots that the
 // sequencer names, so a macro sees at most one read and one write every four columns. The taps then go
 // through the multipliers, two adder levels, rounding and the clamps, beside the fields for the
-// horizontal filter.
+// horizontal filter. Lines longer than 1,024 pixels keep words 0 to 255 in the line buffers and the rest
+// in a line store beside each, which the vertical filter reads in place of the word register.
 module dpp_vfilter #(
   parameter int SIDE_WIDTH = 10,
   parameter int SIDE_EMIT = 6,
-  parameter int PRODUCT_STAGES = 3
+  parameter int PRODUCT_STAGES = 3,
+  parameter int BAND_MAX = 720,
+  localparam int WIDTH_BITS = $clog2(BAND_MAX + 1)
 ) (
   input  logic                  clk,
   input  logic                  rst_sync_n,
@@ -25,10 +28,10 @@ module dpp_vfilter #(
 
   // Slot from the sequencer
   input  logic                  inject,
-  input  logic [9:0]            column,
+  input  logic [WIDTH_BITS-1:0] column,
   input  logic                  buffer_read,
   input  logic [2:0]            buffer_read_mask,
-  input  logic [7:0]            buffer_read_address,
+  input  logic [WIDTH_BITS-3:0] buffer_read_address,
   input  logic                  buffer_write_a,
   input  logic                  buffer_write_b,
   input  logic [1:0]            buffer_slot_a,
@@ -128,12 +131,14 @@ module dpp_vfilter #(
   a_write_before_take: assert property (@(posedge clk) disable iff (!rst_sync_n)
     coef_take |-> !bus_write && !coef_write);
 
+  localparam int WORD_BITS = WIDTH_BITS - 2;
+
   // Slot, first stage
   logic                  slot_inject;
-  logic [9:0]            slot_column;
+  logic [WIDTH_BITS-1:0] slot_column;
   logic                  slot_read;
   logic [2:0]            slot_mask;
-  logic [7:0]            slot_address;
+  logic [WORD_BITS-1:0]  slot_address;
   logic                  slot_write_a;
   logic                  slot_write_b;
   logic [1:0]            slot_a;
@@ -170,7 +175,7 @@ module dpp_vfilter #(
 
   // Second stage: line-buffer pixels here, bank pixels from the rotation buffer
   logic                  gather_inject;
-  logic [9:0]            gather_column;
+  logic [WIDTH_BITS-1:0] gather_column;
   logic                  gather_write_a;
   logic                  gather_write_b;
   logic [1:0]            gather_a;
@@ -221,6 +226,24 @@ module dpp_vfilter #(
     gathered_b <= {pixel_b, gathered_b[95:32]};
   end
 
+  // Words 0 to 255 of a line are in its line buffer, and the line store holds the rest.
+  logic buffer_head_read;
+  logic slot_head_read;
+  logic slot_head_column;
+  logic gather_head_column;
+
+  if (BAND_MAX > 1024) begin : g_head
+    assign buffer_head_read = !buffer_read_address[WORD_BITS-1];
+    assign slot_head_read = !slot_address[WORD_BITS-1];
+    assign slot_head_column = !slot_column[WIDTH_BITS-1];
+    assign gather_head_column = !gather_column[WIDTH_BITS-1];
+  end else begin : g_head
+    assign buffer_head_read = 1'b1;
+    assign slot_head_read = 1'b1;
+    assign slot_head_column = 1'b1;
+    assign gather_head_column = 1'b1;
+  end
+
   // Line buffers
   logic [2:0]   buffer_ce;
   logic [2:0]   buffer_we;
@@ -250,11 +273,12 @@ module dpp_vfilter #(
     logic [31:0]  last;
     logic         pixel_clk;
     logic [31:0]  pixel;
+    logic [127:0] current;
 
     assign take_a = gather_write_a && gather_a == 2'(s);
     assign take_b = gather_write_b && gather_b == 2'(s);
-    assign buffer_reading[s] = pipe_en && slot_read && slot_mask[s];
-    assign buffer_writing[s] = pipe_en && word_end && (take_a || take_b);
+    assign buffer_reading[s] = pipe_en && slot_read && slot_mask[s] && slot_head_read;
+    assign buffer_writing[s] = pipe_en && word_end && (take_a || take_b) && gather_head_column;
     assign buffer_ce[s] = buffer_reading[s] || buffer_writing[s];
     assign buffer_we[s] = buffer_writing[s];
 
@@ -263,15 +287,16 @@ module dpp_vfilter #(
     logic read_next;
     logic write_next;
 
-    assign read_next = pipe_en ? buffer_read && buffer_read_mask[s] : slot_read && slot_mask[s];
-    assign write_next = pipe_en ? slot_inject && slot_column[1:0] == 2'd3
+    assign read_next = pipe_en ? buffer_read && buffer_read_mask[s] && buffer_head_read
+                               : slot_read && slot_mask[s] && slot_head_read;
+    assign write_next = pipe_en ? slot_inject && slot_column[1:0] == 2'd3 && slot_head_column
                                   && (slot_write_a && slot_a == 2'(s) || slot_write_b && slot_b == 2'(s))
-                                : word_end && (take_a || take_b);
+                                : word_end && (take_a || take_b) && gather_head_column;
 
     always_ff @(posedge clk) begin
       buffer_clock_enable[s] <= read_next || write_next;
     end
-    assign buffer_address[8*s +: 8] = buffer_writing[s] ? gather_column[9:2] : slot_address;
+    assign buffer_address[8*s +: 8] = buffer_writing[s] ? gather_column[9:2] : slot_address[7:0];
     assign buffer_wdata[128*s +: 128] = take_a ? {pixel_a, gathered_a} : {pixel_b, gathered_b};
 
     // Read data is kept on the edge after the read, whatever pipe_en does.
@@ -294,9 +319,45 @@ module dpp_vfilter #(
       word <= buffer_rdata[128*s +: 128];
     end
 
+    // Word of the column in the slot stage: the word register, or the line store's half registers for a
+    // word from 256 on
+    if (BAND_MAX > 1024) begin : g_tail
+      logic         slot_write;
+      logic [127:0] tail_word;
+
+      assign slot_write = slot_write_a && slot_a == 2'(s) || slot_write_b && slot_b == 2'(s);
+
+      dpp_line_store u_line_store (
+        .clk(clk),
+        .rst_sync_n(rst_sync_n),
+        .scan_en(scan_en),
+        .scan_mode(scan_mode),
+        .pipe_en(pipe_en),
+        .slot_inject(slot_inject),
+        .slot_phase(slot_column[1:0]),
+        .slot_word(slot_column[5:2]),
+        .slot_tail_word(slot_column[WIDTH_BITS-1]),
+        .slot_tail_slot(slot_column[WIDTH_BITS-1] || slot_column[WIDTH_BITS-2:2] == '1),
+        .slot_reads(slot_mask[s]),
+        .slot_read(slot_read && slot_mask[s] && !slot_head_read),
+        .slot_read_word(slot_address[3:0]),
+        .slot_write(slot_write),
+        .slot_write_a(slot_write_a && slot_a == 2'(s)),
+        .gather_inject(gather_inject),
+        .gather_phase(gather_column[1:0]),
+        .gathered_a(gathered_a[95:32]),
+        .gathered_b(gathered_b[95:32]),
+        .word(tail_word)
+      );
+
+      assign current = slot_column[WIDTH_BITS-1] ? tail_word : word;
+    end else begin : g_tail
+      assign current = word;
+    end
+
     // The next word lands on the edge after the third pixel, so the fourth is kept here.
     always_ff @(posedge last_clk) begin
-      last <= word[127:96];
+      last <= current[127:96];
     end
 
     dpp_clock_gate u_pixel_gate (
@@ -307,7 +368,7 @@ module dpp_vfilter #(
     );
 
     always_ff @(posedge pixel_clk) begin
-      pixel <= slot_column[1:0] == 2'd3 ? last : word[32*slot_column[1:0] +: 32];
+      pixel <= slot_column[1:0] == 2'd3 ? last : current[32*slot_column[1:0] +: 32];
     end
 
     assign line_pixel[s] = pixel;
@@ -514,8 +575,8 @@ module dpp_vfilter #(
 
   // Invariants: no macro read and written in one cycle, and no word of a slot written before this
   // pass has read it
-  logic [2:0] pass_reads;
-  logic [7:0] read_upto [3];
+  logic [2:0]           pass_reads;
+  logic [WORD_BITS-1:0] read_upto [3];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -537,7 +598,13 @@ module dpp_vfilter #(
 
   for (genvar s = 0; s < 3; s++) begin : g_check
     a_read_before_write: assert property (@(posedge clk) disable iff (!rst_sync_n)
-      buffer_writing[s] && pass_reads[s] |-> read_upto[s] >= gather_column[9:2]);
+      buffer_writing[s] && pass_reads[s] |-> read_upto[s] >= gather_column[WIDTH_BITS-1:2]);
+  end
+
+  // A tail word's read leaves the slot one column before a head word's would, on phase 1.
+  if (BAND_MAX > 1024) begin : g_tail_check
+    a_tail_read_ahead: assert property (@(posedge clk) disable iff (!rst_sync_n)
+      slot_read && slot_inject |-> slot_column[1:0] == (slot_head_read ? 2'd2 : 2'd1));
   end
 
   // No column is filtered with another frame's table: when the table is taken, no column at all is
