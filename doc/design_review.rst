@@ -538,3 +538,20 @@ half-word counts, and the tail schedule in enabled cycles. That included both ha
 and horizontal upscale, the last high half waiting across priming, a frame change and a reset, and no bank
 macro read and written in one cycle. It also found right the clamps of both parts, the port budgets, the
 skew share, the stage margin, the power estimate of about 72.4 mW, the rates and the base latency.
+
+The RTL of ``dpp1088`` changed the plan's hierarchy in one point, recorded as DR-72.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-72
+     - The plan's line store held both parts of a line buffer, the head as ``u_line_store[0:2].u_head`` and the tail. ``dpp`` at ``BAND_MAX`` 720 has no line store, so its head would sit in the other branch of the same generate. Synthesis gives every generate block a name scope of its own, so that head would lose release 2.2's path ``u_vfilter.u_line_ram[0:2]``, which the equivalence proof against release 2.2 and the scripts of ``dpp`` need
+     - minor
+     - The head stays ``u_line_ram[s]`` outside any generate block in both parts. The line store holds only the tail, its schedule and the two half registers, stands beside the head and exists only above 1,024 (:doc:`spec`, Memories of dpp1088)
+     - The equivalence proof of ``dpp`` against release 2.2

@@ -210,7 +210,7 @@ unused addresses read as 0 and ignore writes.
    * - 0x01
      - ``SRC_SIZE``
      - [9:0] ``width`` in ``dpp``, [10:0] ``width`` in ``dpp1088``, [27:16] ``height``
-     - 720 (``dpp``) or 1,088 (``dpp1088``), and 8
+     - 720 in ``dpp`` and 1,088 in ``dpp1088`` (the widest band), and 8
      - Band width ``W`` and frame height ``H`` of ``R`` in pixels. Both are multiples of 8, with ``H`` from 8 to 4088 and ``W`` from 8 to 720 in ``dpp`` (bit 10 is not part of the field, ignored on a write and read as 0) and from 8 to 1,088 in ``dpp1088``
    * - 0x02
      - ``OUT_SIZE``

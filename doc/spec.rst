@@ -983,11 +983,16 @@ Names
    * - Clock, modes, reset, port prefixes, ``HTAPS``, throughput figure
      - Those of ``dpp``, with ``HTAPS`` 6 and ``func`` at 0.868 ns
 
-The widths of columns, word addresses and their counters come from ``BAND_MAX``, and so does the number of
-256x256 in a bank, three at 720 and four at 1088. The line-store level, the tails, the half registers and
-the tail schedule are generated only when ``BAND_MAX`` is over 1,024. At 720, ``dpp`` therefore keeps
-release 2.2's registers and its line-buffer macros ``u_vfilter.u_line_ram[0:2]``, which the equivalence
-proof against release 2.2 and the scripts of ``dpp`` need.
+The widths of columns, word addresses and their counters come from ``BAND_MAX``, and so do the number of
+256x256 in a bank, three at 720 and four at 1088, and the reset value of the band width. The bank tails and
+the line stores (``dpp_line_store``, each with the tail of one line buffer, its schedule and two half
+registers) are generated only when ``BAND_MAX`` is over 1,024. At 720, ``dpp`` therefore keeps release
+2.2's registers and its line-buffer macros ``u_vfilter.u_line_ram[0:2]``, which the equivalence proof
+against release 2.2 and the scripts of ``dpp`` need.
+
+Synthesis gives every generate block a name scope of its own. A line-buffer head placed in the line store,
+or in any generate branch, would therefore be renamed in ``dpp`` at 720 as well. So the head stays
+``u_line_ram[s]`` in both parts, and the line store stands beside it in ``dpp1088`` only.
 
 Changes against release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1000,8 +1005,8 @@ Changes against release 2.2
      - Release 2.2 (``dpp``)
      - Release 3.0 (``dpp1088``)
    * - Band width ``W``
-     - 8 to 720, ``SRC_SIZE[9:0]``
-     - 8 to 1,088, ``SRC_SIZE[10:0]`` (:doc:`interface`, Registers)
+     - 8 to 720, ``SRC_SIZE[9:0]``, reset to 720
+     - 8 to 1,088, ``SRC_SIZE[10:0]``, reset to 1,088 (:doc:`interface`, Registers)
    * - Columns and words
      - 10-bit columns, up to 720 bank words a band and 180 line-buffer words a line
      - 11-bit columns, up to 1,088 bank words a band and 272 line-buffer words a line
@@ -1011,8 +1016,8 @@ Changes against release 2.2
        words 1,024 to 1,087
    * - Each line buffer
      - One ``fakeram_256x128``, four pixels a word
-     - A line store of a ``fakeram_256x128`` head for pixels 0 to 1,023 and a ``fakeram7_128x64`` tail for
-       pixels 1,024 to 1,087, two pixels a word, 32 of 128 words used
+     - The same ``fakeram_256x128``, the head, for pixels 0 to 1,023, and beside it a line store with a
+       ``fakeram7_128x64`` tail for pixels 1,024 to 1,087, two pixels a word, 32 of 128 words used
    * - Macros
      - 9, 20,971 um2
      - 16, 30,753 um2
@@ -1053,21 +1058,22 @@ Memories of dpp1088
    * - Instances
      - Macro
      - Holds
-   * - ``u_dpp.u_rotbuf.u_bank0_ram[0:3]``, ``u_dpp.u_rotbuf.u_bank1_ram[0:3]``
+   * - ``u_dpp.u_rotbuf.u_bank0_ram[0:3].u_macro``, ``u_dpp.u_rotbuf.u_bank1_ram[0:3].u_macro``
      - ``fakeram7_256x256``
      - Bank words 0 to 1,023, 256 a macro
-   * - ``u_dpp.u_rotbuf.u_bank0_tail``, ``u_dpp.u_rotbuf.u_bank1_tail``
+   * - ``u_dpp.u_rotbuf.g_bank[0].g_tail.u_tail.u_macro``, ``u_dpp.u_rotbuf.g_bank[1].g_tail.u_tail.u_macro``
      - ``fakeram7_64x256``
-     - Bank words 1,024 to 1,087, all 64 words
-   * - ``u_dpp.u_vfilter.u_line_store[0:2].u_head``
+     - Bank words 1,024 to 1,087, all 64 words (the bank's tail)
+   * - ``u_dpp.u_vfilter.u_line_ram[0:2].u_macro``
      - ``fakeram_256x128``
-     - Pixels 0 to 1,023 of one line, four a word
-   * - ``u_dpp.u_vfilter.u_line_store[0:2].u_tail``
+     - Pixels 0 to 1,023 of one line, four a word (the line buffer's head)
+   * - ``u_dpp.u_vfilter.g_slot[0:2].g_tail.u_line_store.u_tail.u_macro``
      - ``fakeram7_128x64``
-     - Pixels 1,024 to 1,087 of one line, two a word in words 0 to 31
+     - Pixels 1,024 to 1,087 of one line, two a word in words 0 to 31 (the line store's tail)
 
-The wrappers ``dpp_sram_64x256`` and ``dpp_sram_128x64`` hold the new macros as ``dpp_sram_256x256`` holds its
-own, and every macro has a clock gate from ``dpp_sram_clock_gate``. A tail therefore sees edges only around
+The names are those of the macro instances in the synthesized netlist. The wrappers ``dpp_sram_64x256``
+and ``dpp_sram_128x64`` hold the new macros as ``dpp_sram_256x256`` holds its own, and every macro has a
+clock gate from ``dpp_sram_clock_gate``. A tail therefore sees edges only around
 the last 64 columns of a line. The kit's behavioural models of the new macros OR a write into the old word
 like the other two, so the project's simulation models of both are in ``sim/`` beside the others and are named
 under each macro of the sign-off configuration. The wrappers hold the macros only, because a model in the
@@ -1089,22 +1095,25 @@ as in ``dpp`` (Memories), when bits 9:8 (tile bits 6:5) equal ``m``. While it is
 none of the four. This holds for the write enables and the read enables alike. Word 1,053 above is
 ``0b100_0001_1101``, so its write and its read enable the tail and not macro 0, although its bits 9:8 are 0.
 
-Each of the three line buffers is a line store (``dpp_line_store``), which holds a head and a tail. Word
-``w`` below 256 is word ``w`` of the head and reaches the vertical filter as a four-pixel word, as in
-release 2.2. Word ``w`` from 256 is two half-words of the tail, ``2(w - 256)`` with pixels 0 and 1 and
-``2(w - 256) + 1`` with pixels 2 and 3, and it reaches the filter as those two half-words, each in a
-register of its own loaded at its own edge (Tail schedule). A line of 1,088 pixels is 272 words, so the
-tail uses half-words 0 to 31. A band of 1,024 pixels or fewer lives in the heads, so the write-to-read
-distance at ``W`` = 8 is that of ``dpp``.
+Each of the three line buffers keeps release 2.2's macro as its head, and in ``dpp1088`` a line store
+(``dpp_line_store``) stands beside it in the vertical filter. The line store holds the tail, the tail
+schedule and the two half registers, and nothing of the head. Word ``w`` below 256 is word ``w`` of the
+head and reaches the vertical filter as a four-pixel word, as in release 2.2. Word ``w`` from 256 is two
+half-words of the tail, ``2(w - 256)`` with pixels 0 and 1 and ``2(w - 256) + 1`` with pixels 2 and 3,
+and it reaches the filter as those two half-words, each in a register of its own loaded at its own edge
+(Tail schedule). A line of 1,088 pixels is 272 words, so the tail uses half-words 0 to 31. A band of 1,024
+pixels or fewer lives in the heads, so the write-to-read distance at ``W`` = 8 is that of ``dpp``.
 
 Tail schedule
 ~~~~~~~~~~~~~
 
-In a pass the line store of line ``m - 3`` is read for the window and written with line ``m``, each word
+In a pass the line buffer of line ``m - 3`` is read for the window and written with line ``m``, each word
 after its read (Vertical passes). A head sees one read and one write in a slot of four columns, as release
 2.2's line buffer does. A tail slot needs two reads and two writes of the single-port tail, so the line
-store gives each column of the slot one access, chosen by the phase of the column in its first stage (the
-column's two low bits):
+store gives each column of the slot one access. The access is chosen by the phase of the column (its two
+low bits) in the vertical filter's second stage, the gather stage. Only there are both pixels of a
+half-word in the gathered register whatever gaps came between the columns, so the tail's write data needs
+one 2:1 mux, between the two new lines.
 
 .. list-table::
    :header-rows: 1
@@ -1117,35 +1126,53 @@ column's two low bits):
    * - 1
      - Read the low half of word ``w + 1``
    * - 2
-     - Write the low half of word ``w``, whose pixels 0 and 1 have been gathered by then
+     - Write the low half of word ``w``, whose pixels 0 and 1 are in the gathered register
    * - 3
      - Read the high half of word ``w + 1``
 
-The schedule keeps these rules, and assertions in the line store check each of them beside release 2.2's
-``a_read_write_apart`` and ``a_read_before_write``:
+The tails keep the rules below, and an assertion checks each of them beside release 2.2's
+``a_read_write_apart`` and ``a_read_before_write`` in the vertical filter. The assertions are in the line
+store unless another unit is named.
 
-* An access is made only in an enabled cycle with a column in the first stage. A stall or a cycle without
-  a column makes none, and the access waits with its column.
-* Two 64-bit half registers take the read data, each in the cycle after its read whatever ``pipe_en``
-  does then, as the read word of a head is taken.
-* The sequencer issues the read of a tail word one cycle ahead of a head word's, at phase 1 instead of 2.
-  The low half then lands one edge before a head word would and the high half one edge after, still ahead
-  of pixels 2 and 3, so the vertical filter sees every pixel at the same point of its pipe as from a head.
-* A half-word is read before it is written. The halves of word ``w + 1`` are read in slot ``w`` and written
-  in slots ``w + 1`` and ``w + 2``.
-* The high half of a line's last word has no later slot in its pass. It is written in the first slot of
-  the next pass, before any tail read of that pass, which comes no earlier than column 1,021 (phase 1 of
-  slot 255).
-* The tail's clock gate does not follow each access. For ``W`` over 1,024 it is open from the cycle in
-  which column 1,020 (phase 0 of slot 255) stands in the first stage through the last slot of the line,
-  because the first tail reads, the halves of word 256, are made in slot 255 at columns 1,021 and 1,023.
-  It is also open in the first slot of a pass while a last high half waits.
+.. list-table::
+   :header-rows: 1
+   :widths: 72 28
+
+   * - Rule
+     - Assertion
+   * - An access is registered as its column enters the gather stage and is made at the enabled edge that
+       moves that column on. A stall holds it unchanged with its column, and a cycle without a column makes
+       none.
+     - ``a_tail_schedule``, ``a_tail_access_enabled``
+   * - Two 64-bit half registers take the read data, each on the edge after its read whatever ``pipe_en``
+       does then, as the read word of a head is taken.
+     - ``a_half_captured``
+   * - The sequencer issues the read of a tail word at phase 1 instead of 2, one cycle ahead of a head
+       word's. The line store reads the low half with that column and the high half with the column of
+       phase 3.
+     - ``a_tail_read_ahead`` (vertical filter)
+   * - Apart from a line's last high half, a half-word is read in its pass before it is written. The
+       halves of word ``w + 1`` are read in slot ``w`` and written in slots ``w + 1`` and ``w + 2``.
+     - ``a_tail_read_before_write``
+   * - The high half of a line's last word has no later slot in its pass. It waits and is written with
+       column 0 of the next pass, before any tail read of that pass, which comes no earlier than column
+       1,021 (phase 1 of slot 255).
+     - ``a_high_half_first``
+   * - The tail's clock gate opens as column 1,020, the first of slot 255, enters the gather stage, because
+       the first tail reads, the halves of word 256, are made with columns 1,021 and 1,023. It stays open
+       through the rest of the line and the gap after it, until column 0 of the next pass enters the gather
+       stage, and through that column's cycles when a high half waits to be written with it. It opens only
+       in a pass that reads or writes that line.
+     - ``a_tail_gate_open``
+   * - A bank tail is never read and written in one cycle, as no other bank macro is.
+     - ``a_tail_read_write_apart`` (rotation buffer)
 
 The vertical filter takes pixel ``c`` of a line at the enabled edge that moves column ``c`` on from the
-first stage. It takes a head word's pixels as in ``dpp`` and each pixel of a tail word from the half
-register that holds it. The two halves of a tail word land two edges apart, so the filter never captures a
-tail word whole at one edge. Call edge ``c`` the end of the first cycle in which column ``c`` stands in the
-first stage. Each pixel of word ``w`` from 256 is then valid at the line store's output between these edges:
+first stage, one stage ahead of the tail's accesses. It takes a head word's pixels as in ``dpp`` and each
+pixel of a tail word from the half register that holds it. The two halves of a tail word land two edges
+apart, so the filter never captures a tail word whole at one edge. Call edge ``c`` the end of the first
+cycle in which column ``c`` stands in the first stage. With one column entering each clock, each pixel of
+word ``w`` from 256 is then valid at the line store's output between these edges:
 
 .. list-table::
    :header-rows: 1
@@ -1157,30 +1184,45 @@ first stage. Each pixel of word ``w`` from 256 is then valid at the line store's
      - Replaced at edge
    * - ``4w`` and ``4w + 1``
      - Low half
-     - ``4w - 2``
-     - ``4w + 2``
+     - ``4w - 1``
+     - ``4w + 3``
    * - ``4w + 2`` and ``4w + 3``
      - High half
-     - ``4w``
-     - ``4w + 4``
+     - ``4w + 1``
+     - ``4w + 5``
 
-Every pixel is taken strictly between its two edges, with or without stalls, because a read waits with its
-column and its data lands in the cycle after it. In the last slot of a line nothing is read, so the last
-word's halves stay until the next pass reads the tail.
+The low half lands at the edge where a head word would, and the high half two edges later. Each half is
+read with the column three ahead of its first pixel, and it is replaced by the read made with the column of
+its last pixel. Such a read leaves the gather stage no earlier than the edge after its column's pixel was
+taken, and its data lands on the next edge. Whatever stalls or gaps come between the columns, a half
+register is therefore loaded at least one edge before its first pixel is taken and replaced at least two
+edges after its last. In the last slot of a line nothing is read, so the last word's halves stay until the
+next pass reads the tail.
 
-For example, take a 2:1 pass at ``W`` = 1,088 in which line store 1 holds line ``m - 3`` and takes line
-``m``. Word 260 covers columns 1,040 to 1,043 and is tail half-words 8 and 9. With one column entering each
-clock, the tail sees this:
+For example, take a 2:1 pass at ``W`` = 1,088 in which line buffer 1 holds line ``m - 3`` and takes line
+``m``. Word 260 covers columns 1,040 to 1,043 and is tail half-words 8 and 9. With one column entering
+each clock, column ``c`` stands in the gather stage while column ``c + 1`` stands in the first stage, so
+that cycle ends at edge ``c + 1``. The tail sees this:
 
 .. list-table::
    :header-rows: 1
    :widths: 14 8 26 30 22
 
-   * - Column in the first stage
+   * - Column in the gather stage
      - Phase
      - Tail access
      - Half-word and pixels
      - Half register loaded at the end of the cycle
+   * - 1,037
+     - 1
+     - Read, low half of word 260
+     - 8, pixels 1,040 and 1,041 of line ``m - 3``
+     -
+   * - 1,038
+     - 2
+     - Write, low half of word 259
+     - 6, pixels 1,036 and 1,037 of line ``m``
+     - Low, with half-word 8
    * - 1,039
      - 3
      - Read, high half of word 260
@@ -1213,22 +1255,25 @@ clock, the tail sees this:
      - High, with half-word 11
 
 The filter takes pixels 1,040 and 1,041 of line ``m - 3`` from the low half register, which holds half-word 8
-from edge 1,038 to edge 1,042, and pixels 1,042 and 1,043 from the high half register, which holds half-word 9
-from edge 1,040 to edge 1,044. At edge 1,039, where a head word would land, the high register still holds
+from edge 1,039 to edge 1,043, and pixels 1,042 and 1,043 from the high half register, which holds half-word
+9 from edge 1,041 to edge 1,045. At edge 1,039, where a head word would land, the high register still holds
 half-word 7, so a capture of the whole word there would take pixels 1,038 and 1,039 in place of 1,042 and
-1,043. Half-word 8 is read at column 1,037 and overwritten at 1,042, and half-word 9 is read at 1,039 and
-overwritten at 1,044. If ``pipe_en`` is low while column 1,041 stands in the first stage, the read of
-half-word 10 waits with it and is made in the first enabled cycle, and the low half register takes the data in
-the cycle after, whether or not ``pipe_en`` has fallen again. In the last slot of the line (word 271, columns
-1,084 to 1,087) there is no word 272 to read, and half-word 31 waits for the next pass.
+1,043. Half-word 8 is read with column 1,037 and overwritten with column 1,042, and half-word 9 is read with
+column 1,039 and overwritten with column 1,044. The write with column 1,042 takes pixels 1,040 and 1,041 of
+line ``m`` from the gathered register, which still holds them if a stall or a gap came between columns
+1,041 and 1,042. If ``pipe_en`` is low while column 1,041 stands in the gather stage, the read of
+half-word 10 waits with it and is made in the first enabled cycle, and the low half register takes the data
+in the cycle after, whether or not ``pipe_en`` has fallen again. In the last slot of the line (word 271,
+columns 1,084 to 1,087) there is no word 272 to read, and half-word 31 is written with column 0 of the next
+pass.
 
 Floorplan of dpp1088
 ~~~~~~~~~~~~~~~~~~~~
 
 The columns keep the order of ``dpp`` from west to east, and the bank columns set the height. Four 256x256
 stacked 0.48 um apart are 4 x 84 + 3 x 0.48 = 337.4 um. A column of five would be 421.9 um, which is why each
-bank has a tail instead of a fifth 256x256. The line stores stand in one column, each tail stacked next to
-its head, 3 x 84 + 3 x 21.6 + 5 x 0.48 = 319.2 um.
+bank has a tail instead of a fifth 256x256. The line buffers stand in one column, each head with its
+line-store tail stacked next to it, 3 x 84 + 3 x 21.6 + 5 x 0.48 = 319.2 um.
 
 The outline is derived as for ``dpp``. The sixteen macros take 8 x 2,793.0 + 2 x 1,556.1 + 3 x 1,404.5 +
 3 x 361.2 = 30,753 um2. Until the first synthesis we take release 2.1's standard cells besides the taps,
@@ -1243,7 +1288,7 @@ estimate):
      - Core (um)
      - Die (um)
      - Above and below a bank column
-     - Above and below the line stores
+     - Above and below the line-buffer column
    * - 1.6:1
      - 216.7 x 346.7
      - 218.9 x 348.8
@@ -1276,7 +1321,8 @@ frozen design's own standard-cell area, as for ``dpp``.
      - Bank 1's tail in R0 with its pins facing west, and bank 1's registers between it and bank 1.
        Serializers, sequencer, vertical and horizontal filters with their coefficient tables
    * - 180 to 197
-     - Line stores in R0 with pins facing west, three heads in one column, each with its tail next to it
+     - Line buffers in R0 with pins facing west, the three heads in one column, each with its line-store
+       tail next to it
    * - 197 to 209
      - Layer FIFO, blend, base and output skids
 
@@ -1302,12 +1348,12 @@ towards the die's edges. The grid's M5 and M6 straps reach the new macros' M4 ra
 others.
 
 The macro clock branches follow the rule of ``dpp`` (Clocking), one branch for each column of macros, but
-a bank column now holds four macros, with clock pins 84.48 um apart, and the line-store column six, with
+a bank column now holds four macros, with clock pins 84.48 um apart, and the line-buffer column six, with
 pin gaps alternating between 22.08 and 84.48 um over 235.2 um. No macro stands in the middle of either, so
 the column buffer is placed at the middle of the column's span of clock pins, which in a bank column lies
 between the second and third macro. The branch hangs on the ungated tree net that brings all four or six
 pins nearest the aim of ``dpp``, and the buffer and the gates are sized to trim every pin to it. The
-line-store tails stand in the line-store column and share its branch. Only the two bank tails stand apart
+line-store tails stand in the line-buffer column and share its branch. Only the two bank tails stand apart
 from their columns, so each gets a branch of its own. The clock record of the layout gives the arrival
 spread measured on each branch.
 
