@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Equivalence of a netlist with the RTL: tools/equiv.sh FOLDER NETLIST STAGES RTL_FILES..
+# Equivalence of a netlist with the RTL: tools/equiv.sh FOLDER TOP "MACROS" NETLIST STAGES RTL_FILES..
 set -euo pipefail
 
 folder=$1
-netlist=$2
-stages=$3
-shift 3
+top=$2
+macros=$3
+netlist=$4
+stages=$5
+shift 5
 tools_dir=$(cd "$(dirname "$0")" && pwd)
 nldm=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
@@ -17,8 +19,12 @@ mkdir -p "$work/in"
 
 # Reference: the RTL as word-level cells, without scan_out, which the RTL ties low and the layout
 # drives from the chains. The netlist comes without it too.
-"${GATESYN:-gatesyn}" ref --top dpp --lib "$nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
-    --lib "$nldm/fakeram7_256x256.lib" --lib "$nldm/fakeram_256x128.lib" --remove-port scan_out \
+macro_libraries=()
+for macro in $macros; do
+    macro_libraries+=(--lib "$nldm/$macro.lib")
+done
+"${GATESYN:-gatesyn}" ref --top "$top" --lib "$nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+    "${macro_libraries[@]}" --remove-port scan_out \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" "$@" > "$work/reference.log" 2>&1 \
     || { tail -5 "$work/reference.log"; exit 1; }
 cp "$netlist" "$work/in/placed.v"
@@ -32,8 +38,10 @@ for vt in LVT RVT SLVT; do
         libraries+="${libraries:+, }'$file'"
     done
 done
-libraries+=", '$nldm/fakeram7_256x256.lib', '$nldm/fakeram_256x128.lib'"
-sed "s|@LIBERTY@|$libraries|" "$tools_dir/equiv.yaml" > "$work/job.yaml"
+for macro in $macros; do
+    libraries+=", '$nldm/$macro.lib'"
+done
+sed -e "s|@LIBERTY@|$libraries|" -e "s|@TOP@|$top|" "$tools_dir/equiv.yaml" > "$work/job.yaml"
 
 # Only exit 0 is a proof. 1 is a difference, and 2 to 5 mean no answer.
 cd "$work"

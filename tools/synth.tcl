@@ -1,4 +1,4 @@
-# gatesyn script for dpp: gatesyn tools/synth.tcl ?design.json|files.f? ?outdir?
+# gatesyn script for dpp and dpp1088: gatesyn tools/synth.tcl ?design.json|files.f? ?outdir?
 
 set design [expr {[llength $argv] > 0 ? [lindex $argv 0] : "design.json"}]
 set out [expr {[llength $argv] > 1 ? [lindex $argv 1] : "build/synth"}]
@@ -8,7 +8,13 @@ file mkdir $out
 set fh [open $design]
 set text [read $fh]
 close $fh
+set macros {fakeram7_256x256 fakeram_256x128}
+set constraints {constraints/dpp.sdc}
 if {[file extension $design] eq ".json"} {
+    # The flow's constraints, taken before the nested objects are cut
+    if {[regexp {"flow"\s*:\s*\{([^{}]*)\}} $text -> flow] && [regexp {"sdc"\s*:\s*\[([^\]]*)\]} $flow -> listed]} {
+        set constraints [regexp -all -inline {[^",\s]+} $listed]
+    }
     # Keys of the top level only: nested objects such as the bench's are cut out first.
     set body [string range $text [string first "\{" $text]+1 [string last "\}" $text]-1]
     while {[regsub -all {\{[^{}]*\}} $body {} body]} {}
@@ -23,6 +29,9 @@ if {[file extension $design] eq ".json"} {
     if {[regexp {"inc"\s*:\s*\[([^\]]*)\]} $body -> listed]} {
         set includes [regexp -all -inline {[^",\s]+} $listed]
     }
+    if {[regexp {"macros"\s*:\s*\[([^\]]*)\]} $body -> listed]} {
+        set macros [regexp -all -inline {[^",\s]+} $listed]
+    }
 } else {
     set top dpp
     set sources [regexp -all -inline {\S+} [regsub -all -line {#.*$} $text {}]]
@@ -34,7 +43,7 @@ if {![llength $sources]} {
 
 set_thread_count 8
 
-# Libraries: slow corner (SS, 0.63 V, 100 C), LVT first, fakeram views last
+# Libraries: slow corner (SS, 0.63 V, 100 C), LVT first, the design's fakeram views last
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
@@ -43,13 +52,17 @@ foreach vt {LVT RVT SLVT} {
     }
     read_liberty [glob $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
 }
-read_liberty $nldm/fakeram7_256x256.lib $nldm/fakeram_256x128.lib
+foreach macro $macros {
+    read_liberty $nldm/$macro.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x256.lef $platform/lef/fakeram_256x128.lef
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
 flow_source $platform/setRC.tcl
 
 # Cells
@@ -71,7 +84,9 @@ foreach folder $includes {
 }
 set_reset_inputs rst_n
 read_rtl -top $top {*}$include_args $sources
-read_sdc -read_dir /opt/signoff constraints/dpp.sdc
+foreach constraint $constraints {
+    read_sdc -read_dir /opt/signoff $constraint
+}
 
 synthesize -stages $out/stages
 

@@ -11,10 +11,11 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version)
 # Synthesis: $(SYNTH) DESIGN_JSON OUT_DIR
 SYNTH = $(GATESYN) tools/synth.tcl
 
-# Layout: the flow's make, with laypnr in place of openroad and results under build/flow.
+# Layout: the flow's make, with laypnr in place of openroad, on the design's settings (FLOW_CONFIG) with
+# results under FLOW_OUT, both of which the Makefile sets for each design.
 # laypnr's tree builder spends skew on setup slack unless -max_skew bounds it. CTS_ARGS replaces the
 # flow's own tree options, so the buffer list is given again, as one list; both values come from
-# flow/config.mk.
+# flow/common.mk.
 LAYPNR_CTS_ARGS = -buf_list {$$(CTS_BUF_LIST)} -max_skew $$(DPP_CLOCK_SKEW)
 # laypnr's hold repair also pads ends that meet the margin narrowly. -hold_missed_only stops that in the
 # repair after the tree, at global route and in the ECO round, which the flow's scripts call with
@@ -27,7 +28,7 @@ LAYPNR_HOLD_ARGS = -hold_missed_only
 # keeps its own 15 ps margin on the extracted wires.
 LAYPNR_POST_CTS_ARGS = $(LAYPNR_HOLD_ARGS) -skip_last_gasp
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath build/flow) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_OUT)) \
 	OPENROAD_EXE=$(LAYPNR) CTS_ARGS='$(LAYPNR_CTS_ARGS)' HOLD_REPAIR_ARGS='$(LAYPNR_HOLD_ARGS)' \
 	POST_CTS_REPAIR_ARGS='$(LAYPNR_POST_CTS_ARGS)'
 
@@ -52,6 +53,6 @@ SIM_GATES = $(SIM_LIST) -nospecify
 # lists the scope's nets and the ports of its macros, never the pins of a kit cell.
 SIM_ACTIVITY = --activity $(1) --activity-scope $(2)
 
-# Equivalence with the RTL: $(EQUIV) FOLDER NETLIST STAGES RTL_FILES, where STAGES is the folder of
-# synthesis stages that guides the proof
+# Equivalence with the RTL: $(EQUIV) FOLDER TOP 'MACROS' NETLIST STAGES RTL_FILES, where STAGES is the
+# folder of synthesis stages that guides the proof
 EQUIV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh
