@@ -1,28 +1,57 @@
-# dpp: synthesis and layout stages
+# dpp1088 and dpp: synthesis and layout stages. DESIGN picks the design, dpp1088 (release 3.0) unless
+# given, or dpp, the phone part, which keeps its folders under build/ from the releases before.
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-include tools/tools.mk
-
+# compare-release compares dpp with its earlier releases, so it takes dpp unless DESIGN is given.
+ifneq ($(filter compare-release,$(MAKECMDGOALS)),)
+DESIGN ?= dpp
+endif
+DESIGN ?= dpp1088
+ifeq ($(DESIGN),dpp)
+DESIGN_JSON ?= design.json
+WORK := build
 SYNTH_OUT := build/synth
 FLOW_OUT := build/flow
-RESULTS := $(FLOW_OUT)/results/asap7/dpp/base
-REPORTS := $(FLOW_OUT)/reports/asap7/dpp/base
-LOGS := $(FLOW_OUT)/logs/asap7/dpp/base
-STAMPS := build/stamps
-ECO_RESULTS := $(FLOW_OUT)/results/asap7/dpp/eco
-FINAL := $(FLOW_OUT)/final
+FINAL = $(FLOW_OUT)/final
 HANDOFF := build/handoff
+STAMPS := build/stamps
+COLUMNS := flow/dpp/columns.json
+else ifeq ($(DESIGN),dpp1088)
+DESIGN_JSON ?= designs/dpp1088.json
+WORK := build/dpp1088
+SYNTH_OUT := build/dpp1088/synth
+FLOW_OUT := build/dpp1088/flow
+FINAL = build/dpp1088/final
+HANDOFF := build/dpp1088/handoff
+STAMPS := build/dpp1088/stamps
+COLUMNS := flow/dpp1088/columns.json
+else
+$(error DESIGN is dpp1088 or dpp, not $(DESIGN))
+endif
 
-DESIGN_JSON ?= design.json
+# The flow's settings and constraints, as the design's description names them
+FLOW_CONFIG := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["flow"]["config"])')
+CONSTRAINTS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["flow"]["sdc"]))')
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+
+include tools/tools.mk
+
+RESULTS := $(FLOW_OUT)/results/asap7/$(DESIGN)/base
+REPORTS := $(FLOW_OUT)/reports/asap7/$(DESIGN)/base
+LOGS := $(FLOW_OUT)/logs/asap7/$(DESIGN)/base
+ECO_RESULTS := $(FLOW_OUT)/results/asap7/$(DESIGN)/eco
+
 DESIGN_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
+# The bench's defines choose its top (DPP1088 for dpp1088), so every run of the bench takes them.
+BENCH_DEFINES = $(addprefix +define+,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", [])))'))
 
 .PHONY: synth floorplan place grt cts global-route route final eco handoff ci-flow FORCE
 .DELETE_ON_ERROR:
 
-synth: $(SYNTH_OUT)/dpp.v
+synth: $(SYNTH_OUT)/$(DESIGN).v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
 grt: $(REPORTS)/trial_route_congestion.png
@@ -30,14 +59,15 @@ cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
-eco: $(FINAL)/dpp.gds
-handoff: $(HANDOFF)/dpp.lef
+eco: $(FINAL)/$(DESIGN).gds
+handoff: $(HANDOFF)/$(DESIGN).lef
 
 # Stage inputs. A stamp holds the hash of their content and changes only with it, so a fresh
 # checkout, which dates every file anew, redoes nothing. Each stage's stamp covers the stage before.
-INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/dpp.sdc
-INPUTS_floorplan = $(SYNTH_OUT)/dpp.v constraints/dpp.sdc flow/config.mk flow/outline.py flow/pre_floorplan.tcl \
-	flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)
+INPUTS_floorplan = $(SYNTH_OUT)/$(DESIGN).v $(CONSTRAINTS) $(FLOW_CONFIG) flow/common.mk $(COLUMNS) flow/columns.py \
+	flow/columns.tcl flow/outline.py flow/pre_floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+	flow/tapcell.tcl flow/pdn.tcl
 INPUTS_place = $(STAMPS)/floorplan.hash flow/pre_global_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
 	flow/post_place.tcl flow/place_report.tcl flow/spares.tcl flow/spare_check.tcl \
 	flow/pre_resize.tcl flow/post_resize.tcl flow/resize_count.tcl
@@ -57,7 +87,7 @@ $(STAMPS)/%.hash: FORCE
 	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(INPUTS_$*); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
-$(STAMPS)/floorplan.hash: $(SYNTH_OUT)/dpp.v
+$(STAMPS)/floorplan.hash: $(SYNTH_OUT)/$(DESIGN).v
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb
 $(STAMPS)/grt.hash: $(RESULTS)/3_place.def
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.def
@@ -65,10 +95,10 @@ $(STAMPS)/global_route.hash: $(RESULTS)/4_cts.odb
 $(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb
 $(STAMPS)/final.hash: $(RESULTS)/5_route.odb
 $(STAMPS)/eco.hash: $(RESULTS)/6_final.gds
-$(STAMPS)/handoff.hash: $(FINAL)/dpp.gds
+$(STAMPS)/handoff.hash: $(FINAL)/$(DESIGN).gds
 
 # Synthesis
-$(SYNTH_OUT)/dpp.v: $(STAMPS)/synth.hash
+$(SYNTH_OUT)/$(DESIGN).v: $(STAMPS)/synth.hash
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
 	mkdir -p $(SYNTH_OUT)
 	$(SYNTH) $(DESIGN_JSON) $(SYNTH_OUT) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
@@ -89,7 +119,7 @@ $(RESULTS)/3_place.def: $(STAMPS)/place.hash
 # Trial global route from the placement, and pictures of both
 $(REPORTS)/trial_route_congestion.png: $(STAMPS)/grt.hash
 	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/trial_route.tcl) RUN_LOG_NAME_STEM=5_trial_route
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$(REPORTS)/place.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$(REPORTS)/place.png MACROS='$(MACROS)' \
 		openroad -no_splash -exit scripts/layout_images.tcl > $(LOGS)/place_image.log 2>&1
 	klayout -zz -r scripts/congestion_map.py -rd gcells=$(REPORTS)/trial_route_gcells.tsv \
 		-rd def_file=$(RESULTS)/3_place.def -rd image=$@
@@ -103,7 +133,21 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.hash
 	$(FLOW_MAKE) do-grt
 	klayout -zz -r scripts/congestion_map.py -rd gcells=$(REPORTS)/global_route_gcells.tsv \
 		-rd def_file=$(RESULTS)/3_place.def -rd image=$(REPORTS)/global_route_congestion.png
-	cp $(REPORTS)/global_route_congestion.png build/global_route_congestion.png
+	cp $(REPORTS)/global_route_congestion.png $(WORK)/global_route_congestion.png
+
+# Detailed-route trial of the global route, with the router's violations after each pass by place: at
+# each macro's pin face, over the macros and elsewhere. It leaves the flow's own results as they are.
+ROUTE_TRIAL_OUT := $(WORK)/route_trial
+
+.PHONY: route-trial
+route-trial: $(RESULTS)/5_1_grt.odb
+	rm -rf $(ROUTE_TRIAL_OUT)
+	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/route_trial.tcl) RUN_LOG_NAME_STEM=5_route_trial \
+		TRIAL_DIR=$(abspath $(ROUTE_TRIAL_OUT)) > /dev/null
+	@grep -E "Number of violations" $(LOGS)/5_route_trial.log | head -n 1
+	@for report in $$(ls $(ROUTE_TRIAL_OUT)/route_drc.rpt-*.rpt | sort -t- -k2 -n) $(ROUTE_TRIAL_OUT)/route_drc.rpt; do \
+		python3 scripts/route_violations.py $(ROUTE_TRIAL_OUT)/route_trial.def $$report --columns $(COLUMNS) || exit 1; \
+	done
 
 # Detailed route and filler cells
 $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
@@ -116,19 +160,19 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.hash
 
 # ECO round on the routed design, then its final report, DEF and GDS as the flow variant eco. These are
 # the final files that the sign-off run reads.
-$(FINAL)/dpp.gds: $(STAMPS)/eco.hash
+$(FINAL)/$(DESIGN).gds: $(STAMPS)/eco.hash
 	$(FLOW_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
 		ROUTED_DIR=$(abspath $(RESULTS))
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 	mkdir -p $(FINAL)
-	cp $(ECO_RESULTS)/6_final.def $(FINAL)/dpp.def
-	cp $(ECO_RESULTS)/6_final.v $(FINAL)/dpp.v
-	cp $(ECO_RESULTS)/6_final.spef $(FINAL)/dpp.spef
+	cp $(ECO_RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.v $(FINAL)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.spef $(FINAL)/$(DESIGN).spef
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 # Hand-off views: GDS, abstract, timing models at SS, TT and FF, netlist, parasitics and constraints.
 # ASAP7 has one set of extraction rules, so the parasitics of every corner are the same extraction.
-$(HANDOFF)/dpp.lef: $(STAMPS)/handoff.hash
+$(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff.hash
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for corner in SS TT FF; do \
@@ -136,16 +180,16 @@ $(HANDOFF)/dpp.lef: $(STAMPS)/handoff.hash
 			VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(HANDOFF)) LAYOUT=$(abspath $(ECO_RESULTS)/6_final.odb) \
 			SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) > /dev/null || exit 1; \
 	done
-	cp $(FINAL)/dpp.gds $(FINAL)/dpp.v $(HANDOFF)/
-	for corner in SS TT FF; do cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/dpp_$$corner.spef; done
+	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(HANDOFF)/
+	for corner in SS TT FF; do cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN)_$$corner.spef; done
 	ls -l $(HANDOFF)
 
 # The abstract and the timing models are committed in views/, and the sign-off run compares them with
 # the ones just built. After a layout change, make views and commit what it copies.
-COMMITTED_VIEWS := $(addprefix views/,dpp.lef dpp_SS.lib dpp_TT.lib dpp_FF.lib)
+COMMITTED_VIEWS := $(addprefix views/$(DESIGN),.lef _SS.lib _TT.lib _FF.lib)
 
 .PHONY: views
-views: $(HANDOFF)/dpp.lef
+views: $(HANDOFF)/$(DESIGN).lef
 	mkdir -p views
 	cp $(addprefix $(HANDOFF)/,$(notdir $(COMMITTED_VIEWS))) views/
 
@@ -158,9 +202,9 @@ views: $(HANDOFF)/dpp.lef
 # signoff run build/metal_eco/dpp.toml. make metal-eco-estimate stops before routing, with the timing of
 # the rewired pins on wires estimated from the placement.
 METAL_ECO_EDITS ?=
-METAL_ECO_BASE_CHECK ?= python3 scripts/base_digest.py check $(FINAL)/dpp.def $(FINAL)/dpp.gds $(BASE_DIGEST)
-METAL_ECO_RESULTS := $(FLOW_OUT)/results/asap7/dpp/metal_eco
-METAL_ECO_REPORTS := $(FLOW_OUT)/reports/asap7/dpp/metal_eco
+METAL_ECO_BASE_CHECK ?= python3 scripts/base_digest.py check $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(BASE_DIGEST)
+METAL_ECO_RESULTS := $(FLOW_OUT)/results/asap7/$(DESIGN)/metal_eco
+METAL_ECO_REPORTS := $(FLOW_OUT)/reports/asap7/$(DESIGN)/metal_eco
 METAL_ECO_OUT := build/metal_eco
 METAL_ECO_KEEP := base_layers,ports,pins,pin_order,outline
 METAL_ECO_RUN = $(FLOW_RUN) FLOW_VARIANT=metal_eco RUN_SCRIPT=$(abspath flow/metal_eco.tcl) \
@@ -172,7 +216,7 @@ metal-eco-base:
 	@test -n "$(METAL_ECO_EDITS)" || { echo "give the edits: make metal-eco METAL_ECO_EDITS=FILE"; exit 1; }
 	@test -f "$(METAL_ECO_EDITS)" || { echo "no edit file $(METAL_ECO_EDITS)"; exit 1; }
 	$(METAL_ECO_BASE_CHECK)
-	cmp $(FINAL)/dpp.def $(ECO_RESULTS)/6_final.def
+	cmp $(FINAL)/$(DESIGN).def $(ECO_RESULTS)/6_final.def
 
 metal-eco-estimate: metal-eco-base
 	$(METAL_ECO_RUN) DRY_RUN=1
@@ -186,16 +230,16 @@ metal-eco: metal-eco-base
 	cp $(METAL_ECO_RESULTS)/6_final.v $(METAL_ECO_OUT)/dpp.v
 	cp $(METAL_ECO_RESULTS)/6_final.spef $(METAL_ECO_OUT)/dpp.spef
 	cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_OUT)/dpp.gds
-	python3 scripts/wiring_compare.py $(FINAL)/dpp.def $(METAL_ECO_OUT)/dpp.def --lef $(TECH_LEF) \
+	python3 scripts/wiring_compare.py $(FINAL)/$(DESIGN).def $(METAL_ECO_OUT)/dpp.def --lef $(TECH_LEF) \
 		--edited $(METAL_ECO_RESULTS)/metal_eco_nets.txt --report $(METAL_ECO_OUT)/wiring.txt
 	python3 scripts/eco_signoff_config.py $(SIGNOFF_CONFIG) $(METAL_ECO_OUT)/dpp.toml \
-		--def $(METAL_ECO_OUT)/dpp.def --gds $(METAL_ECO_OUT)/dpp.gds --start $(FINAL)/dpp.def --keep $(METAL_ECO_KEEP)
+		--def $(METAL_ECO_OUT)/dpp.def --gds $(METAL_ECO_OUT)/dpp.gds --start $(FINAL)/$(DESIGN).def --keep $(METAL_ECO_KEEP)
 	signoff validate $(METAL_ECO_OUT)/dpp.toml
 
 # The abstract against release 2.0's, which make release-2.0 rebuilds: size, and along each edge the pins'
 # names, order and places. LEF_EARLIER=build/r12/views/dpp.lef compares with release 1.2's.
 LEF_EARLIER ?= $(R20_TREE)/views/dpp.lef
-LEF_CURRENT ?= views/dpp.lef
+LEF_CURRENT ?= views/$(DESIGN).lef
 
 .PHONY: lef-compare
 lef-compare:
@@ -206,10 +250,10 @@ lef-compare:
 # abstract placed in a small top, and at each corner the timing model in that top against the final
 # netlist with the sign-off run's parasitics (CORNER in the name stands for SS, TT or FF).
 # HANDOFF_VIEWS=build/handoff checks the views just built.
-HANDOFF_CHECK_OUT := build/handoff_check
+HANDOFF_CHECK_OUT := $(WORK)/handoff_check
 HANDOFF_VIEWS ?= views
-HANDOFF_NETLIST ?= $(FINAL)/dpp.v
-HANDOFF_SPEF ?= build/signoff/dpp/parasitics/CORNER.spef
+HANDOFF_NETLIST ?= $(FINAL)/$(DESIGN).v
+HANDOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/CORNER.spef
 HANDOFF_TOP = $(abspath tests/cases/handoff/dpp_top.v)
 # Largest difference at any stream port, in ps. The models are written from the flow's extraction and
 # match the netlist on it within 1 ps, and against the sign-off extraction the tile inputs differ by up
@@ -222,13 +266,13 @@ handoff-check:
 	@mkdir -p $(HANDOFF_CHECK_OUT)
 	@status=0; \
 	$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/abstract_check.tcl) RUN_LOG_NAME_STEM=abstract \
-		LOG_DIR=$(abspath $(HANDOFF_CHECK_OUT)) ABSTRACT=$(abspath $(HANDOFF_VIEWS)/dpp.lef) \
+		LOG_DIR=$(abspath $(HANDOFF_CHECK_OUT)) ABSTRACT=$(abspath $(HANDOFF_VIEWS)/$(DESIGN).lef) \
 		TOP_NETLIST=$(HANDOFF_TOP) > /dev/null 2>&1 || status=1; \
 	grep -E '^(abstract_check.tcl|Error)' $(HANDOFF_CHECK_OUT)/abstract.log; \
 	for corner in SS TT FF; do \
 		$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/port_timing.tcl) RUN_LOG_NAME_STEM=model_$$corner \
 			LOG_DIR=$(abspath $(HANDOFF_CHECK_OUT)) TIMING_CORNER=$$corner PORT_SDC=$(abspath tests/cases/handoff/ports.sdc) \
-			MODEL=$(abspath $(HANDOFF_VIEWS))/dpp_$$corner.lib ABSTRACT=$(abspath $(HANDOFF_VIEWS)/dpp.lef) \
+			MODEL=$(abspath $(HANDOFF_VIEWS))/$(DESIGN)_$$corner.lib ABSTRACT=$(abspath $(HANDOFF_VIEWS)/$(DESIGN).lef) \
 			TOP_NETLIST=$(HANDOFF_TOP) TABLE=$(abspath $(HANDOFF_CHECK_OUT))/model_$$corner.tsv > /dev/null 2>&1 || status=1; \
 		$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/port_timing.tcl) RUN_LOG_NAME_STEM=block_$$corner \
 			LOG_DIR=$(abspath $(HANDOFF_CHECK_OUT)) TIMING_CORNER=$$corner PORT_SDC=$(abspath tests/cases/handoff/ports.sdc) \
@@ -241,43 +285,46 @@ handoff-check:
 
 # Pictures of the final layout: the floorplan as built from the DEF for the README, and the routing from
 # the GDS for doc/. They read FINAL as it stands and build nothing, so FINAL can name another layout.
-FLOORPLAN_PICTURE := doc/images/dpp_floorplan.png
-ROUTED_PICTURE := doc/images/dpp_routed.png
+FLOORPLAN_PICTURE := doc/images/$(DESIGN)_floorplan.png
+ROUTED_PICTURE := doc/images/$(DESIGN)_routed.png
 
 .PHONY: picture
 picture:
 	@mkdir -p $(dir $(FLOORPLAN_PICTURE))
-	python3 scripts/floorplan_picture.py --def $(FINAL)/dpp.def --image $(FLOORPLAN_PICTURE) --width 480
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL)/dpp.gds -rd image=$(ROUTED_PICTURE) -rd width=800
+	python3 scripts/floorplan_picture.py --def $(FINAL)/$(DESIGN).def --columns $(COLUMNS) --image $(FLOORPLAN_PICTURE) --width 480
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FINAL)/$(DESIGN).gds -rd image=$(ROUTED_PICTURE) -rd width=800
 	@for image in $(FLOORPLAN_PICTURE) $(ROUTED_PICTURE); do \
 		test $$(stat -c %s $$image) -lt 300000 || { echo "$$image is 300 KB or more"; rm $$image; exit 1; }; \
 	done
 
 # The floorplan with the spare islands coloured by unit, from DEF as it stands
-SPARE_PICTURE := doc/images/dpp_spares.png
+SPARE_PICTURE := doc/images/$(DESIGN)_spares.png
 
 .PHONY: spare-picture
 spare-picture:
 	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
 	@mkdir -p $(dir $(SPARE_PICTURE))
-	python3 scripts/spare_picture.py --def $(DEF) --image $(SPARE_PICTURE) --width 480
+	python3 scripts/spare_picture.py --def $(DEF) --columns $(COLUMNS) --image $(SPARE_PICTURE) --width 480
 	@test $$(stat -c %s $(SPARE_PICTURE)) -lt 300000 || { echo "$(SPARE_PICTURE) is 300 KB or more"; rm $(SPARE_PICTURE); exit 1; }
 
 # Where the SRAM clock gates, their column buffers and their enable registers stand in the final layout
-GATE_PICTURE := doc/images/dpp_gates.png
+GATE_PICTURE := doc/images/$(DESIGN)_gates.png
 
 .PHONY: gate-picture
 gate-picture:
-	python3 scripts/gate_picture.py --def $(FINAL)/dpp.def --image $(GATE_PICTURE)
+	python3 scripts/gate_picture.py --def $(FINAL)/$(DESIGN).def --image $(GATE_PICTURE)
 	@test $$(stat -c %s $(GATE_PICTURE)) -lt 300000 || { echo "$(GATE_PICTURE) is 300 KB or more"; rm $(GATE_PICTURE); exit 1; }
 
 # CI: synthesis through placement. place_report.tcl has failed the stage on an unconstrained endpoint,
 # an illegal macro or an open supply; here a constraint that matches nothing and the floorplan's
 # targets fail it too.
 ci-flow: $(RESULTS)/3_place.def
+	@for log in $(SYNTH_OUT)/synth.log $(LOGS)/1_synth.log $(LOGS)/3_place_report.log; do \
+		test -f $$log || { echo "no $$log to search for constraints that match nothing"; exit 1; }; \
+	done
 	@! grep -H -E '$(UNMATCHED_NAMES)' $(SYNTH_OUT)/synth.log $(LOGS)/1_synth.log $(LOGS)/3_place_report.log \
 		|| { echo "the constraints name objects that do not exist"; exit 1; }
-	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def flow/config.mk
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def $(FLOW_CONFIG)
 	cp $(RESULTS)/3_place.def $(FLOW_OUT)/placed.def
 	@echo "placed DEF for the early sign-off run: $(FLOW_OUT)/placed.def"
 
@@ -289,15 +336,15 @@ SPARE_REMOVED ?= spare_config_0_nand2_1
 .PHONY: spare-check-test
 spare-check-test:
 	@test -f $(SPARE_LAYOUT) || { echo "no layout $(SPARE_LAYOUT)"; exit 1; }
-	@mkdir -p build/spare_check
+	@mkdir -p $(WORK)/spare_check
 	@$(FLOW_RUN) RUN_SCRIPT=$(abspath scripts/spare_check_test.tcl) RUN_LOG_NAME_STEM=spare_check_test \
-		LOG_DIR=$(abspath build/spare_check) LAYOUT=$(abspath $(SPARE_LAYOUT)) SPARE_REMOVED=$(SPARE_REMOVED) \
+		LOG_DIR=$(abspath $(WORK)/spare_check) LAYOUT=$(abspath $(SPARE_LAYOUT)) SPARE_REMOVED=$(SPARE_REMOVED) \
 		SPARE_CHECK=$(abspath flow/spare_check.tcl) > /dev/null 2>&1; status=$$?; \
-	grep -E '^(spare_check|Error)' build/spare_check/spare_check_test.log; exit $$status
+	grep -E '^(spare_check|Error)' $(WORK)/spare_check/spare_check_test.log; exit $$status
 
 # Equivalence of the placed netlist, scan flops swapped and chains stitched, with the RTL. scan_out is
 # taken off both sides, since the RTL ties it low and the layout drives it from the chains.
-EQUIV_OUT := build/equiv
+EQUIV_OUT := $(WORK)/equiv
 
 .PHONY: equiv
 equiv: $(RESULTS)/3_place.def
@@ -306,11 +353,11 @@ equiv: $(RESULTS)/3_place.def
 	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_place_netlist \
 		ODB_FILE=$(abspath $(RESULTS)/3_place.odb) VERILOG_FILE=$(abspath $(EQUIV_OUT)/3_place.v)
 	python3 scripts/remove_ports.py $(EQUIV_OUT)/3_place.v $(EQUIV_OUT)/placed.v scan_out
-	$(EQUIV) $(EQUIV_OUT)/proof $(EQUIV_OUT)/placed.v $(SYNTH_OUT)/stages $(RTL_FILES)
+	$(EQUIV) $(EQUIV_OUT)/proof $(DESIGN) '$(MACROS)' $(EQUIV_OUT)/placed.v $(SYNTH_OUT)/stages $(RTL_FILES)
 
 # Failing setup paths of the placed design at the slow corner in the functional mode, grouped by start and
 # end register, on the placement's parasitics and on a global route of it
-CLASSES_OUT := build/classes
+CLASSES_OUT := $(WORK)/classes
 
 .PHONY: path-classes
 path-classes: $(RESULTS)/3_place.def
@@ -327,13 +374,13 @@ path-classes: $(RESULTS)/3_place.def
 # the sign-off run, grouped by start and end register with the clock arrivals and gates of each class's
 # worst path: make worst-paths WORST_CORNER=slow WORST_COUNT=50. WORST_FROM and WORST_TO (Tcl regular
 # expressions of register names) keep only the paths between those registers.
-WORST_OUT := build/worst_paths
+WORST_OUT := $(WORK)/worst_paths
 WORST_FROM ?=
 WORST_TO ?=
 WORST_CORNER ?= slow
 WORST_COUNT ?= 50
-WORST_NETLIST ?= $(FINAL)/dpp.v
-WORST_SPEF ?= build/signoff/dpp/parasitics/SIGNOFF_CORNER.spef
+WORST_NETLIST ?= $(FINAL)/$(DESIGN).v
+WORST_SPEF ?= $(SIGNOFF_OUT)/parasitics/SIGNOFF_CORNER.spef
 
 .PHONY: worst-paths
 worst-paths:
@@ -350,7 +397,7 @@ worst-paths:
 .PHONY: bench-run gated-reset power-duty compare-release xcheck scan-sim layout-report skew flat-timing
 .PHONY: spare-report spare-report-broken
 
-DEF ?= $(FINAL)/dpp.def
+DEF ?= $(FINAL)/$(DESIGN).def
 LAYOUT = $(or $(ODB),$(DEF))
 
 # A SPEF for the corner of a shell loop, where CORNER in the name stands for $$corner (slow or fast) and
@@ -364,7 +411,7 @@ CLOCK_GATE_MODEL = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # One run of the bench on the RTL: make bench-run TEST=NAME SEED=N, for any run that design.json lists.
 # BENCH_OUT=build/bench/NAME keeps runs that go side by side apart.
-BENCH_OUT := build/bench
+BENCH_OUT := $(WORK)/bench
 TEST ?= hidden
 SEED ?= 12
 
@@ -372,21 +419,22 @@ bench-run:
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
 	@mkdir -p $(BENCH_OUT)
 	printf '%s\n' $(RTL_FILES) sim/*.sv $(BENCH_FILES) > $(BENCH_OUT)/sources.txt
-	$(call SIM_LIST,dpp_tb,$(SEED),$(BENCH_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) +test=$(TEST) +seed=$(SEED) \
+	$(call SIM_LIST,dpp_tb,$(SEED),$(BENCH_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) $(BENCH_DEFINES) +test=$(TEST) +seed=$(SEED) \
 		> $(BENCH_OUT)/$(TEST).log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(BENCH_OUT)/$(TEST).log; exit 1; }
 	@grep -q '^BENCH PASS' $(BENCH_OUT)/$(TEST).log || { tail -5 $(BENCH_OUT)/$(TEST).log; exit 1; }
 	@grep -E '^(run |BENCH)' $(BENCH_OUT)/$(TEST).log
 
 # The bench's reset run with a check beside it that every gated register with a synchronous reset takes
 # its reset value (tests/reset)
-GATED_RESET_OUT := build/gated_reset
+GATED_RESET_OUT := $(WORK)/gated_reset
 
 gated-reset:
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
 	@mkdir -p $(GATED_RESET_OUT)
 	printf '%s\n' $(RTL_FILES) sim/*.sv $(BENCH_FILES) tests/reset/gated_reset_check.sv \
 		> $(GATED_RESET_OUT)/sources.txt
-	$(call SIM_LIST,dpp_tb gated_reset_check,8,$(GATED_RESET_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) +test=reset +seed=8 \
+	$(call SIM_LIST,dpp_tb gated_reset_check,8,$(GATED_RESET_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) $(BENCH_DEFINES) \
+		+test=reset +seed=8 \
 		> $(GATED_RESET_OUT)/sim.log 2>&1 || { grep -m 5 -E 'ERROR|Error|gated reset' $(GATED_RESET_OUT)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(GATED_RESET_OUT)/sim.log || { tail -5 $(GATED_RESET_OUT)/sim.log; exit 1; }
 	@grep -q '^gated reset check: PASS' $(GATED_RESET_OUT)/sim.log || { tail -5 $(GATED_RESET_OUT)/sim.log; exit 1; }
@@ -394,13 +442,13 @@ gated-reset:
 
 # Duty of the load enables and the SRAM chip enables on the workload run at design.json's clock, counted
 # beside the bench (tests/power); the DUTY lines of the log are the table of runs/power.rst
-DUTY_OUT := build/duty
+DUTY_OUT := $(WORK)/duty
 
 power-duty:
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
 	@mkdir -p $(DUTY_OUT)
 	printf '%s\n' $(RTL_FILES) sim/*.sv $(BENCH_FILES) tests/power/enable_duty.sv > $(DUTY_OUT)/sources.txt
-	$(call SIM_LIST,dpp_tb enable_duty,1,$(DUTY_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) +test=workload +seed=1 \
+	$(call SIM_LIST,dpp_tb enable_duty,1,$(DUTY_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) $(BENCH_DEFINES) +test=workload +seed=1 \
 		+period_ns=$(DESIGN_PERIOD) > $(DUTY_OUT)/sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(DUTY_OUT)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(DUTY_OUT)/sim.log || { tail -5 $(DUTY_OUT)/sim.log; exit 1; }
 	@grep -E '^DUTY' $(DUTY_OUT)/sim.log
@@ -458,7 +506,7 @@ compare-release:
 			$$tree > $$tree/sources.txt || exit 1; \
 		printf '%s\n' $$tree/sim/*.sv $(BENCH_FILES) tests/compare/transfer_log.sv >> $$tree/sources.txt; \
 	done
-	$(MAKE) --no-print-directory -j $(COMPARE_JOBS) $(COMPARE_LOGS)
+	$(MAKE) --no-print-directory -j $(COMPARE_JOBS) DESIGN=$(DESIGN) $(COMPARE_LOGS)
 	python3 scripts/compare_release.py $(COMPARE_MASKS) $(DESIGN_JSON) main=$(COMPARE_OUT)/main/logs \
 		$(COMPARE_WITH)=$(COMPARE_OUT)/release-$(COMPARE_WITH)/logs
 
@@ -472,7 +520,7 @@ $(COMPARE_OUT)/%.log:
 		+period_ns=$(COMPARE_PERIOD) > $@ 2>&1 || echo "simulator exit status $$?" >> $@
 
 # Reset from an unknown state on the RTL, then random traffic
-XCHECK_OUT := build/xcheck
+XCHECK_OUT := $(WORK)/xcheck
 XCHECK_SEED ?= 1
 XCHECK_FILES ?= $(RTL_FILES)
 
@@ -487,8 +535,8 @@ xcheck:
 
 # Scan shift through every chain of a netlist with the chains stitched. Until there is a final netlist,
 # give the placed one: make scan-sim SCAN_NETLIST=build/scan/3_place.v
-SCAN_OUT := build/scan
-SCAN_NETLIST ?= $(FINAL)/dpp.v
+SCAN_OUT := $(WORK)/scan
+SCAN_NETLIST ?= $(FINAL)/$(DESIGN).v
 SCAN_MODELS = $(CELL_MODELS) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v
@@ -516,14 +564,14 @@ $(SCAN_OUT)/3_place.v: $(RESULTS)/3_place.odb
 # The SRAMs' fixed estimate comes from POWER_LIMITS. make power-runs POWER_PERIOD=0.868
 # POWER_OUT=build/power_runs_0.868 POWER_LIMITS=build/r12/signoff/dpp.limits.toml gives the power at release
 # 1.2's clock with release 1.2's estimate of the SRAMs at that clock.
-POWER_OUT ?= build/power_runs
+POWER_OUT ?= $(WORK)/power_runs
 POWER_PERIOD ?= $(DESIGN_PERIOD)
-POWER_LIMITS ?= signoff/dpp.limits.toml
+POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
 POWER_RUNS ?= workload:1 panel:2 rotation:3 steps:4
-POWER_NETLIST ?= $(FINAL)/dpp.v
+POWER_NETLIST ?= $(FINAL)/$(DESIGN).v
 POWER_LAYOUT ?= $(ECO_RESULTS)/6_final.odb
 POWER_SDC ?= $(ECO_RESULTS)/6_final.sdc
-POWER_SPEF ?= $(FINAL)/dpp.spef
+POWER_SPEF ?= $(FINAL)/$(DESIGN).spef
 POWER_SCOPE := dpp_tb.dut
 POWER_NAMES = $(subst :,_,$(POWER_RUNS))
 # Two simulations side by side on two threads each, then each report on four
@@ -558,7 +606,7 @@ $(POWER_OUT)/%.saif: override SIM_THREADS := $(POWER_SIM_THREADS)
 $(POWER_OUT)/%.saif: $(POWER_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v $(BENCH_FILES)
 	@mkdir -p $(@D)
 	printf '%s\n' sim/*.sv $(POWER_NETLIST) $(BENCH_FILES) > $(POWER_OUT)/$*.sources.txt
-	$(call SIM_GATES,dpp_tb,$(lastword $(subst _, ,$*)),$(POWER_OUT)/$*.sources.txt,$(SCAN_MODELS)) \
+	$(call SIM_GATES,dpp_tb,$(lastword $(subst _, ,$*)),$(POWER_OUT)/$*.sources.txt,$(SCAN_MODELS)) $(BENCH_DEFINES) \
 		$(call SIM_ACTIVITY,$@.new,$(POWER_SCOPE)) +test=$(firstword $(subst _, ,$*)) +seed=$(lastword $(subst _, ,$*)) \
 		+period_ns=$(POWER_PERIOD) > $(POWER_OUT)/$*_sim.log 2>&1 || { grep -m 3 -E 'ERROR|Error' $(POWER_OUT)/$*_sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(POWER_OUT)/$*_sim.log || { tail -5 $(POWER_OUT)/$*_sim.log; exit 1; }
@@ -570,15 +618,15 @@ $(POWER_OUT)/%.saif: $(POWER_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL
 # Utilization, SLVT share, outline, pin edges and routing layers of a layout
 layout-report:
 	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
-	python3 scripts/layout_report.py $(DEF) flow/config.mk
+	python3 scripts/layout_report.py $(DEF) $(FLOW_CONFIG)
 
 # Spare islands of a layout by unit and kind, their share of the cells and the core, and the largest
 # distance from a cell to the nearest island. It reads a placed DEF as well as the final one.
-SPARE_OUT := build/spare_report
+SPARE_OUT := $(WORK)/spare_report
 
 spare-report:
 	@test -f "$(DEF)" || { echo "no layout $(DEF); give DEF=FILE"; exit 1; }
-	python3 scripts/spare_report.py $(DEF) flow/config.mk --out $(SPARE_OUT) $(if $(SPARES_USED),--used $(SPARES_USED))
+	python3 scripts/spare_report.py $(DEF) $(FLOW_CONFIG) --out $(SPARE_OUT) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # The spare report on four broken copies of DEF, each of which it must refuse: no spares at all, an
 # island without its second NAND2, an island whose XOR2 has another master, and no island in the output
@@ -601,7 +649,7 @@ spare-report-broken:
 		END{print "removed " removed + 0 " spare cells of out" > "/dev/stderr"; exit !removed}' $(DEF) > $(SPARE_BROKEN)/bare_unit.def
 	@status=0; for case in no_spares missing_cell wrong_master bare_unit; do \
 		echo "== $$case"; \
-		if python3 scripts/spare_report.py $(SPARE_BROKEN)/$$case.def flow/config.mk --out $(SPARE_BROKEN)/$$case; then \
+		if python3 scripts/spare_report.py $(SPARE_BROKEN)/$$case.def $(FLOW_CONFIG) --out $(SPARE_BROKEN)/$$case; then \
 			echo "spare-report-broken: $$case passed, but it must fail"; status=1; \
 		else \
 			echo "spare-report-broken: $$case failed, as it must"; \
@@ -609,7 +657,7 @@ spare-report-broken:
 	done; \
 	echo "== used_not_spare"; \
 	printf 'spare_blend_0_flop\nu_blend.clip_set$$_SDFF_PP0_\n' > $(SPARE_BROKEN)/used_not_spare.txt; \
-	if python3 scripts/spare_report.py $(DEF) flow/config.mk --out $(SPARE_BROKEN)/used_not_spare \
+	if python3 scripts/spare_report.py $(DEF) $(FLOW_CONFIG) --out $(SPARE_BROKEN)/used_not_spare \
 		--used $(SPARE_BROKEN)/used_not_spare.txt; then \
 		echo "spare-report-broken: used_not_spare passed, but it must fail"; status=1; \
 	else \
@@ -619,8 +667,8 @@ spare-report-broken:
 # Clock skew and insertion delay at both corners, each in a session of its own, on the final layout and
 # its extraction. With SKEW_SPEF= the parasitics are estimated from placement (CORNER in a file name
 # stands for the corner).
-SKEW_OUT := build/skew
-SKEW_SPEF ?= $(FINAL)/dpp.spef
+SKEW_OUT := $(WORK)/skew
+SKEW_SPEF ?= $(FINAL)/$(DESIGN).spef
 
 skew:
 	@test -f "$(LAYOUT)" || { echo "no layout $(LAYOUT); give ODB=FILE or DEF=FILE"; exit 1; }
@@ -636,9 +684,9 @@ skew:
 # SRAM inputs at both corners, on the final netlist
 # with the parasitics of the sign-off run. Without them, give the layout and no SPEF, and the parasitics
 # are estimated from placement: make flat-timing FLAT_LAYOUT=FILE FLAT_SPEF=
-FLAT_OUT := build/flat_timing
-FLAT_NETLIST ?= $(FINAL)/dpp.v
-FLAT_SPEF ?= build/signoff/dpp/parasitics/SIGNOFF_CORNER.spef
+FLAT_OUT := $(WORK)/flat_timing
+FLAT_NETLIST ?= $(FINAL)/$(DESIGN).v
+FLAT_SPEF ?= $(SIGNOFF_OUT)/parasitics/SIGNOFF_CORNER.spef
 FLAT_LAYOUT ?=
 FLAT_DESIGN = $(if $(FLAT_LAYOUT),LAYOUT=$(abspath $(FLAT_LAYOUT)),NETLIST=$(abspath $(FLAT_NETLIST)))
 # Register patterns (Tcl regular expressions) of the two sets, empty for the script's own
@@ -667,11 +715,11 @@ flat-timing:
 # Hold buffers of a netlist by the endpoints they serve and the stage that put them in, and the hold slack
 # behind them at both corners in both modes with the sign-off run's parasitics. The stages are told apart by
 # the netlists after the tree and after global route.
-HOLD_OUT := build/hold
-HOLD_NETLIST ?= $(FINAL)/dpp.v
-HOLD_SPEF ?= build/signoff/dpp/parasitics/SIGNOFF_CORNER.spef
+HOLD_OUT := $(WORK)/hold
+HOLD_NETLIST ?= $(FINAL)/$(DESIGN).v
+HOLD_SPEF ?= $(SIGNOFF_OUT)/parasitics/SIGNOFF_CORNER.spef
 HOLD_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef)
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
 
 .PHONY: hold-buffers hold-slack
 hold-buffers: $(HOLD_OUT)/4_cts.v $(HOLD_OUT)/5_1_grt.v
@@ -783,13 +831,13 @@ $(R22_DEF):
 # change is drawn on a layout rebuilt from the release's commit, so it checks that rebuild against the
 # digest committed at the release before it edits anything. Both targets read the files as they stand.
 BASE_DIGEST ?= views/dpp_base.digest
-DIGEST_DEF ?= $(FINAL)/dpp.def
-DIGEST_GDS ?= $(FINAL)/dpp.gds
+DIGEST_DEF ?= $(FINAL)/$(DESIGN).def
+DIGEST_GDS ?= $(FINAL)/$(DESIGN).gds
 DIGEST_TEST_OUT := build/base_digest_test
 
 .PHONY: base-digest base-digest-check base-digest-test
 base-digest:
-	python3 scripts/base_digest.py write $(FINAL)/dpp.def $(FINAL)/dpp.gds $(BASE_DIGEST)
+	python3 scripts/base_digest.py write $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(BASE_DIGEST)
 
 base-digest-check:
 	python3 scripts/base_digest.py check $(DIGEST_DEF) $(DIGEST_GDS) $(BASE_DIGEST)
@@ -816,20 +864,22 @@ base-digest-test:
 	rm -f $(DIGEST_TEST_OUT)/moved.def $(DIGEST_TEST_OUT)/moved.gds; \
 	if [ $$status -ne 0 ]; then echo "base-digest-test: FAIL"; else echo "base-digest-test: PASS"; fi; exit $$status
 
-# Sign-off of the main line's dpp on its own layout: the sign-off command on signoff/dpp.toml, then our own
+# Sign-off of the design on its own layout: the sign-off command on signoff/DESIGN.toml, then our own
 # checks. Every check runs, and the target fails if any of them fails. flat-timing and handoff-check read the
 # parasitics of the sign-off run, so they come after it. Not run in CI. The sign-off command has a line of
-# its own, so that make -n only prints it.
-SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report spare-report skew flat-timing handoff-check lef-compare
+# its own, so that make -n only prints it. dpp's abstract is held to release 2.0's, whose layout is its
+# frozen start; dpp1088 has no earlier release.
+SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report spare-report skew flat-timing handoff-check \
+	$(if $(filter dpp,$(DESIGN)),lef-compare)
 SIGNOFF_FAILED := build/signoff/failed.txt
 # Cores of the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes runs/signoff.csv
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIG := signoff/dpp.toml
-SIGNOFF_OUT := build/signoff/dpp
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)
 
 .PHONY: signoff
-signoff: $(FINAL)/dpp.gds $(HANDOFF)/dpp.lef $(R20_DEF)
+signoff: $(FINAL)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(if $(filter dpp,$(DESIGN)),$(R20_DEF))
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)

@@ -43,7 +43,7 @@ if {![llength $tree]} {
 
 # Macro clock branches
 # The macros need 50 ps of hold on every input, so they are clocked 25 ps ahead of the mean flop, early in
-# the 80 ps window. Their clock pins sit at the top corner of each pin face, 84.5 um apart in a column,
+# the 80 ps window. Their clock pins sit at the top corner of each pin face, a macro height apart in a column,
 # and the few ungated tree buffers near them arrive either far too early or as late as the flops. So
 # each column gets a branch of its own: a column buffer level with the middle pin drives the clock gate
 # of each macro, placed beside its pin. The branch hangs on the tree net that brings its pins nearest the

@@ -5,7 +5,7 @@
 set_wire_rc -clock -layer M5
 
 # Macro clock gates off clk
-# Each SRAM's clock pin is driven by the clock gate of its wrapper. Left on clk, the nine gates would be
+# Each SRAM's clock pin is driven by the clock gate of its wrapper. Left on clk, these gates would be
 # balanced as ordinary sinks and their macros clocked a gate delay after the flops. They are taken off
 # here and hung on the register tree in post_cts.tcl, each beside its macro's clock pin.
 set ::macro_clock_pins {}

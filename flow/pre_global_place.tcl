@@ -1,16 +1,21 @@
 # Placement guides for the words that cross the bank columns
 
+source [file join [file dirname [info script]] columns.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Extent of the two banks
+# Extent of the two banks, from the description's bank columns, so that the tails do not count
+set bank_macros [dpp_column bank_macros]
 set west [$core xMax]
 set east [$core xMin]
 set bottom [$core yMax]
 set top [$core yMin]
+set found 0
 foreach inst [$block getInsts] {
-    if {[string match *bank* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    if {[dpp_plain_name $inst] in $bank_macros} {
+        incr found
         set box [$inst getBBox]
         set west [expr {min($west, [$box xMin])}]
         set east [expr {max($east, [$box xMax])}]
@@ -18,15 +23,21 @@ foreach inst [$block getInsts] {
         set top [expr {max($top, [$box yMax])}]
     }
 }
+if {$found != [llength $bank_macros]} {
+    error "pre_global_place.tcl: $found of the [llength $bank_macros] bank macros found"
+}
 
 # Halo, from where the rows beside bank 0 are cut
 set halo 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] == [$core xMin] && [$box xMax] < $west} {
+    if {[$box yMin] >= $bottom && [$box yMax] <= $top && [$box xMax] < $west && [$box xMax] > $west - 10 * $dbu} {
         set halo [expr {max($halo, $west - [$box xMax])}]
     }
 }
+puts [format "pre_global_place.tcl: banks from x %.3f to %.3f and y %.3f to %.3f, halo %.3f um" \
+    [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] [expr {double($bottom) / $dbu}] \
+    [expr {double($top) / $dbu}] [expr {double($halo) / $dbu}]]
 
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
@@ -44,17 +55,11 @@ foreach row [$block getRows] {
 # as a column beside the halo, every bit at the same height on both sides, so that the wires cross
 # straight and evenly spread. The eight pixels of a word are interleaved bit by bit, so that the 8-to-1
 # pixel select of a serializer takes eight neighbours. The detailed placer is free to move them again.
-set columns {
-    {u_rotbuf\.g_bank\[0\]\.word\[(\d+)\]} west 3.0 0 256
-    {u_rotbuf\.g_bank\[1\]\.data\[(\d+)\]} west 6.0 0 256
-    {u_rotbuf\.a_word\[(\d+)\]} east 3.0 0 256
-    {u_rotbuf\.b_rest\[(\d+)\]} east 6.0 32 224
-    {u_rotbuf\.g_bank\[1\]\.word\[(\d+)\]} east 9.0 0 256
-}
-foreach {pattern side distance offset bits} $columns {
+foreach {registers side distance offset bits} [dpp_column crossing_registers] {
+    set pattern "[dpp_literal $registers]\\\[(\\d+)\\\]"
     set placed 0
     foreach inst [$block getInsts] {
-        if {![regexp "^$pattern" [string map {\\ {}} [$inst getName]] -> bit]} {
+        if {![regexp "^$pattern" [dpp_plain_name $inst] -> bit]} {
             continue
         }
         set bit [expr {$bit + $offset}]
@@ -78,10 +83,11 @@ foreach {pattern side distance offset bits} $columns {
 }
 
 # West strip density
-# The strip west of bank 0 holds about 2,500 um2 of logic in 10,900 um2. At the flow's density of 0.6
-# the placer packs it into the middle 120 um of the height, and the vertical wires of bank 0's pins
+# In dpp the strip west of bank 0 holds about 2,500 um2 of logic in 10,900 um2. At the flow's density of
+# 0.6 the placer packs it into the middle 120 um of the height, and the vertical wires of bank 0's pins
 # must then squeeze past it. A limit of 45% of that density (27% of the strip) spreads it over the
 # full height. The detailed placer counts the taps under such a limit as misplaced, so it is lifted
 # after global placement.
 create_blockage -region [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
-    [expr {double($west - $halo) / $dbu}] [expr {double([$core yMax]) / $dbu}]] -max_density 45
+    [expr {double($west - $halo) / $dbu}] [expr {double([$core yMax]) / $dbu}]] \
+    -max_density [dpp_column west_strip_density]

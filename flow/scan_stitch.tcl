@@ -172,10 +172,16 @@ set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 
 # Bays: the stretches of the core between the macro columns, numbered from the west. A flop above or
-# below a column counts with the nearer side.
-set columns {}
+# below a column counts with the nearer side. A short column, such as a bank's tail, stands inside a bay.
+set heights [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+        dict incr heights [[$inst getBBox] xMin] [[$inst getBBox] getDY]
+    }
+}
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && 2 * [dict get $heights [[$inst getBBox] xMin]] > [[$block getCoreArea] dy]} {
         lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
     }
 }

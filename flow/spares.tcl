@@ -4,6 +4,8 @@
 # their SE is joined only after the placement's repair (post_resize.tcl). spare_check.tcl reads the list of
 # islands that this stage writes to RESULTS_DIR.
 
+source [file join [file dirname [info script]] columns.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,18 +22,7 @@ set spare_rows {
 }
 
 # Units by register prefix, and their island density
-set spare_units {
-    tile_in u_tile_in control
-    config u_config control
-    transpose u_transpose control
-    rotbuf u_rotbuf registers
-    sequencer u_sequencer control
-    vfilter u_vfilter array
-    hfilter u_hfilter array
-    layer_fifo u_layer_fifo control
-    blend u_blend control
-    out u_out control
-}
+set spare_units [dpp_column units]
 
 # Register and cell counts in 2 um bins, summed from the core's corner
 set bin [expr {2 * $dbu}]
@@ -103,16 +94,28 @@ proc spare_count {layer x y half} {
 
 # Keep-outs: each macro column over the core's height and 4 um to each side (the macro, its halo and the
 # channels above and below it), and a band of 12 um in front of each pin face (the west edge in R0, the
-# east edge in MY)
+# east edge in MY). A short column, such as a bank's tail, keeps out its own height and 4 um round it,
+# since logic fills the core above and below it.
 set face_band [expr {round(12.0 * $dbu)}]
 set side [expr {round(4.0 * $dbu)}]
+set column_heights [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict incr column_heights [[$inst getBBox] xMin] [[$inst getBBox] getDY]
+    }
+}
 set keepouts {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set box [$inst getBBox]
-    lappend keepouts [list [expr {[$box xMin] - $side}] [$core yMin] [expr {[$box xMax] + $side}] [$core yMax]]
+    if {2 * [dict get $column_heights [$box xMin]] > [$core dy]} {
+        lappend keepouts [list [expr {[$box xMin] - $side}] [$core yMin] [expr {[$box xMax] + $side}] [$core yMax]]
+    } else {
+        lappend keepouts [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $side}] \
+            [expr {[$box xMax] + $side}] [expr {[$box yMax] + $side}]]
+    }
     if {[$inst getOrient] in {MY R180}} {
         lappend keepouts [list [$box xMax] [$box yMin] [expr {[$box xMax] + $face_band}] [$box yMax]]
     } else {
@@ -156,11 +159,38 @@ proc spare_points {pitch keepouts registers spare_units} {
     set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
     set step_x [expr {double([$core dx]) / $columns}]
     set step_y [expr {double([$core dy]) / $rows}]
+    set xs {}
+    for {set i 0} {$i < $columns} {incr i} {
+        lappend xs [expr {round([$core xMin] + ($i + 0.5) * $step_x)}]
+    }
+    # A strip between full-height keep-outs that no grid column falls in, such as a narrow one beside the
+    # east edge, gets a column of its own at its middle, so that its logic is not left without islands.
+    set tall {}
+    foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$y0 <= [$core yMin] && $y1 >= [$core yMax]} {
+            lappend tall [list $x0 $x1]
+        }
+    }
+    set edge [$core xMin]
+    foreach box [concat [lsort -integer -index 0 $tall] [list [list [$core xMax] [$core xMax]]]] {
+        lassign $box x0 x1
+        set covered 0
+        foreach x $xs {
+            if {$x > $edge && $x < $x0} {
+                set covered 1
+            }
+        }
+        if {!$covered && $x0 - $edge > 2 * $::spare_island_width} {
+            lappend xs [expr {($edge + $x0) / 2}]
+        }
+        set edge [expr {max($edge, $x1)}]
+    }
     set points {}
     set candidates {}
-    for {set i 0} {$i < $columns} {incr i} {
+    for {set i 0} {$i < [llength $xs]} {incr i} {
         for {set j 0} {$j < $rows} {incr j} {
-            set x [expr {round([$core xMin] + ($i + 0.5) * $step_x)}]
+            set x [lindex $xs $i]
             set y [expr {round([$core yMin] + ($j + 0.5) * $step_y)}]
             if {[spare_kept_out $x $y $keepouts] || [spare_count * $x $y $half] == 0} {
                 continue
@@ -201,6 +231,20 @@ proc spare_points {pitch keepouts registers spare_units} {
         lappend points $best
     }
     return $points
+}
+
+# Width of an island's wider row
+set base_of [dict create]
+foreach {role base pins} $spare_kinds {
+    dict set base_of $role $base
+}
+set ::spare_island_width 0
+foreach row $spare_rows {
+    set width 0
+    foreach role $row {
+        incr width [[$db findMaster [dict get $base_of $role]_ASAP7_75t_$spare_vt] getWidth]
+    }
+    set ::spare_island_width [expr {max($::spare_island_width, $width)}]
 }
 
 # The pitch whose count comes nearest the target, from 16 to 32 um in steps of 0.5 um

@@ -32,7 +32,8 @@ set source [open $::env(DPP_SDC)]
 set constraints [read $source]
 close $source
 regsub -all -line {^\s*set_driving_cell\M.*$} $constraints {} constraints
-set undriven [file join $views dpp_undriven.sdc]
+set design $::env(DESIGN_NAME)
+set undriven [file join $views ${design}_undriven.sdc]
 set copy [open $undriven w]
 puts $copy $constraints
 close $copy
@@ -40,28 +41,28 @@ read_sdc $undriven
 
 # The output loads of the constraints are timed right only once the parasitics are read again.
 read_spef $::env(SPEF)
-write_timing_model -library_name dpp_$corner -cell_name dpp $views/dpp_$corner.lib
-mark_generated $views/dpp_$corner.lib "/*" " */"
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+mark_generated $views/${design}_$corner.lib "/*" " */"
 
 # Abstract and the constraints of the block as closed, written once
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/dpp.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
     # M9 holds nothing but the supply straps, which are the block's pins, so the blockage that the
     # abstract puts over the whole block on M9 goes. The chip's own M9 straps land on these pins.
-    set file [open $views/dpp.lef]
+    set file [open $views/$design.lef]
     set abstract [read $file]
     close $file
     set found [regsub {(\n\s*OBS\M.*?)\n\s*LAYER M9 ;\n\s*RECT[^;]*;} $abstract {\1} abstract]
     if {!$found} {
         error "views.tcl: the abstract has no M9 blockage to take out"
     }
-    set file [open $views/dpp.lef w]
+    set file [open $views/$design.lef w]
     puts -nonewline $file $abstract
     close $file
-    mark_generated $views/dpp.lef "#" ""
+    mark_generated $views/$design.lef "#" ""
 
     read_sdc $::env(DPP_SDC)
-    write_sdc -no_timestamp $views/dpp.sdc
+    write_sdc -no_timestamp $views/$design.sdc
 }
 file delete $undriven

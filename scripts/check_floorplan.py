@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF of dpp and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed DEF and the flow's settings to the design's floorplan and scan targets."""
 
 import argparse
 import glob
@@ -9,22 +9,16 @@ import subprocess
 import sys
 from collections import defaultdict
 
-# Targets from the floorplan of the plan
-ASPECT = 1.6                 # core height over width
-ASPECT_TOLERANCE = 0.01      # share of ASPECT
-# The outline is sized for 56% in the final layout, but CI stops at placement. The clock tree and its
-# hold repair then add 1.3 points (1,191 clock buffers and 3,874 hold buffers at HTAPS 6 on this core,
-# 54.6% placed and 55.9% after the tree), so 53.7 to 55.7% placed ends within a point of 56%.
-UTILIZATION = (0.537, 0.557)
-# Master, name pattern, setting that gives x from the core's west edge (None: beside bank 0), orientation
-COLUMNS = [
-    ("fakeram7_256x256", "bank0", "DPP_BANK0_X", "N"),
-    ("fakeram7_256x256", "bank1", None, "FN"),
-    ("fakeram_256x128", "line", "DPP_LINE_X", "N"),
-]
-COLUMN_GAP = 19.0            # least free height above and below each column, which stands in the middle
-STACK_GAP = 0.48             # between stacked macros, ten M4 pitches, so that their end pins can be reached
-PLACE_TOLERANCE = 0.1        # snapping to sites and tracks
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import columns as column_description  # noqa: E402
+
+# Targets of the floorplan, besides those of the column description (aspect, placed utilization and the
+# free height above and below each full column). The outline is sized for 56% in the final layout, but
+# CI stops at placement, so the placed band sits below 56% by what the tree and its hold repair add: 1.3
+# points in dpp (54.6% placed, 55.9% after a trial tree at HTAPS 6) and 0.6 in dpp1088 (55.4% placed,
+# 56.0% final in its first full pass). Either band ends within a point of 56%.
+ASPECT_TOLERANCE = 0.01      # share of the aspect
+PLACE_TOLERANCE = 0.001      # macros stand where the description puts them
 HALO = 2.0                   # keep-out round the macros, on sides that face cells
 PIN_SIDES = [                # port pattern, edge, layers
     (r"(tile|status)_", "west", {"M4", "M6"}),
@@ -34,8 +28,9 @@ PIN_SIDES = [                # port pattern, edge, layers
 CLOCK_FROM_MIDDLE = 2.0      # clk within this of the south edge's middle
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 CHAINS = 8
-SETTINGS = ["DIE_AREA", "CORE_AREA", "DPP_BANK0_X", "DPP_LINE_X", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
+SETTINGS = ["DIE_AREA", "CORE_AREA", "DPP_COLUMNS", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
             "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
+DEF_ORIENTATION = {"R0": "N", "MY": "FN"}
 UPRIGHT = {"N", "FN"}        # R0 and MY
 
 
@@ -98,7 +93,9 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"width": 0.0, "height": 0.0, "pins": {}}
+                masters[name] = {"width": 0.0, "height": 0.0, "pins": {}, "block": False}
+            elif name and words[:2] == ["CLASS", "BLOCK"]:
+                masters[name]["block"] = True
             elif name and words[0] == "SIZE":
                 masters[name]["width"] = float(words[1])
                 masters[name]["height"] = float(words[3])
@@ -154,13 +151,15 @@ def footprint(component, master):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_outline(report, design, settings):
+def check_outline(report, design, settings, targets):
     core = [float(v) for v in settings["CORE_AREA"].split()]
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = height / width
-    report.check("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                 "core %.2f x %.2f um, height over width %.3f (target %.1f within %.0f%%)"
-                 % (width, height, aspect, ASPECT, 100 * ASPECT_TOLERANCE))
+    low, high = targets["aspect"]
+    target = "%.1f" % low if low == high else "%.1f to %.1f" % (low, high)
+    report.check("aspect", low * (1 - ASPECT_TOLERANCE) <= aspect <= high * (1 + ASPECT_TOLERANCE),
+                 "core %.2f x %.2f um, height over width %.3f (target %s within %.0f%%)"
+                 % (width, height, aspect, target, 100 * ASPECT_TOLERANCE))
     planned = [float(v) for v in settings["DIE_AREA"].split()]
     same = len(planned) == 4 and all(abs(a - b) < 0.001 for a, b in zip(design["die"], planned))
     report.check("die", same, "DIEAREA is the DIE_AREA %s of the settings" % settings["DIE_AREA"] if same
@@ -169,7 +168,7 @@ def check_outline(report, design, settings):
     return core
 
 
-def check_utilization(report, design, masters, core):
+def check_utilization(report, design, masters, core, targets):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     missing = set()
@@ -182,52 +181,60 @@ def check_utilization(report, design, masters, core):
             continue
         used += master["width"] * master["height"]
     share = used / core_area
-    report.check("utilization", not missing and UTILIZATION[0] <= share <= UTILIZATION[1],
+    low, high = targets["placed_utilization"]
+    report.check("utilization", not missing and low <= share <= high,
                  "%.2f%% of the core (cells, taps and macros; band %.1f to %.1f%%)%s"
-                 % (100 * share, 100 * UTILIZATION[0], 100 * UTILIZATION[1],
+                 % (100 * share, 100 * low, 100 * high,
                     ", no LEF for " + " ".join(sorted(missing)) if missing else ""))
 
 
-def check_macros(report, design, masters, core, settings):
-    macros = {name: c for name, c in design["components"].items()
-              if c["master"] in {column[0] for column in COLUMNS}}
+def check_macros(report, design, masters, core, description, lef_dir):
+    macros = {name.replace("\\", ""): c for name, c in design["components"].items()
+              if masters.get(c["master"], {}).get("block")}
     bad = ["%s %s" % (name, c["orient"]) for name, c in macros.items() if c["orient"] not in UPRIGHT]
     report.check("macro orientation", not bad, "all upright (R0 or MY)" if not bad else "turned: " + ", ".join(bad))
     loose = [name for name, c in macros.items() if c["status"] not in ("FIXED", "FIRM")]
     report.check("macro status", not loose, "all fixed" if not loose else "not fixed: " + ", ".join(loose))
 
-    bank0_right = None
+    sizes = column_description.read_sizes(lef_dir, set(column_description.masters(description))
+                                          | {column_description.SITE})
+    plan = column_description.places(description, sizes, core)
+    clearance = description["targets"]["column_clearance"]
+    gap = description["stack_gap_pitches"] * column_description.M4_PITCH
     placed = set()
-    for master, pattern, offset, orient in COLUMNS:
-        column = sorted(((name, c) for name, c in macros.items()
-                         if c["master"] == master and pattern in name), key=lambda item: item[1]["y"])
-        placed.update(name for name, _ in column)
+    for column in description["columns"]:
+        members = [p for p in plan if p["column"] == column["name"]]
         problems = []
-        if len(column) != 3:
-            problems.append("%d macros, not 3" % len(column))
-        else:
-            want_x = bank0_right if offset is None else core[0] + float(settings[offset])
-            xs = {round(c["x"], 3) for _, c in column}
-            if len(xs) != 1 or abs(column[0][1]["x"] - want_x) > PLACE_TOLERANCE:
-                problems.append("x %s, planned %.3f" % (sorted(xs), want_x))
-            if any(c["orient"] != orient for _, c in column):
-                problems.append("not all %s" % orient)
-            height = masters[master]["height"]
-            for (_, below), (_, above) in zip(column, column[1:]):
-                if abs(above["y"] - below["y"] - height - STACK_GAP) > 0.001:
-                    problems.append("stacked macros not %.2f um apart" % STACK_GAP)
-            gap_below = column[0][1]["y"] - core[1]
-            gap_above = core[3] - (column[-1][1]["y"] + height)
-            centred = (core[3] - core[1] - 3 * height - 2 * STACK_GAP) / 2
-            for gap in (gap_below, gap_above):
-                if abs(gap - centred) > PLACE_TOLERANCE or gap < COLUMN_GAP:
-                    problems.append("%.3f um free above or below, planned %.2f and at least %.1f"
-                                    % (gap, centred, COLUMN_GAP))
-            if pattern == "bank0":
-                bank0_right = column[0][1]["x"] + masters[master]["width"]
-        report.check("column %s" % pattern, not problems,
-                     "3 x %s at x %.3f, %s" % (master, column[0][1]["x"], column[0][1]["orient"]) if not problems
-                     else "; ".join(problems))
+        for member in members:
+            name = member["instance"]
+            component = macros.get(name)
+            placed.add(name)
+            if component is None:
+                problems.append("%s missing" % name)
+                continue
+            if component["master"] != member["master"]:
+                problems.append("%s is a %s" % (name, component["master"]))
+            if abs(component["x"] - member["x"]) > PLACE_TOLERANCE or abs(component["y"] - member["y"]) > PLACE_TOLERANCE:
+                problems.append("%s at (%.3f, %.3f), planned (%.3f, %.3f)"
+                                % (name, component["x"], component["y"], member["x"], member["y"]))
+            if component["orient"] != DEF_ORIENTATION[member["orientation"]]:
+                problems.append("%s %s, planned %s" % (name, component["orient"], member["orientation"]))
+        height = column_description.column_height(column, sizes, gap)
+        detail = ""
+        if "middle_of" not in column and members:
+            gap_below = members[0]["y"] - core[1]
+            gap_above = core[3] - (members[0]["y"] + height)
+            if min(gap_below, gap_above) < clearance:
+                problems.append("%.2f um free below and %.2f above, at least %.1f"
+                                % (gap_below, gap_above, clearance))
+            detail = ", %.2f um free below and %.2f above" % (gap_below, gap_above)
+        kinds = defaultdict(int)
+        for member in members:
+            kinds[member["master"]] += 1
+        report.check("column %s" % column["name"], not problems,
+                     "%s at x %.3f, %s, %.2f um tall%s"
+                     % (" and ".join("%d x %s" % (n, m) for m, n in kinds.items()), members[0]["x"],
+                        column["orientation"], height, detail) if not problems else "; ".join(problems[:4]))
     stray = sorted(set(macros) - placed)
     report.check("macros in columns", not stray, "every macro in a column" if not stray else "outside: " + ", ".join(stray))
     return macros
@@ -241,7 +248,7 @@ def check_halos(report, design, masters, macros, settings):
     intruders = []
     for name, component in design["components"].items():
         master = masters.get(component["master"])
-        if component["x"] is None or master is None or component["master"] in {m for m, _, _, _ in COLUMNS}:
+        if component["x"] is None or master is None or master.get("block"):
             continue
         cell = footprint(component, master)
         for box in boxes:
@@ -324,9 +331,10 @@ def check_chains(report, design, masters):
             net = pin_net.get((driver[net], "A"))
         return port_of.get(net, driver.get(net))
 
-    def step(net):
+    def step(net, driver=None):
         # What a chain net reaches: scan flops at SI, cleared registers through a scan mux whose first
-        # gate takes scan_en, and output ports
+        # gate takes scan_en, and output ports. A register's own hold path also runs through its scan
+        # mux, so the register that drives the net is never its own successor.
         flops, registers, ports = set(), set(), set()
         front = [(net, 0)]
         while front:
@@ -340,7 +348,7 @@ def check_chains(report, design, masters):
                     if gates == 0 and pin == "SI":
                         flops.add(comp)
                 elif kind(comp) == "cleared":
-                    if gates > 0 and pin == "D":
+                    if gates > 0 and pin == "D" and comp != driver:
                         registers.add(comp)
                 elif gates < 3:
                     pins = masters[components[comp]["master"]]["pins"]
@@ -360,8 +368,9 @@ def check_chains(report, design, masters):
         net = design["pins"]["scan_in[%d]" % chain]["net"]
         count = 0
         at_head = True
+        current = None
         while True:
-            flops, registers, ports = step(net)
+            flops, registers, ports = step(net, current)
             if at_head and registers and not flops:
                 follow = registers
             else:
@@ -377,6 +386,7 @@ def check_chains(report, design, masters):
             comp = follow.pop()
             seen.add(comp)
             count += 1
+            current = comp
             net = output(comp)
         lengths.append(count)
     if not seen:
@@ -399,18 +409,21 @@ def main():
     parser.add_argument("--lef", action="append", help="cell and macro LEF files (default: the ASAP7 platform's)")
     args = parser.parse_args()
 
-    lefs = args.lef
-    if not lefs:
-        platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-        lefs = [p for p in glob.glob(os.path.join(platform, "*.lef")) if "tech" not in os.path.basename(p)]
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = args.lef or [p for p in glob.glob(os.path.join(platform, "*.lef")) if "tech" not in os.path.basename(p)]
     masters = read_lefs(lefs)
     settings = read_config(args.config, SETTINGS)
+    try:
+        description = column_description.load(settings["DPP_COLUMNS"])
+    except column_description.DescriptionError as error:
+        sys.exit("FAIL columns: %s" % error)
+    targets = description["targets"]
     design = read_def(args.def_file)
 
     report = Report()
-    core = check_outline(report, design, settings)
-    check_utilization(report, design, masters, core)
-    macros = check_macros(report, design, masters, core, settings)
+    core = check_outline(report, design, settings, targets)
+    check_utilization(report, design, masters, core, targets)
+    macros = check_macros(report, design, masters, core, description, platform)
     check_halos(report, design, masters, macros, settings)
     check_pins(report, design)
     check_layers(report, design, settings)

@@ -45,18 +45,18 @@ step prove-enables make prove-enables
 # that reaches the ports
 step prove-mutant108 bash -c 'make prove-mutant108 && make prove-mutant108 MUTANT108_TASK=control'
 
-# Synthesis through global placement, with the floorplan and scan check
-step flow make ci-flow
+# dpp1088: synthesis through global placement, with the floorplan and scan check
+step flow make ci-flow DESIGN=dpp1088
 
-# Spare islands of the placed layout, their check seen to fail with one spare removed, and their report
-# seen to refuse broken copies
-step spares bash -c 'make spare-check-test && make spare-report DEF=build/flow/placed.def && make spare-report-broken DEF=build/flow/placed.def'
+# dpp1088: spare islands of the placed layout, their check seen to fail with one spare removed, and their
+# report seen to refuse broken copies
+step spares bash -c 'make spare-check-test DESIGN=dpp1088 && make spare-report DESIGN=dpp1088 DEF=build/dpp1088/flow/placed.def && make spare-report-broken DESIGN=dpp1088 DEF=build/dpp1088/flow/placed.def'
 
-# Placed netlist against the RTL
-step equivalence make equiv
+# dpp1088: placed netlist against the RTL
+step equivalence make equiv DESIGN=dpp1088
 
-# Constraints and taps on the placed layout
-step early signoff run signoff/dpp.toml --early build/flow/placed.def --out build/signoff/ci-early
+# dpp1088: constraints and taps on the placed layout
+step early signoff run signoff/dpp1088.toml --early build/dpp1088/flow/placed.def --out build/signoff/ci-early
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,4 +1,4 @@
-# Clock skew and insertion delay of a dpp layout at one corner
+# Clock skew and insertion delay of a layout at one corner
 
 set skew_limit 80.0
 set corner $::env(TIMING_CORNER)

@@ -22,9 +22,9 @@ BANDS = [
 LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 
 
-def macro_views():
+def macro_views(names):
     views = {}
-    for name in ("fakeram7_256x256", "fakeram_256x128"):
+    for name in names:
         text = open(os.path.join(LEF_DIR, name + ".lef")).read()
         width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups()
         obstructions = re.search(r"\bOBS\b(.*?)\bEND\b", text, re.S).group(1)
@@ -46,7 +46,7 @@ def read_def(path):
 
 def main():
     die, macros = read_def(def_file)
-    views = macro_views()
+    views = macro_views({master for master, _, _, _ in macros})
     layout = pya.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("congestion")

@@ -36,7 +36,7 @@ if {[file extension $layout] eq ".odb"} {
         set design $layout
     } elseif {$netlist ne ""} {
         read_verilog $netlist
-        link_design dpp
+        link_design $::env(DESIGN_NAME)
         set design $netlist
     } else {
         error "flat_timing.tcl: give NETLIST or LAYOUT"
@@ -116,11 +116,13 @@ proc worst {sources endpoints delay} {
     return $worst
 }
 
-# Sections: the full-flag register and its copies, and the per-channel coefficient registers. The
-# patterns can be given as ENABLE_REGISTERS and COEFFICIENT_REGISTERS.
+# Sections: the full-flag register and its copies, and the per-channel coefficient registers, under the
+# design's prefix. The patterns can be given as ENABLE_REGISTERS and COEFFICIENT_REGISTERS.
+source [file join [file dirname [info script]] .. flow columns.tcl]
+set prefix [dpp_literal [dpp_column prefix]]
 set sections [dict create \
-    "pipe enable" {u_out\.pipe_en(_copy\[[0-9]+\])?\$.*} \
-    "coefficient broadcast" {u_[vh]filter\.coef\[.*}]
+    "pipe enable" [string cat $prefix {u_out\.pipe_en(_copy\[[0-9]+\])?\$.*}] \
+    "coefficient broadcast" [string cat $prefix {u_[vh]filter\.coef\[.*}]]
 foreach {section name} {"pipe enable" ENABLE_REGISTERS "coefficient broadcast" COEFFICIENT_REGISTERS} {
     if {[setting $name] ne ""} {
         dict set sections $section [setting $name]

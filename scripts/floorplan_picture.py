@@ -11,29 +11,25 @@ import klayout.db as db
 import klayout.lay as lay
 import numpy
 
-# Unit colours, in data-flow order
-UNITS = [
-    ("u_tile_in", 0xF28E2B),
-    ("u_config", 0xB07AA1),
-    ("u_transpose", 0xE15759),
-    ("u_rotbuf", 0xEDC948),
-    ("u_sequencer", 0x9C755F),
-    ("u_vfilter", 0x4E79A7),
-    ("u_hfilter", 0x59A14F),
-    ("u_layer_fifo", 0x76B7B2),
-    ("u_blend", 0xFF9DA7),
-    ("u_out", 0xFF9DA7),
-]
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import columns as column_description  # noqa: E402
+
+# Unit colours by unit name, in data-flow order
+UNIT_COLOURS = {
+    "tile_in": 0xF28E2B,
+    "config": 0xB07AA1,
+    "transpose": 0xE15759,
+    "rotbuf": 0xEDC948,
+    "sequencer": 0x9C755F,
+    "vfilter": 0x4E79A7,
+    "hfilter": 0x59A14F,
+    "layer_fifo": 0x76B7B2,
+    "blend": 0xFF9DA7,
+    "out": 0xFF9DA7,
+}
 OTHER_COLOUR = 0xB0B0B0
 
-MACRO_LABELS = [
-    (re.compile(r"bank0"), "bank 0"),
-    (re.compile(r"bank1"), "bank 1"),
-    (re.compile(r"line_ram"), "line buffer"),
-]
-
 PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-UNIT_NAME = re.compile(r"^(u_[A-Za-z0-9_]+?)[./\\]")
 
 BIN = 1.08
 REACH = 3
@@ -47,15 +43,13 @@ def fail(message):
     sys.exit(1)
 
 
-def read_layout(def_path, lef_dir):
+def read_layout(def_path, lef_dir, macros):
     lefs = [os.path.join(lef_dir, name) for name in (
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram7_256x256.lef",
-        "fakeram_256x128.lef",
-    )]
+    )] + [os.path.join(lef_dir, macro + ".lef") for macro in macros]
     for path in [def_path] + lefs:
         if not os.path.isfile(path):
             fail("missing input " + path)
@@ -114,12 +108,13 @@ def read_nets(def_path):
     return nets
 
 
-def assign_units(names, nets):
+def assign_units(names, nets, unit_names):
+    unit_name = re.compile(r"^(%s)[./\\]" % "|".join(re.escape(name) for name in unit_names))
     unit_of = {}
     for name in names:
-        match = UNIT_NAME.match(name)
+        match = unit_name.match(name)
         if match:
-            unit_of[name] = match.group(1)
+            unit_of[name] = unit_names[match.group(1)]
 
     # Buffers and flattened logic take the unit of their neighbours.
     # Wide nets (enable, broadcast, scan enable) are left out of the vote, since they reach every unit.
@@ -157,10 +152,19 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=480)
+    parser.add_argument("--columns", required=True, help="the design's column description")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     args = parser.parse_args()
 
-    layout = read_layout(args.def_path, args.lef_dir)
+    try:
+        description = column_description.load(args.columns)
+    except column_description.DescriptionError as error:
+        fail(str(error))
+    prefix = description["prefix"]
+    unit_names = {prefix + unit["instance"]: unit["name"] for unit in description["units"]}
+    macro_labels = {prefix + macro: column.get("label", column["name"])
+                    for column in description["columns"] for macro in column["macros"]}
+    layout = read_layout(args.def_path, args.lef_dir, column_description.masters(description))
     top = layout.top_cell()
     dbu = layout.dbu
     outline_layer = layout.find_layer("OUTLINE")
@@ -186,17 +190,17 @@ def main():
     print("floorplan_picture: %d cells, %d macros" % (len(cells), len(macros)))
     if not cells:
         fail("no standard cells placed in " + args.def_path)
-    if len(macros) < 9:
-        fail("%d macros in %s, 9 expected" % (len(macros), args.def_path))
+    if len(macros) != len(macro_labels):
+        fail("%d macros in %s, %d expected" % (len(macros), args.def_path, len(macro_labels)))
 
     names = {name for name, _ in cells}
-    unit_of = assign_units(names, read_nets(args.def_path))
+    unit_of = assign_units(names, read_nets(args.def_path), unit_names)
     counts = collections.Counter(unit_of.get(name, "other") for name in names)
     for unit, count in sorted(counts.items(), key=lambda item: -item[1]):
         print("  %-14s %6d cells" % (unit, count))
 
     # Cell area by bin and unit, then summed over a window so that each unit shows as one flat area
-    unit_names = [unit for unit, _ in UNITS] + ["other"]
+    unit_names = [unit["name"] for unit in description["units"]] + ["other"]
     index_of = {unit: index for index, unit in enumerate(unit_names)}
     columns = int(math.ceil(die.width() / BIN))
     rows = int(math.ceil(die.height() / BIN))
@@ -220,8 +224,7 @@ def main():
     drawing = db.Layout()
     drawing.dbu = dbu
     sheet = drawing.create_cell("floorplan")
-    colours = dict(UNITS)
-    colours["other"] = OTHER_COLOUR
+    colours = {unit: UNIT_COLOURS.get(unit, OTHER_COLOUR) for unit in unit_names}
     layer_of = {unit: drawing.layer(index + 1, 0) for index, unit in enumerate(unit_names)}
     macro_layer = drawing.layer(100, 0)
     label_layer = drawing.layer(101, 0)
@@ -239,11 +242,15 @@ def main():
     generator = db.TextGenerator.default_generator()
     for name, box in macros:
         sheet.shapes(macro_layer).insert(box)
-        label = next((text for pattern, text in MACRO_LABELS if pattern.search(name)), None)
+        label = macro_labels.get(name.replace("\\", ""))
         if label is None:
-            fail("macro %s has no label" % name)
+            fail("macro %s is in no column of %s" % (name, args.columns))
         height = min(box.width() * 0.55, 11.0)
         text = generator.text(label, dbu, height)
+        # A short macro, such as a tail, takes smaller letters so that its label stays inside it.
+        length = text.bbox().width() * dbu
+        if length > 0.9 * box.height():
+            text = generator.text(label, dbu, height * 0.9 * box.height() / length)
         centre = text.bbox().center()
         turn = db.ICplxTrans(1.0, 90.0, False, 0, 0) * db.ICplxTrans(-centre.x, -centre.y)
         text.transform(turn)

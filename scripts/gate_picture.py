@@ -15,7 +15,9 @@ LEF_FILES = (
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram7_256x256.lef",
+    "fakeram7_64x256.lef",
     "fakeram_256x128.lef",
+    "fakeram7_128x64.lef",
 )
 CLOSE_UP = 15.0
 GAP = 8.0

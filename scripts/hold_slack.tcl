@@ -34,7 +34,7 @@ if {$netlist ne "" && $spef ne ""} {
         read_lef $lef
     }
     read_verilog $netlist
-    link_design dpp
+    link_design $::env(DESIGN_NAME)
     set parasitics [file tail $spef]
 } elseif {[file extension $layout] eq ".odb"} {
     read_db $layout

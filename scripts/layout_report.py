@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Figures of a final dpp layout against the specification's targets."""
+"""Figures of a final layout against the specification's targets."""
 
 import argparse
 import glob
@@ -7,14 +7,13 @@ import os
 import re
 import sys
 
-from check_floorplan import Report, check_pins, read_config, read_def, read_lefs, statements
+from check_floorplan import Report, check_pins, column_description, read_config, read_def, read_lefs, statements
 
 # The core was sized for 56% in the final layout, and within one point of that counts as met.
 UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.01
 SLVT_SHARE = 0.28
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01      # share of ASPECT
+ASPECT_TOLERANCE = 0.01      # share of the aspect
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_USES = {"POWER", "GROUND"}
 STANDARD_CELL = r"_ASAP7_75t_(L|R|SL)$"
@@ -127,13 +126,15 @@ def check_vt(report, design, masters):
                  % (slvt, len(cells), 100 * share, 100 * SLVT_SHARE))
 
 
-def check_outline(report, design, settings):
+def check_outline(report, design, settings, aspects):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = height / width
-    report.check("outline", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                 "%.2f x %.2f um, height over width %.3f (target %.1f within %.0f%%)"
-                 % (width, height, aspect, ASPECT, 100 * ASPECT_TOLERANCE))
+    low, high = aspects
+    target = "%.1f" % low if low == high else "%.1f to %.1f" % (low, high)
+    report.check("outline", low * (1 - ASPECT_TOLERANCE) <= aspect <= high * (1 + ASPECT_TOLERANCE),
+                 "%.2f x %.2f um, height over width %.3f (target %s within %.0f%%)"
+                 % (width, height, aspect, target, 100 * ASPECT_TOLERANCE))
     # The core comes from the settings, so they must be those of this layout.
     planned = [float(v) for v in settings["DIE_AREA"].split()]
     same = len(planned) == 4 and all(abs(a - b) < 0.01 for a, b in zip(die, planned))
@@ -178,7 +179,12 @@ def main():
         return 1
     masters = read_lefs(lefs)
     routing_layers, tech_vias = read_tech(tech)
-    settings = read_config(args.config, ["DIE_AREA", "CORE_AREA"])
+    settings = read_config(args.config, ["DIE_AREA", "CORE_AREA", "DPP_COLUMNS"])
+    try:
+        aspects = column_description.load(settings["DPP_COLUMNS"])["targets"]["aspect"]
+    except column_description.DescriptionError as error:
+        print("FAIL columns: %s" % error)
+        return 1
     design = read_def(args.def_file)
     nets, unread = read_routes(args.def_file, routing_layers, tech_vias)
 
@@ -186,7 +192,7 @@ def main():
     core = [float(v) for v in settings["CORE_AREA"].split()]
     check_utilization(report, design, masters, core)
     check_vt(report, design, masters)
-    check_outline(report, design, settings)
+    check_outline(report, design, settings, aspects)
     check_pins(report, design)
     check_routing(report, nets, unread)
     print("%d passed, %d failed" % (report.passed, report.failed))

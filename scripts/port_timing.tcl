@@ -46,7 +46,7 @@ if {$model ne ""} {
         read_liberty $library
     }
     read_verilog $netlist
-    link_design dpp
+    link_design $::env(DESIGN_NAME)
     set source "netlist $netlist with $spef"
 } else {
     error "port_timing.tcl: give MODEL or NETLIST"
@@ -56,7 +56,7 @@ read_sdc $sdc
 
 # The netlist's SRAM macros get the block's 10%, as in its own constraints
 if {$netlist ne ""} {
-    set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+    set typical_only [get_lib_cells {*/fakeram*}]
     set_timing_derate -early -cell_delay 0.90 $typical_only
     set_timing_derate -late -cell_delay 1.10 $typical_only
     set_timing_derate -early -cell_check 1.10 $typical_only

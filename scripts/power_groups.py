@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import re
 from collections import defaultdict
 
@@ -60,7 +61,13 @@ def main():
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
     parser.add_argument("--clock-pin-mw", type=float, default=3.099,
                         help="a macro clock pin's power at one rise and one fall in each cycle, in mW")
+    parser.add_argument("--columns", help="the design's column description, for the prefix of its units")
     args = parser.parse_args()
+    prefix = ""
+    if args.columns:
+        with open(args.columns) as handle:
+            prefix = json.load(handle)["prefix"]
+    gates = {prefix + gate: [prefix + name for name in names] for gate, names in GATES.items()}
 
     with open(args.instances) as table:
         rows = list(csv.DictReader(table, delimiter="\t"))
@@ -70,8 +77,8 @@ def main():
     fields = ("internal_w", "switching_w", "leakage_w", "total_w")
     kinds = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     macros = []
-    lookup = {name: gate for gate, names in GATES.items() for name in names}
-    gates = defaultdict(lambda: [0, 0.0])
+    lookup = {name: gate for gate, names in gates.items() for name in names}
+    flops = defaultdict(lambda: [0, 0.0])
     for row in rows:
         values = [float(row[field]) * 1e3 for field in fields]
         entry = kinds[kind(row)]
@@ -83,8 +90,8 @@ def main():
         if FLOP.match(row["cell"]):
             gate = lookup.get(register(row["instance"]))
             if gate:
-                gates[gate][0] += 1
-                gates[gate][1] += values[0]
+                flops[gate][0] += 1
+                flops[gate][1] += values[0]
 
     print("Kind\tCells\tInternal (mW)\tSwitching (mW)\tLeakage (mW)\tTotal (mW)")
     for name, (count, internal, switching, leakage, total) in sorted(kinds.items(), key=lambda item: -item[1][4]):
@@ -98,10 +105,10 @@ def main():
         print(f"{name}\t{cell}\t{internal:.4f}\t{args.clock_pin_mw:.3f}\t{switching:.4f}\t{leakage:.4f}\t{total:.4f}")
 
     print("\nGate\tFlops\tInternal (mW)")
-    for gate in GATES:
-        count, internal = gates[gate]
+    for gate in gates:
+        count, internal = flops[gate]
         print(f"{gate}\t{count}\t{internal:.4f}")
-    print(f"all\t{sum(entry[0] for entry in gates.values())}\t{sum(entry[1] for entry in gates.values()):.4f}")
+    print(f"all\t{sum(entry[0] for entry in flops.values())}\t{sum(entry[1] for entry in flops.values()):.4f}")
 
 
 if __name__ == "__main__":

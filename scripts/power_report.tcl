@@ -1,4 +1,4 @@
-# Power of a dpp layout at TT on the activity of one bench run
+# Power of a layout at TT on the activity of one bench run
 
 set run $::env(POWER_RUN)
 set activity $::env(ACTIVITY)

@@ -7,8 +7,13 @@ import re
 import tomllib
 from pathlib import Path
 
-BANK = "fakeram7_256x256"
-LINE = "fakeram_256x128"
+# Enable duty columns by macro, in this order, for the macros that the layout holds
+DUTY_COLUMNS = {
+    "fakeram7_256x256": "Bank CE",
+    "fakeram7_64x256": "Bank tail CE",
+    "fakeram_256x128": "Line CE",
+    "fakeram7_128x64": "Line tail CE",
+}
 
 
 def read_rows(path):
@@ -45,25 +50,33 @@ def main():
     with open(args.limits, "rb") as limits:
         estimates = tomllib.load(limits)["power"]["macro_mw"]
 
-    header = ["Run", "Cycles", "Bank CE", "Line CE", "Seq mW", "Comb mW", "Clock mW", "Macro mW",
-              "Total mW", "IR est mW", "With IR mW", "pJ/pixel"]
-    rows = []
+    runs = []
     for run in args.runs:
+        macros = read_rows(args.folder / f"{run}.macros.tsv")
+        unknown = {macro["cell"] for macro in macros} - set(DUTY_COLUMNS)
+        if unknown:
+            raise SystemExit(f"{run}: no duty column for {' '.join(sorted(unknown))}")
+        runs.append((run, macros))
+    present = [cell for cell in DUTY_COLUMNS if any(macro["cell"] == cell for _, macros in runs for macro in macros)]
+
+    header = ["Run", "Cycles"] + [DUTY_COLUMNS[cell] for cell in present] + [
+        "Seq mW", "Comb mW", "Clock mW", "Macro mW", "Total mW", "IR est mW", "With IR mW", "pJ/pixel"]
+    rows = []
+    for run, macros in runs:
         pixels, cycles = bench_counts(args.folder / f"{run}_sim.log")
         groups = read_rows(args.folder / f"{run}.power.tsv")[0]
-        macros = read_rows(args.folder / f"{run}.macros.tsv")
-        duties = {BANK: [], LINE: []}
+        duties = {cell: [] for cell in present}
         for macro in macros:
             duties[macro["cell"]].append(float(macro["enable_duty"]))
         estimate = sum(estimates[macro["cell"]] for macro in macros)
         total = float(groups["total"])
         energy = total * duration_ns(args.folder / f"{run}.saif") / pixels if pixels else None
-        rows.append([run.replace("_", " seed "), str(cycles),
-                     f"{100 * sum(duties[BANK]) / len(duties[BANK]):.1f}%",
-                     f"{100 * sum(duties[LINE]) / len(duties[LINE]):.1f}%",
-                     groups["sequential"], groups["combinational"], groups["clock"], groups["macro"],
-                     f"{total:.3f}", f"{estimate:.1f}", f"{total + estimate:.3f}",
-                     f"{energy:.0f}" if energy else "-"])
+        rows.append([run.replace("_", " seed "), str(cycles)]
+                    + [f"{100 * sum(duties[cell]) / len(duties[cell]):.1f}%" if duties[cell] else "-"
+                       for cell in present]
+                    + [groups["sequential"], groups["combinational"], groups["clock"], groups["macro"],
+                       f"{total:.3f}", f"{estimate:.1f}", f"{total + estimate:.3f}",
+                       f"{energy:.0f}" if energy else "-"])
 
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:

@@ -7,8 +7,8 @@ import klayout.db as db
 import klayout.lay as lay
 import numpy
 
-from check_floorplan import read_def, read_lefs
-from spare_report import UNITS, default_lefs, is_standard_cell, island_centres, read_spares
+from check_floorplan import column_description, read_def, read_lefs
+from spare_report import default_lefs, is_standard_cell, island_centres, read_spares
 
 # Unit colours of the floorplan picture, with the output apart from the blend
 COLOURS = {
@@ -62,7 +62,14 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=480)
+    parser.add_argument("--columns", required=True, help="the design's column description, for its units")
     args = parser.parse_args()
+    try:
+        description = column_description.load(args.columns)
+    except column_description.DescriptionError as error:
+        fail(str(error))
+    units = [unit["name"] for unit in description["units"]]
+    macro_count = sum(len(column["macros"]) for column in description["columns"])
 
     lefs = default_lefs()
     if not lefs:
@@ -70,7 +77,7 @@ def main():
     masters = read_lefs(lefs)
     design = read_def(args.def_path)
     components = design["components"]
-    islands, problems = read_spares(design)
+    islands, problems = read_spares(design, units)
     if problems:
         fail("; ".join(problems[:5]))
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters
@@ -91,8 +98,8 @@ def main():
             macros.append(box)
         elif is_standard_cell(component["master"]) and name not in spare_cells:
             cells.append(box)
-    if len(macros) != 9:
-        fail("%d macros, 9 expected" % len(macros))
+    if len(macros) != macro_count:
+        fail("%d macros, %d expected" % (len(macros), macro_count))
     core = read_core(args.def_path)
     if core.empty():
         fail("no rows in " + args.def_path)
@@ -141,10 +148,10 @@ def main():
 
     # Legend under the die, in two columns
     generator = db.TextGenerator.default_generator()
-    counts = {unit: sum(1 for key in keys if key[0] == unit) for unit in UNITS}
+    counts = {unit: sum(1 for key in keys if key[0] == unit) for unit in units}
     pitch = TEXT_HEIGHT * 1.6
     top = die.bottom - 2 * TEXT_HEIGHT
-    for index, unit in enumerate(UNITS):
+    for index, unit in enumerate(units):
         x = die.left + (index // LEGEND_ROWS) * die.width() / 2
         y = top - (index % LEGEND_ROWS) * pitch
         sheet.shapes(layer(unit)).insert(db.DBox(x, y - TEXT_HEIGHT, x + TEXT_HEIGHT, y))
@@ -166,7 +173,7 @@ def main():
         ("macro", 0xB4B4B4, 0x404040, 1, 0),
         ("label", 0x202020, 0x202020, 0, 0),
     ]
-    styles += [(unit, COLOURS[unit], 0x000000, 1, 0) for unit in UNITS]
+    styles += [(unit, COLOURS[unit], 0x000000, 1, 0) for unit in units]
     for key, fill, frame, width, dither in styles:
         info = drawing.get_info(layer(key))
         node = lay.LayerPropertiesNode()

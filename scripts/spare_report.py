@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare islands of a dpp layout by unit and kind, their area, and how far the logic is from them."""
+"""Spare islands of a layout by unit and kind, their area, and how far the logic is from them."""
 
 import argparse
 import collections
@@ -10,10 +10,9 @@ import sys
 
 import numpy
 
-from check_floorplan import read_config, read_def, read_lefs
+from check_floorplan import column_description, read_config, read_def, read_lefs
 from layout_report import PHYSICAL, STANDARD_CELL, utilization
 
-UNITS = ("tile_in", "config", "transpose", "rotbuf", "sequencer", "vfilter", "hfilter", "layer_fifo", "blend", "out")
 ROLES = {
     "flop": "SDFHx1_ASAP7_75t_R",
     "nand2_0": "NAND2x1_ASAP7_75t_R",
@@ -32,7 +31,6 @@ ROLES = {
     "tielo": "TIELOx1_ASAP7_75t_R",
 }
 KINDS = list(dict.fromkeys(re.sub(r"_\d$", "", role) for role in ROLES))
-SPARE = re.compile(r"^spare_(%s)_(\d+)_(\w+)$" % "|".join(UNITS))
 REACH_AIM = 30.0
 
 
@@ -49,14 +47,15 @@ def is_standard_cell(master):
     return re.search(STANDARD_CELL, master) is not None and not master.startswith(PHYSICAL)
 
 
-def read_spares(design):
+def read_spares(design, units):
     """Islands as {(unit, number): {role: cell}}, and what is wrong with them."""
+    spare = re.compile(r"^spare_(%s)_(\d+)_(\w+)$" % "|".join(units))
     islands = collections.defaultdict(dict)
     problems = []
     for name, component in design["components"].items():
         if not name.startswith("spare_"):
             continue
-        match = SPARE.match(name)
+        match = spare.match(name)
         role = match.group(3) if match else None
         if role not in ROLES:
             problems.append("%s is named like a spare but has no known unit and role" % name)
@@ -74,7 +73,7 @@ def read_spares(design):
         if missing:
             problems.append("spare_%s_%d lacks %s" % (unit, number, " ".join(missing)))
     if islands:
-        bare = [unit for unit in UNITS if not any(key[0] == unit for key in islands)]
+        bare = [unit for unit in units if not any(key[0] == unit for key in islands)]
         if bare:
             problems.append("no island in the region of %s" % " ".join(bare))
     return islands, problems
@@ -116,7 +115,15 @@ def main():
         print("FAIL: no LEF files found")
         return 1
     masters = read_lefs(lefs)
-    settings = read_config(args.config, ["DIE_AREA", "CORE_AREA"])
+    settings = read_config(args.config, ["DIE_AREA", "CORE_AREA", "DPP_COLUMNS"])
+    try:
+        description = column_description.load(settings["DPP_COLUMNS"])
+    except column_description.DescriptionError as error:
+        print("FAIL: %s" % error)
+        return 1
+    # Each unit's own flops, from which its region is found, by the instance name under the design's prefix
+    unit_prefixes = {unit["name"]: description["prefix"] + unit["instance"] + "." for unit in description["units"]}
+    units = list(unit_prefixes)
     design = read_def(args.def_file)
     components = design["components"]
 
@@ -127,7 +134,7 @@ def main():
         return 1
     core = [float(value) for value in settings["CORE_AREA"].split()]
 
-    islands, problems = read_spares(design)
+    islands, problems = read_spares(design, units)
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters
                       and not c["master"].startswith(("FILLER", "DECAP"))})
     if unknown:
@@ -159,12 +166,14 @@ def main():
     # Islands and cells by unit and kind
     registers = collections.Counter()
     for name in standard:
-        unit, dot, _ = name.partition(".")
-        if unit.startswith("u_") and dot and components[name]["master"].startswith(("SDF", "DFF")):
-            registers[unit[2:]] += 1
+        if components[name]["master"].startswith(("SDF", "DFF")):
+            for unit, prefix in unit_prefixes.items():
+                if name.startswith(prefix):
+                    registers[unit] += 1
+                    break
     rows = []
     totals = collections.Counter()
-    for unit in UNITS:
+    for unit in units:
         keys = [key for key in islands if key[0] == unit]
         kinds = collections.Counter(kind_of(role) for key in keys for role in islands[key])
         cells = sum(kinds.values())
@@ -212,7 +221,7 @@ def main():
         print("  ".join(str(value).rjust(width) if i else str(value).ljust(width)
                         for i, (value, width) in enumerate(zip(row, widths))))
     print()
-    print("registers: the unit's own flops (u_<unit>.*), from which its region is found")
+    print("registers: the unit's own flops (%su_<unit>.*), from which its region is found" % description["prefix"])
     print()
     summary = [
         ("islands", len(islands), ""),

@@ -1,4 +1,4 @@
-# The worst setup endpoints of a dpp layout at one corner in the functional mode, one line for each
+# The worst setup endpoints of a layout at one corner in the functional mode, one line for each
 # endpoint's worst path: slack, depth, the late clock arrival at the launching register and the early one at
 # the capturing register, and the
 # clock gate that each of the two hangs on
@@ -23,7 +23,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_verilog $netlist
-link_design dpp
+link_design $::env(DESIGN_NAME)
 
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1

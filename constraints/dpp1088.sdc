@@ -1,0 +1,125 @@
+# dpp1088 constraints, in ps and fF
+
+# Mode: func or shift from SIGNOFF_MODE. Without it the layout flow gets func with scan_en left free.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+    error "dpp1088.sdc: unknown mode $mode"
+}
+
+# Clock clk
+if {$mode eq "shift"} {
+    set period 5000
+} else {
+    set period 868
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 26 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The fakeram timing views are typical only, so the four macro types carry 10% instead of 5%. Their setup
+# and hold times grow by 10% in both analyses, since shrinking a hold time would be optimistic.
+set typical_only {}
+foreach macro {fakeram7_256x256 fakeram7_64x256 fakeram_256x128 fakeram7_128x64} {
+    set cells [get_lib_cells -quiet */$macro]
+    if {![llength $cells]} {
+        error "dpp1088.sdc: the library of $macro is not loaded"
+    }
+    lappend typical_only {*}$cells
+}
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+set_timing_derate -early -cell_check 1.10 $typical_only
+set_timing_derate -late -cell_check 1.10 $typical_only
+
+# Test mode
+if {$mode eq "shift"} {
+    # Shift mode: every scan flop takes its SI pin and the clock gates are forced open.
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: the synchronized reset is held inactive and the macro chip enables are held off.
+    set_case_analysis 1 [get_ports scan_mode]
+}
+if {$mode eq "func"} {
+    # Functional mode: scan_en is tied low. The layout flow leaves it free, so that the shift paths
+    # between scan flops get their hold repair at the functional clock too.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: scan_mode is tied low, so the reset passes the synchronizer and the macros
+    # are enabled. The layout flow leaves it free as well, because repair skips a net held constant.
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc port_budget {outside budget ports} {
+    set inputs [get_ports $ports -filter "direction == input"]
+    set outputs [get_ports $ports -filter "direction == output"]
+    if {[llength $inputs]} {
+        set_input_delay {*}$outside -max $budget $inputs
+        set_input_delay {*}$outside -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $budget $outputs
+        set_output_delay {*}$outside -min 0 $outputs
+    }
+}
+
+if {$mode eq "shift"} {
+    # Every port but the clock and the reset
+    port_budget $outside 2000 {tile_* status_* base_* out_* scan_*}
+} else {
+    # Tile input
+    port_budget $outside 350 {tile_*}
+
+    # Status
+    port_budget $outside 305 {status_*}
+
+    # Base input
+    port_budget $outside 435 {base_*}
+
+    # Output
+    port_budget $outside 390 {out_*}
+
+    # Scan ports at half the period. scan_en and scan_mode switch only in test, so the flow times them
+    # from the clock edge: half a functional cycle would only cost buffers on their trees.
+    if {$mode eq "flow"} {
+        port_budget $outside [expr {$period / 2.0}] {scan_in* scan_out*}
+        port_budget $outside 0 {scan_en scan_mode}
+    } else {
+        port_budget $outside [expr {$period / 2.0}] {scan_*}
+    }
+}
+
+# Reset
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set clear_pins [get_pins -hierarchical */RESETN]
+if {![llength $clear_pins]} {
+    error "dpp1088.sdc: no register with a clear pin"
+}
+# rst_n clears the synchronizer asynchronously and, through it, the four handshake registers, which must
+# be clear by the next clock edge so that no port transfers. Those clear pins get one period.
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n] -to $clear_pins
+# The synchronously reset registers see the assertion through the synchronizer's clear as well. rst_n is
+# held low for at least two cycles and the synchronized reset stays low until the second edge after its
+# release, so these registers have at least two periods to see it.
+set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n]
+# Same paths as above: the asynchronous assertion has no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n]
