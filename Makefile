@@ -4,7 +4,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
 # compare-release compares dpp with its earlier releases, so it takes dpp unless DESIGN is given.
-ifneq ($(filter compare-release,$(MAKECMDGOALS)),)
+ifneq ($(filter compare-release equiv-release,$(MAKECMDGOALS)),)
 DESIGN ?= dpp
 endif
 DESIGN ?= dpp1088
@@ -805,6 +805,26 @@ $(R20_DEF):
 	mkdir -p $(R20_TREE)
 	git archive $(R20_COMMIT) | tar -x -C $(R20_TREE)
 	$(MAKE) --no-print-directory -C $(R20_TREE) eco > $(R20_TREE).log 2>&1 || { tail -20 $(R20_TREE).log; exit 1; }
+
+# The main line's dpp against release 2.2's RTL, which is release 2.1's RTL at release 2.2's commit with that
+# commit's eco/rtl.patch applied: the equivalence checker proves the main line's synthesized netlist of dpp
+# equal to it, with the synthesis stages as hints. EQUIV_RELEASE_PATCH=FILE plants a difference in release
+# 2.2's copy (patch -p1), so that the proof is seen to fail.
+EQUIV_RELEASE_OUT := build/equiv_release
+EQUIV_RELEASE_TREE := $(EQUIV_RELEASE_OUT)/release-2.2
+EQUIV_RELEASE_PATCH ?=
+
+.PHONY: equiv-release
+equiv-release: $(SYNTH_OUT)/$(DESIGN).v
+	@test "$(DESIGN)" = dpp || { echo "equiv-release compares dpp, not $(DESIGN)"; exit 1; }
+	rm -rf $(EQUIV_RELEASE_OUT)
+	mkdir -p $(EQUIV_RELEASE_TREE)
+	git archive $(R22_COMMIT) design.json rtl eco/rtl.patch | tar -x -C $(EQUIV_RELEASE_TREE)
+	patch -d $(EQUIV_RELEASE_TREE) -p1 --no-backup-if-mismatch --quiet < $(EQUIV_RELEASE_TREE)/eco/rtl.patch
+	$(if $(EQUIV_RELEASE_PATCH),patch -d $(EQUIV_RELEASE_TREE) -p1 --no-backup-if-mismatch < $(abspath $(EQUIV_RELEASE_PATCH)))
+	python3 scripts/remove_ports.py $(SYNTH_OUT)/dpp.v $(EQUIV_RELEASE_OUT)/dpp.v scan_out
+	$(EQUIV) $(EQUIV_RELEASE_OUT)/proof dpp '$(MACROS)' $(EQUIV_RELEASE_OUT)/dpp.v $(SYNTH_OUT)/stages \
+		$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(EQUIV_RELEASE_TREE))
 
 # Release 2.2's final layout, rebuilt from its own commit: release 2.1's layout with the metal-only change
 # of STATUS[4] (unseen) on its spare cells. The edit file, the RTL, bench and model patches, the sign-off

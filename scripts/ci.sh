@@ -35,8 +35,8 @@ step model python3 -m unittest discover -s model -v
 # Bench, coverage, mutants and the faults of the unseen flag on the RTL
 step function signoff run signoff/dpp.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-function
 
-# Reset of every gated register with a synchronous reset
-step gated-reset make gated-reset
+# dpp: reset of every gated register with a synchronous reset
+step gated-reset make gated-reset DESIGN=dpp
 
 # Each SRAM access inside its clock enable, proved on the rotation buffer and the vertical filter
 step prove-enables make prove-enables
