@@ -542,6 +542,7 @@ SCAN_MODELS = $(CELL_MODELS) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v
 scan-sim: $(SCAN_NETLIST) $(SCAN_OUT)/cells_L.v $(SCAN_OUT)/cells_SL.v
 	rm -f $(SCAN_OUT)/scan_chains.svh
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_OUT)/scan_chains.svh
+	echo '`define SCAN_TOP $(DESIGN)' >> $(SCAN_OUT)/scan_chains.svh
 	printf '%s\n' sim/*.sv $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(SCAN_OUT)/sources.txt
 	$(call SIM_GATES,scan_shift_tb,1,$(SCAN_OUT)/sources.txt,$(SCAN_MODELS),$(SCAN_OUT)) \
 		> $(SCAN_OUT)/sim.log 2>&1 || { tail -20 $(SCAN_OUT)/sim.log; exit 1; }

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Scan shift through all eight chains of a dpp netlist at 200 MHz
+// Scan shift through all eight chains of a dpp or dpp1088 netlist at 200 MHz
 module scan_shift_tb;
 
   `include "scan_chains.svh"
@@ -24,7 +24,7 @@ module scan_shift_tb;
   logic         out_sof;
   logic         out_eol;
 
-  dpp dut (
+  `SCAN_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .tile_valid(1'b0),
