@@ -246,15 +246,16 @@ lef-compare:
 	@test -f $(LEF_EARLIER) || { echo "no $(LEF_EARLIER): make release-2.0 first"; exit 1; }
 	python3 scripts/lef_compare.py $(LEF_EARLIER) $(LEF_CURRENT)
 
-# Read-back of the committed views as a chip would use them, each part in a session of its own: the
+# Read-back of the hand-off views as a chip would use them, each part in a session of its own: the
 # abstract placed in a small top, and at each corner the timing model in that top against the final
-# netlist with the sign-off run's parasitics (CORNER in the name stands for SS, TT or FF).
-# HANDOFF_VIEWS=build/handoff checks the views just built.
+# netlist with the sign-off run's parasitics (CORNER in the name stands for SS, TT or FF). dpp's views
+# are the committed ones, and HANDOFF_VIEWS=build/handoff checks those just built. dpp1088 has no
+# committed views, so its own are read from HANDOFF.
 HANDOFF_CHECK_OUT := $(WORK)/handoff_check
-HANDOFF_VIEWS ?= views
+HANDOFF_VIEWS ?= $(if $(filter dpp,$(DESIGN)),views,$(HANDOFF))
 HANDOFF_NETLIST ?= $(FINAL)/$(DESIGN).v
 HANDOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/CORNER.spef
-HANDOFF_TOP = $(abspath tests/cases/handoff/dpp_top.v)
+HANDOFF_TOP = $(abspath tests/cases/handoff/$(DESIGN)_top.v)
 # Largest difference at any stream port, in ps. The models are written from the flow's extraction and
 # match the netlist on it within 1 ps, and against the sign-off extraction the tile inputs differ by up
 # to 11 ps. Left without derates, the macro's clock-to-output times differed by up to 33 ps.
@@ -425,8 +426,16 @@ bench-run:
 	@grep -E '^(run |BENCH)' $(BENCH_OUT)/$(TEST).log
 
 # The bench's reset run with a check beside it that every gated register with a synchronous reset takes
-# its reset value (tests/reset)
+# its reset value (tests/reset). The check finds dpp at GATED_RESET_SCOPE in the bench, and the band
+# width resets to GATED_RESET_BAND_MAX.
 GATED_RESET_OUT := $(WORK)/gated_reset
+ifeq ($(DESIGN),dpp1088)
+GATED_RESET_SCOPE := dpp_tb.dut.u_dpp
+GATED_RESET_BAND_MAX := 1088
+else
+GATED_RESET_SCOPE := dpp_tb.dut
+GATED_RESET_BAND_MAX := 720
+endif
 
 gated-reset:
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL"; exit 1; }
@@ -434,7 +443,7 @@ gated-reset:
 	printf '%s\n' $(RTL_FILES) sim/*.sv $(BENCH_FILES) tests/reset/gated_reset_check.sv \
 		> $(GATED_RESET_OUT)/sources.txt
 	$(call SIM_LIST,dpp_tb gated_reset_check,8,$(GATED_RESET_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) $(BENCH_DEFINES) \
-		+test=reset +seed=8 \
+		+define+DPP_SCOPE=$(GATED_RESET_SCOPE) +define+BAND_MAX=$(GATED_RESET_BAND_MAX) +test=reset +seed=8 \
 		> $(GATED_RESET_OUT)/sim.log 2>&1 || { grep -m 5 -E 'ERROR|Error|gated reset' $(GATED_RESET_OUT)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(GATED_RESET_OUT)/sim.log || { tail -5 $(GATED_RESET_OUT)/sim.log; exit 1; }
 	@grep -q '^gated reset check: PASS' $(GATED_RESET_OUT)/sim.log || { tail -5 $(GATED_RESET_OUT)/sim.log; exit 1; }
@@ -519,17 +528,18 @@ $(COMPARE_OUT)/%.log:
 		+test=$(firstword $(subst _, ,$(notdir $*))) +seed=$(lastword $(subst _, ,$*)) $(COMPARE_PLUSARGS) \
 		+period_ns=$(COMPARE_PERIOD) > $@ 2>&1 || echo "simulator exit status $$?" >> $@
 
-# Reset from an unknown state on the RTL, then random traffic
+# Reset from an unknown state on the RTL of the design's top, then random traffic
 XCHECK_OUT := $(WORK)/xcheck
 XCHECK_SEED ?= 1
 XCHECK_FILES ?= $(RTL_FILES)
+XCHECK_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 
 xcheck:
 	@test -n "$(XCHECK_FILES)" || { echo "no RTL for the reset check"; exit 1; }
 	@mkdir -p $(XCHECK_OUT)
 	printf '%s\n' $(XCHECK_FILES) sim/*.sv tests/xcheck/reset_xcheck_tb.sv > $(XCHECK_OUT)/sources.txt
 	$(call SIM_LIST,reset_xcheck_tb,$(XCHECK_SEED),$(XCHECK_OUT)/sources.txt,$(CLOCK_GATE_MODEL)) \
-		> $(XCHECK_OUT)/sim.log 2>&1 || { tail -20 $(XCHECK_OUT)/sim.log; exit 1; }
+		+define+XCHECK_TOP=$(XCHECK_TOP) > $(XCHECK_OUT)/sim.log 2>&1 || { tail -20 $(XCHECK_OUT)/sim.log; exit 1; }
 	@grep -q '^PASS' $(XCHECK_OUT)/sim.log || { tail -20 $(XCHECK_OUT)/sim.log; echo "the reset check did not finish"; exit 1; }
 	@grep -E '^(both resets|PASS)' $(XCHECK_OUT)/sim.log
 
@@ -888,8 +898,8 @@ base-digest-test:
 # Sign-off of the design on its own layout: the sign-off command on signoff/DESIGN.toml, then our own
 # checks. Every check runs, and the target fails if any of them fails. flat-timing and handoff-check read the
 # parasitics of the sign-off run, so they come after it. Not run in CI. The sign-off command has a line of
-# its own, so that make -n only prints it. dpp's abstract is held to release 2.0's, whose layout is its
-# frozen start; dpp1088 has no earlier release.
+# its own, so that make -n only prints it.
+# lef-compare holds dpp's abstract to release 2.0's, and dpp1088 has no earlier abstract to compare with.
 SIGNOFF_CHECKS = gated-reset xcheck scan-sim layout-report spare-report skew flat-timing handoff-check \
 	$(if $(filter dpp,$(DESIGN)),lef-compare)
 SIGNOFF_FAILED := build/signoff/failed.txt

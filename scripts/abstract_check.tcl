@@ -6,6 +6,7 @@ proc need {file} {
     }
 }
 
+set macro $::env(DESIGN_NAME)
 set abstract $::env(ABSTRACT)
 set top_netlist $::env(TOP_NETLIST)
 set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS) $abstract]
@@ -18,17 +19,17 @@ foreach lef $lefs {
     read_lef $lef
 }
 read_verilog $top_netlist
-link_design dpp_top
+link_design ${macro}_top
 
 set db [ord::get_db]
-set master [$db findMaster dpp]
+set master [$db findMaster $macro]
 if {$master eq "NULL"} {
-    error "abstract_check.tcl: $abstract has no macro dpp"
+    error "abstract_check.tcl: $abstract has no macro $macro"
 }
 set dbu [[$db getTech] getDbUnitsPerMicron]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
-puts [format "abstract_check.tcl: dpp is %.3f x %.3f um" $width $height]
+puts [format "abstract_check.tcl: %s is %.3f x %.3f um" $macro $width $height]
 
 # Die 10 um wider than the macro on every side
 set margin 10.0

@@ -32,7 +32,7 @@ if {$model ne ""} {
     read_lef $abstract
     read_liberty $model
     read_verilog $top_netlist
-    link_design dpp_top
+    link_design $::env(DESIGN_NAME)_top
     set source "model $model"
 } elseif {$netlist ne ""} {
     foreach file [list $netlist $spef] {

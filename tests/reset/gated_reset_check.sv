@@ -18,46 +18,47 @@ module gated_reset_check;
   int     moved = 0;
   int     errors = 0;
 
-  // Present values and reset values, in the order of the specification's table, then the layer FIFO's end mark
+  // Present values and reset values, in the order of the specification's table, then the layer FIFO's end mark.
+  // DPP_SCOPE is the bench's dpp instance and BAND_MAX its band width, both given by the make target.
   function automatic void sample();
-    entries[0]  = '{"u_config.cfg_rotate_270", 32'(dpp_tb.dut.u_config.cfg_rotate_270), 32'd0};
-    entries[1]  = '{"u_config.cfg_layer_enable", 32'(dpp_tb.dut.u_config.cfg_layer_enable), 32'd0};
-    entries[2]  = '{"u_config.cfg_src_width", 32'(dpp_tb.dut.u_config.cfg_src_width), 32'd720};
-    entries[3]  = '{"u_config.cfg_src_height", 32'(dpp_tb.dut.u_config.cfg_src_height), 32'd8};
-    entries[4]  = '{"u_config.cfg_out_width", 32'(dpp_tb.dut.u_config.cfg_out_width), 32'd8};
-    entries[5]  = '{"u_config.cfg_out_height", 32'(dpp_tb.dut.u_config.cfg_out_height), 32'd8};
-    entries[6]  = '{"u_config.cfg_h_step", 32'(dpp_tb.dut.u_config.cfg_h_step), 32'h4000};
-    entries[7]  = '{"u_config.cfg_h_phase", 32'(dpp_tb.dut.u_config.cfg_h_phase), 32'd0};
-    entries[8]  = '{"u_config.cfg_v_step", 32'(dpp_tb.dut.u_config.cfg_v_step), 32'h4000};
-    entries[9]  = '{"u_config.cfg_v_phase", 32'(dpp_tb.dut.u_config.cfg_v_phase), 32'd0};
-    entries[10] = '{"u_config.cfg_win_x", 32'(dpp_tb.dut.u_config.cfg_win_x), 32'd0};
-    entries[11] = '{"u_config.cfg_win_y", 32'(dpp_tb.dut.u_config.cfg_win_y), 32'd0};
-    entries[12] = '{"u_config.cfg_plane_alpha", 32'(dpp_tb.dut.u_config.cfg_plane_alpha), 32'd255};
-    entries[13] = '{"u_sequencer.width", 32'(dpp_tb.dut.u_sequencer.width), 32'd8};
-    entries[14] = '{"u_sequencer.bands", 32'(dpp_tb.dut.u_sequencer.bands), 32'd1};
-    entries[15] = '{"u_sequencer.out_width", 32'(dpp_tb.dut.u_sequencer.out_width), 32'd1};
-    entries[16] = '{"u_sequencer.last_band", 32'(dpp_tb.dut.u_sequencer.last_band), 32'd0};
-    entries[17] = '{"u_sequencer.last_column", 32'(dpp_tb.dut.u_sequencer.last_column), 32'd7};
-    entries[18] = '{"u_sequencer.last_pixel", 32'(dpp_tb.dut.u_sequencer.last_pixel), 32'd0};
-    entries[19] = '{"u_sequencer.last_line", 32'(dpp_tb.dut.u_sequencer.last_line), 32'd0};
-    entries[20] = '{"u_sequencer.h_step", 32'(dpp_tb.dut.u_sequencer.h_step), 32'h4000};
-    entries[21] = '{"u_sequencer.h_start", 32'(dpp_tb.dut.u_sequencer.h_start), 32'd0};
-    entries[22] = '{"u_sequencer.v_step", 32'(dpp_tb.dut.u_sequencer.v_step), 32'h4000};
-    entries[23] = '{"u_sequencer.plane_alpha", 32'(dpp_tb.dut.u_sequencer.plane_alpha), 32'd255};
-    entries[24] = '{"u_sequencer.frame_enable", 32'(dpp_tb.dut.u_sequencer.frame_enable), 32'd0};
-    entries[25] = '{"u_sequencer.frame_win_x", 32'(dpp_tb.dut.u_sequencer.frame_win_x), 32'd0};
-    entries[26] = '{"u_sequencer.frame_win_y", 32'(dpp_tb.dut.u_sequencer.frame_win_y), 32'd0};
-    entries[27] = '{"u_sequencer.line", 32'(dpp_tb.dut.u_sequencer.line), 32'd0};
-    entries[28] = '{"u_sequencer.v_position", 32'(dpp_tb.dut.u_sequencer.v_position), 32'd0};
-    entries[29] = '{"u_sequencer.v_position_next", 32'(dpp_tb.dut.u_sequencer.v_position_next), 32'd0};
-    entries[30] = '{"u_sequencer.newest", 32'(dpp_tb.dut.u_sequencer.newest), 32'd0};
-    entries[31] = '{"u_sequencer.second", 32'(dpp_tb.dut.u_sequencer.second), 32'd0};
-    entries[32] = '{"u_sequencer.top", 32'(dpp_tb.dut.u_sequencer.top), 32'd0};
-    entries[33] = '{"u_sequencer.room", 32'(dpp_tb.dut.u_sequencer.room), 32'd0};
-    entries[34] = '{"u_sequencer.new_lines", 32'(dpp_tb.dut.u_sequencer.new_lines), 32'd0};
-    entries[35] = '{"u_sequencer.write_newest", 32'(dpp_tb.dut.u_sequencer.write_newest), 32'd0};
-    entries[36] = '{"u_sequencer.pass_phase", 32'(dpp_tb.dut.u_sequencer.pass_phase), 32'd0};
-    entries[37] = '{"u_layer_fifo.input_eof", 32'(dpp_tb.dut.u_layer_fifo.input_eof), 32'd1};
+    entries[0]  = '{"u_config.cfg_rotate_270", 32'(`DPP_SCOPE.u_config.cfg_rotate_270), 32'd0};
+    entries[1]  = '{"u_config.cfg_layer_enable", 32'(`DPP_SCOPE.u_config.cfg_layer_enable), 32'd0};
+    entries[2]  = '{"u_config.cfg_src_width", 32'(`DPP_SCOPE.u_config.cfg_src_width), 32'(`BAND_MAX)};
+    entries[3]  = '{"u_config.cfg_src_height", 32'(`DPP_SCOPE.u_config.cfg_src_height), 32'd8};
+    entries[4]  = '{"u_config.cfg_out_width", 32'(`DPP_SCOPE.u_config.cfg_out_width), 32'd8};
+    entries[5]  = '{"u_config.cfg_out_height", 32'(`DPP_SCOPE.u_config.cfg_out_height), 32'd8};
+    entries[6]  = '{"u_config.cfg_h_step", 32'(`DPP_SCOPE.u_config.cfg_h_step), 32'h4000};
+    entries[7]  = '{"u_config.cfg_h_phase", 32'(`DPP_SCOPE.u_config.cfg_h_phase), 32'd0};
+    entries[8]  = '{"u_config.cfg_v_step", 32'(`DPP_SCOPE.u_config.cfg_v_step), 32'h4000};
+    entries[9]  = '{"u_config.cfg_v_phase", 32'(`DPP_SCOPE.u_config.cfg_v_phase), 32'd0};
+    entries[10] = '{"u_config.cfg_win_x", 32'(`DPP_SCOPE.u_config.cfg_win_x), 32'd0};
+    entries[11] = '{"u_config.cfg_win_y", 32'(`DPP_SCOPE.u_config.cfg_win_y), 32'd0};
+    entries[12] = '{"u_config.cfg_plane_alpha", 32'(`DPP_SCOPE.u_config.cfg_plane_alpha), 32'd255};
+    entries[13] = '{"u_sequencer.width", 32'(`DPP_SCOPE.u_sequencer.width), 32'd8};
+    entries[14] = '{"u_sequencer.bands", 32'(`DPP_SCOPE.u_sequencer.bands), 32'd1};
+    entries[15] = '{"u_sequencer.out_width", 32'(`DPP_SCOPE.u_sequencer.out_width), 32'd1};
+    entries[16] = '{"u_sequencer.last_band", 32'(`DPP_SCOPE.u_sequencer.last_band), 32'd0};
+    entries[17] = '{"u_sequencer.last_column", 32'(`DPP_SCOPE.u_sequencer.last_column), 32'd7};
+    entries[18] = '{"u_sequencer.last_pixel", 32'(`DPP_SCOPE.u_sequencer.last_pixel), 32'd0};
+    entries[19] = '{"u_sequencer.last_line", 32'(`DPP_SCOPE.u_sequencer.last_line), 32'd0};
+    entries[20] = '{"u_sequencer.h_step", 32'(`DPP_SCOPE.u_sequencer.h_step), 32'h4000};
+    entries[21] = '{"u_sequencer.h_start", 32'(`DPP_SCOPE.u_sequencer.h_start), 32'd0};
+    entries[22] = '{"u_sequencer.v_step", 32'(`DPP_SCOPE.u_sequencer.v_step), 32'h4000};
+    entries[23] = '{"u_sequencer.plane_alpha", 32'(`DPP_SCOPE.u_sequencer.plane_alpha), 32'd255};
+    entries[24] = '{"u_sequencer.frame_enable", 32'(`DPP_SCOPE.u_sequencer.frame_enable), 32'd0};
+    entries[25] = '{"u_sequencer.frame_win_x", 32'(`DPP_SCOPE.u_sequencer.frame_win_x), 32'd0};
+    entries[26] = '{"u_sequencer.frame_win_y", 32'(`DPP_SCOPE.u_sequencer.frame_win_y), 32'd0};
+    entries[27] = '{"u_sequencer.line", 32'(`DPP_SCOPE.u_sequencer.line), 32'd0};
+    entries[28] = '{"u_sequencer.v_position", 32'(`DPP_SCOPE.u_sequencer.v_position), 32'd0};
+    entries[29] = '{"u_sequencer.v_position_next", 32'(`DPP_SCOPE.u_sequencer.v_position_next), 32'd0};
+    entries[30] = '{"u_sequencer.newest", 32'(`DPP_SCOPE.u_sequencer.newest), 32'd0};
+    entries[31] = '{"u_sequencer.second", 32'(`DPP_SCOPE.u_sequencer.second), 32'd0};
+    entries[32] = '{"u_sequencer.top", 32'(`DPP_SCOPE.u_sequencer.top), 32'd0};
+    entries[33] = '{"u_sequencer.room", 32'(`DPP_SCOPE.u_sequencer.room), 32'd0};
+    entries[34] = '{"u_sequencer.new_lines", 32'(`DPP_SCOPE.u_sequencer.new_lines), 32'd0};
+    entries[35] = '{"u_sequencer.write_newest", 32'(`DPP_SCOPE.u_sequencer.write_newest), 32'd0};
+    entries[36] = '{"u_sequencer.pass_phase", 32'(`DPP_SCOPE.u_sequencer.pass_phase), 32'd0};
+    entries[37] = '{"u_layer_fifo.input_eof", 32'(`DPP_SCOPE.u_layer_fifo.input_eof), 32'd1};
   endfunction
 
   // Values just before a reset, to show which registers the reset had to move
@@ -71,8 +72,8 @@ module gated_reset_check;
   end
 
   // The first edge after the synchronized reset ends sees the values that the reset left.
-  always @(posedge dpp_tb.dut.clk) begin
-    if (dpp_tb.dut.rst_sync_n !== 1'b1) begin
+  always @(posedge `DPP_SCOPE.clk) begin
+    if (`DPP_SCOPE.rst_sync_n !== 1'b1) begin
       was_reset <= 1'b1;
     end else if (was_reset) begin
       was_reset <= 1'b0;

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Reset from an unknown state, after which no control output of dpp may be X or Z
+// Reset from an unknown state, after which no control output of dpp or dpp1088 may be X or Z
 module reset_xcheck_tb;
 
   localparam int TRAFFIC_CYCLES = 600;
@@ -34,7 +34,7 @@ module reset_xcheck_tb;
   logic [7:0]   scan_in = 'x;
   logic [7:0]   scan_out;
 
-  dpp dut (
+  `XCHECK_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .tile_valid(tile_valid),

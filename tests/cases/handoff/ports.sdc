@@ -1,9 +1,9 @@
-# Port timing of dpp, alone or as a macro in dpp_top, in ps and fF
+# Port timing of dpp or dpp1088, alone or as a macro in its small top, in ps and fF
 
 # Clock clk
 # No uncertainty and every port delay at 0 from the clock edge at clk, so that a slack reads as the
 # port's own setup, hold or clock-to-output time.
-create_clock -name clk -period 723 [get_ports clk]
+create_clock -name clk -period [dict get {dpp 723 dpp1088 868} $::env(DESIGN_NAME)] [get_ports clk]
 # Propagated, so that the macro's clock pin is timed at its own edge. With an ideal clock the model
 # moves that edge back by its insertion delay (its clock tree path arcs).
 set_propagated_clock [get_clocks clk]
