@@ -45,9 +45,12 @@ TAG_READ = 3
 
 STEP_MIN = 0x1000
 STEP_MAX = 0x8000
-MAX_WIDTH = 720
 MAX_HEIGHT = 4088
 CHANNEL_MAX = 1023
+
+# BAND_MAX of dpp (the phone part) and of dpp1088. The band width field of SRC_SIZE is as wide as
+# BAND_MAX needs, so dpp ignores bit 10, and it resets to BAND_MAX.
+BAND_MAXES = (720, 1088)
 
 
 def clamp(value, low, high):
@@ -60,7 +63,7 @@ def clamp(value, low, high):
 class Config:
     rotate_270: int = 0
     layer_enable: int = 0
-    src_width: int = MAX_WIDTH
+    src_width: int = 720
     src_height: int = 8
     out_width: int = 8
     out_height: int = 8
@@ -75,12 +78,19 @@ class Config:
     h_coef: list = dataclasses.field(default_factory=lambda: [[0] * 8 for _ in range(16)])
 
 
+def width_field(value, band_max):
+    return value & (1 << band_max.bit_length()) - 1
+
+
 class Registers:
-    def __init__(self, htaps):
+    def __init__(self, htaps, band_max=720):
         if not 3 <= htaps <= 6:
             raise ValueError(f"HTAPS {htaps} outside 3 to 6")
+        if band_max not in BAND_MAXES:
+            raise ValueError(f"BAND_MAX {band_max} is neither 720 nor 1088")
         self.htaps = htaps
-        self.staged = Config()
+        self.band_max = band_max
+        self.staged = Config(src_width=band_max)
         self.status = 0
 
     def snapshot(self):
@@ -92,9 +102,9 @@ class Registers:
             staged.rotate_270 = value & 1
             staged.layer_enable = value >> 1 & 1
         elif address == SRC_SIZE:
-            width = value & 0x3FF
+            width = width_field(value, self.band_max)
             height = value >> 16 & 0xFFF
-            staged.src_width = clamp(width & ~7, 8, MAX_WIDTH)
+            staged.src_width = clamp(width & ~7, 8, self.band_max)
             staged.src_height = clamp(height & ~7, 8, MAX_HEIGHT)
             if (staged.src_width, staged.src_height) != (width, height):
                 self.status |= SIZE_CLAMPED
@@ -461,8 +471,8 @@ def flags_between(events, cleared, end):
     return sum(flag for flag, frames in events.items() if clipped_between(frames, cleared[flag], end))
 
 
-def run(htaps, tile_beats, base_pixels):
-    registers = Registers(htaps)
+def run(htaps, tile_beats, base_pixels, band_max=720):
+    registers = Registers(htaps, band_max)
     frames, reads, cleared = accept_tiles(registers, tile_beats)
     output, clip_frames, unseen_frames, held_starts = blend_frames(frames, base_pixels, htaps)
 
@@ -513,10 +523,11 @@ def coefficient_writes(base, stride, taps):
             yield base + stride * phase + tap, number(coef) & 0x3FF
 
 
+# A case names its configuration by "band_max" (720 unless given).
 # Tile items are ["write", register, value], ["v_coef", taps], ["h_coef", taps], ["read", register]
 # and ["frame", seed]. Taps are one list for all 16 phases or a list of 16 lists.
-def build_tile_stream(htaps, items):
-    registers = Registers(htaps)
+def build_tile_stream(htaps, items, band_max=720):
+    registers = Registers(htaps, band_max)
     beats = []
 
     def write(address, value):
@@ -554,11 +565,19 @@ def build_base_stream(frames):
     return pixels
 
 
-def load_case(path):
+def read_case(path):
     with open(path) as handle:
-        case = json.load(handle)
+        return json.load(handle)
+
+
+def case_band_max(path):
+    return read_case(path).get("band_max", 720)
+
+
+def load_case(path):
+    case = read_case(path)
     htaps = case.get("htaps", 4)
-    return htaps, build_tile_stream(htaps, case["tile"]), build_base_stream(case["base"])
+    return htaps, build_tile_stream(htaps, case["tile"], case.get("band_max", 720)), build_base_stream(case["base"])
 
 
 def output_word(pixel, sof, eol):
@@ -578,7 +597,7 @@ def main(argv=None):
     parser.add_argument("--pixels", action="store_true", help="also print every output word (sof in bit 31, eol in 30)")
     arguments = parser.parse_args(argv)
 
-    result = run(*load_case(arguments.case))
+    result = run(*load_case(arguments.case), case_band_max(arguments.case))
     print(f"output_pixels {len(result.output)}")
     print(f"output_sha256 {output_digest(result.output)}")
     print(" ".join(["status_words"] + [f"0x{word:08x}" for word in result.status_words]))

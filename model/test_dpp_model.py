@@ -549,6 +549,98 @@ class UnseenTest(unittest.TestCase):
         self.assertEqual(result.status, model.CLIPPED | model.UNSEEN)
 
 
+def source_word(pixel_beats, width, rotate_270, column, line):
+    band, row = divmod(line, 8)
+    tile, offset = divmod(column, 8)
+    beat = 7 - offset if not rotate_270 else offset
+    pixel = row if not rotate_270 else 7 - row
+    return pixel_beats[band * width + 8 * tile + beat] >> 32 * pixel & 0xFFFFFFFF
+
+
+def opaque_out(word):
+    return rgb30(*(model.widen(word >> shift & 0xFF) for shift in (16, 8, 0)))
+
+
+class BandMaxTest(unittest.TestCase):
+    def source_size(self, width, band_max, height=8):
+        beats = [write(model.SRC_SIZE, height << 16 | width), read(model.SRC_SIZE), read(model.STATUS)]
+        return model.run(4, beats, [], band_max).status_words
+
+    def check_widths(self):
+        cases = (
+            (1016, 1016, 0),
+            (1024, 1024, 0),
+            (1032, 1032, 0),
+            (1088, 1088, 0),
+            (1096, 1088, model.SIZE_CLAMPED),
+            (2047, 1088, model.SIZE_CLAMPED),
+            (1031, 1024, model.SIZE_CLAMPED),
+            (720, 720, 0),
+            (3, 8, model.SIZE_CLAMPED),
+        )
+        for written, held, flag in cases:
+            with self.subTest(width=written):
+                self.assertEqual(self.source_size(written, 1088), [8 << 16 | held, flag])
+
+    def test_widths_at_1088(self):
+        self.check_widths()
+
+    def test_bit_10_ignored_at_720(self):
+        cases = (
+            (1088, 64, 0),
+            (1096, 72, 0),
+            (1024 + 720, 720, 0),
+            (2047, 720, model.SIZE_CLAMPED),
+            (728, 720, model.SIZE_CLAMPED),
+        )
+        for written, held, flag in cases:
+            with self.subTest(width=written):
+                self.assertEqual(self.source_size(written, 720), [8 << 16 | held, flag])
+
+    def test_reset_width(self):
+        for band_max in model.BAND_MAXES:
+            with self.subTest(band_max=band_max):
+                self.assertEqual(model.run(4, [read(model.SRC_SIZE)], [], band_max).status_words, [8 << 16 | band_max])
+
+    def test_other_band_max_refused(self):
+        with self.assertRaises(ValueError):
+            model.Registers(4, 1024)
+
+    # Opaque identity frames, so every output pixel is the widened source pixel of its place in R
+    def tail_frame(self, rotate_270, width, v_step=0x4000, out_height=8):
+        beats = [
+            write(model.CTRL, 0x2 | rotate_270),
+            write(model.SRC_SIZE, 8 << 16 | width),
+            write(model.OUT_SIZE, out_height << 16 | width),
+            write(model.V_SCALE, v_step),
+        ] + identity_writes(4)
+        generator = random.Random(width + rotate_270)
+        pixel_beats = [pack([argb(0xFF, *(generator.randrange(256) for _ in range(3))) for _ in range(8)])
+                       for _ in range(width)]
+        beats += [(model.TAG_FIRST if index == 0 else model.TAG_PIXEL, data) for index, data in enumerate(pixel_beats)]
+        result = model.run(4, beats, base_frame(width, out_height, width), 1088)
+        return pixel_beats, result
+
+    def test_tail_columns_of_both_rotations(self):
+        for width in (1016, 1024, 1032, 1088):
+            for rotate_270 in (0, 1):
+                with self.subTest(width=width, rotate_270=rotate_270):
+                    pixel_beats, result = self.tail_frame(rotate_270, width)
+                    self.assertEqual(result.status, 0)
+                    self.assertEqual(len(result.output), 8 * width)
+                    for line in range(8):
+                        for column in range(width - 16, width):
+                            word = source_word(pixel_beats, width, rotate_270, column, line)
+                            self.assertEqual(result.output[line * width + column][0], opaque_out(word))
+
+    def test_tail_lines_read_again_at_upscale(self):
+        pixel_beats, result = self.tail_frame(1, 1088, v_step=0x2000, out_height=16)
+        for line in range(16):
+            for column in (0, 1023, 1024, 1025, 1087):
+                word = source_word(pixel_beats, 1088, 1, column, line // 2)
+                self.assertEqual(result.output[line * 1088 + column][0], opaque_out(word))
+
+
 class PacingTest(unittest.TestCase):
     CLOCKS = 400
 
@@ -617,6 +709,29 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual((pixel, sof, eol), base[index])
             self.assertEqual((sof, eol), base[index][1:])
 
+    def test_rot270_tail_1088(self):
+        path = CASES / "rot270_tail_1088.json"
+        htaps, beats, base = model.load_case(path)
+        self.assertEqual(model.case_band_max(path), 1088)
+        result = model.run(htaps, beats, base, model.case_band_max(path))
+        self.assertEqual(result.status_words, [8 << 16 | 1088, 0])
+        self.assertEqual(len(result.output), 16 * 1088)
+        pixel_beats = [data for tag, data in beats if tag in (model.TAG_FIRST, model.TAG_PIXEL)]
+        for line in range(16):
+            for column in range(1016, 1088):
+                word = source_word(pixel_beats, 1088, 1, column, line // 2)
+                alpha, red, green, blue = (model.widen(word >> shift & 0xFF) for shift in (24, 16, 8, 0))
+                index = line * 1088 + column
+                under = base[index][0]
+                mixed = [
+                    min(1023, colour + model.scale_alpha(under >> shift & 0x3FF, 1023 - alpha, 10))
+                    for colour, shift in ((red, 20), (green, 10), (blue, 0))
+                ]
+                self.assertEqual(result.output[index], (rgb30(*mixed), base[index][1], base[index][2]))
+
+        # dpp reads the same stream as a 64-pixel band, since it ignores bit 10 of the width
+        self.assertEqual(model.run(htaps, beats, base).status_words, [8 << 16 | 64, 0])
+
     def test_command_line_digest(self):
         path = CASES / "rot270_downscale.json"
         printed = io.StringIO()
@@ -658,6 +773,11 @@ class MutationTest(unittest.TestCase):
         with mock.patch.object(model, "frame_unseen", lambda config, shown: not shown):
             with self.assertRaises(AssertionError):
                 UnseenTest("test_table").check_rows()
+
+    def test_band_width_bit_10_ignored_is_caught(self):
+        with mock.patch.object(model, "width_field", lambda value, band_max: value & 0x3FF):
+            with self.assertRaises(AssertionError):
+                BandMaxTest("test_widths_at_1088").check_widths()
 
     def test_unseen_of_shown_frames_is_caught(self):
         with mock.patch.object(model, "frame_unseen", lambda config, shown: config.layer_enable == 1):

@@ -32,8 +32,14 @@ done
 # Specification model
 step model python3 -m unittest discover -s model -v
 
-# Bench, coverage, mutants and the faults of the unseen flag on the RTL
+# dpp: bench, coverage, mutants and the faults of the unseen flag on the RTL
 step function signoff run signoff/dpp.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-function
+
+# dpp1088: bench, coverage, mutants and the faults of the tail logic on the RTL
+step function-1088 signoff run signoff/dpp1088.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-function-1088
+
+# dpp: equal to release 2.2's RTL
+step equiv-release make equiv-release
 
 # dpp: reset of every gated register with a synchronous reset
 step gated-reset make gated-reset DESIGN=dpp

@@ -3,6 +3,16 @@
 module dpp_tb;
   import dpp_tb_pkg::*;
 
+  // DPP1088 selects the 1,088-pixel part, whose top holds dpp with BAND_MAX 1088
+`ifdef DPP1088
+  localparam int BAND_MAX = 1088;
+`else
+  localparam int BAND_MAX = 720;
+`endif
+
+  // first pixel of a line held in a line store's tail
+  localparam int TAIL_START = 1024;
+
   // design ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -28,7 +38,11 @@ module dpp_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+`ifdef DPP1088
+  dpp1088 dut (
+`else
   dpp dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .tile_valid   (tile_valid),
@@ -158,6 +172,7 @@ module dpp_tb;
   int         status_received = 0;
   int         tile_beats_accepted = 0;
   int         base_sof_count = 0;
+  int         base_accepted = 0;
   int         max_latency = 0;
   longint     out_holds = 0;
   int         late_missed_slots = 0;
@@ -247,10 +262,20 @@ module dpp_tb;
   longint        write_behind_first[int];
   int            write_behind_first_refused[int];
 
-  // output ready forced low, and the offers seen on the first edge after a reset
+  // output ready forced low, and the offers and readies seen on the first edge after a reset
   bit            out_paused = 1'b0;
   bit            reset_first_tile_offer = 1'b0;
   bit            reset_first_base_offer = 1'b0;
+  bit            reset_first_out_ready = 1'b0;
+  bit            reset_first_status_ready = 1'b0;
+
+  // At 1:1 the layer FIFO's 32 credits, the blend's stages and the output skid keep the sequencer at
+  // most 42 columns ahead of the output pixel, and the horizontal window at least one. So while the
+  // output stands at a layer column from TAIL_START to W - 43 of such a frame, its pass is in the tail
+  // columns, and the bench counts the cycles in which the output is held there.
+  localparam int TAIL_LEAD = 42;
+  localparam int TAIL_HOLDS_MIN = 32;
+  int            tail_holds = 0;
 
   function automatic void fail(string message);
     $display("ERROR cycle %0d test %s: %s", cycle, test_name, message);
@@ -370,7 +395,20 @@ module dpp_tb;
     out_held = {out_data, out_sof, out_eol};
     if (out_waiting)
       out_holds++;
+    if (out_waiting && out_expected.size() > 0 && in_tail_pass(out_expected[0]))
+      tail_holds++;
   endtask
+
+  function automatic bit in_tail_pass(out_item_t pixel);
+    layer_frame frame;
+    int         column;
+    if (int'(pixel.frame) >= frames.size())
+      return 1'b0;
+    frame = frames[pixel.frame];
+    column = int'(pixel.column) - frame.setup.window_x;
+    return frame.covers(int'(pixel.column), int'(pixel.line)) && frame.setup.h_step == 'h4000
+        && column >= TAIL_START && column < frame.setup.src_width - TAIL_LEAD;
+  endfunction
 
   // status stream
   task automatic monitor_status();
@@ -531,6 +569,7 @@ module dpp_tb;
         sof_accept_cycles[base_sof_count] = cycle;
         base_sof_count++;
       end
+      base_accepted++;
       last_transfer = cycle;
       base_offered = 1'b0;
     end
@@ -602,6 +641,8 @@ module dpp_tb;
       if (cycle == reset_end_cycle + 1) begin
         reset_first_tile_offer = tile_valid;
         reset_first_base_offer = base_valid;
+        reset_first_out_ready = out_ready;
+        reset_first_status_ready = status_ready;
       end
       if ($isunknown({tile_ready, base_ready, status_valid, out_valid}))
         fail($sformatf("handshake output unknown after reset: tile_ready %b base_ready %b status_valid %b out_valid %b",
@@ -726,7 +767,7 @@ module dpp_tb;
                                       int out_width, int out_height, int h_step, int h_phase,
                                       int v_step, int v_phase, int window_x, int window_y, int alpha);
     write_register(ADDR_CTRL, {30'd0, enable, rotate_270});
-    write_register(ADDR_SRC_SIZE, {4'd0, 12'(source_height), 6'd0, 10'(source_width)});
+    write_register(ADDR_SRC_SIZE, {4'd0, 12'(source_height), 5'd0, 11'(source_width)});
     write_register(ADDR_OUT_SIZE, {4'd0, 12'(out_height), 4'd0, 12'(out_width)});
     write_register(ADDR_H_SCALE, {2'd0, 14'(h_phase), 16'(h_step)});
     write_register(ADDR_V_SCALE, {2'd0, 14'(v_phase), 16'(v_step)});
@@ -950,6 +991,7 @@ module dpp_tb;
     unseen_unknown = 1'b0;
     sof_accept_cycles.delete();
     base_sof_count = 0;
+    base_accepted = 0;
     out_received = 0;
     latency_samples = 0;
     max_latency = 0;
@@ -985,7 +1027,7 @@ module dpp_tb;
   // Reset, then learn HTAPS from PARAMS, since the bench follows the design's value.
   task automatic begin_run();
     status_item_t item;
-    registers = new(4);
+    registers = new(4, BAND_MAX);
     #(period_ns / 8.0);
     rst_n = 1'b0;
     @(posedge clk);
@@ -1034,10 +1076,10 @@ module dpp_tb;
 
   // runs
 
-  // Rate across band swaps, from the ports. A window of half a pass at 2:1 (360 clocks, 180 output
-  // pixels) takes 720 source pixels at the required rate, so a stall of about 170 clocks at a swap
-  // pulls it below 1.0.
-  localparam int SWAP_WINDOW = 360;
+  // Rate across band swaps, from the ports. A window of half a pass at 2:1 (360 clocks at 720 pixels,
+  // 544 at 1,088) takes a band line's source pixels at the required rate, so a stall of about a quarter
+  // pass at a swap pulls it below 1.0.
+  localparam int SWAP_WINDOW = BAND_MAX / 2;
   localparam int SWAP_WAIT = 64;
   longint swap_cycles[$];
   longint swap_frame_change = -1;
@@ -1119,27 +1161,33 @@ module dpp_tb;
                      lowest, SWAP_WINDOW, lowest_start, lowest_swap));
   endtask
 
-  // Sustained 2:1 on both axes, measured over twelve bands and a frame change and at each swap (DR-07, DR-09)
+  // Sustained 2:1 on both axes with band lines of BAND_MAX, measured at each swap and over a frame change
+  // and twelve bands, or eight at 1,088 pixels, whose frames are six bands high to keep the run short
+  // (DR-07, DR-09)
   task automatic run_workload();
+    int height;
+    int last_band;
+    height = BAND_MAX > 720 ? 48 : 64;
+    last_band = BAND_MAX > 720 ? 4 : 6;
     begin_run();
     out_mode = OUT_RANDOM;
     out_stall_numerator = 1;
     out_stall_denominator = 8;
     status_stall_percent = 25;
-    setup_layer(0, 1, 720, 64, 360, 32, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
+    setup_layer(0, 1, BAND_MAX, height, BAND_MAX / 2, height / 2, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
     write_coefficients(0, COEF_LINEAR);
     write_coefficients(1, COEF_LINEAR);
     read_configuration();
     fork
-      watch_swaps(720);
+      watch_swaps(BAND_MAX);
     join_none
     measure_start_frame = 0;
-    measure_start_beat = 2 * 720;
+    measure_start_beat = 2 * BAND_MAX;
     measure_end_frame = 1;
-    measure_end_beat = 6 * 720;
+    measure_end_beat = last_band * BAND_MAX;
     for (int number = 0; number < 2; number++) begin
       tile_frame(IMAGE_PREMULTIPLIED);
-      base_frame(360, 32);
+      base_frame(BAND_MAX / 2, height / 2);
     end
     read_register(ADDR_STATUS);
     finish_run();
@@ -1158,13 +1206,16 @@ module dpp_tb;
       fail($sformatf("source pixels per clock %0.4f, below 1.0", figure));
   endtask
 
-  // Panel pace on the base and output streams, with vertical blanking before every frame (DR-01, DR-12)
+  // Panel pace on the base and output streams, with vertical blanking before every frame (DR-01, DR-12).
+  // Band lines are BAND_MAX wide, and two bands high at 1,088 pixels.
   task automatic run_panel();
     int blanking;
+    int height;
+    height = BAND_MAX > 720 ? 16 : 32;
     begin_run();
     out_mode = OUT_PANEL;
     base_paced = 1'b1;
-    setup_layer(0, 1, 720, 32, 360, 16, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
+    setup_layer(0, 1, BAND_MAX, height, BAND_MAX / 2, height / 2, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
     write_coefficients(0, COEF_RANDOM);
     write_coefficients(1, COEF_RANDOM);
     @(negedge clk);
@@ -1174,16 +1225,17 @@ module dpp_tb;
       tile_frame(IMAGE_PREMULTIPLIED);
 
     // base waits for the first two bands
-    while (tile_frame_accepted < 0 || tile_frame_accepted == 0 && tile_beat_accepted < 2 * 720 - 1)
+    while (tile_frame_accepted < 0 || tile_frame_accepted == 0 && tile_beat_accepted < 2 * BAND_MAX - 1)
       @(posedge clk);
     @(negedge clk);
     $display("panel: two bands of frame 0 accepted at cycle %0d", cycle);
 
-    // The blanking is three base lines at panel pace (4,320 cycles), a short vertical blanking for a
-    // panel and several times the W + 50 cycles that the layer needs to prime after the previous frame.
-    blanking = 3 * 360 * 4;
+    // The blanking is three base lines at panel pace (4,320 cycles at 720 pixels), a short vertical
+    // blanking for a panel and several times the W + 50 cycles that the layer needs to prime after the
+    // previous frame.
+    blanking = 3 * (BAND_MAX / 2) * 4;
     for (int number = 0; number < 2; number++)
-      base_frame(360, 16, 0, 0, blanking);
+      base_frame(BAND_MAX / 2, height / 2, 0, 0, blanking);
 
     finish_run();
     if (latency_samples != out_received)
@@ -1192,9 +1244,13 @@ module dpp_tb;
              max_latency, latency_samples, pace_gap_slots);
   endtask
 
-  // Rotation alternating frame by frame with no gap, odd tile counts included (DR-05)
+  // Rotation alternating frame by frame with no gap, odd tile counts included (DR-05). At 1,088 pixels
+  // the band widths around the line stores' tail follow: the last head word, the first tail word and a
+  // full tail, then vertical upscale over full-width lines, so that tail lines are read again (DR-57,
+  // DR-62). Every tap of those frames carries weight, so a wrong word or line from a tail shows.
   task automatic run_rotation();
     int sizes[7][2] = '{'{64, 16}, '{24, 8}, '{40, 24}, '{64, 8}, '{8, 8}, '{32, 32}, '{56, 8}};
+    int tail_widths[4] = '{1016, 1024, 1032, 1088};
     begin_run();
     out_mode = OUT_RANDOM;
     out_stall_numerator = 1;
@@ -1207,6 +1263,23 @@ module dpp_tb;
                   'h4000, 0, 'h4000, 0, 0, 0, 255);
       tile_frame(number == 3 ? IMAGE_OPAQUE : IMAGE_PREMULTIPLIED);
       base_frame(sizes[number][0], sizes[number][1]);
+    end
+
+    if (BAND_MAX > TAIL_START) begin
+      write_coefficients(0, COEF_RANDOM);
+      write_coefficients(1, COEF_RANDOM);
+      for (int number = 0; number < 4; number++) begin
+        setup_layer(number % 2, 1, tail_widths[number], 8, tail_widths[number], 8, 'h4000, 0, 'h4000, 'h0800,
+                    0, 0, 255);
+        tile_frame(IMAGE_PREMULTIPLIED);
+        base_frame(tail_widths[number], 8);
+      end
+      setup_layer(0, 1, BAND_MAX, 8, BAND_MAX, 16, 'h4000, 0, 'h2000, 'h1000, 0, 0, 255);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(BAND_MAX, 16);
+      setup_layer(1, 1, BAND_MAX, 8, BAND_MAX, 12, 'h4000, 0, 'h2AAB, 0, 0, 0, 255);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(BAND_MAX, 12);
     end
     finish_run();
   endtask
@@ -1441,8 +1514,29 @@ module dpp_tb;
     setup_layer(1, 1, 64, 24, 40, 16, 'h6000, 'h1000, 'h5000, 'h0800, 0, 0, 255);
     tile_frame(IMAGE_PREMULTIPLIED);
     base_frame(40, 16);
+
+    // Full-width frames at 1:1 and 2:1 follow with the base stream always valid, so that the output skid
+    // fills inside tail slots of passes that both read and write the line stores (DR-57).
+    if (BAND_MAX > TAIL_START) begin
+      while (out_received < frames[3].output_end)
+        @(negedge clk);
+      base_gap_percent = 0;
+      setup_layer(0, 1, BAND_MAX, 8, BAND_MAX, 8, 'h4000, 'h2000, 'h4000, 0, 0, 0, 255);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(BAND_MAX, 8);
+      setup_layer(1, 1, BAND_MAX, 16, BAND_MAX / 2, 8, 'h8000, 'h2000, 'h8000, 'h2000, 0, 0, 255);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(BAND_MAX / 2, 8);
+    end
     read_register(ADDR_STATUS);
     finish_run();
+
+    if (BAND_MAX > TAIL_START) begin
+      $display("stalls: output held in %0d cycles while its pass stood in tail columns", tail_holds);
+      if (tail_holds < TAIL_HOLDS_MIN)
+        fail($sformatf("output held in %0d cycles with its pass in tail columns, expected at least %0d",
+                       tail_holds, TAIL_HOLDS_MIN));
+    end
   endtask
 
   // Reset in mid-traffic on every stream, then an access in the first cycle after it (DR-04). Each round
@@ -1533,7 +1627,72 @@ module dpp_tb;
       $display("reset %0d: first access offered at cycle %0d, accepted at cycle %0d",
                round, reset_end_cycle + 1, tile_first_accept);
     end
+    if (BAND_MAX > TAIL_START)
+      reset_in_tail();
     finish_run();
+  endtask
+
+  // Reset as the output reaches layer column TAIL_START + 8 of line 3 of a full-width frame at 1:1, so
+  // that the pass reading and writing the line stores stands in their tail, then an access on every port
+  // in the first cycle after the reset and a full-width frame from reset (DR-57)
+  task automatic reset_in_tail();
+    longint deadline;
+    int     number;
+    out_mode = OUT_RANDOM;
+    out_stall_numerator = 1;
+    out_stall_denominator = 4;
+    tile_gap_percent = 20;
+    base_gap_percent = 0;
+    status_stall_percent = 10;
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    setup_layer(0, 1, BAND_MAX, 16, BAND_MAX, 16, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    number = frames.size();
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(BAND_MAX, 16);
+
+    deadline = cycle + 60000;
+    while (!(out_expected.size() > 0 && int'(out_expected[0].frame) == number && out_expected[0].line == 3
+             && out_expected[0].column == TAIL_START + 8)) begin
+      @(negedge clk);
+      if (cycle > deadline)
+        fail("reset run: output never reached the tail of line 3");
+    end
+    if (!in_tail_pass(out_expected[0]))
+      fail("bench error: reset point is not in a tail pass");
+    $display("reset in tail: asserted at cycle %0d before output pixel %0d of line 3", cycle, TAIL_START + 8);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    repeat (4)
+      @(posedge clk);
+    @(negedge clk);
+    flush_streams();
+    tile_frame_accepted = -1;
+    tile_beat_accepted = -1;
+    out_mode = OUT_ALWAYS;
+    status_stall_percent = 0;
+
+    tile_first_after_reset = 1'b1;
+    base_first_after_reset = 1'b1;
+    base_first_pending = 1'b1;
+    read_status_at_once();
+    read_register(ADDR_SRC_SIZE);
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    setup_layer(1, 1, BAND_MAX, 8, BAND_MAX, 8, 'h4000, 'h2000, 'h4000, 'h2000, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(BAND_MAX, 8);
+    read_register(ADDR_STATUS);
+    release_reset();
+    last_transfer = cycle;
+    wait_streams_drained();
+    if (!reset_first_tile_offer || !reset_first_base_offer || !reset_first_out_ready || !reset_first_status_ready)
+      fail($sformatf("reset in tail: tile_valid %b base_valid %b out_ready %b status_ready %b on the first edge after the reset, expected all high",
+                     reset_first_tile_offer, reset_first_base_offer, reset_first_out_ready, reset_first_status_ready));
+    if (tile_first_accept <= reset_end_cycle || base_first_accept <= reset_end_cycle)
+      fail("reset in tail: first access after the reset was not taken");
+    $display("reset in tail: first accesses offered at cycle %0d, taken at cycles %0d (tile) and %0d (base)",
+             reset_end_cycle + 1, tile_first_accept, base_first_accept);
   endtask
 
   // Every address written and read back, clamps, STATUS write-one-to-clear and status back-pressure
@@ -1543,6 +1702,7 @@ module dpp_tb;
     int size_cases[10][2] = '{'{0, 0}, '{7, 4095}, '{13, 4089}, '{720, 4088}, '{721, 8},
                               '{1023, 9}, '{8, 100}, '{16, 15}, '{719, 16}, '{712, 4080}};
     int step_cases[6] = '{0, 'h0FFF, 'h1000, 'h8000, 'h8001, 'hFFFF};
+    int wide_widths[8] = '{1016, 1024, 1032, 1088, 1096, 2047, 1031, 1089};
     begin_run();
     tile_gap_percent = 20;
     status_stall_percent = 20;
@@ -1573,6 +1733,15 @@ module dpp_tb;
       read_register(ADDR_STATUS);
       write_register(ADDR_STATUS, 32'h4);
     end
+
+    // band widths around and beyond 1,088 pixels, bit 10 set in most
+    if (BAND_MAX > 720)
+      for (int index = 0; index < 8; index++) begin
+        write_register(ADDR_SRC_SIZE, {4'hF, 12'd16, 5'h1F, 11'(wide_widths[index])});
+        read_register(ADDR_SRC_SIZE);
+        read_register(ADDR_STATUS);
+        write_register(ADDR_STATUS, 32'h4);
+      end
 
     // step clamps, one flag cleared at a time
     for (int index = 0; index < 6; index++) begin
@@ -1756,6 +1925,13 @@ module dpp_tb;
     setup_layer(1, 1, 40, 16, 14, 6, 'h3000, 'h3FFF, 'h2C00, 0, 0, 0, 255);
     tile_frame(IMAGE_ANY);
     base_frame(14, 6);
+
+    // right edge in the tail, the last column shifted in again beyond it
+    if (BAND_MAX > TAIL_START) begin
+      setup_layer(0, 1, BAND_MAX, 8, 1110, 6, 'h3F00, 'h0400, 'h5000, 'h3FFF, 0, 0, 255);
+      tile_frame(IMAGE_PREMULTIPLIED);
+      base_frame(1110, 6);
+    end
     finish_run();
   endtask
 
@@ -2664,6 +2840,70 @@ module dpp_tb;
     hidden_twice();
     next_part();
     hidden_back_pressure();
+
+    // dpp keeps release 2.2's runs, so this part runs on dpp1088 alone
+    if (BAND_MAX > 720) begin
+      next_part();
+      hidden_pacing_end();
+    end
+  endtask
+
+  // Base pixels inside the block after PACING_CLOCKS at panel pace with the base stream offered at every
+  // clock, counted at the same phase of the output's four-clock pattern
+  localparam int PACING_CLOCKS = 64;
+
+  task automatic count_at_panel_pace(output int held);
+    out_mode = OUT_PANEL;
+    repeat (PACING_CLOCKS)
+      @(negedge clk);
+    while (cycle % 4 != 0)
+      @(negedge clk);
+    held = base_accepted - out_received;
+  endtask
+
+  // Pacing ends when the output takes pixels on two edges in a row. The block is watched at panel pace
+  // three times: in the held base frame 2, in the same frame after a stretch at full rate, and in frame 3,
+  // which is not held. Paced, the block sends a pixel on its way only while no more are on their way than
+  // the output took in the last five clocks, so at panel pace the rest waits in the base skid. Unpaced, it
+  // fills its stages and the output skid. So the second count must equal the third and exceed the first.
+  // The layers of frames 2 and 3 cover their first lines alone.
+  task automatic hidden_pacing_end();
+    int paced;
+    int after;
+    int normal;
+    begin_hidden_part("pacing_end");
+    base_paced = 1'b0;
+    check_latency = 1'b0;
+    check_pace = 1'b0;
+    setup_layer(0, 1, 32, 24, 32, 24, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    setup_layer(1, 1, 32, 24, 32, 24, 'h4000, 0, 'h4000, 0, 0, 24, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    for (int number = 2; number < 4; number++) begin
+      setup_layer(number % 2, 1, 8, 8, 8, 8, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+      tile_frame(IMAGE_PREMULTIPLIED);
+    end
+    wait_first_bands();
+    for (int number = 0; number < 4; number++)
+      base_frame(32, 24, 0, 0, blanking(32));
+
+    wait_start(2, 1'b1);
+    count_at_panel_pace(paced);
+    out_mode = OUT_ALWAYS;
+    repeat (32)
+      @(negedge clk);
+    count_at_panel_pace(after);
+    wait_start(3, 1'b1);
+    count_at_panel_pace(normal);
+    finish_run();
+
+    $display("hidden pacing_end: base pixels inside the block at panel pace: %0d paced, %0d after two takes in a row, %0d in a frame that was not held",
+             paced, after, normal);
+    if (hidden_starts != 1 || !late_waits.exists(2))
+      fail("part pacing_end: base frame 2 did not start after a hidden layer frame");
+    if (after != normal || paced >= normal)
+      fail($sformatf("part pacing_end: %0d base pixels inside after two takes in a row, %0d paced and %0d unpaced",
+                     after, paced, normal));
   endtask
 
   // Clears the bench between the parts of one run; the next part's begin_run resets the block again.
@@ -2706,7 +2946,7 @@ module dpp_tb;
     out_random = new(seed, 3);
     status_random = new(seed, 4);
     data_random = new(seed, 5);
-    registers = new(4);
+    registers = new(4, BAND_MAX);
 
     // clock
     fork

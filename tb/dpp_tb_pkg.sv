@@ -197,16 +197,20 @@ package dpp_tb_pkg;
   class register_model;
     pipe_config staged;
     int htaps;
+    int band_max;
     logic [2:0] write_flags;
 
-    function new(int taps);
+    function new(int taps, int band = 720);
       htaps = taps;
+      band_max = band;
       staged = new();
+      staged.src_width = band_max;
       write_flags = '0;
     endfunction
 
     function void clear();
       staged.clear();
+      staged.src_width = band_max;
       write_flags = '0;
     endfunction
 
@@ -239,7 +243,7 @@ package dpp_tb_pkg;
           staged.layer_enable = value[1];
         end
         ADDR_SRC_SIZE: begin
-          staged.src_width = clamp_source(int'(value[9:0]), 720);
+          staged.src_width = clamp_source(band_max > 1023 ? int'(value[10:0]) : int'(value[9:0]), band_max);
           staged.src_height = clamp_source(int'(value[27:16]), 4088);
         end
         ADDR_OUT_SIZE: begin
@@ -283,7 +287,7 @@ package dpp_tb_pkg;
           value[1] = staged.layer_enable;
         end
         ADDR_SRC_SIZE: begin
-          value[9:0] = 10'(staged.src_width);
+          value[10:0] = 11'(staged.src_width);
           value[27:16] = 12'(staged.src_height);
         end
         ADDR_OUT_SIZE: begin
