@@ -17,8 +17,8 @@ replaced release 2.0 with the same function and abstract and spare cells in its 
 panel needs 1.152 GHz (0.868 ns), and either part serves it.
 
 The inner panel of a foldable phone, 2176 x 1812 at 120 Hz, has halves of 1,088 pixels, wider than the 720
-that ``dpp`` takes, so it needs ``dpp1088`` at 1.152 GHz. That part is release 3.0, which is in progress. It
-has no layout, views or measured figures yet (dpp1088, below).
+that ``dpp`` takes, so it needs ``dpp1088`` at 1.152 GHz. That part is release 3.0, which is in progress. Its
+first full pass is laid out and its RTL frozen, but it is not released (dpp1088, below).
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +59,9 @@ Views
 Release 2.2 (commit ``16e0568``) is the 1.3824 GHz speed grade for 144 Hz panels, signed off at 0.723 ns. Its abstract is byte
 for byte that of release 2.1 (commit ``a6c60cc``) and release 2.0 (commit ``0b5c54f``), so a chip that placed
 either takes release 2.2 in its place with no floorplan change. Its timing models, netlist, parasitics and
-GDS are new, and its models are committed in ``eco/views/``. At release 2.2's commit the main line's own
-build (``make handoff``) is release 2.1, on which release 2.2 is drawn, and release 2.2's views are built
-in ``build/r22/handoff`` by ``make r22-handoff``. From release 3.0 the main line builds ``dpp1088``, and
-releases 2.1 and 2.2 are rebuilt from their commits. Release 2.1's models differ a little from release 2.0's, because its layout was built
+GDS are new, and its models are committed in ``eco/views/`` at its commit, where ``make r22-handoff`` builds
+them. From release 3.0 the main line builds ``dpp1088``, and ``make release-2.2`` rebuilds release 2.2's
+layout from its commit. Release 2.1's models differ a little from release 2.0's, because its layout was built
 again around the spare cells. Release 2.0 kept release 1.2's function, ports and the order of the pins along each edge, in a larger
 outline, so a chip that planned for release 1.2 moves the pins with the edges and takes the new abstract. Release 1.2 (commit ``2f00342``) is the signed-off 1.152 GHz part, and its views are rebuilt
 from its commit (README). ``make handoff`` builds the views from a clean checkout in
@@ -319,12 +318,13 @@ dpp1088
 -------
 
 ``dpp1088`` is the same pipe for halves of up to 1,088 pixels, hardened as a macro of its own with sixteen
-SRAM macros. Release 3.0, which builds it, is in progress, and none of its views exist yet. What follows is
-its specification (:doc:`spec`, dpp1088, release 3.0), not a measured result.
+SRAM macros. Release 3.0, which builds it, is in progress. Its RTL is frozen, and its first full pass gives
+the figures below (``runs/release-3.0-first-pass.rst``). The views of that pass are built by ``make handoff``
+in ``build/dpp1088/handoff``, but none is committed before the release, and the figures may still move in
+closure.
 
-- Ports, their edges and their order along each edge are those of ``dpp``. The outline is not set yet. It
-  is sized for 56% utilization with a height between 1.6 and 1.7 times the width, so the first estimate is
-  a die of about 219 x 349 um or 212 x 360 um (about 76,400 um2). The die goal is set at RTL freeze.
+- Ports, their edges and their order along each edge are those of ``dpp``. The die of the first full pass is
+  219.834 x 350.46 um (77,043 um2) at 1.6:1, which is the outline goal of the release.
 - The macro is closed at 0.868 ns with release 1.2's port budgets: tile 350 ps, status 305 ps, base 435 ps
   and output 390 ps, each for both directions of its stream.
 - Software sees the registers of release 2.2 but for the band width, which is ``SRC_SIZE[10:0]``, from 8 to
@@ -333,6 +333,8 @@ its specification (:doc:`spec`, dpp1088, release 3.0), not a measured result.
 - The power target is at most 80 mW on the workload at 1.152 GHz. It includes a fixed estimate of 43.0 mW
   for the SRAMs (3.5 mW for each 256x256, 3.0 mW for each 64x256, 2.0 mW for each 256x128 and 1.0 mW for
   each 128x64), which is also the basis of the static drop, held to 2% of the supply on each rail.
+  The first full pass gives 74.17 mW on the workload (50.09 of it in the SRAMs) and a static drop of 1.15%,
+  both estimates, since the SRAM views are typical only.
 - The base latency is five cycles, as in release 2.2, and the sustained source rate at 2:1 is at least one
   pixel a clock with 1,088-pixel band lines.
 

@@ -1300,10 +1300,23 @@ estimate):
      - 10.0 um (37 rows)
      - 19.1 um
 
-In release 2.2 a bank column has about 25 um above and below it. The aspect is chosen between these two at
-the first placement and its detailed-route trial of the tail faces, and the choice and its reason are
-recorded with those runs in ``runs/`` and stated here. The die goal is then set at RTL freeze from the
-frozen design's own standard-cell area, as for ``dpp``.
+In release 2.2 a bank column has about 25 um above and below it. We chose 1.6:1 at the first placement and
+its detailed-route trial of the tail faces (``runs/release-3.0-first-pass.rst``). Height is not what the
+floorplan lacks there: at 1.6:1 the bank columns leave 5.4 um above and below, and neither the trial nor
+the global route was congested there. Width is, because the tails and their face gaps stand in the strips
+beside the banks. A placement at 1.7:1 also routed clean, but it brought tail 0 within 4.7 um of the west
+edge, and the tile port's control paths around it then missed by 49 ps at placement. The tail faces routed
+clean in the trial at 1.6:1, so each bank keeps its tail.
+
+RTL freeze
+~~~~~~~~~~
+
+dpp1088's RTL is frozen at commit ``715d581``, after a first full pass that met every timing, power and
+physical bar and left no RTL cause. The frozen design's final standard cells take 11,412.6 um2 besides the
+taps (the tree, the hold and repair buffers and the spares included, fill and decap excluded) and its
+10,573 taps 308.3 um2, so cells and macros take 11,720.9 + 30,753.1 = 42,474.0 um2. At 56% that is a
+core of 75,846 um2. At 1.6:1 on the site and row grid the core is 217.674 x 348.30 um (56.02%), and with the
+1.08 um pin ring the die is 219.834 x 350.46 um, 77,043 um2, which is dpp1088's outline goal.
 
 .. list-table::
    :header-rows: 1
@@ -1326,8 +1339,11 @@ frozen design's own standard-cell area, as for ``dpp``.
    * - 197 to 209
      - Layer FIFO, blend, base and output skids
 
-The estimate adds up to 209 um, the width at 1.7:1. The first placement sets the strip widths for the
-chosen aspect.
+The estimate adds up to 209 um, the width at 1.7:1. The first placement set the strip widths for the
+chosen 1.6:1 (``flow/dpp1088/columns.json``). In the first full pass, with x from the die's west edge,
+bank 0 stands at 59.9 um and bank 1 at 93.1 um, bank 0's tail at 8.6 um (18 um from bank 0's pin face) and
+bank 1's tail at 148.4 um (22 um from bank 1's), both at y = 151.8 um, the middle of the bank columns, and
+the line-buffer column at 191.1 um.
 
 Bank 0's read word and bank 1's write data keep their registers spread over the height of the bank columns
 for the M6 crossing, as in ``dpp``. Each tail stands at the middle of that height, and its two 256-bit buses

@@ -539,3 +539,53 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp-2.2, 32 checks, record compared (16 items), nothing pending; release 2.2; 66.32 mW; every project check passed; changed DEF byte for byte the record run's
      - :doc:`release-2.2`
+   * - 2fd2377
+     - 6
+     - release 2.2 rebuilt from ``16e0568`` by ``make release-2.2``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final DEF md5 ``6e0988e0``, the record's; the metal change crosses the columns on M2 and M4
+     - :doc:`release-2.2`
+   * - ee38bde
+     - 6
+     - dpp1088: placement on the designed floorplan at 1.6:1
+     - -13.4
+     - -43.8
+     - 
+     - 28 edges (55 after the tree)
+     - 
+     - 53,960 cells synthesized, 60,981 placed; core 217.674 x 348.30 um, 55.42% placed; four multiplier classes
+     - :doc:`release-3.0-first-pass`
+   * - ee38bde
+     - 6
+     - dpp1088: detailed-route trial of the first placement (``make route-trial``)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - tail faces 160 and 159 violations after the first pass, 0 from the fourth; a placement at 1.7:1 routed clean but missed by 48.6 ps at placement
+     - :doc:`release-3.0-first-pass`
+   * - 79bb1db
+     - 6
+     - dpp1088: first full pass, sign-off on the main checkout
+     - +30.8 (sign-off)
+     - 0
+     - +8.1 (FF), +25.8 (SS)
+     - 55 edges
+     - 0
+     - SIGNOFF FAIL: 28 passed, ``faults`` (patches not yet written) and ``record`` failed; 74.17 mW
+     - :doc:`release-3.0-first-pass`
+   * - abdbd7f
+     - 6
+     - dpp1088: first full pass, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+     - +30.8 (sign-off)
+     - 0
+     - +8.1 (FF), +25.8 (SS)
+     - 55 edges
+     - 0
+     - SIGNOFF PASS dpp1088, 29 checks, record written, no release bars; 74.17 mW; die 219.834 x 350.46 um (77,043 um2), 56.02%; every project check passed; RTL frozen at ``715d581``
+     - :doc:`release-3.0-first-pass`
