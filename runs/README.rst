@@ -589,3 +589,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp1088, 29 checks, record written, no release bars; 74.17 mW; die 219.834 x 350.46 um (77,043 um2), 56.02%; every project check passed; RTL frozen at ``715d581``
      - :doc:`release-3.0-first-pass`
+   * - 323e936
+     - 6
+     - dpp: placement of the main line's RTL from the same scripts (``make ci-flow DESIGN=dpp``)
+     - -35.5
+     - 
+     - 
+     - 
+     - 
+     - 53,406 cells synthesized; floorplan and scan check 20 of 20; 46 failing endpoints in 11 multiplier classes; not laid out further
+     - :doc:`release-3.0-first-pass`

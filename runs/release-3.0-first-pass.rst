@@ -160,6 +160,18 @@ address and write enable first, so no test can see it at the ports.
 The twelve bench runs on dpp1088 take 13.7 s in the simulator together (``rtl_simulation_s``), against
 sign-off's 40 s, and 12.8 s measured run by run (the longest, ``hidden``, 3.8 s).
 
+dpp from the same scripts
+-------------------------
+
+The phone part is not laid out again in this release, but it places from the same scripts, with its own
+column description. Release 2.1's netlist placed through them (``DESIGN=dpp``, in a scratch folder) gives
+release 2.1's floorplan DEF, placed DEF and placed timing line for line, its 67 spare islands of 1,005
+cells, and the floorplan and scan check 20 of 20. The main line's ``dpp`` at the frozen RTL of ``715d581`` (``make
+ci-flow DESIGN=dpp``, then ``make path-classes DESIGN=dpp``) synthesizes to 53,406 cells, passes the same
+check 20 of 20 with chains of 2,166 to 2,167 flops, and misses by -35.5 ps at SS on placement parasitics
+over 46 endpoints in 11 classes, all inside the filters' and the blend's multiplier stages (release 2.1 at
+the same stage: -71.6 ps over 61 endpoints).
+
 RTL freeze
 ----------
 

@@ -65,13 +65,15 @@ The main line carries release 2.2's function in its own RTL, bench and model. `d
 release 2.2's RTL: `make equiv-release` proves the main line's synthesized `dpp` equal to release 2.2's RTL
 (release 2.1's RTL at `16e0568` with that commit's `eco/rtl.patch`), and fails as it must with `out_eol`
 inverted in release 2.2's copy. `make compare-release` runs the bench's twelve runs on both and compares
-every output pixel and status word, `STATUS[4]` included: 12 of 12 equal. `make release-2.2` rebuilds
+every output pixel and status word, `STATUS[4]` included: 12 of 12 equal, and 0 of 12 with `out_eol`
+inverted in the main line's copy. `make release-2.2` rebuilds
 release 2.2's layout from its commit in `build/r22`; its final DEF is byte for byte the record's (md5
 `6e0988e0`). The sign-off configuration at that commit now fails its `lock` check, because the lock also
 holds dpp1088's limits, which that commit lacks, so the rebuild is judged by its DEF and GDS. The files that
 only release 2.2's build used (`eco/`, the base digest `views/dpp_base.digest` and the metal-change
-picture's script) are in commit `16e0568`. `dpp` is not laid out again in this release; its placement from
-the main line's scripts equals release 2.1's line for line.
+picture's script) are in commit `16e0568`. `dpp` is not laid out again in this release. Release 2.1's netlist placed from the main
+line's scripts gives release 2.1's placement line for line, and the main line's `dpp` places with its
+floorplan and scan check passing and -35.5 ps at SS on placement parasitics (`runs/release-3.0-first-pass.rst`).
 
 ## Release 2.2
 
