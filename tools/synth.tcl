@@ -66,10 +66,10 @@ foreach macro $macros {
 flow_source $platform/setRC.tcl
 
 # Cells
-# Every flop must have a scan twin (DFFHQN to SDFH), so DFFHQx4, DFFLQx4 and the latches are barred.
-# DFFASRHQNx1 stays: the four handshake registers need its clear and reach the chains through an RTL mux.
+# Every flop must have a scan twin (DFFHQN to SDFH), so DFFHQx4, DFFLQx4, DFFASRHQNx1 and the latches
+# are barred.
 # The scan flops and the clock gates come in later or from the RTL, never from mapping.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # Registers stay by name and polarity, so that the RTL check can pair them.
