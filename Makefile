@@ -467,7 +467,9 @@ power-duty:
 # beside the bench (tests/compare). COMPARE_WITH=2.2 (the default) takes release 2.2's RTL, which is release
 # 2.1's RTL at its commit with that commit's eco/rtl.patch applied, and compares every bit. COMPARE_WITH=1.2
 # takes release 1.2, which reads STATUS[4] (unseen) as 0, so its runs leave that bit unchecked in the bench
-# and the comparison clears it in both releases' reads of STATUS (address 0x07). Both trees are copied under
+# and the comparison clears it in both releases' reads of STATUS (address 0x07). Both earlier releases lower
+# the handshake outputs as rst_n falls and leave reset an edge sooner, so their runs take +async_reset, which
+# makes the bench expect that reset. Both trees are copied under
 # COMPARE_OUT and run the same bench at DESIGN_JSON's clock period. Where the bench resets the block in
 # mid-traffic the two releases stand at different points, so there only the transfers that both made before
 # the reset are compared. A planted difference shows that the target fails: COMPARE_PATCH=FILE applies a
@@ -484,12 +486,12 @@ COMPARE_LOGS = $(foreach tree,$(COMPARE_TREES),$(addprefix $(tree)/logs/,$(addsu
 ifeq ($(COMPARE_WITH),2.2)
 COMPARE_COMMIT = $(R22_COMMIT)
 COMPARE_EARLIER_PATCH := eco/rtl.patch
-COMPARE_EARLIER_PLUSARGS :=
+COMPARE_EARLIER_PLUSARGS := +async_reset
 COMPARE_MASKS :=
 else ifeq ($(COMPARE_WITH),1.2)
 COMPARE_COMMIT = $(R12_COMMIT)
 COMPARE_EARLIER_PATCH :=
-COMPARE_EARLIER_PLUSARGS := +mask_unseen
+COMPARE_EARLIER_PLUSARGS := +mask_unseen +async_reset
 COMPARE_MASKS := --mask-read 07:00000010
 else
 $(if $(filter compare-release,$(MAKECMDGOALS)),$(error COMPARE_WITH is 2.2 or 1.2))
@@ -819,10 +821,14 @@ $(R20_DEF):
 
 # The main line's dpp against release 2.2's RTL, which is release 2.1's RTL at release 2.2's commit with that
 # commit's eco/rtl.patch applied: the equivalence checker proves the main line's synthesized netlist of dpp
-# equal to it, with the synthesis stages as hints. EQUIV_RELEASE_PATCH=FILE plants a difference in release
-# 2.2's copy (patch -p1), so that the proof is seen to fail.
+# equal to it, with the synthesis stages as hints. The main line asserts its reset on clock edges, and
+# release 2.2 cleared the synchronizer and the four handshake registers asynchronously, so
+# EQUIV_RELEASE_RESET_PATCH makes exactly that change in release 2.2's copy first, and the proof covers
+# everything else. With EQUIV_RELEASE_RESET_PATCH= the proof fails. EQUIV_RELEASE_PATCH=FILE plants a
+# further difference in release 2.2's copy (patch -p1), so that the proof is seen to fail.
 EQUIV_RELEASE_OUT := build/equiv_release
 EQUIV_RELEASE_TREE := $(EQUIV_RELEASE_OUT)/release-2.2
+EQUIV_RELEASE_RESET_PATCH ?= tests/cases/equiv_release/reset_on_clock_edges.patch
 EQUIV_RELEASE_PATCH ?=
 
 .PHONY: equiv-release
@@ -832,6 +838,7 @@ equiv-release: $(SYNTH_OUT)/$(DESIGN).v
 	mkdir -p $(EQUIV_RELEASE_TREE)
 	git archive $(R22_COMMIT) design.json rtl eco/rtl.patch | tar -x -C $(EQUIV_RELEASE_TREE)
 	patch -d $(EQUIV_RELEASE_TREE) -p1 --no-backup-if-mismatch --quiet < $(EQUIV_RELEASE_TREE)/eco/rtl.patch
+	$(if $(EQUIV_RELEASE_RESET_PATCH),patch -d $(EQUIV_RELEASE_TREE) -p1 --no-backup-if-mismatch < $(abspath $(EQUIV_RELEASE_RESET_PATCH)))
 	$(if $(EQUIV_RELEASE_PATCH),patch -d $(EQUIV_RELEASE_TREE) -p1 --no-backup-if-mismatch < $(abspath $(EQUIV_RELEASE_PATCH)))
 	python3 scripts/remove_ports.py $(SYNTH_OUT)/dpp.v $(EQUIV_RELEASE_OUT)/dpp.v scan_out
 	$(EQUIV) $(EQUIV_RELEASE_OUT)/proof dpp '$(MACROS)' $(EQUIV_RELEASE_OUT)/dpp.v $(SYNTH_OUT)/stages \

@@ -109,17 +109,9 @@ if {$mode eq "shift"} {
 }
 
 # Reset
+# rst_n is asynchronous to clk and reaches only the first flop of the reset synchronizer, where the second
+# flop resolves it. Its wire gets one period, so that the edge at which the block first sees a fall or a rise
+# is the first or second edge after it, as the interface states. It has no hold relation to clk.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set clear_pins [get_pins -hierarchical */RESETN]
-if {![llength $clear_pins]} {
-    error "dpp1088.sdc: no register with a clear pin"
-}
-# rst_n clears the synchronizer asynchronously and, through it, the four handshake registers, which must
-# be clear by the next clock edge so that no port transfers. Those clear pins get one period.
-set_max_delay -ignore_clock_latency $period -from [get_ports rst_n] -to $clear_pins
-# The synchronously reset registers see the assertion through the synchronizer's clear as well. rst_n is
-# held low for at least two cycles and the synchronized reset stays low until the second edge after its
-# release, so these registers have at least two periods to see it.
-set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n]
-# Same paths as above: the asynchronous assertion has no hold relation to clk.
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -32,7 +32,7 @@ fixed for all of them. The last column names the run or check in this project th
    * - DR-04
      - ASAP7 scan flops have no reset pin, so a synchronizer built from them asserted two edges late and lost beats
      - medium
-     - Asynchronous assertion and synchronous release. The handshake registers clear asynchronously and scan through a mux, and only the two synchronizer flops are off the chains
+     - Asynchronous assertion and synchronous release. The handshake registers clear asynchronously and scan through a mux, and only the two synchronizer flops are off the chains. Replaced by DR-73 on the main line: the ports close one edge before the logic resets, so no beat is taken while it is in reset
      - Bench run ``test=reset``; scan shift simulation through every chain
    * - DR-05
      - The transposer still reads a frame's last tile while the next frame's first tile is written, so that tile used the new rotation
@@ -555,3 +555,46 @@ The RTL of ``dpp1088`` changed the plan's hierarchy in one point, recorded as DR
      - minor
      - The head stays ``u_line_ram[s]`` outside any generate block in both parts. The line store holds only the tail, its schedule and the two half registers, stands beside the head and exists only above 1,024 (:doc:`spec`, Memories of dpp1088)
      - The equivalence proof of ``dpp`` against release 2.2
+
+After the first full pass of ``dpp1088``, the reset was changed to be asserted on clock edges in both designs
+(DR-73), and the change was reviewed in the same way (DR-74 to DR-78).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-73
+     - ``out_valid`` and ``out_ready`` are high and ``rst_n`` falls about 150 ps before an edge. The synchronizer and, through ``rst_sync_n``, the clear pin of ``out_valid`` clear at once, so ``out_valid`` falls at the port inside the output side's setup window of that edge or the next. Some of its flops see a transfer and others do not. ``tile_ready``, ``base_ready`` and ``status_valid`` behave alike, and the chip's timing sees nothing, because the Liberty models give ``rst_n`` only a setup check
+     - serious
+     - The reset is asserted on clock edges. ``dpp_sync`` has three flops without a clear, the four handshake registers clear synchronously from ``rst_port_n`` one edge before the rest of the block resets, and every flop is on a scan chain (:doc:`spec`, Reset and scan). The interface gives the edges
+     - Bench run ``test=reset`` (``rst_n`` falls between edges with ``out_valid`` and ``out_ready`` high, and no handshake output changes before the next edge; the outputs are low from ``E3`` and nothing transfers from ``E4``); ``make equiv-release``; sign-off ``crossings``
+   * - DR-74
+     - The synchronizer flops have no clear, so ``rst_sync_n`` is unknown until the third edge after power-up, and an assertion guarded by ``disable iff (!rst_sync_n)`` is not turned off by an unknown. In the bench's reset run 18 assertions failed on the first two edges, and 14 in ``make gated-reset``
+     - serious
+     - The guards read ``disable iff (rst_sync_n !== 1'b1)``
+     - Every bench run; ``make gated-reset``
+   * - DR-75
+     - ``make xcheck`` on ``dpp1088`` found the four handshake outputs unknown at cycles 4 and 5, because from power-up they hold their state until ``E3``. The integration notes did not say so
+     - medium
+     - The integration notes state it and ask the units beside the macro to stay in reset that long. The four-state check judges the outputs from ``E3``
+     - ``make xcheck``
+   * - DR-76
+     - The specification and the README still said that the main line's ``dpp`` is release 2.2's RTL, although it shares the new reset
+     - medium
+     - Both name the reset as the one difference, and the equivalence proof against release 2.2 makes that change in release 2.2's copy and fails without it
+     - ``make equiv-release``; ``make compare-release``
+   * - DR-77
+     - The documents said that the data of a transfer on ``E1`` to ``E3`` is lost, but a pixel or status word taken then is delivered
+     - minor
+     - Only tile and base beats taken up to ``E3`` are lost
+     - Bench run ``test=reset``, which checks the pixels and status words taken on those edges
+   * - DR-78
+     - The integration notes gave ``rst_n`` a setup check in the Liberty models and let it be asserted asynchronously, without saying what the chip does with that check
+     - minor
+     - The check bounds only the wire inside the macro, and an asynchronous source gets a false path or a maximum delay at the chip
+     - This review

@@ -156,12 +156,26 @@ models' insertion delay.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, so the macro leaves reset
-on the second rising edge of ``clk`` after ``rst_n`` rises. Hold it low for at least two clock cycles. From
-the moment it falls until that edge, ``tile_ready``, ``base_ready``, ``status_valid`` and ``out_valid`` are
-low, so no stream transfers anything, and data in flight is lost. After the reset the tile stream starts with
-a tag 1 beat and the base stream with a ``base_sof``. ``rst_n`` is timed as an asynchronous input, with no
-path from it to a port.
+``rst_n`` can be asserted and released at any time, asynchronously to ``clk``. Hold it low for at least two
+cycles with ``clk`` running. The macro samples it through a three-flop synchronizer, so its assertion and
+release take effect on rising edges of ``clk``. ``tile_ready``, ``base_ready``, ``status_valid`` and
+``out_valid`` fall on the third or fourth edge after ``rst_n`` falls at the pin, and the rest of the macro
+resets on the next edge. A transfer on or before the edge at which they fall takes place as usual. A pixel
+or status word taken then is delivered, and a tile or base beat taken then is lost with the rest in
+flight. The macro leaves reset on the third or fourth edge after ``rst_n``
+rises, and the four can rise on the edge after that (:doc:`interface`, Reset). ``rst_n`` reaches only the
+synchronizer's first flop, so the Liberty models give it a setup check against ``clk`` and no arc to a port,
+and the units beside the macro time the four outputs against ``clk`` as at any other time. That check only
+bounds the wire inside the macro, so a chip whose reset source is asynchronous gives the path to ``rst_n`` a
+false path or a maximum delay. At power-up the four outputs are unknown until the third or fourth edge of a
+running ``clk`` after ``rst_n`` is low, so the units beside the macro must stay in reset at least that long. After the reset
+the tile stream starts with a tag 1 beat and the base stream with a ``base_sof``.
+
+Releases 2.2 and earlier clear the four outputs as soon as ``rst_n`` falls, through their clear pins, so they
+fall at a moment that is not timed against ``clk``, and their Liberty models carry no arc for it. A chip that
+uses one of these releases must either assert ``rst_n`` in step with ``clk`` from its reset controller, so
+that the fall comes at a known time after an edge, or hold the fetch unit, the mixer, the status reader and
+the output side in reset with the pipe, so that none of them samples a falling handshake output.
 
 Scan
 ----
@@ -171,8 +185,9 @@ the spare flops included.
 Within a chain the flops follow the clock tree's leaves, so that few links need a hold buffer. Shift runs
 at 200 MHz with ``scan_en`` and ``scan_mode`` at 1. The SRAM macros are not on the chains and their chip
 enables are held off in test mode. Their clock gates' enable registers are on the chains, so the SRAMs see
-edges during shift, but with the chip enables off they neither read nor write. The two flops of the reset
-synchronizer are the only flops off the chains. In functional
+edges during shift, but with the chip enables off they neither read nor write. In ``dpp1088`` every flop is on a
+chain, the three of the reset synchronizer included, and in releases 2.2 and earlier the two flops of the
+reset synchronizer are the only flops off the chains. In functional
 operation ``scan_en`` and ``scan_mode`` must be tied to 0 and ``scan_in`` to a fixed level, and
 ``scan_out`` may be left open or taken to the chip's test multiplexer.
 

@@ -15,8 +15,9 @@ than release 1.2 did, within the limits given here. Release 2.1 is release 2.0 l
 function.
 
 The same interface serves ``dpp1088`` (release 3.0), the part for panels with halves of 1,088 pixels. It has
-the ports, registers and rules of release 2.2, and differs only in its clock, its port budgets and the
-band-width field of ``SRC_SIZE``, where both parts are given below.
+the ports, registers and rules of release 2.2, and differs only in its clock, its port budgets, the
+band-width field of ``SRC_SIZE`` and the edge at which its handshake outputs fall in a reset (Reset), where
+both parts are given below.
 
 Ports
 -----
@@ -36,7 +37,7 @@ Ports
    * - ``rst_n``
      - in
      - south
-     - Reset, active low, asserted asynchronously and released synchronously inside the block
+     - Reset, active low, asynchronous to ``clk`` and synchronized inside the block
    * - ``tile_valid``, ``tile_ready``
      - in, out
      - west
@@ -445,10 +446,11 @@ Where requests meet
    * - Base pixels before the first ``base_sof`` after reset
      - They belong to no frame and leave unchanged
    * - Reset against a transfer
-     - From the moment ``rst_n`` falls until the second rising edge of ``clk`` after it rises, ``tile_ready``,
-       ``base_ready``, ``status_valid`` and ``out_valid`` are low, so no transfer takes place. Data in flight is
-       lost and the registers take their reset values. A beat offered on the first edge at which ``tile_ready``
-       is high again is accepted normally
+     - A transfer on or before the edge at which ``tile_ready``, ``base_ready``, ``status_valid`` and
+       ``out_valid`` fall (Reset) takes place as usual, and a pixel or status word taken then is delivered.
+       The other registers take their reset values on the next edge, so the data in flight is lost, tile and
+       base beats taken up to that edge included. No transfer takes place until the four rise again, and a
+       beat offered on the first edge at which ``tile_ready`` is high again is accepted normally
 
 Latency and throughput
 ----------------------
@@ -467,7 +469,18 @@ vertical downscale, and gives at most one output pixel per clock.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, so the block leaves reset
-on the second rising edge after ``rst_n`` rises. It must be held low for at least two clock cycles, because the
-registers that reset synchronously are timed to see it within two periods. ``scan_mode`` holds the synchronized reset inactive. There is one clock
-and one reset domain.
+``rst_n`` may fall and rise at any time, and must stay low for at least two cycles of a running ``clk``. The
+block samples it through a synchronizer, so every port changes only on a rising edge of ``clk``, in a reset
+too. Counting from ``E1``, the first edge at which the synchronizer sees ``rst_n`` low (the first or second
+edge after it falls at the pin):
+
+* ``tile_ready``, ``base_ready``, ``status_valid`` and ``out_valid`` fall on ``E3``.
+* Every other register takes its reset value on ``E4``.
+
+Counting from ``R1``, the first edge at which the synchronizer sees ``rst_n`` high again, the block leaves
+reset on ``R3``, and the four outputs can rise from ``R4``. ``scan_mode`` holds the synchronized reset
+inactive. There is one clock and one reset domain.
+
+At power-up the four outputs are unknown until ``E3`` of a running ``clk``. In releases 2.2 and earlier they
+fall as soon as ``rst_n`` falls, without a clock edge, and the block leaves reset on the second edge after
+``rst_n`` rises.

@@ -478,7 +478,7 @@ Registers that load in few cycles are gated too. After synthesis of release 1.1,
 flops sat behind 341 gates and 1,462 took ``clk`` directly. Those of the free-running registers whose load
 condition is low in most workload cycles now sit behind the gates below. A register with a synchronous
 reset is gated by its load condition OR the reset (``!rst_sync_n``), so its gate opens on every edge of a
-reset and the reset still reaches it. ``rst_sync_n`` comes from the synchronizer's second flop, so its
+reset and the reset still reaches it. ``rst_sync_n`` comes from the synchronizer's third flop, so its
 release reaches these enables as a timed path of one cycle. Registers that load on ``pipe_en`` alone (high
 in 99% of the workload's cycles), and groups so small that a gate's own clock pin costs more than their
 flops save, stay on ``clk``. A new ``ICGx1`` costs about as much in each cycle as the clock pins of one
@@ -817,12 +817,16 @@ higher clock, and skew within 80 ps.
 Reset and scan
 --------------
 
-``rst_n`` is asserted asynchronously and released synchronously by ``dpp_sync``, whose two flops are the only
-flops off the scan chains because they hold the asynchronous reset. ``scan_mode`` holds the synchronized reset inactive, so they never reset the block during test. The four
-handshake registers (``tile_ready``, ``base_ready``, ``status_valid``, ``out_valid``) use flops with an
-asynchronous clear, so no port offers or takes a transfer from the moment ``rst_n`` falls. The ASAP7 scan flops
-have no reset pin, so these four join scan chain 0 through a mux on their input, and every other register
-resets synchronously.
+``dpp_sync`` samples ``rst_n`` through three flops with no clear pin, so the reset is asserted and released
+on ``clk`` edges and every register, the synchronizer's own included, is an ordinary scan flop on a chain.
+The first two flops resolve the asynchronous input. The third gives ``rst_sync_n``, which every register
+but the four handshake registers (``tile_ready``, ``base_ready``, ``status_valid``, ``out_valid``) takes as
+a synchronous reset. The handshake registers clear synchronously from ``rst_port_n``, the AND of the second
+and third flops, which falls one edge before ``rst_sync_n`` and rises with it. So the four ports close on the
+edge before the logic behind them resets, and open only after it leaves reset, and no port takes a transfer
+on an edge at which that logic is in reset. A transfer on the edge at which a port closes is taken by logic
+that still runs, and the reset on the next edge discards it with the rest in flight. ``scan_mode`` holds both
+outputs high, so shifting never resets the block.
 
 Full scan has eight chains of equal length within one flop, stitched by location after global placement.
 The stitching takes the flops bay by bay between the macro columns, so that a chain crosses a column at most
@@ -837,8 +841,8 @@ A reset reaches every gated register that has one. Each such register sits behin
 includes ``!rst_sync_n``, so the gate passes every edge while the synchronized reset is low, and the
 register takes its reset value as an ungated one does. The registers that load the macro clock enables
 have no reset. They are loaded on every edge from the next state of registers that do, so they cover
-every access in a reset too, including the one that can still take place on the first edge after
-``rst_n`` falls, while the slot and write registers still hold their old values. The wrapper's assertion
+every access in a reset too, including the one on the edge at which the reset takes effect, while the
+slot and write registers still hold their old values. The wrapper's assertion
 is turned off only in test mode, so it checks that edge as well. In ``shift``, the pipe-enable and register gates pass every edge
 through their test enable, and the macro clock gates, whose test enable is tied low, pass the edges that
 their enable registers hold as the chains shift.
@@ -931,7 +935,9 @@ both releases at the same clock period, with a monitor beside the bench (``tests
 output pixel and status word taken at the ports and every edge of ``rst_n``. It passes when every run ends
 with the bench's pass and both releases deliver the same pixels (``out_data``, ``out_sof`` and ``out_eol``)
 and the same status words in the same order, whatever their cycles. Each run is cut into segments at every
-fall of ``rst_n``, and a segment runs from the end of one reset to the next assertion. Before most resets
+fall of ``rst_n``, and a segment runs from the end of one reset until the ports close in the next, which
+is on ``E3`` in the main line and as ``rst_n`` falls in releases 2.2 and earlier. Those releases run with the
+plusarg ``+async_reset``, so that the bench expects their reset. Before most resets
 the bench has drained every stream, and there the segments must match whole. The reset run asserts reset
 twice in mid-traffic, and the hidden run once in its reset part, at a cycle that depends on the depth of the
 pipe. A segment that ends in one of these resets is compared as far as both releases got, and the target
@@ -1467,8 +1473,12 @@ Main line and releases
 
 Release 3.0 changes the RTL, so the main line now carries release 2.2's function. The RTL, model and bench
 patches of release 2.2 are part of ``rtl/``, ``model/`` and ``tb/``, with ``BAND_MAX`` added. ``dpp`` at
-``BAND_MAX`` 720 is then release 2.2's RTL. The equivalence checker must prove it equal to release 2.2's
-patched RTL, and ``make compare-release`` must show equal outputs of the twelve bench runs on both. Releases
+``BAND_MAX`` 720 is then release 2.2's RTL but for its reset, which both designs of the main line assert on
+clock edges (Reset and scan): its handshake outputs fall on ``E3`` instead of as ``rst_n`` falls, and it
+leaves reset on ``R3`` instead of the second edge. The equivalence checker proves it equal to release 2.2's
+patched RTL with that change made in release 2.2's copy (``tests/cases/equiv_release/reset_on_clock_edges.patch``),
+and fails without it. ``make compare-release`` must show equal outputs of the twelve bench runs on both,
+where a run that resets in mid-traffic is compared as far as both releases got before the reset. Releases
 2.1 and 2.2 are rebuilt from their commits (``make release-2.2``), as releases 1.2 and 2.0 are. ``make`` and
 ``make signoff`` build and sign off ``dpp1088``. ``dpp`` is not laid out again in this release, but its
 floorplan is still placed once from the main line's scripts and recorded, so that the next phone release

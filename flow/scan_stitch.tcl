@@ -54,66 +54,6 @@ proc is_repeater {inst} {
     regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
-# The one register that a net reaches at its D pin through the RTL's scan mux in front of a handshake
-# register: the first gate takes scan_en, and up to two more may follow. Buffers and inverters that
-# repair put in count for nothing. Empty if there is no such register or more than one.
-# A register's own hold path also runs through its scan mux, so the register that drives the net is
-# never its own successor.
-proc register_behind {net {driver ""}} {
-    set found {}
-    set front [list [list $net 0]]
-    while {[llength $front]} {
-        set front [lassign $front entry]
-        lassign $entry current gates
-        foreach iterm [input_loads $current] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isSequential]} {
-                if {$gates > 0 && [[$iterm getMTerm] getName] eq "D" && $inst ne $driver} {
-                    lappend found $inst
-                }
-            } elseif {[is_repeater $inst]} {
-                lappend front [list [output_net $inst] $gates]
-            } elseif {$gates < 3 && ($gates > 0 || [selected_by_scan_en $inst])} {
-                lappend front [list [output_net $inst] [expr {$gates + 1}]]
-            }
-        }
-    }
-    set found [lsort -unique $found]
-    if {[llength $found] == 1} {
-        return [lindex $found 0]
-    }
-    return {}
-}
-
-proc selected_by_scan_en {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_of [$iterm getNet]] eq "scan_en"} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# The port or cell that drives a net, past buffers and inverters
-proc source_of {net} {
-    while {1} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
-        if {[llength $drivers] != 1} {
-            return {}
-        }
-        set inst [lindex $drivers 0]
-        if {![is_repeater $inst]} {
-            return [$inst getName]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
 # Scan flops whose SI is still open
 set flops {}
 foreach inst [$block getInsts] {
@@ -125,10 +65,8 @@ if {![llength $flops]} {
     error "scan_stitch.tcl: no scan flop to stitch"
 }
 
-# Chain heads, from scan_in[i] past its port buffer. Where the RTL passes it through the scan muxes
-# of handshake registers, those registers come first, and the stitched flops follow the last one.
+# Chain heads, from scan_in[i] past its port buffer
 set heads {}
-set chained {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [$port getNet]
@@ -140,34 +78,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } elseif {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
         set net [output_net [[lindex $loads 0] getInst]]
     }
-    set registers 0
-    set register ""
-    while {[set register [register_behind $net $register]] ne ""} {
-        if {[$register getName] in $chained} {
-            error "scan_stitch.tcl: [$register getName] is reached twice"
-        }
-        puts "scan_stitch.tcl: chain $chain passes [$register getName]"
-        lappend chained [$register getName]
-        set net [output_net $register]
-        incr registers
-    }
-    lappend heads [list $net $registers]
+    lappend heads $net
 }
 
-# Registers with a clear or set pin have no scan twin. Those of the reset synchronizer, cleared
-# straight from rst_n, stay off the chains; every other one must be on a chain.
+# A register with a clear or set pin has no scan twin and would be left off the chains.
 foreach inst [$block getInsts] {
-    set resetn [$inst findITerm RESETN]
-    if {$resetn eq "NULL" || [$resetn getNet] eq "NULL"} continue
-    if {[source_of [$resetn getNet]] eq "rst_n"} {
-        puts "scan_stitch.tcl: [$inst getName] stays off the chains"
-    } elseif {[$inst getName] ni $chained} {
-        error "scan_stitch.tcl: [$inst getName] has a clear pin and is on no chain"
+    if {[[$inst getMaster] isSequential] && ([$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL")} {
+        error "scan_stitch.tcl: [$inst getName] has a clear or set pin"
     }
 }
 
-# Lengths: the registers count, and no two chains differ by more than one
-set total [expr {[llength $flops] + [llength $chained]}]
+# Lengths: no two chains differ by more than one
+set total [llength $flops]
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 
@@ -215,9 +137,8 @@ set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[centre [$in
 set by_bay [lsort -integer -index 3 [lmap entry $by_x { list {*}$entry [bay [lindex $entry 1] $merged] }]]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lassign [lindex $heads $chain] previous registers
-    set length [expr {$base + ($chain < $extra)}]
-    set count [expr {$length - $registers}]
+    set previous [lindex $heads $chain]
+    set count [expr {$base + ($chain < $extra)}]
     set strip [lrange $by_bay $start [expr {$start + $count - 1}]]
     incr start $count
 
@@ -258,5 +179,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         odb::dbInst_destroy $inst
     }
     add_buffer $buffer_master $previous $net scan_out_${chain}_buffer [foot $port]
-    puts "scan_stitch.tcl: chain $chain has $length flops in $bays [expr {$bays == 1 ? "bay" : "bays"}]"
+    puts "scan_stitch.tcl: chain $chain has $count flops in $bays [expr {$bays == 1 ? "bay" : "bays"}]"
 }

@@ -54,12 +54,14 @@ module dpp #(
   assign scan_out = '0;
 
   // Reset
+  logic rst_port_n;
   logic rst_sync_n;
 
   dpp_sync u_sync (
     .clk(clk),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
+    .rst_port_n(rst_port_n),
     .rst_sync_n(rst_sync_n)
   );
 
@@ -92,8 +94,6 @@ module dpp #(
   logic         pixel_rotate_270;
   logic [WIDTH_BITS-1:0] pixel_width;
   logic [11:0]  pixel_height;
-  logic         scan_link_status;
-  logic         scan_link_base;
   logic         coef_write;
   logic         coef_read;
   logic [7:0]   coef_address;
@@ -108,8 +108,8 @@ module dpp #(
   ) u_tile_in (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .rst_port_n(rst_port_n),
     .scan_en(scan_en),
-    .scan_link_in(scan_in[0]),
     .tile_valid(tile_valid),
     .tile_ready(tile_ready),
     .tile_tag(tile_tag),
@@ -139,9 +139,8 @@ module dpp #(
   ) u_config (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .rst_port_n(rst_port_n),
     .scan_en(scan_en),
-    .scan_link_in(tile_ready),
-    .scan_link_status(scan_link_status),
     .frame_start(frame_start),
     .config_write(config_write),
     .config_read(config_read),
@@ -457,12 +456,11 @@ module dpp #(
   ) u_blend (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .rst_port_n(rst_port_n),
     .pipe_en(pipe_en_copy[5]),
     .scan_en(scan_en),
     .out_valid(out_valid),
     .out_ready(out_ready),
-    .scan_link_status(scan_link_status),
-    .scan_link_base(scan_link_base),
     .base_valid(base_valid),
     .base_ready(base_ready),
     .base_data(base_data),
@@ -489,16 +487,15 @@ module dpp #(
     .blend_eol(blend_eol)
   );
 
-  // The layout continues scan chain 0 from the out_valid register, so its link ends here.
+  // The units take pipe_en from its copies.
   /* verilator lint_off PINCONNECTEMPTY */
   dpp_out #(
     .PIPE_EN_COPIES(6)
   ) u_out (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .rst_port_n(rst_port_n),
     .scan_en(scan_en),
-    .scan_link_base(scan_link_base),
-    .scan_link_out(),
     .blend_valid(blend_valid),
     .blend_data(blend_data),
     .blend_sof(blend_sof),

@@ -12,13 +12,12 @@ module dpp_blend #(
   // The handshake register clears asynchronously and every other register resets synchronously.
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_sync_n,
+  input  logic        rst_port_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic        pipe_en,
   input  logic        scan_en,
   input  logic        out_valid,
   input  logic        out_ready,
-  input  logic        scan_link_status,
-  output logic        scan_link_base,
 
   input  logic        base_valid,
   output logic        base_ready,
@@ -100,20 +99,18 @@ module dpp_blend #(
     end
   end
 
-  // base_ready clears with the reset and joins scan chain 0 through a mux
+  // Base ready register
   logic base_ready_next;
 
   assign base_ready_next = !(spare_valid || base_push && head_valid) || base_pop;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
       base_ready <= 1'b0;
     end else begin
-      base_ready <= scan_en ? scan_link_status : base_ready_next;
+      base_ready <= base_ready_next;
     end
   end
-
-  assign scan_link_base = base_ready;
 
   logic        head_sof;
   logic        head_eol;
@@ -538,11 +535,11 @@ module dpp_blend #(
     end
   end
 
-  a_on_the_way: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+  a_on_the_way: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || scan_en)
     on_the_way == WAY_WIDTH'(stage1_valid) + WAY_WIDTH'($countones(held_valid)) + WAY_WIDTH'(stage2_valid)
                   + WAY_WIDTH'(blend_valid) + WAY_WIDTH'(out_valid) + WAY_WIDTH'(!pipe_en));
 
-  a_queue_push_with_room: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+  a_queue_push_with_room: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || scan_en)
     queue_push |-> !frame_queue_full);
 
 endmodule

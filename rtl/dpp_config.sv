@@ -11,10 +11,9 @@ module dpp_config #(
   // rst_sync_n clears the handshake register asynchronously and every other register synchronously.
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_sync_n,
+  input  logic        rst_port_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic        scan_en,
-  input  logic        scan_link_in,
-  output logic        scan_link_status,
 
   // Requests from the tile port
   input  logic        frame_start,
@@ -421,12 +420,12 @@ module dpp_config #(
     end
   end
 
-  // Status port registers, status_valid second on scan chain 0
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  // Status port registers
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
       status_valid <= 1'b0;
     end else begin
-      status_valid <= scan_en ? scan_link_in : ~status_load | (queue_count != '0);
+      status_valid <= ~status_load | (queue_count != '0);
     end
   end
 
@@ -446,10 +445,9 @@ module dpp_config #(
     end
   end
 
-  assign scan_link_status = status_valid;
 
   // Checks
-  queue_not_overrun : assert property (@(posedge clk) disable iff (!rst_sync_n)
+  queue_not_overrun : assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     read_third_stage |-> (queue_count < COUNT_WIDTH'(QUEUE_DEPTH)) | queue_pop);
 
 endmodule

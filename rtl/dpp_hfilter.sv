@@ -132,7 +132,7 @@ module dpp_hfilter #(
   end
 
   // A write still on the bus at the copy would miss the active table.
-  a_write_before_take: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_write_before_take: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     coef_take |-> !bus_write && !coef_write);
 
   // Window, newest pixel last
@@ -175,7 +175,7 @@ module dpp_hfilter #(
 
   // No pixel is filtered with another frame's table: when the table is taken, no emit is on its way to
   // the coefficient register. Here that is the last side field, and the vertical filter checks the rest.
-  a_take_after_emits: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_take_after_emits: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     coef_take |-> !emit);
 
   always_ff @(posedge clk) begin

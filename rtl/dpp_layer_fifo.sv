@@ -234,15 +234,15 @@ module dpp_layer_fifo #(
   end
 
   // Occupancy
-  a_never_written_full: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+  a_never_written_full: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || scan_en)
     write |-> !(fifo_valid && ring_count == COUNT_WIDTH'(RING)));
 
-  a_pop_only_when_valid: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+  a_pop_only_when_valid: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || scan_en)
     pop |-> fifo_valid);
 
   // No pixel is scaled by another frame's plane alpha: when the alpha changes, the last pixel that
   // sampled the old value carried its frame's end mark.
-  a_alpha_between_frames: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+  a_alpha_between_frames: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || scan_en)
     $changed(plane_alpha) |-> input_eof);
 
 endmodule

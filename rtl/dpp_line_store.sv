@@ -195,22 +195,22 @@ module dpp_line_store (
   end
 
   // Phase 1 reads low, 2 writes low, 3 reads high and 0 writes high.
-  a_tail_schedule: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_tail_schedule: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     access |-> gather_inject && gather_phase == {write ^ address[0], !write});
 
-  a_tail_access_enabled: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_tail_access_enabled: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     access && !pipe_en |=> access && $stable(write) && $stable(address));
 
-  a_half_captured: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_half_captured: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     $past(tail_ce && !write, 2) |-> ($past(address[0], 2) ? high_half : low_half) === $past(rdata));
 
-  a_tail_read_before_write: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_tail_read_before_write: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     tail_ce && write && reads_line && !carried |-> last_read >= address);
 
-  a_high_half_first: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_high_half_first: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     tail_ce && !write |-> !pending || address[4:1] != pending_word);
 
-  a_tail_gate_open: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_tail_gate_open: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     access |-> gate_open);
 
 endmodule

@@ -10,10 +10,9 @@ module dpp_out #(
   // The handshake register clears asynchronously and every other register resets synchronously.
   /* verilator lint_off SYNCASYNCNET */
   input  logic                      rst_sync_n,
+  input  logic                      rst_port_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic                      scan_en,
-  input  logic                      scan_link_base,
-  output logic                      scan_link_out,
 
   input  logic                      blend_valid,
   input  logic [29:0]               blend_data,
@@ -85,16 +84,14 @@ module dpp_out #(
   assign out_eol = head[30];
   assign out_data = head[29:0];
 
-  // out_valid clears with the reset and joins scan chain 0 through a mux
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  // Output valid register
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= scan_en ? scan_link_base : out_valid_next;
+      out_valid <= out_valid_next;
     end
   end
-
-  assign scan_link_out = out_valid;
 
   // Full flag and its copies
   always_ff @(posedge clk) begin
@@ -108,13 +105,13 @@ module dpp_out #(
   end
 
   // Skid never holds more than two
-  a_push_into_free_entry: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+  a_push_into_free_entry: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || scan_en)
     blend_valid && pipe_en_copy[PIPE_EN_COPIES-1] |-> pipe_en);
 
-  a_copies_agree: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+  a_copies_agree: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || scan_en)
     pipe_en_copy == {PIPE_EN_COPIES{pipe_en}});
 
-  a_spare_behind_head: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+  a_spare_behind_head: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || scan_en)
     !pipe_en |-> out_valid);
 
 endmodule

@@ -308,19 +308,19 @@ module dpp_rotbuf #(
 
       assign macro_word[b][1024 +: 256] = rdata;
 
-      a_tail_read_write_apart: assert property (@(posedge clk) disable iff (!rst_sync_n)
+      a_tail_read_write_apart: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
         !(tail_read && tail_write));
     end
 
     assign bank_word[b] = word;
 
-    a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_read_write_apart: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       (macro_read & macro_write) == '0);
 
-    a_read_full_bank: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_read_full_bank: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       read_ce[b] |-> bank_full[b]);
 
-    a_write_free_bank: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_write_free_bank: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       accept && fill_bank == 1'(b) |-> !bank_full[b]);
   end
 

@@ -745,25 +745,25 @@ module dpp_sequencer #(
   end
 
   // Invariants
-  a_emit_needs_credit: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_emit_needs_credit: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     pipe_en && state == STREAM && emit |-> credits != '0);
 
-  a_end_mark_needs_credit: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_end_mark_needs_credit: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     pipe_en && end_mark |-> credits != '0);
 
-  a_one_end_mark: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_one_end_mark: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     pipe_en && emit_slot |-> !ended);
 
-  a_credits_bounded: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_credits_bounded: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     credits <= CREDIT_WIDTH'(CREDITS));
 
-  a_release_full: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_release_full: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     pipe_en && release_valid |-> bank_full[release_bank]);
 
-  a_first_band: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_first_band: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     pipe_en && state == BANKS && prime && lowest_band == head_band && banks_ready |-> bank_first[b_bank_now]);
 
-  a_last_band: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_last_band: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     pipe_en && state == FINISH && head_band != bands && full_seen[head]
     |-> bank_last[head] == (head_band == last_band));
 

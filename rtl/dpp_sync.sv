@@ -1,26 +1,27 @@
-// Reset synchronizer, asserted asynchronously and released on the second edge
+// Reset synchronizer, asserted and released on clk edges
 module dpp_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
+  output logic rst_port_n,
   output logic rst_sync_n
 );
 
   logic first_stage;
   logic second_stage;
+  logic third_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n;
+    second_stage <= first_stage;
+    third_stage <= second_stage;
   end
 
-  // Scan mode holds the block out of reset, because these two flops are off the chains. A bypass mux
-  // was mapped with a consensus term that left rst_n on a path into every reset register.
-  assign rst_sync_n = second_stage | scan_mode;
+  // The handshake registers clear one edge before the rest of the block and release with it, so a port
+  // is already closed on the edge at which the logic behind it takes its reset.
+  assign rst_port_n = second_stage & third_stage | scan_mode;
+
+  // Scan mode holds the block out of reset, so shifting through these flops never resets it.
+  assign rst_sync_n = third_stage | scan_mode;
 
 endmodule

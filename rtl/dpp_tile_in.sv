@@ -10,9 +10,9 @@ module dpp_tile_in #(
   // rst_sync_n clears the handshake register asynchronously and every other register synchronously.
   /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_sync_n,
+  input  logic         rst_port_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic         scan_en,
-  input  logic         scan_link_in,
 
   // Tile stream
   input  logic         tile_valid,
@@ -71,12 +71,12 @@ module dpp_tile_in #(
     end
   end
 
-  // Ready register, at the head of scan chain 0
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  // Ready register
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
       tile_ready <= 1'b0;
     end else begin
-      tile_ready <= scan_en ? scan_link_in : ~skid_valid_next;
+      tile_ready <= ~skid_valid_next;
     end
   end
 
@@ -186,6 +186,6 @@ module dpp_tile_in #(
   assign pixel_height = frame_height;
 
   // Checks
-  push_into_empty_skid : assert property (@(posedge clk) disable iff (!rst_sync_n) push |-> ~skid_valid);
+  push_into_empty_skid : assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1) push |-> ~skid_valid);
 
 endmodule

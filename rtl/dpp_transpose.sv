@@ -153,7 +153,7 @@ module dpp_transpose #(
     end
   end
 
-  a_ready_copy: assert property (@(posedge clk) disable iff (!rst_sync_n || scan_en)
+  a_ready_copy: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1 || scan_en)
     cell_ready == pixel_ready);
 
   // Array, one clock gate a cell

@@ -128,7 +128,7 @@ module dpp_vfilter #(
   end
 
   // A write still on the bus at the copy would miss the active table.
-  a_write_before_take: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_write_before_take: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     coef_take |-> !bus_write && !coef_write);
 
   localparam int WORD_BITS = WIDTH_BITS - 2;
@@ -593,33 +593,33 @@ module dpp_vfilter #(
     end
   end
 
-  a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_read_write_apart: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     (buffer_reading & buffer_writing) == '0);
 
   for (genvar s = 0; s < 3; s++) begin : g_check
-    a_read_before_write: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_read_before_write: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       buffer_writing[s] && pass_reads[s] |-> read_upto[s] >= gather_column[WIDTH_BITS-1:2]);
   end
 
   // A tail word's read leaves the slot one column before a head word's would, on phase 1.
   if (BAND_MAX > 1024) begin : g_tail_check
-    a_tail_read_ahead: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_tail_read_ahead: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       slot_read && slot_inject |-> slot_column[1:0] == (slot_head_read ? 2'd2 : 2'd1));
   end
 
   // No column is filtered with another frame's table: when the table is taken, no column at all is
   // still on its way to the coefficient register.
-  a_take_after_columns: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_take_after_columns: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     coef_take |-> !inject && !slot_inject && !gather_inject);
 
   // The horizontal filter takes its table on the same coef_take, so no emit for it may still be in the
   // side fields here. It checks the last field, side_out, itself.
-  a_take_after_emits: assert property (@(posedge clk) disable iff (!rst_sync_n)
+  a_take_after_emits: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
     coef_take |-> !side_in[SIDE_EMIT] && !slot_side[SIDE_EMIT] && !gather_side[SIDE_EMIT]
                   && !tap_side[SIDE_EMIT] && !pair_side[SIDE_EMIT] && !total_side[SIDE_EMIT]);
 
   for (genvar i = 0; i < PRODUCT_STAGES; i++) begin : g_take_check
-    a_take_after_product_emits: assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_take_after_product_emits: assert property (@(posedge clk) disable iff (rst_sync_n !== 1'b1)
       coef_take |-> !product_side[i][SIDE_EMIT]);
   end
 

@@ -297,7 +297,6 @@ def check_layers(report, design, settings):
 def check_chains(report, design, masters):
     components, nets = design["components"], design["nets"]
     pin_net = {}
-    driver = {}
     loads = defaultdict(list)
     for net, terms in nets.items():
         for comp, pin in terms:
@@ -306,11 +305,8 @@ def check_chains(report, design, masters):
                 continue
             pin_net[(comp, pin)] = net
             direction = masters.get(components.get(comp, {}).get("master"), {"pins": {}})["pins"].get(pin)
-            if direction == "OUTPUT":
-                driver[net] = comp
-            elif direction == "INPUT":
+            if direction == "INPUT":
                 loads[net].append((comp, pin))
-    port_of = {p["net"]: name for name, p in design["pins"].items() if p["direction"] == "INPUT"}
 
     def kind(comp):
         master = components[comp]["master"]
@@ -326,36 +322,20 @@ def check_chains(report, design, masters):
         pins = masters[components[comp]["master"]]["pins"]
         return next((pin_net.get((comp, pin)) for pin, direction in pins.items() if direction == "OUTPUT"), None)
 
-    def source(net):
-        while net in driver and kind(driver[net]) == "repeater":
-            net = pin_net.get((driver[net], "A"))
-        return port_of.get(net, driver.get(net))
-
-    def step(net, driver=None):
-        # What a chain net reaches: scan flops at SI, cleared registers through a scan mux whose first
-        # gate takes scan_en, and output ports. A register's own hold path also runs through its scan
-        # mux, so the register that drives the net is never its own successor.
-        flops, registers, ports = set(), set(), set()
-        front = [(net, 0)]
+    def step(net):
+        # What a chain net reaches: scan flops at SI, and output ports
+        flops, ports = set(), set()
+        front = [net]
         while front:
-            current, gates = front.pop()
+            current = front.pop()
             for comp, pin in loads.get(current, []):
                 if comp == "PIN":
                     ports.add(pin)
                 elif kind(comp) == "repeater":
-                    front.append((output(comp), gates))
-                elif kind(comp) == "scan":
-                    if gates == 0 and pin == "SI":
-                        flops.add(comp)
-                elif kind(comp) == "cleared":
-                    if gates > 0 and pin == "D" and comp != driver:
-                        registers.add(comp)
-                elif gates < 3:
-                    pins = masters[components[comp]["master"]]["pins"]
-                    if gates > 0 or any(source(pin_net.get((comp, p))) == "scan_en"
-                                        for p, d in pins.items() if d == "INPUT"):
-                        front.append((output(comp), gates + 1))
-        return flops, registers, ports
+                    front.append(output(comp))
+                elif kind(comp) == "scan" and pin == "SI":
+                    flops.add(comp)
+        return flops, ports
 
     scan_flops = {name for name in components if kind(name) == "scan"}
     if not any(design["pins"].get("scan_in[%d]" % c) for c in range(CHAINS)):
@@ -367,15 +347,8 @@ def check_chains(report, design, masters):
     for chain in range(CHAINS):
         net = design["pins"]["scan_in[%d]" % chain]["net"]
         count = 0
-        at_head = True
-        current = None
         while True:
-            flops, registers, ports = step(net, current)
-            if at_head and registers and not flops:
-                follow = registers
-            else:
-                at_head = False
-                follow = flops
+            follow, ports = step(net)
             if not follow:
                 if "scan_out[%d]" % chain not in ports:
                     problems.append("chain %d stops after %d flops" % (chain, count))
@@ -386,7 +359,6 @@ def check_chains(report, design, masters):
             comp = follow.pop()
             seen.add(comp)
             count += 1
-            current = comp
             net = output(comp)
         lengths.append(count)
     if not seen:
@@ -395,6 +367,9 @@ def check_chains(report, design, masters):
     left_out = scan_flops - seen
     if left_out:
         problems.append("%d scan flops on no chain" % len(left_out))
+    cleared = sorted(name for name in components if kind(name) == "cleared")
+    if cleared:
+        problems.append("%d registers with a clear pin, which have no scan twin, such as %s" % (len(cleared), cleared[0]))
     if max(lengths) - min(lengths) > 1:
         problems.append("lengths differ by %d" % (max(lengths) - min(lengths)))
     report.check("scan chains", not problems,

@@ -53,7 +53,7 @@ class LogError(Exception):
 
 
 class Segment:
-    """Transfers from the end of one reset to the assertion of the next, or to the end of the run"""
+    """Transfers from the end of one reset until the ports close at the next, or to the end of the run"""
 
     def __init__(self, start):
         self.pixels = []
@@ -62,6 +62,7 @@ class Segment:
         self.end = None
         self.reset_cycle = None
         self.lost = None
+        self.closing = [0, 0]
 
 
 class RunLog:
@@ -105,6 +106,16 @@ class RunLog:
                 else:
                     self.unparsable(number, line)
                 segment = self.segments[-1]
+
+                # A transfer after rst_n fell was taken before the ports closed, so it belongs to the
+                # segment that the reset ends and was not lost.
+                if in_reset and kind in ("pixel", "status"):
+                    segment = self.segments[-2]
+                    index = 0 if kind == "pixel" else 1
+                    if segment.lost[index] == 0:
+                        raise LogError(f"{self.path}:{number}: {kind} taken in a reset with none outstanding")
+                    segment.lost[index] -= 1
+                    segment.closing[index] += 1
                 if kind == "pixel":
                     segment.pixels.append((found.group(1), found.group(2), found.group(3), int(found.group(4))))
                 elif kind == "status":
@@ -115,7 +126,7 @@ class RunLog:
                         self.unparsable(number, line)
                     in_reset = True
                     segment.reset_cycle = int(found.group(1))
-                    segment.lost = (int(found.group(2)), int(found.group(3)))
+                    segment.lost = [int(found.group(2)), int(found.group(3))]
                     segment.end = f"rst_n fall {len(self.segments)}"
                     self.segments.append(Segment(segment.end))
                 elif not in_reset:
@@ -216,7 +227,7 @@ def compare_run(logs, labels):
                     problems.append(f"{name}: {difference}")
             continue
         for segment in pair:
-            if segment.end and not cut and segment.lost != (0, 0):
+            if segment.end and not cut and segment.lost != [0, 0]:
                 problems.append(f"{name}: {plural(segment.lost[0], 'pixel')} and "
                                 f"{plural(segment.lost[1], 'status word')} outstanding at a reset that the bench "
                                 f"does not announce")
@@ -242,8 +253,9 @@ def compare_run(logs, labels):
         if cut or not pair[0].start.startswith(("rst_n", "the start")):
             for label, segment in zip(labels, pair):
                 lost = segment.lost if cut else ("-", "-")
-                rows.append((name, label, len(segment.pixels), len(segment.status), lost[0], lost[1],
-                             segment.reset_cycle if cut else "-"))
+                closing = segment.closing if cut else ("-", "-")
+                rows.append((name, label, len(segment.pixels), len(segment.status), closing[0], closing[1],
+                             lost[0], lost[1], segment.reset_cycle if cut else "-"))
     return problems, rows, counts
 
 
@@ -363,9 +375,10 @@ def main():
 
     if cut_rows:
         print()
-        print("Resets in mid-traffic: transfers delivered in each segment and lost at its reset")
-        print_table(("Run", "Segment", "Release", "Pixels", "Status", "Lost pixels", "Lost status",
-                     "Reset at cycle"), cut_rows, left=2)
+        print("Resets in mid-traffic: transfers delivered in each segment, those of them after rst_n fell, and "
+              "those lost at its reset")
+        print_table(("Run", "Segment", "Release", "Pixels", "Status", "Pixels after fall", "Status after fall",
+                     "Lost pixels", "Lost status", "Reset at cycle"), cut_rows, left=2)
 
     if figures:
         print()

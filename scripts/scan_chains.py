@@ -117,10 +117,10 @@ def read_liberty(paths):
                     continue
                 match = re.match(r"ff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)", line)
                 if match:
-                    cell["ff"] = {"state": match.group(1), "next": None, "async": []}
+                    cell["ff"] = {"state": match.group(1), "next": None}
                     pin = None
                     continue
-                match = re.match(r"(direction|function|next_state|clear|preset)\s*:\s*\"?([^\";]*)\"?\s*;", line)
+                match = re.match(r"(direction|function|next_state)\s*:\s*\"?([^\";]*)\"?\s*;", line)
                 if not match:
                     continue
                 key, value = match.groups()
@@ -130,8 +130,6 @@ def read_liberty(paths):
                     cell["functions"][pin] = (value, parse_function(value))
                 elif key == "next_state" and cell["ff"]:
                     cell["ff"]["next"] = (value, parse_function(value))
-                elif key in ("clear", "preset") and cell["ff"]:
-                    cell["ff"]["async"] += re.findall(r"[A-Za-z_]\w*", value)
     return cells
 
 
@@ -214,24 +212,6 @@ class Design:
     def is_flop(self, instance):
         cell = self.cell(instance)
         return bool(cell and cell["ff"])
-
-    def source_port(self, net):
-        """The input port that drives a net through buffers and inverters, and whether it is inverted."""
-        inverted = 0
-        for _ in range(64):
-            if net in self.ports and self.ports[net] == "input":
-                return net, inverted
-            if net not in self.driver:
-                return None, 0
-            instance, pin = self.driver[net]
-            cell = self.cell(instance)
-            inputs = [p for p, d in cell["pins"].items() if d == "input"]
-            function = cell["functions"].get(pin, ("", None))[0].replace(" ", "")
-            if len(inputs) != 1 or function.strip("()!") != inputs[0]:
-                return None, 0
-            inverted ^= function.count("!") % 2
-            net = self.net(instance, inputs[0])
-        return None, 0
 
     def propagate_constants(self):
         """Nets held constant in shift: the shift constants, ties, and the gates that they decide."""
@@ -414,16 +394,8 @@ def main():
 
     chains, seen, problems = trace(design)
 
-    # Every flop on a chain but those cleared straight from rst_n, which are the reset synchronizer
-    off_chain = []
-    for name in instances:
-        if not design.is_flop(name) or name in seen:
-            continue
-        pins = design.cell(name)["ff"]["async"]
-        if any(design.source_port(design.net(name, pin) or "")[0] == "rst_n" for pin in pins):
-            print("off the chains: %s (cleared from rst_n)" % name)
-        else:
-            off_chain.append(name)
+    # Every flop on a chain
+    off_chain = [name for name in instances if design.is_flop(name) and name not in seen]
     if off_chain:
         problems.append("%d flops on no chain, such as %s" % (len(off_chain), " ".join(sorted(off_chain)[:4])))
 

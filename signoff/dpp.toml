@@ -59,7 +59,7 @@ max = 70
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer u_sync"
+reason = "rst_n is asynchronous to clk in both directions: it reaches only the first flop of the synchronizer u_sync, whose second flop resolves it, so the block is reset and released on clk edges, the handshake registers one edge before the rest"
 
 # Hand-off views, committed by make views
 

@@ -56,7 +56,7 @@ workload = "test=workload,seed=1"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer u_dpp.u_sync"
+reason = "rst_n is asynchronous to clk in both directions: it reaches only the first flop of the synchronizer u_dpp.u_sync, whose second flop resolves it, so the block is reset and released on clk edges, the handshake registers one edge before the rest"
 
 # Faults of the tail logic, each caught by the bench
 

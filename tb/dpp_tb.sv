@@ -284,6 +284,25 @@ module dpp_tb;
     $finish;
   endfunction
 
+  // E1 is the first edge that sees rst_n low and R1 the first that sees it high. E1 to E3 are ordinary
+  // edges. The handshake outputs fall on E3 and stay low until R4. +async_reset expects releases 2.2 and
+  // earlier instead, whose outputs fall with rst_n and which leave reset on R2.
+  localparam int CLOSE_EDGES = 3;
+  localparam int FALL_SAMPLES = 6;
+  bit         async_reset = 1'b0;
+  int         release_edges = 3;
+  bit         reset_closing = 1'b0;
+  int         edges_after_fall = 0;
+  logic [3:0] outputs_at_fall = '0;
+  realtime    edge_time = 0.0;
+  realtime    edge_period = 0.0;
+
+  // transfers on E1 to E3 of the last reset
+  int         closing_tile = 0;
+  int         closing_base = 0;
+  int         closing_out = 0;
+  int         closing_status = 0;
+
   // handshake outputs held low through reset
   task automatic check_reset_outputs(string moment);
     if (tile_ready !== 1'b0 || base_ready !== 1'b0 || status_valid !== 1'b0 || out_valid !== 1'b0)
@@ -291,14 +310,59 @@ module dpp_tb;
                      moment, tile_ready, base_ready, status_valid, out_valid));
   endtask
 
-  // At power-up an edge-triggered model clears on the first clock edge, so the first reset is
-  // judged only from the second edge on.
+  // rst_n falls between edges, as it would from an asynchronous source
+  task automatic assert_reset();
+    outputs_at_fall = {tile_ready, base_ready, status_valid, out_valid};
+    rst_n = 1'b0;
+  endtask
+
+  // Handshake outputs held from a fall of rst_n until the next rising edge, sampled at several instants
+  // before the edge that the last period predicts
+  task automatic check_outputs_held();
+    longint     fall_cycle;
+    realtime    fall_time;
+    realtime    step;
+    logic [3:0] outputs;
+    fall_cycle = cycle;
+    fall_time = $realtime;
+    step = ((edge_period > 0.0 ? edge_time + edge_period : period_ns / 2.0) - fall_time) / (FALL_SAMPLES + 1);
+    for (int sample = 0; sample < FALL_SAMPLES; sample++) begin
+      #(step);
+      if (cycle != fall_cycle)
+        fail("bench error: a rising edge came before the last sample after rst_n fell");
+      outputs = {tile_ready, base_ready, status_valid, out_valid};
+      if (outputs !== outputs_at_fall)
+        fail($sformatf("%0.3f ns after rst_n fell, before the next rising edge: tile_ready %b base_ready %b status_valid %b out_valid %b, were %b %b %b %b as it fell",
+                       $realtime - fall_time, outputs[3], outputs[2], outputs[1], outputs[0], outputs_at_fall[3],
+                       outputs_at_fall[2], outputs_at_fall[1], outputs_at_fall[0]));
+    end
+  endtask
+
+  // At power-up the outputs are unknown until the reset has acted, and an edge-triggered model of an
+  // earlier release clears them only on the first edge, so power-up is judged from the second edge on.
   always @(negedge rst_n) begin
-    reset_window = 1'b1;
     edges_after_release = 0;
-    #(period_ns / 8.0);
-    if (!power_up)
-      check_reset_outputs("just after rst_n fell");
+    if (async_reset) begin
+      reset_window = 1'b1;
+      #(period_ns / 8.0);
+      if (!power_up)
+        check_reset_outputs("just after rst_n fell");
+    end else begin
+      reset_closing = 1'b1;
+      edges_after_fall = 0;
+      closing_tile = 0;
+      closing_base = 0;
+      closing_out = 0;
+      closing_status = 0;
+      if (!power_up)
+        check_outputs_held();
+    end
+  end
+
+  // low between edges too, until R4
+  always @(negedge clk) begin
+    if (!power_up && (reset_window || cycle == reset_end_cycle))
+      check_reset_outputs("between edges in reset");
   end
 
   // output stream
@@ -382,6 +446,8 @@ module dpp_tb;
                        expected.eol, out_data, out_sof, out_eol));
       out_received++;
       last_transfer = cycle;
+      if (reset_closing)
+        closing_out++;
       out_offer_seen = 1'b0;
       if (expected.sof) begin
         pace_active = 1'b1;
@@ -435,6 +501,8 @@ module dpp_tb;
       end
       status_received++;
       last_transfer = cycle;
+      if (reset_closing)
+        closing_status++;
     end
 
     status_waiting = status_valid && !status_ready;
@@ -445,6 +513,8 @@ module dpp_tb;
   task automatic accept_tile();
     tile_beats_accepted++;
     last_transfer = cycle;
+    if (reset_closing)
+      closing_tile++;
     if (tile_first_after_reset) begin
       tile_first_after_reset = 1'b0;
       tile_first_accept = cycle;
@@ -571,6 +641,8 @@ module dpp_tb;
       end
       base_accepted++;
       last_transfer = cycle;
+      if (reset_closing)
+        closing_base++;
       base_offered = 1'b0;
     end
     if (streams_running && !base_offered && !reset_window)
@@ -626,19 +698,24 @@ module dpp_tb;
 
   always @(posedge clk) begin
     cycle++;
+    edge_period = $realtime - edge_time;
+    edge_time = $realtime;
+    if (reset_closing)
+      edges_after_fall++;
 
     if (reset_window) begin
       if (!power_up)
         check_reset_outputs("inside the reset window");
       if (rst_n) begin
         edges_after_release++;
-        if (edges_after_release == 2) begin
+        if (edges_after_release == release_edges) begin
           reset_window = 1'b0;
           reset_end_cycle = cycle;
         end
       end
     end else if (checking) begin
       if (cycle == reset_end_cycle + 1) begin
+        check_reset_outputs("on the first edge after the reset");
         reset_first_tile_offer = tile_valid;
         reset_first_base_offer = base_valid;
         reset_first_out_ready = out_ready;
@@ -655,6 +732,12 @@ module dpp_tb;
     drive_base();
     drive_out_ready();
     drive_status_ready();
+
+    // ports closed from here until R4
+    if (reset_closing && edges_after_fall == CLOSE_EDGES) begin
+      reset_closing = 1'b0;
+      reset_window = 1'b1;
+    end
 
     if (streams_running)
       watchdog();
@@ -1014,7 +1097,7 @@ module dpp_tb;
     @(negedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
-    while (reset_window)
+    while (reset_closing || reset_window)
       @(posedge clk);
   endtask
 
@@ -1029,12 +1112,13 @@ module dpp_tb;
     status_item_t item;
     registers = new(4, BAND_MAX);
     #(period_ns / 8.0);
-    rst_n = 1'b0;
+    assert_reset();
     @(posedge clk);
     @(negedge clk);
     power_up = 1'b0;
     repeat (4)
       @(posedge clk);
+    $asserton;
     release_reset();
     last_transfer = cycle;
     checking = 1'b1;
@@ -1571,7 +1655,9 @@ module dpp_tb;
         end
       end
 
-      // hold status back once output flows, so that every stream is busy
+      // Hold status back once output flows, so that every stream is busy, and let rst_n fall while an
+      // output pixel is offered and taken. Status is released as it falls, so that a status word can
+      // also go on the edges before the ports close.
       deadline = cycle + 60000;
       target = frames[first].output_end + 200 + 300 * round;
       while (out_received < target) begin
@@ -1582,19 +1668,25 @@ module dpp_tb;
       @(negedge clk);
       status_hold = 1'b1;
       read_params_next();
-      while (!(tile_valid && base_valid && status_valid && out_valid)) begin
+      while (!(tile_valid && base_valid && status_valid && out_valid && out_ready)) begin
         @(negedge clk);
         if (cycle > deadline)
           fail("reset run: streams never all busy at once");
       end
       $display("reset %0d asserted at cycle %0d with every stream busy", round, cycle);
       #(period_ns / 4.0);
-      rst_n = 1'b0;
+      if (out_valid !== 1'b1 || out_ready !== 1'b1)
+        fail("bench error: out_valid and out_ready not both high as rst_n falls");
+      assert_reset();
+      status_hold = 1'b0;
       repeat (4)
         @(posedge clk);
       @(negedge clk);
+      $display("reset %0d: %0d tile beats, %0d base pixels, %0d output pixels and %0d status words taken after rst_n fell",
+               round, closing_tile, closing_base, closing_out, closing_status);
+      if (!async_reset && closing_out == 0)
+        fail("reset run: no output pixel taken after rst_n fell with out_valid and out_ready high");
       flush_streams();
-      status_hold = 1'b0;
 
       // STATUS read first, then the other reset values, a frame right of its base lines, which finds
       // frame_seen cleared by the reset, and a normal frame
@@ -1662,7 +1754,7 @@ module dpp_tb;
       fail("bench error: reset point is not in a tail pass");
     $display("reset in tail: asserted at cycle %0d before output pixel %0d of line 3", cycle, TAIL_START + 8);
     #(period_ns / 4.0);
-    rst_n = 1'b0;
+    assert_reset();
     repeat (4)
       @(posedge clk);
     @(negedge clk);
@@ -2598,7 +2690,7 @@ module dpp_tb;
     $display("hidden reset: reset asserted at cycle %0d, %0d beats after the sof of base frame 2 was offered at cycle %0d",
              cycle, tile_beats_accepted - taken, start_offer_cycle);
     #(period_ns / 4.0);
-    rst_n = 1'b0;
+    assert_reset();
     repeat (4)
       @(posedge clk);
     @(negedge clk);
@@ -2941,12 +3033,18 @@ module dpp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     mask_unseen = $test$plusargs("mask_unseen");
+    async_reset = $test$plusargs("async_reset");
+    release_edges = async_reset ? 2 : 3;
     tile_random = new(seed, 1);
     base_random = new(seed, 2);
     out_random = new(seed, 3);
     status_random = new(seed, 4);
     data_random = new(seed, 5);
     registers = new(4, BAND_MAX);
+
+    // The synchronizer has no clear, so at power-up the synchronized reset is unknown until the third
+    // edge, and the design's assertions are held off until it has acted.
+    $assertoff;
 
     // clock
     fork

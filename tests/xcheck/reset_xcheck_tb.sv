@@ -176,11 +176,13 @@ module reset_xcheck_tb;
     status_beats += status_valid === 1'b1 && status_ready === 1'b1;
   end
 
-  // Reset: rst_n falls between edges, as it would from an asynchronous source
+  // Reset: rst_n falls between edges, as it would from an asynchronous source. The outputs fall on the
+  // third edge that sees it low, and before that edge they are still unknown after power-up.
   task automatic reset_block();
     #0.2 rst_n = 1'b0;
+    repeat (3) @(posedge clk);
     checking = 1'b1;
-    repeat (RESET_CYCLES) @(negedge clk);
+    repeat (RESET_CYCLES - 2) @(negedge clk);
     idle_inputs();
     rst_n = 1'b1;
     queue_tile_beats();
