@@ -364,25 +364,30 @@ neighbouring units must respect.
   frame's tag 1 beat and before the next one. A write that arrives while the values of a started frame are
   pending waits at the tile port, which can stall the tile stream until the previous frame has drained.
 - Status is read with a tag 3 beat and returns on the status stream in request order. The sticky flags
-  record clamped steps and sizes and clipped layer pixels. ``clipped`` is defined once the base frames
-  concerned, and the ``base_sof`` after them, have been accepted.
+  record clamped steps and sizes and clipped layer pixels. A read accepted once the next base frame's
+  ``out_sof`` has been offered returns ``clipped`` and ``unseen`` for every layer frame before that base
+  frame. A read accepted earlier may or may not see them.
 - Base frame ``k`` is always blended with tile frame ``k``, so every base frame needs a tile frame. A late tile
   frame holds its base frame at the start and never shifts later frames.
 - A layer window may overhang the base frame on the right or at the bottom, or lie wholly outside it. What
   falls outside is dropped and sets ``clipped``. A layer frame that lies below its base frame is abandoned at
   the next ``base_sof``, and that base frame then waits for the rest of the hidden frame's tiles and its own
-  tile frame's first band, plus ``W + 64`` clocks. Software that knows a layer frame will be hidden should
+  tile frame's first band, and is offered at the output within ``W + 80`` clocks of the later of that band's
+  last beat and its ``base_sof``'s offer. Where the hidden frame's pipe had already emitted its last layer
+  pixel, that frame's last pass first runs to the end of its band, which adds up to the hidden frame's band
+  width. Software that knows a layer frame will be hidden should
   clear ``layer_enable`` for it, so that the layer is dropped as it arrives during its own base frame.
 - ``out_ready`` goes straight into registers and the output has a two-entry skid, so the output stream can
   stop and start on any cycle. A base pixel leaves five cycles after it is accepted when nothing waits (four
   in release 1.2). The layer path is four stages longer than in release 1.2, so the first layer pixels of a
-  frame are ready about ``W + 54`` cycles after the previous frame's last layer pixel, which the panel's
-  vertical blanking covers.
+  frame are ready about ``W + 54`` cycles after the previous frame's last pass has ended, which streams its
+  whole band. The panel's vertical blanking covers this.
 - A base frame whose ``base_sof`` the macro held (after a hidden or late layer frame) is paced: its base
   pixels go towards the output only as fast as the output took pixels in the last five clocks, until the
   output takes on two edges in a row or a frame starts on time. The base port then sees the back-pressure
-  that the panel's pace gives, instead of the output skid, and at 2:1 the frame misses no panel slot (21
-  missed in release 1.0). The frame start itself keeps the ``W + 64`` rule. In the bench's hidden-frame runs
+  that the panel's pace gives, instead of the output skid, and at 2:1, with base lines of the panel half's
+  width, the frame misses no panel slot (21 missed in release 1.0). The frame start itself keeps the
+  ``W + 80`` rule. In the bench's hidden-frame runs
   it came at ``W + 52`` at worst (release 1.2: ``W + 47``), and the tile port was refused at most 8 clocks
   after the ``base_sof`` that ends the hidden frame (release 1.2: 8).
 - The tile stream runs at about a quarter of its peak rate on average and fills a band in bursts of eight

@@ -306,14 +306,15 @@ Frames and ordering
 Base frame ``k`` (counted from reset, starting at ``base_sof``) is blended with the layer of tile frame ``k``,
 whatever ``layer_enable`` is, so every base frame must be matched by one tile frame. A base frame ends at the
 next ``base_sof``. A base line ends with its ``base_eol`` pixel, lines of one frame may differ in length,
-and a pixel's column counts from the start of its line.
+and a pixel's column counts from the start of its line. The last line of a base frame may end without
+``base_eol``, and then ends at the next ``base_sof``. Base lines and frames may have any length.
 
 Layer pixels that fall outside the base frame are dropped: those beyond the end of a base line when that line
 ends, and the remaining lines when the base frame ends. Dropping any layer pixel sets ``clipped``. A layer
 whose window starts beyond the base frame is dropped whole. A layer frame with ``layer_enable`` at 0 is
 dropped as it arrives, once its base frame has started, without setting ``clipped``. Because the end of a
 base frame is only seen at the next ``base_sof``, ``clipped`` for the bottom edge is set when that
-``base_sof`` is accepted.
+``base_sof`` reaches the blend.
 
 A layer frame that has not ended when the next ``base_sof`` reaches the blend is hidden for the rest of its
 lines, and the block abandons it. At the ports this looks as follows.
@@ -322,12 +323,16 @@ lines, and the block abandons it. At the ports this looks as follows.
   follows is blended with its own tile frame as usual.
 - Tile port: the rest of the hidden frame's beats are still accepted, though the pipe reads none of them.
   The first is taken within nine clocks of the next ``base_sof``'s offer, and the rest at the fill side's
-  full rate of eight beats in nine clocks. The next tile frame's tag 1 beat and the
+  full rate of eight beats in nine clocks. These two rules hold for an abandoned frame. Where the pipe had
+  already emitted the frame's last layer pixel, the rest is taken once the running pass has ended, within
+  ``W_h + 9`` clocks of the offer with the output ready (``W_h`` is the hidden frame's band width). The next tile frame's tag 1 beat and the
   configuration writes behind it wait as at any frame end, until the pipe takes that frame's values.
 - Base port: the next ``base_sof`` and at most one pixel after it enter the base skid, ``base_ready`` then
-  stays low, and that ``base_sof`` is offered at the output within ``W + 64`` clocks of the acceptance of the
-  last beat of its own tile frame's first band, or of its offer if that beat came earlier (``W`` is that
-  frame's band width, and a band is ``W`` beats). The other pixels of that frame keep the latency below.
+  stays low, and that ``base_sof`` is offered at the output within ``W + 80`` clocks of the later of two
+  events, the acceptance of the last beat of its own tile frame's first band and its offer (``W`` is that
+  frame's band width, and a band is ``W`` beats). Where the hidden frame's pipe had already emitted its last
+  layer pixel, that frame's last pass first runs to the end of its band, which adds up to the hidden frame's
+  band width. The other pixels of that frame keep the latency below.
   That frame is paced (below), which keeps its held pixels from filling the output skid at the panel's pace.
 - Status: ``clipped`` is set as for any bottom clip, unless the hidden frame had ``layer_enable`` at 0.
 
@@ -398,21 +403,21 @@ Where requests meet
    * - Write while the staged values are pending
      - From a tag 1 beat until the pipe takes that frame's values, the staged values are pending. A
        configuration write, and the next tag 1 beat, wait at the tile port (``tile_ready`` low) until they are
-       taken, which can stall the tile stream until the previous frame has drained from the rotation buffer
+       taken, which can stall the tile stream until the previous frame has drained from the rotation buffer.
+       The port takes the waiting beat and at most one beat behind it before ``tile_ready`` falls. A write, a
+       write of 1 to ``STATUS`` included, acts when it leaves the port
    * - Read after write
      - The read returns the written value, since both are in stream order
    * - Status stream full
      - A read waits at the tile port until its response can be queued. Responses keep request order
    * - Read of ``STATUS`` and a flag being set
      - The clamp flags follow stream order like any write. ``clipped`` is set by the blend in the cycle after
-       it drops a layer pixel, so a read of ``clipped`` is defined only once the base frames concerned, and
-       the ``base_sof`` after them, have been accepted. ``unseen`` is set in the same way after the drop of
-       a frame's end mark, but a hidden frame's end mark is dropped only after the next ``base_sof`` has
-       reached the blend, which can be long after that ``base_sof`` was accepted. The blend lets that
-       ``base_sof`` go on only once the end mark has left the layer FIFO, and it is offered at the output
-       four edges later, by which time the flag is set. So a read accepted once the next base frame's
-       ``out_sof`` pixel has been offered at the output returns ``unseen`` for every layer frame before that
-       base frame, hidden or not. A read accepted earlier may or may not see it
+       it drops a layer pixel, and ``unseen`` after the drop of a frame's end mark. The blend drops the rest of
+       a frame only once the next ``base_sof`` has reached it, which can be long after that ``base_sof`` was
+       accepted, and lets that ``base_sof`` go on only once the end mark has left the layer FIFO. It is
+       offered at the output four edges later, by which time both flags are set. So a read accepted once the
+       next base frame's ``out_sof`` has been offered returns ``clipped`` and ``unseen`` for every layer frame
+       before that base frame. A read accepted earlier may or may not see them
    * - Write of 1 to a ``STATUS`` flag and the flag being set in the same cycle
      - The flag stays set. This holds for every bit, ``unseen`` included
    * - Bank swap against fill
@@ -436,7 +441,8 @@ Where requests meet
        read or not, and the fill side goes on without waiting for the pipe
    * - Hidden layer frame whose tiles are still arriving
      - The base frame after it waits for them, as the rule above states. The tile port never refuses a beat
-       for longer than the fill side's one clock in nine
+       for longer than the fill side's one clock in nine. This holds for an abandoned frame, and for a frame
+       whose pipe has finished once the running pass has ended (Frames and ordering, Tile port)
    * - Hidden layer frame whose pipe has finished
      - When the pipe has already emitted the frame's last layer pixel, only the rest in the layer FIFO (at most
        32 pixels and those in flight) is dropped, at one pixel a clock, and nothing is abandoned
@@ -458,10 +464,11 @@ Latency and throughput
 Without back-pressure a base pixel is offered at the output port at most six cycles after the edge that
 accepted it. This is the block's base latency, which is five cycles in release 2.0 and in ``dpp1088`` and
 was four in release 1.2. Back-pressure here includes a covered base pixel that finds no layer
-pixel ready, and a ``base_sof`` held for its tile frame, as after a hidden layer frame. The first layer
-pixels of a frame are ready about ``W + 50`` cycles after the pipe has emitted the last layer pixel of the
-previous frame (about ``W + 54`` in release 2.0, whose layer path is four stages longer), because the line buffers are
-primed first. A panel's vertical blanking
+pixel ready, a ``base_sof`` held for its tile frame, as after a hidden layer frame, and a covered or
+``base_eol`` pixel in a window row while the rest of the previous layer line is still being dropped. The
+first layer pixels of a frame are ready about ``W + 54`` cycles after the previous frame's last pass has
+ended, which streams its whole band (about ``W + 50`` in release 1.2, whose layer path is four stages
+shorter), because the line buffers are primed first. A panel's vertical blanking
 covers this, so a base stream paced like the output (one pixel in four clocks) with some blanking between
 frames is never held. The pipe takes one source pixel per clock into the filters, and two per clock at 2:1
 vertical downscale, and gives at most one output pixel per clock.

@@ -162,15 +162,26 @@ pixel, at most 32 entries and those in flight, and the next frame starts as usua
 been taken and its line buffers primed.
 
 The next base frame therefore waits for the tile stream and not for the pipe. The fill side takes the rest
-of the hidden frame at its usual rate of eight beats in nine clocks, then the first band of the next frame,
-and the next frame's first layer pixel is in the FIFO and announced to the blend within ``W + 64`` clocks of
-that band's last beat. That time is the priming pass of ``W`` columns, the first pass's setup and first
-emit, and the announce, which comes ``ANNOUNCE`` enabled edges after the first emit (22 at ``HTAPS`` 6,
-18 in release 1.2). That is the rule the block meets: the ``base_sof`` of a base frame after a hidden layer
-frame is offered at the output within ``W + 64`` clocks of the last beat of its own tile frame's first band,
-or of its offer if that band came earlier. From the offer the tile port takes its first beat within nine
-clocks, the time it takes to emit the end marks and release the first bank, and then beats at the fill
-side's full rate. A bound by the hidden frame's rest alone cannot hold, because the next frame's first band
+of the hidden frame at its usual rate of eight beats in nine clocks, then the first band of the next frame.
+From the later of that band's last beat and the take of the frame's values, the next frame's first layer
+pixel needs the priming pass of ``W`` columns, the first pass's setup and first emit, and the announce,
+which comes ``ANNOUNCE`` enabled edges after the first emit (22 at ``HTAPS`` 6, 18 in release 1.2). The take itself can come after the
+``base_sof`` is offered. Once that ``base_sof`` reaches the blend, the hide, the abandon and the emit of the
+end marks take a few edges, and the take waits the drain count after that emit (19 edges at ``HTAPS`` 6).
+A configuration write that waits at the tile port with the band's last beat adds about ten clocks more.
+With the first band in before the offer and the output always ready, the ``base_sof`` came
+``W + 67`` clocks after its offer at ``HTAPS`` 6 (``W + 63`` at ``HTAPS`` 3), and ``W + 77`` with a write
+waiting (``W + 73``), for every ``W`` up to 1,088. That is the rule the block meets: the ``base_sof`` of a
+base frame after a hidden layer frame is offered at the output within ``W + 80`` clocks of the later of two
+events, the acceptance of the last beat of its own tile frame's first band and its offer.
+
+Where the hidden frame's pipe had already emitted its last layer pixel, nothing is abandoned, but its last
+pass still streams its whole band of ``W_h`` columns before the next frame is taken, which adds up to
+``W_h``. With a 3 x 1 layer at (0,4) in a 720-pixel band, 8 lines, the next ``base_sof`` came 740 clocks
+after its offer (``W_h + W + 12`` at ``W`` 8), and 1,108 clocks in ``dpp1088`` with ``W_h`` 1,088. From
+the offer the tile port takes its first beat within nine clocks for an abandoned frame, the time it takes to
+emit the end marks and release the first bank, and then beats at the fill side's full rate. For a frame
+whose pipe has finished, it takes the rest once the running pass has ended. A bound by the hidden frame's rest alone cannot hold, because the next frame's first band
 follows it on the same stream and must be primed before base frame ``k + 1`` can be blended with tile frame
 ``k + 1``. In release 1.2, in bench run ``test=hidden`` (64 x 40 frames at 1:1, layer 3 wholly below its
 base frame, tiles offered at every clock) the base frame after the hidden one starts 400 clocks after its
@@ -794,12 +805,12 @@ budget:
      - 32
      - 11, or more with a deeper layer FIFO and its area
      - about 25 (four stages added before the FIFO write)
-   * - Frame start after a hidden layer frame, from the last beat of the first band
+   * - Frame start after a hidden layer frame, from the later of the first band's last beat and the offer
      - ``W + 47``
-     - ``W + 64``
-     - 17
-     - ``W + 52`` (``test=hidden``)
-   * - Tile port refused after a ``base_sof`` ends a hidden frame
+     - ``W + 80``
+     - 33
+     - ``W + 52`` (``test=hidden``), ``W + 67`` with the band in before the offer, ``W + 77`` with a write waiting
+   * - Tile port refused after a ``base_sof`` ends an abandoned frame
      - 8
      - 9
      - none
