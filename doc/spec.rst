@@ -1328,8 +1328,11 @@ clean in the trial at 1.6:1, so each bank keeps its tail.
 RTL freeze
 ~~~~~~~~~~
 
-dpp1088's RTL is frozen at commit ``715d581``, after a first full pass that met every timing, power and
-physical bar and left no RTL cause. The frozen design's final standard cells take 11,412.6 um2 besides the
+dpp1088's RTL was frozen at commit ``715d581``, after a first full pass that met every timing, power and
+physical bar and left no RTL cause. The reset was then changed to be asserted on clock edges (Reset and
+scan, DR-73), and the RTL of commit ``4589c65`` is the frozen design since. The outline below stands, because
+that change adds a flop and a gate and removes the four handshake registers' scan muxes.
+In the first full pass the final standard cells took 11,412.6 um2 besides the
 taps (the tree, the hold and repair buffers and the spares included, fill and decap excluded) and its
 10,573 taps 308.3 um2, so cells and macros take 11,720.9 + 30,753.1 = 42,474.0 um2. At 56% that is a
 core of 75,846 um2. At 1.6:1 on the site and row grid the core is 217.674 x 348.30 um (56.02%), and with the

@@ -1,4 +1,4 @@
-# Macro clocks on the register tree, then setup and hold repair against the built tree
+# Macro clocks, gates and leaves balanced on the register tree, then setup and hold repair against the built tree
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -270,6 +270,169 @@ dict for {multiplier gates} $groups {
 }
 puts [format "post_cts.tcl: %d multipliers, %d stage gates moved onto their group's leaf, gate clock spread %.1f ps at most before, %.1f after" \
     [dict size $groups] $moved [tcl::mathfunc::max {*}$spread_before] [tcl::mathfunc::max {*}$spread_after]]
+
+# Gated subtrees to the flops' mean
+# The tree builder balances each gate's subtree on its own and hangs the gate on a leaf. A gate whose
+# registers spread over several leaves of its own then ends late, and a multiplier's stage gates on an early
+# leaf end early: at 4589c65 the configuration bus gate's registers arrived 56 ps after the mean flop at SS
+# after routing and one horizontal multiplier's 44 ps before it, 101.7 ps of skew against 80. Each gate, or
+# the stage gates of one multiplier together, whose registers lie more than 15 ps from the mean flop is
+# moved onto the ungated tree net within 50 um that the timer puts nearest the mean.
+proc gate_sinks {gate} {
+    set sinks {}
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front]} {
+        set front [lassign $front net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend front [[$inst findITerm Y] getNet]
+            } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks [$inst getName]/CLK
+            }
+        }
+    }
+    return $sinks
+}
+
+proc sinks_mean {sinks} {
+    expr {[tcl::mathop::+ {*}[lmap sink $sinks { arrival $sink }]] / [llength $sinks]}
+}
+
+set units [dict values $groups]
+foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && $inst ni $::macro_clock_gates
+            && ![regexp {\.u_stage_gate\.u_cell$} [$inst getName]]} {
+        lappend units [list $inst]
+    }
+}
+set balance_limit 15.0
+set balanced 0
+set worst_before 0.0
+set worst_after 0.0
+foreach gates $units {
+    set sinks {}
+    foreach gate $gates {
+        lappend sinks {*}[gate_sinks $gate]
+    }
+    if {![llength $sinks]} {
+        continue
+    }
+    set before [expr {[sinks_mean $sinks] - $flop_mean}]
+    set worst_before [tcl::mathfunc::max $worst_before [expr {abs($before)}]]
+    if {abs($before) <= $balance_limit} {
+        continue
+    }
+    set nets [lmap gate $gates { [$gate findITerm CLK] getNet }]
+    set gate_in [expr {[tcl::mathop::+ {*}[lmap gate $gates { arrival [$gate getName]/CLK }]] / [llength $gates]}]
+    set x 0
+    set y 0
+    foreach gate $gates {
+        lassign [$gate getLocation] gate_x gate_y
+        incr x $gate_x
+        incr y $gate_y
+    }
+    set x [expr {$x / [llength $gates]}]
+    set y [expr {$y / [llength $gates]}]
+
+    # Four nets that the gate's own delay puts nearest the mean are tried, and the best measured is kept.
+    set ranked {}
+    foreach entry $tree {
+        set tap [lindex $entry 0]
+        lassign [$tap getLocation] tap_x tap_y
+        if {abs($tap_x - $x) + abs($tap_y - $y) <= 50 * $dbu} {
+            set expected [expr {$before + [arrival [$tap getName]/Y] - $gate_in}]
+            lappend ranked [list $tap [expr {abs($expected)}]]
+        }
+    }
+    set best_nets $nets
+    set best_error [expr {abs($before)}]
+    foreach entry [lrange [lsort -real -index 1 $ranked] 0 3] {
+        set net [[[lindex $entry 0] findITerm Y] getNet]
+        foreach gate $gates {
+            [$gate findITerm CLK] connect $net
+        }
+        estimate_parasitics -placement
+        set error [expr {abs([sinks_mean $sinks] - $flop_mean)}]
+        if {$error < $best_error - 3.0} {
+            set best_nets [lrepeat [llength $gates] $net]
+            set best_error $error
+        }
+    }
+    foreach gate $gates net $best_nets {
+        [$gate findITerm CLK] connect $net
+    }
+    estimate_parasitics -placement
+    set after [expr {[sinks_mean $sinks] - $flop_mean}]
+    if {$best_nets ne $nets} {
+        incr balanced
+        puts [format "post_cts.tcl: %s moved onto %s, registers %.1f ps from the mean flop, %.1f before" \
+            [[lindex $gates 0] getName] [[lindex $best_nets 0] getName] $after $before]
+    }
+    set worst_after [tcl::mathfunc::max $worst_after [expr {abs($after)}]]
+}
+puts [format "post_cts.tcl: %d gate groups moved; registers of a gate %.1f ps from the mean flop at most before, %.1f after among those over %.0f ps" \
+    $balanced $worst_before $worst_after $balance_limit]
+
+# Leaf buffers to the flops' mean
+# The leaves of the ungated tree still spread: at 4589c65, after routing, the registers of one leaf near the
+# line column arrived 437 ps at SS and those of another in the west 350 ps, with the gates balanced. Each
+# leaf buffer whose own registers lie more than 15 ps from the mean flop is sized, LVT and RVT from x4 to
+# x12, to the master that the timer puts nearest the mean.
+set leaf_masters {}
+foreach vt {L R} {
+    foreach size {4 6f 8 10 12} {
+        set leaf_master [$db findMaster BUFx${size}_ASAP7_75t_$vt]
+        if {$leaf_master ne "NULL"} {
+            lappend leaf_masters $leaf_master
+        }
+    }
+}
+set trimmed 0
+set leaf_worst_before 0.0
+set leaf_worst_after 0.0
+foreach entry $tree {
+    set leaf [lindex $entry 0]
+    set sinks {}
+    set sink_pins {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]
+                && ![regexp {^ICG} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [$inst getName]/CLK
+            lappend sink_pins $iterm
+        }
+    }
+    if {![llength $sinks]} {
+        continue
+    }
+    set before [expr {abs([sinks_mean $sinks] - $flop_mean)}]
+    set leaf_worst_before [tcl::mathfunc::max $leaf_worst_before $before]
+    if {$before <= $balance_limit} {
+        continue
+    }
+    set original [$leaf getMaster]
+    trim $leaf $leaf_masters $flop_mean $sink_pins -mean
+    estimate_parasitics -placement
+    set after [expr {abs([sinks_mean $sinks] - $flop_mean)}]
+    if {$after > $before} {
+        $leaf swapMaster $original
+        estimate_parasitics -placement
+        set after $before
+    }
+    if {[$leaf getMaster] ne $original} {
+        incr trimmed
+    }
+    set leaf_worst_after [tcl::mathfunc::max $leaf_worst_after $after]
+}
+puts [format "post_cts.tcl: %d leaf buffers resized; a leaf's registers %.1f ps from the mean flop at most before, %.1f after among those over %.0f ps" \
+    $trimmed $leaf_worst_before $leaf_worst_after $balance_limit]
 
 # Scan chains along the tree's leaves
 source [file join [file dirname [info script]] scan_restitch.tcl]
