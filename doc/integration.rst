@@ -348,8 +348,9 @@ closure.
 - The power target is at most 80 mW on the workload at 1.152 GHz. It includes a fixed estimate of 43.0 mW
   for the SRAMs (3.5 mW for each 256x256, 3.0 mW for each 64x256, 2.0 mW for each 256x128 and 1.0 mW for
   each 128x64), which is also the basis of the static drop, held to 2% of the supply on each rail.
-  The first full pass gives 74.17 mW on the workload (50.09 of it in the SRAMs) and a static drop of 1.15%,
-  both estimates, since the SRAM views are typical only.
+  The current layout gives 74.45 mW on the workload (50.07 of it in the SRAMs) and a static drop of 1.40%,
+  both estimates, since the SRAM views are typical only. Its clock skew is 85.1 ps at SS over the flops and
+  SRAM clock pins, over the 80 ps target, which is open.
 - The base latency is five cycles, as in release 2.2, and the sustained source rate at 2:1 is at least one
   pixel a clock with 1,088-pixel band lines.
 

@@ -599,3 +599,23 @@ Records of the runs are the ``.rst`` files beside this one.
      - 
      - 53,406 cells synthesized; floorplan and scan check 20 of 20; 46 failing endpoints in 11 multiplier classes; not laid out further
      - :doc:`release-3.0-first-pass`
+   * - 4589c65
+     - 6
+     - dpp1088: reset asserted on clock edges, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+     - +18.0 (sign-off)
+     - 0
+     - +8.1 (FF), +13.7 (SS)
+     - 
+     - 0
+     - SIGNOFF PASS dpp1088, 29 checks; ``make skew`` failed, 101.7 ps at SS against 80; SLVT 18.9%; 74.76 mW
+     - :doc:`release-3.0-reset`
+   * - 410feb7
+     - 6
+     - dpp1088: gates and leaves balanced after the tree, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+     - +29.6 (sign-off)
+     - 0
+     - +8.1 (FF), +11.1 (SS)
+     - 38 edges after the tree, 33 after repair
+     - 0
+     - SIGNOFF PASS dpp1088, 29 checks, record written; ``make skew`` 85.1 ps at SS against 80 (open), every other project check passed; 74.45 mW; 56.06%
+     - :doc:`release-3.0-reset`

@@ -9,52 +9,56 @@ upstream mixer. One RTL serves two parts. `dpp`, with `BAND_MAX` 720, has nine S
 
 **Release 2.2 (commit `16e0568`) is the signed-off 1.3824 GHz phone part** for 144 Hz panels (0.723 ns),
 and **release 1.2 (commit `2f00342`) the signed-off 1.152 GHz phone part** for 120 Hz panels. **Release 3.0,
-`dpp1088` at 1.152 GHz, is in progress and not released**: its first full pass gave SIGNOFF PASS `dpp1088`
-(29 checks, without the release bars) and its RTL is frozen at `715d581`, but its outline goal is not yet
-among its locked limits, and the release run follows closure. Its figures below come from the record run
-of that pass, `make signoff DESIGN=dpp1088 SIGNOFF_ARGS=--record` on a clean clone of `abdbd7f` (33 min),
-which also passed every project check. Release 2.2's figures come
+`dpp1088` at 1.152 GHz, is in progress and not released**. Its reset now asserts on clock edges (RTL of
+`4589c65`), and it was laid out again: `make signoff DESIGN=dpp1088 SIGNOFF_ARGS=--record` on a clean clone
+of `410feb7` (about 50 min) gave SIGNOFF PASS `dpp1088` (29 checks, without the release bars), and every
+project check passed but `make skew`, 85.1 ps at SS against 80, which stays open. Its outline goal is not
+yet among its locked limits, and the release run follows closure. Its figures below come from that run.
+Release 2.2's figures come
 from its release run on a clean clone of `16e0568`, and the main line's checks against release 2.2 from the
 runs named in their rows.
 
-<img src="doc/images/dpp1088_floorplan.png" width="240" alt="Floorplan of dpp1088's first full pass: the two bank columns of four 256x256 SRAMs, the bank tails beside them, the line-buffer column of heads and tails, and the standard cells coloured by unit"> <img src="doc/images/dpp1088_routed.png" width="240" alt="Routed layout of dpp1088's first full pass"> <img src="doc/images/dpp_floorplan.png" width="200" alt="Floorplan of release 2.1, the base of release 2.2">
+<img src="doc/images/dpp1088_floorplan.png" width="240" alt="Floorplan of dpp1088: the two bank columns of four 256x256 SRAMs, the bank tails beside them, the line-buffer column of heads and tails, and the standard cells coloured by unit"> <img src="doc/images/dpp1088_routed.png" width="240" alt="Routed layout of dpp1088"> <img src="doc/images/dpp_floorplan.png" width="200" alt="Floorplan of release 2.1, the base of release 2.2">
 
-Left, the floorplan of dpp1088's first full pass, 219.8 x 350.5 um, turned on its side: tile input orange,
+Left, the floorplan of dpp1088's final layout, 219.8 x 350.5 um, turned on its side: tile input orange,
 configuration purple, transposer red, rotation buffer yellow, sequencer brown, vertical filter blue,
 horizontal filter green, layer FIFO teal, blend and output pink, SRAMs grey. Middle, its routed layout.
 Right, release 2.1's floorplan (191.5 x 305.1 um), which release 2.2 keeps. `make picture` draws them from
 the final layouts (`DESIGN=dpp1088` or `DESIGN=dpp`).
 
-## Release 3.0: dpp1088, first full pass
+## Release 3.0: dpp1088
 
 `dpp1088` has `dpp`'s ports in the same order and one instance `u_dpp` of `dpp` with `BAND_MAX` 1088. Each
 bank has four `fakeram7_256x256` and a `fakeram7_64x256` tail for words 1,024 to 1,087, and each line
 buffer a `fakeram_256x128` head with a line store beside it that holds a `fakeram7_128x64` tail on its own
 access schedule (`doc/spec.rst`, section dpp1088). `make` builds it and `make signoff` signs it off. The
-record is `runs/release-3.0-first-pass.rst`.
+records are `runs/release-3.0-first-pass.rst` (first full pass, RTL freeze and outline) and
+`runs/release-3.0-reset.rst` (the reset on clock edges, the clock-tree balancing and the run behind this
+table). `rst_n` reaches only the synchronizer, and `tile_ready`, `base_ready`, `status_valid` and
+`out_valid` fall on the third edge at which the synchronizer sees it low (`doc/interface.rst`, Reset).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, `func` | 0.868 ns, 26 ps uncertainty, 5% OCV; at least +15 ps | +30.8 ps, TNS 0 (TT +167.0, FF +236.6) | sign-off `slack` |
-| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps at FF | +8.1 ps at FF, +25.8 ps at SS, both modes | sign-off `slack` |
-| Scan shift | 200 MHz, 8 chains within one flop | setup +2,552.8 ps at SS; 8 chains of 2,227 to 2,228 flops, 0 mismatches | sign-off `slack`, `make scan-sim` |
-| Port budgets | tile 350, status 305, base 435, output 390 ps | in `constraints/dpp1088.sdc`; port registers within 28.9 ps of their mean clock arrival (limit 43.4) | sign-off `sdc`, `clocks` |
-| Clock skew | within 80 ps | 71.0 ps (sign-off); 74.2 ps at SS, 53.7 ps at FF over flops and the 16 SRAM clock pins | sign-off `clocks`, `make skew` |
-| Outline | 56% utilization, 1.6:1 to 1.7:1 | core 217.674 x 348.30 um at 1.6:1, 56.02%; die 219.834 x 350.46 um (77,043 um2), the outline goal at RTL freeze | `make layout-report`, sign-off `placement` |
+| Setup at SS, 0.63 V, 100 C, `func` | 0.868 ns, 26 ps uncertainty, 5% OCV; at least +15 ps | +29.6 ps, TNS 0 (TT +181.5, FF +236.3) | sign-off `slack` |
+| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps at FF | +8.1 ps at FF, +11.1 ps at SS, both modes | sign-off `slack` |
+| Scan shift | 200 MHz, 8 chains within one flop | setup +2,583.5 ps at SS; 8 chains of 2,227 to 2,228 flops, every flop on a chain, 0 mismatches | sign-off `slack`, `make scan-sim` |
+| Port budgets | tile 350, status 305, base 435, output 390 ps | in `constraints/dpp1088.sdc`; port registers within 37.8 ps of their mean clock arrival (limit 43.4) | sign-off `sdc`, `clocks` |
+| Clock skew | within 80 ps | **not met**: 85.1 ps at SS, 72.0 ps at FF over flops and the 16 SRAM clock pins (77.3 ps in the sign-off figure) | sign-off `clocks`, `make skew` |
+| Outline | 56% utilization, 1.6:1 to 1.7:1 | core 217.674 x 348.30 um at 1.6:1, 56.06%; die 219.834 x 350.46 um (77,043 um2), the outline goal at RTL freeze | `make layout-report`, sign-off `placement` |
 | Edges, layers | tile and status west, base and output east; signals M1 to M7 | 294 pins west, 68 east, 20 south; as specified | `make layout-report`, sign-off `routing` |
-| Static IR drop (estimate) | 2% per rail, macros at 3.5, 3.0, 2.0 and 1.0 mW | 1.15% (8.0 mV) on each rail | sign-off `ir` |
-| SLVT share | at most 28% of cells | 4.0% (2,624 of 65,041) | `make layout-report` |
-| Power on the workload (estimate) | at most 80 mW | 74.17 mW: macros 50.09, flops 10.84, logic 6.96, clock 6.28 | sign-off `power`, `goals` |
-| Sustained source rate at 2:1, 1,088-pixel bands | at least 1.0 pixel per clock | 1.8517 | bench `test=workload`, sign-off `goals` |
+| Static IR drop (estimate) | 2% per rail, macros at 3.5, 3.0, 2.0 and 1.0 mW | 1.40% (9.8 mV) | sign-off `ir` |
+| SLVT share | at most 28% of cells | 5.7% (3,755 of 65,611) | `make layout-report` |
+| Power on the workload (estimate) | at most 80 mW | 74.45 mW: macros 50.07, flops 10.94, logic 7.09, clock 6.36 | sign-off `power`, `goals` |
+| Sustained source rate at 2:1, 1,088-pixel bands | at least 1.0 pixel per clock | 1.8516 | bench `test=workload`, sign-off `goals` |
 | Base latency | 5 cycles, at most 6 | 5 cycles at worst over 8,704 pixels at panel pace | bench `test=panel` |
-| Pipe-enable and coefficient-broadcast endpoints | worst slack at both corners | pipe enable setup +181.4 / +484.2 ps, hold +82.6 / +28.7 ps (SS / FF); coefficients setup +48.6 / +412.3, hold +47.8 / +15.3 | `make flat-timing` |
-| Clock gate, SRAM gate and SRAM input endpoints | worst slack at both corners | gates setup +50.5 ps at SS, hold +61.6 at FF; SRAM gates +315.5, +75.0; SRAM inputs with the tails +79.2, +8.3 | `make flat-timing` |
-| Cells | about 52,000 after synthesis, 60,000 placed (estimates) | 53,960 after synthesis, 60,981 placed, 65,041 final, 17,757 flops | synthesis, sign-off `size` |
+| Pipe-enable and coefficient-broadcast endpoints | worst slack at both corners | pipe enable setup +157.7 / +456.5 ps, hold +95.5 / +50.5 ps (SS / FF); coefficients setup +33.7 / +409.2, hold +18.1 / +8.4 | `make flat-timing` |
+| Clock gate, SRAM gate and SRAM input endpoints | worst slack at both corners | gates setup +88.6 ps at SS, hold +55.4 at FF; SRAM gates +302.2, +61.0; SRAM inputs with the tails +75.0, +8.3 | `make flat-timing` |
+| Cells | about 52,000 after synthesis, 60,000 placed (estimates) | 53,678 after synthesis (sign-off count), 65,611 final, 17,758 registers | synthesis, sign-off `size` |
 | Function | the twelve runs on dpp1088, every output pixel and status word checked | 12 of 12 runs; tail widths, clamps of 1,096 and 2,047, both rotations and upscale at 1,088, stalls in tail words, reset in a tail region | sign-off `bench`, `gatesim` |
-| Coverage, mutants, faults | 90%; 85% and 70%; each fault caught | 99.84% lines, 99.10% branches; 30 of 30 and 19 of 20; 4 of 4 tail faults | sign-off `coverage`, `mutants`, `faults` |
-| Bench run time | all twelve runs under 40 s | 13.7 s in the simulator (the longest run, `hidden`, 3.8 s) | sign-off `bench` |
-| Equivalence | proved | final netlist equal to the synthesized netlist and to the RTL (18,120 registers) | sign-off `equiv`, `rtl` |
-| DRC, LVS | clean | 0 DRC and router violations; LVS clean; global route 55 gcell edges over after the tree | sign-off `drc`, `lvs`, `routing` |
+| Coverage, mutants, faults | 90%; 85% and 70%; each fault caught | 99.84% lines, 99.82% branches; 30 of 30 and 19 of 20; 4 of 4 tail faults | sign-off `coverage`, `mutants`, `faults` |
+| Bench run time | all twelve runs under 40 s | 20.5 s in the simulator | sign-off `bench` |
+| Equivalence | proved | final netlist equal to the synthesized netlist and to the RTL | sign-off `equiv`, `rtl` |
+| DRC, LVS | clean | 0 DRC and router violations; LVS clean; global route 38 gcell edges one track over after the tree | sign-off `drc`, `lvs`, `routing` |
 
 Figures that pass through the SRAM macros (their timing, power and the IR drop) rest on typical-only views
 and are estimates.
@@ -62,11 +66,17 @@ and are estimates.
 ## The main line's dpp and release 2.2
 
 The main line carries release 2.2's function in its own RTL, bench and model. `dpp` at `BAND_MAX` 720 is
-release 2.2's RTL: `make equiv-release` proves the main line's synthesized `dpp` equal to release 2.2's RTL
-(release 2.1's RTL at `16e0568` with that commit's `eco/rtl.patch`), and fails as it must with `out_eol`
-inverted in release 2.2's copy. `make compare-release` runs the bench's twelve runs on both and compares
-every output pixel and status word, `STATUS[4]` included: 12 of 12 equal, and 0 of 12 with `out_eol`
-inverted in the main line's copy. `make release-2.2` rebuilds
+release 2.2's RTL but for the reset, which the main line asserts on clock edges (`4589c65`): its handshake
+outputs fall on `E3` instead of as `rst_n` falls, and it leaves reset on `R3` instead of the second edge.
+`make equiv-release` proves the main line's synthesized `dpp` equal to release 2.2's RTL (release 2.1's RTL
+at `16e0568` with that commit's `eco/rtl.patch`) with that reset change made in release 2.2's copy
+(`tests/cases/equiv_release/reset_on_clock_edges.patch`); it fails without that patch, and with `out_eol`
+inverted in release 2.2's copy. `make compare-release` runs the bench's twelve runs on both, release 2.2's
+with `+async_reset` so that the bench expects its reset, and compares every output pixel and status word,
+`STATUS[4]` included, a run that resets in mid-traffic as far as both got: 12 of 12 equal, and 0 of 12 with
+`out_eol` inverted in the main line's copy. Release 2.2 and earlier stay as built, and the integration
+notes say what a chip using them must do about their reset (assert `rst_n` in step with `clk`, or hold the
+units beside the pipe in reset with it). `make release-2.2` rebuilds
 release 2.2's layout from its commit in `build/r22`; its final DEF is byte for byte the record's (md5
 `6e0988e0`). The sign-off configuration at that commit now fails its `lock` check, because the lock also
 holds dpp1088's limits, which that commit lacks, so the rebuild is judged by its DEF and GDS. The files that
@@ -148,18 +158,25 @@ RTL and compared run by run; release 2.2 is rebuilt from its commit to the recor
 specification of dpp1088 with its review (DR-57 to DR-72 in `doc/design_review.rst`); its RTL, model,
 bench and faults; one flow for both designs from a column description of each; dpp1088's first
 placement with the detailed-route trial of the tail faces and the aspect chosen (1.6:1); the first full
-pass with every timing, power and physical bar met; and the RTL freeze at `715d581` with the outline goal of
-77,043 um2.
+pass with every timing, power and physical bar met; the RTL freeze at `715d581` with the outline goal of
+77,043 um2; and the reset asserted on clock edges in both designs (`4589c65`, DR-73 to DR-78), with the
+bench's check that no handshake output changes between a fall of `rst_n` and the next edge, dpp1088 laid
+out again and signed off with it (SIGNOFF PASS on `410feb7`).
 
 Open:
 
 - dpp1088 is not released. Its outline goal (a die of at most 77,043 um2) is not yet among its locked
   limits, and the release run with the release bars follows closure.
-- Global route of dpp1088 leaves 28 gcell edges one track over at placement and 55 after the tree, at the
-  bank pin faces beside the tails. Detailed routing clears them with 0 violations.
-- The 30 um aim for the distance from a cell to the nearest spare island is missed by 2,069 of dpp1088's
-  cells (at most 56.3 um), in the gaps between the tails and the banks and beyond the line column.
-- dpp1088's skew at SS is 74.2 ps, inside 80 ps with less margin than dpp's.
+- **dpp1088's clock skew misses 80 ps**: 85.1 ps at SS over flops and SRAM clock pins (72.0 ps at FF),
+  listed in `signoff/pending`. The balancing of gates and leaves after the tree brought it down from
+  101.7 ps, and none of the variants tried met 80 (`runs/release-3.0-reset.rst`).
+- Global route of dpp1088 leaves 38 gcell edges one track over after the tree, at the bank pin faces
+  beside the tails. Detailed routing clears them with 0 violations.
+- The 30 um aim for the distance from a cell to the nearest spare island is missed by 3,052 of dpp1088's
+  cells (at most 77.0 um), in the gaps between the tails and the banks and beyond the line column.
+- The bench's limit on the frame start after a hidden frame is still `W + 64` from the first band's last
+  beat, below the interface's `W + 80` from the later of that beat and the offer, and the frame-start
+  figures of the interface for `W` other than 8 and with output back-pressure were not measured.
 - Mutant 101 of dpp1088's draw survives: the rotation buffer's bank select in its read enable stuck at 1
   adds reads of the filling bank, whose data no output uses and whose address and write enable the writes
   take first, so no test can see it at the ports. The bars are met (19 of 20 in control logic).
