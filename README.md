@@ -9,14 +9,12 @@ upstream mixer. One RTL serves two parts. `dpp`, with `BAND_MAX` 720, has nine S
 
 **Release 2.2 (commit `16e0568`) is the signed-off 1.3824 GHz phone part** for 144 Hz panels (0.723 ns),
 and **release 1.2 (commit `2f00342`) the signed-off 1.152 GHz phone part** for 120 Hz panels. **Release 3.0,
-`dpp1088` at 1.152 GHz, is in progress and not released**. Its reset now asserts on clock edges (RTL of
-`4589c65`), and it was laid out again: `make signoff DESIGN=dpp1088 SIGNOFF_ARGS=--record` on a clean clone
-of `410feb7` (about 50 min) gave SIGNOFF PASS `dpp1088` (29 checks, without the release bars), and every
-project check passed but `make skew`, 85.1 ps at SS against 80, which stays open. Its outline goal is not
-yet among its locked limits, and the release run follows closure. Its figures below come from that run.
-Release 2.2's figures come
-from its release run on a clean clone of `16e0568`, and the main line's checks against release 2.2 from the
-runs named in their rows.
+`dpp1088` at 1.152 GHz, is in progress and not released. dpp1088 is not signed off, because its clock skew
+is 85.1 ps at SS against 80 ps (`make skew`).** Its figures below come from `make signoff DESIGN=dpp1088
+SIGNOFF_ARGS=--record` on a clean clone of `410feb7`, which gave SIGNOFF PASS `dpp1088` (29 checks, without
+the release bars) with `make skew` failing. Its outline goal is not yet among its locked limits. Release
+2.2's figures come from its release run on a clean clone of `16e0568`, and the main line's checks against
+release 2.2 from the runs named in their rows.
 
 <img src="doc/images/dpp1088_floorplan.png" width="240" alt="Floorplan of dpp1088: the two bank columns of four 256x256 SRAMs, the bank tails beside them, the line-buffer column of heads and tails, and the standard cells coloured by unit"> <img src="doc/images/dpp1088_routed.png" width="240" alt="Routed layout of dpp1088"> <img src="doc/images/dpp_floorplan.png" width="200" alt="Floorplan of release 2.1, the base of release 2.2">
 
@@ -31,7 +29,7 @@ the final layouts (`DESIGN=dpp1088` or `DESIGN=dpp`).
 `dpp1088` has `dpp`'s ports in the same order and one instance `u_dpp` of `dpp` with `BAND_MAX` 1088. Each
 bank has four `fakeram7_256x256` and a `fakeram7_64x256` tail for words 1,024 to 1,087, and each line
 buffer a `fakeram_256x128` head with a line store beside it that holds a `fakeram7_128x64` tail on its own
-access schedule (`doc/spec.rst`, section dpp1088). `make` builds it and `make signoff` signs it off. The
+access schedule (`doc/spec.rst`, section dpp1088). `make` builds it and `make signoff` runs its sign-off. The
 records are `runs/release-3.0-first-pass.rst` (first full pass, RTL freeze and outline) and
 `runs/release-3.0-reset.rst` (the reset on clock edges, the clock-tree balancing and the run behind this
 table). `rst_n` reaches only the synchronizer, and `tile_ready`, `base_ready`, `status_valid` and
@@ -160,16 +158,15 @@ bench and faults; one flow for both designs from a column description of each; d
 placement with the detailed-route trial of the tail faces and the aspect chosen (1.6:1); the first full
 pass with every timing, power and physical bar met; the RTL freeze at `715d581` with the outline goal of
 77,043 um2; and the reset asserted on clock edges in both designs (`4589c65`, DR-73 to DR-78), with the
-bench's check that no handshake output changes between a fall of `rst_n` and the next edge, dpp1088 laid
-out again and signed off with it (SIGNOFF PASS on `410feb7`).
+bench's check that no handshake output changes between a fall of `rst_n` and the next edge. dpp1088 was laid
+out again with it (SIGNOFF PASS on `410feb7`, with `make skew` failing).
 
 Open:
 
+- dpp1088's clock skew, listed in `signoff/pending`. Each gated subtree moves 10 to 30 ps between the
+  tree stage and the routed layout, and the 16 SRAM clock pins spread 76 ps (`runs/release-3.0-reset.rst`).
 - dpp1088 is not released. Its outline goal (a die of at most 77,043 um2) is not yet among its locked
   limits, and the release run with the release bars follows closure.
-- **dpp1088's clock skew misses 80 ps**: 85.1 ps at SS over flops and SRAM clock pins (72.0 ps at FF),
-  listed in `signoff/pending`. The balancing of gates and leaves after the tree brought it down from
-  101.7 ps, and none of the variants tried met 80 (`runs/release-3.0-reset.rst`).
 - Global route of dpp1088 leaves 38 gcell edges one track over after the tree, at the bank pin faces
   beside the tails. Detailed routing clears them with 0 violations.
 - The 30 um aim for the distance from a cell to the nearest spare island is missed by 3,052 of dpp1088's
