@@ -79,7 +79,7 @@ INPUTS_global_route = $(STAMPS)/cts.hash flow/pre_global_route.tcl flow/post_glo
 INPUTS_route = $(STAMPS)/global_route.hash flow/post_fillcell.tcl flow/spare_check.tcl
 INPUTS_final = $(STAMPS)/route.hash flow/pre_final_report.tcl flow/post_final_report.tcl flow/extract_rcx.tcl \
 	flow/spare_check.tcl
-INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl flow/extract_rcx.tcl flow/spare_check.tcl flow/resize_count.tcl
+INPUTS_eco = $(STAMPS)/final.hash flow/eco.tcl flow/clock_trim.tcl flow/extract_rcx.tcl flow/spare_check.tcl flow/resize_count.tcl
 INPUTS_handoff = $(STAMPS)/eco.hash flow/views.tcl
 
 $(STAMPS)/%.hash: FORCE

@@ -60,6 +60,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(EXTRACT_SPEF)
 }
 
+# Clock skew, before the repair sees the tree
+source [file join [file dirname [info script]] clock_trim.tcl]
+
 # Hold margin of the rounds. A chip timed flat reads a block's hold a few ps under the block's own figure,
 # so the rounds aim at 8 ps on the sign-off extraction, above the flow's 5 ps after the tree and at global
 # route.
