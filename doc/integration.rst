@@ -18,7 +18,7 @@ panel needs 1.152 GHz (0.868 ns), and either part serves it.
 
 The inner panel of a foldable phone, 2176 x 1812 at 120 Hz, has halves of 1,088 pixels, wider than the 720
 that ``dpp`` takes, so it needs ``dpp1088`` at 1.152 GHz. That part is release 3.0, which is in progress. Its
-RTL is frozen and it is laid out, but it is not signed off or released (dpp1088, below).
+RTL is frozen and its layout is signed off, but it is not released (dpp1088, below).
 
 .. list-table::
    :header-rows: 1
@@ -334,9 +334,8 @@ dpp1088
 
 ``dpp1088`` is the same pipe for halves of up to 1,088 pixels, hardened as a macro of its own with sixteen
 SRAM macros. Release 3.0, which builds it, is in progress. Its RTL is frozen, and the figures below are
-those of its current layout (``runs/release-3.0-reset.rst``), which is not signed off, because its clock skew
-misses its target (below). The views of that layout are built by ``make handoff`` in ``build/dpp1088/handoff``,
-but none is committed before the release, and the figures may still move in closure.
+those of its signed-off layout (``runs/release-3.0-clock-trim.rst``). The views of that layout are built by
+``make handoff`` in ``build/dpp1088/handoff``, but none is committed before the release.
 
 - Ports, their edges and their order along each edge are those of ``dpp``. The die is
   219.834 x 350.46 um (77,043 um2) at 1.6:1, which is the outline goal of the release.
@@ -348,9 +347,9 @@ but none is committed before the release, and the figures may still move in clos
 - The power target is at most 80 mW on the workload at 1.152 GHz. It includes a fixed estimate of 43.0 mW
   for the SRAMs (3.5 mW for each 256x256, 3.0 mW for each 64x256, 2.0 mW for each 256x128 and 1.0 mW for
   each 128x64), which is also the basis of the static drop, held to 2% of the supply on each rail.
-  The current layout gives 74.45 mW on the workload (50.07 of it in the SRAMs) and a static drop of 1.40%,
-  both estimates, since the SRAM views are typical only. Its clock skew is 85.1 ps at SS over the flops and
-  SRAM clock pins, against the 80 ps target.
+  The layout gives 74.46 mW on the workload (50.07 of it in the SRAMs) and a static drop of 1.40%,
+  both estimates, since the SRAM views are typical only. Its clock skew is 76.2 ps at SS over the flops and
+  SRAM clock pins, within the 80 ps target.
 - The base latency is five cycles, as in release 2.2, and the sustained source rate at 2:1 is at least one
   pixel a clock with 1,088-pixel band lines.
 

@@ -619,3 +619,13 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp1088, 29 checks, record written; ``make skew`` 85.1 ps at SS against 80 (open), every other project check passed; 74.45 mW; 56.06%
      - :doc:`release-3.0-reset`
+   * - d2a5226
+     - 6
+     - dpp1088: clock trim by Vt on the extraction in the ECO stage, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+     - +27.5 (sign-off)
+     - 0
+     - +7.9 (FF), +14.8 (SS)
+     - 38 edges after the tree, 33 after repair
+     - 0
+     - SIGNOFF PASS dpp1088, 29 checks, record written; every project check passed, ``make skew`` 76.2 ps at SS and 72.0 at FF; 74.46 mW; 56.06%; 65,618 cells
+     - :doc:`release-3.0-clock-trim`

@@ -67,7 +67,7 @@ balanced before the SRAM branches           90.7        60.6
 None of them meets 80 ps. Each gated subtree still moves 10 to 30 ps between its estimate at the tree stage
 and the routed layout, and the 16 SRAM clock pins, aimed 25 ps ahead of the mean flop, spread 76 ps among
 themselves after routing (348.5 to 424.6 ps). We kept the best variant and stopped, so skew stands as an
-open item in ``signoff/pending``.
+open item in ``signoff/pending``. The trim of the routed tree that closed it is in :doc:`release-3.0-clock-trim`.
 
 Record run
 ----------

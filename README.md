@@ -9,12 +9,11 @@ upstream mixer. One RTL serves two parts. `dpp`, with `BAND_MAX` 720, has nine S
 
 **Release 2.2 (commit `16e0568`) is the signed-off 1.3824 GHz phone part** for 144 Hz panels (0.723 ns),
 and **release 1.2 (commit `2f00342`) the signed-off 1.152 GHz phone part** for 120 Hz panels. **Release 3.0,
-`dpp1088` at 1.152 GHz, is in progress and not released. dpp1088 is not signed off, because its clock skew
-is 85.1 ps at SS against 80 ps (`make skew`).** Its figures below come from `make signoff DESIGN=dpp1088
-SIGNOFF_ARGS=--record` on a clean clone of `410feb7`, which gave SIGNOFF PASS `dpp1088` (29 checks, without
-the release bars) with `make skew` failing. Its outline goal is not yet among its locked limits. Release
-2.2's figures come from its release run on a clean clone of `16e0568`, and the main line's checks against
-release 2.2 from the runs named in their rows.
+`dpp1088` at 1.152 GHz, is signed off and not yet released.** Its figures below come from `make signoff
+DESIGN=dpp1088 SIGNOFF_ARGS=--record` on a clean clone of `d2a5226`, which gave SIGNOFF PASS `dpp1088` (29
+checks, without the release bars), and every project check passed. Its outline goal is not yet among its
+locked limits. Release 2.2's figures come from its release run on a clean clone of `16e0568`, and the main
+line's checks against release 2.2 from the runs named in their rows.
 
 <img src="doc/images/dpp1088_floorplan.png" width="240" alt="Floorplan of dpp1088: the two bank columns of four 256x256 SRAMs, the bank tails beside them, the line-buffer column of heads and tails, and the standard cells coloured by unit"> <img src="doc/images/dpp1088_routed.png" width="240" alt="Routed layout of dpp1088"> <img src="doc/images/dpp_floorplan.png" width="200" alt="Floorplan of release 2.1, the base of release 2.2">
 
@@ -30,31 +29,32 @@ the final layouts (`DESIGN=dpp1088` or `DESIGN=dpp`).
 bank has four `fakeram7_256x256` and a `fakeram7_64x256` tail for words 1,024 to 1,087, and each line
 buffer a `fakeram_256x128` head with a line store beside it that holds a `fakeram7_128x64` tail on its own
 access schedule (`doc/spec.rst`, section dpp1088). `make` builds it and `make signoff` runs its sign-off. The
-records are `runs/release-3.0-first-pass.rst` (first full pass, RTL freeze and outline) and
-`runs/release-3.0-reset.rst` (the reset on clock edges, the clock-tree balancing and the run behind this
-table). `rst_n` reaches only the synchronizer, and `tile_ready`, `base_ready`, `status_valid` and
-`out_valid` fall on the third edge at which the synchronizer sees it low (`doc/interface.rst`, Reset).
+records are `runs/release-3.0-first-pass.rst` (first full pass, RTL freeze and outline),
+`runs/release-3.0-reset.rst` (the reset on clock edges and the clock-tree balancing) and
+`runs/release-3.0-clock-trim.rst` (the clock trim after routing and the run behind this table). `rst_n`
+reaches only the synchronizer, and `tile_ready`, `base_ready`, `status_valid` and `out_valid` fall on the
+third edge at which the synchronizer sees it low (`doc/interface.rst`, Reset).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, `func` | 0.868 ns, 26 ps uncertainty, 5% OCV; at least +15 ps | +29.6 ps, TNS 0 (TT +181.5, FF +236.3) | sign-off `slack` |
-| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps at FF | +8.1 ps at FF, +11.1 ps at SS, both modes | sign-off `slack` |
-| Scan shift | 200 MHz, 8 chains within one flop | setup +2,583.5 ps at SS; 8 chains of 2,227 to 2,228 flops, every flop on a chain, 0 mismatches | sign-off `slack`, `make scan-sim` |
-| Port budgets | tile 350, status 305, base 435, output 390 ps | in `constraints/dpp1088.sdc`; port registers within 37.8 ps of their mean clock arrival (limit 43.4) | sign-off `sdc`, `clocks` |
-| Clock skew | within 80 ps | **not met**: 85.1 ps at SS, 72.0 ps at FF over flops and the 16 SRAM clock pins (77.3 ps in the sign-off figure) | sign-off `clocks`, `make skew` |
+| Setup at SS, 0.63 V, 100 C, `func` | 0.868 ns, 26 ps uncertainty, 5% OCV; at least +15 ps | +27.5 ps, TNS 0 (TT +177.5, FF +234.5) | sign-off `slack` |
+| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps at FF | +7.9 ps at FF, +14.8 ps at SS, both modes | sign-off `slack` |
+| Scan shift | 200 MHz, 8 chains within one flop | setup +2,584.2 ps at SS; 8 chains of 2,227 to 2,228 flops, every flop on a chain, 0 mismatches | sign-off `slack`, `make scan-sim` |
+| Port budgets | tile 350, status 305, base 435, output 390 ps | in `constraints/dpp1088.sdc`; port registers within 31.9 ps of their mean clock arrival (limit 43.4) | sign-off `sdc`, `clocks` |
+| Clock skew | within 80 ps | 76.2 ps at SS, 72.0 ps at FF over flops and the 16 SRAM clock pins (68.3 ps in the sign-off figure) | sign-off `clocks`, `make skew` |
 | Outline | 56% utilization, 1.6:1 to 1.7:1 | core 217.674 x 348.30 um at 1.6:1, 56.06%; die 219.834 x 350.46 um (77,043 um2), the outline goal at RTL freeze | `make layout-report`, sign-off `placement` |
 | Edges, layers | tile and status west, base and output east; signals M1 to M7 | 294 pins west, 68 east, 20 south; as specified | `make layout-report`, sign-off `routing` |
 | Static IR drop (estimate) | 2% per rail, macros at 3.5, 3.0, 2.0 and 1.0 mW | 1.40% (9.8 mV) | sign-off `ir` |
-| SLVT share | at most 28% of cells | 5.7% (3,755 of 65,611) | `make layout-report` |
-| Power on the workload (estimate) | at most 80 mW | 74.45 mW: macros 50.07, flops 10.94, logic 7.09, clock 6.36 | sign-off `power`, `goals` |
+| SLVT share | at most 28% of cells | 5.7% (3,759 of 65,618) | `make layout-report` |
+| Power on the workload (estimate) | at most 80 mW | 74.46 mW: macros 50.07, flops 10.94, logic 7.09, clock 6.36 | sign-off `power`, `goals` |
 | Sustained source rate at 2:1, 1,088-pixel bands | at least 1.0 pixel per clock | 1.8516 | bench `test=workload`, sign-off `goals` |
 | Base latency | 5 cycles, at most 6 | 5 cycles at worst over 8,704 pixels at panel pace | bench `test=panel` |
-| Pipe-enable and coefficient-broadcast endpoints | worst slack at both corners | pipe enable setup +157.7 / +456.5 ps, hold +95.5 / +50.5 ps (SS / FF); coefficients setup +33.7 / +409.2, hold +18.1 / +8.4 | `make flat-timing` |
-| Clock gate, SRAM gate and SRAM input endpoints | worst slack at both corners | gates setup +88.6 ps at SS, hold +55.4 at FF; SRAM gates +302.2, +61.0; SRAM inputs with the tails +75.0, +8.3 | `make flat-timing` |
-| Cells | about 52,000 after synthesis, 60,000 placed (estimates) | 53,678 after synthesis (sign-off count), 65,611 final, 17,758 registers | synthesis, sign-off `size` |
+| Pipe-enable and coefficient-broadcast endpoints | worst slack at both corners | pipe enable setup +160.3 / +460.1 ps, hold +95.5 / +50.5 ps (SS / FF); coefficients setup +33.6 / +409.2, hold +29.4 / +8.5 | `make flat-timing` |
+| Clock gate, SRAM gate and SRAM input endpoints | worst slack at both corners | gates setup +94.7 ps at SS, hold +58.4 at FF; SRAM gates +302.2, +61.0; SRAM inputs with the tails +75.0, +8.3 | `make flat-timing` |
+| Cells | about 52,000 after synthesis, 60,000 placed (estimates) | 53,678 after synthesis (sign-off count), 65,618 final, 17,758 registers | synthesis, sign-off `size` |
 | Function | the twelve runs on dpp1088, every output pixel and status word checked | 12 of 12 runs; tail widths, clamps of 1,096 and 2,047, both rotations and upscale at 1,088, stalls in tail words, reset in a tail region | sign-off `bench`, `gatesim` |
 | Coverage, mutants, faults | 90%; 85% and 70%; each fault caught | 99.84% lines, 99.82% branches; 30 of 30 and 19 of 20; 4 of 4 tail faults | sign-off `coverage`, `mutants`, `faults` |
-| Bench run time | all twelve runs under 40 s | 20.5 s in the simulator | sign-off `bench` |
+| Bench run time | all twelve runs under 40 s | 21.3 s in the simulator | sign-off `bench` |
 | Equivalence | proved | final netlist equal to the synthesized netlist and to the RTL | sign-off `equiv`, `rtl` |
 | DRC, LVS | clean | 0 DRC and router violations; LVS clean; global route 38 gcell edges one track over after the tree | sign-off `drc`, `lvs`, `routing` |
 
@@ -157,19 +157,17 @@ specification of dpp1088 with its review (DR-57 to DR-72 in `doc/design_review.r
 bench and faults; one flow for both designs from a column description of each; dpp1088's first
 placement with the detailed-route trial of the tail faces and the aspect chosen (1.6:1); the first full
 pass with every timing, power and physical bar met; the RTL freeze at `715d581` with the outline goal of
-77,043 um2; and the reset asserted on clock edges in both designs (`4589c65`, DR-73 to DR-78), with the
-bench's check that no handshake output changes between a fall of `rst_n` and the next edge. dpp1088 was laid
-out again with it (SIGNOFF PASS on `410feb7`, with `make skew` failing).
+77,043 um2; the reset asserted on clock edges in both designs (`4589c65`, DR-73 to DR-78), with the
+bench's check that no handshake output changes between a fall of `rst_n` and the next edge; and the clock
+trim after routing (`d2a5226`), with which dpp1088 passed the sign-off command and every project check.
 
 Open:
 
-- dpp1088's clock skew, listed in `signoff/pending`. Each gated subtree moves 10 to 30 ps between the
-  tree stage and the routed layout, and the 16 SRAM clock pins spread 76 ps (`runs/release-3.0-reset.rst`).
 - dpp1088 is not released. Its outline goal (a die of at most 77,043 um2) is not yet among its locked
-  limits, and the release run with the release bars follows closure.
+  limits, and its release run with the release bars is still to be made.
 - Global route of dpp1088 leaves 38 gcell edges one track over after the tree, at the bank pin faces
   beside the tails. Detailed routing clears them with 0 violations.
-- The 30 um aim for the distance from a cell to the nearest spare island is missed by 3,052 of dpp1088's
+- The 30 um aim for the distance from a cell to the nearest spare island is missed by 3,051 of dpp1088's
   cells (at most 77.0 um), in the gaps between the tails and the banks and beyond the line column.
 - The bench's limit on the frame start after a hidden frame is still `W + 64` from the first band's last
   beat, below the interface's `W + 80` from the later of that beat and the offer, and the frame-start
