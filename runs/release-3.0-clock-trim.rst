@@ -40,8 +40,9 @@ slowest line-store tail pin as the earliest sink:
    clock_trim.tcl: clkbuf_leaf_23_clk BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL, skew 76.5 ps at SS and 72.0 ps at FF
    clock_trim.tcl: clkbuf_2_1__f__021271_ BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL, skew 76.2 ps at SS and 72.0 ps at FF
 
-The trim's figures match ``make skew`` on the final layout, because both read the same extraction and take
-each sink midway between its early and late arrival.
+The trim reads the extraction of the routed design before the repair round, and takes each sink midway
+between its early and late arrival, as ``make skew`` does. Its last figures equal those of ``make skew`` on
+the final layout, so the round's new cells and wires did not move the clock.
 
 Record run
 ----------
