@@ -823,12 +823,16 @@ $(R20_DEF):
 # commit's eco/rtl.patch applied: the equivalence checker proves the main line's synthesized netlist of dpp
 # equal to it, with the synthesis stages as hints. The main line asserts its reset on clock edges, and
 # release 2.2 cleared the synchronizer and the four handshake registers asynchronously, so
-# EQUIV_RELEASE_RESET_PATCH makes exactly that change in release 2.2's copy first, and the proof covers
-# everything else. With EQUIV_RELEASE_RESET_PATCH= the proof fails. EQUIV_RELEASE_PATCH=FILE plants a
-# further difference in release 2.2's copy (patch -p1), so that the proof is seen to fail.
+# EQUIV_RELEASE_RESET_PATCH makes exactly that change in release 2.2's copy first. Release 2.2 paces the
+# base stream only after a held frame start and the main line from every frame start, so
+# EQUIV_RELEASE_PACING_PATCH makes that change as well, and the proof covers everything else. With either
+# patch left out (EQUIV_RELEASE_RESET_PATCH= or EQUIV_RELEASE_PACING_PATCH=) the proof fails.
+# EQUIV_RELEASE_PATCH=FILE plants a further difference in release 2.2's copy (patch -p1), so that the
+# proof is seen to fail.
 EQUIV_RELEASE_OUT := build/equiv_release
 EQUIV_RELEASE_TREE := $(EQUIV_RELEASE_OUT)/release-2.2
 EQUIV_RELEASE_RESET_PATCH ?= tests/cases/equiv_release/reset_on_clock_edges.patch
+EQUIV_RELEASE_PACING_PATCH ?= tests/cases/equiv_release/pacing_from_every_start.patch
 EQUIV_RELEASE_PATCH ?=
 
 .PHONY: equiv-release
@@ -839,6 +843,7 @@ equiv-release: $(SYNTH_OUT)/$(DESIGN).v
 	git archive $(R22_COMMIT) design.json rtl eco/rtl.patch | tar -x -C $(EQUIV_RELEASE_TREE)
 	patch -d $(EQUIV_RELEASE_TREE) -p1 --no-backup-if-mismatch --quiet < $(EQUIV_RELEASE_TREE)/eco/rtl.patch
 	$(if $(EQUIV_RELEASE_RESET_PATCH),patch -d $(EQUIV_RELEASE_TREE) -p1 --no-backup-if-mismatch < $(abspath $(EQUIV_RELEASE_RESET_PATCH)))
+	$(if $(EQUIV_RELEASE_PACING_PATCH),patch -d $(EQUIV_RELEASE_TREE) -p1 --no-backup-if-mismatch < $(abspath $(EQUIV_RELEASE_PACING_PATCH)))
 	$(if $(EQUIV_RELEASE_PATCH),patch -d $(EQUIV_RELEASE_TREE) -p1 --no-backup-if-mismatch < $(abspath $(EQUIV_RELEASE_PATCH)))
 	python3 scripts/remove_ports.py $(SYNTH_OUT)/dpp.v $(EQUIV_RELEASE_OUT)/dpp.v scan_out
 	$(EQUIV) $(EQUIV_RELEASE_OUT)/proof dpp '$(MACROS)' $(EQUIV_RELEASE_OUT)/dpp.v $(SYNTH_OUT)/stages \

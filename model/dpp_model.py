@@ -326,10 +326,10 @@ class HeldStart:
     limit: int
 
 
-# Pacing after a held frame start. The blend's base side, clock by clock: the base skid, three stages and
-# the two-entry output skid, whose full flag holds the whole pipe. After a base_sof that waited, a pixel
-# leaves the base skid only while at most one pixel is in the stages and the output skid, or when the
-# output took one on the previous edge, until the output takes on two edges in a row.
+# Pacing. The blend's base side, clock by clock: the base skid, three stages and the two-entry output
+# skid, whose full flag holds the whole pipe. From each base_sof a pixel leaves the base skid only while
+# at most one pixel is in the stages and the output skid, or when the output took one on the previous
+# edge, until the output takes on two edges in a row.
 BLEND_STAGES = 3
 SKID_ENTRIES = 2
 
@@ -343,8 +343,8 @@ class BaseSide:
 
 
 def base_side(held_pixels, offers, ready, paced):
-    """Runs the base side for len(ready) clocks from the release of a held base_sof, with held_pixels
-    in the base skid. offers[t] is True where the base source offers its next pixel, which it then holds
+    """Runs the base side for len(ready) clocks from the release of a base_sof, with held_pixels in the
+    base skid. offers[t] is True where the base source offers its next pixel, which it then holds
     until taken; ready[t] is out_ready. held_clocks counts clocks with a full output skid, and
     missed_slots the ready clocks with no pixel to give once the first has left."""
     base_skid = held_pixels

@@ -664,6 +664,17 @@ class PacingTest(unittest.TestCase):
         self.assertTrue(result.paced_at_end)
         self.assertEqual(len(result.output_clocks), len(model.base_side(2, offers, ready, False).output_clocks))
 
+    def test_base_ahead_without_pacing_holds_the_pipe_three_clocks_in_four(self):
+        # a start on time, with a base source that always has its next pixel
+        ready = self.panel()[1]
+        offers = [True] * self.CLOCKS
+        free = model.base_side(0, offers, ready, paced=False)
+        paced = model.base_side(0, offers, ready, paced=True)
+        self.assertGreater(free.held_clocks, 0.7 * self.CLOCKS)
+        self.assertLessEqual(paced.held_clocks, 4)
+        self.assertEqual(paced.missed_slots, 0)
+        self.assertEqual(len(paced.output_clocks), len(free.output_clocks))
+
     def test_pacing_ends_when_the_output_takes_twice_in_a_row(self):
         ready = [True] * self.CLOCKS
         offers = [True] * self.CLOCKS

@@ -4,7 +4,7 @@
 // The layer's own end-of-line and end-of-frame marks end the window, and what the base frame cuts
 // off is dropped up to those marks, so an overhanging window never shifts later lines. A layer frame that
 // has not ended at the next base sof is hidden, and the sequencer is told so that it abandons the frame.
-// After a frame start that waited, the blend paces its base pixels to the output.
+// From each frame start the blend paces its base pixels to the output.
 module dpp_blend #(
   parameter int PRODUCT_STAGES = 3
 ) (
@@ -485,17 +485,15 @@ module dpp_blend #(
     end
   end
 
-  // Pacing after a held frame start. The base pixels that came in while a base_sof waited would otherwise
-  // stay in the output skid for the rest of a frame paced like the panel, and the full skid would hold the
-  // whole pipe, layer included, about half the time. So after a held start a pixel enters the stages only
-  // while no more pixels are on their way out than the output took in the last clocks (one at least), as
-  // many clocks as a base pixel takes from the base skid to the output. An output that takes on two edges
-  // in a row is not paced, and the next frame start that is not held ends pacing as well.
+  // Pacing. A base stream that is ahead of an output at the panel's pace would otherwise keep the output
+  // skid full, and the full skid holds the whole pipe, layer included, for three clocks in four. So from
+  // each frame start a pixel enters the stages only while no more pixels are on their way out than the
+  // output took in the last clocks (one at least), as many clocks as a base pixel takes from the base skid
+  // to the output. An output that takes on two edges in a row is not paced, until the next frame start.
   localparam int PACE_WINDOW = PRODUCT_STAGES + 2;
   localparam int COUNT_WIDTH = $clog2(PACE_WINDOW + 1);
   localparam int WAY_WIDTH = $clog2(PRODUCT_STAGES + 4);
 
-  logic                   sof_waited;
   logic                   pacing;
   logic                   out_taken;
   logic [PACE_WINDOW-1:0] ready_history;
@@ -513,19 +511,13 @@ module dpp_blend #(
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      sof_waited <= 1'b0;
       pacing <= 1'b0;
       out_taken <= 1'b0;
       ready_history <= '0;
       on_the_way <= '0;
     end else begin
-      if (head_valid && head_sof && !ready_to_go) begin
-        sof_waited <= 1'b1;
-      end else if (queue_pop) begin
-        sof_waited <= 1'b0;
-      end
       if (queue_pop) begin
-        pacing <= sof_waited;
+        pacing <= 1'b1;
       end else if (out_taken && out_valid && out_ready) begin
         pacing <= 1'b0;
       end

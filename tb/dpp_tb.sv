@@ -143,6 +143,7 @@ module dpp_tb;
   int          tile_gap_percent = 0;
   int          base_gap_percent = 0;
   bit          base_paced = 1'b0;
+  bit          base_keeps_pace = 1'b0;
   int          status_stall_percent = 0;
   bit          status_hold = 1'b0;
   int          out_mode = OUT_ALWAYS;
@@ -181,6 +182,10 @@ module dpp_tb;
   out_item_t  late_first_miss_pixel;
   int         latency_samples = 0;
   int         pace_gap_slots = 0;
+  bit         count_misses = 1'b0;
+  int         missed_slots = 0;
+  longint     first_miss = 0;
+  out_item_t  first_miss_pixel;
   logic [31:0] captured_status = '0;
 
   bit          tile_offered = 1'b0;
@@ -195,6 +200,7 @@ module dpp_tb;
   base_item_t  base_current = '0;
   int          base_hold = 0;
   bit          base_hold_done = 1'b0;
+  longint      base_due = -1;
   int          tile_wait_cycles = 0;
   bit          base_first_pending = 1'b0;
   longint      base_first_accept = 0;
@@ -430,6 +436,12 @@ module dpp_tb;
           late_first_miss_pixel = out_expected[0];
         end
         late_missed_slots++;
+      end else if (pace_active && count_misses) begin
+        if (missed_slots == 0) begin
+          first_miss = cycle;
+          first_miss_pixel = out_expected[0];
+        end
+        missed_slots++;
       end else if (pace_active)
         fail($sformatf("out_valid low in a panel slot inside a frame after %0d output pixels", out_received));
       else if (pace_started && out_expected.size() > 0)
@@ -597,6 +609,24 @@ module dpp_tb;
   // base stream
   task automatic next_base();
     base_item_t item;
+
+    // A source that keeps its own pace: pixel n is due four clocks after pixel n - 1 was due, and a sof
+    // after its blanking on top, so after a wait the backlog comes back to back.
+    if (base_keeps_pace) begin
+      if (base_script.size() == 0)
+        return;
+      if (base_due < 0)
+        base_due = cycle + longint'(base_script[0].hold);
+      if (cycle < base_due)
+        return;
+      base_current = base_script.pop_front();
+      base_offered = 1'b1;
+      base_due += 4;
+      if (base_script.size() > 0 && base_script[0].sof)
+        base_due += longint'(base_script[0].hold);
+      return;
+    end
+
     if (base_hold > 0) begin
       base_hold--;
       return;
@@ -615,8 +645,9 @@ module dpp_tb;
       return;
 
     // OUT_PANEL drives out_ready high for the edges at cycle % 4 == 0. A paced pixel is offered for
-    // the edge just before one of them, so after the four-cycle base path its out_valid is high for
-    // the ready edge that follows and no pixel waits in the output skid.
+    // the edge just before one of them, so after a four-cycle base path its out_valid is high for the
+    // ready edge that follows. After a five-cycle path it is offered at the output on a ready edge and
+    // taken on the next one.
     if (base_paced && !base_first_after_reset && cycle % 4 != 2)
       return;
     base_first_after_reset = 1'b0;
@@ -1060,6 +1091,7 @@ module dpp_tb;
     base_valid = 1'b0;
     base_hold = 0;
     base_hold_done = 1'b0;
+    base_due = -1;
     out_waiting = 1'b0;
     out_offer_seen = 1'b0;
     status_waiting = 1'b0;
@@ -1326,6 +1358,81 @@ module dpp_tb;
       fail($sformatf("base latency measured for %0d of %0d output pixels", latency_samples, out_received));
     $display("panel: worst base latency %0d cycles over %0d pixels, %0d empty slots between frames",
              max_latency, latency_samples, pace_gap_slots);
+    next_part();
+    panel_full_rate();
+    next_part();
+    panel_backlog();
+    next_part();
+    panel_ahead();
+  endtask
+
+  // The base latency with nothing to hold a pixel: the output always ready and the layer disabled
+  task automatic panel_full_rate();
+    begin_run();
+    setup_layer(0, 0, BAND_MAX, 8, BAND_MAX, 8, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    for (int number = 0; number < 2; number++)
+      tile_frame(IMAGE_PREMULTIPLIED);
+    wait_first_bands();
+    check_latency = 1'b1;
+    for (int number = 0; number < 2; number++)
+      base_frame(BAND_MAX, 4, 0, 0, blanking(BAND_MAX));
+    finish_run();
+    if (latency_samples != out_received)
+      fail($sformatf("base latency measured for %0d of %0d output pixels", latency_samples, out_received));
+    $display("panel full_rate: worst base latency %0d cycles over %0d pixels", max_latency, latency_samples);
+  endtask
+
+  task automatic begin_panel_part();
+    begin_run();
+    missed_slots = 0;
+    out_mode = OUT_PANEL;
+    write_coefficients(0, COEF_RANDOM);
+    write_coefficients(1, COEF_RANDOM);
+    @(negedge clk);
+    check_pace = 1'b1;
+    count_misses = 1'b1;
+  endtask
+
+  task automatic finish_panel_part(string name);
+    finish_run();
+    $display("panel %s: %0d panel slots missed%s", name, missed_slots,
+             missed_slots > 0 ? $sformatf(", the first at cycle %0d", first_miss) : "");
+    if (missed_slots > 0)
+      fail($sformatf("part %s: %0d panel slots missed, the first at cycle %0d waiting for frame %0d line %0d column %0d",
+                     name, missed_slots, first_miss, first_miss_pixel.frame, first_miss_pixel.line,
+                     first_miss_pixel.column));
+  endtask
+
+  // A base source that keeps its own pace of one pixel in four clocks, and so comes back to back after
+  // a wait. The start of frame 0 is held while the layer primes after reset, so the source is then
+  // about W + 1,000 clocks behind its pace, and frame 1, at 1:1, starts on time with that backlog.
+  task automatic panel_backlog();
+    begin_panel_part();
+    base_keeps_pace = 1'b1;
+    setup_layer(1, 1, BAND_MAX, 8, BAND_MAX / 2, 4, 'h8000, 0, 'h8000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(BAND_MAX, 4);
+    setup_layer(0, 1, BAND_MAX, 8, BAND_MAX, 8, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(BAND_MAX, 8, 0, 0, 500);
+    finish_panel_part("backlog");
+  endtask
+
+  // A base source that always has its next pixel, with a blanking long enough that no frame start
+  // after the first is held. Frame 0 is a small one, frame 1 is at 1:1, and frame 2 is at 1:1 across
+  // and 2:1 down with its window overhanging the right edge.
+  task automatic panel_ahead();
+    begin_panel_part();
+    setup_layer(0, 1, 8, 8, 8, 8, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(8, 8, 0, 0, 4000);
+    setup_layer(0, 1, BAND_MAX, 8, BAND_MAX, 8, 'h4000, 0, 'h4000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(BAND_MAX, 8, 0, 0, 4000);
+    setup_layer(0, 1, BAND_MAX, 16, BAND_MAX, 8, 'h4000, 0, 'h8000, 0, 53, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(BAND_MAX, 8, 0, 0, 4000);
+    finish_panel_part("ahead");
   endtask
 
   // Rotation alternating frame by frame with no gap, odd tile counts included (DR-05). At 1,088 pixels
@@ -2953,12 +3060,13 @@ module dpp_tb;
     held = base_accepted - out_received;
   endtask
 
-  // Pacing ends when the output takes pixels on two edges in a row. The block is watched at panel pace
-  // three times: in the held base frame 2, in the same frame after a stretch at full rate, and in frame 3,
-  // which is not held. Paced, the block sends a pixel on its way only while no more are on their way than
-  // the output took in the last five clocks, so at panel pace the rest waits in the base skid. Unpaced, it
-  // fills its stages and the output skid. So the second count must equal the third and exceed the first.
-  // The layers of frames 2 and 3 cover their first lines alone.
+  // Pacing ends when the output takes pixels on two edges in a row, and starts again at the next frame
+  // start. The block is watched at panel pace three times: in the held base frame 2, in the same frame
+  // after a stretch at full rate, and in frame 3, which is not held. Paced, the block sends a pixel on its
+  // way only while no more are on their way than the output took in the last five clocks, so at panel pace
+  // the rest waits in the base skid. Unpaced, it fills its stages and the output skid. So the second count
+  // must exceed the first, and the third must equal the first. The layers of frames 2 and 3 cover their
+  // first lines alone.
   task automatic hidden_pacing_end();
     int paced;
     int after;
@@ -2989,12 +3097,12 @@ module dpp_tb;
     count_at_panel_pace(normal);
     finish_run();
 
-    $display("hidden pacing_end: base pixels inside the block at panel pace: %0d paced, %0d after two takes in a row, %0d in a frame that was not held",
+    $display("hidden pacing_end: base pixels inside the block at panel pace: %0d paced, %0d after two takes in a row, %0d in the next frame, which was not held",
              paced, after, normal);
     if (hidden_starts != 1 || !late_waits.exists(2))
       fail("part pacing_end: base frame 2 did not start after a hidden layer frame");
-    if (after != normal || paced >= normal)
-      fail($sformatf("part pacing_end: %0d base pixels inside after two takes in a row, %0d paced and %0d unpaced",
+    if (after <= paced || normal != paced)
+      fail($sformatf("part pacing_end: %0d base pixels inside after two takes in a row, %0d paced, and %0d in the next frame",
                      after, paced, normal));
   endtask
 
@@ -3009,10 +3117,12 @@ module dpp_tb;
     tile_gap_percent = 0;
     base_gap_percent = 0;
     base_paced = 1'b0;
+    base_keeps_pace = 1'b0;
     status_stall_percent = 0;
     status_hold = 1'b0;
     check_latency = 1'b0;
     check_pace = 1'b0;
+    count_misses = 1'b0;
   endtask
 
   // Frame starts, frame ends and unread bands, one part after another, since the bench has twelve runs at most
