@@ -1419,9 +1419,11 @@ module dpp_tb;
   endtask
 
   // A base source that always has its next pixel, with a blanking long enough that no frame start
-  // after the first is held. Frame 0 is a small one, frame 1 is at 1:1, and frame 2 is at 1:1 across
-  // and 2:1 down with its window overhanging the right edge.
+  // after the first is held. Frame 0 is a small one, frame 1 is at 1:1 and stops the output for 100
+  // clocks in its third line, and frame 2 is at 1:1 across and 2:1 down with its window overhanging the
+  // right edge.
   task automatic panel_ahead();
+    int in_block;
     begin_panel_part();
     setup_layer(0, 1, 8, 8, 8, 8, 'h4000, 0, 'h4000, 0, 0, 0, 255);
     tile_frame(IMAGE_PREMULTIPLIED);
@@ -1432,6 +1434,15 @@ module dpp_tb;
     setup_layer(0, 1, BAND_MAX, 16, BAND_MAX, 8, 'h4000, 0, 'h8000, 0, 53, 0, 255);
     tile_frame(IMAGE_PREMULTIPLIED);
     base_frame(BAND_MAX, 8, 0, 0, 4000);
+
+    while (out_received < 64 + 2 * BAND_MAX + BAND_MAX / 2)
+      @(negedge clk);
+    out_paused = 1'b1;
+    repeat (100)
+      @(negedge clk);
+    in_block = base_accepted - out_received;
+    out_paused = 1'b0;
+    $display("panel ahead: %0d base pixels inside the block after 100 clocks with out_ready low", in_block);
     finish_panel_part("ahead");
   endtask
 
