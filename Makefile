@@ -469,8 +469,10 @@ power-duty:
 # takes release 1.2, which reads STATUS[4] (unseen) as 0, so its runs leave that bit unchecked in the bench
 # and the comparison clears it in both releases' reads of STATUS (address 0x07). Both earlier releases lower
 # the handshake outputs as rst_n falls and leave reset an edge sooner, so their runs take +async_reset, which
-# makes the bench expect that reset. Both trees are copied under
-# COMPARE_OUT and run the same bench at DESIGN_JSON's clock period. Where the bench resets the block in
+# makes the bench expect that reset. Both earlier releases pace the base stream only after a held frame
+# start, and the panel run's parts backlog and ahead miss panel slots there, so COMPARE_PACING_PATCH makes the
+# earlier release pace from every frame start, as the main line does (tests/cases/release_pacing). Both
+# trees are copied under COMPARE_OUT and run the same bench at DESIGN_JSON's clock period. Where the bench resets the block in
 # mid-traffic the two releases stand at different points, so there only the transfers that both made before
 # the reset are compared. A planted difference shows that the target fails: COMPARE_PATCH=FILE applies a
 # patch to the copy of the main line only (patch -p1, as git diff writes it), for example one that inverts
@@ -486,11 +488,13 @@ COMPARE_LOGS = $(foreach tree,$(COMPARE_TREES),$(addprefix $(tree)/logs/,$(addsu
 ifeq ($(COMPARE_WITH),2.2)
 COMPARE_COMMIT = $(R22_COMMIT)
 COMPARE_EARLIER_PATCH := eco/rtl.patch
+COMPARE_PACING_PATCH := tests/cases/release_pacing/release_2.2.patch
 COMPARE_EARLIER_PLUSARGS := +async_reset
 COMPARE_MASKS :=
 else ifeq ($(COMPARE_WITH),1.2)
 COMPARE_COMMIT = $(R12_COMMIT)
 COMPARE_EARLIER_PATCH :=
+COMPARE_PACING_PATCH := tests/cases/release_pacing/release_1.2.patch
 COMPARE_EARLIER_PLUSARGS := +mask_unseen +async_reset
 COMPARE_MASKS := --mask-read 07:00000010
 else
@@ -511,6 +515,7 @@ compare-release:
 	cp $(DESIGN_JSON) $(COMPARE_OUT)/main/design.json
 	git archive $(COMPARE_COMMIT) design.json rtl sim $(COMPARE_EARLIER_PATCH) | tar -x -C $(COMPARE_OUT)/release-$(COMPARE_WITH)
 	$(if $(COMPARE_EARLIER_PATCH),patch -d $(COMPARE_OUT)/release-$(COMPARE_WITH) -p1 --no-backup-if-mismatch < $(COMPARE_OUT)/release-$(COMPARE_WITH)/$(COMPARE_EARLIER_PATCH))
+	patch -d $(COMPARE_OUT)/release-$(COMPARE_WITH) -p1 --no-backup-if-mismatch < $(COMPARE_PACING_PATCH)
 	$(if $(COMPARE_PATCH),patch -d $(COMPARE_OUT)/main -p1 < $(abspath $(COMPARE_PATCH)))
 	@for tree in $(COMPARE_TREES); do \
 		python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
@@ -832,7 +837,7 @@ $(R20_DEF):
 EQUIV_RELEASE_OUT := build/equiv_release
 EQUIV_RELEASE_TREE := $(EQUIV_RELEASE_OUT)/release-2.2
 EQUIV_RELEASE_RESET_PATCH ?= tests/cases/equiv_release/reset_on_clock_edges.patch
-EQUIV_RELEASE_PACING_PATCH ?= tests/cases/equiv_release/pacing_from_every_start.patch
+EQUIV_RELEASE_PACING_PATCH ?= tests/cases/release_pacing/release_2.2.patch
 EQUIV_RELEASE_PATCH ?=
 
 .PHONY: equiv-release

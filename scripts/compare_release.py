@@ -28,6 +28,8 @@ FIGURE_LINES = (
      re.compile(r"workload: lowest rate ([0-9.]+) source pixels per clock over any (\d+)-clock window spanning a bank swap, (\d+) swaps$")),
     ("panel latency", re.compile(r"panel: worst base latency "),
      re.compile(r"panel: worst base latency (\d+) cycles over (\d+) pixels, (\d+) empty slots between frames$")),
+    ("full-rate latency", re.compile(r"panel full_rate: worst base latency "),
+     re.compile(r"panel full_rate: worst base latency (\d+) cycles over (\d+) pixels$")),
     ("part worst", re.compile(r"hidden \w+: worst base latency "),
      re.compile(r"hidden (\w+): worst base latency (\d+) cycles over (\d+) pixels, (\d+) pixels held behind a sof, worst frame start (\d+) cycles$")),
     ("held start", re.compile(r"hidden \w+: base frame \d+ at the output "),
@@ -43,7 +45,7 @@ FIGURE_LINES = (
 # Figures that a passing run of each test must print
 REQUIRED_FIGURES = {
     "workload": ("throughput", "swap rate"),
-    "panel": ("panel latency",),
+    "panel": ("panel latency", "full-rate latency"),
     "hidden": ("part worst", "missed slots"),
 }
 
@@ -270,6 +272,8 @@ def figure_rows(log):
             rows.append(("workload: bank swaps inside frames", values[2]))
         elif kind == "panel latency":
             rows.append(("panel: worst base latency, cycles", values[0]))
+        elif kind == "full-rate latency":
+            rows.append(("panel full_rate: worst base latency, cycles", values[0]))
         elif kind == "part worst":
             rows.append((f"hidden {values[0]}: worst frame start, cycles", values[4]))
         elif kind == "held start":
@@ -386,11 +390,14 @@ def main():
         print_table(("Figure", f"Release {labels[0]}", f"Release {labels[1]}"),
                     [(name, values.get(labels[0], "-"), values.get(labels[1], "-")) for name, values in figures.items()])
 
-    # The bench's own limit on base latency is six cycles. The specification gives the new release five.
-    latency = figures.get("panel: worst base latency, cycles", {}).get(labels[0])
+    # The bench's own limit on base latency is six cycles. The specification gives the new release five
+    # without back-pressure, which the panel run's part full_rate measures with the output always ready.
+    # Its first part paces the output like the panel, where pacing can hold a pixel while the output holds
+    # the one ahead of it.
+    latency = figures.get("panel full_rate: worst base latency, cycles", {}).get(labels[0])
     late = latency is None or int(latency) > args.base_latency
     if latency is None:
-        print(f"\nrelease {labels[0]} prints no worst base latency in its panel run")
+        print(f"\nrelease {labels[0]} prints no worst base latency in its panel run's part full_rate")
     else:
         print(f"\nrelease {labels[0]}: worst base latency {latency} cycles, limit {args.base_latency}")
 

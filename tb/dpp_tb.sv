@@ -1420,8 +1420,8 @@ module dpp_tb;
 
   // A base source that always has its next pixel, with a blanking long enough that no frame start
   // after the first is held. Frame 0 is a small one, frame 1 is at 1:1 and stops the output for 100
-  // clocks in its third line, and frame 2 is at 1:1 across and 2:1 down with its window overhanging the
-  // right edge.
+  // clocks in its third line, frame 2 is at 1:1 across and 2:1 down with its window overhanging the
+  // right edge, and frame 3 is at 2:1 on both axes over base lines of the layer's width.
   task automatic panel_ahead();
     int in_block;
     begin_panel_part();
@@ -1434,6 +1434,9 @@ module dpp_tb;
     setup_layer(0, 1, BAND_MAX, 16, BAND_MAX, 8, 'h4000, 0, 'h8000, 0, 53, 0, 255);
     tile_frame(IMAGE_PREMULTIPLIED);
     base_frame(BAND_MAX, 8, 0, 0, 4000);
+    setup_layer(0, 1, BAND_MAX, 16, BAND_MAX / 2, 8, 'h8000, 0, 'h8000, 0, 0, 0, 255);
+    tile_frame(IMAGE_PREMULTIPLIED);
+    base_frame(BAND_MAX / 2, 8, 0, 0, 4000);
 
     while (out_received < 64 + 2 * BAND_MAX + BAND_MAX / 2)
       @(negedge clk);
