@@ -160,7 +160,7 @@ hold, and they were taken out.
    * - DR-21
      - After a hidden layer frame, the next base frame starts late, and with the output paced like the panel the two base pixels taken during the wait stay in the output skid for the rest of the frame. The full skid holds the whole pipe about half the time, and at 2:1 the layer falls behind: 21 panel slots missed in the frame's second line
      - high
-     - Fixed: a held frame start is paced, so a base pixel goes towards the output only while no more pixels are on their way than the output took in the last four clocks (:doc:`spec`, Layer and blend). Announcing the frame only once the layer FIFO was full still missed 20 slots and was not taken
+     - Fixed: a held frame start is paced, so a base pixel goes towards the output only while no more pixels are on their way than the output took in the last four clocks (:doc:`spec`, Layer and blend). Announcing the frame only once the layer FIFO was full still missed 20 slots and was not taken. The main line paces every frame (DR-79)
      - ``test=hidden``, which now fails on any missed panel slot: ``swap`` (2:1, 21 slots missed before the fix), ``twice`` (two hidden frames in a row), ``short`` (frames of fewer pixels than the FIFO holds and of one line), ``next_disabled``, ``back_pressure`` (``out_ready`` low 100 cycles inside the wait), ``new_settings``, ``reset``; the count of pixels on their way is checked against the stages by an assertion
 
 Release 1.2
@@ -598,3 +598,21 @@ After the first full pass of ``dpp1088``, the reset was changed to be asserted o
      - minor
      - The check bounds only the wire inside the macro, and an asynchronous source gets a false path or a maximum delay at the chip
      - This review
+
+After ``dpp1088`` was signed off, a frame that starts on time was found to miss panel slots while the base
+stream is ahead of the output, recorded as DR-79.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-79
+     - Only a held frame start armed pacing, and the next start that was not held ended it. With the output at the panel's pace and the base stream ahead of it, the base pixels then filled the output skid, which held the whole pipe three clocks in four, and at 1:1 the layer fell behind at each line start. A 720 x 8 frame at 1:1 after a held 2:1 frame, fed by a source that keeps the panel's pace and so offers its backlog back to back, missed 6 slots, one a line from its third line. With a source that always has its next pixel, four frames, one of them at 2:1 on both axes, missed 21 on release 2.2's RTL
+     - high
+     - Pacing starts at every ``base_sof`` and still ends when the output takes on two edges in a row (:doc:`spec`, Layer and blend). Releases 1.2 and 2.2 keep the earlier rule, and the integration notes give the case and what the mixer can do about it
+     - Bench run ``test=panel``, parts ``backlog`` and ``ahead`` (no missed panel slot, with the output stopped for 100 clocks in a 1:1 frame, and a frame at 2:1 on both axes) and ``full_rate`` (base latency with the output always ready); part ``pacing_end`` of ``test=hidden``; ``make equiv-release``, whose proof needs the change made in release 2.2's copy

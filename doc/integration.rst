@@ -352,6 +352,13 @@ those of its signed-off layout (``runs/release-3.0-clock-trim.rst``). The views 
   SRAM clock pins, within the 80 ps target.
 - The base latency is five cycles, as in release 2.2, and the sustained source rate at 2:1 is at least one
   pixel a clock with 1,088-pixel band lines.
+- Every base frame is paced from its ``base_sof``, not only one whose start the macro held, so at the
+  panel's pace no slot is missed while the base stream runs ahead of the output, whether after a held start
+  or because the mixer always has its next pixel (bench run ``test=panel``, parts ``backlog`` and
+  ``ahead``). A pixel can then wait a clock while the output holds the one ahead of it, and is still taken
+  in its slot, so the panel run reads a worst latency of six cycles against five with the output always
+  ready. While the output is stopped in a paced frame the macro takes fewer base pixels before
+  ``base_ready`` falls (five in that run, where release 2.2's RTL took eight).
 
 Behaviour at the ports
 ----------------------
@@ -382,14 +389,25 @@ neighbouring units must respect.
   in release 1.2). The layer path is four stages longer than in release 1.2, so the first layer pixels of a
   frame are ready about ``W + 54`` cycles after the previous frame's last pass has ended, which streams its
   whole band. The panel's vertical blanking covers this.
-- A base frame whose ``base_sof`` the macro held (after a hidden or late layer frame) is paced: its base
-  pixels go towards the output only as fast as the output took pixels in the last five clocks, until the
-  output takes on two edges in a row or a frame starts on time. The base port then sees the back-pressure
-  that the panel's pace gives, instead of the output skid, and at 2:1, with base lines of the panel half's
-  width, the frame misses no panel slot (21 missed in release 1.0). The frame start itself keeps the
-  ``W + 80`` rule. In the bench's hidden-frame runs
-  it came at ``W + 52`` at worst (release 1.2: ``W + 47``), and the tile port was refused at most 8 clocks
-  after the ``base_sof`` that ends the hidden frame (release 1.2: 8).
+- Releases 1.2 and 2.2 pace a base frame only when the macro held its ``base_sof`` (after a hidden or late
+  layer frame): its base pixels go towards the output only as fast as the output took pixels in the last
+  five clocks (four in release 1.2), until the output takes on two edges in a row or a frame starts on time.
+  The base port then sees the back-pressure that the panel's pace gives, instead of the output skid, and at
+  2:1, with base lines of the panel half's width, the frame misses no panel slot (21 missed in release 1.0).
+  The frame start itself keeps the ``W + 80`` rule. In the bench's hidden-frame runs it came at ``W + 52``
+  at worst (release 1.2: ``W + 47``), and the tile port was refused at most 8 clocks after the ``base_sof``
+  that ends the hidden frame (release 1.2: 8).
+- Releases 1.2 and 2.2 can miss panel slots when a frame that starts on time finds the base stream ahead of
+  an output at the panel's pace. That happens when the mixer always has its next pixel ready, and after a
+  held frame start when the mixer keeps the panel's pace by its own count and then offers its backlog back
+  to back. The base pixels then fill the output skid, which holds the whole pipe three clocks in four, and at
+  1:1 the layer falls behind at every line start. In the bench's panel run on the RTL of both releases, a
+  720 x 8 frame at 1:1 missed one slot a line from its third line on, 6 in all, after a held 2:1 frame with
+  such a backlog, and with a mixer that always had its next pixel the four frames of part ``ahead``, one of
+  them at 2:1 on both axes, missed 21 slots. A mixer that offers each base pixel no sooner than one panel
+  slot after the previous one was taken keeps these parts from missing slots, since its pixels never run
+  ahead: the same held 2:1 frame and 1:1 frame then missed none on either release. ``dpp1088`` paces every
+  frame and misses none (dpp1088, above).
 - The tile stream runs at about a quarter of its peak rate on average and fills a band in bursts of eight
   beats in nine clocks. The fetch unit must deliver the layer's tiles in rotated order, one frame after
   another, with no gap in the frame sequence.

@@ -16,8 +16,8 @@ function.
 
 The same interface serves ``dpp1088`` (release 3.0), the part for panels with halves of 1,088 pixels. It has
 the ports, registers and rules of release 2.2, and differs only in its clock, its port budgets, the
-band-width field of ``SRC_SIZE`` and the edge at which its handshake outputs fall in a reset (Reset), where
-both parts are given below.
+band-width field of ``SRC_SIZE``, the edge at which its handshake outputs fall in a reset (Reset) and the
+base frames that it paces (Frames and ordering), where both parts are given below.
 
 Ports
 -----
@@ -333,7 +333,8 @@ lines, and the block abandons it. At the ports this looks as follows.
   frame's band width, and a band is ``W`` beats). Where the hidden frame's pipe had already emitted its last
   layer pixel, that frame's last pass first runs to the end of its band, which adds up to the hidden frame's
   band width. The other pixels of that frame keep the latency below.
-  That frame is paced (below), which keeps its held pixels from filling the output skid at the panel's pace.
+  Like every frame, it is paced (below), which keeps its held pixels from filling the output skid at the
+  panel's pace.
 - Status: ``clipped`` is set as for any bottom clip, unless the hidden frame had ``layer_enable`` at 0.
 
 A disabled layer frame that is still running at the next ``base_sof`` is abandoned in the same way, without
@@ -379,13 +380,20 @@ its window comes back into the base frame. For example, a 32 x 16 layer at (50,2
 48-pixel lines sets both flags, while the same layer at (30,14) over 48 x 24 base frames is cut at its
 right and bottom edges and sets ``clipped`` only.
 
-A base frame whose ``base_sof`` is held by the block (not offered at the output at the block's base latency
-after its acceptance with no back-pressure, as after a hidden or late layer frame) is paced. From that ``base_sof`` on,
-a base pixel goes on towards the output only while no more pixels are between it and the output port than
-the output took in the last five clocks (four in release 1.2, one for each cycle of the base latency), and
-one at least. Pacing ends when the output takes pixels on two
-consecutive edges, or at the next ``base_sof`` that is not held. A pixel held by pacing waits only while the
-output holds pixels, which counts as back-pressure.
+``dpp1088`` paces every base frame from its ``base_sof``. A base pixel goes on towards the output only while
+no more pixels are between it and the output port than the output took in the last five clocks (one for
+each cycle of the base latency), and one at least. Pacing ends when the output takes pixels on two
+consecutive edges, and starts again at the next ``base_sof``. A pixel held by pacing waits only while the
+output holds pixels, which counts as back-pressure. At the panel's pace (``out_ready`` high on one edge in
+four) a base stream that runs ahead of the output then waits in the base skid instead of the output skid,
+so the pipe keeps running and the output misses no slot. A pixel there can wait a clock while the output
+holds the pixel ahead of it, and is still taken in its slot.
+
+Releases 2.1 and 2.2, like release 1.2, pace a base frame in the same way only when its ``base_sof`` is held
+by the block (not offered at the output at the block's base latency after its acceptance with no
+back-pressure, as after a hidden or late layer frame), and end pacing also at the next ``base_sof`` that is
+not held. A frame that starts on time while the base stream is ahead of an output at the panel's pace then
+fills the output skid, and can miss panel slots (:doc:`integration`, Behaviour at the ports).
 
 The output carries every base pixel exactly once, in order.
 

@@ -189,29 +189,41 @@ base frame, tiles offered at every clock) the base frame after the hidden one st
 drop took 3,005. Software that knows a layer frame will be hidden can clear ``layer_enable`` for it
 instead, so that its pixels are dropped as they arrive, during its own base frame.
 
-The base frame after a hidden one starts as soon as its first layer pixel is announced, without the head
-start that the blanking gives the layer before other frames. Its base pixels have waited, so when the output
-is paced like the panel they would stay ahead of the output by the two pixels that came into the base skid
-during the wait. Those two pixels would sit in the output skid for the rest of the frame, and the full skid
-would hold the whole pipe, layer side included, about half the time. At 2:1 the layer then fell behind the
-covered base pixels, and part ``swap`` of ``test=hidden`` missed 21 panel slots in its second line.
+The output skid must not stay full while the output runs at the panel's pace. A full skid holds the whole
+pipe, layer side included, for three clocks in four, and at 1:1 the layer side needs an enabled clock for
+every output pixel and more at each line turn. It then falls behind the covered base pixels and the output
+misses a panel slot at each line start. The skid stays full whenever the base stream is ahead of the output,
+and the base stream is valid/ready, so it can be ahead in several ways. The base frame after a hidden one
+starts as soon as its first layer pixel is announced, without the head start that the blanking gives the
+layer before other frames, and the pixels that came into the base skid during the wait stay ahead of the
+output. A source that keeps the panel's pace is then behind its own pace and offers its backlog back to
+back, in that frame and the ones after it. A mixer may also simply always have its next pixel ready.
 
-So, from release 1.1 on, a frame start that was held is paced. (Release 1.1 is release 1.0's layout with this
-change made by a functional ECO, ``eco/``.) From the ``base_sof`` of such a frame, the blend lets a base pixel
-into its stages only while no more pixels are on their way out (in the stages and the output skid) than the
-output took in as many of the last clocks as the base path is deep (four in release 1.2, five in release
-2.0), and one at least. The count is a register of its own, one up for each
-pixel that enters and one down for each that leaves, so ``pipe_en`` is not in its logic. At the panel's pace
-the output takes one pixel in four clocks, at most two pixels are then on their way, the backlog stays in the
-base skid, where it holds nothing but the base port, and the output skid never fills. An output that takes
-pixels on two edges in a row is not paced like a panel, and pacing ends there, as it does at the next frame
-start that is not held. Pacing holds a pixel only while the output has taken fewer pixels than are on their
-way, so with no back-pressure it holds nothing and the base latency stands. The frame start rule above
-is unchanged.
+So the blend paces the base stream from every ``base_sof``. It lets a base pixel into its stages only while
+no more pixels are on their way out (in the stages and the output skid) than the output took in as many of
+the last clocks as the base path is deep (five, and four in release 1.2), and one at least. The count is a
+register of its own, one up for each pixel that enters and one down for each that leaves, so ``pipe_en`` is
+not in its logic. At the panel's pace the output takes one pixel in four clocks, and at most two pixels are
+then on their way. The backlog stays in the base skid, where it holds nothing but the base port, and the
+output skid is full only while a pixel waits there behind the one ahead of it, so the pipe runs most of the
+time and the layer side keeps up. An output that takes pixels on two edges in a row is not paced like a
+panel, and pacing ends there until the next ``base_sof``. Pacing holds a pixel only while the output has
+taken fewer pixels than are on their way, so with the output ready on every clock it holds nothing and the
+base latency stands. At the panel's pace a pixel can wait a clock in the base skid while the output holds
+the pixel ahead of it, which the interface counts as back-pressure, and it is still taken in its slot. When
+the output stops in a paced frame, the stages are nearly empty by the time the output skid fills, so the
+block takes fewer base pixels before ``base_ready`` falls than in an unpaced frame (five in the bench's
+panel run, where release 2.2's RTL, which does not pace that frame, took eight). Pacing does not change
+the frame start rule above.
 
-Announcing a frame to the blend only once the layer FIFO was full, or held the frame's end mark, gives the
-layer the head start that the blanking gives it, but not the pipe's clocks after the start. Part ``swap``
-still missed 20 slots with it, and the frame after the hidden one started up to 45 clocks later.
+Releases 1.1 to 2.2 pace only a frame whose ``base_sof`` was held, and end pacing at the next frame start
+that is not held, so they miss panel slots when a frame that starts on time finds the base stream ahead
+(:doc:`integration`, Behaviour at the ports).
+
+Announcing a frame to the blend only once the layer FIFO was full, or held the frame's end mark, would give
+the layer the head start that the blanking gives it, but not the pipe's clocks after the start. With it,
+part ``swap`` of ``test=hidden`` (2:1, after a hidden frame) still missed 20 slots, and the frame after the
+hidden one started up to 45 clocks later.
 
 In release 1.2 the base path is the base skid, the three blend stages and the output skid, so a base pixel
 accepted on one edge is offered at the output after the fourth edge when there is no back-pressure. In
@@ -1057,6 +1069,10 @@ Changes against release 2.2
    * - Power on the workload
      - At most 70 mW
      - At most 80 mW
+   * - Pacing of the base stream
+     - After a held frame start, until a frame starts on time or the output takes on two edges in a row
+     - From every frame start, until the output takes on two edges in a row (Layer and blend), as in the
+       main line's ``dpp``
    * - Outline
      - Die 191.48 x 305.10 um
      - 56% utilization, aspect between 1.6:1 and 1.7:1, set at RTL freeze (Floorplan of dpp1088)
@@ -1065,7 +1081,8 @@ The 3.5 and 2 mW estimates are the requirements' figures for 1.152 GHz. The two 
 there, so we take 3.0 mW for the 64x256 and 1.0 mW for the 128x64, because the word width sets most of a
 macro's access energy.
 
-Unchanged are the function of release 2.2 with ``STATUS[4]``, the registers but for the band width, the
+Unchanged are the function of release 2.2 with ``STATUS[4]``, but for the pacing of the base stream from
+every frame start (Layer and blend), the registers but for the band width, the
 ports with their edges and their order along each edge, ``HTAPS`` 6, and the pipeline as cut for 0.723 ns,
 so the base latency is 5 cycles. So are the uncertainty (26 ps setup, 8 ps hold), skew within 80 ps,
 ``shift`` at 200 MHz with eight chains, signals on M1 to M7, 2% static IR drop on each rail, SLVT at most
@@ -1494,12 +1511,15 @@ Main line and releases
 
 Release 3.0 changes the RTL, so the main line now carries release 2.2's function. The RTL, model and bench
 patches of release 2.2 are part of ``rtl/``, ``model/`` and ``tb/``, with ``BAND_MAX`` added. ``dpp`` at
-``BAND_MAX`` 720 is then release 2.2's RTL but for its reset, which both designs of the main line assert on
-clock edges (Reset and scan): its handshake outputs fall on ``E3`` instead of as ``rst_n`` falls, and it
-leaves reset on ``R3`` instead of the second edge. The equivalence checker proves it equal to release 2.2's
-patched RTL with that change made in release 2.2's copy (``tests/cases/equiv_release/reset_on_clock_edges.patch``),
-and fails without it. ``make compare-release`` must show equal outputs of the twelve bench runs on both,
-where a run that resets in mid-traffic is compared as far as both releases got before the reset. Releases
+``BAND_MAX`` 720 is then release 2.2's RTL but for two changes that both designs of the main line share.
+The reset is asserted on clock edges (Reset and scan): the handshake outputs fall on ``E3`` instead of as
+``rst_n`` falls, and the block leaves reset on ``R3`` instead of the second edge. The base stream is paced
+from every frame start, where release 2.2 paces only after a held one (Layer and blend). The equivalence
+checker proves it equal to release 2.2's patched RTL with both changes made in release 2.2's copy
+(``tests/cases/equiv_release/reset_on_clock_edges.patch`` and ``tests/cases/release_pacing/release_2.2.patch``),
+and fails without either. ``make compare-release`` must show equal outputs of the twelve bench runs on both,
+with the pacing change made in the earlier release's copy, where a run that resets in mid-traffic is
+compared as far as both releases got before the reset. Releases
 2.1 and 2.2 are rebuilt from their commits (``make release-2.2``), as releases 1.2 and 2.0 are. ``make`` and
 ``make signoff`` build and sign off ``dpp1088``. ``dpp`` is not laid out again in this release, but its
 floorplan is still placed once from the main line's scripts and recorded, so that the next phone release
@@ -1522,5 +1542,6 @@ The model and the bench take ``BAND_MAX``, and the bench runs its twelve runs on
 Coverage and mutants meet their bars on the RTL of ``dpp1088``. The tail logic also has four ``[[fault]]``
 entries of its own in the sign-off configuration, each of which the bench must catch: a tail address off by
 one, the second half-word write dropped, a half register loaded only while ``pipe_en`` is high, and bit 10
-of the band width ignored. The twelve runs on ``dpp`` stay those of release 2.2, and CI runs both designs
-and the floorplan and placement checks of ``dpp1088``.
+of the band width ignored. The twelve runs on ``dpp`` are those of release 2.2, with three more parts in the panel run
+(``full_rate``, ``backlog`` and ``ahead``) for the pacing, and CI runs both designs and the floorplan and
+placement checks of ``dpp1088``.
