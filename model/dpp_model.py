@@ -326,12 +326,13 @@ class HeldStart:
     limit: int
 
 
-# Pacing. The blend's base side, clock by clock: the base skid, three stages and the two-entry output
-# skid, whose full flag holds the whole pipe. From each base_sof a pixel leaves the base skid only while
-# at most one pixel is in the stages and the output skid, or when the output took one on the previous
-# edge, until the output takes on two edges in a row.
-BLEND_STAGES = 3
+# Pacing. The blend's base side, clock by clock: the base skid, four stages and the two-entry output
+# skid, whose full flag holds the whole pipe. While the output has held a pixel in the last five clocks, a
+# pixel leaves the base skid only while no more pixels are in the stages and the output skid than the
+# output was ready on in those clocks, one at least.
+BLEND_STAGES = 4
 SKID_ENTRIES = 2
+PACE_WINDOW = 5
 
 
 @dataclasses.dataclass
@@ -339,20 +340,19 @@ class BaseSide:
     held_clocks: int
     missed_slots: int
     output_clocks: list
-    paced_at_end: bool
 
 
 def base_side(held_pixels, offers, ready, paced):
     """Runs the base side for len(ready) clocks from the release of a base_sof, with held_pixels in the
-    base skid. offers[t] is True where the base source offers its next pixel, which it then holds
-    until taken; ready[t] is out_ready. held_clocks counts clocks with a full output skid, and
+    base skid, paced or not. offers[t] is True where the base source offers its next pixel, which it then
+    holds until taken; ready[t] is out_ready. held_clocks counts clocks with a full output skid, and
     missed_slots the ready clocks with no pixel to give once the first has left."""
     base_skid = held_pixels
     offered = False
     stages = [False] * BLEND_STAGES
     skid = 0
-    taken = False
-    pacing = paced
+    readies = [False] * PACE_WINDOW
+    holds = [False] * PACE_WINDOW
     held_clocks = missed_slots = 0
     output_clocks = []
     for clock, out_ready in enumerate(ready):
@@ -360,15 +360,15 @@ def base_side(held_pixels, offers, ready, paced):
         pipe_en = skid < SKID_ENTRIES
         held_clocks += not pipe_en
         on_the_way = sum(stages) + skid
-        issue = base_skid > 0 and pipe_en and (not pacing or on_the_way <= 1 or taken)
+        pace_ok = not paced or not any(holds) or on_the_way <= max(1, sum(readies))
+        issue = base_skid > 0 and pipe_en and pace_ok
         pop = out_ready and skid > 0
         if out_ready and skid == 0 and output_clocks:
             missed_slots += 1
         if pop:
             output_clocks.append(clock)
-        if pop and taken:
-            pacing = False
-        taken = pop
+        holds = holds[1:] + [skid > 0 and not out_ready]
+        readies = readies[1:] + [out_ready]
         skid -= pop
         if pipe_en:
             skid += stages[-1]
@@ -377,7 +377,7 @@ def base_side(held_pixels, offers, ready, paced):
         if offered and base_skid < SKID_ENTRIES:
             base_skid += 1
             offered = False
-    return BaseSide(held_clocks, missed_slots, output_clocks, pacing)
+    return BaseSide(held_clocks, missed_slots, output_clocks)
 
 
 @dataclasses.dataclass

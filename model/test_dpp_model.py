@@ -650,38 +650,33 @@ class PacingTest(unittest.TestCase):
         offers = [clock % 4 == 2 for clock in range(self.CLOCKS)]
         return offers, ready
 
-    def test_late_start_without_pacing_holds_the_pipe_half_the_time(self):
+    def test_late_start_paced_holds_the_pipe_no_more(self):
+        # two pixels came into the base skid while the start waited
         offers, ready = self.panel()
-        result = model.base_side(2, offers, ready, paced=False)
-        self.assertGreater(result.held_clocks, 0.45 * self.CLOCKS)
-        self.assertEqual(result.missed_slots, 0)
-
-    def test_paced_late_start_leaves_the_pipe_running(self):
-        offers, ready = self.panel()
-        result = model.base_side(2, offers, ready, paced=True)
-        self.assertLessEqual(result.held_clocks, 4)
-        self.assertEqual(result.missed_slots, 0)
-        self.assertTrue(result.paced_at_end)
-        self.assertEqual(len(result.output_clocks), len(model.base_side(2, offers, ready, False).output_clocks))
+        free = model.base_side(2, offers, ready, paced=False)
+        paced = model.base_side(2, offers, ready, paced=True)
+        self.assertLessEqual(paced.held_clocks, free.held_clocks)
+        self.assertEqual(paced.missed_slots, 0)
+        self.assertEqual(len(paced.output_clocks), len(free.output_clocks))
 
     def test_base_ahead_without_pacing_holds_the_pipe_three_clocks_in_four(self):
-        # a start on time, with a base source that always has its next pixel
+        # a base source that always has its next pixel
         ready = self.panel()[1]
         offers = [True] * self.CLOCKS
         free = model.base_side(0, offers, ready, paced=False)
         paced = model.base_side(0, offers, ready, paced=True)
         self.assertGreater(free.held_clocks, 0.7 * self.CLOCKS)
-        self.assertLessEqual(paced.held_clocks, 4)
+        self.assertLess(paced.held_clocks, 0.4 * self.CLOCKS)
         self.assertEqual(paced.missed_slots, 0)
         self.assertEqual(len(paced.output_clocks), len(free.output_clocks))
 
-    def test_pacing_ends_when_the_output_takes_twice_in_a_row(self):
-        ready = [True] * self.CLOCKS
+    def test_output_that_holds_nothing_is_not_paced(self):
+        # ready on every clock, and ready only from clock 4 on with nothing to hold before
         offers = [True] * self.CLOCKS
-        paced = model.base_side(2, offers, ready, paced=True)
-        free = model.base_side(2, offers, ready, paced=False)
-        self.assertFalse(paced.paced_at_end)
-        self.assertLessEqual(len(free.output_clocks) - len(paced.output_clocks), 3)
+        for ready in ([True] * self.CLOCKS, [clock >= 4 for clock in range(self.CLOCKS)]):
+            paced = model.base_side(0, offers, ready, paced=True)
+            free = model.base_side(0, offers, ready, paced=False)
+            self.assertEqual(paced.output_clocks, free.output_clocks)
 
 
 class CaseFileTest(unittest.TestCase):

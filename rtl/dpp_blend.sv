@@ -4,7 +4,7 @@
 // The layer's own end-of-line and end-of-frame marks end the window, and what the base frame cuts
 // off is dropped up to those marks, so an overhanging window never shifts later lines. A layer frame that
 // has not ended at the next base sof is hidden, and the sequencer is told so that it abandons the frame.
-// From each frame start the blend paces its base pixels to the output.
+// While the output holds pixels, the blend paces its base pixels to the output.
 module dpp_blend #(
   parameter int PRODUCT_STAGES = 3
 ) (
@@ -486,17 +486,17 @@ module dpp_blend #(
   end
 
   // Pacing. A base stream that is ahead of an output at the panel's pace would otherwise keep the output
-  // skid full, and the full skid holds the whole pipe, layer included, for three clocks in four. So from
-  // each frame start a pixel enters the stages only while no more pixels are on their way out than the
-  // output took in the last clocks (one at least), as many clocks as a base pixel takes from the base skid
-  // to the output. An output that takes on two edges in a row is not paced, until the next frame start.
+  // skid full, and the full skid holds the whole pipe, layer included, for three clocks in four. So while
+  // the output has held a pixel in the last clocks, as many clocks as a base pixel takes from the base skid
+  // to the output, a pixel enters the stages only while no more pixels are on their way out than the
+  // output took in those clocks (one at least). An output that holds nothing is never paced, so a pixel
+  // never waits for an output that is empty or takes every pixel at once.
   localparam int PACE_WINDOW = PRODUCT_STAGES + 2;
   localparam int COUNT_WIDTH = $clog2(PACE_WINDOW + 1);
   localparam int WAY_WIDTH = $clog2(PRODUCT_STAGES + 4);
 
-  logic                   pacing;
-  logic                   out_taken;
   logic [PACE_WINDOW-1:0] ready_history;
+  logic [PACE_WINDOW-1:0] hold_history;
   logic [COUNT_WIDTH-1:0] ready_count;
   logic [WAY_WIDTH-1:0]   on_the_way;
 
@@ -507,22 +507,16 @@ module dpp_blend #(
     end
   end
 
-  assign pace_ok = !pacing || on_the_way <= WAY_WIDTH'(1) || on_the_way <= WAY_WIDTH'(ready_count);
+  assign pace_ok = hold_history == '0 || on_the_way <= WAY_WIDTH'(1) || on_the_way <= WAY_WIDTH'(ready_count);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      pacing <= 1'b0;
-      out_taken <= 1'b0;
       ready_history <= '0;
+      hold_history <= '0;
       on_the_way <= '0;
     end else begin
-      if (queue_pop) begin
-        pacing <= 1'b1;
-      end else if (out_taken && out_valid && out_ready) begin
-        pacing <= 1'b0;
-      end
-      out_taken <= out_valid && out_ready;
       ready_history <= {ready_history[PACE_WINDOW-2:0], out_ready};
+      hold_history <= {hold_history[PACE_WINDOW-2:0], out_valid && !out_ready};
       on_the_way <= on_the_way + WAY_WIDTH'(base_pop) - WAY_WIDTH'(out_valid && out_ready);
     end
   end

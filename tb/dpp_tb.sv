@@ -270,6 +270,9 @@ module dpp_tb;
 
   // output ready forced low, and the offers and readies seen on the first edge after a reset
   bit            out_paused = 1'b0;
+  bit            out_double = 1'b0;
+  longint        early_take_end = -1;
+  int            early_slots = 0;
   bit            reset_first_tile_offer = 1'b0;
   bit            reset_first_base_offer = 1'b0;
   bit            reset_first_out_ready = 1'b0;
@@ -436,6 +439,9 @@ module dpp_tb;
           late_first_miss_pixel = out_expected[0];
         end
         late_missed_slots++;
+      end else if (pace_active && count_misses && cycle <= early_take_end) begin
+        // the pixel for this slot left early, on the extra edge
+        early_slots++;
       end else if (pace_active && count_misses) begin
         if (missed_slots == 0) begin
           first_miss = cycle;
@@ -690,8 +696,14 @@ module dpp_tb;
     case (out_mode)
       OUT_RANDOM:
         ready = !out_random.chance(out_stall_numerator, out_stall_denominator);
-      OUT_PANEL:
+      OUT_PANEL: begin
         ready = (cycle % 4) == 3;
+        if (out_double && (cycle % 4) == 0) begin
+          ready = 1'b1;
+          out_double = 1'b0;
+          early_take_end = cycle + 8;
+        end
+      end
       OUT_BURSTS: begin
         if (out_low_left > 0) begin
           out_low_left--;
@@ -1120,6 +1132,7 @@ module dpp_tb;
     write_behind_first.delete();
     write_behind_first_refused.delete();
     out_paused = 1'b0;
+    out_double = 1'b0;
     start_offered = 0;
     start_waiting = 1'b0;
     registers.clear();
@@ -1366,7 +1379,9 @@ module dpp_tb;
     panel_ahead();
   endtask
 
-  // The base latency with nothing to hold a pixel: the output always ready and the layer disabled
+  // The base latency with nothing to hold a pixel: the layer disabled and the output always ready, but
+  // for frame 1, before which out_ready stays low until four clocks after its sof is accepted. The output
+  // holds no pixel then, so no pixel may wait.
   task automatic panel_full_rate();
     begin_run();
     setup_layer(0, 0, BAND_MAX, 8, BAND_MAX, 8, 'h4000, 0, 'h4000, 0, 0, 0, 255);
@@ -1376,6 +1391,14 @@ module dpp_tb;
     check_latency = 1'b1;
     for (int number = 0; number < 2; number++)
       base_frame(BAND_MAX, 4, 0, 0, blanking(BAND_MAX));
+    while (out_received < 4 * BAND_MAX)
+      @(negedge clk);
+    out_paused = 1'b1;
+    while (base_sof_count < 2)
+      @(negedge clk);
+    repeat (4)
+      @(negedge clk);
+    out_paused = 1'b0;
     finish_run();
     if (latency_samples != out_received)
       fail($sformatf("base latency measured for %0d of %0d output pixels", latency_samples, out_received));
@@ -1385,6 +1408,8 @@ module dpp_tb;
   task automatic begin_panel_part();
     begin_run();
     missed_slots = 0;
+    early_slots = 0;
+    early_take_end = -1;
     out_mode = OUT_PANEL;
     write_coefficients(0, COEF_RANDOM);
     write_coefficients(1, COEF_RANDOM);
@@ -1395,8 +1420,8 @@ module dpp_tb;
 
   task automatic finish_panel_part(string name);
     finish_run();
-    $display("panel %s: %0d panel slots missed%s", name, missed_slots,
-             missed_slots > 0 ? $sformatf(", the first at cycle %0d", first_miss) : "");
+    $display("panel %s: %0d panel slots missed%s, %0d empty in the two slots after an early take", name,
+             missed_slots, missed_slots > 0 ? $sformatf(", the first at cycle %0d", first_miss) : "", early_slots);
     if (missed_slots > 0)
       fail($sformatf("part %s: %0d panel slots missed, the first at cycle %0d waiting for frame %0d line %0d column %0d",
                      name, missed_slots, first_miss, first_miss_pixel.frame, first_miss_pixel.line,
@@ -1419,9 +1444,10 @@ module dpp_tb;
   endtask
 
   // A base source that always has its next pixel, with a blanking long enough that no frame start
-  // after the first is held. Frame 0 is a small one, frame 1 is at 1:1 and stops the output for 100
-  // clocks in its third line, frame 2 is at 1:1 across and 2:1 down with its window overhanging the
-  // right edge, and frame 3 is at 2:1 on both axes over base lines of the layer's width.
+  // after the first is held. Frame 0 is a small one, frame 1 is at 1:1, takes on two edges in a row once
+  // in its second line and stops the output for 100 clocks in its third, frame 2 is at 1:1 across and 2:1
+  // down with its window overhanging the right edge, and frame 3 is at 2:1 on both axes over base lines
+  // of the layer's width.
   task automatic panel_ahead();
     int in_block;
     begin_panel_part();
@@ -1438,6 +1464,9 @@ module dpp_tb;
     tile_frame(IMAGE_PREMULTIPLIED);
     base_frame(BAND_MAX / 2, 8, 0, 0, 4000);
 
+    while (out_received < 64 + BAND_MAX + 100)
+      @(negedge clk);
+    out_double = 1'b1;
     while (out_received < 64 + 2 * BAND_MAX + BAND_MAX / 2)
       @(negedge clk);
     out_paused = 1'b1;
@@ -3057,7 +3086,7 @@ module dpp_tb;
     // dpp keeps release 2.2's runs, so this part runs on dpp1088 alone
     if (BAND_MAX > 720) begin
       next_part();
-      hidden_pacing_end();
+      hidden_pacing();
     end
   endtask
 
@@ -3074,18 +3103,17 @@ module dpp_tb;
     held = base_accepted - out_received;
   endtask
 
-  // Pacing ends when the output takes pixels on two edges in a row, and starts again at the next frame
-  // start. The block is watched at panel pace three times: in the held base frame 2, in the same frame
-  // after a stretch at full rate, and in frame 3, which is not held. Paced, the block sends a pixel on its
-  // way only while no more are on their way than the output took in the last five clocks, so at panel pace
-  // the rest waits in the base skid. Unpaced, it fills its stages and the output skid. So the second count
-  // must exceed the first, and the third must equal the first. The layers of frames 2 and 3 cover their
-  // first lines alone.
-  task automatic hidden_pacing_end();
+  // Pacing follows the output. The block is watched at panel pace three times: in the held base frame 2,
+  // in the same frame after a stretch at full rate, and in frame 3, which is not held. Each time the output
+  // holds pixels, so the block sends a pixel on its way only while no more are on their way than the output
+  // took in the last five clocks, and the rest waits in the base skid. So the block holds at most four base
+  // pixels, two in the base skid and two on their way, and unpaced it would fill its stages and the output
+  // skid as well. The layers of frames 2 and 3 cover their first lines alone.
+  task automatic hidden_pacing();
     int paced;
     int after;
     int normal;
-    begin_hidden_part("pacing_end");
+    begin_hidden_part("pacing");
     base_paced = 1'b0;
     check_latency = 1'b0;
     check_pace = 1'b0;
@@ -3111,13 +3139,13 @@ module dpp_tb;
     count_at_panel_pace(normal);
     finish_run();
 
-    $display("hidden pacing_end: base pixels inside the block at panel pace: %0d paced, %0d after two takes in a row, %0d in the next frame, which was not held",
+    $display("hidden pacing: base pixels inside the block at panel pace: %0d in a held frame, %0d after a stretch at full rate, %0d in the next frame, which was not held",
              paced, after, normal);
     if (hidden_starts != 1 || !late_waits.exists(2))
-      fail("part pacing_end: base frame 2 did not start after a hidden layer frame");
-    if (after <= paced || normal != paced)
-      fail($sformatf("part pacing_end: %0d base pixels inside after two takes in a row, %0d paced, and %0d in the next frame",
-                     after, paced, normal));
+      fail("part pacing: base frame 2 did not start after a hidden layer frame");
+    if (paced > 4 || after > 4 || normal > 4)
+      fail($sformatf("part pacing: %0d, %0d and %0d base pixels inside the block at panel pace, limit 4",
+                     paced, after, normal));
   endtask
 
   // Clears the bench between the parts of one run; the next part's begin_run resets the block again.
