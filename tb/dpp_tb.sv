@@ -1380,8 +1380,8 @@ module dpp_tb;
   endtask
 
   // The base latency with nothing to hold a pixel: the layer disabled and the output always ready, but
-  // for frame 1, before which out_ready stays low until four clocks after its sof is accepted. The output
-  // holds no pixel then, so no pixel may wait.
+  // for frame 1, before which out_ready stays low until three clocks after its sof is accepted, before the
+  // sof reaches the output. The output holds no pixel then, so no pixel may wait.
   task automatic panel_full_rate();
     begin_run();
     setup_layer(0, 0, BAND_MAX, 8, BAND_MAX, 8, 'h4000, 0, 'h4000, 0, 0, 0, 255);
@@ -1396,7 +1396,7 @@ module dpp_tb;
     out_paused = 1'b1;
     while (base_sof_count < 2)
       @(negedge clk);
-    repeat (4)
+    repeat (3)
       @(negedge clk);
     out_paused = 1'b0;
     finish_run();
