@@ -600,7 +600,9 @@ After the first full pass of ``dpp1088``, the reset was changed to be asserted o
      - This review
 
 After ``dpp1088`` was signed off, a frame that starts on time was found to miss panel slots while the base
-stream is ahead of the output, recorded as DR-79.
+stream is ahead of the output, recorded as DR-79. The first fix paced every frame from its start, and a
+probe of that rule with other output patterns found DR-80 and DR-81 before it was laid out; DR-82 came from
+the same probe and is not a fault of the pacing.
 
 .. list-table::
    :header-rows: 1
@@ -614,5 +616,20 @@ stream is ahead of the output, recorded as DR-79.
    * - DR-79
      - Only a held frame start armed pacing, and the next start that was not held ended it. With the output at the panel's pace and the base stream ahead of it, the base pixels then filled the output skid, which held the whole pipe three clocks in four, and at 1:1 the layer fell behind at each line start. A 720 x 8 frame at 1:1 after a held 2:1 frame, fed by a source that keeps the panel's pace and so offers its backlog back to back, missed 6 slots, one a line from its third line. With a source that always has its next pixel, four frames, one of them at 2:1 on both axes, missed 21 on release 2.2's RTL
      - high
-     - Pacing starts at every ``base_sof`` and still ends when the output takes on two edges in a row (:doc:`spec`, Layer and blend). Releases 1.2 and 2.2 keep the earlier rule, and the integration notes give the case and what the mixer can do about it
-     - Bench run ``test=panel``, parts ``backlog`` and ``ahead`` (no missed panel slot, with the output stopped for 100 clocks in a 1:1 frame, and a frame at 2:1 on both axes) and ``full_rate`` (base latency with the output always ready); part ``pacing_end`` of ``test=hidden``; ``make equiv-release``, whose proof needs the change made in release 2.2's copy
+     - The base stream is paced in every frame while the output holds pixels (:doc:`spec`, Layer and blend). Releases 1.2 and 2.2 keep the earlier rule, and the integration notes give the case and what the mixer can do about it
+     - Bench run ``test=panel``, parts ``backlog`` and ``ahead`` (no missed panel slot, with the output stopped for 100 clocks in a 1:1 frame, and a frame at 2:1 on both axes); part ``pacing`` of ``test=hidden``; ``make equiv-release``, whose proof needs the change made in release 2.2's copy
+   * - DR-80
+     - With pacing armed at the frame start and the histories counting only ``out_ready``, an output that was empty with ``out_ready`` low counted as one that took nothing. With the layer disabled and ``out_ready`` rising four clocks after a ``base_sof``, a pixel waited in the base skid with no pixel at the output: base latency 9 cycles, against the limit of six without back-pressure
+     - high
+     - Pacing acts only while the output has held a pixel in the last five clocks
+     - Bench run ``test=panel``, part ``full_rate`` (``out_ready`` low until three clocks after frame 1's ``base_sof``, worst latency 5)
+   * - DR-81
+     - Pacing ended for the rest of the frame once the output took on two edges in a row. At the panel's pace with one such pair in a 1:1 frame and the base stream ahead, the frame then missed one slot a line, 5 in all
+     - medium
+     - The end is gone. Pacing follows the output's holds, so it stays off for an output that takes every pixel and comes back as soon as the output holds one. The slot right after the early take can find the output empty, since its pixel left early
+     - Bench run ``test=panel``, part ``ahead`` (one pair of takes in its 1:1 frame, 0 slots missed apart from that one)
+   * - DR-82
+     - A base line shorter than its window row's layer line drops the rest of the layer line at one pixel a clock. A 1:1 layer 720 pixels wide over base lines of 720, 5, 720, 719 and 1 pixels missed 462 panel slots, the first in the line after a short one
+     - medium
+     - None. The drop rate is the pipe's, and a panel's base lines are all as wide as the panel half. The interface states that short base lines in a window row cost output time
+     - None in the bench

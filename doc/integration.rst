@@ -352,13 +352,13 @@ those of its signed-off layout (``runs/release-3.0-clock-trim.rst``). The views 
   SRAM clock pins, within the 80 ps target.
 - The base latency is five cycles, as in release 2.2, and the sustained source rate at 2:1 is at least one
   pixel a clock with 1,088-pixel band lines.
-- Every base frame is paced from its ``base_sof``, not only one whose start the macro held, so at the
-  panel's pace no slot is missed while the base stream runs ahead of the output, whether after a held start
-  or because the mixer always has its next pixel (bench run ``test=panel``, parts ``backlog`` and
-  ``ahead``). A pixel can then wait a clock while the output holds the one ahead of it, and is still taken
-  in its slot, so the panel run reads a worst latency of six cycles against five with the output always
-  ready. While the output is stopped in a paced frame the macro takes fewer base pixels before
-  ``base_ready`` falls (five in that run, where release 2.2's RTL took eight).
+- The base stream is paced while the output holds pixels, in every frame and not only in one whose start
+  the macro held, so at the panel's pace no slot is missed while the base stream runs ahead of the output,
+  whether after a held start or because the mixer always has its next pixel (bench run ``test=panel``,
+  parts ``backlog`` and ``ahead``). A pixel can then wait a clock while the output holds the one ahead of
+  it, and is still taken in its slot, so the panel run reads a worst latency of six cycles, against five
+  with an output that holds nothing. While the output is stopped in a paced frame the macro takes fewer
+  base pixels before ``base_ready`` falls (five in that run, where release 2.2's RTL took eight).
 
 Behaviour at the ports
 ----------------------
@@ -406,8 +406,8 @@ neighbouring units must respect.
   such a backlog, and with a mixer that always had its next pixel the four frames of part ``ahead``, one of
   them at 2:1 on both axes, missed 21 slots. A mixer that offers each base pixel no sooner than one panel
   slot after the previous one was taken keeps these parts from missing slots, since its pixels never run
-  ahead: the same held 2:1 frame and 1:1 frame then missed none on either release. ``dpp1088`` paces every
-  frame and misses none (dpp1088, above).
+  ahead: the same held 2:1 frame and 1:1 frame then missed none on either release. ``dpp1088`` paces the
+  base stream in every frame and misses none (dpp1088, above).
 - The tile stream runs at about a quarter of its peak rate on average and fills a band in bursts of eight
   beats in nine clocks. The fetch unit must deliver the layer's tiles in rotated order, one frame after
   another, with no gap in the frame sequence.

@@ -380,20 +380,28 @@ its window comes back into the base frame. For example, a 32 x 16 layer at (50,2
 48-pixel lines sets both flags, while the same layer at (30,14) over 48 x 24 base frames is cut at its
 right and bottom edges and sets ``clipped`` only.
 
-``dpp1088`` paces every base frame from its ``base_sof``. A base pixel goes on towards the output only while
-no more pixels are between it and the output port than the output took in the last five clocks (one for
-each cycle of the base latency), and one at least. Pacing ends when the output takes pixels on two
-consecutive edges, and starts again at the next ``base_sof``. A pixel held by pacing waits only while the
-output holds pixels, which counts as back-pressure. At the panel's pace (``out_ready`` high on one edge in
-four) a base stream that runs ahead of the output then waits in the base skid instead of the output skid,
-so the pipe keeps running and the output misses no slot. A pixel there can wait a clock while the output
-holds the pixel ahead of it, and is still taken in its slot.
+``dpp1088`` paces the base stream while the output holds pixels. When the output has held a pixel
+(``out_valid`` high, ``out_ready`` low) on any of the last five edges (one for each cycle of the base
+latency), a base pixel goes on towards the output only while no more pixels are between it and the output
+port than the output was ready on in those edges, and one at least. An output that holds nothing, whether
+it takes every pixel at once or is empty with ``out_ready`` low, is never paced. A pixel held by pacing
+therefore waits only while the output holds pixels, which counts as back-pressure. At the panel's pace
+(``out_ready`` high on one edge in four) a base stream that runs ahead of the output then waits in the base
+skid instead of the output skid, so the pipe keeps running and the output misses no slot. A pixel there can
+wait a clock while the output holds the pixel ahead of it, and is still taken in its slot.
 
-Releases 2.1 and 2.2, like release 1.2, pace a base frame in the same way only when its ``base_sof`` is held
-by the block (not offered at the output at the block's base latency after its acceptance with no
-back-pressure, as after a hidden or late layer frame), and end pacing also at the next ``base_sof`` that is
-not held. A frame that starts on time while the base stream is ahead of an output at the panel's pace then
-fills the output skid, and can miss panel slots (:doc:`integration`, Behaviour at the ports).
+A base line that ends inside a window row drops the rest of its layer line at one pixel a clock, and the
+covered pixels of the next line wait for that drop. At the panel's pace a base line much shorter than the
+layer line therefore costs output slots in the line after it: a 1:1 layer 720 pixels wide over base lines
+of 720, 5, 720, 719 and 1 pixels missed 462. Base lines of the panel half's width under a window that
+overhangs their right edge by 53 pixels missed none.
+
+Releases 2.1 and 2.2, like release 1.2, pace only a base frame whose ``base_sof`` is held by the block (not
+offered at the output at the block's base latency after its acceptance with no back-pressure, as after a
+hidden or late layer frame), with the same limit but whether or not the output holds pixels, and end
+pacing when the output takes pixels on two consecutive edges or at the next ``base_sof`` that is not held.
+A frame that starts on time while the base stream is ahead of an output at the panel's pace then fills the
+output skid, and can miss panel slots (:doc:`integration`, Behaviour at the ports).
 
 The output carries every base pixel exactly once, in order.
 

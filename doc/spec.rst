@@ -199,26 +199,30 @@ layer before other frames, and the pixels that came into the base skid during th
 output. A source that keeps the panel's pace is then behind its own pace and offers its backlog back to
 back, in that frame and the ones after it. A mixer may also simply always have its next pixel ready.
 
-So the blend paces the base stream from every ``base_sof``. It lets a base pixel into its stages only while
-no more pixels are on their way out (in the stages and the output skid) than the output took in as many of
-the last clocks as the base path is deep (five, and four in release 1.2), and one at least. The count is a
+So the blend paces the base stream while the output holds pixels. When the output has held a pixel
+(``out_valid`` high, ``out_ready`` low) in any of as many of the last clocks as the base path is deep
+(five), the blend lets a base pixel into its stages only while no more pixels are on their way out (in the
+stages and the output skid) than the output was ready on in those clocks, and one at least. The count is a
 register of its own, one up for each pixel that enters and one down for each that leaves, so ``pipe_en`` is
-not in its logic. At the panel's pace the output takes one pixel in four clocks, and at most two pixels are
-then on their way. The backlog stays in the base skid, where it holds nothing but the base port, and the
-output skid is full only while a pixel waits there behind the one ahead of it, so the pipe runs most of the
-time and the layer side keeps up. An output that takes pixels on two edges in a row is not paced like a
-panel, and pacing ends there until the next ``base_sof``. Pacing holds a pixel only while the output has
-taken fewer pixels than are on their way, so with the output ready on every clock it holds nothing and the
-base latency stands. At the panel's pace a pixel can wait a clock in the base skid while the output holds
-the pixel ahead of it, which the interface counts as back-pressure, and it is still taken in its slot. When
-the output stops in a paced frame, the stages are nearly empty by the time the output skid fills, so the
-block takes fewer base pixels before ``base_ready`` falls than in an unpaced frame (five in the bench's
-panel run, where release 2.2's RTL, which does not pace that frame, took eight). Pacing does not change
-the frame start rule above.
+not in its logic, and both histories are registers of ``out_ready`` and ``out_valid``. At the panel's pace
+the output takes one pixel in four clocks, and at most two pixels are then on their way. The backlog stays
+in the base skid, where it holds nothing but the base port, and the output skid is full only while a pixel
+waits there behind the one ahead of it, so the pipe runs most of the time and the layer side keeps up.
 
-Releases 1.1 to 2.2 pace only a frame whose ``base_sof`` was held, and end pacing at the next frame start
-that is not held, so they miss panel slots when a frame that starts on time finds the base stream ahead
-(:doc:`integration`, Behaviour at the ports).
+An output that holds nothing is never paced, whether it takes every pixel at once or is empty with
+``out_ready`` low, so without back-pressure the base latency stands. At the panel's pace a pixel can wait a
+clock in the base skid while the output holds the pixel ahead of it, which the interface counts as
+back-pressure, and it is still taken in its slot. An output that takes on two edges in a row once takes
+the next pixel early, so the slot after it can find the output empty, and pacing goes on as before. When
+the output stops in a paced frame, the stages are nearly empty by the time the output skid fills, so the
+block takes fewer base pixels before ``base_ready`` falls than unpaced (five in the bench's panel run,
+where release 2.2's RTL, which does not pace that frame, took eight). Pacing does not change the frame
+start rule above.
+
+Releases 1.1 to 2.2 pace only a frame whose ``base_sof`` was held, from that ``base_sof`` until the output
+takes on two edges in a row or the next frame starts on time, whether or not the output holds pixels.
+They miss panel slots when a frame that starts on time finds the base stream ahead (:doc:`integration`,
+Behaviour at the ports).
 
 Announcing a frame to the blend only once the layer FIFO was full, or held the frame's end mark, would give
 the layer the head start that the blanking gives it, but not the pipe's clocks after the start. With it,
@@ -1071,8 +1075,8 @@ Changes against release 2.2
      - At most 80 mW
    * - Pacing of the base stream
      - After a held frame start, until a frame starts on time or the output takes on two edges in a row
-     - From every frame start, until the output takes on two edges in a row (Layer and blend), as in the
-       main line's ``dpp``
+     - While the output has held a pixel in the last five clocks (Layer and blend), as in the main line's
+       ``dpp``
    * - Outline
      - Die 191.48 x 305.10 um
      - 56% utilization, aspect between 1.6:1 and 1.7:1, set at RTL freeze (Floorplan of dpp1088)
@@ -1081,8 +1085,8 @@ The 3.5 and 2 mW estimates are the requirements' figures for 1.152 GHz. The two 
 there, so we take 3.0 mW for the 64x256 and 1.0 mW for the 128x64, because the word width sets most of a
 macro's access energy.
 
-Unchanged are the function of release 2.2 with ``STATUS[4]``, but for the pacing of the base stream from
-every frame start (Layer and blend), the registers but for the band width, the
+Unchanged are the function of release 2.2 with ``STATUS[4]``, but for the pacing of the base stream
+(Layer and blend), the registers but for the band width, the
 ports with their edges and their order along each edge, ``HTAPS`` 6, and the pipeline as cut for 0.723 ns,
 so the base latency is 5 cycles. So are the uncertainty (26 ps setup, 8 ps hold), skew within 80 ps,
 ``shift`` at 200 MHz with eight chains, signals on M1 to M7, 2% static IR drop on each rail, SLVT at most
@@ -1514,7 +1518,7 @@ patches of release 2.2 are part of ``rtl/``, ``model/`` and ``tb/``, with ``BAND
 ``BAND_MAX`` 720 is then release 2.2's RTL but for two changes that both designs of the main line share.
 The reset is asserted on clock edges (Reset and scan): the handshake outputs fall on ``E3`` instead of as
 ``rst_n`` falls, and the block leaves reset on ``R3`` instead of the second edge. The base stream is paced
-from every frame start, where release 2.2 paces only after a held one (Layer and blend). The equivalence
+while the output holds pixels, where release 2.2 paces only a frame whose start it held (Layer and blend). The equivalence
 checker proves it equal to release 2.2's patched RTL with both changes made in release 2.2's copy
 (``tests/cases/equiv_release/reset_on_clock_edges.patch`` and ``tests/cases/release_pacing/release_2.2.patch``),
 and fails without either. ``make compare-release`` must show equal outputs of the twelve bench runs on both,

@@ -64,15 +64,19 @@ and are estimates.
 ## The main line's dpp and release 2.2
 
 The main line carries release 2.2's function in its own RTL, bench and model. `dpp` at `BAND_MAX` 720 is
-release 2.2's RTL but for the reset, which the main line asserts on clock edges (`4589c65`): its handshake
-outputs fall on `E3` instead of as `rst_n` falls, and it leaves reset on `R3` instead of the second edge.
-`make equiv-release` proves the main line's synthesized `dpp` equal to release 2.2's RTL (release 2.1's RTL
-at `16e0568` with that commit's `eco/rtl.patch`) with that reset change made in release 2.2's copy
-(`tests/cases/equiv_release/reset_on_clock_edges.patch`); it fails without that patch, and with `out_eol`
-inverted in release 2.2's copy. `make compare-release` runs the bench's twelve runs on both, release 2.2's
-with `+async_reset` so that the bench expects its reset, and compares every output pixel and status word,
-`STATUS[4]` included, a run that resets in mid-traffic as far as both got: 12 of 12 equal, and 0 of 12 with
-`out_eol` inverted in the main line's copy. Release 2.2 and earlier stay as built, and the integration
+release 2.2's RTL but for two changes. The main line asserts the reset on clock edges (`4589c65`): its
+handshake outputs fall on `E3` instead of as `rst_n` falls, and it leaves reset on `R3` instead of the
+second edge. It also paces the base stream in every frame while the output holds pixels (`23422c4`),
+where release 2.2 paces only a frame whose start it held, so that a base stream ahead of an output at the
+panel's pace no longer makes a frame miss panel slots (`doc/spec.rst`, Layer and blend). `make equiv-release` proves the main
+line's synthesized `dpp` equal to release 2.2's RTL (release 2.1's RTL at `16e0568` with that commit's
+`eco/rtl.patch`) with both changes made in release 2.2's copy
+(`tests/cases/equiv_release/reset_on_clock_edges.patch`, `tests/cases/release_pacing/release_2.2.patch`);
+it fails without the reset patch, without the pacing patch (not equivalent at `23422c4`), and
+with `out_eol` inverted in release 2.2's copy. `make compare-release` runs the bench's twelve runs on both,
+release 2.2's with `+async_reset` so that the bench expects its reset and with the pacing patch, and
+compares every output pixel and status word, `STATUS[4]` included, a run that resets in mid-traffic as far
+as both got: 12 of 12 equal at `23422c4`, and 0 of 12 with `out_eol` inverted in the main line's copy. Release 2.2 and earlier stay as built, and the integration
 notes say what a chip using them must do about their reset (assert `rst_n` in step with `clk`, or hold the
 units beside the pipe in reset with it). `make release-2.2` rebuilds
 release 2.2's layout from its commit in `build/r22`; its final DEF is byte for byte the record's (md5
