@@ -334,7 +334,7 @@ dpp1088
 
 ``dpp1088`` is the same pipe for halves of up to 1,088 pixels, hardened as a macro of its own with sixteen
 SRAM macros. Release 3.0, which builds it, is in progress. Its RTL is frozen, and the figures below are
-those of its signed-off layout (``runs/release-3.0-clock-trim.rst``). The views of that layout are built by
+those of its signed-off layout (``runs/release-3.0-pacing.rst``). The views of that layout are built by
 ``make handoff`` in ``build/dpp1088/handoff``, but none is committed before the release.
 
 - Ports, their edges and their order along each edge are those of ``dpp``. The die is
@@ -347,8 +347,8 @@ those of its signed-off layout (``runs/release-3.0-clock-trim.rst``). The views 
 - The power target is at most 80 mW on the workload at 1.152 GHz. It includes a fixed estimate of 43.0 mW
   for the SRAMs (3.5 mW for each 256x256, 3.0 mW for each 64x256, 2.0 mW for each 256x128 and 1.0 mW for
   each 128x64), which is also the basis of the static drop, held to 2% of the supply on each rail.
-  The layout gives 74.46 mW on the workload (50.07 of it in the SRAMs) and a static drop of 1.40%,
-  both estimates, since the SRAM views are typical only. Its clock skew is 76.2 ps at SS over the flops and
+  The layout gives 74.34 mW on the workload (50.07 of it in the SRAMs) and a static drop of 1.17%,
+  both estimates, since the SRAM views are typical only. Its clock skew is 73.0 ps at SS over the flops and
   SRAM clock pins, within the 80 ps target.
 - The base latency is five cycles, as in release 2.2, and the sustained source rate at 2:1 is at least one
   pixel a clock with 1,088-pixel band lines.

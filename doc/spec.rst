@@ -495,8 +495,9 @@ The tree is balanced on placement parasitics, and routing moves each gated subtr
 30 ps from that estimate. So the ECO stage trims the tree once more on the sign-off extraction, before its
 repair rounds. Starting from the earliest and the latest sink, each clock cell above one of them but not the
 other is tried at the next slower or faster Vt of the same footprint, and the swap that lowers the skew at
-SS most is kept, as long as the skew at FF stays within 76 ps. No wire or pin moves. In dpp1088 four LVT
-buffers above the latest registers became SLVT, and the skew fell from 85.1 to 76.2 ps at SS.
+SS most is kept, as long as the skew at FF stays within 76 ps. No wire or pin moves. In the final layout of
+dpp1088 two LVT buffers above the latest registers became SLVT and one RVT, and the skew fell from 87.6 to
+73.0 ps at SS.
 
 A macro clock gate is an ``ICGx4`` or larger (``ICGx4``, ``ICGx5`` and the ``DC`` sizes up to ``ICGx8DC``,
 LVT after trimming). An ``ICGx1`` driving the 25 fF clock pin would give 179 ps of delay and a 357 ps

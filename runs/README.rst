@@ -629,3 +629,23 @@ Records of the runs are the ``.rst`` files beside this one.
      - 0
      - SIGNOFF PASS dpp1088, 29 checks, record written; every project check passed, ``make skew`` 76.2 ps at SS and 72.0 at FF; 74.46 mW; 56.06%; 65,618 cells
      - :doc:`release-3.0-clock-trim`
+   * - e6937f4
+     - 6
+     - dpp1088 laid out again with pacing from every frame start, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+     - +41.2 (sign-off)
+     - 0
+     - +8.0 (FF), +23.3 (SS)
+     - 
+     - 0
+     - SIGNOFF PASS dpp1088, 29 checks; ``make skew`` 67.3 ps at SS and 50.0 at FF; 74.39 mW; 56.08%; 65,745 cells. Superseded before landing, when a probe found two faults in the rule (DR-80, DR-81)
+     - :doc:`release-3.0-pacing`
+   * - d23c1bd
+     - 6
+     - dpp1088 laid out again with pacing while the output holds pixels, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+     - +37.2 (sign-off)
+     - 0
+     - +8.1 (FF), +19.4 (SS)
+     - 46 edges after the tree and after repair
+     - 0
+     - SIGNOFF PASS dpp1088, 29 checks, record written; every project check passed, ``make skew`` 73.0 ps at SS and 52.9 at FF; 74.34 mW; 55.99%; 64,660 cells
+     - :doc:`release-3.0-pacing`

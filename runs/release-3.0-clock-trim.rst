@@ -75,3 +75,6 @@ Every project check passed: gated reset, the four-state check, scan shift throug
 timing and the hand-off check. The stages before the ECO are those of ``410feb7``, so global route still
 leaves 38 gcell edges one track over after the tree, and detailed routing ended with 0 violations. The
 figures that pass through the SRAM macros are estimates, because their views are typical only.
+
+The layout of this record was replaced when the pacing of the base stream changed the RTL
+(:doc:`release-3.0-pacing`), and the trim ran again on the new layout.

@@ -83,17 +83,17 @@ dpp-2.2,setup_slack_ns,0.019654
 dpp-2.2,synth_cells,53397
 dpp-2.2,timed_endpoints,74269
 dpp-2.2,wire_length_um,762809
-dpp1088,bench_source_pixels_per_clock,1.8516
-dpp1088,cell_area_um2,11442.3
+dpp1088,bench_source_pixels_per_clock,1.851
+dpp1088,cell_area_um2,11389.7
 dpp1088,core_area_um2,75815.9
 dpp1088,die_area_um2,77043
 dpp1088,excepted_endpoints,4
 dpp1088,exceptions,6
-dpp1088,hold_slack_ns,0.007946
+dpp1088,hold_slack_ns,0.008092
 dpp1088,max_delays_ns,5.868
 dpp1088,period_ns,0.868
-dpp1088,power_mw,74.4647
-dpp1088,setup_slack_ns,0.027549
-dpp1088,synth_cells,53678
-dpp1088,timed_endpoints,78784
-dpp1088,wire_length_um,1.05524e+06
+dpp1088,power_mw,74.3444
+dpp1088,setup_slack_ns,0.03719
+dpp1088,synth_cells,53533
+dpp1088,timed_endpoints,78794
+dpp1088,wire_length_um,1.05155e+06

@@ -10,7 +10,7 @@ upstream mixer. One RTL serves two parts. `dpp`, with `BAND_MAX` 720, has nine S
 **Release 2.2 (commit `16e0568`) is the signed-off 1.3824 GHz phone part** for 144 Hz panels (0.723 ns),
 and **release 1.2 (commit `2f00342`) the signed-off 1.152 GHz phone part** for 120 Hz panels. **Release 3.0,
 `dpp1088` at 1.152 GHz, is signed off and not yet released.** Its figures below come from `make signoff
-DESIGN=dpp1088 SIGNOFF_ARGS=--record` on a clean clone of `d2a5226`, which gave SIGNOFF PASS `dpp1088` (29
+DESIGN=dpp1088 SIGNOFF_ARGS=--record` on a clean clone of `d23c1bd`, which gave SIGNOFF PASS `dpp1088` (29
 checks, without the release bars), and every project check passed. Its outline goal is not yet among its
 locked limits. Release 2.2's figures come from its release run on a clean clone of `16e0568`, and the main
 line's checks against release 2.2 from the runs named in their rows.
@@ -31,32 +31,34 @@ buffer a `fakeram_256x128` head with a line store beside it that holds a `fakera
 access schedule (`doc/spec.rst`, section dpp1088). `make` builds it and `make signoff` runs its sign-off. The
 records are `runs/release-3.0-first-pass.rst` (first full pass, RTL freeze and outline),
 `runs/release-3.0-reset.rst` (the reset on clock edges and the clock-tree balancing) and
-`runs/release-3.0-clock-trim.rst` (the clock trim after routing and the run behind this table). `rst_n`
+`runs/release-3.0-clock-trim.rst` (the clock trim after routing) and `runs/release-3.0-pacing.rst` (the
+pacing of the base stream while the output holds pixels, the new layout and the run behind this table). `rst_n`
 reaches only the synchronizer, and `tile_ready`, `base_ready`, `status_valid` and `out_valid` fall on the
 third edge at which the synchronizer sees it low (`doc/interface.rst`, Reset).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, `func` | 0.868 ns, 26 ps uncertainty, 5% OCV; at least +15 ps | +27.5 ps, TNS 0 (TT +177.5, FF +234.5) | sign-off `slack` |
-| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps at FF | +7.9 ps at FF, +14.8 ps at SS, both modes | sign-off `slack` |
-| Scan shift | 200 MHz, 8 chains within one flop | setup +2,584.2 ps at SS; 8 chains of 2,227 to 2,228 flops, every flop on a chain, 0 mismatches | sign-off `slack`, `make scan-sim` |
-| Port budgets | tile 350, status 305, base 435, output 390 ps | in `constraints/dpp1088.sdc`; port registers within 31.9 ps of their mean clock arrival (limit 43.4) | sign-off `sdc`, `clocks` |
-| Clock skew | within 80 ps | 76.2 ps at SS, 72.0 ps at FF over flops and the 16 SRAM clock pins (68.3 ps in the sign-off figure) | sign-off `clocks`, `make skew` |
-| Outline | 56% utilization, 1.6:1 to 1.7:1 | core 217.674 x 348.30 um at 1.6:1, 56.06%; die 219.834 x 350.46 um (77,043 um2), the outline goal at RTL freeze | `make layout-report`, sign-off `placement` |
+| Setup at SS, 0.63 V, 100 C, `func` | 0.868 ns, 26 ps uncertainty, 5% OCV; at least +15 ps | +37.2 ps, TNS 0 (TT +181.5, FF +234.0) | sign-off `slack` |
+| Hold, `func` and `shift` | 8 ps uncertainty; at least 6 ps at FF | +8.1 ps at FF, +19.4 ps at SS, both modes | sign-off `slack` |
+| Scan shift | 200 MHz, 8 chains within one flop | setup +2,548.7 ps at SS; 8 chains of 2,227 to 2,228 flops, every flop on a chain, 0 mismatches | sign-off `slack`, `make scan-sim` |
+| Port budgets | tile 350, status 305, base 435, output 390 ps | in `constraints/dpp1088.sdc`; port registers within 29.7 ps of their mean clock arrival (limit 43.4) | sign-off `sdc`, `clocks` |
+| Clock skew | within 80 ps | 73.0 ps at SS, 52.9 ps at FF over flops and the 16 SRAM clock pins (71.6 ps in the sign-off figure) | sign-off `clocks`, `make skew` |
+| Outline | 56% utilization, 1.6:1 to 1.7:1 | core 217.674 x 348.30 um at 1.6:1, 55.99%; die 219.834 x 350.46 um (77,043 um2), the outline goal at RTL freeze | `make layout-report`, sign-off `placement` |
 | Edges, layers | tile and status west, base and output east; signals M1 to M7 | 294 pins west, 68 east, 20 south; as specified | `make layout-report`, sign-off `routing` |
-| Static IR drop (estimate) | 2% per rail, macros at 3.5, 3.0, 2.0 and 1.0 mW | 1.40% (9.8 mV) | sign-off `ir` |
-| SLVT share | at most 28% of cells | 5.7% (3,759 of 65,618) | `make layout-report` |
-| Power on the workload (estimate) | at most 80 mW | 74.46 mW: macros 50.07, flops 10.94, logic 7.09, clock 6.36 | sign-off `power`, `goals` |
-| Sustained source rate at 2:1, 1,088-pixel bands | at least 1.0 pixel per clock | 1.8516 | bench `test=workload`, sign-off `goals` |
-| Base latency | 5 cycles, at most 6 | 5 cycles at worst over 8,704 pixels at panel pace | bench `test=panel` |
-| Pipe-enable and coefficient-broadcast endpoints | worst slack at both corners | pipe enable setup +160.3 / +460.1 ps, hold +95.5 / +50.5 ps (SS / FF); coefficients setup +33.6 / +409.2, hold +29.4 / +8.5 | `make flat-timing` |
-| Clock gate, SRAM gate and SRAM input endpoints | worst slack at both corners | gates setup +94.7 ps at SS, hold +58.4 at FF; SRAM gates +302.2, +61.0; SRAM inputs with the tails +75.0, +8.3 | `make flat-timing` |
-| Cells | about 52,000 after synthesis, 60,000 placed (estimates) | 53,678 after synthesis (sign-off count), 65,618 final, 17,758 registers | synthesis, sign-off `size` |
+| Static IR drop (estimate) | 2% per rail, macros at 3.5, 3.0, 2.0 and 1.0 mW | 1.17% (8.2 mV) | sign-off `ir` |
+| SLVT share | at most 28% of cells | 7.1% (4,570 of 64,660) | `make layout-report` |
+| Power on the workload (estimate) | at most 80 mW | 74.34 mW: macros 50.07, flops 10.81, logic 7.16, clock 6.30 | sign-off `power`, `goals` |
+| Sustained source rate at 2:1, 1,088-pixel bands | at least 1.0 pixel per clock | 1.8510 | bench `test=workload`, sign-off `goals` |
+| Base latency | 5 cycles, at most 6, without back-pressure | 5 cycles at worst over 8,704 pixels with an output that holds nothing; 6 at the panel's pace, where a pixel can wait while the output holds the one ahead | bench `test=panel`, parts `full_rate` and the first |
+| Panel pace | no missed slot at one output pixel in four clocks | 0 missed in parts `backlog` (a held 2:1 frame, then 1:1 with the source's backlog) and `ahead` (a source that always has its next pixel; 1:1, 2:1 down, 2:1 on both axes, a stop of 100 clocks) | bench `test=panel` |
+| Pipe-enable and coefficient-broadcast endpoints | worst slack at both corners | pipe enable setup +170.6 / +475.1 ps, hold +117.3 / +52.2 ps (SS / FF); coefficients setup +56.9 / +416.4, hold +38.2 / +14.5 | `make flat-timing` |
+| Clock gate, SRAM gate and SRAM input endpoints | worst slack at both corners | gates setup +87.2 ps at SS, hold +57.9 at FF; SRAM gates +360.4, +69.9; SRAM inputs with the tails +98.5, +8.2 | `make flat-timing` |
+| Cells | about 52,000 after synthesis, 60,000 placed (estimates) | 53,533 after synthesis (sign-off count), 64,660 final, 17,760 registers | synthesis, sign-off `size` |
 | Function | the twelve runs on dpp1088, every output pixel and status word checked | 12 of 12 runs; tail widths, clamps of 1,096 and 2,047, both rotations and upscale at 1,088, stalls in tail words, reset in a tail region | sign-off `bench`, `gatesim` |
-| Coverage, mutants, faults | 90%; 85% and 70%; each fault caught | 99.84% lines, 99.82% branches; 30 of 30 and 19 of 20; 4 of 4 tail faults | sign-off `coverage`, `mutants`, `faults` |
-| Bench run time | all twelve runs under 40 s | 21.3 s in the simulator | sign-off `bench` |
+| Coverage, mutants, faults | 90%; 85% and 70%; each fault caught | 99.84% lines, 99.81% branches; 30 of 30 and 19 of 20; 4 of 4 tail faults | sign-off `coverage`, `mutants`, `faults` |
+| Bench run time | all twelve runs under 40 s | 27.3 s in the simulator | sign-off `bench` |
 | Equivalence | proved | final netlist equal to the synthesized netlist and to the RTL | sign-off `equiv`, `rtl` |
-| DRC, LVS | clean | 0 DRC and router violations; LVS clean; global route 38 gcell edges one track over after the tree | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS | clean | 0 DRC and router violations; LVS clean; global route 46 gcell edges one track over after the tree | sign-off `drc`, `lvs`, `routing` |
 
 Figures that pass through the SRAM macros (their timing, power and the IR drop) rest on typical-only views
 and are estimates.
@@ -163,16 +165,25 @@ placement with the detailed-route trial of the tail faces and the aspect chosen 
 pass with every timing, power and physical bar met; the RTL freeze at `715d581` with the outline goal of
 77,043 um2; the reset asserted on clock edges in both designs (`4589c65`, DR-73 to DR-78), with the
 bench's check that no handshake output changes between a fall of `rst_n` and the next edge; and the clock
-trim after routing (`d2a5226`), with which dpp1088 passed the sign-off command and every project check.
+trim after routing (`d2a5226`), with which dpp1088 passed the sign-off command and every project check;
+and the pacing of the base stream while the output holds pixels in both designs (`23422c4`, DR-79 to
+DR-81), after which dpp1088 was laid out again from synthesis with the same scripts and signed off.
 
 Open:
 
 - dpp1088 is not released. Its outline goal (a die of at most 77,043 um2) is not yet among its locked
   limits, and its release run with the release bars is still to be made.
-- Global route of dpp1088 leaves 38 gcell edges one track over after the tree, at the bank pin faces
+- Global route of dpp1088 leaves 46 gcell edges one track over after the tree, at the bank pin faces
   beside the tails. Detailed routing clears them with 0 violations.
-- The 30 um aim for the distance from a cell to the nearest spare island is missed by 3,051 of dpp1088's
-  cells (at most 77.0 um), in the gaps between the tails and the banks and beyond the line column.
+- The 30 um aim for the distance from a cell to the nearest spare island is missed by 3,021 of dpp1088's
+  cells (at most 67.9 um), in the gaps between the tails and the banks and beyond the line column.
+- Base lines much shorter than their window row's layer line cost panel slots, because the rest of the
+  layer line is dropped at one pixel a clock (DR-82, 462 slots with lines of 5 and 1 pixels under a 720-pixel
+  1:1 layer). It is documented in the interface and not mended, and the bench has no case of it.
+- Pacing limits what the output gets right after an irregular take: at the panel's pace the slot after a
+  pair of takes in a row can find the output empty (1 in part `ahead`), and an output that stops and then
+  takes one pixel in two missed one slot in a probe. Neither is the panel's pattern. While the output is
+  stopped in a paced frame the block takes five base pixels, where release 2.2 took eight.
 - The bench's limit on the frame start after a hidden frame is still `W + 64` from the first band's last
   beat, below the interface's `W + 80` from the later of that beat and the offer, and the frame-start
   figures of the interface for `W` other than 8 and with output back-pressure were not measured.
